@@ -1,0 +1,531 @@
+Granite-XBAR interface
+======================
+
+Granite-XBAR bridges two JESD204B subclass 1 converter links (A and B) to one
+output link. Each converter link has two lanes and one spare lane. The output
+link has four lanes and one spare. This manual gives what is seen at the pins
+and in the registers. The implementation is described in the Granite-XBAR
+specification.
+
+Link parameters
+---------------
+
+Every link carries one octet per frame per lane (F = 1) without scrambling.
+The multiframe length K is programmable from 17 to 32 frames (register
+K_CONFIG). Link A and link B have L = 2 active lanes each, and the output
+link has L = 4.
+
+Every lane moves one 10-bit code group per 25 ns (40 Mcharacters/s). The core
+clock is three times the character rate, so one character slot is three
+core_clk cycles. The local multiframe clock (LMFC) period is 3 x K core_clk
+cycles.
+
+Pins
+----
+
+The package has 77 pads: 61 signal pads and 16 supply pads. Each edge has one
+VDD, VSS, IOVDD and IOVSS pad. Signal pads are listed from the west end of
+the north edge, from the north end of the west edge, from the west end of the
+south edge and from the south end of the east edge. A forwarded clock pad
+sits in the middle of its data pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pin
+     - dir
+     - clock
+     - function
+   * - north
+     - dev_clk
+     - in
+     - itself
+     - device clock, 120 MHz (25 MHz in scan shift and capture)
+   * - north
+     - sysref
+     - in
+     - asynchronous
+     - SYSREF, a pulse or a periodic signal, active high
+   * - north
+     - rst_n
+     - in
+     - asynchronous
+     - chip reset, active low, at least 4 dev_clk cycles
+   * - north
+     - spi_sclk
+     - in
+     - itself
+     - SPI clock, up to 10 MHz, low between frames
+   * - north
+     - spi_cs_n
+     - in
+     - spi_sclk
+     - SPI chip select, active low
+   * - north
+     - spi_mosi
+     - in
+     - spi_sclk
+     - SPI data in, sampled on the rising edge of spi_sclk
+   * - north
+     - spi_miso
+     - out
+     - spi_sclk
+     - SPI data out, changes on the falling edge; 0 while spi_cs_n is high
+   * - north
+     - irq
+     - out
+     - dev_clk
+     - interrupt, active high, level
+   * - north
+     - test_mode
+     - in
+     - static
+     - 0 in functional operation; 1 in scan shift and capture
+   * - north
+     - scan_en
+     - in
+     - static
+     - scan shift enable; 0 in functional operation
+   * - west
+     - rxa_clk
+     - in
+     - itself
+     - forwarded clock of converter link A, 50 MHz
+   * - west
+     - rxa_sync_n
+     - out
+     - dev_clk
+     - SYNC~ of link A, active low
+   * - west
+     - rxa_data[11:0]
+     - in
+     - rxa_clk
+     - lanes A0 to A2, DDR nibbles; lane k uses bits [4k+3:4k]
+   * - south
+     - rxb_clk
+     - in
+     - itself
+     - forwarded clock of converter link B, 50 MHz
+   * - south
+     - rxb_sync_n
+     - out
+     - dev_clk
+     - SYNC~ of link B, active low
+   * - south
+     - rxb_data[11:0]
+     - in
+     - rxb_clk
+     - lanes B0 to B2, DDR nibbles
+   * - east
+     - tx_clk
+     - in
+     - itself
+     - transmit clock, 50 MHz
+   * - east
+     - tx_clk_fwd
+     - out
+     - tx_clk
+     - forwarded transmit clock
+   * - east
+     - tx_sync_n
+     - in
+     - asynchronous
+     - SYNC~ of the output link, from the payload processor
+   * - east
+     - tx_data[19:0]
+     - out
+     - tx_clk_fwd
+     - transmit lanes T0 to T4, DDR nibbles; lane j uses bits [4j+3:4j]
+
+dev_clk, rxa_clk, rxb_clk and tx_clk come from one board reference. Their
+rates are equal and their phases are unknown. spi_sclk is unrelated.
+
+In scan mode (test_mode = 1) the scan inputs are rxa_data[0], rxa_data[4],
+rxb_data[0] and rxb_data[4], and the scan outputs replace tx_data[0],
+tx_data[4], tx_data[8] and tx_data[12]. Every flop is then clocked from
+dev_clk.
+
+Lane bit order
+--------------
+
+A lane carries a serial stream of 8b/10b code groups, bit a first. Each half
+cycle of the forwarded clock carries the next four bits of the stream, the
+earliest on bit 0 of the lane's nibble. The nibble captured on the rising edge
+of rxa_clk (rxb_clk) precedes the one captured on the following falling edge.
+The code group boundary is found by comma alignment, so the phase of the
+code groups against the clock is free.
+
+On the output, the nibble that the board captures on the rising edge of
+tx_clk_fwd precedes the one captured on the next falling edge. Data lags
+tx_clk_fwd by about a quarter period, so each edge of tx_clk_fwd falls in
+the middle of a nibble.
+
+Resets
+------
+
+rst_n resets the whole chip, the registers included. Four soft reset bits
+(register CONTROL) reset one clock domain each: core, rxa, rxb and tx. A soft
+reset lasts 16 dev_clk cycles. It starts only after the SPI write that set it
+has been acknowledged, so it never cuts that write. Soft resets leave the
+registers at their values. The SPI frame logic is reset while spi_cs_n is
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+     - effect on the other domains
+   * - core
+     - clears the LMFC alignment, the release, the read ports, the crossbar
+       pipeline, remap state, IRQ_STATUS, LANE_FAIL and the core halves of
+       every crossing except the SPI one; both SYNC~ outputs go low
+     - both converter links resynchronize; the output link returns to code
+       group synchronization (CGS) and sends ILAS again
+   * - rxa (rxb)
+     - clears the lanes of link A (B)
+     - the core stops reading link A (B) and drives its SYNC~ low until the
+       lanes are out of reset; link B (A) and the output link lose no
+       character; logical lanes of link A (B) carry filler
+   * - tx
+     - clears the transmit lanes, the output link state and the read halves
+       of the transmit FIFOs
+     - the core keeps reading both converter links; the output link returns
+       to CGS and sends ILAS again
+   * - SPI frame (spi_cs_n high)
+     - clears the bit counter and the frame state
+     - none; a frame cut short performs no write
+   * - rst_n
+     - everything
+     - everything
+
+No port takes a transfer while the logic behind it is in reset. Receive
+nibbles are ignored while their domain is in reset, and its SYNC~ is low. An
+SPI frame that completes while the core is in reset is acknowledged but
+performs no access, and a read then returns 0x00. A crossing between two
+domains stays closed until both are out of reset.
+
+Register access over SPI
+------------------------
+
+SPI mode 0 is used (spi_sclk low when idle, data sampled on the rising
+edge), most significant bit first. A frame starts when spi_cs_n falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - byte 0 (spi_mosi)
+     - byte 1
+     - byte 2
+   * - write
+     - 0, address[6:0]
+     - data (spi_mosi)
+     - none
+   * - read
+     - 1, address[6:0]
+     - dummy (ignored)
+     - data (spi_miso)
+
+A write takes effect when the 16th rising edge of spi_sclk has sampled the
+last data bit. A write frame that ends before that edge is discarded. Further
+bits in a frame are ignored. A read samples the register after the eighth
+rising edge and has no side effect. The dummy byte covers the handshake to
+the core. spi_miso carries bit 7 of the read data from the 16th falling edge
+of spi_sclk. spi_cs_n must be high for at least 200 ns between frames.
+
+Unused addresses read 0x00, and writes to them are ignored.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x5A
+     - device identifier
+   * - 0x01
+     - VERSION
+     - RO
+     - 0x01
+     - design version
+   * - 0x02
+     - CONTROL
+     - WO, self-clearing
+     - 0x00
+     - [0] core soft reset, [1] rxa soft reset, [2] rxb soft reset, [3] tx
+       soft reset, [4] SYSREF arm; reads 0x00
+   * - 0x03
+     - LINK_ENABLE
+     - RW
+     - 0x07
+     - [0] link A, [1] link B, [2] output link
+   * - 0x04
+     - K_CONFIG
+     - RW
+     - 0x1F
+     - [4:0] K - 1, from 16 to 31; lower values read back as written but
+       act as 16
+   * - 0x05
+     - THRESHOLD
+     - RW
+     - 0x10
+     - error count above which a lane fails, per window and kind
+   * - 0x06
+     - WINDOW
+     - RW
+     - 0x0F
+     - monitor window, (WINDOW + 1) x 64 characters
+   * - 0x07
+     - DID_A
+     - RW
+     - 0x0A
+     - expected DID in the ILAS of link A
+   * - 0x08
+     - DID_B
+     - RW
+     - 0x0B
+     - expected DID in the ILAS of link B
+   * - 0x09
+     - TX_DID
+     - RW
+     - 0x0C
+     - DID sent in the ILAS of the output link
+   * - 0x0A
+     - MAP_A
+     - RW
+     - 0x04
+     - [1:0] source of logical lane 0, [3:2] source of logical lane 1
+       (0 = A0, 1 = A1, 2 = A2)
+   * - 0x0B
+     - MAP_B
+     - RW
+     - 0x04
+     - [1:0] source of logical lane 2, [3:2] source of logical lane 3
+       (0 = B0, 1 = B1, 2 = B2)
+   * - 0x0C
+     - TX_FAULT
+     - RW
+     - 0x00
+     - [3:0] transmit lane T0 to T3 marked faulty
+   * - 0x0D
+     - STATUS
+     - RO
+     - 0x00
+     - [0] link A released, [1] link B released, [2] output link in data
+       phase, [3] LMFC aligned to SYSREF, [4] rxa_sync_n, [5] rxb_sync_n,
+       [6] tx_sync_n as synchronized, [7] an SPI map write was lost
+   * - 0x0E
+     - LANE_FAIL
+     - RW1C
+     - 0x00
+     - [5:0] lane A0, A1, A2, B0, B1, B2 exceeded its threshold
+   * - 0x0F
+     - IRQ_STATUS
+     - RW1C
+     - 0x00
+     - [0] link A remapped, [1] link B remapped, [2] spare unavailable,
+       [3] ILAS mismatch, [4] SYSREF phase error, [5] upset detected,
+       [6] receive buffer error, [7] transmit FIFO error
+   * - 0x10
+     - IRQ_ENABLE
+     - RW
+     - 0x00
+     - one enable for each IRQ_STATUS bit
+   * - 0x11
+     - ACTIVE_MAP_A
+     - RO
+     - 0x04
+     - the map of link A in use, as MAP_A
+   * - 0x12
+     - ACTIVE_MAP_B
+     - RO
+     - 0x04
+     - the map of link B in use, as MAP_B
+   * - 0x13
+     - ACTIVE_TX_MAP
+     - RO
+     - 0x00
+     - [2:0] logical lane on T4 (4 = none), [7:4] transmit lanes T0 to T3
+       sending no data
+   * - 0x14
+     - COUNT_SELECT
+     - RW
+     - 0x00
+     - [2:0] lane 0 to 5; a write requests that lane's counts, [7] set
+       when DISP_COUNT and NIT_COUNT hold them (read only)
+   * - 0x15
+     - DISP_COUNT
+     - RO
+     - 0x00
+     - disparity errors of the selected lane in its last full window
+   * - 0x16
+     - NIT_COUNT
+     - RO
+     - 0x00
+     - not-in-table errors of the selected lane in its last full window
+   * - 0x17
+     - ILAS_STATUS
+     - RO
+     - 0x00
+     - [5:0] lane A0 to B2 failed the ILAS check since its link's last
+       release
+
+irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. A write of 1
+clears an RW1C bit. A bit that is set in the same cycle as it is cleared
+stays set.
+
+K_CONFIG, THRESHOLD and WINDOW are taken by each domain while it is in
+reset. After a change, write CONTROL = 0x0F so that all domains take it.
+LINK_ENABLE acts at once: a disabled converter link keeps its SYNC~ low and
+its logical lanes carry filler, and a disabled output link stays in CGS.
+
+Receive links
+-------------
+
+After reset a link's SYNC~ is low. Each lane aligns to the comma of K28.5
+and counts four K28.5 in a row. When every lane of the link's map has done
+so, and SYNC~ has been low for at least one multiframe, SYNC~ rises at an
+LMFC boundary. The converter then starts its ILAS at a multiframe boundary.
+
+A lane's ILAS starts with its first character other than K28.5, which must
+be /R/ (K28.0). From there the lane counts frames of its own multiframes.
+The ILAS is four multiframes: each starts with /R/ and ends with /A/
+(K28.3); the second has /Q/ (K28.4) in its second frame, followed by the 14
+configuration octets of JESD204B. Data follows. In the data phase the lane
+replaces /F/ (K28.7) and /A/ by the last octet of the previous frame.
+
+The link is released at the first LMFC boundary at which every lane of its
+map has started its ILAS and stored at least two words. From release, the
+link's logical lanes carry the received characters. The ILAS check compares,
+for each lane of the map, /R/ at each multiframe start, /A/ at each end, /Q/,
+the DID against DID_A (DID_B), F - 1 = 0, K - 1 against K_CONFIG,
+L - 1 = 1 and the checksum, and the configuration octets of the two lanes
+with each other (LID and checksum aside). A mismatch sets ILAS_STATUS and
+IRQ_STATUS[3]; the data still passes.
+
+A lane that sees four K28.5 in a row in its data phase has lost its link; the
+core then drops SYNC~ of that link and the link resynchronizes.
+
+Link monitor
+------------
+
+From its first CGS success, each lane counts disparity errors and
+not-in-table errors, each in its own saturating 8-bit counter, over windows
+of (WINDOW + 1) x 64 characters. A lane fails when either count exceeds
+THRESHOLD, which it may do before its window ends. A count equal to
+THRESHOLD does not fail the lane. A failed lane sets its LANE_FAIL bit. The
+counts of the last full window can be read through COUNT_SELECT.
+
+Remapping
+---------
+
+At each LMFC boundary, the remap controller looks at each converter link in
+turn. If a lane of the link's active map has failed, the lowest-numbered
+logical lane whose source has failed is moved to the link's spare, provided
+the spare is in neither logical lane of the link and has not failed.
+IRQ_STATUS[0] (or [1]) is then set. If the spare is in use or has failed,
+the map stays. In both cases the link's SYNC~ goes low and the link
+resynchronizes, and in the second case IRQ_STATUS[2] is set. At most one
+lane per link is remapped at one boundary. The other link and the output
+link lose no character. A failed lane is used again only after software
+writes a map that names it.
+
+While a link is not released, and during the four ILAS multiframes after
+its release, its logical lanes carry filler: data octet 0x00 in every slot,
+with the output link's multiframe alignment kept.
+
+A write to MAP_A or MAP_B goes to a shadow copy, which becomes active at the
+next LMFC boundary, and the link then resynchronizes. If the remap
+controller changes the same link's map at that boundary, its change wins,
+the SPI write is lost and STATUS[7] is set until the next write to that
+register. Writes at different boundaries take effect in order.
+
+Transmit link
+-------------
+
+Transmit lanes T0 to T3 carry logical lanes 0 to 3, and T4 is the spare.
+Writing TX_FAULT moves, at the next LMFC boundary, the logical lane of the
+lowest-numbered faulty transmit lane to T4. A faulty lane, and T4 while it
+carries nothing, sends K28.5 continuously. A second faulty lane loses its
+logical lane and sets IRQ_STATUS[2]. Each change of the transmit map
+restarts the output link.
+
+The output link starts in CGS and sends K28.5 on every lane. When tx_sync_n
+is high and the link has been in CGS for at least two multiframes, it sends
+the ILAS at the next multiframe boundary, on all lanes in the same
+character, then data. Its multiframes follow the core's LMFC. Its
+configuration octets are DID = TX_DID, BID = 0, LID = logical lane, SCR = 0,
+L - 1 = 3, F - 1 = 0, K - 1 from K_CONFIG, M - 1 = 3, CS = 0, N - 1 = 15,
+subclass 1, N' - 1 = 15, JESD204B, S - 1 = 0, HD = 0, CF = 0, and the
+checksum. The ILAS data octets in each multiframe are the frame numbers 0
+to K - 1, after the /R/, /Q/ and configuration octets that stand in their
+frames. In the data phase the lane sends /A/ in place of a last octet of a
+multiframe, and /F/ in place of another last octet of a frame, when that
+octet equals the last octet of the previous frame. A restart sends K28.5
+for at least two multiframes, then a new ILAS.
+
+tx_sync_n low for five tx_clk cycles in a row or more during ILAS or data
+restarts the output link. A shorter low pulse is an error report and is
+ignored. tx_sync_n low during ILAS therefore either restarts the ILAS or is
+ignored, by the same rule.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - SPI write of MAP_A or MAP_B and a hardware remap of that link at one
+       boundary
+     - the hardware remap wins; STATUS[7] is set
+   * - SPI write of a map and a hardware remap of the other link
+     - both take effect at the boundary
+   * - soft reset against traffic
+     - the reset acts after the write's acknowledge; see Resets
+   * - transmit fault during a receive failover
+     - both take effect at their boundaries; the output link restarts and
+       the converter link resynchronizes, independently
+   * - tx_sync_n during ILAS
+     - restart if low for five cycles or more, else ignored
+   * - IRQ_STATUS bit set and cleared in one cycle
+     - the bit stays set
+   * - SPI frame while the core is in reset
+     - acknowledged without access; reads return 0x00
+   * - SYSREF while not armed
+     - ignored if within one core_clk cycle of the LMFC phase, else
+       IRQ_STATUS[4]
+
+SYSREF
+------
+
+After rst_n, and after a write of CONTROL[4], the LMFC aligns to the next
+rising edge of SYSREF and STATUS[3] is set. Later SYSREF edges are compared
+with the LMFC phase. A difference of one core_clk cycle or less is ignored,
+because a SYSREF near a clock edge can be seen one cycle early or late. A
+larger difference sets IRQ_STATUS[4] and leaves the LMFC alone. An armed
+realignment that moves the LMFC by more than one cycle resynchronizes both
+converter links and restarts the output link.
+
+Upsets
+------
+
+After its ILAS, every lane of a released link must show a multiframe start
+exactly at each LMFC boundary. Each stored character has a parity bit. A
+multiframe start out of place, a receive buffer that runs too full or
+empty, or a transmit FIFO outside its level window resynchronizes the link
+concerned (or restarts the output link) and sets IRQ_STATUS[5], [6] or [7].
+A parity error sets IRQ_STATUS[5]. The active maps carry a parity bit; a
+parity error reloads the map from its shadow at the next boundary and sets
+IRQ_STATUS[5].
