@@ -1,0 +1,12 @@
+module clock_inverter (
+  input  logic clk,
+  output logic clk_n
+);
+
+  (* keep *)
+  sg13g2_inv_2 u_cell (
+    .A(clk),
+    .Y(clk_n)
+  );
+
+endmodule

@@ -1,0 +1,166 @@
+module rx_lane
+  import granite_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [3:0]  nibble,
+  input  logic [4:0]  k_minus_1,
+  input  logic [7:0]  threshold,
+  input  logic [7:0]  window,
+  input  logic        restart,
+  input  logic        count_request,
+  output logic        write_enable,
+  output logic [8:0]  write_address,
+  output logic [31:0] write_data,
+  output logic [9:0]  write_pointer_gray,
+  output logic [8:0]  ilas_start_address,
+  output logic        cgs_done,
+  output logic        ilas_started,
+  output logic        lane_failed,
+  output logic [7:0]  disp_count,
+  output logic [7:0]  nit_count,
+  output logic        count_ack
+);
+
+  logic        config_load;
+  logic        config_clk;
+  logic [4:0]  lane_k_minus_1;
+  logic [7:0]  lane_threshold;
+  logic [7:0]  lane_window;
+  logic        restart_sync;
+  logic [7:0]  word;
+  logic        group_valid;
+  logic [9:0]  group;
+  logic        search;
+  logic        aligned_valid;
+  logic [9:0]  aligned;
+  logic        char_valid;
+  logic [7:0]  octet;
+  logic        control;
+  logic        disp_error;
+  logic        nit_error;
+  logic        linked;
+  logic        stored_valid;
+  logic        stored_first;
+  logic [11:0] stored_char;
+
+  // static configuration, loaded while the lane is in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_load <= 1'b1;
+    end else begin
+      config_load <= 1'b0;
+    end
+  end
+
+  clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_load),
+    .scan_en(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    lane_k_minus_1 <= k_minus_1;
+    lane_threshold <= threshold;
+    lane_window <= window;
+  end
+
+  sync_bit u_restart_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(restart),
+    .q(restart_sync)
+  );
+
+  rx_ddr_capture u_capture (
+    .clk(clk),
+    .rst_n(rst_n),
+    .nibble(nibble),
+    .word(word)
+  );
+
+  rx_gearbox u_gearbox (
+    .clk(clk),
+    .rst_n(rst_n),
+    .word(word),
+    .group_valid(group_valid),
+    .group(group)
+  );
+
+  rx_comma_align u_align (
+    .clk(clk),
+    .rst_n(rst_n),
+    .search(search),
+    .group_valid(group_valid),
+    .group(group),
+    .aligned_valid(aligned_valid),
+    .aligned(aligned)
+  );
+
+  dec_8b10b u_decode (
+    .clk(clk),
+    .rst_n(rst_n),
+    .code_valid(aligned_valid),
+    .code(aligned),
+    .char_valid(char_valid),
+    .octet(octet),
+    .control(control),
+    .disp_error(disp_error),
+    .nit_error(nit_error)
+  );
+
+  rx_cgs u_cgs (
+    .clk(clk),
+    .rst_n(rst_n),
+    .k_minus_1(lane_k_minus_1),
+    .restart(restart_sync),
+    .char_valid(char_valid),
+    .octet(octet),
+    .control(control),
+    .disp_error(disp_error),
+    .nit_error(nit_error),
+    .search(search),
+    .cgs_done(cgs_done),
+    .ilas_started(linked),
+    .stored_valid(stored_valid),
+    .stored_first(stored_first),
+    .stored_char(stored_char)
+  );
+
+  rx_link_monitor u_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .threshold(lane_threshold),
+    .window(lane_window),
+    .active(cgs_done),
+    .restart(restart_sync),
+    .char_valid(char_valid),
+    .disp_error(disp_error),
+    .nit_error(nit_error),
+    .count_request(count_request),
+    .lane_failed(lane_failed),
+    .disp_count(disp_count),
+    .nit_count(nit_count),
+    .count_ack(count_ack)
+  );
+
+  rx_buffer_write u_write (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .linked(linked),
+    .char_valid(stored_valid),
+    .char_first(stored_first),
+    .char_fields(stored_char),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_data(write_data),
+    .write_pointer_gray(write_pointer_gray),
+    .ilas_start_address(ilas_start_address),
+    .ilas_started(ilas_started)
+  );
+
+endmodule
