@@ -305,7 +305,7 @@ Registers
      - RW
      - 0x04
      - [1:0] source of logical lane 0, [3:2] source of logical lane 1
-       (0 = A0, 1 = A1, 2 = A2)
+       (0 = A0, 1 = A1, 2 = A2, 3 = none: the logical lane carries filler)
    * - 0x0B
      - MAP_B
      - RW
@@ -354,7 +354,7 @@ Registers
    * - 0x13
      - ACTIVE_TX_MAP
      - RO
-     - 0x00
+     - 0x04
      - [2:0] logical lane on T4 (4 = none), [7:4] transmit lanes T0 to T3
        sending no data
    * - 0x14

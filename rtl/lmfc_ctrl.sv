@@ -1,0 +1,118 @@
+module lmfc_ctrl (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       sysref,
+  input  logic [4:0] k_minus_1,
+  input  logic       arm,
+  output logic [4:0] k_taken,
+  output logic [1:0] phase,
+  output logic       pre_boundary,
+  output logic       boundary,
+  output logic       boundary_slot,
+  output logic       entry_first,
+  output logic       aligned,
+  output logic       phase_error,
+  output logic       realigned
+);
+
+  logic [6:0] count;
+  logic [6:0] last;
+  logic [6:0] last_minus_1;
+  logic [6:0] last_minus_2;
+  logic       sysref_sync;
+  logic       sysref_previous;
+  logic       sysref_edge;
+  logic       armed;
+  logic       in_tolerance;
+  logic [6:0] k_effective;
+
+  assign k_effective = (k_minus_1 < 5'd16) ? 7'd16 : {2'd0, k_minus_1};
+
+  // K is taken while the core is in reset, values below 16 act as 16
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k_taken <= k_effective[4:0];
+    end
+  end
+
+  // 3 x K - 1 and the two counts ahead of it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last <= 7'd3 * k_effective + 7'd2;
+      last_minus_1 <= 7'd3 * k_effective + 7'd1;
+      last_minus_2 <= 7'd3 * k_effective;
+    end
+  end
+
+  sync_bit u_sysref_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(sysref),
+    .q(sysref_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sysref_previous <= 1'b0;
+    end else begin
+      sysref_previous <= sysref_sync;
+    end
+  end
+
+  assign sysref_edge = sysref_sync && !sysref_previous;
+
+  // the edge is taken as count 0, and one cycle either side is tolerated
+  assign in_tolerance = (count == 7'd0) || (count == 7'd1) || (count == last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+      aligned <= 1'b0;
+    end else if (sysref_edge && armed) begin
+      armed <= arm;
+      aligned <= 1'b1;
+    end else if (arm) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_error <= 1'b0;
+      realigned <= 1'b0;
+    end else begin
+      phase_error <= sysref_edge && !armed && !in_tolerance;
+      realigned <= sysref_edge && armed && !in_tolerance;
+    end
+  end
+
+  // multiframe counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      phase <= '0;
+    end else if (sysref_edge && armed) begin
+      count <= 7'd1;
+      phase <= 2'd1;
+    end else begin
+      count <= (count == last) ? 7'd0 : count + 7'd1;
+      phase <= (count == last || phase == 2'd2) ? 2'd0 : phase + 2'd1;
+    end
+  end
+
+  // strobes, each high in the count given
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pre_boundary <= 1'b0;
+      boundary <= 1'b0;
+      boundary_slot <= 1'b0;
+      entry_first <= 1'b0;
+    end else begin
+      pre_boundary <= (count == last_minus_2);
+      boundary <= (count == last_minus_1);
+      boundary_slot <= (count == 7'd1);
+      entry_first <= (count == 7'd2);
+    end
+  end
+
+endmodule
