@@ -17,6 +17,7 @@ module core_top
   input  logic         tx_rst_n,
   input  logic         scan_en,
   input  logic         sysref,
+  input  logic         tx_sync_n,
   input  logic         spi_request,
   input  logic         spi_write,
   input  logic [6:0]   spi_address,
@@ -605,8 +606,16 @@ module core_top
     .irq(irq)
   );
 
-  // tx_sync_n is not brought into the core, so STATUS[6] reads 0
-  assign status = {map_lost, 1'b0, sync_n[1], sync_n[0], lmfc_aligned, tx_data_phase_sync, released[1], released[0]};
+  logic tx_sync_n_sync;
+
+  sync_bit u_tx_sync_n_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(tx_sync_n),
+    .q(tx_sync_n_sync)
+  );
+
+  assign status = {map_lost, tx_sync_n_sync, sync_n[1], sync_n[0], lmfc_aligned, tx_data_phase_sync, released[1], released[0]};
 
   reg_file u_reg_file (
     .clk(clk),

@@ -1,0 +1,162 @@
+module tx_fifo #(
+  parameter int DEPTH = 8,
+  parameter int WIDTH = 14
+) (
+  input  logic                   write_clk,
+  input  logic                   write_rst_n,
+  input  logic                   scan_en,
+  input  logic                   write_enable,
+  input  logic [WIDTH-1:0]       write_data,
+  input  logic                   read_clk,
+  input  logic                   read_rst_n,
+  input  logic                   read_enable,
+  output logic [WIDTH-1:0]       read_data,
+  output logic [$clog2(DEPTH):0] read_level
+);
+
+  // pointers count modulo 2 x DEPTH in a window of the reflected Gray code
+  // centred in its 2^N range. The two ends of that window differ in the top
+  // bit only, which keeps one bit change per step for any even span. The code
+  // that crosses is taken relative to the first one, so it resets to zero like
+  // the synchronizer flops.
+  localparam int ADDRESS_BITS = $clog2(DEPTH);
+  localparam int POINTER_BITS = $clog2(DEPTH) + 1;
+  localparam int SPAN = 2 * DEPTH;
+  localparam logic [POINTER_BITS-1:0] FIRST = POINTER_BITS'(((1 << POINTER_BITS) - SPAN) / 2);
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(((1 << POINTER_BITS) - SPAN) / 2 + SPAN - 1);
+  localparam logic [ADDRESS_BITS-1:0] LAST_ADDRESS = ADDRESS_BITS'(DEPTH - 1);
+
+  if (DEPTH < 2) begin : g_depth_check
+    $fatal(1, "tx_fifo needs DEPTH of 2 or more");
+  end
+
+  function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] from_gray(input logic [POINTER_BITS-1:0] value);
+    logic [POINTER_BITS-1:0] result;
+    result[POINTER_BITS-1] = value[POINTER_BITS-1];
+    for (int i = POINTER_BITS - 2; i >= 0; i--) begin
+      result[i] = result[i+1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] to_code(input logic [POINTER_BITS-1:0] value);
+    return to_gray(value) ^ to_gray(FIRST);
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] from_code(input logic [POINTER_BITS-1:0] value);
+    return from_gray(value ^ to_gray(FIRST));
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] distance(input logic [POINTER_BITS-1:0] ahead,
+                                                      input logic [POINTER_BITS-1:0] behind);
+    logic [POINTER_BITS:0] difference;
+    difference = {1'b0, ahead} - {1'b0, behind};
+    if (ahead < behind) begin
+      difference = difference + (POINTER_BITS+1)'(SPAN);
+    end
+    return difference[POINTER_BITS-1:0];
+  endfunction
+
+  logic [POINTER_BITS-1:0] write_count;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic [POINTER_BITS-1:0] read_gray_synced;
+  logic [POINTER_BITS-1:0] write_fill;
+  logic                    full;
+  logic                    write_accept;
+  logic [POINTER_BITS-1:0] write_count_next;
+  logic [POINTER_BITS-1:0] read_count;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic [POINTER_BITS-1:0] write_gray_synced;
+  logic [POINTER_BITS-1:0] read_fill;
+  logic                    empty;
+  logic                    read_accept;
+  logic [POINTER_BITS-1:0] read_count_next;
+  logic [WIDTH-1:0]        entry [DEPTH];
+
+  // write side
+
+  for (genvar i = 0; i < POINTER_BITS; i++) begin : g_read_pointer_sync
+    sync_bit u_sync (
+      .clk(write_clk),
+      .rst_n(write_rst_n),
+      .d(read_gray[i]),
+      .q(read_gray_synced[i])
+    );
+  end
+
+  assign write_fill = distance(write_count, from_code(read_gray_synced));
+  assign full = (write_fill >= POINTER_BITS'(DEPTH));
+  assign write_accept = write_enable && !full;
+  assign write_count_next = (write_count == LAST) ? FIRST : write_count + 1'b1;
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_count <= FIRST;
+      write_gray <= '0;
+      write_address <= '0;
+    end else if (write_accept) begin
+      write_count <= write_count_next;
+      write_gray <= to_code(write_count_next);
+      write_address <= (write_address == LAST_ADDRESS) ? '0 : write_address + 1'b1;
+    end
+  end
+
+  // entries, one clock gate each
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk(write_clk),
+      .enable(write_accept && (write_address == ADDRESS_BITS'(i))),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [WIDTH-1:0] value;
+
+    always_ff @(posedge entry_clk) begin
+      value <= write_data;
+    end
+
+    assign entry[i] = value;
+  end
+
+  // read side
+
+  for (genvar i = 0; i < POINTER_BITS; i++) begin : g_write_pointer_sync
+    sync_bit u_sync (
+      .clk(read_clk),
+      .rst_n(read_rst_n),
+      .d(write_gray[i]),
+      .q(write_gray_synced[i])
+    );
+  end
+
+  assign read_fill = distance(from_code(write_gray_synced), read_count);
+  assign empty = (read_fill == '0);
+  assign read_accept = read_enable && !empty;
+  assign read_count_next = (read_count == LAST) ? FIRST : read_count + 1'b1;
+  assign read_level = ($clog2(DEPTH)+1)'(read_fill);
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_count <= FIRST;
+      read_gray <= '0;
+      read_address <= '0;
+      read_data <= '0;
+    end else if (read_accept) begin
+      read_count <= read_count_next;
+      read_gray <= to_code(read_count_next);
+      read_address <= (read_address == LAST_ADDRESS) ? '0 : read_address + 1'b1;
+      read_data <= entry[read_address];
+    end
+  end
+
+endmodule
