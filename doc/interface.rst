@@ -168,7 +168,8 @@ rst_n resets the whole chip, the registers included. Four soft reset bits
 (register CONTROL) reset one clock domain each: core, rxa, rxb and tx. A soft
 reset lasts 16 dev_clk cycles. It starts only after the SPI write that set it
 has been acknowledged, so it never cuts that write. Soft resets leave the
-registers at their values. The SPI frame logic is reset while spi_cs_n is
+configuration registers at their values (a core reset clears IRQ_STATUS and
+LANE_FAIL). The SPI frame logic is reset while spi_cs_n is
 high.
 
 .. list-table::

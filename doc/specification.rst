@@ -3,8 +3,135 @@ Granite-XBAR specification
 
 Granite-XBAR is a radiation-tolerant JESD204B subclass 1 lane-sparing bridge
 on IHP SG13G2. It is one flat level, ``granite_xbar``, with 77 pads and six
-512 x 32 two-port SRAMs. What is seen at the pins and registers is given in
-the Granite-XBAR interface manual; this document gives the implementation.
+512 x 32 two-port SRAMs. Two converter links of two lanes and one spare each
+arrive as 4-bit DDR nibbles on 50 MHz forwarded clocks. Each receive lane is
+decoded and written into its own SRAM. The core reads all lanes on an
+LMFC-aligned release, maps six receive lanes to four logical lanes and those
+to five transmit lanes, and sends an output link of four lanes and one spare.
+
+What is seen at the pins and registers is given in the Granite-XBAR interface
+manual. This document gives the implementation. The die, pad ring, macro
+placement and power grid are given in Granite-XBAR floorplan, and the clock
+trees and interface timing in Granite-XBAR clocking.
+
+Because the design is one level, sign-off timing is already flat and the
+whole static IR-drop limit belongs to this level.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - unit
+     - copies
+     - function
+   * - rxa_clk, rxb_clk
+     - rx_ddr_capture
+     - 6
+     - capture on both edges behind a delay cell, retimed to one 8-bit word
+   * - rxa_clk, rxb_clk
+     - rx_gearbox
+     - 6
+     - 8 to 10 bits, four code groups in five cycles
+   * - rxa_clk, rxb_clk
+     - rx_comma_align
+     - 6
+     - comma search over ten bit offsets during CGS
+   * - rxa_clk, rxb_clk
+     - dec_8b10b
+     - 6
+     - 8b/10b decode with disparity and not-in-table errors
+   * - rxa_clk, rxb_clk
+     - rx_cgs
+     - 6
+     - code group synchronization, ILAS start, /A/ and /F/ restoration,
+       multiframe marks
+   * - rxa_clk, rxb_clk
+     - rx_link_monitor
+     - 6
+     - windowed disparity and not-in-table counts against THRESHOLD
+   * - rxa_clk, rxb_clk
+     - rx_buffer_write
+     - 6
+     - two characters a word, write pointer
+   * - rx and core
+     - sram_2p_512x32
+     - 6
+     - receive buffer around RM_IHPSG13_2P_512x32_c2_bm_bist, A port written
+       on the lane clock, B port read on core_clk
+   * - core_clk
+     - rx_buffer_read
+     - 6
+     - read port, capture of B_DOUT, unpack, pointer distance check
+   * - core_clk
+     - release_ctrl
+     - 1
+     - release register with one bit per link
+   * - core_clk
+     - lmfc_ctrl
+     - 1
+     - LMFC counter, SYSREF synchronizer and alignment
+   * - core_clk
+     - ilas_check
+     - 1
+     - ILAS comparison of the lanes of a released link
+   * - core_clk
+     - xbar_stage
+     - 2
+     - u_xbar_rx (6 to 4) and u_xbar_tx (4 to 5)
+   * - core_clk
+     - remap_ctrl
+     - 1
+     - active and shadow maps, failover, SYNC~ of each link, transmit map
+   * - core_clk
+     - reg_file
+     - 1
+     - register map, soft reset pulses
+   * - core_clk
+     - irq_ctrl
+     - 1
+     - IRQ_STATUS and irq
+   * - core_clk to tx_clk
+     - tx_fifo
+     - 5
+     - dual-clock FIFO of TX_FIFO_DEPTH entries
+   * - tx_clk
+     - tx_link_ctrl
+     - 1
+     - CGS, ILAS and data states of the output link, common read start,
+       tx_sync_n
+   * - tx_clk
+     - tx_ilas_gen
+     - 5
+     - ILAS content of one lane
+   * - tx_clk
+     - tx_align_insert
+     - 5
+     - /A/ and /F/ insertion
+   * - tx_clk
+     - enc_8b10b
+     - 5
+     - 8b/10b encoder
+   * - tx_clk
+     - tx_gearbox
+     - 5
+     - 10 to 8 bits
+   * - tx_clk
+     - tx_ddr_out
+     - 6
+     - DDR output register and mux, delay chain on the data lanes
+   * - spi_clk
+     - spi_slave
+     - 1
+     - SPI frames and the SPI half of the register handshake
+   * - every domain
+     - clock_mux, clock_gate, clock_inverter, delay_cell, sync_bit,
+       reset_sync, test_mux, pad_in, pad_out, pad_supply
+     -
+     - wrappers of the kit cells, the only places where kit cells are
+       instantiated
 
 Hierarchy
 ---------
@@ -65,21 +192,87 @@ objects by these names.
    * - u_tx_fwd
      - tx_ddr_out
      - tx_clk
-     - tx_clk_fwd, the same register, mux, delay chain and pad as the data
+     - tx_clk_fwd through the same register, mux and pad type as the data,
+       with constant inputs and without the delay chain
    * - u_spi
      - spi_slave
      - spi_clk
      - SPI frame logic and its half of the register handshake
 
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source port
+     - period in func
+     - in shift and capture
+   * - core_clk
+     - dev_clk
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz), the only clock
+   * - rxa_clk
+     - rxa_clk
+     - 20 ns
+     - replaced by dev_clk
+   * - rxb_clk
+     - rxb_clk
+     - 20 ns
+     - replaced by dev_clk
+   * - tx_clk
+     - tx_clk
+     - 20 ns
+     - replaced by dev_clk
+   * - tx_clk_fwd
+     - generated on the output port tx_clk_fwd from tx_clk
+     - 20 ns
+     - not created
+   * - spi_clk
+     - spi_sclk
+     - 100 ns
+     - replaced by dev_clk
+
+The receive, transmit and SPI clocks are asynchronous to core_clk and to each
+other. dev_clk and the three 50 MHz clocks come from one board reference, so
+their rates are equal and only their phases are unknown. The receive buffers
+and transmit FIFOs absorb phase, never a rate difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - all six, as above
+   * - shift
+     - 1
+     - 1
+     - core_clk at 40 ns on every flop
+   * - capture
+     - 1
+     - 0
+     - core_clk at 40 ns on every flop
+
+test_mode and scan_en are set by case analysis in each mode. In shift and
+capture, test_mode = 1 selects dev_clk in the clock mux of every other
+domain. Setup is timed at slow_1p08V_125C with maximum RC, and hold at that
+corner and at fast_1p32V_m40C with minimum RC, with 5% OCV early and late,
+0.25 ns setup uncertainty and 0.05 ns hold uncertainty on all clocks.
+
 Receive lane
 ------------
 
 rx_ddr_capture takes each nibble on both edges. Every data input first
-passes one delay_cell (about 0.8 ns at the slow corner) so that the
-falling-edge capture meets the 1.0 ns input hold. The falling-edge flops are
-on the inverted clock (clock_inverter) and lead their scan chain. The
-rising and falling nibbles are then retimed to the rising edge as one 8-bit
-word.
+passes one delay_cell so that the falling-edge capture meets the 1.0 ns
+input hold. The falling-edge flops are on the inverted clock
+(clock_inverter) and lead their scan chain. The rising and falling nibbles
+are then retimed to the rising edge as one 8-bit word.
 
 rx_gearbox packs the 8-bit words into 10-bit code groups, four code groups
 per five cycles, with a valid strobe. rx_comma_align searches all ten bit
@@ -89,17 +282,18 @@ octet, the control flag and a disparity and a not-in-table error, with its
 own running disparity.
 
 rx_cgs waits for four K28.5 in a row, then reports CGS done. The first
-following character that is not K28.5 starts the ILAS; it must be /R/. A
+following character that is not K28.5 starts the ILAS, and it must be /R/. A
 lane in its ILAS or data phase that sees four K28.5 in a row returns to
 waiting for an ILAS. In the data phase it restores /A/ and /F/ to the last
 octet of the previous frame, and it marks the first character of each of
 its own multiframes.
 
-rx_link_monitor counts the two kinds of error as the interface manual states.
+rx_link_monitor counts the two kinds of error as the interface manual
+states.
 
 rx_buffer_write packs two characters into one 32-bit word and writes it at
 the write pointer. The first word holds the first ILAS character. Each
-character takes 16 bits:
+character takes 16 bits.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +320,9 @@ pointer is 10 bits (a wrap bit over the 9-bit address), free-running from
 reset, and crosses to the core in Gray code. The address of the first ILAS
 word is held in a register and crosses qualified by the synchronized ILAS
 flag.
+
+A lane delivers 0.8 character per rxa_clk cycle (40 Mcharacters/s), so a word
+is written every 2.5 cycles on average.
 
 Core pipeline
 -------------
@@ -169,12 +366,81 @@ cycle, so all six ports start together.
 The first character after a release is written into its transmit FIFO six
 core_clk cycles after the release register rises. An assertion in the RTL
 checks this for every lane, and that all ports of a link start in the same
-cycle. ilas_check and the lane status read the C2 words beside the data path.
+cycle. ilas_check and the lane status read the C2 words beside the data path
+and add no stage.
 
 The crossbar map has an active and a shadow copy. The shadow is taken only at
 an LMFC boundary. The first crossbar stage selects, for each logical lane,
 one of the three lanes of its link. The second selects, for each transmit
-lane, a logical lane or none.
+lane, a logical lane or none. Release, remap and the new maps of a multiframe
+are decided together in C-1, and each stage takes the new map as the first
+slot of that multiframe passes it, so a slot is always routed by the maps of
+its own multiframe.
+
+The link protocol and this pipeline are model-checked. The rules that the
+models found or had to decide are part of this specification and are given,
+with their counterexamples, in Granite-XBAR protocol models, sections
+Findings and Decided rules.
+
+Release latency
+~~~~~~~~~~~~~~~
+
+The specification's limit is 7 core_clk cycles from the release register to
+the transmit FIFO write. The pipeline above takes 6, from C-1 to C5, and one
+cycle is held in reserve. The latency is counted from the release register
+and not from the port registers, because the release register is the first
+state that differs between a released and a waiting link.
+
+Each stage fits one 8.333 ns cycle at the slow corner. The figures below are
+estimates until placement, and the slack checks of sign-off measure them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - path
+     - time left for wire and logic
+   * - C-1 to C0
+     - release register at the centre to six port registers, up to 1.4 mm
+       away, buffered wire only
+     - about 7.4 ns
+   * - C0 to C1
+     - port register to B_MEN, B_REN and B_ADDR beside it, with B_CLK
+       0.79 ns early and a B_MEN setup of up to 0.46 ns
+     - about 6.5 ns
+   * - C1 to C2
+     - B_DOUT (6.56 ns after B_CLK, 5% OCV) to the capture flops, which are
+       clocked 0.79 ns after B_CLK
+     - about 1.6 ns
+   * - C2 to C3
+     - capture flops to the centre, up to 1.4 mm, and a 3 to 1 select per
+       logical lane
+     - about 7.4 ns
+   * - C3 to C4
+     - 4 to 1 select per transmit lane at the centre
+     - about 7.4 ns
+   * - C4 to C5
+     - centre to the east band, about 1 mm, and the FIFO entry's clock gate
+       enable
+     - about 7.4 ns
+
+The C1 to C2 stage is the tightest. Without the early B_CLK it would keep
+only about 0.8 ns.
+
+Logical lanes while a link resynchronizes
+-----------------------------------------
+
+While a converter link is not released, and during the four ILAS
+multiframes after its release, both of its logical lanes carry filler. The
+core writes the transmit FIFOs in each character slot as usual. A filler
+entry has octet 0x00, data valid 0 and the multiframe flag of the core's
+LMFC, so the output link keeps its multiframe alignment and loses no
+character. The other link's logical lanes are not affected.
+
+In the output link's data phase, tx_align_insert treats filler like any
+other octet. After the first 0x00, each octet repeats the last octet of the
+previous frame, so the lane sends /A/ at the end of every multiframe and /F/
+in every other frame until the link carries data again.
 
 Transmit FIFO entry
 -------------------
@@ -204,6 +470,75 @@ Pointers cross in Gray code through two flops each way. tx_link_ctrl starts
 the reads of all five FIFOs in the same tx_clk cycle, once every FIFO holds at
 least TX_FIFO_DEPTH / 2 entries, and it keeps one gearbox phase for all lanes
 (four reads in five cycles).
+
+Transmit FIFO depth
+~~~~~~~~~~~~~~~~~~~
+
+Both sides move one entry per 25 ns on average, but in different patterns.
+The core writes every third core_clk cycle, exactly 25 ns apart. The transmit
+side reads in four consecutive tx_clk cycles and pauses for one, so its reads
+come 20 ns apart in bursts. The clocks have a fixed but unknown phase, and
+neither side can wait.
+
+Each side judges the fill from its own pointer and the other side's pointer
+after two synchronizer flops. The read side's view therefore lags the writes
+by two tx_clk cycles, which can hide up to two writes, and the write side's
+view lags the reads by two core_clk cycles, which can hide up to two reads
+when a sample resolves late. A read needs a view of at least 1 entry and a
+write a view of at most TX_FIFO_DEPTH - 1.
+
+Reads start when the read side sees TX_FIFO_DEPTH / 2 entries, and the first
+read follows one tx_clk cycle later. The writes made meanwhile set the true
+fill, which then runs between TX_FIFO_DEPTH / 2 and TX_FIFO_DEPTH / 2 + 3 as
+the read bursts and the write slots beat against each other. It peaks at the
+end of the read pause, when no read is in flight, and dips at the end of a
+burst, when writes are in flight. The views before each access were counted
+cycle by cycle over 200 tx_clk phases in steps of 0.1 ns, each of the three
+write slots and five gearbox phases, and either outcome of a synchronizer
+sample taken within 0.1 ns of a pointer change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TX_FIFO_DEPTH
+     - start level
+     - read side's view before a read
+     - write side's view before a write
+     - result
+   * - 4
+     - 2
+     - 2 to 4
+     - up to 5
+     - runs full at some phases
+   * - 6
+     - 3
+     - 3 to 5
+     - up to 6
+     - runs full at some phases
+   * - 8
+     - 4
+     - 4 to 6
+     - 5 to 7
+     - never full or empty
+   * - 10
+     - 5
+     - 5 to 7
+     - 6 to 8
+     - never full or empty
+
+The write side's view thus reaches TX_FIFO_DEPTH / 2 + 3, and it must stay
+at or below TX_FIFO_DEPTH - 1, which gives TX_FIFO_DEPTH >= 8. At 8 the read
+side's view also stays inside the level window of 1 to TX_FIFO_DEPTH - 2 that
+tx_link_ctrl checks.
+
+Note that 8 entries leave no spare entry on the write side. The start must
+therefore be taken when the FIFO that gates it shows exactly
+TX_FIFO_DEPTH / 2. A start at TX_FIFO_DEPTH / 2 + 1, as when a FIFO is drained
+from above after a level error, reaches a write-side view of 8 for some
+phases and runs full.
+
+The workload run of the testbench repeats at several tx_clk phases against
+core_clk and checks that no character is lost or repeated.
 
 Crossings
 ---------
@@ -273,31 +608,97 @@ Crossings
      - reset
      - reset synchronizer, asynchronous assert
 
-Each domain's reset is synchronized into every domain that it shares a
-crossing with, and clears that domain's half of the crossing. A crossing
-stays closed until both sides are out of reset.
+Signal synchronizers are sync_bit wrappers, two flops reset to 0.
 
-The SPI crossing is the exception. Its request toggle, held address and
-data, the core's last-seen toggle and the acknowledge are reset by rst_n
-alone (through the core's reset synchronizer, before soft reset is added).
-spi_cs_n resets only the SPI bit counter and frame state. A frame end
+Resets
+------
+
+rst_n reaches each domain through its own reset synchronizer, asserted
+asynchronously and released on the domain's clock. The core, rxa, rxb and tx
+domains also have a soft reset bit in CONTROL. The SPI frame logic is reset
+while spi_cs_n is high.
+
+Each domain's reset is synchronized into every domain that it shares a
+crossing with, and clears that domain's half of the crossing (last-seen
+toggles, acknowledges, both Gray pointers and their synchronized copies). A
+crossing stays closed until both sides are out of reset. A domain in reset
+accepts no transfer at its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it clears
+     - what the other domains see
+   * - core soft reset
+     - LMFC alignment, release, read ports, crossbar pipeline, remap state,
+       IRQ_STATUS, LANE_FAIL and the core halves of every crossing but the
+       SPI one. Both SYNC~ outputs go low. The pulse also enters the rxa, rxb
+       and tx reset synchronizers, so those domains restart with the core.
+     - Both converter links resynchronize. The output link returns to CGS
+       and sends ILAS again.
+   * - rxa (rxb) soft reset
+     - the three lanes of link A (B) and the core's half of their crossings
+     - The core stops reading link A (B) and holds its SYNC~ low until the
+       lanes are out of reset, and its logical lanes carry filler. Link B (A)
+       and the output link lose no character.
+   * - tx soft reset
+     - transmit lanes, output link state and both halves of the transmit
+       FIFOs
+     - The core keeps reading both converter links and writing the FIFOs,
+       whose write side accepts nothing until the tx domain is out of
+       reset. The output link returns to CGS and sends ILAS again.
+   * - spi_cs_n high
+     - SPI bit counter and frame state
+     - None. A frame cut short performs no write.
+   * - rst_n
+     - everything, the registers included
+     - everything
+
+The SPI crossing is the exception to the pair rule. Its request toggle, held
+address and data, the core's last-seen toggle and the acknowledge are reset
+by rst_n alone (through the core's reset synchronizer, before soft reset is
+added). spi_cs_n resets only the SPI bit counter and frame state. A frame end
 therefore never changes the toggle, and a core soft reset neither replays nor
 loses a request.
 
 Soft resets are pulses of 16 core_clk cycles, started by reg_file one cycle
 after the CONTROL write has been acknowledged. The rxa, rxb and tx pulses
-enter their domains through their reset synchronizers.
+enter their domains through their reset synchronizers. Soft resets leave the
+other registers at their values.
 
 Test
 ----
 
 In shift and capture, test_mode = 1 selects dev_clk in the clock mux of
 every other domain, and the reset synchronizers pass rst_n straight through.
-Full scan uses four chains of equal length within 10%, ordered by domain,
-with a lockup latch (sg13g2_dllrq_1) where the clock changes. No chain ends on
-a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the
-clock_gate wrapper, with the test enable on scan_en. The SRAM BIST pins are
-tied off and A_DLY and B_DLY are tied to 1.
+Full scan uses four chains of equal length within 10%, ordered by domain. A
+lockup latch (sg13g2_dllrq_1) is placed where a chain passes from one
+domain's tree to another's, because the trees are balanced only within a
+domain. Flops on the inverted clock lead their chain, so that one shift clock
+moves each bit by one flop. No chain ends on a synchronizer's first
+stage. Clock gates are sg13g2_slgcp_1 behind the clock_gate wrapper, with the
+test enable on scan_en. The SRAM BIST pins are tied off and A_DLY and B_DLY
+are tied to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - scan output
+   * - 0
+     - rxa_data[0]
+     - tx_data[0]
+   * - 1
+     - rxa_data[4]
+     - tx_data[4]
+   * - 2
+     - rxb_data[0]
+     - tx_data[8]
+   * - 3
+     - rxb_data[4]
+     - tx_data[12]
 
 The RTL carries four scan output nets, each driven through a test mux
 (test_mode selects the scan output) into tx_data[0], [4], [8] and [12]. Until
@@ -306,5 +707,6 @@ scan is stitched their scan side is tied to 0.
 Parameters
 ----------
 
-TX_FIFO_DEPTH is the sizing parameter, 8 by default. It is set after the
-first synthesis, within 8 to 16 and as the Gray pointer code allows.
+TX_FIFO_DEPTH is the sizing parameter, 8 by default and at least 8 by the
+derivation above. The first synthesis sets it, within 8 to 16 and as the Gray
+pointer code allows.

@@ -1,0 +1,256 @@
+Granite-XBAR design review
+==========================
+
+The plan of Granite-XBAR was reviewed before design work by working concrete
+cases through it. Each row below is a fault shown with a failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusarg (test=NAME). Slack checks are those of
+sign-off, per mode and corner.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - spi_sclk runs only inside a frame, so a reset synchronizer on it holds
+       the SPI logic in reset through the first two edges after rst_n and the
+       first frame loses bits. A read answered through a two-flop toggle
+       arrives at edge 10, after bits 7 and 6 have left.
+     - high
+     - The SPI frame logic is reset asynchronously while spi_cs_n is high and
+       released as it falls. A read frame has a dummy byte between address and
+       data. There is no SPI soft reset bit.
+     - test=registers (first frame after rst_n), test=reset_spi_pin (after an
+       aborted frame), test=reset_core, test=reset_rx, test=reset_tx (after
+       each soft reset)
+   * - DR2
+     - A transmit lag built into the tx tree (2.5 ns at slow) shrinks to
+       1.2 ns at fast, and the pad's rise and fall difference at 10 pF and 5%
+       OCV leave 0.55 to 0.69 ns at the pins against 1.05 ns of hold. A deeper
+       tree breaks the 3.5 ns insertion limit.
+     - high
+     - tx_clk_fwd passes the same DDR register, mux and pad type as the data.
+       The lag comes from a matched delay chain between each data mux and its
+       pad, derived in Granite-XBAR clocking and sized by STA at the pins. See
+       also D1.
+     - slack setup and output_hold on tx_data in func at slow and fast, and the
+       clock report (tx insertion)
+   * - DR3
+     - Counted from the release register, release_ctrl (C-2), a repeater
+       register (C-1) and the port register (C0) to the FIFO write (C6) take
+       8 cycles, over the limit of 7.
+     - high
+     - The release register drives the six port registers directly, and
+       unpack merges into crossbar stage 1. Release to FIFO write takes 6
+       cycles, with one in reserve.
+     - the RTL's release-latency assertions (6 cycles for every lane, all
+       ports of a link in one cycle), test=workload
+   * - DR4
+     - The south SRAMs rotated by 90 degrees turn their Metal4 supply bars
+       parallel to the horizontal Metal5 straps. No strap crosses them and
+       three SRAMs are unpowered.
+     - high
+     - Every SRAM is placed in R0 or MX. Group B becomes a stack standing on
+       the south edge.
+     - the floorplan check in CI (macro orientation), the grid and lvs checks of
+       sign-off
+   * - DR5
+     - IOPadIn falls 0.68 to 0.86 ns after its pin at slow but rises in
+       0.13 ns. A rising data bit reaches a falling-edge capture flop at about
+       1.12 ns and the clock at 1.7 to 1.86 ns, a hold slack of about -0.6 ns
+       on 24 flops.
+     - medium
+     - One delay cell on every receive data input, ahead of both capture
+       flops, with hold budgeted at both corners from each pad's rise and fall
+       delays. See also D3.
+     - slack hold in func at slow and fast on the rxa_data and rxb_data paths
+   * - DR6
+     - A depth chosen by cell count alone could be 4. With two-flop Gray
+       crossings both ways and no stall, 4 and 6 entries run full or empty
+       for some board phases, 8 for none.
+     - medium
+     - The minimum depth of 8 is derived in the Granite-XBAR specification,
+       section Transmit FIFO depth. The depth is set within 8 to 16 as the
+       pointer code allows, and no logic is added to reach a size.
+     - test=workload_skew (several tx_clk phases, no lost or repeated
+       character), test=workload (lane_rate_ppm of at least 999,000)
+   * - DR7
+     - 27 east pads of 80 um fill a 2,800 um die exactly and leave no room for
+       the I/O fillers that the supply pads need beside them, so the ring
+       fails DRC.
+     - medium
+     - The die is 2,808 um, from the east pads and a 1 um filler on each side
+       of each supply pad, as derived in Granite-XBAR floorplan, section Die
+       and pad ring.
+     - the drc check of sign-off on the pad ring, and the floorplan script prints
+       the derivation
+   * - DR8
+     - A reset of one domain alone clears only its half of a crossing. An SPI
+       reset after three transfers turns the request toggle from 1 to 0, which
+       the core takes as a new write of 0 to register 0. A tx reset with write
+       pointer 13 and read pointer 9 makes a three-bit Gray change and reads 13
+       stale entries. A core soft reset written over SPI replays its own
+       write.
+     - high
+     - Every crossing is reset as a pair, and stays closed until both sides
+       are out of reset. Soft reset bits clear themselves and act only after
+       the SPI write that set them has been acknowledged.
+     - test=reset_core, test=reset_rx, test=reset_tx, test=reset_spi_pin
+       (no transfer that was not issued, no stale entry, an access in the
+       first cycle after the reset)
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The end of every SPI frame reset the register handshake, so a write
+       could be repeated or lost.
+     - high
+     - spi_cs_n resets only the bit counter and the frame state. The request
+       toggle, the held address and data and the core's half of the handshake
+       are reset by rst_n only.
+     - test=reset_spi_pin, test=registers, test=reset_core
+   * - R2
+     - Transmit lanes could start one character apart.
+     - high
+     - One tx_link_ctrl with one tx_sync_n synchronizer starts the reads of
+       all five FIFOs in the same tx_clk cycle, once every FIFO has reached its
+       start level.
+     - test=workload, test=tx_fault, test=reset_tx (ILAS in the same
+       character on every lane)
+   * - R3
+     - A periodic SYSREF near a core clock edge moved the LMFC by one cycle.
+     - medium
+     - The LMFC aligns on the first SYSREF after reset or arm. A later
+       difference of one cycle is ignored and a larger one is flagged.
+     - test=ilas_sysref
+   * - R4
+     - One release and one word phase for six lanes could not restart a single
+       link. With F = 1 and K = 17 a multiframe is 8.5 words, so a restarted
+       link's word phase differs from the running one.
+     - high
+     - The release register has one bit per link, and each read port has its
+       own word phase, restarted only by its own link's release.
+     - test=failover (K = 17 restart of one link while the other runs) and the
+       RTL's release-latency assertions
+   * - R5
+     - Two failing lanes of one link were both mapped to the same spare.
+     - high
+     - A spare serves one logical lane, the lowest failing one first. A spare
+       in use or failed keeps the map, resynchronizes the link and raises irq.
+     - test=failover, test=monitor
+   * - R6
+     - A single upset in a read address misaligned a lane without any sign.
+     - medium
+     - Multiframe flags are checked against the LMFC at every boundary, stored
+       characters carry parity, FIFO levels have a window and the maps carry
+       parity.
+     - the multiframe check runs in every released link (test=workload,
+       test=failover). No run injects an upset yet, so the detection itself
+       is unchecked
+
+Findings of the derivations
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The tx_clk pad falls 0.55 to 0.73 ns later than it rises, so the half
+       period from a falling to the next rising edge of tx_clk_fwd is that
+       much shorter. With the output pad's rise and fall difference and 5% OCV
+       on both whole paths, no delay chain meets both checks. Five delay cells
+       leave 0.77 ns of lag at fast against 1.05 ns, six leave 1.01 ns at fast
+       and 4.68 ns at slow against 4.52 ns (0.6 ns board edge), and six with a
+       shorter seventh (sg13g2_dlygate4sd1_1) reach 1.09 ns at fast but
+       4.92 ns at slow.
+     - high
+     - None settled. The shortfall is about 0.1 to 0.5 ns, depending on the
+       board's tx_clk edge. Restoring the duty cycle of tx_clk inside the
+       chip, a faster board edge or a lag element that varies less between
+       corners would close it, and each needs a review of its own. The target
+       stays as it is.
+     - slack setup and output_hold on tx_data in func at slow and fast
+   * - D2
+     - A start at TX_FIFO_DEPTH / 2 + 1, as after draining a FIFO from above
+       after a level error, lets the write side see 8 entries in an 8-entry
+       FIFO for some phases, so it runs full again.
+     - medium
+     - The read start is taken when the FIFO that gates it shows exactly
+       TX_FIFO_DEPTH / 2 (Granite-XBAR specification, Transmit FIFO depth).
+     - test=workload_skew. No run forces a level error, so the restart from
+       above is unchecked.
+   * - D3
+     - The receive delay cell gives 0.67 ns (rising) at slow at its real load,
+       not 0.8 ns. Hold at the falling-edge capture then holds only while the
+       clock branch from the pad to those flops stays within 1.0 ns at slow and
+       0.78 ns at fast, with board edges of 0.6 ns. At 1.0 ns edges the slow
+       budget falls to 0.8 ns.
+     - medium
+     - The capture flops sit on a shallow branch whose budget is given in
+       Granite-XBAR clocking, section Receive interface window.
+     - slack hold in func at slow and fast on the rxa_data and rxb_data
+       paths, and the clock report (rx insertion)
+   * - D4
+     - The SRAM's internal clock delay grows with the B_CLK slew, from
+       0.79 ns to 0.89 ns at 0.107 ns and 0.96 ns at 0.192 ns at slow, so a
+       slow B_CLK edge raises the address hold that the early tap must
+       cover.
+     - low
+     - The early tap is set from the least delay, and hold at the SRAM pins
+       is checked by STA at the actual slews.
+     - slack hold in func at slow and fast, and the clock report
+   * - D5
+     - The early SRAM tap scales like the tree (about 0.55 from slow to fast),
+       but the SRAM's internal delay scales from 0.79 to 0.29 ns, so the tap is
+       0.14 ns too early at fast.
+     - low
+     - The skew budget of Granite-XBAR clocking allocates 0.14 ns at fast.
+     - the clock report at both corners
+   * - D6
+     - The specification's hierarchy table gave u_tx_fwd the same delay chain
+       as the data, which would leave no lag between data and tx_clk_fwd.
+     - medium
+     - u_tx_fwd has the same register, mux and pad type as the data, without
+       the chain.
+     - slack output_hold on tx_data in func at slow and fast
+   * - D7
+     - The kit's fast SRAM view is characterized at -55 C, not at the
+       fast_1p32V_m40C corner of the other libraries.
+     - low
+     - None, because the kit has no other fast SRAM view. Hold at the SRAM
+       pins at fast is timed with this view.
+     - slack hold in func at fast
+   * - D8
+     - A tx_clk_fwd defined as a divided clock lets STA trace it through the
+       clock to output arc of the constant registers ahead of the mux, which
+       is no path of the clock, and the hold at the pins comes out about
+       0.8 ns worse than the circuit.
+     - medium
+     - tx_clk_fwd is traced through the mux select only (a combinational
+       generated clock), as Granite-XBAR clocking, section Transmit clock,
+       gives.
+     - slack output_hold on tx_data in func at slow and fast
