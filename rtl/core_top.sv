@@ -666,26 +666,22 @@ module core_top
 
   assign tx_enable = link_enable[2];
 
-`ifndef SYNTHESIS
-  logic [1:0] release_previous;
-  logic [1:0] release_rise;
+  // Checking waits for an edge in reset, because a random start state means nothing before reset has acted.
+  // The flag has no reset and no load in the netlist, so synthesis removes it.
+  /* verilator lint_off PROCASSINIT */ // the start value is for simulation only
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_previous <= '0;
-    end else begin
-      release_previous <= release_start;
-    end
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
   end
-
-  assign release_rise = release_start & ~release_previous;
 
   // every read port of a link starts one cycle after the release, together
   for (genvar l = 0; l < 2; l++) begin : g_release_check
-    assert property (@(posedge clk) disable iff (!link_rst_n[l])
-                     release_rise[l] |=> &sram_read_enable[3*l +: 3]);
+    assert property (@(posedge clk) disable iff (!link_rst_n[l] || !reset_seen)
+                     $rose(release_start[l]) |=> &sram_read_enable[3*l +: 3]);
 
-    assert property (@(posedge clk) disable iff (!link_rst_n[l])
+    assert property (@(posedge clk) disable iff (!link_rst_n[l] || !reset_seen)
                      |sram_read_enable[3*l +: 3] |-> &sram_read_enable[3*l +: 3]);
   end
 
@@ -693,17 +689,16 @@ module core_top
   // register rises: stage 1 holds it at +4, the FIFO inputs at +5, and the FIFO takes it at the sixth edge
   for (genvar k = 0; k < 4; k++) begin : g_latency_check
     localparam int LINK = k / 2;
-    assert property (@(posedge clk) disable iff (!link_rst_n[LINK])
-                     $past(release_rise[LINK], 4) && logical_select[3*k +: 3] != 3'd7
+    assert property (@(posedge clk) disable iff (!link_rst_n[LINK] || !reset_seen)
+                     $past(release_start[LINK], 4) && !$past(release_start[LINK], 5) && logical_select[3*k +: 3] != 3'd7
                      |-> logical_characters[STAGE_BITS*k + CHAR_ILAS] && logical_characters[STAGE_BITS*k + CHAR_MULTIFRAME]);
 
-    assert property (@(posedge clk) disable iff (!link_rst_n[LINK])
-                     $past(release_rise[LINK], 5) |-> fifo_write_enable && entry_multiframe);
+    assert property (@(posedge clk) disable iff (!link_rst_n[LINK] || !reset_seen)
+                     $past(release_start[LINK], 5) && !$past(release_start[LINK], 6) |-> fifo_write_enable && entry_multiframe);
   end
 
   // one FIFO write in every character slot
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    fifo_write_enable |-> !$past(fifo_write_enable) && !$past(fifo_write_enable, 2));
-`endif
 
 endmodule

@@ -8,8 +8,6 @@ package granite_pkg;
   localparam logic [7:0] K28_7 = 8'hFC;
 
   // lanes
-  localparam int RX_LANES = 6;
-  localparam int LOGICAL_LANES = 4;
   localparam int TX_LANES = 5;
 
   // receive buffer
@@ -19,7 +17,6 @@ package granite_pkg;
   // stored character fields
   localparam int CHAR_BITS = 16;
   localparam int CHAR_CONTROL = 8;
-  localparam int CHAR_ERROR = 9;
   localparam int CHAR_MULTIFRAME = 10;
   localparam int CHAR_ILAS = 11;
   localparam int CHAR_PARITY = 12;

@@ -1,7 +1,7 @@
 module granite_xbar
   import granite_pkg::*;
 #(
-  parameter int TX_FIFO_DEPTH = 8,
+  parameter int TX_FIFO_DEPTH = 15,
   parameter int TX_DELAY_CELLS = 5,
   parameter int TX_DRIVE_MA = 16
 ) (
@@ -55,7 +55,6 @@ module granite_xbar
   logic        tx_clk_fwd_core;
   logic        tx_sync_n_core;
   logic [19:0] tx_data_core;
-  logic [19:0] tx_lane_data;
 
   // north pads
 
@@ -1037,6 +1036,16 @@ module granite_xbar
 
   assign tx_data_phase = data_phase;
 
+  // scan ports, tied off until the chains are stitched
+  logic [3:0] scan_out;
+
+  /* verilator lint_off UNUSEDSIGNAL */ // read once the scan chains are stitched
+  logic [3:0] scan_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign scan_in = {rxb_data_core[4], rxb_data_core[0], rxa_data_core[4], rxa_data_core[0]};
+  assign scan_out = 4'b0000;
+
   // transmit lanes
 
   tx_lane #(
@@ -1055,7 +1064,9 @@ module granite_xbar
     .did(link_did),
     .encode_enable(encode_enable),
     .gearbox_phase(gearbox_phase),
-    .data_out(tx_lane_data[3:0])
+    .test_mode(test_mode_core),
+    .scan_out(scan_out[0]),
+    .data_out(tx_data_core[3:0])
   );
 
   tx_lane #(
@@ -1074,7 +1085,9 @@ module granite_xbar
     .did(link_did),
     .encode_enable(encode_enable),
     .gearbox_phase(gearbox_phase),
-    .data_out(tx_lane_data[7:4])
+    .test_mode(test_mode_core),
+    .scan_out(scan_out[1]),
+    .data_out(tx_data_core[7:4])
   );
 
   tx_lane #(
@@ -1093,7 +1106,9 @@ module granite_xbar
     .did(link_did),
     .encode_enable(encode_enable),
     .gearbox_phase(gearbox_phase),
-    .data_out(tx_lane_data[11:8])
+    .test_mode(test_mode_core),
+    .scan_out(scan_out[2]),
+    .data_out(tx_data_core[11:8])
   );
 
   tx_lane #(
@@ -1112,7 +1127,9 @@ module granite_xbar
     .did(link_did),
     .encode_enable(encode_enable),
     .gearbox_phase(gearbox_phase),
-    .data_out(tx_lane_data[15:12])
+    .test_mode(test_mode_core),
+    .scan_out(scan_out[3]),
+    .data_out(tx_data_core[15:12])
   );
 
   tx_lane #(
@@ -1131,7 +1148,9 @@ module granite_xbar
     .did(link_did),
     .encode_enable(encode_enable),
     .gearbox_phase(gearbox_phase),
-    .data_out(tx_lane_data[19:16])
+    .test_mode(test_mode_core),
+    .scan_out(1'b0),
+    .data_out(tx_data_core[19:16])
   );
 
   // forwarded clock, the data path with constant nibbles and no delay chain
@@ -1143,6 +1162,8 @@ module granite_xbar
     .rst_n(tx_rst_n),
     .rise(1'b1),
     .fall(1'b0),
+    .test_mode(test_mode_core),
+    .test_in(1'b0),
     .data_out(tx_clk_fwd_core)
   );
 
@@ -1161,60 +1182,5 @@ module granite_xbar
     .ack(spi_ack),
     .read_data(spi_read_data)
   );
-
-  // scan ports, tied off until the chains are stitched
-  logic [3:0] scan_out;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] scan_in;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign scan_in = {rxb_data_core[4], rxb_data_core[0], rxa_data_core[4], rxa_data_core[0]};
-  assign scan_out = 4'b0000;
-
-  test_mux u_scan_out_0 (
-    .func_in(tx_lane_data[0]),
-    .test_in(scan_out[0]),
-    .test_mode(test_mode_core),
-    .y(tx_data_core[0])
-  );
-
-  test_mux u_scan_out_1 (
-    .func_in(tx_lane_data[4]),
-    .test_in(scan_out[1]),
-    .test_mode(test_mode_core),
-    .y(tx_data_core[4])
-  );
-
-  test_mux u_scan_out_2 (
-    .func_in(tx_lane_data[8]),
-    .test_in(scan_out[2]),
-    .test_mode(test_mode_core),
-    .y(tx_data_core[8])
-  );
-
-  test_mux u_scan_out_3 (
-    .func_in(tx_lane_data[12]),
-    .test_in(scan_out[3]),
-    .test_mode(test_mode_core),
-    .y(tx_data_core[12])
-  );
-
-  assign tx_data_core[1] = tx_lane_data[1];
-  assign tx_data_core[2] = tx_lane_data[2];
-  assign tx_data_core[3] = tx_lane_data[3];
-  assign tx_data_core[5] = tx_lane_data[5];
-  assign tx_data_core[6] = tx_lane_data[6];
-  assign tx_data_core[7] = tx_lane_data[7];
-  assign tx_data_core[9] = tx_lane_data[9];
-  assign tx_data_core[10] = tx_lane_data[10];
-  assign tx_data_core[11] = tx_lane_data[11];
-  assign tx_data_core[13] = tx_lane_data[13];
-  assign tx_data_core[14] = tx_lane_data[14];
-  assign tx_data_core[15] = tx_lane_data[15];
-  assign tx_data_core[16] = tx_lane_data[16];
-  assign tx_data_core[17] = tx_lane_data[17];
-  assign tx_data_core[18] = tx_lane_data[18];
-  assign tx_data_core[19] = tx_lane_data[19];
 
 endmodule

@@ -5,6 +5,8 @@ module pad_out #(
   input  logic core
 );
 
+  /* verilator lint_off PINMISSING */ // supply pins are joined by the layout's global connections
+
   if (DRIVE_MA == 30) begin : g_30ma
     sg13g2_IOPadOut30mA u_cell (
       .pad(pad),
@@ -21,5 +23,7 @@ module pad_out #(
       .c2p(core)
     );
   end
+
+  /* verilator lint_on PINMISSING */
 
 endmodule

@@ -2,6 +2,8 @@ module pad_supply #(
   parameter string KIND = "vdd"
 ) ();
 
+  /* verilator lint_off PINMISSING */ // supply pins are joined by the layout's global connections
+
   if (KIND == "vss") begin : g_vss
     (* keep *)
     sg13g2_IOPadVss u_cell ();
@@ -15,5 +17,7 @@ module pad_supply #(
     (* keep *)
     sg13g2_IOPadVdd u_cell ();
   end
+
+  /* verilator lint_on PINMISSING */
 
 endmodule

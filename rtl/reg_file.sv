@@ -107,9 +107,10 @@ module reg_file
   end
 
   // configuration bank
+  // open in reset, since simulation applies a reset that was low from the start only at a clock edge
   clock_gate u_config_gate (
     .clk(clk),
-    .enable(write_access),
+    .enable(write_access || !hard_rst_n),
     .scan_en(scan_en),
     .gated_clk(config_clk)
   );

@@ -231,9 +231,10 @@ module remap_ctrl (
   assign tx_change = boundary && ((tx_shadow_new && (tx_fault != tx_fault_active)) || tx_parity_error);
 
   // maps load only at a boundary
+  // open in reset, since simulation applies a reset that was low from the start only at a clock edge
   clock_gate u_map_gate (
     .clk(clk),
-    .enable(boundary),
+    .enable(boundary || !rst_n),
     .scan_en(scan_en),
     .gated_clk(map_clk)
   );

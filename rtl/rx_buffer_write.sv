@@ -65,9 +65,10 @@ module rx_buffer_write
     end
   end
 
+  // open in reset, since simulation applies a reset that was low from the start only at a clock edge
   clock_gate u_start_gate (
     .clk(clk),
-    .enable(char_valid && char_first),
+    .enable((char_valid && char_first) || !rst_n),
     .scan_en(scan_en),
     .gated_clk(start_clk)
   );
@@ -89,7 +90,18 @@ module rx_buffer_write
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Checking waits for an edge in reset, because a random start state means nothing before reset has acted.
+  // The flag has no reset and no load in the netlist, so synthesis removes it.
+  /* verilator lint_off PROCASSINIT */ // the start value is for simulation only
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
+  // gray pointer moves one bit at a time
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    $onehot0(write_pointer_gray ^ $past(write_pointer_gray)));
 
 endmodule

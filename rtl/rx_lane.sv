@@ -2,7 +2,9 @@ module rx_lane
   import granite_pkg::*;
 (
   input  logic        clk,
+  /* verilator lint_off SYNCASYNCNET */ // the write pointer assertion samples the reset as data
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        scan_en,
   input  logic [3:0]  nibble,
   input  logic [4:0]  k_minus_1,

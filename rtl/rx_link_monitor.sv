@@ -73,9 +73,10 @@ module rx_link_monitor (
   end
 
   // last full window
+  // open in reset, since simulation applies a reset that was low from the start only at a clock edge
   clock_gate u_window_gate (
     .clk(clk),
-    .enable(window_end),
+    .enable(window_end || !rst_n),
     .scan_en(scan_en),
     .gated_clk(window_clk)
   );
@@ -98,9 +99,10 @@ module rx_link_monitor (
     .q(request_new)
   );
 
+  // open in reset, since simulation applies a reset that was low from the start only at a clock edge
   clock_gate u_hold_gate (
     .clk(clk),
-    .enable(request_new != request_seen),
+    .enable((request_new != request_seen) || !rst_n),
     .scan_en(scan_en),
     .gated_clk(hold_clk)
   );

@@ -86,6 +86,7 @@ module spi_slave (
     end
   end
 
-  assign miso = miso_shift[7];
+  // gated by cs_n as well, so the pin is low between frames even where the shift register has not been reset
+  assign miso = miso_shift[7] && !cs_n;
 
 endmodule

@@ -6,6 +6,8 @@ module tx_ddr_out #(
   input  logic             rst_n,
   input  logic [WIDTH-1:0] rise,
   input  logic [WIDTH-1:0] fall,
+  input  logic             test_mode,
+  input  logic [WIDTH-1:0] test_in,
   output logic [WIDTH-1:0] data_out
 );
 
@@ -56,7 +58,13 @@ module tx_ddr_out #(
       );
     end
 
-    assign data_out[i] = chain[DELAY_CELLS];
+    // Every bit ends in a test mux, the scan outputs as well as the rest, so that all pads see the same path.
+    test_mux u_test_mux (
+      .func_in(chain[DELAY_CELLS]),
+      .test_in(test_in[i]),
+      .test_mode(test_mode),
+      .y(data_out[i])
+    );
   end
 
 endmodule

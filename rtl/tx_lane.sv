@@ -16,6 +16,8 @@ module tx_lane
   input  logic [7:0]            did,
   input  logic                  encode_enable,
   input  logic [2:0]            gearbox_phase,
+  input  logic                  test_mode,
+  input  logic                  scan_out,
   output logic [3:0]            data_out
 );
 
@@ -120,6 +122,8 @@ module tx_lane
     .rst_n(rst_n),
     .rise(word[3:0]),
     .fall(word[7:4]),
+    .test_mode(test_mode),
+    .test_in({3'b000, scan_out}),
     .data_out(data_out)
   );
 
