@@ -23,8 +23,8 @@ minutes, or leaves no verdict.
        link
      - 3 lanes (2 and a spare), 2 logical lanes, 2 lane failures, 1 map
        write of any valid map
-     - 151,449
-     - 5 s
+     - 342,546
+     - 12 s
    * - output_link.m
      - CGS, ILAS, transmit restart, TX_FAULT and tx_sync_n of the output
        link
@@ -36,8 +36,8 @@ minutes, or leaves no verdict.
        remap, transmit map, restart flag, release per link
      - 2 links of 3 lanes, 4 logical lanes, 5 transmit lanes, 1 map write,
        1 lane failure, 1 TX_FAULT write
-     - 2,681,723
-     - 60 to 85 s
+     - 2,701,307
+     - 60 to 90 s
 
 Run times are with four verifier threads on a shared machine.
 
@@ -94,7 +94,8 @@ The second bound is an assumption on the converter. Without it the model
 releases a link on an ILAS that the converter abandoned (see Findings).
 
 Left out: the second converter link, which shares only the LMFC boundary with
-the first, because the two links together run far past five minutes.
+the first. With both links the check passed 18 million states without
+finishing in five minutes.
 LINK_ENABLE, domain resets and SYSREF realignment. The monitor counts, whose
 outcome is modelled as a failure event. ILAS contents and their check. The
 ILAS is two multiframes long instead of four, which changes no order.
@@ -187,15 +188,15 @@ Decided rules
 The interface manual leaves the following open. The models use these rules,
 and the RTL must keep them.
 
-* The spare of a link is its lane that is in neither logical lane and has
-  not failed, not a fixed lane. After a software map that uses A2, the free
-  lane serves as the spare.
+* The spare of a link is always its lane 2 (A2 or B2). If a software map
+  names it, no spare is free, even when another lane is unused.
 * When both logical lanes of a link lose their source at one boundary, the
   lower logical lane is moved. The other failure is acted on at the next
   boundary.
 * A software map that names a failed lane clears that lane's failed mark.
-* An SPI map write that reaches the shadow before the C-1 clock edge is taken
-  at that boundary. A later write waits for the next boundary.
+* An SPI map write that reaches the shadow no later than the clock edge at
+  which the boundary decision is registered is taken at that boundary. A
+  later write waits for the next boundary.
 * SYNC~ rises only when every lane of the active map reports CGS done and is
   waiting for its ILAS. A lane still reported in its ILAS or data phase does
   not count.
