@@ -1,0 +1,113 @@
+proc read_constraints {sdc_file} {
+  utl::teeStringBegin
+  read_sdc $sdc_file
+  set log [utl::teeStringEnd]
+  set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA-.*$} $log]
+  if {[llength $faults] > 0} {
+    error "[llength $faults] constraints of $sdc_file did not apply:\n[join $faults \n]"
+  }
+}
+
+# An output port that sources a generated clock (tx_clk_fwd) carries a
+# clock, not data, so it is no endpoint that needs a delay.
+proc check_endpoints {} {
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set log [utl::teeStringEnd]
+  set endpoints {}
+  set listing 0
+  foreach line [split $log \n] {
+    if {[regexp {unconstrained endpoint} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+      if {$name ni $clock_sources} {
+        lappend endpoints $name
+      }
+    } else {
+      set listing 0
+    }
+  }
+  if {[llength $endpoints] > 0} {
+    error "[llength $endpoints] unconstrained endpoints: [join [lrange $endpoints 0 19] {, }]"
+  }
+  if {[regexp -line {(unclocked|loop|generated clock)} $log]} {
+    error "timing setup faults:\n$log"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set faults {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$inst getOrient] ni $::sram_orientations} {
+      lappend faults "$name is in [$inst getOrient], not one of $::sram_orientations"
+    }
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst || [$other getName] < $name} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $macros] == 0} {
+    lappend faults "the design has no macro"
+  }
+  if {[llength $faults] > 0} {
+    error "illegal macros:\n[join $faults \n]"
+  }
+  puts "macros: [llength $macros] placed legally"
+}
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set faults {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq ""} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      } elseif {[$net getSigType] ne $type} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName] ([$net getSigType])"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    set shown [lrange $faults 0 19]
+    error "[llength $faults] unconnected supply pins:\n[join $shown \n]"
+  }
+  puts "supplies: every supply pin is on a supply net"
+}
