@@ -1,4 +1,6 @@
 include tools/tools.mk
+-include $(sort $(wildcard mk/*.mk))
+.DEFAULT_GOAL := all
 
 FLOW_DIR := build/flow
 REPORT_DIR := $(FLOW_DIR)/reports
