@@ -700,13 +700,20 @@ are tied to 1.
      - rxb_data[4]
      - tx_data[12]
 
-The RTL carries four scan output nets, each driven through a test mux
-(test_mode selects the scan output) into tx_data[0], [4], [8] and [12]. Until
-scan is stitched their scan side is tied to 0.
+Every tx_data bit and tx_clk_fwd pass the DDR mux, the delay chain and one
+test mux before the pad, so the scan outputs add no cell to four of the bits.
+On tx_data[0], [4], [8] and [12] the test mux selects a scan output when
+test_mode is 1. On the other bits and on tx_clk_fwd its test input is 0.
+Until scan is stitched the scan outputs are tied to 0.
 
 Parameters
 ----------
 
-TX_FIFO_DEPTH is the sizing parameter, 8 by default and at least 8 by the
-derivation above. The first synthesis sets it, within 8 to 16 and as the Gray
-pointer code allows.
+TX_FIFO_DEPTH is the sizing parameter, at least 8 by the derivation above.
+The Gray pointers step through a window of the code centred in its range, so
+every depth from 8 to 16 keeps one-bit steps. The first synthesis counted
+18,921 logic cells (buffers and ties aside) at depth 8 and 20,257 at depth 15,
+the most of any depth from 8 to 16 (run record Trial synthesis and transmit
+FIFO depth). The depth is therefore 15. The design stays about 11,700 cells
+below the estimate of 32,000, because the receive buffers are SRAMs and each
+datapath carries one character. No logic is added to reach the estimate.
