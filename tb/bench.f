@@ -1,0 +1,6 @@
+model/jesd_code_pkg.sv
+model/jesd_link_pkg.sv
+tb/bench_pkg.sv
+tb/converter_link.sv
+tb/payload_receiver.sv
+tb/granite_xbar_tb.sv

@@ -1,0 +1,241 @@
+package bench_pkg;
+
+  import jesd_code_pkg::*;
+  import jesd_link_pkg::*;
+
+  int error_count = 0;
+  bit checking = 0;
+
+  // failures are counted and printed here and raised once with $error at the end of the run,
+  // because a simulator may stop at the first $error
+  function automatic void fail(input string text);
+    error_count++;
+    $display("ERROR %0t: %s", $time, text);
+  endfunction
+
+  bit verbose = 0;
+
+  function automatic void note(input string text);
+    if (verbose) $display("note %0t: %s", $time, text);
+  endfunction
+
+  function automatic int mix(input int a, input int b, input int c);
+    int unsigned x = a * 32'h9E3779B1 ^ b * 32'h85EBCA77 ^ c * 32'hC2B2AE3D ^ 32'h27D4EB2F;
+    x ^= x >> 15;
+    x *= 32'h2C1B3C6D;
+    x ^= x >> 12;
+    x *= 32'h297A2D39;
+    x ^= x >> 15;
+    return int'(x & 32'h7FFFFFFF);
+  endfunction
+
+  // converter controls
+  int conv_frames [2] = '{32, 32};
+  bit conv_enable [2] = '{1, 1};
+  int conv_did [2][3] = '{'{10, 10, 10}, '{11, 11, 11}};
+  bit conv_bad_checksum [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+  int inject_disparity [6] = '{0, 0, 0, 0, 0, 0};
+  int inject_nit [6] = '{0, 0, 0, 0, 0, 0};
+  bit slip [6] = '{0, 0, 0, 0, 0, 0};
+  int link_state [2] = '{0, 0};
+  int link_epoch [2] = '{0, 0};
+  longint link_characters [2] = '{0, 0};
+
+  // characters sent in the data phase, per receive lane
+  typedef struct {
+    int epoch;
+    int index;
+    byte unsigned octet;
+    bit wild;
+    int frames;
+  } sent_t;
+
+  // kept in a ring per lane, searched by absolute position
+  localparam int SENT_DEPTH = 32768;
+  sent_t sent_store [6][SENT_DEPTH];
+  int sent_count [6] = '{0, 0, 0, 0, 0, 0};
+
+  function automatic void sent_push(input int lane, input sent_t entry);
+    sent_store[lane][sent_count[lane] % SENT_DEPTH] = entry;
+    sent_count[lane]++;
+  endfunction
+
+  function automatic sent_t sent_at(input int lane, input int position);
+    return sent_store[lane][position % SENT_DEPTH];
+  endfunction
+
+  // events that allow a gap in a logical lane
+  int link_events [2] = '{0, 0};
+  int restart_events = 0;
+
+  // model state that the scoreboard follows
+  int model_map [2] = '{4, 4};
+  int model_tx_fault = 0;
+  int model_tx_did = 12;
+  int model_frames = 32;
+
+  // receiver controls and observations
+  bit allow_disruption = 1;
+  int force_sync_low = 0;
+  bit output_in_ilas = 0;
+
+  // scoreboard of the four logical lanes
+  int sb_run [4] = '{0, 0, 0, 0};
+  int sb_source [4] = '{-1, -1, -1, -1};
+  int sb_pointer [4] = '{0, 0, 0, 0};
+  int sb_epoch [4] = '{-1, -1, -1, -1};
+  int sb_link_seen [4] = '{0, 0, 0, 0};
+  int sb_restart_seen [4] = '{0, 0, 0, 0};
+  longint sb_good [4] = '{0, 0, 0, 0};
+  int sb_resumes [4] = '{0, 0, 0, 0};
+  bit sb_reported [4] = '{0, 0, 0, 0};
+  byte unsigned sb_buffer [4][$];
+  int sb_buffer_position [4];
+
+  function automatic int logical_source(input int logical);
+    int link = logical / 2;
+    return link * 3 + map_source(model_map[link], logical % 2);
+  endfunction
+
+  bit output_in_data = 0;
+
+  function automatic void sb_restart();
+    if (output_in_data) restart_events++;
+    output_in_data = 0;
+    note("output link leaves the data phase");
+    for (int l = 0; l < 4; l++) begin
+      sb_run[l] = 0;
+      sb_buffer[l].delete();
+    end
+  endfunction
+
+  function automatic bit entry_matches(input int source, input int start, input int logical);
+    int frames;
+    if (start + 4 > sent_count[source]) return 0;
+    frames = sent_at(source, start).frames;
+    if (sent_at(source, start).index % frames != sb_buffer_position[logical]) return 0;
+    for (int i = 0; i < 4; i++) begin
+      sent_t entry = sent_at(source, start + i);
+      if (entry.epoch != sent_at(source, start).epoch) return 0;
+      if (!entry.wild && entry.octet != sb_buffer[logical][i]) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void sb_resolve(input int logical);
+    int source = logical_source(logical);
+    int link = logical / 2;
+    bit resynced = link_events[link] != sb_link_seen[logical] || source != sb_source[logical];
+    bit restarted = restart_events != sb_restart_seen[logical];
+    int first = (source == sb_source[logical]) ? sb_pointer[logical] : 0;
+    int found = -1;
+    if (first < sent_count[source] - SENT_DEPTH + 8) first = sent_count[source] - SENT_DEPTH + 8;
+    if (first < 0) first = 0;
+
+    for (int start = first; start + 4 <= sent_count[source]; start++) begin
+      if (resynced && sent_at(source, start).epoch <= sb_epoch[logical]) continue;
+      if (entry_matches(source, start, logical)) begin
+        found = start;
+        break;
+      end
+    end
+
+    if (found < 0) begin
+      if (!sb_reported[logical] && !allow_disruption)
+        fail($sformatf("logical lane %0d: characters %h %h %h %h at position %0d match nothing from lane %0d",
+                       logical, sb_buffer[logical][0], sb_buffer[logical][1], sb_buffer[logical][2],
+                       sb_buffer[logical][3], sb_buffer_position[logical], source));
+      if (verbose && !sb_reported[logical]) begin
+        string text = "";
+        int shown = 0;
+        for (int i = first; i < sent_count[source] && shown < 12; i++) begin
+          if (resynced && sent_at(source, i).epoch <= sb_epoch[logical]) continue;
+          text = {text, $sformatf(" %h", sent_at(source, i).octet)};
+          shown++;
+        end
+        note($sformatf("logical lane %0d: lane %0d sent%s", logical, source, text));
+      end
+      sb_reported[logical] = 1;
+      void'(sb_buffer[logical].pop_front());
+      sb_buffer_position[logical] = (sb_buffer_position[logical] + 1) % model_frames;
+      return;
+    end
+
+    if (resynced && !restarted && sent_at(source, found).index != 0)
+      fail($sformatf("logical lane %0d: data resumed at character %0d of epoch %0d, not at its first",
+                     logical, sent_at(source, found).index, sent_at(source, found).epoch));
+    if (!resynced && !restarted && found != sb_pointer[logical])
+      fail($sformatf("logical lane %0d: %0d characters lost with no restart", logical,
+                     found - sb_pointer[logical]));
+
+    note($sformatf("logical lane %0d resumes from lane %0d epoch %0d index %0d", logical, source,
+                   sent_at(source, found).epoch, sent_at(source, found).index));
+    sb_run[logical] = 1;
+    sb_source[logical] = source;
+    sb_pointer[logical] = found + 4;
+    sb_epoch[logical] = sent_at(source, found).epoch;
+    sb_link_seen[logical] = link_events[link];
+    sb_restart_seen[logical] = restart_events;
+    sb_good[logical] += 4;
+    sb_resumes[logical]++;
+    sb_reported[logical] = 0;
+    sb_buffer[logical].delete();
+  endfunction
+
+  // one restored data character of a logical lane from the payload receiver
+  function automatic void sb_character(input int logical, input byte unsigned octet, input int position);
+    int source;
+    sent_t entry;
+    if (logical < 0 || logical > 3) begin
+      fail($sformatf("received data on logical lane %0d", logical));
+      return;
+    end
+
+    if (sb_run[logical]) begin
+      source = sb_source[logical];
+      if (sb_pointer[logical] >= sent_count[source] && octet == 8'h00) begin
+        sb_run[logical] = 0;
+        sb_buffer[logical].delete();
+        return;
+      end
+      if (sb_pointer[logical] >= sent_count[source]) begin
+        fail($sformatf("logical lane %0d: character %h arrived before it was sent", logical, octet));
+        sb_run[logical] = 0;
+        return;
+      end
+      entry = sent_at(source, sb_pointer[logical]);
+      if (!entry.wild && octet == 8'h00) begin
+        if (link_events[logical / 2] == sb_link_seen[logical] && restart_events == sb_restart_seen[logical])
+          fail($sformatf("logical lane %0d: filler in the data stream with no resynchronization", logical));
+        sb_run[logical] = 0;
+        sb_buffer[logical].delete();
+        return;
+      end
+      if (entry.epoch != sb_epoch[logical] || (!entry.wild && entry.octet != octet)
+          || entry.index % entry.frames != position) begin
+        if (!allow_disruption)
+          fail($sformatf("logical lane %0d: got %h at position %0d, expected %h at %0d (lane %0d epoch %0d index %0d)",
+                         logical, octet, position, entry.octet, entry.index % entry.frames, source,
+                         entry.epoch, entry.index));
+        // after a mismatch the lane may resume anywhere in its stream, so one error is reported once
+        sb_run[logical] = 0;
+        sb_buffer[logical].delete();
+        sb_link_seen[logical] = link_events[logical / 2];
+        sb_restart_seen[logical] = restart_events - 1;
+        return;
+      end
+      sb_pointer[logical]++;
+      sb_good[logical]++;
+      return;
+    end
+
+    if (octet == 8'h00) begin
+      sb_buffer[logical].delete();
+      return;
+    end
+    if (sb_buffer[logical].size() == 0) sb_buffer_position[logical] = position;
+    sb_buffer[logical].push_back(octet);
+    if (sb_buffer[logical].size() == 4) sb_resolve(logical);
+  endfunction
+
+endpackage

@@ -1,0 +1,163 @@
+module converter_link #(
+  parameter int LINK = 0
+) (
+  input  logic        clk,
+  input  logic        sync_n,
+  output logic [11:0] data
+);
+
+  import jesd_code_pkg::*;
+  import jesd_link_pkg::*;
+  import bench_pkg::*;
+
+  logic [63:0] bits [3];
+  int    count [3] = '{0, 0, 0};
+  logic  disparity [3] = '{1'b0, 1'b0, 1'b0};
+  int    previous [3] = '{-1, -1, -1};
+  bit    injecting [3] = '{0, 0, 0};
+  int    frame_count = 0;
+  int    data_index = 0;
+  int    ilas_index = 0;
+  int    frames = 32;
+  byte unsigned octets [3][14];
+
+  initial begin
+    data = 12'h000;
+    for (int lane = 0; lane < 3; lane++) begin
+      bits[lane] = '1;
+      count[lane] = 3 * lane + 2 * LINK;
+    end
+  end
+
+  function automatic void send(input int lane, input logic [9:0] code);
+    for (int i = 0; i < 10; i++) bits[lane][count[lane] + i] = code[9 - i];
+    count[lane] += 10;
+  endfunction
+
+  function automatic void send_character(input int lane, input bit control, input byte unsigned octet);
+    coded_t coded = encode(octet, control, disparity[lane]);
+    disparity[lane] = coded.rd;
+    send(lane, coded.code);
+  endfunction
+
+  function automatic void start_ilas();
+    link_config_t config_value;
+    frames = conv_frames[LINK];
+    for (int lane = 0; lane < 3; lane++) begin
+      config_value = converter_link_config(conv_did[LINK][lane], lane, frames);
+      config_octets(config_value, octets[lane]);
+      if (conv_bad_checksum[LINK][lane]) octets[lane][13] = octets[lane][13] + 8'd1;
+    end
+    ilas_index = 0;
+    link_state[LINK] = 1;
+    link_epoch[LINK]++;
+    note($sformatf("link %s ILAS starts, epoch %0d", LINK == 0 ? "A" : "B", link_epoch[LINK]));
+  endfunction
+
+  // data octets are never zero and repeat now and then, so that /F/ and /A/ are sent
+  function automatic byte unsigned data_octet(input int lane, input int index);
+    int hash = mix(LINK * 3 + lane, link_epoch[LINK], index);
+    int value = 1 + hash % 255;
+    bit repeated = index > 0 && previous[lane] >= 0
+                   && ((hash >> 8) % 8 == 0 || (index % frames == frames - 1 && (index / frames) % 2 == 0));
+    return repeated ? byte'(previous[lane]) : byte'(value);
+  endfunction
+
+  function automatic void step();
+    bit low = sync_n !== 1'b1;
+    int global_lane;
+    character_t ch;
+    sent_t entry;
+
+    if (!conv_enable[LINK]) begin
+      for (int lane = 0; lane < 3; lane++) send(lane, 10'b0000000000);
+      link_state[LINK] = 0;
+      frame_count = (frame_count + 1) % conv_frames[LINK];
+      link_characters[LINK]++;
+      return;
+    end
+
+    if (low && link_state[LINK] != 0) begin
+      link_state[LINK] = 0;
+      for (int lane = 0; lane < 3; lane++) begin
+        inject_disparity[LINK * 3 + lane] = 0;
+        inject_nit[LINK * 3 + lane] = 0;
+      end
+    end
+    if (link_state[LINK] == 0 && !low && frame_count % conv_frames[LINK] == 0) start_ilas();
+
+    case (link_state[LINK])
+      0: begin
+        for (int lane = 0; lane < 3; lane++) send_character(lane, 1, K28_5);
+      end
+      1: begin
+        for (int lane = 0; lane < 3; lane++) begin
+          ch = ilas_character(octets[lane], frames, ilas_index / frames, ilas_index % frames);
+          send_character(lane, ch.control, ch.octet);
+        end
+        ilas_index++;
+        if (ilas_index == 4 * frames) begin
+          link_state[LINK] = 2;
+          data_index = 0;
+          for (int lane = 0; lane < 3; lane++) previous[lane] = -1;
+        end
+      end
+      default: begin
+        for (int lane = 0; lane < 3; lane++) begin
+          global_lane = LINK * 3 + lane;
+          entry.epoch = link_epoch[LINK];
+          entry.index = data_index;
+          entry.frames = frames;
+          entry.wild = 0;
+          entry.octet = data_octet(lane, data_index);
+          if ((inject_disparity[global_lane] > 0 || inject_nit[global_lane] > 0) && data_index > 0
+              && !injecting[lane])
+            note($sformatf("errors injected on lane %0d from index %0d of epoch %0d", global_lane, data_index,
+                           link_epoch[LINK]));
+          injecting[lane] = inject_disparity[global_lane] > 0 || inject_nit[global_lane] > 0;
+
+          // D0.1 in its other form is a disparity error and 1111000010 (0000111101 at rd+) is not in
+          // the table, and neither moves the running disparity, so each counts exactly once
+          if (inject_disparity[global_lane] > 0 && data_index > 0) begin
+            inject_disparity[global_lane]--;
+            send(lane, encode(8'h20, 0, !disparity[lane]).code);
+            entry.wild = 1;
+            previous[lane] = -1;
+          end else if (inject_nit[global_lane] > 0 && data_index > 0) begin
+            inject_nit[global_lane]--;
+            send(lane, disparity[lane] ? 10'b0000111101 : 10'b1111000010);
+            entry.wild = 1;
+            previous[lane] = -1;
+          end else begin
+            ch = align_insert(entry.octet, previous[lane], data_index % frames, frames);
+            send_character(lane, ch.control, ch.octet);
+            if (slip[global_lane]) begin
+              slip[global_lane] = 0;
+              note($sformatf("lane %0d slips by one character at index %0d", global_lane, data_index));
+              send_character(lane, ch.control, ch.octet);
+            end
+            previous[lane] = entry.octet;
+          end
+          sent_push(global_lane, entry);
+        end
+        data_index++;
+      end
+    endcase
+    frame_count = (frame_count + 1) % conv_frames[LINK];
+    link_characters[LINK]++;
+  endfunction
+
+  // a nibble leaves 2.5 ns after each edge, inside the input delay window of the next edge
+  always @(posedge clk or negedge clk) begin
+    logic [11:0] nibbles;
+    #2.5;
+    while (count[0] < 4 || count[1] < 4 || count[2] < 4) step();
+    for (int lane = 0; lane < 3; lane++) begin
+      nibbles[4 * lane +: 4] = bits[lane][3:0];
+      bits[lane] = bits[lane] >> 4;
+      count[lane] -= 4;
+    end
+    data = nibbles;
+  end
+
+endmodule

@@ -1,0 +1,1104 @@
+module granite_xbar_tb;
+
+  import jesd_code_pkg::*;
+  import jesd_link_pkg::*;
+  import bench_pkg::*;
+
+  localparam int ID = 8'h00;
+  localparam int VERSION = 8'h01;
+  localparam int CONTROL = 8'h02;
+  localparam int LINK_ENABLE = 8'h03;
+  localparam int K_CONFIG = 8'h04;
+  localparam int THRESHOLD = 8'h05;
+  localparam int WINDOW = 8'h06;
+  localparam int DID_A = 8'h07;
+  localparam int DID_B = 8'h08;
+  localparam int TX_DID = 8'h09;
+  localparam int MAP_A = 8'h0A;
+  localparam int MAP_B = 8'h0B;
+  localparam int TX_FAULT = 8'h0C;
+  localparam int STATUS = 8'h0D;
+  localparam int LANE_FAIL = 8'h0E;
+  localparam int IRQ_STATUS = 8'h0F;
+  localparam int IRQ_ENABLE = 8'h10;
+  localparam int ACTIVE_MAP_A = 8'h11;
+  localparam int ACTIVE_MAP_B = 8'h12;
+  localparam int ACTIVE_TX_MAP = 8'h13;
+  localparam int COUNT_SELECT = 8'h14;
+  localparam int DISP_COUNT = 8'h15;
+  localparam int NIT_COUNT = 8'h16;
+  localparam int ILAS_STATUS = 8'h17;
+
+  logic        dev_clk = 1'b0;
+  logic        sysref = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b0;
+  logic        spi_mosi = 1'b0;
+  wire         spi_miso;
+  wire         irq;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        rxa_clk = 1'b0;
+  wire         rxa_sync_n;
+  wire  [11:0] rxa_data;
+  logic        rxb_clk = 1'b0;
+  wire         rxb_sync_n;
+  wire  [11:0] rxb_data;
+  logic        tx_clk = 1'b0;
+  wire         tx_clk_fwd;
+  wire         tx_sync_n;
+  wire  [19:0] tx_data;
+
+  granite_xbar dut (
+    .dev_clk    (dev_clk),
+    .sysref     (sysref),
+    .rst_n      (rst_n),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .irq        (irq),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .rxa_clk    (rxa_clk),
+    .rxa_sync_n (rxa_sync_n),
+    .rxa_data   (rxa_data),
+    .rxb_clk    (rxb_clk),
+    .rxb_sync_n (rxb_sync_n),
+    .rxb_data   (rxb_data),
+    .tx_clk     (tx_clk),
+    .tx_clk_fwd (tx_clk_fwd),
+    .tx_sync_n  (tx_sync_n),
+    .tx_data    (tx_data)
+  );
+
+  // converters and payload receiver
+  logic receiver_enable = 1'b0;
+
+  converter_link #(.LINK(0)) u_converter_a (.clk(rxa_clk), .sync_n(rxa_sync_n), .data(rxa_data));
+  converter_link #(.LINK(1)) u_converter_b (.clk(rxb_clk), .sync_n(rxb_sync_n), .data(rxb_data));
+  payload_receiver u_receiver (.clk(tx_clk_fwd), .data(tx_data), .enable(receiver_enable), .sync_n(tx_sync_n));
+
+  // clocks
+  real period_ns = 8.333;
+  real dev_high_ns = 4.167;
+  real dev_low_ns = 4.166;
+  real stretch_ns [3] = '{0.0, 0.0, 0.0};
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    dev_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    dev_low_ns = period_ns - dev_high_ns;
+    forever begin
+      #(dev_low_ns);
+      dev_clk = 1'b1;
+      cycle++;
+      #(dev_high_ns);
+      dev_clk = 1'b0;
+    end
+  end
+
+  always begin
+    #10.0 rxa_clk = 1'b1;
+    #10.0 rxa_clk = 1'b0;
+    if (stretch_ns[0] > 0.0) begin
+      #(stretch_ns[0]);
+      stretch_ns[0] = 0.0;
+    end
+  end
+
+  always begin
+    #3.7 rxb_clk = 1'b1;
+    #10.0 rxb_clk = 1'b0;
+    #6.3;
+    if (stretch_ns[1] > 0.0) begin
+      #(stretch_ns[1]);
+      stretch_ns[1] = 0.0;
+    end
+  end
+
+  always begin
+    #7.9 tx_clk = 1'b1;
+    #10.0 tx_clk = 1'b0;
+    #2.1;
+    if (stretch_ns[2] > 0.0) begin
+      #(stretch_ns[2]);
+      stretch_ns[2] = 0.0;
+    end
+  end
+
+  // SYSREF, periodic over four multiframes, changed on the falling edge of dev_clk
+  bit     sysref_enable = 1'b1;
+  longint sysref_base = 40;
+  int     sysref_shift = 0;
+
+  always @(negedge dev_clk) begin
+    longint period;
+    longint phase;
+    period = 12 * model_frames;
+    phase = (cycle - sysref_base - sysref_shift) % period;
+    if (phase < 0) phase += period;
+    sysref <= sysref_enable && phase < 8;
+  end
+
+  // SYNC~ of the converter links, whose rises must keep one LMFC phase
+  longint lmfc_reference = -1;
+  longint sync_rise_cycle [2] = '{-1, -1};
+
+  function automatic void sync_rise(input int link);
+    longint lmfc = 3 * model_frames;
+    longint phase;
+    sync_rise_cycle[link] = cycle;
+    note($sformatf("%s rises", link == 0 ? "rxa_sync_n" : "rxb_sync_n"));
+    if (!checking) return;
+    phase = (cycle - sysref_base) % lmfc;
+    if (phase < 0) phase += lmfc;
+    if (lmfc_reference < 0) lmfc_reference = phase;
+    else if (phase != lmfc_reference)
+      fail($sformatf("SYNC~ of link %s rose %0d cycles into the LMFC, earlier rises were at %0d",
+                     link == 0 ? "A" : "B", phase, lmfc_reference));
+  endfunction
+
+  always @(negedge rxa_sync_n) if (checking) begin
+    link_events[0]++;
+    note("rxa_sync_n falls");
+  end
+  always @(negedge rxb_sync_n) if (checking) begin
+    link_events[1]++;
+    note("rxb_sync_n falls");
+  end
+  always @(posedge rxa_sync_n) sync_rise(0);
+  always @(posedge rxb_sync_n) sync_rise(1);
+
+  // SPI master, mode 0, 10 MHz
+  task automatic spi_frame(input logic [7:0] first, input logic [7:0] second, input bit read,
+                           output logic [7:0] value, input int stop_after = 99, input realtime last_edge = 0.0);
+    int count = read ? 24 : 16;
+    value = 8'h00;
+    if (checking && spi_miso !== 1'b0) fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < count && i < stop_after; i++) begin
+      spi_mosi = i < 8 ? first[7 - i] : (i < 16 ? second[15 - i] : 1'b0);
+      #50.0;
+      if (i == 15 && last_edge > $realtime) #(last_edge - $realtime);
+      spi_sclk = 1'b1;
+      if (i >= 16) value[23 - i] = spi_miso;
+      #50.0;
+      spi_sclk = 1'b0;
+    end
+    #50.0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #250.0;
+  endtask
+
+  task automatic spi_write(input int address, input int data, input realtime last_edge = 0.0);
+    logic [7:0] unused;
+    spi_frame({1'b0, 7'(address)}, 8'(data), 0, unused, 99, last_edge);
+    note($sformatf("SPI write %02h = %02h", address, data));
+  endtask
+
+  task automatic spi_read(input int address, output logic [7:0] value);
+    spi_frame({1'b1, 7'(address)}, 8'h00, 1, value);
+  endtask
+
+  task automatic check_register(input int address, input int expected, input int mask = 8'hFF);
+    logic [7:0] value;
+    spi_read(address, value);
+    if ((^value === 1'bx) || ((value ^ 8'(expected)) & 8'(mask)) != 0)
+      fail($sformatf("register %02h reads %02h, expected %02h under mask %02h", address, value, expected, mask));
+  endtask
+
+  task automatic read_register(input int address, output int value);
+    logic [7:0] raw;
+    spi_read(address, raw);
+    value = (^raw === 1'bx) ? -1 : int'(raw);
+  endtask
+
+  // waits
+  task automatic wait_us(input real time_us);
+    #(time_us * 1000.0);
+  endtask
+
+  task automatic wait_lanes(input int mask, input real limit_us, input string what);
+    realtime limit = $realtime + limit_us * 1000.0;
+    bit done = 0;
+    while (!done && $realtime < limit) begin
+      #200.0;
+      done = 1;
+      for (int l = 0; l < 4; l++) if (mask[l] && !sb_run[l]) done = 0;
+    end
+    if (!done) fail($sformatf("%s: logical lanes %b not carrying data after %0.1f us", what,
+                              {sb_run[3][0], sb_run[2][0], sb_run[1][0], sb_run[0][0]}, limit_us));
+  endtask
+
+  task automatic wait_running(input string what);
+    wait_lanes(4'hF, 60.0, what);
+  endtask
+
+  task automatic wait_link_event(input int link, input int count, input real limit_us, input string what);
+    realtime limit = $realtime + limit_us * 1000.0;
+    while (link_events[link] < count && $realtime < limit) #100.0;
+    if (link_events[link] < count)
+      fail($sformatf("%s: SYNC~ of link %s did not fall", what, link == 0 ? "A" : "B"));
+  endtask
+
+  // characters received on every logical lane during a stretch of steady traffic
+  task automatic steady(input int characters, input string what);
+    longint start [4];
+    int links [2];
+    int restarts = restart_events;
+    links[0] = link_events[0];
+    links[1] = link_events[1];
+    for (int l = 0; l < 4; l++) start[l] = sb_good[l];
+    for (int l = 0; l < 4; l++)
+      while (sb_run[l] && sb_good[l] < start[l] + characters) #500.0;
+    for (int l = 0; l < 4; l++)
+      if (sb_good[l] < start[l] + characters) fail($sformatf("%s: logical lane %0d stopped", what, l));
+    if (links[0] != link_events[0] || links[1] != link_events[1])
+      fail($sformatf("%s: a converter link resynchronized", what));
+    if (restarts != restart_events) fail($sformatf("%s: the output link restarted", what));
+  endtask
+
+  // reset and start-up
+  longint reset_characters = 0;
+
+  // rst_n falls and spi_cs_n rises at 1 ns, ahead of every clock edge, so that a two-state
+  // simulation also sees the edges that reset flops on clocks stopped during reset (spi_sclk)
+  initial #1.0 spi_cs_n = 1'b1;
+
+  task automatic pin_reset();
+    bench_pkg::checking = 0;
+    receiver_enable = 1'b0;
+    if ($realtime < 1.0) #(1.0 - $realtime);
+    rst_n = 1'b0;
+    repeat (20) @(posedge dev_clk);
+    rst_n = 1'b1;
+    reset_characters = link_characters[0];
+    sysref_base = cycle + 30;
+    lmfc_reference = -1;
+    repeat (4) @(posedge dev_clk);
+    for (int link = 0; link < 2; link++) link_events[link]++;
+    sb_restart();
+    bench_pkg::checking = 1;
+    receiver_enable = 1'b1;
+  endtask
+
+  task automatic start(input string what);
+    allow_disruption = 1;
+    pin_reset();
+    wait_running(what);
+    allow_disruption = 0;
+  endtask
+
+  longint events_before [2];
+  int restarts_before;
+  int resumes_before [4];
+
+  function automatic void note_events();
+    events_before[0] = link_events[0];
+    events_before[1] = link_events[1];
+    restarts_before = restart_events;
+    for (int l = 0; l < 4; l++) resumes_before[l] = sb_resumes[l];
+  endfunction
+
+  // logical lanes in the mask carry data again after the events noted last
+  task automatic wait_resumed(input int mask, input string what);
+    realtime limit = $realtime + 60000.0;
+    bit done = 0;
+    while (!done && $realtime < limit) begin
+      #200.0;
+      done = 1;
+      for (int l = 0; l < 4; l++) if (mask[l] && !(sb_run[l] && sb_resumes[l] > resumes_before[l])) done = 0;
+    end
+    if (!done) fail($sformatf("%s: logical lanes %b did not resume", what, mask[3:0]));
+  endtask
+
+  function automatic void expect_events(input int link_a, input int link_b, input int restarts, input string what);
+    if (link_a >= 0 && link_events[0] - events_before[0] != link_a)
+      fail($sformatf("%s: link A resynchronized %0d times, expected %0d", what,
+                     link_events[0] - events_before[0], link_a));
+    if (link_b >= 0 && link_events[1] - events_before[1] != link_b)
+      fail($sformatf("%s: link B resynchronized %0d times, expected %0d", what,
+                     link_events[1] - events_before[1], link_b));
+    if (restarts >= 0 && restart_events - restarts_before != restarts)
+      fail($sformatf("%s: output link restarted %0d times, expected %0d", what,
+                     restart_events - restarts_before, restarts));
+  endfunction
+
+  // time of the next LMFC boundary at least lead_ns away, from the last rise of SYNC~ of link A
+  function automatic realtime boundary_after(input real lead_ns);
+    longint lmfc = 3 * model_frames;
+    longint next = sync_rise_cycle[0];
+    while ((next - cycle) * period_ns < lead_ns) next += lmfc;
+    return $realtime + (next - cycle) * period_ns;
+  endfunction
+
+  // workload
+  task automatic test_workload();
+    longint start_count [4];
+    longint end_count [4];
+    realtime start_time;
+    realtime end_time;
+    longint seen;
+    real ppm;
+
+    start("workload start");
+    note_events();
+    check_register(STATUS, 8'h7F);
+    check_register(IRQ_STATUS, 8'h00);
+    steady(200, "workload warm-up");
+
+    seen = sb_good[0];
+    while (sb_good[0] == seen) @(posedge tx_clk_fwd or negedge tx_clk_fwd);
+    #2.0;
+    start_time = $realtime;
+    for (int l = 0; l < 4; l++) start_count[l] = sb_good[l];
+
+    for (int i = 0; i < 12; i++) begin
+      check_register(STATUS, 8'h7F);
+      check_register(IRQ_STATUS, 8'h00);
+      check_register(LANE_FAIL, 8'h00);
+      check_register(ACTIVE_MAP_A, 8'h04);
+    end
+
+    seen = sb_good[0];
+    while (sb_good[0] == seen) @(posedge tx_clk_fwd or negedge tx_clk_fwd);
+    #2.0;
+    end_time = $realtime;
+    for (int l = 0; l < 4; l++) end_count[l] = sb_good[l];
+
+    ppm = 0.0;
+    for (int l = 0; l < 4; l++) ppm += real'(end_count[l] - start_count[l]);
+    ppm = ppm / 4.0 / ((end_time - start_time) / period_ns) * 3.0e6;
+    $display("FIGURE lane_rate_ppm %0d", $rtoi(ppm));
+    if (ppm < 999000.0) fail($sformatf("lane rate %0.0f ppm is below line rate", ppm));
+    expect_events(0, 0, 0, "workload");
+  endtask
+
+  // workload at other phases of the receive and transmit clocks
+  task automatic test_workload_skew();
+    real phases [5][3] = '{'{0.0, 0.0, 0.0}, '{3.1, 11.9, 7.3}, '{17.9, 5.3, 13.7},
+                          '{9.7, 15.1, 3.9}, '{14.3, 1.7, 18.1}};
+    for (int p = 0; p < 5; p++) begin
+      if (p > 0) begin
+        bench_pkg::checking = 0;
+        allow_disruption = 1;
+        receiver_enable = 1'b0;
+        #40.0;
+        rst_n = 1'b0;
+        for (int c = 0; c < 3; c++) stretch_ns[c] = phases[p][c];
+        #60.0;
+      end
+      start($sformatf("phase %0d start", p));
+      note_events();
+      steady(250, $sformatf("phase %0d", p));
+      check_register(IRQ_STATUS, 8'h00);
+      expect_events(0, 0, 0, $sformatf("phase %0d", p));
+    end
+
+    for (int r = 0; r < 3; r++) begin
+      note_events();
+      allow_disruption = 1;
+      spi_write(CONTROL, 8'h08);
+      wait_us(5.0);
+      wait_resumed(4'hF, $sformatf("tx restart %0d", r));
+      allow_disruption = 0;
+      note_events();
+      steady(250, $sformatf("tx restart %0d", r));
+      check_register(IRQ_STATUS, 8'h00);
+      expect_events(0, 0, 0, $sformatf("tx restart %0d", r));
+    end
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic register_access_after(input int value);
+    spi_write(IRQ_ENABLE, value);
+    check_register(IRQ_ENABLE, value);
+    spi_write(IRQ_ENABLE, 8'h00);
+    check_register(IRQ_ENABLE, 8'h00);
+  endtask
+
+  task automatic test_reset_core();
+    start("start");
+    steady(100, "before core reset");
+    spi_write(THRESHOLD, 8'h12);
+    note_events();
+    allow_disruption = 1;
+    spi_write(CONTROL, 8'h01);
+    register_access_after(8'hA5);
+    check_register(THRESHOLD, 8'h12);
+    check_register(CONTROL, 8'h00);
+    wait_resumed(4'hF, "after core reset");
+    allow_disruption = 0;
+    expect_events(1, 1, 1, "core reset");
+    check_register(IRQ_STATUS, 8'h00, 8'hE0);
+    check_register(STATUS, 8'h7F);
+    note_events();
+    steady(200, "after core reset");
+    spi_write(THRESHOLD, 8'h10);
+    check_register(THRESHOLD, 8'h10);
+  endtask
+
+  task automatic test_reset_rx();
+    start("start");
+    for (int link = 0; link < 2; link++) begin
+      string name = link == 0 ? "rxa reset" : "rxb reset";
+      steady(100, {"before ", name});
+      note_events();
+      spi_write(CONTROL, link == 0 ? 8'h02 : 8'h04);
+      register_access_after(link == 0 ? 8'h3C : 8'hC3);
+      wait_resumed(link == 0 ? 4'h3 : 4'hC, name);
+      expect_events(link == 0 ? 1 : 0, link == 0 ? 0 : 1, 0, name);
+      check_register(IRQ_STATUS, 8'h00, 8'hE0);
+      check_register(STATUS, 8'h7F);
+      note_events();
+      steady(150, {"after ", name});
+      expect_events(0, 0, 0, {"after ", name});
+    end
+  endtask
+
+  task automatic test_reset_tx();
+    start("start");
+    steady(100, "before tx reset");
+    note_events();
+    allow_disruption = 1;
+    spi_write(CONTROL, 8'h08);
+    register_access_after(8'h5A);
+    wait_resumed(4'hF, "after tx reset");
+    allow_disruption = 0;
+    expect_events(0, 0, 1, "tx reset");
+    check_register(IRQ_STATUS, 8'h00, 8'hE0);
+    check_register(STATUS, 8'h7F);
+    note_events();
+    steady(200, "after tx reset");
+  endtask
+
+  task automatic test_reset_spi_pin();
+    logic [7:0] unused;
+    start("start");
+    steady(50, "before aborted frames");
+    note_events();
+    spi_write(IRQ_ENABLE, 8'h21);
+    spi_frame({1'b0, 7'(IRQ_ENABLE)}, 8'hFF, 0, unused, 12);
+    check_register(IRQ_ENABLE, 8'h21);
+    spi_frame({1'b0, 7'(IRQ_ENABLE)}, 8'hEE, 0, unused, 15);
+    spi_write(IRQ_ENABLE, 8'h42);
+    check_register(IRQ_ENABLE, 8'h42);
+    spi_frame({1'b1, 7'(IRQ_ENABLE)}, 8'h00, 1, unused, 19);
+    check_register(IRQ_ENABLE, 8'h42);
+    spi_frame({1'b0, 7'(THRESHOLD)}, 8'h00, 0, unused, 3);
+    check_register(THRESHOLD, 8'h10);
+    spi_write(IRQ_ENABLE, 8'h00);
+    expect_events(0, 0, 0, "aborted frames");
+    steady(100, "after aborted frames");
+
+    // rst_n in mid-traffic, with SPI frames at once after it
+    spi_write(IRQ_ENABLE, 8'h66);
+    spi_write(DID_B, 8'h5C);
+    bench_pkg::checking = 0;
+    allow_disruption = 1;
+    receiver_enable = 1'b0;
+    #37.0;
+    rst_n = 1'b0;
+    repeat (6) @(posedge dev_clk);
+    rst_n = 1'b1;
+    sysref_base = cycle + 30;
+    lmfc_reference = -1;
+    for (int link = 0; link < 2; link++) link_events[link]++;
+    sb_restart();
+    bench_pkg::checking = 1;
+    receiver_enable = 1'b1;
+    spi_write(IRQ_ENABLE, 8'h81);
+    check_register(IRQ_ENABLE, 8'h81);
+    check_register(ID, 8'h5A);
+    check_register(DID_B, 8'h0B);
+    spi_write(IRQ_ENABLE, 8'h00);
+    wait_running("after rst_n");
+    allow_disruption = 0;
+    check_register(STATUS, 8'h7F);
+    check_register(IRQ_STATUS, 8'h00, 8'hE0);
+    note_events();
+    steady(150, "after rst_n");
+  endtask
+
+  // failover
+  bit lane_failed [6] = '{0, 0, 0, 0, 0, 0};
+
+  function automatic void predict_failure(input int lane);
+    bit failed [3];
+    remap_t remap;
+    int link = lane / 3;
+    lane_failed[lane] = 1;
+    for (int i = 0; i < 3; i++) failed[i] = lane_failed[link * 3 + i];
+    remap = remap_choice(model_map[link], failed);
+    model_map[link] = remap.map_value;
+  endfunction
+
+  task automatic software_map(input int link, input int value);
+    int previous_events = link_events[link];
+    spi_write(link == 0 ? MAP_A : MAP_B, value);
+    model_map[link] = value;
+    for (int slot = 0; slot < 2; slot++) lane_failed[link * 3 + map_source(value, slot)] = 0;
+    wait_link_event(link, previous_events + 1, 10.0, "map write");
+  endtask
+
+  task automatic test_failover();
+    start("start");
+    steady(100, "before failover");
+
+    // link A: A0 fails, logical lane 0 moves to A2
+    note_events();
+    inject_disparity[0] = 34;
+    predict_failure(0);
+    wait_link_event(0, events_before[0] + 1, 20.0, "A0 failure");
+    wait_resumed(4'h1, "after A0 failover");
+    expect_events(1, 0, 0, "A0 failover");
+    check_register(ACTIVE_MAP_A, 8'h06);
+    check_register(ACTIVE_MAP_B, 8'h04);
+    check_register(LANE_FAIL, 8'h01);
+    check_register(IRQ_STATUS, 8'h01);
+    spi_write(LANE_FAIL, 8'h01);
+    spi_write(IRQ_STATUS, 8'h01);
+    check_register(LANE_FAIL, 8'h00);
+    check_register(IRQ_STATUS, 8'h00);
+    steady(100, "after A0 failover");
+
+    // link B: B1 fails, logical lane 3 moves to B2
+    note_events();
+    inject_disparity[4] = 34;
+    predict_failure(4);
+    wait_link_event(1, events_before[1] + 1, 20.0, "B1 failure");
+    wait_resumed(4'h8, "after B1 failover");
+    expect_events(0, 1, 0, "B1 failover");
+    check_register(ACTIVE_MAP_A, 8'h06);
+    check_register(ACTIVE_MAP_B, 8'h08);
+    check_register(LANE_FAIL, 8'h10);
+    check_register(IRQ_STATUS, 8'h02);
+    spi_write(LANE_FAIL, 8'h10);
+    spi_write(IRQ_STATUS, 8'h02);
+
+    // two lanes of link A fail in one multiframe
+    note_events();
+    software_map(0, 8'h04);
+    wait_link_event(0, events_before[0] + 1, 10.0, "map write");
+    wait_resumed(4'h3, "after map write");
+    check_register(ACTIVE_MAP_A, 8'h04);
+    note_events();
+    inject_disparity[0] = 34;
+    inject_disparity[1] = 34;
+    predict_failure(0);
+    predict_failure(1);
+    wait_link_event(0, events_before[0] + 1, 20.0, "A0 and A1 failure");
+    wait_us(12.0);
+    expect_events(-1, 0, 0, "A0 and A1 failure");
+    check_register(ACTIVE_MAP_A, 8'h06);
+    check_register(LANE_FAIL, 8'h03, 8'h3F);
+    check_register(IRQ_STATUS, 8'h05, 8'h07);
+    note_events();
+    software_map(0, 8'h04);
+    wait_link_event(0, events_before[0] + 1, 10.0, "map write after double failure");
+    wait_resumed(4'h3, "after map write");
+    spi_write(LANE_FAIL, 8'h03);
+    spi_write(IRQ_STATUS, 8'h07);
+    check_register(ACTIVE_MAP_A, 8'h04);
+    check_register(IRQ_STATUS, 8'h00, 8'h07);
+    expect_events(-1, 0, 0, "map write after double failure");
+
+    // K = 17, then a single-link restart on link B while link A runs
+    note_events();
+    software_map(1, 8'h04);
+    wait_resumed(4'hC, "after map B write");
+    spi_write(K_CONFIG, 8'h10);
+    allow_disruption = 1;
+    note_events();
+    spi_write(CONTROL, 8'h0F);
+    model_frames = 17;
+    conv_frames = '{17, 17};
+    lmfc_reference = -1;
+    wait_us(2.0);
+    wait_resumed(4'hF, "K = 17");
+    allow_disruption = 0;
+    steady(100, "K = 17");
+    note_events();
+    inject_disparity[3] = 34;
+    predict_failure(3);
+    wait_link_event(1, events_before[1] + 1, 20.0, "B0 failure at K = 17");
+    wait_resumed(4'h4, "after B0 failover");
+    expect_events(0, 1, 0, "B0 failover at K = 17");
+    check_register(ACTIVE_MAP_B, 8'h06);
+    check_register(IRQ_STATUS, 8'h02, 8'h07);
+    steady(100, "after B0 failover");
+  endtask
+
+  // transmit-lane fault
+  task automatic test_tx_fault();
+    start("start");
+    steady(100, "before the transmit fault");
+
+    // a short SYNC~ pulse is an error report
+    note_events();
+    force_sync_low = 3;
+    wait_us(4.0);
+    expect_events(0, 0, 0, "short tx_sync_n pulse");
+    steady(50, "after the short pulse");
+
+    note_events();
+    spi_write(TX_FAULT, 8'h02);
+    model_tx_fault = 2;
+    for (int i = 0; i < 400 && !output_in_ilas; i++) #100.0;
+    #800.0;
+    force_sync_low = 3;
+    wait_resumed(4'hF, "T1 fault");
+    expect_events(0, 0, 1, "T1 fault with a short tx_sync_n pulse in its ILAS");
+    check_register(ACTIVE_TX_MAP, 8'h21);
+    check_register(IRQ_STATUS, 8'h00, 8'h04);
+    note_events();
+    steady(150, "T1 fault");
+
+    note_events();
+    spi_write(TX_FAULT, 8'h0A);
+    model_tx_fault = 10;
+    wait_us(4.0);
+    wait_resumed(4'h7, "T1 and T3 fault");
+    expect_events(0, 0, 1, "T1 and T3 fault");
+    check_register(ACTIVE_TX_MAP, 8'hA1);
+    check_register(IRQ_STATUS, 8'h04, 8'h04);
+    spi_write(IRQ_STATUS, 8'h04);
+
+    note_events();
+    spi_write(TX_FAULT, 8'h00);
+    model_tx_fault = 0;
+    wait_us(4.0);
+    wait_resumed(4'hF, "fault cleared");
+    expect_events(0, 0, 1, "fault cleared");
+    check_register(ACTIVE_TX_MAP, 8'h04);
+    check_register(IRQ_STATUS, 8'h00, 8'h04);
+
+    // a long SYNC~ low restarts the output link
+    note_events();
+    force_sync_low = 8;
+    wait_us(4.0);
+    wait_resumed(4'hF, "after the long pulse");
+    expect_events(0, 0, 1, "long tx_sync_n pulse");
+    note_events();
+    steady(150, "after the long pulse");
+
+    // TX_DID is taken by a tx reset
+    spi_write(TX_DID, 8'h3C);
+    note_events();
+    allow_disruption = 1;
+    spi_write(CONTROL, 8'h08);
+    model_tx_did = 8'h3C;
+    wait_resumed(4'hF, "TX_DID change");
+    allow_disruption = 0;
+    expect_events(0, 0, 1, "TX_DID change");
+
+    // a stalled transmit clock runs the FIFOs out of their window
+    note_events();
+    allow_disruption = 1;
+    stretch_ns[2] = 400.0;
+    wait_us(3.0);
+    wait_resumed(4'hF, "transmit FIFO error");
+    allow_disruption = 0;
+    expect_events(0, 0, 1, "transmit FIFO error");
+    check_register(IRQ_STATUS, 8'h80, 8'h80);
+    spi_write(IRQ_STATUS, 8'h80);
+    check_register(IRQ_STATUS, 8'h00, 8'h80);
+
+    // a transmit fault during a receive failover
+    note_events();
+    inject_disparity[0] = 34;
+    predict_failure(0);
+    spi_write(TX_FAULT, 8'h01);
+    model_tx_fault = 1;
+    wait_link_event(0, events_before[0] + 1, 20.0, "A0 failure with a transmit fault");
+    wait_resumed(4'hF, "transmit fault during failover");
+    expect_events(1, 0, 1, "transmit fault during failover");
+    check_register(ACTIVE_MAP_A, 8'h06);
+    check_register(ACTIVE_TX_MAP, 8'h10);
+    note_events();
+    steady(100, "after the transmit fault during failover");
+  endtask
+
+
+  // link monitor
+  task automatic read_counts(input int lane, input int disparity_expected, input int nit_expected);
+    int value = 0;
+    spi_write(COUNT_SELECT, lane);
+    for (int i = 0; i < 6 && value != (8'h80 | lane); i++) read_register(COUNT_SELECT, value);
+    if (value != (8'h80 | lane)) fail($sformatf("COUNT_SELECT reads %02h for lane %0d", value, lane));
+    check_register(DISP_COUNT, disparity_expected);
+    check_register(NIT_COUNT, nit_expected);
+  endtask
+
+  // one window of a lane's monitor model with a burst of errors, and the lane's expected LANE_FAIL bit
+  link_monitor_model monitor [6];
+
+  function automatic int model_window(input int lane, input int disparity, input int nit);
+    for (int i = 0; i < monitor[lane].window_length; i++)
+      monitor[lane].add_character(i < disparity, i < nit);
+    return monitor[lane].failed ? 1 << lane : 0;
+  endfunction
+
+  task automatic test_monitor();
+    longint origin;
+    longint window = 1024;
+    int lane_fail = 0;
+    for (int lane = 0; lane < 6; lane++) monitor[lane] = new(8'h0F, 8'h10);
+    start("start");
+    origin = reset_characters + 8;
+
+    // window 1: A0 and B0 at the threshold
+    while (link_characters[0] < origin + window + 400) #100.0;
+    note_events();
+    inject_disparity[0] = 16;
+    inject_nit[3] = 16;
+    lane_fail |= model_window(0, 16, 0);
+    lane_fail |= model_window(3, 0, 16);
+
+    // window 2: their counts, then A1 and B1 one above the threshold
+    while (link_characters[0] < origin + 2 * window + 60) #100.0;
+    read_counts(0, monitor[0].last_disparity, monitor[0].last_nit);
+    read_counts(3, monitor[3].last_disparity, monitor[3].last_nit);
+    check_register(LANE_FAIL, lane_fail);
+    check_register(IRQ_STATUS, 8'h00, 8'h07);
+    expect_events(0, 0, 0, "errors at the threshold");
+    inject_disparity[1] = 17;
+    inject_nit[4] = 17;
+    lane_fail |= model_window(1, 17, 0);
+    lane_fail |= model_window(4, 0, 17);
+    predict_failure(1);
+    predict_failure(4);
+    wait_link_event(0, events_before[0] + 1, 12.0, "A1 failure");
+    wait_link_event(1, events_before[1] + 1, 12.0, "B1 failure");
+    expect_events(1, 1, 0, "errors above the threshold");
+    wait_resumed(4'hA, "after monitor failures");
+    check_register(LANE_FAIL, lane_fail);
+    check_register(ACTIVE_MAP_A, 8'h08);
+    check_register(ACTIVE_MAP_B, 8'h08);
+    check_register(IRQ_STATUS, 8'h03, 8'h07);
+    read_counts(2, 0, 0);
+    steady(50, "after monitor failures");
+    spi_write(IRQ_STATUS, 8'hFF);
+
+    // a lane that slips by one character leaves its multiframe start off the LMFC boundary
+    note_events();
+    allow_disruption = 1;
+    slip[0] = 1;
+    wait_link_event(0, events_before[0] + 1, 10.0, "A0 slip");
+    wait_resumed(4'h3, "after A0 slip");
+    allow_disruption = 0;
+    expect_events(1, 0, 0, "A0 slip");
+    check_register(IRQ_STATUS, 8'h20, 8'hE0);
+    spi_write(IRQ_STATUS, 8'h20);
+
+    // a stalled receive clock runs the link B buffers empty
+    note_events();
+    allow_disruption = 1;
+    stretch_ns[1] = 500.0;
+    wait_link_event(1, events_before[1] + 1, 10.0, "rxb_clk stall");
+    wait_resumed(4'hC, "after rxb_clk stall");
+    allow_disruption = 0;
+    expect_events(0, 1, 0, "rxb_clk stall");
+    check_register(IRQ_STATUS, 8'h40, 8'hE0);
+    spi_write(IRQ_STATUS, 8'h40);
+    check_register(IRQ_STATUS, 8'h00);
+    steady(50, "after the upsets");
+  endtask
+
+  // ILAS check and SYSREF
+  task automatic test_ilas_sysref();
+    conv_bad_checksum[0][1] = 1;
+    conv_did[1] = '{14, 14, 14};
+    start("start");
+    check_register(ILAS_STATUS, 8'h1A);
+    check_register(IRQ_STATUS, 8'h08, 8'h1F);
+    check_register(STATUS, 8'h7F);
+    spi_write(IRQ_STATUS, 8'h08);
+    check_register(IRQ_STATUS, 8'h00, 8'h08);
+    steady(100, "after ILAS mismatch");
+
+    conv_did[1] = '{11, 11, 11};
+    note_events();
+    spi_write(CONTROL, 8'h04);
+    wait_us(3.0);
+    wait_resumed(4'hC, "link B restart");
+    check_register(ILAS_STATUS, 8'h02);
+    conv_bad_checksum[0][1] = 0;
+    note_events();
+    spi_write(CONTROL, 8'h02);
+    wait_us(3.0);
+    wait_resumed(4'h3, "link A restart");
+    check_register(ILAS_STATUS, 8'h00);
+    check_register(IRQ_STATUS, 8'h00, 8'h18);
+
+    // SYSREF one cycle off either way is tolerated
+    note_events();
+    sysref_shift = 1;
+    wait_us(8.0);
+    sysref_shift = -1;
+    wait_us(8.0);
+    check_register(IRQ_STATUS, 8'h00, 8'h10);
+    sysref_shift = 0;
+
+    // two cycles off is an error that leaves the LMFC alone
+    sysref_shift = 2;
+    wait_us(8.0);
+    check_register(IRQ_STATUS, 8'h10, 8'h10);
+    check_register(STATUS, 8'h7F);
+    sysref_shift = 0;
+    wait_us(4.0);
+    spi_write(IRQ_STATUS, 8'h10);
+    wait_us(8.0);
+    check_register(IRQ_STATUS, 8'h00, 8'h10);
+    expect_events(0, 0, 0, "SYSREF off by one and two cycles");
+
+    // armed realignment moves the LMFC by seven cycles
+    sysref_shift = 7;
+    wait_us(4.0);
+    note_events();
+    allow_disruption = 1;
+    spi_write(IRQ_STATUS, 8'h10);
+    spi_write(CONTROL, 8'h10);
+    lmfc_reference = -1;
+    wait_us(12.0);
+    wait_resumed(4'hF, "after realignment");
+    allow_disruption = 0;
+    expect_events(1, 1, 1, "armed realignment");
+    spi_write(IRQ_STATUS, 8'h10);
+    wait_us(6.0);
+    check_register(IRQ_STATUS, 8'h00, 8'h10);
+    check_register(STATUS, 8'h7F);
+    steady(100, "after realignment");
+  endtask
+
+  // registers
+  task automatic check_reset_values();
+    int value;
+    check_register(ID, 8'h5A);
+    check_register(VERSION, 8'h01);
+    check_register(CONTROL, 8'h00);
+    check_register(LINK_ENABLE, 8'h07, 8'h07);
+    check_register(K_CONFIG, 8'h1F, 8'h1F);
+    check_register(THRESHOLD, 8'h10);
+    check_register(WINDOW, 8'h0F);
+    check_register(DID_A, 8'h0A);
+    check_register(DID_B, 8'h0B);
+    check_register(TX_DID, 8'h0C);
+    check_register(MAP_A, 8'h04, 8'h0F);
+    check_register(MAP_B, 8'h04, 8'h0F);
+    check_register(TX_FAULT, 8'h00, 8'h0F);
+    check_register(STATUS, 8'h00);
+    check_register(LANE_FAIL, 8'h00);
+    check_register(IRQ_STATUS, 8'h00);
+    check_register(IRQ_ENABLE, 8'h00);
+    check_register(ACTIVE_MAP_A, 8'h04);
+    check_register(ACTIVE_MAP_B, 8'h04);
+    read_register(ACTIVE_TX_MAP, value);
+    if (value != 8'h04 && value != 8'h00) fail($sformatf("ACTIVE_TX_MAP reads %02h after reset", value));
+    check_register(COUNT_SELECT, 8'h00, 8'h07);
+    check_register(DISP_COUNT, 8'h00);
+    check_register(NIT_COUNT, 8'h00);
+    check_register(ILAS_STATUS, 8'h00);
+  endtask
+
+  task automatic check_read_write(input int address, input int mask, input int restore);
+    spi_write(address, 8'h55 & mask);
+    check_register(address, 8'h55 & mask, mask);
+    spi_write(address, 8'hAA & mask);
+    check_register(address, 8'hAA & mask, mask);
+    spi_write(address, restore);
+    check_register(address, restore, mask);
+  endtask
+
+  task automatic test_registers();
+    int unused [5] = '{8'h18, 8'h1F, 8'h20, 8'h55, 8'h7F};
+    int value;
+    realtime boundary;
+
+    conv_enable = '{0, 0};
+    sysref_enable = 0;
+    allow_disruption = 1;
+    pin_reset();
+    receiver_enable = 1'b0;
+    check_reset_values();
+    foreach (unused[i]) check_register(unused[i], 8'h00);
+    foreach (unused[i]) spi_write(unused[i], 8'hFF);
+    foreach (unused[i]) check_register(unused[i], 8'h00);
+    check_reset_values();
+
+    // read and write
+    check_read_write(LINK_ENABLE, 8'h07, 8'h07);
+    check_read_write(K_CONFIG, 8'h1F, 8'h1F);
+    check_read_write(THRESHOLD, 8'hFF, 8'h10);
+    check_read_write(WINDOW, 8'hFF, 8'h0F);
+    check_read_write(DID_A, 8'hFF, 8'h0A);
+    check_read_write(DID_B, 8'hFF, 8'h0B);
+    check_read_write(TX_DID, 8'hFF, 8'h0C);
+    check_read_write(MAP_A, 8'h0F, 8'h04);
+    check_read_write(MAP_B, 8'h0F, 8'h04);
+    check_read_write(TX_FAULT, 8'h0F, 8'h00);
+    check_read_write(IRQ_ENABLE, 8'hFF, 8'h00);
+    spi_write(K_CONFIG, 8'h05);
+    check_register(K_CONFIG, 8'h05, 8'h1F);
+    spi_write(K_CONFIG, 8'h1F);
+    spi_write(CONTROL, 8'h10);
+    check_register(CONTROL, 8'h00);
+    spi_write(COUNT_SELECT, 8'h02);
+    wait_us(1.0);
+    check_register(COUNT_SELECT, 8'h82);
+    check_register(DISP_COUNT, 8'h00);
+    check_register(NIT_COUNT, 8'h00);
+    spi_write(COUNT_SELECT, 8'h00);
+
+    // links up with a low threshold
+    spi_write(THRESHOLD, 8'h02);
+    spi_write(CONTROL, 8'h0F);
+    conv_enable = '{1, 1};
+    sysref_base = cycle + 20;
+    sysref_enable = 1;
+    lmfc_reference = -1;
+    receiver_enable = 1'b1;
+    wait_running("links up");
+    allow_disruption = 0;
+    check_register(STATUS, 8'h7F);
+    check_register(ACTIVE_TX_MAP, 8'h04);
+    check_register(THRESHOLD, 8'h02);
+
+    // IRQ_STATUS, IRQ_ENABLE and irq
+    note_events();
+    if (irq !== 1'b0) fail("irq is high with no interrupt enabled");
+    sysref_shift = 3;
+    wait_us(7.0);
+    sysref_shift = 0;
+    check_register(IRQ_STATUS, 8'h10);
+    if (irq !== 1'b0) fail("irq is high while IRQ_ENABLE is zero");
+    spi_write(IRQ_ENABLE, 8'h10);
+    #100.0;
+    if (irq !== 1'b1) fail("irq is low with an enabled IRQ_STATUS bit");
+    spi_write(IRQ_STATUS, 8'hEF);
+    check_register(IRQ_STATUS, 8'h10);
+    if (irq !== 1'b1) fail("irq fell when other bits were cleared");
+    spi_write(IRQ_ENABLE, 8'hEF);
+    #100.0;
+    if (irq !== 1'b0) fail("irq is high with its bit disabled");
+    spi_write(IRQ_ENABLE, 8'h10);
+    spi_write(IRQ_STATUS, 8'h10);
+    #100.0;
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail("irq stayed high after IRQ_STATUS was cleared");
+    expect_events(0, 0, 0, "SYSREF error");
+
+    // a map write and a hardware remap of link A at one LMFC boundary
+    steady(50, "before the map collision");
+    boundary = boundary_after(3000.0);
+    note_events();
+    fork
+      begin
+        #(boundary - 1.5 * model_frames * period_ns - 400.0 - $realtime);
+        inject_disparity[0] = 6;
+      end
+      spi_write(MAP_A, 8'h01, boundary - 1.5 * model_frames * period_ns - 40.0);
+    join
+    predict_failure(0);
+    wait_us(3.0);
+    check_register(ACTIVE_MAP_A, 8'h06);
+    check_register(STATUS, 8'hFF, 8'h80);
+    check_register(LANE_FAIL, 8'h01);
+    check_register(IRQ_STATUS, 8'h01, 8'h07);
+    wait_resumed(4'h3, "after the map collision");
+    expect_events(1, 0, 0, "map collision");
+    note_events();
+    software_map(0, 8'h04);
+    check_register(STATUS, 8'h00, 8'h80);
+    spi_write(LANE_FAIL, 8'h01);
+    spi_write(IRQ_STATUS, 8'h01);
+    check_register(LANE_FAIL, 8'h00);
+    wait_us(2.0);
+    wait_resumed(4'h3, "after map restore");
+    check_register(ACTIVE_MAP_A, 8'h04);
+
+    // a map write by itself
+    note_events();
+    software_map(1, 8'h09);
+    wait_us(2.0);
+    wait_resumed(4'hC, "after MAP_B write");
+    check_register(ACTIVE_MAP_B, 8'h09);
+    expect_events(0, 1, 0, "MAP_B write");
+    check_register(LINK_ENABLE, 8'h07, 8'h07);
+    steady(50, "after MAP_B write");
+
+    // LINK_ENABLE acts at once
+    note_events();
+    spi_write(LINK_ENABLE, 8'h06);
+    wait_link_event(0, events_before[0] + 1, 5.0, "link A disabled");
+    wait_us(6.0);
+    if (rxa_sync_n !== 1'b0) fail("rxa_sync_n is high while link A is disabled");
+    if (sb_run[0] || sb_run[1]) fail("logical lanes of the disabled link A carry data");
+    expect_events(1, 0, 0, "link A disabled");
+    spi_write(LINK_ENABLE, 8'h07);
+    wait_resumed(4'h3, "link A enabled");
+    note_events();
+    spi_write(LINK_ENABLE, 8'h03);
+    wait_us(6.0);
+    if (output_in_data) fail("the output link left CGS while it was disabled");
+    expect_events(0, 0, 1, "output link disabled");
+    spi_write(LINK_ENABLE, 8'h07);
+    wait_resumed(4'hF, "output link enabled");
+    steady(50, "after LINK_ENABLE");
+  endtask
+
+  // a failing run ends 100 us after its first failure
+  initial begin
+    while (error_count == 0 || $test$plusargs("keep_going")) #1000.0;
+    #100000.0;
+    finish_run();
+  end
+
+  task automatic finish_run();
+    for (int l = 0; l < 4; l++)
+      $display("logical lane %0d: %0d characters checked, %0d resumptions", l, sb_good[l], sb_resumes[l]);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", error_count);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #3.0ms;
+    fail("watchdog: the run did not finish in 3 ms of simulated time");
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    verbose = $test$plusargs("verbose");
+    $display("test %s, dev_clk period %0.3f ns", test, period_ns);
+    case (test)
+      "workload": test_workload();
+      "workload_skew": test_workload_skew();
+      "reset_core": test_reset_core();
+      "reset_rx": test_reset_rx();
+      "reset_tx": test_reset_tx();
+      "reset_spi_pin": test_reset_spi_pin();
+      "failover": test_failover();
+      "tx_fault": test_tx_fault();
+      "monitor": test_monitor();
+      "ilas_sysref": test_ilas_sysref();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
