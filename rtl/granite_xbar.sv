@@ -910,6 +910,7 @@ module granite_xbar
   logic [TX_LANES*ENTRY_BITS-1:0] fifo_read_data;
   logic [TX_LANES*LEVEL_BITS-1:0] fifo_level;
   logic [TX_LANES-1:0]            fifo_read_enable;
+  logic [TX_LANES-1:0]            fifo_overflow;
   logic [TX_LANES-1:0]            entry_restart;
 
   tx_fifo #(
@@ -925,7 +926,8 @@ module granite_xbar
     .read_rst_n(tx_rst_n),
     .read_enable(fifo_read_enable[0]),
     .read_data(fifo_read_data[13:0]),
-    .read_level(fifo_level[LEVEL_BITS*0 +: LEVEL_BITS])
+    .read_level(fifo_level[LEVEL_BITS*0 +: LEVEL_BITS]),
+    .read_overflow(fifo_overflow[0])
   );
 
   tx_fifo #(
@@ -941,7 +943,8 @@ module granite_xbar
     .read_rst_n(tx_rst_n),
     .read_enable(fifo_read_enable[1]),
     .read_data(fifo_read_data[27:14]),
-    .read_level(fifo_level[LEVEL_BITS*1 +: LEVEL_BITS])
+    .read_level(fifo_level[LEVEL_BITS*1 +: LEVEL_BITS]),
+    .read_overflow(fifo_overflow[1])
   );
 
   tx_fifo #(
@@ -957,7 +960,8 @@ module granite_xbar
     .read_rst_n(tx_rst_n),
     .read_enable(fifo_read_enable[2]),
     .read_data(fifo_read_data[41:28]),
-    .read_level(fifo_level[LEVEL_BITS*2 +: LEVEL_BITS])
+    .read_level(fifo_level[LEVEL_BITS*2 +: LEVEL_BITS]),
+    .read_overflow(fifo_overflow[2])
   );
 
   tx_fifo #(
@@ -973,7 +977,8 @@ module granite_xbar
     .read_rst_n(tx_rst_n),
     .read_enable(fifo_read_enable[3]),
     .read_data(fifo_read_data[55:42]),
-    .read_level(fifo_level[LEVEL_BITS*3 +: LEVEL_BITS])
+    .read_level(fifo_level[LEVEL_BITS*3 +: LEVEL_BITS]),
+    .read_overflow(fifo_overflow[3])
   );
 
   tx_fifo #(
@@ -989,7 +994,8 @@ module granite_xbar
     .read_rst_n(tx_rst_n),
     .read_enable(fifo_read_enable[4]),
     .read_data(fifo_read_data[69:56]),
-    .read_level(fifo_level[LEVEL_BITS*4 +: LEVEL_BITS])
+    .read_level(fifo_level[LEVEL_BITS*4 +: LEVEL_BITS]),
+    .read_overflow(fifo_overflow[4])
   );
 
   for (genvar i = 0; i < TX_LANES; i++) begin : g_entry_restart
@@ -1018,6 +1024,7 @@ module granite_xbar
     .k_minus_1(k_minus_1),
     .did(tx_did),
     .fifo_level(fifo_level),
+    .fifo_overflow(fifo_overflow),
     .entry_restart(entry_restart),
     .entry_multiframe(fifo_read_data[ENTRY_MULTIFRAME]),
     .fifo_read_enable(fifo_read_enable),

@@ -73,7 +73,6 @@ module reg_file
   localparam logic [6:0] ADDRESS_ILAS_STATUS = 7'h17;
 
   logic       request_sync;
-  logic       request_seen;
   logic       access;
   logic       write_access;
   logic       config_clk;
@@ -83,25 +82,28 @@ module reg_file
   logic [3:0] soft_reset_count;
 
   // request toggle from the SPI side
+  // The synchronizer and the acknowledge have no reset and follow the toggle also while hard_rst_n is low.
+  // The SPI clock does not run in reset, so the toggle can leave reset with its start value, and a reset to 0
+  // on this side would take that value for a request.
   sync_bit u_request_sync (
     .clk(clk),
-    .rst_n(hard_rst_n),
+    .rst_n(1'b1),
     .d(spi_request),
     .q(request_sync)
   );
 
+  always_ff @(posedge clk) begin
+    spi_ack <= request_sync;
+  end
+
   // a frame that arrives while the core is in reset is acknowledged with no access
-  assign access = (request_sync != request_seen) && rst_n;
+  assign access = (request_sync != spi_ack) && rst_n;
   assign write_access = access && spi_write;
 
   always_ff @(posedge clk or negedge hard_rst_n) begin
     if (!hard_rst_n) begin
-      request_seen <= 1'b0;
-      spi_ack <= 1'b0;
       spi_read_data <= '0;
-    end else if (request_sync != request_seen) begin
-      request_seen <= request_sync;
-      spi_ack <= request_sync;
+    end else if (request_sync != spi_ack) begin
       spi_read_data <= (rst_n && !spi_write) ? read_value : 8'h00;
     end
   end
@@ -167,7 +169,9 @@ module reg_file
       irq_status_clear <= write_access && (spi_address == ADDRESS_IRQ_STATUS);
       lane_fail_clear <= write_access && (spi_address == ADDRESS_LANE_FAIL);
       sysref_arm <= write_access && (spi_address == ADDRESS_CONTROL) && spi_write_data[4];
-      clear_data <= spi_write_data;
+      if (write_access) begin
+        clear_data <= spi_write_data;
+      end
     end
   end
 

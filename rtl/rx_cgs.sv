@@ -31,6 +31,7 @@ module rx_cgs
   logic        is_comma;
   logic        is_error;
   logic        is_align;
+  logic        is_multiframe_end;
   logic [4:0]  frame_last;
   logic [4:0]  frame;
   logic [1:0]  multiframe;
@@ -41,12 +42,13 @@ module rx_cgs
   assign is_error = disp_error || nit_error;
   assign is_comma = control && octet == K28_5 && !is_error;
   assign is_align = control && (octet == K28_3 || octet == K28_7);
+  assign is_multiframe_end = control && octet == K28_3 && !is_error;
 
   // values of K - 1 below 16 act as 16
   assign frame_last = k_minus_1[4] ? k_minus_1 : 5'd16;
 
+  // cgs_done crosses to the core, so it is a flop set and cleared with the state, not decoded from it
   assign search = state == SYNC_SEARCH;
-  assign cgs_done = state != SYNC_SEARCH;
   assign ilas_started = state == SYNC_LINK;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,6 +62,7 @@ module rx_cgs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SYNC_SEARCH;
+      cgs_done <= 1'b0;
       comma_run <= 2'd0;
       frame <= 5'd0;
       multiframe <= 2'd0;
@@ -73,6 +76,7 @@ module rx_cgs
       stored_first <= 1'b0;
       if (restart_rise || (restart && state == SYNC_LINK)) begin
         state <= SYNC_SEARCH;
+        cgs_done <= 1'b0;
         comma_run <= 2'd0;
       end else if (char_valid) begin
         case (state)
@@ -83,6 +87,7 @@ module rx_cgs
               comma_run <= 2'd0;
             end else if (comma_run == 2'd3) begin
               state <= SYNC_WAIT;
+              cgs_done <= 1'b1;
               comma_run <= 2'd0;
             end else begin
               comma_run <= comma_run + 2'd1;
@@ -93,6 +98,7 @@ module rx_cgs
           SYNC_WAIT: begin
             if (is_error) begin
               state <= SYNC_SEARCH;
+              cgs_done <= 1'b0;
             end else if (!is_comma && !restart) begin
               state <= SYNC_LINK;
               frame <= 5'd1;
@@ -112,7 +118,10 @@ module rx_cgs
               comma_run <= 2'd0;
             end else begin
               comma_run <= is_comma ? comma_run + 2'd1 : 2'd0;
-              if (frame == frame_last) begin
+
+              // an /A/ in the data phase ends a multiframe wherever the count stands, so a slipped lane
+              // moves its multiframe start off the LMFC boundary, where the core sees it
+              if (frame == frame_last || (!in_ilas && is_multiframe_end)) begin
                 frame <= 5'd0;
                 multiframe <= multiframe + 2'd1;
                 if (multiframe == 2'd3) begin

@@ -63,9 +63,10 @@ module spi_slave (
     end
   end
 
+  // no reset, so the acknowledge is judged only against the request toggle
   sync_bit u_ack_sync (
     .clk(sclk),
-    .rst_n(hard_rst_n),
+    .rst_n(1'b1),
     .d(ack),
     .q(ack_sync)
   );

@@ -11,7 +11,8 @@ module tx_fifo #(
   input  logic                   read_rst_n,
   input  logic                   read_enable,
   output logic [WIDTH-1:0]       read_data,
-  output logic [$clog2(DEPTH):0] read_level
+  output logic [$clog2(DEPTH):0] read_level,
+  output logic                   read_overflow
 );
 
   // pointers count modulo 2 x DEPTH in a window of the reflected Gray code
@@ -78,6 +79,9 @@ module tx_fifo #(
   logic                    read_accept;
   logic [POINTER_BITS-1:0] read_count_next;
   logic [WIDTH-1:0]        entry [DEPTH];
+  logic                    overflow_toggle;
+  logic                    overflow_synced;
+  logic                    overflow_seen;
 
   // write side
 
@@ -104,6 +108,16 @@ module tx_fifo #(
       write_count <= write_count_next;
       write_gray <= to_code(write_count_next);
       write_address <= (write_address == LAST_ADDRESS) ? '0 : write_address + 1'b1;
+    end
+  end
+
+  // A write refused at full is reported to the read side, whose view of the level lags and can stay
+  // inside the level window while the FIFO runs full.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      overflow_toggle <= 1'b0;
+    end else if (write_enable && full) begin
+      overflow_toggle <= !overflow_toggle;
     end
   end
 
@@ -137,6 +151,27 @@ module tx_fifo #(
       .d(write_gray[i]),
       .q(write_gray_synced[i])
     );
+  end
+
+  // The overflow synchronizer and its last-seen copy have no reset and follow the toggle also while
+  // read_rst_n is low, so a toggle left at 1 by the write side is never taken for an overflow.
+  sync_bit u_overflow_sync (
+    .clk(read_clk),
+    .rst_n(1'b1),
+    .d(overflow_toggle),
+    .q(overflow_synced)
+  );
+
+  always_ff @(posedge read_clk) begin
+    overflow_seen <= overflow_synced;
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_overflow <= 1'b0;
+    end else begin
+      read_overflow <= overflow_synced != overflow_seen;
+    end
   end
 
   assign read_fill = distance(from_code(write_gray_synced), read_count);

@@ -10,6 +10,7 @@ module tx_link_ctrl
   input  logic [4:0]                        k_minus_1,
   input  logic [7:0]                        did,
   input  logic [TX_LANES*($clog2(DEPTH)+1)-1:0] fifo_level,
+  input  logic [TX_LANES-1:0]               fifo_overflow,
   input  logic [TX_LANES-1:0]               entry_restart,
   input  logic                              entry_multiframe,
   output logic [TX_LANES-1:0]               fifo_read_enable,
@@ -34,6 +35,7 @@ module tx_link_ctrl
   // below an entry has been or is about to be repeated or dropped.
   localparam int LOW_LEVEL = 1;
   localparam int HIGH_LEVEL = DEPTH - 2;
+  localparam int DRAIN_LEVEL = 1;
 
   typedef enum logic [1:0] {
     CGS,
@@ -105,42 +107,73 @@ module tx_link_ctrl
   end
 
   // FIFO levels
+  // The level does not yet show the read that fifo_read_enable makes in this cycle, so it is taken net of that read.
   logic [TX_LANES-1:0] level_at_start;
+  logic [TX_LANES-1:0] level_drained;
   logic [TX_LANES-1:0] level_above_start;
   logic [TX_LANES-1:0] level_outside;
 
   for (genvar i = 0; i < TX_LANES; i++) begin : g_level
     logic [LEVEL_BITS-1:0] level;
+    logic [LEVEL_BITS-1:0] level_after_read;
 
     assign level = fifo_level[LEVEL_BITS*i +: LEVEL_BITS];
-    assign level_at_start[i] = (level >= LEVEL_BITS'(START_LEVEL)) && (level <= LEVEL_BITS'(START_LEVEL + 1));
-    assign level_above_start[i] = (level > LEVEL_BITS'(START_LEVEL + 1));
+    assign level_after_read = (fifo_read_enable[i] && level != '0) ? level - 1'b1 : level;
+    assign level_at_start[i] = (level_after_read == LEVEL_BITS'(START_LEVEL));
+    assign level_drained[i] = (level_after_read <= LEVEL_BITS'(DRAIN_LEVEL));
+    assign level_above_start[i] = (level_after_read > LEVEL_BITS'(START_LEVEL));
     assign level_outside[i] = (level < LEVEL_BITS'(LOW_LEVEL)) || (level > LEVEL_BITS'(HIGH_LEVEL));
   end
 
-  // reads of all five FIFOs start in one cycle once each holds half its depth.
-  // Before that, and after a level error, a FIFO above that mark is read and
-  // its entries dropped, so all five start from the same fill.
+  // Reads of all five FIFOs start in one cycle once each shows exactly half its depth, reached from below
+  // as after reset. After a level error every FIFO is first drained to DRAIN_LEVEL and then refills with
+  // no reads. A drain that stops at the start level lags the writes by the reads in flight and runs the
+  // FIFO full at the minimum depth.
   logic running;
   logic running_next;
+  logic refill;
   logic level_error;
 
-  assign level_error = running && (|level_outside);
-  assign running_next = running ? !level_error : (&level_at_start);
+  // an overflow is reported a few cycles late, so a start waits until every report of the drain is in
+  localparam int OVERFLOW_LATENCY = 4;
+
+  logic [2:0] overflow_quiet;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_quiet <= '0;
+    end else if (|fifo_overflow) begin
+      overflow_quiet <= '0;
+    end else if (overflow_quiet != 3'(OVERFLOW_LATENCY)) begin
+      overflow_quiet <= overflow_quiet + 3'd1;
+    end
+  end
+
+  assign level_error = running && (|level_outside || |fifo_overflow);
+  assign running_next = running ? !level_error
+                                : (refill && (&level_at_start) && overflow_quiet == 3'(OVERFLOW_LATENCY));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      refill <= 1'b0;
       fifo_read_enable <= '0;
       fifo_error <= 1'b0;
     end else begin
       running <= running_next;
+      if (running || running_next) begin
+        refill <= 1'b0;
+      end else if (refill) begin
+        refill <= !(|level_above_start);
+      end else begin
+        refill <= &level_drained;
+      end
       if (running_next) begin
         fifo_read_enable <= {TX_LANES{phase_next != 3'd4}};
-      end else if (running) begin
+      end else if (running || refill) begin
         fifo_read_enable <= '0;
       end else begin
-        fifo_read_enable <= level_above_start;
+        fifo_read_enable <= ~level_drained;
       end
       if (level_error) begin
         fifo_error <= 1'b1;
