@@ -578,6 +578,10 @@ Crossings
      - tx
      - FIFO write pointer, Gray; entries
      - synchronizer; entries qualified by the pointer
+   * - core
+     - tx
+     - FIFO overflow report (a toggle for each write refused at full)
+     - synchronizer, no reset; judged only as a change
    * - tx
      - core
      - FIFO read pointer, Gray; FIFO error, output link state
@@ -608,7 +612,10 @@ Crossings
      - reset
      - reset synchronizer, asynchronous assert
 
-Signal synchronizers are sync_bit wrappers, two flops reset to 0.
+Signal synchronizers are sync_bit wrappers, two flops reset to 0. The
+toggles of the SPI crossing and of the FIFO overflow report are synchronized
+without a reset, and each side compares only their changes. A toggle that
+powers up at either value therefore never reads as a request.
 
 Resets
 ------
