@@ -202,7 +202,9 @@ high.
      - everything
 
 No port takes a transfer while the logic behind it is in reset. Receive
-nibbles are ignored while their domain is in reset, and its SYNC~ is low. An
+nibbles are ignored while their domain is in reset, and its SYNC~ is low.
+While the tx domain is in reset, tx_clk_fwd and every tx_data bit are held
+low. An
 SPI frame that completes while the core is in reset is acknowledged but
 performs no access, and a read then returns 0x00. A crossing between two
 domains stays closed until both are out of reset.
