@@ -43,6 +43,10 @@ PNR = $(PNR_TOOL) -no_init -no_splash -exit -threads $(TOOL_THREADS)
 # simulation
 SIM = $(SIM_TOOL) sim
 
+# gate-level netlist without delays or timing checks; the SRAM model raises
+# false hold warnings at zero delay
+SIM_GATES = $(SIM) -nospecify --top $(1) -f $(2)
+
 # equivalence of the synthesized netlist with the RTL
 # The checker refuses paths through the build link and inputs in its own
 # folder, so it runs in the real folder with its inputs in in/.
