@@ -356,43 +356,76 @@ result scan_enable [expr {$scan_enable_net ne "" && $wrong_enable == 0}] \
   [expr {$wrong_enable ? "$wrong_enable scan flops or clock gates off scan_en" : \
     "every scan flop and clock gate takes its test enable from scan_en"}]
 if {$scan_chains_stitched} {
+  # A chain input is traced back through buffers, hold delay cells,
+  # inverter pairs and lockup latches to the flop or pad that feeds it.
+  proc chain_source {net} {
+    set inversions 0
+    set latches 0
+    for {set depth 0} {$depth < 1000 && $net ne "NULL" && $net ne ""} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      if {$master_name in $::scan_masters || [[$inst getMaster] isPad]} {
+        return [expr {$inversions % 2 ? "" : [list $inst $latches]}]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master_name]} {
+        if {[string match "sg13g2_inv_*" $master_name]} {
+          incr inversions
+        }
+        set net [[$inst findITerm A] getNet]
+      } elseif {[string match "sg13g2_dllrq_*" $master_name]} {
+        incr latches
+        set net [[$inst findITerm D] getNet]
+      } else {
+        return ""
+      }
+    }
+    return ""
+  }
+
   set heads {}
-  array unset chain_length
+  set broken 0
+  array unset successor
+  array unset latches_before
   foreach inst $cells {
     if {[[$inst getMaster] getName] ni $scan_masters} {
       continue
     }
-    set scan_in [[$inst findITerm SCD] getNet]
-    set driver ""
-    foreach iterm [$scan_in getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $scan_masters} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
+    lassign [chain_source [[$inst findITerm SCD] getNet]] source latches
+    if {$source eq "" || [info exists successor($source)]} {
+      incr broken
+    } elseif {[[$source getMaster] isPad]} {
       lappend heads $inst
+      set latches_before($inst) $latches
+    } else {
+      set successor($source) $inst
+      set latches_before($inst) $latches
     }
   }
   set lengths {}
+  set lockups 0
   foreach head $heads {
     set length 0
     set inst $head
     while {$inst ne "" && $length <= $scan_flops} {
       incr length
-      set next ""
-      foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD" && [[[$iterm getInst] getMaster] getName] in $scan_masters} {
-          set next [$iterm getInst]
-        }
-      }
-      set inst $next
+      incr lockups $latches_before($inst)
+      set inst [expr {[info exists successor($inst)] ? $successor($inst) : ""}]
     }
     lappend lengths $length
   }
   set longest [tcl::mathfunc::max {*}[concat 0 $lengths]]
   set shortest [tcl::mathfunc::min {*}[concat $longest $lengths]]
-  result scan_chains [expr {[llength $heads] == $scan_chain_count && [tcl::mathop::+ {*}$lengths] == $scan_flops \
-      && $longest <= 1.1 * $shortest}] "[llength $heads] chains of $lengths flops"
+  result scan_chains [expr {[llength $heads] == $scan_chain_count && [tcl::mathop::+ 0 {*}$lengths] == $scan_flops \
+      && $broken == 0 && $longest <= 1.1 * $shortest}] \
+    "[llength $heads] chains of $lengths flops, $lockups lockup latches, $broken scan inputs off a chain"
 } else {
   result scan_chains [expr {$stitched == 0}] \
     [expr {$stitched ? "$stitched scan inputs stitched, but the flow leaves the chains unstitched" : \
