@@ -694,24 +694,48 @@ are tied to 1.
    * - chain
      - scan input
      - scan output
+     - domains in order
+     - flops
+     - lockup latches
    * - 0
      - rxa_data[0]
      - tx_data[0]
+     - rxa capture branch, rxa, core
+     - 1,262
+     - 2
    * - 1
      - rxa_data[4]
      - tx_data[4]
+     - spi, core
+     - 1,262
+     - 1
    * - 2
      - rxb_data[0]
      - tx_data[8]
+     - rxb capture branch, rxb, core
+     - 1,262
+     - 2
    * - 3
      - rxb_data[4]
      - tx_data[12]
+     - tx output branch, tx, core
+     - 1,261
+     - 2
+
+The chains are stitched by location after the first global placement. Each
+leads with one domain's inverted-clock flops, then that domain's rising-edge
+flops, then core_clk flops taken by location. A lockup latch is also placed
+where a chain leaves a shallow clock branch (the receive capture flops
+beside the pads, the transmit output registers) for the rest of its domain,
+because those branches are not balanced with the domain's tree. Each latch
+is clocked from its launching flop's branch. The counts above are from the
+placement of the first stitched netlist.
 
 Every tx_data bit and tx_clk_fwd pass the DDR mux, the delay chain and one
 test mux before the pad, so the scan outputs add no cell to four of the bits.
 On tx_data[0], [4], [8] and [12] the test mux selects a scan output when
 test_mode is 1. On the other bits and on tx_clk_fwd its test input is 0.
-Until scan is stitched the scan outputs are tied to 0.
+In the RTL the scan outputs are tied to 0, and stitching connects them.
 
 Parameters
 ----------
