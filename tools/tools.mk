@@ -75,3 +75,12 @@ equiv: $(EQUIV_NETLIST)
 
 # the including makefile chooses its own default goal
 .DEFAULT_GOAL :=
+
+# four-state simulation of RTL and a testbench, with the kit's cell models:
+# $(call SIM_RTL,TOP,FILES)
+SIM_RTL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+SIM_RTL = $(SIM) --timescale 1ns/1ps -nospecify $(addprefix -v ,$(SIM_RTL_MODELS)) $(2) --top $(1)
