@@ -37,6 +37,13 @@ package bench_pkg;
   int inject_disparity [6] = '{0, 0, 0, 0, 0, 0};
   int inject_nit [6] = '{0, 0, 0, 0, 0, 0};
   bit slip [6] = '{0, 0, 0, 0, 0, 0};
+
+  // a converter sees SYNC~ conv_tail characters late, so it keeps sending its current phase that
+  // long after SYNC~ falls. A phase value moves its multiframe boundary to that many characters after
+  // the next rise of SYNC~.
+  int conv_tail [2] = '{0, 0};
+  int conv_phase_on_rise [2] = '{-1, -1};
+  int conv_hold_cgs [2] = '{0, 0};
   int link_state [2] = '{0, 0};
   int link_epoch [2] = '{0, 0};
   longint link_characters [2] = '{0, 0};
@@ -78,6 +85,9 @@ package bench_pkg;
   bit allow_disruption = 1;
   int force_sync_low = 0;
   bit output_in_ilas = 0;
+  bit expect_boundary_restart = 0;
+  int boundary_restarts = 0;
+  int ilas_starts = 0;
 
   // scoreboard of the four logical lanes
   int sb_run [4] = '{0, 0, 0, 0};
@@ -89,6 +99,10 @@ package bench_pkg;
   longint sb_good [4] = '{0, 0, 0, 0};
   int sb_resumes [4] = '{0, 0, 0, 0};
   bit sb_reported [4] = '{0, 0, 0, 0};
+  int sb_stops [4] = '{0, 0, 0, 0};
+  int sb_stop_position [4] = '{-1, -1, -1, -1};
+  int sb_zero_run [4] = '{0, 0, 0, 0};
+  int sb_zero_first [4] = '{0, 0, 0, 0};
   byte unsigned sb_buffer [4][$];
   int sb_buffer_position [4];
 
@@ -182,6 +196,14 @@ package bench_pkg;
     sb_buffer[logical].delete();
   endfunction
 
+  // filler may follow characters sent with injected errors, which match any octet, so the stop is
+  // placed at the first of the zeros in a row
+  function automatic void sb_stop(input int logical);
+    sb_stops[logical]++;
+    sb_stop_position[logical] = sb_zero_first[logical];
+    note($sformatf("logical lane %0d carries filler from position %0d", logical, sb_zero_first[logical]));
+  endfunction
+
   // one restored data character of a logical lane from the payload receiver
   function automatic void sb_character(input int logical, input byte unsigned octet, input int position);
     int source;
@@ -191,9 +213,13 @@ package bench_pkg;
       return;
     end
 
+    if (octet != 8'h00) sb_zero_run[logical] = 0;
+    else if (sb_zero_run[logical]++ == 0) sb_zero_first[logical] = position;
+
     if (sb_run[logical]) begin
       source = sb_source[logical];
       if (sb_pointer[logical] >= sent_count[source] && octet == 8'h00) begin
+        sb_stop(logical);
         sb_run[logical] = 0;
         sb_buffer[logical].delete();
         return;
@@ -207,6 +233,7 @@ package bench_pkg;
       if (!entry.wild && octet == 8'h00) begin
         if (link_events[logical / 2] == sb_link_seen[logical] && restart_events == sb_restart_seen[logical])
           fail($sformatf("logical lane %0d: filler in the data stream with no resynchronization", logical));
+        sb_stop(logical);
         sb_run[logical] = 0;
         sb_buffer[logical].delete();
         return;

@@ -20,6 +20,8 @@ module converter_link #(
   int    ilas_index = 0;
   int    frames = 32;
   byte unsigned octets [3][14];
+  bit    sync_history [64];
+  bit    sync_previous = 0;
 
   initial begin
     data = 12'h000;
@@ -64,10 +66,25 @@ module converter_link #(
   endfunction
 
   function automatic void step();
-    bit low = sync_n !== 1'b1;
+    bit high_now = sync_n === 1'b1;
+    bit low;
     int global_lane;
     character_t ch;
     sent_t entry;
+
+    // late view of SYNC~
+    for (int i = 63; i > 0; i--) sync_history[i] = sync_history[i - 1];
+    sync_history[0] = high_now;
+    low = !sync_history[conv_tail[LINK]];
+    if (conv_hold_cgs[LINK] > 0) begin
+      conv_hold_cgs[LINK]--;
+      low = 1;
+    end
+    if (high_now && !sync_previous && conv_phase_on_rise[LINK] >= 0) begin
+      frame_count = (conv_frames[LINK] - conv_phase_on_rise[LINK] % conv_frames[LINK]) % conv_frames[LINK];
+      conv_phase_on_rise[LINK] = -1;
+    end
+    sync_previous = high_now;
 
     if (!conv_enable[LINK]) begin
       for (int lane = 0; lane < 3; lane++) send(lane, 10'b0000000000);

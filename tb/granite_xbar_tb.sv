@@ -85,6 +85,7 @@ module granite_xbar_tb;
   real dev_high_ns = 4.167;
   real dev_low_ns = 4.166;
   real stretch_ns [3] = '{0.0, 0.0, 0.0};
+  real dev_stretch_ns = 0.0;
   longint cycle = 0;
 
   initial begin
@@ -93,6 +94,10 @@ module granite_xbar_tb;
     dev_low_ns = period_ns - dev_high_ns;
     forever begin
       #(dev_low_ns);
+      if (dev_stretch_ns > 0.0) begin
+        #(dev_stretch_ns);
+        dev_stretch_ns = 0.0;
+      end
       dev_clk = 1'b1;
       cycle++;
       #(dev_high_ns);
@@ -145,7 +150,9 @@ module granite_xbar_tb;
 
   // SYNC~ of the converter links, whose rises must keep one LMFC phase
   longint lmfc_reference = -1;
+  bit lmfc_settling = 0;
   longint sync_rise_cycle [2] = '{-1, -1};
+  longint sync_fall_cycle [2] = '{-1, -1};
 
   function automatic void sync_rise(input int link);
     longint lmfc = 3 * model_frames;
@@ -153,14 +160,23 @@ module granite_xbar_tb;
     sync_rise_cycle[link] = cycle;
     note($sformatf("%s rises", link == 0 ? "rxa_sync_n" : "rxb_sync_n"));
     if (!checking) return;
+
+    // SYNC~ stays low for a whole multiframe counted from its fall
+    if (sync_fall_cycle[link] >= 0 && cycle - sync_fall_cycle[link] < lmfc)
+      fail($sformatf("SYNC~ of link %s was low for %0d cycles, less than a multiframe", link == 0 ? "A" : "B",
+                     cycle - sync_fall_cycle[link]));
+
     phase = (cycle - sysref_base) % lmfc;
     if (phase < 0) phase += lmfc;
+    if (lmfc_settling) return;
     if (lmfc_reference < 0) lmfc_reference = phase;
     else if (phase != lmfc_reference)
       fail($sformatf("SYNC~ of link %s rose %0d cycles into the LMFC, earlier rises were at %0d",
                      link == 0 ? "A" : "B", phase, lmfc_reference));
   endfunction
 
+  always @(negedge rxa_sync_n) sync_fall_cycle[0] = cycle;
+  always @(negedge rxb_sync_n) sync_fall_cycle[1] = cycle;
   always @(negedge rxa_sync_n) if (checking) begin
     link_events[0]++;
     note("rxa_sync_n falls");
@@ -173,6 +189,8 @@ module granite_xbar_tb;
   always @(posedge rxb_sync_n) sync_rise(1);
 
   // SPI master, mode 0, 10 MHz
+  bit spi_hold = 0;
+
   task automatic spi_frame(input logic [7:0] first, input logic [7:0] second, input bit read,
                            output logic [7:0] value, input int stop_after = 99, input realtime last_edge = 0.0);
     int count = read ? 24 : 16;
@@ -183,6 +201,7 @@ module granite_xbar_tb;
       spi_mosi = i < 8 ? first[7 - i] : (i < 16 ? second[15 - i] : 1'b0);
       #50.0;
       if (i == 15 && last_edge > $realtime) #(last_edge - $realtime);
+      if (i == 15) while (spi_hold) #10.0;
       spi_sclk = 1'b1;
       if (i >= 16) value[23 - i] = spi_miso;
       #50.0;
@@ -262,6 +281,38 @@ module granite_xbar_tb;
     if (restarts != restart_events) fail($sformatf("%s: the output link restarted", what));
   endtask
 
+  // transmit pins in reset
+  realtime reset_fall_time = 0.0;
+  bit reset_pins_reported = 0;
+  realtime quiet_since = -1.0;
+  realtime longest_quiet = 0.0;
+
+  function automatic void check_reset_pins();
+    if (rst_n === 1'b0 && $realtime >= reset_fall_time + 5.0 && !reset_pins_reported
+        && (tx_clk_fwd !== 1'b0 || tx_data !== 20'h00000)) begin
+      fail($sformatf("tx_clk_fwd %b and tx_data %h while rst_n is low", tx_clk_fwd, tx_data));
+      reset_pins_reported = 1;
+    end
+  endfunction
+
+  always @(negedge rst_n) begin
+    reset_fall_time = $realtime;
+    reset_pins_reported = 0;
+    #5.0;
+    check_reset_pins();
+  end
+
+  // the longest time that tx_clk_fwd and tx_data stay low together
+  always @(tx_clk_fwd or tx_data) begin
+    check_reset_pins();
+    if (tx_clk_fwd === 1'b0 && tx_data === 20'h00000) begin
+      if (quiet_since < 0.0) quiet_since = $realtime;
+    end else begin
+      if (quiet_since >= 0.0 && $realtime - quiet_since > longest_quiet) longest_quiet = $realtime - quiet_since;
+      quiet_since = -1.0;
+    end
+  end
+
   // reset and start-up
   longint reset_characters = 0;
 
@@ -296,12 +347,27 @@ module granite_xbar_tb;
   longint events_before [2];
   int restarts_before;
   int resumes_before [4];
+  int stops_before [4];
 
   function automatic void note_events();
     events_before[0] = link_events[0];
     events_before[1] = link_events[1];
     restarts_before = restart_events;
     for (int l = 0; l < 4; l++) resumes_before[l] = sb_resumes[l];
+    for (int l = 0; l < 4; l++) stops_before[l] = sb_stops[l];
+  endfunction
+
+  // after a resynchronization decided at an LMFC boundary, data ends with the last character of a
+  // multiframe and filler starts with the first
+  function automatic void expect_stops_at_boundary(input int mask, input string what);
+    for (int l = 0; l < 4; l++) begin
+      if (!mask[l]) continue;
+      if (sb_stops[l] == stops_before[l])
+        fail($sformatf("%s: logical lane %0d never carried filler", what, l));
+      else if (sb_stop_position[l] != 0)
+        fail($sformatf("%s: logical lane %0d carries filler from position %0d of a multiframe", what, l,
+                       sb_stop_position[l]));
+    end
   endfunction
 
   // logical lanes in the mask carry data again after the events noted last
@@ -465,8 +531,11 @@ module granite_xbar_tb;
     steady(100, "before tx reset");
     note_events();
     allow_disruption = 1;
+    longest_quiet = 0.0;
     spi_write(CONTROL, 8'h08);
     register_access_after(8'h5A);
+    if (longest_quiet < 100.0)
+      fail($sformatf("tx reset: tx_clk_fwd and tx_data were low together for %0.1f ns at most", longest_quiet));
     wait_resumed(4'hF, "after tx reset");
     allow_disruption = 0;
     expect_events(0, 0, 1, "tx reset");
@@ -474,6 +543,24 @@ module granite_xbar_tb;
     check_register(STATUS, 8'h7F);
     note_events();
     steady(200, "after tx reset");
+
+    // a transmit clock that stops during the tx reset keeps the domain in reset, and the FIFOs must
+    // take no entry until it is out of reset
+    note_events();
+    allow_disruption = 1;
+    fork
+      spi_write(CONTROL, 8'h08);
+      begin
+        #1560.0;
+        stretch_ns[2] = 1000.0;
+      end
+    join
+    wait_resumed(4'hF, "after tx reset with a stopped transmit clock");
+    allow_disruption = 0;
+    expect_events(0, 0, 1, "tx reset with a stopped transmit clock");
+    check_register(IRQ_STATUS, 8'h00, 8'hE0);
+    note_events();
+    steady(200, "after tx reset with a stopped transmit clock");
   endtask
 
   task automatic test_reset_spi_pin();
@@ -545,9 +632,46 @@ module granite_xbar_tb;
     wait_link_event(link, previous_events + 1, 10.0, "map write");
   endtask
 
+  // SYNC~ of link A falls again one multiframe after it rose, while the converter, which sees SYNC~
+  // late, is about to start its ILAS. The ILAS start that reaches the lanes after the fall must
+  // not be taken.
+  task automatic aborted_ilas();
+    longint rise_cycle;
+    note_events();
+    allow_disruption = 1;
+    conv_tail[0] = 20;
+    conv_phase_on_rise[0] = 16;
+    spi_hold = 1;
+    fork
+      spi_write(MAP_A, 8'h04);
+      begin
+        #1000.0;
+        conv_hold_cgs[0] = 40;
+        @(posedge rxa_sync_n);
+        rise_cycle = cycle;
+        #(model_frames * period_ns);
+        spi_hold = 0;
+      end
+    join
+    wait_link_event(0, events_before[0] + 2, 10.0, "map write after the rise");
+    if (sync_fall_cycle[0] - rise_cycle != 3 * model_frames)
+      fail($sformatf("aborted ILAS: SYNC~ of link A fell %0d cycles after it rose, not one multiframe",
+                     sync_fall_cycle[0] - rise_cycle));
+    wait_resumed(4'h3, "after the aborted ILAS");
+    allow_disruption = 0;
+    conv_tail[0] = 0;
+    expect_events(2, 0, 0, "aborted ILAS");
+    check_register(ILAS_STATUS, 8'h00);
+    check_register(IRQ_STATUS, 8'h00);
+    check_register(ACTIVE_MAP_A, 8'h04);
+    note_events();
+    steady(100, "after the aborted ILAS");
+  endtask
+
   task automatic test_failover();
     start("start");
     steady(100, "before failover");
+    aborted_ilas();
 
     // link A: A0 fails, logical lane 0 moves to A2
     note_events();
@@ -556,6 +680,7 @@ module granite_xbar_tb;
     wait_link_event(0, events_before[0] + 1, 20.0, "A0 failure");
     wait_resumed(4'h1, "after A0 failover");
     expect_events(1, 0, 0, "A0 failover");
+    expect_stops_at_boundary(4'h3, "A0 failover");
     check_register(ACTIVE_MAP_A, 8'h06);
     check_register(ACTIVE_MAP_B, 8'h04);
     check_register(LANE_FAIL, 8'h01);
@@ -566,6 +691,60 @@ module granite_xbar_tb;
     check_register(IRQ_STATUS, 8'h00);
     steady(100, "after A0 failover");
 
+    // the spare A2 fails in its turn: the map stays, and the link resynchronizes once
+    note_events();
+    inject_disparity[2] = 34;
+    predict_failure(2);
+    wait_link_event(0, events_before[0] + 1, 20.0, "A2 failure");
+    wait_resumed(4'h3, "after A2 failure");
+    wait_us(8.0);
+    expect_events(1, 0, 0, "A2 failure with A0 failed");
+    expect_stops_at_boundary(4'h3, "A2 failure");
+    check_register(ACTIVE_MAP_A, 8'h06);
+    check_register(LANE_FAIL, 8'h04);
+    check_register(IRQ_STATUS, 8'h04);
+    steady(100, "after A2 failure");
+    expect_events(1, 0, 0, "after A2 failure");
+    spi_write(LANE_FAIL, 8'h04);
+    spi_write(IRQ_STATUS, 8'h04);
+
+    // a map that names A2 clears its failure, and A0 and A1 are taken back
+    note_events();
+    software_map(0, 8'h08);
+    wait_resumed(4'h3, "after naming A2");
+    expect_stops_at_boundary(4'h3, "map write naming A2");
+    note_events();
+    software_map(0, 8'h04);
+    wait_resumed(4'h3, "after map A restore");
+    check_register(ACTIVE_MAP_A, 8'h04);
+    check_register(IRQ_STATUS, 8'h00);
+
+    // B2 named by software: B0 is unused, so its upsets are ignored, and a failure finds no spare
+    note_events();
+    software_map(1, 8'h09);
+    wait_resumed(4'hC, "after map B names B2");
+    note_events();
+    slip[3] = 1;
+    wait_us(6.0);
+    expect_events(0, 0, 0, "slip of the unused lane B0");
+    check_register(IRQ_STATUS, 8'h00);
+    note_events();
+    inject_disparity[4] = 34;
+    predict_failure(4);
+    wait_link_event(1, events_before[1] + 1, 20.0, "B1 failure with B2 named");
+    wait_resumed(4'hC, "after B1 failure with B2 named");
+    wait_us(6.0);
+    expect_events(0, 1, 0, "B1 failure with B2 named");
+    check_register(ACTIVE_MAP_B, 8'h09);
+    check_register(LANE_FAIL, 8'h10);
+    check_register(IRQ_STATUS, 8'h04);
+    spi_write(LANE_FAIL, 8'h10);
+    spi_write(IRQ_STATUS, 8'h04);
+    note_events();
+    software_map(1, 8'h04);
+    wait_resumed(4'hC, "after map B restore");
+    check_register(ACTIVE_MAP_B, 8'h04);
+
     // link B: B1 fails, logical lane 3 moves to B2
     note_events();
     inject_disparity[4] = 34;
@@ -573,7 +752,8 @@ module granite_xbar_tb;
     wait_link_event(1, events_before[1] + 1, 20.0, "B1 failure");
     wait_resumed(4'h8, "after B1 failover");
     expect_events(0, 1, 0, "B1 failover");
-    check_register(ACTIVE_MAP_A, 8'h06);
+    expect_stops_at_boundary(4'hC, "B1 failover");
+    check_register(ACTIVE_MAP_A, 8'h04);
     check_register(ACTIVE_MAP_B, 8'h08);
     check_register(LANE_FAIL, 8'h10);
     check_register(IRQ_STATUS, 8'h02);
@@ -614,12 +794,17 @@ module granite_xbar_tb;
     spi_write(K_CONFIG, 8'h10);
     allow_disruption = 1;
     note_events();
+
+    // the LMFC runs free after the core reset until SYSREF realigns it, which may resynchronize the
+    // links once more
+    lmfc_settling = 1;
     spi_write(CONTROL, 8'h0F);
     model_frames = 17;
     conv_frames = '{17, 17};
-    lmfc_reference = -1;
     wait_us(2.0);
     wait_resumed(4'hF, "K = 17");
+    lmfc_reference = -1;
+    lmfc_settling = 0;
     allow_disruption = 0;
     steady(100, "K = 17");
     note_events();
@@ -634,21 +819,58 @@ module granite_xbar_tb;
   endtask
 
   // transmit-lane fault
+  task automatic expect_boundary_count(input int count, input string what);
+    if (boundary_restarts - boundary_restarts_before != count)
+      fail($sformatf("%s: the output link stopped at %0d multiframe starts, expected %0d", what,
+                     boundary_restarts - boundary_restarts_before, count));
+    boundary_restarts_before = boundary_restarts;
+  endtask
+
+  int boundary_restarts_before = 0;
+
   task automatic test_tx_fault();
+    int starts;
     start("start");
     steady(100, "before the transmit fault");
 
-    // a short SYNC~ pulse is an error report
+    // a short SYNC~ pulse is an error report, and five cycles restart
     note_events();
     force_sync_low = 3;
     wait_us(4.0);
     expect_events(0, 0, 0, "short tx_sync_n pulse");
     steady(50, "after the short pulse");
+    note_events();
+    force_sync_low = 4;
+    wait_us(4.0);
+    expect_events(0, 0, 0, "tx_sync_n low for four cycles");
+    note_events();
+    force_sync_low = 5;
+    wait_us(4.0);
+    wait_resumed(4'hF, "after tx_sync_n low for five cycles");
+    expect_events(0, 0, 1, "tx_sync_n low for five cycles");
+
+    // a long SYNC~ low in the ILAS restarts it
+    note_events();
+    starts = ilas_starts;
+    output_in_ilas = 0;
+    force_sync_low = 8;
+    for (int i = 0; i < 400 && !output_in_ilas; i++) #100.0;
+    #400.0;
+    force_sync_low = 8;
+    wait_resumed(4'hF, "after tx_sync_n low in the ILAS");
+    expect_events(0, 0, 1, "tx_sync_n low in the ILAS");
+    if (ilas_starts - starts != 2)
+      fail($sformatf("tx_sync_n low in the ILAS: %0d ILAS starts, expected 2", ilas_starts - starts));
+    note_events();
+    steady(50, "after tx_sync_n low in the ILAS");
 
     note_events();
+    expect_boundary_restart = 1;
     spi_write(TX_FAULT, 8'h02);
     model_tx_fault = 2;
     for (int i = 0; i < 400 && !output_in_ilas; i++) #100.0;
+    expect_boundary_restart = 0;
+    expect_boundary_count(1, "T1 fault");
     #800.0;
     force_sync_low = 3;
     wait_resumed(4'hF, "T1 fault");
@@ -659,9 +881,12 @@ module granite_xbar_tb;
     steady(150, "T1 fault");
 
     note_events();
+    expect_boundary_restart = 1;
     spi_write(TX_FAULT, 8'h0A);
     model_tx_fault = 10;
     wait_us(4.0);
+    expect_boundary_restart = 0;
+    expect_boundary_count(1, "T1 and T3 fault");
     wait_resumed(4'h7, "T1 and T3 fault");
     expect_events(0, 0, 1, "T1 and T3 fault");
     check_register(ACTIVE_TX_MAP, 8'hA1);
@@ -669,9 +894,12 @@ module granite_xbar_tb;
     spi_write(IRQ_STATUS, 8'h04);
 
     note_events();
+    expect_boundary_restart = 1;
     spi_write(TX_FAULT, 8'h00);
     model_tx_fault = 0;
     wait_us(4.0);
+    expect_boundary_restart = 0;
+    expect_boundary_count(1, "fault cleared");
     wait_resumed(4'hF, "fault cleared");
     expect_events(0, 0, 1, "fault cleared");
     check_register(ACTIVE_TX_MAP, 8'h04);
@@ -708,13 +936,30 @@ module granite_xbar_tb;
     spi_write(IRQ_STATUS, 8'h80);
     check_register(IRQ_STATUS, 8'h00, 8'h80);
 
+    // a stalled device clock runs the FIFOs empty
+    note_events();
+    allow_disruption = 1;
+    dev_stretch_ns = 400.0;
+    wait_us(3.0);
+    wait_resumed(4'hF, "transmit FIFOs empty");
+    allow_disruption = 0;
+    expect_events(-1, -1, 1, "transmit FIFOs empty");
+    check_register(IRQ_STATUS, 8'h80, 8'h80);
+    spi_write(IRQ_STATUS, 8'hFF);
+    note_events();
+    steady(150, "after the FIFOs ran empty");
+
     // a transmit fault during a receive failover
     note_events();
     inject_disparity[0] = 34;
     predict_failure(0);
+    expect_boundary_restart = 1;
     spi_write(TX_FAULT, 8'h01);
     model_tx_fault = 1;
     wait_link_event(0, events_before[0] + 1, 20.0, "A0 failure with a transmit fault");
+    wait_us(2.0);
+    expect_boundary_restart = 0;
+    expect_boundary_count(1, "transmit fault during failover");
     wait_resumed(4'hF, "transmit fault during failover");
     expect_events(1, 0, 1, "transmit fault during failover");
     check_register(ACTIVE_MAP_A, 8'h06);
@@ -746,6 +991,7 @@ module granite_xbar_tb;
   task automatic test_monitor();
     longint origin;
     longint window = 1024;
+    longint start_characters;
     int lane_fail = 0;
     for (int lane = 0; lane < 6; lane++) monitor[lane] = new(8'h0F, 8'h10);
     start("start");
@@ -807,6 +1053,37 @@ module granite_xbar_tb;
     spi_write(IRQ_STATUS, 8'h40);
     check_register(IRQ_STATUS, 8'h00);
     steady(50, "after the upsets");
+
+    // counts saturate at 255 on the lanes left out of the maps, over more than two windows of errors
+    note_events();
+    start_characters = link_characters[0];
+    inject_disparity[1] = 3000;
+    inject_nit[4] = 3000;
+    while (link_characters[0] < start_characters + 2 * window + 200) #500.0;
+    read_counts(1, 255, 0);
+    read_counts(4, 0, 255);
+    inject_disparity[1] = 0;
+    inject_nit[4] = 0;
+    expect_events(0, 0, 0, "errors on the unused lanes");
+    check_register(ACTIVE_MAP_A, 8'h08);
+    check_register(ACTIVE_MAP_B, 8'h08);
+    check_register(LANE_FAIL, lane_fail);
+    check_register(IRQ_STATUS, 8'h00);
+    steady(50, "after saturated counts");
+
+    // with B1 alone in the map of link B, its own buffer reports the stalled receive clock
+    note_events();
+    software_map(1, 8'h0D);
+    wait_resumed(4'h4, "after map B names B1 alone");
+    note_events();
+    allow_disruption = 1;
+    stretch_ns[1] = 500.0;
+    wait_link_event(1, events_before[1] + 1, 10.0, "rxb_clk stall with B1 alone");
+    wait_resumed(4'h4, "after rxb_clk stall with B1 alone");
+    allow_disruption = 0;
+    expect_events(0, 1, 0, "rxb_clk stall with B1 alone");
+    check_register(IRQ_STATUS, 8'h40, 8'h40);
+    spi_write(IRQ_STATUS, 8'hFF);
   endtask
 
   // ILAS check and SYSREF
@@ -832,6 +1109,20 @@ module granite_xbar_tb;
     spi_write(CONTROL, 8'h02);
     wait_us(3.0);
     wait_resumed(4'h3, "link A restart");
+    check_register(ILAS_STATUS, 8'h00);
+    check_register(IRQ_STATUS, 8'h00, 8'h18);
+
+    // an rxa reset in the middle of the ILAS check, and a clean check after it
+    note_events();
+    allow_disruption = 1;
+    spi_write(CONTROL, 8'h02);
+    @(posedge rxa_sync_n);
+    #800.0;
+    spi_write(CONTROL, 8'h02);
+    wait_us(3.0);
+    wait_resumed(4'h3, "after an rxa reset in the ILAS check");
+    allow_disruption = 0;
+    expect_events(2, 0, 0, "rxa reset in the ILAS check");
     check_register(ILAS_STATUS, 8'h00);
     check_register(IRQ_STATUS, 8'h00, 8'h18);
 
@@ -952,6 +1243,14 @@ module granite_xbar_tb;
     check_register(COUNT_SELECT, 8'h82);
     check_register(DISP_COUNT, 8'h00);
     check_register(NIT_COUNT, 8'h00);
+
+    // COUNT_SELECT[7] stays clear until the lane answers, here held off by a stopped rxb_clk
+    stretch_ns[1] = 6000.0;
+    #100.0;
+    spi_write(COUNT_SELECT, 8'h03);
+    check_register(COUNT_SELECT, 8'h03);
+    wait_us(6.0);
+    check_register(COUNT_SELECT, 8'h83);
     spi_write(COUNT_SELECT, 8'h00);
 
     // links up with a low threshold

@@ -31,6 +31,8 @@ module payload_receiver (
   realtime last_data_time = -1.0;
   realtime last_ilas_start = -1.0;
   bit    restarted [5] = '{0, 0, 0, 0, 0};
+  realtime sync_rise_time = -1.0;
+  realtime restart_k_time = -1.0;
 
   function automatic void restart_once();
     if ($realtime != last_restart_time) sb_restart();
@@ -81,6 +83,19 @@ module payload_receiver (
 
     if (state[lane] >= ILAS && ch.control && ch.octet == K28_5) begin
       if ($realtime != last_restart_time) note($sformatf("output lane T%0d sends K28.5", lane));
+
+      // a change of the transmit map stops every lane in the first character of a multiframe
+      if (expect_boundary_restart) begin
+        if (state[lane] != DATA || index[lane] % frames != 0)
+          fail($sformatf("output lane T%0d: transmit map change at %s %0d, not at a multiframe start", lane,
+                         state[lane] == DATA ? "data position" : "ILAS character", index[lane] % frames));
+        if (restart_k_time >= 0.0 && $realtime - restart_k_time > 12.0 && $realtime - restart_k_time < 2000.0)
+          fail($sformatf("output lane T%0d: K28.5 %0t after the first lane", lane, $realtime - restart_k_time));
+        if (restart_k_time < 0.0 || $realtime - restart_k_time >= 2000.0) begin
+          restart_k_time = $realtime;
+          boundary_restarts++;
+        end
+      end
       restart_once();
       restarted[lane] = 1;
       state[lane] = CGS;
@@ -97,6 +112,9 @@ module payload_receiver (
             fail($sformatf("output lane T%0d: restart sent %0d K28.5, fewer than two multiframes", lane,
                            k_count[lane]));
           restarted[lane] = 0;
+          if (sync_n !== 1'b1 || sync_rise_time < 0.0 || $realtime - sync_rise_time < 40.0)
+            fail($sformatf("output lane T%0d: ILAS starts %0t after tx_sync_n rose", lane,
+                           sync_rise_time < 0.0 ? 0 : $realtime - sync_rise_time));
           map = tx_map(model_tx_fault);
           frames = model_frames;
           state[lane] = ILAS;
@@ -104,8 +122,10 @@ module payload_receiver (
           ilas_bad[lane] = 0;
           ilas_time[lane] = $realtime;
           output_in_ilas = 1;
-          if ($realtime != last_ilas_start)
+          if ($realtime != last_ilas_start) begin
             note($sformatf("output ILAS starts, TX_FAULT model %0h", model_tx_fault));
+            ilas_starts++;
+          end
           last_ilas_start = $realtime;
           config_value = output_link_config(model_tx_did, map.logical[lane] < 0 ? 15 : map.logical[lane],
                                             frames);
@@ -230,6 +250,7 @@ module payload_receiver (
       hold_low--;
       sync_n <= 1'b0;
     end else begin
+      if (sync_n !== 1'b1) sync_rise_time = $realtime;
       sync_n <= 1'b1;
     end
   end
