@@ -138,6 +138,9 @@ module core_top
   logic [3:0]   logical_valid;
   logic [4*LOGICAL_BITS-1:0] logical_entries;
   logic [5*LOGICAL_BITS-1:0] transmit_entries;
+  logic [3:0]   logical_used;
+  logic [14:0]  stage_tx_select;
+  logic [4:0]   stage_tx_idle;
   logic [4:0]   entry_idle;
   logic         entry_restart;
   logic         entry_multiframe;
@@ -450,15 +453,39 @@ module core_top
     .out_data(logical_characters)
   );
 
+  // The unused marks are registered beside stage 1, because the active map changes in C0 while the last
+  // slot of the old multiframe is still at the stage 2 inputs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      logical_used <= 4'b1111;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        logical_used[k] <= (logical_select[3*k +: 3] != 3'd7);
+      end
+    end
+  end
+
   // filler outside the data phase: octet 0, not valid
-  assign logical_valid[0] = data_phase[0] && (active_map_a[1:0] != 2'd3);
-  assign logical_valid[1] = data_phase[0] && (active_map_a[3:2] != 2'd3);
-  assign logical_valid[2] = data_phase[1] && (active_map_b[1:0] != 2'd3);
-  assign logical_valid[3] = data_phase[1] && (active_map_b[3:2] != 2'd3);
+  assign logical_valid[0] = data_phase[0] && logical_used[0];
+  assign logical_valid[1] = data_phase[0] && logical_used[1];
+  assign logical_valid[2] = data_phase[1] && logical_used[2];
+  assign logical_valid[3] = data_phase[1] && logical_used[3];
 
   for (genvar k = 0; k < 4; k++) begin : g_logical
     assign logical_entries[LOGICAL_BITS*k +: LOGICAL_BITS] = {2'(k), logical_valid[k],
                                                              logical_characters[STAGE_BITS*k +: 8] & {8{logical_valid[k]}}};
+  end
+
+  // The transmit map loads at the end of C-1 and reaches stage 2 one cycle later. Stage 2 takes the last
+  // slot of the old multiframe at the end of C0 and the first slot of the new one at the end of C3.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_tx_select <= {3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
+      stage_tx_idle <= 5'b10000;
+    end else begin
+      stage_tx_select <= tx_select;
+      stage_tx_idle <= tx_idle;
+    end
   end
 
   // crossbar stage 2, logical to transmit
@@ -471,10 +498,12 @@ module core_top
     .clk(clk),
     .rst_n(rst_n),
     .in_data(logical_entries),
-    .select(tx_select),
+    .select(stage_tx_select),
     .out_data(transmit_entries)
   );
 
+  // A pending restart flag waits for the first slot of a multiframe, which is the first entry under a new
+  // transmit map. Written with any other entry, it would restart the output link inside the old multiframe.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_idle <= 5'b11111;
@@ -482,8 +511,8 @@ module core_top
       entry_multiframe <= 1'b0;
       fifo_write_enable <= 1'b0;
     end else begin
-      entry_idle <= tx_idle;
-      entry_restart <= tx_restart;
+      entry_idle <= stage_tx_idle;
+      entry_restart <= tx_restart && entry_first;
       entry_multiframe <= entry_first;
       fifo_write_enable <= (lmfc_phase == 2'd0);
     end
