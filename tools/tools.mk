@@ -40,6 +40,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_CONSTRAINTS) tools/synth.tcl tools/tools.
 # place and route, with OpenROAD's command line
 PNR = $(PNR_TOOL) -no_init -no_splash -exit -threads $(TOOL_THREADS)
 
+# The tree builder trades skew for setup slack unless a bound is given.
+CTS_ARGS := -max_skew 0.1
+
 # simulation
 SIM = $(SIM_TOOL) sim
 
