@@ -9,11 +9,13 @@ FLOW_CONSTRAINTS := $(FLOW_SDC) constraints/margins.sdc constraints/pads.sdc
 FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/supplies.tcl
 OPENROAD ?= openroad
 
+CTS_ARGS ?=
+
 FLOW_ENV = NETLIST=$(FLOW_DIR)/1_synth.v SDC=$(FLOW_SDC) \
-  RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORT_DIR)
+  RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORT_DIR) CTS_ARGS="$(CTS_ARGS)"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place check-floorplan layout-image FORCE
+.PHONY: all synth floorplan pdn place cts route gds clock-report hold-share check-floorplan layout-image FORCE
 
 all: place check-floorplan
 
@@ -71,12 +73,92 @@ $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place.def &: $(FLOW_DIR)/4_place.stamp
 
 place: $(FLOW_DIR)/4_place.odb
 
+# clock trees, early SRAM taps and repair
+$(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb FORCE
+	$(call stamp,$< $(FLOW_CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/clock_branches.tcl,$(PNR) $(CTS_ARGS))
+
+$(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/5_cts.def &: $(FLOW_DIR)/5_cts.stamp
+	$(call run_stage,5_cts,cts)
+
+cts: $(FLOW_DIR)/5_cts.odb
+
+# global route, hold on global routes, antennas, detailed route and fill
+$(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
+	$(call stamp,$< $(FLOW_CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl flow/clock_branches.tcl,$(PNR))
+
+$(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.def $(FLOW_DIR)/6_route.spef &: $(FLOW_DIR)/6_route.stamp
+	$(call run_stage,6_route,route)
+
+route: $(FLOW_DIR)/6_route.odb
+
+# GDS: the routed DEF merged with the layouts of the cells, pads, bond pads
+# and SRAMs, then the kit's seal ring and metal fill
+# The rows are filled with fill cells, which carry Activ and GatPoly, and the
+# kit's own Activ fill takes far too long on a die of this size, so only its
+# metal fill runs.
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+SRAM_NAME := RM_IHPSG13_2P_512x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM_NAME).gds
+
+$(FLOW_DIR)/7_gds.stamp: $(FLOW_DIR)/6_route.def FORCE
+	$(call stamp,$< scripts/merge_gds.py,$(GDS_LEFS) $(GDS_CELLS))
+
+$(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/7_gds.stamp
+	@mkdir -p $(REPORT_DIR)
+	rm -f $@
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/6_route.def -rd lef_files="$(GDS_LEFS)" \
+	  -rd gds_files="$(GDS_CELLS)" -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd top=$(DESIGN_TOP) \
+	  -rd out=$(FLOW_DIR)/7_merged.gds > $(FLOW_DIR)/7_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/7_gds.log; exit 1; }
+	die=$$(awk '$$1 == "DIEAREA" {print $$7 / 1000; exit}' $(FLOW_DIR)/6_route.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+	  -rd input=$(FLOW_DIR)/7_merged.gds -rd output=$(FLOW_DIR)/7_sealed.gds >> $(FLOW_DIR)/7_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/7_gds.log; exit 1; }
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/7_filled.gds -rd no_activ \
+	  $(FLOW_DIR)/7_sealed.gds >> $(FLOW_DIR)/7_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/7_gds.log; exit 1; }
+	mv $(FLOW_DIR)/7_filled.gds $@
+	rm -f $(FLOW_DIR)/7_merged.gds $(FLOW_DIR)/7_sealed.gds
+
+gds: $(FLOW_DIR)/7_final.gds
+
+# clock and hold buffer figures, by default of the routed design
+# Each corner is timed in a session of its own. A report without its
+# closing verdict fails, as a crash or a time-out leaves none.
+CLOCK_DB ?= $(FLOW_DIR)/6_route.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/6_route.spef
+
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  report=$(REPORT_DIR)/clock_$$corner.rpt; \
+	  DB=$< CORNER=$$corner SDC=$(FLOW_SDC) SPEF=$(CLOCK_SPEF) \
+	    $(PNR) scripts/clock_report.tcl > $$report 2>&1 || status=1; \
+	  grep -q '^clock report: pass$$' $$report || status=1; \
+	  sed -n '/^clock report,/,$$p' $$report; \
+	done; \
+	exit $$status
+
+hold-share: $(CLOCK_DB)
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	DB=$< $(PNR) scripts/hold_buffer_share.tcl > $(REPORT_DIR)/hold_share.rpt 2>&1 || status=1; \
+	grep -q '^hold buffer share: pass$$' $(REPORT_DIR)/hold_share.rpt || status=1; \
+	sed -n '/^figure/,$$p' $(REPORT_DIR)/hold_share.rpt; \
+	exit $$status
+
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/4_place.def
 	PLACED_DEF=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# layout picture
-doc/layout.png: $(FLOW_DIR)/4_place.def scripts/layout_image.tcl
+# layout picture of the routed design
+doc/layout.png: $(FLOW_DIR)/6_route.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 

@@ -111,3 +111,73 @@ proc check_supplies {} {
   }
   puts "supplies: every supply pin is on a supply net"
 }
+
+# Cells placed by hand in their wrappers keep their cell and size, and the
+# nets between ports and pads stay as they are.
+proc keep_wrapped_cells {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+    }
+  }
+  array unset ::wrapped_master
+  foreach inst [$block getInsts] {
+    if {[string match $::wrapped_cell_pattern [$inst getName]]} {
+      $inst setDoNotTouch 1
+      set ::wrapped_master([$inst getName]) [[$inst getMaster] getName]
+    }
+  }
+  puts "[array size ::wrapped_master] wrapped cells kept as they are"
+}
+
+proc check_wrapped_cells {} {
+  set block [ord::get_db_block]
+  foreach name [array names ::wrapped_master] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $::wrapped_master($name)} {
+      error "wrapped cell $name was changed"
+    }
+    if {![$inst isDoNotTouch]} {
+      error "wrapped cell $name lost its dont_touch"
+    }
+  }
+}
+
+# worst and total slack of setup and hold at each corner
+proc report_stage_slack {stage} {
+  set summary [open $::env(REPORTS_DIR)/${stage}_slack.rpt w]
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set worst 1e9
+      set total 0.0
+      foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 0.0] {
+        set slack [expr {[$path_end slack] * 1e9}]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+      }
+      if {$worst == 1e9} {
+        set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
+        set worst [expr {$path_end eq "" ? 0.0 : [$path_end slack] * 1e9}]
+      }
+      set line [format "%s %-5s %-5s WNS %8.3f ns  TNS %10.3f ns" $stage $corner $check $worst $total]
+      puts $line
+      puts $summary $line
+    }
+  }
+  close $summary
+}
+
+# Setup repair works from the worst end and stops early when that one is far
+# out of reach. The transmit pad paths consist of wrapped cells and pad nets
+# that repair must not change, and the port budgets of the slow control
+# outputs follow the tree, so their setup checks are set aside while the rest
+# is repaired.
+proc repair_setup {} {
+  set ports [get_ports $::repair_masked_ports]
+  set_false_path -setup -to $ports
+  repair_timing -setup -skip_pin_swap
+  unset_path_exceptions -setup -to $ports
+}

@@ -77,7 +77,15 @@ set core_x1 [expr {$core_x0 + floor(($die_size - 2.0 * $core_x0) / $site_width) 
 set core_y1 [expr {$core_y0 + floor(($die_size - 2.0 * $core_y0) / $row_height) * $row_height}]
 initialize_floorplan -die_area [list 0 0 $die_size $die_size] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $core_site
-make_tracks
+
+# The technology's own pitches on the thin metals miss the site and row
+# grid, which costs the router pin access, so those tracks follow the cells.
+foreach layer $cell_grid_track_layers {
+  make_tracks $layer -x_offset 0.0 -x_pitch $site_width -y_offset 0.0 -y_pitch $track_pitch_y
+}
+foreach layer $upper_track_layers {
+  make_tracks $layer
+}
 puts [format "core %.2f %.2f %.2f %.2f (%.2f x %.2f um)" $core_x0 $core_y0 $core_x1 $core_y1 \
   [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 

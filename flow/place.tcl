@@ -54,7 +54,7 @@ detailed_placement
 # Setup repair under ideal clocks also pads a few hold misses at the SRAM
 # write data pins, which the clock tree stage revisits.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_setup
 global_connect
 detailed_placement
 check_placement -verbose

@@ -19,6 +19,13 @@ set liberty_files [list \
   $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
 
+set slow_liberty_files $liberty_files
+set fast_corner fast_1p32V_m40C
+set fast_liberty_files [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+
 set thread_count 8
 
 # floorplan: pad ring
@@ -96,6 +103,10 @@ set supply_pad_gap 1.0
 set core_site CoreSite
 set core_margin 34.0
 set target_utilization 52.0
+set cell_grid_track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set upper_track_layers {TopMetal1 TopMetal2}
+# a ninth of the row height
+set track_pitch_y 0.42
 
 # floorplan: macros
 # Offsets are from the core's lower left corner. Channels run east-west
@@ -135,7 +146,7 @@ set scan_twins {
 set scan_enable_pad u_pad_scan_en
 set clock_gate_master sg13g2_slgcp_1
 set scan_chain_count 4
-set scan_chains_stitched 0
+set scan_chains_stitched 1
 
 # placement: registers on the SRAM pins
 # The read port registers and the read data capture registers stand in
@@ -174,3 +185,85 @@ set place_seed 1
 
 # 5% of the core_clk period
 set wns_limit -0.42
+
+# clock trees
+# Each tree starts at its test clock mux, which is placed beside its clock
+# pad. The core mux passes dev_clk on both inputs.
+set clock_roots {
+  u_clk_core u_pad_dev_clk
+  u_clk_rxa u_pad_rxa_clk
+  u_clk_rxb u_pad_rxb_clk
+  u_clk_tx u_pad_tx_clk
+  u_clk_spi u_pad_spi_sclk
+}
+set clock_root_inset 5.0
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+# Leaves drive one pin less than the fanout limit, which leaves room for
+# an SRAM tap on any leaf net.
+set clock_leaf_size 7
+set clock_trunk_length 400.0
+set core_clock_root u_clk_core
+set clock_mux_input A0
+set clock_mux_test_input A1
+
+# The receive capture registers and the transmit output registers hang on
+# shallow branches of their own from the mux, apart from the balanced tree.
+set shallow_branches {
+  u_clk_rxa {u_rx_a*.u_capture.*}
+  u_clk_rxb {u_rx_b*.u_capture.*}
+  u_clk_tx {u_tx_lane_*.u_ddr_out.* u_tx_fwd.*}
+}
+set shallow_buffer sg13g2_buf_8
+set clock_cell_patterns {clkbuf_* sram_tap_* *_shallow_* test_clock_*}
+
+# The SRAM latches its address and data about this long after its clock
+# pin, taken as the middle of the address setup and hold window. Each SRAM
+# clock pin is tapped early from its own tree by this delay.
+set sram_clock_pins {A_CLK B_CLK}
+set sram_port_pins(A) {A_ADDR* A_DIN* A_MEN A_WEN}
+set sram_port_pins(B) {B_ADDR* B_DOUT* B_MEN B_REN}
+set sram_clock_delay(slow) 0.79
+set sram_clock_delay(fast) 0.29
+set sram_tap_buffer sg13g2_buf_16
+set sram_tap_spacing 600.0
+set sram_tap_delay 0.15
+set sram_tap_wire_delay 0.0005
+set sram_tap_reach 2000.0
+set sram_tap_step_buffer sg13g2_buf_2
+set sram_tap_step_delay 0.12
+
+# repair
+set repair_masked_ports {tx_data[*] tx_clk_fwd rxa_sync_n rxb_sync_n irq}
+set hold_margin 0.05
+set hold_buffer_prefix hold_buffer_
+
+# the specification's clock limits, at the slow corner
+set clock_report_domains {core_clk rxa_clk rxb_clk tx_clk spi_clk}
+set insertion_domains {core_clk rxa_clk rxb_clk tx_clk}
+set skew_domains {core_clk}
+set clock_insertion_limit 3.5
+set clock_skew_limit 0.6
+
+# the specification's share of cell area for hold buffers
+set hold_buffer_limit_pct 8.0
+
+# routing
+# Global routing keeps a share of each layer free for the detailed router,
+# most on the crowded lower layers.
+set route_layer_adjustments {
+  Metal2 0.65
+  Metal3 0.5
+  Metal4 0.15
+  Metal5 0.15
+}
+# Detailed routes run longer than the global ones on a few nets into the
+# SRAMs, so slew and load are repaired with margin on global routes.
+set route_slew_margin 30
+set route_cap_margin 20
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+# Decap cells break rule M1.b of the kit's deck, so the rows are filled with
+# plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/granite_xbar.v"
+def = "build/flow/6_route.def"
+gds = "build/flow/7_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -176,7 +178,12 @@ reason = "the core hard reset clears the SPI handshake registers asynchronously 
 hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
-reason = "scan flops and chains are added in the layout, and functional mode holds scan_en and test_mode low"
+reason = "scan flops, chains, lockup latches and the scan_en buffer tree are added in the layout. The chains start on the receive pads of rxa_data[0], rxa_data[4], rxb_data[0] and rxb_data[4] and end on the test mux inputs of tx_data[0], tx_data[4], tx_data[8] and tx_data[12], so no port is added, and with scan_en and test_mode held low every output keeps its function"
+
+[[allow]]
+what = "latch"
+names = ["*scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, RESET_B tied high) where a scan chain passes from one clock tree to another"
 
 [power]
 workload = "test=workload"
