@@ -96,7 +96,7 @@ module granite_xbar
   );
 
   pad_out #(
-    .DRIVE_MA(4)
+    .DRIVE_MA(16)
   ) u_pad_irq (
     .pad(irq),
     .core(irq_core)
@@ -120,7 +120,7 @@ module granite_xbar
   );
 
   pad_out #(
-    .DRIVE_MA(4)
+    .DRIVE_MA(16)
   ) u_pad_rxa_sync_n (
     .pad(rxa_sync_n),
     .core(rxa_sync_n_core)
@@ -194,7 +194,7 @@ module granite_xbar
   );
 
   pad_out #(
-    .DRIVE_MA(4)
+    .DRIVE_MA(16)
   ) u_pad_rxb_sync_n (
     .pad(rxb_sync_n),
     .core(rxb_sync_n_core)
