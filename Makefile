@@ -15,7 +15,7 @@ FLOW_ENV = NETLIST=$(FLOW_DIR)/1_synth.v SDC=$(FLOW_SDC) \
   RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORT_DIR) CTS_ARGS="$(CTS_ARGS)"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route gds clock-report hold-share check-floorplan layout-image FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds clock-report hold-share check-floorplan layout-image FORCE
 
 all: place check-floorplan
 
@@ -84,12 +84,21 @@ cts: $(FLOW_DIR)/5_cts.odb
 
 # global route, hold on global routes, antennas, detailed route and fill
 $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call stamp,$< $(FLOW_CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl flow/clock_branches.tcl,$(PNR))
+	$(call stamp,$< $(FLOW_CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc constraints/test.sdc $(FLOW_COMMON) flow/route.tcl flow/clock_branches.tcl,$(PNR))
 
 $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.def $(FLOW_DIR)/6_route.spef &: $(FLOW_DIR)/6_route.stamp
 	$(call run_stage,6_route,route)
 
 route: $(FLOW_DIR)/6_route.odb
+
+# ECO on the routed database: limits and hold in every mode on extracted wires
+$(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
+	$(call stamp,$< $(FLOW_CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc constraints/test.sdc $(FLOW_COMMON) flow/eco.tcl flow/clock_branches.tcl,$(PNR))
+
+$(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.def $(FLOW_DIR)/6_eco.spef &: $(FLOW_DIR)/6_eco.stamp
+	$(call run_stage,6_eco,eco)
+
+eco: $(FLOW_DIR)/6_eco.odb
 
 # GDS: the routed DEF merged with the layouts of the cells, pads, bond pads
 # and SRAMs, then the kit's seal ring and metal fill
@@ -107,16 +116,16 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
   $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM_NAME).gds
 
-$(FLOW_DIR)/7_gds.stamp: $(FLOW_DIR)/6_route.def FORCE
+$(FLOW_DIR)/7_gds.stamp: $(FLOW_DIR)/6_eco.def FORCE
 	$(call stamp,$< scripts/merge_gds.py,$(GDS_LEFS) $(GDS_CELLS))
 
 $(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/7_gds.stamp
 	@mkdir -p $(REPORT_DIR)
 	rm -f $@
-	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/6_route.def -rd lef_files="$(GDS_LEFS)" \
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/6_eco.def -rd lef_files="$(GDS_LEFS)" \
 	  -rd gds_files="$(GDS_CELLS)" -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd top=$(DESIGN_TOP) \
 	  -rd out=$(FLOW_DIR)/7_merged.gds > $(FLOW_DIR)/7_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/7_gds.log; exit 1; }
-	die=$$(awk '$$1 == "DIEAREA" {print $$7 / 1000; exit}' $(FLOW_DIR)/6_route.def); \
+	die=$$(awk '$$1 == "DIEAREA" {print $$7 / 1000; exit}' $(FLOW_DIR)/6_eco.def); \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
 	  -rd input=$(FLOW_DIR)/7_merged.gds -rd output=$(FLOW_DIR)/7_sealed.gds >> $(FLOW_DIR)/7_gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/7_gds.log; exit 1; }
@@ -130,8 +139,8 @@ gds: $(FLOW_DIR)/7_final.gds
 # clock and hold buffer figures, by default of the routed design
 # Each corner is timed in a session of its own. A report without its
 # closing verdict fails, as a crash or a time-out leaves none.
-CLOCK_DB ?= $(FLOW_DIR)/6_route.odb
-CLOCK_SPEF ?= $(FLOW_DIR)/6_route.spef
+CLOCK_DB ?= $(FLOW_DIR)/6_eco.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/6_eco.spef
 
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(REPORT_DIR)
@@ -158,7 +167,7 @@ check-floorplan: $(FLOW_DIR)/4_place.def
 	PLACED_DEF=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # layout picture of the routed design
-doc/layout.png: $(FLOW_DIR)/6_route.def scripts/layout_image.tcl
+doc/layout.png: $(FLOW_DIR)/6_eco.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 

@@ -172,12 +172,18 @@ proc report_stage_slack {stage} {
 
 # Setup repair works from the worst end and stops early when that one is far
 # out of reach. The transmit pad paths consist of wrapped cells and pad nets
-# that repair must not change, and the port budgets of the slow control
-# outputs follow the tree, so their setup checks are set aside while the rest
-# is repaired.
+# that repair must not change, so their setup checks are set aside while the
+# rest is repaired. Their hold checks are set aside in hold repair alike.
 proc repair_setup {} {
   set ports [get_ports $::repair_masked_ports]
   set_false_path -setup -to $ports
   repair_timing -setup -skip_pin_swap
   unset_path_exceptions -setup -to $ports
+}
+
+proc repair_hold {margin} {
+  set ports [get_ports $::repair_masked_ports]
+  set_false_path -hold -to $ports
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -to $ports
 }

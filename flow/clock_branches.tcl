@@ -77,7 +77,8 @@ proc add_clock_buffer {name master_name x y input_net} {
   $inst setPlacementStatus PLACED
   join_region $inst
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  # A net takes no instance's name, which a netlist could not hold.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return [list $inst $net]

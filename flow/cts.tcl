@@ -141,6 +141,16 @@ foreach iterm $test_inputs {
   set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [iterm_name $iterm]] \
     -location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]] \
     -buffer_name test_clock_$index -net_name test_clock_$index]
+  set mux [lindex [split [lindex $iterm 0] .] 0]
+  if {[info exists test_clock_delay_stages($mux)]} {
+    for {set stage 0} {$stage < $test_clock_delay_stages($mux)} {incr stage} {
+      set_dont_touch_pin $iterm 0
+      insert_buffer -buffer_cell $test_clock_delay_buffer -load_pins [list [iterm_name $iterm]] \
+        -buffer_name test_clock_${index}_delay_$stage -net_name test_clock_${index}_delay_$stage
+      set_dont_touch_pin $iterm 1
+    }
+    puts "test clock input of $mux: $test_clock_delay_stages($mux) delay stages"
+  }
   set_dont_touch_pin $iterm 1
   incr index
 }
@@ -177,11 +187,27 @@ foreach pass {1 2 3 4 5 6} {
   estimate_parasitics -placement
 }
 report_sram_taps $sram_sinks slow
+
+# long leaves
+set strong_leaves 0
+foreach net [$block getNets] {
+  lassign [driver_of $net] driver
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [$driver getName]]} {
+    continue
+  }
+  if {[[$driver getMaster] getName] ne $clock_leaf_strong_buffer && [net_span $net] > $clock_leaf_span_limit} {
+    $driver swapMaster [[ord::get_db] findMaster $clock_leaf_strong_buffer]
+    incr strong_leaves
+  }
+}
+puts "long clock leaves: $strong_leaves buffers made stronger"
+detailed_placement
+estimate_parasitics -placement
 keep_clock_tree
 
 repair_setup
 set cells_before_hold [list_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 mark_hold_buffers $cells_before_hold
 global_connect
 detailed_placement

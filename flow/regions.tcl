@@ -156,3 +156,55 @@ foreach band [lsort [array names band_box]] {
   }
   add_region $band $box $band_members($band)
 }
+
+# transmit output cells beside their pads
+# Each bit's output registers, DDR mux, delay chain and test mux stand in
+# one row at the height of its pad, the test mux next to the core's edge,
+# so that every pad input sees the same short wire as that of tx_clk_fwd.
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+array unset output_cells
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_tx_lane_(\d)\.u_ddr_out\.g_bit\[(\d)\]\.(u_test_mux|g_delay\[(\d)\]\.u_delay|u_mux)\.u_cell$} \
+      $name -> lane bit kind stage]} {
+    set pad u_pad_tx_data_[expr {4 * $lane + $bit}]
+  } elseif {[regexp {^u_tx_lane_(\d)\.u_ddr_out\.(rise|fall)_hold\[(\d)\]} $name -> lane kind bit]} {
+    set pad u_pad_tx_data_[expr {4 * $lane + $bit}]
+    set stage ""
+  } elseif {[regexp {^u_tx_fwd\.g_bit\[0\]\.(u_test_mux|u_mux)\.u_cell$} $name -> kind]} {
+    set pad u_pad_tx_clk_fwd
+    set stage ""
+  } elseif {[regexp {^u_tx_fwd\.(rise|fall)_hold} $name -> kind]} {
+    set pad u_pad_tx_clk_fwd
+    set stage ""
+  } else {
+    continue
+  }
+  # order from the core's edge inward
+  switch -glob $kind {
+    u_test_mux { set rank 0 }
+    g_delay* { set rank [expr {10 - $stage}] }
+    u_mux { set rank 20 }
+    default { set rank 30 }
+  }
+  lappend output_cells($pad) [list $rank $inst]
+}
+if {[array size output_cells] != 21} {
+  error "transmit output cells found for [array size output_cells] pads, not 21"
+}
+foreach pad [lsort [array names output_cells]] {
+  set pad_box [[$block findInst $pad.g_16ma.u_cell] getBBox]
+  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2.0 / $dbu}]
+  set row [expr {round(($pad_y - $core_y0) / $row_height - 0.5)}]
+  set y [expr {$core_y0 + $row * $row_height}]
+  set x $core_x1
+  foreach item [lsort -integer -index 0 $output_cells($pad)] {
+    set inst [lindex $item 1]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set x [expr {$core_x0 + floor(($x - $width - $core_x0) / $site_width + 1e-6) * $site_width}]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+  }
+  puts [format "output cells of %s: %d in the row at %.2f um" $pad [llength $output_cells($pad)] $y]
+}

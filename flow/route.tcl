@@ -13,6 +13,7 @@ foreach liberty $fast_liberty_files {
 }
 read_db $::env(RESULTS_DIR)/5_cts.odb
 set ::clock_tree_built 1
+set_mode func
 read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
@@ -20,6 +21,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/supplies.tcl
 keep_wrapped_cells
 keep_clock_tree
+
+# test modes
+# Hold in scan shift and capture is repaired together with the functional
+# mode, since the test clock muxes turn every crossing into a timed path.
+foreach mode $test_modes {
+  read_sdc -mode $mode constraints/$mode.sdc
+  define_scene ${mode}_slow -mode $mode -liberty $slow_liberty_files
+  define_scene ${mode}_fast -mode $mode -liberty $fast_liberty_files
+}
+set_scene slow
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
@@ -38,7 +49,7 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_setup
 set cells_before_hold [list_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 mark_hold_buffers $cells_before_hold
 detailed_placement
 global_route -end_incremental

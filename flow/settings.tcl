@@ -208,11 +208,25 @@ set core_clock_root u_clk_core
 set clock_mux_input A0
 set clock_mux_test_input A1
 
-# The receive capture registers and the transmit output registers hang on
-# shallow branches of their own from the mux, apart from the balanced tree.
+# In the test modes dev_clk reaches the SPI registers through a short
+# branch, 1.4 ns ahead of the mean of the core tree at the slow corner, so
+# its test input gets delay stages.
+array set test_clock_delay_stages {u_clk_spi 8}
+set test_clock_delay_buffer sg13g2_buf_2
+
+# A leaf buffer that stands far from its registers drives them with a slow
+# edge, so it takes the strongest buffer.
+set clock_leaf_span_limit 150.0
+set clock_leaf_strong_buffer sg13g2_buf_16
+
+# The clock inverters of the receive capture and the transmit output
+# registers hang on shallow branches of their own from the mux, apart from
+# the balanced tree. The receive registers on the rising edge stay on the
+# balanced tree, because the port budgets count from the mean arrival of
+# their domain and a shallow branch left them 1.0 to 1.2 ns early.
 set shallow_branches {
-  u_clk_rxa {u_rx_a*.u_capture.*}
-  u_clk_rxb {u_rx_b*.u_capture.*}
+  u_clk_rxa {u_rx_a*.u_capture.u_clk_inv.*}
+  u_clk_rxb {u_rx_b*.u_capture.u_clk_inv.*}
   u_clk_tx {u_tx_lane_*.u_ddr_out.* u_tx_fwd.*}
 }
 set shallow_buffer sg13g2_buf_8
@@ -235,8 +249,9 @@ set sram_tap_step_buffer sg13g2_buf_2
 set sram_tap_step_delay 0.12
 
 # repair
-set repair_masked_ports {tx_data[*] tx_clk_fwd rxa_sync_n rxb_sync_n irq}
+set repair_masked_ports {tx_data[*] tx_clk_fwd}
 set hold_margin 0.05
+set test_modes {shift capture}
 set hold_buffer_prefix hold_buffer_
 
 # the specification's clock limits, at the slow corner

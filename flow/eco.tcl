@@ -1,0 +1,135 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/clock_branches.tcl
+set_thread_count $thread_count
+
+define_corners slow fast
+foreach liberty $slow_liberty_files {
+  read_liberty -corner slow $liberty
+}
+foreach liberty $fast_liberty_files {
+  read_liberty -corner fast $liberty
+}
+read_db $::env(RESULTS_DIR)/6_route.odb
+set ::clock_tree_built 1
+set_mode func
+read_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $flow_dir/supplies.tcl
+keep_wrapped_cells
+keep_clock_tree
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# routed timing and limits
+read_spef -corner slow $::env(RESULTS_DIR)/6_route.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_route.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_limits_before.rpt
+report_stage_slack 6_eco_before
+
+# repair
+# Drivers of nets that break a slew or load limit on the extracted wires
+# take the next larger size of their cell, which moves no other cell by
+# more than legalization does. A new buffer would stand wherever rows are
+# free, which near the SRAM pin edges is far from its net.
+set block [ord::get_db_block]
+array unset location
+foreach inst [$block getInsts] {
+  set location([$inst getName]) "[$inst getLocation] [[$inst getMaster] getName]"
+}
+remove_fillers
+global_route -start_incremental
+set report [file join $reports 6_eco_limit_pins.rpt]
+report_check_types -max_slew -max_capacitance -violators > $report
+set stream [open $report]
+set drivers {}
+foreach line [split [read $stream] \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch] && [[$inst getMaster] isCore]} {
+      dict set drivers [$inst getName] $inst
+    }
+  }
+}
+close $stream
+set resized 0
+foreach inst [dict values $drivers] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+    continue
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $drive && [set bigger [[ord::get_db] findMaster $stem$larger]] ne "NULL"} {
+      $inst swapMaster $bigger
+      $inst setPlacementStatus PLACED
+      incr resized
+      break
+    }
+  }
+}
+puts "eco: [dict size $drivers] drivers of nets over a limit, $resized made larger"
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists location($name)] && $location($name) eq "[$inst getLocation] [[$inst getMaster] getName]"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+global_connect
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+check_wrapped_cells
+check_antennas
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $::env(RESULTS_DIR)/6_eco.odb
+write_def $::env(RESULTS_DIR)/6_eco.def
+
+# routed timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+}
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 3 -corner slow > $reports/6_eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 3 -corner fast > $reports/6_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_limits.rpt
+report_stage_slack 6_eco
+report_design_area
