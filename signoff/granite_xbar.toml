@@ -1,9 +1,10 @@
 include = "signoff/granite_xbar.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/synth/granite_xbar.v"
-def = "build/flow/6_route.def"
+def = "build/flow/6_eco.def"
 gds = "build/flow/7_final.gds"
 
 [[corner]]
@@ -51,7 +52,7 @@ netlist = [
   "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl",
 ]
 
-# control outputs on 4 mA pads
+# control outputs
 [[timing.port]]
 name = "rxa_sync_n"
 modes = ["func"]
@@ -87,6 +88,10 @@ load_ff = 500
 name = ["u_pad_tx_data_*/pad", "u_pad_tx_clk_fwd*/pad"]
 reason = "the 10 pF board load on the transmit pads lies above their Liberty capacitance limit but inside their delay tables"
 
+[[timing.macro_pin]]
+name = ["u_pad_rxa_sync_n*/pad", "u_pad_rxb_sync_n*/pad", "u_pad_irq*/pad", "u_pad_spi_miso*/pad"]
+reason = "the pad pins of the slow outputs carry the 0.5 pF board load and the pad's own pin capacitance, about 2.1 pF in all, above the 4 mA pad's Liberty capacitance limit and, on every pad type, with an edge slower than its Liberty transition limit, but inside their delay tables"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -118,6 +123,11 @@ reason = "soft reset pulses from reg_file, combined with rst_n ahead of the rese
 scheme = "synchroniser"
 from = ["u_rx_*.u_write.write_pointer_gray", "u_rx_*.u_write.ilas_started", "u_rx_*.u_monitor.lane_failed", "u_rx_*.u_monitor.count_ack"]
 reason = "Gray write pointer, level flags and count acknowledge toggle, each from a receive lane register into a core_clk synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_*.u_cgs.cgs_done", "u_tx_fifo_*.overflow_toggle"]
+reason = "code group sync level of each receive lane into its read port's synchronizer, and the overflow toggle of each transmit FIFO's write side into a tx_clk synchronizer on its read side"
 
 [[crossing]]
 scheme = "synchroniser"
