@@ -122,6 +122,13 @@ puts "clock trunk rule on $trunk_nets nets"
 # shallow branches
 foreach {mux patterns} $shallow_branches {
   set root_net [[[$block findInst $mux.u_cell] findITerm X] getNet]
+  if {[info exists shallow_delay_stages($mux)]} {
+    lassign [iterm_centre [[$block findInst $mux.u_cell] findITerm X]] x y
+    for {set stage 0} {$stage < $shallow_delay_stages($mux)} {incr stage} {
+      lassign [add_clock_buffer [string range $mux 2 end]_shallow_delay_$stage $test_clock_delay_buffer \
+        $x $y $root_net] buffer root_net
+    }
+  }
   set built [build_branch $root_net $shallow_sinks($mux) [string range $mux 2 end]_shallow]
   puts "shallow branch of $mux: [llength $shallow_sinks($mux)] pins under $built buffers"
 }

@@ -34,7 +34,8 @@ report_stage_slack 6_eco_before
 # Drivers of nets that break a slew or load limit on the extracted wires
 # take the next larger size of their cell, which moves no other cell by
 # more than legalization does. A new buffer would stand wherever rows are
-# free, which near the SRAM pin edges is far from its net.
+# free, which near the SRAM pin edges is far from its net. Setup and hold
+# are repaired again on the extracted wires, in the functional mode.
 set block [ord::get_db_block]
 array unset location
 foreach inst [$block getInsts] {
@@ -78,6 +79,10 @@ foreach inst [dict values $drivers] {
   }
 }
 puts "eco: [dict size $drivers] drivers of nets over a limit, $resized made larger"
+repair_setup
+set cells_before_hold [list_cells]
+repair_hold $hold_margin
+mark_hold_buffers $cells_before_hold
 detailed_placement
 
 set touched {}

@@ -229,6 +229,10 @@ set shallow_branches {
   u_clk_rxb {u_rx_b*.u_capture.u_clk_inv.*}
   u_clk_tx {u_tx_lane_*.u_ddr_out.* u_tx_fwd.*}
 }
+# The falling-edge capture registers sat 0.55 ns (rxa) and 0.70 ns (rxb)
+# ahead of their domain's mean at the slow corner, so their branches start
+# with delay stages.
+array set shallow_delay_stages {u_clk_rxa 4 u_clk_rxb 6}
 set shallow_buffer sg13g2_buf_8
 set clock_cell_patterns {clkbuf_* sram_tap_* *_shallow_* test_clock_*}
 
