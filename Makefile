@@ -15,7 +15,7 @@ FLOW_ENV = NETLIST=$(FLOW_DIR)/1_synth.v SDC=$(FLOW_SDC) \
   RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORT_DIR) CTS_ARGS="$(CTS_ARGS)"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco gds clock-report hold-share check-floorplan layout-image FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds clock-report hold-share check-floorplan check-routed layout-image FORCE
 
 all: place check-floorplan
 
@@ -164,6 +164,11 @@ hold-share: $(CLOCK_DB)
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/4_place.def
+	PLACED_DEF=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the same checks on the routed design; routed wires above the highest
+# signal layer fail
+check-routed: $(FLOW_DIR)/6_eco.def
 	PLACED_DEF=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # layout picture of the routed design

@@ -71,6 +71,9 @@ result die [expr {$die_width == $die_height}] [format "%.2f x %.2f um" $die_widt
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set macro_area 0.0
@@ -443,20 +446,31 @@ foreach range [list $signal_layers $clock_layers] {
     set flow_layers_ok 0
   }
 }
+# Routed wires are read from the DEF text, since the database holds them
+# only in encoded form.
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
+set high_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [$highest getRoutingLevel]} {
+    lappend high_layers [$layer getName]
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getRoutingLevel] > [$highest getRoutingLevel]} {
-      incr high_wires
+}
+set stream [open $::env(PLACED_DEF)]
+set in_nets 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets} {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+      if {$layer in $high_layers} {
+        incr high_wires
+      }
     }
   }
 }
+close $stream
 result routing_layers [expr {$flow_layers_ok && $high_wires == 0}] \
   "signals $signal_layers, clocks $clock_layers, $high_wires signal wires above $highest_signal_layer"
 
