@@ -159,8 +159,9 @@ proc report_stage_slack {stage} {
         set total [expr {$total + $slack}]
       }
       if {$worst == 1e9} {
-        set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
-        set worst [expr {$path_end eq "" ? 0.0 : [$path_end slack] * 1e9}]
+        foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+          set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+        }
       }
       set line [format "%s %-5s %-5s WNS %8.3f ns  TNS %10.3f ns" $stage $corner $check $worst $total]
       puts $line

@@ -196,18 +196,35 @@ foreach pass {1 2 3 4 5 6} {
 report_sram_taps $sram_sinks slow
 
 # long leaves
-set strong_leaves 0
+# The placer keeps cells that belong to no region out of the regions, so a
+# leaf buffer whose registers stand in an SRAM channel was set down outside
+# it, up to 260 um away. Such a buffer moves to the centre of its registers
+# and joins their region.
+set moved_leaves 0
 foreach net [$block getNets] {
   lassign [driver_of $net] driver
   if {$driver eq "NULL" || ![string match clkbuf_leaf_* [$driver getName]]} {
     continue
   }
-  if {[[$driver getMaster] getName] ne $clock_leaf_strong_buffer && [net_span $net] > $clock_leaf_span_limit} {
-    $driver swapMaster [[ord::get_db] findMaster $clock_leaf_strong_buffer]
-    incr strong_leaves
+  if {[net_span $net] <= $clock_leaf_span_limit} {
+    continue
   }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      lassign [iterm_centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $driver setLocation $x $y
+  join_region $driver
+  incr moved_leaves
 }
-puts "long clock leaves: $strong_leaves buffers made stronger"
+puts "long clock leaves: $moved_leaves buffers moved to their registers"
 detailed_placement
 estimate_parasitics -placement
 keep_clock_tree

@@ -214,10 +214,8 @@ set clock_mux_test_input A1
 array set test_clock_delay_stages {u_clk_spi 8}
 set test_clock_delay_buffer sg13g2_buf_2
 
-# A leaf buffer that stands far from its registers drives them with a slow
-# edge, so it takes the strongest buffer.
+# a leaf net wider than this has its buffer moved to its registers
 set clock_leaf_span_limit 150.0
-set clock_leaf_strong_buffer sg13g2_buf_16
 
 # The clock inverters of the receive capture and the transmit output
 # registers hang on shallow branches of their own from the mux, apart from
