@@ -101,10 +101,10 @@ $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.def $(FLOW_DIR)/6_eco.spef &: $(FLOW_DIR
 eco: $(FLOW_DIR)/6_eco.odb
 
 # GDS: the routed DEF merged with the layouts of the cells, pads, bond pads
-# and SRAMs, then the kit's seal ring and metal fill
-# The rows are filled with fill cells, which carry Activ and GatPoly, and the
-# kit's own Activ fill takes far too long on a die of this size, so only its
-# metal fill runs.
+# and SRAMs, then the kit's seal ring and fill
+# The kit's own Activ and metal fill take far too long on a die of this size
+# and left the Activ and metal densities under the deck's limits, so the kit
+# fills only TopMetal1 and TopMetal2 and an own fill in tiles does the rest.
 KLAYOUT ?= klayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -117,7 +117,7 @@ GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
   $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM_NAME).gds
 
 $(FLOW_DIR)/7_gds.stamp: $(FLOW_DIR)/6_eco.def FORCE
-	$(call stamp,$< scripts/merge_gds.py,$(GDS_LEFS) $(GDS_CELLS))
+	$(call stamp,$< scripts/merge_gds.py scripts/density_fill.py,$(GDS_LEFS) $(GDS_CELLS))
 
 $(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/7_gds.stamp
 	@mkdir -p $(REPORT_DIR)
@@ -129,10 +129,12 @@ $(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/7_gds.stamp
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
 	  -rd input=$(FLOW_DIR)/7_merged.gds -rd output=$(FLOW_DIR)/7_sealed.gds >> $(FLOW_DIR)/7_gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/7_gds.log; exit 1; }
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/7_filled.gds -rd no_activ \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/7_topfill.gds -rd no_activ -rd no_metal \
 	  $(FLOW_DIR)/7_sealed.gds >> $(FLOW_DIR)/7_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/7_gds.log; exit 1; }
+	$(KLAYOUT) -zz -r scripts/density_fill.py -rd input=$(FLOW_DIR)/7_topfill.gds \
+	  -rd output=$(FLOW_DIR)/7_filled.gds >> $(FLOW_DIR)/7_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/7_gds.log; exit 1; }
 	mv $(FLOW_DIR)/7_filled.gds $@
-	rm -f $(FLOW_DIR)/7_merged.gds $(FLOW_DIR)/7_sealed.gds
+	rm -f $(FLOW_DIR)/7_merged.gds $(FLOW_DIR)/7_sealed.gds $(FLOW_DIR)/7_topfill.gds
 
 gds: $(FLOW_DIR)/7_final.gds
 

@@ -188,3 +188,43 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   unset_path_exceptions -hold -to $ports
 }
+
+proc join_region {inst} {
+  set box [$inst getBBox]
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || $region eq ""} {
+      continue
+    }
+    foreach boundary [$region getBoundaries] {
+      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+          && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+        set old [$inst getGroup]
+        if {$old ne "NULL" && $old ne ""} {
+          $old removeInst $inst
+        }
+        $group addInst $inst
+        return [$group getName]
+      }
+    }
+  }
+  return ""
+}
+
+# The placer keeps cells of no region out of every region, so a buffer that
+# repair sets down in an SRAM channel would be moved out of it, up to
+# hundreds of microns from its net. New cells join the region they stand in.
+proc join_new_cells {} {
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set group [$inst getGroup]
+    if {![[$inst getMaster] isCore] || ($group ne "NULL" && $group ne "")
+        || [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} {
+      continue
+    }
+    if {[join_region $inst] ne ""} {
+      incr joined
+    }
+  }
+  puts "$joined cells joined the region they stand in"
+}

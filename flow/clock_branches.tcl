@@ -403,27 +403,6 @@ proc mark_hold_buffers {names_before} {
 
 # The legalizer keeps cells out of regions that they do not belong to, so a
 # clock root moved into one joins its group.
-proc join_region {inst} {
-  set box [$inst getBBox]
-  foreach group [[ord::get_db_block] getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL" || $region eq ""} {
-      continue
-    }
-    foreach boundary [$region getBoundaries] {
-      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
-          && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
-        set old [$inst getGroup]
-        if {$old ne "NULL" && $old ne ""} {
-          $old removeInst $inst
-        }
-        $group addInst $inst
-        return [$group getName]
-      }
-    }
-  }
-  return ""
-}
 
 # Tree cells are kept as built while timing is repaired, so that repair
 # does not trade the balance of the tree for slack.

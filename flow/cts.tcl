@@ -179,6 +179,7 @@ if {[llength $chains] > 0} {
 puts "reset nets: [llength $chains] buffers removed"
 estimate_parasitics -placement
 repair_design
+join_new_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -234,6 +235,7 @@ set cells_before_hold [list_cells]
 repair_hold $hold_margin
 mark_hold_buffers $cells_before_hold
 global_connect
+join_new_cells
 detailed_placement
 check_placement -verbose
 check_macros

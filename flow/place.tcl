@@ -50,12 +50,14 @@ if {[file exists $flow_dir/scan_stitch.tcl]} {
 # repair and legalize
 estimate_parasitics -placement
 repair_design
+join_new_cells
 detailed_placement
 # Setup repair under ideal clocks also pads a few hold misses at the SRAM
 # write data pins, which the clock tree stage revisits.
 estimate_parasitics -placement
 repair_setup
 global_connect
+join_new_cells
 detailed_placement
 check_placement -verbose
 check_macros

@@ -51,6 +51,7 @@ repair_setup
 set cells_before_hold [list_cells]
 repair_hold $hold_margin
 mark_hold_buffers $cells_before_hold
+join_new_cells
 detailed_placement
 global_route -end_incremental
 

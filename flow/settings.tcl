@@ -227,10 +227,10 @@ set shallow_branches {
   u_clk_rxb {u_rx_b*.u_capture.u_clk_inv.*}
   u_clk_tx {u_tx_lane_*.u_ddr_out.* u_tx_fwd.*}
 }
-# The falling-edge capture registers sat 0.55 ns (rxa) and 0.70 ns (rxb)
-# ahead of their domain's mean at the slow corner, so their branches start
-# with delay stages.
-array set shallow_delay_stages {u_clk_rxa 4 u_clk_rxb 6}
+# The falling-edge capture registers of rxb sat 0.70 ns ahead of their
+# domain's mean at the slow corner, so their branch starts with delay
+# stages. Those of rxa stay within 0.4 ns of theirs without.
+array set shallow_delay_stages {u_clk_rxb 6}
 set shallow_buffer sg13g2_buf_8
 set clock_cell_patterns {clkbuf_* sram_tap_* *_shallow_* test_clock_*}
 
@@ -279,6 +279,10 @@ set route_layer_adjustments {
 # SRAMs, so slew and load are repaired with margin on global routes.
 set route_slew_margin 30
 set route_cap_margin 20
+# the SRAM inputs' slew limit, held in the ECO with a margin for the 10% of
+# resistance and capacitance that sign-off's extraction adds
+set sram_pin_slew_limit 0.6
+set eco_slew_margin 15
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 # Decap cells break rule M1.b of the kit's deck, so the rows are filled with
