@@ -1,7 +1,7 @@
 CI_DIR ?= build/ci
 CI_LOG_DIR := $(CI_DIR)/logs
 CI_SIGNOFF_CONFIG := signoff/granite_xbar.toml
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 8
 CI_PARTS := bench flow equiv early reset-check scan-sim
 CI_AFTER_FLOW := equiv early scan-sim
