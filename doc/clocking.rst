@@ -138,14 +138,23 @@ Receive clocks
 
 rxa_clk enters in the middle of the west edge and rxb_clk in the middle of the
 south edge. After its test clock mux, each forwarded clock feeds two
-branches. A shallow branch reaches the capture flops of its three lanes,
-which stand beside their pads, and the retiming flops behind them. A deeper
-branch reaches the rest of the lanes in the channels and the SRAMs' A_CLK,
-which is taken early by the SRAM's internal delay as on the core side,
-because A_DIN needs 1.03 ns of hold at slow. The insertion limit of 3.5 ns
-applies to both branches. Rising-edge paths from the shallow branch into the
-deeper one cross the skew between them and may need hold buffers, which are
-counted in the hold-buffer budget.
+branches. A shallow branch reaches the clock inverters of the falling-edge
+capture flops of its three lanes, which stand beside their pads. The
+balanced tree reaches the rising-edge capture flops, the rest of the lanes
+in the channels and the SRAMs' A_CLK, which is taken early by the SRAM's
+internal delay as on the core side, because A_DIN needs 1.03 ns of hold at
+slow. The insertion limit of 3.5 ns applies to both branches.
+
+Sign-off counts port budgets from the mean clock arrival of a domain and
+holds every register on a port path to within 0.6 ns (3% of 20 ns) of that
+mean. A shallow branch to all capture flops left them 1.0 to 1.2 ns ahead
+of it, so only the falling-edge flops stay on it. The rxb_clk branch
+starts with six buf_2 delay stages, which bring its flops near the mean;
+those of rxa_clk stay within 0.4 ns of theirs without. Hold repair then adds delay cells to the receive inputs
+where the later clock needs them, and the window derived below holds with
+the branch delay B of the routed layout instead of the 1.0 ns budget. At the
+ECO layout of commit e6612ca the receive inputs keep +0.75 ns of hold at
+slow and +0.59 ns at fast, and +2.7 ns of setup at slow.
 
 Receive interface window
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,6 +315,15 @@ fast and -0.08 ns of setup slack at slow (0.6 ns edges), and seven leave
 it, by 0.1 ns for each extra nanosecond of insertion. STA at the pins sizes
 the chain, and the interface stays an open item until both checks pass.
 
+Each bit's output registers, DDR mux, delay chain and test mux stand in one
+row beside its pad, as those of tx_clk_fwd do. In the first routed layout
+they were placed with the lane logic, up to 880 um from the pads, and the
+test muxes of far bits drove 0.14 pF with a 0.9 ns edge into their pads
+against 0.05 pF for tx_clk_fwd, which cost 0.9 ns of setup at slow. With
+five delay cells the ECO layout of commit e6612ca meets setup at slow with
++0.11 ns and misses hold at fast by 0.49 ns on 20 of 24 endpoints, close
+to the estimate above.
+
 SPI clock
 ---------
 
@@ -336,8 +354,8 @@ about 64,000 um2 at the estimated 0.8 mm2. The expected users are:
 
 - the SRAM pins at fast, where the address needs 0.34 ns and A_DIN 0.40 ns
   against a tap of 0.29 ns, about 330 pins
-- the rising-edge paths from the shallow receive branches into the lane
-  trees, 48 bits
+- the receive inputs, where the delayed falling-edge branch needs more
+  input delay than the delay cell gives
 - scan shift paths between flops whose clocks differ by more than a clock to
   output delay
 

@@ -192,8 +192,11 @@ Findings of the derivations
        board's tx_clk edge. Restoring the duty cycle of tx_clk inside the
        chip, a faster board edge or a lag element that varies less between
        corners would close it, and each needs a review of its own. The target
-       stays as it is.
-     - slack setup and output_hold on tx_data in func at slow and fast
+       stays as it is. At the ECO layout of commit e6612ca, with the output
+       cells beside their pads, setup at slow meets with +0.11 ns and hold
+       at fast misses by 0.49 ns (20 of 24 endpoints).
+     - slack setup and output_hold on tx_data in func at slow and fast,
+       listed in the sign-off pending list
    * - D2
      - A start at TX_FIFO_DEPTH / 2 + 1, as after draining a FIFO from above
        after a level error, lets the write side see 8 entries in an 8-entry
@@ -210,8 +213,11 @@ Findings of the derivations
        0.78 ns at fast, with board edges of 0.6 ns. At 1.0 ns edges the slow
        budget falls to 0.8 ns.
      - medium
-     - The capture flops sit on a shallow branch whose budget is given in
-       Granite-XBAR clocking, section Receive interface window.
+     - The falling-edge capture flops sit on a shallow branch, given in
+       Granite-XBAR clocking, section Receive clocks. Port skew keeps that
+       branch near its domain's mean, beyond the 1.0 ns budget, and hold
+       repair adds input delay instead: +0.75 ns of hold at slow and
+       +0.59 ns at fast at the ECO layout of commit e6612ca.
      - slack hold in func at slow and fast on the rxa_data and rxb_data
        paths, and the clock report (rx insertion)
    * - D4

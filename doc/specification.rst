@@ -17,6 +17,34 @@ trees and interface timing in Granite-XBAR clocking.
 Because the design is one level, sign-off timing is already flat and the
 whole static IR-drop limit belongs to this level.
 
+Outline
+-------
+
+The die is square, sized by the larger of the pad ring and a core at 52%
+starting utilization. The figures below are those of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sizing
+     - core
+     - die side
+   * - pad ring: 27 pads on the east edge, corners, bond pads and seal ring
+     - 2,099.5 x 2,094.1 um
+     - 2,808 um
+   * - core at 52%: 0.402 mm2 of standard cells from synthesis and
+       0.904 mm2 of SRAMs
+     - 2.51 mm2, 1,585 um square
+     - 2,293 um
+   * - the same with the routed cell area, scan, clock trees and repair
+       buffers included (0.552 mm2)
+     - 2.80 mm2, 1,673 um square
+     - 2,381 um
+
+The pad ring sets the die at 2,808 x 2,808 um, and the core is filled to
+33% after routing. The core-limited die adds 2 x 354 um of ring depth and
+core margin to the core side, as derived in Granite-XBAR floorplan.
+
 Units
 -----
 
