@@ -260,3 +260,68 @@ Findings of the derivations
        generated clock), as Granite-XBAR clocking, section Transmit clock,
        gives.
      - slack output_hold on tx_data in func at slow and fast
+
+Findings of the layout and sign-off runs
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The placer keeps cells of no region out of every region, so clock
+       leaf buffers and repair buffers for registers in an SRAM channel were
+       set down outside it, up to 260 um from their loads (clock pin slew
+       170 ps at typical, SRAM input slew 0.87 ns).
+     - medium
+     - Far leaf buffers move to their registers, new cells join the region
+       they stand in, and the ECO moves a lone buffer beside the SRAM pin it
+       drives.
+     - sign-off clocks (slew) and electrical
+   * - L2
+     - With the rising-edge receive capture flops on a shallow branch, they
+       stood 1.0 to 1.2 ns ahead of their domain's mean, beyond the port
+       skew limit of 0.6 ns.
+     - medium
+     - Only the falling-edge flops keep the shallow branch, which is delayed
+       for rxb_clk.
+     - sign-off clocks (port_skew)
+   * - L3
+     - The 4 mA pads of rxa_sync_n, rxb_sync_n and irq took 4.1 ns at their
+       pin load of 2.1 pF and missed the 2.0 ns output budget by 1.1 ns.
+     - medium
+     - 16 mA pads.
+     - sign-off slack (setup in func at slow)
+
+Weaknesses of the bench
+-----------------------
+
+These mutants survive the bench, so the behaviour they change is not
+checked. The default draw of sign-off's mutants still passes its bar; the
+seed-2 draw kills 25 of 30, under the bar of 26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - surviving mutant
+   * - default
+     - rtl/remap_ctrl.sv line 100, '!boundary' stuck at 1 (tx_shadow_pending)
+   * - default
+     - rtl/granite_xbar.sv line 616, tx_rst_core_n stuck at 1 in the reset of
+       the transmit FIFOs' write side
+   * - default
+     - rtl/ilas_check.sv line 52, the frame counter of link A never reset
+   * - default
+     - rtl/rx_cgs.sv line 102, '!restart' stuck at 1 (stored_first)
+   * - default
+     - rtl/tx_fifo.sv line 179, '!empty' stuck at 1 (read_accept)
+   * - seed 2
+     - u_rst_rxb.first stuck at 1, the capture rise_bits never reset, SRAM
+       B_CLK inverted, the transmit clock inverter, the scan_en pad stuck
+       at 0
