@@ -35,3 +35,52 @@ is not judged before the clock tree.
      - n/a
      - 0.461, utilization 31.0%
      - First placement
+   * - L1
+     - detailed routing and GDS, commit fd5260c with clock nets renamed
+     - -1.981 (rxa_sync_n, rxb_sync_n, irq, 8 tx_data bits)
+     - -7.184
+     - -0.518 at fast (tx_data)
+     - none over the real capacity
+     - 0 (router)
+     - 0.544, utilization 32.9%
+     - First whole sign-off run
+   * - R2
+     - whole sign-off of L1
+     - -0.759 (tx_data)
+     - n/a
+     - -0.686 in shift and capture
+     - n/a
+     - 32 density markers
+     - 0.544
+     - First whole sign-off run
+   * - L2
+     - ECO on the routed database, commit 065049b
+     - +0.06 (irq)
+     - 0
+     - -0.49 at fast (tx_data, 20 endpoints)
+     - 6,360 tracks over the adjusted capacity at global routing, none
+       over the real one
+     - 0 (router)
+     - 0.552, utilization 33.1%
+     - Second whole sign-off run
+   * - L3
+     - ECO layout and filled GDS, commit e6612ca
+     - +0.043 in the flow (irq)
+     - 0
+     - -0.493 at fast (tx_data, 20 endpoints)
+     - none over the real capacity
+     - 0 (router)
+     - 0.543, utilization 32.9%
+     - Second whole sign-off run
+   * - R3
+     - whole sign-off of L3, recorded in runs/signoff.csv
+     - +0.145
+     - n/a
+     - -0.482 at fast (tx_data)
+     - n/a
+     - 0 (888 markers inside the kit's pad cells not counted)
+     - 0.543
+     - Second whole sign-off run
+
+runs/signoff.csv is written by ``signoff run --record`` and holds the
+figures of the last recorded run.
