@@ -519,7 +519,8 @@ with the LMFC phase. A difference of one core_clk cycle or less is ignored,
 because a SYSREF near a clock edge can be seen one cycle early or late. A
 larger difference sets IRQ_STATUS[4] and leaves the LMFC alone. An armed
 realignment that moves the LMFC by more than one cycle resynchronizes both
-converter links and restarts the output link.
+converter links and restarts the output link. The output link's restart
+waits for the next multiframe start after the realignment.
 
 Upsets
 ------
