@@ -427,7 +427,9 @@ not-in-table errors, each in its own saturating 8-bit counter, over windows
 of (WINDOW + 1) x 64 characters. A lane fails when either count exceeds
 THRESHOLD, which it may do before its window ends. A count equal to
 THRESHOLD does not fail the lane. A failed lane sets its LANE_FAIL bit. The
-counts of the last full window can be read through COUNT_SELECT.
+counts of the last full window can be read through COUNT_SELECT. A
+character received with an error is counted and never taken as an alignment
+character, so an /A/ with a disparity error moves no multiframe.
 
 Remapping
 ---------

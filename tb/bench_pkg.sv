@@ -37,6 +37,7 @@ package bench_pkg;
   int inject_disparity [6] = '{0, 0, 0, 0, 0, 0};
   int inject_nit [6] = '{0, 0, 0, 0, 0, 0};
   bit slip [6] = '{0, 0, 0, 0, 0, 0};
+  int inject_align_error [6] = '{0, 0, 0, 0, 0, 0};
 
   // a converter sees SYNC~ conv_tail characters late, so it keeps sending its current phase that
   // long after SYNC~ falls. A phase value moves its multiframe boundary to that many characters after
@@ -88,6 +89,8 @@ package bench_pkg;
   bit expect_boundary_restart = 0;
   int boundary_restarts = 0;
   int ilas_starts = 0;
+  realtime restart_time = -1.0;
+  realtime ilas_start_time = -1.0;
 
   // scoreboard of the four logical lanes
   int sb_run [4] = '{0, 0, 0, 0};
@@ -114,7 +117,10 @@ package bench_pkg;
   bit output_in_data = 0;
 
   function automatic void sb_restart();
-    if (output_in_data) restart_events++;
+    if (output_in_data) begin
+      restart_events++;
+      restart_time = $realtime;
+    end
     output_in_data = 0;
     note("output link leaves the data phase");
     for (int l = 0; l < 4; l++) begin

@@ -133,9 +133,15 @@ module converter_link #(
                            link_epoch[LINK]));
           injecting[lane] = inject_disparity[global_lane] > 0 || inject_nit[global_lane] > 0;
 
-          // D0.1 in its other form is a disparity error and 1111000010 (0000111101 at rd+) is not in
-          // the table, and neither moves the running disparity, so each counts exactly once
-          if (inject_disparity[global_lane] > 0 && data_index > 0) begin
+          // K28.3 in its other form, in mid-multiframe, is an /A/ with a disparity error. D0.1 in its
+          // other form is a disparity error and 1111000010 (0000111101 at rd+) is not in the table.
+          // None of them moves the running disparity, so each counts exactly once.
+          if (inject_align_error[global_lane] > 0 && data_index % frames == frames / 2) begin
+            inject_align_error[global_lane]--;
+            send(lane, encode(K28_3, 1, !disparity[lane]).code);
+            entry.wild = 1;
+            previous[lane] = -1;
+          end else if (inject_disparity[global_lane] > 0 && data_index > 0) begin
             inject_disparity[global_lane]--;
             send(lane, encode(8'h20, 0, !disparity[lane]).code);
             entry.wild = 1;

@@ -444,6 +444,16 @@ module granite_xbar_tb;
     expect_events(0, 0, 0, "workload");
   endtask
 
+  // A restart sends K28.5 for two multiframes once the FIFOs have refilled to half depth, and the ILAS
+  // at the next boundary. The allowance covers the soft reset pulse, the refill, the synchronizers
+  // and any stall of a clock.
+  function automatic void expect_ilas_within(input realtime since, input real allowance_ns, input string what);
+    real limit = 3.0 * 3.0 * model_frames * period_ns + allowance_ns;
+    if (ilas_start_time < since || ilas_start_time - since > limit)
+      fail($sformatf("%s: the ILAS started %0.1f ns after the restart, more than %0.1f ns", what,
+                     ilas_start_time - since, limit));
+  endfunction
+
   // workload at other phases of the receive and transmit clocks
   task automatic test_workload_skew();
     real phases [5][3] = '{'{0.0, 0.0, 0.0}, '{3.1, 11.9, 7.3}, '{17.9, 5.3, 13.7},
@@ -466,11 +476,14 @@ module granite_xbar_tb;
     end
 
     for (int r = 0; r < 3; r++) begin
+      realtime written;
       note_events();
       allow_disruption = 1;
       spi_write(CONTROL, 8'h08);
+      written = $realtime;
       wait_us(5.0);
       wait_resumed(4'hF, $sformatf("tx restart %0d", r));
+      expect_ilas_within(written, 500.0, $sformatf("tx restart %0d", r));
       allow_disruption = 0;
       note_events();
       steady(250, $sformatf("tx restart %0d", r));
@@ -527,16 +540,19 @@ module granite_xbar_tb;
   endtask
 
   task automatic test_reset_tx();
+    realtime written;
     start("start");
     steady(100, "before tx reset");
     note_events();
     allow_disruption = 1;
     longest_quiet = 0.0;
     spi_write(CONTROL, 8'h08);
+    written = $realtime;
     register_access_after(8'h5A);
     if (longest_quiet < 100.0)
       fail($sformatf("tx reset: tx_clk_fwd and tx_data were low together for %0.1f ns at most", longest_quiet));
     wait_resumed(4'hF, "after tx reset");
+    expect_ilas_within(written, 500.0, "tx reset");
     allow_disruption = 0;
     expect_events(0, 0, 1, "tx reset");
     check_register(IRQ_STATUS, 8'h00, 8'hE0);
@@ -942,6 +958,7 @@ module granite_xbar_tb;
     dev_stretch_ns = 400.0;
     wait_us(3.0);
     wait_resumed(4'hF, "transmit FIFOs empty");
+    expect_ilas_within(restart_time, 900.0, "transmit FIFOs empty");
     allow_disruption = 0;
     expect_events(-1, -1, 1, "transmit FIFOs empty");
     check_register(IRQ_STATUS, 8'h80, 8'h80);
@@ -1053,6 +1070,17 @@ module granite_xbar_tb;
     spi_write(IRQ_STATUS, 8'h40);
     check_register(IRQ_STATUS, 8'h00);
     steady(50, "after the upsets");
+
+    // an /A/ received with a disparity error in mid-multiframe counts as one error and moves no
+    // multiframe
+    note_events();
+    inject_align_error = '{1, 1, 1, 1, 1, 1};
+    wait_us(4.0);
+    for (int lane = 0; lane < 6; lane++)
+      if (inject_align_error[lane] != 0) fail($sformatf("no /A/ with an error was sent on lane %0d", lane));
+    expect_events(0, 0, 0, "/A/ with a disparity error");
+    check_register(IRQ_STATUS, 8'h00);
+    steady(50, "after an /A/ with a disparity error");
 
     // counts saturate at 255 on the lanes left out of the maps, over more than two windows of errors
     note_events();

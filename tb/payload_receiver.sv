@@ -125,6 +125,7 @@ module payload_receiver (
           if ($realtime != last_ilas_start) begin
             note($sformatf("output ILAS starts, TX_FAULT model %0h", model_tx_fault));
             ilas_starts++;
+            ilas_start_time = $realtime;
           end
           last_ilas_start = $realtime;
           config_value = output_link_config(model_tx_did, map.logical[lane] < 0 ? 15 : map.logical[lane],
