@@ -302,26 +302,48 @@ Weaknesses of the bench
 -----------------------
 
 These mutants survive the bench, so the behaviour they change is not
-checked. The default draw of sign-off's mutants still passes its bar; the
-seed-2 draw kills 25 of 30, under the bar of 26.
+checked. The default draw of sign-off's mutants passes its bar (29 of 30,
+18 of 20 in control logic); the seed-2 draw kills 25 of 30, under the bar
+of 85%. None of the survivors below was seen to change the pins or
+registers in a zero-delay RTL run, and each is listed with the reason found
+for that, which no proof backs.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - surviving mutant
+     - why the bench does not see it
    * - default
      - rtl/remap_ctrl.sv line 100, '!boundary' stuck at 1 (tx_shadow_pending)
-   * - default
-     - rtl/granite_xbar.sv line 616, tx_rst_core_n stuck at 1 in the reset of
-       the transmit FIFOs' write side
+     - every use of the bit is also gated by a difference between the
+       shadow and active transmit fault maps, which is gone after the first
+       boundary
    * - default
      - rtl/ilas_check.sv line 52, the frame counter of link A never reset
+     - the counter is cleared in the first cycle after reset and read only
+       once the link is released
    * - default
      - rtl/rx_cgs.sv line 102, '!restart' stuck at 1 (stored_first)
-   * - default
-     - rtl/tx_fifo.sv line 179, '!empty' stuck at 1 (read_accept)
+     - the extra pulse comes only while no stored character is valid
    * - seed 2
-     - u_rst_rxb.first stuck at 1, the capture rise_bits never reset, SRAM
-       B_CLK inverted, the transmit clock inverter, the scan_en pad stuck
-       at 0
+     - rtl/reset_sync.sv line 11, u_rst_rxb.first stuck at 1
+     - rxb leaves reset one cycle earlier, a latency the specification
+       does not fix
+   * - seed 2
+     - rtl/rx_ddr_capture.sv line 26, rise_bits of u_rx_b0 never reset
+     - one nibble from reset reaches a lane that is still searching for
+       commas
+   * - seed 2
+     - the scan_en pad stuck at 0
+     - scan shift is checked only by the scan shift simulation of the
+       stitched netlist
+   * - seed 2
+     - B_CLK of u_sram_b0 inverted; the clock inverter input of a transmit
+       DDR register inverted
+     - with zero delays the same values are read and sent; timing alone
+       tells these apart
+   * - seed 2, control
+     - rtl/rx_buffer_write.sv line 51, word_ready inverted in the write
+       address logic
+     - not settled
