@@ -85,3 +85,16 @@ passes.
 The 888 DRC markers where a bond pad meets its pad cell lie inside the
 kit's cells and are not counted by the check. The density deck ran on the
 whole die; the extra rules took 45 minutes.
+
+R4, a whole run on commit f54b68e, judged the same layout after the bench
+gained checks for four surviving mutants and the pending list its three
+items. It took 45 minutes on 12 cores and ends::
+
+    SIGNOFF OPEN granite_xbar (not signed off): 28 passed; open: routing,
+    slack; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of R3, and the record check finds them within 2%
+of runs/signoff.csv. Mutants rose to 29 of 30 and 18 of 20 in control
+logic. The seed-2 draw, run with the sign-off groups lock, design, bench
+and mutants alone, kills 25 of 30 (83.3%, at least 85%); its survivors are
+listed in the design review.

@@ -81,6 +81,15 @@ is not judged before the clock tree.
      - 0 (888 markers inside the kit's pad cells not counted)
      - 0.543
      - Second whole sign-off run
+   * - R4
+     - whole sign-off of L3, commit f54b68e: SIGNOFF OPEN
+     - +0.145
+     - n/a
+     - -0.482 at fast (tx_data, listed)
+     - n/a
+     - 0
+     - 0.543
+     - Second whole sign-off run
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
