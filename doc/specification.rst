@@ -773,6 +773,9 @@ The Gray pointers step through a window of the code centred in its range, so
 every depth from 8 to 16 keeps one-bit steps. The first synthesis counted
 18,921 logic cells (buffers and ties aside) at depth 8 and 20,257 at depth 15,
 the most of any depth from 8 to 16 (run record Trial synthesis and transmit
-FIFO depth). The depth is therefore 15. The design stays about 11,700 cells
-below the estimate of 32,000, because the receive buffers are SRAMs and each
-datapath carries one character. No logic is added to reach the estimate.
+FIFO depth). The depth is therefore 15. The requirements estimated about
+32,000 cells before trial synthesis. The planned size is corrected to the
+synthesized figure, about 21,600 cells at depth 15 with buffers and ties,
+because the receive buffers are SRAMs and each datapath carries one
+character. The specification's cell limit is twice that, 43,000 cells. No
+logic is added to reach a size.
