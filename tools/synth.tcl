@@ -34,7 +34,7 @@ link_design $top
 # wrapped cells
 # Test muxes, clock muxes, clock inverters, delay cells and clock gates are
 # placed by hand in their wrappers; they must keep their cell and size.
-set_dont_touch [get_cells *u_cell]
+set_dont_touch [get_cells *u_cell*]
 
 read_sdc $::env(SYNTH_SDC)
 
