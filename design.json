@@ -2,12 +2,15 @@
   "top": "granite_xbar",
   "files": [
     "rtl/granite_pkg.sv",
+    "rtl/clock_duty_restorer.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_inverter.sv",
     "rtl/clock_mux.sv",
     "rtl/core_top.sv",
+    "rtl/ddr_xor.sv",
     "rtl/dec_8b10b.sv",
     "rtl/delay_cell.sv",
+    "rtl/delay_line.sv",
     "rtl/enc_8b10b.sv",
     "rtl/granite_xbar.sv",
     "rtl/ilas_check.sv",

@@ -6,11 +6,12 @@ create_clock -name rxa_clk -period 20.0 [get_ports rxa_clk]
 create_clock -name rxb_clk -period 20.0 [get_ports rxb_clk]
 create_clock -name tx_clk -period 20.0 [get_ports tx_clk]
 
-# tx_clk_fwd leaves through the same DDR register, mux and pad type as the
-# data, so it is defined on the output port and the data is timed at the pins.
-# It is traced through the mux select alone, because the registers ahead of
-# the mux hold constants and their clock-to-output arc is no path of the clock.
-create_generated_clock -name tx_clk_fwd -source [get_ports tx_clk] -combinational [get_ports tx_clk_fwd]
+# tx_clk_fwd leaves through the same DDR registers, output xor and pad type
+# as the data, so it is defined on the output port and the data is timed at
+# the pins. Its rising edge comes from the rising-edge register and its
+# falling edge from the falling-edge register, so each edge is traced from
+# the matching edge of tx_clk.
+create_generated_clock -name tx_clk_fwd -source [get_ports tx_clk] -edges {1 2 3} [get_ports tx_clk_fwd]
 
 # spi_clk
 create_clock -name spi_clk -period 100.0 [get_ports spi_sclk]

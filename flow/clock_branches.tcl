@@ -48,6 +48,20 @@ proc driver_of {net} {
   return [list NULL NULL]
 }
 
+# the input net of a cell that carries the clock, where the other inputs are tied off
+proc clock_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set source [lindex [driver_of [$iterm getNet]] 0]
+    if {$source ne "NULL" && ![string match sg13g2_tie* [[$source getMaster] getName]]} {
+      return [$iterm getNet]
+    }
+  }
+  error "no clock input on [$inst getName]"
+}
+
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

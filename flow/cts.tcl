@@ -38,6 +38,19 @@ foreach {mux pad} $clock_roots {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   join_region $inst
+
+  # cells between the pad and the mux (the duty-cycle restorer of tx_clk) join the mux
+  set net [[$inst findITerm $clock_mux_input] getNet]
+  while {1} {
+    set driver [lindex [driver_of $net] 0]
+    if {$driver eq "NULL" || [[$driver getMaster] isPad]} {
+      break
+    }
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    join_region $driver
+    set net [clock_input_net $driver]
+  }
 }
 detailed_placement
 foreach {mux pad} $clock_roots {
@@ -86,7 +99,16 @@ set test_inputs {}
 set pad_nets {}
 foreach {mux pad} $clock_roots {
   set inst [$block findInst $mux.u_cell]
-  lappend pad_nets [[[$inst findITerm $clock_mux_input] getNet] getName]
+  # every net from the pad to the mux, through the duty-cycle restorer of tx_clk
+  set net [[$inst findITerm $clock_mux_input] getNet]
+  while {1} {
+    lappend pad_nets [$net getName]
+    set driver [lindex [driver_of $net] 0]
+    if {$driver eq "NULL" || [[$driver getMaster] isPad]} {
+      break
+    }
+    set net [clock_input_net $driver]
+  }
   if {$mux ne $core_clock_root} {
     lappend test_inputs [detach_pin [$inst findITerm $clock_mux_test_input]]
   }

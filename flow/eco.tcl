@@ -149,6 +149,11 @@ foreach round {1 2} {
     }
   }
   puts "eco round $round: [dict size $drivers] drivers of nets over a limit, $resized made larger"
+
+  # Nets whose driver has no larger size (sg13g2_a22oi_1, say) are buffered.
+  # Sign-off's extraction reads up to about 11% more slew and load than the
+  # flow's, so the margin is that of the SRAM inputs.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_setup
   set cells_before_hold [list_cells]
   repair_hold $hold_margin

@@ -37,7 +37,12 @@ foreach inst [$block getInsts] {
 puts "placement: [array size wrapped_master] wrapped cells kept as they are"
 
 # regions and global placement
+# The transmit pins are timed against tx_clk_fwd, which has no latency
+# before the tree, so their paths are set aside here as in repair, or the
+# timing-driven placer buffers the nets from the test muxes to the pads.
 source $flow_dir/regions.tcl
+set masked_ports [get_ports $repair_masked_ports]
+set_false_path -to $masked_ports
 global_placement -timing_driven -density $place_density -random_seed $place_seed \
   -pad_left 1 -pad_right 1
 
@@ -46,6 +51,7 @@ if {[file exists $flow_dir/scan_stitch.tcl]} {
   source $flow_dir/scan_stitch.tcl
   global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
 }
+unset_path_exceptions -to $masked_ports
 
 # repair and legalize
 estimate_parasitics -placement

@@ -158,34 +158,42 @@ foreach band [lsort [array names band_box]] {
 }
 
 # transmit output cells beside their pads
-# Each bit's output registers, DDR mux, delay chain and test mux stand in
-# one row at the height of its pad, the test mux next to the core's edge,
-# so that every pad input sees the same short wire as that of tx_clk_fwd.
+# Each bit's output registers, lags, output xor and test mux stand in one
+# row at the height of its pad, the test mux next to the core's edge, so
+# that every pad input sees the same short wire as that of tx_clk_fwd.
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 array unset output_cells
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_tx_lane_(\d)\.u_ddr_out\.g_bit\[(\d)\]\.(u_test_mux|g_delay\[(\d)\]\.u_delay|u_mux)\.u_cell$} \
-      $name -> lane bit kind stage]} {
+  if {[regexp {^u_tx_lane_(\d)\.u_ddr_out\.g_bit\[(\d)\]\.(.*)$} $name -> lane bit part]} {
     set pad u_pad_tx_data_[expr {4 * $lane + $bit}]
-  } elseif {[regexp {^u_tx_lane_(\d)\.u_ddr_out\.(rise|fall)_hold\[(\d)\]} $name -> lane kind bit]} {
+  } elseif {[regexp {^u_tx_lane_(\d)\.u_ddr_out\.(rise_state|fall_state|fall_hold)\[(\d)\]} $name -> lane part bit]} {
     set pad u_pad_tx_data_[expr {4 * $lane + $bit}]
-    set stage ""
-  } elseif {[regexp {^u_tx_fwd\.g_bit\[0\]\.(u_test_mux|u_mux)\.u_cell$} $name -> kind]} {
+  } elseif {[regexp {^u_tx_fwd\.g_bit\[0\]\.(.*)$} $name -> part]} {
     set pad u_pad_tx_clk_fwd
-    set stage ""
-  } elseif {[regexp {^u_tx_fwd\.(rise|fall)_hold} $name -> kind]} {
+  } elseif {[regexp {^u_tx_fwd\.(rise_state|fall_state|fall_hold)} $name -> part]} {
     set pad u_pad_tx_clk_fwd
-    set stage ""
   } else {
     continue
   }
-  # order from the core's edge inward
-  switch -glob $kind {
-    u_test_mux { set rank 0 }
-    g_delay* { set rank [expr {10 - $stage}] }
-    u_mux { set rank 20 }
-    default { set rank 30 }
+
+  # order from the core's edge inward, along the signal backwards
+  if {$part eq "u_test_mux.u_cell"} {
+    set rank 0
+  } elseif {[string match u_lag.g_trim.* $part]} {
+    set rank 1
+  } elseif {[regexp {^u_lag\.g_cell\[(\d+)\]} $part -> stage]} {
+    set rank [expr {20 - $stage}]
+  } elseif {$part eq "u_xor.u_cell"} {
+    set rank 30
+  } elseif {[string match u_rise_lag.g_trim.* $part]} {
+    set rank 31
+  } elseif {[regexp {^u_rise_lag\.g_cell\[(\d+)\]} $part -> stage]} {
+    set rank [expr {40 - $stage}]
+  } elseif {$part in {rise_state fall_state fall_hold}} {
+    set rank 50
+  } else {
+    error "transmit output cell $name has no place in its row"
   }
   lappend output_cells($pad) [list $rank $inst]
 }

@@ -176,7 +176,7 @@ set band_box(control) {0.0 -200.0 1300.0 end}
 set band_members(control) {u_spi.* u_core.u_reg_file.* u_core.u_lmfc.*}
 
 # placement
-set wrapped_cell_pattern *.u_cell
+set wrapped_cell_pattern *.u_cell*
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set highest_signal_layer Metal5

@@ -2,7 +2,10 @@ module granite_xbar
   import granite_pkg::*;
 #(
   parameter int TX_FIFO_DEPTH = 15,
-  parameter int TX_DELAY_CELLS = 5,
+  parameter int TX_CHAIN_CELLS = 6,
+  parameter int TX_CHAIN_TRIM = 0,
+  parameter int TX_RISE_CELLS = 1,
+  parameter int TX_RISE_TRIM = 2,
   parameter int TX_DRIVE_MA = 16
 ) (
   input  logic        dev_clk,
@@ -52,6 +55,7 @@ module granite_xbar
   logic        rxb_sync_n_core;
   logic [11:0] rxb_data_core;
   logic        tx_clk_core;
+  logic        tx_clk_restored;
   logic        tx_clk_fwd_core;
   logic        tx_sync_n_core;
   logic [19:0] tx_data_core;
@@ -513,8 +517,13 @@ module granite_xbar
     .clk(rxb_clock)
   );
 
+  clock_duty_restorer u_tx_clk_duty (
+    .clk(tx_clk_core),
+    .clk_restored(tx_clk_restored)
+  );
+
   clock_mux u_clk_tx (
-    .clk_func(tx_clk_core),
+    .clk_func(tx_clk_restored),
     .clk_test(dev_clk_core),
     .test_mode(test_mode_core),
     .clk(tx_clock)
@@ -1056,7 +1065,10 @@ module granite_xbar
   // transmit lanes
 
   tx_lane #(
-    .DELAY_CELLS(TX_DELAY_CELLS)
+    .CHAIN_CELLS(TX_CHAIN_CELLS),
+    .CHAIN_TRIM(TX_CHAIN_TRIM),
+    .RISE_CELLS(TX_RISE_CELLS),
+    .RISE_TRIM(TX_RISE_TRIM)
   ) u_tx_lane_0 (
     .clk(tx_clock),
     .rst_n(tx_rst_n),
@@ -1077,7 +1089,10 @@ module granite_xbar
   );
 
   tx_lane #(
-    .DELAY_CELLS(TX_DELAY_CELLS)
+    .CHAIN_CELLS(TX_CHAIN_CELLS),
+    .CHAIN_TRIM(TX_CHAIN_TRIM),
+    .RISE_CELLS(TX_RISE_CELLS),
+    .RISE_TRIM(TX_RISE_TRIM)
   ) u_tx_lane_1 (
     .clk(tx_clock),
     .rst_n(tx_rst_n),
@@ -1098,7 +1113,10 @@ module granite_xbar
   );
 
   tx_lane #(
-    .DELAY_CELLS(TX_DELAY_CELLS)
+    .CHAIN_CELLS(TX_CHAIN_CELLS),
+    .CHAIN_TRIM(TX_CHAIN_TRIM),
+    .RISE_CELLS(TX_RISE_CELLS),
+    .RISE_TRIM(TX_RISE_TRIM)
   ) u_tx_lane_2 (
     .clk(tx_clock),
     .rst_n(tx_rst_n),
@@ -1119,7 +1137,10 @@ module granite_xbar
   );
 
   tx_lane #(
-    .DELAY_CELLS(TX_DELAY_CELLS)
+    .CHAIN_CELLS(TX_CHAIN_CELLS),
+    .CHAIN_TRIM(TX_CHAIN_TRIM),
+    .RISE_CELLS(TX_RISE_CELLS),
+    .RISE_TRIM(TX_RISE_TRIM)
   ) u_tx_lane_3 (
     .clk(tx_clock),
     .rst_n(tx_rst_n),
@@ -1140,7 +1161,10 @@ module granite_xbar
   );
 
   tx_lane #(
-    .DELAY_CELLS(TX_DELAY_CELLS)
+    .CHAIN_CELLS(TX_CHAIN_CELLS),
+    .CHAIN_TRIM(TX_CHAIN_TRIM),
+    .RISE_CELLS(TX_RISE_CELLS),
+    .RISE_TRIM(TX_RISE_TRIM)
   ) u_tx_lane_4 (
     .clk(tx_clock),
     .rst_n(tx_rst_n),
@@ -1160,10 +1184,13 @@ module granite_xbar
     .data_out(tx_data_core[19:16])
   );
 
-  // forwarded clock, the data path with constant nibbles and no delay chain
+  // forwarded clock, the data path with constant nibbles and no lag
   tx_ddr_out #(
     .WIDTH(1),
-    .DELAY_CELLS(0)
+    .CHAIN_CELLS(0),
+    .CHAIN_TRIM(0),
+    .RISE_CELLS(0),
+    .RISE_TRIM(0)
   ) u_tx_fwd (
     .clk(tx_clock),
     .rst_n(tx_rst_n),

@@ -1,6 +1,9 @@
 module tx_ddr_out #(
   parameter int WIDTH = 4,
-  parameter int DELAY_CELLS = 5
+  parameter int CHAIN_CELLS = 6,
+  parameter int CHAIN_TRIM = 0,
+  parameter int RISE_CELLS = 1,
+  parameter int RISE_TRIM = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -18,49 +21,63 @@ module tx_ddr_out #(
     .clk_n(clk_n)
   );
 
-  // each register changes only while the mux selects the other one, so the
-  // output is free of glitches. The registers are kept where their inputs are
-  // constant, because the forwarded clock must take the same path as the data.
-  (* keep *) logic [WIDTH-1:0] rise_hold;
-  (* keep *) logic [WIDTH-1:0] fall_hold;
-
-  always_ff @(posedge clk_n or negedge rst_n) begin
-    if (!rst_n) begin
-      rise_hold <= '0;
-    end else begin
-      rise_hold <= rise;
-    end
-  end
+  // The pin is rise_state xor fall_state. rise_state changes only on the
+  // rising edge and fall_state only on the falling edge, so the output never
+  // sees both change together, and it moves through the registers' clock to
+  // output arcs rather than with the clock itself.
+  logic [WIDTH-1:0] rise_state;
+  logic [WIDTH-1:0] fall_state;
+  logic [WIDTH-1:0] fall_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rise_state <= '0;
       fall_hold <= '0;
     end else begin
+      rise_state <= rise ^ fall_state;
       fall_hold <= fall;
     end
   end
 
-  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    logic chain [DELAY_CELLS+1];
+  always_ff @(posedge clk_n or negedge rst_n) begin
+    if (!rst_n) begin
+      fall_state <= '0;
+    end else begin
+      fall_state <= fall_hold ^ rise_state;
+    end
+  end
 
-    // high half of the cycle sends the rising-edge nibble
-    clock_mux u_mux (
-      .clk_func(fall_hold[i]),
-      .clk_test(rise_hold[i]),
-      .test_mode(clk),
-      .clk(chain[0])
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    logic rise_late;
+    logic nibble;
+    logic chain_out;
+
+    // extra lag for the nibble of the rising edge, whose hold meets the pad's slower rise
+    delay_line #(
+      .CELLS(RISE_CELLS),
+      .TRIM_GRADE(RISE_TRIM)
+    ) u_rise_lag (
+      .d(rise_state[i]),
+      .q(rise_late)
     );
 
-    for (genvar j = 0; j < DELAY_CELLS; j++) begin : g_delay
-      delay_cell u_delay (
-        .d(chain[j]),
-        .q(chain[j+1])
-      );
-    end
+    ddr_xor u_xor (
+      .a(rise_late),
+      .b(fall_state[i]),
+      .y(nibble)
+    );
+
+    delay_line #(
+      .CELLS(CHAIN_CELLS),
+      .TRIM_GRADE(CHAIN_TRIM)
+    ) u_lag (
+      .d(nibble),
+      .q(chain_out)
+    );
 
     // Every bit ends in a test mux, the scan outputs as well as the rest, so that all pads see the same path.
     test_mux u_test_mux (
-      .func_in(chain[DELAY_CELLS]),
+      .func_in(chain_out),
       .test_in(test_in[i]),
       .test_mode(test_mode),
       .y(data_out[i])

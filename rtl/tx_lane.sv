@@ -1,7 +1,10 @@
 module tx_lane
   import granite_pkg::*;
 #(
-  parameter int DELAY_CELLS = 5
+  parameter int CHAIN_CELLS = 6,
+  parameter int CHAIN_TRIM = 0,
+  parameter int RISE_CELLS = 1,
+  parameter int RISE_TRIM = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -116,7 +119,10 @@ module tx_lane
 
   tx_ddr_out #(
     .WIDTH(4),
-    .DELAY_CELLS(DELAY_CELLS)
+    .CHAIN_CELLS(CHAIN_CELLS),
+    .CHAIN_TRIM(CHAIN_TRIM),
+    .RISE_CELLS(RISE_CELLS),
+    .RISE_TRIM(RISE_TRIM)
   ) u_ddr_out (
     .clk(clk),
     .rst_n(rst_n),

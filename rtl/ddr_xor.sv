@@ -1,0 +1,14 @@
+module ddr_xor (
+  input  logic a,
+  input  logic b,
+  output logic y
+);
+
+  (* keep *)
+  sg13g2_xor2_1 u_cell (
+    .A(a),
+    .B(b),
+    .X(y)
+  );
+
+endmodule
