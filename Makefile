@@ -139,20 +139,23 @@ $(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/7_gds.stamp
 gds: $(FLOW_DIR)/7_final.gds
 
 # clock and hold buffer figures, by default of the routed design
-# Each corner is timed in a session of its own. A report without its
-# closing verdict fails, as a crash or a time-out leaves none.
+# Each mode and corner is timed in a session of its own. A report without
+# its closing verdict fails, as a crash or a time-out leaves none.
 CLOCK_DB ?= $(FLOW_DIR)/6_eco.odb
 CLOCK_SPEF ?= $(FLOW_DIR)/6_eco.spef
+CLOCK_MODES := func shift capture
 
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(REPORT_DIR)
 	@status=0; \
-	for corner in slow fast; do \
-	  report=$(REPORT_DIR)/clock_$$corner.rpt; \
-	  DB=$< CORNER=$$corner SDC=$(FLOW_SDC) SPEF=$(CLOCK_SPEF) \
-	    $(PNR) scripts/clock_report.tcl > $$report 2>&1 || status=1; \
-	  grep -q '^clock report: pass$$' $$report || status=1; \
-	  sed -n '/^clock report,/,$$p' $$report; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in slow fast; do \
+	    report=$(REPORT_DIR)/clock_$${mode}_$$corner.rpt; \
+	    DB=$< MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc SPEF=$(CLOCK_SPEF) \
+	      $(PNR) scripts/clock_report.tcl > $$report 2>&1 || status=1; \
+	    grep -q '^clock report: pass$$' $$report || status=1; \
+	    sed -n '/^clock report,/,$$p' $$report; \
+	  done; \
 	done; \
 	exit $$status
 
