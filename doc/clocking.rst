@@ -222,107 +222,154 @@ branch budget shrinks by the same amount.
 Transmit clock
 --------------
 
-tx_clk enters at the south end of the east edge. After its test clock mux,
-its tree is balanced over all output registers of the five lanes and of
-u_tx_fwd, on a shallow branch beside the east pads, and reaches the read
-sides of the transmit FIFOs and the lane logic through a deeper one. The
-insertion limit is 3.5 ns.
+tx_clk enters at the south end of the east edge. The pad drives a
+duty-cycle restorer (u_tx_clk_duty) and then the test clock mux u_clk_tx,
+both placed beside the pad. After the mux, a shallow branch beside the east
+pads reaches the output registers of the five lanes and of u_tx_fwd, and a
+deeper tree reaches the read sides of the transmit FIFOs and the lane
+logic. The insertion limit is 3.5 ns.
 
-tx_clk_fwd leaves through the same DDR output register, mux and pad type
-(IOPadOut16mA) as the data, with constant inputs. The lag of the data behind
-tx_clk_fwd comes from a matched delay chain between each data mux and its
-pad. The mux selects on the level of tx_clk, so each tx_clk edge moves data
-and tx_clk_fwd alike. The generated clock must be traced through the mux
-select only (create_generated_clock -combinational). Otherwise STA also
-follows the clock to output arc of the constant registers ahead of the mux,
-which is no path of the clock, and reports a hold slack about 0.8 ns worse.
+The restorer is an sg13g2_nand4_1 followed by an sg13g2_nor4_2, each with
+its other inputs tied off, so that each gate switches as its Liberty arcs
+are characterized. Its series pull-down and pull-up make it rise later than
+it falls, by about 0.2 ns at slow and 0.1 ns at fast. The tx_clk pad
+falls 0.68 to 1.00 ns after its pin at slow but rises in about 0.11 ns, so
+the restorer takes back part of the high time that the pad adds.
+
+Each transmit pin is the exclusive OR of two registers: rise_state, on the
+rising edge, and fall_state, on the falling edge through a clock inverter.
+rise_state takes the rising nibble xor fall_state, and fall_state takes the
+falling nibble (held from the rising edge) xor rise_state. The two
+registers change half a period apart, so the xor never sees both inputs
+change together. tx_clk_fwd has the same registers, xor (sg13g2_xor2_1),
+test mux and pad type (IOPadOut16mA), with the constant nibbles 1 and 0. It
+is generated with -edges {1 2 3} from tx_clk, so that its rising edge is
+traced through rise_state and its falling edge through fall_state. Because
+the pins change through register clock-to-output arcs, the data and
+tx_clk_fwd share the tree up to the last common buffer, and STA gives
+common-path credit for it, which removes the spread of the tx_clk pad's
+delay between the board edges of 0.12 and 0.6 ns.
 
 Transmit interface window
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The board needs data 4.5 ns before and 1.0 ns after each edge of tx_clk_fwd
 at the pins, with 10 pF on each pin. Let L be the lag of a data pin behind
-tx_clk_fwd. With 0.25 ns of setup and 0.05 ns of hold uncertainty, the nibble
-launched by one edge is captured by the next edge, so L must stay between
-1.05 ns and the half period less 4.75 ns. tx_clk and tx_clk_fwd share the
-tree, register and mux, but signoff gives no common-path credit where a clock
-is the data, so 5% OCV applies to the whole of both paths.
+the tx_clk_fwd edge of the same launch. With 0.25 ns of setup and 0.05 ns
+of hold uncertainty, the nibble launched by one edge is captured by the
+next edge, so L must stay between 1.05 ns and the half period less 4.75 ns.
+The binding checks are setup at slow, where L is longest and the half
+period shortest, and hold at fast, where L is shortest.
+
+The lag comes from two chains of sg13g2_dlygate4sd3_1 cells. A common chain
+of six cells lies between each xor and its test mux. An extra lag of one
+sd3 and one sg13g2_dlygate4sd2_1 cell lies between rise_state and the xor,
+because the hold of the rising-edge nibble meets the output pad's slower
+rise: a data bit that falls (1.43 ns at fast, 10 pF) is checked against a
+rising tx_clk_fwd (1.84 ns).
+
+The table gives each term of the four binding checks on the routed layout
+of commit 942dfcf, from STA with the flow's extraction. Delays are for the
+worst path of each check (tx_data[11] at slow, tx_data[12] and tx_data[19]
+at fast). Shared terms are in the tree of both paths, with the late and
+early delay of each edge that the check uses.
 
 .. list-table::
    :header-rows: 1
 
-   * - element
-     - slow (ns)
-     - fast (ns)
-   * - IOPadOut16mA at 10 pF, rising
-     - 4.27
-     - 1.84
-   * - IOPadOut16mA at 10 pF, falling
-     - 4.05
-     - 1.50
-   * - tx_clk pad, falling less rising, board edge 0.12 to 0.6 ns
-     - 0.55 to 0.73
-     - 0.25 to 0.49
-   * - delay cell (sg13g2_dlygate4sd3_1) in the chain
-     - 0.62 to 0.66
-     - 0.29 to 0.31
-   * - tree to the output registers and mux, shallow branch, estimate
-     - 1.05
-     - 0.47
+   * - term (ns), data path against tx_clk_fwd path
+     - setup slow, rising launch
+     - setup slow, falling launch
+     - hold fast, rising launch
+     - hold fast, falling launch
+   * - edges: launch, then capture
+     - 0, then 10.0 (falling)
+     - 10.0, then 20.0 (rising)
+     - 0, then 0
+     - 10.0, then 10.0
+   * - tx_clk pad, shared
+     - 0.12 against 0.63
+     - 1.00 against 0.11
+     - 0.05 against 0.05
+     - 0.30 against 0.68
+   * - restorer, mux and first branch buffer, shared
+     - 1.39 against 1.00
+     - 1.11 against 1.24
+     - 0.51 against 0.59
+     - 0.41 against 0.45
+   * - leaf buffer, clock inverter, register and xor
+     - 0.78 against 0.73
+     - 1.14 against 0.70
+     - 0.28 against 0.34
+     - 0.35 against 0.36
+   * - extra lag of the rising nibble
+     - 1.00
+     - none
+     - 0.36
+     - none
+   * - common chain, six sd3 cells
+     - 3.56
+     - 3.56
+     - 1.43
+     - 1.43
+   * - test mux and output pad at 10 pF
+     - 5.22 against 4.40
+     - 5.22 against 4.68
+     - 1.67 against 2.23
+     - 1.67 against 1.87
+   * - uncertainty
+     - 0.25
+     - 0.25
+     - 0.05
+     - 0.05
+   * - common-path credit
+     - 0.15
+     - 0.17
+     - 0.07
+     - 0.43
+   * - slack
+     - +0.10
+     - +0.14
+     - +0.09
+     - +0.17
 
-Three effects narrow the window. The output pad rises slower than it falls,
-by 0.22 ns at slow and 0.34 ns at fast, so a falling data bit against the
-rising tx_clk_fwd lags less. The 5% OCV on both paths, pads included, takes
-about 0.4 ns at slow and 0.2 ns at fast. The tx_clk input pad falls later than
-it rises, so the half period from a falling to the next rising edge of
-tx_clk_fwd is 0.55 to 0.73 ns shorter than 10 ns.
+The early and late delays of a shared cell differ by the 5% OCV and by the
+board edge (0.12 or 0.6 ns) that each side of a check takes. The tx_clk pad
+rises in about 0.1 ns whatever the edge but falls 0.68 to 1.00 ns after its
+pin at slow and 0.29 to 0.66 ns at fast. The output pad rises more slowly
+than it falls at 10 pF, which is why the data pad's 5.22 ns (rising, late)
+stands against the tx_clk_fwd pad's 4.40 ns (falling, early) in the first
+column, and 1.67 ns (falling, early) against 2.23 ns (rising, late) in the
+third.
 
-The binding checks are therefore hold at fast on a falling data bit against
-the rising tx_clk_fwd, and setup at slow on a bit launched by the falling
-edge:
+Sign-off, with its own extraction, gives +0.125 ns for setup at slow and
++0.105 ns for hold at fast at the pins, and +0.77 ns for hold at typical
+(quick sign-off groups slack, electrical and clocks on commit 942dfcf).
 
-.. list-table::
-   :header-rows: 1
+Three things set the window. First, the common-path credit that sign-off
+gives where the launch and capture edges differ is the smaller of the two
+edges' spreads at the shared pin, so the spread of the pad's falling delay
+between the board edges (0.32 ns at slow) is credited in full only on hold,
+where both paths use the same edge. Second, 5% OCV on the two output pads
+costs about 0.45 ns at slow. Third, every delay in the lag shrinks by about
+0.4 from slow to fast, so one sd3 cell moves 0.59 ns of setup at slow
+against 0.24 ns of hold at fast. The sum of the two slow setup slacks does
+not depend on the restorer, which only moves slack between them, so the
+restorer is sized to balance them and the chains to balance slow setup
+against fast hold.
 
-   * - chain
-     - lag at slow, short half (ns)
-     - limit at slow, board edge 0.12 / 0.6 ns
-     - lag at fast, least (ns)
-     - limit at fast
-   * - 5 x sg13g2_dlygate4sd3_1
-     - 4.03
-     - 4.70 / 4.52
-     - 0.77
-     - 1.05
-   * - 6 x sg13g2_dlygate4sd3_1
-     - 4.68
-     - 4.70 / 4.52
-     - 1.01
-     - 1.05
-   * - 6 x sg13g2_dlygate4sd3_1, 1 x sg13g2_dlygate4sd1_1
-     - 4.92
-     - 4.70 / 4.52
-     - 1.09
-     - 1.05
+The setup slack at slow includes 0.17 ns of credit across opposite edges,
+which assumes that the rise and fall delays of a shared cell vary together.
+Without it, setup at slow would miss by about 0.05 ns. The margin of about
+0.1 ns at both corners is thin, and the figures of the final sign-off run
+are those of record (runs/, Transmit output stage).
 
-A delay chain scales by about 0.43 from slow to fast, so a chain long enough
-for hold at fast is too long for setup at slow. The chain that just meets
-hold at fast misses setup at slow by about 0.1 ns with 0.12 ns board edges on
-tx_clk and by about 0.3 ns with 0.6 ns edges. STA of the output path alone,
-without wires, confirms this. Six delay cells leave -0.19 ns of hold slack at
-fast and -0.08 ns of setup slack at slow (0.6 ns edges), and seven leave
-+0.05 ns and -0.67 ns. A deeper tx tree widens
-it, by 0.1 ns for each extra nanosecond of insertion. STA at the pins sizes
-the chain, and the interface stays an open item until both checks pass.
-
-Each bit's output registers, DDR mux, delay chain and test mux stand in one
-row beside its pad, as those of tx_clk_fwd do. In the first routed layout
-they were placed with the lane logic, up to 880 um from the pads, and the
-test muxes of far bits drove 0.14 pF with a 0.9 ns edge into their pads
-against 0.05 pF for tx_clk_fwd, which cost 0.9 ns of setup at slow. With
-five delay cells the ECO layout of commit e6612ca meets setup at slow with
-+0.11 ns and misses hold at fast by 0.49 ns on 20 of 24 endpoints, close
-to the estimate above.
+Each bit's registers, extra lag, xor, common chain and test mux stand in one
+row at the height of its pad, the test mux next to the core's edge, as those
+of tx_clk_fwd do. When the transmit domain enters reset, both registers of a
+bit clear at once, but the cleared rise_state reaches the xor only after its
+extra lag, so a data pin that was low can pulse high for up to 1.0 ns at
+slow before it settles low.
 
 SPI clock
 ---------
@@ -347,7 +394,7 @@ Hold closure
 Hold is closed by clock structure first. The early SRAM clocks cover the
 address hold (0.85 ns at slow) and the A_DIN hold (1.03 ns at slow), and the
 receive delay cells cover the input hold. The delay cells of the receive
-inputs and the transmit chains are part of the function, not hold repair.
+inputs and the transmit lags are part of the function, not hold repair.
 
 The specification's limit for hold buffers is 8% of the standard-cell area,
 about 64,000 um2 at the estimated 0.8 mm2. The expected users are:

@@ -188,15 +188,16 @@ Findings of the derivations
        shorter seventh (sg13g2_dlygate4sd1_1) reach 1.09 ns at fast but
        4.92 ns at slow.
      - high
-     - None settled. The shortfall is about 0.1 to 0.5 ns, depending on the
-       board's tx_clk edge. Restoring the duty cycle of tx_clk inside the
-       chip, a faster board edge or a lag element that varies less between
-       corners would close it, and each needs a review of its own. The target
-       stays as it is. At the ECO layout of commit e6612ca, with the output
-       cells beside their pads, setup at slow meets with +0.11 ns and hold
-       at fast misses by 0.49 ns (20 of 24 endpoints).
-     - slack setup and output_hold on tx_data in func at slow and fast,
-       listed in the sign-off pending list
+     - Fixed by a new output stage, reviewed before it entered the design (rows T1
+       to T4 below): each pin is the xor of a rising-edge and a
+       falling-edge register, so data and tx_clk_fwd share the tree and
+       earn common-path credit; a duty-cycle restorer follows the tx_clk
+       pad; the rising nibble gets an extra lag. On the routed layout of
+       commit 942dfcf, sign-off gives setup +0.125 ns at slow and hold
+       +0.105 ns at fast and +0.77 ns at typical at the pins, derived term
+       by term in Granite-XBAR clocking, section Transmit interface window.
+     - slack setup and output_hold on tx_data in func at every corner
+       (run record Transmit output stage)
    * - D2
      - A start at TX_FIFO_DEPTH / 2 + 1, as after draining a FIFO from above
        after a level error, lets the write side see 8 entries in an 8-entry
@@ -259,7 +260,70 @@ Findings of the derivations
      - tx_clk_fwd is traced through the mux select only (a combinational
        generated clock), as Granite-XBAR clocking, section Transmit clock,
        gives.
-     - slack output_hold on tx_data in func at slow and fast
+     - slack output_hold on tx_data in func at slow and fast. With the xor
+       output stage the registers are the clock's real path, and
+       tx_clk_fwd is generated with -edges {1 2 3} through them
+
+Review of the transmit output stage
+-----------------------------------
+
+The output stage that closes D1 was reviewed before it entered the design, from the
+requirements, Granite-XBAR clocking and the proposed stage, with an STA
+model of one bit at slow, typical and fast and at board edges of 0.12 and
+0.6 ns. Cases worked that passed: hold at fast for both launches, setup and
+hold at the other corners (at least +0.69 ns), the generated clock traced
+through the xor from the matching tx_clk edge, no glitch at the xor (its
+inputs change at least 7.6 ns apart at slow), nibble order and latency at
+the pins as Granite-XBAR interface gives them, pins low in tx reset, pulse
+width at the flops, tx insertion under 3.5 ns, and test mode and scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The restorer's correction came from its load. In the proposal the
+       NOR drove a buf_16 input; beside the tx clock mux it drives 3 fF, and
+       the pair then takes back 0.03 ns of the pad's 0.87 ns distortion.
+       On the routed tree, setup at slow on the falling launch misses by
+       about 0.16 ns, and the two slow setups add to 0.2 ns whatever the
+       restorer does, with the proposed chain of six cells and one trim.
+     - high
+     - The common chain lost its trim cell, the restorer became a
+       nand4_1 and a nor4_2 with one switching input each, placed beside
+       the tx clock mux by the flow, and the chains were set by STA at the
+       pins on the routed layout. A restorer with a buffer as fixed load
+       cost 0.13 ns of the slow setup sum and was dropped.
+     - slack setup and output_hold on tx_data in func at every corner
+   * - T2
+     - Part of the setup slack at slow is common-path credit across
+       opposite edges (0.17 ns on the routed layout), which assumes that a
+       shared cell's rise and fall delays vary together.
+     - low
+     - None in the design. The assumption is stated in Granite-XBAR
+       clocking, section Transmit interface window.
+     - slack setup on tx_data in func at slow
+   * - T3
+     - When the tx reset is asserted, both registers of a bit clear at once,
+       but the cleared rising-edge register reaches the xor only after its
+       extra lag, so a low data pin pulses high for up to 1.0 ns at slow.
+     - low
+     - None in the logic. Granite-XBAR interface, section Resets, states
+       the pulse.
+     - none; the testbench runs at zero delay and cannot see it
+   * - T4
+     - Every tx flop's clock passes the restorer. A single-event transient
+       on a small node there clocks the whole tx domain.
+     - low
+     - The NOR, which drives the tree, is a drive-2 cell. The NAND stays a
+       drive-1 cell, because stronger gates or a buffer as load cost setup
+       at slow; its node is listed as a weakness.
+     - none
 
 Findings of the layout and sign-off runs
 ----------------------------------------

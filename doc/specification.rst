@@ -149,14 +149,15 @@ Units
    * - tx_clk
      - tx_ddr_out
      - 6
-     - DDR output register and mux, delay chain on the data lanes
+     - DDR output registers and xor, lags on the data lanes
    * - spi_clk
      - spi_slave
      - 1
      - SPI frames and the SPI half of the register handshake
    * - every domain
-     - clock_mux, clock_gate, clock_inverter, delay_cell, sync_bit,
-       reset_sync, test_mux, pad_in, pad_out, pad_supply
+     - clock_mux, clock_gate, clock_inverter, clock_duty_restorer,
+       delay_cell, delay_line, ddr_xor, sync_bit, reset_sync, test_mux,
+       pad_in, pad_out, pad_supply
      -
      - wrappers of the kit cells, the only places where kit cells are
        instantiated
@@ -186,6 +187,10 @@ objects by these names.
      - clock_mux
      - none
      - test clock mux ahead of each domain (u_clk_core is a buffer stage)
+   * - u_tx_clk_duty
+     - clock_duty_restorer
+     - none
+     - duty-cycle restorer between the tx_clk pad and u_clk_tx
    * - u_rst_core, u_rst_rxa, u_rst_rxb, u_rst_tx
      - reset_sync
      - own
@@ -220,8 +225,8 @@ objects by these names.
    * - u_tx_fwd
      - tx_ddr_out
      - tx_clk
-     - tx_clk_fwd through the same register, mux and pad type as the data,
-       with constant inputs and without the delay chain
+     - tx_clk_fwd through the same registers, xor and pad type as the
+       data, with constant nibbles and without the lags
    * - u_spi
      - spi_slave
      - spi_clk
@@ -759,8 +764,9 @@ because those branches are not balanced with the domain's tree. Each latch
 is clocked from its launching flop's branch. The counts above are from the
 placement of the first stitched netlist.
 
-Every tx_data bit and tx_clk_fwd pass the DDR mux, the delay chain and one
-test mux before the pad, so the scan outputs add no cell to four of the bits.
+Every tx_data bit and tx_clk_fwd pass the DDR registers and xor, the lags
+(data bits only) and one test mux before the pad, so the scan outputs add no
+cell to four of the bits.
 On tx_data[0], [4], [8] and [12] the test mux selects a scan output when
 test_mode is 1. On the other bits and on tx_clk_fwd its test input is 0.
 In the RTL the scan outputs are tied to 0, and stitching connects them.
