@@ -162,9 +162,12 @@ Second review of the plan
      - Multiframe flags are checked against the LMFC at every boundary, stored
        characters carry parity, FIFO levels have a window and the maps carry
        parity.
-     - the multiframe check runs in every released link (test=workload,
-       test=failover). No run injects an upset yet, so the detection itself
-       is unchecked
+     - the upset runs (below, Weaknesses of the bench): test=upsets flips
+       one bit in a read address, in a stored parity bit and octet, in the
+       active map of each link, in the transmit fault map and in a transmit
+       FIFO's Gray pointer, and checks the flag, irq, recovery and that the
+       other links lose no character. test=upset_fifo_count fails, see
+       below
 
 Findings of the derivations
 ---------------------------
@@ -205,8 +208,11 @@ Findings of the derivations
      - medium
      - The read start is taken when the FIFO that gates it shows exactly
        TX_FIFO_DEPTH / 2 (Granite-XBAR specification, Transmit FIFO depth).
-     - test=workload_skew. No run forces a level error, so the restart from
-       above is unchecked.
+     - test=workload_skew, and test=fifo_restart of the upset runs: two
+       stalls of tx_clk overfill every FIFO, which is drained from above,
+       and each start of the reads is checked at exactly TX_FIFO_DEPTH / 2
+       with the fill afterwards within TX_FIFO_DEPTH / 2 and three more.
+       test=fifo_overflow_even fails, see below
    * - D3
      - The receive delay cell gives 0.67 ns (rising) at slow at its real load,
        not 0.8 ns. Hold at the falling-edge capture then holds only while the
@@ -365,12 +371,48 @@ Findings of the layout and sign-off runs
 Weaknesses of the bench
 -----------------------
 
-These mutants survive the bench, so the behaviour they change is not
-checked. The default draw of sign-off's mutants passes its bar (29 of 30,
-18 of 20 in control logic); the seed-2 draw kills 25 of 30, under the bar
-of 85%. None of the survivors below was seen to change the pins or
-registers in a zero-delay RTL run, and each is listed with the reason found
-for that, which no proof backs.
+Sign-off's bench may not reach inside the design, and its mutant netlist
+keeps no internal names, so the runs that force an upset are built apart.
+They are compiled into the same bench when UPSET_RUNS is defined and run as
+test=upsets, test=fifo_restart, test=upset_fifo_count and
+test=fifo_overflow_even, in the simulator and in Verilator. They are not
+part of sign-off's bench or of its mutant draws. The last two fail on the
+frozen RTL and stay in as listed misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - failing case
+   * - test=upset_fifo_count
+     - A flipped bit in the read count of the FIFO of T1 moves its level out
+       of the window, and the output link restarts with IRQ_STATUS[7] set.
+       The read address is a counter of its own and keeps its place, so
+       after the drain T1 reads entries eight places off and its logical
+       lane never resumes. An upset in the read or write address alone
+       changes no level and is not detected at all.
+   * - test=fifo_overflow_even
+     - A third stall of tx_clk, of 410 ns, lets the write side refuse twelve
+       writes at full while the read side is stopped. The overflow report
+       toggles once for each and is judged only as a change, so an even
+       count is lost. The FIFOs then run at 15 entries with twelve
+       characters lost and no FIFO error, and the level seen by the read
+       side stays within its window.
+
+Earlier survivors are now caught by runs of sign-off's bench.
+test=reset_spi_pin sends four K28.5 from the first nibble that each lane
+takes after rst_n, or one nibble earlier, or after idle bits, which catches
+a reset synchronizer stage stuck, a capture flop without reset and a comma
+lock without a comma. test=registers raises scan_en and expects wrong
+characters on every logical lane. Every run checks that tx_clk_fwd rises
+after rising edges of tx_clk and that tx_data changes only after its
+edges.
+
+The mutants below survive the bench, so the behaviour they change is not
+checked. On the RTL with the rebuilt output stage, the default draw catches
+29 of 30 and 19 of 20 in control logic, and the seed-2 draw 29 of 30 and 19
+of 20. The seed-3 draw, held out from the work on the bench, catches 23 of
+30, under the bar of 85%, and 19 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -380,34 +422,48 @@ for that, which no proof backs.
      - why the bench does not see it
    * - default
      - rtl/remap_ctrl.sv line 100, '!boundary' stuck at 1 (tx_shadow_pending)
-     - every use of the bit is also gated by a difference between the
-       shadow and active transmit fault maps, which is gone after the first
-       boundary
-   * - default
+     - the transmit map is then reloaded from TX_FAULT at every boundary.
+       That shows only after an upset of the transmit select registers,
+       which carry no parity, or when a boundary falls in the one cycle
+       between the TX_FAULT register and its write strobe, where either
+       boundary is within the handshake's own uncertainty
+   * - default, control
      - rtl/ilas_check.sv line 52, the frame counter of link A never reset
-     - the counter is cleared in the first cycle after reset and read only
-       once the link is released
-   * - default
-     - rtl/rx_cgs.sv line 102, '!restart' stuck at 1 (stored_first)
-     - the extra pulse comes only while no stored character is valid
+     - the counter is cleared in the first cycle after reset, because the
+       link is not released, and read only once it is
    * - seed 2
-     - rtl/reset_sync.sv line 11, u_rst_rxb.first stuck at 1
-     - rxb leaves reset one cycle earlier, a latency the specification
-       does not fix
-   * - seed 2
-     - rtl/rx_ddr_capture.sv line 26, rise_bits of u_rx_b0 never reset
-     - one nibble from reset reaches a lane that is still searching for
-       commas
-   * - seed 2
-     - the scan_en pad stuck at 0
-     - scan shift is checked only by the scan shift simulation of the
-       stitched netlist
-   * - seed 2
-     - B_CLK of u_sram_b0 inverted; the clock inverter input of a transmit
-       DDR register inverted
-     - with zero delays the same values are read and sent; timing alone
-       tells these apart
+     - B_CLK of u_sram_b0 inverted
+     - with zero delays the same word reaches the capture flops at the same
+       edge; only the setup and hold at the SRAM pins differ
    * - seed 2, control
      - rtl/rx_buffer_write.sv line 51, word_ready inverted in the write
        address logic
+     - word_ready is never high in two cycles in a row, so the address is
+       the same in every write cycle
+   * - seed 3
+     - rtl/dec_8b10b.sv line 183, K23.7 decode of u_rx_b2
+     - no run sends K23.7, K27.7, K29.7 or K30.7
+   * - seed 3
+     - rtl/rx_buffer_read.sv line 164, parity_error of u_read_b1 stuck at 0
+     - only the upset runs corrupt a stored character
+   * - seed 3
+     - rtl/rx_lane.sv line 51, config_load of u_rx_b0 inverted
+     - no run changes K_CONFIG, THRESHOLD or WINDOW and then checks that a
+       lane keeps the old value until its reset
+   * - seed 3
+     - rtl/rx_ddr_capture.sv line 43, word of u_rx_b0 never reset
+     - its inputs are held at zero in reset, so it holds zero anyway
+   * - seed 3
+     - A_DIN[14] of u_sram_b1 stuck at 1
+     - bits 15 to 13 of a stored character are spare and never read
+   * - seed 3
+     - the test mux of tx_data[1] stuck in function
+     - no run sets test_mode, where the pin is 0 in the RTL
+   * - seed 3
+     - rtl/xbar_stage.sv line 25, a select constant of T2 inverted
+     - T2 carries only logical lane 2 or nothing, and the changed select is
+       never used
+   * - seed 3, control
+     - rtl/core_top.sv line 163, the rxa reset lost on bit 0 of the write
+       pointer synchronizer of A0
      - not settled

@@ -144,7 +144,10 @@ rates are equal and their phases are unknown. spi_sclk is unrelated.
 In scan mode (test_mode = 1) the scan inputs are rxa_data[0], rxa_data[4],
 rxb_data[0] and rxb_data[4], and the scan outputs replace tx_data[0],
 tx_data[4], tx_data[8] and tx_data[12]. Every flop is then clocked from
-dev_clk.
+dev_clk. In functional operation scan_en must stay 0. While it is 1, every
+clock gate is open, so the transmit FIFO entries, the maps and the
+configuration registers are loaded in every cycle and the output link
+carries wrong characters.
 
 Lane bit order
 --------------
@@ -159,7 +162,9 @@ code groups against the clock is free.
 On the output, the nibble that the board captures on the rising edge of
 tx_clk_fwd precedes the one captured on the next falling edge. Data lags
 tx_clk_fwd by about a quarter period, so each edge of tx_clk_fwd falls in
-the middle of a nibble.
+the middle of a nibble. tx_clk_fwd follows tx_clk through the same output
+stage as the data: it rises after each rising edge of tx_clk and falls
+after each falling edge, and tx_data changes only after edges of tx_clk.
 
 Resets
 ------
@@ -203,8 +208,14 @@ high.
 
 No port takes a transfer while the logic behind it is in reset. Receive
 nibbles are ignored while their domain is in reset, and its SYNC~ is low.
+After rst_n rises, rxa (rxb) leaves reset at the second rising edge of
+rxa_clk (rxb_clk). The nibble captured at that edge is still ignored, and
+the one captured at the falling edge that follows is the first that the
+lanes take. A soft reset of rxa or rxb ends in the same way, counted from
+the end of its pulse.
 While the tx domain is in reset, tx_clk_fwd and every tx_data bit are held
-low. An
+low. As the reset is asserted, a tx_data bit that was low can pulse high for
+up to 1.0 ns before it settles low. An
 SPI frame that completes while the core is in reset is acknowledged but
 performs no access, and a read then returns 0x00. A crossing between two
 domains stays closed until both are out of reset.
@@ -532,6 +543,15 @@ exactly at each LMFC boundary. Each stored character has a parity bit. A
 multiframe start out of place, a receive buffer that runs too full or
 empty, or a transmit FIFO outside its level window resynchronizes the link
 concerned (or restarts the output link) and sets IRQ_STATUS[5], [6] or [7].
-A parity error sets IRQ_STATUS[5]. The active maps carry a parity bit; a
-parity error reloads the map from its shadow at the next boundary and sets
-IRQ_STATUS[5].
+A misplaced multiframe start is found within one multiframe, and until then
+the link's logical lanes may carry wrong characters. A transmit FIFO error
+restarts the reads of every FIFO as after reset, once each is drained.
+
+A stored character with a parity error sets IRQ_STATUS[5]. It is passed on
+as read, and no link resynchronizes.
+
+The active maps carry a parity bit. A parity error reloads the map from its
+shadow at the next boundary and sets IRQ_STATUS[5]. Until that boundary the
+link's logical lanes may carry characters of another lane. A reloaded
+receive map resynchronizes its link, as a map write does, and a reloaded
+transmit map restarts the output link. The other links lose no character.

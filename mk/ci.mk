@@ -3,7 +3,7 @@ CI_LOG_DIR := $(CI_DIR)/logs
 CI_SIGNOFF_CONFIG := signoff/granite_xbar.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 8
-CI_PARTS := bench flow equiv early reset-check scan-sim
+CI_PARTS := bench upsets flow equiv early reset-check scan-sim
 CI_AFTER_FLOW := equiv early scan-sim
 
 # The flow's folder is set after this file is read, so rules below name it
@@ -153,3 +153,28 @@ ci-reset-check: reset-check
 
 .PHONY: ci-scan-sim
 ci-scan-sim: scan-sim
+
+# upset runs
+# The bench reaches inside the design to force single-bit upsets, which
+# sign-off's bench may not do, so these runs are built with UPSET_RUNS
+# defined and run here, in four-state RTL simulation.
+UPSET_DIR ?= $(CI_DIR)/upsets
+UPSET_TESTS := upsets fifo_restart upset_fifo_count fifo_overflow_even
+
+.PHONY: upset-runs ci-upsets
+upset-runs:
+	@mkdir -p $(UPSET_DIR)
+	@test -n '$(value SIM_RTL)' || { echo "upset runs: SIM_RTL is not set in tools/tools.mk"; exit 1; }
+	@status=0; \
+	for test in $(UPSET_TESTS); do \
+	  log=$(UPSET_DIR)/$$test.log; \
+	  if $(call SIM_RTL,granite_xbar_tb,$(RTL_FILES) -f tb/bench.f +define+UPSET_RUNS +incdir+tb +test=$$test) \
+	      > $$log 2>&1 < /dev/null && grep -qx 'BENCH PASS' $$log; then \
+	    echo "$$test: pass"; \
+	  else \
+	    echo "$$test: FAIL, see $$log"; grep -v warning $$log | tail -5; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+ci-upsets: upset-runs

@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG ?= signoff/granite_xbar.toml
 SIGNOFF_OUT ?= build/signoff/granite_xbar
 SIGNOFF_JOBS ?= 8
-SIGNOFF_PARTS := clock-report hold-share check-routed scan-sim reset-check handoff
+SIGNOFF_PARTS := clock-report hold-share check-routed scan-sim reset-check upset-runs handoff
 
 # Every stage to GDS, the sign-off command and the project's own scripts on
 # the routed design. Only SIGNOFF PASS and a pass of every script pass.

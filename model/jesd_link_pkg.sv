@@ -123,6 +123,33 @@ package jesd_link_pkg;
     return 1;
   endfunction
 
+  // A receive link leaves reset at this rising edge of its clock after rst_n rises. The nibble captured at
+  // that edge is ignored, and the one captured at the falling edge that follows is the first that it takes.
+  localparam int RX_RELEASE_EDGE = 2;
+
+  // what an upset leaves at the registers and links, with IRQ_STATUS as a bit mask
+  typedef enum {
+    UPSET_MULTIFRAME,
+    UPSET_PARITY,
+    UPSET_RX_MAP,
+    UPSET_TX_MAP,
+    UPSET_FIFO_LEVEL
+  } upset_t;
+
+  typedef struct {
+    int irq_status;
+    bit resync;
+    bit restart;
+  } upset_effect_t;
+
+  function automatic upset_effect_t upset_effect(input upset_t upset);
+    upset_effect_t e;
+    e.irq_status = upset == UPSET_FIFO_LEVEL ? 8'h80 : 8'h20;
+    e.resync = upset == UPSET_MULTIFRAME || upset == UPSET_RX_MAP;
+    e.restart = upset == UPSET_TX_MAP || upset == UPSET_FIFO_LEVEL;
+    return e;
+  endfunction
+
   // a map register holds the source lanes of two logical lanes
   function automatic int map_source(input int map_value, input int slot);
     return (map_value >> (2 * slot)) & 3;

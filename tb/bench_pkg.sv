@@ -49,6 +49,14 @@ package bench_pkg;
   int link_epoch [2] = '{0, 0};
   longint link_characters [2] = '{0, 0};
 
+  // After rst_n rises at probe_time, each lane sends idle bits, then four K28.5 and then D21.5. A lane marked
+  // early starts the commas one nibble ahead of the first nibble that the design takes, the others at it
+  // or probe_delay rising edges later.
+  bit probe_active = 0;
+  realtime probe_time = 0.0;
+  bit probe_early [6] = '{0, 0, 0, 0, 0, 0};
+  int probe_delay = 0;
+
   // characters sent in the data phase, per receive lane
   typedef struct {
     int epoch;
@@ -84,6 +92,8 @@ package bench_pkg;
 
   // receiver controls and observations
   bit allow_disruption = 1;
+  bit allow_link_disruption [2] = '{0, 0};
+  int wrong_allowed [4] = '{0, 0, 0, 0};
   int force_sync_low = 0;
   bit output_in_ilas = 0;
   bit expect_boundary_restart = 0;
@@ -104,10 +114,15 @@ package bench_pkg;
   bit sb_reported [4] = '{0, 0, 0, 0};
   int sb_stops [4] = '{0, 0, 0, 0};
   int sb_stop_position [4] = '{-1, -1, -1, -1};
+  int sb_mismatches [4] = '{0, 0, 0, 0};
   int sb_zero_run [4] = '{0, 0, 0, 0};
   int sb_zero_first [4] = '{0, 0, 0, 0};
   byte unsigned sb_buffer [4][$];
   int sb_buffer_position [4];
+
+  function automatic bit disruption_allowed(input int logical);
+    return allow_disruption || allow_link_disruption[logical / 2];
+  endfunction
 
   function automatic int logical_source(input int logical);
     int link = logical / 2;
@@ -161,7 +176,7 @@ package bench_pkg;
     end
 
     if (found < 0) begin
-      if (!sb_reported[logical] && !allow_disruption)
+      if (!sb_reported[logical] && !disruption_allowed(logical))
         fail($sformatf("logical lane %0d: characters %h %h %h %h at position %0d match nothing from lane %0d",
                        logical, sb_buffer[logical][0], sb_buffer[logical][1], sb_buffer[logical][2],
                        sb_buffer[logical][3], sb_buffer_position[logical], source));
@@ -244,9 +259,18 @@ package bench_pkg;
         sb_buffer[logical].delete();
         return;
       end
+      // a stored character upset in the receive buffer is passed on as read, in its own place
+      if (entry.epoch == sb_epoch[logical] && !entry.wild && entry.octet != octet
+          && entry.index % entry.frames == position && wrong_allowed[logical] > 0) begin
+        note($sformatf("logical lane %0d: %h in place of %h at position %0d", logical, octet, entry.octet, position));
+        wrong_allowed[logical]--;
+        sb_pointer[logical]++;
+        return;
+      end
       if (entry.epoch != sb_epoch[logical] || (!entry.wild && entry.octet != octet)
           || entry.index % entry.frames != position) begin
-        if (!allow_disruption)
+        sb_mismatches[logical]++;
+        if (!disruption_allowed(logical))
           fail($sformatf("logical lane %0d: got %h at position %0d, expected %h at %0d (lane %0d epoch %0d index %0d)",
                          logical, octet, position, entry.octet, entry.index % entry.frames, source,
                          entry.epoch, entry.index));

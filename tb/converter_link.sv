@@ -170,13 +170,57 @@ module converter_link #(
     link_characters[LINK]++;
   endfunction
 
+  // reset probe, counted in rising edges after probe_time
+  int    probe_rises = 0;
+  bit    probe_sending [3] = '{0, 0, 0};
+  logic  probe_disparity [3];
+  logic [9:0] probe_code [3];
+  int    probe_bit [3];
+  int    probe_characters [3];
+
+  // The bits ahead of the commas, 1101 repeated, hold no comma even after the zeros of a reset, and a
+  // decoder that took them would be left at positive disparity.
+  function automatic logic [3:0] probe_nibble(input int lane, input bit rising);
+    logic [3:0] nibble = 4'b1011;
+    bit start = rising ? (probe_rises == RX_RELEASE_EDGE + probe_delay && !probe_early[LINK * 3 + lane])
+                       : (probe_rises == RX_RELEASE_EDGE - 1 && probe_early[LINK * 3 + lane]);
+    if (start && !probe_sending[lane]) begin
+      probe_sending[lane] = 1;
+      probe_disparity[lane] = 1'b0;
+      probe_characters[lane] = 0;
+      probe_bit[lane] = 10;
+    end
+    if (!probe_sending[lane]) return nibble;
+    for (int i = 0; i < 4; i++) begin
+      if (probe_bit[lane] == 10) begin
+        coded_t coded = encode(probe_characters[lane] < 4 ? K28_5 : 8'hB5, probe_characters[lane] < 4,
+                               probe_disparity[lane]);
+        probe_disparity[lane] = coded.rd;
+        probe_code[lane] = coded.code;
+        probe_characters[lane]++;
+        probe_bit[lane] = 0;
+      end
+      nibble[i] = probe_code[lane][9 - probe_bit[lane]];
+      probe_bit[lane]++;
+    end
+    return nibble;
+  endfunction
+
   // a nibble leaves 2.5 ns after each edge, inside the input delay window of the next edge
   always @(posedge clk or negedge clk) begin
     logic [11:0] nibbles;
+    bit rising;
+    rising = clk;
+    if (!probe_active) begin
+      probe_rises = 0;
+      probe_sending = '{0, 0, 0};
+    end else if (rising && $realtime > probe_time) begin
+      probe_rises++;
+    end
     #2.5;
     while (count[0] < 4 || count[1] < 4 || count[2] < 4) step();
     for (int lane = 0; lane < 3; lane++) begin
-      nibbles[4 * lane +: 4] = bits[lane][3:0];
+      nibbles[4 * lane +: 4] = probe_active ? probe_nibble(lane, rising) : bits[lane][3:0];
       bits[lane] = bits[lane] >> 4;
       count[lane] -= 4;
     end

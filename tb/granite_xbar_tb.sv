@@ -124,9 +124,16 @@ module granite_xbar_tb;
     end
   end
 
+  realtime tx_rise_time = -100.0;
+  realtime tx_fall_time = -100.0;
+
   always begin
-    #7.9 tx_clk = 1'b1;
-    #10.0 tx_clk = 1'b0;
+    #7.9;
+    tx_rise_time = $realtime;
+    tx_clk = 1'b1;
+    #10.0;
+    tx_fall_time = $realtime;
+    tx_clk = 1'b0;
     #2.1;
     if (stretch_ns[2] > 0.0) begin
       #(stretch_ns[2]);
@@ -311,6 +318,21 @@ module granite_xbar_tb;
       if (quiet_since >= 0.0 && $realtime - quiet_since > longest_quiet) longest_quiet = $realtime - quiet_since;
       quiet_since = -1.0;
     end
+  end
+
+  // tx_clk_fwd rises after each rising edge of tx_clk, and tx_data changes after either edge. The bound is
+  // under half a period, which tells the two edges apart. Pins cleared by a tx reset may fall at any time.
+  localparam real OUTPUT_DELAY_NS = 6.0;
+
+  always @(posedge tx_clk_fwd)
+    if (checking && $realtime - tx_rise_time > OUTPUT_DELAY_NS)
+      fail($sformatf("tx_clk_fwd rose %0.1f ns after the rising edge of tx_clk", $realtime - tx_rise_time));
+
+  always @(tx_data) begin
+    realtime clock_edge;
+    clock_edge = tx_rise_time > tx_fall_time ? tx_rise_time : tx_fall_time;
+    if (checking && !(tx_data === 20'h00000 && tx_clk_fwd === 1'b0) && $realtime - clock_edge > OUTPUT_DELAY_NS)
+      fail($sformatf("tx_data changed %0.1f ns after an edge of tx_clk", $realtime - clock_edge));
   end
 
   // reset and start-up
@@ -579,8 +601,46 @@ module granite_xbar_tb;
     steady(200, "after tx reset with a stopped transmit clock");
   endtask
 
+  // Each lane marked early starts its four K28.5 one nibble ahead of the first nibble that its link takes
+  // after rst_n, so it must not reach code group sync. The other lanes start at that nibble, or some cycles
+  // of idle bits later, and must.
+  task automatic reset_probe(input int early_mask, input bit rise_a, input bit rise_b, input int delay = 0);
+    longint released;
+    bit rose_a;
+    bit rose_b;
+    bench_pkg::checking = 0;
+    allow_disruption = 1;
+    receiver_enable = 1'b0;
+    rst_n = 1'b0;
+    repeat (20) @(posedge dev_clk);
+    @(negedge rxa_clk);
+    #5.0;
+    for (int lane = 0; lane < 6; lane++) probe_early[lane] = early_mask[lane];
+    probe_delay = delay;
+    probe_time = $realtime;
+    probe_active = 1;
+    rst_n = 1'b1;
+    released = cycle;
+    sysref_base = cycle + 30;
+    wait_us(4.0);
+    rose_a = sync_rise_cycle[0] > released;
+    rose_b = sync_rise_cycle[1] > released;
+    if (rose_a != rise_a || rose_b != rise_b)
+      fail($sformatf("commas early on lanes %06b after rst_n: rxa_sync_n %s and rxb_sync_n %s, expected %s and %s",
+                     early_mask, rose_a ? "rose" : "stayed low", rose_b ? "rose" : "stayed low",
+                     rise_a ? "a rise" : "none", rise_b ? "a rise" : "none"));
+    probe_active = 0;
+  endtask
+
   task automatic test_reset_spi_pin();
     logic [7:0] unused;
+
+    // the first nibble that each lane takes after rst_n
+    reset_probe(6'b000001, 0, 1);
+    reset_probe(6'b001000, 1, 0);
+    reset_probe(6'b010010, 0, 0);
+    reset_probe(6'b000000, 1, 1);
+    reset_probe(6'b000000, 1, 1, 12);
     start("start");
     steady(50, "before aborted frames");
     note_events();
@@ -1236,6 +1296,7 @@ module granite_xbar_tb;
   task automatic test_registers();
     int unused [5] = '{8'h18, 8'h1F, 8'h20, 8'h55, 8'h7F};
     int value;
+    int mismatches_before [4];
     realtime boundary;
 
     conv_enable = '{0, 0};
@@ -1376,7 +1437,31 @@ module granite_xbar_tb;
     spi_write(LINK_ENABLE, 8'h07);
     wait_resumed(4'hF, "output link enabled");
     steady(50, "after LINK_ENABLE");
+
+    // scan_en opens every clock gate, so every transmit FIFO entry takes the newest character in each cycle
+    spi_write(IRQ_ENABLE, 8'h00);
+    note_events();
+    allow_disruption = 1;
+    for (int l = 0; l < 4; l++) mismatches_before[l] = sb_mismatches[l];
+    @(negedge dev_clk);
+    scan_en = 1'b1;
+    #100.0;
+    scan_en = 1'b0;
+    wait_us(2.0);
+    for (int l = 0; l < 4; l++)
+      if (sb_mismatches[l] == mismatches_before[l])
+        fail($sformatf("scan_en high: logical lane %0d carried no wrong character", l));
+    wait_resumed(4'hF, "after scan_en");
+    allow_disruption = 0;
+    expect_events(0, 0, -1, "scan_en high");
+    check_register(IRQ_ENABLE, 8'h00);
+    note_events();
+    steady(50, "after scan_en");
   endtask
+
+`ifdef UPSET_RUNS
+`include "upset_runs.svh"
+`endif
 
   // a failing run ends 100 us after its first failure
   initial begin
@@ -1423,6 +1508,12 @@ module granite_xbar_tb;
       "monitor": test_monitor();
       "ilas_sysref": test_ilas_sysref();
       "registers": test_registers();
+`ifdef UPSET_RUNS
+      "upsets": test_upsets();
+      "upset_fifo_count": test_upset_fifo_count();
+      "fifo_restart": test_fifo_restart();
+      "fifo_overflow_even": test_fifo_overflow_even();
+`endif
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
