@@ -25,7 +25,6 @@ module tx_fifo #(
   localparam int SPAN = 2 * DEPTH;
   localparam logic [POINTER_BITS-1:0] FIRST = POINTER_BITS'(((1 << POINTER_BITS) - SPAN) / 2);
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(((1 << POINTER_BITS) - SPAN) / 2 + SPAN - 1);
-  localparam logic [ADDRESS_BITS-1:0] LAST_ADDRESS = ADDRESS_BITS'(DEPTH - 1);
 
   if (DEPTH < 2) begin : g_depth_check
     $fatal(1, "tx_fifo needs DEPTH of 2 or more");
@@ -70,6 +69,8 @@ module tx_fifo #(
   logic                    full;
   logic                    write_accept;
   logic [POINTER_BITS-1:0] write_count_next;
+  logic [POINTER_BITS-1:0] write_offset;
+  logic [ADDRESS_BITS-1:0] write_address_next;
   logic [POINTER_BITS-1:0] read_count;
   logic [POINTER_BITS-1:0] read_gray;
   logic [ADDRESS_BITS-1:0] read_address;
@@ -78,8 +79,11 @@ module tx_fifo #(
   logic                    empty;
   logic                    read_accept;
   logic [POINTER_BITS-1:0] read_count_next;
+  logic [POINTER_BITS-1:0] read_offset;
+  logic [ADDRESS_BITS-1:0] read_address_next;
   logic [WIDTH-1:0]        entry [DEPTH];
   logic                    overflow_toggle;
+  logic                    overflow_acknowledged;
   logic                    overflow_synced;
   logic                    overflow_seen;
 
@@ -99,6 +103,13 @@ module tx_fifo #(
   assign write_accept = write_enable && !full;
   assign write_count_next = (write_count == LAST) ? FIRST : write_count + 1'b1;
 
+  // Each address is loaded from its pointer at every step, so that an upset
+  // in a pointer moves the address with the level, which the level window
+  // sees, and an upset in an address lasts one step at most.
+  assign write_offset = write_count_next - FIRST;
+  assign write_address_next = (write_offset >= POINTER_BITS'(DEPTH)) ? ADDRESS_BITS'(write_offset - POINTER_BITS'(DEPTH))
+                                                                   : ADDRESS_BITS'(write_offset);
+
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_count <= FIRST;
@@ -107,16 +118,24 @@ module tx_fifo #(
     end else if (write_accept) begin
       write_count <= write_count_next;
       write_gray <= to_code(write_count_next);
-      write_address <= (write_address == LAST_ADDRESS) ? '0 : write_address + 1'b1;
+      write_address <= write_address_next;
     end
   end
 
   // A write refused at full is reported to the read side, whose view of the level lags and can stay
-  // inside the level window while the FIFO runs full.
+  // inside the level window while the FIFO runs full. The toggle moves again only once the read side
+  // has seen its last move, so two refused writes never cancel.
+  sync_bit u_overflow_acknowledge_sync (
+    .clk(write_clk),
+    .rst_n(1'b1),
+    .d(overflow_seen),
+    .q(overflow_acknowledged)
+  );
+
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       overflow_toggle <= 1'b0;
-    end else if (write_enable && full) begin
+    end else if (write_enable && full && (overflow_toggle == overflow_acknowledged)) begin
       overflow_toggle <= !overflow_toggle;
     end
   end
@@ -178,6 +197,9 @@ module tx_fifo #(
   assign empty = (read_fill == '0);
   assign read_accept = read_enable && !empty;
   assign read_count_next = (read_count == LAST) ? FIRST : read_count + 1'b1;
+  assign read_offset = read_count_next - FIRST;
+  assign read_address_next = (read_offset >= POINTER_BITS'(DEPTH)) ? ADDRESS_BITS'(read_offset - POINTER_BITS'(DEPTH))
+                                                                 : ADDRESS_BITS'(read_offset);
   assign read_level = ($clog2(DEPTH)+1)'(read_fill);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -189,7 +211,7 @@ module tx_fifo #(
     end else if (read_accept) begin
       read_count <= read_count_next;
       read_gray <= to_code(read_count_next);
-      read_address <= (read_address == LAST_ADDRESS) ? '0 : read_address + 1'b1;
+      read_address <= read_address_next;
       read_data <= entry[read_address];
     end
   end

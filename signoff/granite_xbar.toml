@@ -111,6 +111,11 @@ reason = "SYSREF from its pad into the two-flop synchronizer of lmfc_ctrl"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_tx_fifo_*.overflow_seen"]
+reason = "the read side's acknowledge of a transmit FIFO overflow report, back to the write side through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["tx_sync_n"]
 reason = "SYNC~ of the output link from its pad into a two-flop synchronizer on tx_clk"
 
