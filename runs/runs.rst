@@ -90,6 +90,35 @@ is not judged before the clock tree.
      - 0
      - 0.543
      - Second whole sign-off run
+   * - L4
+     - new transmit output stage to ECO and GDS, commit 942dfcf
+     - +0.125 at sign-off (tx_data)
+     - 0
+     - +0.068 (SRAM pins); tx_data +0.105 at fast
+     - none over the real capacity
+     - 0 (router)
+     - 0.547
+     - Transmit output stage
+   * - R5
+     - whole sign-off of L4 by make signoff from a clean clone of commit
+       fe2f9d0 (46 minutes, 10 jobs)
+     - +0.125
+     - n/a
+     - +0.068
+     - n/a
+     - 0
+     - 0.547
+     - Transmit output stage
+   * - L5
+     - transmit FIFO upset fixes to GDS, commit 3a753ed; sign-off groups
+       with --record
+     - +0.098 (tx_data)
+     - 0
+     - +0.054 (SRAM pins)
+     - none over the real capacity
+     - 0 (router)
+     - 0.547
+     - Transmit output stage
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
