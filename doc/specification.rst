@@ -783,5 +783,6 @@ FIFO depth). The depth is therefore 15. The requirements estimated about
 32,000 cells before trial synthesis. The planned size is corrected to the
 synthesized figure, about 21,600 cells at depth 15 with buffers and ties,
 because the receive buffers are SRAMs and each datapath carries one
-character. The specification's cell limit is twice that, 43,000 cells. No
-logic is added to reach a size.
+character. The specification's cell figure is twice that, 43,000 cells,
+which sign-off takes as the planned count and allows up to 1.5 times
+(64,500). No logic is added to reach a size.
