@@ -166,8 +166,8 @@ Second review of the plan
        one bit in a read address, in a stored parity bit and octet, in the
        active map of each link, in the transmit fault map and in a transmit
        FIFO's Gray pointer, and checks the flag, irq, recovery and that the
-       other links lose no character. test=upset_fifo_count fails, see
-       below
+       other links lose no character. test=upset_fifo_count flips a bit of
+       a transmit FIFO's read count and checks the restart of the reads
 
 Findings of the derivations
 ---------------------------
@@ -212,7 +212,8 @@ Findings of the derivations
        stalls of tx_clk overfill every FIFO, which is drained from above,
        and each start of the reads is checked at exactly TX_FIFO_DEPTH / 2
        with the fill afterwards within TX_FIFO_DEPTH / 2 and three more.
-       test=fifo_overflow_even fails, see below
+       test=fifo_overflow_even adds a third stall that refuses an even
+       number of writes
    * - D3
      - The receive delay cell gives 0.67 ns (rising) at slow at its real load,
        not 0.8 ns. Hold at the falling-edge capture then holds only while the
@@ -376,28 +377,11 @@ keeps no internal names, so the runs that force an upset are built apart.
 They are compiled into the same bench when UPSET_RUNS is defined and run as
 test=upsets, test=fifo_restart, test=upset_fifo_count and
 test=fifo_overflow_even, in the simulator and in Verilator. They are not
-part of sign-off's bench or of its mutant draws. The last two fail on the
-frozen RTL and stay in as listed misses.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - failing case
-   * - test=upset_fifo_count
-     - A flipped bit in the read count of the FIFO of T1 moves its level out
-       of the window, and the output link restarts with IRQ_STATUS[7] set.
-       The read address is a counter of its own and keeps its place, so
-       after the drain T1 reads entries eight places off and its logical
-       lane never resumes. An upset in the read or write address alone
-       changes no level and is not detected at all.
-   * - test=fifo_overflow_even
-     - A third stall of tx_clk, of 410 ns, lets the write side refuse twelve
-       writes at full while the read side is stopped. The overflow report
-       toggles once for each and is judged only as a change, so an even
-       count is lost. The FIFOs then run at 15 entries with twelve
-       characters lost and no FIFO error, and the level seen by the read
-       side stays within its window.
+part of sign-off's bench or of its mutant draws. All four pass on the RTL
+whose transmit FIFO loads its addresses from the pointers and acknowledges
+each overflow toggle. Before that change the last two failed: an upset read
+count left the read address eight places off, and an even number of refused
+writes cancelled in the overflow report.
 
 Earlier survivors are now caught by runs of sign-off's bench.
 test=reset_spi_pin sends four K28.5 from the first nibble that each lane
@@ -408,11 +392,35 @@ characters on every logical lane. Every run checks that tx_clk_fwd rises
 after rising edges of tx_clk and that tx_data changes only after its
 edges.
 
-The mutants below survive the bench, so the behaviour they change is not
-checked. On the RTL with the rebuilt output stage, the default draw catches
-29 of 30 and 19 of 20 in control logic, and the seed-2 draw 29 of 30 and 19
-of 20. The seed-3 draw, held out from the work on the bench, catches 23 of
-30, under the bar of 85%, and 19 of 20.
+On the RTL with the new transmit FIFO and output stage, the draws give the
+figures below. No test was added for their survivors. None was seen to
+change an output pin, and three are proved never to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all mutants
+     - control mutants
+   * - default
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+   * - seed 2
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+   * - seed 3, on the RTL before that change
+     - 23 of 30 (76.7%)
+     - 19 of 20 (95%)
+
+The seed-3 draw was held out from the work on the bench and run once. It
+stays under the bar of 85% and was not run again on this RTL.
+
+Each survivor of the default and seed-2 draws was run through all eleven
+runs with every change of an output pin printed, and gave the same pin
+trace as the design. Three were also proved by k-induction, with the
+design's module and its mutant side by side and every output compared.
+These proofs and the pin traces were run apart from the flows and are not
+kept as scripts.
 
 .. list-table::
    :header-rows: 1
@@ -421,49 +429,74 @@ of 20. The seed-3 draw, held out from the work on the bench, catches 23 of
      - surviving mutant
      - why the bench does not see it
    * - default
-     - rtl/remap_ctrl.sv line 100, '!boundary' stuck at 1 (tx_shadow_pending)
-     - the transmit map is then reloaded from TX_FAULT at every boundary.
-       That shows only after an upset of the transmit select registers,
-       which carry no parity, or when a boundary falls in the one cycle
-       between the TX_FAULT register and its write strobe, where either
-       boundary is within the handshake's own uncertainty
+     - rtl/remap_ctrl.sv line 100, '!boundary' stuck at 1
+       (tx_shadow_pending)
+     - The transmit map is then reloaded from TX_FAULT at every boundary.
+       TX_FAULT and its write strobe load at the same edge, and a chip reset
+       clears TX_FAULT with the core, so after each load the active
+       transmit map equals TX_FAULT until the next write, which sets the
+       pending flag in the design as well. Proved for remap_ctrl under
+       that assumption on its inputs, with the map clock gate taken as an
+       enable. Only an upset of the transmit select registers, which carry
+       no parity, would show it: the design keeps such an upset until the
+       next TX_FAULT write, and the mutant clears it at the next boundary.
+       No upset run covers that case
    * - default, control
      - rtl/ilas_check.sv line 52, the frame counter of link A never reset
-     - the counter is cleared in the first cycle after reset, because the
-       link is not released, and read only once it is
+     - Every use of the counter is gated by check, which is reset and
+       rises only at a boundary slot that also clears the counter. A link
+       that is not released clears it as well. Proved for ilas_check with
+       its inputs and resets free
+   * - default, control
+     - rtl/rx_gearbox.sv line 24, held_pairs of u_rx_a2 never reset
+     - After a reset of link A the code groups of A2 start in the phase
+       that the reset froze, with up to eight zero bits ahead of the first
+       nibble. No bit is lost, the comma alignment finds the same
+       characters, and the receive buffer absorbs the shift of less than
+       one character. Not proved. The pin trace was also unchanged over
+       thirty rxa resets at different phases with A2 in the map of link A
    * - seed 2
      - B_CLK of u_sram_b0 inverted
-     - with zero delays the same word reaches the capture flops at the same
-       edge; only the setup and hold at the SRAM pins differ
+     - The SRAM then reads on the falling edge, half a cycle early, so the
+       capture flops take each word one cycle early, in the cycle of the
+       read slot in which no character is taken. A word is read only after
+       its write pointer has crossed, so it is never written in between.
+       Only setup and hold at the SRAM pins differ, which the timing checks
+       cover. Not proved
    * - seed 2, control
      - rtl/rx_buffer_write.sv line 51, word_ready inverted in the write
        address logic
-     - word_ready is never high in two cycles in a row, so the address is
-       the same in every write cycle
-   * - seed 3
-     - rtl/dec_8b10b.sv line 183, K23.7 decode of u_rx_b2
+     - The address then follows the pointer in cycles without a write, and
+       holds the same value as in the design in every write cycle, because
+       word_ready is never high in two cycles in a row. The SRAM's A_MEN is
+       the write enable, so only idle address pins differ. Proved for
+       rx_buffer_write: write enable, write data and Gray pointer are
+       equal, and the address is equal whenever the write enable is high
+
+The seed-3 survivors, on the RTL before the transmit FIFO and output stage
+change, were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - surviving mutant
+     - why the bench does not see it
+   * - rtl/dec_8b10b.sv line 183, K23.7 decode of u_rx_b2
      - no run sends K23.7, K27.7, K29.7 or K30.7
-   * - seed 3
-     - rtl/rx_buffer_read.sv line 164, parity_error of u_read_b1 stuck at 0
+   * - rtl/rx_buffer_read.sv line 164, parity_error of u_read_b1 stuck at 0
      - only the upset runs corrupt a stored character
-   * - seed 3
-     - rtl/rx_lane.sv line 51, config_load of u_rx_b0 inverted
+   * - rtl/rx_lane.sv line 51, config_load of u_rx_b0 inverted
      - no run changes K_CONFIG, THRESHOLD or WINDOW and then checks that a
        lane keeps the old value until its reset
-   * - seed 3
-     - rtl/rx_ddr_capture.sv line 43, word of u_rx_b0 never reset
+   * - rtl/rx_ddr_capture.sv line 43, word of u_rx_b0 never reset
      - its inputs are held at zero in reset, so it holds zero anyway
-   * - seed 3
-     - A_DIN[14] of u_sram_b1 stuck at 1
+   * - A_DIN[14] of u_sram_b1 stuck at 1
      - bits 15 to 13 of a stored character are spare and never read
-   * - seed 3
-     - the test mux of tx_data[1] stuck in function
+   * - the test mux of tx_data[1] stuck in function
      - no run sets test_mode, where the pin is 0 in the RTL
-   * - seed 3
-     - rtl/xbar_stage.sv line 25, a select constant of T2 inverted
+   * - rtl/xbar_stage.sv line 25, a select constant of T2 inverted
      - T2 carries only logical lane 2 or nothing, and the changed select is
        never used
-   * - seed 3, control
-     - rtl/core_top.sv line 163, the rxa reset lost on bit 0 of the write
+   * - rtl/core_top.sv line 163, the rxa reset lost on bit 0 of the write
        pointer synchronizer of A0
      - not settled

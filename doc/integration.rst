@@ -9,9 +9,13 @@ device clock. Configuration is over SPI. The die is 2,808 um square and sits
 in the previous part's 80-lead ceramic flat pack, which fixes the pinout.
 
 The behaviour at the pins and the registers is given in Granite-XBAR
-interface, and the implementation in the Granite-XBAR specification. Figures
-name the run or layout that produced them. Run R4 is the whole sign-off run on
-commit f54b68e, and L3 is the layout that it judged (commit e6612ca).
+interface, and the implementation in the Granite-XBAR specification. Every
+figure is taken from layout L5, the layout of commit 3a753ed, and names the
+run that produced it. The sign-off groups on L5 (commit 3a753ed) are the
+power, IR-drop, slack, electrical and clock checks of the sign-off command,
+run on L5 alone. The clock report (make clock-report), the hold-buffer share
+(make hold-share) and the scan chain report of the placement stage were made
+on the same layout.
 
 Package and pinout
 ------------------
@@ -37,10 +41,11 @@ Supplies
 The core runs from VDD and the pad ring from IOVDD, each with four pads, one
 on each edge. The VDD and VSS pads feed a core ring and a mesh on TopMetal1
 and TopMetal2, and the I/O supplies run in the pad ring's own rails. The
-power of run R4 is computed at the typical corner with the activity of the
-sustained workload (test=workload), 101.2 mW in all. It is given by instance,
-not by rail, so the table counts the power of every pad cell on IOVDD and all
-other power on VDD, as the IR-drop check of run R4 does.
+figures in the table are from the sign-off groups on L5 (commit 3a753ed).
+Power is computed at the typical corner with the activity of the sustained
+workload (test=workload), 102.15 mW in all. It is given by instance, not by
+rail, so the table counts the power of every pad cell on IOVDD and all other
+power on VDD, as the IR-drop check does.
 
 .. list-table::
    :header-rows: 1
@@ -48,21 +53,21 @@ other power on VDD, as the IR-drop check of run R4 does.
    * - rail
      - pads
      - nominal (slow, fast corner)
-     - power, run R4
-     - current, run R4
-     - static IR drop, run R4
+     - power
+     - current
+     - static IR drop
    * - VDD
      - four, one on each edge
      - 1.20 V (1.08 V, 1.32 V)
-     - 26.5 mW
-     - 22 mA
-     - 2.5 mV (0.21%)
+     - 27.5 mW
+     - 23 mA
+     - 2.55 mV (0.21%)
    * - VSS
      - four, one on each edge
      - 0 V
      - 
-     - 22 mA
-     - 2.8 mV (0.23%)
+     - 23 mA
+     - 2.87 mV (0.24%)
    * - IOVDD
      - four, one on each edge
      - 3.3 V (3.0 V, 3.6 V)
@@ -79,8 +84,8 @@ other power on VDD, as the IR-drop check of run R4 does.
 The specification's limit on static IR drop is 3% of the supply on each
 rail, 36 mV at 1.20 V, and the whole of it belongs to this level. Of the
 IOVDD power, 74.6 mW is taken by the 21 transmit pads, 65.7 mW of it in
-switching their 10 pF. The largest current in one grid segment is 7.1 mA on
-VDD and 6.9 mA on VSS.
+switching their 10 pF. The largest current in one grid segment is 7.3 mA on
+VDD and 7.1 mA on VSS.
 
 Clocks
 ------
@@ -134,20 +139,22 @@ the setup and hold uncertainty given there on every clock. Board jitter
 beyond that uncertainty is not covered.
 
 The edge rate of tx_clk matters more than that of the others. Its input pad
-falls 0.55 to 0.73 ns later than it rises at the slow corner, which shortens
-the half period that the transmit window rests on, the more so the slower
-the board edge.
+falls later than it rises, the more so the slower the board edge, which
+shortens one of the half periods that the transmit window rests on. The
+duty-cycle restorer u_tx_clk_duty after the pad takes back part of it
+(Granite-XBAR clocking, section Transmit clock).
 
-Each clock enters through its pad and a test clock mux beside the pad, and
-drives its own tree. The figures below are from the clock report on L3 (make
-clock-report), with late derates and extracted wires. Insertion is counted
-from the clock pin to the register or SRAM clock pin, and skew counts each
-SRAM's internal clock delay (0.79 ns at slow, 0.29 ns at fast), as given in
-Granite-XBAR clocking. A register on the falling edge is counted from that
-edge. For tx_clk_fwd the insertion is the delay from each tx_clk edge to the
-same edge at the tx_clk_fwd pin, 10 pF included, and the slew is that at the
-pin. Figures at fast marked (e) rest on the SRAM's fast view, which the kit
-characterizes at -55 C instead of -40 C.
+Each clock enters through its pad and a test clock mux beside the pad, tx_clk
+through the restorer first, and drives its own tree. The figures below are
+from the clock report on L5 (make clock-report on commit 3a753ed), with late
+derates and extracted wires. Insertion is counted from the clock pin to the
+register or SRAM clock pin, and skew counts each SRAM's internal clock delay
+(0.79 ns at slow, 0.29 ns at fast), as given in Granite-XBAR clocking. A
+register on the falling edge is counted from that edge. For tx_clk_fwd the
+insertion is the delay from each tx_clk edge to the same edge at the
+tx_clk_fwd pin, 10 pF included, and the slew is that at the pin. Figures at
+fast marked (e) rest on the SRAM's fast view, which the kit characterizes at
+-55 C instead of -40 C.
 
 .. list-table::
    :header-rows: 1
@@ -161,61 +168,61 @@ characterizes at -55 C instead of -40 C.
      - clock-pin slew max, slow (ps)
      - tree buffers
    * - core_clk, func
-     - 2,308
-     - 2.602
-     - 0.503
-     - 1.138
-     - 0.176 (e)
-     - 98
-     - 509
+     - 2,318
+     - 2.697
+     - 0.514
+     - 1.174
+     - 0.245 (e)
+     - 106
+     - 715
    * - rxa_clk, func
      - 1,047
-     - 2.331
-     - 0.479
-     - 1.132
-     - 0.227 (e)
-     - 192
-     - 209
+     - 2.276
+     - 0.530
+     - 1.027
+     - 0.209 (e)
+     - 161
+     - 233
    * - rxb_clk, func
      - 1,047
-     - 2.319
-     - 0.628
-     - 1.230
-     - 0.535 (e)
-     - 101
-     - 230
+     - 2.291
+     - 0.602
+     - 1.219
+     - 0.558 (e)
+     - 99
+     - 243
    * - tx_clk, func
-     - 638
-     - 2.311
-     - 1.074
-     - 1.229
-     - 0.712
-     - 155
-     - 113
+     - 659
+     - 2.483
+     - 0.750
+     - 1.299
+     - 0.579
+     - 154
+     - 112
    * - tx_clk_fwd, func
      - 1 (the pin)
-     - 7.103 rising, 7.775 falling
+     - 7.602 rising, 7.930 falling
      - 
-     - 3.016 rising, 3.317 falling
+     - 3.225 rising, 3.373 falling
      - 
      - 3,410 at 10 pF
      - 2
    * - spi_clk, func
      - 48
-     - 1.948
-     - 0.909
-     - 1.076
-     - 0.635
+     - 1.995
+     - 0.949
+     - 1.099
+     - 0.649
      - 70
-     - 16
+     - 15
    * - core_clk, shift and capture
-     - 5,088
-     - 3.125
-     - 1.093
-     - 1.755
-     - 0.838 (e)
-     - 192
-     - 1,089
+     - 5,119
+     - 3.165
+     - 1.116
+     - 1.769
+     - 0.843 (e)
+     - 161
+     - 1,330
 
 The specification's limits are an insertion of at most 3.5 ns for core_clk,
 rxa_clk, rxb_clk and tx_clk, and a skew of at most 0.6 ns for core_clk. The
@@ -226,6 +233,9 @@ and has no limit of its own. In scan shift and capture every register runs on
 dev_clk through the tree of its own domain, so the test clock spans five
 trees, and a lockup latch is placed wherever a chain passes from one to
 another.
+
+Hold repair on L5 added 390 buffers, 0.82% of the standard-cell area against
+the specification's limit of 8% (make hold-share on commit 3a753ed).
 
 Resets
 ------
@@ -289,9 +299,20 @@ Transmit
 Each transmit lane sends a nibble on both edges of tx_clk_fwd. The receiver
 on the board is given 4.5 ns of setup before, and 1.0 ns of hold after, the
 edge of tx_clk_fwd that follows the nibble's launch, at the pins and with
-10 pF on every transmit pin and on tx_clk_fwd. The transmit output stage is
-being redesigned to meet this window at both corners. Its figures are given
-in Granite-XBAR clocking, section Transmit interface window.
+10 pF on every transmit pin and on tx_clk_fwd. Each transmit pin, and
+tx_clk_fwd alike, is the exclusive OR of a register on the rising edge and
+one on the falling edge of tx_clk. The data and tx_clk_fwd therefore share
+the tx_clk tree up to their last common buffer, and the shared part earns
+common-path credit. The stage and its budget term by term are given in
+Granite-XBAR clocking, section Transmit interface window.
+
+The pins meet the window at every corner. The sign-off groups on L5 (commit
+3a753ed) give tx_data a setup slack of +0.098 ns at slow (tx_data[14],
+launched on the rising edge) and a hold slack of +0.107 ns at fast
+(tx_data[8]) and +0.774 ns at typical (tx_data[19]). Part of the setup slack
+at slow is common-path credit across opposite edges of tx_clk, which assumes
+that the rise and fall delays of a shared cell vary together (Granite-XBAR
+design review, finding T2).
 
 Control pins and SPI
 ~~~~~~~~~~~~~~~~~~~~
@@ -306,9 +327,9 @@ Slack at the pins
 ~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each interface in functional operation
-from run R4. Setup is judged at the slow corner, hold at every corner. For
-sysref, rst_n and tx_sync_n the setup figure is the slack against their
-set_max_delay bound.
+from the sign-off groups on L5 (commit 3a753ed). Setup is judged at the slow
+corner, hold at every corner. For sysref, rst_n and tx_sync_n the setup
+figure is the slack against their set_max_delay bound.
 
 .. list-table::
    :header-rows: 1
@@ -319,53 +340,53 @@ set_max_delay bound.
      - hold, typical (ns)
      - hold, fast (ns)
    * - rxa_data
-     - +2.779
-     - +0.674
-     - +0.580
-     - +0.555
+     - +2.827
+     - +0.630
+     - +0.715
+     - +0.793
    * - rxb_data
-     - +2.739
-     - +1.085
-     - +0.951
-     - +0.849
+     - +2.909
+     - +0.570
+     - +0.524
+     - +0.536
    * - tx_data
-     - +0.145
-     - +0.800
-     - -0.015
-     - -0.482
-   * - rxa_sync_n, rxb_sync_n, irq
-     - +0.246
-     - +5.024
-     - +2.877
-     - +1.855
-   * - spi_mosi, spi_cs_n
-     - +8.983
-     - +49.305
-     - +49.537
-     - +49.676
-   * - spi_miso
-     - +4.314
-     - +2.600
-     - +1.301
+     - +0.098
+     - +1.827
      - +0.774
+     - +0.107
+   * - rxa_sync_n, rxb_sync_n, irq
+     - +0.228
+     - +5.028
+     - +2.879
+     - +1.857
+   * - spi_mosi, spi_cs_n
+     - +9.081
+     - +49.268
+     - +49.508
+     - +49.650
+   * - spi_miso
+     - +4.339
+     - +2.625
+     - +1.320
+     - +0.790
    * - sysref (bound 4.0 ns)
-     - +2.440
+     - +2.454
      - not checked
      - not checked
      - not checked
    * - rst_n (bound 8.0 ns)
-     - +5.057
+     - +4.098
      - not checked
      - not checked
      - not checked
    * - tx_sync_n (bound 10.0 ns)
-     - +8.376
+     - +8.374
      - not checked
      - not checked
      - not checked
 
-The transmit hold is an open item (see Open items). spi_cs_n also resets the
-SPI frame logic, and its removal check keeps +0.229 ns at fast.
+spi_cs_n also resets the SPI frame logic, and its removal check keeps
++0.291 ns at fast.
 
 Test access
 -----------
@@ -411,43 +432,102 @@ stage of a synchronizer.
      - scan input
      - scan output
      - domains in order
-     - registers, L3
-     - lockup latches, L3
+     - registers, L5
+     - lockup latches, L5
    * - 0
      - rxa_data[0]
      - tx_data[0]
      - rxa, core
-     - 1,268
+     - 1,276
      - 1
    * - 1
      - rxa_data[4]
      - tx_data[4]
      - spi, core
-     - 1,268
+     - 1,276
      - 1
    * - 2
      - rxb_data[0]
      - tx_data[8]
      - rxb, core
-     - 1,268
+     - 1,275
      - 1
    * - 3
      - rxb_data[4]
      - tx_data[12]
      - tx output branch, tx, core
-     - 1,267
+     - 1,275
      - 2
 
-A shift therefore takes 1,268 dev_clk cycles. The tester's timing is given in
-Constraints, section Scan shift and capture. The SRAMs are outside the
-chains. Their BIST pins are tied off inside the part, so the memory arrays
-have no test access from the pins. The scan shift simulation (make scan-sim)
-shifts a pattern through every chain of the routed netlist and must fail on a
-copy with one chain cut.
+The chain figures are from the scan chain report of the placement stage of
+L5 (commit 3a753ed). A shift takes 1,276 dev_clk cycles, the length of the
+longest chain. The tester's timing is given in Constraints, section Scan
+shift and capture. The SRAMs are outside the chains. Their BIST pins are
+tied off inside the part, so the memory arrays have no test access from the
+pins. The scan shift simulation (make scan-sim) shifts a pattern through
+every chain of the routed netlist and must fail on a copy with one chain cut.
+
+Hand-off views
+--------------
+
+make handoff writes the views of the routed design to build/handoff. It
+takes the design as it stands in build/flow and never starts a flow stage, so
+the routed design and its GDS must be built first (make gds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in build/handoff
+     - content
+   * - layout
+     - granite_xbar.gds
+     - the filled GDS with the seal ring, as the flow writes it
+   * - abstract
+     - granite_xbar.lef
+     - the die outline, with each signal pin on its bond pad and the supply
+       pins marked as such
+   * - netlist
+     - granite_xbar.v
+     - the routed netlist
+   * - LVS netlist
+     - granite_xbar_lvs.v
+     - the routed netlist with supply pins
+   * - parasitics
+     - granite_xbar_slow.spef, granite_xbar_typ.spef, granite_xbar_fast.spef
+     - the routed design's extraction with its capacitance scaled by 1.12,
+       1.0 and 0.88, as sign-off times the three corners
+   * - timing models
+     - granite_xbar_slow.lib, granite_xbar_typ.lib, granite_xbar_fast.lib
+     - Liberty at each corner, made with the functional constraints and the
+       corner's own parasitics
+   * - constraints
+     - granite_xbar_func.sdc, granite_xbar_shift.sdc,
+       granite_xbar_capture.sdc
+     - each mode's constraints with the files that it reads written in
+       place, read back by the timer on the routed design
+   * - pad list
+     - granite_xbar_pads.rst
+     - the pad list of Package and pinout, made from the routed design
+
+scripts/check_handoff.py then reads every view back. It fails on a missing,
+empty or unreadable view, on a signal port whose name or direction differs
+from the pin table of Granite-XBAR interface, on supply pins that differ from
+those of the LEF, on a Liberty file that names another corner, on a pad list
+that disagrees with the LEF, on a slower corner's SPEF with no more
+capacitance than a faster one's, on a constraint file that creates no clock
+or names a port that the design lacks, and on a GDS whose size differs from
+the LEF or that lacks the seal ring or fill.
+make handoff also runs the check on a damaged copy of the views, which must
+fail.
 
 Not checked, or resting on estimates
 ------------------------------------
 
+- No whole sign-off run has judged L5 or the RTL of commit 3a753ed. The
+  equivalence, gate-level simulation, crossing, antenna, DRC and LVS checks
+  of sign-off were last run in R5, the whole sign-off run on L4 (commit
+  fe2f9d0), where they passed.
 - The kit's fast SRAM view is characterized at -55 C and is used for the
   fast_1p32V_m40C corner, because the kit has no other. Hold at the SRAM pins
   at fast and the figures marked (e) in the clock table rest on it.
@@ -458,6 +538,10 @@ Not checked, or resting on estimates
 - The interface budgets hold for board edges of at most 0.6 ns at the pads.
   A slower edge delays the falling edge of a forwarded clock and shrinks the
   receive hold and the transmit window, which no run covers.
+- As the tx reset is asserted, a tx_data pin that was low can pulse high for
+  up to 1.0 ns at slow before it settles low, because the cleared rising-edge
+  register reaches the xor only after its extra lag (Granite-XBAR design
+  review, finding T3). The testbench runs at zero delay and cannot show it.
 - The hold exceptions on sysref, rst_n and tx_sync_n rest on the crossing
   check of sign-off, which finds each pin's synchronizer, and on the bench
   runs named in Constraints. No assertion or proof covers them.
@@ -465,49 +549,38 @@ Not checked, or resting on estimates
   for a SYSREF pulse. The testbench drives it high for 8 dev_clk cycles.
 - The routing-layer check of sign-off is replaced by the project's own check
   of the routed wires (see Open items).
-- The 888 DRC markers where a bond pad meets its pad cell lie inside the kit's
-  cells and are not counted by the DRC check of run R4.
-- Upset detection (parity, multiframe position and FIFO level checks) is not
-  exercised by any bench run, and neither is a transmit FIFO restart after a
-  level error (Granite-XBAR design review, findings R6 and D2).
+- The DRC check of sign-off treats the kit's pad cells as black boxes and
+  does not count the 888 markers where a bond pad meets its pad cell. The
+  count is that of run R5 on L4, because no DRC check has been run on L5.
+- Upset detection (parity, multiframe position and FIFO level checks) and
+  the transmit FIFO restart after a level error are exercised by four upset
+  runs that force upsets inside the design (make upset-runs). They run in
+  make signoff and in CI, and not in sign-off's bench or its mutant draws.
 - The bench weaknesses listed in Granite-XBAR design review, section
-  Weaknesses of the bench, remain. Among them, an inverted SRAM or transmit
-  register clock is told apart by timing alone.
+  Weaknesses of the bench, remain. Among them, an inverted SRAM clock is
+  told apart by timing alone. The mutant figures of every draw and the
+  surviving mutants are given in that section.
 - The assignment of the 77 pads to the 80 package leads is fixed by the
   previous part and is not held in this project.
 
 Open items
 ----------
 
-These items keep run R4 at SIGNOFF OPEN.
+One check of sign-off stays open, through a pending row of the sign-off
+configuration that names a fault of the check itself.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure, run R4
+     - figure, sign-off groups on L5 with --record
      - state
-   * - hold at the tx_data pins, func, fast_1p32V_m40C
-     - -0.482 ns on 20 of 24 endpoints (tx_clk to tx_data[9])
-     - open in the design (Granite-XBAR design review, finding D1). A delay
-       chain's
-       lag shrinks by 2.5 times from slow to fast and no common-path credit
-       is given where the clock is the data, so no chain meets slow setup
-       (+0.145 ns) and fast hold together. The output stage or the board's
-       tx_clk edge has to change.
-   * - hold at the tx_data pins, func, typ_1p20V_25C
-     - -0.015 ns on 5 of 24 endpoints
-     - the same cause as at fast
    * - routing layer of sign-off
-     - 61 signal ports counted above Metal5
-     - a fault of the check, which counts each port's bond pad on TopMetal2
-       as routing. make check-routed finds no routed signal wire above
-       Metal5, and fails on a copy of the layout with one Metal5 segment
-       moved to TopMetal1.
-   * - mutants, seed-2 draw
-     - 25 of 30 killed (83.3%, at least 85%)
-     - the survivors are listed as weaknesses of the bench in the design
-       review
+     - 61 signal nets counted above Metal5
+     - a fault of the check, which counts each signal port's bond pad on
+       TopMetal2 as routing. make check-routed stands in. It finds no routed
+       signal wire above Metal5, and fails on a copy of the layout with one
+       Metal5 segment moved to TopMetal1.
 
 Rebuilding the part
 -------------------
@@ -531,17 +604,17 @@ content of its inputs changes. ``TOOL_THREADS`` sets the threads of each tool
      - clock trees, routing, the ECO stage and the filled GDS
        (build/flow/7_final.gds)
    * - ``make handoff``
-     - GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF and
-       SDC in build/handoff
+     - the hand-off views in build/handoff and their check (Hand-off views)
    * - ``make signoff``
      - every stage to GDS, the whole sign-off run (about 45 minutes), then
-       the project's own checks and the hand-off views. It passes only on
-       SIGNOFF PASS.
+       the clock report, the hold-buffer share, the routed floorplan check,
+       the scan shift simulation, the reset check, the upset runs and the
+       hand-off views. It passes only on SIGNOFF PASS and a pass of each.
    * - ``make clock-report``
-     - the clock figures above, for each mode and corner, in
-       build/flow/reports/clock_MODE_CORNER.rpt. It fails on a broken limit,
-       a clock without sinks or a figure that can't be computed, as it does
-       on L3 with ``INSERTION_LIMIT=2.0``.
+     - the clock figures above, for each mode at the slow and fast corners,
+       in build/flow/reports/clock_MODE_CORNER.rpt. It fails on a broken
+       limit, a clock without sinks or a figure that can't be computed, as
+       it does on L5 with ``INSERTION_LIMIT=2.0``.
    * - ``make hold-share``, ``make check-routed``
      - the hold-buffer share of the cell area and the routed floorplan and
        routing-layer check
@@ -550,8 +623,18 @@ content of its inputs changes. ``TOOL_THREADS`` sets the threads of each tool
    * - ``make reset-check``
      - a four-state simulation in which no control output may stay unknown
        after reset
+   * - ``make upset-runs``
+     - the four upset runs (test=upsets, test=fifo_restart,
+       test=upset_fifo_count and test=fifo_overflow_even), built into the
+       testbench with UPSET_RUNS defined and run in four-state RTL
+       simulation
+   * - ``make pad-list``
+     - doc/pad_list.rst, the pad list of Package and pinout, from the routed
+       design. It must fail on a copy of the interface manual whose pin
+       table puts one pin on another edge and gives another the wrong
+       direction.
    * - ``make test``
-     - the checks that CI runs
+     - the checks that CI runs, the upset runs among them
    * - ``make model``
      - the protocol models (needs the Debian package rumur)
 
@@ -650,14 +733,14 @@ Functional mode
      - period at most 20.0 ns
      - the forwarded receive clocks and the transmit clock
    * - tx_clk_fwd
-     - create_generated_clock -combinational on the output port tx_clk_fwd,
+     - create_generated_clock -edges {1 2 3} on the output port tx_clk_fwd,
        source tx_clk
      - period at most 20.0 ns
-     - tx_clk_fwd leaves through the same DDR register, mux and pad type as
-       the data, so it is defined on the port and the data is timed at the
-       pins. It is traced through the mux select alone, because the
-       registers ahead of the mux hold constants and their clock-to-output
-       arc is no path of the clock.
+     - tx_clk_fwd leaves through the same DDR registers, output xor and pad
+       type as the data, so it is defined on the port and the data is timed
+       at the pins. Its rising edge comes from the rising-edge register and
+       its falling edge from the falling-edge register, so each edge is
+       traced from the matching edge of tx_clk.
    * - spi_clk
      - create_clock, 100.0 ns on spi_sclk
      - period at most 100.0 ns
