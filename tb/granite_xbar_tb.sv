@@ -1297,6 +1297,7 @@ module granite_xbar_tb;
     int unused [5] = '{8'h18, 8'h1F, 8'h20, 8'h55, 8'h7F};
     int value;
     int mismatches_before [4];
+    int disturbed;
     realtime boundary;
 
     conv_enable = '{0, 0};
@@ -1438,7 +1439,8 @@ module granite_xbar_tb;
     wait_resumed(4'hF, "output link enabled");
     steady(50, "after LINK_ENABLE");
 
-    // scan_en opens every clock gate, so every transmit FIFO entry takes the newest character in each cycle
+    // scan_en opens every clock gate, and in the netlist it also shifts the scan chains, so the
+    // output must show some disturbance; nothing is promised after it, so the run ends here
     spi_write(IRQ_ENABLE, 8'h00);
     note_events();
     allow_disruption = 1;
@@ -1448,15 +1450,12 @@ module granite_xbar_tb;
     #100.0;
     scan_en = 1'b0;
     wait_us(2.0);
+    disturbed = 0;
     for (int l = 0; l < 4; l++)
-      if (sb_mismatches[l] == mismatches_before[l])
-        fail($sformatf("scan_en high: logical lane %0d carried no wrong character", l));
-    wait_resumed(4'hF, "after scan_en");
-    allow_disruption = 0;
-    expect_events(0, 0, -1, "scan_en high");
-    check_register(IRQ_ENABLE, 8'h00);
-    note_events();
-    steady(50, "after scan_en");
+      if (sb_mismatches[l] != mismatches_before[l] || sb_stops[l] != stops_before[l]) disturbed++;
+    if (link_events[0] != events_before[0] || link_events[1] != events_before[1]
+        || restart_events != restarts_before) disturbed++;
+    if (disturbed == 0) fail("scan_en high: the output showed no disturbance");
   endtask
 
 `ifdef UPSET_RUNS
