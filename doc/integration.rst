@@ -524,10 +524,9 @@ fail.
 Not checked, or resting on estimates
 ------------------------------------
 
-- No whole sign-off run has judged L5 or the RTL of commit 3a753ed. The
-  equivalence, gate-level simulation, crossing, antenna, DRC and LVS checks
-  of sign-off were last run in R5, the whole sign-off run on L4 (commit
-  fe2f9d0), where they passed.
+- Layout L5 was judged whole by run R7, make signoff from a clean clone of
+  commit 750c4ea, which gave the figures of this manual again (runs/,
+  Release run).
 - The kit's fast SRAM view is characterized at -55 C and is used for the
   fast_1p32V_m40C corner, because the kit has no other. Hold at the SRAM pins
   at fast and the figures marked (e) in the clock table rest on it.
@@ -550,8 +549,8 @@ Not checked, or resting on estimates
 - The routing-layer check of sign-off is replaced by the project's own check
   of the routed wires (see Open items).
 - The DRC check of sign-off treats the kit's pad cells as black boxes and
-  does not count the 888 markers where a bond pad meets its pad cell. The
-  count is that of run R5 on L4, because no DRC check has been run on L5.
+  does not count the 888 markers where a bond pad meets its pad cell (run
+  R7 on L5).
 - Upset detection (parity, multiframe position and FIFO level checks) and
   the transmit FIFO restart after a level error are exercised by four upset
   runs that force upsets inside the design (make upset-runs). They run in

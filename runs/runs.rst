@@ -119,6 +119,36 @@ is not judged before the clock tree.
      - 0 (router)
      - 0.547
      - Transmit output stage
+   * - R6
+     - make signoff from a clean clone of commit c1a340f: SIGNOFF FAIL
+       (gatesim, test=registers on the final netlist)
+     - +0.098
+     - n/a
+     - +0.054
+     - n/a
+     - 0 (888 markers inside the pad cells not counted)
+     - 0.547
+     - Release run
+   * - R7
+     - make signoff from a clean clone of commit 750c4ea: SIGNOFF OPEN
+       (routing, a 'tool:' row), every project script passes
+     - +0.098
+     - n/a
+     - +0.054
+     - n/a
+     - 0 (888 markers inside the pad cells not counted)
+     - 0.547
+     - Release run
+   * - R8
+     - signoff run --release on the result of R7: SIGNOFF FAIL (routing,
+       the 'tool:' row, which the release bars do not excuse)
+     - +0.098
+     - n/a
+     - +0.054
+     - n/a
+     - 0 (extra rules left out at release)
+     - 0.547
+     - Release run
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
