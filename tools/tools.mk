@@ -87,3 +87,10 @@ SIM_RTL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 SIM_RTL = $(SIM) --timescale 1ns/1ps -nospecify $(addprefix -v ,$(SIM_RTL_MODELS)) $(2) --top $(1)
+
+# the bench under the pin-trace top, one thread a run, for a script that
+# appends the sources and plusargs
+SIM_TRACE = $(SIM) --timescale 1ns/1ps -nospecify $(addprefix -v ,$(SIM_RTL_MODELS)) --threads 1 --top survivor_trace
+# one instance in two states from a random start, for a register that no
+# reset sets; the script fills in {seed} and {scope}
+SIM_TRACE_RANDOM_START = --two-state=random:{seed} --two-state-scope survivor_trace.{scope}
