@@ -70,19 +70,23 @@ row grid (2,099.5 x 2,094.1 um, 4.40 mm2).
      - area (mm2)
    * - six SRAMs, 685.49 x 219.77 um each
      - 0.904
-   * - standard cells, 32,000 at 25 um2, estimate
-     - 0.80
-   * - total
-     - 1.70
+   * - standard cells of the frozen RTL from synthesis, about 21,600
+     - 0.402
+   * - total at synthesis
+     - 1.306
+   * - standard cells after routing, with scan flops, clock trees and
+       repair buffers
+     - 0.552
+   * - total after routing
+     - 1.456
 
-At the starting utilization of 52% the core would need 1.70 / 0.52 = 3.28
-mm2, a side of 1,811 um and a die of 1,811 + 2 x 354 = 2,519 um. The pad ring
-needs 2,808 um, so the die follows the pad ring, and the core is filled to
-1.70 / 4.40 = 39%. The pad ring stays the larger as long as the standard
-cells take less than 0.52 x 4.40 - 0.904 = 1.38 mm2, well above the estimate.
-The first trial netlists average about 22 um2 per cell, with all flops
-replaced by scan flops. The cell area is taken from synthesis at RTL freeze and this check
-is repeated then.
+At the starting utilization of 52% the synthesized core would need
+1.306 / 0.52 = 2.51 mm2, a side of 1,585 um and a die of
+1,585 + 2 x 354 = 2,293 um. With the routed cell area it would need
+2.80 mm2, a side of 1,673 um and a die of 2,381 um. The pad ring needs
+2,808 um, so the die is pad-limited at 2,808 um, and the core is filled to
+1.456 / 4.40 = 33% after routing. The pad ring stays the larger as long as
+the standard cells take less than 0.52 x 4.40 - 0.904 = 1.38 mm2.
 
 SRAM stacks
 -----------
