@@ -143,6 +143,8 @@ gds: $(FLOW_DIR)/7_final.gds
 # its closing verdict fails, as a crash or a time-out leaves none.
 CLOCK_DB ?= $(FLOW_DIR)/6_eco.odb
 CLOCK_SPEF ?= $(FLOW_DIR)/6_eco.spef
+CLOCK_SDC_DIR ?= constraints
+ROUTED_DEF ?= $(FLOW_DIR)/6_eco.def
 CLOCK_MODES := func shift capture
 
 clock-report: $(CLOCK_DB)
@@ -151,7 +153,7 @@ clock-report: $(CLOCK_DB)
 	for mode in $(CLOCK_MODES); do \
 	  for corner in slow fast; do \
 	    report=$(REPORT_DIR)/clock_$${mode}_$$corner.rpt; \
-	    DB=$< MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc SPEF=$(CLOCK_SPEF) \
+	    DB=$< MODE=$$mode CORNER=$$corner SDC=$(CLOCK_SDC_DIR)/$$mode.sdc SPEF=$(CLOCK_SPEF) \
 	      $(PNR) scripts/clock_report.tcl > $$report 2>&1 || status=1; \
 	    grep -q '^clock report: pass$$' $$report || status=1; \
 	    sed -n '/^clock report,/,$$p' $$report; \
@@ -173,7 +175,7 @@ check-floorplan: $(FLOW_DIR)/4_place.def
 
 # the same checks on the routed design; routed wires above the highest
 # signal layer fail
-check-routed: $(FLOW_DIR)/6_eco.def
+check-routed: $(ROUTED_DEF)
 	PLACED_DEF=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # layout picture of the routed design

@@ -3,7 +3,7 @@ CI_LOG_DIR := $(CI_DIR)/logs
 CI_SIGNOFF_CONFIG := signoff/granite_xbar.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 8
-CI_PARTS := bench upsets flow equiv early reset-check scan-sim
+CI_PARTS := bench eco1-bench upsets flow equiv early reset-check scan-sim
 CI_AFTER_FLOW := equiv early scan-sim
 
 # The flow's folder is set after this file is read, so rules below name it
@@ -44,7 +44,7 @@ test:
 # Only a run that ends on a verdict with exit 0 passes. With --only or
 # --early the best verdict is SIGNOFF PARTIAL.
 define signoff_run
-	signoff run $(CI_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) $(1) --out $(2) 2>&1 | tee $(2).log; \
+	signoff run $(or $(3),$(CI_SIGNOFF_CONFIG)) -j $(CI_SIGNOFF_JOBS) $(1) --out $(2) 2>&1 | tee $(2).log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ]
 	tail -1 $(2).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 endef
@@ -54,6 +54,17 @@ ci-bench: SHELL := /bin/bash
 ci-bench:
 	@mkdir -p $(CI_DIR)
 	$(call signoff_run,--only $(CI_SIGNOFF_ONLY),$(CI_DIR)/signoff_bench)
+
+# release 1.1: sign-off's lock, design and bench groups on the patched
+# sources, and the upset runs of the patched RTL and bench
+CI_ECO1_ONLY := lock,design,bench
+
+.PHONY: ci-eco1-bench
+ci-eco1-bench: SHELL := /bin/bash
+ci-eco1-bench: $$(ECO1_SRC)/design.json
+	@mkdir -p $(CI_DIR)
+	$(call signoff_run,--only $(CI_ECO1_ONLY),$(CI_DIR)/signoff_eco1_bench,$(ECO1_CONFIG))
+	$(MAKE) --no-print-directory upset-runs $(ECO1_PART_SETTINGS) UPSET_DIR=$(CI_DIR)/eco1_upsets
 
 ci-early: SHELL := /bin/bash
 ci-early: $$(FLOW_DIR)/4_place.def
@@ -159,7 +170,8 @@ ci-scan-sim: scan-sim
 # sign-off's bench may not do, so these runs are built with UPSET_RUNS
 # defined and run here, in four-state RTL simulation.
 UPSET_DIR ?= $(CI_DIR)/upsets
-UPSET_TESTS := upsets fifo_restart upset_fifo_count fifo_overflow_even
+UPSET_TESTS ?= upsets fifo_restart upset_fifo_count fifo_overflow_even
+UPSET_BENCH ?= -f tb/bench.f +incdir+tb
 
 .PHONY: upset-runs ci-upsets
 upset-runs:
@@ -168,7 +180,7 @@ upset-runs:
 	@status=0; \
 	for test in $(UPSET_TESTS); do \
 	  log=$(UPSET_DIR)/$$test.log; \
-	  if $(call SIM_RTL,granite_xbar_tb,$(RTL_FILES) -f tb/bench.f +define+UPSET_RUNS +incdir+tb +test=$$test) \
+	  if $(call SIM_RTL,granite_xbar_tb,$(RTL_FILES) $(UPSET_BENCH) +define+UPSET_RUNS +test=$$test) \
 	      > $$log 2>&1 < /dev/null && grep -qx 'BENCH PASS' $$log; then \
 	    echo "$$test: pass"; \
 	  else \

@@ -1,10 +1,13 @@
+# The views are those of release 1.1, the ECO layout, unless the database,
+# GDS and constraints of another layout are given.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_STAGE ?= 6_eco
+HANDOFF_DATABASE ?= $(ECO1_DB)
+HANDOFF_GDS ?= $(ECO1_GDS)
+HANDOFF_SDC_DIR ?= $(ECO1_SRC)/constraints
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
 HANDOFF_BASE := $(HANDOFF_DIR)/$(DESIGN_TOP)
-HANDOFF_DATABASE = $(FLOW_DIR)/$(HANDOFF_STAGE)
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl flow/checks.tcl
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_BASE),.gds .lef .v _lvs.v _pads.rst) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).spef $(HANDOFF_BASE)_$(corner).lib) \
@@ -17,16 +20,16 @@ PYTHON ?= python3
 $(HANDOFF_VIEWS): private TOOL_THREADS = $(HANDOFF_THREADS)
 
 # routed design, parasitics and GDS
-# The views are made from the flow's folder as it stands and never start a
-# flow stage, so the routed design and its GDS come first (make eco gds).
+# The views are made from the layout as it stands and never start a flow
+# stage, so the routed design and its GDS come first (make eco1-gds).
 $(HANDOFF_DIR)/database.stamp: FORCE
 	$(call stamp,$(HANDOFF_DATABASE).odb $(HANDOFF_DATABASE).def,$(PNR_TOOL))
 
 $(HANDOFF_DIR)/parasitics.stamp: FORCE
-	$(call stamp,$(HANDOFF_DATABASE).spef,$(HANDOFF_STAGE))
+	$(call stamp,$(HANDOFF_DATABASE).spef,$(HANDOFF_DATABASE))
 
 $(HANDOFF_DIR)/layout.stamp: FORCE
-	$(call stamp,$(FLOW_DIR)/7_final.gds,7_final)
+	$(call stamp,$(HANDOFF_GDS),$(HANDOFF_GDS))
 
 # $(call handoff_tool,VIEW,CORNER,SETTINGS)
 define handoff_tool
@@ -37,10 +40,10 @@ define handoff_tool
 	test -s $@
 endef
 
-# The flow's GDS already holds the seal ring and the fill, which the check
+# The layout's GDS already holds the seal ring and the fill, which the check
 # below reads back.
 $(HANDOFF_BASE).gds: $(HANDOFF_DIR)/layout.stamp
-	cp $(FLOW_DIR)/7_final.gds $@
+	cp $(HANDOFF_GDS) $@
 
 $(HANDOFF_BASE).lef: $(HANDOFF_DIR)/database.stamp $(HANDOFF_SCRIPTS)
 	$(call handoff_tool,lef,slow)
@@ -70,7 +73,7 @@ $(HANDOFF_BASE)_%.spef: $(HANDOFF_DIR)/parasitics.stamp scripts/corner_spef.py
 # Each mode's file is copied with the files that it sources written in
 # place, so that their reasons stay beside the commands, and the copy is
 # read back by the timer, which fails on any line that does not apply.
-$(HANDOFF_BASE)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/resolve_sdc.py \
+$(HANDOFF_BASE)_%.sdc: $(HANDOFF_SDC_DIR)/%.sdc $(wildcard $(HANDOFF_SDC_DIR)/*.sdc) scripts/resolve_sdc.py \
   $(HANDOFF_DIR)/database.stamp $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
 	rm -f $@

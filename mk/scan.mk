@@ -1,5 +1,6 @@
 SCAN_SIM_STAGE ?= 4_place
-SCAN_SIM_DIR = $(FLOW_DIR)/scan_sim
+SCAN_SIM_DB ?= $(FLOW_DIR)/$(SCAN_SIM_STAGE).odb
+SCAN_SIM_DIR ?= $(FLOW_DIR)/scan_sim
 SCAN_CHAIN_REPORT = $(REPORT_DIR)/4_scan_chains.rpt
 SCAN_CUT_CASE := tests/cases/scan_shift_sim_cut.txt
 SCAN_SIM_TOP := scan_shift_sim_tb
@@ -31,12 +32,12 @@ endef
 
 # The bench must pass on the netlist and fail on a copy with one scan
 # connection cut, so that a run which compares nothing never passes.
-scan-sim: $$(FLOW_DIR)/$$(SCAN_SIM_STAGE).odb
+scan-sim: $$(SCAN_SIM_DB)
 	@test -n '$(SIM_GATES)' || { echo "scan-sim: SIM_GATES is not set in tools/tools.mk"; exit 1; }
 	@test -s $(SCAN_CHAIN_REPORT) || { echo "scan-sim: no chain report $(SCAN_CHAIN_REPORT)"; exit 1; }
 	rm -rf $(SCAN_SIM_DIR)
 	mkdir -p $(SCAN_SIM_DIR)
-	PLACED_DB=$(FLOW_DIR)/$(SCAN_SIM_STAGE).odb NETLIST=$(SCAN_SIM_DIR)/granite_xbar.v \
+	PLACED_DB=$(SCAN_SIM_DB) NETLIST=$(SCAN_SIM_DIR)/granite_xbar.v \
 	  $(PNR) scripts/scan_shift_sim_netlist.tcl > $(SCAN_SIM_DIR)/write_netlist.log 2>&1 \
 	  || { tail -20 $(SCAN_SIM_DIR)/write_netlist.log; exit 1; }
 	$(YOSYS) -q -l $(SCAN_SIM_DIR)/kit_cells.log \
@@ -47,9 +48,9 @@ scan-sim: $$(FLOW_DIR)/$$(SCAN_SIM_STAGE).odb
 	$(call scan_shift_run,$(SCAN_SIM_DIR)/granite_xbar_cut.v,cut)
 	@cut_chain=$$(awk '$$1 == "chain" {print $$2}' $(SCAN_CUT_CASE)); \
 	if [ "$$(cat $(SCAN_SIM_DIR)/shift.status)" = 0 ] && grep -q '^scan shift simulation: PASS' $(SCAN_SIM_DIR)/shift.log; then \
-	  echo "scan-sim: the $(SCAN_SIM_STAGE) netlist passes"; \
+	  echo "scan-sim: the netlist of $(SCAN_SIM_DB) passes"; \
 	else \
-	  echo "scan-sim: FAIL, the $(SCAN_SIM_STAGE) netlist fails, see $(SCAN_SIM_DIR)/shift.log"; exit 1; \
+	  echo "scan-sim: FAIL, the netlist of $(SCAN_SIM_DB) fails, see $(SCAN_SIM_DIR)/shift.log"; exit 1; \
 	fi; \
 	if [ "$$(cat $(SCAN_SIM_DIR)/cut.status)" != 0 ] && grep -q 'scan shift simulation: FAIL, 1 of' $(SCAN_SIM_DIR)/cut.log \
 	    && grep -q "^chain $$cut_chain: .* [1-9][0-9]* mismatches" $(SCAN_SIM_DIR)/cut.log; then \

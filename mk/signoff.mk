@@ -1,24 +1,40 @@
 SIGNOFF_CONFIG ?= signoff/granite_xbar.toml
 SIGNOFF_OUT ?= build/signoff/granite_xbar
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 SIGNOFF_PARTS := clock-report hold-share check-routed scan-sim reset-check upset-runs handoff
 
-# Every stage to GDS, the sign-off command and the project's own scripts on
-# the routed design. Only SIGNOFF PASS and a pass of every script pass.
+# the project's own checks on the 1.0 layout
+SIGNOFF_PART_SETTINGS = SCAN_SIM_STAGE=6_eco HANDOFF_DIR=build/handoff_1.0 HANDOFF_DATABASE=$(FLOW_DIR)/6_eco \
+  HANDOFF_GDS=$(FLOW_DIR)/7_final.gds HANDOFF_SDC_DIR=constraints
+
+# Both releases to GDS, the sign-off command on each and the project's own
+# scripts on each layout: release 1.0 from its sources, and release 1.1, the
+# ECO on the routed 1.0 database. The two sign-off runs go side by side.
+# Only SIGNOFF PASS and a pass of every script pass.
+# $(call signoff_parts,OUT,SETTINGS)
+define signoff_parts
+	for part in $(SIGNOFF_PARTS); do \
+	  if $(MAKE) --no-print-directory $$part $(2) > $(1)_$$part.log 2>&1 < /dev/null; then \
+	    echo "$(notdir $(1)) $$part: pass"; \
+	  else \
+	    echo "$(notdir $(1)) $$part: FAIL, see $(1)_$$part.log"; status=1; \
+	  fi; \
+	done
+endef
+
 .PHONY: signoff
 signoff: SHELL := /bin/bash
-signoff: gds
+signoff: gds eco1-gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 < /dev/null; \
-	verdict=$$(tail -1 $(SIGNOFF_OUT).log); \
-	echo "sign-off: $$verdict"; \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
-	for part in $(SIGNOFF_PARTS); do \
-	  if $(MAKE) --no-print-directory $$part SCAN_SIM_STAGE=6_eco > $(SIGNOFF_OUT)_$$part.log 2>&1 < /dev/null; then \
-	    echo "$$part: pass"; \
-	  else \
-	    echo "$$part: FAIL, see $(SIGNOFF_OUT)_$$part.log"; status=1; \
-	  fi; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 < /dev/null & \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) > $(ECO1_SIGNOFF_OUT).log 2>&1 < /dev/null & \
+	wait; \
+	for log in $(SIGNOFF_OUT).log $(ECO1_SIGNOFF_OUT).log; do \
+	  verdict=$$(tail -1 $$log); \
+	  echo "sign-off: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
+	$(call signoff_parts,$(SIGNOFF_OUT),$(SIGNOFF_PART_SETTINGS)); \
+	$(call signoff_parts,$(ECO1_SIGNOFF_OUT),$(ECO1_PART_SETTINGS)); \
 	exit $$status

@@ -1,0 +1,492 @@
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/clock_branches.tcl
+set_thread_count $thread_count
+
+define_corners slow fast
+foreach liberty $slow_liberty_files {
+  read_liberty -corner slow $liberty
+}
+foreach liberty $fast_liberty_files {
+  read_liberty -corner fast $liberty
+}
+read_db $::env(START_DB)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $flow_dir/supplies.tcl
+keep_wrapped_cells
+keep_clock_tree
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(START_SPEF)
+}
+report_stage_slack eco1_before
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set eco_prefix eco1_
+
+# start state
+# Every cell of the start database keeps its place. Cells are locked while
+# the new ones are legalized and get their own status back afterwards.
+array unset start_status
+foreach inst [$block getInsts] {
+  set start_status([$inst getName]) [$inst getPlacementStatus]
+}
+
+# Fill cells give way to the new cells and are placed again at the end.
+# Global routing follows every edit from here on.
+remove_fillers
+global_route -start_incremental
+
+# transmit map registers
+# Registers are found by name. A register whose reset value is 1 stands in a
+# reset flop that holds its complement. The reset value of every map
+# register is the decode of an empty fault mask.
+proc map_register {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[string first "$name\$" $plain] == 0 && [[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "register $name: [llength $found] flops found"
+  }
+  set inst [lindex $found 0]
+  if {[$inst findITerm RESET_B] eq "NULL" || [$inst findITerm Q] eq "NULL"} {
+    error "register $name is not a reset flop with a Q output ([[$inst getMaster] getName])"
+  }
+  return $inst
+}
+
+proc register_net {name} {
+  return [[[map_register $name] findITerm Q] getNet]
+}
+
+set remap u_core.u_remap
+
+# parity checker
+# The transmit parity error is the one net whose logic reads exactly the
+# fault mask and its parity bit. It is searched forward from the parity bit
+# through logic that reads nothing else. Buffers and inverters after it read
+# the same registers, so the checker's own output is the one whose driver
+# takes no such net.
+proc cone_registers {net} {
+  if {[info exists ::cone_cache($net)]} {
+    return $::cone_cache($net)
+  }
+  set ::cone_cache($net) {}
+  lassign [driver_of $net] driver
+  if {$driver eq "NULL" || [$driver isBlock] || [$driver isPad]} {
+    set leaves [list "[$net getName]"]
+  } elseif {[[$driver getMaster] isSequential]} {
+    set leaves [list [$driver getName]]
+  } else {
+    set leaves {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend leaves {*}[cone_registers [$iterm getNet]]
+      }
+    }
+    set leaves [lsort -unique $leaves]
+  }
+  set ::cone_cache($net) $leaves
+  return $leaves
+}
+
+set parity_registers {}
+foreach bit {0 1 2 3} {
+  lappend parity_registers [[map_register "$remap.tx_fault_active\[$bit\]"] getName]
+}
+lappend parity_registers [[map_register $remap.tx_parity] getName]
+set parity_registers [lsort $parity_registers]
+
+set reached {}
+set seen {}
+set frontier [list [register_net $remap.tx_parity]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || ![[$inst getMaster] isCore]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set out_net [$output getNet]
+        if {![$output isOutputSignal] || $out_net eq "NULL" || [dict exists $seen [$out_net getName]]} {
+          continue
+        }
+        dict set seen [$out_net getName] 1
+        set registers [cone_registers $out_net]
+        if {$registers eq $parity_registers} {
+          dict set reached [$out_net getName] $out_net
+        }
+        set inside 1
+        foreach register $registers {
+          if {[lsearch -exact $parity_registers $register] < 0} {
+            set inside 0
+          }
+        }
+        if {$inside} {
+          lappend next $out_net
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set checker_nets {}
+foreach net [dict values $reached] {
+  lassign [driver_of $net] driver
+  set fed_by_checker 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $reached [[$iterm getNet] getName]]} {
+      set fed_by_checker 1
+    }
+  }
+  if {!$fed_by_checker} {
+    lappend checker_nets $net
+  }
+}
+if {[llength $checker_nets] != 1} {
+  error "transmit parity checker: [llength $checker_nets] output nets found"
+}
+set parity_error [lindex $checker_nets 0]
+lassign [driver_of $parity_error] checker checker_output
+puts "transmit parity error: net [$parity_error getName], driven by [$checker getName] ([[$checker getMaster] getName])"
+
+# new cells
+# Each new cell and net takes the prefix, so that the layout checks can
+# tell them from the start database's. A cell is named after the net that
+# it drives, with u_ ahead of the name.
+proc add_gate {name master_name output_net inputs} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master ${::eco_prefix}u_$name]
+  foreach {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output_net
+    }
+  }
+  lappend ::new_cells $inst
+  return $inst
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $::eco_prefix$name]
+  lappend ::new_nets $net
+  return $net
+}
+
+set new_cells {}
+set new_nets {}
+
+# fault mask
+# Each bit of the mask feeds a dozen new inputs, over the fanout limit, so
+# a buffer of its own drives them.
+foreach bit {0 1 2 3} {
+  set fault($bit) [add_net fault_$bit]
+  add_gate fault_$bit sg13g2_buf_2 $fault($bit) [list A [register_net "$remap.tx_fault_active\[$bit\]"]]
+}
+
+# spare lane decode
+# The spare lane T4 carries the lowest faulty lane, or nothing (select 4)
+# when no lane is faulty.
+set spare(2) [add_net spare_select_2]
+add_gate spare_select_2 sg13g2_nor4_1 $spare(2) [list A $fault(0) B $fault(1) C $fault(2) D $fault(3)]
+set upper_clear [add_net upper_clear]
+add_gate upper_clear sg13g2_nor2_1 $upper_clear [list A $fault(2) B $fault(3)]
+set spare(1) [add_net spare_select_1]
+add_gate spare_select_1 sg13g2_nor3_1 $spare(1) [list A $fault(0) B $fault(1) C $upper_clear]
+set fault_2_clear [add_net fault_2_clear]
+add_gate fault_2_clear sg13g2_inv_1 $fault_2_clear [list A $fault(2)]
+set spare_odd_clear [add_net spare_odd_clear]
+add_gate spare_odd_clear sg13g2_a21oi_1 $spare_odd_clear [list A1 $fault_2_clear A2 $fault(3) B1 $fault(1)]
+set spare(0) [add_net spare_select_0]
+add_gate spare_select_0 sg13g2_nor2_1 $spare(0) [list A $fault(0) B $spare_odd_clear]
+
+# expected value of each register bit
+# A value is zero, a net of the decode, or the complement of one (a ~
+# ahead of the net's key).
+set decode(f0) $fault(0)
+set decode(f1) $fault(1)
+set decode(f2) $fault(2)
+set decode(f3) $fault(3)
+set decode(s0) $spare(0)
+set decode(s1) $spare(1)
+set decode(s2) $spare(2)
+set expected {
+  tx_select 0 0    tx_select 1 0    tx_select 2 f0
+  tx_select 3 ~f1  tx_select 4 0    tx_select 5 f1
+  tx_select 6 0    tx_select 7 ~f2  tx_select 8 f2
+  tx_select 9 ~f3  tx_select 10 ~f3 tx_select 11 f3
+  tx_select 12 s0  tx_select 13 s1  tx_select 14 s2
+  tx_idle 0 f0     tx_idle 1 f1     tx_idle 2 f2
+  tx_idle 3 f3     tx_idle 4 s2
+  active_tx_map 0 s0  active_tx_map 1 s1  active_tx_map 2 s2
+  active_tx_map 3 0   active_tx_map 4 f0  active_tx_map 5 f1
+  active_tx_map 6 f2  active_tx_map 7 f3
+}
+set empty_mask {f0 0 f1 0 f2 0 f3 0 s0 0 s1 0 s2 1}
+
+# one difference term per register bit
+# The flop's output differs from the expected value exactly when the xor of
+# the two, taken with the flop's own inversion, is 1.
+set differences {}
+foreach {register bit value} $expected {
+  set name "$remap.$register\[$bit\]"
+  set q [register_net $name]
+  set complement [string match ~* $value]
+  set key [string trimleft $value ~]
+  if {$key eq "0"} {
+    set reset_value 0
+  } else {
+    set reset_value [expr {[dict get $empty_mask $key] ^ $complement}]
+  }
+  set inverted $reset_value
+  if {$key eq "0"} {
+    if {$inverted} {
+      set difference [add_net ${register}_${bit}_differs]
+      add_gate ${register}_${bit}_differs sg13g2_inv_1 $difference [list A $q]
+      lappend differences $difference
+    } else {
+      lappend differences $q
+    }
+    continue
+  }
+  set difference [add_net ${register}_${bit}_differs]
+  if {$complement ^ $inverted} {
+    add_gate ${register}_${bit}_differs sg13g2_xnor2_1 $difference [list A $q B $decode($key)]
+  } else {
+    add_gate ${register}_${bit}_differs sg13g2_xor2_1 $difference [list A $q B $decode($key)]
+  }
+  lappend differences $difference
+}
+puts "[llength $differences] register bits compared with the decode of the fault mask"
+
+# or tree of the differences
+set level 0
+while {[llength $differences] > 1} {
+  set grouped {}
+  set index 0
+  for {set start 0} {$start < [llength $differences]} {incr start 4} {
+    set group [lrange $differences $start [expr {$start + 3}]]
+    if {[llength $group] == 1} {
+      lappend grouped [lindex $group 0]
+      continue
+    }
+    set output [add_net map_mismatch_${level}_$index]
+    set pins {}
+    foreach pin {A B C D} net $group {
+      if {$net ne ""} {
+        lappend pins $pin $net
+      }
+    }
+    add_gate map_mismatch_${level}_$index sg13g2_or[llength $group]_1 $output $pins
+    lappend grouped $output
+    incr index
+  }
+  set differences $grouped
+  incr level
+}
+set mismatch [lindex $differences 0]
+
+# the map error takes the place of the parity error
+# The checker now drives a net of its own, and an or gate of it and the
+# mismatch drives every load of the old parity error net.
+set checker_net [add_net tx_parity_error]
+set keep [$checker isDoNotTouch]
+$checker setDoNotTouch 0
+$checker_output disconnect
+$checker_output connect $checker_net
+$checker setDoNotTouch $keep
+add_gate tx_map_error sg13g2_or2_1 $parity_error [list A $checker_net B $mismatch]
+set map_error $parity_error
+
+# spare unavailable after a repair
+# A TX_FAULT write that meets a repair at a boundary counts as a change of
+# the mask, so a second fault written then is still reported. The flop's
+# next state gains that term in an or gate ahead of its D pin. The pending
+# write flag resets to 1, so its flop holds the complement.
+foreach bit {0 1 2 3} {
+  set written($bit) [register_net "u_core.u_reg_file.tx_fault\[$bit\]"]
+}
+set write_strobe [register_net u_core.u_reg_file.tx_fault_write]
+set pending_complement [register_net $remap.tx_shadow_pending]
+set boundary [register_net u_core.u_lmfc.boundary]
+
+set shadow_new [add_net tx_shadow_new]
+add_gate tx_shadow_new sg13g2_nand2b_1 $shadow_new [list A_N $write_strobe B $pending_complement]
+set low_pair_clear [add_net written_low_clear]
+add_gate written_low_clear sg13g2_nor2_1 $low_pair_clear [list A $written(0) B $written(1)]
+set high_pair_clear [add_net written_high_clear]
+add_gate written_high_clear sg13g2_nor2_1 $high_pair_clear [list A $written(2) B $written(3)]
+set no_cross_pair [add_net written_no_cross_pair]
+add_gate written_no_cross_pair sg13g2_or2_1 $no_cross_pair [list A $low_pair_clear B $high_pair_clear]
+set no_pair [add_net written_no_pair]
+add_gate written_no_pair sg13g2_a22oi_1 $no_pair [list A1 $written(0) A2 $written(1) B1 $written(2) B2 $written(3)]
+set second_fault [add_net second_fault]
+add_gate second_fault sg13g2_nand2_1 $second_fault [list A $no_pair B $no_cross_pair]
+set repair_write [add_net repair_write]
+add_gate repair_write sg13g2_and4_1 $repair_write \
+  [list A $boundary B $shadow_new C $second_fault D $map_error]
+
+set spare_flop [map_register $remap.spare_unavailable]
+set spare_input [$spare_flop findITerm D]
+set spare_next [$spare_input getNet]
+set spare_next_repaired [add_net spare_unavailable_next]
+set keep [$spare_flop isDoNotTouch]
+$spare_flop setDoNotTouch 0
+$spare_input disconnect
+$spare_input connect $spare_next_repaired
+$spare_flop setDoNotTouch $keep
+add_gate spare_unavailable_next sg13g2_or2_1 $spare_next_repaired [list A $spare_next B $repair_write]
+puts "[llength $new_cells] cells added for the transmit map check"
+
+# spi_miso pad
+# The 16 mA pad has the 4 mA pad's footprint and pins, so it takes its
+# place. It is renamed as the RTL names it.
+set miso_pad ""
+foreach iterm [[[$block findBTerm spi_miso] getNet] getITerms] {
+  if {[[$iterm getInst] isPad] && [[[$iterm getInst] getMaster] getName] ne $bond_pad_master} {
+    set miso_pad [$iterm getInst]
+  }
+}
+if {$miso_pad eq ""} {
+  error "no output pad on spi_miso"
+}
+set pad_name [$miso_pad getName]
+$miso_pad setDoNotTouch 0
+$miso_pad swapMaster [$db findMaster sg13g2_IOPadOut16mA]
+set new_pad_name [string map {g_4ma g_16ma} $pad_name]
+foreach {inst name} [list [$block findInst IO_BOND_$pad_name] IO_BOND_$new_pad_name $miso_pad $new_pad_name] {
+  if {$inst eq "NULL" || ![$inst rename $name]} {
+    error "pad cell $name could not be named"
+  }
+}
+$miso_pad setDoNotTouch 1
+foreach {old_name new_name} [list $pad_name $new_pad_name IO_BOND_$pad_name IO_BOND_$new_pad_name] {
+  set ::wrapped_master($new_name) [[[$block findInst $new_name] getMaster] getName]
+  unset ::wrapped_master($old_name)
+}
+puts "pad $pad_name is now $new_pad_name ([[$miso_pad getMaster] getName])"
+
+# placement of the new cells
+# A new cell starts at the centre of the pins that it joins and is then
+# legalized, with every other cell locked.
+foreach inst $new_cells {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[$other_inst isPlaced]} {
+        lassign [iterm_centre $other] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "new cell [$inst getName] joins no placed cell"
+  }
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+foreach inst $new_cells {
+  join_region $inst
+}
+
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0 && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists start_status($name)]} {
+    $inst setPlacementStatus $start_status($name)
+  }
+}
+foreach {name status} [list $new_pad_name $start_status($pad_name) IO_BOND_$new_pad_name $start_status(IO_BOND_$pad_name)] {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+
+# routing of the touched nets
+# Only nets that a new cell joins lose their wires and are routed again.
+set touched [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[dict size $touched] nets routed again"
+global_route -end_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+global_connect
+detailed_route -output_drc $reports/eco1_drc.rpt -verbose 1
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+check_wrapped_cells
+check_antennas
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $::env(RESULTS_DIR)/eco1.odb
+write_def $::env(RESULTS_DIR)/eco1.def
+
+# routed timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/eco1.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco1.spef
+}
+report_checks -path_delay max -through [get_pins $eco_prefix*/*] -group_path_count 5 -fields {slew cap fanout} \
+  -digits 3 -corner slow > $reports/eco1_new_cells_setup.rpt
+report_checks -path_delay min -through [get_pins $eco_prefix*/*] -group_path_count 5 -fields {slew cap fanout} \
+  -digits 3 -corner fast > $reports/eco1_new_cells_hold.rpt
+report_checks -path_delay max -to [get_ports {rxa_sync_n rxb_sync_n irq spi_miso}] -group_path_count 4 \
+  -fields {slew cap} -digits 3 -corner slow > $reports/eco1_slow_outputs.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco1_limits.rpt
+report_stage_slack eco1
+report_design_area
