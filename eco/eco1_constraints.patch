@@ -1,6 +1,6 @@
 --- a/constraints/func.sdc
 +++ b/constraints/func.sdc
-@@ -28,12 +28,23 @@
+@@ -28,12 +28,22 @@
  source constraints/margins.sdc
  source constraints/pads.sdc
  
@@ -21,11 +21,10 @@
 +# boundary wherever the rise lands, and irq is a level held until software
 +# clears it, so neither needs more than a bound. Just under one core_clk
 +# period from the register keeps each pin within the cycle in which the core
-+# moved it. The zero output delay only makes the port a timed end for the
-+# bound.
++# moved it. The zero output delay makes the port a timed end for the bound,
++# and keeps a hold check against the launching edge.
 +set_output_delay -clock core_clk 0.0 [get_ports {rxa_sync_n rxb_sync_n irq}]
 +set_max_delay 8.0 -ignore_clock_latency -to [get_ports {rxa_sync_n rxb_sync_n irq}]
-+set_false_path -hold -to [get_ports {rxa_sync_n rxb_sync_n irq}]
  
  # sysref
  # SYSREF is asynchronous and enters a two-flop synchronizer in lmfc_ctrl.
