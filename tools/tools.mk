@@ -94,3 +94,8 @@ SIM_TRACE = $(SIM) --timescale 1ns/1ps -nospecify $(addprefix -v ,$(SIM_RTL_MODE
 # one instance in two states from a random start, for a register that no
 # reset sets; the script fills in {seed} and {scope}
 SIM_TRACE_RANDOM_START = --two-state=random:{seed} --two-state-scope survivor_trace.{scope}
+
+# the bench on a gate-level netlist: $(call SIM_GATES_BENCH,TOP,FILE_LIST)
+# The netlist and bench set no time unit, so the RTL runs' unit is given.
+# Without it no lane of the bench carried data.
+SIM_GATES_BENCH = $(SIM) --timescale 1ns/1ps -nospecify --threads $(TOOL_THREADS) --top $(1) -f $(2)
