@@ -426,6 +426,38 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
+
+# timing of the new logic
+# Paths through the new cells are timed on placement estimates. Only if one
+# misses are setup and hold repaired, with every start cell kept as it is,
+# because the estimates of the start nets read worse than their extracted
+# wires and would draw repairs onto paths that meet.
+estimate_parasitics -placement
+set new_pins [get_pins -of_objects [get_cells $eco_prefix*]]
+set worst(setup) 1e9
+set worst(hold) 1e9
+foreach {check delay} {setup max hold min} {
+  foreach path_end [find_timing_paths -through $new_pins -path_delay $delay -group_path_count 1000] {
+    set worst($check) [expr {min($worst($check), [$path_end slack] * 1e9)}]
+  }
+}
+puts [format "new logic: worst setup %.3f ns, worst hold %.3f ns on placement estimates" $worst(setup) $worst(hold)]
+if {$worst(setup) < 0.0 || $worst(hold) < $hold_margin} {
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[info exists start_status([$inst getName])] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  repair_setup
+  repair_hold $hold_margin
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  detailed_placement
+}
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists start_status($name)]} {
@@ -440,7 +472,10 @@ check_placement -verbose
 # routing of the touched nets
 # Only nets that a new cell joins lose their wires and are routed again.
 set touched [dict create]
-foreach inst $new_cells {
+foreach inst [$block getInsts] {
+  if {[info exists start_status([$inst getName])] || ![[$inst getMaster] isCore]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

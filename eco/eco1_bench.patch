@@ -63,7 +63,7 @@ index fc2986c..44b75f1 100644
              inject_disparity[global_lane]--;
              send(lane, encode(8'h20, 0, !disparity[lane]).code);
 diff --git a/tb/granite_xbar_tb.sv b/tb/granite_xbar_tb.sv
-index 73913f7..d62cf97 100644
+index 73913f7..23af5cd 100644
 --- a/tb/granite_xbar_tb.sv
 +++ b/tb/granite_xbar_tb.sv
 @@ -543,10 +543,21 @@ module granite_xbar_tb;
@@ -133,10 +133,16 @@ index 73913f7..d62cf97 100644
      // window 1: A0 and B0 at the threshold
      while (link_characters[0] < origin + window + 400) #100.0;
      note_events();
-@@ -1512,6 +1547,7 @@ module granite_xbar_tb;
+@@ -1508,10 +1543,13 @@ module granite_xbar_tb;
+       "ilas_sysref": test_ilas_sysref();
+       "registers": test_registers();
+ `ifdef UPSET_RUNS
++`ifndef UPSET_NETLIST
+       "upsets": test_upsets();
        "upset_fifo_count": test_upset_fifo_count();
        "fifo_restart": test_fifo_restart();
        "fifo_overflow_even": test_fifo_overflow_even();
++`endif
 +      "upset_tx_map": test_upset_tx_map();
  `endif
        default: fail($sformatf("unknown test %s", test));
@@ -163,13 +169,25 @@ index f3895a1..55e3ddd 100644
        force_sync_low--;
        sync_n <= 1'b0;
 diff --git a/tb/upset_runs.svh b/tb/upset_runs.svh
-index d8908d5..ddcc1ed 100644
+index d8908d5..7a900dd 100644
 --- a/tb/upset_runs.svh
 +++ b/tb/upset_runs.svh
-@@ -278,3 +278,128 @@
+@@ -23,6 +23,10 @@
+                      link == 0 ? "A" : "B", sync_fall_cycle[link] - upset_cycle));
+   endfunction
+ 
++`ifndef UPSET_NETLIST
++  // These runs watch buffer and FIFO nets and a parameter that the flat netlist does not keep, so only the
++  // transmit map runs are built for it.
++
+   // a read address moved back by one word replays two characters of lane A0
+   task automatic upset_read_address();
+     note_events();
+@@ -278,3 +282,164 @@
      upset_fifo_pointer();
      spi_write(IRQ_ENABLE, 8'h00);
    endtask
++`endif
 +
 +  // active transmit map
 +  typedef struct packed {
@@ -179,6 +197,40 @@ index d8908d5..ddcc1ed 100644
 +    logic [4:0]  idle;
 +    logic [7:0]  readable;
 +  } tx_map_state_t;
++
++`ifdef UPSET_NETLIST
++  // In the flat netlist each register bit is a kit flop, found through the map that make writes from the
++  // netlist. An upset is written into the flop's state, which holds the complement for a bit that resets to 1.
++`include "upset_netlist_map.svh"
++
++  function automatic logic remap_boundary();
++    return netlist_bit("u_core.u_lmfc.boundary");
++  endfunction
++
++  function automatic tx_map_state_t tx_map_state();
++    tx_map_state_t state;
++    for (int n = 0; n < 4; n++) state.fault[n] = netlist_bit($sformatf("u_core.u_remap.tx_fault_active[%0d]", n));
++    state.parity = netlist_bit("u_core.u_remap.tx_parity");
++    for (int n = 0; n < 15; n++) state.select[n] = netlist_bit($sformatf("u_core.u_remap.tx_select[%0d]", n));
++    for (int n = 0; n < 5; n++) state.idle[n] = netlist_bit($sformatf("u_core.u_remap.tx_idle[%0d]", n));
++    for (int n = 0; n < 8; n++) state.readable[n] = netlist_bit($sformatf("u_core.u_remap.active_tx_map[%0d]", n));
++    return state;
++  endfunction
++
++  task automatic flip_tx_map_bit(input string name, input int n);
++    netlist_flip(name == "tx_parity" ? "u_core.u_remap.tx_parity" : $sformatf("u_core.u_remap.%s[%0d]", name, n));
++  endtask
++
++  // scan_en also shifts the chains in the netlist, so both test pads must stay low
++  always @(negedge dev_clk)
++    if (scan_en !== 1'b0 || test_mode !== 1'b0) begin
++      fail($sformatf("scan_en is %b and test_mode %b in an upset run on the netlist", scan_en, test_mode));
++      @(scan_en or test_mode);
++    end
++`else
++  function automatic logic remap_boundary();
++    return dut.u_core.u_remap.boundary;
++  endfunction
 +
 +  function automatic tx_map_state_t tx_map_state();
 +    tx_map_state_t state;
@@ -200,6 +252,7 @@ index d8908d5..ddcc1ed 100644
 +      default: fail($sformatf("no transmit map register %s", name));
 +    endcase
 +  endtask
++`endif
 +
 +  // One bit of the active transmit map flips. The next LMFC boundary must reload the whole map from TX_FAULT,
 +  // set IRQ_STATUS[5] and restart the output link from CGS, while both converter links run on. The payload
@@ -229,7 +282,7 @@ index d8908d5..ddcc1ed 100644
 +    if (tx_map_state() === loaded) fail($sformatf("%s: the register did not change", what));
 +
 +    // reload at the first boundary
-+    while (dut.u_core.u_remap.boundary !== 1'b1) @(negedge dev_clk);
++    while (remap_boundary() !== 1'b1) @(negedge dev_clk);
 +    @(negedge dev_clk);
 +    boundary_time = $realtime;
 +    expect_boundary_restart = 1;

@@ -172,6 +172,7 @@ ci-scan-sim: scan-sim
 UPSET_DIR ?= $(CI_DIR)/upsets
 UPSET_TESTS ?= upsets fifo_restart upset_fifo_count fifo_overflow_even
 UPSET_BENCH ?= -f tb/bench.f +incdir+tb
+UPSET_RTL ?= $(RTL_FILES)
 
 .PHONY: upset-runs ci-upsets
 upset-runs:
@@ -180,7 +181,7 @@ upset-runs:
 	@status=0; \
 	for test in $(UPSET_TESTS); do \
 	  log=$(UPSET_DIR)/$$test.log; \
-	  if $(call SIM_RTL,granite_xbar_tb,$(RTL_FILES) $(UPSET_BENCH) +define+UPSET_RUNS +test=$$test) \
+	  if $(call SIM_RTL,granite_xbar_tb,$(UPSET_RTL) $(UPSET_BENCH) +define+UPSET_RUNS +test=$$test) \
 	      > $$log 2>&1 < /dev/null && grep -qx 'BENCH PASS' $$log; then \
 	    echo "$$test: pass"; \
 	  else \

@@ -83,7 +83,7 @@ eco1-gds: $(ECO1_GDS) $(ECO1_SYNTH)
 # the project's own checks on the ECO layout and the patched sources
 ECO1_PART_SETTINGS = CLOCK_DB=$(ECO1_DB).odb CLOCK_SPEF=$(ECO1_DB).spef CLOCK_SDC_DIR=$(ECO1_SRC)/constraints \
   ROUTED_DEF=$(ECO1_DB).def SCAN_SIM_DB=$(ECO1_DB).odb SCAN_SIM_DIR=$(ECO1_DIR)/scan_sim \
-  RTL_FILES="$(ECO1_RTL_FILES)" RESET_CHECK_DIR=$(ECO1_DIR)/reset_check \
+  RESET_CHECK_RTL="$(ECO1_RTL_FILES)" UPSET_RTL="$(ECO1_RTL_FILES)" RESET_CHECK_DIR=$(ECO1_DIR)/reset_check \
   UPSET_BENCH="-f $(ECO1_SRC)/tb/bench.f +incdir+$(ECO1_SRC)/tb" UPSET_TESTS="$(ECO1_UPSET_TESTS)" \
   UPSET_DIR=$(ECO1_DIR)/upsets REPORT_DIR=$(ECO1_DIR)/reports SCAN_CHAIN_REPORT=$(FLOW_DIR)/reports/4_scan_chains.rpt
 

@@ -2,6 +2,7 @@ SIGNOFF_CONFIG ?= signoff/granite_xbar.toml
 SIGNOFF_OUT ?= build/signoff/granite_xbar
 SIGNOFF_JOBS ?= 7
 SIGNOFF_PARTS := clock-report hold-share check-routed scan-sim reset-check upset-runs handoff
+ECO1_SIGNOFF_PARTS := $(SIGNOFF_PARTS) upset-netlist
 
 # the project's own checks on the 1.0 layout
 SIGNOFF_PART_SETTINGS = SCAN_SIM_STAGE=6_eco HANDOFF_DIR=build/handoff_1.0 HANDOFF_DATABASE=$(FLOW_DIR)/6_eco \
@@ -11,10 +12,10 @@ SIGNOFF_PART_SETTINGS = SCAN_SIM_STAGE=6_eco HANDOFF_DIR=build/handoff_1.0 HANDO
 # scripts on each layout: release 1.0 from its sources, and release 1.1, the
 # ECO on the routed 1.0 database. The two sign-off runs go side by side.
 # Only SIGNOFF PASS and a pass of every script pass.
-# $(call signoff_parts,OUT,SETTINGS)
+# $(call signoff_parts,OUT,PARTS,SETTINGS)
 define signoff_parts
-	for part in $(SIGNOFF_PARTS); do \
-	  if $(MAKE) --no-print-directory $$part $(2) > $(1)_$$part.log 2>&1 < /dev/null; then \
+	for part in $(2); do \
+	  if $(MAKE) --no-print-directory $$part $(3) > $(1)_$$part.log 2>&1 < /dev/null; then \
 	    echo "$(notdir $(1)) $$part: pass"; \
 	  else \
 	    echo "$(notdir $(1)) $$part: FAIL, see $(1)_$$part.log"; status=1; \
@@ -35,6 +36,6 @@ signoff: gds eco1-gds
 	  echo "sign-off: $$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
-	$(call signoff_parts,$(SIGNOFF_OUT),$(SIGNOFF_PART_SETTINGS)); \
-	$(call signoff_parts,$(ECO1_SIGNOFF_OUT),$(ECO1_PART_SETTINGS)); \
+	$(call signoff_parts,$(SIGNOFF_OUT),$(SIGNOFF_PARTS),$(SIGNOFF_PART_SETTINGS)); \
+	$(call signoff_parts,$(ECO1_SIGNOFF_OUT),$(ECO1_SIGNOFF_PARTS),$(ECO1_PART_SETTINGS)); \
 	exit $$status
