@@ -178,8 +178,8 @@ check-floorplan: $(FLOW_DIR)/4_place.def
 check-routed: $(ROUTED_DEF)
 	PLACED_DEF=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# layout picture of the routed design
-doc/layout.png: $(FLOW_DIR)/6_eco.def scripts/layout_image.tcl
+# layout picture of the routed design of release 1.1
+doc/layout.png: $(ECO1_DB).def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 
