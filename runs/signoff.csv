@@ -13,3 +13,17 @@ granite_xbar,setup_slack_ns,0.097934
 granite_xbar,synth_cells,21698
 granite_xbar,timed_endpoints,43922
 granite_xbar,wire_length_um,2.34187e+06
+granite_xbar_eco1,bench_lane_rate_ppm,999921
+granite_xbar_eco1,cell_area_um2,547680
+granite_xbar_eco1,core_area_um2,4.39665e+06
+granite_xbar_eco1,die_area_um2,7.88486e+06
+granite_xbar_eco1,excepted_endpoints,1287
+granite_xbar_eco1,exceptions,28
+granite_xbar_eco1,hold_slack_ns,0.053755
+granite_xbar_eco1,max_delays_ns,22
+granite_xbar_eco1,period_ns,8.333
+granite_xbar_eco1,power_mw,102.169
+granite_xbar_eco1,setup_slack_ns,0.097935
+granite_xbar_eco1,synth_cells,21692
+granite_xbar_eco1,timed_endpoints,43922
+granite_xbar_eco1,wire_length_um,2.35281e+06
