@@ -87,4 +87,7 @@ ECO1_PART_SETTINGS = CLOCK_DB=$(ECO1_DB).odb CLOCK_SPEF=$(ECO1_DB).spef CLOCK_SD
   UPSET_BENCH="-f $(ECO1_SRC)/tb/bench.f +incdir+$(ECO1_SRC)/tb" UPSET_TESTS="$(ECO1_UPSET_TESTS)" \
   UPSET_DIR=$(ECO1_DIR)/upsets REPORT_DIR=$(ECO1_DIR)/reports SCAN_CHAIN_REPORT=$(FLOW_DIR)/reports/4_scan_chains.rpt
 
-$(ECO1_SRC)/constraints/%.sdc: $(ECO1_SRC)/design.json ;
+# the copied constraints, which the hand-off views read
+ECO1_SDC_FILES := $(patsubst constraints/%,$(ECO1_SRC)/constraints/%,$(wildcard constraints/*.sdc))
+
+$(ECO1_SDC_FILES): $(ECO1_SRC)/design.json ;
