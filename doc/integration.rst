@@ -318,10 +318,12 @@ Control pins and SPI
 ~~~~~~~~~~~~~~~~~~~~
 
 rxa_sync_n, rxb_sync_n and irq are driven from core_clk registers, and
-sysref, rst_n and tx_sync_n enter synchronizers. Their budgets and those of
-SPI rest on the board assumptions. In SPI mode 0 the master changes spi_mosi
-after the falling edge of spi_sclk and samples spi_miso on the rising edge.
-spi_cs_n must also stay high for at least 200 ns between frames.
+their receivers sample them at an unknown phase, so each is bounded from its
+register to its pin. sysref, rst_n and tx_sync_n enter synchronizers. Their
+budgets and those of SPI rest on the board assumptions. In SPI mode 0 the
+master changes spi_mosi after the falling edge of spi_sclk and samples
+spi_miso on the rising edge. spi_cs_n must also stay high for at least
+200 ns between frames.
 
 Slack at the pins
 ~~~~~~~~~~~~~~~~~
@@ -660,14 +662,21 @@ The budgets below rest on these properties of the board.
      - assumption
    * - edges at every input pad
      - 0.12 ns to 0.6 ns, 10% to 90%
-   * - load on tx_data and tx_clk_fwd
-     - 10 pF on each pin
-   * - load on rxa_sync_n, rxb_sync_n, irq and spi_miso
-     - 0.5 pF on each pin
-   * - receivers of SYNC~ and irq
-     - clocked from the same board reference as dev_clk at an unknown
-       phase. They keep 2.0 ns of the core_clk period for board delay and
-       their own setup, and need no hold.
+   * - load on every output pin
+     - 10 pF, the load of the board at the transmit pins, which covers the
+       input pin and trace of each receiver
+   * - receivers of rxa_sync_n and rxb_sync_n
+     - the converters of links A and B (JESD204B subclass 1), which sample
+       SYNC~ on their own device clocks at an unknown phase to dev_clk. A
+       converter starts its ILAS at its next LMFC boundary wherever the rise
+       lands, and the release waits for the ILAS of every lane, so the
+       delay of SYNC~ sets no data latency. Each pin must change within
+       8.0 ns of the core_clk edge at its register, inside the cycle in
+       which the core moved it, and has no hold requirement.
+   * - receiver of irq
+     - the payload processor, which samples irq on its own clock at an
+       unknown phase. irq is a level held until software clears it over
+       SPI, so it is bounded like SYNC~ and has no hold requirement.
    * - SYSREF
      - asynchronous to dev_clk. A later edge within one core_clk cycle of
        the LMFC phase is tolerated.
@@ -678,7 +687,12 @@ The budgets below rest on these properties of the board.
      - asserted asynchronously for at least 4 dev_clk cycles
    * - SPI
      - mode 0 at up to 10 MHz, with 40% of the period (40 ns) for each
-       direction. spi_cs_n moves only while spi_sclk is low.
+       direction. spi_cs_n moves only while spi_sclk is low. spi_miso is
+       launched on the falling edge of spi_sclk and must be valid 40 ns
+       before the rising edge that samples it.
+
+Release 1.0 assumed 0.5 pF on rxa_sync_n, rxb_sync_n, irq and spi_miso, and
+receivers of SYNC~ and irq that keep 2.0 ns of the core_clk period.
 
 Margins and pads, every mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -705,13 +719,15 @@ Margins and pads, every mode
        (10,000 fF in func)
    * - set_load 0.5 pF
      - rxa_sync_n, rxb_sync_n, irq, spi_miso
-     - the board load of the slow outputs, which sign-off also holds
-       (500 fF in func, and on every port in shift and capture)
+     - the tester's load in scan shift and capture, which sign-off also
+       holds (500 fF on every port). func.sdc replaces it with the board
+       load.
 
-The loads lie above the pad cells' own Liberty capacitance limits but inside
-their delay tables. Sign-off therefore lists the pad pins of the transmit
-outputs, and those of the slow outputs, which carry about 2.1 pF with the
-pad's own pin, as macro pins that are held to their tables' range.
+The 10 pF board load lies above the Liberty capacitance limit of the 16 mA
+pad that drives every output, and gives an edge slower than the library's
+transition limit, but it lies inside the pad's delay tables. Sign-off
+therefore lists the pad pin of every output as a macro pin that is held to
+its tables' range.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -762,6 +778,17 @@ on every clock.
 .. list-table::
    :header-rows: 1
 
+   * - constraint
+     - applies to
+     - reason
+   * - set_load 10.0 pF, after pads.sdc
+     - rxa_sync_n, rxb_sync_n, irq, spi_miso
+     - the board load of the slow outputs, which sign-off also holds
+       (10,000 fF in func)
+
+.. list-table::
+   :header-rows: 1
+
    * - ports
      - clock and edges
      - delay (ns)
@@ -782,13 +809,6 @@ on every clock.
      - output -max 4.5, -min -1.0
      - -min at most -1.0, -max at least 4.5, both edges, at the pin
      - the transmit window (setup 4.5 ns and hold 1.0 ns at the receiver)
-   * - rxa_sync_n, rxb_sync_n, irq
-     - core_clk, rising
-     - output -max 2.0, -min 0.0
-     - -min at most 0.0, -max at least 2.0, at the pin
-     - the budget of the receivers of SYNC~ and irq, which sample them on
-       clocks from the same board reference at an unknown phase (Board
-       assumptions)
    * - spi_mosi
      - spi_clk, falling
      - input -max 40.0, -min 0.0
@@ -821,9 +841,16 @@ on every clock.
      - input 0.0
      - none
      - only makes the pin a timed start for its bound below
+   * - rxa_sync_n, rxb_sync_n, irq
+     - core_clk, rising
+     - output 0.0
+     - none
+     - makes the pin a timed end for its bound below, and keeps a hold
+       check against the launching edge
 
-Every exception of the functional mode is a bound on an asynchronous path
-with its hold check removed. Those on sysref and tx_sync_n lie within one
+Every exception of the functional mode is a bound on an asynchronous path.
+The bound on the core_clk outputs keeps their hold check. The others have
+their hold check removed, and those on sysref and tx_sync_n lie within one
 clock, as does that on rst_n where it reaches the core_clk reset
 synchronizer.
 
@@ -860,6 +887,14 @@ synchronizer.
      - the crossing check of sign-off (synchronizer from tx_sync_n) and
        test=tx_fault (a low of four cycles is ignored, one of five restarts
        the link), no assertion
+   * - set_max_delay 8.0 -ignore_clock_latency
+     - to rxa_sync_n, rxb_sync_n and irq, from core_clk registers
+     - the receivers sample these pins at an unknown phase and need only a
+       bound (Board assumptions). Just under one core_clk period keeps each
+       pin within the cycle in which the core moved it.
+     - the slack check of sign-off against the bound at every corner. The
+       receivers' tolerance rests on the board assumptions and no run
+       covers it.
    * - set_max_delay 8.0 -ignore_clock_latency, set_false_path -hold
      - between core_clk and each of rxa_clk, rxb_clk, tx_clk and spi_clk,
        both ways

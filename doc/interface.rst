@@ -515,6 +515,10 @@ Requests that meet
        the converter link resynchronizes, independently
    * - tx_sync_n during ILAS
      - restart if low for five cycles or more, else ignored
+   * - TX_FAULT write and the repair of a transmit map upset at one
+       boundary (release 1.1)
+     - the written value is loaded, with one restart; IRQ_STATUS[5] is
+       set, and IRQ_STATUS[2] too when the value has two or more bits set
    * - IRQ_STATUS bit set and cleared in one cycle
      - the bit stays set
    * - SPI frame while the core is in reset
@@ -555,3 +559,13 @@ shadow at the next boundary and sets IRQ_STATUS[5]. Until that boundary the
 link's logical lanes may carry characters of another lane. A reloaded
 receive map resynchronizes its link, as a map write does, and a reloaded
 transmit map restarts the output link. The other links lose no character.
+
+From release 1.1 the transmit map's lane selects, idle flags and
+ACTIVE_TX_MAP are compared in every cycle with the decode of the active
+fault mask, and a difference counts as a parity error of the mask, so an
+upset in any register of the transmit map is repaired at the next
+boundary. A TX_FAULT write that meets such a repair at a boundary is
+loaded, with one restart, and sets IRQ_STATUS[2] when the written value
+has two or more bits set. In release 1.0 only the fault mask carried the
+check, and an upset of a select, idle flag or ACTIVE_TX_MAP bit lasted
+until the next TX_FAULT write.

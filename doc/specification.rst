@@ -786,3 +786,64 @@ because the receive buffers are SRAMs and each datapath carries one
 character. The specification's cell figure is twice that, 43,000 cells,
 which sign-off takes as the planned count and allows up to 1.5 times
 (64,500). No logic is added to reach a size.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0. It
+covers every register of the active transmit map against upsets (design
+review E1), times the slow outputs at their board load (E2) and gives
+spi_miso the 16 mA pad. The 1.0 RTL, constraints and flow scripts are
+unchanged, so that make still rebuilds the 1.0 database.
+
+The changes are kept as patches in eco/ against the 1.0 files:
+eco1_rtl.patch (remap_ctrl and the spi_miso pad wrapper's drive),
+eco1_bench.patch (the testbench) and eco1_constraints.patch (the
+functional constraints). make eco1-sources applies them to a copy in
+build/eco1/src, never to rtl/, tb/ or constraints/. The patched RTL is
+synthesized only to give the equivalence checks their reference, and the
+layout is never built from that netlist.
+
+The ECO stage, eco/eco1.tcl, reads the routed 1.0 database and its
+parasitics. It finds the transmit map registers by name and the transmit
+parity checker's output as the one net whose logic reads exactly the fault
+mask and its parity bit. It adds the gates of the check, joins the new
+mismatch to the parity error in an or gate at the checker's output and a
+repair term ahead of spare_unavailable's D pin, swaps the spi_miso pad for
+the 16 mA pad of the same footprint and renames it and its bond pad as the
+patched RTL names them. Only the new cells are legalized, with every other
+cell locked, and only the nets that they join are routed again. Antennas
+are repaired on those nets, fill cells are placed, and the stage writes
+build/eco1/eco1.odb, its DEF and SPEF. The GDS is made from that DEF as the
+1.0 GDS is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - added cells
+     - count
+   * - buffers of the four fault mask bits, since each feeds a dozen new
+       inputs
+     - 4
+   * - decode of the spare lane's select
+     - 6
+   * - one xor or xnor for each register bit whose expected value depends
+       on the mask (five bits are expected to be 0 and need none)
+     - 23
+   * - or tree of the 28 differences and the or gate at the parity
+       checker's output
+     - 11
+   * - TX_FAULT write at a repair, for IRQ_STATUS[2]
+     - 8
+   * - total
+     - 52
+
+The ECO adds no register, so no scan chain or clock tree changes. Its own
+sign-off configuration, granite_xbar_eco1, includes the same locked
+limits, times the 1.1 constraints, compares the ECO's netlist with the
+synthesized patched RTL and with the patched RTL itself, and holds ports,
+pins, pin order, outline, placement and clock tree to the 1.0 DEF. Only
+the spi_miso pad and its bond pad are excepted from the placement check,
+because they take new names. Its goals are the plan above: at most 54 cells
+added (the 52 gates and the two renamed pad cells), two removed and none
+moved.

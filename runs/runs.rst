@@ -149,6 +149,66 @@ is not judged before the clock tree.
      - 0 (extra rules left out at release)
      - 0.547
      - Release run
+   * - L6
+     - first ECO of release 1.1 on L5, to GDS
+     - see R9
+     - n/a
+     - see R9
+     - none over the real capacity
+     - 0 (router)
+     - 0.548
+     - Transmit map ECO
+   * - R9
+     - sign-off's logic, timing and layout groups on L6: SIGNOFF FAIL (new
+       cells named as their nets, fanout of the fault mask)
+     - +0.098 (tx_data)
+     - n/a
+     - +0.054 at fast (SRAM pins)
+     - n/a
+     - n/a
+     - 0.548
+     - Transmit map ECO
+   * - L7
+     - ECO of release 1.1 on L5, commit 3bdb101, to GDS
+     - +0.068 (flow); new logic +0.97
+     - 0
+     - +0.069 at fast (flow); new logic +0.50
+     - one edge over by one track, with free tracks
+     - 0 (router)
+     - 0.548
+     - Transmit map ECO
+   * - R10
+     - the same groups on L7: every check passes but frozen (an exception
+       that matched no change) and routing (the 'tool:' row)
+     - +0.098 (tx_data)
+     - n/a
+     - +0.054
+     - n/a
+     - n/a
+     - 0.548
+     - Transmit map ECO
+   * - R11
+     - whole sign-off of the ECO configuration with --record, commit
+       f33559d: figures recorded; DRC and LVS not run, because the GDS was
+       being written again
+     - +0.098
+     - n/a
+     - +0.054
+     - n/a
+     - not run
+     - 0.548
+     - Transmit map ECO
+   * - L8
+     - ECO of commit 427ff35, which also times the new logic: the same
+       cells in the same places as L7, some of the new nets wired
+       differently
+     - +0.068 (flow); new logic +0.57 on placement estimates
+     - 0
+     - +0.069 at fast (flow); new logic +0.40
+     - one edge over by one track, with free tracks
+     - 0 (router)
+     - 0.548
+     - Transmit map ECO
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
