@@ -9,13 +9,34 @@ device clock. Configuration is over SPI. The die is 2,808 um square and sits
 in the previous part's 80-lead ceramic flat pack, which fixes the pinout.
 
 The behaviour at the pins and the registers is given in Granite-XBAR
-interface, and the implementation in the Granite-XBAR specification. Every
-figure is taken from layout L5, the layout of commit 3a753ed, and names the
-run that produced it. The sign-off groups on L5 (commit 3a753ed) are the
-power, IR-drop, slack, electrical and clock checks of the sign-off command,
-run on L5 alone. The clock report (make clock-report), the hold-buffer share
-(make hold-share) and the scan chain report of the placement stage were made
-on the same layout.
+interface, and the implementation in the Granite-XBAR specification. These
+notes describe release 1.1, whose layout L8 is the functional ECO of commit
+427ff35 on the routed layout L5 of release 1.0. Every figure is taken from
+run R12, make signoff from a clean clone of commit 18c2f56, which builds and
+signs off both releases. The figures come from the sign-off of the 1.1
+configuration (granite_xbar_eco1) and from the project's scripts on L8 in
+that run. A figure of L5 that the ECO leaves unchanged says so.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0
+(commit f05a762). It adds 52 gates and no register, swaps one pad cell and
+moves no other cell, so the pinout, clocks, resets and scan chains stay as
+they were. Every register of the transmit map is now checked against the
+fault mask, and an upset in any of them is repaired at the next LMFC
+boundary with an interrupt and a restart of the output link (Granite-XBAR
+interface, section Upsets). spi_miso drives 16 mA instead of 4 mA, from a
+pad swapped in place and named u_pad_spi_miso.g_16ma.u_cell. The four slow
+outputs (rxa_sync_n, rxb_sync_n, irq and spi_miso) are timed at the 10 pF
+board load, and SYNC~ and irq against a bound of 8.0 ns from their
+register, as given in Constraints. The hand-off views are those of the 1.1
+layout.
+
+Release 1.0 stays buildable from the same checkout, because the ECO keeps
+its RTL, bench and constraint changes as patches and leaves the 1.0 sources
+and flow as they were. The figures of release 1.0, from run R7 on L5, are
+in the runs record Release run.
 
 Package and pinout
 ------------------
@@ -29,9 +50,11 @@ east edge, and SPI, reset, interrupt and test on the north edge. dev_clk and
 sysref enter at the northwest corner. Each forwarded clock pad sits in the
 middle of its data pads.
 
-Every input uses the kit's IOPadIn cell. All outputs drive 16 mA except
-spi_miso, which drives 4 mA. The pad list below is generated from the layout
-and gives each pad's place, cell, drive and bond pad position.
+Every input uses the kit's IOPadIn cell, and every output drives 16 mA
+through the kit's IOPadOut16mA cell. spi_miso drove 4 mA in release 1.0. Its
+pad keeps its place and bond pad position. The pad list below is generated
+from the 1.1 layout (make pad-list) and gives each pad's place, cell, drive
+and bond pad position.
 
 .. include:: pad_list.rst
 
@@ -41,9 +64,9 @@ Supplies
 The core runs from VDD and the pad ring from IOVDD, each with four pads, one
 on each edge. The VDD and VSS pads feed a core ring and a mesh on TopMetal1
 and TopMetal2, and the I/O supplies run in the pad ring's own rails. The
-figures in the table are from the sign-off groups on L5 (commit 3a753ed).
-Power is computed at the typical corner with the activity of the sustained
-workload (test=workload), 102.15 mW in all. It is given by instance, not by
+figures in the table are from the 1.1 sign-off of run R12 on L8. Power is
+computed at the typical corner with the activity of the sustained workload
+(test=workload), 102.17 mW in all. It is given by instance, not by
 rail, so the table counts the power of every pad cell on IOVDD and all other
 power on VDD, as the IR-drop check does.
 
@@ -84,8 +107,9 @@ power on VDD, as the IR-drop check does.
 The specification's limit on static IR drop is 3% of the supply on each
 rail, 36 mV at 1.20 V, and the whole of it belongs to this level. Of the
 IOVDD power, 74.6 mW is taken by the 21 transmit pads, 65.7 mW of it in
-switching their 10 pF. The largest current in one grid segment is 7.3 mA on
-VDD and 7.1 mA on VSS.
+switching their 10 pF. The four slow outputs drive 10 pF as well but seldom
+change in the workload, and take 0.02 mW. The largest current in one grid
+segment is 7.3 mA on VDD and 7.1 mA on VSS.
 
 Clocks
 ------
@@ -146,7 +170,8 @@ duty-cycle restorer u_tx_clk_duty after the pad takes back part of it
 
 Each clock enters through its pad and a test clock mux beside the pad, tx_clk
 through the restorer first, and drives its own tree. The figures below are
-from the clock report on L5 (make clock-report on commit 3a753ed), with late
+from the clock report on L8 in run R12 (make clock-report with the settings
+of mk/eco1.mk), with late
 derates and extracted wires. Insertion is counted from the clock pin to the
 register or SRAM clock pin, and skew counts each SRAM's internal clock delay
 (0.79 ns at slow, 0.29 ns at fast), as given in Granite-XBAR clocking. A
@@ -169,7 +194,7 @@ fast marked (e) rest on the SRAM's fast view, which the kit characterizes at
      - tree buffers
    * - core_clk, func
      - 2,318
-     - 2.697
+     - 2.698
      - 0.514
      - 1.174
      - 0.245 (e)
@@ -186,7 +211,7 @@ fast marked (e) rest on the SRAM's fast view, which the kit characterizes at
    * - rxb_clk, func
      - 1,047
      - 2.291
-     - 0.602
+     - 0.599
      - 1.219
      - 0.558 (e)
      - 99
@@ -218,9 +243,9 @@ fast marked (e) rest on the SRAM's fast view, which the kit characterizes at
    * - core_clk, shift and capture
      - 5,119
      - 3.165
-     - 1.116
-     - 1.769
-     - 0.843 (e)
+     - 1.117
+     - 1.768
+     - 0.842 (e)
      - 161
      - 1,330
 
@@ -234,8 +259,14 @@ dev_clk through the tree of its own domain, so the test clock spans five
 trees, and a lockup latch is placed wherever a chain passes from one to
 another.
 
-Hold repair on L5 added 390 buffers, 0.82% of the standard-cell area against
-the specification's limit of 8% (make hold-share on commit 3a753ed).
+The ECO keeps the clock trees of L5 cell for cell (sign-off's frozen
+clock_tree check), and its new wires change these figures by at most 3 ps:
+on L5 the core_clk insertion at slow was 2.697 ns and the rxb_clk skew at
+slow 0.602 ns.
+
+Hold repair on L5 added 390 buffers. The ECO adds none, so on L8 they are
+0.82% of the standard-cell area against the specification's limit of 8%
+(make hold-share on L8, run R12).
 
 Resets
 ------
@@ -306,8 +337,8 @@ the tx_clk tree up to their last common buffer, and the shared part earns
 common-path credit. The stage and its budget term by term are given in
 Granite-XBAR clocking, section Transmit interface window.
 
-The pins meet the window at every corner. The sign-off groups on L5 (commit
-3a753ed) give tx_data a setup slack of +0.098 ns at slow (tx_data[14],
+The pins meet the window at every corner. The 1.1 sign-off of run R12 on
+L8 gives tx_data, unchanged from L5, a setup slack of +0.098 ns at slow (tx_data[14],
 launched on the rising edge) and a hold slack of +0.107 ns at fast
 (tx_data[8]) and +0.774 ns at typical (tx_data[19]). Part of the setup slack
 at slow is common-path credit across opposite edges of tx_clk, which assumes
@@ -329,9 +360,12 @@ Slack at the pins
 ~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each interface in functional operation
-from the sign-off groups on L5 (commit 3a753ed). Setup is judged at the slow
-corner, hold at every corner. For sysref, rst_n and tx_sync_n the setup
-figure is the slack against their set_max_delay bound.
+from the 1.1 sign-off of run R12 on L8. Setup is judged at the slow corner,
+hold at every corner. For rxa_sync_n, rxb_sync_n, irq, sysref, rst_n and
+tx_sync_n the setup figure is the slack against their set_max_delay bound.
+Only the rows of the four slow outputs differ from those of L5, because the
+1.1 constraints load them with 10 pF and bound SYNC~ and irq, and spi_miso
+has the 16 mA pad.
 
 .. list-table::
    :header-rows: 1
@@ -356,21 +390,21 @@ figure is the slack against their set_max_delay bound.
      - +1.827
      - +0.774
      - +0.107
-   * - rxa_sync_n, rxb_sync_n, irq
-     - +0.228
-     - +5.028
-     - +2.879
-     - +1.857
+   * - rxa_sync_n, rxb_sync_n, irq (bound 8.0 ns)
+     - +2.714
+     - +6.517
+     - +3.843
+     - +2.546
    * - spi_mosi, spi_cs_n
      - +9.081
      - +49.268
      - +49.508
      - +49.650
    * - spi_miso
-     - +4.339
-     - +2.625
-     - +1.320
-     - +0.790
+     - +2.283
+     - +4.260
+     - +2.391
+     - +1.565
    * - sysref (bound 4.0 ns)
      - +2.454
      - not checked
@@ -388,7 +422,8 @@ figure is the slack against their set_max_delay bound.
      - not checked
 
 spi_cs_n also resets the SPI frame logic, and its removal check keeps
-+0.291 ns at fast.
++0.291 ns at fast. At slow the 16 mA pad of each slow output takes 4.5 ns to
+4.7 ns to drive its 10 pF, most of the path to the pin.
 
 Test access
 -----------
@@ -434,8 +469,8 @@ stage of a synchronizer.
      - scan input
      - scan output
      - domains in order
-     - registers, L5
-     - lockup latches, L5
+     - registers
+     - lockup latches
    * - 0
      - rxa_data[0]
      - tx_data[0]
@@ -462,7 +497,9 @@ stage of a synchronizer.
      - 2
 
 The chain figures are from the scan chain report of the placement stage of
-L5 (commit 3a753ed). A shift takes 1,276 dev_clk cycles, the length of the
+L5 in run R12. The ECO adds no flop and moves no cell, so the chains of L8
+are those of L5, and the equivalence checks of both sign-offs in R12 count
+the same 5,102 registers. A shift takes 1,276 dev_clk cycles, the length of the
 longest chain. The tester's timing is given in Constraints, section Scan
 shift and capture. The SRAMs are outside the chains. Their BIST pins are
 tied off inside the part, so the memory arrays have no test access from the
@@ -472,9 +509,12 @@ every chain of the routed netlist and must fail on a copy with one chain cut.
 Hand-off views
 --------------
 
-make handoff writes the views of the routed design to build/handoff. It
-takes the design as it stands in build/flow and never starts a flow stage, so
-the routed design and its GDS must be built first (make gds).
+make handoff writes the views of the routed 1.1 design to build/handoff. It
+takes the ECO database, its GDS and the patched constraints as they stand in
+build/eco1 and never starts a flow stage, so the ECO layout and its GDS must
+be built first (make eco1-gds). The views of release 1.0 are made by the same
+rules from build/flow and the 1.0 constraints, with the settings that make
+signoff gives them in mk/signoff.mk, and go to build/handoff_1.0.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +546,7 @@ the routed design and its GDS must be built first (make gds).
    * - constraints
      - granite_xbar_func.sdc, granite_xbar_shift.sdc,
        granite_xbar_capture.sdc
-     - each mode's constraints with the files that it reads written in
+     - each mode's 1.1 constraints with the files that it reads written in
        place, read back by the timer on the routed design
    * - pad list
      - granite_xbar_pads.rst
@@ -526,9 +566,10 @@ fail.
 Not checked, or resting on estimates
 ------------------------------------
 
-- Layout L5 was judged whole by run R7, make signoff from a clean clone of
-  commit 750c4ea, which gave the figures of this manual again (runs/,
-  Release run).
+- Layout L8 was judged whole by run R12, make signoff from a clean clone of
+  commit 18c2f56, which gave the figures of this manual. L5, which R12
+  judged beside it, was judged by run R7 for release 1.0 (runs/, Release
+  run).
 - The kit's fast SRAM view is characterized at -55 C and is used for the
   fast_1p32V_m40C corner, because the kit has no other. Hold at the SRAM pins
   at fast and the figures marked (e) in the clock table rest on it.
@@ -551,47 +592,67 @@ Not checked, or resting on estimates
 - The routing-layer check of sign-off is replaced by the project's own check
   of the routed wires (see Open items).
 - The DRC check of sign-off treats the kit's pad cells as black boxes and
-  does not count the 888 markers where a bond pad meets its pad cell (run
-  R7 on L5).
-- Upset detection (parity, multiframe position and FIFO level checks) and
-  the transmit FIFO restart after a level error are exercised by four upset
-  runs that force upsets inside the design (make upset-runs). They run in
-  make signoff and in CI, and not in sign-off's bench or its mutant draws.
+  does not count the 891 markers where a bond pad meets its pad cell (run
+  R12 on L8).
+- Upset detection (parity, multiframe position, FIFO level and transmit map
+  checks) and the transmit FIFO restart after a level error are exercised
+  by five upset runs that force upsets inside the design (make upset-runs
+  with the settings of mk/eco1.mk). They run in make signoff and in CI, and
+  not in sign-off's bench or its mutant draws.
+- The upset run on the routed netlist (make upset-netlist) covers only
+  test=upset_tx_map. The other four upset runs watch nets and a parameter
+  that the flat netlist does not keep, and run on the RTL only.
+- The slow outputs drive 10 pF with rising edges of 3.75 ns at slow and
+  1.73 ns at fast at the pad pin (run R12 on L8). That the converters and the payload processor
+  accept such edges, and sample SYNC~ and irq at any phase, rests on the
+  board assumptions, and no run covers it.
+- Findings M4 and M5 of Granite-XBAR design review, section Review of the
+  transmit map check, stay open. An upset that makes map A show the spare in
+  use blocks a failover of A1 in the same multiframe (M4), and an upset of
+  core_top's entry_restart restarts the output link with no interrupt (M5).
 - The bench weaknesses listed in Granite-XBAR design review, section
   Weaknesses of the bench, remain. Among them, an inverted SRAM clock is
   told apart by timing alone. The mutant figures of every draw and the
-  surviving mutants are given in that section.
+  surviving mutants are given in that section, and those of the 1.1 bench,
+  whose seed-3 draw lies under the bar, in section Bench of release 1.1.
 - The assignment of the 77 pads to the 80 package leads is fixed by the
   previous part and is not held in this project.
 
 Open items
 ----------
 
-One check of sign-off stays open, through a pending row of the sign-off
-configuration that names a fault of the check itself.
+One check of sign-off stays open in both configurations, through a
+pending row of each that names a fault of the check itself.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure, sign-off groups on L5 with --record
+     - figure, run R12
      - state
-   * - routing layer of sign-off
+   * - routing layer of sign-off, granite_xbar on L5
      - 61 signal nets counted above Metal5
      - a fault of the check, which counts each signal port's bond pad on
        TopMetal2 as routing. make check-routed stands in. It finds no routed
        signal wire above Metal5, and fails on a copy of the layout with one
+       Metal5 segment moved to TopMetal1.
+   * - routing layer of sign-off, granite_xbar_eco1 on L8
+     - 61 signal nets counted above Metal5
+     - the same fault of the check. make check-routed with
+       ROUTED_DEF=build/eco1/eco1.def stands in. It finds no routed signal
+       wire above Metal5 on L8, and fails on a copy of the L8 DEF with one
        Metal5 segment moved to TopMetal1.
 
 Rebuilding the part
 -------------------
 
 The part builds from a clean checkout with the installed sign-off command
-``signoff``, the implementation tools listed in the document Tools, and the
-IHP SG13G2 kit under ``$PDK_ROOT`` with the flow platform under
-``$FLOW_HOME``. Every stage writes to build/flow and runs again only when the
-content of its inputs changes. ``TOOL_THREADS`` sets the threads of each tool
-(8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
+``signoff``, the implementation tools listed in the document Tools, the
+``patch`` program, and the IHP SG13G2 kit under ``$PDK_ROOT`` with the flow
+platform under ``$FLOW_HOME``. The stages of release 1.0 write to
+build/flow and those of release 1.1 to build/eco1, and each runs again only
+when the content of its inputs changes. ``TOOL_THREADS`` sets the threads of
+each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -602,40 +663,66 @@ content of its inputs changes. ``TOOL_THREADS`` sets the threads of each tool
      - synthesis, floorplan and pad ring, power grid, scan insertion and
        placement, with the floorplan check
    * - ``make gds``
-     - clock trees, routing, the ECO stage and the filled GDS
-       (build/flow/7_final.gds)
+     - clock trees, routing, the ECO stage and the filled GDS of release 1.0
+       (build/flow/7_final.gds, layout L5)
+   * - ``make eco1-gds``
+     - release 1.1: the patches of eco/ applied to a copy of the sources in
+       build/eco1/src, the functional ECO on the routed 1.0 database, its
+       filled GDS (build/eco1/eco1.gds, layout L8), and the synthesis of the
+       patched RTL that the equivalence checks take as reference
    * - ``make handoff``
-     - the hand-off views in build/handoff and their check (Hand-off views)
+     - the hand-off views of release 1.1 in build/handoff and their check
+       (Hand-off views)
    * - ``make signoff``
-     - every stage to GDS, the whole sign-off run (about 45 minutes), then
-       the clock report, the hold-buffer share, the routed floorplan check,
-       the scan shift simulation, the reset check, the upset runs and the
-       hand-off views. It passes only on SIGNOFF PASS and a pass of each.
+     - both releases to GDS, then the whole sign-off run of each
+       configuration (granite_xbar on L5 and granite_xbar_eco1 on L8) side
+       by side, about 49 minutes on 15 cores in all (run R12). On each layout it then runs the clock
+       report, the hold-buffer share, the routed floorplan check, the scan
+       shift simulation, the reset check, the upset runs and the hand-off
+       views, and on L8 also the upset run on the routed netlist. It passes
+       only on SIGNOFF PASS of both runs and a pass of each script. The
+       scripts' settings for L5 and the 1.0 hand-off views
+       (build/handoff_1.0) are those of mk/signoff.mk, and those for L8 of
+       mk/eco1.mk.
    * - ``make clock-report``
      - the clock figures above, for each mode at the slow and fast corners,
-       in build/flow/reports/clock_MODE_CORNER.rpt. It fails on a broken
-       limit, a clock without sinks or a figure that can't be computed, as
-       it does on L5 with ``INSERTION_LIMIT=2.0``.
+       in build/flow/reports/clock_MODE_CORNER.rpt for L5, and in
+       build/eco1/reports with the settings of mk/eco1.mk for L8. It fails
+       on a broken limit, a clock without sinks or a figure that can't be
+       computed, as it does on L5 with ``INSERTION_LIMIT=2.0``.
    * - ``make hold-share``, ``make check-routed``
      - the hold-buffer share of the cell area and the routed floorplan and
-       routing-layer check
+       routing-layer check, on L5 or, with the settings of mk/eco1.mk, on L8
    * - ``make scan-sim SCAN_SIM_STAGE=6_eco``
-     - the scan shift simulation on the routed netlist
+     - the scan shift simulation on the routed 1.0 netlist, and on the
+       routed 1.1 netlist with the settings of mk/eco1.mk
    * - ``make reset-check``
      - a four-state simulation in which no control output may stay unknown
        after reset
    * - ``make upset-runs``
-     - the four upset runs (test=upsets, test=fifo_restart,
+     - the four upset runs of release 1.0 (test=upsets, test=fifo_restart,
        test=upset_fifo_count and test=fifo_overflow_even), built into the
        testbench with UPSET_RUNS defined and run in four-state RTL
-       simulation
+       simulation. With the settings of mk/eco1.mk it runs them and
+       test=upset_tx_map on the patched RTL and bench.
+   * - ``make upset-netlist``
+     - test=upset_tx_map on the routed 1.1 netlist, in which each register
+       bit of the transmit map is found as its flop and flipped in the cell
+       model's state. It was seen to fail on the routed 1.0 netlist
+       (Granite-XBAR design review, section Bench of release 1.1).
+   * - ``make survivors``
+     - the proofs and pin traces that back the surviving mutants of the
+       default and seed-2 draws (Granite-XBAR design review, section
+       Weaknesses of the bench), each also run on a patch that changes an
+       output pin, which must fail. It is not part of CI.
    * - ``make pad-list``
      - doc/pad_list.rst, the pad list of Package and pinout, from the routed
-       design. It must fail on a copy of the interface manual whose pin
+       1.1 design. It must fail on a copy of the interface manual whose pin
        table puts one pin on another edge and gives another the wrong
        direction.
    * - ``make test``
-     - the checks that CI runs, the upset runs among them
+     - the checks that CI runs, among them the upset runs of both releases
+       and sign-off's lock, design and bench groups on the 1.1 sources
    * - ``make model``
      - the protocol models (needs the Debian package rumur)
 

@@ -209,6 +209,29 @@ is not judged before the clock tree.
      - 0 (router)
      - 0.548
      - Transmit map ECO
+   * - R12
+     - make signoff from a clean clone of commit 18c2f56: both releases
+       rebuilt to GDS and signed off side by side, SIGNOFF OPEN in each
+       (the routing 'tool:' row alone); every project script passes on L5
+       and L8
+     - +0.098 (tx_data, both layouts)
+     - 0
+     - +0.054 at fast (SRAM pins)
+     - n/a
+     - 0 (DRC deck)
+     - 0.548 (L8)
+     - Release 1.1
+   * - R13
+     - signoff run --release of the 1.1 configuration on the result of
+       R12: SIGNOFF FAIL on the routing-layer item alone (its
+       'tool:' row), every other release bar passes
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (591 rules; the kit's extra rules left out at this size)
+     - 0.548
+     - Release 1.1
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
