@@ -581,8 +581,9 @@ section Release 1.1).
        spi_miso takes 10.3 ns and misses the SPI budget by 3.4 ns.
      - medium
      - 10 pF on all four in functional mode. SYNC~ and irq are bounded at
-       8.0 ns from their register, with no hold check, as Granite-XBAR
-       integration notes, section Board assumptions, derives. spi_miso
+       8.0 ns from their register, with a zero output delay that keeps a
+       hold check against the launching edge, as Granite-XBAR integration
+       notes, section Board assumptions, derives. spi_miso
        keeps its SPI budget and gets the 16 mA pad, swapped in place.
      - sign-off slack, electrical and constrained on the four outputs in
        func at every corner, on the ECO layout
