@@ -589,6 +589,10 @@ Not checked, or resting on estimates
   runs named in Constraints. No assertion or proof covers them.
 - Neither the specification nor the interface manual gives a minimum width
   for a SYSREF pulse. The testbench drives it high for 8 dev_clk cycles.
+- Sign-off's antenna check does not judge the nets into the output pads,
+  whose LEF gives no gate area. The kit's antenna deck, and a stricter copy
+  of it, found no marker on L5 or L8 in one run each outside make signoff
+  (runs record Release 1.1); it is not repeated by any make target.
 - The routing-layer check of sign-off is replaced by the project's own check
   of the routed wires (see Open items).
 - The DRC check of sign-off treats the kit's pad cells as black boxes and

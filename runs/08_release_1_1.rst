@@ -117,6 +117,18 @@ the same DEF. The cause was not traced; LVS is clean in both runs.
      - 33.0%
      - 33.0%
 
+Antenna deck on both layouts
+----------------------------
+
+Sign-off's antenna check reads the technology LEF's rules and notes that
+it leaves out the inputs of bondpad_70x70 and the output pads, whose LEF
+gives no gate area, so the nets from the core to the 25 output pads are
+not judged by it. The kit's KLayout antenna deck, and a copy of it that
+also counts a gate whose diode only a higher metal joins, were run once on
+the GDS files of R12 (L5 and L8), outside make signoff, 18 to 19 minutes
+each. Each ran its rules Ant.a to Ant.f on every metal and via layer over
+the whole die, and none of the four runs gave a marker.
+
 Mutant draws of the 1.1 sources
 -------------------------------
 
