@@ -519,6 +519,11 @@ Requests that meet
        boundary (release 1.1)
      - the written value is loaded, with one restart; IRQ_STATUS[5] is
        set, and IRQ_STATUS[2] too when the value has two or more bits set
+   * - SPI write of MAP_A or MAP_B, a parity error of that map and a lane
+       failure of the link in one multiframe (release 1.1)
+     - the written map is loaded at the boundary and IRQ_STATUS[5] is set;
+       the failover is judged on the written map at the next boundary, and
+       STATUS[7] is not set
    * - IRQ_STATUS bit set and cleared in one cycle
      - the bit stays set
    * - SPI frame while the core is in reset
@@ -548,7 +553,7 @@ multiframe start out of place, a receive buffer that runs too full or
 empty, or a transmit FIFO outside its level window resynchronizes the link
 concerned (or restarts the output link) and sets IRQ_STATUS[5], [6] or [7].
 A misplaced multiframe start is found within one multiframe, and until then
-the link's logical lanes may carry wrong characters. A transmit FIFO error
+the link's logical lanes may carry wrong characters. A transmit FIFO level error
 restarts the reads of every FIFO as after reset, once each is drained.
 
 A stored character with a parity error sets IRQ_STATUS[5]. It is passed on
@@ -569,3 +574,40 @@ loaded, with one restart, and sets IRQ_STATUS[2] when the written value
 has two or more bits set. In release 1.0 only the fault mask carried the
 check, and an upset of a select, idle flag or ACTIVE_TX_MAP bit lasted
 until the next TX_FAULT write.
+
+While a link's receive map shows a parity error, its lane failures are
+held back until the boundary after the reload, so that the failover is
+judged on the reloaded map. The shadow that the map reloads from is the
+map that software last wrote, and a failover does not change it, so it may
+name a lane that failed over earlier. Such a lane no longer completes code
+group sync, and is not found failing again by its monitor. A lane that the
+shadow names but that shows no code group sync is therefore held as
+failing too. At the first boundary the map reloads from its shadow and
+IRQ_STATUS[5] is set, but no failover is taken and IRQ_STATUS[2] is not set
+for that link. At the next boundary a held lane that the reloaded map
+names moves to the spare as usual, with IRQ_STATUS[0] or [1], or sets
+IRQ_STATUS[2] when the spare is not free. An upset that comes while the
+link is still in code group sync after a restart may so move a working
+lane to the spare. This holds from release 1.1. In release 1.0 a failure in
+such a multiframe was judged on the upset map, and a reload after a
+failover brought the failed lane back into the map, where its link stayed
+down.
+
+The restart flag that the core writes into the transmit FIFO entries is
+compared with the pending restart request in every cycle. A flag without a
+pending request can only come from an upset. It sets IRQ_STATUS[5], and if
+the flag is written, the output link restarts when the entry is read. The
+five lanes' flags of one read come from one write, so flags that differ
+when the entries are read are an upset of a stored entry. That read sets
+IRQ_STATUS[7] as a transmit FIFO error and restarts the output link, but
+the FIFO reads go on. Both checks were added in release 1.1.
+
+The restart request itself (one register) and the other registers of the
+transmit path carry no check. An upset of the request restarts the output
+link with no interrupt, or, if it clears a pending request, leaves a
+changed transmit map without a restart until the next change. An upset
+that sets the core's restart flag register while a restart is pending
+restarts the link up to one entry early, with no interrupt. An upset of a pipeline stage or of an entry's character corrupts
+the characters of one entry. The multiframe flag of lane 0's entries marks
+the multiframe start of the output link, and an upset of it moves the
+frame count for up to one multiframe. The other lanes' flags are not read.

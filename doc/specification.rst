@@ -793,11 +793,16 @@ Release 1.1
 Release 1.1 is a functional ECO on the routed database of release 1.0. It
 covers every register of the active transmit map against upsets (design
 review E1), times the slow outputs at their board load (E2) and gives
-spi_miso the 16 mA pad. The 1.0 RTL, constraints and flow scripts are
+spi_miso the 16 mA pad. It also holds a link's lane failures back while
+its receive map shows a parity error, with the lanes that the shadow map
+names but that show no code group sync, and checks the restart flag of the
+transmit FIFO entries and the five lanes' copies of it (findings M4 and
+M5 of the review of the transmit map check). The 1.0 RTL, constraints and flow scripts are
 unchanged, so that make still rebuilds the 1.0 database.
 
 The changes are kept as patches in eco/ against the 1.0 files:
-eco1_rtl.patch (remap_ctrl and the spi_miso pad wrapper's drive),
+eco1_rtl.patch (remap_ctrl, the upset event in core_top, the FIFO error
+in tx_link_ctrl and the spi_miso pad wrapper's drive),
 eco1_bench.patch (the testbench) and eco1_constraints.patch (the
 functional constraints). make eco1-sources applies them to a copy in
 build/eco1/src, never to rtl/, tb/ or constraints/. The patched RTL is
@@ -809,7 +814,13 @@ parasitics. It finds the transmit map registers by name and the transmit
 parity checker's output as the one net whose logic reads exactly the fault
 mask and its parity bit. It adds the gates of the check, joins the new
 mismatch to the parity error in an or gate at the checker's output and a
-repair term ahead of spare_unavailable's D pin, swaps the spi_miso pad for
+repair term ahead of spare_unavailable's D pin. It finds each receive
+map's parity checker in the same way, puts a mask of that parity error
+between each failure_pending flop and its loads and a hold term ahead of
+its D pin, which also takes a lane that the shadow map names without code
+group sync, and joins the restart flag check to the map upset flag ahead of
+its loads, and an or gate of the lanes' flag comparison ahead of the
+output link's FIFO error flop. Scan inputs stay on the flops' own outputs. It swaps the spi_miso pad for
 the 16 mA pad of the same footprint and renames it and its bond pad as the
 patched RTL names them. Only the new cells are legalized, with every other
 cell locked, and only the nets that they join are routed again. Antennas
@@ -835,8 +846,20 @@ build/eco1/eco1.odb, its DEF and SPEF. The GDS is made from that DEF as the
      - 11
    * - TX_FAULT write at a repair, for IRQ_STATUS[2]
      - 8
+   * - buffers of the two receive map parity errors, one mask and one
+       and-or gate for each of the six failure_pending bits
+     - 14
+   * - both polarities of the eight shadow map bits, and for each lane the
+       decode of the shadow naming it, its code group sync term and an or
+       gate with its pending failure
+     - 26
+   * - restart flag check and its or gate with the map upset flag
+     - 2
+   * - comparison of the five lanes' restart flags at each entry read,
+       and its or gate ahead of the FIFO error flop
+     - 6
    * - total
-     - 52
+     - 100
 
 The ECO adds no register, so no scan chain or clock tree changes. Its own
 sign-off configuration, granite_xbar_eco1, includes the same locked
@@ -844,6 +867,6 @@ limits, times the 1.1 constraints, compares the ECO's netlist with the
 synthesized patched RTL and with the patched RTL itself, and holds ports,
 pins, pin order, outline, placement and clock tree to the 1.0 DEF. Only
 the spi_miso pad and its bond pad are excepted from the placement check,
-because they take new names. Its goals are the plan above: at most 54 cells
-added (the 52 gates and the two renamed pad cells), two removed and none
+because they take new names. Its goals are the plan above: at most 102 cells
+added (the 100 gates and the two renamed pad cells), two removed and none
 moved.

@@ -73,9 +73,9 @@ proc register_net {name} {
 
 set remap u_core.u_remap
 
-# parity checker
-# The transmit parity error is the one net whose logic reads exactly the
-# fault mask and its parity bit. It is searched forward from the parity bit
+# parity checkers
+# A map's parity error is the one net whose logic reads exactly the map's
+# registers and its parity bit. It is searched forward from the parity bit
 # through logic that reads nothing else. Buffers and inverters after it read
 # the same registers, so the checker's own output is the one whose driver
 # takes no such net.
@@ -102,67 +102,112 @@ proc cone_registers {net} {
   return $leaves
 }
 
-set parity_registers {}
-foreach bit {0 1 2 3} {
-  lappend parity_registers [[map_register "$remap.tx_fault_active\[$bit\]"] getName]
+# Value of a net of a register cone, from the Liberty functions of its
+# cells, with every register output at the value given (0 if not given).
+proc cone_value {net values} {
+  lassign [driver_of $net] driver output
+  if {[[$driver getMaster] isSequential]} {
+    return [expr {[dict exists $values [$driver getName]] ? [dict get $values [$driver getName]] : 0}]
+  }
+  set port [lindex [get_lib_pins */[[$driver getMaster] getName]/[[$output getMTerm] getName]] 0]
+  set function [get_property $port function]
+  set inputs [dict create]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set inputs [[$iterm getMTerm] getName] [cone_value [$iterm getNet] $values]
+    }
+  }
+  set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {[dict get $inputs &]}]
+  set expression [string map {* & + |} [subst $expression]]
+  return [expr $expression]
 }
-lappend parity_registers [[map_register $remap.tx_parity] getName]
-set parity_registers [lsort $parity_registers]
 
-set reached {}
-set seen {}
-set frontier [list [register_net $remap.tx_parity]]
-while {[llength $frontier] > 0} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || ![[$inst getMaster] isCore]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        set out_net [$output getNet]
-        if {![$output isOutputSignal] || $out_net eq "NULL" || [dict exists $seen [$out_net getName]]} {
+proc parity_error_net {label registers} {
+  set flops [lsort [lmap register $registers {[map_register $register] getName}]]
+  set reached {}
+  set seen {}
+  set frontier [list [register_net [lindex $registers end]]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || ![[$inst getMaster] isCore]} {
           continue
         }
-        dict set seen [$out_net getName] 1
-        set registers [cone_registers $out_net]
-        if {$registers eq $parity_registers} {
-          dict set reached [$out_net getName] $out_net
-        }
-        set inside 1
-        foreach register $registers {
-          if {[lsearch -exact $parity_registers $register] < 0} {
-            set inside 0
+        foreach output [$inst getITerms] {
+          set out_net [$output getNet]
+          if {![$output isOutputSignal] || $out_net eq "NULL" || [dict exists $seen [$out_net getName]]} {
+            continue
           }
-        }
-        if {$inside} {
-          lappend next $out_net
+          dict set seen [$out_net getName] 1
+          set cone [cone_registers $out_net]
+          if {$cone eq $flops} {
+            dict set reached [$out_net getName] $out_net
+          }
+          set inside 1
+          foreach register $cone {
+            if {[lsearch -exact $flops $register] < 0} {
+              set inside 0
+            }
+          }
+          if {$inside} {
+            lappend next $out_net
+          }
         }
       }
     }
+    set frontier $next
   }
-  set frontier $next
-}
-set checker_nets {}
-foreach net [dict values $reached] {
-  lassign [driver_of $net] driver
-  set fed_by_checker 0
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [dict exists $reached [[$iterm getNet] getName]]} {
-      set fed_by_checker 1
+  set checker_nets {}
+  foreach net [dict values $reached] {
+    lassign [driver_of $net] driver
+    set fed_by_checker 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $reached [[$iterm getNet] getName]]} {
+        set fed_by_checker 1
+      }
+    }
+    if {!$fed_by_checker} {
+      lappend checker_nets $net
     }
   }
-  if {!$fed_by_checker} {
-    lappend checker_nets $net
+  if {[llength $checker_nets] != 1} {
+    error "$label parity checker: [llength $checker_nets] output nets found"
   }
+  set net [lindex $checker_nets 0]
+
+  # Every flop holds 0 after reset, where the parity is right, and any one
+  # flop flipped must raise the error.
+  if {[cone_value $net {}] != 0} {
+    error "$label parity error: net [$net getName] is 1 with every register at 0"
+  }
+  foreach flop $flops {
+    if {[cone_value $net [dict create $flop 1]] != 1} {
+      error "$label parity error: net [$net getName] stays 0 with $flop at 1"
+    }
+  }
+  lassign [driver_of $net] driver
+  puts "$label parity error: net [$net getName], driven by [$driver getName] ([[$driver getMaster] getName])"
+  return $net
 }
-if {[llength $checker_nets] != 1} {
-  error "transmit parity checker: [llength $checker_nets] output nets found"
+
+set parity_registers {}
+foreach bit {0 1 2 3} {
+  lappend parity_registers "$remap.tx_fault_active\[$bit\]"
 }
-set parity_error [lindex $checker_nets 0]
+lappend parity_registers $remap.tx_parity
+set parity_error [parity_error_net transmit $parity_registers]
 lassign [driver_of $parity_error] checker checker_output
-puts "transmit parity error: net [$parity_error getName], driven by [$checker getName] ([[$checker getMaster] getName])"
+
+foreach link {0 1} {
+  set registers {}
+  foreach bit {0 1 2 3} {
+    lappend registers "$remap.active_map\[[expr {4 * $link + $bit}]\]"
+  }
+  lappend registers "$remap.map_parity\[$link\]"
+  set map_parity_error($link) [parity_error_net "receive map $link" $registers]
+}
 
 # new cells
 # Each new cell and net takes the prefix, so that the layout checks can
@@ -357,6 +402,146 @@ $spare_input connect $spare_next_repaired
 $spare_flop setDoNotTouch $keep
 add_gate spare_unavailable_next sg13g2_or2_1 $spare_next_repaired [list A $spare_next B $repair_write]
 puts "[llength $new_cells] cells added for the transmit map check"
+
+# Loads of a register output other than a scan input, which stays on the
+# flop's own output so that the chains keep their order.
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set keep [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $keep
+}
+
+# failures held over a receive map reload
+# While a link's map shows a parity error, its pending failures are hidden
+# from the failover and from the failed lanes, and an and-or gate ahead of
+# the D pin keeps them across the boundary, so the failover is judged on
+# the reloaded map. A lane that the shadow map names but that shows no code
+# group sync is kept as failing too. The pending flops reset to 0 and hold
+# the true value.
+proc holds_complement {name} {
+  set flop [string map {\\ {}} [[map_register $name] getName]]
+  if {![regexp {\$_S?DFFE?_[NP]+([01])[NP]?_$} $flop -> reset]} {
+    error "register $name: no reset value in the flop name $flop"
+  }
+  return $reset
+}
+
+set rx_check_start [llength $new_cells]
+foreach link {0 1} {
+  set held($link) [add_net map_parity_error_$link]
+  add_gate map_parity_error_$link sg13g2_buf_2 $held($link) [list A $map_parity_error($link)]
+
+  # both polarities of each shadow map bit
+  set shadow [lindex {map_a map_b} $link]
+  foreach bit {0 1 2 3} {
+    set name "u_core.u_reg_file.$shadow\[$bit\]"
+    set q [register_net $name]
+    set other [add_net ${shadow}_${bit}_inverted]
+    add_gate ${shadow}_${bit}_inverted sg13g2_inv_1 $other [list A $q]
+    if {[holds_complement $name]} {
+      set shadow_bit($link,$bit,1) $other
+      set shadow_bit($link,$bit,0) $q
+    } else {
+      set shadow_bit($link,$bit,1) $q
+      set shadow_bit($link,$bit,0) $other
+    }
+  }
+}
+
+foreach lane {0 1 2 3 4 5} {
+  set link [expr {$lane / 3}]
+  set source [expr {$lane % 3}]
+  set flop [map_register "$remap.failure_pending\[$lane\]"]
+  set pending [[$flop findITerm Q] getNet]
+  set loads [functional_loads $pending]
+  set seen [add_net failure_seen_$lane]
+  add_gate failure_seen_$lane sg13g2_nor2b_1 $seen [list A $held($link) B_N $pending]
+  foreach iterm $loads {
+    reconnect $iterm $seen
+  }
+
+  # The shadow names the lane when either of its fields equals the lane's
+  # number. The and-or-invert gate gives the complement of that.
+  set low [expr {$source & 1}]
+  set high [expr {$source >> 1}]
+  set unnamed [add_net shadow_unnamed_$lane]
+  add_gate shadow_unnamed_$lane sg13g2_a22oi_1 $unnamed [list \
+    A1 $shadow_bit($link,0,$low) A2 $shadow_bit($link,1,$high) \
+    B1 $shadow_bit($link,2,$low) B2 $shadow_bit($link,3,$high)]
+  set cgs_done [register_net "u_core.u_read_[lindex {a b} $link]$source.u_cgs_sync.q"]
+  set without_sync [add_net named_without_sync_$lane]
+  add_gate named_without_sync_$lane sg13g2_nor2_1 $without_sync [list A $unnamed B $cgs_done]
+  set failing [add_net failing_$lane]
+  add_gate failing_$lane sg13g2_or2_1 $failing [list A $pending B $without_sync]
+
+  set pending_input [$flop findITerm D]
+  set pending_next [$pending_input getNet]
+  set pending_kept [add_net failure_pending_next_$lane]
+  reconnect $pending_input $pending_kept
+  add_gate failure_pending_next_$lane sg13g2_a21o_1 $pending_kept [list A1 $held($link) A2 $failing B1 $pending_next]
+  puts "failure_pending\[$lane\]: [llength $loads] loads moved behind the mask of link $link"
+}
+puts "[expr {[llength $new_cells] - $rx_check_start}] cells added for the failures held over a map reload"
+
+# restart flag check
+# A restart flag in the entries without a pending restart request is an
+# upset, and joins the map upsets on their way to IRQ_STATUS[5].
+set restart_check_start [llength $new_cells]
+set entry_restart [register_net u_core.entry_restart]
+set tx_restart [register_net $remap.tx_restart]
+set map_upset [register_net $remap.upset]
+set upset_loads [functional_loads $map_upset]
+set restart_upset [add_net restart_upset]
+add_gate restart_upset sg13g2_nor2b_1 $restart_upset [list A $tx_restart B_N $entry_restart]
+set upset_event [add_net upset_event]
+add_gate upset_event sg13g2_or2_1 $upset_event [list A $map_upset B $restart_upset]
+foreach iterm $upset_loads {
+  reconnect $iterm $upset_event
+}
+puts "upset flag: [llength $upset_loads] loads moved behind the restart flag check"
+puts "[expr {[llength $new_cells] - $restart_check_start}] cells added for the restart flag check"
+
+# restart flags of the five lanes
+# An entry read whose five restart flags differ sets the output link's
+# FIFO error, by an or gate ahead of that flop's D pin. The flags are bit
+# 10 of each FIFO's read data register.
+set flags_check_start [llength $new_cells]
+set flags {}
+foreach lane {0 1 2 3 4} {
+  lappend flags [register_net "u_tx_fifo_$lane.read_data\[10\]"]
+}
+set entry_read [register_net u_tx_link.entry_read]
+set four_any [add_net restart_flags_any_4]
+add_gate restart_flags_any_4 sg13g2_or4_1 $four_any [list A [lindex $flags 0] B [lindex $flags 1] C [lindex $flags 2] D [lindex $flags 3]]
+set any_flag [add_net restart_flags_any]
+add_gate restart_flags_any sg13g2_or2_1 $any_flag [list A $four_any B [lindex $flags 4]]
+set four_all [add_net restart_flags_all_4]
+add_gate restart_flags_all_4 sg13g2_and4_1 $four_all [list A [lindex $flags 0] B [lindex $flags 1] C [lindex $flags 2] D [lindex $flags 3]]
+set not_all [add_net restart_flags_not_all]
+add_gate restart_flags_not_all sg13g2_nand2_1 $not_all [list A $four_all B [lindex $flags 4]]
+set flags_differ [add_net restart_flags_differ]
+add_gate restart_flags_differ sg13g2_and3_1 $flags_differ [list A $entry_read B $any_flag C $not_all]
+
+set error_flop [map_register u_tx_link.fifo_error]
+set error_input [$error_flop findITerm D]
+set error_next [$error_input getNet]
+set error_set [add_net fifo_error_next]
+reconnect $error_input $error_set
+add_gate fifo_error_next sg13g2_or2_1 $error_set [list A $error_next B $flags_differ]
+puts "[expr {[llength $new_cells] - $flags_check_start}] cells added for the restart flags of the five lanes"
 
 # spi_miso pad
 # The 16 mA pad has the 4 mA pad's footprint and pins, so it takes its

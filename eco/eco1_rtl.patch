@@ -1,3 +1,25 @@
+--- a/rtl/core_top.sv
++++ b/rtl/core_top.sv
+@@ -129,6 +129,7 @@
+   logic [1:0]   remapped;
+   logic         spare_unavailable;
+   logic         map_upset;
++  logic         restart_upset;
+   logic         map_lost;
+   logic         ilas_mismatch;
+   logic [5:0]   ilas_status;
+@@ -617,7 +618,10 @@
+   assign irq_event[2] = spare_unavailable;
+   assign irq_event[3] = ilas_mismatch;
+   assign irq_event[4] = sysref_phase_error;
+-  assign irq_event[5] = map_upset || |(lane_in_map & (alignment_error | parity_error));
++  // A restart flag is only loaded while a restart is pending, and the flag clears that request no earlier
++  // than the cycle after, so a flag without a pending restart is an upset.
++  assign restart_upset = entry_restart && !tx_restart;
++  assign irq_event[5] = map_upset || restart_upset || |(lane_in_map & (alignment_error | parity_error));
+   assign irq_event[6] = |(lane_in_map & buffer_error);
+   assign irq_event[7] = tx_fifo_error_sync && !tx_fifo_error_previous;
+ 
 --- a/rtl/granite_xbar.sv
 +++ b/rtl/granite_xbar.sv
 @@ -93,7 +93,7 @@
@@ -11,7 +33,17 @@
      .core(spi_miso_core)
 --- a/rtl/remap_ctrl.sv
 +++ b/rtl/remap_ctrl.sv
-@@ -52,6 +52,11 @@
+@@ -39,6 +39,9 @@
+   logic [5:0]  failed_previous;
+   logic [5:0]  failure_pending;
+   logic [5:0]  failure_kept;
++  logic [5:0]  failure_held;
++  logic [5:0]  shadow_named;
++  logic [5:0]  failure_seen;
+   logic [5:0]  named;
+   logic [1:0]  map_parity;
+   logic [1:0]  map_parity_error;
+@@ -52,6 +55,11 @@
    logic [3:0]  tx_fault_active;
    logic        tx_parity;
    logic        tx_parity_error;
@@ -23,7 +55,62 @@
    logic        tx_change;
    logic [14:0] next_tx_select;
    logic [4:0]  next_tx_idle;
-@@ -226,9 +231,32 @@
+@@ -61,6 +69,21 @@
+   assign active_map_a = active_map[3:0];
+   assign active_map_b = active_map[7:4];
+ 
++  // lanes that a link's shadow map names
++  always_comb begin
++    for (int n = 0; n < 3; n++) begin
++      shadow_named[n] = (map_a[1:0] == 2'(n)) || (map_a[3:2] == 2'(n));
++      shadow_named[3+n] = (map_b[1:0] == 2'(n)) || (map_b[3:2] == 2'(n));
++    end
++  end
++
++  // While a link's map shows a parity error, its failures are held back until the boundary after the
++  // reload, so that the failover is judged on the reloaded map. The shadow may name a lane that failed over
++  // earlier, and such a lane shows no code group sync, so a named lane without it is held as failing too.
++  assign failure_held = (failure_pending | (shadow_named & ~cgs_done))
++                        & {{3{map_parity_error[1]}}, {3{map_parity_error[0]}}};
++  assign failure_seen = failure_pending & ~failure_held;
++
+   // failures seen since the last boundary
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -69,9 +92,9 @@
+     end else begin
+       failed_previous <= lane_failed;
+       if (boundary) begin
+-        failure_pending <= (lane_failed & ~failed_previous) | failure_kept;
++        failure_pending <= (lane_failed & ~failed_previous) | failure_kept | failure_held;
+       end else begin
+-        failure_pending <= failure_pending | (lane_failed & ~failed_previous);
++        failure_pending <= failure_pending | (lane_failed & ~failed_previous) | failure_held;
+       end
+     end
+   end
+@@ -81,9 +104,9 @@
+     if (!rst_n) begin
+       failed <= '0;
+     end else if (boundary) begin
+-      failed <= (failed & ~named) | failure_pending;
++      failed <= (failed & ~named) | failure_seen;
+     end else begin
+-      failed <= failed | failure_pending;
++      failed <= failed | failure_seen;
+     end
+   end
+ 
+@@ -122,7 +145,7 @@
+     assign source_first = active_map[4*l +: 2];
+     assign source_second = active_map[4*l+2 +: 2];
+     assign shadow = (l == 0) ? map_a : map_b;
+-    assign link_pending = {1'b0, failure_pending[3*l +: 3]};
++    assign link_pending = {1'b0, failure_seen[3*l +: 3]};
+     assign link_cgs_done = {1'b1, cgs_done[3*l +: 3]};
+ 
+     // source 3 names no lane, so it never fails
+@@ -226,9 +249,32 @@
      next_tx_idle[4] = (tx_fault == 4'd0);
    end
  
@@ -57,7 +144,7 @@
  
    // maps load only at a boundary
    // open in reset, since simulation applies a reset that was low from the start only at a clock edge
-@@ -252,7 +280,7 @@
+@@ -252,7 +298,7 @@
        active_map <= next_map;
        map_parity[0] <= ^next_map[3:0];
        map_parity[1] <= ^next_map[7:4];
@@ -66,7 +153,7 @@
          tx_fault_active <= tx_fault;
          tx_parity <= ^tx_fault;
          tx_select <= next_tx_select;
-@@ -278,8 +306,10 @@
+@@ -278,8 +324,10 @@
        spare_unavailable <= 1'b0;
        upset <= 1'b0;
      end else begin
@@ -79,3 +166,33 @@
      end
    end
  
+--- a/rtl/tx_link_ctrl.sv
++++ b/rtl/tx_link_ctrl.sv
+@@ -133,6 +133,7 @@
+   logic running_next;
+   logic refill;
+   logic level_error;
++  logic restart_flags_differ;
+ 
+   // an overflow is reported a few cycles late, so a start waits until every report of the drain is in
+   localparam int OVERFLOW_LATENCY = 4;
+@@ -175,7 +176,7 @@
+       end else begin
+         fifo_read_enable <= ~level_drained;
+       end
+-      if (level_error) begin
++      if (level_error || restart_flags_differ) begin
+         fifo_error <= 1'b1;
+       end else if (running) begin
+         fifo_error <= 1'b0;
+@@ -197,6 +198,10 @@
+     end
+   end
+ 
++  // The five lanes' restart flags of one read come from one write, so flags that differ are an upset of an
++  // entry. It is reported as a FIFO error, and the set flag restarts the output link.
++  assign restart_flags_differ = entry_read && (|entry_restart) && !(&entry_restart);
++
+   // link state, one step per character
+   link_state_t state;
+   link_state_t state_next;
