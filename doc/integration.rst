@@ -21,7 +21,7 @@ Release 1.1
 -----------
 
 Release 1.1 is a functional ECO on the routed database of release 1.0
-(commit f05a762). It adds 100 gates and no register, swaps one pad cell and
+(commit f05a762). It adds 74 gates and no register, swaps one pad cell and
 moves no other cell, so the pinout, clocks, resets and scan chains stay as
 they were. Every register of the transmit map is now checked against the
 fault mask, and an upset in any of them is repaired at the next LMFC

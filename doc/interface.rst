@@ -577,21 +577,24 @@ until the next TX_FAULT write.
 
 While a link's receive map shows a parity error, its lane failures are
 held back until the boundary after the reload, so that the failover is
-judged on the reloaded map. The shadow that the map reloads from is the
-map that software last wrote, and a failover does not change it, so it may
-name a lane that failed over earlier. Such a lane no longer completes code
-group sync, and is not found failing again by its monitor. A lane that the
-shadow names but that shows no code group sync is therefore held as
-failing too. At the first boundary the map reloads from its shadow and
-IRQ_STATUS[5] is set, but no failover is taken and IRQ_STATUS[2] is not set
-for that link. At the next boundary a held lane that the reloaded map
-names moves to the spare as usual, with IRQ_STATUS[0] or [1], or sets
-IRQ_STATUS[2] when the spare is not free. An upset that comes while the
-link is still in code group sync after a restart may so move a working
-lane to the spare. This holds from release 1.1. In release 1.0 a failure in
-such a multiframe was judged on the upset map, and a reload after a
-failover brought the failed lane back into the map, where its link stayed
-down.
+judged on the reloaded map. At the first boundary the map reloads from its
+shadow and IRQ_STATUS[5] is set, but no failover is taken and
+IRQ_STATUS[2] is not set for that link. At the next boundary a failing lane
+that the reloaded map names moves to the spare as usual, with
+IRQ_STATUS[0] or [1], or sets IRQ_STATUS[2] when the spare is not free.
+This holds from release 1.1. In release 1.0 a failure in such a multiframe
+was judged on the upset map.
+
+The shadow is the map that software last wrote, and a failover does not
+change it. A reload after a failover therefore brings the failed lane back
+into the map. If that lane no longer completes code group sync, its
+monitor, which counts only after code group sync, does not find it failing
+again, and the link stays down with SYNC~ low while only IRQ_STATUS[5] is
+set. If a lane of the reloaded map also fails in the multiframe of the
+upset, the spare looks free and takes that lane, and IRQ_STATUS[0] or [1]
+is set while the link stays down. Software restores the link after
+IRQ_STATUS[5] by writing MAP_A or MAP_B with the failover's map, which
+ACTIVE_MAP_A and ACTIVE_MAP_B showed after IRQ_STATUS[0] and [1].
 
 The restart flag that the core writes into the transmit FIFO entries is
 compared with the pending restart request in every cycle. A flag without a

@@ -794,8 +794,7 @@ Release 1.1 is a functional ECO on the routed database of release 1.0. It
 covers every register of the active transmit map against upsets (design
 review E1), times the slow outputs at their board load (E2) and gives
 spi_miso the 16 mA pad. It also holds a link's lane failures back while
-its receive map shows a parity error, with the lanes that the shadow map
-names but that show no code group sync, and checks the restart flag of the
+its receive map shows a parity error, and checks the restart flag of the
 transmit FIFO entries and the five lanes' copies of it (findings M4 and
 M5 of the review of the transmit map check). The 1.0 RTL, constraints and flow scripts are
 unchanged, so that make still rebuilds the 1.0 database.
@@ -817,8 +816,7 @@ mismatch to the parity error in an or gate at the checker's output and a
 repair term ahead of spare_unavailable's D pin. It finds each receive
 map's parity checker in the same way, puts a mask of that parity error
 between each failure_pending flop and its loads and a hold term ahead of
-its D pin, which also takes a lane that the shadow map names without code
-group sync, and joins the restart flag check to the map upset flag ahead of
+its D pin, and joins the restart flag check to the map upset flag ahead of
 its loads, and an or gate of the lanes' flag comparison ahead of the
 output link's FIFO error flop. Scan inputs stay on the flops' own outputs. It swaps the spi_miso pad for
 the 16 mA pad of the same footprint and renames it and its bond pad as the
@@ -849,17 +847,13 @@ build/eco1/eco1.odb, its DEF and SPEF. The GDS is made from that DEF as the
    * - buffers of the two receive map parity errors, one mask and one
        and-or gate for each of the six failure_pending bits
      - 14
-   * - both polarities of the eight shadow map bits, and for each lane the
-       decode of the shadow naming it, its code group sync term and an or
-       gate with its pending failure
-     - 26
    * - restart flag check and its or gate with the map upset flag
      - 2
    * - comparison of the five lanes' restart flags at each entry read,
        and its or gate ahead of the FIFO error flop
      - 6
    * - total
-     - 100
+     - 74
 
 The ECO adds no register, so no scan chain or clock tree changes. Its own
 sign-off configuration, granite_xbar_eco1, includes the same locked
@@ -867,6 +861,6 @@ limits, times the 1.1 constraints, compares the ECO's netlist with the
 synthesized patched RTL and with the patched RTL itself, and holds ports,
 pins, pin order, outline, placement and clock tree to the 1.0 DEF. Only
 the spi_miso pad and its bond pad are excepted from the placement check,
-because they take new names. Its goals are the plan above: at most 102 cells
-added (the 100 gates and the two renamed pad cells), two removed and none
+because they take new names. Its goals are the plan above: at most 76 cells
+added (the 74 gates and the two renamed pad cells), two removed and none
 moved.

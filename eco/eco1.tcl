@@ -428,42 +428,14 @@ proc reconnect {iterm net} {
 # While a link's map shows a parity error, its pending failures are hidden
 # from the failover and from the failed lanes, and an and-or gate ahead of
 # the D pin keeps them across the boundary, so the failover is judged on
-# the reloaded map. A lane that the shadow map names but that shows no code
-# group sync is kept as failing too. The pending flops reset to 0 and hold
-# the true value.
-proc holds_complement {name} {
-  set flop [string map {\\ {}} [[map_register $name] getName]]
-  if {![regexp {\$_S?DFFE?_[NP]+([01])[NP]?_$} $flop -> reset]} {
-    error "register $name: no reset value in the flop name $flop"
-  }
-  return $reset
-}
-
+# the reloaded map. The pending flops reset to 0 and hold the true value.
 set rx_check_start [llength $new_cells]
 foreach link {0 1} {
   set held($link) [add_net map_parity_error_$link]
   add_gate map_parity_error_$link sg13g2_buf_2 $held($link) [list A $map_parity_error($link)]
-
-  # both polarities of each shadow map bit
-  set shadow [lindex {map_a map_b} $link]
-  foreach bit {0 1 2 3} {
-    set name "u_core.u_reg_file.$shadow\[$bit\]"
-    set q [register_net $name]
-    set other [add_net ${shadow}_${bit}_inverted]
-    add_gate ${shadow}_${bit}_inverted sg13g2_inv_1 $other [list A $q]
-    if {[holds_complement $name]} {
-      set shadow_bit($link,$bit,1) $other
-      set shadow_bit($link,$bit,0) $q
-    } else {
-      set shadow_bit($link,$bit,1) $q
-      set shadow_bit($link,$bit,0) $other
-    }
-  }
 }
-
 foreach lane {0 1 2 3 4 5} {
   set link [expr {$lane / 3}]
-  set source [expr {$lane % 3}]
   set flop [map_register "$remap.failure_pending\[$lane\]"]
   set pending [[$flop findITerm Q] getNet]
   set loads [functional_loads $pending]
@@ -472,26 +444,11 @@ foreach lane {0 1 2 3 4 5} {
   foreach iterm $loads {
     reconnect $iterm $seen
   }
-
-  # The shadow names the lane when either of its fields equals the lane's
-  # number. The and-or-invert gate gives the complement of that.
-  set low [expr {$source & 1}]
-  set high [expr {$source >> 1}]
-  set unnamed [add_net shadow_unnamed_$lane]
-  add_gate shadow_unnamed_$lane sg13g2_a22oi_1 $unnamed [list \
-    A1 $shadow_bit($link,0,$low) A2 $shadow_bit($link,1,$high) \
-    B1 $shadow_bit($link,2,$low) B2 $shadow_bit($link,3,$high)]
-  set cgs_done [register_net "u_core.u_read_[lindex {a b} $link]$source.u_cgs_sync.q"]
-  set without_sync [add_net named_without_sync_$lane]
-  add_gate named_without_sync_$lane sg13g2_nor2_1 $without_sync [list A $unnamed B $cgs_done]
-  set failing [add_net failing_$lane]
-  add_gate failing_$lane sg13g2_or2_1 $failing [list A $pending B $without_sync]
-
   set pending_input [$flop findITerm D]
   set pending_next [$pending_input getNet]
   set pending_kept [add_net failure_pending_next_$lane]
   reconnect $pending_input $pending_kept
-  add_gate failure_pending_next_$lane sg13g2_a21o_1 $pending_kept [list A1 $held($link) A2 $failing B1 $pending_next]
+  add_gate failure_pending_next_$lane sg13g2_a21o_1 $pending_kept [list A1 $held($link) A2 $pending B1 $pending_next]
   puts "failure_pending\[$lane\]: [llength $loads] loads moved behind the mask of link $link"
 }
 puts "[expr {[llength $new_cells] - $rx_check_start}] cells added for the failures held over a map reload"

@@ -33,17 +33,16 @@
      .core(spi_miso_core)
 --- a/rtl/remap_ctrl.sv
 +++ b/rtl/remap_ctrl.sv
-@@ -39,6 +39,9 @@
+@@ -39,6 +39,8 @@
    logic [5:0]  failed_previous;
    logic [5:0]  failure_pending;
    logic [5:0]  failure_kept;
 +  logic [5:0]  failure_held;
-+  logic [5:0]  shadow_named;
 +  logic [5:0]  failure_seen;
    logic [5:0]  named;
    logic [1:0]  map_parity;
    logic [1:0]  map_parity_error;
-@@ -52,6 +55,11 @@
+@@ -52,6 +54,11 @@
    logic [3:0]  tx_fault_active;
    logic        tx_parity;
    logic        tx_parity_error;
@@ -55,41 +54,28 @@
    logic        tx_change;
    logic [14:0] next_tx_select;
    logic [4:0]  next_tx_idle;
-@@ -61,6 +69,21 @@
+@@ -61,6 +68,11 @@
    assign active_map_a = active_map[3:0];
    assign active_map_b = active_map[7:4];
  
-+  // lanes that a link's shadow map names
-+  always_comb begin
-+    for (int n = 0; n < 3; n++) begin
-+      shadow_named[n] = (map_a[1:0] == 2'(n)) || (map_a[3:2] == 2'(n));
-+      shadow_named[3+n] = (map_b[1:0] == 2'(n)) || (map_b[3:2] == 2'(n));
-+    end
-+  end
-+
 +  // While a link's map shows a parity error, its failures are held back until the boundary after the
-+  // reload, so that the failover is judged on the reloaded map. The shadow may name a lane that failed over
-+  // earlier, and such a lane shows no code group sync, so a named lane without it is held as failing too.
-+  assign failure_held = (failure_pending | (shadow_named & ~cgs_done))
-+                        & {{3{map_parity_error[1]}}, {3{map_parity_error[0]}}};
++  // reload, so that the failover is judged on the reloaded map.
++  assign failure_held = failure_pending & {{3{map_parity_error[1]}}, {3{map_parity_error[0]}}};
 +  assign failure_seen = failure_pending & ~failure_held;
 +
    // failures seen since the last boundary
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -69,9 +92,9 @@
+@@ -69,7 +81,7 @@
      end else begin
        failed_previous <= lane_failed;
        if (boundary) begin
 -        failure_pending <= (lane_failed & ~failed_previous) | failure_kept;
 +        failure_pending <= (lane_failed & ~failed_previous) | failure_kept | failure_held;
        end else begin
--        failure_pending <= failure_pending | (lane_failed & ~failed_previous);
-+        failure_pending <= failure_pending | (lane_failed & ~failed_previous) | failure_held;
+         failure_pending <= failure_pending | (lane_failed & ~failed_previous);
        end
-     end
-   end
-@@ -81,9 +104,9 @@
+@@ -81,9 +93,9 @@
      if (!rst_n) begin
        failed <= '0;
      end else if (boundary) begin
@@ -101,7 +87,7 @@
      end
    end
  
-@@ -122,7 +145,7 @@
+@@ -122,7 +134,7 @@
      assign source_first = active_map[4*l +: 2];
      assign source_second = active_map[4*l+2 +: 2];
      assign shadow = (l == 0) ? map_a : map_b;
@@ -110,7 +96,7 @@
      assign link_cgs_done = {1'b1, cgs_done[3*l +: 3]};
  
      // source 3 names no lane, so it never fails
-@@ -226,9 +249,32 @@
+@@ -226,9 +238,32 @@
      next_tx_idle[4] = (tx_fault == 4'd0);
    end
  
@@ -144,7 +130,7 @@
  
    // maps load only at a boundary
    // open in reset, since simulation applies a reset that was low from the start only at a clock edge
-@@ -252,7 +298,7 @@
+@@ -252,7 +287,7 @@
        active_map <= next_map;
        map_parity[0] <= ^next_map[3:0];
        map_parity[1] <= ^next_map[7:4];
@@ -153,7 +139,7 @@
          tx_fault_active <= tx_fault;
          tx_parity <= ^tx_fault;
          tx_select <= next_tx_select;
-@@ -278,8 +324,10 @@
+@@ -278,8 +313,10 @@
        spare_unavailable <= 1'b0;
        upset <= 1'b0;
      end else begin

@@ -210,13 +210,13 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_pad_spi_miso.*", "IO_BOND_u_pad_spi_miso.*"]
 reason = "the ECO gives spi_miso the 16 mA pad in the place of the 4 mA pad, and the pad and its bond pad take the names that the 1.1 RTL gives them; the cells that the ECO adds (prefix eco1_) join no clock tree and move no start cell"
 
-# the ECO plan: 52 cells for the transmit map check, 40 for the failures
+# the ECO plan: 52 cells for the transmit map check, 14 for the failures
 # held over a receive map reload, 2 for the restart flag check, 6 for the
 # lanes' restart flags, and the spi_miso pad and its bond pad under their
 # new names, which also count as removed
 [[goal]]
 figure = "cells_added"
-max = 102
+max = 76
 
 [[goal]]
 figure = "cells_removed"
