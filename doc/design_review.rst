@@ -677,18 +677,121 @@ ILAS were reasoned from the RTL, not simulated. The 1.0 remap_ctrl fails
        failure is taken on its rising edge only, so no later boundary
        tries again.
      - low
-     - None in release 1.1. It needs two independent events in one
-       multiframe, and LANE_FAIL and IRQ_STATUS[2] and [5] report it, so
-       software can remap by a map write.
-     - none; open
+     - While a link's map shows a parity error, its pending failures are
+       hidden from the failover and kept across the boundary, so the map
+       reloads first and the failover is judged on the reloaded map at the
+       next boundary (Granite-XBAR interface, section Upsets).
+     - test=upset_rx_failover, an upset run: fails on the 1.1 RTL without
+       the change, passes with it and on the ECO's routed netlist; sign-off's
+       equiv and rtl of the ECO netlist against the patched RTL
    * - M5
      - Outside the change: core_top's stage_tx_select, stage_tx_idle,
        entry_idle and entry_restart carry no check. An upset of the first
        three lasts one cycle, but one of entry_restart restarts the output
        link with no interrupt.
      - low
-     - None in release 1.1.
-     - none; open
+     - A restart flag in the entries without a pending restart request can
+       only come from an upset, and sets IRQ_STATUS[5]. An upset of the
+       other three lasts one cycle and corrupts the characters of one
+       entry, as an upset of any register of the data path does. The
+       review of this fix found the same failing case in the FIFO entries
+       (N2), which a second check covers.
+     - test=upset_entry_restart, an upset run: fails on the 1.1 RTL without
+       the change, passes with it and on the ECO's routed netlist; sign-off's
+       equiv and rtl; make review-proofs (the invariant that the check
+       rests on, by k-induction)
+
+Review of the failure hold and restart flag checks
+--------------------------------------------------
+
+The fixes of M4 and M5 were reviewed before the ECO was built, from the
+requirements, the specification's Upsets section and the proposed patch.
+Cases worked that passed: an upset of each of the ten receive map and
+parity bits against no failure and a failure of each of the six lanes (70
+cases), and a failure rising in the boundary cycle, an upset in the
+boundary cycle, a map write in the same multiframe or in the boundary
+cycle, a link reset or rst_n over the upset and two failing lanes of one
+link. The patched and the 1.1 remap_ctrl ran side by side for 1,000,000
+random cycles without an upset and gave the same outputs. The 1.1
+remap_ctrl before the change fails 29 of those cases. The invariant of the
+restart flag check (no flag without a pending request) was proved by
+k-induction on lmfc_ctrl, remap_ctrl and the entry registers, with every
+input free and the map clock gate taken as open. A second review of the
+revised patch ran the whole 1.1 bench with a checker of the five lanes'
+flags bound in: no read without an injected upset had differing flags, in
+18 runs, nor in a bench of the five FIFOs and tx_link_ctrl swept over 125
+clock phases at the depth of 15 and over depths 8 and 16. That is
+simulated, not proved. A third review, of a proposed fix of N1, is
+summarized in N1's row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A0 fails and moves to the spare (ACTIVE_MAP_A 0x6). A later upset of
+       map A reloads it from MAP_A, still 0x4, so A0 is back in the map.
+       A0 no longer completes code group sync, its monitor counts only
+       after it and never flags it again, and link A stays down with SYNC~
+       low and only IRQ_STATUS[5] set. The behaviour is that of release
+       1.0. With a second failure in the multiframe of the upset, the
+       spare takes that lane and IRQ_STATUS[0] is set while the link stays
+       down.
+     - high
+     - None in release 1.1. A fix that held, while the map showed a parity
+       error, every lane that the shadow names without code group sync was
+       reviewed and dropped. cgs_done stays high once a lane is in its data
+       phase, so a lane that died after the failover's restart was not
+       held, and a restart clears it on every lane of the link at once, so
+       working lanes were moved to the spare with a false IRQ_STATUS[2]. An
+       upset map that named an undriven spare even left the link down for
+       good, which release 1.0 recovers from. A sound fix needs a record of
+       the failed lanes, or a shadow that follows the failover. The 1.0
+       netlist has no register for the first, because the failed flags of
+       the mapped lanes are dead logic there, and MAP_A sits on the
+       configuration bank's gated clock, so this ECO of gates makes
+       neither. The specification states the weakness and the software
+       recovery (a map write after IRQ_STATUS[5]).
+     - open; test=upset_map_after_failover shows it and is a listed miss
+   * - N2
+     - An upset of tx_restart from 0 to 1 restarts the output link with no
+       interrupt, and one from 1 to 0 after a TX_FAULT write leaves the new
+       map without a restart. An upset of a lane's stored restart flag or
+       read data register restarts the output link through the or of the
+       five flags, with no interrupt.
+     - medium
+     - The five lanes' flags of one read come from one write, so flags
+       that differ set the FIFO error (IRQ_STATUS[7]); the reads go on.
+       tx_restart is one register, and a check of it needs a second
+       register and a change of a scan chain, which this ECO does not
+       make. It stays open and is stated in the specification.
+     - test=upset_entry_flags; tx_restart open
+   * - N3
+     - The proposed text said that an upset of an entry's multiframe flag
+       restarts the output link. Only lane 0's flag is read, and an upset
+       of it moves the frame count for up to one multiframe.
+     - low
+     - The text is corrected.
+     - reading
+   * - N4
+     - An upset that sets entry_restart while a restart is pending, in the
+       write of the old multiframe's last entry, clears the request and
+       restarts the link one entry early, with no interrupt.
+     - low
+     - None. The link restarts as requested, a few cycles early. It is
+       stated in the specification.
+     - the review bench
+   * - N5
+     - The section Upsets still said that a transmit FIFO error restarts
+       the reads, which from release 1.1 holds for a level error only.
+     - low
+     - The text is corrected.
+     - reading
 
 Bench of release 1.1
 --------------------
@@ -717,6 +820,36 @@ bit is found as its flop and flipped in the cell model's state; it passes
 there and fails on the routed 1.0 netlist with the same first error as on
 the 1.0 RTL. The other four upset runs watch nets and a parameter that the
 flat netlist does not keep, and run on RTL only.
+
+Three upset runs cover the fixes of M4, M5 and N2. test=upset_rx_failover
+flips a bit of a receive map in the multiframe in which a lane of that link
+fails, in five cases on both links (among them the map that shows the
+spare in use, the parity bit, and a map write in the same multiframe). It
+checks that the first boundary only reloads the map, with IRQ_STATUS
+exactly 0x20, that the next one moves the failing lane to the spare with
+IRQ_STATUS[0] or [1] and never [2], and that the other links lose no
+character. test=upset_entry_restart sets the core's restart flag with no
+restart pending, in a FIFO write cycle and outside one, and expects
+IRQ_STATUS[5], and one restart of the output link only where the flag was
+written. test=upset_entry_flags sets one lane's restart flag in a stored
+entry or in the read data register, on four lanes, and clears one lane's
+flag of a real restart entry in two cases; each read must set
+IRQ_STATUS[7] alone and restart the output link once while the FIFO reads
+go on. Each of the three fails on the 1.1 RTL without the fix, with these
+first errors, and passes with it::
+
+    ERROR 12450000: active_map[1] upset with A1 failing: IRQ_STATUS is 24
+      after the first boundary, expected 20
+    ERROR 11083000: restart flag upset in a FIFO write: irq did not rise
+    ERROR 13175000: restart flag of T0 set in its stored entry: irq did not
+      rise
+
+make upset-netlist runs all three on the routed 1.1 netlist too.
+test=upset_map_after_failover is a listed miss of N1: after a lane has
+failed over and gone dead (its nibbles held low), a map upset must lead
+back to the spare map at the boundary after the reload. It fails on the
+1.1 RTL (ERROR 34032000: map of link A holds 4 after the second boundary,
+expected 6) and stays out of make signoff; make eco1-upset-misses runs it.
 
 The draws on the 1.1 RTL and bench, run once each from the committed ECO
 configuration (runs record Release 1.1). The seed-4 draw was new and was

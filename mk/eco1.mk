@@ -12,7 +12,13 @@ ECO1_DB := $(ECO1_DIR)/eco1
 ECO1_GDS := $(ECO1_DIR)/eco1.gds
 ECO1_CONFIG := signoff/granite_xbar_eco1.toml
 ECO1_SIGNOFF_OUT := build/signoff/granite_xbar_eco1
-ECO1_UPSET_TESTS := upsets fifo_restart upset_fifo_count fifo_overflow_even upset_tx_map
+ECO1_UPSET_TESTS := upsets fifo_restart upset_fifo_count fifo_overflow_even upset_tx_map upset_rx_failover \
+  upset_entry_restart upset_entry_flags
+
+# Listed misses: runs of what release 1.1 does not meet, kept to show it.
+# upset_map_after_failover fails, because a receive map reload after a
+# failover brings the failed lane back (design review N1).
+ECO1_UPSET_MISSES := upset_map_after_failover
 
 .PHONY: eco1-sources eco1-synth eco1 eco1-gds
 
@@ -91,3 +97,9 @@ ECO1_PART_SETTINGS = CLOCK_DB=$(ECO1_DB).odb CLOCK_SPEF=$(ECO1_DB).spef CLOCK_SD
 ECO1_SDC_FILES := $(patsubst constraints/%,$(ECO1_SRC)/constraints/%,$(wildcard constraints/*.sdc))
 
 $(ECO1_SDC_FILES): $(ECO1_SRC)/design.json ;
+
+# the listed misses, outside make signoff and CI; fails while any of them fails
+.PHONY: eco1-upset-misses
+eco1-upset-misses: $$(ECO1_SRC)/design.json
+	$(MAKE) --no-print-directory upset-runs $(ECO1_PART_SETTINGS) UPSET_TESTS="$(ECO1_UPSET_MISSES)" \
+	  UPSET_DIR=$(ECO1_DIR)/upset_misses
