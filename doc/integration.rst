@@ -21,20 +21,23 @@ Release 1.1
 -----------
 
 Release 1.1 is a functional ECO on the routed database of release 1.0
-(commit f05a762). It adds 74 gates and no register, swaps one pad cell and
-moves no other cell, so the pinout, clocks, resets and scan chains stay as
-they were. Every register of the transmit map is now checked against the
-fault mask, and an upset in any of them is repaired at the next LMFC
-boundary with an interrupt and a restart of the output link. A lane
-failure of a link whose receive map shows a parity error waits for the
-reloaded map. A restart flag in the transmit FIFO entries without a
-pending restart sets IRQ_STATUS[5], and lanes' restart flags that differ at
-a read set IRQ_STATUS[7] (Granite-XBAR interface, section Upsets). spi_miso drives 16 mA instead of 4 mA, from a
-pad swapped in place and named u_pad_spi_miso.g_16ma.u_cell. The four slow
-outputs (rxa_sync_n, rxb_sync_n, irq and spi_miso) are timed at the 10 pF
-board load, and SYNC~ and irq against a bound of 8.0 ns from their
-register, as given in Constraints. The hand-off views are those of the 1.1
-layout.
+(commit f05a762). It adds 98 gates, nine flops and one clock buffer, swaps
+one pad cell and moves no other cell, so the pinout, clocks and resets stay
+as they were. The nine flops join scan chain 1 (1,285 flops instead of
+1,276), and the map clock gains a leaf buffer for eight of them. Every
+register of the transmit map is now checked against the fault mask, and an
+upset in any of them is repaired at the next LMFC boundary with an interrupt
+and a restart of the output link. A receive map with a parity error reloads
+from a copy that keeps a failover's map, and a lane failure in that
+multiframe waits for the reloaded map. A restart flag in the transmit FIFO
+entries without a pending restart sets IRQ_STATUS[5], lanes' restart flags
+that differ at a read set IRQ_STATUS[7], and the restart request is kept
+twice (Granite-XBAR interface, section Upsets). spi_miso drives 16 mA
+instead of 4 mA, from a pad swapped in place and named
+u_pad_spi_miso.g_16ma.u_cell. The four slow outputs (rxa_sync_n, rxb_sync_n,
+irq and spi_miso) are timed at the 10 pF board load, and SYNC~ and irq
+against a bound of 8.0 ns from their register, as given in Constraints. The
+hand-off views are those of the 1.1 layout.
 
 Release 1.0 stays buildable from the same checkout, because the ECO keeps
 its RTL, bench and constraint changes as patches and leaves the 1.0 sources

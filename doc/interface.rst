@@ -559,11 +559,13 @@ restarts the reads of every FIFO as after reset, once each is drained.
 A stored character with a parity error sets IRQ_STATUS[5]. It is passed on
 as read, and no link resynchronizes.
 
-The active maps carry a parity bit. A parity error reloads the map from its
-shadow at the next boundary and sets IRQ_STATUS[5]. Until that boundary the
-link's logical lanes may carry characters of another lane. A reloaded
-receive map resynchronizes its link, as a map write does, and a reloaded
-transmit map restarts the output link. The other links lose no character.
+The active maps carry a parity bit. A parity error reloads the map at the
+next boundary and sets IRQ_STATUS[5]. A transmit map reloads from its
+shadow, and a receive map from its copy (from release 1.1, see below). Until
+that boundary the link's logical lanes may carry characters of another lane.
+A reloaded receive map resynchronizes its link, as a map write does, and a
+reloaded transmit map restarts the output link. The other links lose no
+character.
 
 From release 1.1 the transmit map's lane selects, idle flags and
 ACTIVE_TX_MAP are compared in every cycle with the decode of the active
@@ -575,26 +577,24 @@ has two or more bits set. In release 1.0 only the fault mask carried the
 check, and an upset of a select, idle flag or ACTIVE_TX_MAP bit lasted
 until the next TX_FAULT write.
 
+From release 1.1 each receive map has a copy that takes every new map, a
+failover's as well as a write's. A map with a parity error reloads from its
+copy, so the map in use before the upset comes back, and a lane that has
+failed over stays out of it. A write that is pending at that boundary is
+loaded from the shadow instead. An upset of a copy is written over at the
+next boundary. In release 1.0 a receive map reloaded from its shadow, the
+map that software last wrote, which brought back a lane that had failed
+over, and its link stayed down if that lane no longer completed code group
+sync.
+
 While a link's receive map shows a parity error, its lane failures are
 held back until the boundary after the reload, so that the failover is
-judged on the reloaded map. At the first boundary the map reloads from its
-shadow and IRQ_STATUS[5] is set, but no failover is taken and
-IRQ_STATUS[2] is not set for that link. At the next boundary a failing lane
-that the reloaded map names moves to the spare as usual, with
-IRQ_STATUS[0] or [1], or sets IRQ_STATUS[2] when the spare is not free.
-This holds from release 1.1. In release 1.0 a failure in such a multiframe
-was judged on the upset map.
-
-The shadow is the map that software last wrote, and a failover does not
-change it. A reload after a failover therefore brings the failed lane back
-into the map. If that lane no longer completes code group sync, its
-monitor, which counts only after code group sync, does not find it failing
-again, and the link stays down with SYNC~ low while only IRQ_STATUS[5] is
-set. If a lane of the reloaded map also fails in the multiframe of the
-upset, the spare looks free and takes that lane, and IRQ_STATUS[0] or [1]
-is set while the link stays down. Software restores the link after
-IRQ_STATUS[5] by writing MAP_A or MAP_B with the failover's map, which
-ACTIVE_MAP_A and ACTIVE_MAP_B showed after IRQ_STATUS[0] and [1].
+judged on the reloaded map. At the first boundary the map reloads and
+IRQ_STATUS[5] is set, but no failover is taken and IRQ_STATUS[2] is not set
+for that link. At the next boundary a failing lane that the reloaded map
+names moves to the spare as usual, with IRQ_STATUS[0] or [1], or sets
+IRQ_STATUS[2] when the spare is not free. This holds from release 1.1. In
+release 1.0 a failure in such a multiframe was judged on the upset map.
 
 The restart flag that the core writes into the transmit FIFO entries is
 compared with the pending restart request in every cycle. A flag without a
@@ -603,14 +603,17 @@ the flag is written, the output link restarts when the entry is read. The
 five lanes' flags of one read come from one write, so flags that differ
 when the entries are read are an upset of a stored entry. That read sets
 IRQ_STATUS[7] as a transmit FIFO error and restarts the output link, but
-the FIFO reads go on. Both checks were added in release 1.1.
+the FIFO reads go on. The restart request itself is kept in two registers.
+Registers that differ are an upset of one of them, which sets both, so the
+output link restarts, and sets IRQ_STATUS[5], because a lost request
+cannot be told from a false one. In the cycle that writes the restart flag
+both registers are set, so a difference there is a served request that
+lost one copy: both clear as usual, and only IRQ_STATUS[5] is set. These checks were added in release 1.1.
 
-The restart request itself (one register) and the other registers of the
-transmit path carry no check. An upset of the request restarts the output
-link with no interrupt, or, if it clears a pending request, leaves a
-changed transmit map without a restart until the next change. An upset
-that sets the core's restart flag register while a restart is pending
-restarts the link up to one entry early, with no interrupt. An upset of a pipeline stage or of an entry's character corrupts
-the characters of one entry. The multiframe flag of lane 0's entries marks
-the multiframe start of the output link, and an upset of it moves the
-frame count for up to one multiframe. The other lanes' flags are not read.
+The other registers of the transmit path carry no check. An upset that sets
+the core's restart flag register while a restart is pending restarts the
+link up to one entry early, with no interrupt. An upset of a pipeline stage
+or of an entry's character corrupts the characters of one entry. The
+multiframe flag of lane 0's entries marks the multiframe start of the output
+link, and an upset of it moves the frame count for up to one multiframe. The
+other lanes' flags are not read.

@@ -793,10 +793,12 @@ Release 1.1
 Release 1.1 is a functional ECO on the routed database of release 1.0. It
 covers every register of the active transmit map against upsets (design
 review E1), times the slow outputs at their board load (E2) and gives
-spi_miso the 16 mA pad. It also holds a link's lane failures back while
-its receive map shows a parity error, and checks the restart flag of the
-transmit FIFO entries and the five lanes' copies of it (findings M4 and
-M5 of the review of the transmit map check). The 1.0 RTL, constraints and flow scripts are
+spi_miso the 16 mA pad. It also holds a link's lane failures back while its
+receive map shows a parity error, reloads a receive map from a copy that
+keeps a failover's map, checks the restart flag of the transmit FIFO entries
+and the five lanes' copies of it, and keeps the restart request twice
+(findings M4 and M5 of the review of the transmit map check, N1 and N2 of
+the review of their fixes). The 1.0 RTL, constraints and flow scripts are
 unchanged, so that make still rebuilds the 1.0 database.
 
 The changes are kept as patches in eco/ against the 1.0 files:
@@ -813,18 +815,22 @@ parasitics. It finds the transmit map registers by name and the transmit
 parity checker's output as the one net whose logic reads exactly the fault
 mask and its parity bit. It adds the gates of the check, joins the new
 mismatch to the parity error in an or gate at the checker's output and a
-repair term ahead of spare_unavailable's D pin. It finds each receive
-map's parity checker in the same way, puts a mask of that parity error
-between each failure_pending flop and its loads and a hold term ahead of
-its D pin, and joins the restart flag check to the map upset flag ahead of
-its loads, and an or gate of the lanes' flag comparison ahead of the
-output link's FIFO error flop. Scan inputs stay on the flops' own outputs. It swaps the spi_miso pad for
-the 16 mA pad of the same footprint and renames it and its bond pad as the
-patched RTL names them. Only the new cells are legalized, with every other
-cell locked, and only the nets that they join are routed again. Antennas
-are repaired on those nets, fill cells are placed, and the stage writes
-build/eco1/eco1.odb, its DEF and SPEF. The GDS is made from that DEF as the
-1.0 GDS is.
+repair term ahead of spare_unavailable's D pin. It finds each receive map's
+parity checker in the same way, puts a mask of that parity error between
+each failure_pending flop and its loads and a hold term ahead of its D pin.
+It adds the nine new flops with their twins' cells, resets and scan enables,
+each in the scan chain right after its twin, the eight map copies on a clock
+buffer of their own on the map clock and the request copy on its twin's
+clock, and puts a mux ahead of each active map and parity flop. It joins the
+restart flag check and the request copies' difference to the map upset flag
+ahead of its loads, and an or gate of the lanes' flag comparison ahead of
+the output link's FIFO error flop. It swaps the spi_miso pad for the 16 mA
+pad of the same footprint and renames it and its bond pad as the patched RTL
+names them. Only the new cells are legalized, with every other cell locked,
+and only the nets that they join are routed again. Antennas are repaired on
+those nets, fill cells are placed, and the stage writes build/eco1/eco1.odb,
+its DEF and SPEF, and the scan chain report with the new flops. The GDS is
+made from that DEF as the 1.0 GDS is.
 
 .. list-table::
    :header-rows: 1
@@ -852,15 +858,23 @@ build/eco1/eco1.odb, its DEF and SPEF. The GDS is made from that DEF as the
    * - comparison of the five lanes' restart flags at each entry read,
        and its or gate ahead of the FIFO error flop
      - 6
+   * - receive map copies: eight flops and their clock buffer, for each
+       link the select of the copy, four muxes ahead of the active map
+       flops, the parity of the copy and a mux ahead of the parity flop
+     - 29
+   * - restart request copy: one flop, the xor of the two, its gating in
+       the cycle that writes the restart flag and an or gate ahead of both
+     - 5
    * - total
-     - 74
+     - 108
 
-The ECO adds no register, so no scan chain or clock tree changes. Its own
-sign-off configuration, granite_xbar_eco1, includes the same locked
-limits, times the 1.1 constraints, compares the ECO's netlist with the
-synthesized patched RTL and with the patched RTL itself, and holds ports,
-pins, pin order, outline, placement and clock tree to the 1.0 DEF. Only
-the spi_miso pad and its bond pad are excepted from the placement check,
-because they take new names. Its goals are the plan above: at most 76 cells
-added (the 74 gates and the two renamed pad cells), two removed and none
-moved.
+The ECO adds nine flops. Chain 1 grows from 1,276 to 1,285 flops, and the
+map clock gains one leaf buffer. Its own sign-off configuration,
+granite_xbar_eco1, includes the same locked limits, times the 1.1
+constraints, compares the ECO's netlist with the synthesized patched RTL and
+with the patched RTL itself, and holds ports, pins, pin order, outline,
+placement and clock tree to the 1.0 DEF. The spi_miso pad and its bond pad,
+which take new names, and the nine flops and their clock buffer, which join
+the clock tree, are excepted. Its goals are the plan above: at most 110
+cells added (the 108 cells and the two renamed pad cells), two removed and
+none moved.

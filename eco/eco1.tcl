@@ -453,9 +453,201 @@ foreach lane {0 1 2 3 4 5} {
 }
 puts "[expr {[llength $new_cells] - $rx_check_start}] cells added for the failures held over a map reload"
 
+# reset value of a register from its flop's name, 1 where the flop holds
+# the complement
+proc holds_complement {name} {
+  set flop [string map {\\ {}} [[map_register $name] getName]]
+  if {![regexp {\$_S?DFFE?_[NP]+([01])[NP]?_$} $flop -> reset]} {
+    error "register $name: no reset value in the flop name $flop"
+  }
+  return $reset
+}
+
+# A net of a buffer tree that can take one more load within the fanout
+# limit: the net itself, or else the nearest net of the same tree, found
+# up through buffers and down through their siblings.
+proc net_with_room {net} {
+  set limit 8
+  set seen [dict create]
+  set level [list $net]
+  while {[llength $level] > 0} {
+    set next {}
+    foreach candidate $level {
+      if {[dict exists $seen [$candidate getName]]} {
+        continue
+      }
+      dict set seen [$candidate getName] 1
+      set loads 0
+      foreach iterm [$candidate getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads < $limit} {
+        return $candidate
+      }
+      lassign [driver_of $candidate] driver
+      if {$driver ne "NULL" && [string match *_buf_* [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+        lappend next $parent
+        foreach iterm [$parent getITerms] {
+          set sibling [$iterm getInst]
+          if {[$iterm isInputSignal] && [string match *_buf_* [[$sibling getMaster] getName]]} {
+            lappend next [[$sibling findITerm X] getNet]
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  error "no net of the buffer tree of [$net getName] has room for another load"
+}
+
+# added registers
+# A new flop takes its twin's master, reset and scan enable, and the name
+# that synthesis gives the patched RTL's register. Its reset and scan
+# enable come from the twin's nets, or from the nearest net of the same
+# buffer tree where those are full. It joins the scan chain right after its
+# twin, and starts at its twin's place.
+set new_flops {}
+proc add_flop {register twin_name clock_net} {
+  set block [ord::get_db_block]
+  set twin [map_register $twin_name]
+  set suffix [lindex [split [string map {\\ {}} [$twin getName]] $] end]
+  set name "[string map {\[ \\\[ \] \\\]} $register]\$$suffix"
+  set flop [odb::dbInst_create $block [$twin getMaster] $name]
+  foreach {pin net} [list CLK $clock_net RESET_B [net_with_room [[$twin findITerm RESET_B] getNet]] \
+      SCE [net_with_room [[$twin findITerm SCE] getNet]]] {
+    set keep [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$flop findITerm $pin] connect $net
+    $net setDoNotTouch $keep
+  }
+  set twin_q [[$twin findITerm Q] getNet]
+  set next_scan {}
+  foreach iterm [$twin_q getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+      lappend next_scan $iterm
+    }
+  }
+  if {[llength $next_scan] != 1} {
+    error "$twin_name: [llength $next_scan] scan inputs on its output, not one"
+  }
+  set q [add_net [string map {. _ \[ _ \] {}} $register]]
+  [$flop findITerm Q] connect $q
+  [$flop findITerm SCD] connect $twin_q
+  reconnect [lindex $next_scan 0] $q
+  $flop setLocation {*}[$twin getLocation]
+  $flop setPlacementStatus PLACED
+  lappend ::new_cells $flop
+  lappend ::new_flops [list [$twin getName] [$flop getName]]
+  return $flop
+}
+
+# receive map copies
+# A copy of each receive map takes every new map, a failover's too. A map
+# with a parity error reloads from its copy, unless a write is pending,
+# which loads the shadow as before. A mux ahead of each active map flop and
+# parity flop picks the copy, and the copy flop takes the same next state
+# as its twin. The copies hang on a clock buffer of their own on the map
+# clock, because the active map's leaf buffer has no fanout to spare.
+set copy_start [llength $new_cells]
+set twin_clock [[[map_register "$remap.active_map\[0\]"] findITerm CLK] getNet]
+lassign [driver_of $twin_clock] leaf_buffer
+set map_clock_trunk [[$leaf_buffer findITerm A] getNet]
+set copy_clock [add_net map_copy_clock]
+set copy_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${eco_prefix}u_map_copy_clock]
+set keep [$map_clock_trunk isDoNotTouch]
+$map_clock_trunk setDoNotTouch 0
+[$copy_buffer findITerm A] connect $map_clock_trunk
+$map_clock_trunk setDoNotTouch $keep
+[$copy_buffer findITerm X] connect $copy_clock
+set copy_x 0
+set copy_y 0
+
+foreach link {0 1} {
+  set shadow [lindex {map_a map_b} $link]
+  if {![holds_complement "$remap.shadow_pending\[$link\]"]} {
+    error "shadow_pending\[$link\] resets to 0, but the select takes its flop as the complement"
+  }
+  set pending_complement [register_net "$remap.shadow_pending\[$link\]"]
+  set map_written [register_net u_core.u_reg_file.${shadow}_write]
+  set no_write [add_net map_no_write_$link]
+  add_gate map_no_write_$link sg13g2_nor2b_1 $no_write [list A $map_written B_N $pending_complement]
+  set select [add_net map_from_copy_$link]
+  add_gate map_from_copy_$link sg13g2_and2_1 $select [list A $held($link) B $no_write]
+
+  # the copy flops hold each bit as its twin does
+  set copy_outputs {}
+  set complements 0
+  foreach bit {0 1 2 3} {
+    set index [expr {4 * $link + $bit}]
+    set twin_name "$remap.active_map\[$index\]"
+    set twin [map_register $twin_name]
+    set next [add_net map_next_$index]
+    set copy [add_flop "u_core.u_remap.map_copy\[$index\]" $twin_name $copy_clock]
+    set copy_q [[$copy findITerm Q] getNet]
+    set old_next [[$twin findITerm D] getNet]
+    reconnect [$twin findITerm D] $next
+    [$copy findITerm D] connect $next
+    add_gate map_next_$index sg13g2_mux2_1 $next [list A0 $old_next A1 $copy_q S $select]
+    lappend copy_outputs $copy_q
+    incr complements [holds_complement $twin_name]
+    lassign [$twin getLocation] x y
+    incr copy_x $x
+    incr copy_y $y
+  }
+
+  # parity of the copy, in the polarity of the parity flop
+  set parity_name "$remap.map_parity\[$link\]"
+  incr complements [holds_complement $parity_name]
+  set low_pair [add_net map_copy_parity_low_$link]
+  add_gate map_copy_parity_low_$link sg13g2_xor2_1 $low_pair [list A [lindex $copy_outputs 0] B [lindex $copy_outputs 1]]
+  set high_pair [add_net map_copy_parity_high_$link]
+  add_gate map_copy_parity_high_$link sg13g2_xor2_1 $high_pair [list A [lindex $copy_outputs 2] B [lindex $copy_outputs 3]]
+  set copy_parity [add_net map_copy_parity_$link]
+  add_gate map_copy_parity_$link [expr {$complements % 2 ? "sg13g2_xnor2_1" : "sg13g2_xor2_1"}] $copy_parity \
+    [list A $low_pair B $high_pair]
+  set parity_flop [map_register $parity_name]
+  set parity_next [add_net map_parity_next_$link]
+  set old_parity_next [[$parity_flop findITerm D] getNet]
+  reconnect [$parity_flop findITerm D] $parity_next
+  add_gate map_parity_next_$link sg13g2_mux2_1 $parity_next [list A0 $old_parity_next A1 $copy_parity S $select]
+}
+$copy_buffer setLocation [expr {$copy_x / 8}] [expr {$copy_y / 8}]
+$copy_buffer setPlacementStatus PLACED
+lappend new_cells $copy_buffer
+puts "[expr {[llength $new_cells] - $copy_start}] cells added for the receive map copies, 8 of them flops"
+
+# restart request copy
+# The restart request is kept twice. Copies that differ set both, which
+# restarts the output link, and join the upsets on their way to
+# IRQ_STATUS[5]. In the cycle that writes the restart flag a difference is
+# a served request that has lost one copy, so there it sets nothing.
+set request_start [llength $new_cells]
+set request_name "$remap.tx_restart"
+set request_flop [map_register $request_name]
+set request_q [register_net $request_name]
+set request_copy [add_flop u_core.u_remap.tx_restart_copy $request_name [[$request_flop findITerm CLK] getNet]]
+set request_copy_q [[$request_copy findITerm Q] getNet]
+set request_error [add_net tx_restart_error]
+add_gate tx_restart_error sg13g2_xor2_1 $request_error [list A $request_q B $request_copy_q]
+set not_written [add_net restart_not_written]
+add_gate restart_not_written sg13g2_nand2_1 $not_written \
+  [list A [register_net u_core.fifo_write_enable] B [register_net u_core.entry_restart]]
+set request_set [add_net tx_restart_set]
+add_gate tx_restart_set sg13g2_and2_1 $request_set [list A $request_error B $not_written]
+set request_next [add_net tx_restart_next]
+set old_request_next [[$request_flop findITerm D] getNet]
+reconnect [$request_flop findITerm D] $request_next
+[$request_copy findITerm D] connect $request_next
+add_gate tx_restart_next sg13g2_or2_1 $request_next [list A $old_request_next B $request_set]
+puts "[expr {[llength $new_cells] - $request_start}] cells added for the restart request copy, 1 of them a flop"
+
 # restart flag check
 # A restart flag in the entries without a pending restart request is an
-# upset, and joins the map upsets on their way to IRQ_STATUS[5].
+# upset, and joins the map upsets and the restart request's copies on their
+# way to IRQ_STATUS[5].
 set restart_check_start [llength $new_cells]
 set entry_restart [register_net u_core.entry_restart]
 set tx_restart [register_net $remap.tx_restart]
@@ -464,7 +656,7 @@ set upset_loads [functional_loads $map_upset]
 set restart_upset [add_net restart_upset]
 add_gate restart_upset sg13g2_nor2b_1 $restart_upset [list A $tx_restart B_N $entry_restart]
 set upset_event [add_net upset_event]
-add_gate upset_event sg13g2_or2_1 $upset_event [list A $map_upset B $restart_upset]
+add_gate upset_event sg13g2_or3_1 $upset_event [list A $map_upset B $restart_upset C $request_error]
 foreach iterm $upset_loads {
   reconnect $iterm $upset_event
 }
@@ -529,9 +721,13 @@ foreach {old_name new_name} [list $pad_name $new_pad_name IO_BOND_$pad_name IO_B
 puts "pad $pad_name is now $new_pad_name ([[$miso_pad getMaster] getName])"
 
 # placement of the new cells
-# A new cell starts at the centre of the pins that it joins and is then
+# A new gate starts at the centre of the pins that it joins, a new flop at
+# its twin and the copies' clock buffer at their centre, and each is then
 # legalized, with every other cell locked.
 foreach inst $new_cells {
+  if {[$inst isPlaced]} {
+    continue
+  }
   set x 0
   set y 0
   set count 0
@@ -648,6 +844,53 @@ check_antennas
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+
+# scan chains
+# The chain report of the start database is written again with each new
+# flop after its twin, as the chains now run.
+set stream [open $::env(START_SCAN_CHAINS)]
+set start_lines [split [string trimright [read $stream] \n] \n]
+close $stream
+set after_twin [dict create]
+foreach pair $new_flops {
+  dict set after_twin [lindex $pair 0] [lindex $pair 1]
+}
+set chain_rows {}
+set flop_rows {}
+foreach line $start_lines {
+  if {[regexp {^(\d+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(.+)$} $line -> chain input output flops inverted latches domains]} {
+    lappend chain_rows [list $chain $input $output $flops $inverted $latches $domains]
+  } elseif {[regexp {^(\d+)\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> chain place domain flop]} {
+    lappend flop_rows [list $chain $domain $flop]
+    if {[dict exists $after_twin $flop]} {
+      lappend flop_rows [list $chain $domain [dict get $after_twin $flop]]
+      dict unset after_twin $flop
+    }
+  } elseif {$line ne "" && ![string match "#*" $line] && ![string match "chain *" $line]} {
+    error "scan chain report $::env(START_SCAN_CHAINS): unread line: $line"
+  }
+}
+if {[dict size $after_twin] > 0} {
+  error "scan chain report: no chain holds the twins [dict keys $after_twin]"
+}
+set chain_report [open $reports/eco1_scan_chains.rpt w]
+puts $chain_report "# generated by eco/eco1.tcl from the chain report of the start database"
+puts $chain_report [format "%-5s %-18s %-18s %6s %8s %8s  %s" chain input output flops inverted latches domains]
+foreach row $chain_rows {
+  lassign $row chain input output flops inverted latches domains
+  set count [llength [lsearch -all -index 0 -exact $flop_rows $chain]]
+  puts $chain_report [format "%-5d %-18s %-18s %6d %8d %8d  %s" $chain $input $output $count $inverted $latches $domains]
+  puts "scan chain $chain: $count flops, $flops before the ECO"
+}
+puts $chain_report ""
+puts $chain_report [format "%-5s %6s  %-6s %s" chain place domain flop]
+set place [dict create]
+foreach row $flop_rows {
+  lassign $row chain domain flop
+  dict incr place $chain
+  puts $chain_report [format "%-5d %6d  %-6s %s" $chain [expr {[dict get $place $chain] - 1}] $domain $flop]
+}
+close $chain_report
 
 write_db $::env(RESULTS_DIR)/eco1.odb
 write_def $::env(RESULTS_DIR)/eco1.def

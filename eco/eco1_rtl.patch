@@ -1,14 +1,23 @@
 --- a/rtl/core_top.sv
 +++ b/rtl/core_top.sv
-@@ -129,6 +129,7 @@
+@@ -129,6 +129,8 @@
    logic [1:0]   remapped;
    logic         spare_unavailable;
    logic         map_upset;
 +  logic         restart_upset;
++  logic         tx_restart_error;
    logic         map_lost;
    logic         ilas_mismatch;
    logic [5:0]   ilas_status;
-@@ -617,7 +618,10 @@
+@@ -403,6 +405,7 @@
+     .sync_n(sync_n),
+     .restart(rx_restart),
+     .tx_restart(tx_restart),
++    .tx_restart_error(tx_restart_error),
+     .remapped(remapped),
+     .spare_unavailable(spare_unavailable),
+     .upset(map_upset),
+@@ -617,7 +620,11 @@
    assign irq_event[2] = spare_unavailable;
    assign irq_event[3] = ilas_mismatch;
    assign irq_event[4] = sysref_phase_error;
@@ -16,7 +25,8 @@
 +  // A restart flag is only loaded while a restart is pending, and the flag clears that request no earlier
 +  // than the cycle after, so a flag without a pending restart is an upset.
 +  assign restart_upset = entry_restart && !tx_restart;
-+  assign irq_event[5] = map_upset || restart_upset || |(lane_in_map & (alignment_error | parity_error));
++  assign irq_event[5] = map_upset || restart_upset || tx_restart_error
++                        || |(lane_in_map & (alignment_error | parity_error));
    assign irq_event[6] = |(lane_in_map & buffer_error);
    assign irq_event[7] = tx_fifo_error_sync && !tx_fifo_error_previous;
  
@@ -33,7 +43,15 @@
      .core(spi_miso_core)
 --- a/rtl/remap_ctrl.sv
 +++ b/rtl/remap_ctrl.sv
-@@ -39,6 +39,8 @@
+@@ -24,6 +24,7 @@
+   output logic [1:0]  sync_n,
+   output logic [5:0]  restart,
+   output logic        tx_restart,
++  output logic        tx_restart_error,
+   output logic [1:0]  remapped,
+   output logic        spare_unavailable,
+   output logic        upset,
+@@ -39,6 +40,8 @@
    logic [5:0]  failed_previous;
    logic [5:0]  failure_pending;
    logic [5:0]  failure_kept;
@@ -42,7 +60,12 @@
    logic [5:0]  named;
    logic [1:0]  map_parity;
    logic [1:0]  map_parity_error;
-@@ -52,6 +54,11 @@
+@@ -49,9 +52,16 @@
+   logic [1:0]  lost;
+   logic [7:0]  active_map;
+   logic [7:0]  next_map;
++  logic [7:0]  map_copy;
++  logic        tx_restart_copy;
    logic [3:0]  tx_fault_active;
    logic        tx_parity;
    logic        tx_parity_error;
@@ -54,19 +77,21 @@
    logic        tx_change;
    logic [14:0] next_tx_select;
    logic [4:0]  next_tx_idle;
-@@ -61,6 +68,11 @@
+@@ -61,6 +71,13 @@
    assign active_map_a = active_map[3:0];
    assign active_map_b = active_map[7:4];
  
 +  // While a link's map shows a parity error, its failures are held back until the boundary after the
-+  // reload, so that the failover is judged on the reloaded map.
++  // reload, so that the failover is judged on the reloaded map. The map reloads from a copy that takes every
++  // new map, a failover's too, since the shadow may still name a lane that has failed over. A pending write
++  // is loaded from the shadow instead.
 +  assign failure_held = failure_pending & {{3{map_parity_error[1]}}, {3{map_parity_error[0]}}};
 +  assign failure_seen = failure_pending & ~failure_held;
 +
    // failures seen since the last boundary
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -69,7 +81,7 @@
+@@ -69,7 +86,7 @@
      end else begin
        failed_previous <= lane_failed;
        if (boundary) begin
@@ -75,7 +100,7 @@
        end else begin
          failure_pending <= failure_pending | (lane_failed & ~failed_previous);
        end
-@@ -81,9 +93,9 @@
+@@ -81,9 +98,9 @@
      if (!rst_n) begin
        failed <= '0;
      end else if (boundary) begin
@@ -87,7 +112,7 @@
      end
    end
  
-@@ -122,7 +134,7 @@
+@@ -122,7 +139,7 @@
      assign source_first = active_map[4*l +: 2];
      assign source_second = active_map[4*l+2 +: 2];
      assign shadow = (l == 0) ? map_a : map_b;
@@ -96,7 +121,16 @@
      assign link_cgs_done = {1'b1, cgs_done[3*l +: 3]};
  
      // source 3 names no lane, so it never fails
-@@ -226,9 +238,32 @@
+@@ -145,7 +162,7 @@
+           next_map[4*l+2 +: 2] = 2'd2;
+         end
+       end else if (reload) begin
+-        next_map[4*l +: 4] = shadow;
++        next_map[4*l +: 4] = (map_parity_error[l] && !shadow_new[l]) ? map_copy[4*l +: 4] : shadow;
+       end
+     end
+ 
+@@ -226,9 +243,32 @@
      next_tx_idle[4] = (tx_fault == 4'd0);
    end
  
@@ -130,8 +164,19 @@
  
    // maps load only at a boundary
    // open in reset, since simulation applies a reset that was low from the start only at a clock edge
-@@ -252,7 +287,7 @@
+@@ -242,6 +282,7 @@
+   always_ff @(posedge map_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       active_map <= 8'h44;
++      map_copy <= 8'h44;
+       map_parity <= 2'b11;
+       tx_fault_active <= '0;
+       tx_parity <= 1'b0;
+@@ -250,9 +291,10 @@
+       active_tx_map <= 8'h04;
+     end else begin
        active_map <= next_map;
++      map_copy <= next_map;
        map_parity[0] <= ^next_map[3:0];
        map_parity[1] <= ^next_map[7:4];
 -      if (tx_shadow_new || tx_parity_error) begin
@@ -139,7 +184,30 @@
          tx_fault_active <= tx_fault;
          tx_parity <= ^tx_fault;
          tx_select <= next_tx_select;
-@@ -278,8 +313,10 @@
+@@ -263,13 +305,21 @@
+   end
+ 
+   // restart flag, held until one FIFO entry has carried it
++  // The flag is kept twice. Copies that differ are an upset of one of them, which restarts the output link,
++  // since the lost request cannot be told from a false one. In the cycle that writes the flag both copies
++  // are set, so a difference there is a clear of a request that has been served.
++  assign tx_restart_error = tx_restart != tx_restart_copy;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       tx_restart <= 1'b0;
+-    end else if (tx_change || tx_restart_request) begin
++      tx_restart_copy <= 1'b0;
++    end else if (tx_change || tx_restart_request || (tx_restart_error && !restart_written)) begin
+       tx_restart <= 1'b1;
++      tx_restart_copy <= 1'b1;
+     end else if (restart_written) begin
+       tx_restart <= 1'b0;
++      tx_restart_copy <= 1'b0;
+     end
+   end
+ 
+@@ -278,8 +328,10 @@
        spare_unavailable <= 1'b0;
        upset <= 1'b0;
      end else begin

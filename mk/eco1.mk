@@ -13,12 +13,7 @@ ECO1_GDS := $(ECO1_DIR)/eco1.gds
 ECO1_CONFIG := signoff/granite_xbar_eco1.toml
 ECO1_SIGNOFF_OUT := build/signoff/granite_xbar_eco1
 ECO1_UPSET_TESTS := upsets fifo_restart upset_fifo_count fifo_overflow_even upset_tx_map upset_rx_failover \
-  upset_entry_restart upset_entry_flags
-
-# Listed misses: runs of what release 1.1 does not meet, kept to show it.
-# upset_map_after_failover fails, because a receive map reload after a
-# failover brings the failed lane back (design review N1).
-ECO1_UPSET_MISSES := upset_map_after_failover
+  upset_map_after_failover upset_map_copy upset_entry_restart upset_entry_flags upset_tx_restart
 
 .PHONY: eco1-sources eco1-synth eco1 eco1-gds
 
@@ -52,13 +47,14 @@ eco1-synth: $(ECO1_SYNTH)
 .SECONDEXPANSION:
 
 $(ECO1_DIR)/eco1.stamp: $$(FLOW_DIR)/6_eco.odb $(ECO1_SRC)/design.json FORCE
-	$(call stamp,$(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef $(ECO1_SRC)/constraints/* eco/eco1.tcl \
+	$(call stamp,$(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef $(FLOW_DIR)/reports/4_scan_chains.rpt $(ECO1_SRC)/constraints/* eco/eco1.tcl \
 	  $(FLOW_COMMON),$(PNR))
 
 $(ECO1_DB).odb $(ECO1_DB).def $(ECO1_DB).spef &: $(ECO1_DIR)/eco1.stamp
 	@mkdir -p $(ECO1_DIR)/reports
 	rm -f $(ECO1_DB).odb $(ECO1_DB).def $(ECO1_DB).spef
 	START_DB=$(FLOW_DIR)/6_eco.odb START_SPEF=$(FLOW_DIR)/6_eco.spef SDC=$(ECO1_SDC) \
+	  START_SCAN_CHAINS=$(FLOW_DIR)/reports/4_scan_chains.rpt \
 	  RESULTS_DIR=$(ECO1_DIR) REPORTS_DIR=$(ECO1_DIR)/reports $(PNR) eco/eco1.tcl > $(ECO1_DIR)/eco1.log 2>&1 \
 	  || { tail -40 $(ECO1_DIR)/eco1.log; exit 1; }
 
@@ -91,15 +87,9 @@ ECO1_PART_SETTINGS = CLOCK_DB=$(ECO1_DB).odb CLOCK_SPEF=$(ECO1_DB).spef CLOCK_SD
   ROUTED_DEF=$(ECO1_DB).def SCAN_SIM_DB=$(ECO1_DB).odb SCAN_SIM_DIR=$(ECO1_DIR)/scan_sim \
   RESET_CHECK_RTL="$(ECO1_RTL_FILES)" UPSET_RTL="$(ECO1_RTL_FILES)" RESET_CHECK_DIR=$(ECO1_DIR)/reset_check \
   UPSET_BENCH="-f $(ECO1_SRC)/tb/bench.f +incdir+$(ECO1_SRC)/tb" UPSET_TESTS="$(ECO1_UPSET_TESTS)" \
-  UPSET_DIR=$(ECO1_DIR)/upsets REPORT_DIR=$(ECO1_DIR)/reports SCAN_CHAIN_REPORT=$(FLOW_DIR)/reports/4_scan_chains.rpt
+  UPSET_DIR=$(ECO1_DIR)/upsets REPORT_DIR=$(ECO1_DIR)/reports SCAN_CHAIN_REPORT=$(ECO1_DIR)/reports/eco1_scan_chains.rpt
 
 # the copied constraints, which the hand-off views read
 ECO1_SDC_FILES := $(patsubst constraints/%,$(ECO1_SRC)/constraints/%,$(wildcard constraints/*.sdc))
 
 $(ECO1_SDC_FILES): $(ECO1_SRC)/design.json ;
-
-# the listed misses, outside make signoff and CI; fails while any of them fails
-.PHONY: eco1-upset-misses
-eco1-upset-misses: $$(ECO1_SRC)/design.json
-	$(MAKE) --no-print-directory upset-runs $(ECO1_PART_SETTINGS) UPSET_TESTS="$(ECO1_UPSET_MISSES)" \
-	  UPSET_DIR=$(ECO1_DIR)/upset_misses

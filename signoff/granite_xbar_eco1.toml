@@ -207,16 +207,18 @@ workload = "test=workload"
 [frozen]
 start = "build/flow/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_pad_spi_miso.*", "IO_BOND_u_pad_spi_miso.*"]
-reason = "the ECO gives spi_miso the 16 mA pad in the place of the 4 mA pad, and the pad and its bond pad take the names that the 1.1 RTL gives them; the cells that the ECO adds (prefix eco1_) join no clock tree and move no start cell"
+except = ["u_pad_spi_miso.*", "IO_BOND_u_pad_spi_miso.*", "u_core.u_remap.map_copy*", "u_core.u_remap.tx_restart_copy*", "eco1_u_map_copy_clock"]
+reason = "the ECO gives spi_miso the 16 mA pad in the place of the 4 mA pad, and the pad and its bond pad take the names that the 1.1 RTL gives them; it adds nine flops, the copies of the receive maps and of the restart request, which join the core clock tree, the eight map copies through a clock buffer of their own on the map clock; every other cell that it adds (prefix eco1_) joins no clock tree, and it moves no start cell"
 
 # the ECO plan: 52 cells for the transmit map check, 14 for the failures
-# held over a receive map reload, 2 for the restart flag check, 6 for the
-# lanes' restart flags, and the spi_miso pad and its bond pad under their
-# new names, which also count as removed
+# held over a receive map reload, 29 for the receive map copies (8 flops
+# and a clock buffer among them), 5 for the restart request copy (1 flop),
+# 2 for the restart flag check, 6 for the lanes' restart flags, and the
+# spi_miso pad and its bond pad under their new names, which also count as
+# removed
 [[goal]]
 figure = "cells_added"
-max = 76
+max = 110
 
 [[goal]]
 figure = "cells_removed"

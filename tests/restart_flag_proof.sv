@@ -28,6 +28,7 @@ module restart_flag_proof (
   logic        phase_error;
   logic        realigned;
   logic        tx_restart;
+  logic        tx_restart_error;
   logic        entry_restart;
   logic        fifo_write_enable;
   logic [3:0]  active_map_a;
@@ -85,6 +86,7 @@ module restart_flag_proof (
     .sync_n(sync_n),
     .restart(restart),
     .tx_restart(tx_restart),
+    .tx_restart_error(tx_restart_error),
     .remapped(remapped),
     .spare_unavailable(spare_unavailable),
     .upset(upset),
@@ -113,10 +115,12 @@ module restart_flag_proof (
     if (initial_cycle) assume (!rst_n);
   end
 
-  // a restart flag is only loaded while a restart is pending
+  // a restart flag is only loaded while a restart is pending, and the two
+  // copies of the request agree
   always @(*) begin
     if (!initial_cycle) begin
       assert (!entry_restart || tx_restart);
+      assert (!tx_restart_error);
       cover (entry_restart && fifo_write_enable && rst_n);
       cover (entry_restart && fifo_write_enable && rst_n && realigned);
     end
