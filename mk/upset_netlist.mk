@@ -1,14 +1,16 @@
 UPSET_NETLIST_DB ?= $(ECO1_DB).odb
 UPSET_NETLIST_DIR ?= $(ECO1_DIR)/upset_netlist
 UPSET_NETLIST_SRC ?= $(ECO1_SRC)
-UPSET_NETLIST_TESTS ?= upset_tx_map upset_rx_failover upset_entry_restart upset_entry_flags
+UPSET_NETLIST_TESTS ?= upset_tx_map upset_rx_failover upset_map_after_failover upset_map_copy upset_entry_restart \
+  upset_entry_flags upset_tx_restart
 UPSET_NETLIST_FILE := $(UPSET_NETLIST_DIR)/granite_xbar.v
 UPSET_NETLIST_MAP := $(UPSET_NETLIST_DIR)/upset_netlist_map.svh
 
 # registers that the upset runs read or write, by their RTL names
 UPSET_NETLIST_REGISTERS := u_core.u_remap.tx_fault_active u_core.u_remap.tx_parity u_core.u_remap.tx_select \
   u_core.u_remap.tx_idle u_core.u_remap.active_tx_map u_core.u_lmfc.boundary u_core.u_remap.active_map \
-  u_core.u_remap.map_parity u_core.u_remap.failure_pending u_core.u_remap.tx_restart u_core.u_irq.irq_status \
+  u_core.u_remap.map_parity u_core.u_remap.map_copy u_core.u_remap.shadow_pending u_core.u_remap.failure_pending \
+  u_core.u_remap.tx_restart u_core.u_remap.tx_restart_copy u_core.u_irq.irq_status \
   u_core.entry_restart u_core.fifo_write_enable u_tx_link.entry_read u_tx_link.running u_tx_fifo_0.read_data \
   u_tx_fifo_1.read_data u_tx_fifo_2.read_data u_tx_fifo_3.read_data u_tx_fifo_4.read_data u_tx_fifo_0.write_address \
   u_tx_fifo_0.read_address u_tx_fifo_4.write_address u_tx_fifo_4.read_address u_tx_fifo_0.g_entry[3].value \
