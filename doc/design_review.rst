@@ -721,8 +721,17 @@ revised patch ran the whole 1.1 bench with a checker of the five lanes'
 flags bound in: no read without an injected upset had differing flags, in
 18 runs, nor in a bench of the five FIFOs and tx_link_ctrl swept over 125
 clock phases at the depth of 15 and over depths 8 and 16. That is
-simulated, not proved. A third review, of a proposed fix of N1, is
-summarized in N1's row.
+simulated, not proved. A third review, of a first fix of N1, is summarized
+in N1's row. A fourth review, of the map copies and the request copy that
+mend N1 and N2, worked an upset of each map, parity and copy bit with and
+without a failover, in the boundary cycle, with a write pending or landing
+in the boundary cycle, with a link reset, rst_n and a failing lane, and the
+request copies' upsets both ways, with tx_change and a realignment in the
+same cycle. It ran the 1.1 and the patched remap_ctrl side by side for four
+times 3,000,000 random cycles without an upset with no difference, and
+proved by k-induction that the copies equal their twins without upsets
+(the request copies' agreement is kept in make review-proofs). It found
+N6.
 
 .. list-table::
    :header-rows: 1
@@ -743,21 +752,20 @@ summarized in N1's row.
        spare takes that lane and IRQ_STATUS[0] is set while the link stays
        down.
      - high
-     - None in release 1.1. A fix that held, while the map showed a parity
-       error, every lane that the shadow names without code group sync was
-       reviewed and dropped. cgs_done stays high once a lane is in its data
-       phase, so a lane that died after the failover's restart was not
-       held, and a restart clears it on every lane of the link at once, so
-       working lanes were moved to the spare with a false IRQ_STATUS[2]. An
-       upset map that named an undriven spare even left the link down for
-       good, which release 1.0 recovers from. A sound fix needs a record of
-       the failed lanes, or a shadow that follows the failover. The 1.0
-       netlist has no register for the first, because the failed flags of
-       the mapped lanes are dead logic there, and MAP_A sits on the
-       configuration bank's gated clock, so this ECO of gates makes
-       neither. The specification states the weakness and the software
-       recovery (a map write after IRQ_STATUS[5]).
-     - open; test=upset_map_after_failover shows it and is a listed miss
+     - Each receive map has a copy that takes every new map, a failover's
+       too, and a map with a parity error reloads from its copy, unless a
+       write is pending. The copy is written over at every boundary, so an
+       upset of it needs no check of its own. An earlier fix that held,
+       while the map showed a parity error, every lane that the shadow
+       names without code group sync was reviewed and dropped: cgs_done
+       stays high once a lane is in its data phase, so a lane that died
+       after the failover's restart was not held, a restart clears it on
+       every lane of the link at once, so working lanes were moved to the
+       spare with a false IRQ_STATUS[2], and an upset map that named an
+       undriven spare left the link down for good.
+     - test=upset_map_after_failover and test=upset_map_copy, upset runs
+       on the patched RTL and the ECO's routed netlist; sign-off's equiv
+       and rtl
    * - N2
      - An upset of tx_restart from 0 to 1 restarts the output link with no
        interrupt, and one from 1 to 0 after a TX_FAULT write leaves the new
@@ -766,11 +774,12 @@ summarized in N1's row.
        five flags, with no interrupt.
      - medium
      - The five lanes' flags of one read come from one write, so flags
-       that differ set the FIFO error (IRQ_STATUS[7]); the reads go on.
-       tx_restart is one register, and a check of it needs a second
-       register and a change of a scan chain, which this ECO does not
-       make. It stays open and is stated in the specification.
-     - test=upset_entry_flags; tx_restart open
+       that differ set the FIFO error (IRQ_STATUS[7]), and the reads go
+       on. The restart request is kept in two registers. Registers that
+       differ set both, so the output link restarts, and set
+       IRQ_STATUS[5].
+     - test=upset_entry_flags and test=upset_tx_restart, upset runs on the
+       patched RTL and the ECO's routed netlist
    * - N3
      - The proposed text said that an upset of an entry's multiframe flag
        restarts the output link. Only lane 0's flag is read, and an upset
@@ -792,6 +801,17 @@ summarized in N1's row.
      - low
      - The text is corrected.
      - reading
+   * - N6
+     - After a TX_FAULT write, an upset that clears either request register
+       in the cycle that writes the restart flag made the copies differ,
+       set both again, and wrote a second restart flag in the next
+       multiframe, so the output link restarted twice.
+     - low
+     - In the cycle that writes the flag both copies are set, so a
+       difference there is a served request, and it sets nothing. It still
+       sets IRQ_STATUS[5].
+     - the review bench; make review-proofs (the copies agree without
+       upsets)
 
 Bench of release 1.1
 --------------------
@@ -845,11 +865,24 @@ first errors, and passes with it::
       rise
 
 make upset-netlist runs all three on the routed 1.1 netlist too.
-test=upset_map_after_failover is a listed miss of N1: after a lane has
-failed over and gone dead (its nibbles held low), a map upset must lead
-back to the spare map at the boundary after the reload. It fails on the
-1.1 RTL (ERROR 34032000: map of link A holds 4 after the second boundary,
-expected 6) and stays out of make signoff; make eco1-upset-misses runs it.
+Three more cover N1 and N2. test=upset_map_after_failover fails a lane
+over and makes it dead (its nibbles held low), then flips a bit of that
+link's map, in three cases on both links. The first boundary must bring
+back the failover's map with IRQ_STATUS exactly 0x20, and the link must
+come back up on the spare while the other links lose nothing.
+test=upset_map_copy flips a copy bit with no other event, which must show
+nothing and be written over at the next boundary, after which a map upset
+must still reload the right map, and flips a map bit while a write is
+pending, which must load the write. test=upset_tx_restart sets either
+request register with no restart pending and clears one after a TX_FAULT
+write, and expects one restart of the output link and IRQ_STATUS exactly
+0x20 each time. These three name the new registers, so they do not build on
+the 1.1 RTL without the change. On a copy of it with those names stubbed,
+the first and the third fail at their first check (ERROR 33232000: map of
+link A holds 4 after the first boundary, expected the failover's map 6,
+and ERROR 12100000: tx_restart set with no restart pending: irq did not
+rise). make upset-netlist runs all seven map and restart runs on the routed
+1.1 netlist.
 
 The draws on the 1.1 RTL and bench, run once each from the committed ECO
 configuration (runs record Release 1.1). The seed-4 draw was new and was

@@ -232,6 +232,75 @@ is not judged before the clock tree.
      - 0 (591 rules; the kit's extra rules left out at this size)
      - 0.548
      - Release 1.1
+   * - R14
+     - sign-off's routing group alone on the R12 layouts of both
+       configurations, version 1.6d: the routing-layer item open again
+       (its 'tool:' row), every other routing item passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.1 review fixes
+   * - L9
+     - ECO of release 1.1 with the failures held over a receive map reload
+       and the restart flag checks (74 gates), to GDS
+     - +0.098 (sign-off); new logic +0.85 (flow)
+     - 0
+     - +0.054 (sign-off)
+     - not kept (its log was written over by L10)
+     - 0 (router)
+     - 0.548
+     - Release 1.1 review fixes
+   * - R15
+     - sign-off's groups that need no bench on L9: every one passes but
+       goals (the lane-rate goal needs the bench)
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - n/a
+     - 0.548
+     - Release 1.1 review fixes
+   * - L10
+     - ECO of commit 01d3768, L9 and a code group sync hold (100 gates),
+       to GDS; the hold was dropped after its review
+     - +0.098 (sign-off); new logic +0.57 (placement estimates)
+     - 0
+     - +0.054 (sign-off)
+     - not kept (its log was written over by L11)
+     - 0 (router)
+     - 0.548
+     - Release 1.1 review fixes
+   * - R16
+     - the same groups on L10: every one passes but goals
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - n/a
+     - 0.548
+     - Release 1.1 review fixes
+   * - L11
+     - ECO of commit d315439, L9's change again, to GDS
+     - +0.098 (sign-off); new logic +0.85 (flow)
+     - 0
+     - +0.054 (sign-off)
+     - four edges over by up to one track, with free tracks
+     - 0 (router)
+     - 0.548
+     - Release 1.1 review fixes
+   * - R17
+     - the same groups on L11: every one passes but goals; make
+       upset-netlist passes four runs
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - n/a
+     - 0.548
+     - Release 1.1 review fixes
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
