@@ -884,9 +884,12 @@ and ERROR 12100000: tx_restart set with no restart pending: irq did not
 rise). make upset-netlist runs all seven map and restart runs on the routed
 1.1 netlist.
 
-The draws on the 1.1 RTL and bench, run once each from the committed ECO
-configuration (runs record Release 1.1). The seed-4 draw was new and was
-not used to change the bench.
+The draws on the 1.1 RTL and bench, from the committed ECO configuration,
+first on the sources of commit 3bdb101 (runs record Release 1.1) and again
+on those of commit ea91cca, which add the fixes of M4, M5 and N1 to N6
+(run R22, runs record Release 1.1 review fixes). Both gave the figures
+below and the same survivors. The seed-4 draw was new at its first run, and
+neither run was used to change the bench.
 
 .. list-table::
    :header-rows: 1
@@ -908,7 +911,7 @@ not used to change the bench.
      - 18 of 20 (90%)
 
 The survivors of the default and seed-2 draws are those of the table
-above. On the 1.1 RTL the remap_ctrl survivor sits on line 105, and the
+above. On the 1.1 RTL the remap_ctrl survivor sits on line 117, and the
 design now reloads the transmit map after an upset of a select register
 at the next boundary too, as the mutant does. Of the seed-3 survivors of
 1.0, the K23.7 decode and config_load are now caught. The six that remain:
@@ -931,7 +934,7 @@ at the next boundary too, as the mutant does. Of the seed-3 survivors of
    * - xbar_stage.sv line 25, a select constant of T2 inverted
      - T2 carries only logical lane 2 or nothing, and the changed select
        is never used
-   * - core_top.sv line 163, the rxa reset lost on bit 0 of the write
+   * - core_top.sv line 165, the rxa reset lost on bit 0 of the write
        pointer synchronizer of A0
      - not settled
 

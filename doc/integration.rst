@@ -10,11 +10,11 @@ in the previous part's 80-lead ceramic flat pack, which fixes the pinout.
 
 The behaviour at the pins and the registers is given in Granite-XBAR
 interface, and the implementation in the Granite-XBAR specification. These
-notes describe release 1.1, whose layout L8 is the functional ECO of commit
-427ff35 on the routed layout L5 of release 1.0. Every figure is taken from
-run R12, make signoff from a clean clone of commit 18c2f56, which builds and
+notes describe release 1.1, whose layout L12 is the functional ECO of commit
+d786e3d on the routed layout L5 of release 1.0. Every figure is taken from
+run R20, make signoff from a clean clone of commit ea91cca, which builds and
 signs off both releases. The figures come from the sign-off of the 1.1
-configuration (granite_xbar_eco1) and from the project's scripts on L8 in
+configuration (granite_xbar_eco1) and from the project's scripts on L12 in
 that run. A figure of L5 that the ECO leaves unchanged says so.
 
 Release 1.1
@@ -70,9 +70,9 @@ Supplies
 The core runs from VDD and the pad ring from IOVDD, each with four pads, one
 on each edge. The VDD and VSS pads feed a core ring and a mesh on TopMetal1
 and TopMetal2, and the I/O supplies run in the pad ring's own rails. The
-figures in the table are from the 1.1 sign-off of run R12 on L8. Power is
+figures in the table are from the 1.1 sign-off of run R20 on L12. Power is
 computed at the typical corner with the activity of the sustained workload
-(test=workload), 102.17 mW in all. It is given by instance, not by
+(test=workload), 102.18 mW in all. It is given by instance, not by
 rail, so the table counts the power of every pad cell on IOVDD and all other
 power on VDD, as the IR-drop check does.
 
@@ -176,7 +176,7 @@ duty-cycle restorer u_tx_clk_duty after the pad takes back part of it
 
 Each clock enters through its pad and a test clock mux beside the pad, tx_clk
 through the restorer first, and drives its own tree. The figures below are
-from the clock report on L8 in run R12 (make clock-report with the settings
+from the clock report on L12 in run R20 (make clock-report with the settings
 of mk/eco1.mk), with late
 derates and extracted wires. Insertion is counted from the clock pin to the
 register or SRAM clock pin, and skew counts each SRAM's internal clock delay
@@ -199,13 +199,13 @@ fast marked (e) rest on the SRAM's fast view, which the kit characterizes at
      - clock-pin slew max, slow (ps)
      - tree buffers
    * - core_clk, func
-     - 2,318
+     - 2,327
      - 2.698
      - 0.514
      - 1.174
      - 0.245 (e)
      - 106
-     - 715
+     - 716
    * - rxa_clk, func
      - 1,047
      - 2.276
@@ -217,7 +217,7 @@ fast marked (e) rest on the SRAM's fast view, which the kit characterizes at
    * - rxb_clk, func
      - 1,047
      - 2.291
-     - 0.599
+     - 0.604
      - 1.219
      - 0.558 (e)
      - 99
@@ -247,13 +247,13 @@ fast marked (e) rest on the SRAM's fast view, which the kit characterizes at
      - 70
      - 15
    * - core_clk, shift and capture
-     - 5,119
+     - 5,128
      - 3.165
-     - 1.117
+     - 1.118
      - 1.768
      - 0.842 (e)
      - 161
-     - 1,330
+     - 1,331
 
 The specification's limits are an insertion of at most 3.5 ns for core_clk,
 rxa_clk, rxb_clk and tx_clk, and a skew of at most 0.6 ns for core_clk. The
@@ -265,14 +265,15 @@ dev_clk through the tree of its own domain, so the test clock spans five
 trees, and a lockup latch is placed wherever a chain passes from one to
 another.
 
-The ECO keeps the clock trees of L5 cell for cell (sign-off's frozen
-clock_tree check), and its new wires change these figures by at most 3 ps:
-on L5 the core_clk insertion at slow was 2.697 ns and the rxb_clk skew at
-slow 0.602 ns.
+The ECO keeps the clock trees of L5 cell for cell but for the nine new
+flops and the map copies' leaf buffer (sign-off's frozen clock_tree check,
+with those ten under except), and its new wires change these figures by at
+most 3 ps: on L5 the core_clk insertion at slow was 2.697 ns and the rxb_clk
+skew at slow 0.602 ns.
 
-Hold repair on L5 added 390 buffers. The ECO adds none, so on L8 they are
+Hold repair on L5 added 390 buffers. The ECO adds none, so on L12 they are
 0.82% of the standard-cell area against the specification's limit of 8%
-(make hold-share on L8, run R12).
+(make hold-share on L12, run R20).
 
 Resets
 ------
@@ -343,8 +344,8 @@ the tx_clk tree up to their last common buffer, and the shared part earns
 common-path credit. The stage and its budget term by term are given in
 Granite-XBAR clocking, section Transmit interface window.
 
-The pins meet the window at every corner. The 1.1 sign-off of run R12 on
-L8 gives tx_data, unchanged from L5, a setup slack of +0.098 ns at slow (tx_data[14],
+The pins meet the window at every corner. The 1.1 sign-off of run R20 on
+L12 gives tx_data, unchanged from L5, a setup slack of +0.098 ns at slow (tx_data[14],
 launched on the rising edge) and a hold slack of +0.107 ns at fast
 (tx_data[8]) and +0.774 ns at typical (tx_data[19]). Part of the setup slack
 at slow is common-path credit across opposite edges of tx_clk, which assumes
@@ -366,12 +367,15 @@ Slack at the pins
 ~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each interface in functional operation
-from the 1.1 sign-off of run R12 on L8. Setup is judged at the slow corner,
+from the 1.1 sign-off of run R20 on L12. Setup is judged at the slow corner,
 hold at every corner. For rxa_sync_n, rxb_sync_n, irq, sysref, rst_n and
 tx_sync_n the setup figure is the slack against their set_max_delay bound.
 Only the rows of the four slow outputs differ from those of L5, because the
 1.1 constraints load them with 10 pF and bound SYNC~ and irq, and spi_miso
-has the 16 mA pad.
+has the 16 mA pad. R20 gives the tx_data row and the setup of the four
+slow outputs again, equal to R12's. The other figures are from run R12 on
+L8, because sign-off reports only the worst slack over all pins, and L12
+keeps every cell and net of the paths to those pins as L8 has them.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +491,7 @@ stage of a synchronizer.
      - rxa_data[4]
      - tx_data[4]
      - spi, core
-     - 1,276
+     - 1,285
      - 1
    * - 2
      - rxb_data[0]
@@ -502,15 +506,16 @@ stage of a synchronizer.
      - 1,275
      - 2
 
-The chain figures are from the scan chain report of the placement stage of
-L5 in run R12. The ECO adds no flop and moves no cell, so the chains of L8
-are those of L5, and the equivalence checks of both sign-offs in R12 count
-the same 5,102 registers. A shift takes 1,276 dev_clk cycles, the length of the
-longest chain. The tester's timing is given in Constraints, section Scan
-shift and capture. The SRAMs are outside the chains. Their BIST pins are
-tied off inside the part, so the memory arrays have no test access from the
-pins. The scan shift simulation (make scan-sim) shifts a pattern through
-every chain of the routed netlist and must fail on a copy with one chain cut.
+The chain figures are from the scan chain report that the ECO stage writes
+for the 1.1 layout (build/eco1/reports/eco1_scan_chains.rpt). The nine flops
+that the ECO adds, the copies of the receive maps and of the restart
+request, each follow their twin in chain 1, which in release 1.0 had 1,276
+flops. A shift takes 1,285 dev_clk cycles, the length of the longest chain.
+The tester's timing is given in Constraints, section Scan shift and capture.
+The SRAMs are outside the chains. Their BIST pins are tied off inside the
+part, so the memory arrays have no test access from the pins. The scan shift
+simulation (make scan-sim) shifts a pattern through every chain of the
+routed netlist and must fail on a copy with one chain cut.
 
 Hand-off views
 --------------
@@ -572,8 +577,8 @@ fail.
 Not checked, or resting on estimates
 ------------------------------------
 
-- Layout L8 was judged whole by run R12, make signoff from a clean clone of
-  commit 18c2f56, which gave the figures of this manual. L5, which R12
+- Layout L12 was judged whole by run R20, make signoff from a clean clone of
+  commit ea91cca, which gave the figures of this manual. L5, which R20
   judged beside it, was judged by run R7 for release 1.0 (runs/, Release
   run).
 - The kit's fast SRAM view is characterized at -55 C and is used for the
@@ -598,28 +603,31 @@ Not checked, or resting on estimates
 - Sign-off's antenna check does not judge the nets into the output pads,
   whose LEF gives no gate area. The kit's antenna deck, and a stricter copy
   of it, found no marker on L5 or L8 in one run each outside make signoff
-  (runs record Release 1.1); it is not repeated by any make target.
+  (runs record Release 1.1); it is not repeated by any make target, nor
+  run on L12, whose new nets are short and lie in the core.
 - The routing-layer check of sign-off is replaced by the project's own check
   of the routed wires (see Open items).
 - The DRC check of sign-off treats the kit's pad cells as black boxes and
   does not count the 891 markers where a bond pad meets its pad cell (run
-  R12 on L8).
-- Upset detection (parity, multiframe position, FIFO level and transmit map
-  checks) and the transmit FIFO restart after a level error are exercised
-  by five upset runs that force upsets inside the design (make upset-runs
-  with the settings of mk/eco1.mk). They run in make signoff and in CI, and
-  not in sign-off's bench or its mutant draws.
-- The upset run on the routed netlist (make upset-netlist) covers only
-  test=upset_tx_map. The other four upset runs watch nets and a parameter
-  that the flat netlist does not keep, and run on the RTL only.
+  R20 on L12).
+- Upset detection (parity, multiframe position, FIFO level, map and
+  restart checks) and the transmit FIFO restart after a level error are
+  exercised by eleven upset runs that force upsets inside the design (make
+  upset-runs with the settings of mk/eco1.mk). They run in make signoff and
+  in CI, and not in sign-off's bench or its mutant draws.
+- The upset runs on the routed netlist (make upset-netlist) cover the seven
+  map and restart runs. The other four watch nets and a parameter that the
+  flat netlist does not keep, and run on the RTL only.
 - The slow outputs drive 10 pF with rising edges of 3.75 ns at slow and
-  1.73 ns at fast at the pad pin (run R12 on L8). That the converters and the payload processor
+  1.73 ns at fast at the pad pin (run R20 on L12). That the converters and the payload processor
   accept such edges, and sample SYNC~ and irq at any phase, rests on the
   board assumptions, and no run covers it.
-- Findings M4 and M5 of Granite-XBAR design review, section Review of the
-  transmit map check, stay open. An upset that makes map A show the spare in
-  use blocks a failover of A1 in the same multiframe (M4), and an upset of
-  core_top's entry_restart restarts the output link with no interrupt (M5).
+- Finding N4 of Granite-XBAR design review, section Review of the failure
+  hold and restart flag checks, stays open: an upset that sets the core's
+  restart flag while a restart is pending restarts the output link up to
+  one entry early, with no interrupt. The registers of the transmit path
+  that Granite-XBAR interface, section Upsets, names as unchecked carry no
+  check.
 - The bench weaknesses listed in Granite-XBAR design review, section
   Weaknesses of the bench, remain. Among them, an inverted SRAM clock is
   told apart by timing alone. The mutant figures of every draw and the
@@ -638,7 +646,7 @@ pending row of each that names a fault of the check itself.
    :header-rows: 1
 
    * - item
-     - figure, run R12
+     - figure, run R20
      - state
    * - routing layer of sign-off, granite_xbar on L5
      - 61 signal nets counted above Metal5
@@ -646,11 +654,11 @@ pending row of each that names a fault of the check itself.
        TopMetal2 as routing. make check-routed stands in. It finds no routed
        signal wire above Metal5, and fails on a copy of the layout with one
        Metal5 segment moved to TopMetal1.
-   * - routing layer of sign-off, granite_xbar_eco1 on L8
+   * - routing layer of sign-off, granite_xbar_eco1 on L12
      - 61 signal nets counted above Metal5
      - the same fault of the check. make check-routed with
        ROUTED_DEF=build/eco1/eco1.def stands in. It finds no routed signal
-       wire above Metal5 on L8, and fails on a copy of the L8 DEF with one
+       wire above Metal5 on L12, and fails on a copy of the L12 DEF with one
        Metal5 segment moved to TopMetal1.
 
 Rebuilding the part
@@ -678,31 +686,31 @@ each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
    * - ``make eco1-gds``
      - release 1.1: the patches of eco/ applied to a copy of the sources in
        build/eco1/src, the functional ECO on the routed 1.0 database, its
-       filled GDS (build/eco1/eco1.gds, layout L8), and the synthesis of the
+       filled GDS (build/eco1/eco1.gds, layout L12), and the synthesis of the
        patched RTL that the equivalence checks take as reference
    * - ``make handoff``
      - the hand-off views of release 1.1 in build/handoff and their check
        (Hand-off views)
    * - ``make signoff``
      - both releases to GDS, then the whole sign-off run of each
-       configuration (granite_xbar on L5 and granite_xbar_eco1 on L8) side
-       by side, about 49 minutes on 15 cores in all (run R12). On each layout it then runs the clock
-       report, the hold-buffer share, the routed floorplan check, the scan
-       shift simulation, the reset check, the upset runs and the hand-off
-       views, and on L8 also the upset run on the routed netlist. It passes
-       only on SIGNOFF PASS of both runs and a pass of each script. The
-       scripts' settings for L5 and the 1.0 hand-off views
-       (build/handoff_1.0) are those of mk/signoff.mk, and those for L8 of
-       mk/eco1.mk.
+       configuration (granite_xbar on L5 and granite_xbar_eco1 on L12) side
+       by side, 49 to 68 minutes on 15 cores in all (runs R12 and R20). On
+       each layout it then runs the clock report, the hold-buffer share, the
+       routed floorplan check, the scan shift simulation, the reset check,
+       the upset runs and the hand-off views, and on L12 also the upset runs
+       on the routed netlist. It passes only on SIGNOFF PASS of both runs
+       and a pass of each script. The scripts' settings for L5 and the 1.0
+       hand-off views (build/handoff_1.0) are those of mk/signoff.mk, and
+       those for L12 of mk/eco1.mk.
    * - ``make clock-report``
      - the clock figures above, for each mode at the slow and fast corners,
        in build/flow/reports/clock_MODE_CORNER.rpt for L5, and in
-       build/eco1/reports with the settings of mk/eco1.mk for L8. It fails
+       build/eco1/reports with the settings of mk/eco1.mk for L12. It fails
        on a broken limit, a clock without sinks or a figure that can't be
        computed, as it does on L5 with ``INSERTION_LIMIT=2.0``.
    * - ``make hold-share``, ``make check-routed``
      - the hold-buffer share of the cell area and the routed floorplan and
-       routing-layer check, on L5 or, with the settings of mk/eco1.mk, on L8
+       routing-layer check, on L5 or, with the settings of mk/eco1.mk, on L12
    * - ``make scan-sim SCAN_SIM_STAGE=6_eco``
      - the scan shift simulation on the routed 1.0 netlist, and on the
        routed 1.1 netlist with the settings of mk/eco1.mk
@@ -713,18 +721,25 @@ each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
      - the four upset runs of release 1.0 (test=upsets, test=fifo_restart,
        test=upset_fifo_count and test=fifo_overflow_even), built into the
        testbench with UPSET_RUNS defined and run in four-state RTL
-       simulation. With the settings of mk/eco1.mk it runs them and
-       test=upset_tx_map on the patched RTL and bench.
+       simulation. With the settings of mk/eco1.mk it runs them and the
+       seven map and restart upset runs of release 1.1 on the patched RTL
+       and bench.
    * - ``make upset-netlist``
-     - test=upset_tx_map on the routed 1.1 netlist, in which each register
-       bit of the transmit map is found as its flop and flipped in the cell
-       model's state. It was seen to fail on the routed 1.0 netlist
-       (Granite-XBAR design review, section Bench of release 1.1).
+     - the seven map and restart upset runs on the routed 1.1 netlist, in
+       which each register bit that they force is found as its flop and
+       flipped in the cell model's state. It was seen to fail on the routed
+       1.0 netlist (Granite-XBAR design review, section Bench of release
+       1.1).
    * - ``make survivors``
      - the proofs and pin traces that back the surviving mutants of the
        default and seed-2 draws (Granite-XBAR design review, section
        Weaknesses of the bench), each also run on a patch that changes an
        output pin, which must fail. It is not part of CI.
+   * - ``make review-proofs``
+     - k-induction proofs on the patched RTL that the core's restart flag
+       is set only while a restart is pending and that the two restart
+       request registers agree, each also run on a patch that breaks it,
+       which must fail. It is not part of CI.
    * - ``make pad-list``
      - doc/pad_list.rst, the pad list of Package and pinout, from the routed
        1.1 design. It must fail on a copy of the interface manual whose pin

@@ -301,6 +301,71 @@ is not judged before the clock tree.
      - n/a
      - 0.548
      - Release 1.1 review fixes
+   * - L12
+     - ECO of commit d786e3d, L11 and the map and request copies (nine
+       flops), to GDS
+     - +0.098 (sign-off); flow's slack unchanged
+     - 0
+     - +0.054 (sign-off)
+     - 13 edges over by one track each, with free tracks
+     - 0 (router)
+     - 0.548
+     - Release 1.1 review fixes
+   * - R18
+     - sign-off's groups that need no bench on the first L12: electrical
+       fails (two reset buffers at fanout 9); also the name of a whole run
+       of commit d315439, stopped before its verdict
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - n/a
+     - 0.548
+     - Release 1.1 review fixes
+   * - R19
+     - the same groups on L12 with reset and scan enable nets that have
+       room: every one passes but goals; the project's scripts and seven
+       upset runs on its netlist pass
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - n/a
+     - 0.548
+     - Release 1.1 review fixes
+   * - R20
+     - make signoff from a clean clone of commit ea91cca: both releases
+       rebuilt to GDS and signed off side by side, SIGNOFF OPEN in each
+       (the routing 'tool:' row alone); every project script passes on L5
+       and L12
+     - +0.098 (tx_data, both layouts)
+     - 0
+     - +0.054 at fast (SRAM pins)
+     - n/a
+     - 0 (DRC deck, 863 rules)
+     - 0.549 (L12)
+     - Release 1.1 review fixes
+   * - R21
+     - signoff run --release of the 1.1 configuration on the result of
+       R20: SIGNOFF FAIL on the routing-layer item alone (its 'tool:'
+       row), every other release bar passes
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (591 rules; the kit's extra rules left out at this size)
+     - 0.549
+     - Release 1.1 review fixes
+   * - R22
+     - mutant draws, seeds 2, 3 and 4, of the sources of commit ea91cca:
+       29 of 30, 25 of 30 (under the bar) and 26 of 30
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.1 review fixes
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
