@@ -285,3 +285,10 @@ added, 2 removed, none moved) and the record included. At this size the
 release run leaves out the kit's extra DRC rules and ran 591 rules; R20 ran
 all 863 on L12 and passed. Release 1.1 is released from the result of R20
 with this one item open, and is not signed off.
+
+CI on the release commit
+------------------------
+
+.ci/run in a clean clone of commit d8781a8, with an empty HOME, took 4
+minutes 55 seconds: 8 passed, 0 failed. Its bench group of the 1.1
+configuration ran the eleven upset runs on the patched RTL, and each passed.
