@@ -151,5 +151,8 @@ for layer, datatype in [(1, 22)] + [(metal_specs[number], 22) for number in meta
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+# no dates in the library and cell headers, so that a rebuild of the same
+# layout gives the same bytes
+options.gds2_write_timestamps = False
 layout.write(output, options)
 report(f"wrote {output}")

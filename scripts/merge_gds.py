@@ -62,5 +62,8 @@ if missing:
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
+# no dates in the library and cell headers, so that a rebuild of the same
+# layout gives the same bytes
+save.gds2_write_timestamps = False
 layout.write(out, save)
 print(f"merge: wrote {out} with {layout.cells()} cells, top {top}")
