@@ -331,11 +331,119 @@ proc source_net {net} {
   return $net
 }
 
+# spares
+# Spare cells (release 1.2) carry the name prefix spare_, or the one in
+# SPARE_PREFIX. An unused spare has every input on a net driven by a tie
+# cell and no output with a load; it stands outside the scan chains and
+# the scan enable tree, so it is counted apart. A spare whose output has a
+# load is in use and judged as any other cell. Any other state of a spare
+# fails: an input on a supply net or unconnected, an input on a logic net
+# while the outputs are open, or a flop in use whose clock, reset or scan
+# pins are still tied. A spare that fails with its outputs open is kept
+# out of the scan counts too, so that the spares line alone reports it.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+set tie_masters {sg13g2_tielo sg13g2_tiehi}
+set flop_masters [concat $scan_masters [array names twin]]
+
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::tie_masters} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc has_load {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0}]
+}
+
+set logic_cells {}
+set unused_spares 0
+set unused_spare_flops 0
+set spare_ties 0
+set used_spares 0
+set spare_faults {}
+foreach inst $cells {
+  if {![string match ${spare_prefix}* [$inst getName]]} {
+    lappend logic_cells $inst
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {$master_name in $tie_masters} {
+    incr spare_ties
+    lappend logic_cells $inst
+    continue
+  }
+  set faults {}
+  set logic_inputs {}
+  set tied_inputs {}
+  set output_used 0
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {[has_load $iterm]} {
+        set output_used 1
+      }
+      continue
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      lappend faults "[$inst getName] $pin unconnected"
+    } elseif {[$net getSigType] in {POWER GROUND}} {
+      lappend faults "[$inst getName] $pin on supply net [$net getName]"
+    } elseif {[tie_driven $net]} {
+      lappend tied_inputs $pin
+    } else {
+      lappend logic_inputs $pin
+    }
+  }
+  if {[llength $faults] == 0 && !$output_used && [llength $logic_inputs] > 0} {
+    lappend faults "[$inst getName] [join $logic_inputs /] on logic with its outputs open"
+  }
+  if {[llength $faults] == 0 && $output_used && $master_name in $flop_masters} {
+    set still_tied [lsearch -all -inline -not -exact $tied_inputs D]
+    if {[llength $still_tied] > 0} {
+      lappend faults "[$inst getName] in use with [join $still_tied /] still tied"
+    }
+  }
+  set spare_faults [concat $spare_faults $faults]
+  if {$output_used} {
+    lappend logic_cells $inst
+    if {[llength $faults] == 0} {
+      incr used_spares
+    }
+  } elseif {[llength $faults] == 0} {
+    incr unused_spares
+    if {$master_name in $flop_masters} {
+      incr unused_spare_flops
+    }
+  }
+}
+if {[llength $spare_faults] > 0} {
+  set shown [lrange $spare_faults 0 4]
+  set more [expr {[llength $spare_faults] > 5 ? ", and [expr {[llength $spare_faults] - 5}] more" : ""}]
+  result spares 0 "[llength $spare_faults] [expr {[llength $spare_faults] == 1 ? "fault" : "faults"}] on spare cells: [join $shown {, }]$more"
+} elseif {$unused_spares + $spare_ties + $used_spares == 0} {
+  result spares 1 "no cell named ${spare_prefix}*, so none is counted apart"
+} else {
+  result spares 1 [format "%d unused spare cells (%d flops), every input tied, every output open, and %d tie cells%s" \
+    $unused_spares $unused_spare_flops $spare_ties \
+    [expr {$used_spares ? ", $used_spares in use, judged as logic" : ""}]]
+}
+
 set plain_flops 0
 set scan_flops 0
 set wrong_enable 0
 set stitched 0
-foreach inst $cells {
+foreach inst $logic_cells {
   set master_name [[$inst getMaster] getName]
   if {[info exists twin($master_name)]} {
     incr plain_flops
@@ -397,7 +505,7 @@ if {$scan_chains_stitched} {
   set broken 0
   array unset successor
   array unset latches_before
-  foreach inst $cells {
+  foreach inst $logic_cells {
     if {[[$inst getMaster] getName] ni $scan_masters} {
       continue
     }

@@ -108,14 +108,36 @@ proc trace_net {net domain} {
 # past half the period is clocked on the falling edge (the receive and
 # transmit DDR registers behind their clock inverters), and its insertion
 # is counted from that edge.
+# An unused spare flop (release 1.2: name prefix spare_) has its clock pin
+# on a tie cell's net. It is no sink, and is counted apart; any other flop
+# with a tied clock stays a fault.
 set block [ord::get_db_block]
 set sinks {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set inst [$block findInst [get_name [get_property $pin instance]]]
   if {[[$inst getMaster] getName] eq $clock_gate_master} {
     continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    set clock_net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set tied 0
+    if {$clock_net ne "NULL"} {
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied} {
+      incr spare_flops
+      continue
+    }
+  }
   lappend sinks $pin
+}
+if {$spare_flops > 0} {
+  puts "$spare_flops unused spare flops with their clock pins tied are no sinks"
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {

@@ -49,7 +49,42 @@ def set_table_cell(text, pin, column, value):
     sys.exit(f"no list-table row has pin {pin} and a column {column}")
 
 
-EDITS = {"remove_lef_pin": (remove_lef_pin, 1), "empty": (empty, 0), "set_table_cell": (set_table_cell, 3)}
+def def_section(text, name):
+    start = re.search(rf"^{name} \d+ ;", text, re.M)
+    end = re.search(rf"^END {name}\b", text, re.M)
+    if not start or not end or end.start() < start.end():
+        sys.exit(f"the DEF has no {name} section")
+    return start.end(), end.start()
+
+
+def move_def_pin(text, inst, pin, net):
+    """Take the pin INST PIN off its net in NETS and join it to NET, a special net such as VDD or a
+    net of NETS, or leave it unconnected where NET is '-'."""
+    start, end = def_section(text, "NETS")
+    pattern = re.compile(rf"[ \t]*\(\s*{re.escape(inst)}\s+{re.escape(pin)}\s*\)")
+    found = list(pattern.finditer(text, start, end))
+    if len(found) != 1:
+        sys.exit(f"the DEF's nets hold the pin {inst} {pin} {len(found)} times, not once")
+    text = text[: found[0].start()] + text[found[0].end() :]
+    if net == "-":
+        return text
+    entry = re.compile(rf"^[ \t]*- {re.escape(net)}(?=\s)", re.M)
+    places = []
+    for section in ("SPECIALNETS", "NETS"):
+        low, high = def_section(text, section)
+        places += list(entry.finditer(text, low, high))
+    if len(places) != 1:
+        sys.exit(f"the DEF has {len(places)} nets named {net}, not one")
+    place = places[0].end()
+    return text[:place] + f" ( {inst} {pin} )" + text[place:]
+
+
+EDITS = {
+    "remove_lef_pin": (remove_lef_pin, 1),
+    "empty": (empty, 0),
+    "set_table_cell": (set_table_cell, 3),
+    "move_def_pin": (move_def_pin, 3),
+}
 
 
 def main():
