@@ -259,3 +259,325 @@ at 0.021 ohm per square and TopMetal2 at 0.0145 ohm per square, each 6 um in
 them add well under 1 mV. Most of the budget is therefore left for current
 that concentrates, such as the SRAMs and the clock trees. The sign-off ir
 check measures the drop with the workload's activity.
+
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 adds spare gates and flops to the routed layout of release 1.1
+(L12), so that a later fix can be made in the metal layers alone, with the
+base layers (Activ, GatPoly and the implants) left as they are. The spares
+change no function: every input is tied, every output is left open, and the
+netlist of release 1.2 equals the patched release 1.1 RTL. This plan was
+revised after its review (Granite-XBAR design review, section Review of
+the spare plan of release 1.2); the figures below are those of the
+revised plan and of its layout L13.
+
+Mix
+~~~
+
+The mix follows the fixes that this design has needed. The ECO of
+release 1.1 added 108 logic cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells of the 1.1 ECO
+     - share
+   * - xor and xnor (map checks, parity of copies, copy compare)
+     - 27 xor2, 3 xnor2
+     - 28%
+   * - or and and trees
+     - 9 or4, 2 or3, 7 or2, 2 and4, 1 and3, 3 and2
+     - 22%
+   * - nand and nor, some with an inverted input
+     - 3 nand2, 1 nand2b, 4 nor2, 9 nor2b, 1 nor3, 1 nor4
+     - 18%
+   * - and-or and and-or-invert
+     - 6 a21o, 1 a21oi, 1 a22oi
+     - 7%
+   * - muxes (reload from a copy)
+     - 10 mux2
+     - 9%
+   * - buffers and inverters
+     - 6 buf_2, 1 inv_1
+     - 6%
+   * - scan flops with reset
+     - 9 sdfrbpq_1
+     - 8%
+   * - clock buffer
+     - 1 buf_4, the leaf buffer's master
+     - 1%
+
+A spare group keeps about these shares, with more buffers: a fix drawn
+from spares has longer wires than the same fix placed at will, and its
+long nets need drivers (the review found that the largest fix needs about
+one buffer for each net that crosses between clusters). It adds one delay
+cell, because a metal-only fix has no other way to mend a hold miss that
+it makes, and one tie-high cell, because the ties are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in one group
+     - count
+     - inputs
+   * - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 7, 2
+     - 18
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_nor2b_1
+     - 2, 2, 2
+     - 12
+   * - sg13g2_a21o_1, sg13g2_a21oi_1, sg13g2_a22oi_1
+     - 1, 1, 1
+     - 10
+   * - sg13g2_or4_1, sg13g2_or2_1, sg13g2_and4_1, sg13g2_and2_1
+     - 2, 2, 1, 1
+     - 18
+   * - sg13g2_mux2_1
+     - 3
+     - 9
+   * - sg13g2_buf_2, sg13g2_inv_1
+     - 4, 1
+     - 5
+   * - sg13g2_sdfrbpq_1 (D, SCD, SCE, CLK, RESET_B)
+     - 4
+     - 20
+   * - sg13g2_buf_4 (clock buffer)
+     - 1
+     - 1
+   * - sg13g2_dlygate4sd3_1 (hold delay)
+     - 1
+     - 1
+   * - sg13g2_tiehi (a spare constant 1, output open)
+     - 1
+     - 0
+   * - spare cells, inputs
+     - 39
+     - 94
+   * - sg13g2_tielo, eight inputs each
+     - 12
+     -
+   * - cells in one group
+     - 51
+     -
+
+The group has no nor4, nor3, or3 or nand2b. A fix maps them as: nor4 as
+or4 and inv (or nor2, nor2 and and2), nor3 as nor2b on a nor2, or3 as or4
+with one input tied, nand2b as nor2b and inv or as or2 on the inverted
+input, and or2 where none is left as a21o with A1 and A2 joined. An or4
+where none is left is nor2, nor2 and nand2.
+
+Count
+~~~~~
+
+The largest fix that one region must absorb without base layers is the
+transmit map check of release 1.1 in the remap controller: 52 cells, 20
+xor2 and 3 xnor2, an or tree of 8 or4, 1 or3 and 1 or2, and 4 nor2, 1
+nor3, 1 nor4, 1 inv, 1 a21oi, 1 a22oi, 3 or2, 1 nand2b, 1 nand2, 1 and4
+and 4 buf_2. The registers that it reads stand in two groups about 700 um
+apart (the fault mask, the transmit map and its parity near
+(1,340, 1,620) um; the lane selects and idles near (1,630, 1,290) um), so
+the remap controller gets four clusters of its own: three placed on its
+registers, and a fourth at the median place of the 1.1 ECO's own cells,
+between the two groups, where the logic that joins them stands. With the
+centre's three, those seven groups give 63 xor or xnor gates, 42 in or and
+and trees, 42 nand and nor gates, 21 and-or gates, 28 buf_2 and 7 buf_4,
+so the check maps with the substitutes above and with a driver on each
+long net. Each other region must absorb a fix of
+the size of one link's receive map copy in 1.1 (4 flops, 5 muxes, 3 xor
+gates and 2 gates of the select) or of the five lanes' restart flag check
+(6 gates) in the cluster nearest the logic, and a fix of twice that size
+with its neighbour cluster. One group per cluster does that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - logic that it serves (registers by name)
+     - clusters
+   * - west receive
+     - the lanes of link A and the read ports of stack A (u_rx_a*,
+       u_core.u_read_a*)
+     - 4 (w1 to w4)
+   * - south receive
+     - the lanes of link B and the read ports of stack B (u_rx_b*,
+       u_core.u_read_b*)
+     - 4 (s1 to s4)
+   * - east transmit band
+     - transmit FIFOs, output link, transmit lanes, forwarded clock (u_tx_*)
+     - 4 (e1 to e4)
+   * - north control band
+     - register file, SPI slave, lmfc_ctrl (u_core.u_reg_file, u_spi,
+       u_core.u_lmfc)
+     - 2 (n1, n2)
+   * - remap controller
+     - u_core.u_remap, and the 1.1 ECO's cells for r4
+     - 4 (r1 to r4)
+   * - centre
+     - crossbar, release_ctrl, ILAS checks, interrupt logic, reset
+       synchronizers and every other register
+     - 3 (c1 to c3)
+
+The receive regions get four clusters each, one more than their lanes,
+because their registers lie on both sides of the SRAM stack: at the pads,
+along the channels and at the stack's inner edge, where the synchronizers
+into the core stand.
+
+That is 21 groups: 819 spare cells and 252 tie cells, 1,071 cells and
+15,889 um2 in all, 2.9% of the routed cell area of L12 (0.549 mm2). The
+core is filled to 33%, so the spares fit in free rows.
+
+Places
+~~~~~~
+
+The spare stage finds the places by query on the routed 1.1 database.
+Registers carry the RTL's names, so they tell which unit a place serves,
+and their places stand for the placed logic of each region. A register
+belongs to the first region in the table above whose names match it.
+
+- Start: a region's registers are cut along its long axis (y for west and
+  east, x for the others) into as many slices of equal count as it has
+  clusters, and each cluster starts at its slice's median place.
+- Density: each register then joins the nearest cluster of its region,
+  and each cluster moves to the median place of its registers, for 40
+  rounds (k-medians), so that clusters follow the density of the logic.
+  Clusters of different regions may stand close where their logic meets,
+  as the south region's core-side cluster s3 does beside the remap
+  controller's r1 and the centre's c2.
+- The remap controller's fourth cluster, r4, starts at the median place of
+  the cells that the 1.1 ECO added (names starting eco1_), between the
+  controller's two register groups.
+- Keep-out: a start point where the group's footprint (its cell area at
+  half density, twice as wide as tall) would touch an SRAM, its halo or
+  the channel under its pin edge, from the pin edge to the channel's far
+  side, moves to the nearest free point. No cluster therefore stands in a
+  channel, whose read port logic and wires to the SRAM pins it would
+  crowd.
+- Legalization: the group's cells are laid out in rows around that point
+  and legalized into the free sites, with every cell of the start
+  database locked. Free sites under a signal wire or via of the start
+  database on Metal1 or Metal2, within 150 um of a cluster, are blocked
+  for the legalization, so that no spare pin lands under a wire that the
+  router would then have to move. A cluster whose cells end up more than
+  150 um from its centre fails the stage.
+
+Reach: each register is served by the nearest cluster of any region, and
+the stage fails if a register lies more than 800 um (Manhattan) from it.
+On L13 the farthest register (a read port's capture flop at the pad end of
+its channel under u_sram_a1) lies 790 um from a cluster, and 95% of the
+5,217 registers lie within 386 um. The reach is that of a buffered wire:
+a wire of 800 um driven by a spare buf_2 adds about 0.45 ns at the slow
+corner, while the fix's own small gates driving it took about 2 ns in the
+review's estimates. A fix therefore puts a spare buffer on each net longer
+than about 300 um, and counts both crossings where it reads a register and
+writes one back. The pad ends of the receive channels lie at the edge of
+that reach: a fix there costs about 0.9 ns of buffered wire each way.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Each input of a spare is tied low through a sg13g2_tielo of its own group,
+eight inputs at most on each tie cell, within the library's fanout limit.
+No input joins a supply rail, so a later fix frees an input by cutting a
+tie cell's wire in metal. Each output is left open. Every spare cell and
+tie cell is marked dont_touch in the database, and so is every tie net;
+a fix clears the mark on the tie net that it cuts and sets it again. Every
+name starts with spare_ (cells spare_CLUSTER_KIND_N, tie cells
+spare_CLUSTER_tielo_N, tie nets spare_CLUSTER_tie_N), so that the checks
+and later ECOs can tell them from the logic. A fix that needs a constant 1
+takes the group's spare tiehi or an inverting input.
+
+Spare flops
+~~~~~~~~~~~
+
+- Clock domains: none yet. Each spare flop's CLK is tied low, so that it
+  may join whichever domain its place serves: rxa_clk in the west, rxb_clk
+  in the south, tx_clk in the east and core_clk everywhere. A flop hung on
+  a tree now would fix its domain, add sinks to a leaf that may have no
+  fanout to spare under the limit of 8, and draw clock power for nothing.
+- Joining a clock later: the flop's CLK joins a leaf net of the domain
+  that has fewer than eight sinks and lies within reach. A tx_clk leaf
+  mostly has seven sinks and so takes one spare flop at most; more flops
+  take the group's spare buf_4 on the net above a leaf, and it drives up
+  to eight spare flops, as the 1.1 map copies were clocked. The review's
+  case of a core_clk leaf with five sinks added about 8 ps to its sinks'
+  arrival. The clock report then judges insertion and skew with the new
+  sinks.
+- Reset: RESET_B is tied low, so an unused spare flop is held in reset,
+  holds 0 and keeps no state that an upset could flip. A used spare joins
+  the reset net of its domain that has room, as the 1.1 ECO's flops did.
+- Scan: SCE and SCD are tied low, and the spares stand outside the
+  chains. A used spare joins a chain of its clock domain between two
+  flops of that chain near it: the first flop's Q drives the spare's SCD,
+  the spare's Q drives the second flop's SCD, and its SCE joins the
+  scan_en tree net that has room. The pair is never the two stages of a
+  synchronizer, and never a place where the chain changes domain (where a
+  lockup latch stands). The chain report is written again with the spare
+  in its place, and the scan shift simulation and the floorplan and scan
+  check run on the result.
+
+Power
+~~~~~
+
+With every input tied, the spares draw no dynamic or clock power. Their
+leakage, from the library's cell leakage (and the stage's power report
+with zero activity at slow and fast), is 196 nW at the typical corner,
+826 nW at the slow and 459 nW at the fast corner for all 1,071 cells.
+
+How the checks count spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The hold-buffer share counts unused spares apart: they are no hold
+  buffers, and the share is taken of the logic's cell area without them,
+  which is the stricter of the two readings. A used spare (an output
+  connected) is a logic cell, and a used spare delay cell is a hold
+  buffer.
+- The floorplan and scan check takes an unused spare (name prefix
+  spare_, every input on a tie cell's net, no output connected) out of
+  the scan chain and scan enable counts, and counts it apart. A spare with
+  a connected output is judged as any other cell. A spare with an input
+  that is open or on a supply net, or a used spare flop with a pin still
+  tied, fails the check.
+- The spare stage's report gives the cells of each cluster, its place and
+  reach, and the totals apart from the logic.
+
+Metal-only ECO on release 1.2
+-----------------------------
+
+A later fix on L13 changes only wires and vias: Metal1 to Metal5 and Via1
+to Via4. Activ, GatPoly, the implants, Cont and every cell stay as they
+are, and so does the power grid on TopMetal1 and TopMetal2.
+
+1. Find the spares: eco/spare_query.tcl lists, by query on the routed 1.2
+   database, the unused spares within a given distance of a cell or a
+   point, nearest first, with their free pins, and the clock leaf, reset
+   and scan enable nets near it with room for one more load.
+2. Write the fix as a readable script in eco/ on the routed 1.2 database,
+   as the 1.1 ECO was: clear dont_touch on each tie net that it cuts,
+   move each freed spare input from its tie net to its new net, connect
+   the spare outputs, and set dont_touch again. Every freed input is
+   connected in the same fix. A spare flop joins a clock leaf, a reset net
+   and a scan_en net with room, and its chain as the section above says.
+3. Hold the base layers: every cell is locked (no detailed_placement, no
+   filler change, no repair_design or repair_timing, which would add or
+   size cells). Only the nets whose pins changed lose their wires
+   (odb::dbWire_destroy), between global_route -start_incremental and
+   -end_incremental; the router's detailed_route then routes them, and it
+   may move other wires in metal to make room. Antenna faults are cured
+   by metal alone: repair_antennas with -jumper_only, which adds no
+   diode, repeater or load gate; check_antennas then must report none,
+   and the stage fails if the cell count changed. The antenna rule of the kit is a cumulative ratio per
+   layer that counts the metal joined to a gate before the driver's
+   diffusion joins it, so the fault case is a long wire that reaches the
+   gate through a higher layer before the driver does; a bridge near the
+   gate or a spare buffer midway cures it.
+4. Time it: extract, then report the paths through the used spares at
+   slow (setup) and fast (hold); a hold miss takes a spare delay cell.
+5. Sign it off with a configuration of its own whose [frozen] table starts
+   from the 1.2 routed DEF and keeps ports, pins, pin_order, outline,
+   placement, clock_tree (with the joined spare flops under except) and
+   base_layers (the same cells in the same places, fill too), with the
+   used spares under except in netlist and logic, each with its reason;
+   its goals are cells_added, cells_removed, cells_moved and
+   cells_resized at most 0.

@@ -1,0 +1,644 @@
+# Release 1.2: spare cells on the routed database of release 1.1
+# The stage adds spare gates and flops in clusters, each input tied low
+# through a tie cell and each output open, and nothing else. Every cell of
+# the start database keeps its place, and only the tie nets are routed.
+# The plan is in Granite-XBAR floorplan, section Spare cells (release 1.2).
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/clock_branches.tcl
+set_thread_count $thread_count
+
+define_corners slow fast
+foreach liberty $slow_liberty_files {
+  read_liberty -corner slow $liberty
+}
+foreach liberty $fast_liberty_files {
+  read_liberty -corner fast $liberty
+}
+read_db $::env(START_DB)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $flow_dir/supplies.tcl
+keep_wrapped_cells
+keep_clock_tree
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(START_SPEF)
+}
+report_stage_slack eco2_before
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# the plan
+# One group of spares, the same in every cluster, as master and count, and
+# the short kind that each cell's name carries.
+set spare_prefix spare_
+set spare_group {
+  xor2   sg13g2_xor2_1        7
+  xnor2  sg13g2_xnor2_1       2
+  nand2  sg13g2_nand2_1       2
+  nor2   sg13g2_nor2_1        2
+  nor2b  sg13g2_nor2b_1       2
+  a21o   sg13g2_a21o_1        1
+  a21oi  sg13g2_a21oi_1       1
+  a22oi  sg13g2_a22oi_1       1
+  or4    sg13g2_or4_1         2
+  or2    sg13g2_or2_1         2
+  and4   sg13g2_and4_1        1
+  and2   sg13g2_and2_1        1
+  mux2   sg13g2_mux2_1        3
+  buf    sg13g2_buf_2         4
+  inv    sg13g2_inv_1         1
+  flop   sg13g2_sdfrbpq_1     4
+  clkbuf sg13g2_buf_4         1
+  delay  sg13g2_dlygate4sd3_1 1
+  tiehi  sg13g2_tiehi         1
+}
+set tie_master sg13g2_tielo
+set tie_fanout 8
+set reach_um 800.0
+
+# Regions and their clusters, named along the axis on which the region's
+# registers are cut into slices. A register belongs to the first region
+# whose name patterns match it; the centre takes every other register.
+set regions {
+  west   {u_rx_a* u_core.u_read_a*}                          y {w1 w2 w3 w4}
+  south  {u_rx_b* u_core.u_read_b*}                          x {s1 s2 s3 s4}
+  east   {u_tx_*}                                            y {e1 e2 e3 e4}
+  north  {u_core.u_reg_file.* u_spi.* u_core.u_lmfc.*}       x {n1 n2}
+  remap  {u_core.u_remap.*}                                  x {r1 r2 r3}
+  centre {*}                                                 x {c1 c2 c3}
+}
+
+# The start database's cells keep their places and statuses, and are
+# locked while the spares are legalized.
+array unset start_status
+foreach inst [$block getInsts] {
+  set start_status([$inst getName]) [$inst getPlacementStatus]
+  if {[string match $spare_prefix* [$inst getName]]} {
+    error "the start database already holds a spare cell, [$inst getName]"
+  }
+}
+
+# wires of the start database, to count the nets whose wires the router
+# moves to make room
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  set signature {}
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set layer [[$shape getTechVia] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    lappend signature "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+  }
+  return [lsort $signature]
+}
+array unset start_wires
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set start_wires([$net getName]) [wire_signature $net]
+  }
+}
+
+# registers by region
+# Registers carry the RTL's names, so they tell which unit a place serves.
+# Their places stand for the placed logic of each unit.
+array unset region_registers
+foreach {region patterns axis clusters} $regions {
+  set region_registers($region) {}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || ![$master isSequential]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {region patterns axis clusters} $regions {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+        break
+      }
+    }
+    if {$matched} {
+      lassign [$inst getLocation] x y
+      lappend region_registers($region) [list $name [expr {$x + [$master getWidth] / 2}] \
+        [expr {$y + [$master getHeight] / 2}]]
+      break
+    }
+  }
+}
+
+# keep-out areas: each SRAM with its halo, and the whole channel under its
+# pin edge, which carries the read port's wires to the pins
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [dbu $sram_halo]
+  lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - [dbu $sram_channel]}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+if {[llength $keep_out] != 6} {
+  error "[llength $keep_out] SRAMs found, not 6"
+}
+
+# footprint of a cluster around its start point, in dbu: the group's cell
+# area at half density in a box of 2 by 1
+set group_area 0.0
+foreach {kind master_name count} $spare_group {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set group_area [expr {$group_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set tie_count_planned [expr {0}]
+set footprint_h [expr {sqrt(2.0 * $group_area / 2.0)}]
+set footprint_w [expr {2.0 * $footprint_h}]
+proc footprint_free {x y} {
+  set half_w [dbu [expr {$::footprint_w / 2.0 + 5.0}]]
+  set half_h [dbu [expr {$::footprint_h / 2.0 + 5.0}]]
+  set margin [dbu 20.0]
+  set core $::core
+  if {$x - $half_w < [$core xMin] + $margin || $x + $half_w > [$core xMax] - $margin
+      || $y - $half_h < [$core yMin] + $margin || $y + $half_h > [$core yMax] - $margin} {
+    return 0
+  }
+  foreach box $::keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x + $half_w > $x0 && $x - $half_w < $x1 && $y + $half_h > $y0 && $y - $half_h < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# nearest free start point, searched on a 5 um grid in rings of growing
+# Manhattan distance
+proc free_point {x y} {
+  if {[footprint_free $x $y]} {
+    return [list $x $y 0.0]
+  }
+  set step [dbu 5.0]
+  for {set ring 1} {$ring <= 200} {incr ring} {
+    set best {}
+    for {set i 0} {$i <= $ring} {incr i} {
+      set dx [expr {$i * $step}]
+      set dy [expr {($ring - $i) * $step}]
+      foreach {sx sy} {1 1 1 -1 -1 1 -1 -1} {
+        set px [expr {$x + $sx * $dx}]
+        set py [expr {$y + $sy * $dy}]
+        if {[footprint_free $px $py]} {
+          lappend best [list $px $py]
+        }
+      }
+    }
+    if {[llength $best] > 0} {
+      lassign [lindex [lsort -index 0 -integer [lsort -index 1 -integer $best]] 0] px py
+      return [list $px $py [um [expr {$ring * $step}]]]
+    }
+  }
+  error "no free place within 1 mm of ([um $x], [um $y])"
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# start point of each cluster
+# A region's clusters start at the k-medians of its registers' places: the
+# registers are cut along the region's axis into slices of equal count, each
+# cluster starts at its slice's median, and then each register joins the
+# nearest cluster and each cluster moves to the median of its registers,
+# for 40 rounds. A start point on a keep-out area moves to the nearest free
+# point.
+proc manhattan {ax ay bx by} {
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set cluster_order {}
+foreach {region patterns axis clusters} $regions {
+  set registers $region_registers($region)
+  set count [llength $registers]
+  set k [llength $clusters]
+  if {$count < $k} {
+    error "region $region: $count registers for $k clusters"
+  }
+  set index [expr {$axis eq "x" ? 1 : 2}]
+  set sorted [lsort -integer -index $index $registers]
+  set centres {}
+  for {set slice 0} {$slice < $k} {incr slice} {
+    set members [lrange $sorted [expr {$slice * $count / $k}] [expr {($slice + 1) * $count / $k - 1}]]
+    lappend centres [list [median [lmap member $members {lindex $member 1}]] \
+      [median [lmap member $members {lindex $member 2}]]]
+  }
+  for {set round 0} {$round < 40} {incr round} {
+    array unset member_of
+    for {set c 0} {$c < $k} {incr c} {
+      set member_of($c) {}
+    }
+    foreach register $sorted {
+      lassign $register name x y
+      set best 0
+      set best_distance 1e18
+      for {set c 0} {$c < $k} {incr c} {
+        lassign [lindex $centres $c] cx cy
+        set distance [manhattan $x $y $cx $cy]
+        if {$distance < $best_distance} {
+          set best $c
+          set best_distance $distance
+        }
+      }
+      lappend member_of($best) $register
+    }
+    set moved {}
+    for {set c 0} {$c < $k} {incr c} {
+      if {[llength $member_of($c)] == 0} {
+        lappend moved [lindex $centres $c]
+        continue
+      }
+      lappend moved [list [median [lmap member $member_of($c) {lindex $member 1}]] \
+        [median [lmap member $member_of($c) {lindex $member 2}]]]
+    }
+    set centres $moved
+  }
+  for {set c 0} {$c < $k} {incr c} {
+    lassign [lindex $centres $c] x y
+    lassign [free_point $x $y] px py moved
+    set cluster [lindex $clusters $c]
+    lappend cluster_order $cluster
+    set cluster_region($cluster) $region
+    set cluster_members($cluster) $member_of($c)
+    set cluster_start($cluster) [list $px $py]
+    puts [format "cluster %-3s %-7s %5d registers, median (%.0f, %.0f) um, start (%.0f, %.0f) um, moved %.0f um" \
+      $cluster $region [llength $member_of($c)] [um [expr {$x - $core_x}]] [um [expr {$y - $core_y}]] \
+      [um [expr {$px - $core_x}]] [um [expr {$py - $core_y}]] $moved]
+  }
+}
+# The remap controller's registers stand in two groups about 700 um apart,
+# and its 1.1 fixes stand between them, near the logic that joins the two.
+# One more remap cluster starts at the median place of the 1.1 ECO's cells
+# (named with the prefix eco1_), so that a fix of that size finds spares
+# between the groups too.
+set fix_places {}
+foreach inst [$block getInsts] {
+  if {[string match eco1_* [$inst getName]] && [[$inst getMaster] isCore]} {
+    lappend fix_places [$inst getLocation]
+  }
+}
+if {[llength $fix_places] < 50} {
+  error "[llength $fix_places] cells of the 1.1 ECO found, not the 99 that it added"
+}
+set x [median [lmap place $fix_places {lindex $place 0}]]
+set y [median [lmap place $fix_places {lindex $place 1}]]
+lassign [free_point $x $y] px py moved
+lappend cluster_order r4
+set cluster_region(r4) remap
+set cluster_start(r4) [list $px $py]
+puts [format "cluster r4  remap   at the 1.1 ECO's %d cells, median (%.0f, %.0f) um, start (%.0f, %.0f) um, moved %.0f um" \
+  [llength $fix_places] [um [expr {$x - $core_x}]] [um [expr {$y - $core_y}]] [um [expr {$px - $core_x}]] \
+  [um [expr {$py - $core_y}]] $moved]
+
+if {[info exists ::env(SPARE_PLACES_ONLY)]} {
+  exit 0
+}
+
+# Fill cells give way to the spares and are placed again at the end.
+# Global routing follows every edit from here on.
+remove_fillers
+global_route -start_incremental
+
+# the spares
+# Each cluster gets one group, laid out in rows around its start point at
+# about half density, then legalized. Each cell is dont_touch.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set spare_cells {}
+set spare_inputs {}
+foreach cluster $cluster_order {
+  lassign $cluster_start($cluster) cx cy
+  set width [dbu $footprint_w]
+  set x [expr {$cx - $width / 2}]
+  set y [expr {$cy - [dbu [expr {$footprint_h / 2.0}]]}]
+  set cluster_cells($cluster) {}
+  foreach {kind master_name count} $spare_group {
+    set master [$db findMaster $master_name]
+    for {set n 0} {$n < $count} {incr n} {
+      set inst [odb::dbInst_create $block $master ${spare_prefix}${cluster}_${kind}_$n]
+      if {$x + [$master getWidth] > $cx + $width / 2} {
+        set x [expr {$cx - $width / 2}]
+        set y [expr {$y + $row_height}]
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + 2 * [$master getWidth]}]
+      lappend cluster_cells($cluster) $inst
+      lappend spare_cells $inst
+    }
+  }
+
+  # ties: every input of the group, eight to a tie cell, in the order of
+  # the cells
+  set inputs {}
+  foreach inst $cluster_cells($cluster) {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+        lappend inputs [$inst findITerm [$mterm getName]]
+      }
+    }
+  }
+  set tie_index 0
+  for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
+    set loads [lrange $inputs $first [expr {$first + $tie_fanout - 1}]]
+    set net [odb::dbNet_create $block ${spare_prefix}${cluster}_tie_$tie_index]
+    set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${spare_prefix}${cluster}_tielo_$tie_index]
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    set tx 0
+    set ty 0
+    foreach iterm $loads {
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] lx ly
+      incr tx $lx
+      incr ty $ly
+    }
+    $tie setLocation [expr {$tx / [llength $loads]}] [expr {$ty / [llength $loads]}]
+    $tie setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    lappend cluster_cells($cluster) $tie
+    lappend cluster_ties($cluster) $net
+    lappend spare_cells $tie
+    incr tie_index
+  }
+  set cluster_inputs($cluster) [llength $inputs]
+}
+
+foreach inst $spare_cells {
+  join_region $inst
+}
+foreach inst [$block getInsts] {
+  if {[info exists start_status([$inst getName])] && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Signal wires of the start database that run on Metal1 or Metal2 over
+# free sites near a cluster, and their vias there, would touch the pins of a
+# spare set down under them or the vias into those pins, and the router
+# would move them. Placement blockages over them keep the spares off those
+# sites, and are removed after legalization.
+set near_cluster [dbu 150.0]
+set wire_blockages {}
+set metal1 [[$db getTech] findRoutingLayer 1]
+set metal2 [[$db getTech] findRoutingLayer 2]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL" || $via eq "" || [$via getBottomLayer] ni [list $metal1 $metal2]} {
+        continue
+      }
+    } elseif {[$shape getTechLayer] ni [list $metal1 $metal2]} {
+      continue
+    }
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    foreach cluster $cluster_order {
+      lassign $cluster_start($cluster) cx cy
+      if {abs([lindex $box 0] - $cx) < $near_cluster && abs([lindex $box 1] - $cy) < $near_cluster} {
+        lappend wire_blockages [odb::dbBlockage_create $block [expr {[lindex $box 0] - [dbu 0.3]}] \
+          [expr {[lindex $box 1] - [dbu 0.3]}] [expr {[lindex $box 2] + [dbu 0.3]}] [expr {[lindex $box 3] + [dbu 0.3]}]]
+        break
+      }
+    }
+  }
+}
+puts "[llength $wire_blockages] Metal1 and Metal2 wire shapes of the start database near the clusters kept free of spares"
+global_connect
+detailed_placement
+foreach blockage $wire_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists start_status($name)]} {
+    $inst setPlacementStatus $start_status($name)
+  }
+}
+foreach inst $spare_cells {
+  $inst setDoNotTouch 1
+}
+check_placement -verbose
+
+# placed clusters
+# A cluster's centre is the mean place of its cells. Each register is
+# served by the nearest cluster of any region, and must lie within the
+# reach of it; legalization must have kept each cluster's cells together.
+foreach cluster $cluster_order {
+  set sx 0
+  set sy 0
+  foreach inst $cluster_cells($cluster) {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set count [llength $cluster_cells($cluster)]
+  set cluster_centre($cluster) [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  set served($cluster) {}
+}
+set distances {}
+foreach {region patterns axis clusters} $regions {
+  foreach register $region_registers($region) {
+    lassign $register name x y
+    set best ""
+    set best_distance 1e18
+    foreach cluster $cluster_order {
+      lassign $cluster_centre($cluster) cx cy
+      set distance [manhattan $x $y $cx $cy]
+      if {$distance < $best_distance} {
+        set best $cluster
+        set best_distance $distance
+      }
+    }
+    lappend served($best) [list $name [um $best_distance]]
+    lappend distances [um $best_distance]
+  }
+}
+set distances [lsort -real $distances]
+set reach_95 [lindex $distances [expr {int(0.95 * [llength $distances])}]]
+set spare_report [open $reports/eco2_spares.rpt w]
+puts $spare_report "# generated by eco/eco2.tcl: the spare clusters of release 1.2 as placed"
+puts $spare_report "# places in um from the core's lower left corner; reach is the largest Manhattan"
+puts $spare_report "# distance to the cluster's centre from a register that it serves (whose nearest cluster it is)"
+puts $spare_report [format "%-7s %-7s %9s %9s %9s %6s %6s %7s %9s %9s" cluster region centre_x centre_y \
+  registers spares ties inputs reach_um spread_um]
+set failures 0
+set totals [dict create]
+foreach cluster $cluster_order {
+  set sx 0
+  set sy 0
+  set logic 0
+  set ties 0
+  foreach inst $cluster_cells($cluster) {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+    if {[[$inst getMaster] getName] eq $tie_master} {
+      incr ties
+    } else {
+      incr logic
+    }
+    dict incr totals [[$inst getMaster] getName]
+  }
+  lassign $cluster_centre($cluster) mx my
+  set reach 0.0
+  set farthest ""
+  foreach member $served($cluster) {
+    lassign $member name distance
+    if {$distance > $reach} {
+      set reach $distance
+      set farthest $name
+    }
+  }
+  set spread 0.0
+  foreach inst $cluster_cells($cluster) {
+    lassign [$inst getLocation] x y
+    set spread [expr {max($spread, [um [expr {abs($x - $mx) + abs($y - $my)}]])}]
+  }
+  puts $spare_report [format "%-7s %-7s %9.0f %9.0f %9d %6d %6d %7d %9.0f %9.0f" $cluster $cluster_region($cluster) \
+    [um [expr {$mx - $core_x}]] [um [expr {$my - $core_y}]] [llength $served($cluster)] $logic $ties \
+    $cluster_inputs($cluster) $reach $spread]
+  if {$reach > $reach_um} {
+    puts "spare cluster $cluster: FAIL, register $farthest lies [format %.0f $reach] um away, over the reach of $reach_um um"
+    incr failures
+  }
+  if {$spread > 150.0} {
+    puts "spare cluster $cluster: FAIL, legalization spread its cells up to [format %.0f $spread] um from its centre"
+    incr failures
+  }
+}
+set total_cells 0
+set total_area 0.0
+puts $spare_report ""
+puts $spare_report [format "%-22s %6s %10s" cell count area_um2]
+foreach master_name [lsort [dict keys $totals]] {
+  set master [$db findMaster $master_name]
+  set count [dict get $totals $master_name]
+  set area [expr {$count * [um [$master getWidth]] * [um [$master getHeight]]}]
+  puts $spare_report [format "%-22s %6d %10.1f" $master_name $count $area]
+  incr total_cells $count
+  set total_area [expr {$total_area + $area}]
+}
+puts $spare_report [format "%-22s %6d %10.1f" total $total_cells $total_area]
+puts $spare_report ""
+puts $spare_report [format "registers: %d, each within %.0f um of a cluster, 95%% within %.0f um (reach limit %.0f um)" \
+  [llength $distances] [lindex $distances end] $reach_95 $reach_um]
+close $spare_report
+puts "[llength $cluster_order] spare clusters, $total_cells cells, [format %.1f $total_area] um2"
+if {$failures > 0} {
+  error "$failures spare cluster checks failed"
+}
+
+# routing of the tie nets
+# The spares join no net of the start database, so only the tie nets are
+# routed. Their wires stay short, inside each cluster.
+set tie_nets {}
+foreach cluster $cluster_order {
+  lappend tie_nets {*}$cluster_ties($cluster)
+}
+puts "[llength $tie_nets] tie nets to route"
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1
+
+# nets of the start database whose wires the router moved
+set moved_nets {}
+foreach name [lsort [array names start_wires]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [wire_signature $net] ne $start_wires($name)} {
+    lappend moved_nets $name
+  }
+}
+set stream [open $reports/eco2_moved_wires.rpt w]
+puts $stream "# generated by eco/eco2.tcl: nets of the start database whose wires changed in the spare stage"
+foreach name $moved_nets {
+  puts $stream $name
+}
+close $stream
+puts "[llength $moved_nets] nets of the start database had their wires moved by the router, [llength $tie_nets] tie nets routed"
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+check_wrapped_cells
+check_antennas
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $::env(RESULTS_DIR)/eco2.odb
+write_def $::env(RESULTS_DIR)/eco2.def
+
+# routed timing and the spares' leakage
+# Every input of a spare is tied, so its power is leakage alone: activity
+# is set to zero before the spares' power is reported.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/eco2.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco2.spef
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 -corner slow \
+  > $reports/eco2_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 -corner fast \
+  > $reports/eco2_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco2_limits.rpt
+set_power_activity -global -activity 0.0
+foreach corner {slow fast} {
+  report_power -corner $corner -instances [get_cells $spare_prefix*] > $reports/eco2_spare_power_$corner.rpt
+}
+report_stage_slack eco2
+report_design_area
