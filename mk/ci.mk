@@ -3,7 +3,7 @@ CI_LOG_DIR := $(CI_DIR)/logs
 CI_SIGNOFF_CONFIG := signoff/granite_xbar.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 8
-CI_PARTS := bench eco1-bench upsets flow equiv early reset-check scan-sim
+CI_PARTS := bench eco1-bench eco2-config upsets flow equiv early reset-check scan-sim
 CI_AFTER_FLOW := equiv early scan-sim
 
 # The flow's folder is set after this file is read, so rules below name it
@@ -65,6 +65,18 @@ ci-eco1-bench: $$(ECO1_SRC)/design.json
 	@mkdir -p $(CI_DIR)
 	$(call signoff_run,--only $(CI_ECO1_ONLY),$(CI_DIR)/signoff_eco1_bench,$(ECO1_CONFIG))
 	$(MAKE) --no-print-directory upset-runs $(ECO1_PART_SETTINGS) UPSET_DIR=$(CI_DIR)/eco1_upsets
+
+# release 1.2: its configuration is read in full, and sign-off's lock and
+# design groups run on it; the spare layout itself is built and judged by
+# make signoff, which takes over an hour
+CI_ECO2_ONLY := lock,design
+
+.PHONY: ci-eco2-config
+ci-eco2-config: SHELL := /bin/bash
+ci-eco2-config: $$(ECO1_SRC)/design.json
+	@mkdir -p $(CI_DIR)
+	signoff validate $(ECO2_CONFIG)
+	$(call signoff_run,--only $(CI_ECO2_ONLY),$(CI_DIR)/signoff_eco2_config,$(ECO2_CONFIG))
 
 ci-early: SHELL := /bin/bash
 ci-early: $$(FLOW_DIR)/4_place.def

@@ -1,9 +1,9 @@
-# The views are those of release 1.1, the ECO layout, unless the database,
-# GDS and constraints of another layout are given.
+# The views are those of release 1.2, the spare layout, unless the
+# database, GDS and constraints of another layout are given.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_DATABASE ?= $(ECO1_DB)
-HANDOFF_GDS ?= $(ECO1_GDS)
+HANDOFF_DATABASE ?= $(ECO2_DB)
+HANDOFF_GDS ?= $(ECO2_GDS)
 HANDOFF_SDC_DIR ?= $(ECO1_SRC)/constraints
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
@@ -21,7 +21,7 @@ $(HANDOFF_VIEWS): private TOOL_THREADS = $(HANDOFF_THREADS)
 
 # routed design, parasitics and GDS
 # The views are made from the layout as it stands and never start a flow
-# stage, so the routed design and its GDS come first (make eco1-gds).
+# stage, so the routed design and its GDS come first (make eco2-gds).
 $(HANDOFF_DIR)/database.stamp: FORCE
 	$(call stamp,$(HANDOFF_DATABASE).odb $(HANDOFF_DATABASE).def,$(PNR_TOOL))
 

@@ -1,17 +1,24 @@
 SIGNOFF_CONFIG ?= signoff/granite_xbar.toml
 SIGNOFF_OUT ?= build/signoff/granite_xbar
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 SIGNOFF_PARTS := clock-report hold-share check-routed scan-sim reset-check upset-runs handoff
 ECO1_SIGNOFF_PARTS := $(SIGNOFF_PARTS) upset-netlist
+ECO2_SIGNOFF_PARTS := $(SIGNOFF_PARTS) upset-netlist check-routed-spare-case
 
 # the project's own checks on the 1.0 layout
 SIGNOFF_PART_SETTINGS = SCAN_SIM_STAGE=6_eco HANDOFF_DIR=build/handoff_1.0 HANDOFF_DATABASE=$(FLOW_DIR)/6_eco \
   HANDOFF_GDS=$(FLOW_DIR)/7_final.gds HANDOFF_SDC_DIR=constraints
 
-# Both releases to GDS, the sign-off command on each and the project's own
-# scripts on each layout: release 1.0 from its sources, and release 1.1, the
-# ECO on the routed 1.0 database. The two sign-off runs go side by side.
-# Only SIGNOFF PASS and a pass of every script pass.
+# and on the 1.1 layout, whose hand-off views go to a folder of their own
+# now that the default views are those of release 1.2
+ECO1_SIGNOFF_SETTINGS = $(ECO1_PART_SETTINGS) HANDOFF_DIR=build/handoff_1.1 HANDOFF_DATABASE=$(ECO1_DB) \
+  HANDOFF_GDS=$(ECO1_GDS) HANDOFF_SDC_DIR=$(ECO1_SRC)/constraints
+
+# The three releases to GDS, the sign-off command on each and the project's
+# own scripts on each layout: release 1.0 from its sources, release 1.1, the
+# ECO on the routed 1.0 database, and release 1.2, the spare cells on the
+# routed 1.1 database. The three sign-off runs go side by side. Only
+# SIGNOFF PASS and a pass of every script pass.
 # $(call signoff_parts,OUT,PARTS,SETTINGS)
 define signoff_parts
 	for part in $(2); do \
@@ -25,17 +32,19 @@ endef
 
 .PHONY: signoff
 signoff: SHELL := /bin/bash
-signoff: gds eco1-gds
+signoff: gds eco1-gds eco2-gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 < /dev/null & \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) > $(ECO1_SIGNOFF_OUT).log 2>&1 < /dev/null & \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT) > $(ECO2_SIGNOFF_OUT).log 2>&1 < /dev/null & \
 	wait; \
-	for log in $(SIGNOFF_OUT).log $(ECO1_SIGNOFF_OUT).log; do \
+	for log in $(SIGNOFF_OUT).log $(ECO1_SIGNOFF_OUT).log $(ECO2_SIGNOFF_OUT).log; do \
 	  verdict=$$(tail -1 $$log); \
 	  echo "sign-off: $$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
 	$(call signoff_parts,$(SIGNOFF_OUT),$(SIGNOFF_PARTS),$(SIGNOFF_PART_SETTINGS)); \
-	$(call signoff_parts,$(ECO1_SIGNOFF_OUT),$(ECO1_SIGNOFF_PARTS),$(ECO1_PART_SETTINGS)); \
+	$(call signoff_parts,$(ECO1_SIGNOFF_OUT),$(ECO1_SIGNOFF_PARTS),$(ECO1_SIGNOFF_SETTINGS)); \
+	$(call signoff_parts,$(ECO2_SIGNOFF_OUT),$(ECO2_SIGNOFF_PARTS),$(ECO2_PART_SETTINGS)); \
 	exit $$status
