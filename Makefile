@@ -178,9 +178,15 @@ check-floorplan: $(FLOW_DIR)/4_place.def
 check-routed: $(ROUTED_DEF)
 	PLACED_DEF=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# layout picture of the routed design of release 1.1
-doc/layout.png: $(ECO1_DB).def scripts/layout_image.tcl
+# layout picture of the routed design of release 1.2, and a picture of
+# where its spare cells stand
+doc/layout.png: $(ECO2_DB).def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 
-layout-image: doc/layout.png
+doc/spares.png: $(ECO2_DB).def scripts/spare_image.py
+	$(PYTHON) scripts/spare_image.py --def $< --out $@ --width 800 \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+	  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(KIT_REF)/sg13g2_sram/lef/$(notdir $(SRAM_LIB_SLOW:_slow_1p08V_125C.lib=.lef))
+
+layout-image: doc/layout.png doc/spares.png
