@@ -552,7 +552,11 @@ are, and so does the power grid on TopMetal1 and TopMetal2.
 1. Find the spares: eco/spare_query.tcl lists, by query on the routed 1.2
    database, the unused spares within a given distance of a cell or a
    point, nearest first, with their free pins, and the clock leaf, reset
-   and scan enable nets near it with room for one more load.
+   and scan enable nets near it with room for one more load. A clock leaf
+   behind a clock gate is named with its gate: a spare flop joined there
+   is clocked only while the gate is open, so a flop that must sample
+   every cycle takes an ungated leaf, or the group's buf_4 on an ungated
+   branch.
 2. Write the fix as a readable script in eco/ on the routed 1.2 database,
    as the 1.1 ECO was: clear dont_touch on each tie net that it cuts,
    move each freed spare input from its tie net to its new net, connect
@@ -565,15 +569,19 @@ are, and so does the power grid on TopMetal1 and TopMetal2.
    (odb::dbWire_destroy), between global_route -start_incremental and
    -end_incremental; the router's detailed_route then routes them, and it
    may move other wires in metal to make room. Antenna faults are cured
-   by metal alone: repair_antennas with -jumper_only, which adds no
-   diode, repeater or load gate; check_antennas then must report none,
-   and the stage fails if the cell count changed. The antenna rule of the kit is a cumulative ratio per
+   by metal alone: detailed_route runs with -skip_antennas, and
+   repair_antennas with -jumper_only, which adds no diode, repeater or
+   load gate, cures them after it; check_antennas then must report none,
+   and the stage fails if any cell's master or place, or the cell count,
+   changed. The antenna rule of the kit is a cumulative ratio per
    layer that counts the metal joined to a gate before the driver's
    diffusion joins it, so the fault case is a long wire that reaches the
    gate through a higher layer before the driver does; a bridge near the
    gate or a spare buffer midway cures it.
 4. Time it: extract, then report the paths through the used spares at
-   slow (setup) and fast (hold); a hold miss takes a spare delay cell.
+   slow (setup) and fast (hold), in func and, where a spare joined a
+   chain, in shift (with set_mode between the two modes' constraints); a
+   hold miss takes a spare delay cell.
 5. Sign it off with a configuration of its own whose [frozen] table starts
    from the 1.2 routed DEF and keeps ports, pins, pin_order, outline,
    placement, clock_tree (with the joined spare flops under except) and
@@ -581,3 +589,11 @@ are, and so does the power grid on TopMetal1 and TopMetal2.
    used spares under except in netlist and logic, each with its reason;
    its goals are cells_added, cells_removed, cells_moved and
    cells_resized at most 0.
+
+eco/metal_only_trial.tcl (make metal-only-trial) tries the procedure on
+L13 without changing it: it joins a register of the lane selects through a
+spare buffer and a wire of about 600 um to a spare xor2 near the fault mask,
+whose output a spare flop on core_clk samples, with the flop joined to its
+reset, scan_en and chain 1, routes and extracts the result in its own
+folder, and checks that no cell changed. Its figures are in Granite-XBAR
+design review, section Review of the spare plan of release 1.2.

@@ -145,8 +145,21 @@ foreach row $rows {
 
 # nets that a spare flop can join
 # A clock leaf net drives flop clock pins; its domain is found by tracing
-# its drivers back through buffers, inverters and clock gates to a pad.
+# its drivers back through buffers, inverters and clock gates to a pad. A
+# leaf behind a clock gate is named with the gate, since a flop joined to
+# it is clocked only while the gate is open.
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 proc clock_source {net} {
+  set gates {}
+  set source [clock_trace $net gates]
+  if {[llength $gates] > 0} {
+    return "$source, gated by [join $gates ,]"
+  }
+  return $source
+}
+
+proc clock_trace {net gates_name} {
+  upvar $gates_name gates
   for {set level 0} {$level < 60} {incr level} {
     set driver [driver_of_net $net]
     if {$driver eq "NULL"} {
@@ -157,11 +170,14 @@ proc clock_source {net} {
       regsub {^u_pad_} [lindex [split [$inst getName] .] 0] {} pad
       return $pad
     }
+    if {[[$inst getMaster] getName] in $::clock_gate_masters} {
+      lappend gates [$inst getName]
+    }
     # a clock mux passes either input: both are named
     set a0 [$inst findITerm A0]
     set a1 [$inst findITerm A1]
     if {$a0 ne "NULL" && $a1 ne "NULL" && [$a0 getNet] ne "NULL" && [$a1 getNet] ne "NULL"} {
-      return "[clock_source [$a0 getNet]]|[clock_source [$a1 getNet]]"
+      return "[clock_trace [$a0 getNet] gates]|[clock_trace [$a1 getNet] gates]"
     }
     set next ""
     foreach pin {CLK A} {
@@ -230,10 +246,10 @@ foreach net [$block getNets] {
 }
 set joinable [lsort -real -index 0 $joinable]
 lappend lines ""
-lappend lines [format "%-12s %-44s %6s %-16s %9s" net_kind net loads clock_pads dist_um]
+lappend lines [format "%-12s %-44s %6s %9s  %s" net_kind net loads dist_um clock_pads]
 foreach row $joinable {
   lassign $row distance kind name count source
-  lappend lines [format "%-12s %-44s %6d %-16s %9.0f" $kind $name $count $source $distance]
+  lappend lines [format "%-12s %-44s %6d %9.0f  %s" $kind $name $count $distance $source]
 }
 
 foreach line $lines {
