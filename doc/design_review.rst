@@ -945,3 +945,229 @@ tx_fifo.sv line 41, a term of the write fill of u_tx_fifo_1 stuck at 1;
 ilas_check.sv line 191, the pair error term stuck at 0; reg_file.sv line
 154, tx_fault_write never reset (control); rx_link_monitor.sv line 40,
 restart_seen of u_rx_a2 stuck at 0 (control).
+
+Review of release 1.1
+---------------------
+
+A rebuild of release 1.1 from a clean checkout with make signoff, made as
+a new user would, gave the README's verdicts and figures. Reading what
+landed found the items below, which release 1.2 takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The layout carries no spare cells, so any later fix, even of one
+       gate (the fix of N4, or the two-gate restart flag check of 1.1),
+       needs new base layers: Activ, GatPoly and every mask above them.
+     - medium
+     - Release 1.2 adds 21 groups of spare gates and flops with their tie
+       cells to the routed 1.1 layout, by the plan in Granite-XBAR
+       floorplan, section Spare cells (release 1.2), reviewed below, and
+       that section's Metal-only ECO on release 1.2 gives the procedure
+       for the next fix.
+     - the spare stage and its report, sign-off's frozen check of 1.2
+       against the 1.1 routed DEF, the floorplan and scan check, the spare
+       query, make signoff on all three releases
+   * - G2
+     - R7 compared 243,174 instances and 28,660 nets in the LVS of L5,
+       and R12, R20 and the rebuild 243,229 and 28,880 on the same DEF;
+       nothing traced the difference, so it was not known whether make
+       signoff rebuilds the released GDS exactly.
+     - low
+     - Traced in part. Sign-off's LVS figures are the routed DEF's own
+       counts: 243,229 components, and 28,815 nets with 65 special nets.
+       No subset of the L5 DEF (tie cells, SRAM nets of one pin, special
+       nets, pads, fill, bond pads, corners, or the DEF before the ECO
+       stage) gives R7's figures, and no project file that makes the
+       DEF, the GDS or the 1.0 configuration changed between R7 and R12.
+       R7's record names no sign-off version, and the sign-off command
+       was installed anew between R7 and R12, so a different version at
+       R7 is the likeliest cause; it can no longer be checked, and it
+       stays listed. The GDS itself was found to repeat in content:
+       the L5 GDS of R12 and R20, and the L12 GDS of R20 and of a later
+       build, differ only in the dates of their library and cell
+       headers, with every shape the same. The GDS scripts now write no
+       dates, so that a build repeats byte for byte, and each run record
+       now gives the sign-off version and the SHA-256 of each routed DEF
+       and GDS.
+     - the release record of 1.2 (two clean builds compared)
+   * - G3
+     - Power was known at the typical corner only (102.18 mW, 27.5 mW of
+       it on VDD), and a board's supply budget needs the worst case.
+     - low
+     - Sign-off's power check, under the project's settings, is run at
+       the slow and the fast corner too, through the configuration's
+       power_corner variable (signoff run ... -D power_corner=NAME), and
+       Granite-XBAR integration notes, section Supplies, gives each
+       figure with its run.
+     - the power runs of the 1.2 release record
+
+Review of the spare plan of release 1.2
+---------------------------------------
+
+The spare plan (Granite-XBAR floorplan, section Spare cells (release 1.2))
+was reviewed before the release from the requirements, the plan, the 1.1
+records and a trial of the spare stage on L12 with 17 groups, by working
+the issue's five cases through it with figures from the trial database.
+Timing figures are placement estimates (the kit's extraction rules on the
+placed pins), unless named as extracted. The plan was then revised: the
+remap controller got four clusters of its own, a group got two more
+buffers and a tie-high cell, and the SRAM channels were kept free whole.
+The cases of P1, P2 and P8 were worked again on the revised layout L13
+(21 groups), with the same methods, by scripts/spare_review/ (make
+spare-review), and the metal-only procedure was tried on L13 by
+eco/metal_only_trial.tcl (make metal-only-trial), which changes nothing in
+the spare layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The 1.1 transmit map check (52 cells) maps onto the centre's
+       spares only with substitutes (no nor4, nor3, or3 or nand2b in a
+       group, 6 or4 for 9), and the registers that it reads stand in two
+       groups about 700 um apart with no cluster near either: the centre's
+       clusters lay a median of 342 to 620 um from them.
+     - high
+     - The remap controller has clusters r1 to r3 on its own registers
+       and r4 at the median place of the 1.1 ECO's cells, between the two
+       groups; the plan lists each missing kind with its substitute. On
+       L13 nothing is short, and the xor terms' spares lie a median of
+       79 um (at most 339 um) from the registers that they read, against
+       150 um (342 um) for the 1.1 cells.
+     - make spare-review on L13 (scenarios F to H2)
+   * - P2
+     - Timed with each cell on its spare, the check missed by 2.4 ns
+       (centre clusters only) to 1.0 ns (nearest spares), against +0.42
+       ns on the 1.1 places: weak gates drove crossings of about 735 um
+       (a nor4_1 took 2.19 ns). It met (+0.66 ns) only with 18 spare
+       buffers from 8 clusters, of the 51 buffers of the whole layout.
+     - high
+     - Four buf_2 in a group instead of two, and r4. On L13 the mapping
+       with a spare buffer on each net whose loads lie over 300 um away
+       meets by +0.84 to +1.53 ns at slow with 14 to 16 buffers of the
+       105 (scenarios D, G and H), and hold stays +0.46 ns or more at
+       fast; without those buffers it still misses, so the plan requires
+       them. The extra levels of the substitutes (about 0.2 to 0.3 ns
+       each, two or three on the worst paths) are not timed in these
+       estimates; their margin covers them, and a fix that uses the
+       spares is routed and timed in its own stage.
+     - make spare-review on L13 (placement estimates)
+   * - P3
+     - The plan's 0.4 ns for a wire of 800 um holds only with a spare
+       buffer driving it (buf_2 into 84 fF: 0.44 ns); the fix's own small
+       gates took 1.9 to 2.2 ns over 700 to 750 um, and a fix that reads
+       a register and writes one back crosses twice.
+     - medium
+     - The plan states the reach as that of a buffered wire, puts a spare
+       buffer on each net longer than about 300 um, and counts both
+       crossings.
+     - the plan's Places section
+   * - P4
+     - The farthest register, a read port's capture flop at the pad end
+       of its channel under u_sram_a1, lay 784 um from a cluster, 16 um
+       inside the reach; a fix there needs two wires of about 730 um
+       along the channel, about 0.9 ns each with buffers.
+     - medium
+     - Kept as a stated limit: the channels stay free of spares (P5), so
+       their pad ends are served from the channel mouths. On L13 the
+       farthest register lies 790 um away (reach 800 um), and the plan
+       says that a fix there costs about 0.9 ns of buffered wire each way.
+     - the spare stage's reach check, which fails over 800 um
+   * - P5
+     - Cluster s2 stood inside the channel under u_sram_b0 (y 40 to
+       93 um), since the keep-out covered only the channel's top 40 um.
+     - medium
+     - The keep-out now takes each whole channel with the SRAM's halo; s2
+       moved west of the channel, to (713, 111) um.
+     - the spare stage's keep-out, the spare picture
+   * - P6
+     - Clusters of different regions can stand close together (s3 56 um
+       from c2), since each region's k-medians are taken apart, while a
+       gap of about 700 um between c2 and c3 had none.
+     - low
+     - Kept: close clusters stand where the logic of several regions
+       meets, and r4 now fills the gap; the plan says so.
+     - the spare stage's report
+   * - P7
+     - A transmit lane fix finds a cluster within 51 to 176 um of the
+       lanes' medians, but 86 of the 93 tx_clk leaves have 7 sinks and so
+       take one spare flop each.
+     - low
+     - The plan states that a tx_clk leaf takes one spare flop at most
+       and that more take the group's buf_4.
+     - the plan's Spare flops section; the spare query lists leaves with
+       room
+   * - P8
+     - A spare flop joined to a core_clk leaf with 5 sinks, to scan_en
+       and reset nets with room and into chain 1 between active_map[6]
+       and map_copy[6]: the leaf's sinks arrive 8 ps later (skew at most
+       0.522 ns against 0.6), and the two new chain hops hold by +0.186
+       and +0.103 ns at fast in shift. The joining rule did not exclude a
+       synchronizer's two stages or a change of domain.
+     - low
+     - The rule now excludes both. On L13 (spare_r1_flop_1, hops of
+       18 um): +7 ps, skew at most 0.521 ns, hold +0.181 and +0.095 ns.
+     - make spare-review on L13 (placement estimates)
+   * - P9
+     - The plan said that a long wire breaks the antenna ratio if it stays
+       on one layer; the kit's rule is a cumulative ratio of 200 that
+       counts metal joined to a gate before the driver's diffusion joins
+       it, so the fault case is a long wire that reaches the gate through
+       a higher layer first. The 1.1 stage cures antennas with diodes,
+       which need base layers.
+     - medium
+     - The procedure states the rule so: detailed_route with
+       -skip_antennas, then repair_antennas -jumper_only (metal bridges
+       alone) and check_antennas, and it fails if any cell changed. The
+       trial of the procedure on L13 routed a net of 611 um (Metal2 to
+       Metal4) from a spare buf_2 into a spare xor2 whose output a spare
+       flop on core_clk samples, the flop joined to a leaf (5 to 6 sinks,
+       +4.5 ps at most on its sinks), reset, scan_en and chain 1: the one
+       antenna fault (Metal4, ratio 217 against 200, on a chain net that
+       the join rerouted) was cured by one jumper, the router left no
+       marker, all 243,872 cells kept master and place, setup through the
+       long net is +6.461 ns at slow, and hold +0.273 ns (func) and
+       +0.182 ns (shift) at fast, extracted.
+     - make metal-only-trial on L13
+   * - P10
+     - Tie nets are dont_touch, so a fix must clear that before it cuts a
+       pin off them; with only tie-low cells, a constant 1 costs an
+       inverter.
+     - low
+     - The procedure clears and sets the mark again; a group has a spare
+       tiehi.
+     - the plan's Ties and Metal-only sections
+   * - P11
+     - The spare flops' pins are tied low, against hanging them on the
+       trees now.
+     - none
+     - Kept: on the trees they would fill leaves, fix their domain and
+       draw clock power; a later join costs about 8 ps on a leaf.
+     - P8
+   * - P12
+     - The hold-buffer share found hold buffers by name alone, so a used
+       spare delay cell on a hold fix would not count.
+     - low
+     - A used spare delay cell now counts as a hold buffer, and a used
+       spare as a logic cell.
+     - the hold-buffer share
+   * - P13
+     - The plan's breakdown of the 52 cells called nor4, nor3 and and4
+       two-input gates.
+     - low
+     - Corrected, with the exact kinds.
+     - the plan's Count section
