@@ -27,3 +27,17 @@ granite_xbar_eco1,setup_slack_ns,0.097935
 granite_xbar_eco1,synth_cells,21692
 granite_xbar_eco1,timed_endpoints,43922
 granite_xbar_eco1,wire_length_um,2.35281e+06
+granite_xbar_eco2,bench_lane_rate_ppm,999921
+granite_xbar_eco2,cell_area_um2,564737
+granite_xbar_eco2,core_area_um2,4.39665e+06
+granite_xbar_eco2,die_area_um2,7.88486e+06
+granite_xbar_eco2,excepted_endpoints,1287
+granite_xbar_eco2,exceptions,28
+granite_xbar_eco2,hold_slack_ns,0.053755
+granite_xbar_eco2,max_delays_ns,22
+granite_xbar_eco2,period_ns,8.333
+granite_xbar_eco2,power_mw,102.184
+granite_xbar_eco2,setup_slack_ns,0.097937
+granite_xbar_eco2,synth_cells,21822
+granite_xbar_eco2,timed_endpoints,44003
+granite_xbar_eco2,wire_length_um,2.37847e+06
