@@ -451,6 +451,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex $start_state($name) 3]
   }
 }
+
+# A run with TRIAL_CASE=moved_cell moves one spare cell by one site here,
+# and the check below must then fail (make metal-only-trial-case).
+if {[info exists ::env(TRIAL_CASE)] && $::env(TRIAL_CASE) eq "moved_cell"} {
+  set moved [must_inst spare_c1_inv_0]
+  lassign [$moved getLocation] x y
+  $moved setLocation [expr {$x + [[$moved getMaster] getWidth]}] $y
+  puts "trial case: spare_c1_inv_0 moved by one cell width"
+}
+
 set end_count [llength [$block getInsts]]
 set changes {}
 foreach inst [$block getInsts] {

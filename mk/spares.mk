@@ -76,3 +76,22 @@ metal-only-trial:
 	@grep -q '^metal-only trial: done$$' $(METAL_TRIAL_DIR)/reports/metal_only_trial.rpt \
 	  || { echo "metal-only trial: FAIL, no complete report"; tail -20 $(METAL_TRIAL_DIR)/metal_only_trial.log; exit 1; }
 	@cat $(METAL_TRIAL_DIR)/reports/metal_only_trial.rpt
+
+# The trial's check of the base layers must fail on a run that moves one
+# cell.
+METAL_TRIAL_CASE_DIR ?= $(ECO2_DIR)/trial_case
+
+.PHONY: metal-only-trial-case
+metal-only-trial-case:
+	$(call spare_layout_as_built,metal-only trial case)
+	@mkdir -p $(METAL_TRIAL_CASE_DIR)/reports
+	@status=0; \
+	TRIAL_CASE=moved_cell START_DB=$(ECO2_DB).odb START_SPEF=$(ECO2_DB).spef SDC=$(ECO1_SRC)/constraints/func.sdc \
+	  SHIFT_SDC=$(ECO1_SRC)/constraints/shift.sdc SCAN_CHAIN_REPORT=$(ECO1_DIR)/reports/eco1_scan_chains.rpt \
+	  RESULTS_DIR=$(METAL_TRIAL_CASE_DIR) REPORTS_DIR=$(METAL_TRIAL_CASE_DIR)/reports \
+	  $(PNR) eco/metal_only_trial.tcl > $(METAL_TRIAL_CASE_DIR)/metal_only_trial.log 2>&1 || status=$$?; \
+	grep -m1 'base layers changed' $(METAL_TRIAL_CASE_DIR)/metal_only_trial.log; \
+	if [ $$status -eq 0 ]; then echo "metal-only trial case: FAIL, the moved cell passes"; exit 1; fi; \
+	grep -q 'spare_c1_inv_0 moved to' $(METAL_TRIAL_CASE_DIR)/metal_only_trial.log \
+	  || { echo "metal-only trial case: FAIL, the check fails without naming the moved cell"; exit 1; }; \
+	echo "metal-only trial case: the run with a moved cell fails, as it must"
