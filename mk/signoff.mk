@@ -1,6 +1,7 @@
 SIGNOFF_CONFIG ?= signoff/granite_xbar.toml
 SIGNOFF_OUT ?= build/signoff/granite_xbar
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 7
+SIGNOFF_ALONE_JOBS ?= 12
 SIGNOFF_PARTS := clock-report hold-share check-routed scan-sim reset-check upset-runs handoff
 ECO1_SIGNOFF_PARTS := $(SIGNOFF_PARTS) upset-netlist
 ECO2_SIGNOFF_PARTS := $(SIGNOFF_PARTS) upset-netlist check-routed-spare-case spare-review metal-only-trial \
@@ -18,8 +19,10 @@ ECO1_SIGNOFF_SETTINGS = $(ECO1_PART_SETTINGS) HANDOFF_DIR=build/handoff_1.1 HAND
 # The three releases to GDS, the sign-off command on each and the project's
 # own scripts on each layout: release 1.0 from its sources, release 1.1, the
 # ECO on the routed 1.0 database, and release 1.2, the spare cells on the
-# routed 1.1 database. The three sign-off runs go side by side. Only
-# SIGNOFF PASS and a pass of every script pass.
+# routed 1.1 database. The runs of 1.0 and 1.1 go side by side, and that
+# of 1.2 after them, while the scripts judge the 1.0 and 1.1 layouts: three
+# runs side by side ran out of the machine's 47 GB in their DRC and LVS
+# steps (run R24). Only SIGNOFF PASS and a pass of every script pass.
 # $(call signoff_parts,OUT,PARTS,SETTINGS)
 define signoff_parts
 	for part in $(2); do \
@@ -38,14 +41,15 @@ signoff: gds eco1-gds eco2-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 < /dev/null & \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) > $(ECO1_SIGNOFF_OUT).log 2>&1 < /dev/null & \
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT) > $(ECO2_SIGNOFF_OUT).log 2>&1 < /dev/null & \
+	wait; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_ALONE_JOBS) --out $(ECO2_SIGNOFF_OUT) > $(ECO2_SIGNOFF_OUT).log 2>&1 < /dev/null & \
+	$(call signoff_parts,$(SIGNOFF_OUT),$(SIGNOFF_PARTS),$(SIGNOFF_PART_SETTINGS)); \
+	$(call signoff_parts,$(ECO1_SIGNOFF_OUT),$(ECO1_SIGNOFF_PARTS),$(ECO1_SIGNOFF_SETTINGS)); \
 	wait; \
 	for log in $(SIGNOFF_OUT).log $(ECO1_SIGNOFF_OUT).log $(ECO2_SIGNOFF_OUT).log; do \
 	  verdict=$$(tail -1 $$log); \
 	  echo "sign-off: $$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
-	$(call signoff_parts,$(SIGNOFF_OUT),$(SIGNOFF_PARTS),$(SIGNOFF_PART_SETTINGS)); \
-	$(call signoff_parts,$(ECO1_SIGNOFF_OUT),$(ECO1_SIGNOFF_PARTS),$(ECO1_SIGNOFF_SETTINGS)); \
 	$(call signoff_parts,$(ECO2_SIGNOFF_OUT),$(ECO2_SIGNOFF_PARTS),$(ECO2_PART_SETTINGS)); \
 	exit $$status
