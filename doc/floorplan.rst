@@ -385,10 +385,11 @@ centre's three, those seven groups give 63 xor or xnor gates, 42 in or and
 and trees, 42 nand and nor gates, 21 and-or gates, 28 buf_2 and 7 buf_4,
 so the check maps with the substitutes above and with a driver on each
 long net. Each other region must absorb a fix of
-the size of one link's receive map copy in 1.1 (4 flops, 5 muxes, 3 xor
-gates and 2 gates of the select) or of the five lanes' restart flag check
-(6 gates) in the cluster nearest the logic, and a fix of twice that size
-with its neighbour cluster. One group per cluster does that.
+the size of the five lanes' restart flag check of 1.1 (6 gates) or a check
+of a few gates and one or two flops in the cluster nearest the logic, and a
+fix of the size of one link's receive map copy in 1.1 (4 flops, 5 muxes, 3
+xor gates and 2 gates of the select) with that cluster and its neighbour,
+since one group has 3 muxes. One group per cluster does that.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +447,7 @@ belongs to the first region in the table above whose names match it.
   as the south region's core-side cluster s3 does beside the remap
   controller's r1 and the centre's c2.
 - The remap controller's fourth cluster, r4, starts at the median place of
-  the cells that the 1.1 ECO added (names starting eco1_), between the
+  the cells that the 1.1 ECO added (names starting ``eco1_``), between the
   controller's two register groups.
 - Keep-out: a start point where the group's footprint (its cell area at
   half density, twice as wide as tall) would touch an SRAM, its halo or
@@ -483,7 +484,7 @@ No input joins a supply rail, so a later fix frees an input by cutting a
 tie cell's wire in metal. Each output is left open. Every spare cell and
 tie cell is marked dont_touch in the database, and so is every tie net;
 a fix clears the mark on the tie net that it cuts and sets it again. Every
-name starts with spare_ (cells spare_CLUSTER_KIND_N, tie cells
+name starts with ``spare_`` (cells spare_CLUSTER_KIND_N, tie cells
 spare_CLUSTER_tielo_N, tie nets spare_CLUSTER_tie_N), so that the checks
 and later ECOs can tell them from the logic. A fix that needs a constant 1
 takes the group's spare tiehi or an inverting input.
@@ -534,7 +535,7 @@ How the checks count spares
   connected) is a logic cell, and a used spare delay cell is a hold
   buffer.
 - The floorplan and scan check takes an unused spare (name prefix
-  spare_, every input on a tie cell's net, no output connected) out of
+  ``spare_``, every input on a tie cell's net, no output connected) out of
   the scan chain and scan enable counts, and counts it apart. A spare with
   a connected output is judged as any other cell. A spare with an input
   that is open or on a supply net, or a used spare flop with a pin still

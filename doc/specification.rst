@@ -878,3 +878,35 @@ which take new names, and the nine flops and their clock buffer, which join
 the clock tree, are excepted. Its goals are the plan above: at most 110
 cells added (the 108 cells and the two renamed pad cells), two removed and
 none moved.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the routed database of release 1.1, so that
+a later fix can be made in the metal layers alone (design review G1). It
+changes no function: the RTL, bench, constraints and patches are those of
+release 1.1, and the netlist of 1.2 equals the patched 1.1 RTL. The plan
+(the mix and count of the spares, their clusters, ties and flops, and how
+the checks count them) and the procedure for a metal-only fix are in
+Granite-XBAR floorplan, section Spare cells (release 1.2).
+
+The spare stage, eco/eco2.tcl, reads the routed 1.1 database and its
+parasitics. It takes each region's registers by name, places the start of
+each cluster at their k-medians, off the SRAMs, their halos and their
+channels, lays out one group of 39 spare cells and 12 tie cells around it,
+and legalizes the group with every start cell locked and the start
+database's Metal1 and Metal2 wires kept free. It ties every spare input low
+through the group's tie cells, leaves every output open and marks every
+spare dont_touch. It checks each register's reach to the nearest cluster
+and each cluster's spread, routes only the tie nets, places fill again, and
+writes build/eco2/eco2.odb, its DEF and SPEF, and a report of the clusters
+and of the nets of the start database whose wires the router moved. The GDS
+is made from that DEF as the 1.0 and 1.1 GDS are.
+
+Its own sign-off configuration, granite_xbar_eco2, includes the same locked
+limits, times the 1.1 constraints, compares the netlist with the
+synthesized patched 1.1 RTL and with that RTL itself, and holds ports,
+pins, pin order, outline, placement, netlist, clock tree and logic to the
+1.1 routed DEF, with only the spares (names spare_*) excepted. Its goals
+are the plan: at most 1,071 cells added, and none removed, moved or
+resized. The chains, clock trees and constraints of 1.1 stay as they are.
