@@ -10,12 +10,35 @@ in the previous part's 80-lead ceramic flat pack, which fixes the pinout.
 
 The behaviour at the pins and the registers is given in Granite-XBAR
 interface, and the implementation in the Granite-XBAR specification. These
-notes describe release 1.1, whose layout L12 is the functional ECO of commit
-d786e3d on the routed layout L5 of release 1.0. Every figure is taken from
-run R20, make signoff from a clean clone of commit ea91cca, which builds and
-signs off both releases. The figures come from the sign-off of the 1.1
-configuration (granite_xbar_eco1) and from the project's scripts on L12 in
-that run. A figure of L5 that the ECO leaves unchanged says so.
+notes describe release 1.2, whose layout L13 is layout L12 of release 1.1
+with spare cells added, and whose function is that of release 1.1. Every
+figure is taken from run R25, make signoff from a clean clone of commit
+1fc04e0, which builds and signs off all three releases. The figures come
+from the sign-off of the 1.2 configuration (granite_xbar_eco2) and from the
+project's scripts on L13 in that run, unless another run is named. A figure
+that the spares leave unchanged from L12 says so.
+
+Release 1.2
+-----------
+
+Release 1.2 adds 21 groups of spare cells to the routed database of release
+1.1, so that a later fix can be made in the metal layers alone: 819 spare
+gates and flops and the 252 tie cells that tie their inputs, 1,071 cells
+in all, placed in free rows by the plan of Granite-XBAR floorplan, section
+Spare cells (release 1.2). Every spare input is tied low through a tie
+cell, every spare output is open, and every spare is marked dont_touch in
+the database and named spare_CLUSTER_KIND_N. No other cell moved, changed
+size or changed its connections, no spare joins a clock tree, a reset net,
+scan_en or a scan chain, and the pinout, clocks, resets, chains and
+constraints are those of release 1.1. The spares add about 0.2 uW of
+leakage at the typical corner and draw no dynamic power. The hand-off views
+are those of the 1.2 layout; those of 1.1 and 1.0 are made by the same
+rules with the settings of mk/signoff.mk.
+
+The netlist of release 1.2 keeps the spares. A tool that reads it sees
+logic with open outputs and inputs on tie cells; such cells must be kept
+as they are, not removed as unloaded logic, and the hand-off netlist, LEF
+and GDS hold them.
 
 Release 1.1
 -----------
@@ -36,12 +59,12 @@ twice (Granite-XBAR interface, section Upsets). spi_miso drives 16 mA
 instead of 4 mA, from a pad swapped in place and named
 u_pad_spi_miso.g_16ma.u_cell. The four slow outputs (rxa_sync_n, rxb_sync_n,
 irq and spi_miso) are timed at the 10 pF board load, and SYNC~ and irq
-against a bound of 8.0 ns from their register, as given in Constraints. The
-hand-off views are those of the 1.1 layout.
+against a bound of 8.0 ns from their register, as given in Constraints.
 
-Release 1.0 stays buildable from the same checkout, because the ECO keeps
-its RTL, bench and constraint changes as patches and leaves the 1.0 sources
-and flow as they were. The figures of release 1.0, from run R7 on L5, are
+Releases 1.0 and 1.1 stay buildable from the same checkout, because the 1.1
+ECO keeps its RTL, bench and constraint changes as patches and leaves the
+1.0 sources and flow as they were, and the spare stage of 1.2 starts from
+the routed 1.1 database and changes nothing upstream of it. The figures of release 1.0, from run R7 on L5, are
 in the runs record Release run.
 
 Package and pinout
@@ -59,7 +82,7 @@ middle of its data pads.
 Every input uses the kit's IOPadIn cell, and every output drives 16 mA
 through the kit's IOPadOut16mA cell. spi_miso drove 4 mA in release 1.0. Its
 pad keeps its place and bond pad position. The pad list below is generated
-from the 1.1 layout (make pad-list) and gives each pad's place, cell, drive
+from the 1.2 layout (make pad-list) and gives each pad's place, cell, drive
 and bond pad position.
 
 .. include:: pad_list.rst
@@ -69,12 +92,16 @@ Supplies
 
 The core runs from VDD and the pad ring from IOVDD, each with four pads, one
 on each edge. The VDD and VSS pads feed a core ring and a mesh on TopMetal1
-and TopMetal2, and the I/O supplies run in the pad ring's own rails. The
-figures in the table are from the 1.1 sign-off of run R20 on L12. Power is
-computed at the typical corner with the activity of the sustained workload
-(test=workload), 102.18 mW in all. It is given by instance, not by
-rail, so the table counts the power of every pad cell on IOVDD and all other
-power on VDD, as the IR-drop check does.
+and TopMetal2, and the I/O supplies run in the pad ring's own rails. Power
+is sign-off's power check with the activity of the sustained workload
+(test=workload), under the project's settings: at the typical corner in
+the 1.2 sign-off of run R25 on L13, and at the slow and fast corners in run
+R27, the same check on L13 as the second clean build R26 made it (the same
+DEF and GDS by SHA-256), with the configuration's corner set by ``signoff run signoff/granite_xbar_eco2.toml --only power -D
+power_corner=slow_1p08V_125C`` (and fast_1p32V_m40C). Power is given by
+instance, not by rail, so the table counts the power of every pad cell on
+IOVDD and all other power on VDD, as the IR-drop check does, and a rail's
+current is its power over its voltage at that corner.
 
 .. list-table::
    :header-rows: 1
@@ -82,33 +109,46 @@ power on VDD, as the IR-drop check does.
    * - rail
      - pads
      - nominal (slow, fast corner)
-     - power
-     - current
-     - static IR drop
+     - power, typical (slow, fast)
+     - current, typical (slow, fast)
+     - static IR drop, typical
    * - VDD
      - four, one on each edge
      - 1.20 V (1.08 V, 1.32 V)
-     - 27.5 mW
-     - 23 mA
+     - 27.5 mW (22.6 mW, 33.7 mW)
+     - 23 mA (21 mA, 26 mA)
      - 2.55 mV (0.21%)
    * - VSS
      - four, one on each edge
      - 0 V
      - 
-     - 23 mA
+     - 23 mA (21 mA, 26 mA)
      - 2.87 mV (0.24%)
    * - IOVDD
      - four, one on each edge
      - 3.3 V (3.0 V, 3.6 V)
-     - 74.7 mW
-     - 23 mA
+     - 74.7 mW (61.4 mW, 89.7 mW)
+     - 23 mA (20 mA, 25 mA)
      - not analysed
    * - IOVSS
      - four, one on each edge
      - 0 V
      - 
-     - 23 mA
+     - 23 mA (20 mA, 25 mA)
      - not analysed
+   * - all
+     - 
+     - 
+     - 102.18 mW (84.05 mW, 123.34 mW)
+     - 
+     - 
+
+The worst case for the supply budget is the fast corner: 123.34 mW in all,
+33.7 mW of it on VDD. Of that, the clock trees take 9.57 mW, the registers
+16.59 mW, the SRAMs 3.77 mW and the leakage 0.02 mW; at the slow corner
+(125 C) the leakage is 0.04 mW. The spares of release 1.2 add 0.2 uW of
+leakage at typical and 0.8 uW at slow, and no dynamic power, since every
+input is tied.
 
 The specification's limit on static IR drop is 3% of the supply on each
 rail, 36 mV at 1.20 V, and the whole of it belongs to this level. Of the
@@ -176,8 +216,8 @@ duty-cycle restorer u_tx_clk_duty after the pad takes back part of it
 
 Each clock enters through its pad and a test clock mux beside the pad, tx_clk
 through the restorer first, and drives its own tree. The figures below are
-from the clock report on L12 in run R20 (make clock-report with the settings
-of mk/eco1.mk), with late
+from the clock report on L13 in run R25 (make clock-report with the settings
+of mk/eco2.mk), with late
 derates and extracted wires. Insertion is counted from the clock pin to the
 register or SRAM clock pin, and skew counts each SRAM's internal clock delay
 (0.79 ns at slow, 0.29 ns at fast), as given in Granite-XBAR clocking. A
@@ -271,9 +311,11 @@ with those ten under except), and its new wires change these figures by at
 most 3 ps: on L5 the core_clk insertion at slow was 2.697 ns and the rxb_clk
 skew at slow 0.602 ns.
 
-Hold repair on L5 added 390 buffers. The ECO adds none, so on L12 they are
-0.82% of the standard-cell area against the specification's limit of 8%
-(make hold-share on L12, run R20).
+Hold repair on L5 added 390 buffers. Neither the 1.1 ECO nor the spare stage
+adds any, so on L13 they are 0.82% of the standard-cell area without the
+unused spares against the specification's limit of 8% (make hold-share on
+L13, run R25). The spares stand outside the clock trees: their clock pins
+are tied, so the clock figures are those of L12.
 
 Resets
 ------
@@ -344,8 +386,8 @@ the tx_clk tree up to their last common buffer, and the shared part earns
 common-path credit. The stage and its budget term by term are given in
 Granite-XBAR clocking, section Transmit interface window.
 
-The pins meet the window at every corner. The 1.1 sign-off of run R20 on
-L12 gives tx_data, unchanged from L5, a setup slack of +0.098 ns at slow (tx_data[14],
+The pins meet the window at every corner. The 1.2 sign-off of run R25 on
+L13 gives tx_data, unchanged from L5, a setup slack of +0.098 ns at slow (tx_data[14],
 launched on the rising edge) and a hold slack of +0.107 ns at fast
 (tx_data[8]) and +0.774 ns at typical (tx_data[19]). Part of the setup slack
 at slow is common-path credit across opposite edges of tx_clk, which assumes
@@ -367,7 +409,8 @@ Slack at the pins
 ~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each interface in functional operation
-from the 1.1 sign-off of run R20 on L12. Setup is judged at the slow corner,
+from the 1.1 sign-off of run R20 on L12, which the spares of L13 leave
+unchanged (R25 gives the same worst setup and hold slack on L13). Setup is judged at the slow corner,
 hold at every corner. For rxa_sync_n, rxb_sync_n, irq, sysref, rst_n and
 tx_sync_n the setup figure is the slack against their set_max_delay bound.
 Only the rows of the four slow outputs differ from those of L5, because the
@@ -507,7 +550,10 @@ stage of a synchronizer.
      - 2
 
 The chain figures are from the scan chain report that the ECO stage writes
-for the 1.1 layout (build/eco1/reports/eco1_scan_chains.rpt). The nine flops
+for the 1.1 layout (build/eco1/reports/eco1_scan_chains.rpt), which holds
+for L13 too: the 84 spare flops stand outside the chains, with their scan
+inputs tied, until a fix joins one to a chain (Granite-XBAR floorplan,
+section Spare cells (release 1.2)). The nine flops
 that the ECO adds, the copies of the receive maps and of the restart
 request, each follow their twin in chain 1, which in release 1.0 had 1,276
 flops. A shift takes 1,285 dev_clk cycles, the length of the longest chain.
@@ -520,12 +566,13 @@ routed netlist and must fail on a copy with one chain cut.
 Hand-off views
 --------------
 
-make handoff writes the views of the routed 1.1 design to build/handoff. It
-takes the ECO database, its GDS and the patched constraints as they stand in
-build/eco1 and never starts a flow stage, so the ECO layout and its GDS must
-be built first (make eco1-gds). The views of release 1.0 are made by the same
-rules from build/flow and the 1.0 constraints, with the settings that make
-signoff gives them in mk/signoff.mk, and go to build/handoff_1.0.
+make handoff writes the views of the routed 1.2 design to build/handoff. It
+takes the spare layout's database and GDS from build/eco2 and the patched
+1.1 constraints from build/eco1/src, and never starts a flow stage, so the
+spare layout and its GDS must be built first (make eco2-gds). The views of
+releases 1.1 and 1.0 are made by the same rules from build/eco1 and
+build/flow, with the settings that make signoff gives them in
+mk/signoff.mk, and go to build/handoff_1.1 and build/handoff_1.0.
 
 .. list-table::
    :header-rows: 1
@@ -577,17 +624,18 @@ fail.
 Not checked, or resting on estimates
 ------------------------------------
 
-- Layout L12 was judged whole by run R20, make signoff from a clean clone of
-  commit ea91cca, which gave the figures of this manual. L5, which R20
-  judged beside it, was judged by run R7 for release 1.0 (runs/, Release
-  run).
+- Layout L13 was judged whole by run R25, make signoff from a clean clone of
+  commit 1fc04e0, which gave the figures of this manual. L12 and L5, which
+  R25 judged beside it, were judged by runs R20 and R7 for releases 1.1
+  and 1.0 (runs/, Release 1.1 review fixes and Release run).
 - The kit's fast SRAM view is characterized at -55 C and is used for the
   fast_1p32V_m40C corner, because the kit has no other. Hold at the SRAM pins
   at fast and the figures marked (e) in the clock table rest on it.
 - IR drop is analysed on VDD and VSS only. The IOVDD and IOVSS rails of the
   pad ring, which carry most of the power, are not analysed, and the current
   per rail shares the power by pad cell as stated in Supplies.
-- Power is known for one workload at the typical corner only.
+- Power is known for one workload, the sustained one, at the three
+  corners (Supplies).
 - The interface budgets hold for board edges of at most 0.6 ns at the pads.
   A slower edge delays the falling edge of a forwarded clock and shrinks the
   receive hold and the transmit window, which no run covers.
@@ -604,12 +652,12 @@ Not checked, or resting on estimates
   whose LEF gives no gate area. The kit's antenna deck, and a stricter copy
   of it, found no marker on L5 or L8 in one run each outside make signoff
   (runs record Release 1.1); it is not repeated by any make target, nor
-  run on L12, whose new nets are short and lie in the core.
+  run on L12 or L13, whose new nets are short and lie in the core.
 - The routing-layer check of sign-off is replaced by the project's own check
   of the routed wires (see Open items).
 - The DRC check of sign-off treats the kit's pad cells as black boxes and
   does not count the 891 markers where a bond pad meets its pad cell (run
-  R20 on L12).
+  R25 on L13).
 - Upset detection (parity, multiframe position, FIFO level, map and
   restart checks) and the transmit FIFO restart after a level error are
   exercised by eleven upset runs that force upsets inside the design (make
@@ -619,7 +667,8 @@ Not checked, or resting on estimates
   map and restart runs. The other four watch nets and a parameter that the
   flat netlist does not keep, and run on the RTL only.
 - The slow outputs drive 10 pF with rising edges of 3.75 ns at slow and
-  1.73 ns at fast at the pad pin (run R20 on L12). That the converters and the payload processor
+  1.73 ns at fast at the pad pin (run R20 on L12, whose output paths L13
+  keeps). That the converters and the payload processor
   accept such edges, and sample SYNC~ and irq at any phase, rests on the
   board assumptions, and no run covers it.
 - Finding N4 of Granite-XBAR design review, section Review of the failure
@@ -639,14 +688,14 @@ Not checked, or resting on estimates
 Open items
 ----------
 
-One check of sign-off stays open in both configurations, through a
+One check of sign-off stays open in all three configurations, through a
 pending row of each that names a fault of the check itself.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure, run R20
+     - figure, runs R20 and R25
      - state
    * - routing layer of sign-off, granite_xbar on L5
      - 61 signal nets counted above Metal5
@@ -660,6 +709,12 @@ pending row of each that names a fault of the check itself.
        ROUTED_DEF=build/eco1/eco1.def stands in. It finds no routed signal
        wire above Metal5 on L12, and fails on a copy of the L12 DEF with one
        Metal5 segment moved to TopMetal1.
+   * - routing layer of sign-off, granite_xbar_eco2 on L13
+     - 61 signal nets counted above Metal5
+     - the same fault of the check. make check-routed with
+       ROUTED_DEF=build/eco2/eco2.def stands in. It finds no routed signal
+       wire above Metal5 on L13, and fails on a copy of the L13 DEF with one
+       Metal5 segment moved to TopMetal1.
 
 Rebuilding the part
 -------------------
@@ -668,8 +723,9 @@ The part builds from a clean checkout with the installed sign-off command
 ``signoff``, the implementation tools listed in the document Tools, the
 ``patch`` program, and the IHP SG13G2 kit under ``$PDK_ROOT`` with the flow
 platform under ``$FLOW_HOME``. The stages of release 1.0 write to
-build/flow and those of release 1.1 to build/eco1, and each runs again only
-when the content of its inputs changes. ``TOOL_THREADS`` sets the threads of
+build/flow, those of release 1.1 to build/eco1 and the spare stage of 1.2
+to build/eco2, and each runs again only when the content of its inputs
+changes. ``TOOL_THREADS`` sets the threads of
 each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
 
 .. list-table::
@@ -688,32 +744,44 @@ each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
        build/eco1/src, the functional ECO on the routed 1.0 database, its
        filled GDS (build/eco1/eco1.gds, layout L12), and the synthesis of the
        patched RTL that the equivalence checks take as reference
+   * - ``make eco2-gds``
+     - release 1.2: the spare stage on the routed 1.1 database and its
+       filled GDS (build/eco2/eco2.gds, layout L13)
    * - ``make handoff``
-     - the hand-off views of release 1.1 in build/handoff and their check
+     - the hand-off views of release 1.2 in build/handoff and their check
        (Hand-off views)
    * - ``make signoff``
-     - both releases to GDS, then the whole sign-off run of each
-       configuration (granite_xbar on L5 and granite_xbar_eco1 on L12) side
-       by side, 49 to 68 minutes on 15 cores in all (runs R12 and R20). On
-       each layout it then runs the clock report, the hold-buffer share, the
-       routed floorplan check, the scan shift simulation, the reset check,
-       the upset runs and the hand-off views, and on L12 also the upset runs
-       on the routed netlist. It passes only on SIGNOFF PASS of both runs
-       and a pass of each script. The scripts' settings for L5 and the 1.0
-       hand-off views (build/handoff_1.0) are those of mk/signoff.mk, and
-       those for L12 of mk/eco1.mk.
+     - the three releases to GDS, then the whole sign-off run of each
+       configuration (granite_xbar on L5 and granite_xbar_eco1 on L12 side
+       by side, then granite_xbar_eco2 on L13), 91 minutes on 15 cores in all
+       (run R25). On each layout it then runs the clock report, the
+       hold-buffer share, the routed floorplan check, the scan shift
+       simulation, the reset check, the upset runs and the hand-off views,
+       on L12 and L13 also the upset runs on the routed netlist, and on L13
+       the spare case of the floorplan check, the spare review cases and
+       the metal-only trial. It passes only on SIGNOFF PASS of every run
+       and a pass of each script. The scripts' settings for L5 and L12 and
+       their hand-off views (build/handoff_1.0, build/handoff_1.1) are
+       those of mk/signoff.mk and mk/eco1.mk, and those for L13 of
+       mk/eco2.mk.
    * - ``make clock-report``
      - the clock figures above, for each mode at the slow and fast corners,
        in build/flow/reports/clock_MODE_CORNER.rpt for L5, and in
-       build/eco1/reports with the settings of mk/eco1.mk for L12. It fails
+       build/eco1/reports and build/eco2/reports with the settings of
+       mk/eco1.mk and mk/eco2.mk for L12 and L13. Unused spare flops, whose
+       clock pins are tied, are counted apart and are no sinks. It fails
        on a broken limit, a clock without sinks or a figure that can't be
        computed, as it does on L5 with ``INSERTION_LIMIT=2.0``.
    * - ``make hold-share``, ``make check-routed``
      - the hold-buffer share of the cell area and the routed floorplan and
-       routing-layer check, on L5 or, with the settings of mk/eco1.mk, on L12
+       routing-layer check, on L5 or, with the settings of mk/eco1.mk and
+       mk/eco2.mk, on L12 and L13; on L13 both count the unused spares
+       apart, and make check-routed-spare-case shows the floorplan check
+       failing on a copy of L13 with one spare input on VDD and one open
    * - ``make scan-sim SCAN_SIM_STAGE=6_eco``
      - the scan shift simulation on the routed 1.0 netlist, and on the
-       routed 1.1 netlist with the settings of mk/eco1.mk
+       routed 1.1 and 1.2 netlists with the settings of mk/eco1.mk and
+       mk/eco2.mk
    * - ``make reset-check``
      - a four-state simulation in which no control output may stay unknown
        after reset
@@ -725,9 +793,10 @@ each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
        seven map and restart upset runs of release 1.1 on the patched RTL
        and bench.
    * - ``make upset-netlist``
-     - the seven map and restart upset runs on the routed 1.1 netlist, in
-       which each register bit that they force is found as its flop and
-       flipped in the cell model's state. It was seen to fail on the routed
+     - the seven map and restart upset runs on the routed 1.1 netlist, and
+       with the settings of mk/eco2.mk on the routed 1.2 netlist, in which
+       each register bit that they force is found as its flop and flipped
+       in the cell model's state. It was seen to fail on the routed
        1.0 netlist (Granite-XBAR design review, section Bench of release
        1.1).
    * - ``make survivors``
@@ -742,12 +811,19 @@ each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
        which must fail. It is not part of CI.
    * - ``make pad-list``
      - doc/pad_list.rst, the pad list of Package and pinout, from the routed
-       1.1 design. It must fail on a copy of the interface manual whose pin
+       1.2 design. It must fail on a copy of the interface manual whose pin
        table puts one pin on another edge and gives another the wrong
        direction.
    * - ``make test``
-     - the checks that CI runs, among them the upset runs of both releases
-       and sign-off's lock, design and bench groups on the 1.1 sources
+     - the checks that CI runs, among them the upset runs of releases 1.0
+       and 1.1, sign-off's lock, design and bench groups on the 1.1
+       sources, and a reading of the 1.2 configuration with its lock and
+       design groups
+   * - ``make spare-review``, ``make metal-only-trial``
+     - the cases of the spare plan's review on L13, timed on placement
+       estimates, and a trial of the metal-only procedure in a folder of its
+       own (build/eco2/review, build/eco2/trial); eco/spare_query.tcl lists
+       the unused spares near a cell or a point
    * - ``make model``
      - the protocol models (needs the Debian package rumur)
 
