@@ -366,6 +366,138 @@ is not judged before the clock tree.
      - n/a
      - n/a
      - Release 1.1 review fixes
+   * - L13a
+     - first spare stage on L12, 15 groups: the reach check failed in 10
+       of 15 clusters
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - L13b
+     - 17 groups at k-medians: 179 nets of L12 moved by the router;
+       sign-off's logic and timing groups pass on it
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (router)
+     - 0.561
+     - Release 1.2
+   * - L13c
+     - L13b with Metal1 wires kept free of spares: 182 nets still moved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 0.561
+     - Release 1.2
+   * - L13d
+     - Metal1 and Metal2 wires kept free: 1 net moved; the layout of the
+       spare plan's review
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 0.561
+     - Release 1.2
+   * - L13e
+     - revised plan, 20 groups: the stage failed on a cluster spread of
+       134 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - L13f
+     - 20 groups: the largest review case missed by 0.655 ns (placement
+       estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 0.564
+     - Release 1.2
+   * - L13
+     - 21 groups, 1,071 spare and tie cells: the layout of release 1.2
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (router)
+     - 0.565
+     - Release 1.2
+   * - R23
+     - whole sign-off of L13 with --record: SIGNOFF FAIL on routing alone,
+       since the 1.2 'tool:' row was added after the run began; 14 figures
+       recorded
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (DRC deck, 863 rules)
+     - 0.565
+     - Release 1.2
+   * - R24
+     - make signoff from a clean clone of commit 3c923b5: 1.0 and 1.1
+       SIGNOFF OPEN (routing 'tool:' row alone); the 1.2 run, beside them,
+       was stopped by the kernel for lack of memory before its verdict, so
+       make signoff failed; every project script passes on L5, L12 and L13
+     - +0.098 (tx_data, every layout)
+     - 0
+     - +0.054 at fast (SRAM pins)
+     - n/a
+     - 0 on L5 and L12 (863 rules); L13 not reached
+     - 0.565 (L13)
+     - Release 1.2
+   * - R26
+     - make gds eco1-gds eco2-gds from a clean clone of commit 3c923b5:
+       every routed DEF and filled GDS equal to R24's by SHA-256
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.565 (L13)
+     - Release 1.2
+   * - R27
+     - sign-off's power check on L13 at the slow and fast corners: 84.05
+       and 123.34 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.565
+     - Release 1.2
+   * - R25
+     - make signoff from a clean clone of commit 1fc04e0: SIGNOFF OPEN in
+       all three configurations (the routing 'tool:' row alone); every
+       project script passes on L5, L12 and L13
+     - +0.098 (tx_data, every layout)
+     - 0
+     - +0.054 at fast (SRAM pins)
+     - n/a
+     - 0 (DRC deck, 863 rules)
+     - 0.565 (L13)
+     - Release 1.2
+   * - R28
+     - signoff run --release of the 1.2 configuration on the result of
+       R25: SIGNOFF FAIL on the routing-layer item alone
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (591 rules at release)
+     - 0.565
+     - Release 1.2
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
