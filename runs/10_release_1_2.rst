@@ -237,3 +237,12 @@ of R25, beside R25's 1.2 run, 23 minutes 44 seconds::
 The only failing bar is routing/top_layer, the 'tool:' row, which the
 release bars do not excuse. DRC ran 591 rules at release, the kit's extra
 rules being left out at this size; R25 ran all 863 with 0 markers.
+
+R29, CI from a clean clone of the release commit
+------------------------------------------------
+
+``.ci/run`` from a clean clone of commit 44c73eb with an empty HOME, 4
+minutes 38 seconds: 9 passed, 0 failed (bench, eco1-bench, eco2-config,
+upsets, flow, equiv, early, reset-check, scan-sim). The part eco2-config
+reads the 1.2 configuration in full and runs sign-off's lock and design
+groups on it. An earlier run on commit 218bbb3 gave the same.

@@ -498,6 +498,16 @@ is not judged before the clock tree.
      - 0 (591 rules at release)
      - 0.565
      - Release 1.2
+   * - R29
+     - CI from a clean clone of commit 44c73eb, empty HOME: 9 passed, 0
+       failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
