@@ -597,10 +597,23 @@ IRQ_STATUS[2] when the spare is not free. This holds from release 1.1. In
 release 1.0 a failure in such a multiframe was judged on the upset map.
 
 The restart flag that the core writes into the transmit FIFO entries is
-compared with the pending restart request in every cycle. A flag without a
-pending request can only come from an upset. It sets IRQ_STATUS[5], and if
-the flag is written, the output link restarts when the entry is read. The
-five lanes' flags of one read come from one write, so flags that differ
+kept in two registers, which load the same value in every cycle. The flag
+is written into the entries, and the write clears the pending restart
+request, only in a cycle in which both registers hold it. Registers that
+differ, or a flag without a pending request, can only come from an upset
+and set IRQ_STATUS[5]. Such a flag is never written, so the request stays
+pending and the output link restarts once, at the first entry of a
+multiframe and with a full ILAS, as it would have without the upset. An
+upset that clears one register in the cycle that would write the flag
+delays that restart by one multiframe. Neither converter link is affected.
+This holds from release 1.3. In releases 1.1 and 1.2 the flag had one
+register. A flag without a pending request set IRQ_STATUS[5] and, when
+written, restarted the output link as the entry was read, and an upset
+that set the flag while a restart was pending, in the write of the old
+multiframe's last entry, cleared the request and restarted the output link
+one entry early with no interrupt.
+
+The five lanes' flags of one read come from one write, so flags that differ
 when the entries are read are an upset of a stored entry. That read sets
 IRQ_STATUS[7] as a transmit FIFO error and restarts the output link, but
 the FIFO reads go on. The restart request itself is kept in two registers.
@@ -608,11 +621,10 @@ Registers that differ are an upset of one of them, which sets both, so the
 output link restarts, and sets IRQ_STATUS[5], because a lost request
 cannot be told from a false one. In the cycle that writes the restart flag
 both registers are set, so a difference there is a served request that
-lost one copy: both clear as usual, and only IRQ_STATUS[5] is set. These checks were added in release 1.1.
+lost one copy: both clear as usual, and only IRQ_STATUS[5] is set. The
+checks of the stored flags and of the request were added in release 1.1.
 
-The other registers of the transmit path carry no check. An upset that sets
-the core's restart flag register while a restart is pending restarts the
-link up to one entry early, with no interrupt. An upset of a pipeline stage
+The other registers of the transmit path carry no check. An upset of a pipeline stage
 or of an entry's character corrupts the characters of one entry. The
 multiframe flag of lane 0's entries marks the multiframe start of the output
 link, and an upset of it moves the frame count for up to one multiframe. The

@@ -910,3 +910,71 @@ pins, pin order, outline, placement, netlist, clock tree and logic to the
 1.1 routed DEF, with only the spares (names spare_*) excepted. Its goals
 are the plan: at most 1,071 cells added, and none removed, moved or
 resized. The chains, clock trees and constraints of 1.1 stay as they are.
+
+Release 1.3
+-----------
+
+Release 1.3 mends finding N4 of the review of the failure hold and restart
+flag checks in the metal layers alone, on the spares of the routed 1.2
+database (design review H2). Its function is that of release 1.1 with one
+change to the restart flag of the transmit FIFO entries. The patch
+eco3_rtl.patch applies on top of the 1.1 patches to a copy in build/eco3/src,
+and the 1.0, 1.1 and 1.2 sources, patches and stages stay as they are.
+
+The restart flag register of core_top (entry_restart) gains a copy
+(entry_restart_copy) that loads the same value, a pending request at the
+first entry of a multiframe. The flag written into the entries of all five
+FIFOs, and the write that clears the pending request, take the and of the
+two registers. The upset event of IRQ_STATUS[5] takes their difference
+beside the flag without a pending request. An upset of either register
+therefore never writes a flag or clears the request, and is reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - upset of one flag register
+     - release 1.2
+     - release 1.3
+   * - set, in the write of any entry but a multiframe's first, restart
+       pending (N4)
+     - request cleared, output link restarts one entry early, no interrupt
+     - no flag written, request kept, restart at the next first entry,
+       IRQ_STATUS[5]
+   * - set, in any write, no restart pending
+     - flag written, output link restarts, IRQ_STATUS[5]
+     - no flag written, no restart, IRQ_STATUS[5]
+   * - cleared, in the write of a multiframe's first entry, restart pending
+     - no flag written, restart one multiframe later, no interrupt
+     - the same, with IRQ_STATUS[5]
+   * - set or cleared, in a cycle without a write
+     - IRQ_STATUS[5] when no restart is pending
+     - IRQ_STATUS[5]
+
+The fix is made on the spares of cluster r2, which lies beside the flag
+register, the request registers and the FIFO write logic. A spare flop
+becomes the copy. Its D pin joins the net of the flag register's D pin,
+and it joins a core_clk leaf without a clock gate, the flag register's
+reset and scan_en nets, and scan chain 1 right after the flag register. A
+spare and2 forms the written flag and takes the flag register's place at
+the input of the inverter tree that feeds the FIFO entries and the request
+clear, and at the nand gate of the 1.1 request check. A spare xor2 forms the
+difference, and a spare or2 joins it to the output of the 1.1 flag check
+ahead of the or gate of the map upset event. No cell is added, removed,
+moved or resized, and fill stays as it is.
+
+The metal-only stage, eco/eco3.tcl, reads the routed 1.2 database and finds
+the flag register, its nets and the spares by query. It moves each used
+spare input from its tie net to its new net, so that no spare input is left
+open or tied, routes only the nets whose pins changed between incremental
+global routes, cures antennas by metal jumpers alone, extracts, and fails
+if any cell's master, place or orientation, or the cell count, changed. It
+writes build/eco3/eco3.odb, its DEF and SPEF, the scan chain report with
+the copy in chain 1, and a report of the used spares, the nets whose pins
+changed and the nets that the router moved.
+
+Its own sign-off configuration, granite_xbar_eco3, includes the same locked
+limits, times the 1.1 constraints, compares the netlist with the synthesized
+1.3 RTL and with that RTL itself, and holds ports, pins, pin order, outline,
+placement, base layers, clock tree, netlist and logic to the 1.2 routed DEF,
+with only the used spares and the cells whose pins the fix reconnects
+excepted. Its goals are no cell added, removed, moved or resized.
