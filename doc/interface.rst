@@ -186,7 +186,9 @@ high.
    * - core
      - clears the LMFC alignment, the release, the read ports, the crossbar
        pipeline, remap state, IRQ_STATUS, LANE_FAIL and the core halves of
-       every crossing except the SPI one; both SYNC~ outputs go low
+       every crossing except the SPI one; both SYNC~ outputs go low; the
+       pulse also enters the rxa, rxb and tx reset synchronizers, so those
+       domains restart with the core
      - both converter links resynchronize; the output link returns to code
        group synchronization (CGS) and sends ILAS again
    * - rxa (rxb)
@@ -195,8 +197,9 @@ high.
        lanes are out of reset; link B (A) and the output link lose no
        character; logical lanes of link A (B) carry filler
    * - tx
-     - clears the transmit lanes, the output link state and the read halves
-       of the transmit FIFOs
+     - clears the transmit lanes, the output link state and both halves of
+       the transmit FIFOs, whose write side accepts nothing until the tx
+       domain is out of reset
      - the core keeps reading both converter links; the output link returns
        to CGS and sends ILAS again
    * - SPI frame (spi_cs_n high)
@@ -597,28 +600,35 @@ IRQ_STATUS[2] when the spare is not free. This holds from release 1.1. In
 release 1.0 a failure in such a multiframe was judged on the upset map.
 
 The restart flag that the core writes into the transmit FIFO entries is
-kept in two registers, which load the same value in every cycle. The flag
-is written into the entries, and the write clears the pending restart
-request, only in a cycle in which both registers hold it. Registers that
-differ, or a flag without a pending request, can only come from an upset
-and set IRQ_STATUS[5]. Such a flag is never written, so the request stays
-pending and the output link restarts once, at the first entry of a
-multiframe and with a full ILAS, as it would have without the upset. An
-upset that clears one register in the cycle that would write the flag
-delays that restart by one multiframe. Neither converter link is affected.
+kept in two registers. One loads the restart request at the first-entry
+strobe of the LMFC, and the other loads the request's copy at a copy of
+that strobe. The flag is written into the entries, and the write clears
+the pending request, only in a cycle in which both registers hold it.
+Registers that differ, or a flag without a pending request, can only come
+from an upset and set IRQ_STATUS[5]. Such a flag is never written. With a
+request pending, the request stays pending and the output link restarts
+once, at the first entry of a multiframe and with a full ILAS. Without
+one, no flag is written and the output link does not restart. An upset
+that clears either register, the strobe, its copy or a request register in
+or just before the write of a multiframe's first entry delays the restart
+by one multiframe. For that multiframe the output link sends data under the
+new transmit map without an ILAS, and the payload processor may pull
+tx_sync_n low before the restart comes. Neither converter link is affected.
 This holds from release 1.3. In releases 1.1 and 1.2 the flag had one
 register. A flag without a pending request set IRQ_STATUS[5] and, when
 written, restarted the output link as the entry was read, and an upset
-that set the flag while a restart was pending, in the write of the old
-multiframe's last entry, cleared the request and restarted the output link
-one entry early with no interrupt.
+that set the flag, or the first-entry strobe, while a restart was pending,
+in the write of the old multiframe's last entry, cleared the request and
+restarted the output link one entry early with no interrupt.
 
 The five lanes' flags of one read come from one write, so flags that differ
 when the entries are read are an upset of a stored entry. That read sets
 IRQ_STATUS[7] as a transmit FIFO error and restarts the output link, but
 the FIFO reads go on. The restart request itself is kept in two registers.
 Registers that differ are an upset of one of them, which sets both, so the
-output link restarts, and sets IRQ_STATUS[5], because a lost request
+output link restarts at the next first entry of a multiframe, one
+multiframe later where the upset fell just before a first entry, and sets
+IRQ_STATUS[5], because a lost request
 cannot be told from a false one. In the cycle that writes the restart flag
 both registers are set, so a difference there is a served request that
 lost one copy: both clear as usual, and only IRQ_STATUS[5] is set. The

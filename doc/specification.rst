@@ -922,45 +922,58 @@ eco3_rtl.patch applies on top of the 1.1 patches to a copy in build/eco3/src,
 and the 1.0, 1.1 and 1.2 sources, patches and stages stay as they are.
 
 The restart flag register of core_top (entry_restart) gains a copy
-(entry_restart_copy) that loads the same value, a pending request at the
-first entry of a multiframe. The flag written into the entries of all five
-FIFOs, and the write that clears the pending request, take the and of the
-two registers. The upset event of IRQ_STATUS[5] takes their difference
-beside the flag without a pending request. An upset of either register
-therefore never writes a flag or clears the request, and is reported.
+(entry_restart_copy). The flag register loads the request (tx_restart) at
+the first-entry strobe of lmfc_ctrl (entry_first), and the copy loads the
+request's copy (tx_restart_copy) at a copy of that strobe
+(entry_first_copy), so that the two registers share no register in their
+cones. The flag written into the entries of all five FIFOs, and the write
+that clears the pending request, take the and of the two registers. The
+upset event of IRQ_STATUS[5] takes their difference beside the flag without
+a pending request. A single upset of either register, of the strobe or its
+copy, or of either request register in the cycle before a write, therefore
+never writes a flag or clears the request, and is reported.
 
 .. list-table::
    :header-rows: 1
 
-   * - upset of one flag register
+   * - single upset
      - release 1.2
      - release 1.3
-   * - set, in the write of any entry but a multiframe's first, restart
+   * - flag set, in the write of the old multiframe's last entry, restart
        pending (N4)
      - request cleared, output link restarts one entry early, no interrupt
      - no flag written, request kept, restart at the next first entry,
        IRQ_STATUS[5]
-   * - set, in any write, no restart pending
-     - flag written, output link restarts, IRQ_STATUS[5]
+   * - strobe set, in the cycle before that write, restart pending
+     - the same as N4
+     - the same as the row above
+   * - flag or strobe set, no restart pending
+     - flag written at a write, output link restarts, IRQ_STATUS[5]
      - no flag written, no restart, IRQ_STATUS[5]
-   * - cleared, in the write of a multiframe's first entry, restart pending
-     - no flag written, restart one multiframe later, no interrupt
+   * - flag, copy, strobe or request cleared, in or just before the write
+       of a multiframe's first entry, restart pending
+     - no flag written, restart one multiframe later, no interrupt (a
+       request upset sets IRQ_STATUS[5])
      - the same, with IRQ_STATUS[5]
-   * - set or cleared, in a cycle without a write
+   * - flag or copy set or cleared, in a cycle without a write
      - IRQ_STATUS[5] when no restart is pending
      - IRQ_STATUS[5]
 
 The fix is made on the spares of cluster r2, which lies beside the flag
-register, the request registers and the FIFO write logic. A spare flop
-becomes the copy. Its D pin joins the net of the flag register's D pin,
-and it joins a core_clk leaf without a clock gate, the flag register's
-reset and scan_en nets, and scan chain 1 right after the flag register. A
-spare and2 forms the written flag and takes the flag register's place at
-the input of the inverter tree that feeds the FIFO entries and the request
-clear, and at the nand gate of the 1.1 request check. A spare xor2 forms the
-difference, and a spare or2 joins it to the output of the 1.1 flag check
-ahead of the or gate of the map upset event. No cell is added, removed,
-moved or resized, and fill stays as it is.
+register, the request registers and the FIFO write logic, and of cluster
+n2 beside the strobe register in lmfc_ctrl. Spare flops become the two
+copies. Each joins a core_clk leaf without a clock gate, its twin's reset
+net, a scan_en net with room and scan chain 1 right after its twin, so that
+chain 1 grows from 1,285 to 1,287 flops. The strobe's copy samples the
+strobe's own compare and reaches r2 through a spare buffer, over about
+460 um. A spare nand2 and inverter form the copy's input, a spare and2 the
+written flag, which takes the flag register's place at the input of the
+inverter tree that feeds the FIFO entries and the request clear and at the
+nand gate of the 1.1 request check, a spare xor2 the difference, and a
+spare or2 joins it to the output of the 1.1 flag check ahead of the or gate
+of the map upset event. Eight spares are used and 30 nets change their
+pins. No cell is added, removed, moved or resized, and fill stays as it
+is.
 
 The metal-only stage, eco/eco3.tcl, reads the routed 1.2 database and finds
 the flag register, its nets and the spares by query. It moves each used
