@@ -1,0 +1,66 @@
+# Transmit window at the pins
+# Setup and hold of every tx_data pin against tx_clk_fwd at slow and fast,
+# with the common-path credit of sign-off and with the credit limited to the
+# same transition (Granite-XBAR clocking, section Transmit interface window).
+# Each corner is timed in a session of its own, because with several corners
+# loaded the latency of tx_clk_fwd mixes corners. The layout is read as it
+# stands and nothing is rebuilt. The 1.2 layout is timed with
+# TX_WINDOW_DB=$(ECO2_DB).odb TX_WINDOW_SDC_DIR=$(ECO1_SRC)/constraints.
+TX_WINDOW_DB ?= $(ECO3_DB).odb
+TX_WINDOW_SPEF ?= $(basename $(TX_WINDOW_DB)).spef
+TX_WINDOW_SDC_DIR ?= $(ECO3_SRC)/constraints
+TX_WINDOW_DIR ?= $(dir $(TX_WINDOW_DB))tx_window
+TX_WINDOW_CORNERS := slow fast
+
+# $(call tx_window_run,REPORT,CORNER,SDC,SPEF)
+tx_window_run = rm -f $(1); \
+  DB=$(TX_WINDOW_DB) SDC=$(3) SPEF=$(4) CORNER=$(2) $(PNR) scripts/tx_window.tcl > $(1) 2>&1
+
+.PHONY: tx-window tx-window-case
+
+tx-window:
+	@for file in $(TX_WINDOW_DB) $(TX_WINDOW_SPEF) $(TX_WINDOW_SDC_DIR)/func.sdc; do \
+	  test -f $$file || { echo "tx window: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(TX_WINDOW_DIR)
+	@status=0; \
+	for corner in $(TX_WINDOW_CORNERS); do \
+	  report=$(TX_WINDOW_DIR)/tx_window_$$corner.rpt; \
+	  $(call tx_window_run,$$report,$$corner,$(TX_WINDOW_SDC_DIR)/func.sdc,$(TX_WINDOW_SPEF)) || status=1; \
+	  grep '^tx window' $$report || tail -5 $$report; \
+	  grep -q "^tx window $$corner: [0-9]* figures read$$" $$report \
+	    || { echo "tx window $$corner: FAIL, no complete report in $$report"; status=1; }; \
+	done; \
+	exit $$status
+
+# The report must fail on a bad input: constraints without tx_clk_fwd, and
+# a SPEF without the net from the test mux of tx_data[14] to its pad.
+TX_WINDOW_CASE_DIR ?= $(TX_WINDOW_DIR)/case
+TX_WINDOW_CASE_DRIVER := u_tx_lane_3.u_ddr_out.g_bit[2].u_test_mux.u_cell
+
+tx-window-case:
+	@mkdir -p $(TX_WINDOW_CASE_DIR)
+	sed '/^create_generated_clock -name tx_clk_fwd /d' $(TX_WINDOW_SDC_DIR)/func.sdc > $(TX_WINDOW_CASE_DIR)/no_clock.sdc
+	! grep -q 'create_generated_clock' $(TX_WINDOW_CASE_DIR)/no_clock.sdc
+	awk -v driver='$(TX_WINDOW_CASE_DRIVER)' ' \
+	  /^\*NAME_MAP/ { in_map = 1 } \
+	  in_map && /^\*[0-9]+ / { name = $$2; gsub(/\\/, "", name); if (name == driver) id = $$1 } \
+	  /^\*D_NET/ { in_map = 0; net = $$0 "\n"; held = 1; drop = 0; next } \
+	  held { net = net $$0 "\n"; if ($$1 == "*I" && $$2 == id ":X" && $$3 == "O") drop = 1; \
+	    if ($$1 == "*END") { if (drop) dropped++; else printf "%s", net; held = 0 }; next } \
+	  { print } \
+	  END { if (dropped != 1) { print "no single net driven by " driver > "/dev/stderr"; exit 1 } }' \
+	  $(TX_WINDOW_SPEF) > $(TX_WINDOW_CASE_DIR)/damaged.spef
+	@status=0; \
+	$(call tx_window_run,$(TX_WINDOW_CASE_DIR)/no_clock.rpt,slow,$(TX_WINDOW_CASE_DIR)/no_clock.sdc,$(TX_WINDOW_SPEF)) || status=$$?; \
+	grep '^tx window\|^Error' $(TX_WINDOW_CASE_DIR)/no_clock.rpt; \
+	if [ $$status -eq 0 ] || grep -q 'figures read$$' $(TX_WINDOW_CASE_DIR)/no_clock.rpt \
+	  || ! grep -q 'tx_clk_fwd' $(TX_WINDOW_CASE_DIR)/no_clock.rpt; then \
+	  echo "tx window case: FAIL, the constraints without tx_clk_fwd pass"; exit 1; fi; \
+	status=0; \
+	$(call tx_window_run,$(TX_WINDOW_CASE_DIR)/damaged_spef.rpt,slow,$(TX_WINDOW_SDC_DIR)/func.sdc,$(TX_WINDOW_CASE_DIR)/damaged.spef) || status=$$?; \
+	grep '^tx window' $(TX_WINDOW_CASE_DIR)/damaged_spef.rpt; \
+	if [ $$status -eq 0 ] || grep -q 'figures read$$' $(TX_WINDOW_CASE_DIR)/damaged_spef.rpt \
+	  || ! grep -qF '$(TX_WINDOW_CASE_DRIVER)/X' $(TX_WINDOW_CASE_DIR)/damaged_spef.rpt; then \
+	  echo "tx window case: FAIL, the SPEF without a net of tx_data[14] passes"; exit 1; fi; \
+	echo "tx window case: both bad inputs fail, as they must"
