@@ -178,9 +178,9 @@ check-floorplan: $(FLOW_DIR)/4_place.def
 check-routed: $(ROUTED_DEF)
 	PLACED_DEF=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# layout picture of the routed design of release 1.2, and a picture of
+# layout picture of the routed design of release 1.3, and a picture of
 # where its spare cells stand
-doc/layout.png: $(ECO2_DB).def scripts/layout_image.tcl
+doc/layout.png: $(ECO3_DB).def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 
@@ -189,4 +189,13 @@ doc/spares.png: $(ECO2_DB).def scripts/spare_image.py
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
 	  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(KIT_REF)/sg13g2_sram/lef/$(notdir $(SRAM_LIB_SLOW:_slow_1p08V_125C.lib=.lef))
 
-layout-image: doc/layout.png doc/spares.png
+# picture of the 1.3 fix: its used spares and the wires of the nets whose
+# pins it changed
+doc/fix.png: $(ECO3_DB).def $(ECO3_DIR)/reports/eco3_spares.rpt scripts/fix_image.py
+	$(PYTHON) scripts/fix_image.py --def $< --report $(ECO3_DIR)/reports/eco3_spares.rpt --out $@ --width 1000 \
+	  --flag 'u_core.entry_restart$$_DFF_PN0_' 'u_core.u_lmfc.entry_first$$_DFF_PN0_' \
+	  --title 'Release 1.3: the fix of N4 on the spares of clusters r2 and n2' \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+	  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(KIT_REF)/sg13g2_sram/lef/$(notdir $(SRAM_LIB_SLOW:_slow_1p08V_125C.lib=.lef))
+
+layout-image: doc/layout.png doc/spares.png doc/fix.png
