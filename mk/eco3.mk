@@ -5,7 +5,7 @@
 # databases stay as they were built.
 ECO3_DIR := build/eco3
 ECO3_SRC := $(ECO3_DIR)/src
-ECO3_PATCHES := $(ECO1_PATCHES) eco/eco3_rtl.patch
+ECO3_PATCHES := $(ECO1_PATCHES) eco/eco3_rtl.patch eco/eco3_bench.patch
 ECO3_RTL_FILES := $(addprefix $(ECO3_SRC)/,$(DESIGN_FILES))
 ECO3_SDC := $(ECO3_SRC)/constraints/func.sdc
 ECO3_SYNTH := $(ECO3_DIR)/synth/$(DESIGN_TOP).v
@@ -95,13 +95,22 @@ $(ECO3_GDS): $(ECO3_DIR)/gds.stamp
 eco3-gds: $(ECO3_GDS) $(ECO3_SYNTH)
 
 # the project's own checks on the 1.3 layout
-ECO3_UPSET_TESTS := $(ECO1_UPSET_TESTS)
+# The copies of the restart flag register and of its strobe are spare flops in the layout, which the
+# metal-only stage names in its report of used spares. The bench builds their upset cases only with
+# RESTART_FLAG_COPY.
+ECO3_SPARES_REPORT := $(ECO3_DIR)/reports/eco3_spares.rpt
+ECO3_SPARE_COPY = $(shell awk '$$1 == "$(1)" {print $$2}' $(ECO3_SPARES_REPORT) 2>/dev/null)
+ECO3_UPSET_TESTS := $(ECO1_UPSET_TESTS) upset_restart_early upset_strobe_early
 ECO3_PART_SETTINGS = CLOCK_DB=$(ECO3_DB).odb CLOCK_SPEF=$(ECO3_DB).spef CLOCK_SDC_DIR=$(ECO3_SRC)/constraints \
   ROUTED_DEF=$(ECO3_DB).def SCAN_SIM_DB=$(ECO3_DB).odb SCAN_SIM_DIR=$(ECO3_DIR)/scan_sim \
   RESET_CHECK_RTL="$(ECO3_RTL_FILES)" UPSET_RTL="$(ECO3_RTL_FILES)" RESET_CHECK_DIR=$(ECO3_DIR)/reset_check \
-  UPSET_BENCH="-f $(ECO3_SRC)/tb/bench.f +incdir+$(ECO3_SRC)/tb" UPSET_TESTS="$(ECO3_UPSET_TESTS)" \
+  UPSET_BENCH="-f $(ECO3_SRC)/tb/bench.f +incdir+$(ECO3_SRC)/tb +define+RESTART_FLAG_COPY" UPSET_TESTS="$(ECO3_UPSET_TESTS)" \
   UPSET_DIR=$(ECO3_DIR)/upsets REPORT_DIR=$(ECO3_DIR)/reports SCAN_CHAIN_REPORT=$(ECO3_DIR)/reports/eco3_scan_chains.rpt \
-  UPSET_NETLIST_DB=$(ECO3_DB).odb UPSET_NETLIST_DIR=$(ECO3_DIR)/upset_netlist UPSET_NETLIST_SRC=$(ECO3_SRC)
+  UPSET_NETLIST_DB=$(ECO3_DB).odb UPSET_NETLIST_DIR=$(ECO3_DIR)/upset_netlist UPSET_NETLIST_SRC=$(ECO3_SRC) \
+  UPSET_NETLIST_TESTS="$(UPSET_NETLIST_TESTS) upset_restart_early upset_strobe_early" \
+  UPSET_NETLIST_DEFINES=+define+RESTART_FLAG_COPY \
+  UPSET_NETLIST_ALIASES="u_core.entry_restart_copy=$(call ECO3_SPARE_COPY,copy_register) \
+    u_core.u_lmfc.entry_first_copy=$(call ECO3_SPARE_COPY,strobe_copy_register)"
 
 .PHONY: eco3-checks
 eco3-checks: SHELL := /bin/bash

@@ -11,10 +11,15 @@ UPSET_NETLIST_REGISTERS := u_core.u_remap.tx_fault_active u_core.u_remap.tx_pari
   u_core.u_remap.tx_idle u_core.u_remap.active_tx_map u_core.u_lmfc.boundary u_core.u_remap.active_map \
   u_core.u_remap.map_parity u_core.u_remap.map_copy u_core.u_remap.shadow_pending u_core.u_remap.failure_pending \
   u_core.u_remap.tx_restart u_core.u_remap.tx_restart_copy u_core.u_irq.irq_status \
-  u_core.entry_restart u_core.fifo_write_enable u_tx_link.entry_read u_tx_link.running u_tx_fifo_0.read_data \
+  u_core.entry_restart u_core.u_lmfc.entry_first u_core.fifo_write_enable u_tx_link.entry_read u_tx_link.running u_tx_fifo_0.read_data \
   u_tx_fifo_1.read_data u_tx_fifo_2.read_data u_tx_fifo_3.read_data u_tx_fifo_4.read_data u_tx_fifo_0.write_address \
   u_tx_fifo_0.read_address u_tx_fifo_4.write_address u_tx_fifo_4.read_address u_tx_fifo_0.g_entry[3].value \
   u_tx_fifo_4.g_entry[3].value
+
+# Flops that hold a register but carry another name, such as a spare flop that a metal-only fix connects,
+# given as register=instance. Each must have Q alone and reset to 0. The defines are added to the bench.
+UPSET_NETLIST_ALIASES ?=
+UPSET_NETLIST_DEFINES ?=
 
 # The cell models keep a flop's state in IQ, and a second copy for Q_N,
 # so only flops without Q_N are mapped. A bit that resets to 1 is held
@@ -49,6 +54,26 @@ foreach register {$(UPSET_NETLIST_REGISTERS)} {
   if {$$register ni $$found} {
     error "no flop of $$register in the netlist"
   }
+}
+
+# flops named by their instance
+foreach alias {$(UPSET_NETLIST_ALIASES)} {
+  lassign [split $$alias =] key instance
+  set inst [$$block findInst $$instance]
+  if {$$key eq "" || $$instance eq "" || $$inst eq "NULL"} {
+    error "alias $$alias: no instance of that name in the netlist"
+  }
+  if {[lsearch -exact -index 0 $$bits $$key] >= 0} {
+    error "alias $$alias: $$key already has a flop"
+  }
+  set master [$$inst getMaster]
+  foreach {pin wanted} {Q 1 Q_N 0 RESET_B 1 SET_B 0} {
+    if {([$$master findMTerm $$pin] ne "NULL") != $$wanted} {
+      error "alias $$alias: [$$master getName] is not a flop with Q alone that resets to 0"
+    }
+  }
+  set state "dut.\\$$instance .IQ"
+  lappend bits [list $$key $$state $$state]
 }
 
 set map [open $(UPSET_NETLIST_MAP) w]
@@ -88,7 +113,8 @@ upset-netlist: $(UPSET_NETLIST_DB) $(UPSET_NETLIST_SRC)/design.json
 	  -p '$(foreach lib,$(SCAN_CELL_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $(UPSET_NETLIST_DIR)/kit_cells.v'
 	{ printf '%s\n' $(UPSET_NETLIST_DIR)/kit_cells.v tests/scan_shift_sim_cells.v $(SCAN_SRAM_MODELS) $(UPSET_NETLIST_FILE); \
 	  cat $(UPSET_NETLIST_SRC)/tb/bench.f; \
-	  printf '%s\n' +incdir+$(UPSET_NETLIST_SRC)/tb +incdir+$(UPSET_NETLIST_DIR) +define+UPSET_RUNS +define+UPSET_NETLIST; \
+	  printf '%s\n' +incdir+$(UPSET_NETLIST_SRC)/tb +incdir+$(UPSET_NETLIST_DIR) +define+UPSET_RUNS +define+UPSET_NETLIST \
+	    $(UPSET_NETLIST_DEFINES); \
 	} > $(UPSET_NETLIST_DIR)/bench.f
 	@status=0; \
 	for test in $(UPSET_NETLIST_TESTS); do \
