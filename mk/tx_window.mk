@@ -12,9 +12,9 @@ TX_WINDOW_SDC_DIR ?= $(ECO3_SRC)/constraints
 TX_WINDOW_DIR ?= $(dir $(TX_WINDOW_DB))tx_window
 TX_WINDOW_CORNERS := slow fast
 
-# $(call tx_window_run,REPORT,CORNER,SDC,SPEF)
+# $(call tx_window_run,REPORT,CORNER,SDC,SPEF[,SETTINGS])
 tx_window_run = rm -f $(1); \
-  DB=$(TX_WINDOW_DB) SDC=$(3) SPEF=$(4) CORNER=$(2) $(PNR) scripts/tx_window.tcl > $(1) 2>&1
+  $(5) DB=$(TX_WINDOW_DB) SDC=$(3) SPEF=$(4) CORNER=$(2) $(PNR) scripts/tx_window.tcl > $(1) 2>&1
 
 .PHONY: tx-window tx-window-case
 
@@ -63,4 +63,34 @@ tx-window-case:
 	if [ $$status -eq 0 ] || grep -q 'figures read$$' $(TX_WINDOW_CASE_DIR)/damaged_spef.rpt \
 	  || ! grep -qF '$(TX_WINDOW_CASE_DRIVER)/X' $(TX_WINDOW_CASE_DIR)/damaged_spef.rpt; then \
 	  echo "tx window case: FAIL, the SPEF without a net of tx_data[14] passes"; exit 1; fi; \
-	echo "tx window case: both bad inputs fail, as they must"
+	status=0; \
+	$(call tx_window_run,$(TX_WINDOW_CASE_DIR)/damaged_spef_ports.rpt,slow,$(TX_WINDOW_SDC_DIR)/func.sdc,$(TX_WINDOW_CASE_DIR)/damaged.spef,SPEF_WITHOUT_PORT_NETS=1) || status=$$?; \
+	grep '^tx window' $(TX_WINDOW_CASE_DIR)/damaged_spef_ports.rpt; \
+	if [ $$status -eq 0 ] || grep -q 'figures read$$' $(TX_WINDOW_CASE_DIR)/damaged_spef_ports.rpt \
+	  || ! grep -qF '$(TX_WINDOW_CASE_DRIVER)/X' $(TX_WINDOW_CASE_DIR)/damaged_spef_ports.rpt; then \
+	  echo "tx window case: FAIL, the SPEF without a net of tx_data[14] passes where port nets may be missing"; exit 1; fi; \
+	echo "tx window case: the three bad inputs fail, as they must"
+
+# The same figures on sign-off's own extraction of each corner, read from
+# the folder of a finished sign-off run. That extraction holds no wires
+# from the pads to the ports, whose load is the board's.
+TX_WINDOW_SIGNOFF_OUT ?= $(ECO3_SIGNOFF_OUT)
+TX_WINDOW_SIGNOFF_SPEF_slow := slow_1p08V_125C.spef
+TX_WINDOW_SIGNOFF_SPEF_fast := fast_1p32V_m40C.spef
+
+.PHONY: tx-window-signoff
+tx-window-signoff:
+	@mkdir -p $(TX_WINDOW_DIR)
+	@status=0; \
+	for corner in $(TX_WINDOW_CORNERS); do \
+	  report=$(TX_WINDOW_DIR)/tx_window_signoff_$$corner.rpt; \
+	  case $$corner in slow) spef=$(TX_WINDOW_SIGNOFF_SPEF_slow) ;; fast) spef=$(TX_WINDOW_SIGNOFF_SPEF_fast) ;; esac; \
+	  test -f $(TX_WINDOW_SIGNOFF_OUT)/parasitics/$$spef \
+	    || { echo "tx window $$corner: FAIL, no $(TX_WINDOW_SIGNOFF_OUT)/parasitics/$$spef"; status=1; continue; }; \
+	  $(call tx_window_run,$$report,$$corner,$(TX_WINDOW_SDC_DIR)/func.sdc,$(TX_WINDOW_SIGNOFF_OUT)/parasitics/$$spef,SPEF_WITHOUT_PORT_NETS=1) \
+	    || status=1; \
+	  grep '^tx window' $$report || tail -5 $$report; \
+	  grep -q "^tx window $$corner: [0-9]* figures read$$" $$report \
+	    || { echo "tx window $$corner: FAIL, no complete report in $$report"; status=1; }; \
+	done; \
+	exit $$status

@@ -120,11 +120,23 @@ if {$extracted} {
   if {[dict size $cone_nets] == 0} {
     fail "no net found in the fanin of the transmit pins"
   }
+  # Sign-off's own extraction leaves out the nets from the pads to the
+  # ports, whose load is the board's, so with SPEF_WITHOUT_PORT_NETS=1 only
+  # those may be missing.
+  set without_ports [expr {[info exists ::env(SPEF_WITHOUT_PORT_NETS)] && $::env(SPEF_WITHOUT_PORT_NETS) eq "1"}]
   set bare {}
+  set port_nets 0
   dict for {net pin} $cone_nets {
     if {![dict exists $spef_net_names $net]} {
+      if {$without_ports && [get_ports -quiet $net] ne ""} {
+        incr port_nets
+        continue
+      }
       lappend bare "$net ($pin)"
     }
+  }
+  if {$without_ports} {
+    puts "tx window $corner: $port_nets port nets without wires, as the SPEF holds none"
   }
   if {[llength $bare] > 0} {
     fail "nets of the output stage missing from the SPEF ([llength $bare]): [join [lrange [lsort $bare] 0 9] {, }]"
