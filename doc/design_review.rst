@@ -1171,3 +1171,164 @@ the spare layout.
      - low
      - Corrected, with the exact kinds.
      - the plan's Count section
+
+Review of release 1.2
+---------------------
+
+A reading of release 1.2 and a rebuild from a clean checkout found the
+items below, which release 1.3 takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The seed-3 draw of the 1.1 bench lay under its bar (25 of 30), and
+       the seed-4 survivors were never studied. Two seed-3 survivors were
+       within the bench's reach without forcing: the test mux of
+       tx_data[1] stuck in function, and the rxa reset lost on bit 0 of
+       A0's write-pointer synchronizer.
+     - medium
+     - The bench gains a test mode run of the transmit pins, NIT counts
+       on A0 in test=monitor and an ILAS pair error in test=ilas_sysref,
+       and the upset runs a stored parity error in B1. The other survivors
+       are proved or given their reasons in section Bench of release 1.3.
+     - the mutant draws of the 1.3 bench (section Bench of release 1.3)
+   * - H2
+     - No fix had been made on the spares and signed off with the base
+       layers kept.
+     - medium
+     - Release 1.3 makes the fix of N4 on eight spares of L13 by the
+       floorplan's procedure, under granite_xbar_eco3 with base_layers
+       kept.
+     - sign-off of granite_xbar_eco3 (frozen with base_layers, equiv and
+       rtl against the 1.3 RTL, slack at every mode and corner)
+   * - H3
+     - The transmit pins' setup margin at slow (+0.098 ns) is smaller than
+       the common-path credit across opposite clock edges that it takes,
+       so a timer that grants that credit for one transition only finds
+       tx_data setup short.
+     - low
+     - make tx-window reports both readings at slow and fast, one corner a
+       session; Granite-XBAR clocking and the integration notes give them.
+       On L14 with sign-off's extraction the worst setup at slow is
+       +0.094 ns with sign-off's credit and -0.054 ns with same-transition
+       credit (tx_data[14], credit 0.144 ns); hold and fast setup do not
+       change. T2 stays listed with that figure.
+     - make tx-window-signoff on L14
+
+Review of the fix of N4 (release 1.3)
+-------------------------------------
+
+The fix was given, before it was mapped, to a reviewer who had no part in
+it, with the specification, the interface and the RTL patch alone. The
+reviewer worked the cases through the patched RTL and a small simulation
+of the flag logic that flips each register in every cycle of three
+multiframes (3,000 runs), which reproduces N4 on the 1.2 logic. Q1 was
+found on the first form of the fix, in which both flag registers loaded
+the same strobe and request, and the fix was changed before mapping. Q8
+was found by the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The first-entry strobe (u_lmfc.entry_first) fed both flag
+       registers. Set by an upset in the cycle before the write of the old
+       multiframe's last entry, with a restart pending, it loaded both, so
+       the flag was written there and the request cleared with no
+       interrupt, which is N4 again. Cleared in the cycle before the first
+       entry, it delayed the restart by one multiframe with no interrupt.
+     - medium
+     - The copy loads the request's copy at a copy of the strobe, so the
+       two registers share no register in their cones; a second spare flop
+       in cluster n2 holds the strobe's copy.
+     - upset_strobe_early, an upset run on the 1.3 RTL and routed netlist
+       (entry_first and entry_first_copy set and cleared): the request,
+       IRQ_STATUS[5] and the restart time are as specified in every case,
+       and the run fails on Q8 alone
+   * - Q2
+     - The interface said that a flag which is not written leaves the
+       request pending and restarts the output link, which holds only with
+       a request pending; without one no restart follows.
+     - medium
+     - The interface text separates the two cases.
+     - upset_restart_early and upset_entry_restart with the 1.3
+       expectations
+   * - Q3
+     - An upset that clears a request register just before a first entry
+       delays the restart by one multiframe, which the interface did not
+       say.
+     - low
+     - Stated in the interface. With the independent cones such an upset
+       is now also reported by the flag registers' difference.
+     - reading only; no run upsets a request register in that cycle
+   * - Q4
+     - The 1.2 column of the specification's table said "one entry early"
+       for a flag set in any write but a first entry; that holds for the
+       last entry only.
+     - low
+     - The row names the last entry.
+     - reading
+   * - Q5
+     - The effects of a restart delayed by one multiframe were not given:
+       for that multiframe the output link sends data under the new
+       transmit map without an ILAS, and the payload processor may pull
+       tx_sync_n low first.
+     - low
+     - Stated in the interface.
+     - upset_restart_early (cleared flag: one restart, one multiframe
+       late); no run drops tx_sync_n in that multiframe
+   * - Q6
+     - The interface's reset table said that a tx reset clears the read
+       halves of the transmit FIFOs and left out that a core soft reset
+       also enters the other domains' reset synchronizers; the
+       specification and the RTL clear both halves.
+     - low
+     - The interface's rows follow the RTL.
+     - reading of granite_xbar (the FIFO write side is reset by the core
+       and the tx reset)
+   * - Q7
+     - An SPI frame that completes within a few core_clk cycles of a core
+       reset's release is not defined at cycle level.
+     - low
+     - None in release 1.3; listed.
+     - none
+   * - Q8
+     - The multiframe flag is loaded from the same strobe. An upset that
+       sets the strobe in the cycle before the write of the old
+       multiframe's last entry, with a restart pending, marks that entry as
+       a multiframe start, and with some data the output lanes send an
+       alignment character at position 31, one entry before the restart.
+       The restart itself comes once, on time, with IRQ_STATUS[5].
+     - low
+     - None in the metal layers: with two strobe registers an and gate
+       would move the mark on an upset of the copy instead. It is the
+       multiframe flag's known weakness (N3) and is stated in the
+       interface.
+     - upset_strobe_early fails on that case on the 1.3 RTL and routed
+       netlist, a listed miss: ERROR 68244000: u_lmfc.entry_first set in
+       cycle 0 after the boundary of TX_FAULT = 02: the output link
+       stopped at 0 multiframe starts, expected 1
+
+Cases checked and found sound by the review: every single set or clear of
+either flag register in every cycle from four entries before a boundary to
+three after, with and without a pending restart and with TX_FAULT written
+early, late, in the boundary cycle and just after it, writes no flag
+outside a first entry, serves a pending request exactly once and sets
+IRQ_STATUS[5]; the flagged entry is also the multiframe start, so the
+output link runs CGS and a full ILAS from a multiframe start; neither SYNC~
+of the converter links depends on the restart flags; the copies reset with
+their twins, so no interrupt follows a reset; a core or tx reset alone in
+mid-restart gives one ILAS.

@@ -638,4 +638,8 @@ The other registers of the transmit path carry no check. An upset of a pipeline 
 or of an entry's character corrupts the characters of one entry. The
 multiframe flag of lane 0's entries marks the multiframe start of the output
 link, and an upset of it moves the frame count for up to one multiframe. The
-other lanes' flags are not read.
+other lanes' flags are not read. The multiframe flag is loaded from the
+LMFC's first-entry strobe, so an upset of the strobe moves it too: set in
+the cycle before the write of a multiframe's last entry with a restart
+pending, it marks that entry as a multiframe start, and the output lanes
+may send an alignment character one entry early, just before the restart.

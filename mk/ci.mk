@@ -3,7 +3,7 @@ CI_LOG_DIR := $(CI_DIR)/logs
 CI_SIGNOFF_CONFIG := signoff/granite_xbar.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 8
-CI_PARTS := bench eco1-bench eco2-config upsets flow equiv early reset-check scan-sim
+CI_PARTS := bench eco1-bench eco2-config eco3-config upsets flow equiv early reset-check scan-sim
 CI_AFTER_FLOW := equiv early scan-sim
 
 # The flow's folder is set after this file is read, so rules below name it
@@ -82,6 +82,19 @@ ci-early: SHELL := /bin/bash
 ci-early: $$(FLOW_DIR)/4_place.def
 	@mkdir -p $(CI_DIR)
 	$(call signoff_run,--early $<,$(CI_DIR)/early)
+
+# release 1.3: its configuration, sign-off's lock and design groups, and
+# the upset runs of the 1.3 RTL and bench, the N4 run among them. The
+# listed miss of the strobe run (Granite-XBAR design review, Q8) fails as
+# it is listed, and runs in make signoff alone.
+.PHONY: ci-eco3-config
+ci-eco3-config: SHELL := /bin/bash
+ci-eco3-config: $$(ECO3_SRC)/design.json
+	@mkdir -p $(CI_DIR)
+	signoff validate $(ECO3_CONFIG)
+	$(call signoff_run,--only $(CI_ECO2_ONLY),$(CI_DIR)/signoff_eco3_config,$(ECO3_CONFIG))
+	$(MAKE) --no-print-directory upset-runs $(ECO3_PART_SETTINGS) UPSET_DIR=$(CI_DIR)/eco3_upsets \
+	  UPSET_TESTS="$(filter-out $(ECO3_UPSET_MISSES),$(ECO3_UPSET_TESTS))"
 
 # flow through placement
 ci-flow:

@@ -101,6 +101,8 @@ eco3-gds: $(ECO3_GDS) $(ECO3_SYNTH)
 ECO3_SPARES_REPORT := $(ECO3_DIR)/reports/eco3_spares.rpt
 ECO3_SPARE_COPY = $(shell awk '$$1 == "$(1)" {print $$2}' $(ECO3_SPARES_REPORT) 2>/dev/null)
 ECO3_UPSET_TESTS := $(ECO1_UPSET_TESTS) upset_restart_early upset_strobe_early
+# upset runs that fail on a listed miss (Granite-XBAR design review, Q8)
+ECO3_UPSET_MISSES := upset_strobe_early
 ECO3_PART_SETTINGS = CLOCK_DB=$(ECO3_DB).odb CLOCK_SPEF=$(ECO3_DB).spef CLOCK_SDC_DIR=$(ECO3_SRC)/constraints \
   ROUTED_DEF=$(ECO3_DB).def SCAN_SIM_DB=$(ECO3_DB).odb SCAN_SIM_DIR=$(ECO3_DIR)/scan_sim \
   RESET_CHECK_RTL="$(ECO3_RTL_FILES)" UPSET_RTL="$(ECO3_RTL_FILES)" RESET_CHECK_DIR=$(ECO3_DIR)/reset_check \
