@@ -364,6 +364,20 @@ Without it, setup at slow would miss by about 0.05 ns. The margin of about
 0.1 ns at both corners is thin, and the figures of the final sign-off run
 are those of record (runs/, Transmit output stage).
 
+A timer that grants common-path credit only where both paths pass the
+shared cell on the same transition gives none to either setup check at
+slow, since data and tx_clk_fwd leave the shared tree on opposite edges
+there, and keeps the full credit on hold. make tx-window reports every
+transmit pin at slow and fast under both readings, one corner a session,
+and make tx-window-signoff does so on sign-off's own extraction of each
+corner. On L14 with sign-off's extraction (run R32) the credit at slow
+setup is 0.148 ns, and the worst setup is +0.094 ns with sign-off's credit
+and -0.054 ns with same-transition credit (tx_data[14], launched on the
+rising edge). Six of the twenty pins miss under the second reading, by
+0.054 ns at most. Hold at fast (+0.107 ns, tx_data[8]) and setup at fast
+(+2.796 ns) are the same under both. The flow's own extraction gives
++0.068 and -0.076 ns. T2 stays open with these figures.
+
 Each bit's registers, extra lag, xor, common chain and test mux stand in one
 row at the height of its pad, the test mux next to the core's edge, as those
 of tx_clk_fwd do. When the transmit domain enters reset, both registers of a

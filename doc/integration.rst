@@ -394,6 +394,14 @@ at slow is common-path credit across opposite edges of tx_clk, which assumes
 that the rise and fall delays of a shared cell vary together (Granite-XBAR
 design review, finding T2).
 
+On L14 (release 1.3, run R32, sign-off's extraction) tx_data setup at slow
+is +0.094 ns with that credit (0.148 ns) and -0.054 ns when the credit is
+limited to the same transition, on six of the twenty pins at worst
+tx_data[14]. Hold at fast is +0.107 ns (tx_data[8]) under either reading.
+An integrator whose timer takes same-transition credit should budget the
+transmit window with the lower figure, that is, give the receiver about
+0.06 ns less setup than the 4.5 ns above at the slow corner.
+
 Control pins and SPI
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -605,7 +605,8 @@ strobe of the LMFC, and the other loads the request's copy at a copy of
 that strobe. The flag is written into the entries, and the write clears
 the pending request, only in a cycle in which both registers hold it.
 Registers that differ, or a flag without a pending request, can only come
-from an upset and set IRQ_STATUS[5]. Such a flag is never written. With a
+from an upset and set IRQ_STATUS[5]. Such a flag, from a single upset, is
+never written. With a
 request pending, the request stays pending and the output link restarts
 once, at the first entry of a multiframe and with a full ILAS. Without
 one, no flag is written and the output link does not restart. An upset

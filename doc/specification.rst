@@ -988,6 +988,21 @@ changed and the nets that the router moved.
 Its own sign-off configuration, granite_xbar_eco3, includes the same locked
 limits, times the 1.1 constraints, compares the netlist with the synthesized
 1.3 RTL and with that RTL itself, and holds ports, pins, pin order, outline,
-placement, base layers, clock tree, netlist and logic to the 1.2 routed DEF,
-with only the used spares and the cells whose pins the fix reconnects
-excepted. Its goals are no cell added, removed, moved or resized.
+placement, base layers, clock tree, netlist and logic to the 1.2 routed DEF.
+Only the used spares, the cells whose pins the fix reconnects and, in the
+logic check, the registers whose next state the fix changes (IRQ_STATUS[5],
+the request and its copy, and the restart flag bit of every FIFO entry) are
+excepted. Its goals are no cell added, removed, moved or resized, and at
+most the plan's 30 nets rerouted.
+
+The bench patch eco3_bench.patch applies on top of the 1.1 bench. Two
+upset runs cover the fix: upset_restart_early sets the flag register or its
+copy around the last and first entries of a multiframe with a restart
+pending and clears them in the first-entry write, and upset_strobe_early
+does the same with the strobe and its copy. With RESTART_FLAG_COPY defined,
+as the 1.3 settings do, upset_entry_restart expects the 1.3 behaviour of a
+flag without a pending request, and the copies' cases are built. Both runs
+also run on the routed 1.3 netlist, where the copies are the spare flops
+that the stage's report names. The patch further adds the bench's tests of
+the surviving mutants of the 1.1 draws (Granite-XBAR design review, section
+Bench of release 1.3).
