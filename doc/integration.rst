@@ -10,13 +10,33 @@ in the previous part's 80-lead ceramic flat pack, which fixes the pinout.
 
 The behaviour at the pins and the registers is given in Granite-XBAR
 interface, and the implementation in the Granite-XBAR specification. These
-notes describe release 1.2, whose layout L13 is layout L12 of release 1.1
-with spare cells added, and whose function is that of release 1.1. Every
-figure is taken from run R25, make signoff from a clean clone of commit
-1fc04e0, which builds and signs off all three releases. The figures come
-from the sign-off of the 1.2 configuration (granite_xbar_eco2) and from the
-project's scripts on L13 in that run, unless another run is named. A figure
-that the spares leave unchanged from L12 says so.
+notes describe release 1.3, whose layout L14 is layout L13 of release 1.2
+with the fix of finding N4 made in the metal layers alone. Figures of 1.3
+are taken from run R32, make signoff from a clean clone, which builds and
+signs off all four releases, from the sign-off of the 1.3 configuration
+(granite_xbar_eco3) and the project's scripts on L14. Figures that the
+sections below give for L13 or an earlier layout, with their runs, hold for
+L14 as well wherever the fix leaves the paths concerned unchanged.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the restart flag of the transmit FIFO entries in two
+registers with cones of their own, so that a single upset can no longer
+restart the output link early without a report (Granite-XBAR
+specification, section Release 1.3, and interface, section Upsets). The fix
+uses eight spare cells of L13 in clusters r2 and n2: two spare flops, which
+join core_clk leaves, reset and scan_en nets and scan chain 1 (now 1,287
+flops), a buffer, and five gates. No cell was added, removed, moved or
+resized, and only the 30 nets whose pins changed were routed again, so the
+base layers of L13 (Activ, GatPoly, the implants and contacts) and the
+power grid are those of release 1.2. The pinout, clocks, constraints and
+the other chains are unchanged. The hand-off views are those of L14; those
+of 1.2, 1.1 and 1.0 are made by the same rules with the settings of
+mk/signoff.mk.
+
+The transmit window is given under two readings of common-path credit in
+section Transmit below.
 
 Release 1.2
 -----------
@@ -31,9 +51,7 @@ the database and named spare_CLUSTER_KIND_N. No other cell moved, changed
 size or changed its connections, no spare joins a clock tree, a reset net,
 scan_en or a scan chain, and the pinout, clocks, resets, chains and
 constraints are those of release 1.1. The spares add about 0.2 uW of
-leakage at the typical corner and draw no dynamic power. The hand-off views
-are those of the 1.2 layout; those of 1.1 and 1.0 are made by the same
-rules with the settings of mk/signoff.mk.
+leakage at the typical corner and draw no dynamic power.
 
 The netlist of release 1.2 keeps the spares. A tool that reads it sees
 logic with open outputs and inputs on tie cells; such cells must be kept
@@ -574,13 +592,14 @@ routed netlist and must fail on a copy with one chain cut.
 Hand-off views
 --------------
 
-make handoff writes the views of the routed 1.2 design to build/handoff. It
-takes the spare layout's database and GDS from build/eco2 and the patched
-1.1 constraints from build/eco1/src, and never starts a flow stage, so the
-spare layout and its GDS must be built first (make eco2-gds). The views of
-releases 1.1 and 1.0 are made by the same rules from build/eco1 and
-build/flow, with the settings that make signoff gives them in
-mk/signoff.mk, and go to build/handoff_1.1 and build/handoff_1.0.
+make handoff writes the views of the routed 1.3 design to build/handoff. It
+takes the database and GDS of the metal-only fix from build/eco3 and the
+1.3 constraints (those of 1.1) from build/eco3/src, and never starts a flow
+stage, so the layout and its GDS must be built first (make eco3-gds). The
+views of releases 1.2, 1.1 and 1.0 are made by the same rules from
+build/eco2, build/eco1 and build/flow, with the settings that make signoff
+gives them in mk/signoff.mk, and go to build/handoff_1.2, build/handoff_1.1
+and build/handoff_1.0.
 
 .. list-table::
    :header-rows: 1
@@ -679,11 +698,13 @@ Not checked, or resting on estimates
   keeps). That the converters and the payload processor
   accept such edges, and sample SYNC~ and irq at any phase, rests on the
   board assumptions, and no run covers it.
-- Finding N4 of Granite-XBAR design review, section Review of the failure
-  hold and restart flag checks, stays open: an upset that sets the core's
-  restart flag while a restart is pending restarts the output link up to
-  one entry early, with no interrupt. The registers of the transmit path
-  that Granite-XBAR interface, section Upsets, names as unchecked carry no
+- Finding N4 is mended in release 1.3. An upset of the LMFC's first-entry
+  strobe in the cycle before the old multiframe's last entry, with a restart
+  pending, still marks that entry as a multiframe start, so the output lanes
+  may send an alignment character one entry before the restart (finding Q8
+  of Granite-XBAR design review, a listed miss of the upset run
+  upset_strobe_early). The registers of the transmit path that
+  Granite-XBAR interface, section Upsets, names as unchecked carry no
   check.
 - The bench weaknesses listed in Granite-XBAR design review, section
   Weaknesses of the bench, remain. Among them, an inverted SRAM clock is
@@ -731,9 +752,9 @@ The part builds from a clean checkout with the installed sign-off command
 ``signoff``, the implementation tools listed in the document Tools, the
 ``patch`` program, and the IHP SG13G2 kit under ``$PDK_ROOT`` with the flow
 platform under ``$FLOW_HOME``. The stages of release 1.0 write to
-build/flow, those of release 1.1 to build/eco1 and the spare stage of 1.2
-to build/eco2, and each runs again only when the content of its inputs
-changes. ``TOOL_THREADS`` sets the threads of
+build/flow, those of release 1.1 to build/eco1, the spare stage of 1.2 to
+build/eco2 and the metal-only stage of 1.3 to build/eco3, and each runs
+again only when the content of its inputs changes. ``TOOL_THREADS`` sets the threads of
 each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
 
 .. list-table::
@@ -755,14 +776,24 @@ each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
    * - ``make eco2-gds``
      - release 1.2: the spare stage on the routed 1.1 database and its
        filled GDS (build/eco2/eco2.gds, layout L13)
+   * - ``make eco3-gds``
+     - release 1.3: the 1.3 patches applied on top of those of 1.1 to a copy
+       in build/eco3/src, the metal-only stage on the routed 1.2 database,
+       its filled GDS (build/eco3/eco3.gds, layout L14) and the synthesis of
+       the 1.3 RTL; make eco3-case shows the stage failing when a spare is
+       moved
    * - ``make handoff``
-     - the hand-off views of release 1.2 in build/handoff and their check
+     - the hand-off views of release 1.3 in build/handoff and their check
        (Hand-off views)
    * - ``make signoff``
-     - the three releases to GDS, then the whole sign-off run of each
-       configuration (granite_xbar on L5 and granite_xbar_eco1 on L12 side
-       by side, then granite_xbar_eco2 on L13), 91 minutes on 15 cores in all
-       (run R25). On each layout it then runs the clock report, the
+     - the four releases to GDS, then the whole sign-off run of each
+       configuration, two side by side at most (granite_xbar on L5 with
+       granite_xbar_eco1 on L12, then granite_xbar_eco2 on L13 with
+       granite_xbar_eco3 on L14). On L14 the project's scripts also run the
+       upset runs of 1.3 on the RTL and the routed netlist, the stage's
+       failing case and the transmit window under both readings of
+       common-path credit (make tx-window, make tx-window-signoff, make
+       tx-window-case). On each layout it then runs the clock report, the
        hold-buffer share, the routed floorplan check, the scan shift
        simulation, the reset check, the upset runs and the hand-off views,
        on L12 and L13 also the upset runs on the routed netlist, and on L13
@@ -819,14 +850,16 @@ each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
        which must fail. It is not part of CI.
    * - ``make pad-list``
      - doc/pad_list.rst, the pad list of Package and pinout, from the routed
-       1.2 design. It must fail on a copy of the interface manual whose pin
+       1.3 design. It must fail on a copy of the interface manual whose pin
        table puts one pin on another edge and gives another the wrong
        direction.
    * - ``make test``
      - the checks that CI runs, among them the upset runs of releases 1.0
        and 1.1, sign-off's lock, design and bench groups on the 1.1
-       sources, and a reading of the 1.2 configuration with its lock and
-       design groups
+       sources, a reading of the 1.2 and 1.3 configurations with their lock
+       and design groups, and the upset runs of 1.3 on its RTL, the N4 run
+       among them (upset_strobe_early, a listed miss, runs in make signoff
+       alone)
    * - ``make spare-review``, ``make metal-only-trial``
      - the cases of the spare plan's review on L13, timed on placement
        estimates, and a trial of the metal-only procedure in a folder of its

@@ -12,15 +12,18 @@
    },
 --- a/tb/bench_pkg.sv
 +++ b/tb/bench_pkg.sv
-@@ -34,6 +34,7 @@
+@@ -34,8 +34,10 @@
    bit conv_enable [2] = '{1, 1};
    int conv_did [2][3] = '{'{10, 10, 10}, '{11, 11, 11}};
    bit conv_bad_checksum [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
 +  bit conv_other_bid [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
    int inject_disparity [6] = '{0, 0, 0, 0, 0, 0};
    int inject_nit [6] = '{0, 0, 0, 0, 0, 0};
++  int inject_cgs_nit [6] = '{0, 0, 0, 0, 0, 0};
    bit slip [6] = '{0, 0, 0, 0, 0, 0};
-@@ -107,6 +108,7 @@
+   int inject_align_error [6] = '{0, 0, 0, 0, 0, 0};
+   int inject_control [6] = '{0, 0, 0, 0, 0, 0};
+@@ -107,6 +109,7 @@
    bit sync_held_high = 0;
    bit output_in_ilas = 0;
    bit expect_boundary_restart = 0;
@@ -38,6 +41,23 @@
        config_octets(config_value, octets[lane]);
        if (conv_bad_checksum[LINK][lane]) octets[lane][13] = octets[lane][13] + 8'd1;
      end
+@@ -105,7 +106,15 @@
+ 
+     case (link_state[LINK])
+       0: begin
+-        for (int lane = 0; lane < 3; lane++) send_character(lane, 1, K28_5);
++        for (int lane = 0; lane < 3; lane++) begin
++          global_lane = LINK * 3 + lane;
++          if (inject_cgs_nit[global_lane] > 0) begin
++            inject_cgs_nit[global_lane]--;
++            send(lane, disparity[lane] ? 10'b0000111101 : 10'b1111000010);
++          end else begin
++            send_character(lane, 1, K28_5);
++          end
++        end
+       end
+       1: begin
+         for (int lane = 0; lane < 3; lane++) begin
 --- a/tb/granite_xbar_tb.sv
 +++ b/tb/granite_xbar_tb.sv
 @@ -1109,12 +1109,13 @@
@@ -56,7 +76,32 @@
      lane_fail |= model_window(3, 0, 16);
  
      // window 2: their counts, then A1 and B1 one above the threshold
-@@ -1235,6 +1236,27 @@
+@@ -1207,6 +1208,24 @@
+     expect_events(0, 1, 0, "rxb_clk stall with B1 alone");
+     check_register(IRQ_STATUS, 8'h40, 8'h40);
+     spi_write(IRQ_STATUS, 8'hFF);
++
++    // A link restart opens a monitor window at its first cycle, so a not-in-table code received in
++    // CGS while link A is disabled counts in that window. The counts are read after it closes and
++    // before the next window does.
++    note_events();
++    start_characters = link_characters[0];
++    spi_write(LINK_ENABLE, 8'h06);
++    wait_link_event(0, events_before[0] + 1, 5.0, "link A disabled for an error in CGS");
++    wait_us(2.0);
++    inject_cgs_nit[2] = 1;
++    wait_us(1.0);
++    if (inject_cgs_nit[2] != 0) fail("no not-in-table code was sent in CGS on lane 2");
++    spi_write(LINK_ENABLE, 8'h07);
++    wait_resumed(4'h3, "link A enabled after an error in CGS");
++    expect_events(1, 0, 0, "error in CGS");
++    while (link_characters[0] < start_characters + window + 200) #500.0;
++    read_counts(2, 0, 1);
++    check_register(LANE_FAIL, lane_fail);
+   endtask
+ 
+   // ILAS check and SYSREF
+@@ -1235,6 +1254,27 @@
      check_register(ILAS_STATUS, 8'h00);
      check_register(IRQ_STATUS, 8'h00, 8'h18);
  
@@ -84,7 +129,7 @@
      // an rxa reset in the middle of the ILAS check, and a clean check after it
      note_events();
      allow_disruption = 1;
-@@ -1493,6 +1515,50 @@
+@@ -1493,6 +1533,50 @@
      if (disturbed == 0) fail("scan_en high: the output showed no disturbance");
    endtask
  
@@ -135,7 +180,7 @@
  `ifdef UPSET_RUNS
  `include "upset_runs.svh"
  `endif
-@@ -1542,6 +1608,7 @@
+@@ -1542,6 +1626,7 @@
        "monitor": test_monitor();
        "ilas_sysref": test_ilas_sysref();
        "registers": test_registers();
@@ -143,7 +188,7 @@
  `ifdef UPSET_RUNS
  `ifndef UPSET_NETLIST
        "upsets": test_upsets();
-@@ -1556,6 +1623,8 @@
+@@ -1556,6 +1641,8 @@
        "upset_entry_flags": test_upset_entry_flags();
        "upset_map_copy": test_upset_map_copy();
        "upset_tx_restart": test_upset_tx_restart();
@@ -173,7 +218,151 @@
  
 --- a/tb/upset_runs.svh
 +++ b/tb/upset_runs.svh
-@@ -1417,3 +1417,227 @@
+@@ -45,7 +45,7 @@
+     steady(100, "after the read address upset");
+   endtask
+ 
+-  // one bit of the next word that the read port of A1 or B0 takes from its receive buffer; a bit number
++  // one bit of the next word that the read port of A1, B0 or B1 takes from its receive buffer; a bit number
+   // below 0 picks an octet bit that leaves the octet nonzero
+   task automatic upset_stored_bit(input int lane, input int bit_number);
+     logic [8:0] address;
+@@ -53,22 +53,38 @@
+     bit ready = 0;
+     while (!ready) begin
+       @(negedge dev_clk);
+-      if (lane == 1) begin
+-        ready = dut.u_core.u_read_a1.read_enable === 1'b0 && dut.u_core.u_read_a1.unread_words >= 9'd2
+-                && dut.u_core.u_read_a1.unread_words < 9'd8;
+-        address = dut.u_core.u_read_a1.read_address;
+-        word = dut.u_sram_a1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+-      end else begin
+-        ready = dut.u_core.u_read_b0.read_enable === 1'b0 && dut.u_core.u_read_b0.unread_words >= 9'd2
+-                && dut.u_core.u_read_b0.unread_words < 9'd8;
+-        address = dut.u_core.u_read_b0.read_address;
+-        word = dut.u_sram_b0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+-      end
++      case (lane)
++        1: begin
++          ready = dut.u_core.u_read_a1.read_enable === 1'b0 && dut.u_core.u_read_a1.unread_words >= 9'd2
++                  && dut.u_core.u_read_a1.unread_words < 9'd8;
++          address = dut.u_core.u_read_a1.read_address;
++          word = dut.u_sram_a1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
++        end
++        3: begin
++          ready = dut.u_core.u_read_b0.read_enable === 1'b0 && dut.u_core.u_read_b0.unread_words >= 9'd2
++                  && dut.u_core.u_read_b0.unread_words < 9'd8;
++          address = dut.u_core.u_read_b0.read_address;
++          word = dut.u_sram_b0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
++        end
++        4: begin
++          ready = dut.u_core.u_read_b1.read_enable === 1'b0 && dut.u_core.u_read_b1.unread_words >= 9'd2
++                  && dut.u_core.u_read_b1.unread_words < 9'd8;
++          address = dut.u_core.u_read_b1.read_address;
++          word = dut.u_sram_b1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
++        end
++        default: begin
++          fail($sformatf("no stored character upset on lane %0d", lane));
++          return;
++        end
++      endcase
+     end
+     if (bit_number < 0) bit_number = word[7:0] == 8'h80 ? 6 : 7;
+     word[bit_number] = !word[bit_number];
+-    if (lane == 1) dut.u_sram_a1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
+-    else dut.u_sram_b0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
++    case (lane)
++      1: dut.u_sram_a1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
++      3: dut.u_sram_b0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
++      4: dut.u_sram_b1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
++    endcase
+     upset_cycle = cycle;
+     note($sformatf("upset: bit %0d of word %0d in the buffer of lane %0d", bit_number, address, lane));
+   endtask
+@@ -92,6 +108,17 @@
+     if (wrong_allowed[2] != 0) fail("octet upset: the changed character never reached logical lane 2");
+     wrong_allowed[2] = 0;
+     expect_events(0, 0, 0, "after the octet upset");
++
++    // the same in the buffer of B1, which carries logical lane 3
++    note_events();
++    wrong_allowed[3] = 1;
++    upset_stored_bit(4, -1);
++    wait_us(1.0);
++    expect_upset(UPSET_PARITY, 1, "octet upset in B1");
++    steady(100, "after the octet upset in B1");
++    if (wrong_allowed[3] != 0) fail("octet upset in B1: the changed character never reached logical lane 3");
++    wrong_allowed[3] = 0;
++    expect_events(0, 0, 0, "after the octet upset in B1");
+   endtask
+ 
+   // one bit of an active receive map; the map is taken again from MAP_A or MAP_B at the next boundary
+@@ -849,6 +876,56 @@
+     spi_write(IRQ_ENABLE, 8'h00);
+   endtask
+ 
++`ifdef RESTART_FLAG_COPY
++  // From release 1.3 the flag register is set for one cycle with no restart pending and its copy clear. With
++  // or without a FIFO write no flag may reach the entries, so the output link must not restart and no ILAS
++  // may start, while every logical lane carries its data on. IRQ_STATUS[5] is set, and both converter links
++  // keep SYNC~ high.
++  task automatic upset_entry_restart_case(input bit with_write);
++    string what = with_write ? "restart flag upset in a FIFO write" : "restart flag upset between FIFO writes";
++    int starts = ilas_starts;
++    int flags_read = 0;
++    bit watching = 1;
++
++    note_events();
++    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
++    do @(negedge dev_clk);
++    while (!(fifo_writing() === with_write && restart_pending() === 1'b0 && restart_copy_pending() === 1'b0
++             && entry_restart_state() === 1'b0 && restart_flag("entry_restart_copy") === 1'b0));
++    set_entry_restart();
++    upset_cycle = cycle;
++    note($sformatf("upset: %s", what));
++    fork
++      while (watching) begin
++        @(negedge tx_clk);
++        if (read_flags() !== 5'b00000) flags_read++;
++      end
++      begin
++        for (int i = 0; i < 8 && irq !== 1'b1; i++) @(negedge dev_clk);
++        if (irq !== 1'b1) fail($sformatf("%s: irq did not rise", what));
++        wait_us(4.0);
++        watching = 0;
++      end
++    join
++
++    if (flags_read != 0) fail($sformatf("%s: restart flags read from the FIFOs in %0d cycles", what, flags_read));
++    if (restart_pending() !== 1'b0) fail($sformatf("%s: a restart is pending after the upset", what));
++    if (ilas_starts != starts) fail($sformatf("%s: %0d ILAS starts, expected none", what, ilas_starts - starts));
++    expect_events(0, 0, 0, what);
++    for (int l = 0; l < 4; l++)
++      if (!sb_run[l] || sb_stops[l] != stops_before[l] || sb_resumes[l] != resumes_before[l])
++        fail($sformatf("%s: logical lane %0d broke off its data", what, l));
++    if (rxa_sync_n !== 1'b1 || rxb_sync_n !== 1'b1)
++      fail($sformatf("%s: rxa_sync_n %b and rxb_sync_n %b", what, rxa_sync_n, rxb_sync_n));
++    check_register(IRQ_STATUS, 8'h20);
++    if (irq !== 1'b1) fail($sformatf("%s: irq is low with IRQ_STATUS 20 enabled", what));
++    spi_write(IRQ_STATUS, 8'h20);
++    check_register(IRQ_STATUS, 8'h00);
++    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
++    note_events();
++    steady(100, {"after the ", what});
++  endtask
++`else
+   // The restart flag of the FIFO entries is set for one cycle with no restart pending. Written with an entry,
+   // it must restart the output link once, from CGS with a full ILAS, while the payload receiver holds
+   // tx_sync_n high. Without a FIFO write nothing restarts. Either way IRQ_STATUS[5] is set and both converter
+@@ -897,6 +974,7 @@
+     note_events();
+     steady(100, {"after the ", what});
+   endtask
++`endif
+ 
+   task automatic test_upset_entry_restart();
+     start("start");
+@@ -1417,3 +1495,227 @@
      upset_tx_restart_case("tx_restart", 8'h00);
      spi_write(IRQ_ENABLE, 8'h00);
    endtask

@@ -1,5 +1,5 @@
 #!/bin/bash
-# survivor_proof.sh NAME MODULE PATCH OUT_DIR pass|fail
+# survivor_proof.sh NAME MODULE PATCH OUT_DIR pass|fail [SUBMODULE,...]
 # With fail, the invariants are left out and only a counterexample at an
 # output passes.
 set -u
@@ -9,6 +9,8 @@ module=$2
 patch=$3
 out=$4
 expect=$5
+submodules=()
+[ -n "${6:-}" ] && IFS=, read -r -a submodules <<< "$6"
 sby=${SBY:-sby}
 mode=prove
 defines=
@@ -20,8 +22,12 @@ depth=${SURVIVOR_PROOF_DEPTH:-24}
 time_limit=${SURVIVOR_PROOF_TIME_LIMIT:-900}
 label="survivor proof $name ($(basename "$patch"))"
 
-for file in rtl/granite_pkg.sv rtl/clock_gate.sv "rtl/$module.sv" tests/survivor_clock_gate_model.sv \
-    "tests/survivor_proof_$name.sv" "$patch"; do
+submodule_sources=()
+for submodule in ${submodules[@]+"${submodules[@]}"}; do
+  submodule_sources+=("rtl/$submodule.sv")
+done
+for file in rtl/granite_pkg.sv rtl/clock_gate.sv ${submodule_sources[@]+"${submodule_sources[@]}"} "rtl/$module.sv" \
+    tests/survivor_clock_gate_model.sv "tests/survivor_proof_$name.sv" "$patch"; do
   [ -f "$file" ] || { echo "$label: FAIL, $file is missing"; exit 1; }
 done
 
@@ -58,6 +64,14 @@ sys.stdout.write(text)
 ' "$1"
 }
 strip_assertions "rtl/$module.sv" > "$out/$module.sv"
+submodule_files=""
+submodule_paths=""
+for submodule in ${submodules[@]+"${submodules[@]}"}; do
+  cp "rtl/$submodule.sv" "$out/$submodule.sv"
+  submodule_files="$submodule_files $submodule.sv"
+  submodule_paths="$submodule_paths
+$(realpath "$out/$submodule.sv")"
+done
 strip_assertions "$out/copy/rtl/$module.sv" | sed "s/^module $module\b/module ${module}_mutant/" > "$out/${module}_mutant.sv"
 
 cat > "$out/proof.sby" <<SBY
@@ -70,13 +84,13 @@ multiclock on
 smtbmc yices
 
 [script]
-read_slang $defines --top survivor_proof_$name granite_pkg.sv survivor_clock_gate_model.sv clock_gate.sv $module.sv ${module}_mutant.sv survivor_proof_$name.sv
+read_slang $defines --top survivor_proof_$name granite_pkg.sv survivor_clock_gate_model.sv clock_gate.sv$submodule_files $module.sv ${module}_mutant.sv survivor_proof_$name.sv
 prep -top survivor_proof_$name
 
 [files]
 $(realpath rtl/granite_pkg.sv)
 $(realpath tests/survivor_clock_gate_model.sv)
-$(realpath rtl/clock_gate.sv)
+$(realpath rtl/clock_gate.sv)$(echo -e "$submodule_paths")
 $(realpath "$out/$module.sv")
 $(realpath "$out/${module}_mutant.sv")
 $(realpath tests/survivor_proof_$name.sv)
