@@ -41,3 +41,17 @@ granite_xbar_eco2,setup_slack_ns,0.097937
 granite_xbar_eco2,synth_cells,21822
 granite_xbar_eco2,timed_endpoints,44003
 granite_xbar_eco2,wire_length_um,2.37847e+06
+granite_xbar_eco3,bench_lane_rate_ppm,999921
+granite_xbar_eco3,cell_area_um2,564737
+granite_xbar_eco3,core_area_um2,4.39665e+06
+granite_xbar_eco3,die_area_um2,7.88486e+06
+granite_xbar_eco3,excepted_endpoints,1287
+granite_xbar_eco3,exceptions,28
+granite_xbar_eco3,hold_slack_ns,0.053755
+granite_xbar_eco3,max_delays_ns,22
+granite_xbar_eco3,period_ns,8.333
+granite_xbar_eco3,power_mw,102.2
+granite_xbar_eco3,setup_slack_ns,0.097936
+granite_xbar_eco3,synth_cells,21869
+granite_xbar_eco3,timed_endpoints,44021
+granite_xbar_eco3,wire_length_um,2.37893e+06
