@@ -1332,3 +1332,115 @@ output link runs CGS and a full ILAS from a multiframe start; neither SYNC~
 of the converter links depends on the restart flags; the copies reset with
 their twins, so no interrupt follows a reset; a core or tx reset alone in
 mid-restart gives one ILAS.
+
+Bench of release 1.3
+--------------------
+
+The 1.3 bench is the 1.1 bench with the patch of release 1.3. For the
+survivors of the seed-3 and seed-4 draws of the 1.1 bench it adds
+test=test_mode_pins (test_mode raised in mid-traffic with scan_en low: every
+transmit pin but the four scan outputs, and tx_clk_fwd, must stay low, and
+traffic must come back after rst_n), not-in-table errors on A0 in
+test=monitor, one of them sent during CGS after the link is disabled and
+enabled again, and an ILAS with another BID on the second lane of each link
+in test=ilas_sysref. test=upsets gains a stored-character upset in B1. The
+bench now has twelve runs, and its simulated time grew by about 6%. Each new
+check was seen to fail on its mutant, applied by hand to a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor of the 1.1 draws
+     - outcome
+   * - seed 3, the test mux of tx_data[1] stuck in function
+     - killed by test=test_mode_pins: ERROR 9120000: scan capture, rising
+       edge of dev_clk: tx_clk_fwd 0 and tx_data 00002 with test_mode high
+   * - seed 3, core_top.sv, the rxa reset lost on bit 0 of A0's
+       write-pointer synchronizer (control)
+     - proved by k-induction on rx_buffer_read (make survivors), under the
+       assumption that the lane's write pointer is zero while the read port
+       is in reset, which the rxa reset gives: the difference lives only
+       inside the reset
+   * - seed 3, rx_ddr_capture.sv, word of u_rx_b0 never reset
+     - proved by k-induction (make survivors) under the reset rule that
+       rst_n spans a clock edge, which holds in function mode through the
+       reset synchronizers; a reset pulse in test mode with no clock edge
+       would tell it apart
+   * - seed 3, rx_buffer_read.sv, parity_error of u_read_b1 stuck at 0
+     - killed by the B1 case of test=upsets, an upset run outside
+       sign-off's bench: ERROR 52865000: register 0f reads 00, expected 20
+       under mask ff. Sign-off's bench cannot reach it without forcing, so
+       it stays a survivor of the draw.
+   * - seed 3, A_DIN[14] of u_sram_b1 stuck at 1
+     - proved never read: in the flattened chip with unloaded logic removed,
+       B_DOUT[14] of u_sram_b1 has no reader (make survivors, which also
+       finds bit 12, the parity, read)
+   * - seed 3, xbar_stage.sv, a select constant of T2 inverted
+     - written reason, not proved: it changes bit 0 of T2's entry only when
+       T2 selects no lane, which happens only while T2 is idle and sends
+       K28.5; the octet is kept only in tx_align_insert's previous
+       character, which the restart at every map change clears
+   * - seed 4, rx_link_monitor.sv, nit_running[3] of u_rx_a0 stuck at 0
+     - killed by test=monitor: ERROR 63096000: register 16 reads 04,
+       expected 0c under mask ff
+   * - seed 4, ilas_check.sv, the pair error term stuck at 0
+     - killed by test=ilas_sysref: ERROR 54896000: register 17 reads 00,
+       expected 03 under mask ff (link A; link B alike)
+   * - seed 4, reg_file.sv, tx_fault_write never reset (control)
+     - proved by k-induction under the same reset rule (make survivors)
+   * - seed 4, rx_link_monitor.sv, restart_seen of u_rx_a2 stuck at 0
+       (control)
+     - killed by test=monitor: ERROR 292596000: register 16 reads 00,
+       expected 01 under mask ff
+   * - seed 4, reset_sync.sv, the first stage of u_rst_tx_core stuck at 1
+     - written reason, not proved: the FIFO write side leaves a tx reset one
+       core_clk cycle early, which adds at most one entry ahead of the
+       stream; the reads start at half depth, so every later entry is read
+       at the same tx_clk edge, and the extra entry is read during CGS
+   * - seed 4, tx_fifo.sv, a term of u_tx_fifo_1's write fill stuck at 1
+     - open, a weakness of the bench: the fill seen by the write side is
+       wrong by one entry whenever its bit 1 is 0, which moves the overflow
+       point. In a sweep of 40 tx_clk stalls, 5 made the output link leave
+       its data phase 30 ns earlier than the design does, and the bench
+       passed on both. A test would need a specified restart time after an
+       overflow or a check of the FIFO's full flag, and neither is in the
+       interface.
+
+The draws of the 1.3 RTL and bench, run after the bench was tuned on the
+survivors above (seeds 3 and 4), and a new seed drawn once afterwards and
+reported as it came:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all mutants (bar 85%)
+     - control mutants (bar 70%)
+     - survivors
+   * - default
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - those of the 1.1 default draw (proved, section Weaknesses of the
+       bench)
+   * - seed 3, tuned
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+     - the B1 parity error, the capture word, A_DIN[14], the T2 select and
+       the write-pointer synchronizer reset, as above
+   * - seed 4, tuned
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - the tx reset's first stage, the write fill term and tx_fault_write,
+       as above
+   * - seed 5, new
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+     - tx_gearbox.sv, held of u_tx_lane_1 never reset; spi_slave.sv, the
+       bit counter's stop at 31 stuck at 1; rx_link_monitor.sv, active of
+       u_rx_a0 stuck at 1 (control); rx_cgs.sv, a constant inverted in the
+       comma run of u_rx_a0 (control). Not studied.
+
+Each draw is ``signoff run signoff/granite_xbar_eco3.toml --only mutants
+--seed N`` with its own --out (the default draw with the bench and
+coverage groups), on the sources of commit 8f377df (run R33).
+
