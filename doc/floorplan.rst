@@ -598,3 +598,13 @@ whose output a spare flop on core_clk samples, with the flop joined to its
 reset, scan_en and chain 1, routes and extracts the result in its own
 folder, and checks that no cell changed. Its figures are in Granite-XBAR
 design review, section Review of the spare plan of release 1.2.
+
+Release 1.3 made the first fix by this procedure (eco/eco3.tcl, Granite-XBAR
+specification, section Release 1.3). It used eight spares of clusters r2
+and n2, two of them flops joined to ungated core_clk leaves with room
+(clknet_leaf_168 from 6 to 7 sinks, clknet_leaf_162 from 7 to 8), to their
+twins' reset nets, to scan_en nets with room and to chain 1 right after
+their twins. One net of 461 um took a spare buffer at its driver, and the
+one antenna fault, on that net, was cured by a jumper. The frozen check's
+logic item names the registers whose next state a fix changes, so those go
+under except with the used spares and the reconnected cells.
