@@ -134,3 +134,45 @@ routing), on L14: 14 figures written to runs/signoff.csv, each equal to
 R30's (setup +0.097936 ns, hold +0.053755 ns, 102.2 mW, cell area
 564,737 um2, wire length 2.3789 m). DRC and LVS give no recorded figure
 and were left out of this run.
+
+R32, make signoff from a clean clone
+------------------------------------
+
+``make signoff`` in a clean clone of commit 99b29bf with build/ empty, on 15
+cores, 117 minutes 59 seconds. The clone stands where no locked limits lie
+beside it, so every configuration's lock check is not applicable there;
+``signoff lock`` passes in the working tree. Every routed DEF and filled GDS
+has the SHA-256 of R31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - granite_xbar (L5)
+     - SIGNOFF OPEN, 28 passed, routing open
+   * - granite_xbar_eco1 (L12)
+     - SIGNOFF OPEN, 29 passed, routing open
+   * - granite_xbar_eco2 (L13)
+     - SIGNOFF OPEN, 29 passed, routing open
+   * - granite_xbar_eco3 (L14)
+     - SIGNOFF OPEN, 29 passed, routing open; DRC 0 of 863 rules, LVS
+       243,872 instances and 30,059 nets, frozen 10 of 10 with
+       base_layers, goals 7 of 7 (0 cells added, removed, moved or
+       resized, 30 nets rerouted), record 16 of 16
+
+Every project script passed on all four layouts but two on L14, which
+fail on the listed miss of finding Q8 alone::
+
+  granite_xbar_eco3 upset-runs: FAIL (12 of 13 pass; upset_strobe_early fails)
+  granite_xbar_eco3 upset-netlist: FAIL (8 of 9 pass on the routed 1.3 netlist)
+  ERROR 68244000: u_lmfc.entry_first set in cycle 0 after the boundary of
+    TX_FAULT = 02: the output link stopped at 0 multiframe starts, expected 1
+
+On L14: core_clk 2,329 sinks, insertion 2.698 ns and skew 0.514 ns at
+slow; rxa, rxb and tx insertion 2.278, 2.291 and 2.483 ns; hold buffers
+0.82%; scan shift simulation passes with chain 1 of 1,287 flops; the
+transmit window on sign-off's extraction::
+
+  tx window slow setup worst: +0.094 ns with sign-off credit, -0.054 ns with same-transition credit (tx_data[14])
+  tx window fast hold worst: +0.107 ns with sign-off credit, +0.107 ns with same-transition credit (tx_data[8])

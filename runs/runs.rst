@@ -508,6 +508,75 @@ is not judged before the clock tree.
      - n/a
      - n/a
      - Release 1.2
+   * - L14a
+     - the first form of the N4 fix on L13: 4 spares, 16 nets; equiv, rtl
+       and frozen pass
+     - +0.068 (stage's extraction)
+     - 0
+     - +0.069 at fast
+     - n/a
+     - 0 (router)
+     - 0.565
+     - Release 1.3
+   * - L14
+     - the fix of N4 with independent cones: 8 spares, 30 nets, one
+       antenna jumper: the layout of release 1.3
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (router)
+     - 0.565
+     - Release 1.3
+   * - R30
+     - whole sign-off of L14 in the working tree: 29 passed, routing and
+       record failed (no recorded row yet)
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (DRC deck, 863 rules)
+     - 0.565
+     - Release 1.3
+   * - R31
+     - clean build of all four layouts from commit ef0e2c3: every DEF and
+       GDS hash repeated
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3
+   * - R32
+     - make signoff from a clean clone of commit 99b29bf: all four SIGNOFF
+       OPEN on routing alone; 1.3 upset runs fail on the listed miss Q8
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (DRC deck, 863 rules)
+     - 0.565 (L14)
+     - Release 1.3
+   * - R33
+     - mutant draws of the 1.3 bench, default and seeds 3, 4 and 5: all
+       above their bars
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3
+   * - R34
+     - the 1.3 figures recorded with --record: 14 figures
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - n/a
+     - 0.565
+     - Release 1.3
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
