@@ -16,6 +16,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from spare_image import lef_sizes
+
 MARGIN = 25.0
 DETAIL_MARGIN = 6.0
 METALS = {"Metal1": "#00a0a0", "Metal2": "#20a020", "Metal3": "#c000c0", "Metal4": "#b07000", "Metal5": "#6a3df0"}
@@ -27,21 +29,6 @@ SKIPPED = ("sg13g2_fill", "sg13g2_decap", "sg13g2_Filler", "sg13g2_Corner", "bon
 def fail(message):
     print(f"fix image: FAIL, {message}", file=sys.stderr)
     sys.exit(1)
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro and words[:2] == ["END", macro]:
-                macro = None
-    return sizes
 
 
 def read_report(path):
