@@ -176,3 +176,16 @@ transmit window on sign-off's extraction::
 
   tx window slow setup worst: +0.094 ns with sign-off credit, -0.054 ns with same-transition credit (tx_data[14])
   tx window fast hold worst: +0.107 ns with sign-off credit, +0.107 ns with same-transition credit (tx_data[8])
+
+R35, the release run of 1.3
+---------------------------
+
+``signoff run signoff/granite_xbar_eco3.toml --release -j 8`` on the result
+of R32, in its clone, 20 minutes 12 seconds::
+
+    SIGNOFF FAIL granite_xbar_eco3 (not signed off): 29 passed; failed:
+      routing; not applicable: lock, rebuilt, levels, faults
+
+The only failing bar is the routing-layer item, the 'tool:' row. DRC at
+release ran 591 rules (the kit's extra rules are left out above 10,000
+cells) with 0 markers; R32 ran all 863 with 0.

@@ -577,6 +577,16 @@ is not judged before the clock tree.
      - n/a
      - 0.565
      - Release 1.3
+   * - R35
+     - signoff run --release of the 1.3 configuration on the result of
+       R32: SIGNOFF FAIL on the routing-layer item alone
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (591 rules at release)
+     - 0.565
+     - Release 1.3
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
