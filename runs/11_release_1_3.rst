@@ -189,3 +189,12 @@ of R32, in its clone, 20 minutes 12 seconds::
 The only failing bar is the routing-layer item, the 'tool:' row. DRC at
 release ran 591 rules (the kit's extra rules are left out above 10,000
 cells) with 0 markers; R32 ran all 863 with 0.
+
+R36, CI of the release commit
+-----------------------------
+
+``.ci/run`` in a clean clone of commit e8f788d with an empty HOME: 10 passed,
+0 failed, 5 minutes 11 seconds. Its new part, eco3-config, reads the 1.3
+configuration, runs sign-off's lock and design groups on it and the twelve
+1.3 upset runs on the 1.3 RTL, upset_restart_early among them; the listed
+miss upset_strobe_early runs in make signoff alone.

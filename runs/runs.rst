@@ -587,6 +587,16 @@ is not judged before the clock tree.
      - 0 (591 rules at release)
      - 0.565
      - Release 1.3
+   * - R36
+     - CI from a clean clone of commit e8f788d, empty HOME: 10 passed, 0
+       failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
