@@ -600,22 +600,32 @@ IRQ_STATUS[2] when the spare is not free. This holds from release 1.1. In
 release 1.0 a failure in such a multiframe was judged on the upset map.
 
 The restart flag that the core writes into the transmit FIFO entries is
-kept in two registers. One loads the restart request at the first-entry
-strobe of the LMFC, and the other loads the request's copy at a copy of
-that strobe. The flag is written into the entries, and the write clears
-the pending request, only in a cycle in which both registers hold it.
-Registers that differ, or a flag without a pending request, can only come
-from an upset and set IRQ_STATUS[5]. Such a flag, from a single upset, is
-never written. With a
+kept in two registers. One loads the restart request, and the other the
+request's copy, at the first-entry strobe of the LMFC. The flag is written
+into the entries, and the write clears the pending request, only in a
+cycle in which both registers hold it. Registers that differ, or a flag
+without a pending request, can only come from an upset and set
+IRQ_STATUS[5]. Such a flag, from a single upset, is never written. With a
 request pending, the request stays pending and the output link restarts
 once, at the first entry of a multiframe and with a full ILAS. Without
 one, no flag is written and the output link does not restart. An upset
-that clears either register, the strobe, its copy or a request register in
-or just before the write of a multiframe's first entry delays the restart
-by one multiframe. For that multiframe the output link sends data under the
-new transmit map without an ILAS, and the payload processor may pull
-tx_sync_n low before the restart comes. Neither converter link is affected.
-This holds from release 1.3. In releases 1.1 and 1.2 the flag had one
+that clears either register or a request register in or just before the
+write of a multiframe's first entry delays the restart by one multiframe.
+For that multiframe the output link sends data under the new transmit map
+without an ILAS, and the payload processor may pull tx_sync_n low before
+the restart comes. Neither converter link is affected. This holds from
+release 1.3.
+
+From release 1.4 the first-entry strobe is kept in three registers, each
+loaded from the same LMFC count, and the multiframe flag and both restart
+flag registers load their majority. A set or clear of any one strobe
+register, in any cycle, then moves no multiframe start, writes or
+withholds no restart flag, delays no restart and costs no character.
+Strobe registers that differ can only come from an upset and set
+IRQ_STATUS[5]. In release 1.3 the strobe and its copy each loaded one
+restart flag register, and the strobe alone loaded the multiframe flag, so
+an upset that cleared either in or just before the write of a multiframe's
+first entry also delayed the restart by one multiframe. In releases 1.1 and 1.2 the flag had one
 register. A flag without a pending request set IRQ_STATUS[5] and, when
 written, restarted the output link as the entry was read, and an upset
 that set the flag, or the first-entry strobe, while a restart was pending,
@@ -640,7 +650,10 @@ or of an entry's character corrupts the characters of one entry. The
 multiframe flag of lane 0's entries marks the multiframe start of the output
 link, and an upset of it moves the frame count for up to one multiframe. The
 other lanes' flags are not read. The multiframe flag is loaded from the
-LMFC's first-entry strobe, so an upset of the strobe moves it too: set in
-the cycle before the write of a multiframe's last entry with a restart
-pending, it marks that entry as a multiframe start, and the output lanes
-may send an alignment character one entry early, just before the restart.
+LMFC's first-entry strobe. In releases 1.0 to 1.3 an upset of the strobe
+moved it too: set in the cycle before the write of a multiframe's last
+entry with a restart pending, it marked that entry as a multiframe start,
+and the output lanes could send an alignment character one entry early,
+just before the restart. From release 1.4 the flag loads the majority of
+three strobe registers, and only an upset of the flag register itself or
+of a stored flag moves the frame count.

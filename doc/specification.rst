@@ -1006,3 +1006,102 @@ also run on the routed 1.3 netlist, where the copies are the spare flops
 that the stage's report names. The patch further adds the bench's tests of
 the surviving mutants of the 1.1 draws (Granite-XBAR design review, section
 Bench of release 1.3).
+
+Release 1.4
+-----------
+
+Release 1.4 makes the output link's multiframe start and its restart proof
+against a single upset of the first-entry strobe (design review, Q8, J1 and
+K2), in the metal layers alone, on the spares of the routed 1.3 database
+(L14). Its function is that of release 1.3 with one change to the strobe.
+The patch eco4_rtl.patch applies on top of the 1.3 patches to a copy in
+build/eco4/src, and the sources, patches and stages of releases 1.0 to 1.3
+stay as they are.
+
+lmfc_ctrl keeps the first-entry strobe in three registers: entry_first,
+its 1.3 copy entry_first_copy and a second copy entry_first_second_copy.
+Each samples the same compare of the LMFC count (count = 2), so the three
+differ only after an upset, and a SYSREF realignment or a reset moves all
+three together. Their majority (entry_first_vote) loads the core's
+multiframe mark register (entry_multiframe) and both restart flag registers:
+entry_restart with the request (tx_restart) and entry_restart_copy with the
+request's copy (tx_restart_copy). Strobe registers that differ
+(entry_first_upset) set IRQ_STATUS[5], beside the 1.3 restart flag check.
+A single set or clear of any one strobe register, in any cycle, therefore
+never reaches the mark register or the flag registers. No multiframe start
+moves, no flag is written or withheld, no pending restart is delayed, no
+character is lost, and the upset is reported in IRQ_STATUS[5].
+
+.. list-table::
+   :header-rows: 1
+
+   * - single upset
+     - release 1.3
+     - release 1.4
+   * - strobe set in the cycle before the write of the old multiframe's
+       last entry, restart pending (Q8)
+     - that entry is marked as a multiframe start, and the output lanes
+       may send an alignment character one entry early, just before the
+       restart
+     - no entry is marked, restart at the next first entry as without the
+       upset, IRQ_STATUS[5]
+   * - strobe or its 1.3 copy cleared in the cycle before the write of a
+       multiframe's first entry, restart pending (K2)
+     - no flag is written, the restart comes one multiframe late, with up
+       to 128 characters sent under the new map without ILAS,
+       IRQ_STATUS[5]
+     - restart at that first entry as without the upset, IRQ_STATUS[5]
+   * - any strobe register set or cleared, no restart pending
+     - a set strobe marks one entry as a multiframe start
+     - no entry is marked, IRQ_STATUS[5]
+   * - mark register (entry_multiframe) set or cleared
+     - the multiframe start moves for up to one multiframe, not reported
+     - the same (N3)
+   * - restart flag, its copy or a request register set or cleared
+     - as given in the section Release 1.3
+     - the same
+
+The mark register of the core and the multiframe flag of lane 0's FIFO
+entries stay single registers (design review, N3). Only lane 0's flag is
+read, so FIFOs 1 to 4 keep no multiframe flag, and no vote across lanes is
+made (K1). A check of lane 0's flag against the output link's own frame
+counter is not made in release 1.4. It would change how the output link
+first aligns after reset and after each restart, which release 1.4 keeps as
+released, so N3 stays listed.
+
+The fix is made on the spares of cluster n2, which lies beside the strobe
+registers in lmfc_ctrl, and of cluster r2 beside the mark register, the
+flag registers and the upset event. In n2 a spare flop becomes
+entry_first_second_copy and samples the strobe's own compare net. A spare
+xor2 of the strobe and its copy selects, in a spare mux2, the strobe where
+the two agree and the second copy where they differ, which is the
+majority. A second spare xor2 of the strobe and the second copy and a
+spare or2 of the two differences give entry_first_upset. The buffer of the
+1.3 strobe copy's 460 um net (spare_n2_buf_3) takes the vote in place of
+the copy and drives it to r2, where it replaces the strobe at the mark
+register's D input and at the and gate ahead of the flag register, and
+keeps its place at the nand gate ahead of the flag's copy. A spare buf_2 of
+n2 drives the difference over the same distance to a spare or2 of r2,
+which joins it to the 1.3 upset event ahead of the or gate of the map
+upset event. Seven spares are used, one flop and six gates. The new flop
+joins an ungated core_clk leaf with room, the strobe's reset net where
+that has room and else the nearest net of the same reset buffer tree with
+room, a scan_en net with room, and scan chain 1 right after the strobe's
+copy. No cell is added, removed, moved or resized, and fill stays as it
+is.
+
+The metal-only stage, eco/eco4.tcl, reads the routed 1.3 database and finds
+the strobe registers, their nets and the spares by query, by the rules of
+eco/eco3.tcl (Granite-XBAR floorplan, section Metal-only ECO on release
+1.2). It writes build/eco4/eco4.odb, its DEF and SPEF, the scan chain
+report with the second copy in chain 1, and a report of the used spares,
+the nets whose pins changed and the nets that the router moved.
+
+Its sign-off configuration, granite_xbar_eco4, includes the same locked
+limits, times the 1.1 constraints, compares the netlist with the
+synthesized 1.4 RTL and with that RTL itself, and holds ports, pins, pin
+order, outline, placement, base layers, clock tree, netlist and logic to
+the 1.3 routed DEF. Only the used spares, the cells whose pins the fix
+reconnects and, in the logic check, the registers whose next state the fix
+changes are excepted. Its goals are no cell added, removed, moved or
+resized, and at most the plan's count of nets rerouted.
