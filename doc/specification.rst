@@ -947,9 +947,12 @@ never writes a flag or clears the request, and is reported.
    * - strobe set, in the cycle before that write, restart pending
      - the same as N4
      - the same as the row above
-   * - flag or strobe set, no restart pending
+   * - flag set, no restart pending
      - flag written at a write, output link restarts, IRQ_STATUS[5]
      - no flag written, no restart, IRQ_STATUS[5]
+   * - strobe set, no restart pending
+     - one entry marked as a multiframe start, not reported
+     - the same
    * - flag, copy, strobe or request cleared, in or just before the write
        of a multiframe's first entry, restart pending
      - no flag written, restart one multiframe later, no interrupt (a
@@ -1014,9 +1017,9 @@ Release 1.4 makes the output link's multiframe start and its restart proof
 against a single upset of the first-entry strobe (design review, Q8, J1 and
 K2), in the metal layers alone, on the spares of the routed 1.3 database
 (L14). Its function is that of release 1.3 with one change to the strobe.
-The patch eco4_rtl.patch applies on top of the 1.3 patches to a copy in
-build/eco4/src, and the sources, patches and stages of releases 1.0 to 1.3
-stay as they are.
+The patches eco4_rtl.patch and eco4_bench.patch apply on top of the 1.3
+patches to a copy in build/eco4/src, and the sources, patches and stages of
+releases 1.0 to 1.3 stay as they are.
 
 lmfc_ctrl keeps the first-entry strobe in three registers: entry_first,
 its 1.3 copy entry_first_copy and a second copy entry_first_second_copy.
@@ -1029,8 +1032,19 @@ request's copy (tx_restart_copy). Strobe registers that differ
 (entry_first_upset) set IRQ_STATUS[5], beside the 1.3 restart flag check.
 A single set or clear of any one strobe register, in any cycle, therefore
 never reaches the mark register or the flag registers. No multiframe start
-moves, no flag is written or withheld, no pending restart is delayed, no
-character is lost, and the upset is reported in IRQ_STATUS[5].
+moves, no flag is written or withheld, no pending restart is delayed and no
+character is lost.
+
+A strobe register reloads in every cycle, so an upset of one lasts until
+the next core_clk edge. It is reported when the difference reaches the
+IRQ_STATUS register before that edge, which takes up to about 3 ns at the
+slow corner: an upset in the last 3 ns of a cycle, or while the core is in
+reset, changes nothing and is not reported. No single register upset
+reaches both restart flag registers. The vote and its buffer are
+combinational and shared by the mark register and both flag registers, so
+a transient pulse on the vote's cells, rather than an upset of a register,
+can write or withhold the flag in both registers at once. Transients are
+not covered by the fix.
 
 .. list-table::
    :header-rows: 1
@@ -1047,13 +1061,21 @@ character is lost, and the upset is reported in IRQ_STATUS[5].
        upset, IRQ_STATUS[5]
    * - strobe or its 1.3 copy cleared in the cycle before the write of a
        multiframe's first entry, restart pending (K2)
-     - no flag is written, the restart comes one multiframe late, with up
-       to 128 characters sent under the new map without ILAS,
-       IRQ_STATUS[5]
+     - no flag is written and the restart comes one multiframe late, with
+       up to 128 characters sent under the new map without ILAS; a cleared
+       strobe also leaves that first entry unmarked
      - restart at that first entry as without the upset, IRQ_STATUS[5]
-   * - any strobe register set or cleared, no restart pending
-     - a set strobe marks one entry as a multiframe start
-     - no entry is marked, IRQ_STATUS[5]
+   * - second copy (entry_first_second_copy) set or cleared, in any cycle
+     - (no such register)
+     - nothing changes, IRQ_STATUS[5]
+   * - strobe set or cleared in any other cycle, with or without a restart
+       pending
+     - a set strobe marks one entry as a multiframe start, a cleared one
+       unmarks the first entry, not reported
+     - nothing changes, IRQ_STATUS[5]
+   * - strobe's 1.3 copy set or cleared in any other cycle
+     - nothing changes, not reported
+     - nothing changes, IRQ_STATUS[5]
    * - mark register (entry_multiframe) set or cleared
      - the multiframe start moves for up to one multiframe, not reported
      - the same (N3)
@@ -1072,23 +1094,33 @@ released, so N3 stays listed.
 The fix is made on the spares of cluster n2, which lies beside the strobe
 registers in lmfc_ctrl, and of cluster r2 beside the mark register, the
 flag registers and the upset event. In n2 a spare flop becomes
-entry_first_second_copy and samples the strobe's own compare net. A spare
-xor2 of the strobe and its copy selects, in a spare mux2, the strobe where
-the two agree and the second copy where they differ, which is the
-majority. A second spare xor2 of the strobe and the second copy and a
-spare or2 of the two differences give entry_first_upset. The buffer of the
-1.3 strobe copy's 460 um net (spare_n2_buf_3) takes the vote in place of
-the copy and drives it to r2, where it replaces the strobe at the mark
-register's D input and at the and gate ahead of the flag register, and
-keeps its place at the nand gate ahead of the flag's copy. A spare buf_2 of
-n2 drives the difference over the same distance to a spare or2 of r2,
-which joins it to the 1.3 upset event ahead of the or gate of the map
-upset event. Seven spares are used, one flop and six gates. The new flop
-joins an ungated core_clk leaf with room, the strobe's reset net where
-that has room and else the nearest net of the same reset buffer tree with
-room, a scan_en net with room, and scan chain 1 right after the strobe's
-copy. No cell is added, removed, moved or resized, and fill stays as it
-is.
+entry_first_second_copy and samples the strobe's own compare net. The vote
+is mapped as ab + c(a + b), with a and b the strobe and its copy and c the
+second copy: a spare and2 and a spare or2 of the strobe and its copy feed a
+spare a21o with the second copy. Its output holds while any one input
+changes, which a mux2 selected by the strobes' xor does not: that form
+passes the flipped strobe for the xor's delay, and a clock edge in that
+window would take the upset (design review, P1). Two spare xnor2 gates
+compare the strobe with each copy, and a spare nand2 of the two gives
+entry_first_upset. The buffer of the 1.3 strobe copy's 460 um net
+(spare_n2_buf_3) takes the vote in place of the copy and drives it to r2,
+where it replaces the strobe at the mark register's D input and at the and
+gate ahead of the flag register, and keeps its place at the nand gate ahead
+of the flag's copy. A spare buf_2 of n2 drives the difference over the same
+distance to a spare or2 of r2, which joins it to the 1.3 upset event ahead
+of the or gate of the map upset event. Nine spares are used, one flop and
+eight gates, and 27 nets change their pins. No cell is added, removed,
+moved or resized, and fill stays as it is.
+
+The new flop joins an ungated core_clk leaf with room
+(clknet_leaf_161, 7 to 8 sinks) and scan chain 1 right after the strobe's
+copy, so that chain 1 grows from 1,287 to 1,288 flops, and the strobe's
+scan_en net, which has room. The strobe's reset net has held the fanout
+limit of 8 loads since release 1.3, so the flop joins the nearest reset
+net with room that the same buffer of the core's reset tree drives
+(net9645, 6 to 7 loads). The stage fails unless that net traces back
+through buffers to the same source as the strobe's reset net, so that a
+tx, rxa or rxb reset can never clear one strobe register alone.
 
 The metal-only stage, eco/eco4.tcl, reads the routed 1.3 database and finds
 the strobe registers, their nets and the spares by query, by the rules of
@@ -1105,3 +1137,15 @@ the 1.3 routed DEF. Only the used spares, the cells whose pins the fix
 reconnects and, in the logic check, the registers whose next state the fix
 changes are excepted. Its goals are no cell added, removed, moved or
 resized, and at most the plan's count of nets rerouted.
+
+The bench patch eco4_bench.patch applies on top of the 1.3 bench. With
+STROBE_VOTE defined, as the 1.4 settings do, upset_strobe_early sets and
+clears each of the three strobe registers in the cycle before the old
+multiframe's last write and in the strobe's cycle before the first write,
+with TX_FAULT = 00 and 02 pending, and each strobe register with no restart
+pending. It expects the restart at the time of the case without an upset,
+no multiframe start moved, the same count of characters skipped on every
+logical lane as without the upset, and IRQ_STATUS[5]. The run also runs on
+the routed 1.4 netlist, where the copies are the spare flops that the
+stages' reports name. fifo_drain_phase sweeps the tx_clk to core_clk phase
+through a transmit FIFO level error and its drain (design review, K4).
