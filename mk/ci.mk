@@ -3,7 +3,7 @@ CI_LOG_DIR := $(CI_DIR)/logs
 CI_SIGNOFF_CONFIG := signoff/granite_xbar.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 8
-CI_PARTS := bench eco1-bench eco2-config eco3-config upsets flow equiv early reset-check scan-sim
+CI_PARTS := bench eco1-bench eco2-config eco3-config eco4-config upsets flow equiv early reset-check scan-sim
 CI_AFTER_FLOW := equiv early scan-sim
 
 # The flow's folder is set after this file is read, so rules below name it
@@ -95,6 +95,16 @@ ci-eco3-config: $$(ECO3_SRC)/design.json
 	$(call signoff_run,--only $(CI_ECO2_ONLY),$(CI_DIR)/signoff_eco3_config,$(ECO3_CONFIG))
 	$(MAKE) --no-print-directory upset-runs $(ECO3_PART_SETTINGS) UPSET_DIR=$(CI_DIR)/eco3_upsets \
 	  UPSET_TESTS="$(filter-out $(ECO3_UPSET_MISSES),$(ECO3_UPSET_TESTS))"
+
+# release 1.4: its configuration, sign-off's lock and design groups, and
+# the upset runs of the 1.4 RTL and bench, the strobe run among them
+.PHONY: ci-eco4-config
+ci-eco4-config: SHELL := /bin/bash
+ci-eco4-config: $$(ECO4_SRC)/design.json
+	@mkdir -p $(CI_DIR)
+	signoff validate $(ECO4_CONFIG)
+	$(call signoff_run,--only $(CI_ECO2_ONLY),$(CI_DIR)/signoff_eco4_config,$(ECO4_CONFIG))
+	$(MAKE) --no-print-directory upset-runs $(ECO4_PART_SETTINGS) UPSET_DIR=$(CI_DIR)/eco4_upsets
 
 # flow through placement
 ci-flow:

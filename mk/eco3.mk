@@ -112,7 +112,8 @@ ECO3_PART_SETTINGS = CLOCK_DB=$(ECO3_DB).odb CLOCK_SPEF=$(ECO3_DB).spef CLOCK_SD
   UPSET_NETLIST_TESTS="$(UPSET_NETLIST_TESTS) upset_restart_early upset_strobe_early" \
   UPSET_NETLIST_DEFINES=+define+RESTART_FLAG_COPY \
   UPSET_NETLIST_ALIASES="u_core.entry_restart_copy=$(call ECO3_SPARE_COPY,copy_register) \
-    u_core.u_lmfc.entry_first_copy=$(call ECO3_SPARE_COPY,strobe_copy_register)"
+    u_core.u_lmfc.entry_first_copy=$(call ECO3_SPARE_COPY,strobe_copy_register)" \
+  TX_WINDOW_DB=$(ECO3_DB).odb TX_WINDOW_SDC_DIR=$(ECO3_SRC)/constraints TX_WINDOW_SIGNOFF_OUT=$(ECO3_SIGNOFF_OUT)
 
 .PHONY: eco3-checks
 eco3-checks: SHELL := /bin/bash

@@ -1,10 +1,10 @@
-# The views are those of release 1.3, the metal-only fix, unless the
-# database, GDS and constraints of another layout are given.
+# The views are those of release 1.4 unless the database, GDS and
+# constraints of another layout are given.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_DATABASE ?= $(ECO3_DB)
-HANDOFF_GDS ?= $(ECO3_GDS)
-HANDOFF_SDC_DIR ?= $(ECO3_SRC)/constraints
+HANDOFF_DATABASE ?= $(ECO4_DB)
+HANDOFF_GDS ?= $(ECO4_GDS)
+HANDOFF_SDC_DIR ?= $(ECO4_SRC)/constraints
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
 HANDOFF_BASE := $(HANDOFF_DIR)/$(DESIGN_TOP)
@@ -21,7 +21,7 @@ $(HANDOFF_VIEWS): private TOOL_THREADS = $(HANDOFF_THREADS)
 
 # routed design, parasitics and GDS
 # The views are made from the layout as it stands and never start a flow
-# stage, so the routed design and its GDS come first (make eco3-gds).
+# stage, so the routed design and its GDS come first (make eco4-gds).
 $(HANDOFF_DIR)/database.stamp: FORCE
 	$(call stamp,$(HANDOFF_DATABASE).odb $(HANDOFF_DATABASE).def,$(PNR_TOOL))
 

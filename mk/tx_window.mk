@@ -4,11 +4,11 @@
 # same transition (Granite-XBAR clocking, section Transmit interface window).
 # Each corner is timed in a session of its own, because with several corners
 # loaded the latency of tx_clk_fwd mixes corners. The layout is read as it
-# stands and nothing is rebuilt. The 1.2 layout is timed with
-# TX_WINDOW_DB=$(ECO2_DB).odb TX_WINDOW_SDC_DIR=$(ECO1_SRC)/constraints.
-TX_WINDOW_DB ?= $(ECO3_DB).odb
+# stands and nothing is rebuilt. An earlier layout is timed with its own
+# TX_WINDOW_DB and TX_WINDOW_SDC_DIR, as the 1.3 checks do.
+TX_WINDOW_DB ?= $(ECO4_DB).odb
 TX_WINDOW_SPEF ?= $(basename $(TX_WINDOW_DB)).spef
-TX_WINDOW_SDC_DIR ?= $(ECO3_SRC)/constraints
+TX_WINDOW_SDC_DIR ?= $(ECO4_SRC)/constraints
 TX_WINDOW_DIR ?= $(dir $(TX_WINDOW_DB))tx_window
 TX_WINDOW_CORNERS := slow fast
 
@@ -74,7 +74,7 @@ tx-window-case:
 # The same figures on sign-off's own extraction of each corner, read from
 # the folder of a finished sign-off run. That extraction holds no wires
 # from the pads to the ports, whose load is the board's.
-TX_WINDOW_SIGNOFF_OUT ?= $(ECO3_SIGNOFF_OUT)
+TX_WINDOW_SIGNOFF_OUT ?= $(ECO4_SIGNOFF_OUT)
 TX_WINDOW_SIGNOFF_SPEF_slow := slow_1p08V_125C.spef
 TX_WINDOW_SIGNOFF_SPEF_fast := fast_1p32V_m40C.spef
 
