@@ -1,8 +1,3 @@
-# Release 1.2: spare cells on the routed database of release 1.1
-# The stage adds spare gates and flops in clusters, each input tied low
-# through a tie cell and each output open, and nothing else. Every cell of
-# the start database keeps its place, and only the tie nets are routed.
-# The plan is in Granite-XBAR floorplan, section Spare cells (release 1.2).
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl

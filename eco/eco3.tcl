@@ -1,13 +1,3 @@
-# Release 1.3: the fix of N4 in the metal layers alone, on the routed 1.2
-# database
-# The restart flag register of the FIFO entries gains a copy on a spare
-# flop, loaded from the request's copy and from a copy of the first-entry
-# strobe on a second spare flop. A spare and2 of flag and copy takes the
-# flag's place ahead of the FIFO entries and the request clear, and a spare
-# xor2 of the two joins the restart flag check through a spare or2. Only
-# wires and vias change. The procedure is in Granite-XBAR floorplan, section
-# Metal-only ECO on release 1.2, and the fix in Granite-XBAR specification,
-# section Release 1.3.
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
