@@ -557,7 +557,28 @@ are, and so does the power grid on TopMetal1 and TopMetal2.
    behind a clock gate is named with its gate: a spare flop joined there
    is clocked only while the gate is open, so a flop that must sample
    every cycle takes an ungated leaf, or the group's buf_4 on an ungated
-   branch.
+   branch. The query runs in the router and takes its settings from the
+   environment (table below). It fails when no spare lies within the
+   distance, and on a missing database or an unknown cell.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - setting
+        - value
+      * - SPARE_DB
+        - the routed database (build/eco2/eco2.odb)
+      * - SPARE_NEAR
+        - a cell (u_core.u_remap.tx_restart) or a point in um in die
+          coordinates (1400,1800)
+      * - SPARE_DISTANCE
+        - the Manhattan distance in um, 300 if not given
+      * - SPARE_KIND
+        - optional, only the spares of one kind as their names give it
+          (flop)
+      * - SPARE_REPORT
+        - optional, a file that also receives the table
+
 2. Write the fix as a readable script in eco/ on the routed 1.2 database,
    as the 1.1 ECO was: clear dont_touch on each tie net that it cuts,
    move each freed spare input from its tie net to its new net, connect

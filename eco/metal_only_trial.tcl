@@ -1,25 +1,3 @@
-# Trial of the metal-only ECO procedure on the routed release 1.2 database
-# The procedure is in Granite-XBAR floorplan, section Metal-only ECO on
-# release 1.2. The trial builds a small observation function from spares
-# alone, routes it by the procedure, checks that no cell changed, extracts
-# it and times it. It writes only into its own folders; the 1.2 database is
-# read, never written.
-#   tx_select[8].Q (near r3) -> spare_r3_buf_0 -> a long net of about
-#   600 um -> spare_r2_xor2_4.A; tx_fault_active[0].Q (near r2) -> its B;
-#   its X -> spare_r2_flop_3.D. The spare flop takes a core_clk leaf, a core
-#   reset net and a scan_en net with room, and joins scan chain 1 between
-#   tx_select[13] and tx_select[12].
-# Scan chain 1 does not pass near r3 (its nearest flop lies 286 um from
-# r3's spare flops), so the spare flop stands in r2, beside a chain 1 pair,
-# and the long net runs from r3 to r2.
-#
-#   START_DB, START_SPEF   the routed 1.2 database and its SPEF
-#   SDC, SHIFT_SDC         the functional and shift constraints of 1.1
-#   SCAN_CHAIN_REPORT      the 1.1 scan chain report (chain, place, domain)
-#   RESULTS_DIR            metal_only_trial.odb and .spef go there
-#   REPORTS_DIR            metal_only_trial.rpt and the path reports
-# A missing input, cell or net, a changed cell, an antenna fault left or a
-# routing violation left fails the trial.
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
@@ -102,6 +80,9 @@ proc um {value} {
 }
 
 # the choices, made with eco/spare_query.tcl
+# Scan chain 1 does not pass near r3 (its nearest flop lies 286 um from
+# r3's spare flops), so the spare flop stands in r2, beside a chain 1 pair,
+# and the long net runs from r3 to r2.
 set far_register  u_core.u_remap.tx_select\[8\]
 set near_register u_core.u_remap.tx_fault_active\[0\]
 set chain_first   u_core.u_remap.tx_select\[13\]

@@ -1,17 +1,3 @@
-# Spare cells near a cell or a point, for a metal-only ECO on release 1.2
-# Lists the unused spares within a distance of a cell or a point, nearest
-# first, with their free pins, and the nets that a spare flop can join
-# within that distance: clock leaf nets, reset nets and scan enable nets
-# that have room for one more load under the fanout limit.
-#
-#   SPARE_DB=build/eco2/eco2.odb SPARE_NEAR=u_core.u_remap.tx_restart (a cell)
-#   SPARE_NEAR=1400,1800 (a point, um in die coordinates)
-#   SPARE_DISTANCE=300 (um, Manhattan; default 300)
-#   SPARE_KIND=flop (optional: only spares of that kind, as in the names)
-#   SPARE_REPORT=FILE (optional: the table is also written there)
-# Run it in the router: $(PNR) eco/spare_query.tcl
-# A query that finds no spare within the distance fails, as does a
-# missing database or an unknown cell.
 set spare_prefix spare_
 set fanout_limit 8
 set tie_masters {sg13g2_tielo sg13g2_tiehi}
