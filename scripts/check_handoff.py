@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Read the hand-off views back and check that they name the same signal ports as the interface manual.
-
-Supply ports are told apart in each view by its own mark: USE POWER or GROUND in the LEF, pg_pin in
-Liberty, the supply direction in the pad list, and in the netlists the ports that the LEF marks so.
-"""
+"""Read the hand-off views back and check that they name the same signal ports as the interface manual."""
 
 import argparse
 import os

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a folder with the damage that a test case names, for a check that must then fail.
-
-Files that the case leaves alone are linked, not copied. The case's expect lines are written to
-expected.txt in the copy, one text a line, for the caller to find in the failing check's output.
-"""
+"""Copy a folder with the damage that a test case names, for a check that must then fail."""
 
 import argparse
 import os
@@ -124,6 +120,7 @@ def main():
                 damaged[name] = handle.read()
         damaged[name] = EDITS[verb][0](damaged[name], *words)
         print(f"{name}: {verb} {' '.join(words)}".rstrip())
+    # files that the case leaves alone are linked, not copied
     for name in sorted(os.listdir(arguments.source)):
         source = os.path.abspath(os.path.join(arguments.source, name))
         if name in damaged or not os.path.isfile(source):

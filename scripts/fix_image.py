@@ -1,14 +1,3 @@
-"""Picture of the metal-only fix of release 1.3.
-
-Reads the routed DEF, the cells' LEF sizes and the spare report of the
-change, and draws a window around the used spares: the placed cells in grey,
-the used spares in red, the reconnected cells in orange, the flag register in
-blue and the routes of the changed nets by metal layer, into a PNG through
-KLayout's layout view.
-
-    python fix_image.py --def eco3.def --lef A.lef B.lef --report eco3_spares.rpt --out fix.png
-        [--width 1000] [--flag REGISTER ...] [--title TEXT]
-"""
 import argparse
 import re
 import sys

@@ -1,8 +1,4 @@
 #!/bin/bash
-# restart_flag_proof.sh RTL_DIR OUT_DIR pass|fail [PATCH]
-# pass: the invariant is proved by induction and every cover is reached;
-# fail: bounded model checking must find a counterexample on the RTL with
-# PATCH applied.
 set -u
 
 rtl=$1
@@ -63,6 +59,8 @@ copy/rtl/remap_ctrl.sv
 $(realpath tests/restart_flag_proof.sv)
 SBY
 
+# With fail, only bounded model checking runs, and it must find a
+# counterexample on the patched RTL.
 tasks=bmc
 [ "$expect" = pass ] && tasks="prove cover"
 for task in $tasks; do

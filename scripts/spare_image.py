@@ -1,11 +1,3 @@
-"""Picture of where the spare cells of release 1.2 stand.
-
-Reads the routed DEF and the cells' LEF sizes, and draws the core outline,
-the SRAMs, the placed logic and the spare clusters, each spare in red with
-its cluster's name, into a PNG through KLayout's layout view.
-
-    python spare_image.py --def eco2.def --lef A.lef B.lef --out spares.png [--width 800]
-"""
 import argparse
 import re
 import sys

@@ -1,7 +1,4 @@
 #!/bin/bash
-# survivor_proof.sh NAME MODULE PATCH OUT_DIR pass|fail [SUBMODULE,...]
-# With fail, the invariants are left out and only a counterexample at an
-# output passes.
 set -u
 
 name=$1
@@ -12,6 +9,8 @@ expect=$5
 submodules=()
 [ -n "${6:-}" ] && IFS=, read -r -a submodules <<< "$6"
 sby=${SBY:-sby}
+# With fail, the invariants are left out and only a counterexample at an
+# output passes.
 mode=prove
 defines=
 if [ "$expect" = fail ]; then

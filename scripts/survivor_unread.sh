@@ -1,7 +1,4 @@
 #!/bin/bash
-# survivor_unread.sh NAME INSTANCE PORT BIT OUT_DIR unread|read LIBERTY...
-# Flattens the chip to single-bit cells, removes the logic that drives no
-# output, and looks for any reader of one bit of an output port of a cell.
 set -u
 
 name=$1

@@ -1,17 +1,3 @@
-# Spare plan review, case 4: a spare flop joined to a core_clk leaf, a reset
-# net, a scan_en net and scan chain 1
-# Joins, in memory, the spare flop nearest active_map[6] (by the spare
-# query) to the core_clk leaf, reset and scan_en nets of P8 (Granite-XBAR
-# design review, section Review of the spare plan of release 1.2), and into
-# chain 1 between active_map[6] and map_copy[6]: the spare's SCD
-# takes active_map[6]'s Q, and map_copy[6]'s SCD the spare's Q. It reports,
-# before and after the join, the leaf's load, the arrival at the leaf's
-# sinks, and the setup and hold of the chain hops. One mode a session.
-#   DB, SDC (functional), SHIFT_SDC, OUT, MODE=func|shift
-#   $(PNR) scripts/spare_review/flop_join.tcl
-# The figures are estimates: estimate_parasitics -placement with the kit's
-# extraction rules, on unrouted joins. The arrivals are the worst arrival
-# at each clock pin over all paths, so only their change is a figure.
 set review_case "flop join"
 source [file join [file dirname [info script]] setup.tcl]
 if {![info exists ::env(MODE)] || $::env(MODE) ni {func shift}} {
@@ -117,6 +103,9 @@ proc leaf_load {tag} {
 }
 
 # state before the join
+# The figures are estimates: estimate_parasitics -placement with the kit's
+# extraction rules, on unrouted joins. The arrivals are the worst arrival
+# at each clock pin over all paths, so only their change is a figure.
 estimate_parasitics -placement
 set arrivals_before [lmap inst $sinks {arrival $inst max}]
 lassign [leaf_load before] loads_before total_before wire_before

@@ -1,22 +1,7 @@
-# Spare plan review, case 1: the 1.1 transmit map check mapped onto spares
-# Maps each of the 52 cells of the 1.1 transmit map check onto spares of
-# the routed 1.2 database, in memory, and times the check by placement
-# estimates at slow (setup) and fast (hold). One scenario a session, since
-# the buffered scenarios change the netlist.
-#   DB, SDC (functional), OUT, SCENARIO=base|C|D|F|G|H|H2
-#   $(PNR) scripts/spare_review/map_check.tcl
-#
-# Method. Each cell goes to a spare of its kind, or to a substitute from
-# the options table when the kind is missing. Cells are taken in the
-# database's order, and each goes to the cluster nearest its reference
-# point (Manhattan, to the cluster's mean place) that still has the kinds.
-# The 1.1 cell is then moved onto the place of its first spare. It keeps
-# its 1.1 master, so the extra levels of a substitute are not timed. Tie
-# cells (tielo, tiehi) are no part of the inventory.
-# The figures are estimates: estimate_parasitics -placement with the kit's
-# extraction rules, on unrouted nets.
-#
-# Scenarios
+set review_case "map check"
+source [file join [file dirname [info script]] setup.tcl]
+
+# scenarios, one a session, since the buffered ones change the netlist
 #   base  the 1.1 cells at their 1.1 places: the estimate baseline, and the
 #         distance from each xor/xnor term to the register it reads
 #   C     reference point: the centroid of the cell's connected pins
@@ -31,8 +16,6 @@
 #         clusters in G's order
 #   H2    G, with r4 tried first for the decode and for the or tree's cells
 #         whose inputs come from both register groups
-set review_case "map check"
-source [file join [file dirname [info script]] setup.tcl]
 set scenarios {base C D F G H H2}
 if {![info exists ::env(SCENARIO)] || $::env(SCENARIO) ni $scenarios} {
   review_fail "SCENARIO must be one of $scenarios"
@@ -192,6 +175,12 @@ switch $scenario {
 }
 
 # mapping
+# Cells are taken in the database's order, and each goes to a spare of its
+# kind, or to a substitute from the options table when the kind is missing,
+# in the cluster nearest its reference point (Manhattan, to the cluster's
+# mean place) that still has the kinds. The 1.1 cell then moves onto the
+# place of its first spare and keeps its 1.1 master, so the extra levels of
+# a substitute are not timed.
 foreach key [array names spares] {
   set left($key) $spares($key)
 }
@@ -358,6 +347,8 @@ if {$buffered} {
   }
 }
 
+# The figures are estimates on unrouted nets, with the kit's extraction
+# rules.
 estimate_parasitics -placement
 lassign [worst] setup setup_end hold hold_end
 report_checks -path_delay max -corner slow -through $pins -fields {cap fanout} -digits 3 \

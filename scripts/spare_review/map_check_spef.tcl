@@ -1,9 +1,3 @@
-# Spare plan review, case 1: the 1.1 transmit map check on extracted wires
-# Times the 52 cells of the 1.1 transmit map check where they stand, on the
-# database's own SPEF: the worst setup at slow and the worst hold at fast
-# through any of their pins. It also writes the cells with their masters
-# and places (check_cells.txt), which the mapping's scenarios list too.
-#   DB, SPEF, SDC (functional), OUT; $(PNR) scripts/spare_review/map_check_spef.tcl
 set review_case "map check, SPEF"
 source [file join [file dirname [info script]] setup.tcl]
 read_review_database [review_input SDC] read_constraints

@@ -1,13 +1,3 @@
-# Common setup of the spare plan review's cases on the routed 1.2 database
-# Reads the libraries of both corners, the database and the functional or
-# shift constraints, with the RC setup of the flow. Places are given in um
-# from the core's lower-left corner.
-#
-#   DB=build/eco2/eco2.odb       the routed database
-#   SPEF=build/eco2/eco2.spef    its extracted parasitics
-#   SDC=.../constraints/func.sdc SHIFT_SDC=.../constraints/shift.sdc
-#   OUT=FOLDER                   reports go there
-# A missing input, cell or net stops the case with a message and exit 1.
 set flow_dir [file normalize [file join [file dirname [info script]] .. .. flow]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
