@@ -1,7 +1,3 @@
-# Release 1.1: functional ECO on the routed 1.0 database
-# The RTL, bench and constraint changes are patches applied to a copy of
-# rtl/, tb/ and constraints/, so that the 1.0 sources and database stay as
-# they were built.
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco1_constraints.patch
@@ -18,6 +14,8 @@ ECO1_UPSET_TESTS := upsets fifo_restart upset_fifo_count fifo_overflow_even upse
 .PHONY: eco1-sources eco1-synth eco1 eco1-gds
 
 # patched copy
+# The patches apply to a copy of rtl/, tb/ and constraints/, so that the
+# 1.0 sources and database stay as they were built.
 $(ECO1_DIR)/src.stamp: FORCE
 	$(call stamp,$(ECO1_PATCHES) design.json $(sort $(wildcard rtl/* tb/* constraints/*)) scripts/eco_sources.py,eco1)
 

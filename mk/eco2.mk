@@ -1,8 +1,3 @@
-# Release 1.2: spare cells on the routed 1.1 database
-# The spare stage adds spare gates and flops with their tie cells to the
-# routed layout of release 1.1 and changes nothing else. The function is
-# that of release 1.1, so the patched 1.1 sources, constraints and
-# synthesis stay the reference.
 ECO2_DIR := build/eco2
 ECO2_DB := $(ECO2_DIR)/eco2
 ECO2_GDS := $(ECO2_DIR)/eco2.gds
@@ -12,6 +7,8 @@ ECO2_SIGNOFF_OUT := build/signoff/granite_xbar_eco2
 .PHONY: eco2 eco2-gds
 
 # spare stage on the routed 1.1 database
+# The function is that of release 1.1, so the patched 1.1 sources,
+# constraints and synthesis stay the reference.
 $(ECO2_DIR)/eco2.stamp: $$(ECO1_DB).odb FORCE
 	$(call stamp,$(ECO1_DB).odb $(ECO1_DB).spef $(ECO1_SDC_FILES) eco/eco2.tcl $(FLOW_COMMON),$(PNR))
 

@@ -1,8 +1,3 @@
-# Release 1.3: the fix of N4 in the metal layers alone, on the spares of the
-# routed 1.2 database
-# The 1.3 patches apply on top of those of release 1.1, to a copy of rtl/,
-# tb/ and constraints/ of its own, so that the 1.0 to 1.2 sources and
-# databases stay as they were built.
 ECO3_DIR := build/eco3
 ECO3_SRC := $(ECO3_DIR)/src
 ECO3_PATCHES := $(ECO1_PATCHES) eco/eco3_rtl.patch eco/eco3_bench.patch
@@ -17,6 +12,8 @@ ECO3_SIGNOFF_OUT := build/signoff/granite_xbar_eco3
 .PHONY: eco3-sources eco3-synth eco3 eco3-gds
 
 # patched copy
+# The 1.3 patches apply on top of those of release 1.1, to a copy of its
+# own, so that the 1.0 to 1.2 sources and databases stay as they were built.
 $(ECO3_DIR)/src.stamp: FORCE
 	$(call stamp,$(ECO3_PATCHES) design.json $(sort $(wildcard rtl/* tb/* constraints/*)) scripts/eco_sources.py,eco3)
 

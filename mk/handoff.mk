@@ -1,5 +1,3 @@
-# The views are those of release 1.3, the metal-only fix, unless the
-# database, GDS and constraints of another layout are given.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_DATABASE ?= $(ECO3_DB)

@@ -1,6 +1,3 @@
-# Proofs of the invariants that the release 1.1 checks rest on, on the
-# patched RTL. Not part of make test. Each proof must also be seen to fail
-# on a patch that breaks its invariant.
 REVIEW_PROOF_DIR ?= build/review_proofs
 
 .PHONY: review-proofs

@@ -1,17 +1,12 @@
-# Transmit window at the pins
-# Setup and hold of every tx_data pin against tx_clk_fwd at slow and fast,
-# with the common-path credit of sign-off and with the credit limited to the
-# same transition (Granite-XBAR clocking, section Transmit interface window).
-# Each corner is timed in a session of its own, because with several corners
-# loaded the latency of tx_clk_fwd mixes corners. The layout is read as it
-# stands and nothing is rebuilt. The 1.2 layout is timed with
-# TX_WINDOW_DB=$(ECO2_DB).odb TX_WINDOW_SDC_DIR=$(ECO1_SRC)/constraints.
 TX_WINDOW_DB ?= $(ECO3_DB).odb
 TX_WINDOW_SPEF ?= $(basename $(TX_WINDOW_DB)).spef
 TX_WINDOW_SDC_DIR ?= $(ECO3_SRC)/constraints
 TX_WINDOW_DIR ?= $(dir $(TX_WINDOW_DB))tx_window
 TX_WINDOW_CORNERS := slow fast
 
+# Each corner is timed in a session of its own, because with several corners
+# loaded the latency of tx_clk_fwd mixes corners. The layout is read as it
+# stands and nothing is rebuilt.
 # $(call tx_window_run,REPORT,CORNER,SDC,SPEF[,SETTINGS])
 tx_window_run = rm -f $(1); \
   $(5) DB=$(TX_WINDOW_DB) SDC=$(3) SPEF=$(4) CORNER=$(2) $(PNR) scripts/tx_window.tcl > $(1) 2>&1
