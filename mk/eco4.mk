@@ -1,6 +1,3 @@
-# The 1.4 patches apply on top of those of release 1.3, to a copy of rtl/,
-# tb/ and constraints/ of its own, so that the 1.0 to 1.3 sources and
-# databases stay as they were built.
 ECO4_DIR := build/eco4
 ECO4_SRC := $(ECO4_DIR)/src
 ECO4_PATCHES := $(ECO3_PATCHES) eco/eco4_rtl.patch $(wildcard eco/eco4_bench.patch)
@@ -15,6 +12,8 @@ ECO4_SIGNOFF_OUT := build/signoff/granite_xbar_eco4
 .PHONY: eco4-sources eco4-synth eco4 eco4-gds
 
 # patched copy
+# The 1.4 patches apply on top of those of release 1.3, to a copy of its
+# own, so that the 1.0 to 1.3 sources and databases stay as they were built.
 $(ECO4_DIR)/src.stamp: FORCE
 	$(call stamp,$(ECO4_PATCHES) design.json $(sort $(wildcard rtl/* tb/* constraints/*)) scripts/eco_sources.py,eco4)
 
