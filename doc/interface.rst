@@ -218,9 +218,17 @@ lanes take. A soft reset of rxa or rxb ends in the same way, counted from
 the end of its pulse.
 While the tx domain is in reset, tx_clk_fwd and every tx_data bit are held
 low. As the reset is asserted, a tx_data bit that was low can pulse high for
-up to 1.0 ns before it settles low. An
-SPI frame that completes while the core is in reset is acknowledged but
-performs no access, and a read then returns 0x00. A crossing between two
+up to 1.0 ns before it settles low. A
+read reaches the core at the eighth rising edge of spi_sclk and a write at
+the 16th. A request that reaches the core while the core is in reset is
+acknowledged but performs no access, and a read then returns 0x00 on
+spi_miso. No legal frame reaches this case. After a CONTROL write that sets
+a soft reset, the next frame's request reaches the core at least 700 ns
+after every domain is out of reset, and after rst_n the SPI frame logic is
+held in reset with the core (Granite-XBAR specification, section Resets).
+While rst_n is low, a frame is ignored and spi_miso stays low. The first
+rising edge of spi_sclk after rst_n rises must come later than the third
+rising edge of dev_clk. A crossing between two
 domains stays closed until both are out of reset.
 
 Register access over SPI
@@ -529,8 +537,12 @@ Requests that meet
        STATUS[7] is not set
    * - IRQ_STATUS bit set and cleared in one cycle
      - the bit stays set
-   * - SPI frame while the core is in reset
-     - acknowledged without access; reads return 0x00
+   * - SPI request (eighth rising spi_sclk edge of a read, 16th of a
+       write) that reaches the core while the core is in reset
+     - acknowledged without access, and a read returns 0x00; no legal
+       frame does this (see Resets)
+   * - SPI frame while rst_n is low
+     - ignored, with no acknowledge, and spi_miso stays low
    * - SYSREF while not armed
      - ignored if within one core_clk cycle of the LMFC phase, else
        IRQ_STATUS[4]

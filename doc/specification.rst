@@ -695,10 +695,11 @@ accepts no transfer at its ports.
      - everything, the registers included
      - everything
 
-The SPI crossing is the exception to the pair rule. Its request toggle, held
-address and data, the core's last-seen toggle and the acknowledge are reset
-by rst_n alone (through the core's reset synchronizer, before soft reset is
-added). spi_cs_n resets only the SPI bit counter and frame state. A frame end
+The SPI crossing is the exception to the pair rule. Its request toggle and
+held address and data are reset by rst_n alone (through the core's hard
+reset synchronizer, before soft reset is added). The core's synchronizer of
+the toggle and the acknowledge have no reset and follow the toggle within
+three core_clk cycles. spi_cs_n resets only the SPI bit counter and frame state. A frame end
 therefore never changes the toggle, and a core soft reset neither replays nor
 loses a request.
 
@@ -706,6 +707,137 @@ Soft resets are pulses of 16 core_clk cycles, started by reg_file one cycle
 after the CONTROL write has been acknowledged. The rxa, rxb and tx pulses
 enter their domains through their reset synchronizers. Soft resets leave the
 other registers at their values.
+
+Register access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+reg_file performs an SPI access in the cycle after the request toggle leaves
+the core's synchronizer (u_request_sync, two core_clk flops without reset),
+provided that the core's synchronized reset (u_rst_core) was released at that
+edge or before it. The register is then written, or the read data is loaded,
+and the request is acknowledged at the next edge. A request that leaves the
+synchronizer while the core's reset is still asserted is acknowledged without
+access, and a read then returns 0x00. Only the core's reset enters this rule.
+The register bank is in the core domain, so an access made during an rxa, rxb
+or tx soft reset is performed, and what it sends to that domain crosses a
+further synchronizer.
+
+A read brings its request at the eighth rising edge of spi_sclk and a write
+at the 16th. The table gives, for each reset, the shortest time from its
+release to the earliest request that a legal frame can bring to the core. A
+legal frame is one of the interface, in SPI mode 0, with spi_sclk at most
+10 MHz and spi_cs_n high for at least 200 ns between frames. The margin is
+that time in spi_sclk periods at 10 MHz. No legal frame meets the core in
+reset, and a frame that brought its request at its first spi_sclk edge would
+still follow every release but that of the other domains after rst_n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - released in
+     - release to earliest request
+     - core_clk cycles
+     - margin (spi_sclk periods)
+   * - core soft reset
+     - core_clk
+     - 725.0 ns
+     - 87
+     - 7.3
+   * - core soft reset
+     - rxa_clk, rxb_clk, tx_clk (the pulse enters their synchronizers)
+     - 701.7 ns
+     - 84.2
+     - 7.0
+   * - rxa, rxb or tx soft reset
+     - core_clk (the domain's reset as seen by the core)
+     - 725.0 ns
+     - 87
+     - 7.3
+   * - rxa, rxb or tx soft reset
+     - the domain's own clock
+     - 701.7 ns
+     - 84.2
+     - 7.0
+   * - rst_n
+     - core_clk
+     - 708.3 ns
+     - 85
+     - 7.1
+   * - rst_n
+     - rxa_clk, rxb_clk, tx_clk
+     - 685.0 ns
+     - 82.2
+     - 6.9
+
+The figures are lower bounds. They count no time from the last rising edge of
+a frame to the rise of spi_cs_n, none from the fall of spi_cs_n to the first
+rising edge, and no flop delay. A mode 0 master at 10 MHz with equal high and
+low times adds 100 ns to each.
+
+A soft reset is counted from the 16th rising spi_sclk edge of the CONTROL
+write, where spi_slave toggles the request. Edge E is the core_clk edge at
+which that request leaves the synchronizer. It is the second edge after the
+toggle, or the third when the first sample resolves late, so E follows the
+toggle by at most two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core_clk edge
+     - latest time after the toggle
+   * - request leaves the core's synchronizer
+     - E
+     - 16.7 ns
+   * - reg_file acknowledges and takes the CONTROL bits
+     - E + 1
+     - 25.0 ns
+   * - soft reset pulse of 16 cycles, from one cycle after the acknowledge
+     - E + 2 to E + 18
+     - 33.3 ns to 166.7 ns
+   * - resets released in core_clk (two stages, with a whole cycle for
+       recovery after the pulse ends)
+     - E + 20
+     - 183.3 ns
+   * - resets released in rxa_clk, rxb_clk and tx_clk (two stages at 20 ns,
+       the second edge after the pulse ends)
+     - about 40 ns after E + 18
+     - 206.7 ns
+
+The next frame needs 200 ns of spi_cs_n high after the CONTROL write and
+then eight rising edges of a read, 100 ns apart, so its request toggles at
+least 900 ns after the CONTROL write's. It leaves the core's synchronizer at
+the second core_clk edge after that, at least 908.3 ns after the CONTROL
+write's toggle. On the common core_clk grid this is edge E + 107 or later
+when E was the third edge after the CONTROL write's toggle, and E + 108 or
+later otherwise. Against the release at E + 20 this gives the 87 cycles of
+the table.
+
+After rst_n the SPI frame logic is held in reset with the core. spi_slave's
+bit counter, request toggle and held transfer are reset by rst_n through the
+core's hard reset synchronizer (u_rst_core_hard), which releases at the
+second core_clk edge after rst_n rises, or at the third. u_rst_core samples
+the same pin on its own flops and can release one cycle later. The bit
+counter counts only rising spi_sclk edges after the hard release, so the
+first request toggles at least 700 ns after it and leaves the core's
+synchronizer at least 86 cycles after it. That is at least 85 cycles after
+the core's release, and at least 725 ns after rst_n rises against about
+40 ns for the other domains. A frame whose first rising spi_sclk edge comes
+before the third core_clk edge after rst_n rises loses the bits taken before
+the release, and the rest is decoded shifted.
+
+rst_n also clears the request toggle. When the toggle held 1, the core sees
+one more change while it is in reset, and this change is acknowledged without
+access, as the rule above gives.
+
+The testbench's reset_access run makes, after each of the five resets and
+after all four soft resets together, a read and a write as the first frame,
+with spi_cs_n high for exactly 200 ns. The read's request then comes 1000 ns
+after the CONTROL write's, and it leaves the core's synchronizer 100 core_clk
+cycles after the core's release. After rst_n the first frame starts as rst_n
+rises, and its read request leaves the synchronizer 90 cycles after the
+release. The run checks the value read and the value written.
 
 Test
 ----

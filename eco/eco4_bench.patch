@@ -1,3 +1,15 @@
+--- a/design.json
++++ b/design.json
+@@ -102,7 +102,8 @@
+       "+test=monitor",
+       "+test=ilas_sysref",
+       "+test=registers",
+-      "+test=test_mode_pins"
++      "+test=test_mode_pins",
++      "+test=reset_access"
+     ],
+     "timescale": "1ns/1ps"
+   },
 --- a/tb/bench_pkg.sv
 +++ b/tb/bench_pkg.sv
 @@ -123,6 +123,7 @@
@@ -19,7 +31,129 @@
      sb_pointer[logical] = found + 4;
 --- a/tb/granite_xbar_tb.sv
 +++ b/tb/granite_xbar_tb.sv
-@@ -1633,6 +1633,7 @@
+@@ -197,9 +197,11 @@
+ 
+   // SPI master, mode 0, 10 MHz
+   bit spi_hold = 0;
++  realtime request_edge_time = 0.0;
+ 
+   task automatic spi_frame(input logic [7:0] first, input logic [7:0] second, input bit read,
+-                           output logic [7:0] value, input int stop_after = 99, input realtime last_edge = 0.0);
++                           output logic [7:0] value, input int stop_after = 99, input realtime last_edge = 0.0,
++                           input realtime cs_delay = 50.0, input realtime cs_high = 250.0);
+     int count = read ? 24 : 16;
+     value = 8'h00;
+     if (checking && spi_miso !== 1'b0) fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+@@ -210,14 +212,15 @@
+       if (i == 15 && last_edge > $realtime) #(last_edge - $realtime);
+       if (i == 15) while (spi_hold) #10.0;
+       spi_sclk = 1'b1;
++      if (i == (read ? 7 : 15)) request_edge_time = $realtime;
+       if (i >= 16) value[23 - i] = spi_miso;
+       #50.0;
+       spi_sclk = 1'b0;
+     end
+-    #50.0;
++    if (cs_delay > 0.0) #(cs_delay);
+     spi_cs_n = 1'b1;
+     spi_mosi = 1'b0;
+-    #250.0;
++    #(cs_high);
+   endtask
+ 
+   task automatic spi_write(input int address, input int data, input realtime last_edge = 0.0);
+@@ -711,6 +714,82 @@
+     steady(150, "after rst_n");
+   endtask
+ 
++  // earliest legal access after each reset
++  // The frame before it raises spi_cs_n with the last falling edge of spi_sclk and keeps it high for the
++  // 200 ns minimum, so that a read's request follows that frame's request by 1000 ns and a write's by 1800 ns.
++  task automatic earliest_access(input string what, input bit read, input int address, input int data,
++                                 input realtime reference, input real lead_ns);
++    logic [7:0] value;
++    spi_frame({read, 7'(address)}, 8'(data), read, value);
++    if (request_edge_time - reference > lead_ns + 0.01 || request_edge_time - reference < lead_ns - 0.01)
++      fail($sformatf("%s: the request came %0.1f ns after the reset's, not %0.1f ns", what,
++                     request_edge_time - reference, lead_ns));
++    if (read) begin
++      if ((^value === 1'bx) || value != 8'(data))
++        fail($sformatf("%s: earliest read of register %02h gave %02h, expected %02h", what, address, value, data));
++    end else begin
++      check_register(address, data);
++    end
++  endtask
++
++  task automatic soft_reset_access(input string what, input int control, input bit read, input int address,
++                                   input int data);
++    logic [7:0] unused;
++    spi_frame({1'b0, 7'(CONTROL)}, 8'(control), 0, unused, 99, 0.0, 0.0, 200.0);
++    note($sformatf("SPI write %02h = %02h", CONTROL, control));
++    earliest_access(what, read, address, data, request_edge_time, read ? 1000.0 : 1800.0);
++  endtask
++
++  // rst_n rises between two dev_clk edges, and the first frame starts at once
++  task automatic pin_reset_access(input bit read, input int address, input int data);
++    realtime released;
++    bench_pkg::checking = 0;
++    receiver_enable = 1'b0;
++    @(negedge dev_clk);
++    rst_n = 1'b0;
++    repeat (6) @(negedge dev_clk);
++    rst_n = 1'b1;
++    released = $realtime;
++    sysref_base = cycle + 30;
++    lmfc_reference = -1;
++    for (int link = 0; link < 2; link++) link_events[link]++;
++    sb_restart();
++    bench_pkg::checking = 1;
++    receiver_enable = 1'b1;
++    earliest_access(read ? "rst_n, read" : "rst_n, write", read, address, data, released, read ? 750.0 : 1550.0);
++  endtask
++
++  task automatic test_reset_access();
++    string names [4] = '{"core", "rxa", "rxb", "tx"};
++    int controls [4] = '{8'h01, 8'h02, 8'h04, 8'h08};
++    int patterns [4] = '{8'hA5, 8'h3C, 8'hC3, 8'h5A};
++    start("start");
++    steady(100, "before the resets");
++    spi_write(THRESHOLD, 8'h12);
++    allow_disruption = 1;
++
++    // the LMFC runs free after each core reset until SYSREF realigns it, which may resynchronize the
++    // links once more
++    lmfc_settling = 1;
++    for (int r = 0; r < 4; r++) begin
++      soft_reset_access({names[r], " reset, read"}, controls[r], 1, THRESHOLD, 8'h12);
++      soft_reset_access({names[r], " reset, write"}, controls[r], 0, IRQ_ENABLE, patterns[r]);
++    end
++    soft_reset_access("all soft resets, read", 8'h0F, 1, THRESHOLD, 8'h12);
++    spi_write(IRQ_ENABLE, 8'h00);
++    pin_reset_access(1, THRESHOLD, 8'h10);
++    pin_reset_access(0, IRQ_ENABLE, 8'h81);
++    spi_write(IRQ_ENABLE, 8'h00);
++    wait_running("after the resets");
++    lmfc_reference = -1;
++    lmfc_settling = 0;
++    allow_disruption = 0;
++    check_register(STATUS, 8'h7F);
++    check_register(IRQ_STATUS, 8'h00, 8'hE0);
++    note_events();
++    steady(150, "after the resets");
++  endtask
++
+   // failover
+   bit lane_failed [6] = '{0, 0, 0, 0, 0, 0};
+ 
+@@ -1621,6 +1700,7 @@
+       "reset_rx": test_reset_rx();
+       "reset_tx": test_reset_tx();
+       "reset_spi_pin": test_reset_spi_pin();
++      "reset_access": test_reset_access();
+       "failover": test_failover();
+       "tx_fault": test_tx_fault();
+       "monitor": test_monitor();
+@@ -1633,6 +1713,7 @@
        "upset_fifo_count": test_upset_fifo_count();
        "fifo_restart": test_fifo_restart();
        "fifo_overflow_even": test_fifo_overflow_even();

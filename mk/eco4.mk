@@ -1,6 +1,6 @@
 ECO4_DIR := build/eco4
 ECO4_SRC := $(ECO4_DIR)/src
-ECO4_PATCHES := $(ECO3_PATCHES) eco/eco4_rtl.patch $(wildcard eco/eco4_bench.patch)
+ECO4_PATCHES := $(ECO3_PATCHES) eco/eco4_rtl.patch eco/eco4_bench.patch
 ECO4_RTL_FILES := $(addprefix $(ECO4_SRC)/,$(DESIGN_FILES))
 ECO4_SDC := $(ECO4_SRC)/constraints/func.sdc
 ECO4_SYNTH := $(ECO4_DIR)/synth/$(DESIGN_TOP).v
@@ -113,4 +113,32 @@ eco4-checks: SHELL := /bin/bash
 eco4-checks: eco4-gds
 	@status=0; \
 	$(call signoff_parts,$(ECO4_DIR)/checks,$(ECO4_SIGNOFF_PARTS),$(ECO4_PART_SETTINGS)); \
+	exit $$status
+
+# A reg_file that holds off requests for 128 cycles after a reset must fail
+# the earliest legal access after each reset (reset_access) and the first
+# read after rst_n (registers).
+ECO4_RESET_CASE_DIR := $(ECO4_DIR)/reset_access_case
+ECO4_RESET_CASE_TESTS := reset_access registers
+
+.PHONY: reset-access-case
+reset-access-case: SHELL := /bin/bash
+reset-access-case: $(ECO4_SRC)/design.json
+	rm -rf $(ECO4_RESET_CASE_DIR)
+	mkdir -p $(ECO4_RESET_CASE_DIR)
+	cp -r $(ECO4_SRC) $(ECO4_RESET_CASE_DIR)/src
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO4_RESET_CASE_DIR)/src < tests/cases/reset_access_bad.patch
+	@status=0; \
+	$(MAKE) --no-print-directory upset-runs UPSET_RTL="$(subst $(ECO4_SRC)/,$(ECO4_RESET_CASE_DIR)/src/,$(ECO4_RTL_FILES))" \
+	  UPSET_BENCH="-f $(ECO4_SRC)/tb/bench.f +incdir+$(ECO4_SRC)/tb +define+RESTART_FLAG_COPY +define+STROBE_VOTE" \
+	  UPSET_TESTS="$(ECO4_RESET_CASE_TESTS)" UPSET_DIR=$(ECO4_RESET_CASE_DIR)/runs > $(ECO4_RESET_CASE_DIR)/runs.log 2>&1 \
+	  && status=1; \
+	for test in $(ECO4_RESET_CASE_TESTS); do \
+	  if grep -qx 'BENCH PASS' $(ECO4_RESET_CASE_DIR)/runs/$$test.log 2>/dev/null \
+	      || ! grep -q 'BENCH FAIL' $(ECO4_RESET_CASE_DIR)/runs/$$test.log 2>/dev/null; then \
+	    echo "reset access case: FAIL, $$test does not fail on the held-off requests"; status=1; \
+	  else \
+	    echo "reset access case: $$test fails on the held-off requests, as it must"; \
+	  fi; \
+	done; \
 	exit $$status
