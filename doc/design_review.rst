@@ -1444,3 +1444,218 @@ Each draw is ``signoff run signoff/granite_xbar_eco3.toml --only mutants
 --seed N`` with its own --out (the default draw with the bench and
 coverage groups), on the sources of commit 8f377df (run R33).
 
+
+Review of release 1.3
+---------------------
+
+A reading of release 1.3 and a rebuild from a clean checkout found the
+items below, which release 1.4 takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - make signoff failed its own scripts on Q8: upset_strobe_early fails
+       on the 1.3 RTL and routed netlist. The strobe also loads one restart
+       flag register alone, so an upset that clears it in the first
+       entry's cycle delays a pending restart by one multiframe.
+     - medium
+     - Three strobe registers and their majority load the mark register
+       and both restart flag registers, on spares of L14 (specification,
+       section Release 1.4).
+     - upset_strobe_early on the 1.4 RTL and routed netlist, each strobe
+       register set and cleared; make signoff
+   * - J2
+     - Q7 was listed as undefined, against the requirement that each
+       reset's effect is stated and an access after each reset tested.
+     - medium
+     - The specification derives, for every reset, the time from its
+       release to the earliest request of a legal frame (at least 82
+       core_clk cycles) and states reg_file's rule; the interface's
+       sentence on a frame in reset is corrected.
+     - test=reset_access in the 1.4 runs of make signoff and CI (sign-off's
+       bench holds at most 12 runs), and make reset-access-case, in which
+       it fails on a reg_file that holds requests off
+   * - J3
+     - The README was 654 lines with four target tables.
+     - medium
+     - The README holds release 1.4 in the requirements' form; earlier
+       releases' figures and lists are in Granite-XBAR release notes.
+     - reading
+   * - J4
+     - The write-fill survivor of u_tx_fifo_1 was neither tested nor
+       proved, and the seed-5 survivors were not studied.
+     - low
+     - See section Bench of release 1.4.
+     - mutant draws of the 1.4 bench; make survivors
+   * - J5
+     - eco/eco2.tcl and eco/eco3.tcl opened with summaries of their steps.
+     - low
+     - These and the other scripts and make files begin with their
+       commands; the comments that explain a hazard or a value stay.
+       Comments alone changed: the 1.2 and 1.3 stages ran again on the
+       new scripts and gave the same DEF and GDS.
+     - reading; the hashes of L13 and L14 in the rebuild (run R37)
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan was worked through the 1.3 RTL, netlist and routed DEF before the
+fix was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A vote of the multiframe flags of FIFOs 0 to 2 needs about 32 flops,
+       and FIFOs 1 to 4 keep no multiframe flag in the layout.
+     - high
+     - No vote across lanes. The strobes are voted in the core. The check
+       of lane 0's flag against the output link's frame counter is not
+       made, so N3 stays listed.
+     - the fix's review; frozen, equiv and rtl of granite_xbar_eco4
+   * - K2
+     - With the 1.3 restart path, a strobe cleared in its count-3 cycle
+       with TX_FAULT = 02 pending withholds the flag, and the restart comes
+       one multiframe late.
+     - medium
+     - Both restart flag registers load the vote.
+     - upset_strobe_early, each strobe register cleared in that cycle
+   * - K3
+     - Runs of frames whose request meets a reset's last cycle would need
+       forcing, since no legal frame does that.
+     - medium
+     - Q7 closed by derivation (J2); no run forces spi_request.
+     - test=reset_access
+   * - K4
+     - It was not settled whether the five transmit FIFOs can resume one
+       entry apart after a level error's drain.
+     - open
+     - test=fifo_drain_phase sweeps the phase; see row P8.
+     - test=fifo_drain_phase on the 1.4 RTL
+
+Review of the strobe vote (release 1.4)
+---------------------------------------
+
+The fix was given, before it was mapped, to a reviewer who had no part in
+it, with the specification, the interface, the RTL patch, the spare query's
+list near every register that it touches and the 1.3 netlist's register
+names. The reviewer worked each case through the patched RTL and a small
+bench that sets and clears each strobe register, the mark register and each
+flag register in every cycle from four entries before a boundary to three
+after, with and without a pending restart (576 runs), and that fails on the
+1.3 RTL. P1 changed the mapping before it was made. P8 was found by the
+drain run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The planned vote, a mux2 selected by the xor of the strobe and its
+       copy, passes the flipped strobe for the xor's delay (about 0.2 ns).
+       An upset of the strobe that late in the count-0 or count-3 cycle
+       would mark the old multiframe's last entry and write the flag, or
+       withhold it, and go unreported.
+     - high
+     - The vote is mapped as ab + c(a + b) on a spare and2, or2 and a21o,
+       whose output holds while any one input changes, and the difference
+       on two xnor2 and a nand2.
+     - make vote-hazard: three-valued simulation of the vote's cone in
+       the routed netlist, each strobe unknown in turn, every target
+       register's D known; make vote-hazard-case, in which the mux2 form
+       fails
+   * - P2
+     - From reset the three strobes are equal, so an equivalence check
+       that may merge equal registers cannot tell a miswired vote.
+     - medium
+     - Synthesis keeps every register, and the vote's wiring in the layout
+       is checked by the upset runs on the routed netlist, in which each
+       strobe register is set and cleared. Those cases fail on four wrong
+       votes at RTL (mark or either flag register on one strobe, the
+       difference without the second copy).
+     - upset_strobe_early on the routed 1.4 netlist (make upset-netlist)
+   * - P3
+     - The strobe's reset net is full. A reset net of another domain's
+       tree would let a tx or rx reset clear one strobe register alone and
+       set IRQ_STATUS[5].
+     - medium
+     - The stage takes only a net that the strobe's own reset buffer
+       tree drives, and fails otherwise; the specification names it.
+     - eco/eco4.tcl; the reset check and the reset runs on the 1.4 layout
+   * - P4
+     - The specification left out the count of nets, the new chain length
+       and the bench's change.
+     - medium
+     - Given in the section Release 1.4: 27 nets, chain 1 of 1,288 flops,
+       the bench patch and its cases.
+     - frozen goal nets_rerouted at most 27; the scan shift simulation on
+       the 1.4 netlist
+   * - P5
+     - The strobes reload every cycle, so an upset in the last 3 ns of a
+       cycle, or during a core reset, is not reported.
+     - low
+     - Stated in the specification. Such an upset changes nothing.
+     - reading
+   * - P6
+     - The table of single upsets missed the 1.3 copy, the second copy and
+       other cycles, and one 1.3 sentence no longer held.
+     - low
+     - The table is complete; the 1.3 row of a strobe set without a
+       pending restart is corrected (not reported in release 1.3).
+     - reading; upset_strobe_early's cases with no restart pending
+   * - P7
+     - The vote and its buffer feed the mark register and both flag
+       registers, so a transient on those cells, as opposed to a register
+       upset, can write or withhold the flag in both.
+     - low
+     - Listed in the specification; transients are outside the fix.
+     - none
+   * - P8
+     - In the drain after a transmit FIFO level error each FIFO stops on
+       its own synchronized level, and the refill starts only in a cycle
+       in which all five are drained. In a model in which one FIFO's
+       write-pointer synchronizer sees a write one tx_clk cycle late
+       (0.3 ns and 0.6 ns of skew), at phases where a write lands in that
+       window the FIFOs take turns being drained, and with locked clocks
+       at such a phase the reads would not restart. No resume one entry
+       apart was seen. Zero-delay RTL cannot show it, because the five
+       synchronizers then always agree.
+     - medium
+     - None in release 1.4: the two simple changes (keeping each FIFO's
+       drained state, or a refill on drained in this or the last cycle)
+       both end the drain with one FIFO an entry behind. A drain end that
+       does not need all five levels to agree in one cycle is left to a
+       later revision. Listed.
+     - test=fifo_drain_phase passes on the RTL at 60 and 240 phases and
+       fails on a FIFO whose first read is held back one cycle; the skew
+       model is not part of the project
+
+Cases checked and found sound by the review: no single set or clear of
+any strobe register in any of those cycles changes a FIFO input, a request
+or the LMFC count, and each is reported with no false report; a TX_FAULT
+write in the same multiframe restarts at the first entry as without the
+upset; an armed realignment that moves the LMFC, and SYSREF one cycle off,
+armed or not, move the three strobes together; a core or tx reset alone in
+mid-traffic, with an access in the first cycle after each, gives the access
+and no IRQ_STATUS[5]; scan shift and capture through the chain order
+strobe, copy, second copy, last_minus_2[2] load and capture every
+combination; clusters n2 and r2 hold every planned cell, and each long net
+has a spare buffer at its head.

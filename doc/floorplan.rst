@@ -629,3 +629,16 @@ their twins. One net of 461 um took a spare buffer at its driver, and the
 one antenna fault, on that net, was cured by a jumper. The frozen check's
 logic item names the registers whose next state a fix changes, so those go
 under except with the used spares and the reconnected cells.
+
+Release 1.4 made the second fix on the routed 1.3 database (eco/eco4.tcl,
+Granite-XBAR specification, section Release 1.4). It used nine spares of
+clusters n2 and r2, one of them a flop joined to the ungated core_clk leaf
+clknet_leaf_161 (7 to 8 sinks), to the strobe's scan_en net and to chain 1
+after the strobe's copy. The strobe's own reset net had reached the fanout
+limit in release 1.3, so the rule for the reset net became: the twin's net
+where it has room, else the nearest net with room that the same reset
+buffer tree drives, and the stage fails when no such net exists. The two
+long nets, the vote and the strobes' difference, each take a spare buffer
+at their head (the vote reuses the 1.3 copy's buffer). One antenna fault
+was cured by a jumper, and the router moved no net that the fix did not
+touch.

@@ -1,15 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -102,7 +102,8 @@
-       "+test=monitor",
-       "+test=ilas_sysref",
-       "+test=registers",
--      "+test=test_mode_pins"
-+      "+test=test_mode_pins",
-+      "+test=reset_access"
-     ],
-     "timescale": "1ns/1ps"
-   },
 --- a/tb/bench_pkg.sv
 +++ b/tb/bench_pkg.sv
 @@ -123,6 +123,7 @@

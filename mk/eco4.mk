@@ -94,7 +94,7 @@ eco4-gds: $(ECO4_GDS) $(ECO4_SYNTH)
 # used spares.
 ECO4_SPARES_REPORT := $(ECO4_DIR)/reports/eco4_spares.rpt
 ECO4_SPARE_COPY = $(shell awk '$$1 == "$(2)" {print $$2}' $(1) 2>/dev/null)
-ECO4_UPSET_TESTS := $(ECO3_UPSET_TESTS) fifo_drain_phase
+ECO4_UPSET_TESTS := $(ECO3_UPSET_TESTS) fifo_drain_phase reset_access
 ECO4_PART_SETTINGS = CLOCK_DB=$(ECO4_DB).odb CLOCK_SPEF=$(ECO4_DB).spef CLOCK_SDC_DIR=$(ECO4_SRC)/constraints \
   ROUTED_DEF=$(ECO4_DB).def SCAN_SIM_DB=$(ECO4_DB).odb SCAN_SIM_DIR=$(ECO4_DIR)/scan_sim \
   RESET_CHECK_RTL="$(ECO4_RTL_FILES)" UPSET_RTL="$(ECO4_RTL_FILES)" RESET_CHECK_DIR=$(ECO4_DIR)/reset_check \
