@@ -142,3 +142,40 @@ reset-access-case: $(ECO4_SRC)/design.json
 	  fi; \
 	done; \
 	exit $$status
+
+# ternary check of the strobe vote in the routed 1.4 netlist
+# The netlist comes from `make upset-netlist $(ECO4_PART_SETTINGS)`; these
+# targets only read it and never rebuild it.
+VOTE_HAZARD_NETLIST := $(ECO4_DIR)/upset_netlist/$(DESIGN_TOP).v
+VOTE_HAZARD_CASE_DIR := $(ECO4_DIR)/vote_hazard_case
+VOTE_HAZARD_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+VOTE_HAZARD_STROBES = --strobe 'u_core.u_lmfc.entry_first$$_DFF_PN0_' \
+  --strobe '$(call ECO4_SPARE_COPY,$(ECO4_SPARES_REPORT),strobe_copy_register)' \
+  --strobe '$(call ECO4_SPARE_COPY,$(ECO4_SPARES_REPORT),second_copy_register)'
+VOTE_HAZARD_TARGETS = --target 'u_core.entry_multiframe$$_DFF_PN0_' --target 'u_core.entry_restart$$_DFF_PN0_' \
+  --target '$(call ECO4_SPARE_COPY,$(ECO3_SPARES_REPORT),copy_register)'
+VOTE_HAZARD_EXPECTED = vote hazard: FAIL, u_core.entry_multiframe$$_DFF_PN0_ is X when u_core.u_lmfc.entry_first$$_DFF_PN0_ flips
+
+.PHONY: vote-hazard vote-hazard-case
+
+vote-hazard:
+	@test -f $(VOTE_HAZARD_NETLIST) || { echo "vote hazard: FAIL, $(VOTE_HAZARD_NETLIST) is missing"; exit 1; }
+	@status=0; $(PYTHON) scripts/vote_hazard.py --netlist $(VOTE_HAZARD_NETLIST) --liberty $(VOTE_HAZARD_LIB) \
+	  $(VOTE_HAZARD_STROBES) $(VOTE_HAZARD_TARGETS) > $(ECO4_DIR)/vote_hazard.log 2>&1 || status=$$?; \
+	cat $(ECO4_DIR)/vote_hazard.log; exit $$status
+
+# A copy whose vote is a mux2 selected by the xor of the strobe and its copy
+# must fail, since a flip of the strobe passes through the mux2 for the xor's
+# delay.
+vote-hazard-case:
+	@test -f $(VOTE_HAZARD_NETLIST) || { echo "vote hazard case: FAIL, $(VOTE_HAZARD_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(VOTE_HAZARD_CASE_DIR)
+	@$(PYTHON) scripts/vote_hazard_case.py --netlist $(VOTE_HAZARD_NETLIST) \
+	  --output $(VOTE_HAZARD_CASE_DIR)/$(DESIGN_TOP).v $(VOTE_HAZARD_STROBES)
+	@status=0; $(PYTHON) scripts/vote_hazard.py --netlist $(VOTE_HAZARD_CASE_DIR)/$(DESIGN_TOP).v \
+	  --liberty $(VOTE_HAZARD_LIB) $(VOTE_HAZARD_STROBES) $(VOTE_HAZARD_TARGETS) \
+	  > $(VOTE_HAZARD_CASE_DIR)/vote_hazard.log 2>&1 || status=$$?; \
+	tail -1 $(VOTE_HAZARD_CASE_DIR)/vote_hazard.log; \
+	if [ $$status -ne 1 ] || ! grep -qF '$(VOTE_HAZARD_EXPECTED)' $(VOTE_HAZARD_CASE_DIR)/vote_hazard.log; then \
+	  echo "vote hazard case: FAIL, the check did not find the mux2 vote's hazard"; exit 1; fi; \
+	echo "vote hazard case: the check fails on a mux2 vote, as it must"
