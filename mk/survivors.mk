@@ -15,7 +15,8 @@ SURVIVOR_PROOFS := remap_tx_shadow:remap_ctrl:survivor_remap_tx_shadow:survivor_
   write_address:rx_buffer_write:survivor_write_address:survivor_bad_write_data \
   pointer_sync_reset:rx_buffer_read:survivor_pointer_sync_reset:survivor_bad_pointer_sync_bit:sync_bit \
   capture_word:rx_ddr_capture:survivor_capture_word_unreset:survivor_bad_capture_rise_unreset:delay_cell,clock_inverter \
-  tx_fault_write:reg_file:survivor_tx_fault_write_unreset:survivor_bad_tx_fault_write_ungated:sync_bit
+  tx_fault_write:reg_file:survivor_tx_fault_write_unreset:survivor_bad_tx_fault_write_ungated:sync_bit \
+  tx_gearbox_held:tx_gearbox:survivor_tx_gearbox_held_unreset:survivor_bad_tx_gearbox_held_ones:enc_8b10b
 
 # output bits of a cell that nothing may read: name, cell, port, bit and
 # whether it is read; the stored bit 12 is the parity and must be found read
