@@ -416,6 +416,9 @@ LMFC boundary. The converter then starts its ILAS at a multiframe boundary.
 
 A lane's ILAS starts with its first character other than K28.5, which must
 be /R/ (K28.0). From there the lane counts frames of its own multiframes.
+Any other character in that place also starts the ILAS, even where K28.5
+follows it, so the ILAS check of that lane fails and its multiframe starts
+leave the LMFC boundary until the link resynchronizes.
 The ILAS is four multiframes: each starts with /R/ and ends with /A/
 (K28.3); the second has /Q/ (K28.4) in its second frame, followed by the 14
 configuration octets of JESD204B. Data follows. In the data phase the lane
@@ -438,7 +441,9 @@ Link monitor
 
 From its first CGS success, each lane counts disparity errors and
 not-in-table errors, each in its own saturating 8-bit counter, over windows
-of (WINDOW + 1) x 64 characters. A lane fails when either count exceeds
+of (WINDOW + 1) x 64 characters. Errors received after a reset or a link
+restart and before the lane's code group sync are not counted, and those
+characters do not advance the window. A lane fails when either count exceeds
 THRESHOLD, which it may do before its window ends. A count equal to
 THRESHOLD does not fail the lane. A failed lane sets its LANE_FAIL bit. The
 counts of the last full window can be read through COUNT_SELECT. A
@@ -558,6 +563,16 @@ concerned (or restarts the output link) and sets IRQ_STATUS[5], [6] or [7].
 A misplaced multiframe start is found within one multiframe, and until then
 the link's logical lanes may carry wrong characters. A transmit FIFO level error
 restarts the reads of every FIFO as after reset, once each is drained.
+
+Each transmit FIFO holds TX_FIFO_DEPTH (15) entries. Its write side refuses
+a write only when it counts 15 entries, and it counts a read two core_clk
+cycles after the read is made, so a FIFO can hold 15 entries without an
+overflow. A refused write is an overflow, which is a level error: it sets
+IRQ_STATUS[7] and restarts the output link. No entry is read while tx_clk
+stops, so a stall raises the fill by the reads that it skips. Whether a
+stall of five or six tx_clk periods in the data phase leaves 15 entries
+or refuses a write depends on the phase of tx_clk against core_clk. A stall
+of ten character slots (250 ns) or more always overflows.
 
 A stored character with a parity error sets IRQ_STATUS[5]. It is passed on
 as read, and no link resynchronizes.
