@@ -441,7 +441,7 @@ L - 1 = 1 and the checksum, and the configuration octets of the two lanes
 with each other (LID and checksum aside). A mismatch sets ILAS_STATUS and
 IRQ_STATUS[3]; the data still passes.
 
-A lane that sees four K28.5 in a row in its data phase has lost its link; the
+A lane that sees four K28.5 in a row in its ILAS or data phase has lost its link; the
 core then drops SYNC~ of that link and the link resynchronizes.
 
 Link monitor
