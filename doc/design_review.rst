@@ -1659,3 +1659,64 @@ and no IRQ_STATUS[5]; scan shift and capture through the chain order
 strobe, copy, second copy, last_minus_2[2] load and capture every
 combination; clusters n2 and r2 hold every planned cell, and each long net
 has a spare buffer at its head.
+
+Bench of release 1.4
+--------------------
+
+The 1.4 bench is the 1.3 bench with the patch of release 1.4. Beside the
+strobe runs, the drain run and the earliest legal access after each reset
+(sections Review of release 1.3 and Review of the strobe vote), it answers
+every survivor of the 1.3 draws that had neither a test nor a proof. Each
+killing test passes on the 1.4 RTL and fails on the RTL with the survivor's
+change (a patch in tests/cases), and the proof fails on a patch that changes
+an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - outcome
+     - run
+   * - seed 4, tx_fifo.sv line 41, the term result[1] of result[0] stuck at 1
+       in the decode of the read pointer behind u_tx_fifo_1's write fill
+     - killed by test=tx_fault: ERROR 125618000: tx_clk stall of 120 ns at
+       offset 0: output link restarted 1 times, expected 0 (each of the five
+       stalls fails alike, and IRQ_STATUS[7] reads 80). The term shows
+       whenever bit 1 of the read pointer is 0, and then the write side
+       counts one entry too many or too few. With the read pointer stopped at
+       such a value the mutant refuses a write at 14 entries, where the
+       design takes the FIFO to 15 entries and restarts nothing (interface,
+       section Upsets)
+     - the 1.4 bench on the 1.4 RTL and on the patched copy
+       (tests/cases/survivor_write_fill_term.patch)
+   * - seed 5, tx_gearbox.sv line 24, held of u_tx_lane_1 never reset
+     - proved by k-induction (make survivors, proof tx_gearbox_held): held
+       takes only code bits, and the encoder's code is zero at every edge
+       that a reset spans, so every word is equal under the reset rule of
+       the other reset proofs. The proof fails at an output when held
+       resets to ones
+     - make survivors, proof tx_gearbox_held, 1 s; its bad patch fails at
+       step 3
+   * - seed 5, spi_slave.sv line 37, the bit counter's stop at 31 stuck at 1
+     - killed by test=reset_spi_pin: ERROR 57503000: register 10 reads 99,
+       expected 24 under mask ff. A write frame of six bytes wraps the
+       counter and performs a second write from bytes 4 and 5, where bits
+       after the 16th must be ignored
+     - the 1.4 bench on the 1.4 RTL and on the patched copy
+       (tests/cases/survivor_spi_bit_count_stop.patch)
+   * - seed 5, rx_link_monitor.sv line 34, active of u_rx_a0 stuck at 1
+       (control)
+     - killed by test=monitor: ERROR 302596000: register 16 reads 06,
+       expected 00 under mask ff. A0 sends six not-in-table codes between
+       runs of three K28.5 as link A restarts, ahead of its code group
+       sync, where nothing is counted
+     - the 1.4 bench on the 1.4 RTL and on the patched copy
+       (tests/cases/survivor_monitor_active.patch)
+   * - seed 5, rx_cgs.sv line 102, bit 0 of the comma run constant at the
+       ILAS start of u_rx_a0 inverted (control)
+     - killed by test=ilas_sysref: ERROR 130625000: data character ahead of
+       the ILAS of A0: SYNC~ of link A did not fall. A data character three
+       K28.5 ahead of /R/ starts the ILAS of A0, and the mutant drops that
+       start after the third K28.5
+     - the 1.4 bench on the 1.4 RTL and on the patched copy
+       (tests/cases/survivor_cgs_ilas_start_run.patch)

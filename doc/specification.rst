@@ -1277,7 +1277,12 @@ multiframe's last write and in the strobe's cycle before the first write,
 with TX_FAULT = 00 and 02 pending, and each strobe register with no restart
 pending. It expects the restart at the time of the case without an upset,
 no multiframe start moved, the same count of characters skipped on every
-logical lane as without the upset, and IRQ_STATUS[5]. The run also runs on
+logical lane as without the upset, and IRQ_STATUS[5]. One expectation of
+the 1.3 run changed, where the sentence above that no pending restart is
+delayed changed it: a strobe register cleared in its cycle before the
+first write, with a restart pending, no longer delays the restart by one
+multiframe. Every other upset run keeps its 1.3 expectations, and the count
+of skipped characters is a new check that upset_restart_early shares. The run also runs on
 the routed 1.4 netlist, where the copies are the spare flops that the
 stages' reports name. fifo_drain_phase sweeps the tx_clk to core_clk phase
 through a transmit FIFO level error and its drain (design review, K4).
