@@ -1,6 +1,15 @@
 --- a/tb/bench_pkg.sv
 +++ b/tb/bench_pkg.sv
-@@ -123,6 +123,7 @@
+@@ -38,6 +38,8 @@
+   int inject_disparity [6] = '{0, 0, 0, 0, 0, 0};
+   int inject_nit [6] = '{0, 0, 0, 0, 0, 0};
+   int inject_cgs_nit [6] = '{0, 0, 0, 0, 0, 0};
++  int inject_search_nit [6] = '{0, 0, 0, 0, 0, 0};
++  int inject_cgs_stray [6] = '{0, 0, 0, 0, 0, 0};
+   bit slip [6] = '{0, 0, 0, 0, 0, 0};
+   int inject_align_error [6] = '{0, 0, 0, 0, 0, 0};
+   int inject_control [6] = '{0, 0, 0, 0, 0, 0};
+@@ -123,6 +125,7 @@
    int sb_link_seen [4] = '{0, 0, 0, 0};
    int sb_restart_seen [4] = '{0, 0, 0, 0};
    longint sb_good [4] = '{0, 0, 0, 0};
@@ -8,7 +17,7 @@
    int sb_resumes [4] = '{0, 0, 0, 0};
    bit sb_reported [4] = '{0, 0, 0, 0};
    int sb_stops [4] = '{0, 0, 0, 0};
-@@ -218,6 +219,8 @@
+@@ -218,6 +221,8 @@
  
      note($sformatf("logical lane %0d resumes from lane %0d epoch %0d index %0d", logical, source,
                     sent_at(source, found).epoch, sent_at(source, found).index));
@@ -17,6 +26,32 @@
      sb_run[logical] = 1;
      sb_source[logical] = source;
      sb_pointer[logical] = found + 4;
+--- a/tb/converter_link.sv
++++ b/tb/converter_link.sv
+@@ -22,6 +22,7 @@
+   byte unsigned octets [3][14];
+   bit    sync_history [64];
+   bit    sync_previous = 0;
++  int    search_run [3] = '{0, 0, 0};
+ 
+   initial begin
+     data = 12'h000;
+@@ -111,7 +112,15 @@
+           if (inject_cgs_nit[global_lane] > 0) begin
+             inject_cgs_nit[global_lane]--;
+             send(lane, disparity[lane] ? 10'b0000111101 : 10'b1111000010);
++          end else if (inject_search_nit[global_lane] > 0 && search_run[lane] >= 3) begin
++            inject_search_nit[global_lane]--;
++            search_run[lane] = 0;
++            send(lane, disparity[lane] ? 10'b0000111101 : 10'b1111000010);
++          end else if (inject_cgs_stray[global_lane] > 0 && !low && frame_count % conv_frames[LINK] == conv_frames[LINK] - 4) begin
++            inject_cgs_stray[global_lane]--;
++            send_character(lane, 0, 8'hB5);
+           end else begin
++            search_run[lane]++;
+             send_character(lane, 1, K28_5);
+           end
+         end
 --- a/tb/granite_xbar_tb.sv
 +++ b/tb/granite_xbar_tb.sv
 @@ -197,9 +197,11 @@
@@ -32,7 +67,7 @@
      int count = read ? 24 : 16;
      value = 8'h00;
      if (checking && spi_miso !== 1'b0) fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
-@@ -210,14 +212,15 @@
+@@ -210,10 +212,26 @@
        if (i == 15 && last_edge > $realtime) #(last_edge - $realtime);
        if (i == 15) while (spi_hold) #10.0;
        spi_sclk = 1'b1;
@@ -41,16 +76,36 @@
        #50.0;
        spi_sclk = 1'b0;
      end
--    #50.0;
 +    if (cs_delay > 0.0) #(cs_delay);
++    spi_cs_n = 1'b1;
++    spi_mosi = 1'b0;
++    #(cs_high);
++  endtask
++
++  task automatic spi_long_frame(input logic [7:0] bytes [6]);
++    spi_cs_n = 1'b0;
++    for (int i = 0; i < 48; i++) begin
++      spi_mosi = bytes[i / 8][7 - i % 8];
++      #50.0;
++      spi_sclk = 1'b1;
++      #50.0;
++      spi_sclk = 1'b0;
++    end
+     #50.0;
      spi_cs_n = 1'b1;
      spi_mosi = 1'b0;
--    #250.0;
-+    #(cs_high);
-   endtask
- 
-   task automatic spi_write(input int address, input int data, input realtime last_edge = 0.0);
-@@ -711,6 +714,82 @@
+@@ -678,6 +696,10 @@
+     check_register(IRQ_ENABLE, 8'h42);
+     spi_frame({1'b0, 7'(THRESHOLD)}, 8'h00, 0, unused, 3);
+     check_register(THRESHOLD, 8'h10);
++
++    // bits after the 16th of a write frame are ignored, here a second write in bytes 4 and 5
++    spi_long_frame('{{1'b0, 7'(IRQ_ENABLE)}, 8'h24, 8'h00, 8'h00, {1'b0, 7'(IRQ_ENABLE)}, 8'h99});
++    check_register(IRQ_ENABLE, 8'h24);
+     spi_write(IRQ_ENABLE, 8'h00);
+     expect_events(0, 0, 0, "aborted frames");
+     steady(100, "after aborted frames");
+@@ -711,6 +733,82 @@
      steady(150, "after rst_n");
    endtask
  
@@ -133,7 +188,90 @@
    // failover
    bit lane_failed [6] = '{0, 0, 0, 0, 0, 0};
  
-@@ -1621,6 +1700,7 @@
+@@ -1038,6 +1136,30 @@
+     spi_write(IRQ_STATUS, 8'h80);
+     check_register(IRQ_STATUS, 8'h00, 8'h80);
+ 
++    // A stall of six tx_clk periods, one LMFC boundary and zero to four periods after a tx reset, fills the
++    // FIFOs to 15 entries without a refused write, so nothing restarts. The tx reset brings back the fill
++    // of a start.
++    for (int offset = 0; offset < 5; offset++) begin
++      note_events();
++      allow_disruption = 1;
++      spi_write(CONTROL, 8'h08);
++      wait_resumed(4'hF, $sformatf("tx reset ahead of stall %0d", offset));
++      allow_disruption = 0;
++      spi_write(IRQ_STATUS, 8'h80);
++      note_events();
++      while ((cycle - sysref_base) % (3 * model_frames) != 0) @(posedge dev_clk);
++      repeat (offset + 1) @(negedge tx_clk);
++      stretch_ns[2] = 120.0;
++      wait_us(2.0);
++      expect_events(0, 0, 0, $sformatf("tx_clk stall of 120 ns at offset %0d", offset));
++      check_register(IRQ_STATUS, 8'h00, 8'h80);
++    end
++    note_events();
++    allow_disruption = 1;
++    spi_write(CONTROL, 8'h08);
++    wait_resumed(4'hF, "tx reset after the stalls");
++    allow_disruption = 0;
++
+     // a stalled device clock runs the FIFOs empty
+     note_events();
+     allow_disruption = 1;
+@@ -1212,8 +1334,11 @@
+     // A link restart opens a monitor window at its first cycle, so a not-in-table code received in
+     // CGS while link A is disabled counts in that window. The counts are read after it closes and
+     // before the next window does.
++    // A0 also sends six not-in-table codes between runs of three K28.5 as link A restarts. They come
++    // before its code group sync and are not counted.
+     note_events();
+     start_characters = link_characters[0];
++    inject_search_nit[0] = 6;
+     spi_write(LINK_ENABLE, 8'h06);
+     wait_link_event(0, events_before[0] + 1, 5.0, "link A disabled for an error in CGS");
+     wait_us(2.0);
+@@ -1223,8 +1348,10 @@
+     spi_write(LINK_ENABLE, 8'h07);
+     wait_resumed(4'h3, "link A enabled after an error in CGS");
+     expect_events(1, 0, 0, "error in CGS");
++    if (inject_search_nit[0] != 0) fail("the not-in-table codes ahead of code group sync were not all sent on A0");
+     while (link_characters[0] < start_characters + window + 200) #500.0;
+     read_counts(2, 0, 1);
++    read_counts(0, 0, 0);
+     check_register(LANE_FAIL, lane_fail);
+   endtask
+ 
+@@ -1289,6 +1416,28 @@
+     check_register(ILAS_STATUS, 8'h00);
+     check_register(IRQ_STATUS, 8'h00, 8'h18);
+ 
++    // A data character on A0 three K28.5 ahead of /R/ starts its ILAS there, so the ILAS check of A0
++    // fails and its multiframe starts leave the LMFC boundary until link A resynchronizes.
++    note_events();
++    allow_disruption = 1;
++    inject_cgs_stray[0] = 1;
++    allow_filler = 1;
++    spi_write(CONTROL, 8'h02);
++    wait_link_event(0, events_before[0] + 2, 12.0, "data character ahead of the ILAS of A0");
++    if (inject_cgs_stray[0] != 0) fail("no data character was sent ahead of the ILAS of A0");
++
++    // SYNC~ falls before the first characters of the misplaced release reach the output, so the release
++    // that follows counts as a new one
++    if (rxa_sync_n !== 1'b1) @(posedge rxa_sync_n);
++    link_events[0]++;
++    allow_filler = 0;
++    note_events();
++    wait_resumed(4'h3, "after a data character ahead of the ILAS of A0");
++    allow_disruption = 0;
++    check_register(IRQ_STATUS, 8'h28, 8'h28);
++    spi_write(IRQ_STATUS, 8'hFF);
++    check_register(ILAS_STATUS, 8'h00);
++
+     // SYSREF one cycle off either way is tolerated
+     note_events();
+     sysref_shift = 1;
+@@ -1621,6 +1770,7 @@
        "reset_rx": test_reset_rx();
        "reset_tx": test_reset_tx();
        "reset_spi_pin": test_reset_spi_pin();
@@ -141,7 +279,7 @@
        "failover": test_failover();
        "tx_fault": test_tx_fault();
        "monitor": test_monitor();
-@@ -1633,6 +1713,7 @@
+@@ -1633,6 +1783,7 @@
        "upset_fifo_count": test_upset_fifo_count();
        "fifo_restart": test_fifo_restart();
        "fifo_overflow_even": test_fifo_overflow_even();
