@@ -55,3 +55,17 @@ granite_xbar_eco3,setup_slack_ns,0.097936
 granite_xbar_eco3,synth_cells,21869
 granite_xbar_eco3,timed_endpoints,44021
 granite_xbar_eco3,wire_length_um,2.37893e+06
+granite_xbar_eco4,bench_lane_rate_ppm,999921
+granite_xbar_eco4,cell_area_um2,564737
+granite_xbar_eco4,core_area_um2,4.39665e+06
+granite_xbar_eco4,die_area_um2,7.88486e+06
+granite_xbar_eco4,excepted_endpoints,1287
+granite_xbar_eco4,exceptions,28
+granite_xbar_eco4,hold_slack_ns,0.053755
+granite_xbar_eco4,max_delays_ns,22
+granite_xbar_eco4,period_ns,8.333
+granite_xbar_eco4,power_mw,102.207
+granite_xbar_eco4,setup_slack_ns,0.097936
+granite_xbar_eco4,synth_cells,21835
+granite_xbar_eco4,timed_endpoints,44030
+granite_xbar_eco4,wire_length_um,2.37943e+06
