@@ -10,13 +10,35 @@ in the previous part's 80-lead ceramic flat pack, which fixes the pinout.
 
 The behaviour at the pins and the registers is given in Granite-XBAR
 interface, and the implementation in the Granite-XBAR specification. These
-notes describe release 1.3, whose layout L14 is layout L13 of release 1.2
-with the fix of finding N4 made in the metal layers alone. Figures of 1.3
-are taken from run R32, make signoff from a clean clone, which builds and
-signs off all four releases, from the sign-off of the 1.3 configuration
-(granite_xbar_eco3) and the project's scripts on L14. Figures that the
-sections below give for L13 or an earlier layout, with their runs, hold for
-L14 as well wherever the fix leaves the paths concerned unchanged.
+notes describe release 1.4, whose layout L15 is layout L14 of release 1.3
+with the strobe vote made in the metal layers alone. Figures of 1.4 are
+taken from run R41, make signoff from a clean clone, which builds and signs
+off all five releases, from the sign-off of the 1.4 configuration
+(granite_xbar_eco4) and the project's scripts on L15. Figures that the
+sections below give for L14 or an earlier layout, with their runs, hold for
+L15 as well wherever the fixes leave the paths concerned unchanged.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the first-entry strobe of the LMFC in three registers and
+loads the multiframe mark and both restart flag registers from their
+majority, so that a single upset of a strobe register no longer moves a
+multiframe start or delays a pending restart (Granite-XBAR specification,
+section Release 1.4, and interface, section Upsets). Strobe registers that
+differ set IRQ_STATUS[5]. The fix uses nine spare cells of L14 in clusters
+n2 and r2: one spare flop, which joins a core_clk leaf, a reset net of the
+core's reset tree, a scan_en net and scan chain 1 (now 1,288 flops), a
+buffer and seven gates. No cell was added, removed, moved or resized, and
+only the 27 nets whose pins changed were routed again, so the base layers
+and the power grid are those of release 1.2. The pinout, clocks,
+constraints, the other chains and the transmit window are unchanged. The
+hand-off views are those of L15; those of 1.3 to 1.0 are made by the same
+rules with the settings of mk/signoff.mk.
+
+The register access rule after each reset is derived in Granite-XBAR
+specification, section Resets: no legal SPI frame brings a request to the
+core sooner than 82 core_clk cycles after any reset's release.
 
 Release 1.3
 -----------
@@ -31,9 +53,7 @@ flops), a buffer, and five gates. No cell was added, removed, moved or
 resized, and only the 30 nets whose pins changed were routed again, so the
 base layers of L13 (Activ, GatPoly, the implants and contacts) and the
 power grid are those of release 1.2. The pinout, clocks, constraints and
-the other chains are unchanged. The hand-off views are those of L14; those
-of 1.2, 1.1 and 1.0 are made by the same rules with the settings of
-mk/signoff.mk.
+the other chains are unchanged.
 
 The transmit window is given under two readings of common-path credit in
 section Transmit below.
@@ -412,7 +432,8 @@ at slow is common-path credit across opposite edges of tx_clk, which assumes
 that the rise and fall delays of a shared cell vary together (Granite-XBAR
 design review, finding T2).
 
-On L14 (release 1.3, run R32, sign-off's extraction) tx_data setup at slow
+On L14 (release 1.3, run R32, sign-off's extraction), and on L15 (release
+1.4, run R41) alike, tx_data setup at slow
 is +0.094 ns with that credit (0.148 ns) and -0.054 ns when the credit is
 limited to the same transition, on six of the twenty pins at worst
 tx_data[14]. Hold at fast is +0.107 ns (tx_data[8]) under either reading.
@@ -592,14 +613,14 @@ routed netlist and must fail on a copy with one chain cut.
 Hand-off views
 --------------
 
-make handoff writes the views of the routed 1.3 design to build/handoff. It
-takes the database and GDS of the metal-only fix from build/eco3 and the
-1.3 constraints (those of 1.1) from build/eco3/src, and never starts a flow
-stage, so the layout and its GDS must be built first (make eco3-gds). The
-views of releases 1.2, 1.1 and 1.0 are made by the same rules from
+make handoff writes the views of the routed 1.4 design to build/handoff. It
+takes the database and GDS of the metal-only fix from build/eco4 and the
+1.4 constraints (those of 1.1) from build/eco4/src, and never starts a flow
+stage, so the layout and its GDS must be built first (make eco4-gds). The
+views of releases 1.3 to 1.0 are made by the same rules from build/eco3,
 build/eco2, build/eco1 and build/flow, with the settings that make signoff
-gives them in mk/signoff.mk, and go to build/handoff_1.2, build/handoff_1.1
-and build/handoff_1.0.
+gives them in mk/signoff.mk, and go to build/handoff_1.3 to
+build/handoff_1.0.
 
 .. list-table::
    :header-rows: 1
@@ -698,14 +719,17 @@ Not checked, or resting on estimates
   keeps). That the converters and the payload processor
   accept such edges, and sample SYNC~ and irq at any phase, rests on the
   board assumptions, and no run covers it.
-- Finding N4 is mended in release 1.3. An upset of the LMFC's first-entry
-  strobe in the cycle before the old multiframe's last entry, with a restart
-  pending, still marks that entry as a multiframe start, so the output lanes
-  may send an alignment character one entry before the restart (finding Q8
-  of Granite-XBAR design review, a listed miss of the upset run
-  upset_strobe_early). The registers of the transmit path that
-  Granite-XBAR interface, section Upsets, names as unchecked carry no
-  check.
+- Finding N4 is mended in release 1.3 and Q8 in release 1.4. The mark
+  register and lane 0's stored multiframe flag stay single registers (N3),
+  a transient pulse on the strobe vote's cells can write or withhold the
+  restart flag in both flag registers (P7), and the registers of the
+  transmit path that Granite-XBAR interface, section Upsets, names as
+  unchecked carry no check.
+- After a transmit FIFO level error, if one FIFO's write-pointer
+  synchronizer saw writes a tx_clk cycle later than the others at a fixed
+  phase, the drain might not end while the phase stayed there (finding P8
+  of Granite-XBAR design review). The zero-delay runs cannot show it, and
+  no timed run covers it.
 - The bench weaknesses listed in Granite-XBAR design review, section
   Weaknesses of the bench, remain. Among them, an inverted SRAM clock is
   told apart by timing alone. The mutant figures of every draw and the
@@ -753,7 +777,8 @@ The part builds from a clean checkout with the installed sign-off command
 ``patch`` program, and the IHP SG13G2 kit under ``$PDK_ROOT`` with the flow
 platform under ``$FLOW_HOME``. The stages of release 1.0 write to
 build/flow, those of release 1.1 to build/eco1, the spare stage of 1.2 to
-build/eco2 and the metal-only stage of 1.3 to build/eco3, and each runs
+build/eco2 and the metal-only stages of 1.3 and 1.4 to build/eco3 and
+build/eco4, and each runs
 again only when the content of its inputs changes. ``TOOL_THREADS`` sets the threads of
 each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
 
@@ -782,27 +807,31 @@ each tool (8 by default) and ``SIGNOFF_JOBS`` those of sign-off.
        its filled GDS (build/eco3/eco3.gds, layout L14) and the synthesis of
        the 1.3 RTL; make eco3-case shows the stage failing when a spare is
        moved
+   * - ``make eco4-gds``
+     - release 1.4: the 1.4 patches applied on top of those of 1.3 to a copy
+       in build/eco4/src, the metal-only stage on the routed 1.3 database,
+       its filled GDS (build/eco4/eco4.gds, layout L15) and the synthesis of
+       the 1.4 RTL; make eco4-case shows the stage failing when a spare is
+       moved
    * - ``make handoff``
-     - the hand-off views of release 1.3 in build/handoff and their check
+     - the hand-off views of release 1.4 in build/handoff and their check
        (Hand-off views)
    * - ``make signoff``
-     - the four releases to GDS, then the whole sign-off run of each
-       configuration, two side by side at most (granite_xbar on L5 with
-       granite_xbar_eco1 on L12, then granite_xbar_eco2 on L13 with
-       granite_xbar_eco3 on L14). On L14 the project's scripts also run the
-       upset runs of 1.3 on the RTL and the routed netlist, the stage's
-       failing case and the transmit window under both readings of
-       common-path credit (make tx-window, make tx-window-signoff, make
-       tx-window-case). On each layout it then runs the clock report, the
+     - the five releases to GDS, then the whole sign-off run of each
+       configuration, two side by side at most, the next starting as one
+       ends. On each layout the project's scripts run the clock report, the
        hold-buffer share, the routed floorplan check, the scan shift
-       simulation, the reset check, the upset runs and the hand-off views,
-       on L12 and L13 also the upset runs on the routed netlist, and on L13
-       the spare case of the floorplan check, the spare review cases and
-       the metal-only trial. It passes only on SIGNOFF PASS of every run
-       and a pass of each script. The scripts' settings for L5 and L12 and
-       their hand-off views (build/handoff_1.0, build/handoff_1.1) are
-       those of mk/signoff.mk and mk/eco1.mk, and those for L13 of
-       mk/eco2.mk.
+       simulation, the reset check, the upset runs and the hand-off views;
+       on L12 to L15 also the upset runs on the routed netlist; on L13 the
+       spare case of the floorplan check, the spare review cases and the
+       metal-only trial; on L14 and L15 the stage's failing case and the
+       transmit window under both readings of common-path credit (make
+       tx-window, make tx-window-signoff, make tx-window-case); and on L15
+       the vote's hazard check and its failing case (make vote-hazard, make
+       vote-hazard-case) and the reset access case (make
+       reset-access-case). It passes only on SIGNOFF PASS of every run and
+       a pass of each script. The scripts' settings for each layout are
+       those of mk/signoff.mk and of the release's own make file.
    * - ``make clock-report``
      - the clock figures above, for each mode at the slow and fast corners,
        in build/flow/reports/clock_MODE_CORNER.rpt for L5, and in
