@@ -586,6 +586,11 @@ stall of five or six tx_clk periods in the data phase leaves 15 entries
 or refuses a write depends on the phase of tx_clk against core_clk. A stall
 of ten character slots (250 ns) or more always overflows.
 
+A transmit FIFO refuses a read while it is empty, so an underflow leaves
+each FIFO at its last written entry and no FIFO reads past it. Once every
+FIFO has refilled to half depth, the output link sends K28.5 for two
+multiframes and starts its ILAS at the next multiframe boundary.
+
 A stored character with a parity error sets IRQ_STATUS[5]. It is passed on
 as read, and no link resynchronizes.
 

@@ -188,7 +188,7 @@
    // failover
    bit lane_failed [6] = '{0, 0, 0, 0, 0, 0};
  
-@@ -1038,6 +1136,30 @@
+@@ -1038,13 +1136,40 @@
      spi_write(IRQ_STATUS, 8'h80);
      check_register(IRQ_STATUS, 8'h00, 8'h80);
  
@@ -219,7 +219,18 @@
      // a stalled device clock runs the FIFOs empty
      note_events();
      allow_disruption = 1;
-@@ -1212,8 +1334,11 @@
+     dev_stretch_ns = 400.0;
+     wait_us(3.0);
+     wait_resumed(4'hF, "transmit FIFOs empty");
+-    expect_ilas_within(restart_time, 900.0, "transmit FIFOs empty");
++    // The stall ends before the FIFOs refill, so the allowance is the refill and the synchronizers of a
++    // restart. A FIFO that reads past its last entry drains through its whole span first and starts the
++    // ILAS a multiframe late.
++    expect_ilas_within(restart_time, 600.0, "transmit FIFOs empty");
+     allow_disruption = 0;
+     expect_events(-1, -1, 1, "transmit FIFOs empty");
+     check_register(IRQ_STATUS, 8'h80, 8'h80);
+@@ -1212,8 +1337,11 @@
      // A link restart opens a monitor window at its first cycle, so a not-in-table code received in
      // CGS while link A is disabled counts in that window. The counts are read after it closes and
      // before the next window does.
@@ -231,7 +242,7 @@
      spi_write(LINK_ENABLE, 8'h06);
      wait_link_event(0, events_before[0] + 1, 5.0, "link A disabled for an error in CGS");
      wait_us(2.0);
-@@ -1223,8 +1348,10 @@
+@@ -1223,8 +1351,10 @@
      spi_write(LINK_ENABLE, 8'h07);
      wait_resumed(4'h3, "link A enabled after an error in CGS");
      expect_events(1, 0, 0, "error in CGS");
@@ -242,7 +253,7 @@
      check_register(LANE_FAIL, lane_fail);
    endtask
  
-@@ -1289,6 +1416,28 @@
+@@ -1289,6 +1419,28 @@
      check_register(ILAS_STATUS, 8'h00);
      check_register(IRQ_STATUS, 8'h00, 8'h18);
  
@@ -271,7 +282,7 @@
      // SYSREF one cycle off either way is tolerated
      note_events();
      sysref_shift = 1;
-@@ -1621,6 +1770,7 @@
+@@ -1621,6 +1773,7 @@
        "reset_rx": test_reset_rx();
        "reset_tx": test_reset_tx();
        "reset_spi_pin": test_reset_spi_pin();
@@ -279,7 +290,7 @@
        "failover": test_failover();
        "tx_fault": test_tx_fault();
        "monitor": test_monitor();
-@@ -1633,6 +1783,7 @@
+@@ -1633,6 +1786,7 @@
        "upset_fifo_count": test_upset_fifo_count();
        "fifo_restart": test_fifo_restart();
        "fifo_overflow_even": test_fifo_overflow_even();
