@@ -209,6 +209,11 @@ UPSET_TESTS ?= upsets fifo_restart upset_fifo_count fifo_overflow_even
 UPSET_BENCH ?= -f tb/bench.f +incdir+tb
 UPSET_RTL ?= $(RTL_FILES)
 
+# A run named in UPSET_MISSES is a listed miss: it passes here only when it
+# fails with the line UPSET_MISS_TEXT, as recorded.
+UPSET_MISSES ?=
+UPSET_MISS_TEXT ?=
+
 .PHONY: upset-runs ci-upsets
 upset-runs:
 	@mkdir -p $(UPSET_DIR)
@@ -216,8 +221,16 @@ upset-runs:
 	@status=0; \
 	for test in $(UPSET_TESTS); do \
 	  log=$(UPSET_DIR)/$$test.log; \
-	  if $(call SIM_RTL,granite_xbar_tb,$(UPSET_RTL) $(UPSET_BENCH) +define+UPSET_RUNS +test=$$test) \
-	      > $$log 2>&1 < /dev/null && grep -qx 'BENCH PASS' $$log; then \
+	  run_status=0; \
+	  $(call SIM_RTL,granite_xbar_tb,$(UPSET_RTL) $(UPSET_BENCH) +define+UPSET_RUNS +test=$$test) \
+	    > $$log 2>&1 < /dev/null || run_status=$$?; \
+	  if echo " $(UPSET_MISSES) " | grep -qF " $$test "; then \
+	    if grep -qx 'BENCH FAIL' $$log && [ -n '$(UPSET_MISS_TEXT)' ] && grep -qF '$(UPSET_MISS_TEXT)' $$log; then \
+	      echo "$$test: fails as listed"; \
+	    else \
+	      echo "$$test: FAIL, the listed miss did not fail as recorded, see $$log"; status=1; \
+	    fi; \
+	  elif [ $$run_status -eq 0 ] && grep -qx 'BENCH PASS' $$log; then \
 	    echo "$$test: pass"; \
 	  else \
 	    echo "$$test: FAIL, see $$log"; grep -v warning $$log | tail -5; status=1; \

@@ -100,6 +100,7 @@ ECO3_SPARE_COPY = $(shell awk '$$1 == "$(1)" {print $$2}' $(ECO3_SPARES_REPORT) 
 ECO3_UPSET_TESTS := $(ECO1_UPSET_TESTS) upset_restart_early upset_strobe_early
 # upset runs that fail on a listed miss (Granite-XBAR design review, Q8)
 ECO3_UPSET_MISSES := upset_strobe_early
+ECO3_UPSET_MISS_TEXT := u_lmfc.entry_first set in cycle 0 after the boundary of TX_FAULT = 02: the output link stopped at 0 multiframe starts, expected 1
 ECO3_PART_SETTINGS = CLOCK_DB=$(ECO3_DB).odb CLOCK_SPEF=$(ECO3_DB).spef CLOCK_SDC_DIR=$(ECO3_SRC)/constraints \
   ROUTED_DEF=$(ECO3_DB).def SCAN_SIM_DB=$(ECO3_DB).odb SCAN_SIM_DIR=$(ECO3_DIR)/scan_sim \
   RESET_CHECK_RTL="$(ECO3_RTL_FILES)" UPSET_RTL="$(ECO3_RTL_FILES)" RESET_CHECK_DIR=$(ECO3_DIR)/reset_check \
@@ -110,7 +111,8 @@ ECO3_PART_SETTINGS = CLOCK_DB=$(ECO3_DB).odb CLOCK_SPEF=$(ECO3_DB).spef CLOCK_SD
   UPSET_NETLIST_DEFINES=+define+RESTART_FLAG_COPY \
   UPSET_NETLIST_ALIASES="u_core.entry_restart_copy=$(call ECO3_SPARE_COPY,copy_register) \
     u_core.u_lmfc.entry_first_copy=$(call ECO3_SPARE_COPY,strobe_copy_register)" \
-  TX_WINDOW_DB=$(ECO3_DB).odb TX_WINDOW_SDC_DIR=$(ECO3_SRC)/constraints TX_WINDOW_SIGNOFF_OUT=$(ECO3_SIGNOFF_OUT)
+  TX_WINDOW_DB=$(ECO3_DB).odb TX_WINDOW_SDC_DIR=$(ECO3_SRC)/constraints TX_WINDOW_SIGNOFF_OUT=$(ECO3_SIGNOFF_OUT) \
+  UPSET_MISSES="$(ECO3_UPSET_MISSES)" UPSET_MISS_TEXT="$(ECO3_UPSET_MISS_TEXT)"
 
 .PHONY: eco3-checks
 eco3-checks: SHELL := /bin/bash
@@ -118,3 +120,18 @@ eco3-checks: eco3-gds
 	@status=0; \
 	$(call signoff_parts,$(ECO3_DIR)/checks,$(ECO3_SIGNOFF_PARTS),$(ECO3_PART_SETTINGS)); \
 	exit $$status
+
+# The listed-miss rule must fail where the miss passes: the 1.3 strobe run
+# on the 1.4 RTL and bench, whose vote mends Q8.
+.PHONY: upset-miss-case
+upset-miss-case: $(ECO3_SRC)/design.json $$(ECO4_SRC)/design.json
+	@mkdir -p $(ECO3_DIR)/upset_miss_case
+	@status=0; \
+	$(MAKE) --no-print-directory upset-runs UPSET_RTL="$(ECO4_RTL_FILES)" \
+	  UPSET_BENCH="-f $(ECO4_SRC)/tb/bench.f +incdir+$(ECO4_SRC)/tb +define+RESTART_FLAG_COPY +define+STROBE_VOTE" \
+	  UPSET_TESTS="$(ECO3_UPSET_MISSES)" UPSET_MISSES="$(ECO3_UPSET_MISSES)" UPSET_MISS_TEXT="$(ECO3_UPSET_MISS_TEXT)" \
+	  UPSET_DIR=$(ECO3_DIR)/upset_miss_case > $(ECO3_DIR)/upset_miss_case/runs.log 2>&1 || status=$$?; \
+	cat $(ECO3_DIR)/upset_miss_case/runs.log; \
+	if [ $$status -eq 0 ] || ! grep -qF "did not fail as recorded" $(ECO3_DIR)/upset_miss_case/runs.log; then \
+	  echo "upset miss case: FAIL, a listed miss that passes was taken"; exit 1; fi; \
+	echo "upset miss case: a listed miss that passes fails the runs, as it must"

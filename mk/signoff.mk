@@ -5,7 +5,7 @@ SIGNOFF_PARTS := clock-report hold-share check-routed scan-sim reset-check upset
 ECO1_SIGNOFF_PARTS := $(SIGNOFF_PARTS) upset-netlist
 ECO2_SIGNOFF_PARTS := $(SIGNOFF_PARTS) upset-netlist check-routed-spare-case spare-review metal-only-trial \
   metal-only-trial-case
-ECO3_SIGNOFF_PARTS := $(SIGNOFF_PARTS) upset-netlist eco3-case tx-window tx-window-signoff tx-window-case
+ECO3_SIGNOFF_PARTS := $(SIGNOFF_PARTS) upset-netlist upset-miss-case eco3-case tx-window tx-window-signoff tx-window-case
 ECO4_SIGNOFF_PARTS := $(SIGNOFF_PARTS) upset-netlist vote-hazard vote-hazard-case eco4-case reset-access-case tx-window tx-window-signoff tx-window-case
 
 # the project's own checks on the 1.0 layout

@@ -101,7 +101,8 @@ endef
 
 .PHONY: upset-netlist
 
-# Passes only when every run ends in BENCH PASS with exit 0.
+# Passes only when every run ends in BENCH PASS with exit 0, and every
+# listed miss (UPSET_MISSES, as in the upset runs) fails as recorded.
 upset-netlist: $(UPSET_NETLIST_DB) $(UPSET_NETLIST_SRC)/design.json
 	@test -n '$(value SIM_GATES_BENCH)' || { echo "upset-netlist: SIM_GATES_BENCH is not set in tools/tools.mk"; exit 1; }
 	rm -f $(UPSET_NETLIST_FILE) $(UPSET_NETLIST_MAP) $(UPSET_NETLIST_DIR)/*.log
@@ -120,8 +121,16 @@ upset-netlist: $(UPSET_NETLIST_DB) $(UPSET_NETLIST_SRC)/design.json
 	for test in $(UPSET_NETLIST_TESTS); do \
 	  log=$(UPSET_NETLIST_DIR)/$$test.log; \
 	  start=$$(date +%s); \
-	  if $(call SIM_GATES_BENCH,granite_xbar_tb,$(UPSET_NETLIST_DIR)/bench.f) +test=$$test > $$log 2>&1 < /dev/null \
-	      && grep -qx 'BENCH PASS' $$log; then \
+	  run_status=0; \
+	  $(call SIM_GATES_BENCH,granite_xbar_tb,$(UPSET_NETLIST_DIR)/bench.f) +test=$$test > $$log 2>&1 < /dev/null \
+	    || run_status=$$?; \
+	  if echo " $(UPSET_MISSES) " | grep -qF " $$test "; then \
+	    if grep -qx 'BENCH FAIL' $$log && [ -n '$(UPSET_MISS_TEXT)' ] && grep -qF '$(UPSET_MISS_TEXT)' $$log; then \
+	      echo "$$test: fails as listed on the netlist of $(UPSET_NETLIST_DB)"; \
+	    else \
+	      echo "$$test: FAIL, the listed miss did not fail as recorded on the netlist, see $$log"; status=1; \
+	    fi; \
+	  elif [ $$run_status -eq 0 ] && grep -qx 'BENCH PASS' $$log; then \
 	    echo "$$test: pass on the netlist of $(UPSET_NETLIST_DB), $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    echo "$$test: FAIL on the netlist of $(UPSET_NETLIST_DB), see $$log"; grep -v warning $$log | head -8; status=1; \
