@@ -1720,3 +1720,64 @@ an output.
        start after the third K28.5
      - the 1.4 bench on the 1.4 RTL and on the patched copy
        (tests/cases/survivor_cgs_ilas_start_run.patch)
+   * - seed 3 of the 1.4 bench, tx_fifo.sv line 197, read_fill[4] stuck at 1
+       in the empty flag of u_tx_fifo_4
+     - killed by test=tx_fault: ERROR 202898000: transmit FIFOs empty: the
+       ILAS started 3170.0 ns after the restart, more than 2999.9 ns. The
+       400 ns stall of dev_clk in that run makes an underflow. FIFO 4 then
+       reads one entry past its last, drains through its whole span and
+       refills, so the ILAS comes a multiframe late. The run's bound on the
+       ILAS after the restart was 900 ns and is now 600 ns, the refill and
+       the restart's synchronizers; the design's ILAS comes 2,030 to
+       2,780 ns after the restart over 16 stall offsets (at least 220 ns
+       inside the bound). The kill depends on the stall's phase: at 8 of 16
+       offsets the underflow falls between reads and the mutant reads
+       nothing extra
+     - the 1.4 bench on the 1.4 RTL and on the patched copy
+   * - seed 4 of the 1.4 bench, tx_fifo.sv line 211, read_accept stuck at 1
+       in the enable of u_tx_fifo_3.read_gray (control)
+     - written reason, not tested: the Gray read pointer then shows one
+       read more than was made, so FIFO 3's write side counts one entry
+       fewer and refuses a write at 16 entries instead of 15. That shows
+       only at a stall that just overflows: the design refuses the write
+       and restarts the output link, and the mutant stores it over the
+       oldest entry and overflows one write later. A test needs the stall
+       length at the overflow point for the bench's phase, which the
+       specification does not give (see the write-fill row above). A
+       weakness of the bench
+     - none
+
+The draws of the 1.4 RTL and bench, each ``signoff run
+signoff/granite_xbar_eco4.toml --only mutants --seed N`` with its own --out
+(the default draw inside the whole sign-off run), reported as tuned: the
+bench was tuned on the survivors of the 1.3 draws of the same seeds, and
+after a first seed-3 draw of the 1.4 bench (25 of 30, run R41) on its new
+survivor in u_tx_fifo_4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all mutants (bar 85%)
+     - control mutants (bar 70%)
+     - survivors
+   * - default, tuned
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - those of the 1.1 default draw (proved, section Weaknesses of the
+       bench)
+   * - seed 3, tuned
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+     - the B1 parity error, the capture word, A_DIN[14], the T2 select and
+       the write-pointer synchronizer reset, as in section Bench of release
+       1.3
+   * - seed 4, tuned
+     - 30 of 30 (100%)
+     - 18 of 20 (90%)
+     - tx_fault_write (proved, section Bench of release 1.3) and the
+       read_gray enable of u_tx_fifo_3 (written reason above)
+   * - seed 5, tuned
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - the held bits of u_tx_lane_1's gearbox (proved above)
