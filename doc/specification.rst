@@ -1282,7 +1282,14 @@ the 1.3 run changed, where the sentence above that no pending restart is
 delayed changed it: a strobe register cleared in its cycle before the
 first write, with a restart pending, no longer delays the restart by one
 multiframe. Every other upset run keeps its 1.3 expectations, and the count
-of skipped characters is a new check that upset_restart_early shares. The run also runs on
-the routed 1.4 netlist, where the copies are the spare flops that the
-stages' reports name. fifo_drain_phase sweeps the tx_clk to core_clk phase
-through a transmit FIFO level error and its drain (design review, K4).
+of skipped characters is a new check that upset_restart_early shares. The
+run also runs on the routed 1.4 netlist, where the copies are the spare
+flops that the stages' reports name, and make vote-hazard proves on that
+netlist, by three-valued simulation, that no single strobe flip makes the
+input of the mark register or of a flag register unknown.
+
+The patch further adds fifo_drain_phase, which sweeps the tx_clk to
+core_clk phase through a transmit FIFO level error and its drain (design
+review, K4), reset_access, the earliest legal register access after each
+reset (section Resets), and the bench's tests of the surviving mutants of
+the 1.3 draws (Granite-XBAR design review, section Bench of release 1.4).
