@@ -20,11 +20,19 @@ Verdicts
      - sign-off configuration
      - whole run
      - verdict
+   * - 1.4
+     - L15, the metal-only stage of commit d3879dd on L14
+     - signoff/granite_xbar_eco4.toml
+     - R42, ``make signoff`` from a clean clone of commit d3879dd; release
+       run R43 on its result
+     - SIGNOFF OPEN (30 passed, routing open); release run R43: SIGNOFF
+       FAIL on routing alone. Its figures and open items are in the README
    * - 1.3
      - L14, the metal-only stage of commit 99b29bf on L13
      - signoff/granite_xbar_eco3.toml
      - R32, ``make signoff`` from a clean clone of commit 99b29bf; release
-       run R35 on its result
+       run R35 on its result; built again unchanged in R37 and R42 (30
+       passed there, with the lock check beside the locked limits)
      - SIGNOFF OPEN (29 passed, routing open, lock not applicable in a
        clone without the locked limits beside it); release run R35:
        SIGNOFF FAIL on routing alone

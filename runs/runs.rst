@@ -597,6 +597,106 @@ is not judged before the clock tree.
      - n/a
      - n/a
      - Release 1.3
+   * - L15a
+     - the first mapping of the strobe vote on L14 (mux2 form): 7 spares,
+       22 nets; frozen and equiv pass
+     - +0.068 (stage's extraction)
+     - 0
+     - +0.069 at fast
+     - n/a
+     - 0 (router)
+     - 0.565
+     - Release 1.4
+   * - L15
+     - the strobe vote in and-or form: 9 spares, 27 nets, one antenna
+       jumper: the layout of release 1.4
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (router)
+     - 0.565
+     - Release 1.4
+   * - R37
+     - clean build of L5 to L14 and rebuild of the 1.2 and 1.3 stages on
+       their edited scripts: every DEF and GDS hash repeated
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.4
+   * - R38
+     - whole sign-off of L15 in the working tree: 29 passed, routing and
+       record failed (no recorded row yet)
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (DRC deck, 863 rules)
+     - 0.565
+     - Release 1.4
+   * - R39
+     - make survivors: seven proofs and their bad patches, unread bits
+       and pin traces pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.4
+   * - R40
+     - signoff run --record on L15: 14 figures recorded
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - n/a
+     - 0.565
+     - Release 1.4
+   * - R41
+     - mutant draws of the 1.4 bench, seeds 3, 4 and 5: 26, 30 and 29 of
+       30 after the seed-3 survivor's test
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.4
+   * - R42
+     - make signoff from a clean clone of commit d3879dd: all five
+       SIGNOFF OPEN on routing alone, all 55 script parts pass, every
+       hash repeated
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (DRC deck, 863 rules)
+     - 0.565 (L15)
+     - Release 1.4
+   * - R43
+     - signoff run --release of the 1.4 configuration on the result of
+       R42: SIGNOFF FAIL on the routing-layer item alone
+     - +0.098
+     - 0
+     - +0.054
+     - n/a
+     - 0 (591 rules at release)
+     - 0.565
+     - Release 1.4
+   * - R44
+     - CI from a clean clone of commit 3a5bd3e, empty HOME: 11 passed, 0
+       failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.4
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
