@@ -371,7 +371,7 @@ there, and keeps the full credit on hold. make tx-window reports every
 transmit pin at slow and fast under both readings, one corner a session,
 and make tx-window-signoff does so on sign-off's own extraction of each
 corner. On L14 with sign-off's extraction (run R32), and on L15 alike (run
-R41), the credit at slow
+R42), the credit at slow
 setup is 0.148 ns, and the worst setup is +0.094 ns with sign-off's credit
 and -0.054 ns with same-transition credit (tx_data[14], launched on the
 rising edge). Six of the twenty pins miss under the second reading, by

@@ -12,7 +12,7 @@ The behaviour at the pins and the registers is given in Granite-XBAR
 interface, and the implementation in the Granite-XBAR specification. These
 notes describe release 1.4, whose layout L15 is layout L14 of release 1.3
 with the strobe vote made in the metal layers alone. Figures of 1.4 are
-taken from run R41, make signoff from a clean clone, which builds and signs
+taken from run R42, make signoff from a clean clone, which builds and signs
 off all five releases, from the sign-off of the 1.4 configuration
 (granite_xbar_eco4) and the project's scripts on L15. Figures that the
 sections below give for L14 or an earlier layout, with their runs, hold for
@@ -433,7 +433,7 @@ that the rise and fall delays of a shared cell vary together (Granite-XBAR
 design review, finding T2).
 
 On L14 (release 1.3, run R32, sign-off's extraction), and on L15 (release
-1.4, run R41) alike, tx_data setup at slow
+1.4, run R42) alike, tx_data setup at slow
 is +0.094 ns with that credit (0.148 ns) and -0.054 ns when the credit is
 limited to the same transition, on six of the twenty pins at worst
 tx_data[14]. Hold at fast is +0.107 ns (tx_data[8]) under either reading.
