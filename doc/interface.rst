@@ -567,29 +567,60 @@ waits for the next multiframe start after the realignment.
 Upsets
 ------
 
+A single register upset, or a transient on one cell, is masked, or it is
+reported and repaired within one multiframe. None persists, goes
+unreported or stalls a link. From release 2.0 this holds for the registers
+that control the links and FIFOs, with the exceptions that the Granite-XBAR
+specification lists in section Release 2.0. An upset of a character in a
+buffer, FIFO entry or pipeline stage corrupts that character and is found
+only by the checks below that cover it.
+
+IRQ_STATUS[5] (upset detected) reports a difference between registers that
+hold the same state. It is set for a parity error of a stored character or
+an active map, a transmit map that disagrees with its fault mask, restart
+flag or request registers that differ, first-entry strobe or multiframe
+mark registers that differ and stored multiframe flags of one read that
+differ. From release 2.0 it is also set when the output link's frame state
+disagrees with its multiframe flag or with itself. IRQ_STATUS[7] (transmit
+FIFO error) is set for a transmit FIFO level error, a write refused at
+full, transmit FIFO counts that differ and stored restart flags of one read
+that differ.
+
 After its ILAS, every lane of a released link must show a multiframe start
 exactly at each LMFC boundary. Each stored character has a parity bit. A
 multiframe start out of place, a receive buffer that runs too full or
 empty, or a transmit FIFO outside its level window resynchronizes the link
 concerned (or restarts the output link) and sets IRQ_STATUS[5], [6] or [7].
 A misplaced multiframe start is found within one multiframe, and until then
-the link's logical lanes may carry wrong characters. A transmit FIFO level error
-restarts the reads of every FIFO as after reset, once each is drained.
+the link's logical lanes may carry wrong characters. A transmit FIFO level
+error stops the reads, drains the five FIFOs together and starts the reads
+again as after reset.
 
-Each transmit FIFO holds TX_FIFO_DEPTH (15) entries. Its write side refuses
-a write only when it counts 15 entries, and it counts a read two core_clk
-cycles after the read is made, so a FIFO can hold 15 entries without an
-overflow. A refused write is an overflow, which is a level error: it sets
+The five transmit FIFOs hold TX_FIFO_DEPTH (15) entries each and move
+together. Every write and every read is taken by all five or by none. A
+write is refused only when the FIFOs count 15 entries, and the write side
+counts a read two core_clk cycles after the read is made, so the FIFOs can
+hold 15 entries without an overflow. A refused write is an overflow, which is a level error: it sets
 IRQ_STATUS[7] and restarts the output link. No entry is read while tx_clk
 stops, so a stall raises the fill by the reads that it skips. Whether a
 stall of five or six tx_clk periods in the data phase leaves 15 entries
 or refuses a write depends on the phase of tx_clk against core_clk. A stall
 of ten character slots (250 ns) or more always overflows.
 
-A transmit FIFO refuses a read while it is empty, so an underflow leaves
-each FIFO at its last written entry and no FIFO reads past it. Once every
-FIFO has refilled to half depth, the output link sends K28.5 for two
+The transmit FIFOs refuse a read while they are empty, so an underflow
+leaves them at their last written entry and none reads past it. Once they
+have refilled to half depth, the output link sends K28.5 for two
 multiframes and starts its ILAS at the next multiframe boundary.
+
+From release 2.0 the five FIFOs' write counts and read counts are compared
+in every cycle. Counts that differ set IRQ_STATUS[7], the odd count is
+loaded from the others at the next clock edge, and the output link restarts
+as after a level error, so every lane resumes on the same entry. In
+releases 1.0 to 1.4 each FIFO started and drained on its own level, an
+upset that moved one count by 1, 2 or 4 left that lane off the others
+until reset without a report, and at some phases of tx_clk against
+core_clk the drain after a level error never ended, so the output link
+stayed down.
 
 A stored character with a parity error sets IRQ_STATUS[5]. It is passed on
 as read, and no link resynchronizes.
@@ -677,15 +708,33 @@ both registers are set, so a difference there is a served request that
 lost one copy: both clear as usual, and only IRQ_STATUS[5] is set. The
 checks of the stored flags and of the request were added in release 1.1.
 
-The other registers of the transmit path carry no check. An upset of a pipeline stage
-or of an entry's character corrupts the characters of one entry. The
-multiframe flag of lane 0's entries marks the multiframe start of the output
-link, and an upset of it moves the frame count for up to one multiframe. The
-other lanes' flags are not read. The multiframe flag is loaded from the
-LMFC's first-entry strobe. In releases 1.0 to 1.3 an upset of the strobe
-moved it too: set in the cycle before the write of a multiframe's last
-entry with a restart pending, it marked that entry as a multiframe start,
-and the output lanes could send an alignment character one entry early,
-just before the restart. From release 1.4 the flag loads the majority of
-three strobe registers, and only an upset of the flag register itself or
-of a stored flag moves the frame count.
+An upset of a pipeline stage or of an entry's character corrupts the
+characters of one entry. The multiframe flag of the entries marks the
+multiframe start of the output link. From release 2.0 the core keeps it in
+three mark registers, which it writes into the entries of lanes T0, T1 and
+T2, and the output link takes the majority of the three stored flags. Mark
+registers that differ, or stored flags of one read that differ, set
+IRQ_STATUS[5], and no multiframe start moves. At every multiframe start the
+output link's frame count must stand at the last frame of a multiframe.
+Otherwise IRQ_STATUS[5] is set and the count is realigned to the flag, so an
+upset of the frame count is repaired at the next multiframe start, and
+until then only that multiframe's frame numbers and alignment characters
+can be wrong. The first multiframe start after reset, and the first after
+each restart of the FIFO reads, aligns the count without a report. The
+output link's state and multiframe counts are checked against each other in
+every tx_clk cycle. A difference sets IRQ_STATUS[5] and restarts the output
+link, which sends K28.5 for two multiframes and then a full ILAS. Every
+register that loads a majority has its own voter, so a transient in one
+voter reaches one register and is reported in the same way.
+
+In releases 1.0 to 1.4 the mark register and the flag of lane 0's entries
+were single registers, and an upset of either, or of the frame count, moved
+the frame count for up to one multiframe without a report. In releases 1.0
+to 1.3 an upset of the first-entry strobe moved it too: set in the cycle
+before the write of a multiframe's last entry with a restart pending, it
+marked that entry as a multiframe start, and the output lanes could send an
+alignment character one entry early, just before the restart. From release
+1.4 the flag loads the majority of three strobe registers. In release 1.4
+one vote loaded the mark register and both restart flag registers, so a
+transient on it wrote or withheld the restart flag in both without a
+report.

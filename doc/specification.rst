@@ -124,12 +124,17 @@ Units
    * - core_clk to tx_clk
      - tx_fifo
      - 5
-     - dual-clock FIFO of TX_FIFO_DEPTH entries
+     - dual-clock FIFO of TX_FIFO_DEPTH entries, its counts and addresses
+   * - core_clk to tx_clk
+     - tx_fifo_ctrl
+     - 1
+     - common write and read accept of the five FIFOs, one Gray pointer
+       each way, count compare and reload
    * - tx_clk
      - tx_link_ctrl
      - 1
      - CGS, ILAS and data states of the output link, common read start,
-       tx_sync_n
+       tx_sync_n, vote of the stored multiframe flags and frame check
    * - tx_clk
      - tx_ilas_gen
      - 5
@@ -157,7 +162,7 @@ Units
    * - every domain
      - clock_mux, clock_gate, clock_inverter, clock_duty_restorer,
        delay_cell, delay_line, ddr_xor, sync_bit, reset_sync, test_mux,
-       pad_in, pad_out, pad_supply
+       vote3, pad_in, pad_out, pad_supply
      -
      - wrappers of the kit cells, the only places where kit cells are
        instantiated
@@ -214,6 +219,10 @@ objects by these names.
      - tx_fifo
      - core_clk, tx_clk
      - transmit FIFO, TX_FIFO_DEPTH entries
+   * - u_tx_fifo_ctrl
+     - tx_fifo_ctrl
+     - core_clk, tx_clk
+     - one control for all five transmit FIFOs
    * - u_tx_link
      - tx_link_ctrl
      - tx_clk
@@ -491,7 +500,8 @@ slot, whether or not data is valid. Neither side can stall.
    * - [8]
      - data valid (0: filler)
    * - [9]
-     - first character of an LMFC multiframe
+     - first character of an LMFC multiframe (kept and read in FIFOs 0
+       to 2, each from its own mark register)
    * - [10]
      - restart the output link
    * - [11]
@@ -499,10 +509,13 @@ slot, whether or not data is valid. Neither side can stall.
    * - [13:12]
      - logical lane, the LID of the ILAS
 
-Pointers cross in Gray code through two flops each way. tx_link_ctrl starts
-the reads of all five FIFOs in the same tx_clk cycle, once every FIFO holds at
-least TX_FIFO_DEPTH / 2 entries, and it keeps one gearbox phase for all lanes
-(four reads in five cycles).
+The five FIFOs move in lockstep. tx_fifo_ctrl accepts each write in all
+five FIFOs or in none, and each read likewise. One pointer crosses in Gray
+code through two flops each way for all five, the code of the majority of
+the five counts on its side. tx_link_ctrl drives one read enable, starts the
+reads of all five FIFOs in the same tx_clk cycle, once the one level shows
+TX_FIFO_DEPTH / 2 entries, and keeps one gearbox phase for all lanes (four
+reads in five cycles). Section Release 2.0 gives the details.
 
 Transmit FIFO depth
 ~~~~~~~~~~~~~~~~~~~
@@ -609,16 +622,26 @@ Crossings
      - static; taken while the rx domain is in reset
    * - core
      - tx
-     - FIFO write pointer, Gray; entries
+     - FIFO write pointer, Gray, one for all five FIFOs; entries
      - synchronizer; entries qualified by the pointer
    * - core
      - tx
-     - FIFO overflow report (a toggle for each write refused at full)
+     - FIFO overflow report (a toggle for each write refused at full), one
+       for all five FIFOs
+     - synchronizer, no reset; judged only as a change
+   * - core
+     - tx
+     - write count difference (a toggle for each difference)
      - synchronizer, no reset; judged only as a change
    * - tx
      - core
-     - FIFO read pointer, Gray; FIFO error, output link state
+     - FIFO read pointer, Gray, one for all five FIFOs; acknowledges of
+       the two toggles
      - synchronizer
+   * - tx
+     - core
+     - FIFO error, output link upset, output link state
+     - synchronizer; the first two are pulses of one tx_clk cycle
    * - core
      - tx
      - K, TX_DID, LINK_ENABLE[2]
@@ -646,8 +669,9 @@ Crossings
      - reset synchronizer, asynchronous assert
 
 Signal synchronizers are sync_bit wrappers, two flops reset to 0. The
-toggles of the SPI crossing and of the FIFO overflow report are synchronized
-without a reset, and each side compares only their changes. A toggle that
+toggles of the SPI crossing, of the FIFO overflow report and of the write
+count difference are synchronized without a reset, and each side compares
+only their changes. A toggle that
 powers up at either value therefore never reads as a request.
 
 Resets
@@ -1293,3 +1317,343 @@ core_clk phase through a transmit FIFO level error and its drain (design
 review, K4), reset_access, the earliest legal register access after each
 reset (section Resets), and the bench's tests of the surviving mutants of
 the 1.3 draws (Granite-XBAR design review, section Bench of release 1.4).
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the whole chip from one RTL source. rtl/
+holds the function of release 1.4, the transmit map check of 1.1, the
+restart flag pair of 1.3 and the strobe triplet of 1.4, written into the
+modules themselves, and the equivalence checks compare the netlist with
+rtl/. The pinout, outline, floorplan, clocks, modes, chains and
+TX_FIFO_DEPTH stay as they are. In the base layers the release mends the
+transmit FIFO drain (design review, P8), the FIFO pointers (V1), the
+multiframe start (N3, V3) and the shared vote (P7).
+
+The rule for upsets is the one that the interface manual gives in its
+section Upsets. A single register upset, or a transient on one cell, is
+masked, or it is reported and repaired within one multiframe. None
+persists, goes unreported or stalls a link.
+
+Voter cell
+~~~~~~~~~~
+
+vote3 is a wrapper of three kit cells that gives the majority of its inputs
+a, b and c. An and2 (u_cell_and) and an or2 (u_cell_or) take a and b, and an
+a21o (u_cell_vote) gives c(a + b) + ab. This is the hazard-free and-or
+form of release 1.4. While two inputs agree, a change of the third never
+pulses the output. Synthesis keeps the three cells and marks them
+dont_touch, as it does every u_cell of a wrapper, so no two voters share a
+cell.
+
+Every register that takes a vote has its own vote3, named ``u_vote_`` and the
+register's name. A register is one RTL variable, whatever its width. A
+transient on one voter's cells therefore reaches one register, and the
+comparisons and checks below report the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - voter
+     - register
+     - inputs
+   * - core_top
+     - u_vote_entry_restart
+     - entry_restart
+     - entry_first, entry_first_copy and entry_first_second_copy of
+       lmfc_ctrl
+   * - core_top
+     - u_vote_entry_restart_copy
+     - entry_restart_copy
+     - the same
+   * - core_top
+     - u_vote_entry_multiframe
+     - entry_multiframe
+     - the same
+   * - core_top
+     - u_vote_entry_multiframe_copy
+     - entry_multiframe_copy
+     - the same
+   * - core_top
+     - u_vote_entry_multiframe_second_copy
+     - entry_multiframe_second_copy
+     - the same
+   * - tx_link_ctrl
+     - u_vote_frame
+     - frame
+     - bit [9] of the entries read from FIFOs 0, 1 and 2
+   * - tx_link_ctrl
+     - u_vote_last_frame
+     - last_frame
+     - the same
+   * - tx_link_ctrl
+     - u_vote_state
+     - state
+     - the same
+   * - tx_link_ctrl
+     - u_vote_cgs_multiframes
+     - cgs_multiframes
+     - the same
+   * - tx_link_ctrl
+     - u_vote_ilas_multiframe
+     - ilas_multiframe
+     - the same
+   * - tx_link_ctrl
+     - u_vote_ilas_phase
+     - ilas_phase
+     - the same
+   * - tx_link_ctrl
+     - u_vote_data_phase
+     - data_phase
+     - the same
+   * - tx_link_ctrl
+     - u_vote_frame_aligned
+     - frame_aligned
+     - the same
+   * - tx_link_ctrl
+     - u_vote_sequence_parity
+     - sequence_parity
+     - the same
+   * - tx_link_ctrl
+     - u_vote_frame_error
+     - frame_error
+     - the same
+
+The voters stand ahead of registers that were already there, so the
+release to FIFO write stays at six core_clk cycles.
+
+Multiframe mark
+~~~~~~~~~~~~~~~
+
+lmfc_ctrl keeps the first-entry strobe in three registers as in release
+1.4, and gives core_top all three and their difference (entry_first_upset).
+core_top keeps the mark in three registers, entry_multiframe,
+entry_multiframe_copy and entry_multiframe_second_copy, each loaded through
+its own voter, as are the two restart flag registers. Bit [9] of the
+entries of FIFO 0 is written from entry_multiframe, of FIFO 1 from
+entry_multiframe_copy and of FIFO 2 from entry_multiframe_second_copy.
+FIFOs 3 and 4 take entry_multiframe. Their bit [9] is never read, and
+synthesis removes it. Mark registers that differ set IRQ_STATUS[5], beside
+strobe registers that differ and the restart flag check of release 1.3.
+
+tx_link_ctrl takes the three stored flags of each read (entry_multiframe)
+and votes them, with one voter for each register that takes the flag.
+Flags of one read that differ come from an upset of a stored entry, a read
+data register or a mark register, and are reported.
+
+Transmit FIFOs
+~~~~~~~~~~~~~~
+
+Each tx_fifo keeps its entries, its write count and write address on
+core_clk and its read count and read address on tx_clk. It has no
+synchronizer and decides nothing. Its counts step on the common write
+accept and read accept of tx_fifo_ctrl, and each count can be loaded, its
+address with it. The counts and their Gray code are those of release 1.0,
+counting modulo 2 x TX_FIFO_DEPTH in a window of the reflected Gray code.
+
+tx_fifo_ctrl (u_tx_fifo_ctrl) serves the five FIFOs. On core_clk it takes
+the bitwise majority of the five write counts. The Gray code of that count,
+after the write of the cycle, is loaded into write_gray in every cycle and
+crosses to tx_clk through one synchronizer of five flop pairs. The write
+side's fill is the majority count against one synchronized view of
+read_gray. A write is accepted in all five FIFOs, or refused at full in all
+five, and a refused write moves the one overflow toggle. On tx_clk the read
+side does the same with the five read counts and read_gray. Its level
+(fifo_level, one value) is the synchronized view of write_gray against the
+majority read count, and a read is accepted in all five FIFOs while that
+level is above zero.
+
+tx_link_ctrl drives one read enable and makes every decision on the one
+level, taken net of a read in flight. It starts the reads when the level
+shows exactly TX_FIFO_DEPTH / 2, reached from below. After a level error it
+drains all five FIFOs together, reading until the level shows 1 or less,
+and then refills them with no reads. No decision needs five synchronizers
+to agree in one cycle, so the drain ends at every phase of tx_clk against
+core_clk. A synchronizer sample taken one cycle late delays a decision by
+one cycle. Where it joins two writes in one step of the view, the refill
+passes over half depth, and the FIFOs are drained and refilled once more,
+as in every release. The start after reset is made in the same way.
+
+The five write counts are compared in every core_clk cycle, and write_gray
+with the code of their majority. The five read counts are compared in every
+tx_clk cycle, and read_gray with the code of theirs. A difference on either
+side is a level error. At the next edge every count of that side is loaded
+from the majority, stepped by the write or read of the cycle, each address
+from its count and the Gray register from the same value, so an odd count
+takes the others' value and all lanes resume on one entry. A read side
+difference (read_count_error) reaches tx_link_ctrl in the next cycle. A
+write side difference (write_count_error) moves a toggle that crosses to
+tx_clk through one synchronizer and is acknowledged back, and a difference
+found while the last one is not yet acknowledged joins it. tx_link_ctrl
+takes either as a level error. It sends a fifo_error pulse, which sets
+IRQ_STATUS[7], restarts the output link and drains and refills the FIFOs.
+A level error found while the reads are stopped starts the drain again.
+
+Output link frame state
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A multiframe start is a read (entry_read) whose voted flag is set. Each of
+the registers frame, last_frame, state, cgs_multiframes, ilas_multiframe,
+ilas_phase, data_phase, frame_aligned, sequence_parity and frame_error
+takes the flag through its own voter and works out its own next value from
+it. The state and the two multiframe counts step in Gray code, so that each
+step of the sequence changes one bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - steps
+   * - state
+     - CGS 00, ILAS 01, DATA 11
+   * - cgs_multiframes
+     - 00, 01, 11, and it stays at 11
+   * - ilas_multiframe
+     - 00, 01, 11, 10 (the second ILAS multiframe is 01 in either code)
+
+At every multiframe start the frame count must stand at K - 1, the last
+frame of a multiframe. Otherwise frame_error is set, which is reported, and
+the flag realigns the count to 0 as in every release. An upset of the frame
+state is therefore repaired by the next multiframe start, within one
+multiframe, and until then only that multiframe's frame numbers and
+alignment characters can be wrong.
+
+The first multiframe start after reset, and the first after each start of
+the reads, realigns the frame count without a report. frame_aligned is
+cleared by reset and while the reads are stopped (running low), and is set
+at the first multiframe start after the reads start. Until then the frame
+count runs freely from its reset value and wraps at K - 1. The output link
+is in CGS at that time and sends K28.5, so the free count is not seen at
+the pins, and the ILAS starts at a multiframe start as before. A restart
+that leaves the reads running (a restart flag, SYNC~ lost, the link
+disabled, or a cross check below) keeps frame_aligned, and the check goes
+on. The check also skips a multiframe start whose entry carries a restart
+flag, because an LMFC realignment moves the multiframe start in the same
+entry that restarts the output link.
+
+The registers of the sequence are checked against each other in every
+tx_clk cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on a difference
+   * - last_frame equals frame = K - 1, from the second cycle after reset
+     - reported, and last_frame is rewritten at the next edge
+   * - ilas_phase equals state = ILAS, and data_phase equals state = DATA
+     - reported, and the output link restarts
+   * - sequence_parity equals the parity of state, cgs_multiframes and
+       ilas_multiframe
+     - reported, and the output link restarts
+
+sequence_parity is loaded with the parity of the next values of the three.
+A single bit upset of any of them, and a missed or extra step that a
+transient on one voter gives, change the parity. A restart sets state to
+CGS and both counts to 0, and rewrites the phases and the parity, so no
+difference persists.
+
+Reports
+~~~~~~~
+
+tx_link_ctrl gives two pulses to the core, each one tx_clk cycle (20 ns)
+long for an event, longer than two core_clk periods. fifo_error is set for
+a level error and for restart flags of one read that differ, and tx_upset
+for the output link's own differences. Each crosses through one
+synchronizer, and its rising edge sets its bit of IRQ_STATUS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - difference
+     - found in
+     - IRQ_STATUS
+     - repair
+   * - strobe registers
+     - lmfc_ctrl
+     - [5]
+     - masked by the five voters
+   * - mark registers
+     - core_top
+     - [5]
+     - masked by the votes in tx_link_ctrl
+   * - restart flag registers, or a flag without a request
+     - core_top
+     - [5]
+     - as in release 1.3
+   * - write counts, or write_gray against their majority
+     - tx_fifo_ctrl, core_clk
+     - [7]
+     - counts loaded, output link restarted, FIFOs drained and refilled
+   * - read counts, or read_gray against their majority
+     - tx_fifo_ctrl, tx_clk
+     - [7]
+     - the same
+   * - level outside its window, or a write refused at full
+     - tx_link_ctrl
+     - [7]
+     - output link restarted, FIFOs drained and refilled
+   * - restart flags of one read
+     - tx_link_ctrl
+     - [7]
+     - output link restarted once while the reads go on
+   * - multiframe flags of one read
+     - tx_link_ctrl
+     - [5]
+     - masked by the votes
+   * - frame count at a multiframe start
+     - tx_link_ctrl
+     - [5]
+     - frame count realigned to the flag
+   * - last_frame against frame
+     - tx_link_ctrl
+     - [5]
+     - rewritten at the next edge
+   * - state, phases, counts or sequence parity
+     - tx_link_ctrl
+     - [5]
+     - output link restarts
+
+Listed
+~~~~~~
+
+The following cases are outside the checks of release 2.0.
+
+An upset of a FIFO address register writes or reads one entry of one lane
+at the wrong place, and the address is loaded from its count at the next
+step. Up to two characters of that lane are wrong, and the upset is
+reported only when the restart or multiframe flags of the entry differ. An
+upset of an entry's character, of a read data register's character or of a
+crossbar stage corrupts one character, unreported, as in every release.
+
+tx_link_ctrl's read control (running, refill, the read enable and the
+overflow count) and its read timing (phase, slot_read, entry_read) carry no
+check. A cleared running restarts the output link and drains the FIFOs
+without a report. A cleared entry_read drops the flags of that read, so it
+can drop a multiframe start, which makes CGS or the ILAS one multiframe
+longer, or a restart flag, so that the output link misses the restart of a
+transmit map change. A read enable that is set or cleared for one cycle
+moves all five FIFOs by one entry together, and the frame check reports the
+next multiframe start.
+
+A synchronizer flop of write_gray or read_gray that is upset changes the
+other side's view for a cycle or two. Outside the level window this is a
+level error. Inside it the reads are not moved while they run, and a start
+or a drain can be taken one entry off, which the window of half depth
+leaves room for.
+
+Transients are covered only at the voters. A transient on other shared
+logic, such as the output link's restart term or the majority of the
+counts, reaches every register that it feeds alike. On the restart term it
+restarts the output link without a report.
+
+An armed SYSREF edge that is seen in the last cycle of an LMFC multiframe
+lies within the tolerance, so the LMFC is moved by one cycle without a
+realignment, and that multiframe loses one character slot. The output link
+then sees the next multiframe start one character early, which the frame
+check reports on IRQ_STATUS[5] while it realigns the frame count. Up to
+release 1.4 the flag realigned the count without a report.
+
+The core's write count difference reaches IRQ_STATUS[7] through the tx
+domain, so it is reported only while tx_clk runs.
