@@ -66,7 +66,7 @@ pdn: $(FLOW_DIR)/3_pdn.odb
 
 # global and detailed placement
 $(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< $(FLOW_CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/regions.tcl $(wildcard flow/scan_stitch.tcl),$(PNR))
+	$(call stamp,$< $(FLOW_CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/spares.tcl $(wildcard flow/scan_stitch.tcl),$(PNR))
 
 $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place.def &: $(FLOW_DIR)/4_place.stamp
 	$(call run_stage,4_place,place)
@@ -178,32 +178,15 @@ check-floorplan: $(FLOW_DIR)/4_place.def
 check-routed: $(ROUTED_DEF)
 	PLACED_DEF=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# layout picture of the routed design of release 1.4, and a picture of
-# where the spare cells stand
-doc/layout.png: $(ECO4_DB).def scripts/layout_image.tcl
+# layout picture of the routed design, and a picture of where the spare
+# cells stand
+doc/layout.png: $(FLOW_DIR)/6_eco.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 
-doc/spares.png: $(ECO2_DB).def scripts/spare_image.py
+doc/spares.png: $(FLOW_DIR)/6_eco.def scripts/spare_image.py
 	$(PYTHON) scripts/spare_image.py --def $< --out $@ --width 800 \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
 	  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(KIT_REF)/sg13g2_sram/lef/$(notdir $(SRAM_LIB_SLOW:_slow_1p08V_125C.lib=.lef))
 
-# picture of the 1.3 fix: its used spares and the wires of the nets whose
-# pins it changed
-doc/fix.png: $(ECO3_DB).def $(ECO3_DIR)/reports/eco3_spares.rpt scripts/fix_image.py
-	$(PYTHON) scripts/fix_image.py --def $< --report $(ECO3_DIR)/reports/eco3_spares.rpt --out $@ --width 1000 \
-	  --flag 'u_core.entry_restart$$_DFF_PN0_' 'u_core.u_lmfc.entry_first$$_DFF_PN0_' \
-	  --title 'Release 1.3: the fix of N4 on the spares of clusters r2 and n2' \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
-	  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(KIT_REF)/sg13g2_sram/lef/$(notdir $(SRAM_LIB_SLOW:_slow_1p08V_125C.lib=.lef))
-
-# picture of the 1.4 fix
-doc/fix_1_4.png: $(ECO4_DB).def $(ECO4_DIR)/reports/eco4_spares.rpt scripts/fix_image.py
-	$(PYTHON) scripts/fix_image.py --def $< --report $(ECO4_DIR)/reports/eco4_spares.rpt --out $@ --width 1000 \
-	  --flag 'u_core.u_lmfc.entry_first$$_DFF_PN0_' 'u_core.entry_multiframe$$_DFF_PN0_' \
-	  --title 'Release 1.4: the strobe vote on the spares of clusters n2 and r2' \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
-	  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(KIT_REF)/sg13g2_sram/lef/$(notdir $(SRAM_LIB_SLOW:_slow_1p08V_125C.lib=.lef))
-
-layout-image: doc/layout.png doc/spares.png doc/fix.png doc/fix_1_4.png
+layout-image: doc/layout.png doc/spares.png

@@ -101,7 +101,8 @@
       "+test=tx_fault",
       "+test=monitor",
       "+test=ilas_sysref",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode_pins"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,9 +38,9 @@ foreach path [list $trial_db $trial_spef] {
   }
 }
 
-# The constraints source their parts by a path from the release's source
-# folder, so they are read from there.
-proc read_release_sdc {sdc_file args} {
+# The constraints source their parts by a path from the folder that holds
+# constraints/, so they are read from there.
+proc read_project_sdc {sdc_file args} {
   set here [pwd]
   cd [file dirname [file dirname $sdc_file]]
   set failed [catch {{*}$args $sdc_file} message]
@@ -62,7 +62,7 @@ set ::clock_tree_built 1
 # both modes are timed, so the functional constraints go under their mode
 # before the shift constraints are read
 set_mode func
-read_release_sdc $sdc_file read_constraints
+read_project_sdc $sdc_file read_constraints
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -79,21 +79,15 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# the choices, made with eco/spare_query.tcl
-# Scan chain 1 does not pass near r3 (its nearest flop lies 286 um from
-# r3's spare flops), so the spare flop stands in r2, beside a chain 1 pair,
-# and the long net runs from r3 to r2.
+# the trial's change: tx_select[8] buffered on a long net and xored with
+# tx_fault_active[0] into a spare flop joined to chain 1
 set far_register  u_core.u_remap.tx_select\[8\]
 set near_register u_core.u_remap.tx_fault_active\[0\]
-set chain_first   u_core.u_remap.tx_select\[13\]
-set chain_second  u_core.u_remap.tx_select\[12\]
-set buf_name  spare_r3_buf_0
-set xor_name  spare_r2_xor2_4
-set flop_name spare_r2_flop_3
-set leaf_name  clknet_leaf_1__00481_
-set reset_name net9650
-set sce_name   net10778
+set buf_master  sg13g2_buf_2
+set xor_master  sg13g2_xor2_1
+set flop_master sg13g2_sdfrbpq_1
 set fanout_limit 8
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
 # registers carry a suffix of synthesis after their RTL name
 proc find_register {name} {
@@ -131,8 +125,12 @@ proc input_loads {net} {
   }
   return $n
 }
-# clock source of a net, traced through buffers, gates and muxes to a pad
-proc clock_pad {net} {
+# clock source of a net, traced through buffers, gates and muxes to a pad;
+# the clock gates passed are added to the list named by gates_name
+proc clock_pad {net {gates_name ""}} {
+  if {$gates_name ne ""} {
+    upvar $gates_name gates
+  }
   for {set level 0} {$level < 60} {incr level} {
     lassign [driver_of $net] inst
     if {$inst eq "NULL"} {
@@ -141,6 +139,9 @@ proc clock_pad {net} {
     if {[[$inst getMaster] isPad]} {
       regsub {^u_pad_} [lindex [split [$inst getName] .] 0] {} pad
       return $pad
+    }
+    if {[[$inst getMaster] getName] in $::clock_gate_masters} {
+      lappend gates [$inst getName]
     }
     set next ""
     foreach pin {CLK A A0} {
@@ -157,22 +158,18 @@ proc clock_pad {net} {
   }
   return "?"
 }
-
-set far [find_register $far_register]
-set near [find_register $near_register]
-set first [find_register $chain_first]
-set second [find_register $chain_second]
-set buf [must_inst $buf_name]
-set xor [must_inst $xor_name]
-set flop [must_inst $flop_name]
-set leaf [must_net $leaf_name]
-set reset [must_net $reset_name]
-set sce [must_net $sce_name]
-# the spares are unused: every input on a tie net, every output open
-foreach {inst master} [list $buf sg13g2_buf_2 $xor sg13g2_xor2_1 $flop sg13g2_sdfrbpq_1] {
-  if {[[$inst getMaster] getName] ne $master} {
-    trial_fail "[$inst getName] is no $master"
-  }
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {inst other} {
+  lassign [centre $inst] x0 y0
+  lassign [centre $other] x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+# A spare is unused while every input is on a spare tie net and every
+# output is open.
+proc spare_unused {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
@@ -180,42 +177,95 @@ foreach {inst master} [list $buf sg13g2_buf_2 $xor sg13g2_xor2_1 $flop sg13g2_sd
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
       if {$net ne "NULL"} {
-        trial_fail "[$inst getName] is used: its output is connected"
+        return 0
       }
     } elseif {$net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} {
-      trial_fail "[$inst getName] is used: [[$iterm getMTerm] getName] is not on a tie net"
+      return 0
     }
   }
+  return 1
+}
+proc nearest_spare {master near taken} {
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master
+        || [$inst getName] in $taken || ![spare_unused $inst]} {
+      continue
+    }
+    set d [distance $inst $near]
+    if {$best eq "" || $d < $best_distance} {
+      set best $inst
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    trial_fail "no unused spare $master"
+  }
+  return $best
 }
 
-# the chain pair: the first's Q drives the second's SCD directly (no lockup
-# latch between), both in chain 1 at consecutive places in the core domain,
-# both on core_clk, and not a synchronizer pair
-set first_q [[$first findITerm Q] getNet]
-if {[[$second findITerm SCD] getNet] ne $first_q} {
-  trial_fail "$chain_second.SCD is not on $chain_first.Q"
-}
-if {[[$second findITerm D] getNet] eq $first_q} {
-  trial_fail "$chain_first -> $chain_second is a synchronizer pair"
-}
+set far [find_register $far_register]
+set near [find_register $near_register]
+set buf [nearest_spare $buf_master $far {}]
+set xor [nearest_spare $xor_master $near {}]
+set flop [nearest_spare $flop_master $xor {}]
+set buf_name [$buf getName]
+set xor_name [$xor getName]
+set flop_name [$flop getName]
+
+# the chain pair: the consecutive pair of chain 1 in the core domain nearest
+# the spare flop, whose first Q drives the second's SCD directly (no lockup
+# latch between), both on core_clk, and not a synchronizer pair
 set stream [open $chain_report]
 set chain_place [dict create]
+set chain_one [dict create]
 foreach line [split [read $stream] \n] {
   if {[regexp {^(\d+)\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> chain place domain name]} {
     dict set chain_place $name [list $chain $place $domain]
+    if {$chain == 1} {
+      dict set chain_one $place [list $domain $name]
+    }
   }
 }
 close $stream
-foreach inst [list $first $second] {
-  if {![dict exists $chain_place [$inst getName]]} {
-    trial_fail "[$inst getName] is not in $chain_report"
+if {[dict size $chain_one] == 0} {
+  trial_fail "$chain_report lists no flop of chain 1"
+}
+set first ""
+set pair_distance 0
+dict for {place entry} $chain_one {
+  set next [expr {$place + 1}]
+  if {![dict exists $chain_one $next]} {
+    continue
+  }
+  lassign $entry d1 n1
+  lassign [dict get $chain_one $next] d2 n2
+  if {$d1 ne "core" || $d2 ne "core"} {
+    continue
+  }
+  set i1 [[ord::get_db_block] findInst $n1]
+  set i2 [[ord::get_db_block] findInst $n2]
+  if {$i1 eq "NULL" || $i2 eq "NULL" || [$i1 findITerm Q] eq "NULL" || [$i2 findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set q [[$i1 findITerm Q] getNet]
+  if {$q eq "NULL" || [[$i2 findITerm SCD] getNet] ne $q || [[$i2 findITerm D] getNet] eq $q} {
+    continue
+  }
+  set d [distance $i2 $flop]
+  if {$first eq "" || $d < $pair_distance} {
+    set first $i1
+    set second $i2
+    set pair_distance $d
   }
 }
+if {$first eq ""} {
+  trial_fail "no consecutive pair of core flops joined directly in chain 1"
+}
+set first_q [[$first findITerm Q] getNet]
 lassign [dict get $chain_place [$first getName]] c1 p1 d1
 lassign [dict get $chain_place [$second getName]] c2 p2 d2
-if {$c1 != 1 || $c2 != 1 || $p2 != $p1 + 1 || $d1 ne "core" || $d2 ne "core"} {
-  trial_fail "chain pair is not consecutive on chain 1 in core: $c1/$p1/$d1 $c2/$p2/$d2"
-}
 foreach inst [list $first $second] {
   set pad [clock_pad [[$inst findITerm CLK] getNet]]
   if {$pad ne "dev_clk"} {
@@ -224,28 +274,76 @@ foreach inst [list $first $second] {
 }
 puts "chain 1: places $p1 and $p2 ([$first getName] -> [$second getName]), domain core"
 
-# nets with room for one more load
-if {[clock_pad $leaf] ne "dev_clk"} {
-  trial_fail "$leaf_name is not a core_clk leaf"
-}
-set leaf_sinks_before [input_loads $leaf]
-if {$leaf_sinks_before >= $fanout_limit} {
-  trial_fail "$leaf_name has $leaf_sinks_before sinks"
-}
-if {[input_loads $reset] >= $fanout_limit} {
-  trial_fail "$reset_name has no room"
-}
-if {[input_loads $sce] >= $fanout_limit} {
-  trial_fail "$sce_name has no room"
-}
-foreach iterm [$reset getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
-    set pad [clock_pad [[[$iterm getInst] findITerm CLK] getNet]]
-    if {$pad ne "dev_clk"} {
-      trial_fail "reset net $reset_name serves a flop of $pad"
+# nets with room for one more load, nearest the spare flop: an ungated
+# core_clk leaf, a reset net of core_clk flops alone and a scan_en net
+set candidates [dict create clock {} reset {} scan_enable {}]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [string match spare_* [$net getName]]} {
+    continue
+  }
+  set kind ""
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    switch -- [[$iterm getMTerm] getName] {
+      CLK { set kind clock }
+      RESET_B { set kind reset }
+      SCE { set kind scan_enable }
+      default { continue }
+    }
+    set d [distance [$iterm getInst] $flop]
+    if {$nearest eq "" || $d < $nearest} {
+      set nearest $d
     }
   }
+  if {$kind eq "" || [input_loads $net] >= $fanout_limit} {
+    continue
+  }
+  dict lappend candidates $kind [list $nearest $net]
 }
+proc first_fit {rows test} {
+  foreach row [lsort -integer -index 0 $rows] {
+    set net [lindex $row 1]
+    if {[{*}$test $net]} {
+      return $net
+    }
+  }
+  return ""
+}
+proc ungated_core_leaf {net} {
+  set gates {}
+  return [expr {[clock_pad $net gates] eq "dev_clk" && [llength $gates] == 0}]
+}
+proc core_reset {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+      set clock [[$iterm getInst] findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [clock_pad [$clock getNet]] ne "dev_clk"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc any_net {net} {
+  return 1
+}
+set leaf [first_fit [dict get $candidates clock] ungated_core_leaf]
+set reset [first_fit [dict get $candidates reset] core_reset]
+set sce [first_fit [dict get $candidates scan_enable] any_net]
+foreach {kind net} [list "ungated core_clk leaf" $leaf "core_clk reset net" $reset "scan_en net" $sce] {
+  if {$net eq ""} {
+    trial_fail "no $kind with room for one more load"
+  }
+}
+set leaf_name [$leaf getName]
+set reset_name [$reset getName]
+set sce_name [$sce getName]
+puts "spares: $buf_name by $far_register, $xor_name by $near_register, $flop_name by $xor_name"
+
+set leaf_sinks_before [input_loads $leaf]
 lassign [driver_of $leaf] leaf_buffer
 set reset_loads_before [input_loads $reset]
 set sce_loads_before [input_loads $sce]
@@ -436,10 +534,10 @@ foreach inst [$block getInsts] {
 # A run with TRIAL_CASE=moved_cell moves one spare cell by one site here,
 # and the check below must then fail (make metal-only-trial-case).
 if {[info exists ::env(TRIAL_CASE)] && $::env(TRIAL_CASE) eq "moved_cell"} {
-  set moved [must_inst spare_c1_inv_0]
+  set moved [nearest_spare sg13g2_inv_1 $flop {}]
   lassign [$moved getLocation] x y
   $moved setLocation [expr {$x + [[$moved getMaster] getWidth]}] $y
-  puts "trial case: spare_c1_inv_0 moved by one cell width"
+  puts "trial case: [$moved getName] moved by one cell width"
 }
 
 set end_count [llength [$block getInsts]]
@@ -551,7 +649,7 @@ report_checks -path_delay max -to [get_pins $flop_name/D] -corner slow -format f
 
 # shift mode hold of the new chain hops, on the trial's SPEF
 read_spef -name trial $trial_spef
-read_release_sdc $shift_sdc_file read_sdc -mode shift
+read_project_sdc $shift_sdc_file read_sdc -mode shift
 define_scene shift_fast -mode shift -liberty $fast_liberty_files -spef trial
 report_checks -path_delay min -to [get_pins $flop_name/SCD] -scenes shift_fast -fields {slew cap fanout} \
   -digits 3 > $reports/metal_only_trial_hold_shift_in.rpt
@@ -564,6 +662,7 @@ set report [open $reports/metal_only_trial.rpt w]
 puts $report "metal-only trial on $start_db: database $trial_db, SPEF $trial_spef"
 puts $report "| figure | value |"
 puts $report "|---|---|"
+puts $report "| spares used; places in chain 1 | $buf_name, $xor_name, $flop_name; $p1 and $p2 |"
 puts $report "| setup, slow, through the long net (tx_select\[8\] -> buf -> xor -> spare D) | $setup_long ns |"
 puts $report "| hold, fast, func, worst input of the spare's D | $hold_func ns |"
 puts $report "| hold, fast, through the long net | $hold_long ns |"

@@ -21,24 +21,54 @@ proc check_endpoints {} {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   set log [utl::teeStringEnd]
   set endpoints {}
-  set listing 0
+  set unclocked {}
+  set listing ""
   foreach line [split $log \n] {
     if {[regexp {unconstrained endpoint} $line]} {
-      set listing 1
-    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
-      if {$name ni $clock_sources} {
+      set listing endpoints
+    } elseif {[regexp {unclocked register/latch pin} $line]} {
+      set listing unclocked
+    } elseif {$listing ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+      if {$listing eq "endpoints" && $name ni $clock_sources} {
         lappend endpoints $name
+      } elseif {$listing eq "unclocked" && ![tied_spare_pin $name]} {
+        lappend unclocked $name
       }
     } else {
-      set listing 0
+      set listing ""
     }
   }
   if {[llength $endpoints] > 0} {
     error "[llength $endpoints] unconstrained endpoints: [join [lrange $endpoints 0 19] {, }]"
   }
-  if {[regexp -line {(unclocked|loop|generated clock)} $log]} {
+  if {[llength $unclocked] > 0} {
+    error "[llength $unclocked] unclocked register pins: [join [lrange $unclocked 0 19] {, }]"
+  }
+  if {[regexp -line {(loop|generated clock)} $log]} {
     error "timing setup faults:\n$log"
   }
+}
+
+# An unused spare flop has its clock pin on a tie cell's net and is no
+# register of the design.
+proc tied_spare_pin {name} {
+  if {![regexp {^(spare_[^/]+)/(\S+)$} $name -> inst_name pin]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc check_macros {} {

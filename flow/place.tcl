@@ -78,6 +78,9 @@ foreach name [array names wrapped_master] {
   }
 }
 
+# spare cells, placed before the clock trees
+source $flow_dir/spares.tcl
+
 # placed timing
 estimate_parasitics -placement
 set reports $::env(REPORTS_DIR)

@@ -3,7 +3,7 @@ CI_LOG_DIR := $(CI_DIR)/logs
 CI_SIGNOFF_CONFIG := signoff/granite_xbar.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 8
-CI_PARTS := bench eco1-bench eco2-config eco3-config eco4-config upsets flow equiv early reset-check scan-sim
+CI_PARTS := bench upsets flow equiv early reset-check scan-sim
 CI_AFTER_FLOW := equiv early scan-sim
 
 # The flow's folder is set after this file is read, so rules below name it
@@ -44,7 +44,7 @@ test:
 # Only a run that ends on a verdict with exit 0 passes. With --only or
 # --early the best verdict is SIGNOFF PARTIAL.
 define signoff_run
-	signoff run $(or $(3),$(CI_SIGNOFF_CONFIG)) -j $(CI_SIGNOFF_JOBS) $(1) --out $(2) 2>&1 | tee $(2).log; \
+	signoff run $(CI_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) $(1) --out $(2) 2>&1 | tee $(2).log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ]
 	tail -1 $(2).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 endef
@@ -55,56 +55,10 @@ ci-bench:
 	@mkdir -p $(CI_DIR)
 	$(call signoff_run,--only $(CI_SIGNOFF_ONLY),$(CI_DIR)/signoff_bench)
 
-# release 1.1: sign-off's lock, design and bench groups on the patched
-# sources, and the upset runs of the patched RTL and bench
-CI_ECO1_ONLY := lock,design,bench
-
-.PHONY: ci-eco1-bench
-ci-eco1-bench: SHELL := /bin/bash
-ci-eco1-bench: $$(ECO1_SRC)/design.json
-	@mkdir -p $(CI_DIR)
-	$(call signoff_run,--only $(CI_ECO1_ONLY),$(CI_DIR)/signoff_eco1_bench,$(ECO1_CONFIG))
-	$(MAKE) --no-print-directory upset-runs $(ECO1_PART_SETTINGS) UPSET_DIR=$(CI_DIR)/eco1_upsets
-
-# release 1.2: its configuration is read in full, and sign-off's lock and
-# design groups run on it; the spare layout itself is built and judged by
-# make signoff, which takes over an hour
-CI_ECO2_ONLY := lock,design
-
-.PHONY: ci-eco2-config
-ci-eco2-config: SHELL := /bin/bash
-ci-eco2-config: $$(ECO1_SRC)/design.json
-	@mkdir -p $(CI_DIR)
-	signoff validate $(ECO2_CONFIG)
-	$(call signoff_run,--only $(CI_ECO2_ONLY),$(CI_DIR)/signoff_eco2_config,$(ECO2_CONFIG))
-
 ci-early: SHELL := /bin/bash
 ci-early: $$(FLOW_DIR)/4_place.def
 	@mkdir -p $(CI_DIR)
 	$(call signoff_run,--early $<,$(CI_DIR)/early)
-
-# release 1.3: its configuration, sign-off's lock and design groups, and
-# the upset runs of the 1.3 RTL and bench, the N4 run among them. The
-# listed miss of the strobe run (Granite-XBAR design review, Q8) fails as
-# it is listed, and runs in make signoff alone.
-.PHONY: ci-eco3-config
-ci-eco3-config: SHELL := /bin/bash
-ci-eco3-config: $$(ECO3_SRC)/design.json
-	@mkdir -p $(CI_DIR)
-	signoff validate $(ECO3_CONFIG)
-	$(call signoff_run,--only $(CI_ECO2_ONLY),$(CI_DIR)/signoff_eco3_config,$(ECO3_CONFIG))
-	$(MAKE) --no-print-directory upset-runs $(ECO3_PART_SETTINGS) UPSET_DIR=$(CI_DIR)/eco3_upsets \
-	  UPSET_TESTS="$(filter-out $(ECO3_UPSET_MISSES),$(ECO3_UPSET_TESTS))"
-
-# release 1.4: its configuration, sign-off's lock and design groups, and
-# the upset runs of the 1.4 RTL and bench, the strobe run among them
-.PHONY: ci-eco4-config
-ci-eco4-config: SHELL := /bin/bash
-ci-eco4-config: $$(ECO4_SRC)/design.json
-	@mkdir -p $(CI_DIR)
-	signoff validate $(ECO4_CONFIG)
-	$(call signoff_run,--only $(CI_ECO2_ONLY),$(CI_DIR)/signoff_eco4_config,$(ECO4_CONFIG))
-	$(MAKE) --no-print-directory upset-runs $(ECO4_PART_SETTINGS) UPSET_DIR=$(CI_DIR)/eco4_upsets
 
 # flow through placement
 ci-flow:
@@ -205,7 +159,12 @@ ci-scan-sim: scan-sim
 # sign-off's bench may not do, so these runs are built with UPSET_RUNS
 # defined and run here, in four-state RTL simulation.
 UPSET_DIR ?= $(CI_DIR)/upsets
-UPSET_TESTS ?= upsets fifo_restart upset_fifo_count fifo_overflow_even
+# every upset run of releases 1.1 to 1.4, and those of release 2.0
+UPSET_TESTS_1_4 := upsets fifo_restart upset_fifo_count fifo_overflow_even upset_tx_map upset_rx_failover \
+  upset_map_after_failover upset_map_copy upset_entry_restart upset_entry_flags upset_tx_restart \
+  upset_restart_early upset_strobe_early fifo_drain_phase reset_access
+UPSET_TESTS_2_0 :=
+UPSET_TESTS ?= $(UPSET_TESTS_1_4) $(UPSET_TESTS_2_0)
 UPSET_BENCH ?= -f tb/bench.f +incdir+tb
 UPSET_RTL ?= $(RTL_FILES)
 
@@ -239,3 +198,31 @@ upset-runs:
 	exit $$status
 
 ci-upsets: upset-runs
+
+# A reg_file that holds off requests for 128 cycles after a reset must fail
+# the earliest legal access after each reset (reset_access) and the first
+# read after rst_n (registers).
+RESET_ACCESS_CASE_DIR ?= $(CI_DIR)/reset_access_case
+RESET_ACCESS_CASE_PATCH := tests/cases/reset_access_bad.patch
+RESET_ACCESS_CASE_TESTS := reset_access registers
+
+.PHONY: reset-access-case
+reset-access-case: SHELL := /bin/bash
+reset-access-case:
+	rm -rf $(RESET_ACCESS_CASE_DIR)
+	mkdir -p $(RESET_ACCESS_CASE_DIR)/src
+	cp -r rtl $(RESET_ACCESS_CASE_DIR)/src/
+	patch -p1 -s --no-backup-if-mismatch -d $(RESET_ACCESS_CASE_DIR)/src < $(RESET_ACCESS_CASE_PATCH)
+	@status=0; \
+	$(MAKE) --no-print-directory upset-runs UPSET_RTL="$(addprefix $(RESET_ACCESS_CASE_DIR)/src/,$(RTL_FILES))" \
+	  UPSET_TESTS="$(RESET_ACCESS_CASE_TESTS)" UPSET_DIR=$(RESET_ACCESS_CASE_DIR)/runs \
+	  > $(RESET_ACCESS_CASE_DIR)/runs.log 2>&1 && status=1; \
+	for test in $(RESET_ACCESS_CASE_TESTS); do \
+	  if grep -qx 'BENCH PASS' $(RESET_ACCESS_CASE_DIR)/runs/$$test.log 2>/dev/null \
+	      || ! grep -q 'BENCH FAIL' $(RESET_ACCESS_CASE_DIR)/runs/$$test.log 2>/dev/null; then \
+	    echo "reset access case: FAIL, $$test does not fail on the held-off requests"; status=1; \
+	  else \
+	    echo "reset access case: $$test fails on the held-off requests, as it must"; \
+	  fi; \
+	done; \
+	exit $$status

@@ -1,8 +1,8 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_DATABASE ?= $(ECO4_DB)
-HANDOFF_GDS ?= $(ECO4_GDS)
-HANDOFF_SDC_DIR ?= $(ECO4_SRC)/constraints
+HANDOFF_DATABASE ?= $(FLOW_DIR)/6_eco
+HANDOFF_GDS ?= $(FLOW_DIR)/7_final.gds
+HANDOFF_SDC_DIR ?= constraints
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
 HANDOFF_BASE := $(HANDOFF_DIR)/$(DESIGN_TOP)
@@ -19,7 +19,7 @@ $(HANDOFF_VIEWS): private TOOL_THREADS = $(HANDOFF_THREADS)
 
 # routed design, parasitics and GDS
 # The views are made from the layout as it stands and never start a flow
-# stage, so the routed design and its GDS come first (make eco4-gds).
+# stage, so the routed design and its GDS come first (make gds).
 $(HANDOFF_DIR)/database.stamp: FORCE
 	$(call stamp,$(HANDOFF_DATABASE).odb $(HANDOFF_DATABASE).def,$(PNR_TOOL))
 

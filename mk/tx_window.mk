@@ -1,6 +1,6 @@
-TX_WINDOW_DB ?= $(ECO4_DB).odb
+TX_WINDOW_DB ?= $(FLOW_DIR)/6_eco.odb
 TX_WINDOW_SPEF ?= $(basename $(TX_WINDOW_DB)).spef
-TX_WINDOW_SDC_DIR ?= $(ECO4_SRC)/constraints
+TX_WINDOW_SDC_DIR ?= constraints
 TX_WINDOW_DIR ?= $(dir $(TX_WINDOW_DB))tx_window
 TX_WINDOW_CORNERS := slow fast
 
@@ -69,7 +69,7 @@ tx-window-case:
 # The same figures on sign-off's own extraction of each corner, read from
 # the folder of a finished sign-off run. That extraction holds no wires
 # from the pads to the ports, whose load is the board's.
-TX_WINDOW_SIGNOFF_OUT ?= $(ECO4_SIGNOFF_OUT)
+TX_WINDOW_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
 TX_WINDOW_SIGNOFF_SPEF_slow := slow_1p08V_125C.spef
 TX_WINDOW_SIGNOFF_SPEF_fast := fast_1p32V_m40C.spef
 

@@ -1,25 +1,28 @@
-UPSET_NETLIST_DB ?= $(ECO1_DB).odb
-UPSET_NETLIST_DIR ?= $(ECO1_DIR)/upset_netlist
-UPSET_NETLIST_SRC ?= $(ECO1_SRC)
+UPSET_NETLIST_DB ?= $(FLOW_DIR)/6_eco.odb
+UPSET_NETLIST_DIR ?= $(FLOW_DIR)/upset_netlist
+# the runs that the bench builds for the netlist: those of releases 1.1 to
+# 1.4, and those of release 2.0
+UPSET_NETLIST_TESTS_2_0 :=
 UPSET_NETLIST_TESTS ?= upset_tx_map upset_rx_failover upset_map_after_failover upset_map_copy upset_entry_restart \
-  upset_entry_flags upset_tx_restart
-UPSET_NETLIST_FILE := $(UPSET_NETLIST_DIR)/granite_xbar.v
-UPSET_NETLIST_MAP := $(UPSET_NETLIST_DIR)/upset_netlist_map.svh
+  upset_entry_flags upset_tx_restart upset_restart_early upset_strobe_early $(UPSET_NETLIST_TESTS_2_0)
+UPSET_NETLIST_FILE = $(UPSET_NETLIST_DIR)/granite_xbar.v
+UPSET_NETLIST_MAP = $(UPSET_NETLIST_DIR)/upset_netlist_map.svh
+TX_FIFO_INDICES := 0 1 2 3 4
 
 # registers that the upset runs read or write, by their RTL names
 UPSET_NETLIST_REGISTERS := u_core.u_remap.tx_fault_active u_core.u_remap.tx_parity u_core.u_remap.tx_select \
   u_core.u_remap.tx_idle u_core.u_remap.active_tx_map u_core.u_lmfc.boundary u_core.u_remap.active_map \
   u_core.u_remap.map_parity u_core.u_remap.map_copy u_core.u_remap.shadow_pending u_core.u_remap.failure_pending \
   u_core.u_remap.tx_restart u_core.u_remap.tx_restart_copy u_core.u_irq.irq_status \
-  u_core.entry_restart u_core.u_lmfc.entry_first u_core.fifo_write_enable u_tx_link.entry_read u_tx_link.running u_tx_fifo_0.read_data \
-  u_tx_fifo_1.read_data u_tx_fifo_2.read_data u_tx_fifo_3.read_data u_tx_fifo_4.read_data u_tx_fifo_0.write_address \
-  u_tx_fifo_0.read_address u_tx_fifo_4.write_address u_tx_fifo_4.read_address u_tx_fifo_0.g_entry[3].value \
-  u_tx_fifo_4.g_entry[3].value
-
-# Flops that hold a register but carry another name, such as a spare flop that a metal-only fix connects,
-# given as register=instance. Each must have Q alone and reset to 0. The defines are added to the bench.
-UPSET_NETLIST_ALIASES ?=
-UPSET_NETLIST_DEFINES ?=
+  u_core.entry_restart u_core.entry_restart_copy u_core.entry_multiframe u_core.entry_multiframe_copy \
+  u_core.entry_multiframe_second_copy u_core.u_lmfc.entry_first u_core.u_lmfc.entry_first_copy \
+  u_core.u_lmfc.entry_first_second_copy u_core.fifo_write_enable \
+  u_tx_link.entry_read u_tx_link.running u_tx_link.frame u_tx_link.last_frame u_tx_link.state \
+  u_tx_link.cgs_multiframes u_tx_link.ilas_multiframe u_tx_link.sequence_parity u_tx_link.frame_aligned \
+  $(foreach n,$(TX_FIFO_INDICES),u_tx_fifo_$(n).read_data u_tx_fifo_$(n).write_count u_tx_fifo_$(n).read_count) \
+  u_tx_fifo_ctrl.write_gray u_tx_fifo_ctrl.read_gray \
+  u_tx_fifo_0.write_address u_tx_fifo_0.read_address u_tx_fifo_4.write_address u_tx_fifo_4.read_address \
+  u_tx_fifo_0.g_entry[3].value u_tx_fifo_4.g_entry[3].value
 
 # The cell models keep a flop's state in IQ, and a second copy for Q_N,
 # so only flops without Q_N are mapped. A bit that resets to 1 is held
@@ -56,26 +59,6 @@ foreach register {$(UPSET_NETLIST_REGISTERS)} {
   }
 }
 
-# flops named by their instance
-foreach alias {$(UPSET_NETLIST_ALIASES)} {
-  lassign [split $$alias =] key instance
-  set inst [$$block findInst $$instance]
-  if {$$key eq "" || $$instance eq "" || $$inst eq "NULL"} {
-    error "alias $$alias: no instance of that name in the netlist"
-  }
-  if {[lsearch -exact -index 0 $$bits $$key] >= 0} {
-    error "alias $$alias: $$key already has a flop"
-  }
-  set master [$$inst getMaster]
-  foreach {pin wanted} {Q 1 Q_N 0 RESET_B 1 SET_B 0} {
-    if {([$$master findMTerm $$pin] ne "NULL") != $$wanted} {
-      error "alias $$alias: [$$master getName] is not a flop with Q alone that resets to 0"
-    }
-  }
-  set state "dut.\\$$instance .IQ"
-  lappend bits [list $$key $$state $$state]
-}
-
 set map [open $(UPSET_NETLIST_MAP) w]
 puts $$map "  function automatic logic netlist_bit(input string name);"
 puts $$map "    case (name)"
@@ -101,9 +84,13 @@ endef
 
 .PHONY: upset-netlist
 
+# The flow's folder is set after this file is read, so the layout is
+# named with a second expansion.
+.SECONDEXPANSION:
+
 # Passes only when every run ends in BENCH PASS with exit 0, and every
 # listed miss (UPSET_MISSES, as in the upset runs) fails as recorded.
-upset-netlist: $(UPSET_NETLIST_DB) $(UPSET_NETLIST_SRC)/design.json
+upset-netlist: $$(UPSET_NETLIST_DB)
 	@test -n '$(value SIM_GATES_BENCH)' || { echo "upset-netlist: SIM_GATES_BENCH is not set in tools/tools.mk"; exit 1; }
 	rm -f $(UPSET_NETLIST_FILE) $(UPSET_NETLIST_MAP) $(UPSET_NETLIST_DIR)/*.log
 	$(shell mkdir -p $(UPSET_NETLIST_DIR))$(file >$(UPSET_NETLIST_DIR)/write_netlist.tcl,$(upset_netlist_tcl))
@@ -113,9 +100,8 @@ upset-netlist: $(UPSET_NETLIST_DB) $(UPSET_NETLIST_SRC)/design.json
 	$(YOSYS) -q -l $(UPSET_NETLIST_DIR)/kit_cells.log \
 	  -p '$(foreach lib,$(SCAN_CELL_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $(UPSET_NETLIST_DIR)/kit_cells.v'
 	{ printf '%s\n' $(UPSET_NETLIST_DIR)/kit_cells.v tests/scan_shift_sim_cells.v $(SCAN_SRAM_MODELS) $(UPSET_NETLIST_FILE); \
-	  cat $(UPSET_NETLIST_SRC)/tb/bench.f; \
-	  printf '%s\n' +incdir+$(UPSET_NETLIST_SRC)/tb +incdir+$(UPSET_NETLIST_DIR) +define+UPSET_RUNS +define+UPSET_NETLIST \
-	    $(UPSET_NETLIST_DEFINES); \
+	  cat tb/bench.f; \
+	  printf '%s\n' +incdir+tb +incdir+$(UPSET_NETLIST_DIR) +define+UPSET_RUNS +define+UPSET_NETLIST; \
 	} > $(UPSET_NETLIST_DIR)/bench.f
 	@status=0; \
 	for test in $(UPSET_NETLIST_TESTS); do \

@@ -68,7 +68,8 @@ module core_top
   logic         pre_boundary;
   logic         boundary;
   logic         boundary_slot;
-  logic         entry_first;
+  logic         entry_first_vote;
+  logic         entry_first_upset;
   logic         lmfc_aligned;
   logic         sysref_phase_error;
   logic         lmfc_realigned;
@@ -126,9 +127,12 @@ module core_top
   logic [14:0]  tx_select;
   logic [4:0]   tx_idle;
   logic         tx_restart;
+  logic         tx_restart_copy;
   logic [1:0]   remapped;
   logic         spare_unavailable;
   logic         map_upset;
+  logic         restart_upset;
+  logic         tx_restart_error;
   logic         map_lost;
   logic         ilas_mismatch;
   logic [5:0]   ilas_status;
@@ -143,6 +147,8 @@ module core_top
   logic [4:0]   stage_tx_idle;
   logic [4:0]   entry_idle;
   logic         entry_restart;
+  logic         entry_restart_copy;
+  logic         entry_restart_written;
   logic         entry_multiframe;
 
   logic         tx_data_phase_sync;
@@ -175,7 +181,8 @@ module core_top
     .pre_boundary(pre_boundary),
     .boundary(boundary),
     .boundary_slot(boundary_slot),
-    .entry_first(entry_first),
+    .entry_first_vote(entry_first_vote),
+    .entry_first_upset(entry_first_upset),
     .aligned(lmfc_aligned),
     .phase_error(sysref_phase_error),
     .realigned(lmfc_realigned)
@@ -394,7 +401,7 @@ module core_top
     .cgs_done(cgs_done_sync),
     .resync(resync),
     .tx_restart_request(lmfc_realigned),
-    .restart_written(fifo_write_enable && entry_restart),
+    .restart_written(fifo_write_enable && entry_restart_written),
     .active_map_a(active_map_a),
     .active_map_b(active_map_b),
     .tx_select(tx_select),
@@ -403,6 +410,8 @@ module core_top
     .sync_n(sync_n),
     .restart(rx_restart),
     .tx_restart(tx_restart),
+    .tx_restart_copy(tx_restart_copy),
+    .tx_restart_error(tx_restart_error),
     .remapped(remapped),
     .spare_unavailable(spare_unavailable),
     .upset(map_upset),
@@ -508,20 +517,27 @@ module core_top
     if (!rst_n) begin
       entry_idle <= 5'b11111;
       entry_restart <= 1'b0;
+      entry_restart_copy <= 1'b0;
       entry_multiframe <= 1'b0;
       fifo_write_enable <= 1'b0;
     end else begin
       entry_idle <= stage_tx_idle;
-      entry_restart <= tx_restart && entry_first;
-      entry_multiframe <= entry_first;
+      entry_restart <= tx_restart && entry_first_vote;
+      entry_restart_copy <= tx_restart_copy && entry_first_vote;
+      entry_multiframe <= entry_first_vote;
       fifo_write_enable <= (lmfc_phase == 2'd0);
     end
   end
 
+  // The flag is kept twice, each copy loaded from its own request register and the strobes' vote, and
+  // written only where both copies hold it, so a single upset in either cone can neither write a flag nor
+  // clear a pending request.
+  assign entry_restart_written = entry_restart && entry_restart_copy;
+
   for (genvar j = 0; j < 5; j++) begin : g_entry
     assign fifo_write_data[ENTRY_BITS*j +: ENTRY_VALID+1] = transmit_entries[LOGICAL_BITS*j +: 9];
     assign fifo_write_data[ENTRY_BITS*j + ENTRY_MULTIFRAME] = entry_multiframe;
-    assign fifo_write_data[ENTRY_BITS*j + ENTRY_RESTART] = entry_restart;
+    assign fifo_write_data[ENTRY_BITS*j + ENTRY_RESTART] = entry_restart_written;
     assign fifo_write_data[ENTRY_BITS*j + ENTRY_IDLE] = entry_idle[j];
     assign fifo_write_data[ENTRY_BITS*j + ENTRY_LID +: 2] = transmit_entries[LOGICAL_BITS*j+9 +: 2];
   end
@@ -617,7 +633,13 @@ module core_top
   assign irq_event[2] = spare_unavailable;
   assign irq_event[3] = ilas_mismatch;
   assign irq_event[4] = sysref_phase_error;
-  assign irq_event[5] = map_upset || |(lane_in_map & (alignment_error | parity_error));
+  // A restart flag is only loaded while a restart is pending, and the flag clears that request no earlier
+  // than the cycle after, so a flag without a pending restart is an upset, as are copies or strobes that
+  // differ.
+  assign restart_upset = (entry_restart && !tx_restart) || (entry_restart != entry_restart_copy)
+                         || entry_first_upset;
+  assign irq_event[5] = map_upset || restart_upset || tx_restart_error
+                        || |(lane_in_map & (alignment_error | parity_error));
   assign irq_event[6] = |(lane_in_map & buffer_error);
   assign irq_event[7] = tx_fifo_error_sync && !tx_fifo_error_previous;
 

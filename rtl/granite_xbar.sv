@@ -93,7 +93,7 @@ module granite_xbar
   );
 
   pad_out #(
-    .DRIVE_MA(4)
+    .DRIVE_MA(16)
   ) u_pad_spi_miso (
     .pad(spi_miso),
     .core(spi_miso_core)

@@ -9,7 +9,8 @@ module lmfc_ctrl (
   output logic       pre_boundary,
   output logic       boundary,
   output logic       boundary_slot,
-  output logic       entry_first,
+  output logic       entry_first_vote,
+  output logic       entry_first_upset,
   output logic       aligned,
   output logic       phase_error,
   output logic       realigned
@@ -25,6 +26,9 @@ module lmfc_ctrl (
   logic       armed;
   logic       in_tolerance;
   logic [6:0] k_effective;
+  logic       entry_first;
+  logic       entry_first_copy;
+  logic       entry_first_second_copy;
 
   assign k_effective = (k_minus_1 < 5'd16) ? 7'd16 : {2'd0, k_minus_1};
 
@@ -107,12 +111,22 @@ module lmfc_ctrl (
       boundary <= 1'b0;
       boundary_slot <= 1'b0;
       entry_first <= 1'b0;
+      entry_first_copy <= 1'b0;
+      entry_first_second_copy <= 1'b0;
     end else begin
       pre_boundary <= (count == last_minus_2);
       boundary <= (count == last_minus_1);
       boundary_slot <= (count == 7'd1);
       entry_first <= (count == 7'd2);
+      entry_first_copy <= (count == 7'd2);
+      entry_first_second_copy <= (count == 7'd2);
     end
   end
+
+  // first-entry strobe vote
+  // The three strobes sample the same compare, so they differ only after an upset, which the vote masks.
+  assign entry_first_vote = (entry_first && entry_first_copy) || (entry_first && entry_first_second_copy)
+                            || (entry_first_copy && entry_first_second_copy);
+  assign entry_first_upset = (entry_first != entry_first_copy) || (entry_first != entry_first_second_copy);
 
 endmodule

@@ -133,6 +133,7 @@ module tx_link_ctrl
   logic running_next;
   logic refill;
   logic level_error;
+  logic restart_flags_differ;
 
   // an overflow is reported a few cycles late, so a start waits until every report of the drain is in
   localparam int OVERFLOW_LATENCY = 4;
@@ -175,7 +176,7 @@ module tx_link_ctrl
       end else begin
         fifo_read_enable <= ~level_drained;
       end
-      if (level_error) begin
+      if (level_error || restart_flags_differ) begin
         fifo_error <= 1'b1;
       end else if (running) begin
         fifo_error <= 1'b0;
@@ -196,6 +197,10 @@ module tx_link_ctrl
       entry_read <= running && (phase != 3'd4);
     end
   end
+
+  // The five lanes' restart flags of one read come from one write, so flags that differ are an upset of an
+  // entry. It is reported as a FIFO error, and the set flag restarts the output link.
+  assign restart_flags_differ = entry_read && (|entry_restart) && !(&entry_restart);
 
   // link state, one step per character
   link_state_t state;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Ternary check that a single strobe register flip can never make a voted register input unknown."""
+"""Check that every voter in a netlist gives the majority of its three inputs, and no unknown while two agree."""
 
 import argparse
 import itertools
@@ -7,7 +7,6 @@ import re
 import sys
 
 X = 2
-MAX_FREE_INPUTS = 16
 SEQUENTIAL_GROUPS = ("ff", "latch", "ff_bank", "latch_bank", "statetable")
 
 
@@ -399,109 +398,94 @@ class Netlist:
                                 "span": (statement[0][2], statement[-1][3])}
 
 
-# cone
+# voters
+# A voter is the group of cells named VOTER.u_cell_*, whose output is that
+# of VOTER.u_cell_vote. Its inputs are the nets that enter the group from
+# outside it, followed back through the buffers and inverters that the flow
+# put on them.
 
-class Cone:
-    def __init__(self, netlist, cells):
+VOTER_CELL = re.compile(r"^(?P<voter>.*u_vote_[^.]+)\.u_cell_[^.]+$")
+VOTE_CELL = "u_cell_vote"
+
+
+def find_voters(netlist):
+    voters = {}
+    for name in netlist.instances:
+        match = VOTER_CELL.match(name)
+        if match:
+            voters.setdefault(match.group("voter"), []).append(name)
+    return voters
+
+
+def single_input_drivers(netlist, cells):
+    """Nets driven by a combinational cell of one input, such as a buffer or an inverter."""
+    drivers = {}
+    for name, instance in netlist.instances.items():
+        cell = cells.get(instance["master"])
+        if cell is None or cell["sequential"]:
+            continue
+        for pin, tree in cell["functions"].items():
+            net = instance["pins"].get(pin)
+            if isinstance(net, str) and pin not in cell["tristate"] and len(function_inputs(tree)) == 1:
+                drivers[net] = (name, pin)
+    return drivers
+
+
+class VoterCone:
+    def __init__(self, netlist, cells, voter, members, chains):
         self.netlist = netlist
         self.cells = cells
+        self.voter = voter
+        self.members = set(members)
+        self.chains = chains
         self.drivers = {}
-        self.unknown = {}
-        self.order = []
-        self.nodes = {}
-        self.sources = {}
-        for name, instance in netlist.instances.items():
+        for name in members:
+            instance = netlist.instances[name]
             cell = cells.get(instance["master"])
+            if cell is None:
+                raise CheckError(f"{name} is a {instance['master']}, which the Liberty files do not give")
+            if cell["sequential"]:
+                raise CheckError(f"{name} is a {instance['master']}, a register inside the voter")
             for pin, net in instance["pins"].items():
-                if not isinstance(net, str):
-                    continue
-                if cell is None or pin not in cell["pins"]:
-                    self.unknown.setdefault(net, (name, instance["master"], pin))
-                elif cell["pins"][pin] in ("output", "inout"):
+                if isinstance(net, str) and cell["pins"].get(pin) in ("output", "inout"):
                     if net in self.drivers:
-                        self.drivers[net] = ("many", self.drivers[net], (name, pin))
-                    else:
-                        self.drivers[net] = (name, pin)
-        for left, right in netlist.assigns:
-            if left in self.drivers:
-                self.drivers[left] = ("many", self.drivers[left], ("assign", left))
-            else:
-                self.drivers[left] = ("assign", right)
-
-    def state_variable(self, name, pin, cell):
-        tree = cell["functions"].get(pin)
-        if tree == ("var", "IQ"):
-            return name, False
-        if tree == ("var", "IQN"):
-            return name, True
-        return f"{name}/{pin}", False
+                        raise CheckError(f"net {net} of {voter} has more than one driver")
+                    self.drivers[net] = (name, pin)
+        self.nodes = {}
+        self.order = []
+        self.inputs = []
 
     def add(self, net):
         if isinstance(net, tuple):
             if net[0] == "const":
                 return ("const", net[1])
-            raise CheckError(f"the connection '{net[1]}' in the cone is not read")
+            raise CheckError(f"the connection '{net[1]}' in {self.voter} is not read")
         if net in self.nodes:
             if self.nodes[net] is None:
-                raise CheckError(f"the cone holds a combinational loop through net {net}")
+                raise CheckError(f"{self.voter} holds a combinational loop through net {net}")
             return ("net", net)
         self.nodes[net] = None
-        driver = self.drivers.get(net)
+        driver = self.drivers.get(net) or self.chains.get(net)
         if driver is None:
-            if net in self.unknown:
-                instance, master, pin = self.unknown[net]
-                raise CheckError(f"net {net} in the cone meets {instance}/{pin} of {master}, "
-                                 f"whose function the Liberty files do not give")
-            if self.netlist.ports.get(net) == "input":
-                self.sources.setdefault(net, net)
-                self.nodes[net] = ("source", net, False)
-            else:
-                raise CheckError(f"net {net} in the cone has no driver")
-        elif driver[0] == "many":
-            raise CheckError(f"net {net} in the cone has more than one driver")
-        elif driver[0] == "assign":
-            self.nodes[net] = ("buffer", self.add(driver[1]))
+            self.inputs.append(net)
+            self.nodes[net] = ("input", net)
         else:
             name, pin = driver
             instance = self.netlist.instances[name]
             cell = self.cells[instance["master"]]
             if pin in cell["tristate"]:
-                raise CheckError(f"net {net} in the cone is driven by the three-state pin {name}/{pin}")
-            if cell["sequential"]:
-                variable, inverted = self.state_variable(name, pin, cell)
-                self.sources.setdefault(variable, net)
-                self.nodes[net] = ("source", variable, inverted)
-            else:
-                tree = cell["functions"].get(pin)
-                if tree is None:
-                    raise CheckError(f"{instance['master']} ({name}) has no Liberty function for pin {pin}")
-                inputs = {}
-                for input_pin in sorted(function_inputs(tree)):
-                    if input_pin not in instance["pins"] or instance["pins"][input_pin] is None:
-                        raise CheckError(f"input {name}/{input_pin} in the cone is not connected")
-                    inputs[input_pin] = self.add(instance["pins"][input_pin])
-                self.nodes[net] = ("cell", name, instance["master"], tree, inputs)
+                raise CheckError(f"{name}/{pin} in {self.voter} is a three-state output")
+            tree = cell["functions"].get(pin)
+            if tree is None:
+                raise CheckError(f"{instance['master']} ({name}) has no Liberty function for pin {pin}")
+            links = {}
+            for input_pin in sorted(function_inputs(tree)):
+                if instance["pins"].get(input_pin) is None:
+                    raise CheckError(f"input {name}/{input_pin} of {self.voter} is not connected")
+                links[input_pin] = self.add(instance["pins"][input_pin])
+            self.nodes[net] = ("cell", name, tree, links)
         self.order.append(net)
         return ("net", net)
-
-    def reach(self, net):
-        seen = set()
-        sources = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            node = self.nodes[current]
-            if node[0] == "source":
-                sources.add(node[1])
-            elif node[0] == "buffer":
-                if node[1][0] == "net":
-                    stack.append(node[1][1])
-            else:
-                stack.extend(link[1] for link in node[4].values() if link[0] == "net")
-        return seen, sources
 
     def run(self, state):
         values = {}
@@ -511,120 +495,81 @@ class Cone:
 
         for net in self.order:
             node = self.nodes[net]
-            if node[0] == "source":
-                bit = state[node[1]]
-                values[net] = bit if bit == X or not node[2] else 1 - bit
-            elif node[0] == "buffer":
-                values[net] = value(node[1])
+            if node[0] == "input":
+                values[net] = state[net]
             else:
-                values[net] = evaluate(node[3], {pin: value(link) for pin, link in node[4].items()})
+                values[net] = evaluate(node[2], {pin: value(link) for pin, link in node[3].items()})
         return values
 
 
-def describe(strobes_value, free_inputs, assignment):
-    parts = [f"strobes at {strobes_value}"]
-    parts.extend(f"{name}={bit}" for name, bit in zip(free_inputs, assignment))
-    return ", ".join(parts)
+def check_voter(netlist, cells, voter, members, chains):
+    """Return the voter's inputs, its cells, its failures and the number of cases run."""
+    vote_name = f"{voter}.{VOTE_CELL}"
+    if vote_name not in members:
+        return [], sorted(members), [f"{voter} has no cell {VOTE_CELL}"], 0
+    instance = netlist.instances[vote_name]
+    cell = cells.get(instance["master"])
+    if cell is None:
+        raise CheckError(f"{vote_name} is a {instance['master']}, which the Liberty files do not give")
+    outputs = [pin for pin, direction in cell["pins"].items()
+               if direction == "output" and isinstance(instance["pins"].get(pin), str)]
+    if len(outputs) != 1:
+        return [], sorted(members), [f"{vote_name} has {len(outputs)} connected outputs, one expected"], 0
+    cone = VoterCone(netlist, cells, voter, members, chains)
+    output = instance["pins"][outputs[0]]
+    cone.add(output)
+    used = {node[1] for node in cone.nodes.values() if node[0] == "cell"} & set(members)
+    failures = []
+    if used != set(members):
+        failures.append(f"{voter} holds cells outside its output's cone: {', '.join(sorted(set(members) - used))}")
+    inputs = sorted(cone.inputs)
+    if len(inputs) != 3:
+        failures.append(f"{voter} has {len(inputs)} inputs, three expected")
+        return inputs, sorted(used), failures, 0
+    cases = 0
+    for assignment in itertools.product((0, 1), repeat=3):
+        state = dict(zip(inputs, assignment))
+        majority = int(sum(assignment) >= 2)
+        result = cone.run(state)[output]
+        cases += 1
+        where = ", ".join(f"{net}={bit}" for net, bit in state.items())
+        if result != majority:
+            failures.append(f"{voter} gives {result} with {where}, the majority is {majority}")
+            continue
+        for net in inputs:
+            others = [bit for other, bit in state.items() if other != net]
+            if others[0] != others[1]:
+                continue
+            unknown = cone.run(dict(state, **{net: X}))[output]
+            cases += 1
+            if unknown != majority:
+                shown = "X" if unknown == X else unknown
+                failures.append(f"{voter} is {shown} when {net} is unknown and the other two inputs are {others[0]}")
+    return inputs, sorted(used), failures, cases
 
 
 def check(arguments):
-    if not all(arguments.strobe + arguments.target):
-        raise CheckError("an empty register name was given")
-    if len(set(arguments.strobe)) != 3:
-        raise CheckError("give three different strobe registers")
-    if not arguments.target:
-        raise CheckError("give at least one target register")
     cells = read_liberty(arguments.liberty)
     netlist = Netlist(arguments.netlist)
     netlist.read(arguments.top)
     print(f"netlist {arguments.netlist}, module {netlist.module}, {len(netlist.instances)} instances")
-
-    for name in arguments.strobe + arguments.target:
-        if name not in netlist.instances:
-            raise CheckError(f"no instance {name} in the netlist")
-        master = netlist.instances[name]["master"]
-        if master not in cells:
-            raise CheckError(f"{name} is a {master}, which the Liberty files do not give")
-        if not cells[master]["sequential"]:
-            raise CheckError(f"{name} is a {master}, not a register")
-
-    cone = Cone(netlist, cells)
-    target_nets = {}
-    for name in arguments.target:
-        net = netlist.instances[name]["pins"].get(arguments.target_pin)
-        if net is None:
-            raise CheckError(f"pin {arguments.target_pin} of {name} is not connected")
-        target_nets[name] = cone.add(net)
-
-    cone_cells = {}
-    for net in cone.order:
-        node = cone.nodes[net]
-        if node[0] == "cell":
-            cone_cells[node[1]] = node[2]
-    if not cone_cells:
-        raise CheckError("the cone from the strobes to the targets holds no cell")
-
-    for name, link in target_nets.items():
-        if link[0] == "const":
-            raise CheckError(f"{name}/{arguments.target_pin} is tied to {link[1]}")
-        _, sources = cone.reach(link[1])
-        for strobe in arguments.strobe:
-            if strobe not in sources:
-                raise CheckError(f"{name}/{arguments.target_pin} does not see the strobe register {strobe}")
-
-    free_inputs = sorted(source for source in cone.sources if source not in arguments.strobe)
-    if len(free_inputs) > MAX_FREE_INPUTS:
-        raise CheckError(f"the cone has {len(free_inputs)} free inputs, more than {MAX_FREE_INPUTS}")
-
-    masters = {}
-    for master in cone_cells.values():
-        masters[master] = masters.get(master, 0) + 1
-    print(f"cone: {len(cone_cells)} cells ("
-          + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())) + ")")
-    print("cone cells: " + " ".join(sorted(cone_cells)))
-    for strobe in arguments.strobe:
-        print(f"strobe input: {strobe} (net {cone.sources[strobe]})")
-    for source in free_inputs:
-        print(f"free input: {source} (net {cone.sources[source]})")
-
-    def target_value(values, name):
-        link = target_nets[name]
-        return link[1] if link[0] == "const" else values[link[1]]
-
-    ternary = {name: 0 for name in arguments.target}
-    binary = {name: 0 for name in arguments.target}
-    follows = {name: False for name in arguments.target}
+    voters = find_voters(netlist)
     failures = []
-    for assignment in itertools.product((0, 1), repeat=len(free_inputs)):
-        settled = {}
-        for strobes_value in (0, 1):
-            state = dict(zip(free_inputs, assignment))
-            state.update({strobe: strobes_value for strobe in arguments.strobe})
-            steady = cone.run(state)
-            settled[strobes_value] = {name: target_value(steady, name) for name in arguments.target}
-            where = describe(strobes_value, free_inputs, assignment)
-            for strobe in arguments.strobe:
-                for flip, counts in ((X, ternary), (1 - strobes_value, binary)):
-                    values = cone.run(dict(state, **{strobe: flip}))
-                    for name in arguments.target:
-                        counts[name] += 1
-                        result = target_value(values, name)
-                        if flip == X and result == X:
-                            failures.append(f"{name} is X when {strobe} flips with {where}")
-                        elif flip != X and result != settled[strobes_value][name]:
-                            failures.append(f"{name} changes from {settled[strobes_value][name]} to {result} "
-                                            f"when {strobe} flips to {flip} with {where}")
-        for name in arguments.target:
-            if settled[0][name] != settled[1][name]:
-                follows[name] = True
-
-    for name in arguments.target:
-        misses = sum(1 for failure in failures if failure.startswith(f"{name} "))
-        print(f"target {name} {arguments.target_pin}: {ternary[name]} ternary cases, "
-              f"{binary[name]} binary flips, {misses} failed, "
-              + ("follows the strobes" if follows[name] else "does not follow the strobes"))
-        if not follows[name]:
-            failures.append(f"{name} does not follow the strobes under any assignment")
+    for voter in arguments.voter:
+        if voter not in voters:
+            failures.append(f"no voter {voter} in the netlist")
+    if not voters:
+        raise CheckError("the netlist holds no voter")
+    chains = single_input_drivers(netlist, cells)
+    cases = 0
+    for voter in sorted(voters):
+        inputs, used, found, count = check_voter(netlist, cells, voter, voters[voter], chains)
+        masters = ", ".join(f"{name.rsplit('.', 1)[1]} {netlist.instances[name]['master']}" for name in used)
+        state = "FAIL" if found else "pass"
+        listed = "" if voter in arguments.voter else ", not listed"
+        print(f"voter {voter}: {state}, cells {masters}; inputs {', '.join(inputs)}{listed}")
+        failures.extend(found)
+        cases += count
     if failures:
         for failure in failures[1:5]:
             print(f"also: {failure}")
@@ -632,9 +577,9 @@ def check(arguments):
             print(f"also: {len(failures) - 5} more")
         print(f"vote hazard: FAIL, {failures[0]}")
         return 1
-    total = sum(ternary.values())
-    print(f"vote hazard: PASS, {len(arguments.target)} targets, {len(free_inputs)} free inputs, "
-          f"{total} ternary cases and {sum(binary.values())} binary flips, no X and no change")
+    count = f"{len(voters)} voter" + ("s" if len(voters) != 1 else "")
+    print(f"vote hazard: PASS, {count}, each the majority of its three inputs, and no output unknown "
+          f"while two inputs agree ({cases} cases)")
     return 0
 
 
@@ -649,9 +594,7 @@ def options(argv=None):
     parser = OptionParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", action="append", required=True)
-    parser.add_argument("--strobe", action="append", required=True, help="strobe register, three times")
-    parser.add_argument("--target", action="append", required=True, help="register whose input the vote feeds")
-    parser.add_argument("--target-pin", default="D")
+    parser.add_argument("--voter", action="append", default=[], help="a voter that must be found, by instance name")
     parser.add_argument("--top")
     return parser.parse_args(argv)
 

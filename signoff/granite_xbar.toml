@@ -53,28 +53,28 @@ netlist = [
 ]
 
 # control outputs
+# SYNC~ and irq are sampled at an unknown phase, so the constraints bound
+# them by a maximum delay and give them no output budget. Every slow output
+# drives the 10 pF board load; spi_miso keeps the SPI budget of the limits.
 [[timing.port]]
 name = "rxa_sync_n"
 modes = ["func"]
-output_ns = [0.0, 2.0]
-load_ff = 500
+load_ff = 10000
 
 [[timing.port]]
 name = "rxb_sync_n"
 modes = ["func"]
-output_ns = [0.0, 2.0]
-load_ff = 500
+load_ff = 10000
 
 [[timing.port]]
 name = "irq"
 modes = ["func"]
-output_ns = [0.0, 2.0]
-load_ff = 500
+load_ff = 10000
 
 [[timing.port]]
 name = "spi_miso"
 modes = ["func"]
-load_ff = 500
+load_ff = 10000
 
 # tester interface
 [[timing.port]]
@@ -90,7 +90,7 @@ reason = "the 10 pF board load on the transmit pads lies above their Liberty cap
 
 [[timing.macro_pin]]
 name = ["u_pad_rxa_sync_n*/pad", "u_pad_rxb_sync_n*/pad", "u_pad_irq*/pad", "u_pad_spi_miso*/pad"]
-reason = "the pad pins of the slow outputs carry the 0.5 pF board load and the pad's own pin capacitance, about 2.1 pF in all, above the 4 mA pad's Liberty capacitance limit and, on every pad type, with an edge slower than its Liberty transition limit, but inside their delay tables"
+reason = "the 10 pF board load on the 16 mA pads of the slow outputs lies above their Liberty capacitance limit (2.1 pF at slow, 4.2 pF at typical, 6.5 pF at fast) and gives an edge slower than the library's default transition limit of 1.2 ns (3.75 ns at slow, 1.73 ns at fast), but lies inside their delay tables, which reach 15 pF"
 
 [[crossing]]
 scheme = "reset"
@@ -111,8 +111,8 @@ reason = "SYSREF from its pad into the two-flop synchronizer of lmfc_ctrl"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx_fifo_*.overflow_seen"]
-reason = "the read side's acknowledge of a transmit FIFO overflow report, back to the write side through a two-flop synchronizer on core_clk"
+from = ["u_tx_fifo_ctrl.overflow_seen", "u_tx_fifo_ctrl.write_error_seen"]
+reason = "the read side's acknowledges of the transmit FIFOs' overflow and write count difference reports, back to the write side through two-flop synchronizers on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -131,8 +131,8 @@ reason = "Gray write pointer, level flags and count acknowledge toggle, each fro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_*.u_cgs.cgs_done", "u_tx_fifo_*.overflow_toggle"]
-reason = "code group sync level of each receive lane into its read port's synchronizer, and the overflow toggle of each transmit FIFO's write side into a tx_clk synchronizer on its read side"
+from = ["u_rx_*.u_cgs.cgs_done", "u_tx_fifo_ctrl.overflow_toggle", "u_tx_fifo_ctrl.write_error_toggle"]
+reason = "code group sync level of each receive lane into its read port's synchronizer, and the overflow and write count difference toggles of the transmit FIFOs' write side into tx_clk synchronizers on their read side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -141,13 +141,13 @@ reason = "link restart level and count request toggle from the core into receive
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx_fifo_*.write_gray", "u_tx_fifo_*.read_gray"]
-reason = "transmit FIFO pointers in Gray code, two flops each way"
+from = ["u_tx_fifo_ctrl.write_gray", "u_tx_fifo_ctrl.read_gray"]
+reason = "the one write count and the one read count of the five transmit FIFOs in Gray code, two flops each way"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx_link.data_phase", "u_tx_link.fifo_error", "u_core.u_reg_file.link_enable[2]"]
-reason = "output link state and FIFO error to the core, and the output link enable to tx_clk"
+from = ["u_tx_link.data_phase", "u_tx_link.fifo_error", "u_tx_link.tx_upset", "u_core.u_reg_file.link_enable[2]"]
+reason = "output link state, FIFO error and upset report to the core, and the output link enable to tx_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -200,5 +200,12 @@ what = "latch"
 names = ["*scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1, RESET_B tied high) where a scan chain passes from one clock tree to another"
 
+# The power check's corner is the typical one unless -D power_corner=NAME
+# names another of the three, for the supply figures at the slow and fast
+# corners.
 [power]
 workload = "test=workload"
+corner = "$power_corner"
+
+[vars]
+power_corner = "typ_1p20V_25C"

@@ -34,10 +34,22 @@ package bench_pkg;
   bit conv_enable [2] = '{1, 1};
   int conv_did [2][3] = '{'{10, 10, 10}, '{11, 11, 11}};
   bit conv_bad_checksum [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+  bit conv_other_bid [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
   int inject_disparity [6] = '{0, 0, 0, 0, 0, 0};
   int inject_nit [6] = '{0, 0, 0, 0, 0, 0};
+  int inject_cgs_nit [6] = '{0, 0, 0, 0, 0, 0};
+  int inject_search_nit [6] = '{0, 0, 0, 0, 0, 0};
+  int inject_cgs_stray [6] = '{0, 0, 0, 0, 0, 0};
   bit slip [6] = '{0, 0, 0, 0, 0, 0};
   int inject_align_error [6] = '{0, 0, 0, 0, 0, 0};
+  int inject_control [6] = '{0, 0, 0, 0, 0, 0};
+
+  // K23.7, K27.7, K29.7 and K30.7, which no link phase uses
+  localparam byte unsigned UNUSED_CONTROLS [4] = '{8'hF7, 8'hFB, 8'hFD, 8'hFE};
+
+  // A dead lane reaches the design as a nibble stuck low, which holds no comma, so the lane never again
+  // completes code group sync.
+  bit lane_dead [6] = '{0, 0, 0, 0, 0, 0};
 
   // a converter sees SYNC~ conv_tail characters late, so it keeps sending its current phase that
   // long after SYNC~ falls. A phase value moves its multiframe boundary to that many characters after
@@ -93,10 +105,13 @@ package bench_pkg;
   // receiver controls and observations
   bit allow_disruption = 1;
   bit allow_link_disruption [2] = '{0, 0};
+  bit allow_filler = 0;
   int wrong_allowed [4] = '{0, 0, 0, 0};
   int force_sync_low = 0;
+  bit sync_held_high = 0;
   bit output_in_ilas = 0;
   bit expect_boundary_restart = 0;
+  bit idle_ahead_of_restart = 0;
   int boundary_restarts = 0;
   int ilas_starts = 0;
   realtime restart_time = -1.0;
@@ -110,6 +125,7 @@ package bench_pkg;
   int sb_link_seen [4] = '{0, 0, 0, 0};
   int sb_restart_seen [4] = '{0, 0, 0, 0};
   longint sb_good [4] = '{0, 0, 0, 0};
+  longint sb_skipped [4] = '{0, 0, 0, 0};
   int sb_resumes [4] = '{0, 0, 0, 0};
   bit sb_reported [4] = '{0, 0, 0, 0};
   int sb_stops [4] = '{0, 0, 0, 0};
@@ -205,12 +221,16 @@ package bench_pkg;
 
     note($sformatf("logical lane %0d resumes from lane %0d epoch %0d index %0d", logical, source,
                    sent_at(source, found).epoch, sent_at(source, found).index));
+    if (source == sb_source[logical] && found > sb_pointer[logical])
+      sb_skipped[logical] += found - sb_pointer[logical];
     sb_run[logical] = 1;
     sb_source[logical] = source;
     sb_pointer[logical] = found + 4;
     sb_epoch[logical] = sent_at(source, found).epoch;
     sb_link_seen[logical] = link_events[link];
-    sb_restart_seen[logical] = restart_events;
+
+    // a lane that carries on after another one has left the data phase may still stop for that restart
+    sb_restart_seen[logical] = output_in_data ? restart_events : restart_events - 1;
     sb_good[logical] += 4;
     sb_resumes[logical]++;
     sb_reported[logical] = 0;
@@ -252,7 +272,8 @@ package bench_pkg;
       end
       entry = sent_at(source, sb_pointer[logical]);
       if (!entry.wild && octet == 8'h00) begin
-        if (link_events[logical / 2] == sb_link_seen[logical] && restart_events == sb_restart_seen[logical])
+        if (link_events[logical / 2] == sb_link_seen[logical] && restart_events == sb_restart_seen[logical]
+            && !allow_filler)
           fail($sformatf("logical lane %0d: filler in the data stream with no resynchronization", logical));
         sb_stop(logical);
         sb_run[logical] = 0;

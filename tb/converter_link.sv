@@ -22,6 +22,7 @@ module converter_link #(
   byte unsigned octets [3][14];
   bit    sync_history [64];
   bit    sync_previous = 0;
+  int    search_run [3] = '{0, 0, 0};
 
   initial begin
     data = 12'h000;
@@ -47,6 +48,7 @@ module converter_link #(
     frames = conv_frames[LINK];
     for (int lane = 0; lane < 3; lane++) begin
       config_value = converter_link_config(conv_did[LINK][lane], lane, frames);
+      if (conv_other_bid[LINK][lane]) config_value.bid = config_value.bid ^ 1;
       config_octets(config_value, octets[lane]);
       if (conv_bad_checksum[LINK][lane]) octets[lane][13] = octets[lane][13] + 8'd1;
     end
@@ -105,7 +107,23 @@ module converter_link #(
 
     case (link_state[LINK])
       0: begin
-        for (int lane = 0; lane < 3; lane++) send_character(lane, 1, K28_5);
+        for (int lane = 0; lane < 3; lane++) begin
+          global_lane = LINK * 3 + lane;
+          if (inject_cgs_nit[global_lane] > 0) begin
+            inject_cgs_nit[global_lane]--;
+            send(lane, disparity[lane] ? 10'b0000111101 : 10'b1111000010);
+          end else if (inject_search_nit[global_lane] > 0 && search_run[lane] >= 3) begin
+            inject_search_nit[global_lane]--;
+            search_run[lane] = 0;
+            send(lane, disparity[lane] ? 10'b0000111101 : 10'b1111000010);
+          end else if (inject_cgs_stray[global_lane] > 0 && !low && frame_count % conv_frames[LINK] == conv_frames[LINK] - 4) begin
+            inject_cgs_stray[global_lane]--;
+            send_character(lane, 0, 8'hB5);
+          end else begin
+            search_run[lane]++;
+            send_character(lane, 1, K28_5);
+          end
+        end
       end
       1: begin
         for (int lane = 0; lane < 3; lane++) begin
@@ -141,6 +159,12 @@ module converter_link #(
             send(lane, encode(K28_3, 1, !disparity[lane]).code);
             entry.wild = 1;
             previous[lane] = -1;
+          end else if (inject_control[global_lane] > 0 && data_index % 4 == 3 && data_index % frames != 0
+                       && data_index % frames != frames - 1) begin
+            inject_control[global_lane]--;
+            entry.octet = UNUSED_CONTROLS[inject_control[global_lane] % 4];
+            send_character(lane, 1, entry.octet);
+            previous[lane] = entry.octet;
           end else if (inject_disparity[global_lane] > 0 && data_index > 0) begin
             inject_disparity[global_lane]--;
             send(lane, encode(8'h20, 0, !disparity[lane]).code);
@@ -221,6 +245,7 @@ module converter_link #(
     while (count[0] < 4 || count[1] < 4 || count[2] < 4) step();
     for (int lane = 0; lane < 3; lane++) begin
       nibbles[4 * lane +: 4] = probe_active ? probe_nibble(lane, rising) : bits[lane][3:0];
+      if (lane_dead[LINK * 3 + lane]) nibbles[4 * lane +: 4] = 4'b0000;
       bits[lane] = bits[lane] >> 4;
       count[lane] -= 4;
     end

@@ -197,9 +197,11 @@ module granite_xbar_tb;
 
   // SPI master, mode 0, 10 MHz
   bit spi_hold = 0;
+  realtime request_edge_time = 0.0;
 
   task automatic spi_frame(input logic [7:0] first, input logic [7:0] second, input bit read,
-                           output logic [7:0] value, input int stop_after = 99, input realtime last_edge = 0.0);
+                           output logic [7:0] value, input int stop_after = 99, input realtime last_edge = 0.0,
+                           input realtime cs_delay = 50.0, input realtime cs_high = 250.0);
     int count = read ? 24 : 16;
     value = 8'h00;
     if (checking && spi_miso !== 1'b0) fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
@@ -210,7 +212,23 @@ module granite_xbar_tb;
       if (i == 15 && last_edge > $realtime) #(last_edge - $realtime);
       if (i == 15) while (spi_hold) #10.0;
       spi_sclk = 1'b1;
+      if (i == (read ? 7 : 15)) request_edge_time = $realtime;
       if (i >= 16) value[23 - i] = spi_miso;
+      #50.0;
+      spi_sclk = 1'b0;
+    end
+    if (cs_delay > 0.0) #(cs_delay);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(cs_high);
+  endtask
+
+  task automatic spi_long_frame(input logic [7:0] bytes [6]);
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < 48; i++) begin
+      spi_mosi = bytes[i / 8][7 - i % 8];
+      #50.0;
+      spi_sclk = 1'b1;
       #50.0;
       spi_sclk = 1'b0;
     end
@@ -543,10 +561,21 @@ module granite_xbar_tb;
     check_register(THRESHOLD, 8'h10);
   endtask
 
+  // THRESHOLD and WINDOW change in mid-traffic, and each link takes them at its own reset. Until then ten
+  // errors in a row stay within the old threshold of 16 on every lane.
   task automatic test_reset_rx();
     start("start");
+    spi_write(THRESHOLD, 8'h04);
+    spi_write(WINDOW, 8'h00);
+    note_events();
+    inject_disparity = '{10, 10, 10, 10, 10, 10};
+    wait_us(2.0);
+    check_register(LANE_FAIL, 8'h00);
+    expect_events(0, 0, 0, "ten errors after THRESHOLD and WINDOW were written");
+
     for (int link = 0; link < 2; link++) begin
       string name = link == 0 ? "rxa reset" : "rxb reset";
+      int spare = 3 * link + 2;
       steady(100, {"before ", name});
       note_events();
       spi_write(CONTROL, link == 0 ? 8'h02 : 8'h04);
@@ -558,6 +587,19 @@ module granite_xbar_tb;
       note_events();
       steady(150, {"after ", name});
       expect_events(0, 0, 0, {"after ", name});
+
+      // new threshold of 4 on the spare of the link just reset, the old one still on link B after the rxa reset
+      inject_disparity[spare] = 10;
+      if (link == 0) inject_disparity[5] = 10;
+      wait_us(2.0);
+      check_register(LANE_FAIL, link == 0 ? 8'h04 : 8'h24);
+
+      // new window of 64 characters, all of them errors
+      inject_disparity[spare] = 400;
+      wait_us(4.0);
+      read_counts(spare, 64, 0);
+      inject_disparity[spare] = 0;
+      expect_events(0, 0, 0, {"errors on the spare after ", name});
     end
   endtask
 
@@ -654,6 +696,10 @@ module granite_xbar_tb;
     check_register(IRQ_ENABLE, 8'h42);
     spi_frame({1'b0, 7'(THRESHOLD)}, 8'h00, 0, unused, 3);
     check_register(THRESHOLD, 8'h10);
+
+    // bits after the 16th of a write frame are ignored, here a second write in bytes 4 and 5
+    spi_long_frame('{{1'b0, 7'(IRQ_ENABLE)}, 8'h24, 8'h00, 8'h00, {1'b0, 7'(IRQ_ENABLE)}, 8'h99});
+    check_register(IRQ_ENABLE, 8'h24);
     spi_write(IRQ_ENABLE, 8'h00);
     expect_events(0, 0, 0, "aborted frames");
     steady(100, "after aborted frames");
@@ -685,6 +731,82 @@ module granite_xbar_tb;
     check_register(IRQ_STATUS, 8'h00, 8'hE0);
     note_events();
     steady(150, "after rst_n");
+  endtask
+
+  // earliest legal access after each reset
+  // The frame before it raises spi_cs_n with the last falling edge of spi_sclk and keeps it high for the
+  // 200 ns minimum, so that a read's request follows that frame's request by 1000 ns and a write's by 1800 ns.
+  task automatic earliest_access(input string what, input bit read, input int address, input int data,
+                                 input realtime reference, input real lead_ns);
+    logic [7:0] value;
+    spi_frame({read, 7'(address)}, 8'(data), read, value);
+    if (request_edge_time - reference > lead_ns + 0.01 || request_edge_time - reference < lead_ns - 0.01)
+      fail($sformatf("%s: the request came %0.1f ns after the reset's, not %0.1f ns", what,
+                     request_edge_time - reference, lead_ns));
+    if (read) begin
+      if ((^value === 1'bx) || value != 8'(data))
+        fail($sformatf("%s: earliest read of register %02h gave %02h, expected %02h", what, address, value, data));
+    end else begin
+      check_register(address, data);
+    end
+  endtask
+
+  task automatic soft_reset_access(input string what, input int control, input bit read, input int address,
+                                   input int data);
+    logic [7:0] unused;
+    spi_frame({1'b0, 7'(CONTROL)}, 8'(control), 0, unused, 99, 0.0, 0.0, 200.0);
+    note($sformatf("SPI write %02h = %02h", CONTROL, control));
+    earliest_access(what, read, address, data, request_edge_time, read ? 1000.0 : 1800.0);
+  endtask
+
+  // rst_n rises between two dev_clk edges, and the first frame starts at once
+  task automatic pin_reset_access(input bit read, input int address, input int data);
+    realtime released;
+    bench_pkg::checking = 0;
+    receiver_enable = 1'b0;
+    @(negedge dev_clk);
+    rst_n = 1'b0;
+    repeat (6) @(negedge dev_clk);
+    rst_n = 1'b1;
+    released = $realtime;
+    sysref_base = cycle + 30;
+    lmfc_reference = -1;
+    for (int link = 0; link < 2; link++) link_events[link]++;
+    sb_restart();
+    bench_pkg::checking = 1;
+    receiver_enable = 1'b1;
+    earliest_access(read ? "rst_n, read" : "rst_n, write", read, address, data, released, read ? 750.0 : 1550.0);
+  endtask
+
+  task automatic test_reset_access();
+    string names [4] = '{"core", "rxa", "rxb", "tx"};
+    int controls [4] = '{8'h01, 8'h02, 8'h04, 8'h08};
+    int patterns [4] = '{8'hA5, 8'h3C, 8'hC3, 8'h5A};
+    start("start");
+    steady(100, "before the resets");
+    spi_write(THRESHOLD, 8'h12);
+    allow_disruption = 1;
+
+    // the LMFC runs free after each core reset until SYSREF realigns it, which may resynchronize the
+    // links once more
+    lmfc_settling = 1;
+    for (int r = 0; r < 4; r++) begin
+      soft_reset_access({names[r], " reset, read"}, controls[r], 1, THRESHOLD, 8'h12);
+      soft_reset_access({names[r], " reset, write"}, controls[r], 0, IRQ_ENABLE, patterns[r]);
+    end
+    soft_reset_access("all soft resets, read", 8'h0F, 1, THRESHOLD, 8'h12);
+    spi_write(IRQ_ENABLE, 8'h00);
+    pin_reset_access(1, THRESHOLD, 8'h10);
+    pin_reset_access(0, IRQ_ENABLE, 8'h81);
+    spi_write(IRQ_ENABLE, 8'h00);
+    wait_running("after the resets");
+    lmfc_reference = -1;
+    lmfc_settling = 0;
+    allow_disruption = 0;
+    check_register(STATUS, 8'h7F);
+    check_register(IRQ_STATUS, 8'h00, 8'hE0);
+    note_events();
+    steady(150, "after the resets");
   endtask
 
   // failover
@@ -868,6 +990,8 @@ module granite_xbar_tb;
     software_map(1, 8'h04);
     wait_resumed(4'hC, "after map B write");
     spi_write(K_CONFIG, 8'h10);
+    check_register(K_CONFIG, 8'h10, 8'h1F);
+    steady(100, "K_CONFIG written, every domain still at K = 32");
     allow_disruption = 1;
     note_events();
 
@@ -1012,13 +1136,40 @@ module granite_xbar_tb;
     spi_write(IRQ_STATUS, 8'h80);
     check_register(IRQ_STATUS, 8'h00, 8'h80);
 
+    // A stall of six tx_clk periods, one LMFC boundary and zero to four periods after a tx reset, fills the
+    // FIFOs to 15 entries without a refused write, so nothing restarts. The tx reset brings back the fill
+    // of a start.
+    for (int offset = 0; offset < 5; offset++) begin
+      note_events();
+      allow_disruption = 1;
+      spi_write(CONTROL, 8'h08);
+      wait_resumed(4'hF, $sformatf("tx reset ahead of stall %0d", offset));
+      allow_disruption = 0;
+      spi_write(IRQ_STATUS, 8'h80);
+      note_events();
+      while ((cycle - sysref_base) % (3 * model_frames) != 0) @(posedge dev_clk);
+      repeat (offset + 1) @(negedge tx_clk);
+      stretch_ns[2] = 120.0;
+      wait_us(2.0);
+      expect_events(0, 0, 0, $sformatf("tx_clk stall of 120 ns at offset %0d", offset));
+      check_register(IRQ_STATUS, 8'h00, 8'h80);
+    end
+    note_events();
+    allow_disruption = 1;
+    spi_write(CONTROL, 8'h08);
+    wait_resumed(4'hF, "tx reset after the stalls");
+    allow_disruption = 0;
+
     // a stalled device clock runs the FIFOs empty
     note_events();
     allow_disruption = 1;
     dev_stretch_ns = 400.0;
     wait_us(3.0);
     wait_resumed(4'hF, "transmit FIFOs empty");
-    expect_ilas_within(restart_time, 900.0, "transmit FIFOs empty");
+    // The stall ends before the FIFOs refill, so the allowance is the refill and the synchronizers of a
+    // restart. A FIFO that reads past its last entry drains through its whole span first and starts the
+    // ILAS a multiframe late.
+    expect_ilas_within(restart_time, 600.0, "transmit FIFOs empty");
     allow_disruption = 0;
     expect_events(-1, -1, 1, "transmit FIFOs empty");
     check_register(IRQ_STATUS, 8'h80, 8'h80);
@@ -1074,12 +1225,22 @@ module granite_xbar_tb;
     start("start");
     origin = reset_characters + 8;
 
-    // window 1: A0 and B0 at the threshold
+    // K23.7, K27.7, K29.7 and K30.7 in the data phase are valid characters, passed on as data octets. Twenty
+    // of each on every lane, all in window 0, would fail the lane if one kind were counted as an error.
+    note_events();
+    inject_control = '{80, 80, 80, 80, 80, 80};
+    while (inject_control.sum() > 0 && link_characters[0] < origin + window - 200) #200.0;
+    if (inject_control.sum() > 0) fail("the control characters were not all sent ahead of window 1");
+    check_register(LANE_FAIL, 8'h00);
+    expect_events(0, 0, 0, "K23.7, K27.7, K29.7 and K30.7");
+
+    // window 1: A0 and B0 at the threshold, and twelve not-in-table errors on A0, which set bit 3 of its count
     while (link_characters[0] < origin + window + 400) #100.0;
     note_events();
     inject_disparity[0] = 16;
+    inject_nit[0] = 12;
     inject_nit[3] = 16;
-    lane_fail |= model_window(0, 16, 0);
+    lane_fail |= model_window(0, 16, 12);
     lane_fail |= model_window(3, 0, 16);
 
     // window 2: their counts, then A1 and B1 one above the threshold
@@ -1172,6 +1333,29 @@ module granite_xbar_tb;
     expect_events(0, 1, 0, "rxb_clk stall with B1 alone");
     check_register(IRQ_STATUS, 8'h40, 8'h40);
     spi_write(IRQ_STATUS, 8'hFF);
+
+    // A link restart opens a monitor window at its first cycle, so a not-in-table code received in
+    // CGS while link A is disabled counts in that window. The counts are read after it closes and
+    // before the next window does.
+    // A0 also sends six not-in-table codes between runs of three K28.5 as link A restarts. They come
+    // before its code group sync and are not counted.
+    note_events();
+    start_characters = link_characters[0];
+    inject_search_nit[0] = 6;
+    spi_write(LINK_ENABLE, 8'h06);
+    wait_link_event(0, events_before[0] + 1, 5.0, "link A disabled for an error in CGS");
+    wait_us(2.0);
+    inject_cgs_nit[2] = 1;
+    wait_us(1.0);
+    if (inject_cgs_nit[2] != 0) fail("no not-in-table code was sent in CGS on lane 2");
+    spi_write(LINK_ENABLE, 8'h07);
+    wait_resumed(4'h3, "link A enabled after an error in CGS");
+    expect_events(1, 0, 0, "error in CGS");
+    if (inject_search_nit[0] != 0) fail("the not-in-table codes ahead of code group sync were not all sent on A0");
+    while (link_characters[0] < start_characters + window + 200) #500.0;
+    read_counts(2, 0, 1);
+    read_counts(0, 0, 0);
+    check_register(LANE_FAIL, lane_fail);
   endtask
 
   // ILAS check and SYSREF
@@ -1200,6 +1384,27 @@ module granite_xbar_tb;
     check_register(ILAS_STATUS, 8'h00);
     check_register(IRQ_STATUS, 8'h00, 8'h18);
 
+    // a lane that sends another BID with its own checksum right is found only by the comparison of the two
+    // lanes of its link
+    for (int link = 0; link < 2; link++) begin
+      string name = link == 0 ? "link A" : "link B";
+      conv_other_bid[link][1] = 1;
+      note_events();
+      spi_write(CONTROL, link == 0 ? 8'h02 : 8'h04);
+      wait_us(3.0);
+      wait_resumed(link == 0 ? 4'h3 : 4'hC, {name, " restart with its second lane on another BID"});
+      check_register(ILAS_STATUS, link == 0 ? 8'h03 : 8'h18);
+      check_register(IRQ_STATUS, 8'h08, 8'h18);
+      spi_write(IRQ_STATUS, 8'h08);
+      conv_other_bid[link][1] = 0;
+      note_events();
+      spi_write(CONTROL, link == 0 ? 8'h02 : 8'h04);
+      wait_us(3.0);
+      wait_resumed(link == 0 ? 4'h3 : 4'hC, {name, " restart with every lane on one BID"});
+      check_register(ILAS_STATUS, 8'h00);
+      check_register(IRQ_STATUS, 8'h00, 8'h18);
+    end
+
     // an rxa reset in the middle of the ILAS check, and a clean check after it
     note_events();
     allow_disruption = 1;
@@ -1213,6 +1418,28 @@ module granite_xbar_tb;
     expect_events(2, 0, 0, "rxa reset in the ILAS check");
     check_register(ILAS_STATUS, 8'h00);
     check_register(IRQ_STATUS, 8'h00, 8'h18);
+
+    // A data character on A0 three K28.5 ahead of /R/ starts its ILAS there, so the ILAS check of A0
+    // fails and its multiframe starts leave the LMFC boundary until link A resynchronizes.
+    note_events();
+    allow_disruption = 1;
+    inject_cgs_stray[0] = 1;
+    allow_filler = 1;
+    spi_write(CONTROL, 8'h02);
+    wait_link_event(0, events_before[0] + 2, 12.0, "data character ahead of the ILAS of A0");
+    if (inject_cgs_stray[0] != 0) fail("no data character was sent ahead of the ILAS of A0");
+
+    // SYNC~ falls before the first characters of the misplaced release reach the output, so the release
+    // that follows counts as a new one
+    if (rxa_sync_n !== 1'b1) @(posedge rxa_sync_n);
+    link_events[0]++;
+    allow_filler = 0;
+    note_events();
+    wait_resumed(4'h3, "after a data character ahead of the ILAS of A0");
+    allow_disruption = 0;
+    check_register(IRQ_STATUS, 8'h28, 8'h28);
+    spi_write(IRQ_STATUS, 8'hFF);
+    check_register(ILAS_STATUS, 8'h00);
 
     // SYSREF one cycle off either way is tolerated
     note_events();
@@ -1458,6 +1685,50 @@ module granite_xbar_tb;
     if (disturbed == 0) fail("scan_en high: the output showed no disturbance");
   endtask
 
+  // In scan capture every domain runs on dev_clk, and only the scan outputs may drive transmit pins. They are
+  // left out of the check, because stitching connects them in the netlist. Nothing is promised on leaving
+  // test mode, so the run ends with rst_n and fresh traffic.
+  localparam logic [19:0] SCAN_OUTPUT_PINS = 20'h01111;
+
+  int test_pin_errors = 0;
+
+  task automatic check_test_pins(input string what);
+    if (tx_clk_fwd !== 1'b0 || (tx_data & ~SCAN_OUTPUT_PINS) !== 20'h00000) begin
+      test_pin_errors++;
+      if (test_pin_errors == 1)
+        fail($sformatf("%s: tx_clk_fwd %b and tx_data %h with test_mode high", what, tx_clk_fwd, tx_data));
+    end
+  endtask
+
+  task automatic test_test_mode_pins();
+    start("start");
+    steady(100, "before test mode");
+    note_events();
+
+    bench_pkg::checking = 0;
+    allow_disruption = 1;
+    receiver_enable = 1'b0;
+    @(negedge dev_clk);
+    test_mode = 1'b1;
+    #20.0;
+    repeat (600) begin
+      @(posedge dev_clk);
+      check_test_pins("scan capture, rising edge of dev_clk");
+      @(negedge dev_clk);
+      check_test_pins("scan capture, falling edge of dev_clk");
+    end
+    @(negedge dev_clk);
+    test_mode = 1'b0;
+    #100.0;
+
+    start("start after test mode");
+    note_events();
+    steady(150, "after test mode and rst_n");
+    check_register(STATUS, 8'h7F);
+    check_register(IRQ_STATUS, 8'h00, 8'hE0);
+    expect_events(0, 0, 0, "after test mode and rst_n");
+  endtask
+
 `ifdef UPSET_RUNS
 `include "upset_runs.svh"
 `endif
@@ -1502,16 +1773,30 @@ module granite_xbar_tb;
       "reset_rx": test_reset_rx();
       "reset_tx": test_reset_tx();
       "reset_spi_pin": test_reset_spi_pin();
+      "reset_access": test_reset_access();
       "failover": test_failover();
       "tx_fault": test_tx_fault();
       "monitor": test_monitor();
       "ilas_sysref": test_ilas_sysref();
       "registers": test_registers();
+      "test_mode_pins": test_test_mode_pins();
 `ifdef UPSET_RUNS
+`ifndef UPSET_NETLIST
       "upsets": test_upsets();
       "upset_fifo_count": test_upset_fifo_count();
       "fifo_restart": test_fifo_restart();
       "fifo_overflow_even": test_fifo_overflow_even();
+      "fifo_drain_phase": test_fifo_drain_phase();
+`endif
+      "upset_tx_map": test_upset_tx_map();
+      "upset_rx_failover": test_upset_rx_failover();
+      "upset_map_after_failover": test_upset_map_after_failover();
+      "upset_entry_restart": test_upset_entry_restart();
+      "upset_entry_flags": test_upset_entry_flags();
+      "upset_map_copy": test_upset_map_copy();
+      "upset_tx_restart": test_upset_tx_restart();
+      "upset_restart_early": test_upset_restart_early();
+      "upset_strobe_early": test_upset_strobe_early();
 `endif
       default: fail($sformatf("unknown test %s", test));
     endcase

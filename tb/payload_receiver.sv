@@ -81,6 +81,16 @@ module payload_receiver (
     ch.control = d.control;
     ch.octet = d.octet;
 
+    // A lane that the new transmit map leaves idle sends K28.5 from the map's first multiframe. Where the
+    // restart follows a multiframe later, that lane alone is not a restart.
+    if (state[lane] >= ILAS && ch.control && ch.octet == K28_5 && idle_ahead_of_restart
+        && tx_map(model_tx_fault).logical[lane] < 0) begin
+      note($sformatf("output lane T%0d sends K28.5 ahead of the restart", lane));
+      state[lane] = CGS;
+      k_count[lane] = 1;
+      return;
+    end
+
     if (state[lane] >= ILAS && ch.control && ch.octet == K28_5) begin
       if ($realtime != last_restart_time) note($sformatf("output lane T%0d sends K28.5", lane));
 
@@ -237,13 +247,14 @@ module payload_receiver (
     end
   end
 
-  // SYNC~ stays low until every lane has code group sync, and for a multiframe after a loss
+  // SYNC~ stays low until every lane has code group sync, and for a multiframe after a loss. While
+  // sync_held_high is set a lost lane drops no SYNC~, so that only the design can restart the link.
   always @(posedge clk) begin
     bit synced;
     synced = 1;
     for (int lane = 0; lane < 5; lane++)
       if (state[lane] == ALIGN || (state[lane] == CGS && k_count[lane] < 4)) synced = 0;
-    if (!enable || !synced) hold_low = 40;
+    if (!enable || (!synced && !sync_held_high)) hold_low = 40;
     if (force_sync_low > 0) begin
       force_sync_low--;
       sync_n <= 1'b0;

@@ -23,6 +23,10 @@
                      link == 0 ? "A" : "B", sync_fall_cycle[link] - upset_cycle));
   endfunction
 
+`ifndef UPSET_NETLIST
+  // These runs watch buffer and FIFO nets and a parameter that the flat netlist does not keep, so only the
+  // transmit map runs are built for it.
+
   // a read address moved back by one word replays two characters of lane A0
   task automatic upset_read_address();
     note_events();
@@ -41,7 +45,7 @@
     steady(100, "after the read address upset");
   endtask
 
-  // one bit of the next word that the read port of A1 or B0 takes from its receive buffer; a bit number
+  // one bit of the next word that the read port of A1, B0 or B1 takes from its receive buffer; a bit number
   // below 0 picks an octet bit that leaves the octet nonzero
   task automatic upset_stored_bit(input int lane, input int bit_number);
     logic [8:0] address;
@@ -49,22 +53,38 @@
     bit ready = 0;
     while (!ready) begin
       @(negedge dev_clk);
-      if (lane == 1) begin
-        ready = dut.u_core.u_read_a1.read_enable === 1'b0 && dut.u_core.u_read_a1.unread_words >= 9'd2
-                && dut.u_core.u_read_a1.unread_words < 9'd8;
-        address = dut.u_core.u_read_a1.read_address;
-        word = dut.u_sram_a1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      end else begin
-        ready = dut.u_core.u_read_b0.read_enable === 1'b0 && dut.u_core.u_read_b0.unread_words >= 9'd2
-                && dut.u_core.u_read_b0.unread_words < 9'd8;
-        address = dut.u_core.u_read_b0.read_address;
-        word = dut.u_sram_b0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      end
+      case (lane)
+        1: begin
+          ready = dut.u_core.u_read_a1.read_enable === 1'b0 && dut.u_core.u_read_a1.unread_words >= 9'd2
+                  && dut.u_core.u_read_a1.unread_words < 9'd8;
+          address = dut.u_core.u_read_a1.read_address;
+          word = dut.u_sram_a1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+        end
+        3: begin
+          ready = dut.u_core.u_read_b0.read_enable === 1'b0 && dut.u_core.u_read_b0.unread_words >= 9'd2
+                  && dut.u_core.u_read_b0.unread_words < 9'd8;
+          address = dut.u_core.u_read_b0.read_address;
+          word = dut.u_sram_b0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+        end
+        4: begin
+          ready = dut.u_core.u_read_b1.read_enable === 1'b0 && dut.u_core.u_read_b1.unread_words >= 9'd2
+                  && dut.u_core.u_read_b1.unread_words < 9'd8;
+          address = dut.u_core.u_read_b1.read_address;
+          word = dut.u_sram_b1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+        end
+        default: begin
+          fail($sformatf("no stored character upset on lane %0d", lane));
+          return;
+        end
+      endcase
     end
     if (bit_number < 0) bit_number = word[7:0] == 8'h80 ? 6 : 7;
     word[bit_number] = !word[bit_number];
-    if (lane == 1) dut.u_sram_a1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
-    else dut.u_sram_b0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
+    case (lane)
+      1: dut.u_sram_a1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
+      3: dut.u_sram_b0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
+      4: dut.u_sram_b1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
+    endcase
     upset_cycle = cycle;
     note($sformatf("upset: bit %0d of word %0d in the buffer of lane %0d", bit_number, address, lane));
   endtask
@@ -88,6 +108,17 @@
     if (wrong_allowed[2] != 0) fail("octet upset: the changed character never reached logical lane 2");
     wrong_allowed[2] = 0;
     expect_events(0, 0, 0, "after the octet upset");
+
+    // the same in the buffer of B1, which carries logical lane 3
+    note_events();
+    wrong_allowed[3] = 1;
+    upset_stored_bit(4, -1);
+    wait_us(1.0);
+    expect_upset(UPSET_PARITY, 1, "octet upset in B1");
+    steady(100, "after the octet upset in B1");
+    if (wrong_allowed[3] != 0) fail("octet upset in B1: the changed character never reached logical lane 3");
+    wrong_allowed[3] = 0;
+    expect_events(0, 0, 0, "after the octet upset in B1");
   endtask
 
   // one bit of an active receive map; the map is taken again from MAP_A or MAP_B at the next boundary
@@ -265,6 +296,178 @@
     spi_write(IRQ_ENABLE, 8'h00);
   endtask
 
+  // Every write slot of the core is numbered, and each FIFO entry keeps the number of the write that filled
+  // it, so that the five FIFOs can be seen to read the same write in the same tx_clk cycle.
+  bit drain_checking = 0;
+  int write_serial = 0;
+  int entry_serial [5][int];
+  realtime write_time = -1.0;
+  realtime gearbox_time = -1.0;
+  real start_phase = -1.0;
+  int idle_cycles = 0;
+  int refills_abandoned = 0;
+  int start_serial = -1;
+  bit misread_reported = 0;
+
+  function automatic bit write_accepted(input int fifo);
+    case (fifo)
+      0: return dut.u_tx_fifo_0.write_accept === 1'b1;
+      1: return dut.u_tx_fifo_1.write_accept === 1'b1;
+      2: return dut.u_tx_fifo_2.write_accept === 1'b1;
+      3: return dut.u_tx_fifo_3.write_accept === 1'b1;
+      default: return dut.u_tx_fifo_4.write_accept === 1'b1;
+    endcase
+  endfunction
+
+  function automatic int write_address(input int fifo);
+    case (fifo)
+      0: return dut.u_tx_fifo_0.write_address;
+      1: return dut.u_tx_fifo_1.write_address;
+      2: return dut.u_tx_fifo_2.write_address;
+      3: return dut.u_tx_fifo_3.write_address;
+      default: return dut.u_tx_fifo_4.write_address;
+    endcase
+  endfunction
+
+  function automatic bit read_accepted(input int fifo);
+    case (fifo)
+      0: return dut.u_tx_fifo_0.read_accept === 1'b1;
+      1: return dut.u_tx_fifo_1.read_accept === 1'b1;
+      2: return dut.u_tx_fifo_2.read_accept === 1'b1;
+      3: return dut.u_tx_fifo_3.read_accept === 1'b1;
+      default: return dut.u_tx_fifo_4.read_accept === 1'b1;
+    endcase
+  endfunction
+
+  function automatic int read_address(input int fifo);
+    case (fifo)
+      0: return dut.u_tx_fifo_0.read_address;
+      1: return dut.u_tx_fifo_1.read_address;
+      2: return dut.u_tx_fifo_2.read_address;
+      3: return dut.u_tx_fifo_3.read_address;
+      default: return dut.u_tx_fifo_4.read_address;
+    endcase
+  endfunction
+
+  // Moving the write slots by one slot gives the same crossings, so the phase of the write slots against the
+  // first cycle of the gearbox is taken modulo three core_clk cycles.
+  function automatic real pattern_phase();
+    real slot = 3.0 * period_ns;
+    real phase = write_time - gearbox_time;
+    return phase - slot * $floor(phase / slot);
+  endfunction
+
+  always @(posedge dut.core_clk)
+    if (dut.fifo_write_enable === 1'b1) begin
+      write_serial++;
+      write_time = $realtime;
+      for (int i = 0; i < 5; i++) if (write_accepted(i)) entry_serial[i][write_address(i)] = write_serial;
+    end
+
+  always @(posedge dut.tx_clock) begin
+    bit [4:0] reads;
+    int serials [5];
+    if (dut.u_tx_link.phase === 3'd0) gearbox_time = $realtime;
+    for (int i = 0; i < 5; i++) begin
+      reads[i] = read_accepted(i);
+      serials[i] = entry_serial[i][read_address(i)];
+    end
+    if (dut.u_tx_link.running === 1'b0) idle_cycles++;
+    if (dut.u_tx_link.running === 1'b0 && dut.u_tx_link.running_next === 1'b0 && dut.u_tx_link.refill === 1'b1
+        && dut.u_tx_link.level_above_start !== '0)
+      refills_abandoned++;
+    if (drain_checking && dut.u_tx_link.running === 1'b0 && dut.u_tx_link.running_next === 1'b1) begin
+      start_phase = pattern_phase();
+      start_serial = serials[0];
+      misread_reported = 0;
+      for (int i = 1; i < 5; i++)
+        if (serials[i] != serials[0]) begin
+          fail($sformatf("the reads restart at phase %0.3f ns with T%0d on write %0d and T0 on write %0d",
+                         start_phase, i, serials[i], serials[0]));
+          misread_reported = 1;
+        end
+    end
+    if (drain_checking && dut.u_tx_link.running === 1'b1 && reads != '0 && !misread_reported) begin
+      for (int i = 0; i < 5; i++) begin
+        if (!reads[i]) begin
+          fail($sformatf("T%0d reads nothing while T0 reads write %0d", i, serials[0]));
+          misread_reported = 1;
+          break;
+        end
+        if (serials[i] != serials[0]) begin
+          fail($sformatf("T%0d reads write %0d while T0 reads write %0d", i, serials[i], serials[0]));
+          misread_reported = 1;
+          break;
+        end
+      end
+    end
+    if (drain_checking && dut.u_tx_link.restart_flags_differ === 1'b1)
+      fail("the restart flags of one read differ");
+  end
+
+  // The drain and refill take 58 to 63 tx_clk cycles at every phase. A drain that runs on is ended only by the
+  // small frequency offset of the bench's clocks, which a locked clock pair does not have.
+  localparam int DRAIN_CYCLES = 100;
+
+  // Within a write slot of 25 ns a core_clk edge meets a tx_clk edge every 5/3 ns. Each stall of tx_clk here
+  // moves the gearbox so that the level error, the drain and the refill run at the next phase of an even
+  // sweep over the slot. The 60 phases lie 5/24 and 5/8 ns to either side of each meeting, so every
+  // synchronizer sample of the drain is taken on both sides of a pointer change.
+  task automatic test_fifo_drain_phase();
+    int phases;
+    int starts;
+    real step;
+    real target;
+    real shift;
+    realtime limit;
+    if (!$value$plusargs("drain_phases=%d", phases)) phases = 60;
+    step = 3.0 * period_ns / phases;
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h80);
+    steady(100, "before the drains");
+    drain_checking = 1;
+    for (int p = 0; p < phases; p++) begin
+      string what;
+      target = step * (p + 0.5);
+      what = $sformatf("drain at phase %0.3f ns", target);
+      starts = fifo_starts;
+      note_events();
+      allow_disruption = 1;
+      @(posedge dut.tx_clock);
+      shift = pattern_phase() - target;
+      shift = shift - 3.0 * period_ns * $floor(shift / (3.0 * period_ns));
+      idle_cycles = 0;
+      refills_abandoned = 0;
+      stretch_ns[2] = 400.0 + shift;
+      limit = $realtime + 20000.0;
+      while (fifo_starts == starts && $realtime < limit) #100.0;
+      if (fifo_starts == starts) begin
+        fail($sformatf("%s: the reads did not restart within 20 us, %0d refills abandoned", what,
+                       refills_abandoned));
+        break;
+      end
+      $display("drain phase %0.3f ns: reads restart at %0.3f ns on write %0d at %0t, %0d cycles without reads, %0d refills abandoned",
+               target, start_phase, start_serial, $time, idle_cycles, refills_abandoned);
+      if (idle_cycles > DRAIN_CYCLES)
+        fail($sformatf("%s: the reads restarted after %0d tx_clk cycles, more than %0d", what, idle_cycles,
+                       DRAIN_CYCLES));
+      wait_resumed(4'hF, what);
+      allow_disruption = 0;
+      expect_events(0, 0, 1, what);
+      note_events();
+      steady(100, {"after ", what});
+      expect_events(0, 0, 0, {"after ", what});
+      if (fifo_starts != starts + 1)
+        fail($sformatf("%s: the FIFO reads started %0d times, expected once", what, fifo_starts - starts));
+      expect_fill(what);
+    end
+    drain_checking = 0;
+    check_register(IRQ_STATUS, 8'h80);
+    spi_write(IRQ_STATUS, 8'h80);
+    check_register(IRQ_STATUS, 8'h00);
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
   task automatic test_upsets();
     start("start");
     spi_write(IRQ_ENABLE, 8'hE0);
@@ -276,5 +479,1447 @@
     upset_map(1);
     upset_tx_map();
     upset_fifo_pointer();
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+`endif
+
+  // active transmit map
+  typedef struct packed {
+    logic [3:0]  fault;
+    logic        parity;
+    logic [14:0] select;
+    logic [4:0]  idle;
+    logic [7:0]  readable;
+  } tx_map_state_t;
+
+`ifdef UPSET_NETLIST
+  // In the flat netlist each register bit is a kit flop, found through the map that make writes from the
+  // netlist. An upset is written into the flop's state, which holds the complement for a bit that resets to 1.
+`include "upset_netlist_map.svh"
+
+  function automatic logic remap_boundary();
+    return netlist_bit("u_core.u_lmfc.boundary");
+  endfunction
+
+  function automatic tx_map_state_t tx_map_state();
+    tx_map_state_t state;
+    for (int n = 0; n < 4; n++) state.fault[n] = netlist_bit($sformatf("u_core.u_remap.tx_fault_active[%0d]", n));
+    state.parity = netlist_bit("u_core.u_remap.tx_parity");
+    for (int n = 0; n < 15; n++) state.select[n] = netlist_bit($sformatf("u_core.u_remap.tx_select[%0d]", n));
+    for (int n = 0; n < 5; n++) state.idle[n] = netlist_bit($sformatf("u_core.u_remap.tx_idle[%0d]", n));
+    for (int n = 0; n < 8; n++) state.readable[n] = netlist_bit($sformatf("u_core.u_remap.active_tx_map[%0d]", n));
+    return state;
+  endfunction
+
+  task automatic flip_tx_map_bit(input string name, input int n);
+    netlist_flip(name == "tx_parity" ? "u_core.u_remap.tx_parity" : $sformatf("u_core.u_remap.%s[%0d]", name, n));
+  endtask
+
+  // scan_en also shifts the chains in the netlist, so both test pads must stay low
+  always @(negedge dev_clk)
+    if (scan_en !== 1'b0 || test_mode !== 1'b0) begin
+      fail($sformatf("scan_en is %b and test_mode %b in an upset run on the netlist", scan_en, test_mode));
+      @(scan_en or test_mode);
+    end
+`else
+  function automatic logic remap_boundary();
+    return dut.u_core.u_remap.boundary;
+  endfunction
+
+  function automatic tx_map_state_t tx_map_state();
+    tx_map_state_t state;
+    state.fault = dut.u_core.u_remap.tx_fault_active;
+    state.parity = dut.u_core.u_remap.tx_parity;
+    state.select = dut.u_core.u_remap.tx_select;
+    state.idle = dut.u_core.u_remap.tx_idle;
+    state.readable = dut.u_core.u_remap.active_tx_map;
+    return state;
+  endfunction
+
+  task automatic flip_tx_map_bit(input string name, input int n);
+    case (name)
+      "tx_fault_active": dut.u_core.u_remap.tx_fault_active[n] = !dut.u_core.u_remap.tx_fault_active[n];
+      "tx_parity": dut.u_core.u_remap.tx_parity = !dut.u_core.u_remap.tx_parity;
+      "tx_select": dut.u_core.u_remap.tx_select[n] = !dut.u_core.u_remap.tx_select[n];
+      "tx_idle": dut.u_core.u_remap.tx_idle[n] = !dut.u_core.u_remap.tx_idle[n];
+      "active_tx_map": dut.u_core.u_remap.active_tx_map[n] = !dut.u_core.u_remap.active_tx_map[n];
+      default: fail($sformatf("no transmit map register %s", name));
+    endcase
+  endtask
+`endif
+
+  // One bit of the active transmit map flips. The next LMFC boundary must reload the whole map from TX_FAULT,
+  // set IRQ_STATUS[5] and restart the output link from CGS, while both converter links run on. The payload
+  // receiver holds tx_sync_n high meanwhile, so the restart must come from the design. Until the boundary
+  // a transmit lane may carry another logical lane, or filler where its select names none.
+  task automatic upset_tx_map_bit(input string name, input int n);
+    string what = $sformatf("%s[%0d] upset with TX_FAULT %02h", name, n, model_tx_fault);
+    tx_map_t map = tx_map(model_tx_fault);
+    tx_map_state_t loaded;
+    realtime boundary_time;
+    real lmfc_ns = 3.0 * model_frames * period_ns;
+
+    note_events();
+    boundary_restarts_before = boundary_restarts;
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+    @(negedge dev_clk);
+    loaded = tx_map_state();
+    if (loaded.readable != 8'(map.active_value))
+      fail($sformatf("%s: active_tx_map holds %02h before the upset, expected %02h", what, loaded.readable,
+                     map.active_value));
+    allow_disruption = 1;
+    allow_filler = 1;
+    sync_held_high = 1;
+    flip_tx_map_bit(name, n);
+    upset_cycle = cycle;
+    note($sformatf("upset: %s", what));
+    if (tx_map_state() === loaded) fail($sformatf("%s: the register did not change", what));
+
+    // reload at the first boundary
+    while (remap_boundary() !== 1'b1) @(negedge dev_clk);
+    @(negedge dev_clk);
+    boundary_time = $realtime;
+    expect_boundary_restart = 1;
+    if (tx_map_state() !== loaded)
+      fail($sformatf("%s: the map holds %h after the first LMFC boundary, %0d cycles after the upset, loaded %h",
+                     what, tx_map_state(), cycle - upset_cycle, loaded));
+    for (int i = 0; i < 8 && irq !== 1'b1; i++) @(negedge dev_clk);
+    if (irq !== 1'b1) fail($sformatf("%s: irq did not rise after the LMFC boundary", what));
+
+    // restart from CGS, then ILAS and data
+    while (boundary_restarts == boundary_restarts_before && $realtime < boundary_time + 2.0 * lmfc_ns) #20.0;
+    expect_boundary_restart = 0;
+    if (boundary_restarts == boundary_restarts_before)
+      fail($sformatf("%s: the output link did not restart at a multiframe start after the boundary", what));
+    else if (u_receiver.restart_k_time > boundary_time + lmfc_ns)
+      fail($sformatf("%s: the output link restarted %0.1f ns after the boundary, later than one multiframe", what,
+                     u_receiver.restart_k_time - boundary_time));
+    expect_boundary_count(1, what);
+    wait_resumed(4'hF, what);
+    if (restart_events != restarts_before) expect_ilas_within(boundary_time, 500.0, what);
+    sync_held_high = 0;
+    allow_filler = 0;
+    allow_disruption = 0;
+    if (tx_map_state() !== loaded) fail($sformatf("%s: the map holds %h after the restart, loaded %h", what,
+                                                  tx_map_state(), loaded));
+    check_register(ACTIVE_TX_MAP, map.active_value);
+    expect_upset(UPSET_TX_MAP, 0, what);
+    note_events();
+    steady(100, {"after the ", what});
+  endtask
+
+  task automatic upset_tx_map_registers();
+    for (int n = 0; n < 4; n++) upset_tx_map_bit("tx_fault_active", n);
+    upset_tx_map_bit("tx_parity", 0);
+    for (int n = 0; n < 15; n++) upset_tx_map_bit("tx_select", n);
+    for (int n = 0; n < 5; n++) upset_tx_map_bit("tx_idle", n);
+    for (int n = 0; n < 8; n++) upset_tx_map_bit("active_tx_map", n);
+  endtask
+
+  // every register without a transmit fault, then with T1 faulty, whose logical lane is on T4
+  task automatic test_upset_tx_map();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h20);
+    steady(100, "before the transmit map upsets");
+    upset_tx_map_registers();
+
+    note_events();
+    boundary_restarts_before = boundary_restarts;
+    allow_disruption = 1;
+    expect_boundary_restart = 1;
+    spi_write(TX_FAULT, 8'h02);
+    model_tx_fault = 2;
+    wait_us(4.0);
+    expect_boundary_restart = 0;
+    expect_boundary_count(1, "T1 fault");
+    wait_resumed(4'hF, "T1 fault");
+    allow_disruption = 0;
+    expect_events(0, 0, 1, "T1 fault");
+    check_register(ACTIVE_TX_MAP, 8'h21);
+    check_register(IRQ_STATUS, 8'h00);
+    note_events();
+    steady(100, "T1 fault");
+    upset_tx_map_registers();
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // receive maps and the restart flag of the transmit FIFO entries
+`ifdef UPSET_NETLIST
+  function automatic logic [9:0] rx_map_state();
+    logic [9:0] state;
+    for (int n = 0; n < 8; n++) state[n] = netlist_bit($sformatf("u_core.u_remap.active_map[%0d]", n));
+    for (int n = 0; n < 2; n++) state[8 + n] = netlist_bit($sformatf("u_core.u_remap.map_parity[%0d]", n));
+    return state;
+  endfunction
+
+  function automatic logic [5:0] pending_failures();
+    logic [5:0] pending;
+    for (int n = 0; n < 6; n++) pending[n] = netlist_bit($sformatf("u_core.u_remap.failure_pending[%0d]", n));
+    return pending;
+  endfunction
+
+  function automatic logic [7:0] irq_status_state();
+    logic [7:0] status;
+    for (int n = 0; n < 8; n++) status[n] = netlist_bit($sformatf("u_core.u_irq.irq_status[%0d]", n));
+    return status;
+  endfunction
+
+  function automatic logic restart_pending();
+    return netlist_bit("u_core.u_remap.tx_restart");
+  endfunction
+
+  function automatic logic fifo_writing();
+    return netlist_bit("u_core.fifo_write_enable");
+  endfunction
+
+  function automatic logic entry_restart_state();
+    return netlist_bit("u_core.entry_restart");
+  endfunction
+
+  task automatic flip_rx_map_bit(input string name, input int n);
+    netlist_flip($sformatf("u_core.u_remap.%s[%0d]", name, n));
+  endtask
+
+  // called only while the flag is 0
+  task automatic set_entry_restart();
+    netlist_flip("u_core.entry_restart");
+  endtask
+
+  function automatic logic [7:0] map_copy_state();
+    logic [7:0] state;
+    for (int n = 0; n < 8; n++) state[n] = netlist_bit($sformatf("u_core.u_remap.map_copy[%0d]", n));
+    return state;
+  endfunction
+
+  function automatic logic [1:0] pending_map_writes();
+    logic [1:0] pending;
+    for (int n = 0; n < 2; n++) pending[n] = netlist_bit($sformatf("u_core.u_remap.shadow_pending[%0d]", n));
+    return pending;
+  endfunction
+
+  function automatic logic restart_copy_pending();
+    return netlist_bit("u_core.u_remap.tx_restart_copy");
+  endfunction
+
+  task automatic flip_restart_request(input string name);
+    netlist_flip({"u_core.u_remap.", name});
+  endtask
+`else
+  function automatic logic [9:0] rx_map_state();
+    return {dut.u_core.u_remap.map_parity, dut.u_core.u_remap.active_map};
+  endfunction
+
+  function automatic logic [5:0] pending_failures();
+    return dut.u_core.u_remap.failure_pending;
+  endfunction
+
+  function automatic logic [7:0] irq_status_state();
+    return dut.u_core.u_irq.irq_status;
+  endfunction
+
+  function automatic logic restart_pending();
+    return dut.u_core.u_remap.tx_restart;
+  endfunction
+
+  function automatic logic fifo_writing();
+    return dut.u_core.fifo_write_enable;
+  endfunction
+
+  function automatic logic entry_restart_state();
+    return dut.u_core.entry_restart;
+  endfunction
+
+  task automatic flip_rx_map_bit(input string name, input int n);
+    case (name)
+      "active_map": dut.u_core.u_remap.active_map[n] = !dut.u_core.u_remap.active_map[n];
+      "map_parity": dut.u_core.u_remap.map_parity[n] = !dut.u_core.u_remap.map_parity[n];
+      "map_copy": dut.u_core.u_remap.map_copy[n] = !dut.u_core.u_remap.map_copy[n];
+      default: fail($sformatf("no receive map register %s", name));
+    endcase
+  endtask
+
+  task automatic set_entry_restart();
+    dut.u_core.entry_restart = 1'b1;
+  endtask
+
+  function automatic logic [7:0] map_copy_state();
+    return dut.u_core.u_remap.map_copy;
+  endfunction
+
+  function automatic logic [1:0] pending_map_writes();
+    return dut.u_core.u_remap.shadow_pending;
+  endfunction
+
+  function automatic logic restart_copy_pending();
+    return dut.u_core.u_remap.tx_restart_copy;
+  endfunction
+
+  task automatic flip_restart_request(input string name);
+    case (name)
+      "tx_restart": dut.u_core.u_remap.tx_restart = !dut.u_core.u_remap.tx_restart;
+      "tx_restart_copy": dut.u_core.u_remap.tx_restart_copy = !dut.u_core.u_remap.tx_restart_copy;
+      default: fail($sformatf("no restart request register %s", name));
+    endcase
+  endtask
+`endif
+
+  function automatic string lane_name(input int lane);
+    return $sformatf("%s%0d", lane < 3 ? "A" : "B", lane % 3);
+  endfunction
+
+  task automatic wait_boundary();
+    while (remap_boundary() !== 1'b1) @(negedge dev_clk);
+    @(negedge dev_clk);
+  endtask
+
+  // One bit of the active receive map of a link flips in the multiframe in which a lane of that link fails,
+  // and optionally a write of the link's map lands in the same multiframe. The first boundary must only
+  // reload the map in use (or take the written map) and set IRQ_STATUS[5]. The second must move
+  // the failing lane to the spare as the reloaded map gives it, with IRQ_STATUS[0] or [1] and SYNC~ of that
+  // link low, and IRQ_STATUS[2] never set. The other converter link and the output link run on.
+  task automatic upset_rx_failover_case(input int link, input string name, input int n, input int lane,
+                                        input int written = -1);
+    string what = $sformatf("%s[%0d] upset with %s failing%s", name, n, lane_name(lane), written < 0 ? ""
+                            : $sformatf(" and MAP_%s = %02h written", link == 0 ? "A" : "B", written));
+    int other = 1 - link;
+    int mask = link == 0 ? 4'h3 : 4'hC;
+    int remapped_bit = link == 0 ? 8'h01 : 8'h02;
+    int shadow;
+    int expected;
+    int other_map = model_map[other];
+    logic [9:0] loaded;
+    logic [7:0] status;
+    longint start_cycle;
+    longint first_cycle;
+    longint second_cycle;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+    if (written >= 0) begin
+      spi_hold = 1;
+      fork
+        spi_write(link == 0 ? MAP_A : MAP_B, written);
+      join_none
+      wait_us(2.0);
+    end
+    loaded = rx_map_state();
+    if (loaded[4*link +: 4] !== 4'(model_map[link]))
+      fail($sformatf("%s: map of link %s holds %h before the upset, expected %0h", what, link == 0 ? "A" : "B",
+                     loaded[4*link +: 4], model_map[link]));
+
+    // a held map write lands just after a boundary, and the lane fails before the next one
+    wait_boundary();
+    start_cycle = cycle;
+    allow_link_disruption[link] = 1;
+    spi_hold = 0;
+    inject_disparity[lane] = 34;
+    while (pending_failures()[lane] !== 1'b1 && cycle < start_cycle + 12 * model_frames) begin
+      @(negedge dev_clk);
+      if (remap_boundary() === 1'b1 && written >= 0)
+        fail($sformatf("%s: lane %s had not failed by the boundary after the map write", what, lane_name(lane)));
+    end
+    if (pending_failures()[lane] !== 1'b1) begin
+      fail($sformatf("%s: lane %s did not fail", what, lane_name(lane)));
+      return;
+    end
+    flip_rx_map_bit(name, n);
+    upset_cycle = cycle;
+    note($sformatf("upset: %s", what));
+    if (rx_map_state() === loaded) fail($sformatf("%s: the register did not change", what));
+
+    // the shadow, and the map that the failover must give from it
+    if (written >= 0) begin
+      model_map[link] = written;
+      for (int slot = 0; slot < 2; slot++) lane_failed[link * 3 + map_source(written, slot)] = 0;
+    end
+    shadow = model_map[link];
+    predict_failure(lane);
+    expected = model_map[link];
+
+    // first boundary: reload only
+    wait_boundary();
+    first_cycle = cycle;
+    if (rx_map_state()[4*link +: 4] !== 4'(shadow))
+      fail($sformatf("%s: map of link %s holds %h after the first boundary, expected the shadow %0h", what,
+                     link == 0 ? "A" : "B", rx_map_state()[4*link +: 4], shadow));
+    if (rx_map_state()[4*other +: 4] !== 4'(other_map))
+      fail($sformatf("%s: map of the other link changed to %h", what, rx_map_state()[4*other +: 4]));
+    for (int i = 0; i < 8 && irq !== 1'b1; i++) @(negedge dev_clk);
+    if (irq !== 1'b1) fail($sformatf("%s: irq did not rise after the first boundary", what));
+    status = irq_status_state();
+    if (status !== 8'h20)
+      fail($sformatf("%s: IRQ_STATUS is %02h after the first boundary, expected 20", what, status));
+    if (sync_fall_cycle[link] < upset_cycle)
+      fail($sformatf("%s: SYNC~ of link %s did not fall at the first boundary", what, link == 0 ? "A" : "B"));
+
+    // second boundary: the failover, judged on the reloaded map
+    wait_boundary();
+    second_cycle = cycle;
+    if (second_cycle - first_cycle != 3 * model_frames)
+      fail($sformatf("%s: boundaries %0d cycles apart", what, second_cycle - first_cycle));
+    if (rx_map_state()[4*link +: 4] !== 4'(expected))
+      fail($sformatf("%s: map of link %s holds %h after the second boundary, expected %0h", what,
+                     link == 0 ? "A" : "B", rx_map_state()[4*link +: 4], expected));
+    repeat (8) @(negedge dev_clk);
+    status = irq_status_state();
+    if (status !== 8'(8'h20 | remapped_bit))
+      fail($sformatf("%s: IRQ_STATUS is %02h after the second boundary, expected %02h", what, status,
+                     8'h20 | remapped_bit));
+    if ((link == 0 ? rxa_sync_n : rxb_sync_n) !== 1'b0)
+      fail($sformatf("%s: SYNC~ of link %s is high after the failover", what, link == 0 ? "A" : "B"));
+
+    wait_resumed(mask, what);
+    allow_link_disruption[link] = 0;
+    if (sync_rise_cycle[link] < second_cycle)
+      fail($sformatf("%s: SYNC~ of link %s did not rise after the failover", what, link == 0 ? "A" : "B"));
+    expect_events(link == 0 ? -1 : 0, link == 1 ? -1 : 0, 0, what);
+    check_register(link == 0 ? ACTIVE_MAP_A : ACTIVE_MAP_B, expected);
+    check_register(link == 0 ? ACTIVE_MAP_B : ACTIVE_MAP_A, other_map);
+    check_register(IRQ_STATUS, 8'h20 | remapped_bit);
+    check_register(LANE_FAIL, 1 << lane);
+    if (written >= 0) check_register(STATUS, 8'h00, 8'h80);
+    note_events();
+    steady(100, {"after the ", what});
+
+    // the failed lane comes back through a map that names it
+    spi_write(LANE_FAIL, 1 << lane);
+    spi_write(IRQ_STATUS, 8'hFF);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+    note_events();
+    software_map(link, 8'h04);
+    wait_resumed(mask, {"map restored after the ", what});
+    check_register(link == 0 ? ACTIVE_MAP_A : ACTIVE_MAP_B, 8'h04);
+    check_register(IRQ_STATUS, 8'h00);
+    note_events();
+    steady(100, {"map restored after the ", what});
+  endtask
+
+  task automatic test_upset_rx_failover();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h20);
+    steady(100, "before the receive map upsets");
+
+    // A2 shown on logical lane 0 while A1 fails, then A0 shown on both lanes while A0 fails
+    upset_rx_failover_case(0, "active_map", 1, 1);
+    upset_rx_failover_case(0, "active_map", 2, 0);
+
+    // the same on link B, and its parity bit with B0 failing
+    upset_rx_failover_case(1, "active_map", 5, 4);
+    upset_rx_failover_case(1, "map_parity", 1, 3);
+
+    // a write of MAP_A that swaps A0 and A1 lands in the same multiframe
+    upset_rx_failover_case(0, "active_map", 0, 0, 8'h01);
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // A lane fails over and is dead from then on, so the shadow map still names a lane that shows no code
+  // group sync. An upset of the link's active map in mid-multiframe must reload the failover's map from the
+  // copy at the next boundary, with IRQ_STATUS[5] alone, and no later boundary may move a lane again. The
+  // link then comes up on its other lane and the spare, while the other converter link and the output link
+  // lose no character.
+  task automatic upset_map_after_failover_case(input int link, input string name, input int n, input int lane);
+    string what = $sformatf("%s[%0d] upset with %s dead after its failover", name, n, lane_name(lane));
+    string link_name = link == 0 ? "A" : "B";
+    int other = 1 - link;
+    int mask = link == 0 ? 4'h3 : 4'hC;
+    int remapped_bit = link == 0 ? 8'h01 : 8'h02;
+    int map_register = link == 0 ? ACTIVE_MAP_A : ACTIVE_MAP_B;
+    int shadow = model_map[link];
+    int other_map = model_map[other];
+    int spare_map;
+    logic [9:0] loaded;
+    logic [7:0] status;
+    longint limit;
+    longint first_cycle;
+    longint second_cycle;
+
+    // failover, after which the lane is dead
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the failover", what));
+    allow_link_disruption[link] = 1;
+    inject_disparity[lane] = 34;
+    predict_failure(lane);
+    spare_map = model_map[link];
+    limit = cycle + 60 * model_frames;
+    while (link_events[link] == events_before[link] && cycle < limit) @(negedge dev_clk);
+    lane_dead[lane] = 1;
+    if (link_events[link] == events_before[link]) begin
+      fail($sformatf("%s: %s did not fail over", what, lane_name(lane)));
+      allow_link_disruption[link] = 0;
+      lane_dead[lane] = 0;
+      return;
+    end
+    wait_resumed(mask, {what, ", first failover"});
+    allow_link_disruption[link] = 0;
+    expect_events(link == 0 ? 1 : 0, link == 1 ? 1 : 0, 0, {what, ", first failover"});
+    check_register(map_register, spare_map);
+    check_register(LANE_FAIL, 1 << lane);
+    check_register(IRQ_STATUS, remapped_bit);
+    spi_write(IRQ_STATUS, remapped_bit);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+    note_events();
+    steady(100, {what, ", on the spare"});
+
+    // upset in mid-multiframe
+    note_events();
+    wait_boundary();
+    repeat (3 * model_frames / 2) @(negedge dev_clk);
+    loaded = rx_map_state();
+    allow_link_disruption[link] = 1;
+    flip_rx_map_bit(name, n);
+    upset_cycle = cycle;
+    note($sformatf("upset: %s", what));
+    if (rx_map_state() === loaded) fail($sformatf("%s: the register did not change", what));
+
+    // first boundary: the failover's map again, from the copy
+    wait_boundary();
+    first_cycle = cycle;
+    if (rx_map_state()[4*link +: 4] !== 4'(spare_map))
+      fail($sformatf("%s: map of link %s holds %h after the first boundary, expected the failover's map %0h", what,
+                     link_name, rx_map_state()[4*link +: 4], spare_map));
+    if (rx_map_state()[4*other +: 4] !== 4'(other_map))
+      fail($sformatf("%s: map of the other link changed to %h", what, rx_map_state()[4*other +: 4]));
+    for (int i = 0; i < 8 && irq !== 1'b1; i++) @(negedge dev_clk);
+    if (irq !== 1'b1) fail($sformatf("%s: irq did not rise after the first boundary", what));
+    status = irq_status_state();
+    if (status !== 8'h20)
+      fail($sformatf("%s: IRQ_STATUS is %02h after the first boundary, expected 20", what, status));
+    if (sync_fall_cycle[link] < upset_cycle)
+      fail($sformatf("%s: SYNC~ of link %s did not fall by the first boundary", what, link_name));
+
+    // second boundary: no lane moves
+    wait_boundary();
+    second_cycle = cycle;
+    if (second_cycle - first_cycle != 3 * model_frames)
+      fail($sformatf("%s: boundaries %0d cycles apart", what, second_cycle - first_cycle));
+    if (rx_map_state()[4*link +: 4] !== 4'(spare_map))
+      fail($sformatf("%s: map of link %s holds %h after the second boundary, expected %0h", what, link_name,
+                     rx_map_state()[4*link +: 4], spare_map));
+    repeat (8) @(negedge dev_clk);
+    status = irq_status_state();
+    if (status !== 8'h20)
+      fail($sformatf("%s: IRQ_STATUS is %02h after the second boundary, expected 20", what, status));
+
+    // the link comes up on the spare, and the other links lose nothing
+    wait_resumed(mask, what);
+    allow_link_disruption[link] = 0;
+    if (sync_rise_cycle[link] < first_cycle)
+      fail($sformatf("%s: SYNC~ of link %s did not rise after the reload", what, link_name));
+    expect_events(link == 0 ? 1 : 0, link == 1 ? 1 : 0, 0, what);
+    for (int l = 2 * other; l < 2 * other + 2; l++)
+      if (sb_stops[l] != stops_before[l] || sb_resumes[l] != resumes_before[l])
+        fail($sformatf("%s: logical lane %0d of the other link stopped", what, l));
+    check_register(map_register, spare_map);
+    check_register(link == 0 ? ACTIVE_MAP_B : ACTIVE_MAP_A, other_map);
+    check_register(IRQ_STATUS, 8'h20);
+    check_register(LANE_FAIL, 1 << lane);
+    note_events();
+    steady(100, {"after the ", what});
+
+    // the lane works again, and software names it
+    lane_dead[lane] = 0;
+    spi_write(LANE_FAIL, 1 << lane);
+    spi_write(IRQ_STATUS, 8'hFF);
+    check_register(LANE_FAIL, 8'h00);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+    note_events();
+    software_map(link, shadow);
+    wait_resumed(mask, {"map restored after the ", what});
+    check_register(map_register, shadow);
+    check_register(IRQ_STATUS, 8'h00);
+    note_events();
+    steady(100, {"map restored after the ", what});
+  endtask
+
+  task automatic test_upset_map_after_failover();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h27);
+    steady(100, "before the map upsets after failover");
+
+    // A0 dead: the upset shows A0 again, then B1 dead, with B0 shown on both lanes
+    upset_map_after_failover_case(0, "active_map", 1, 0);
+    upset_map_after_failover_case(1, "active_map", 7, 4);
+
+    // the parity bit of map A, which leaves the spare shown
+    upset_map_after_failover_case(0, "map_parity", 0, 0);
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // From release 1.3 the flag register is set for one cycle with no restart pending and its copy clear. With
+  // or without a FIFO write no flag may reach the entries, so the output link must not restart and no ILAS
+  // may start, while every logical lane carries its data on. IRQ_STATUS[5] is set, and both converter links
+  // keep SYNC~ high.
+  task automatic upset_entry_restart_case(input bit with_write);
+    string what = with_write ? "restart flag upset in a FIFO write" : "restart flag upset between FIFO writes";
+    int starts = ilas_starts;
+    int flags_read = 0;
+    bit watching = 1;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+    do @(negedge dev_clk);
+    while (!(fifo_writing() === with_write && restart_pending() === 1'b0 && restart_copy_pending() === 1'b0
+             && entry_restart_state() === 1'b0 && restart_flag("entry_restart_copy") === 1'b0));
+    set_entry_restart();
+    upset_cycle = cycle;
+    note($sformatf("upset: %s", what));
+    fork
+      while (watching) begin
+        @(negedge tx_clk);
+        if (read_flags() !== 5'b00000) flags_read++;
+      end
+      begin
+        for (int i = 0; i < 8 && irq !== 1'b1; i++) @(negedge dev_clk);
+        if (irq !== 1'b1) fail($sformatf("%s: irq did not rise", what));
+        wait_us(4.0);
+        watching = 0;
+      end
+    join
+
+    if (flags_read != 0) fail($sformatf("%s: restart flags read from the FIFOs in %0d cycles", what, flags_read));
+    if (restart_pending() !== 1'b0) fail($sformatf("%s: a restart is pending after the upset", what));
+    if (ilas_starts != starts) fail($sformatf("%s: %0d ILAS starts, expected none", what, ilas_starts - starts));
+    expect_events(0, 0, 0, what);
+    for (int l = 0; l < 4; l++)
+      if (!sb_run[l] || sb_stops[l] != stops_before[l] || sb_resumes[l] != resumes_before[l])
+        fail($sformatf("%s: logical lane %0d broke off its data", what, l));
+    if (rxa_sync_n !== 1'b1 || rxb_sync_n !== 1'b1)
+      fail($sformatf("%s: rxa_sync_n %b and rxb_sync_n %b", what, rxa_sync_n, rxb_sync_n));
+    check_register(IRQ_STATUS, 8'h20);
+    if (irq !== 1'b1) fail($sformatf("%s: irq is low with IRQ_STATUS 20 enabled", what));
+    spi_write(IRQ_STATUS, 8'h20);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+    note_events();
+    steady(100, {"after the ", what});
+  endtask
+
+  task automatic test_upset_entry_restart();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h20);
+    steady(100, "before the restart flag upsets");
+    upset_entry_restart_case(1);
+    upset_entry_restart_case(0);
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // restart flags of the transmit FIFO entries as the read side holds them
+  localparam int ENTRY_RESTART_BIT = 10;
+  localparam int STORED_ENTRY = 3;
+
+`ifdef UPSET_NETLIST
+  function automatic logic [4:0] read_flags();
+    logic [4:0] flags;
+    for (int lane = 0; lane < 5; lane++)
+      flags[lane] = netlist_bit($sformatf("u_tx_fifo_%0d.read_data[%0d]", lane, ENTRY_RESTART_BIT));
+    return flags;
+  endfunction
+
+  function automatic logic entry_reading();
+    return netlist_bit("u_tx_link.entry_read");
+  endfunction
+
+  function automatic logic reads_running();
+    return netlist_bit("u_tx_link.running");
+  endfunction
+
+  function automatic logic [3:0] fifo_address(input int lane, input string side);
+    logic [3:0] address;
+    for (int n = 0; n < 4; n++) address[n] = netlist_bit($sformatf("u_tx_fifo_%0d.%s_address[%0d]", lane, side, n));
+    return address;
+  endfunction
+
+  function automatic logic stored_flag(input int lane);
+    return netlist_bit($sformatf("u_tx_fifo_%0d.g_entry[%0d].value[%0d]", lane, STORED_ENTRY, ENTRY_RESTART_BIT));
+  endfunction
+
+  task automatic flip_stored_flag(input int lane);
+    netlist_flip($sformatf("u_tx_fifo_%0d.g_entry[%0d].value[%0d]", lane, STORED_ENTRY, ENTRY_RESTART_BIT));
+  endtask
+
+  task automatic flip_read_flag(input int lane);
+    netlist_flip($sformatf("u_tx_fifo_%0d.read_data[%0d]", lane, ENTRY_RESTART_BIT));
+  endtask
+`else
+  function automatic logic [4:0] read_flags();
+    return {dut.u_tx_fifo_4.read_data[ENTRY_RESTART_BIT], dut.u_tx_fifo_3.read_data[ENTRY_RESTART_BIT],
+            dut.u_tx_fifo_2.read_data[ENTRY_RESTART_BIT], dut.u_tx_fifo_1.read_data[ENTRY_RESTART_BIT],
+            dut.u_tx_fifo_0.read_data[ENTRY_RESTART_BIT]};
+  endfunction
+
+  function automatic logic entry_reading();
+    return dut.u_tx_link.entry_read;
+  endfunction
+
+  function automatic logic reads_running();
+    return dut.u_tx_link.running;
+  endfunction
+
+  function automatic logic [3:0] fifo_address(input int lane, input string side);
+    case (lane)
+      0: return side == "write" ? 4'(dut.u_tx_fifo_0.write_address) : 4'(dut.u_tx_fifo_0.read_address);
+      4: return side == "write" ? 4'(dut.u_tx_fifo_4.write_address) : 4'(dut.u_tx_fifo_4.read_address);
+      default: fail($sformatf("no stored entry upset on T%0d", lane));
+    endcase
+    return 4'bx;
+  endfunction
+
+  function automatic logic stored_flag(input int lane);
+    case (lane)
+      0: return dut.u_tx_fifo_0.g_entry[STORED_ENTRY].value[ENTRY_RESTART_BIT];
+      4: return dut.u_tx_fifo_4.g_entry[STORED_ENTRY].value[ENTRY_RESTART_BIT];
+      default: fail($sformatf("no stored entry upset on T%0d", lane));
+    endcase
+    return 1'bx;
+  endfunction
+
+  task automatic flip_stored_flag(input int lane);
+    case (lane)
+      0: dut.u_tx_fifo_0.g_entry[STORED_ENTRY].value[ENTRY_RESTART_BIT] =
+           !dut.u_tx_fifo_0.g_entry[STORED_ENTRY].value[ENTRY_RESTART_BIT];
+      4: dut.u_tx_fifo_4.g_entry[STORED_ENTRY].value[ENTRY_RESTART_BIT] =
+           !dut.u_tx_fifo_4.g_entry[STORED_ENTRY].value[ENTRY_RESTART_BIT];
+      default: fail($sformatf("no stored entry upset on T%0d", lane));
+    endcase
+  endtask
+
+  task automatic flip_read_flag(input int lane);
+    case (lane)
+      0: dut.u_tx_fifo_0.read_data[ENTRY_RESTART_BIT] = !dut.u_tx_fifo_0.read_data[ENTRY_RESTART_BIT];
+      1: dut.u_tx_fifo_1.read_data[ENTRY_RESTART_BIT] = !dut.u_tx_fifo_1.read_data[ENTRY_RESTART_BIT];
+      2: dut.u_tx_fifo_2.read_data[ENTRY_RESTART_BIT] = !dut.u_tx_fifo_2.read_data[ENTRY_RESTART_BIT];
+      3: dut.u_tx_fifo_3.read_data[ENTRY_RESTART_BIT] = !dut.u_tx_fifo_3.read_data[ENTRY_RESTART_BIT];
+      4: dut.u_tx_fifo_4.read_data[ENTRY_RESTART_BIT] = !dut.u_tx_fifo_4.read_data[ENTRY_RESTART_BIT];
+      default: fail($sformatf("no transmit lane T%0d", lane));
+    endcase
+  endtask
+`endif
+
+  // cycles in which the FIFO reads stopped
+  bit watch_reads = 0;
+  int reads_stopped = 0;
+
+  always @(negedge tx_clk)
+    if (watch_reads && reads_running() !== 1'b1) reads_stopped++;
+
+  // IRQ_STATUS reads exactly 80 and irq is high, then both clear
+  task automatic expect_fifo_error_only(input string what);
+    check_register(IRQ_STATUS, 8'h80);
+    if (irq !== 1'b1) fail($sformatf("%s: irq is low with IRQ_STATUS 80 enabled", what));
+    spi_write(IRQ_STATUS, 8'h80);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+  endtask
+
+  // One lane's restart flag is set by an upset with no restart pending, either in a stored entry that is
+  // still to be read or in the read data register as the link takes it. The flags of that read differ, so
+  // it must set IRQ_STATUS[7] and restart the output link once, from CGS with a full ILAS, while the payload
+  // receiver holds tx_sync_n high. The FIFO reads go on, data resumes and both converter links keep SYNC~
+  // high.
+  task automatic upset_entry_flag_case(input int lane, input bit stored);
+    string what = $sformatf("restart flag of T%0d set in its %s", lane, stored ? "stored entry" : "read data");
+    int starts = ilas_starts;
+    logic [3:0] read_address;
+    realtime upset_time;
+    bit ready = 0;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+
+    // A stored entry is taken two writes behind the write pointer, with at least two entries ahead of it on
+    // the read side, so that it is neither being read nor about to be overwritten.
+    upset_time = $realtime;
+    if (stored) begin
+      while (!ready && $realtime < upset_time + 20000.0) begin
+        @(negedge dev_clk);
+        read_address = fifo_address(lane, "read");
+        ready = fifo_address(lane, "write") === 4'(STORED_ENTRY + 2) && read_address !== 4'(STORED_ENTRY)
+                && read_address !== 4'(STORED_ENTRY + 1) && read_address !== 4'(STORED_ENTRY + 2)
+                && stored_flag(lane) === 1'b0 && restart_pending() === 1'b0 && entry_restart_state() === 1'b0;
+      end
+    end else begin
+      while (!ready && $realtime < upset_time + 20000.0) begin
+        @(negedge tx_clk);
+        ready = entry_reading() === 1'b1 && read_flags() === 5'b00000 && restart_pending() === 1'b0;
+      end
+    end
+    if (!ready) begin
+      fail($sformatf("%s: no cycle in 20 us met the conditions for the upset", what));
+      return;
+    end
+    allow_disruption = 1;
+    allow_filler = 1;
+    sync_held_high = 1;
+    reads_stopped = 0;
+    watch_reads = 1;
+    if (stored) flip_stored_flag(lane);
+    else flip_read_flag(lane);
+    upset_cycle = cycle;
+    upset_time = $realtime;
+    note($sformatf("upset: %s", what));
+    if (stored && stored_flag(lane) !== 1'b1) fail($sformatf("%s: the flag did not change", what));
+
+    while ((irq !== 1'b1 || restart_events == restarts_before) && $realtime < upset_time + 2000.0) #20.0;
+    if (irq !== 1'b1) fail($sformatf("%s: irq did not rise", what));
+    if (restart_events == restarts_before) fail($sformatf("%s: the output link did not restart", what));
+    wait_resumed(4'hF, what);
+    if (restart_events != restarts_before) expect_ilas_within(restart_time, 500.0, what);
+    if (ilas_starts - starts != 1) fail($sformatf("%s: %0d ILAS starts, expected 1", what, ilas_starts - starts));
+    watch_reads = 0;
+    if (reads_stopped != 0) fail($sformatf("%s: the FIFO reads stopped for %0d cycles", what, reads_stopped));
+    sync_held_high = 0;
+    allow_filler = 0;
+    allow_disruption = 0;
+    expect_events(0, 0, 1, what);
+    if (rxa_sync_n !== 1'b1 || rxb_sync_n !== 1'b1)
+      fail($sformatf("%s: rxa_sync_n %b and rxb_sync_n %b", what, rxa_sync_n, rxb_sync_n));
+    expect_fifo_error_only(what);
+    note_events();
+    steady(100, {"after the ", what});
+  endtask
+
+  // A TX_FAULT write restarts the output link at a multiframe start, and one lane's flag of that restart
+  // entry is cleared by an upset as the link reads it. The read must still restart the link once, the
+  // differing flags must set IRQ_STATUS[7], and the FIFO reads go on.
+  task automatic restart_flag_cleared_case(input int lane, input int fault, input int active_map);
+    string what = $sformatf("restart flag of T%0d cleared in the restart entry of TX_FAULT %02h", lane, fault);
+    int starts = ilas_starts;
+    bit cleared = 0;
+
+    note_events();
+    boundary_restarts_before = boundary_restarts;
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the write", what));
+    allow_disruption = 1;
+    sync_held_high = 1;
+    expect_boundary_restart = 1;
+    reads_stopped = 0;
+    watch_reads = 1;
+    fork
+      begin
+        spi_write(TX_FAULT, fault);
+        model_tx_fault = fault;
+      end
+      begin
+        realtime limit = $realtime + 6000.0;
+        do @(negedge tx_clk);
+        while (!(entry_reading() === 1'b1 && read_flags() === 5'b11111) && $realtime < limit);
+        if (entry_reading() === 1'b1 && read_flags() === 5'b11111) begin
+          flip_read_flag(lane);
+          cleared = 1;
+          upset_cycle = cycle;
+          note($sformatf("upset: %s", what));
+        end
+      end
+    join
+    if (!cleared) fail($sformatf("%s: no read took a restart entry with all five flags set", what));
+
+    wait_us(4.0);
+    expect_boundary_restart = 0;
+    expect_boundary_count(1, what);
+    wait_resumed(4'hF, what);
+    if (restart_events != restarts_before) expect_ilas_within(restart_time, 500.0, what);
+    if (ilas_starts - starts != 1) fail($sformatf("%s: %0d ILAS starts, expected 1", what, ilas_starts - starts));
+    watch_reads = 0;
+    if (reads_stopped != 0) fail($sformatf("%s: the FIFO reads stopped for %0d cycles", what, reads_stopped));
+    sync_held_high = 0;
+    allow_disruption = 0;
+    expect_events(0, 0, 1, what);
+    if (rxa_sync_n !== 1'b1 || rxb_sync_n !== 1'b1)
+      fail($sformatf("%s: rxa_sync_n %b and rxb_sync_n %b", what, rxa_sync_n, rxb_sync_n));
+    check_register(ACTIVE_TX_MAP, active_map);
+    expect_fifo_error_only(what);
+    note_events();
+    steady(100, {"after the ", what});
+  endtask
+
+  task automatic test_upset_entry_flags();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h80);
+    steady(100, "before the entry flag upsets");
+    upset_entry_flag_case(0, 1);
+    upset_entry_flag_case(4, 1);
+    upset_entry_flag_case(1, 0);
+    upset_entry_flag_case(4, 0);
+
+    // T1 faulty, then the fault cleared
+    restart_flag_cleared_case(0, 8'h02, 8'h21);
+    restart_flag_cleared_case(4, 8'h00, 8'h04);
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // One bit of a link's active map flips now. The next boundary must load the given map, set IRQ_STATUS[5]
+  // alone and resynchronize that link once, while the other converter link and the output link lose no
+  // character.
+  task automatic active_map_upset(input int link, input int n, input int expected, input string what);
+    string link_name = link == 0 ? "A" : "B";
+    int other = 1 - link;
+    int mask = link == 0 ? 4'h3 : 4'hC;
+    int other_map = model_map[other];
+    logic [9:0] loaded;
+    logic [7:0] status;
+
+    note_events();
+    allow_link_disruption[link] = 1;
+    loaded = rx_map_state();
+    flip_rx_map_bit("active_map", n);
+    upset_cycle = cycle;
+    note($sformatf("upset: %s", what));
+    if (rx_map_state() === loaded) fail($sformatf("%s: the register did not change", what));
+
+    wait_boundary();
+    if (rx_map_state()[4*link +: 4] !== 4'(expected))
+      fail($sformatf("%s: map of link %s holds %h after the boundary, expected %0h", what, link_name,
+                     rx_map_state()[4*link +: 4], expected));
+    if (rx_map_state()[4*other +: 4] !== 4'(other_map))
+      fail($sformatf("%s: map of the other link changed to %h", what, rx_map_state()[4*other +: 4]));
+    for (int i = 0; i < 8 && irq !== 1'b1; i++) @(negedge dev_clk);
+    if (irq !== 1'b1) fail($sformatf("%s: irq did not rise after the boundary", what));
+    status = irq_status_state();
+    if (status !== 8'h20) fail($sformatf("%s: IRQ_STATUS is %02h after the boundary, expected 20", what, status));
+    if (sync_fall_cycle[link] < upset_cycle)
+      fail($sformatf("%s: SYNC~ of link %s did not fall by the boundary", what, link_name));
+    model_map[link] = expected;
+    for (int slot = 0; slot < 2; slot++) lane_failed[link * 3 + map_source(expected, slot)] = 0;
+
+    wait_resumed(mask, what);
+    allow_link_disruption[link] = 0;
+    expect_events(link == 0 ? 1 : 0, link == 1 ? 1 : 0, 0, what);
+    for (int l = 2 * other; l < 2 * other + 2; l++)
+      if (sb_stops[l] != stops_before[l] || sb_resumes[l] != resumes_before[l])
+        fail($sformatf("%s: logical lane %0d of the other link stopped", what, l));
+    check_register(link == 0 ? ACTIVE_MAP_A : ACTIVE_MAP_B, expected);
+    check_register(link == 0 ? ACTIVE_MAP_B : ACTIVE_MAP_A, other_map);
+    check_register(IRQ_STATUS, 8'h20);
+    spi_write(IRQ_STATUS, 8'h20);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+    note_events();
+    steady(100, {"after the ", what});
+  endtask
+
+  // One bit of a link's map copy flips in mid-multiframe with no other event. Nothing may show, neither an
+  // interrupt nor a fall of SYNC~ nor another ACTIVE_MAP, and the next boundary must write the copy over. An
+  // upset of the active map in a later multiframe must then bring back the map in use.
+  task automatic upset_map_copy_case(input int link, input int copy_bit, input int map_bit);
+    string what = $sformatf("map_copy[%0d] upset with map %s %0h", copy_bit, link == 0 ? "A" : "B",
+                            model_map[link]);
+    int map_value = model_map[link];
+    int other_map = model_map[1 - link];
+    logic [9:0] loaded;
+    logic [7:0] copy;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+    wait_boundary();
+    repeat (3 * model_frames / 2) @(negedge dev_clk);
+    loaded = rx_map_state();
+    copy = map_copy_state();
+    if (copy !== loaded[7:0])
+      fail($sformatf("%s: the copies hold %h before the upset, the maps %h", what, copy, loaded[7:0]));
+    flip_rx_map_bit("map_copy", copy_bit);
+    upset_cycle = cycle;
+    note($sformatf("upset: %s", what));
+    if (map_copy_state() === copy) fail($sformatf("%s: the register did not change", what));
+
+    // the next boundary writes the copy over, and nothing else changes
+    wait_boundary();
+    if (map_copy_state() !== loaded[7:0])
+      fail($sformatf("%s: the copies hold %h after the boundary, expected %h", what, map_copy_state(),
+                     loaded[7:0]));
+    if (rx_map_state() !== loaded)
+      fail($sformatf("%s: the maps hold %h after the boundary, loaded %h", what, rx_map_state(), loaded));
+    wait_boundary();
+    repeat (12) @(negedge dev_clk);
+    if (irq !== 1'b0) fail($sformatf("%s: irq rose", what));
+    if (rxa_sync_n !== 1'b1 || rxb_sync_n !== 1'b1)
+      fail($sformatf("%s: rxa_sync_n %b and rxb_sync_n %b", what, rxa_sync_n, rxb_sync_n));
+    expect_events(0, 0, 0, what);
+    check_register(IRQ_STATUS, 8'h00);
+    check_register(link == 0 ? ACTIVE_MAP_A : ACTIVE_MAP_B, map_value);
+    check_register(link == 0 ? ACTIVE_MAP_B : ACTIVE_MAP_A, other_map);
+    note_events();
+    steady(100, {"after the ", what});
+    expect_events(0, 0, 0, {"after the ", what});
+    if (irq !== 1'b0) fail($sformatf("%s: irq rose after the boundary", what));
+
+    // active map upset in a later multiframe
+    wait_boundary();
+    repeat (3 * model_frames / 2) @(negedge dev_clk);
+    active_map_upset(link, map_bit, map_value, $sformatf("active_map[%0d] upset after the %s", map_bit, what));
+  endtask
+
+  // A write of the link's map lands after a boundary, and the active map is upset before the next one. That
+  // boundary must load the written map, from the shadow.
+  task automatic map_write_with_upset(input int link, input int written, input int map_bit);
+    string what = $sformatf("active_map[%0d] upset with MAP_%s = %02h pending", map_bit, link == 0 ? "A" : "B",
+                            written);
+    longint start_cycle;
+    bit boundary_seen = 0;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the write", what));
+    spi_hold = 1;
+    fork
+      spi_write(link == 0 ? MAP_A : MAP_B, written);
+    join_none
+    wait_us(2.0);
+    wait_boundary();
+    start_cycle = cycle;
+    spi_hold = 0;
+    while (pending_map_writes()[link] !== 1'b1 && cycle < start_cycle + 3 * model_frames) begin
+      @(negedge dev_clk);
+      if (remap_boundary() === 1'b1) boundary_seen = 1;
+    end
+    if (pending_map_writes()[link] !== 1'b1 || boundary_seen) begin
+      fail($sformatf("%s: the write was not pending inside one multiframe", what));
+      return;
+    end
+    repeat (8) @(negedge dev_clk);
+    if (pending_map_writes()[link] !== 1'b1 || remap_boundary() === 1'b1)
+      fail($sformatf("%s: the write was taken before the upset", what));
+    active_map_upset(link, map_bit, written, what);
+  endtask
+
+  task automatic test_upset_map_copy();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h27);
+    steady(100, "before the map copy upsets");
+
+    // map A as software wrote it, a copy bit that would name A1 twice
+    upset_map_copy_case(0, 0, 2);
+
+    // map B after B0 moved to the spare, which the shadow does not hold
+    note_events();
+    allow_link_disruption[1] = 1;
+    inject_disparity[3] = 34;
+    predict_failure(3);
+    wait_link_event(1, events_before[1] + 1, 20.0, "B0 failure");
+    wait_resumed(4'hC, "after the B0 failover");
+    allow_link_disruption[1] = 0;
+    expect_events(0, 1, 0, "B0 failover");
+    check_register(ACTIVE_MAP_B, 8'h06);
+    check_register(IRQ_STATUS, 8'h02);
+    spi_write(IRQ_STATUS, 8'h02);
+    check_register(IRQ_STATUS, 8'h00);
+    note_events();
+    steady(100, "after the B0 failover");
+    upset_map_copy_case(1, 7, 5);
+
+    // map B restored, then a write of MAP_A that swaps A0 and A1 meets an upset of map A
+    spi_write(LANE_FAIL, 8'h08);
+    note_events();
+    software_map(1, 8'h04);
+    wait_resumed(4'hC, "map B restored");
+    check_register(ACTIVE_MAP_B, 8'h04);
+    check_register(IRQ_STATUS, 8'h00);
+    note_events();
+    steady(100, "map B restored");
+    map_write_with_upset(0, 8'h01, 1);
+    note_events();
+    software_map(0, 8'h04);
+    wait_resumed(4'h3, "map A restored");
+    check_register(ACTIVE_MAP_A, 8'h04);
+    check_register(IRQ_STATUS, 8'h00);
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // The restart request or its copy is upset, so the two differ. That must set IRQ_STATUS[5] and restart the
+  // output link exactly once, from CGS with a full ILAS at a multiframe start, while the payload receiver
+  // holds tx_sync_n high. Both converter links keep SYNC~ high. With a fault value given, the request is
+  // cleared by the upset just after the TX_FAULT write set it, before any entry carried its flag, and the
+  // written map must be shown.
+  task automatic upset_tx_restart_case(input string name, input int fault = -1);
+    string what = fault < 0 ? $sformatf("%s set with no restart pending", name)
+                  : $sformatf("%s cleared after TX_FAULT = %02h set it", name, fault);
+    int starts = ilas_starts;
+    tx_map_t map;
+    realtime upset_time;
+    bit flipped = 0;
+
+    note_events();
+    boundary_restarts_before = boundary_restarts;
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+    allow_disruption = 1;
+    allow_filler = 1;
+    sync_held_high = 1;
+    expect_boundary_restart = 1;
+    if (fault < 0) begin
+      wait_boundary();
+      repeat (3 * model_frames / 2) @(negedge dev_clk);
+      if (restart_pending() !== 1'b0 || restart_copy_pending() !== 1'b0 || entry_restart_state() !== 1'b0)
+        fail($sformatf("%s: a restart is pending before the upset", what));
+      flip_restart_request(name);
+      flipped = 1;
+    end else begin
+      fork
+        begin
+          spi_write(TX_FAULT, fault);
+          model_tx_fault = fault;
+        end
+        begin
+          realtime limit = $realtime + 6000.0;
+          do @(negedge dev_clk);
+          while (restart_pending() !== 1'b1 && $realtime < limit);
+          if (restart_pending() === 1'b1 && restart_copy_pending() === 1'b1 && entry_restart_state() === 1'b0) begin
+            flip_restart_request(name);
+            flipped = 1;
+          end
+        end
+      join
+    end
+    upset_cycle = cycle;
+    upset_time = $realtime;
+    if (!flipped) fail($sformatf("%s: no cycle met the conditions for the upset", what));
+    else if ((name == "tx_restart" ? restart_pending() : restart_copy_pending()) !== (fault < 0))
+      fail($sformatf("%s: the register did not change", what));
+    note($sformatf("upset: %s", what));
+    for (int i = 0; i < 8 && irq !== 1'b1; i++) @(negedge dev_clk);
+    if (irq !== 1'b1) fail($sformatf("%s: irq did not rise", what));
+
+    while (restart_events == restarts_before && $realtime < upset_time + 4000.0) #20.0;
+    if (restart_events == restarts_before) fail($sformatf("%s: the output link did not restart", what));
+    wait_resumed(4'hF, what);
+    if (restart_events != restarts_before) expect_ilas_within(restart_time, 500.0, what);
+    if (ilas_starts - starts != 1) fail($sformatf("%s: %0d ILAS starts, expected 1", what, ilas_starts - starts));
+    wait_us(4.0);
+    expect_boundary_restart = 0;
+    expect_boundary_count(1, what);
+    sync_held_high = 0;
+    allow_filler = 0;
+    allow_disruption = 0;
+    expect_events(0, 0, 1, what);
+    if (rxa_sync_n !== 1'b1 || rxb_sync_n !== 1'b1)
+      fail($sformatf("%s: rxa_sync_n %b and rxb_sync_n %b", what, rxa_sync_n, rxb_sync_n));
+    map = tx_map(model_tx_fault);
+    check_register(ACTIVE_TX_MAP, map.active_value);
+    check_register(IRQ_STATUS, 8'h20);
+    if (irq !== 1'b1) fail($sformatf("%s: irq is low with IRQ_STATUS 20 enabled", what));
+    spi_write(IRQ_STATUS, 8'h20);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+    note_events();
+    steady(100, {"after the ", what});
+  endtask
+
+  task automatic test_upset_tx_restart();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h20);
+    steady(100, "before the restart request upsets");
+    upset_tx_restart_case("tx_restart");
+    upset_tx_restart_case("tx_restart_copy");
+
+    // T1 faulty, then the fault cleared
+    upset_tx_restart_case("tx_restart", 8'h02);
+    upset_tx_restart_case("tx_restart", 8'h00);
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // restart flag registers of the FIFO entries and the first-entry strobes, by their names below u_core
+`ifdef UPSET_NETLIST
+  function automatic logic restart_flag(input string name);
+    return netlist_bit({"u_core.", name});
+  endfunction
+
+  task automatic force_restart_flag(input string name, input logic value);
+    if (netlist_bit({"u_core.", name}) !== value) netlist_flip({"u_core.", name});
+  endtask
+`else
+  function automatic logic restart_flag(input string name);
+    case (name)
+      "entry_restart": return dut.u_core.entry_restart;
+      "u_lmfc.entry_first": return dut.u_core.u_lmfc.entry_first;
+      "entry_restart_copy": return dut.u_core.entry_restart_copy;
+      "u_lmfc.entry_first_copy": return dut.u_core.u_lmfc.entry_first_copy;
+      "u_lmfc.entry_first_second_copy": return dut.u_core.u_lmfc.entry_first_second_copy;
+      default: fail($sformatf("no restart flag register %s", name));
+    endcase
+    return 1'bx;
+  endfunction
+
+  task automatic force_restart_flag(input string name, input logic value);
+    case (name)
+      "entry_restart": dut.u_core.entry_restart = value;
+      "u_lmfc.entry_first": dut.u_core.u_lmfc.entry_first = value;
+      "entry_restart_copy": dut.u_core.entry_restart_copy = value;
+      "u_lmfc.entry_first_copy": dut.u_core.u_lmfc.entry_first_copy = value;
+      "u_lmfc.entry_first_second_copy": dut.u_core.u_lmfc.entry_first_second_copy = value;
+      default: fail($sformatf("no restart flag register %s", name));
+    endcase
+  endtask
+`endif
+
+  // Cycles are counted from the first one after the LMFC boundary that loads a written transmit map, in
+  // which the restart request is first pending. The old multiframe's last entry is written in cycle 1, the
+  // strobe is high in cycle 3, and the new multiframe's first entry, which carries the flag, is written in
+  // cycle 4.
+  localparam int LAST_WRITE_CYCLE = 1;
+  localparam int STROBE_CYCLE = 3;
+  localparam int FIRST_WRITE_CYCLE = 4;
+
+  realtime restart_reference_ns = -1.0;
+  longint skipped_reference [4];
+
+  function automatic bit strobe_register(input string name);
+    return name == "u_lmfc.entry_first" || name == "u_lmfc.entry_first_copy"
+           || name == "u_lmfc.entry_first_second_copy";
+  endfunction
+
+  function automatic logic restart_flag_expected(input string name, input int cycle_number);
+    if (strobe_register(name)) return cycle_number == STROBE_CYCLE;
+    return cycle_number == FIRST_WRITE_CYCLE;
+  endfunction
+
+  // A TX_FAULT write sets the restart request, and one flag or strobe register is inverted in the given
+  // cycle, or nothing with no register named. The request must stay pending, IRQ_STATUS[5] must be set,
+  // and the output link must restart exactly once, at a multiframe start and with a full ILAS, while the
+  // payload receiver holds tx_sync_n high. A register set must leave the restart where the case without
+  // an upset has it, and a flag register cleared must delay it by one multiframe. A strobe register cleared
+  // must not, because the three strobes are voted from release 1.4. Where the restart is not delayed, every
+  // logical lane must pass over as many characters as without an upset. Both converter links keep SYNC~
+  // high.
+  task automatic restart_flag_upset_case(input string name, input int upset_at, input int fault);
+    bit upset = name != "";
+    logic value = restart_flag_expected(name, upset_at);
+    bit delayed = upset && value && !strobe_register(name);
+    string what = !upset ? $sformatf("TX_FAULT = %02h without an upset", fault)
+                  : $sformatf("%s %s in cycle %0d after the boundary of TX_FAULT = %02h", name,
+                              value ? "cleared" : "set", upset_at, fault);
+    bit writes = upset_at == LAST_WRITE_CYCLE || upset_at == FIRST_WRITE_CYCLE;
+    real lmfc_ns = 3.0 * model_frames * period_ns;
+    int starts = ilas_starts;
+    realtime boundary_time = -1.0;
+    realtime restart_ns;
+    realtime expected_ns;
+    tx_map_t map;
+    logic register_value;
+    bit forced = 0;
+    longint skipped_before [4] = sb_skipped;
+    longint skipped [4];
+
+    note_events();
+    boundary_restarts_before = boundary_restarts;
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the write", what));
+    if (restart_pending() !== 1'b0) fail($sformatf("%s: a restart is pending before the write", what));
+    allow_disruption = 1;
+    sync_held_high = 1;
+    expect_boundary_restart = 1;
+    idle_ahead_of_restart = delayed;
+    fork
+      begin
+        spi_write(TX_FAULT, fault);
+        model_tx_fault = fault;
+      end
+      begin
+        realtime limit = $realtime + 6000.0;
+        logic boundary_before;
+        do begin
+          boundary_before = remap_boundary();
+          @(negedge dev_clk);
+        end while (restart_pending() !== 1'b1 && $realtime < limit);
+        if (restart_pending() === 1'b1 && boundary_before === 1'b1) begin
+          boundary_time = $realtime;
+          repeat (upset_at) @(negedge dev_clk);
+          register_value = upset ? restart_flag(name) : value;
+          if (fifo_writing() !== writes || restart_pending() !== 1'b1
+              || restart_flag("entry_restart") !== (upset_at == FIRST_WRITE_CYCLE) || register_value !== value)
+            fail($sformatf("%s: FIFO write %b, request %b and flag %b in that cycle, expected %b, 1 and %b", what,
+                           fifo_writing(), restart_pending(), restart_flag("entry_restart"), writes,
+                           upset_at == FIRST_WRITE_CYCLE));
+          else if (upset) begin
+            force_restart_flag(name, !value);
+            forced = 1;
+            upset_cycle = cycle;
+            note($sformatf("upset: %s", what));
+            if (restart_flag(name) !== !value) fail($sformatf("%s: the register did not change", what));
+            while (cycle - upset_cycle < FIRST_WRITE_CYCLE + delayed - upset_at) begin
+              @(negedge dev_clk);
+              if (restart_pending() !== 1'b1) begin
+                fail($sformatf("%s: the restart request was cleared, %0d cycles after the boundary", what,
+                               cycle - upset_cycle + upset_at));
+                break;
+              end
+            end
+          end
+        end else begin
+          fail($sformatf("%s: no restart request was pending in the cycle after an LMFC boundary", what));
+        end
+      end
+    join
+    if (upset && !forced) fail($sformatf("%s: no cycle met the conditions for the upset", what));
+    if (!upset) begin
+      repeat (8) @(negedge dev_clk);
+      if (irq !== 1'b0) fail($sformatf("%s: irq rose", what));
+    end else begin
+      for (int i = 0; i < 8 && irq !== 1'b1; i++) @(negedge dev_clk);
+      if (irq !== 1'b1) fail($sformatf("%s: irq did not rise", what));
+    end
+
+    // one restart at a multiframe start, then ILAS and data
+    while ((restart_events == restarts_before || boundary_restarts == boundary_restarts_before)
+           && $realtime < boundary_time + 4.0 * lmfc_ns) #20.0;
+    if (restart_events == restarts_before) fail($sformatf("%s: the output link did not restart", what));
+    restart_ns = boundary_restarts == boundary_restarts_before ? -1.0 : u_receiver.restart_k_time - boundary_time;
+    wait_resumed(4'hF, what);
+    if (restart_events != restarts_before) expect_ilas_within(restart_time, 500.0, what);
+    if (ilas_starts - starts != 1) fail($sformatf("%s: %0d ILAS starts, expected 1", what, ilas_starts - starts));
+    wait_us(4.0);
+    for (int l = 0; l < 4; l++) skipped[l] = sb_skipped[l] - skipped_before[l];
+    expect_boundary_restart = 0;
+    idle_ahead_of_restart = 0;
+    expect_boundary_count(1, what);
+    sync_held_high = 0;
+    allow_disruption = 0;
+    expect_events(0, 0, 1, what);
+    if (rxa_sync_n !== 1'b1 || rxb_sync_n !== 1'b1)
+      fail($sformatf("%s: rxa_sync_n %b and rxb_sync_n %b", what, rxa_sync_n, rxb_sync_n));
+
+    // restart time and characters passed over against the case without an upset
+    if (!upset) begin
+      restart_reference_ns = restart_ns;
+      skipped_reference = skipped;
+      note($sformatf("%s: the output link restarts %0.1f ns after the boundary", what, restart_ns));
+    end else if (restart_reference_ns < 0.0) begin
+      fail($sformatf("%s: no restart without an upset to compare with", what));
+    end else begin
+      if (restart_ns >= 0.0) begin
+        expected_ns = restart_reference_ns + (delayed ? lmfc_ns : 0.0);
+        if (restart_ns < expected_ns - lmfc_ns / 4.0 || restart_ns > expected_ns + lmfc_ns / 4.0)
+          fail($sformatf("%s: the output link restarted %0.1f ns after the boundary, expected %0.1f ns", what,
+                         restart_ns, expected_ns));
+      end
+      for (int l = 0; l < 4; l++)
+        if (!delayed && skipped[l] != skipped_reference[l])
+          fail($sformatf("%s: logical lane %0d passed over %0d characters in the restart, %0d without an upset",
+                         what, l, skipped[l], skipped_reference[l]));
+    end
+
+    map = tx_map(model_tx_fault);
+    check_register(ACTIVE_TX_MAP, map.active_value);
+    if (!upset) begin
+      check_register(IRQ_STATUS, 8'h00);
+    end else begin
+      check_register(IRQ_STATUS, 8'h20);
+      if (irq !== 1'b1) fail($sformatf("%s: irq is low with IRQ_STATUS 20 enabled", what));
+      spi_write(IRQ_STATUS, 8'h20);
+      check_register(IRQ_STATUS, 8'h00);
+      if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+    end
+    note_events();
+    steady(100, {"after ", what});
+  endtask
+
+  // The fault moves between T1 and none, so that every write restarts the output link. The copy of the flag
+  // register exists from release 1.3, and its cases run from release 1.3 on.
+  task automatic test_upset_restart_early();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h20);
+    steady(100, "before the restart flag upsets");
+    restart_flag_upset_case("", FIRST_WRITE_CYCLE, 8'h02);
+    restart_flag_upset_case("entry_restart", LAST_WRITE_CYCLE, 8'h00);
+    restart_flag_upset_case("entry_restart", LAST_WRITE_CYCLE - 1, 8'h02);
+    restart_flag_upset_case("entry_restart", LAST_WRITE_CYCLE + 1, 8'h00);
+    restart_flag_upset_case("entry_restart", FIRST_WRITE_CYCLE, 8'h02);
+    restart_flag_upset_case("entry_restart", FIRST_WRITE_CYCLE, 8'h00);
+    restart_flag_upset_case("entry_restart_copy", LAST_WRITE_CYCLE, 8'h02);
+    restart_flag_upset_case("entry_restart_copy", LAST_WRITE_CYCLE - 1, 8'h00);
+    restart_flag_upset_case("entry_restart_copy", LAST_WRITE_CYCLE + 1, 8'h02);
+    restart_flag_upset_case("entry_restart_copy", FIRST_WRITE_CYCLE, 8'h00);
+    restart_flag_upset_case("entry_restart_copy", FIRST_WRITE_CYCLE, 8'h02);
+    restart_flag_upset_case("", FIRST_WRITE_CYCLE, 8'h00);
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // One strobe register is set in the cycle before a FIFO write, or cleared in its own cycle, with no
+  // restart pending. No restart flag may be read from the FIFOs, the output link must not restart, and
+  // every logical lane must carry its data on without a character passed over. IRQ_STATUS[5] is set.
+  task automatic strobe_upset_case(input string name, input bit set_strobe);
+    string what = $sformatf("%s %s with no restart pending", name, set_strobe ? "set" : "cleared");
+    int starts = ilas_starts;
+    longint skipped_before [4] = sb_skipped;
+    int flags_read = 0;
+    bit watching = 1;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+    if (set_strobe) begin
+      do begin
+        do @(negedge dev_clk);
+        while (fifo_writing() !== 1'b1);
+        repeat (2) @(negedge dev_clk);
+      end while (!(restart_flag(name) === 1'b0 && restart_pending() === 1'b0));
+    end else begin
+      do @(negedge dev_clk);
+      while (!(restart_flag(name) === 1'b1 && restart_pending() === 1'b0));
+    end
+    if (fifo_writing() !== 1'b0 || restart_flag(name) !== !set_strobe)
+      fail($sformatf("%s: FIFO write %b and register %b in that cycle", what, fifo_writing(), restart_flag(name)));
+    force_restart_flag(name, set_strobe);
+    upset_cycle = cycle;
+    note($sformatf("upset: %s", what));
+    fork
+      while (watching) begin
+        @(negedge tx_clk);
+        if (read_flags() !== 5'b00000) flags_read++;
+      end
+      begin
+        for (int i = 0; i < 8 && irq !== 1'b1; i++) @(negedge dev_clk);
+        if (irq !== 1'b1) fail($sformatf("%s: irq did not rise", what));
+        wait_us(4.0);
+        watching = 0;
+      end
+    join
+
+    if (flags_read != 0) fail($sformatf("%s: restart flags read from the FIFOs in %0d cycles", what, flags_read));
+    if (ilas_starts != starts) fail($sformatf("%s: %0d ILAS starts, expected none", what, ilas_starts - starts));
+    expect_events(0, 0, 0, what);
+    for (int l = 0; l < 4; l++) begin
+      if (!sb_run[l] || sb_stops[l] != stops_before[l] || sb_resumes[l] != resumes_before[l])
+        fail($sformatf("%s: logical lane %0d broke off its data", what, l));
+      if (sb_skipped[l] != skipped_before[l])
+        fail($sformatf("%s: logical lane %0d passed over %0d characters", what, l,
+                       sb_skipped[l] - skipped_before[l]));
+    end
+    if (rxa_sync_n !== 1'b1 || rxb_sync_n !== 1'b1)
+      fail($sformatf("%s: rxa_sync_n %b and rxb_sync_n %b", what, rxa_sync_n, rxb_sync_n));
+    check_register(IRQ_STATUS, 8'h20);
+    if (irq !== 1'b1) fail($sformatf("%s: irq is low with IRQ_STATUS 20 enabled", what));
+    spi_write(IRQ_STATUS, 8'h20);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+    note_events();
+    steady(100, {"after the ", what});
+  endtask
+
+  // The first-entry strobe, set in the cycle before the old multiframe's last write or cleared in the
+  // cycle before the first write, and its copies from releases 1.3 and 1.4. The second copy exists from
+  // release 1.4, and its cases run from release 1.4 on.
+  task automatic test_upset_strobe_early();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h20);
+    steady(100, "before the strobe upsets");
+    restart_flag_upset_case("", FIRST_WRITE_CYCLE, 8'h02);
+    restart_flag_upset_case("u_lmfc.entry_first", LAST_WRITE_CYCLE - 1, 8'h00);
+    restart_flag_upset_case("u_lmfc.entry_first", LAST_WRITE_CYCLE - 1, 8'h02);
+    restart_flag_upset_case("u_lmfc.entry_first", STROBE_CYCLE, 8'h00);
+    restart_flag_upset_case("u_lmfc.entry_first", STROBE_CYCLE, 8'h02);
+    restart_flag_upset_case("u_lmfc.entry_first_copy", LAST_WRITE_CYCLE - 1, 8'h00);
+    restart_flag_upset_case("u_lmfc.entry_first_copy", LAST_WRITE_CYCLE - 1, 8'h02);
+    restart_flag_upset_case("u_lmfc.entry_first_copy", STROBE_CYCLE, 8'h00);
+    restart_flag_upset_case("u_lmfc.entry_first_copy", STROBE_CYCLE, 8'h02);
+    restart_flag_upset_case("u_lmfc.entry_first_second_copy", LAST_WRITE_CYCLE - 1, 8'h00);
+    restart_flag_upset_case("u_lmfc.entry_first_second_copy", LAST_WRITE_CYCLE - 1, 8'h02);
+    restart_flag_upset_case("u_lmfc.entry_first_second_copy", STROBE_CYCLE, 8'h00);
+    restart_flag_upset_case("u_lmfc.entry_first_second_copy", STROBE_CYCLE, 8'h02);
+
+    // no restart pending
+    strobe_upset_case("u_lmfc.entry_first", 1);
+    strobe_upset_case("u_lmfc.entry_first", 0);
+    strobe_upset_case("u_lmfc.entry_first_copy", 1);
+    strobe_upset_case("u_lmfc.entry_first_copy", 0);
+    strobe_upset_case("u_lmfc.entry_first_second_copy", 1);
+    strobe_upset_case("u_lmfc.entry_first_second_copy", 0);
     spi_write(IRQ_ENABLE, 8'h00);
   endtask

@@ -1,33 +1,3 @@
-set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
-source $flow_dir/settings.tcl
-source $flow_dir/checks.tcl
-source $flow_dir/clock_branches.tcl
-set_thread_count $thread_count
-
-define_corners slow fast
-foreach liberty $slow_liberty_files {
-  read_liberty -corner slow $liberty
-}
-foreach liberty $fast_liberty_files {
-  read_liberty -corner fast $liberty
-}
-read_db $::env(START_DB)
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-set_routing_layers -signal $signal_layers -clock $clock_layers
-source $flow_dir/supplies.tcl
-keep_wrapped_cells
-keep_clock_tree
-set reports $::env(REPORTS_DIR)
-file mkdir $reports
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(START_SPEF)
-}
-report_stage_slack eco2_before
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,44 +50,6 @@ set regions {
   north  {u_core.u_reg_file.* u_spi.* u_core.u_lmfc.*}       x {n1 n2}
   remap  {u_core.u_remap.*}                                  x {r1 r2 r3}
   centre {*}                                                 x {c1 c2 c3}
-}
-
-# The start database's cells keep their places and statuses, and are
-# locked while the spares are legalized.
-array unset start_status
-foreach inst [$block getInsts] {
-  set start_status([$inst getName]) [$inst getPlacementStatus]
-  if {[string match $spare_prefix* [$inst getName]]} {
-    error "the start database already holds a spare cell, [$inst getName]"
-  }
-}
-
-# wires of the start database, to count the nets whose wires the router
-# moves to make room
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} {
-    return {}
-  }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set shape [odb::dbShape]
-  set signature {}
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set layer [[$shape getTechVia] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    lappend signature "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-  }
-  return [lsort $signature]
-}
-array unset start_wires
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    set start_wires([$net getName]) [wire_signature $net]
-  }
 }
 
 # registers by region
@@ -299,46 +231,103 @@ foreach {region patterns axis clusters} $regions {
       [um [expr {$px - $core_x}]] [um [expr {$py - $core_y}]] $moved]
   }
 }
+
 # The remap controller's registers stand in two groups about 700 um apart,
-# and its 1.1 fixes stand between them, near the logic that joins the two.
-# One more remap cluster starts at the median place of the 1.1 ECO's cells
-# (named with the prefix eco1_), so that a fix of that size finds spares
-# between the groups too.
-set fix_places {}
-foreach inst [$block getInsts] {
-  if {[string match eco1_* [$inst getName]] && [[$inst getMaster] isCore]} {
-    lappend fix_places [$inst getLocation]
+# and the transmit map check joins them. One more remap cluster starts at
+# the median place of the check's cells, so that a fix of that size finds
+# spares between the groups too. The check's cells are those that read both
+# the transmit map registers and the fault mask, and feed the upset flag.
+proc flop_set {patterns} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc cone {starts direction} {
+  array set seen {}
+  set queue $starts
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+      }
+      if {$direction eq "out" && ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {$direction eq "in" && ![$iterm isInputSignal]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {$direction eq "out" && ![$other isInputSignal]} {
+          continue
+        }
+        if {$direction eq "in" && ![$other isOutputSignal]} {
+          continue
+        }
+        set next [$other getInst]
+        set master [$next getMaster]
+        if {[info exists seen([$next getName])] || ![$master isCore] || [$master isSequential]} {
+          continue
+        }
+        set seen([$next getName]) $next
+        lappend queue $next
+      }
+    }
+  }
+  return [array get seen]
+}
+
+set map_flops [flop_set {u_core.u_remap.tx_select* u_core.u_remap.tx_idle* u_core.u_remap.active_tx_map*}]
+set mask_flops [flop_set {u_core.u_remap.tx_fault_active* u_core.u_remap.tx_parity*}]
+set upset_flops [flop_set {u_core.u_remap.upset*}]
+foreach {kind flops} [list map $map_flops mask $mask_flops upset $upset_flops] {
+  if {[llength $flops] == 0} {
+    error "no register of the transmit map check's $kind found"
   }
 }
-if {[llength $fix_places] < 50} {
-  error "[llength $fix_places] cells of the 1.1 ECO found, not the 99 that it added"
+array set from_map [cone $map_flops out]
+array set from_mask [cone $mask_flops out]
+array set to_upset [cone $upset_flops in]
+set check_places {}
+foreach name [array names from_map] {
+  if {[info exists from_mask($name)] && [info exists to_upset($name)]} {
+    lappend check_places [$from_map($name) getLocation]
+  }
 }
-set x [median [lmap place $fix_places {lindex $place 0}]]
-set y [median [lmap place $fix_places {lindex $place 1}]]
+if {[llength $check_places] < 20} {
+  error "[llength $check_places] cells of the transmit map check found, too few to place cluster r4"
+}
+set x [median [lmap place $check_places {lindex $place 0}]]
+set y [median [lmap place $check_places {lindex $place 1}]]
 lassign [free_point $x $y] px py moved
 lappend cluster_order r4
 set cluster_region(r4) remap
 set cluster_start(r4) [list $px $py]
-puts [format "cluster r4  remap   at the 1.1 ECO's %d cells, median (%.0f, %.0f) um, start (%.0f, %.0f) um, moved %.0f um" \
-  [llength $fix_places] [um [expr {$x - $core_x}]] [um [expr {$y - $core_y}]] [um [expr {$px - $core_x}]] \
+puts [format "cluster r4  remap   at the transmit map check's %d cells, median (%.0f, %.0f) um, start (%.0f, %.0f) um, moved %.0f um" \
+  [llength $check_places] [um [expr {$x - $core_x}]] [um [expr {$y - $core_y}]] [um [expr {$px - $core_x}]] \
   [um [expr {$py - $core_y}]] $moved]
 
-if {[info exists ::env(SPARE_PLACES_ONLY)]} {
-  exit 0
-}
-
-# Fill cells give way to the spares and are placed again at the end.
-# Global routing follows every edit from here on.
-remove_fillers
-global_route -start_incremental
-
 # the spares
-# Each cluster gets one group, laid out in rows around its start point at
-# about half density, then legalized. Each cell is dont_touch.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+# Each cluster gets one group, set in rows around its start point at about
+# half density. Inputs, clock pins included, go to tie cells, eight to a
+# tie, and the cells are dont_touch. The spares are made after the scan
+# chains are stitched, so no spare flop joins a chain.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spare_cells {}
-set spare_inputs {}
 foreach cluster $cluster_order {
   lassign $cluster_start($cluster) cx cy
   set width [dbu $footprint_w]
@@ -361,8 +350,6 @@ foreach cluster $cluster_order {
     }
   }
 
-  # ties: every input of the group, eight to a tie cell, in the order of
-  # the cells
   set inputs {}
   foreach inst $cluster_cells($cluster) {
     foreach mterm [[$inst getMaster] getMTerms] {
@@ -393,77 +380,17 @@ foreach cluster $cluster_order {
     $tie setPlacementStatus PLACED
     $net setDoNotTouch 1
     lappend cluster_cells($cluster) $tie
-    lappend cluster_ties($cluster) $net
     lappend spare_cells $tie
     incr tie_index
   }
   set cluster_inputs($cluster) [llength $inputs]
 }
-
 foreach inst $spare_cells {
   join_region $inst
-}
-foreach inst [$block getInsts] {
-  if {[info exists start_status([$inst getName])] && [$inst isPlaced]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-
-# Signal wires of the start database that run on Metal1 or Metal2 over
-# free sites near a cluster, and their vias there, would touch the pins of a
-# spare set down under them or the vias into those pins, and the router
-# would move them. Placement blockages over them keep the spares off those
-# sites, and are removed after legalization.
-set near_cluster [dbu 150.0]
-set wire_blockages {}
-set metal1 [[$db getTech] findRoutingLayer 1]
-set metal2 [[$db getTech] findRoutingLayer 2]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} {
-    continue
-  }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set shape [odb::dbShape]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL" || $via eq "" || [$via getBottomLayer] ni [list $metal1 $metal2]} {
-        continue
-      }
-    } elseif {[$shape getTechLayer] ni [list $metal1 $metal2]} {
-      continue
-    }
-    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    foreach cluster $cluster_order {
-      lassign $cluster_start($cluster) cx cy
-      if {abs([lindex $box 0] - $cx) < $near_cluster && abs([lindex $box 1] - $cy) < $near_cluster} {
-        lappend wire_blockages [odb::dbBlockage_create $block [expr {[lindex $box 0] - [dbu 0.3]}] \
-          [expr {[lindex $box 1] - [dbu 0.3]}] [expr {[lindex $box 2] + [dbu 0.3]}] [expr {[lindex $box 3] + [dbu 0.3]}]]
-        break
-      }
-    }
-  }
-}
-puts "[llength $wire_blockages] Metal1 and Metal2 wire shapes of the start database near the clusters kept free of spares"
-global_connect
-detailed_placement
-foreach blockage $wire_blockages {
-  odb::dbBlockage_destroy $blockage
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists start_status($name)]} {
-    $inst setPlacementStatus $start_status($name)
-  }
-}
-foreach inst $spare_cells {
   $inst setDoNotTouch 1
 }
+global_connect
+detailed_placement
 check_placement -verbose
 
 # placed clusters
@@ -502,8 +429,8 @@ foreach {region patterns axis clusters} $regions {
 }
 set distances [lsort -real $distances]
 set reach_95 [lindex $distances [expr {int(0.95 * [llength $distances])}]]
-set spare_report [open $reports/eco2_spares.rpt w]
-puts $spare_report "# generated by eco/eco2.tcl: the spare clusters of release 1.2 as placed"
+set spare_report [open $::env(REPORTS_DIR)/4_spares.rpt w]
+puts $spare_report "# generated by flow/spares.tcl: the spare clusters as placed"
 puts $spare_report "# places in um from the core's lower left corner; reach is the largest Manhattan"
 puts $spare_report "# distance to the cluster's centre from a register that it serves (whose nearest cluster it is)"
 puts $spare_report [format "%-7s %-7s %9s %9s %9s %6s %6s %7s %9s %9s" cluster region centre_x centre_y \
@@ -575,65 +502,3 @@ if {$failures > 0} {
   error "$failures spare cluster checks failed"
 }
 
-# routing of the tie nets
-# The spares join no net of the start database, so only the tie nets are
-# routed. Their wires stay short, inside each cluster.
-set tie_nets {}
-foreach cluster $cluster_order {
-  lappend tie_nets {*}$cluster_ties($cluster)
-}
-puts "[llength $tie_nets] tie nets to route"
-global_route -end_incremental
-global_connect
-detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1
-
-# nets of the start database whose wires the router moved
-set moved_nets {}
-foreach name [lsort [array names start_wires]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [wire_signature $net] ne $start_wires($name)} {
-    lappend moved_nets $name
-  }
-}
-set stream [open $reports/eco2_moved_wires.rpt w]
-puts $stream "# generated by eco/eco2.tcl: nets of the start database whose wires changed in the spare stage"
-foreach name $moved_nets {
-  puts $stream $name
-}
-close $stream
-puts "[llength $moved_nets] nets of the start database had their wires moved by the router, [llength $tie_nets] tie nets routed"
-
-# fill
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_macros
-check_supplies
-check_wrapped_cells
-check_antennas
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-write_db $::env(RESULTS_DIR)/eco2.odb
-write_def $::env(RESULTS_DIR)/eco2.def
-
-# routed timing and the spares' leakage
-# Every input of a spare is tied, so its power is leakage alone: activity
-# is set to zero before the spares' power is reported.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/eco2.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco2.spef
-}
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 -corner slow \
-  > $reports/eco2_setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 -corner fast \
-  > $reports/eco2_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco2_limits.rpt
-set_power_activity -global -activity 0.0
-foreach corner {slow fast} {
-  report_power -corner $corner -instances [get_cells $spare_prefix*] > $reports/eco2_spare_power_$corner.rpt
-}
-report_stage_slack eco2
-report_design_area
