@@ -38,10 +38,12 @@
     "rtl/tx_align_insert.sv",
     "rtl/tx_ddr_out.sv",
     "rtl/tx_fifo.sv",
+    "rtl/tx_fifo_ctrl.sv",
     "rtl/tx_gearbox.sv",
     "rtl/tx_ilas_gen.sv",
     "rtl/tx_lane.sv",
     "rtl/tx_link_ctrl.sv",
+    "rtl/vote3.sv",
     "rtl/xbar_stage.sv"
   ],
   "inc": [],

@@ -614,7 +614,7 @@ multiframes and starts its ILAS at the next multiframe boundary.
 
 From release 2.0 the five FIFOs' write counts and read counts are compared
 in every cycle. Counts that differ set IRQ_STATUS[7], the odd count is
-loaded from the others at the next clock edge, and the output link restarts
+loaded from the others within two clock cycles, and the output link restarts
 as after a level error, so every lane resumes on the same entry. In
 releases 1.0 to 1.4 each FIFO started and drained on its own level, an
 upset that moved one count by 1, 2 or 4 left that lane off the others

@@ -641,7 +641,7 @@ Crossings
    * - tx
      - core
      - FIFO error, output link upset, output link state
-     - synchronizer; the first two are pulses of one tx_clk cycle
+     - synchronizer; the upset is a pulse of one tx_clk cycle
    * - core
      - tx
      - K, TX_DID, LINK_ENABLE[2]
@@ -1457,9 +1457,12 @@ the bitwise majority of the five write counts. The Gray code of that count,
 after the write of the cycle, is loaded into write_gray in every cycle and
 crosses to tx_clk through one synchronizer of five flop pairs. The write
 side's fill is the majority count against one synchronized view of
-read_gray. A write is accepted in all five FIFOs, or refused at full in all
-five, and a refused write moves the one overflow toggle. On tx_clk the read
-side does the same with the five read counts and read_gray. Its level
+read_gray. The full decision is worked out one cycle ahead, for a view that
+holds or moves by one read, since reads come 20 ns apart, so that the
+common accept reaches the 75 entry clock gates through little logic. A
+write is accepted in all five FIFOs, or refused at full in all five, and a
+refused write moves the one overflow toggle. On tx_clk the read side does
+the same with the five read counts and read_gray. Its level
 (fifo_level, one value) is the synchronized view of write_gray against the
 majority read count, and a read is accepted in all five FIFOs while that
 level is above zero.
@@ -1478,15 +1481,17 @@ as in every release. The start after reset is made in the same way.
 The five write counts are compared in every core_clk cycle, and write_gray
 with the code of their majority. The five read counts are compared in every
 tx_clk cycle, and read_gray with the code of theirs. A difference on either
-side is a level error. At the next edge every count of that side is loaded
-from the majority, stepped by the write or read of the cycle, each address
-from its count and the Gray register from the same value, so an odd count
-takes the others' value and all lanes resume on one entry. A read side
-difference (read_count_error) reaches tx_link_ctrl in the next cycle. A
-write side difference (write_count_error) moves a toggle that crosses to
-tx_clk through one synchronizer and is acknowledged back, and a difference
-found while the last one is not yet acknowledged joins it. tx_link_ctrl
-takes either as a level error. It sends a fifo_error pulse, which sets
+side is a level error. Every count of that side is then loaded from the
+majority, and each address from its count, so an odd count takes the
+others' value and all lanes resume on one entry. The read side loads at the
+next tx_clk edge, stepped by a read of that cycle. The write side loads at
+the next core_clk edge without a write, within two cycles, since the core
+writes in every third cycle. The Gray registers follow the majority in every
+cycle. A read side difference (read_count_error) reaches tx_link_ctrl in
+the next cycle. A write side difference (write_count_error) moves a toggle
+that crosses to tx_clk through one synchronizer and is acknowledged back,
+and a difference found while the last one is not yet acknowledged joins it.
+tx_link_ctrl takes either as a level error. It sets fifo_error, which sets
 IRQ_STATUS[7], restarts the output link and drains and refills the FIFOs.
 A level error found while the reads are stopped starts the drain again.
 
@@ -1557,11 +1562,13 @@ difference persists.
 Reports
 ~~~~~~~
 
-tx_link_ctrl gives two pulses to the core, each one tx_clk cycle (20 ns)
-long for an event, longer than two core_clk periods. fifo_error is set for
-a level error and for restart flags of one read that differ, and tx_upset
-for the output link's own differences. Each crosses through one
-synchronizer, and its rising edge sets its bit of IRQ_STATUS.
+tx_link_ctrl reports to the core through fifo_error and tx_upset, each
+through one synchronizer, and a rising edge sets the bit of IRQ_STATUS.
+fifo_error is set for a level error and held until the reads run again, so
+that the core takes it also after a stall of core_clk. For restart flags of
+one read that differ it is set for one tx_clk cycle (20 ns), which is
+longer than two core_clk periods. tx_upset is set for one tx_clk cycle for
+each of the output link's own differences.
 
 .. list-table::
    :header-rows: 1
@@ -1637,6 +1644,11 @@ transmit map change. A read enable that is set or cleared for one cycle
 moves all five FIFOs by one entry together, and the frame check reports the
 next multiframe start.
 
+An upset of a register of the write side's full decision (the view of the
+last cycle and the two decisions worked out ahead) makes one write decision
+wrong. A write refused in error is reported as an overflow, and a write
+taken in error matters only while the FIFOs hold 15 entries.
+
 A synchronizer flop of write_gray or read_gray that is upset changes the
 other side's view for a cycle or two. Outside the level window this is a
 level error. Inside it the reads are not moved while they run, and a start
@@ -1656,4 +1668,13 @@ check reports on IRQ_STATUS[5] while it realigns the frame count. Up to
 release 1.4 the flag realigned the count without a report.
 
 The core's write count difference reaches IRQ_STATUS[7] through the tx
-domain, so it is reported only while tx_clk runs.
+domain, so it is reported only while tx_clk runs. A level error found
+while the reads are stopped finds fifo_error still set from the error that
+stopped them, and gives no new report if IRQ_STATUS[7] was cleared in
+between. A tx_upset pulse, or the fifo_error pulse of restart flags that
+differ, that falls while core_clk is stopped is not taken.
+
+An upset of the frame count in the data phase moves the alignment
+characters of one multiframe. A receiver that checks them may pull
+tx_sync_n low, and the output link then restarts as the interface manual
+states.

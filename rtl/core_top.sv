@@ -50,6 +50,7 @@ module core_top
   output logic [69:0]  fifo_write_data,
   input  logic         tx_data_phase,
   input  logic         tx_fifo_error,
+  input  logic         tx_upset,
   output logic         rxa_sync_n,
   output logic         rxb_sync_n,
   output logic         irq
@@ -68,7 +69,7 @@ module core_top
   logic         pre_boundary;
   logic         boundary;
   logic         boundary_slot;
-  logic         entry_first_vote;
+  logic [2:0]   entry_first_strobes;
   logic         entry_first_upset;
   logic         lmfc_aligned;
   logic         sysref_phase_error;
@@ -150,10 +151,15 @@ module core_top
   logic         entry_restart_copy;
   logic         entry_restart_written;
   logic         entry_multiframe;
+  logic         entry_multiframe_copy;
+  logic         entry_multiframe_second_copy;
+  logic         mark_upset;
 
   logic         tx_data_phase_sync;
   logic         tx_fifo_error_sync;
   logic         tx_fifo_error_previous;
+  logic         tx_upset_sync;
+  logic         tx_upset_previous;
 
   logic [7:0]   count_ack_sync;
   logic [7:0]   count_request;
@@ -181,7 +187,7 @@ module core_top
     .pre_boundary(pre_boundary),
     .boundary(boundary),
     .boundary_slot(boundary_slot),
-    .entry_first_vote(entry_first_vote),
+    .entry_first_strobes(entry_first_strobes),
     .entry_first_upset(entry_first_upset),
     .aligned(lmfc_aligned),
     .phase_error(sysref_phase_error),
@@ -511,32 +517,88 @@ module core_top
     .out_data(transmit_entries)
   );
 
+  // strobe votes, one voter for each register that takes them
+  logic vote_entry_restart;
+  logic vote_entry_restart_copy;
+  logic vote_entry_multiframe;
+  logic vote_entry_multiframe_copy;
+  logic vote_entry_multiframe_second_copy;
+
+  vote3 u_vote_entry_restart (
+    .a(entry_first_strobes[0]),
+    .b(entry_first_strobes[1]),
+    .c(entry_first_strobes[2]),
+    .vote(vote_entry_restart)
+  );
+
+  vote3 u_vote_entry_restart_copy (
+    .a(entry_first_strobes[0]),
+    .b(entry_first_strobes[1]),
+    .c(entry_first_strobes[2]),
+    .vote(vote_entry_restart_copy)
+  );
+
+  vote3 u_vote_entry_multiframe (
+    .a(entry_first_strobes[0]),
+    .b(entry_first_strobes[1]),
+    .c(entry_first_strobes[2]),
+    .vote(vote_entry_multiframe)
+  );
+
+  vote3 u_vote_entry_multiframe_copy (
+    .a(entry_first_strobes[0]),
+    .b(entry_first_strobes[1]),
+    .c(entry_first_strobes[2]),
+    .vote(vote_entry_multiframe_copy)
+  );
+
+  vote3 u_vote_entry_multiframe_second_copy (
+    .a(entry_first_strobes[0]),
+    .b(entry_first_strobes[1]),
+    .c(entry_first_strobes[2]),
+    .vote(vote_entry_multiframe_second_copy)
+  );
+
   // A pending restart flag waits for the first slot of a multiframe, which is the first entry under a new
   // transmit map. Written with any other entry, it would restart the output link inside the old multiframe.
+  // The mark is kept three times, one copy for each of the FIFOs whose flags the output link votes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_idle <= 5'b11111;
       entry_restart <= 1'b0;
       entry_restart_copy <= 1'b0;
       entry_multiframe <= 1'b0;
+      entry_multiframe_copy <= 1'b0;
+      entry_multiframe_second_copy <= 1'b0;
       fifo_write_enable <= 1'b0;
     end else begin
       entry_idle <= stage_tx_idle;
-      entry_restart <= tx_restart && entry_first_vote;
-      entry_restart_copy <= tx_restart_copy && entry_first_vote;
-      entry_multiframe <= entry_first_vote;
+      entry_restart <= tx_restart && vote_entry_restart;
+      entry_restart_copy <= tx_restart_copy && vote_entry_restart_copy;
+      entry_multiframe <= vote_entry_multiframe;
+      entry_multiframe_copy <= vote_entry_multiframe_copy;
+      entry_multiframe_second_copy <= vote_entry_multiframe_second_copy;
       fifo_write_enable <= (lmfc_phase == 2'd0);
     end
   end
 
-  // The flag is kept twice, each copy loaded from its own request register and the strobes' vote, and
-  // written only where both copies hold it, so a single upset in either cone can neither write a flag nor
-  // clear a pending request.
+  // The flag is kept twice, each copy loaded from its own request register and its own vote of the strobes,
+  // and written only where both copies hold it, so a single upset or voter transient in either cone can
+  // neither write a flag nor clear a pending request.
   assign entry_restart_written = entry_restart && entry_restart_copy;
 
+  assign mark_upset = (entry_multiframe != entry_multiframe_copy) || (entry_multiframe != entry_multiframe_second_copy);
+
+  // FIFOs 3 and 4 take the first mark, and their flag is not read
   for (genvar j = 0; j < 5; j++) begin : g_entry
     assign fifo_write_data[ENTRY_BITS*j +: ENTRY_VALID+1] = transmit_entries[LOGICAL_BITS*j +: 9];
-    assign fifo_write_data[ENTRY_BITS*j + ENTRY_MULTIFRAME] = entry_multiframe;
+    if (j == 1) begin : g_mark_copy
+      assign fifo_write_data[ENTRY_BITS*j + ENTRY_MULTIFRAME] = entry_multiframe_copy;
+    end else if (j == 2) begin : g_mark_second_copy
+      assign fifo_write_data[ENTRY_BITS*j + ENTRY_MULTIFRAME] = entry_multiframe_second_copy;
+    end else begin : g_mark
+      assign fifo_write_data[ENTRY_BITS*j + ENTRY_MULTIFRAME] = entry_multiframe;
+    end
     assign fifo_write_data[ENTRY_BITS*j + ENTRY_RESTART] = entry_restart_written;
     assign fifo_write_data[ENTRY_BITS*j + ENTRY_IDLE] = entry_idle[j];
     assign fifo_write_data[ENTRY_BITS*j + ENTRY_LID +: 2] = transmit_entries[LOGICAL_BITS*j+9 +: 2];
@@ -557,11 +619,20 @@ module core_top
     .q(tx_fifo_error_sync)
   );
 
+  sync_bit u_tx_upset_sync (
+    .clk(clk),
+    .rst_n(tx_link_rst_n),
+    .d(tx_upset),
+    .q(tx_upset_sync)
+  );
+
   always_ff @(posedge clk or negedge tx_link_rst_n) begin
     if (!tx_link_rst_n) begin
       tx_fifo_error_previous <= 1'b0;
+      tx_upset_previous <= 1'b0;
     end else begin
       tx_fifo_error_previous <= tx_fifo_error_sync;
+      tx_upset_previous <= tx_upset_sync;
     end
   end
 
@@ -634,11 +705,12 @@ module core_top
   assign irq_event[3] = ilas_mismatch;
   assign irq_event[4] = sysref_phase_error;
   // A restart flag is only loaded while a restart is pending, and the flag clears that request no earlier
-  // than the cycle after, so a flag without a pending restart is an upset, as are copies or strobes that
-  // differ.
+  // than the cycle after, so a flag without a pending restart is an upset, as are copies, marks or strobes
+  // that differ.
   assign restart_upset = (entry_restart && !tx_restart) || (entry_restart != entry_restart_copy)
-                         || entry_first_upset;
+                         || mark_upset || entry_first_upset;
   assign irq_event[5] = map_upset || restart_upset || tx_restart_error
+                        || (tx_upset_sync && !tx_upset_previous)
                         || |(lane_in_map & (alignment_error | parity_error));
   assign irq_event[6] = |(lane_in_map & buffer_error);
   assign irq_event[7] = tx_fifo_error_sync && !tx_fifo_error_previous;

@@ -31,6 +31,7 @@ module granite_xbar
 );
 
   localparam int LEVEL_BITS = $clog2(TX_FIFO_DEPTH) + 1;
+  localparam int COUNT_BITS = $clog2(TX_FIFO_DEPTH) + 1;
 
   // 8 entries is the smallest depth that never runs full or empty
   if (TX_FIFO_DEPTH < 8 || TX_FIFO_DEPTH > 16) begin : g_depth_check
@@ -650,6 +651,7 @@ module granite_xbar
   logic [69:0]  fifo_write_data;
   logic         tx_data_phase;
   logic         tx_fifo_error;
+  logic         tx_upset;
   logic         spi_request;
   logic         spi_write;
   logic [6:0]   spi_address;
@@ -910,6 +912,7 @@ module granite_xbar
     .fifo_write_data(fifo_write_data),
     .tx_data_phase(tx_data_phase),
     .tx_fifo_error(tx_fifo_error),
+    .tx_upset(tx_upset),
     .rxa_sync_n(rxa_sync_n_core),
     .rxb_sync_n(rxb_sync_n_core),
     .irq(irq_core)
@@ -917,10 +920,43 @@ module granite_xbar
 
   // transmit FIFOs
   logic [TX_LANES*ENTRY_BITS-1:0] fifo_read_data;
-  logic [TX_LANES*LEVEL_BITS-1:0] fifo_level;
-  logic [TX_LANES-1:0]            fifo_read_enable;
-  logic [TX_LANES-1:0]            fifo_overflow;
+  logic [TX_LANES*COUNT_BITS-1:0] fifo_write_counts;
+  logic [TX_LANES*COUNT_BITS-1:0] fifo_read_counts;
+  logic                           fifo_write_accept;
+  logic                           fifo_write_load;
+  logic [COUNT_BITS-1:0]          fifo_write_load_count;
+  logic                           fifo_read_enable;
+  logic                           fifo_read_accept;
+  logic                           fifo_read_load;
+  logic [COUNT_BITS-1:0]          fifo_read_load_count;
+  logic [LEVEL_BITS-1:0]          fifo_level;
+  logic                           fifo_overflow;
+  logic                           fifo_count_error;
   logic [TX_LANES-1:0]            entry_restart;
+  logic [2:0]                     entry_multiframe;
+
+  tx_fifo_ctrl #(
+    .DEPTH(TX_FIFO_DEPTH),
+    .LANES(TX_LANES)
+  ) u_tx_fifo_ctrl (
+    .write_clk(core_clk),
+    .write_rst_n(fifo_write_rst_n),
+    .write_enable(fifo_write_enable),
+    .write_counts(fifo_write_counts),
+    .write_accept(fifo_write_accept),
+    .write_load(fifo_write_load),
+    .write_load_count(fifo_write_load_count),
+    .read_clk(tx_clock),
+    .read_rst_n(tx_rst_n),
+    .read_enable(fifo_read_enable),
+    .read_counts(fifo_read_counts),
+    .read_accept(fifo_read_accept),
+    .read_load(fifo_read_load),
+    .read_load_count(fifo_read_load_count),
+    .read_level(fifo_level),
+    .read_overflow(fifo_overflow),
+    .count_error(fifo_count_error)
+  );
 
   tx_fifo #(
     .DEPTH(TX_FIFO_DEPTH),
@@ -929,14 +965,18 @@ module granite_xbar
     .write_clk(core_clk),
     .write_rst_n(fifo_write_rst_n),
     .scan_en(scan_en_core),
-    .write_enable(fifo_write_enable),
+    .write_accept(fifo_write_accept),
+    .write_load(fifo_write_load),
+    .write_load_count(fifo_write_load_count),
     .write_data(fifo_write_data[13:0]),
+    .write_count(fifo_write_counts[COUNT_BITS*0 +: COUNT_BITS]),
     .read_clk(tx_clock),
     .read_rst_n(tx_rst_n),
-    .read_enable(fifo_read_enable[0]),
+    .read_accept(fifo_read_accept),
+    .read_load(fifo_read_load),
+    .read_load_count(fifo_read_load_count),
     .read_data(fifo_read_data[13:0]),
-    .read_level(fifo_level[LEVEL_BITS*0 +: LEVEL_BITS]),
-    .read_overflow(fifo_overflow[0])
+    .read_count(fifo_read_counts[COUNT_BITS*0 +: COUNT_BITS])
   );
 
   tx_fifo #(
@@ -946,14 +986,18 @@ module granite_xbar
     .write_clk(core_clk),
     .write_rst_n(fifo_write_rst_n),
     .scan_en(scan_en_core),
-    .write_enable(fifo_write_enable),
+    .write_accept(fifo_write_accept),
+    .write_load(fifo_write_load),
+    .write_load_count(fifo_write_load_count),
     .write_data(fifo_write_data[27:14]),
+    .write_count(fifo_write_counts[COUNT_BITS*1 +: COUNT_BITS]),
     .read_clk(tx_clock),
     .read_rst_n(tx_rst_n),
-    .read_enable(fifo_read_enable[1]),
+    .read_accept(fifo_read_accept),
+    .read_load(fifo_read_load),
+    .read_load_count(fifo_read_load_count),
     .read_data(fifo_read_data[27:14]),
-    .read_level(fifo_level[LEVEL_BITS*1 +: LEVEL_BITS]),
-    .read_overflow(fifo_overflow[1])
+    .read_count(fifo_read_counts[COUNT_BITS*1 +: COUNT_BITS])
   );
 
   tx_fifo #(
@@ -963,14 +1007,18 @@ module granite_xbar
     .write_clk(core_clk),
     .write_rst_n(fifo_write_rst_n),
     .scan_en(scan_en_core),
-    .write_enable(fifo_write_enable),
+    .write_accept(fifo_write_accept),
+    .write_load(fifo_write_load),
+    .write_load_count(fifo_write_load_count),
     .write_data(fifo_write_data[41:28]),
+    .write_count(fifo_write_counts[COUNT_BITS*2 +: COUNT_BITS]),
     .read_clk(tx_clock),
     .read_rst_n(tx_rst_n),
-    .read_enable(fifo_read_enable[2]),
+    .read_accept(fifo_read_accept),
+    .read_load(fifo_read_load),
+    .read_load_count(fifo_read_load_count),
     .read_data(fifo_read_data[41:28]),
-    .read_level(fifo_level[LEVEL_BITS*2 +: LEVEL_BITS]),
-    .read_overflow(fifo_overflow[2])
+    .read_count(fifo_read_counts[COUNT_BITS*2 +: COUNT_BITS])
   );
 
   tx_fifo #(
@@ -980,14 +1028,18 @@ module granite_xbar
     .write_clk(core_clk),
     .write_rst_n(fifo_write_rst_n),
     .scan_en(scan_en_core),
-    .write_enable(fifo_write_enable),
+    .write_accept(fifo_write_accept),
+    .write_load(fifo_write_load),
+    .write_load_count(fifo_write_load_count),
     .write_data(fifo_write_data[55:42]),
+    .write_count(fifo_write_counts[COUNT_BITS*3 +: COUNT_BITS]),
     .read_clk(tx_clock),
     .read_rst_n(tx_rst_n),
-    .read_enable(fifo_read_enable[3]),
+    .read_accept(fifo_read_accept),
+    .read_load(fifo_read_load),
+    .read_load_count(fifo_read_load_count),
     .read_data(fifo_read_data[55:42]),
-    .read_level(fifo_level[LEVEL_BITS*3 +: LEVEL_BITS]),
-    .read_overflow(fifo_overflow[3])
+    .read_count(fifo_read_counts[COUNT_BITS*3 +: COUNT_BITS])
   );
 
   tx_fifo #(
@@ -997,18 +1049,27 @@ module granite_xbar
     .write_clk(core_clk),
     .write_rst_n(fifo_write_rst_n),
     .scan_en(scan_en_core),
-    .write_enable(fifo_write_enable),
+    .write_accept(fifo_write_accept),
+    .write_load(fifo_write_load),
+    .write_load_count(fifo_write_load_count),
     .write_data(fifo_write_data[69:56]),
+    .write_count(fifo_write_counts[COUNT_BITS*4 +: COUNT_BITS]),
     .read_clk(tx_clock),
     .read_rst_n(tx_rst_n),
-    .read_enable(fifo_read_enable[4]),
+    .read_accept(fifo_read_accept),
+    .read_load(fifo_read_load),
+    .read_load_count(fifo_read_load_count),
     .read_data(fifo_read_data[69:56]),
-    .read_level(fifo_level[LEVEL_BITS*4 +: LEVEL_BITS]),
-    .read_overflow(fifo_overflow[4])
+    .read_count(fifo_read_counts[COUNT_BITS*4 +: COUNT_BITS])
   );
 
   for (genvar i = 0; i < TX_LANES; i++) begin : g_entry_restart
     assign entry_restart[i] = fifo_read_data[ENTRY_BITS*i + ENTRY_RESTART];
+  end
+
+  // the multiframe flags of FIFOs 0 to 2, written from the core's three mark registers
+  for (genvar i = 0; i < 3; i++) begin : g_entry_multiframe
+    assign entry_multiframe[i] = fifo_read_data[ENTRY_BITS*i + ENTRY_MULTIFRAME];
   end
 
   // transmit link
@@ -1034,11 +1095,13 @@ module granite_xbar
     .did(tx_did),
     .fifo_level(fifo_level),
     .fifo_overflow(fifo_overflow),
+    .fifo_count_error(fifo_count_error),
     .entry_restart(entry_restart),
-    .entry_multiframe(fifo_read_data[ENTRY_MULTIFRAME]),
+    .entry_multiframe(entry_multiframe),
     .fifo_read_enable(fifo_read_enable),
     .data_phase(data_phase),
     .fifo_error(tx_fifo_error),
+    .tx_upset(tx_upset),
     .character_valid(character_valid),
     .ilas_phase(ilas_phase),
     .ilas_multiframe(ilas_multiframe),

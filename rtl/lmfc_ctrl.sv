@@ -9,7 +9,7 @@ module lmfc_ctrl (
   output logic       pre_boundary,
   output logic       boundary,
   output logic       boundary_slot,
-  output logic       entry_first_vote,
+  output logic [2:0] entry_first_strobes,
   output logic       entry_first_upset,
   output logic       aligned,
   output logic       phase_error,
@@ -123,10 +123,9 @@ module lmfc_ctrl (
     end
   end
 
-  // first-entry strobe vote
-  // The three strobes sample the same compare, so they differ only after an upset, which the vote masks.
-  assign entry_first_vote = (entry_first && entry_first_copy) || (entry_first && entry_first_second_copy)
-                            || (entry_first_copy && entry_first_second_copy);
+  // The three strobes sample the same compare, so they differ only after an upset. Each register that
+  // takes them votes them with its own voter.
+  assign entry_first_strobes = {entry_first_second_copy, entry_first_copy, entry_first};
   assign entry_first_upset = (entry_first != entry_first_copy) || (entry_first != entry_first_second_copy);
 
 endmodule

@@ -5,21 +5,22 @@ module tx_fifo #(
   input  logic                   write_clk,
   input  logic                   write_rst_n,
   input  logic                   scan_en,
-  input  logic                   write_enable,
+  input  logic                   write_accept,
+  input  logic                   write_load,
+  input  logic [$clog2(DEPTH):0] write_load_count,
   input  logic [WIDTH-1:0]       write_data,
+  output logic [$clog2(DEPTH):0] write_count,
   input  logic                   read_clk,
   input  logic                   read_rst_n,
-  input  logic                   read_enable,
+  input  logic                   read_accept,
+  input  logic                   read_load,
+  input  logic [$clog2(DEPTH):0] read_load_count,
   output logic [WIDTH-1:0]       read_data,
-  output logic [$clog2(DEPTH):0] read_level,
-  output logic                   read_overflow
+  output logic [$clog2(DEPTH):0] read_count
 );
 
-  // pointers count modulo 2 x DEPTH in a window of the reflected Gray code
-  // centred in its 2^N range. The two ends of that window differ in the top
-  // bit only, which keeps one bit change per step for any even span. The code
-  // that crosses is taken relative to the first one, so it resets to zero like
-  // the synchronizer flops.
+  // The counts run modulo 2 x DEPTH from FIRST, as tx_fifo_ctrl codes them. The shared control accepts each
+  // write and read for all five FIFOs, and loads every count of a side when one of them differs.
   localparam int ADDRESS_BITS = $clog2(DEPTH);
   localparam int POINTER_BITS = $clog2(DEPTH) + 1;
   localparam int SPAN = 2 * DEPTH;
@@ -30,118 +31,42 @@ module tx_fifo #(
     $fatal(1, "tx_fifo needs DEPTH of 2 or more");
   end
 
-  function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
-    return value ^ (value >> 1);
-  endfunction
-
-  function automatic logic [POINTER_BITS-1:0] from_gray(input logic [POINTER_BITS-1:0] value);
-    logic [POINTER_BITS-1:0] result;
-    result[POINTER_BITS-1] = value[POINTER_BITS-1];
-    for (int i = POINTER_BITS - 2; i >= 0; i--) begin
-      result[i] = result[i+1] ^ value[i];
+  function automatic logic [ADDRESS_BITS-1:0] address_of(input logic [POINTER_BITS-1:0] count);
+    logic [POINTER_BITS-1:0] offset;
+    offset = count - FIRST;
+    if (offset >= POINTER_BITS'(DEPTH)) begin
+      offset = offset - POINTER_BITS'(DEPTH);
     end
-    return result;
+    return offset[ADDRESS_BITS-1:0];
   endfunction
 
-  function automatic logic [POINTER_BITS-1:0] to_code(input logic [POINTER_BITS-1:0] value);
-    return to_gray(value) ^ to_gray(FIRST);
-  endfunction
-
-  function automatic logic [POINTER_BITS-1:0] from_code(input logic [POINTER_BITS-1:0] value);
-    return from_gray(value ^ to_gray(FIRST));
-  endfunction
-
-  function automatic logic [POINTER_BITS-1:0] distance(input logic [POINTER_BITS-1:0] ahead,
-                                                      input logic [POINTER_BITS-1:0] behind);
-    logic [POINTER_BITS:0] difference;
-    difference = {1'b0, ahead} - {1'b0, behind};
-    if (ahead < behind) begin
-      difference = difference + (POINTER_BITS+1)'(SPAN);
-    end
-    return difference[POINTER_BITS-1:0];
-  endfunction
-
-  logic [POINTER_BITS-1:0] write_count;
-  logic [POINTER_BITS-1:0] write_gray;
   logic [ADDRESS_BITS-1:0] write_address;
-  logic [POINTER_BITS-1:0] read_gray_synced;
-  logic [POINTER_BITS-1:0] write_fill;
-  logic                    full;
-  logic                    write_accept;
   logic [POINTER_BITS-1:0] write_count_next;
-  logic [POINTER_BITS-1:0] write_offset;
-  logic [ADDRESS_BITS-1:0] write_address_next;
-  logic [POINTER_BITS-1:0] read_count;
-  logic [POINTER_BITS-1:0] read_gray;
   logic [ADDRESS_BITS-1:0] read_address;
-  logic [POINTER_BITS-1:0] write_gray_synced;
-  logic [POINTER_BITS-1:0] read_fill;
-  logic                    empty;
-  logic                    read_accept;
-  logic [POINTER_BITS-1:0] read_count_next;
-  logic [POINTER_BITS-1:0] read_offset;
-  logic [ADDRESS_BITS-1:0] read_address_next;
+  logic [POINTER_BITS-1:0] read_base;
+  logic [POINTER_BITS-1:0] read_base_next;
   logic [WIDTH-1:0]        entry [DEPTH];
-  logic                    overflow_toggle;
-  logic                    overflow_acknowledged;
-  logic                    overflow_synced;
-  logic                    overflow_seen;
 
   // write side
-
-  for (genvar i = 0; i < POINTER_BITS; i++) begin : g_read_pointer_sync
-    sync_bit u_sync (
-      .clk(write_clk),
-      .rst_n(write_rst_n),
-      .d(read_gray[i]),
-      .q(read_gray_synced[i])
-    );
-  end
-
-  assign write_fill = distance(write_count, from_code(read_gray_synced));
-  assign full = (write_fill >= POINTER_BITS'(DEPTH));
-  assign write_accept = write_enable && !full;
+  // Each address is loaded from its count at every step and at every load, so that an upset in an
+  // address lasts one step at most. tx_fifo_ctrl loads the counts only in a cycle without a write, so the
+  // late accept reaches enables alone.
   assign write_count_next = (write_count == LAST) ? FIRST : write_count + 1'b1;
-
-  // Each address is loaded from its pointer at every step, so that an upset
-  // in a pointer moves the address with the level, which the level window
-  // sees, and an upset in an address lasts one step at most.
-  assign write_offset = write_count_next - FIRST;
-  assign write_address_next = (write_offset >= POINTER_BITS'(DEPTH)) ? ADDRESS_BITS'(write_offset - POINTER_BITS'(DEPTH))
-                                                                   : ADDRESS_BITS'(write_offset);
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_count <= FIRST;
-      write_gray <= '0;
       write_address <= '0;
+    end else if (write_load) begin
+      write_count <= write_load_count;
+      write_address <= address_of(write_load_count);
     end else if (write_accept) begin
       write_count <= write_count_next;
-      write_gray <= to_code(write_count_next);
-      write_address <= write_address_next;
-    end
-  end
-
-  // A write refused at full is reported to the read side, whose view of the level lags and can stay
-  // inside the level window while the FIFO runs full. The toggle moves again only once the read side
-  // has seen its last move, so two refused writes never cancel.
-  sync_bit u_overflow_acknowledge_sync (
-    .clk(write_clk),
-    .rst_n(1'b1),
-    .d(overflow_seen),
-    .q(overflow_acknowledged)
-  );
-
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      overflow_toggle <= 1'b0;
-    end else if (write_enable && full && (overflow_toggle == overflow_acknowledged)) begin
-      overflow_toggle <= !overflow_toggle;
+      write_address <= address_of(write_count_next);
     end
   end
 
   // entries, one clock gate each
-
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
@@ -162,57 +87,22 @@ module tx_fifo #(
   end
 
   // read side
-
-  for (genvar i = 0; i < POINTER_BITS; i++) begin : g_write_pointer_sync
-    sync_bit u_sync (
-      .clk(read_clk),
-      .rst_n(read_rst_n),
-      .d(write_gray[i]),
-      .q(write_gray_synced[i])
-    );
-  end
-
-  // The overflow synchronizer and its last-seen copy have no reset and follow the toggle also while
-  // read_rst_n is low, so a toggle left at 1 by the write side is never taken for an overflow.
-  sync_bit u_overflow_sync (
-    .clk(read_clk),
-    .rst_n(1'b1),
-    .d(overflow_toggle),
-    .q(overflow_synced)
-  );
-
-  always_ff @(posedge read_clk) begin
-    overflow_seen <= overflow_synced;
-  end
-
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
-      read_overflow <= 1'b0;
-    end else begin
-      read_overflow <= overflow_synced != overflow_seen;
-    end
-  end
-
-  assign read_fill = distance(from_code(write_gray_synced), read_count);
-  assign empty = (read_fill == '0);
-  assign read_accept = read_enable && !empty;
-  assign read_count_next = (read_count == LAST) ? FIRST : read_count + 1'b1;
-  assign read_offset = read_count_next - FIRST;
-  assign read_address_next = (read_offset >= POINTER_BITS'(DEPTH)) ? ADDRESS_BITS'(read_offset - POINTER_BITS'(DEPTH))
-                                                                 : ADDRESS_BITS'(read_offset);
-  assign read_level = ($clog2(DEPTH)+1)'(read_fill);
+  // The reads run in most cycles, so a load takes the others' count stepped by a read of the same cycle.
+  assign read_base = read_load ? read_load_count : read_count;
+  assign read_base_next = (read_base == LAST) ? FIRST : read_base + 1'b1;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_count <= FIRST;
-      read_gray <= '0;
       read_address <= '0;
       read_data <= '0;
     end else if (read_accept) begin
-      read_count <= read_count_next;
-      read_gray <= to_code(read_count_next);
-      read_address <= read_address_next;
+      read_count <= read_base_next;
+      read_address <= address_of(read_base_next);
       read_data <= entry[read_address];
+    end else if (read_load) begin
+      read_count <= read_base;
+      read_address <= address_of(read_base);
     end
   end
 

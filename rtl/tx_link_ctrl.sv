@@ -9,13 +9,15 @@ module tx_link_ctrl
   input  logic                              link_enable,
   input  logic [4:0]                        k_minus_1,
   input  logic [7:0]                        did,
-  input  logic [TX_LANES*($clog2(DEPTH)+1)-1:0] fifo_level,
-  input  logic [TX_LANES-1:0]               fifo_overflow,
+  input  logic [$clog2(DEPTH):0]            fifo_level,
+  input  logic                              fifo_overflow,
+  input  logic                              fifo_count_error,
   input  logic [TX_LANES-1:0]               entry_restart,
-  input  logic                              entry_multiframe,
-  output logic [TX_LANES-1:0]               fifo_read_enable,
+  input  logic [2:0]                        entry_multiframe,
+  output logic                              fifo_read_enable,
   output logic                              data_phase,
   output logic                              fifo_error,
+  output logic                              tx_upset,
   output logic                              character_valid,
   output logic                              ilas_phase,
   output logic [1:0]                        ilas_multiframe,
@@ -37,11 +39,73 @@ module tx_link_ctrl
   localparam int HIGH_LEVEL = DEPTH - 2;
   localparam int DRAIN_LEVEL = 1;
 
+  // The state and both multiframe counts step in Gray code, so that every step of the sequence changes one
+  // bit and a missed or extra step changes the sequence parity. The second ILAS multiframe, which
+  // tx_ilas_gen looks for, is 01 in either code.
   typedef enum logic [1:0] {
-    CGS,
-    ILAS,
-    DATA
+    CGS = 2'b00,
+    ILAS = 2'b01,
+    DATA = 2'b11
   } link_state_t;
+
+  typedef struct packed {
+    link_state_t state;
+    logic [1:0]  cgs_multiframes;
+    logic [1:0]  ilas_multiframe;
+  } link_sequence_t;
+
+  localparam logic [1:0] CGS_DONE = 2'b11;
+  localparam logic [1:0] ILAS_LAST = 2'b10;
+
+  function automatic logic [1:0] gray_step(input logic [1:0] value);
+    return {value[0], !value[1]};
+  endfunction
+
+  function automatic link_sequence_t sequence_step(input link_sequence_t current,
+                                                   input logic start,
+                                                   input logic restart,
+                                                   input logic sync_high);
+    link_sequence_t next;
+    next = current;
+    if (restart) begin
+      next.state = CGS;
+      next.cgs_multiframes = 2'b00;
+      next.ilas_multiframe = 2'b00;
+    end else if (start) begin
+      case (current.state)
+        CGS: begin
+          if (current.cgs_multiframes == CGS_DONE && sync_high) begin
+            next.state = ILAS;
+          end else if (current.cgs_multiframes != CGS_DONE) begin
+            next.cgs_multiframes = gray_step(current.cgs_multiframes);
+          end
+        end
+        ILAS: begin
+          if (current.ilas_multiframe == ILAS_LAST) begin
+            next.state = DATA;
+          end else begin
+            next.ilas_multiframe = gray_step(current.ilas_multiframe);
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+    return next;
+  endfunction
+
+  function automatic logic [4:0] frame_step(input logic [4:0] current,
+                                            input logic slot,
+                                            input logic start,
+                                            input logic [4:0] last);
+    if (!slot) begin
+      return current;
+    end
+    if (start || current == last) begin
+      return 5'd0;
+    end
+    return current + 5'd1;
+  endfunction
 
   // static configuration, taken as the domain leaves reset
   logic configured;
@@ -106,29 +170,25 @@ module tx_link_ctrl
     end
   end
 
-  // FIFO levels
+  // FIFO level, one view for all five FIFOs
   // The level does not yet show the read that fifo_read_enable makes in this cycle, so it is taken net of that read.
-  logic [TX_LANES-1:0] level_at_start;
-  logic [TX_LANES-1:0] level_drained;
-  logic [TX_LANES-1:0] level_above_start;
-  logic [TX_LANES-1:0] level_outside;
+  logic [LEVEL_BITS-1:0] level_after_read;
+  logic                  level_at_start;
+  logic                  level_drained;
+  logic                  level_above_start;
+  logic                  level_outside;
 
-  for (genvar i = 0; i < TX_LANES; i++) begin : g_level
-    logic [LEVEL_BITS-1:0] level;
-    logic [LEVEL_BITS-1:0] level_after_read;
+  assign level_after_read = (fifo_read_enable && fifo_level != '0) ? fifo_level - 1'b1 : fifo_level;
+  assign level_at_start = (level_after_read == LEVEL_BITS'(START_LEVEL));
+  assign level_drained = (level_after_read <= LEVEL_BITS'(DRAIN_LEVEL));
+  assign level_above_start = (level_after_read > LEVEL_BITS'(START_LEVEL));
+  assign level_outside = (fifo_level < LEVEL_BITS'(LOW_LEVEL)) || (fifo_level > LEVEL_BITS'(HIGH_LEVEL));
 
-    assign level = fifo_level[LEVEL_BITS*i +: LEVEL_BITS];
-    assign level_after_read = (fifo_read_enable[i] && level != '0) ? level - 1'b1 : level;
-    assign level_at_start[i] = (level_after_read == LEVEL_BITS'(START_LEVEL));
-    assign level_drained[i] = (level_after_read <= LEVEL_BITS'(DRAIN_LEVEL));
-    assign level_above_start[i] = (level_after_read > LEVEL_BITS'(START_LEVEL));
-    assign level_outside[i] = (level < LEVEL_BITS'(LOW_LEVEL)) || (level > LEVEL_BITS'(HIGH_LEVEL));
-  end
-
-  // Reads of all five FIFOs start in one cycle once each shows exactly half its depth, reached from below
-  // as after reset. After a level error every FIFO is first drained to DRAIN_LEVEL and then refills with
-  // no reads. A drain that stops at the start level lags the writes by the reads in flight and runs the
-  // FIFO full at the minimum depth.
+  // Reads of all five FIFOs start in one cycle once the level shows exactly half the depth, reached from
+  // below as after reset. After a level error the FIFOs are first drained to DRAIN_LEVEL and then refill
+  // with no reads. A drain that stops at the start level lags the writes by the reads in flight and runs the
+  // FIFOs full at the minimum depth. Counts that differ are a level error also while the reads are stopped,
+  // and start the drain again.
   logic running;
   logic running_next;
   logic refill;
@@ -143,39 +203,40 @@ module tx_link_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_quiet <= '0;
-    end else if (|fifo_overflow) begin
+    end else if (fifo_overflow) begin
       overflow_quiet <= '0;
     end else if (overflow_quiet != 3'(OVERFLOW_LATENCY)) begin
       overflow_quiet <= overflow_quiet + 3'd1;
     end
   end
 
-  assign level_error = running && (|level_outside || |fifo_overflow);
+  assign level_error = fifo_count_error || (running && (level_outside || fifo_overflow));
   assign running_next = running ? !level_error
-                                : (refill && (&level_at_start) && overflow_quiet == 3'(OVERFLOW_LATENCY));
+                                : (refill && level_at_start && overflow_quiet == 3'(OVERFLOW_LATENCY) && !level_error);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       refill <= 1'b0;
-      fifo_read_enable <= '0;
+      fifo_read_enable <= 1'b0;
       fifo_error <= 1'b0;
     end else begin
       running <= running_next;
-      if (running || running_next) begin
+      if (running || running_next || level_error) begin
         refill <= 1'b0;
       end else if (refill) begin
-        refill <= !(|level_above_start);
+        refill <= !level_above_start;
       end else begin
-        refill <= &level_drained;
+        refill <= level_drained;
       end
       if (running_next) begin
-        fifo_read_enable <= {TX_LANES{phase_next != 3'd4}};
+        fifo_read_enable <= (phase_next != 3'd4);
       end else if (running || refill) begin
-        fifo_read_enable <= '0;
+        fifo_read_enable <= 1'b0;
       end else begin
-        fifo_read_enable <= ~level_drained;
+        fifo_read_enable <= !level_drained;
       end
+      // held until the reads run again, so that the core takes it also after a stall of core_clk
       if (level_error || restart_flags_differ) begin
         fifo_error <= 1'b1;
       end else if (running) begin
@@ -202,80 +263,181 @@ module tx_link_ctrl
   // entry. It is reported as a FIFO error, and the set flag restarts the output link.
   assign restart_flags_differ = entry_read && (|entry_restart) && !(&entry_restart);
 
-  // link state, one step per character
-  link_state_t state;
-  link_state_t state_next;
-  logic [1:0]  cgs_multiframes;
-  logic [1:0]  cgs_multiframes_next;
-  logic [1:0]  ilas_multiframe_next;
-  logic [4:0]  frame_next;
-  logic        multiframe_start;
-  logic        restart;
+  // multiframe flag votes, one voter for each register that takes the flag
+  logic vote_frame;
+  logic vote_last_frame;
+  logic vote_state;
+  logic vote_cgs_multiframes;
+  logic vote_ilas_multiframe;
+  logic vote_ilas_phase;
+  logic vote_data_phase;
+  logic vote_frame_aligned;
+  logic vote_sequence_parity;
+  logic vote_frame_error;
 
-  assign multiframe_start = entry_read && entry_multiframe;
+  vote3 u_vote_frame (
+    .a(entry_multiframe[0]),
+    .b(entry_multiframe[1]),
+    .c(entry_multiframe[2]),
+    .vote(vote_frame)
+  );
+
+  vote3 u_vote_last_frame (
+    .a(entry_multiframe[0]),
+    .b(entry_multiframe[1]),
+    .c(entry_multiframe[2]),
+    .vote(vote_last_frame)
+  );
+
+  vote3 u_vote_state (
+    .a(entry_multiframe[0]),
+    .b(entry_multiframe[1]),
+    .c(entry_multiframe[2]),
+    .vote(vote_state)
+  );
+
+  vote3 u_vote_cgs_multiframes (
+    .a(entry_multiframe[0]),
+    .b(entry_multiframe[1]),
+    .c(entry_multiframe[2]),
+    .vote(vote_cgs_multiframes)
+  );
+
+  vote3 u_vote_ilas_multiframe (
+    .a(entry_multiframe[0]),
+    .b(entry_multiframe[1]),
+    .c(entry_multiframe[2]),
+    .vote(vote_ilas_multiframe)
+  );
+
+  vote3 u_vote_ilas_phase (
+    .a(entry_multiframe[0]),
+    .b(entry_multiframe[1]),
+    .c(entry_multiframe[2]),
+    .vote(vote_ilas_phase)
+  );
+
+  vote3 u_vote_data_phase (
+    .a(entry_multiframe[0]),
+    .b(entry_multiframe[1]),
+    .c(entry_multiframe[2]),
+    .vote(vote_data_phase)
+  );
+
+  vote3 u_vote_frame_aligned (
+    .a(entry_multiframe[0]),
+    .b(entry_multiframe[1]),
+    .c(entry_multiframe[2]),
+    .vote(vote_frame_aligned)
+  );
+
+  vote3 u_vote_sequence_parity (
+    .a(entry_multiframe[0]),
+    .b(entry_multiframe[1]),
+    .c(entry_multiframe[2]),
+    .vote(vote_sequence_parity)
+  );
+
+  vote3 u_vote_frame_error (
+    .a(entry_multiframe[0]),
+    .b(entry_multiframe[1]),
+    .c(entry_multiframe[2]),
+    .vote(vote_frame_error)
+  );
+
+  // The stored flags of one read come from three mark registers of one write, so flags that differ are an
+  // upset, which the votes mask.
+  logic flags_differ;
+
+  assign flags_differ = entry_read && (|entry_multiframe) && !(&entry_multiframe);
+
+  // link state, one step per character
+  link_state_t    state;
+  logic [1:0]     cgs_multiframes;
+  logic           sequence_parity;
+  logic           frame_aligned;
+  logic           frame_error;
+  logic           cross_check_enable;
+  link_sequence_t current_sequence;
+  // each register of the sequence takes its own field of a step worked out from its own vote
+  /* verilator lint_off UNUSEDSIGNAL */
+  link_sequence_t sequence_for_state;
+  link_sequence_t sequence_for_cgs_multiframes;
+  link_sequence_t sequence_for_ilas_multiframe;
+  link_sequence_t sequence_for_ilas_phase;
+  link_sequence_t sequence_for_data_phase;
+  /* verilator lint_on UNUSEDSIGNAL */
+  link_sequence_t sequence_for_parity;
+  logic [4:0]     frame_for_frame;
+  logic [4:0]     frame_for_last_frame;
+  logic           sequence_error;
+  logic           last_frame_error;
+  logic           restart;
+
+  assign current_sequence = {state, cgs_multiframes, ilas_multiframe};
+
+  // The registers of the sequence must agree with each other in every cycle. A difference is reported and
+  // restarts the output link, which rewrites all of them.
+  assign sequence_error = (ilas_phase != (state == ILAS))
+                       || (data_phase != (state == DATA))
+                       || (sequence_parity != ^current_sequence);
+  assign last_frame_error = cross_check_enable && (last_frame != (frame == link_k_minus_1));
+
   assign restart = !enable_synced
                 || !running
                 || level_error
                 || (entry_read && (|entry_restart))
-                || (sync_lost && state != CGS);
+                || (sync_lost && state != CGS)
+                || sequence_error;
 
-  always_comb begin
-    state_next = state;
-    cgs_multiframes_next = cgs_multiframes;
-    ilas_multiframe_next = ilas_multiframe;
-    frame_next = frame;
-    if (slot_read) begin
-      if (multiframe_start || frame == link_k_minus_1) begin
-        frame_next = 5'd0;
-      end else begin
-        frame_next = frame + 5'd1;
-      end
-    end
-    if (restart) begin
-      state_next = CGS;
-      cgs_multiframes_next = 2'd0;
-    end else if (multiframe_start) begin
-      case (state)
-        CGS: begin
-          if (cgs_multiframes == 2'd2 && sync_n_synced) begin
-            state_next = ILAS;
-            ilas_multiframe_next = 2'd0;
-          end else if (cgs_multiframes != 2'd2) begin
-            cgs_multiframes_next = cgs_multiframes + 2'd1;
-          end
-        end
-        ILAS: begin
-          if (ilas_multiframe == 2'd3) begin
-            state_next = DATA;
-          end else begin
-            ilas_multiframe_next = ilas_multiframe + 2'd1;
-          end
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
+  assign sequence_for_state = sequence_step(current_sequence, entry_read && vote_state, restart, sync_n_synced);
+  assign sequence_for_cgs_multiframes = sequence_step(current_sequence, entry_read && vote_cgs_multiframes, restart, sync_n_synced);
+  assign sequence_for_ilas_multiframe = sequence_step(current_sequence, entry_read && vote_ilas_multiframe, restart, sync_n_synced);
+  assign sequence_for_ilas_phase = sequence_step(current_sequence, entry_read && vote_ilas_phase, restart, sync_n_synced);
+  assign sequence_for_data_phase = sequence_step(current_sequence, entry_read && vote_data_phase, restart, sync_n_synced);
+  assign sequence_for_parity = sequence_step(current_sequence, entry_read && vote_sequence_parity, restart, sync_n_synced);
+  assign frame_for_frame = frame_step(frame, slot_read, entry_read && vote_frame, link_k_minus_1);
+  assign frame_for_last_frame = frame_step(frame, slot_read, entry_read && vote_last_frame, link_k_minus_1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= CGS;
-      cgs_multiframes <= 2'd0;
-      ilas_multiframe <= 2'd0;
+      cgs_multiframes <= 2'b00;
+      ilas_multiframe <= 2'b00;
+      sequence_parity <= 1'b0;
       frame <= 5'd0;
       last_frame <= 1'b0;
       character_valid <= 1'b0;
       ilas_phase <= 1'b0;
       data_phase <= 1'b0;
     end else begin
-      state <= state_next;
-      cgs_multiframes <= cgs_multiframes_next;
-      ilas_multiframe <= ilas_multiframe_next;
-      frame <= frame_next;
-      last_frame <= (frame_next == link_k_minus_1);
+      state <= sequence_for_state.state;
+      cgs_multiframes <= sequence_for_cgs_multiframes.cgs_multiframes;
+      ilas_multiframe <= sequence_for_ilas_multiframe.ilas_multiframe;
+      sequence_parity <= ^sequence_for_parity;
+      frame <= frame_for_frame;
+      last_frame <= (frame_for_last_frame == link_k_minus_1);
       character_valid <= slot_read;
-      ilas_phase <= (state_next == ILAS);
-      data_phase <= (state_next == DATA);
+      ilas_phase <= (sequence_for_ilas_phase.state == ILAS);
+      data_phase <= (sequence_for_data_phase.state == DATA);
+    end
+  end
+
+  // Frame check: a multiframe start must find the frame count at its last frame. The first start after
+  // reset and after each start of the reads aligns the count without a report, and so does a start in an
+  // entry that restarts the link, since an LMFC realignment moves the start in that entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_aligned <= 1'b0;
+      frame_error <= 1'b0;
+      cross_check_enable <= 1'b0;
+      tx_upset <= 1'b0;
+    end else begin
+      frame_aligned <= running && (frame_aligned || (entry_read && vote_frame_aligned));
+      frame_error <= entry_read && vote_frame_error && running && frame_aligned && !(|entry_restart)
+                     && (frame != link_k_minus_1);
+      cross_check_enable <= configured;
+      tx_upset <= flags_differ || frame_error || sequence_error || last_frame_error;
     end
   end
 
