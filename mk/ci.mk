@@ -163,10 +163,17 @@ UPSET_DIR ?= $(CI_DIR)/upsets
 UPSET_TESTS_1_4 := upsets fifo_restart upset_fifo_count fifo_overflow_even upset_tx_map upset_rx_failover \
   upset_map_after_failover upset_map_copy upset_entry_restart upset_entry_flags upset_tx_restart \
   upset_restart_early upset_strobe_early fifo_drain_phase reset_access
-UPSET_TESTS_2_0 :=
+UPSET_TESTS_2_0 := fifo_drain_sync fifo_start_sync upset_fifo_counts upset_mark_registers upset_stored_marks \
+  upset_frame_state
 UPSET_TESTS ?= $(UPSET_TESTS_1_4) $(UPSET_TESTS_2_0)
-UPSET_BENCH ?= -f tb/bench.f +incdir+tb
-UPSET_RTL ?= $(RTL_FILES)
+UPSET_BENCH ?= -f tb/bench.f +incdir+tb +define+SYNC_RESOLUTION_MODEL
+
+# The upset runs take the synchronizer with its resolution model, which
+# lets a changing input be taken one cycle late. The model stays in the
+# bench, so synthesis and sign-off read the plain synchronizer.
+SYNC_MODEL_FILE := tb/sync_bit_model.sv
+upset_sources = $(filter-out %/sync_bit.sv,$(1)) $(SYNC_MODEL_FILE)
+UPSET_RTL ?= $(call upset_sources,$(RTL_FILES))
 
 # A run named in UPSET_MISSES is a listed miss: it passes here only when it
 # fails with the line UPSET_MISS_TEXT, as recorded.
@@ -214,7 +221,8 @@ reset-access-case:
 	cp -r rtl $(RESET_ACCESS_CASE_DIR)/src/
 	patch -p1 -s --no-backup-if-mismatch -d $(RESET_ACCESS_CASE_DIR)/src < $(RESET_ACCESS_CASE_PATCH)
 	@status=0; \
-	$(MAKE) --no-print-directory upset-runs UPSET_RTL="$(addprefix $(RESET_ACCESS_CASE_DIR)/src/,$(RTL_FILES))" \
+	$(MAKE) --no-print-directory upset-runs \
+	  UPSET_RTL="$(call upset_sources,$(addprefix $(RESET_ACCESS_CASE_DIR)/src/,$(RTL_FILES)))" \
 	  UPSET_TESTS="$(RESET_ACCESS_CASE_TESTS)" UPSET_DIR=$(RESET_ACCESS_CASE_DIR)/runs \
 	  > $(RESET_ACCESS_CASE_DIR)/runs.log 2>&1 && status=1; \
 	for test in $(RESET_ACCESS_CASE_TESTS); do \
@@ -223,6 +231,69 @@ reset-access-case:
 	    echo "reset access case: FAIL, $$test does not fail on the held-off requests"; status=1; \
 	  else \
 	    echo "reset access case: $$test fails on the held-off requests, as it must"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The release 1.4 transmit FIFOs and link control, restored on a copy of
+# rtl/, must hang in the drain after a level error with one write pointer
+# synchronizer locked late (Granite-XBAR design review, U1) and fail the
+# count and stored flag upsets, while the start after reset passes.
+FIFO_1_4_CASE_DIR ?= $(CI_DIR)/fifo_1_4_case
+FIFO_1_4_CASE_PATCH := tests/cases/fifo_drain_1_4.patch
+FIFO_1_4_DRAIN_TEXT := drain phase 4.750 ns, u_tx_fifo_0.g_write_pointer_sync* locked: the reads did not restart within 20 us
+FIFO_1_4_CASE_FAILS := upset_fifo_counts upset_stored_marks
+
+.PHONY: fifo-drain-1-4-case
+fifo-drain-1-4-case: SHELL := /bin/bash
+fifo-drain-1-4-case:
+	rm -rf $(FIFO_1_4_CASE_DIR)
+	mkdir -p $(FIFO_1_4_CASE_DIR)/src
+	cp -r rtl $(FIFO_1_4_CASE_DIR)/src/
+	patch -p1 -s --no-backup-if-mismatch -d $(FIFO_1_4_CASE_DIR)/src < $(FIFO_1_4_CASE_PATCH)
+	$(MAKE) --no-print-directory upset-runs \
+	  UPSET_RTL="$(call upset_sources,$(addprefix $(FIFO_1_4_CASE_DIR)/src/,$(RTL_FILES)))" \
+	  UPSET_BENCH="$(UPSET_BENCH) +define+TX_FIFO_LANE_LEVELS" UPSET_TESTS="fifo_drain_sync fifo_start_sync" \
+	  UPSET_MISSES=fifo_drain_sync UPSET_MISS_TEXT="$(FIFO_1_4_DRAIN_TEXT)" UPSET_DIR=$(FIFO_1_4_CASE_DIR)/runs
+	$(call expect_bench_failures,$(FIFO_1_4_CASE_DIR),$(FIFO_1_4_CASE_FAILS),\
+	  $(call upset_sources,$(addprefix $(FIFO_1_4_CASE_DIR)/src/,$(RTL_FILES))),+define+TX_FIFO_LANE_LEVELS)
+
+# Each failing case of the 2.0 upset runs, a patch on a copy of rtl/, must
+# fail the run named after it.
+UPSET_CASES_DIR ?= $(CI_DIR)/upset_cases
+UPSET_CASES := mark_copy_unused:upset_mark_registers frame_check_unreported:upset_frame_state \
+  sequence_check_off:upset_frame_state fifo_start_above_half:fifo_start_sync
+
+# $(call expect_bench_failures,DIR,TESTS,RTL,DEFINES)
+define expect_bench_failures
+	@status=0; \
+	$(MAKE) --no-print-directory upset-runs UPSET_RTL="$(3)" UPSET_BENCH="$(UPSET_BENCH) $(4)" \
+	  UPSET_TESTS="$(2)" UPSET_DIR=$(1)/failing > $(1)/failing.log 2>&1; \
+	for test in $(2); do \
+	  if grep -q 'BENCH FAIL' $(1)/failing/$$test.log 2>/dev/null; then \
+	    echo "$(notdir $(1)): $$test fails, as it must"; grep -m1 ERROR $(1)/failing/$$test.log; \
+	  else \
+	    echo "$(notdir $(1)): FAIL, $$test does not fail"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: upset-cases
+upset-cases: SHELL := /bin/bash
+upset-cases:
+	@status=0; \
+	for entry in $(UPSET_CASES); do \
+	  name=$${entry%%:*}; test=$${entry#*:}; dir=$(UPSET_CASES_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/src; cp -r rtl $$dir/src/; \
+	  patch -p1 -s --no-backup-if-mismatch -d $$dir/src < tests/cases/$$name.patch || { status=1; continue; }; \
+	  $(MAKE) --no-print-directory upset-runs UPSET_TESTS=$$test UPSET_DIR=$$dir/runs \
+	    UPSET_RTL="$(foreach file,$(filter-out %/sync_bit.sv,$(RTL_FILES)),$$dir/src/$(file)) $(SYNC_MODEL_FILE)" \
+	    > $$dir/runs.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$dir/runs/$$test.log 2>/dev/null; then \
+	    echo "upset case $$name: $$test fails, as it must"; grep -m1 ERROR $$dir/runs/$$test.log; \
+	  else \
+	    echo "upset case $$name: FAIL, $$test does not fail"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

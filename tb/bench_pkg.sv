@@ -106,6 +106,11 @@ package bench_pkg;
   bit allow_disruption = 1;
   bit allow_link_disruption [2] = '{0, 0};
   bit allow_filler = 0;
+
+  // An upset of the output link's frame state may send wrong ILAS characters until it is repaired. With
+  // allow_ilas_errors set, the payload receiver takes such a character as a loss of sync, as a JESD204B
+  // receiver does, instead of a failure.
+  bit allow_ilas_errors = 0;
   int wrong_allowed [4] = '{0, 0, 0, 0};
   int force_sync_low = 0;
   bit sync_held_high = 0;

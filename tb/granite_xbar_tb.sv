@@ -88,6 +88,10 @@ module granite_xbar_tb;
   real dev_stretch_ns = 0.0;
   longint cycle = 0;
 
+  // Three dev_clk periods of 8.333 ns fall 1 ps short of 25 ns, so tx_clk slides by 4 ps in 100 ns. With
+  // dev_locked set, every third period is 1 ps longer, and the two clocks keep their phase as a board's do.
+  bit dev_locked = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     dev_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
@@ -98,6 +102,7 @@ module granite_xbar_tb;
         #(dev_stretch_ns);
         dev_stretch_ns = 0.0;
       end
+      if (dev_locked && cycle % 3 == 2) #0.001;
       dev_clk = 1'b1;
       cycle++;
       #(dev_high_ns);
@@ -360,13 +365,24 @@ module granite_xbar_tb;
   // simulation also sees the edges that reset flops on clocks stopped during reset (spi_sclk)
   initial #1.0 spi_cs_n = 1'b1;
 
-  task automatic pin_reset();
+  longint reset_release_cycle = 0;
+
+  // With keep_slots set, rst_n is released in the same dev_clk cycle modulo three as at the last reset, so
+  // that the core writes the transmit FIFOs in the same slots as before, and tx_clk is stretched by
+  // tx_shift while rst_n is low.
+  task automatic pin_reset(input bit keep_slots = 0, input real tx_shift = 0.0);
     bench_pkg::checking = 0;
     receiver_enable = 1'b0;
     if ($realtime < 1.0) #(1.0 - $realtime);
+    if (keep_slots) begin
+      @(posedge dev_clk);
+      while ((cycle - reset_release_cycle) % 3 != 1) @(posedge dev_clk);
+    end
     rst_n = 1'b0;
+    if (tx_shift > 0.0) stretch_ns[2] = tx_shift;
     repeat (20) @(posedge dev_clk);
     rst_n = 1'b1;
+    reset_release_cycle = cycle;
     reset_characters = link_characters[0];
     sysref_base = cycle + 30;
     lmfc_reference = -1;
@@ -1787,6 +1803,8 @@ module granite_xbar_tb;
       "fifo_restart": test_fifo_restart();
       "fifo_overflow_even": test_fifo_overflow_even();
       "fifo_drain_phase": test_fifo_drain_phase();
+      "fifo_drain_sync": test_fifo_drain_sync();
+      "fifo_start_sync": test_fifo_start_sync();
 `endif
       "upset_tx_map": test_upset_tx_map();
       "upset_rx_failover": test_upset_rx_failover();
@@ -1797,6 +1815,10 @@ module granite_xbar_tb;
       "upset_tx_restart": test_upset_tx_restart();
       "upset_restart_early": test_upset_restart_early();
       "upset_strobe_early": test_upset_strobe_early();
+      "upset_fifo_counts": test_upset_fifo_counts();
+      "upset_mark_registers": test_upset_mark_registers();
+      "upset_stored_marks": test_upset_stored_marks();
+      "upset_frame_state": test_upset_frame_state();
 `endif
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -118,6 +118,11 @@ module payload_receiver (
         if (ch.control && ch.octet == K28_5) begin
           k_count[lane]++;
         end else if (k_count[lane] >= 4 && ch.control && ch.octet == K28_0) begin
+          if (allow_ilas_errors && ((restarted[lane] && k_count[lane] < 2 * model_frames) || sync_n !== 1'b1
+                                    || sync_rise_time < 0.0 || $realtime - sync_rise_time < 40.0)) begin
+            lose_sync(lane, "ILAS start out of place");
+            return;
+          end
           if (restarted[lane] && k_count[lane] < 2 * model_frames)
             fail($sformatf("output lane T%0d: restart sent %0d K28.5, fewer than two multiframes", lane,
                            k_count[lane]));
@@ -151,6 +156,12 @@ module payload_receiver (
       ILAS: begin
         expected = ilas_character(octets[lane], frames, index[lane] / frames, index[lane] % frames);
         if (index[lane] / frames == 1 && index[lane] % frames == 4) lid[lane] = ch.octet & 31;
+        if ((expected.control != ch.control || expected.octet != ch.octet) && allow_ilas_errors) begin
+          lose_sync(lane, $sformatf("ILAS multiframe %0d frame %0d is %s%h, expected %s%h", index[lane] / frames,
+                                    index[lane] % frames, ch.control ? "K" : "D", ch.octet,
+                                    expected.control ? "K" : "D", expected.octet));
+          return;
+        end
         if ((expected.control != ch.control || expected.octet != ch.octet) && !ilas_bad[lane]) begin
           fail($sformatf("output lane T%0d: ILAS multiframe %0d frame %0d is %s%h, expected %s%h", lane,
                          index[lane] / frames, index[lane] % frames, ch.control ? "K" : "D", ch.octet,

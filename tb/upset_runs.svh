@@ -187,11 +187,15 @@
     fills[2] = true_fill(dut.u_tx_fifo_2.write_count, dut.u_tx_fifo_2.read_count);
     fills[3] = true_fill(dut.u_tx_fifo_3.write_count, dut.u_tx_fifo_3.read_count);
     fills[4] = true_fill(dut.u_tx_fifo_4.write_count, dut.u_tx_fifo_4.read_count);
+`ifdef TX_FIFO_LANE_LEVELS
     views[0] = level_net(dut.u_tx_fifo_0.read_level, dut.u_tx_fifo_0.read_enable);
     views[1] = level_net(dut.u_tx_fifo_1.read_level, dut.u_tx_fifo_1.read_enable);
     views[2] = level_net(dut.u_tx_fifo_2.read_level, dut.u_tx_fifo_2.read_enable);
     views[3] = level_net(dut.u_tx_fifo_3.read_level, dut.u_tx_fifo_3.read_enable);
     views[4] = level_net(dut.u_tx_fifo_4.read_level, dut.u_tx_fifo_4.read_enable);
+`else
+    foreach (views[i]) views[i] = level_net(dut.u_tx_fifo_ctrl.read_level, dut.u_tx_link.fifo_read_enable);
+`endif
     if (dut.u_tx_link.running === 1'b1) begin
       foreach (fills[i]) begin
         if (fills[i] < fill_low) fill_low = fills[i];
@@ -234,9 +238,15 @@
     note_events();
     allow_disruption = 1;
     @(posedge dev_clk);
+`ifdef TX_FIFO_LANE_LEVELS
     while (dut.u_tx_fifo_1.write_accept !== 1'b1) @(posedge dev_clk);
     @(negedge dev_clk);
     dut.u_tx_fifo_1.write_gray[4] = !dut.u_tx_fifo_1.write_gray[4];
+`else
+    while (dut.u_tx_fifo_ctrl.write_accept !== 1'b1) @(posedge dev_clk);
+    @(negedge dev_clk);
+    dut.u_tx_fifo_ctrl.write_gray[4] = !dut.u_tx_fifo_ctrl.write_gray[4];
+`endif
     upset_cycle = cycle;
     note("upset: write pointer of the FIFO of T1, as the read side sees it");
     expect_fifo_restart(starts, "FIFO pointer upset");
@@ -304,11 +314,13 @@
   realtime write_time = -1.0;
   realtime gearbox_time = -1.0;
   real start_phase = -1.0;
+  real start_lead = -1.0;
   int idle_cycles = 0;
   int refills_abandoned = 0;
   int start_serial = -1;
   bit misread_reported = 0;
 
+`ifdef TX_FIFO_LANE_LEVELS
   function automatic bit write_accepted(input int fifo);
     case (fifo)
       0: return dut.u_tx_fifo_0.write_accept === 1'b1;
@@ -318,6 +330,12 @@
       default: return dut.u_tx_fifo_4.write_accept === 1'b1;
     endcase
   endfunction
+`else
+  // the five FIFOs write and read together
+  function automatic bit write_accepted(input int fifo);
+    return dut.u_tx_fifo_ctrl.write_accept === 1'b1;
+  endfunction
+`endif
 
   function automatic int write_address(input int fifo);
     case (fifo)
@@ -329,6 +347,7 @@
     endcase
   endfunction
 
+`ifdef TX_FIFO_LANE_LEVELS
   function automatic bit read_accepted(input int fifo);
     case (fifo)
       0: return dut.u_tx_fifo_0.read_accept === 1'b1;
@@ -338,6 +357,11 @@
       default: return dut.u_tx_fifo_4.read_accept === 1'b1;
     endcase
   endfunction
+`else
+  function automatic bit read_accepted(input int fifo);
+    return dut.u_tx_fifo_ctrl.read_accept === 1'b1;
+  endfunction
+`endif
 
   function automatic int read_address(input int fifo);
     case (fifo)
@@ -357,6 +381,12 @@
     return phase - slot * $floor(phase / slot);
   endfunction
 
+  // lead of the last write ahead of the next tx_clk edge, modulo the 5 ns beat of the two
+  function automatic real write_lead();
+    real lead = tx_rise_time - write_time;
+    return lead - 5.0 * $floor(lead / 5.0);
+  endfunction
+
   always @(posedge dut.core_clk)
     if (dut.fifo_write_enable === 1'b1) begin
       write_serial++;
@@ -370,7 +400,7 @@
     if (dut.u_tx_link.phase === 3'd0) gearbox_time = $realtime;
     for (int i = 0; i < 5; i++) begin
       reads[i] = read_accepted(i);
-      serials[i] = entry_serial[i][read_address(i)];
+      serials[i] = entry_serial[i].exists(read_address(i)) ? entry_serial[i][read_address(i)] : -1;
     end
     if (dut.u_tx_link.running === 1'b0) idle_cycles++;
     if (dut.u_tx_link.running === 1'b0 && dut.u_tx_link.running_next === 1'b0 && dut.u_tx_link.refill === 1'b1
@@ -378,6 +408,7 @@
       refills_abandoned++;
     if (drain_checking && dut.u_tx_link.running === 1'b0 && dut.u_tx_link.running_next === 1'b1) begin
       start_phase = pattern_phase();
+      start_lead = write_lead();
       start_serial = serials[0];
       misread_reported = 0;
       for (int i = 1; i < 5; i++)
@@ -413,59 +444,246 @@
   // moves the gearbox so that the level error, the drain and the refill run at the next phase of an even
   // sweep over the slot. The 60 phases lie 5/24 and 5/8 ns to either side of each meeting, so every
   // synchronizer sample of the drain is taken on both sides of a pointer change.
-  task automatic test_fifo_drain_phase();
-    int phases;
-    int starts;
-    real step;
-    real target;
+  // A drain that does not end sets hung and returns without the checks that follow it.
+  task automatic drain_at_phase(input real target, input string what, output bit hung);
+    int starts = fifo_starts;
     real shift;
     realtime limit;
+    hung = 0;
+    note_events();
+    allow_disruption = 1;
+    @(posedge dut.tx_clock);
+    shift = pattern_phase() - target;
+    shift = shift - 3.0 * period_ns * $floor(shift / (3.0 * period_ns));
+    idle_cycles = 0;
+    refills_abandoned = 0;
+    stretch_ns[2] = 400.0 + shift;
+    limit = $realtime + 20000.0;
+    while (fifo_starts == starts && $realtime < limit) #100.0;
+    if (fifo_starts == starts) begin
+      fail($sformatf("%s: the reads did not restart within 20 us, %0d refills abandoned", what, refills_abandoned));
+      hung = 1;
+      return;
+    end
+    $display("%s: reads restart at %0.3f ns on write %0d at %0t, %0d cycles without reads, %0d refills abandoned",
+             what, start_phase, start_serial, $time, idle_cycles, refills_abandoned);
+    if (idle_cycles > DRAIN_CYCLES)
+      fail($sformatf("%s: the reads restarted after %0d tx_clk cycles, more than %0d", what, idle_cycles,
+                     DRAIN_CYCLES));
+    wait_resumed(4'hF, what);
+    allow_disruption = 0;
+    expect_events(0, 0, 1, what);
+    note_events();
+    steady(100, {"after ", what});
+    expect_events(0, 0, 0, {"after ", what});
+    if (fifo_starts != starts + 1)
+      fail($sformatf("%s: the FIFO reads started %0d times, expected once", what, fifo_starts - starts));
+    expect_fill(what);
+  endtask
+
+  task automatic test_fifo_drain_phase();
+    int phases;
+    bit hung;
     if (!$value$plusargs("drain_phases=%d", phases)) phases = 60;
-    step = 3.0 * period_ns / phases;
     start("start");
     spi_write(IRQ_ENABLE, 8'h80);
     steady(100, "before the drains");
     drain_checking = 1;
     for (int p = 0; p < phases; p++) begin
-      string what;
-      target = step * (p + 0.5);
-      what = $sformatf("drain at phase %0.3f ns", target);
-      starts = fifo_starts;
-      note_events();
-      allow_disruption = 1;
-      @(posedge dut.tx_clock);
-      shift = pattern_phase() - target;
-      shift = shift - 3.0 * period_ns * $floor(shift / (3.0 * period_ns));
-      idle_cycles = 0;
-      refills_abandoned = 0;
-      stretch_ns[2] = 400.0 + shift;
-      limit = $realtime + 20000.0;
-      while (fifo_starts == starts && $realtime < limit) #100.0;
-      if (fifo_starts == starts) begin
-        fail($sformatf("%s: the reads did not restart within 20 us, %0d refills abandoned", what,
-                       refills_abandoned));
-        break;
-      end
-      $display("drain phase %0.3f ns: reads restart at %0.3f ns on write %0d at %0t, %0d cycles without reads, %0d refills abandoned",
-               target, start_phase, start_serial, $time, idle_cycles, refills_abandoned);
-      if (idle_cycles > DRAIN_CYCLES)
-        fail($sformatf("%s: the reads restarted after %0d tx_clk cycles, more than %0d", what, idle_cycles,
-                       DRAIN_CYCLES));
-      wait_resumed(4'hF, what);
-      allow_disruption = 0;
-      expect_events(0, 0, 1, what);
-      note_events();
-      steady(100, {"after ", what});
-      expect_events(0, 0, 0, {"after ", what});
-      if (fifo_starts != starts + 1)
-        fail($sformatf("%s: the FIFO reads started %0d times, expected once", what, fifo_starts - starts));
-      expect_fill(what);
+      real target = 3.0 * period_ns / phases * (p + 0.5);
+      drain_at_phase(target, $sformatf("drain phase %0.3f ns", target), hung);
+      if (hung) break;
     end
     drain_checking = 0;
     check_register(IRQ_STATUS, 8'h80);
     spi_write(IRQ_STATUS, 8'h80);
     check_register(IRQ_STATUS, 8'h00);
     spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // Synchronizer resolution (sync_bit's model, built with SYNC_RESOLUTION_MODEL). Only a change that lands
+  // less than RESOLUTION_WINDOW_NS ahead of a synchronizer's edge is left to the model. The random model
+  // lets every synchronizer take each such change on time or a cycle late. The locked model makes the
+  // synchronizers of one write count view take every such change a cycle late, as one of them does at each
+  // repetition at some board phases. Release 1.4 has five such views, one in each FIFO, and release 2.0
+  // one, which the five share. The clocks are locked to each other in these runs.
+`ifdef TX_FIFO_LANE_LEVELS
+  localparam int LOCKED_VIEWS = 5;
+
+  function automatic string locked_view(input int view);
+    return $sformatf("u_tx_fifo_%0d.g_write_pointer_sync*", view);
+  endfunction
+`else
+  localparam int LOCKED_VIEWS = 1;
+
+  function automatic string locked_view(input int view);
+    return "u_tx_fifo_ctrl.g_write_pointer_sync*";
+  endfunction
+`endif
+
+  // The writes come every 25 ns and tx_clk edges every 20 ns, so the four writes of a read burst land 5 ns
+  // apart against the edges, and at the phases chosen here one of them lands WRITE_LEAD_NS ahead of an edge.
+  localparam real RESOLUTION_WINDOW_NS = 0.5;
+  localparam real WRITE_LEAD_NS = 0.25;
+
+`ifdef SYNC_RESOLUTION_MODEL
+  task automatic sync_model(input string model, input string late, input real window = 0.0);
+    sync_resolution_pkg::configure(model, late, window);
+    if (!sync_resolution_pkg::valid)
+      fail($sformatf("synchronizer model %s with pattern '%s' is not valid", model, late));
+    note($sformatf("synchronizer model %s, pattern '%s', window %0.2f ns", model, late, window));
+  endtask
+
+  function automatic longint late_takes();
+    return sync_resolution_pkg::late_takes;
+  endfunction
+
+  function automatic int unsigned model_seed();
+    return sync_resolution_pkg::seed;
+  endfunction
+
+  function automatic longint model_changes();
+    return sync_resolution_pkg::changes;
+  endfunction
+`else
+  task automatic sync_model(input string model, input string late, input real window = 0.0);
+    if (model != "off") fail("the synchronizer model is not built in; the run needs SYNC_RESOLUTION_MODEL defined");
+  endtask
+
+  function automatic longint late_takes();
+    return 0;
+  endfunction
+
+  function automatic int unsigned model_seed();
+    return 0;
+  endfunction
+
+  function automatic longint model_changes();
+    return 0;
+  endfunction
+`endif
+
+  // a run under a model must see it act
+  function automatic void expect_late_takes(input longint since, input longint changes_since, input string what);
+    $display("%s: %0d of %0d changes in the window taken late", what, late_takes() - since,
+             model_changes() - changes_since);
+    if (late_takes() == since) fail($sformatf("%s: no synchronizer took a change late", what));
+  endfunction
+
+  // A drain that did not end under a model is reported, and the model is turned off to let it end, so that
+  // the later phases still run.
+  task automatic end_hung_drain(input string what, output bit ended);
+    realtime limit = $realtime + 20000.0;
+    sync_model("off", "");
+    while (dut.u_tx_link.running !== 1'b1 && $realtime < limit) #100.0;
+    ended = dut.u_tx_link.running === 1'b1;
+    if (!ended) begin
+      fail($sformatf("%s: the reads did not restart with the model off", what));
+      return;
+    end
+    wait_resumed(4'hF, {what, ", model off"});
+    allow_disruption = 0;
+  endtask
+
+  // The drain after a level error with each locked view in turn, at the five phases at which a write lands
+  // WRITE_LEAD_NS ahead of a tx_clk edge, then at swept phases under the random model.
+  task automatic test_fifo_drain_sync();
+    int phases;
+    int hangs = 0;
+    int drains = 0;
+    bit hung;
+    bit ended = 1;
+    longint takes;
+    longint changes;
+    if (!$value$plusargs("drain_phases=%d", phases)) phases = 24;
+    dev_locked = 1;
+    sync_model("off", "");
+    $display("synchronizer model seed %0d", model_seed());
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h80);
+    steady(100, "before the drains");
+    drain_checking = 1;
+
+    for (int c = 0; c <= LOCKED_VIEWS && ended; c++) begin
+      bit random = c == LOCKED_VIEWS;
+      string model = random ? "random model" : {locked_view(c), " locked"};
+      int count = random ? phases : 5;
+      takes = late_takes();
+      changes = model_changes();
+      for (int p = 0; p < count && ended; p++) begin
+        real target = random ? 3.0 * period_ns / count * (p + 0.5) : 5.0 * (p + 1) - WRITE_LEAD_NS;
+        string what = $sformatf("drain phase %0.3f ns, %s", target, model);
+        if (random) sync_model("random", "*", RESOLUTION_WINDOW_NS);
+        else sync_model("locked", locked_view(c), RESOLUTION_WINDOW_NS);
+        drain_at_phase(target, what, hung);
+        drains++;
+        if (hung) begin
+          hangs++;
+          end_hung_drain(what, ended);
+        end
+      end
+      expect_late_takes(takes, changes, model);
+    end
+    sync_model("off", "");
+    drain_checking = 0;
+    $display("drains under the synchronizer model: %0d, of which %0d did not end", drains, hangs);
+    check_register(IRQ_STATUS, 8'h80, 8'h80);
+    spi_write(IRQ_STATUS, 8'hFF);
+    check_register(IRQ_STATUS, 8'h00, 8'h80);
+    spi_write(IRQ_ENABLE, 8'h00);
+    dev_locked = 0;
+  endtask
+
+  // The start after reset, five times under the random model and five times with each locked view. The
+  // reads start before the first SYSREF moves the LMFC, on write slots counted from the reset's release.
+  // Each reset is released in the same cycle modulo three as the last, so those slots repeat, and tx_clk is
+  // moved while rst_n is low so that a write lands WRITE_LEAD_NS ahead of a tx_clk edge as the reads start,
+  // 5 ns further against the writes each time, so that another write of the burst is the one at the edge.
+  // Every start must come once, with the FIFOs at half depth and on one write.
+  task automatic test_fifo_start_sync();
+    int configs = 1 + LOCKED_VIEWS;
+    longint takes;
+    longint changes;
+    dev_locked = 1;
+    sync_model("off", "");
+    $display("synchronizer model seed %0d", model_seed());
+    drain_checking = 1;
+    start("start");
+    for (int c = 0; c < configs; c++) begin
+      bit random = c == 0;
+      string model = random ? "random model" : {locked_view(c - 1), " locked"};
+      takes = late_takes();
+      changes = model_changes();
+      for (int p = 0; p < 5; p++) begin
+        string what = $sformatf("start %0d, %s", p, model);
+        real shift = WRITE_LEAD_NS - start_lead;
+        int starts;
+        shift = shift - 5.0 * $floor(shift / 5.0) + 25.0;
+        if (random) sync_model("random", "*", RESOLUTION_WINDOW_NS);
+        else sync_model("locked", locked_view(c - 1), RESOLUTION_WINDOW_NS);
+        allow_disruption = 1;
+        starts = fifo_starts;
+        pin_reset(1, shift);
+        wait_running(what);
+        allow_disruption = 0;
+        $display("%s: reads start at %0.3f ns on write %0d at %0t, writes lead tx_clk edges by %0.3f ns", what,
+                 start_phase, start_serial, $time, start_lead);
+        if (fifo_starts != starts + 1)
+          fail($sformatf("%s: the FIFO reads started %0d times, expected once", what, fifo_starts - starts));
+        if (start_lead < WRITE_LEAD_NS - 0.01 || start_lead > WRITE_LEAD_NS + 0.01)
+          fail($sformatf("%s: writes lead tx_clk edges by %0.3f ns as the reads start, not %0.3f ns", what,
+                         start_lead, WRITE_LEAD_NS));
+        note_events();
+        steady(150, what);
+        expect_events(0, 0, 0, what);
+        expect_fill(what);
+        check_register(IRQ_STATUS, 8'h00, 8'h80);
+      end
+      expect_late_takes(takes, changes, model);
+    end
+    sync_model("off", "");
+    drain_checking = 0;
+    dev_locked = 0;
   endtask
 
   task automatic test_upsets();
@@ -1617,7 +1835,8 @@
     spi_write(IRQ_ENABLE, 8'h00);
   endtask
 
-  // restart flag registers of the FIFO entries and the first-entry strobes, by their names below u_core
+  // restart flag registers of the FIFO entries, the first-entry strobes and the mark registers, by their
+  // names below u_core
 `ifdef UPSET_NETLIST
   function automatic logic restart_flag(input string name);
     return netlist_bit({"u_core.", name});
@@ -1634,6 +1853,11 @@
       "entry_restart_copy": return dut.u_core.entry_restart_copy;
       "u_lmfc.entry_first_copy": return dut.u_core.u_lmfc.entry_first_copy;
       "u_lmfc.entry_first_second_copy": return dut.u_core.u_lmfc.entry_first_second_copy;
+      "entry_multiframe": return dut.u_core.entry_multiframe;
+`ifndef TX_FIFO_LANE_LEVELS
+      "entry_multiframe_copy": return dut.u_core.entry_multiframe_copy;
+      "entry_multiframe_second_copy": return dut.u_core.entry_multiframe_second_copy;
+`endif
       default: fail($sformatf("no restart flag register %s", name));
     endcase
     return 1'bx;
@@ -1646,6 +1870,11 @@
       "entry_restart_copy": dut.u_core.entry_restart_copy = value;
       "u_lmfc.entry_first_copy": dut.u_core.u_lmfc.entry_first_copy = value;
       "u_lmfc.entry_first_second_copy": dut.u_core.u_lmfc.entry_first_second_copy = value;
+      "entry_multiframe": dut.u_core.entry_multiframe = value;
+`ifndef TX_FIFO_LANE_LEVELS
+      "entry_multiframe_copy": dut.u_core.entry_multiframe_copy = value;
+      "entry_multiframe_second_copy": dut.u_core.entry_multiframe_second_copy = value;
+`endif
       default: fail($sformatf("no restart flag register %s", name));
     endcase
   endtask
@@ -1667,6 +1896,11 @@
            || name == "u_lmfc.entry_first_second_copy";
   endfunction
 
+  // the mark registers, which load the strobes' vote as the flag registers do, from release 2.0
+  function automatic bit mark_register(input string name);
+    return name == "entry_multiframe" || name == "entry_multiframe_copy" || name == "entry_multiframe_second_copy";
+  endfunction
+
   function automatic logic restart_flag_expected(input string name, input int cycle_number);
     if (strobe_register(name)) return cycle_number == STROBE_CYCLE;
     return cycle_number == FIRST_WRITE_CYCLE;
@@ -1677,13 +1911,13 @@
   // and the output link must restart exactly once, at a multiframe start and with a full ILAS, while the
   // payload receiver holds tx_sync_n high. A register set must leave the restart where the case without
   // an upset has it, and a flag register cleared must delay it by one multiframe. A strobe register cleared
-  // must not, because the three strobes are voted from release 1.4. Where the restart is not delayed, every
-  // logical lane must pass over as many characters as without an upset. Both converter links keep SYNC~
-  // high.
+  // must not, because the three strobes are voted from release 1.4, nor a mark register, whose flags the
+  // output link votes from release 2.0. Where the restart is not delayed, every logical lane must pass over
+  // as many characters as without an upset. Both converter links keep SYNC~ high.
   task automatic restart_flag_upset_case(input string name, input int upset_at, input int fault);
     bit upset = name != "";
     logic value = restart_flag_expected(name, upset_at);
-    bit delayed = upset && value && !strobe_register(name);
+    bit delayed = upset && value && !strobe_register(name) && !mark_register(name);
     string what = !upset ? $sformatf("TX_FAULT = %02h without an upset", fault)
                   : $sformatf("%s %s in cycle %0d after the boundary of TX_FAULT = %02h", name,
                               value ? "cleared" : "set", upset_at, fault);
@@ -1921,5 +2155,642 @@
     strobe_upset_case("u_lmfc.entry_first_copy", 0);
     strobe_upset_case("u_lmfc.entry_first_second_copy", 1);
     strobe_upset_case("u_lmfc.entry_first_second_copy", 0);
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // Transmit FIFO counts, multiframe marks and the output link's frame state, from release 2.0. These
+  // registers are reached by name in the RTL and through the netlist map alike.
+  localparam int ENTRY_MULTIFRAME_BIT = 9;
+
+`ifdef UPSET_NETLIST
+  function automatic logic [4:0] fifo_count(input int lane, input string side);
+    logic [4:0] count;
+    for (int n = 0; n < 5; n++) count[n] = netlist_bit($sformatf("u_tx_fifo_%0d.%s_count[%0d]", lane, side, n));
+    return count;
+  endfunction
+
+  task automatic flip_fifo_count(input int lane, input string side, input int n);
+    netlist_flip($sformatf("u_tx_fifo_%0d.%s_count[%0d]", lane, side, n));
+  endtask
+
+  function automatic logic [4:0] link_register(input string name);
+    int width = name == "frame" ? 5
+                : (name == "state" || name == "cgs_multiframes" || name == "ilas_multiframe") ? 2 : 1;
+    logic [4:0] value = '0;
+    for (int n = 0; n < width; n++)
+      value[n] = netlist_bit(width == 1 ? {"u_tx_link.", name} : $sformatf("u_tx_link.%s[%0d]", name, n));
+    return value;
+  endfunction
+
+  task automatic flip_link_bit(input string name, input int n);
+    bit single = !(name == "frame" || name == "state" || name == "cgs_multiframes" || name == "ilas_multiframe");
+    netlist_flip(single ? {"u_tx_link.", name} : $sformatf("u_tx_link.%s[%0d]", name, n));
+  endtask
+
+  function automatic logic [2:0] read_marks();
+    logic [2:0] marks;
+    for (int lane = 0; lane < 3; lane++)
+      marks[lane] = netlist_bit($sformatf("u_tx_fifo_%0d.read_data[%0d]", lane, ENTRY_MULTIFRAME_BIT));
+    return marks;
+  endfunction
+
+  task automatic flip_read_mark(input int lane);
+    netlist_flip($sformatf("u_tx_fifo_%0d.read_data[%0d]", lane, ENTRY_MULTIFRAME_BIT));
+  endtask
+
+  function automatic logic stored_mark(input int lane);
+    return netlist_bit($sformatf("u_tx_fifo_%0d.g_entry[%0d].value[%0d]", lane, STORED_ENTRY, ENTRY_MULTIFRAME_BIT));
+  endfunction
+
+  task automatic flip_stored_mark(input int lane);
+    netlist_flip($sformatf("u_tx_fifo_%0d.g_entry[%0d].value[%0d]", lane, STORED_ENTRY, ENTRY_MULTIFRAME_BIT));
+  endtask
+`else
+  function automatic logic [4:0] fifo_count(input int lane, input string side);
+    bit write = side == "write";
+    case (lane)
+      0: return write ? dut.u_tx_fifo_0.write_count : dut.u_tx_fifo_0.read_count;
+      1: return write ? dut.u_tx_fifo_1.write_count : dut.u_tx_fifo_1.read_count;
+      2: return write ? dut.u_tx_fifo_2.write_count : dut.u_tx_fifo_2.read_count;
+      3: return write ? dut.u_tx_fifo_3.write_count : dut.u_tx_fifo_3.read_count;
+      default: return write ? dut.u_tx_fifo_4.write_count : dut.u_tx_fifo_4.read_count;
+    endcase
+  endfunction
+
+  task automatic flip_fifo_count(input int lane, input string side, input int n);
+    if (side == "write") begin
+      case (lane)
+        0: dut.u_tx_fifo_0.write_count[n] = !dut.u_tx_fifo_0.write_count[n];
+        1: dut.u_tx_fifo_1.write_count[n] = !dut.u_tx_fifo_1.write_count[n];
+        2: dut.u_tx_fifo_2.write_count[n] = !dut.u_tx_fifo_2.write_count[n];
+        3: dut.u_tx_fifo_3.write_count[n] = !dut.u_tx_fifo_3.write_count[n];
+        default: dut.u_tx_fifo_4.write_count[n] = !dut.u_tx_fifo_4.write_count[n];
+      endcase
+    end else begin
+      case (lane)
+        0: dut.u_tx_fifo_0.read_count[n] = !dut.u_tx_fifo_0.read_count[n];
+        1: dut.u_tx_fifo_1.read_count[n] = !dut.u_tx_fifo_1.read_count[n];
+        2: dut.u_tx_fifo_2.read_count[n] = !dut.u_tx_fifo_2.read_count[n];
+        3: dut.u_tx_fifo_3.read_count[n] = !dut.u_tx_fifo_3.read_count[n];
+        default: dut.u_tx_fifo_4.read_count[n] = !dut.u_tx_fifo_4.read_count[n];
+      endcase
+    end
+  endtask
+
+`ifndef TX_FIFO_LANE_LEVELS
+  function automatic logic [4:0] link_register(input string name);
+    case (name)
+      "frame": return dut.u_tx_link.frame;
+      "last_frame": return 5'(dut.u_tx_link.last_frame);
+      "state": return 5'(dut.u_tx_link.state);
+      "cgs_multiframes": return 5'(dut.u_tx_link.cgs_multiframes);
+      "ilas_multiframe": return 5'(dut.u_tx_link.ilas_multiframe);
+      "sequence_parity": return 5'(dut.u_tx_link.sequence_parity);
+      "frame_aligned": return 5'(dut.u_tx_link.frame_aligned);
+      default: fail($sformatf("no output link register %s", name));
+    endcase
+    return 'x;
+  endfunction
+
+  task automatic flip_link_bit(input string name, input int n);
+    case (name)
+      "frame": dut.u_tx_link.frame[n] = !dut.u_tx_link.frame[n];
+      "last_frame": dut.u_tx_link.last_frame = !dut.u_tx_link.last_frame;
+      "state": dut.u_tx_link.state[n] = !dut.u_tx_link.state[n];
+      "cgs_multiframes": dut.u_tx_link.cgs_multiframes[n] = !dut.u_tx_link.cgs_multiframes[n];
+      "ilas_multiframe": dut.u_tx_link.ilas_multiframe[n] = !dut.u_tx_link.ilas_multiframe[n];
+      "sequence_parity": dut.u_tx_link.sequence_parity = !dut.u_tx_link.sequence_parity;
+      default: fail($sformatf("no output link register %s", name));
+    endcase
+  endtask
+`else
+  // release 1.4 keeps no frame check, sequence parity or frame_aligned, so its frame state is not upset here
+  function automatic logic [4:0] link_register(input string name);
+    case (name)
+      "frame": return dut.u_tx_link.frame;
+      "last_frame": return 5'(dut.u_tx_link.last_frame);
+      default: fail($sformatf("no output link register %s in release 1.4", name));
+    endcase
+    return 'x;
+  endfunction
+
+  task automatic flip_link_bit(input string name, input int n);
+    fail("the output link frame state runs need the release 2.0 RTL");
+  endtask
+`endif
+
+  function automatic logic [2:0] read_marks();
+    return {dut.u_tx_fifo_2.read_data[ENTRY_MULTIFRAME_BIT], dut.u_tx_fifo_1.read_data[ENTRY_MULTIFRAME_BIT],
+            dut.u_tx_fifo_0.read_data[ENTRY_MULTIFRAME_BIT]};
+  endfunction
+
+  task automatic flip_read_mark(input int lane);
+    case (lane)
+      0: dut.u_tx_fifo_0.read_data[ENTRY_MULTIFRAME_BIT] = !dut.u_tx_fifo_0.read_data[ENTRY_MULTIFRAME_BIT];
+      1: dut.u_tx_fifo_1.read_data[ENTRY_MULTIFRAME_BIT] = !dut.u_tx_fifo_1.read_data[ENTRY_MULTIFRAME_BIT];
+      default: dut.u_tx_fifo_2.read_data[ENTRY_MULTIFRAME_BIT] = !dut.u_tx_fifo_2.read_data[ENTRY_MULTIFRAME_BIT];
+    endcase
+  endtask
+
+  function automatic logic stored_mark(input int lane);
+    case (lane)
+      0: return dut.u_tx_fifo_0.g_entry[STORED_ENTRY].value[ENTRY_MULTIFRAME_BIT];
+      1: return dut.u_tx_fifo_1.g_entry[STORED_ENTRY].value[ENTRY_MULTIFRAME_BIT];
+      default: return dut.u_tx_fifo_2.g_entry[STORED_ENTRY].value[ENTRY_MULTIFRAME_BIT];
+    endcase
+  endfunction
+
+  task automatic flip_stored_mark(input int lane);
+    case (lane)
+      0: dut.u_tx_fifo_0.g_entry[STORED_ENTRY].value[ENTRY_MULTIFRAME_BIT] =
+           !dut.u_tx_fifo_0.g_entry[STORED_ENTRY].value[ENTRY_MULTIFRAME_BIT];
+      1: dut.u_tx_fifo_1.g_entry[STORED_ENTRY].value[ENTRY_MULTIFRAME_BIT] =
+           !dut.u_tx_fifo_1.g_entry[STORED_ENTRY].value[ENTRY_MULTIFRAME_BIT];
+      default: dut.u_tx_fifo_2.g_entry[STORED_ENTRY].value[ENTRY_MULTIFRAME_BIT] =
+                 !dut.u_tx_fifo_2.g_entry[STORED_ENTRY].value[ENTRY_MULTIFRAME_BIT];
+    endcase
+  endtask
+`endif
+
+  function automatic bit counts_agree(input string side);
+    for (int lane = 1; lane < 5; lane++) if (fifo_count(lane, side) !== fifo_count(0, side)) return 0;
+    return 1;
+  endfunction
+
+  function automatic string count_list(input string side);
+    return $sformatf("%0d %0d %0d %0d %0d", fifo_count(0, side), fifo_count(1, side), fifo_count(2, side),
+                     fifo_count(3, side), fifo_count(4, side));
+  endfunction
+
+  // starts of the FIFO reads, counted from the running register
+  int read_starts = 0;
+  logic running_seen = 1'b0;
+
+  always @(negedge tx_clk) begin
+    logic running_now;
+    running_now = reads_running();
+    if (running_now === 1'b1 && running_seen !== 1'b1) read_starts++;
+    running_seen = running_now;
+  end
+
+  // Multiframe starts of the output link: reads whose three stored flags have a majority. Each must come K
+  // reads after the one before while the reads run, which a misplaced or lost start breaks. With frame
+  // checking set, each must also find the frame count at K - 1 where the design's frame check applies,
+  // except the first start after frame_upset_time, which realigns the count after an upset of it.
+  bit mark_watch = 0;
+  bit frame_watch = 0;
+  int misplaced_starts = 0;
+  int gap_reads = -1;
+  realtime frame_upset_time = -1.0;
+  int starts_after_upset = 0;
+  int frame_misaligned = 0;
+  int frame_misaligned_late = 0;
+
+  function automatic bit majority3(input logic [2:0] bits);
+    return (bits[0] && bits[1]) || (bits[0] && bits[2]) || (bits[1] && bits[2]);
+  endfunction
+
+  always @(negedge tx_clk) begin
+    bit read;
+    bit start;
+    read = entry_reading() === 1'b1;
+    start = read && majority3(read_marks());
+    if (reads_running() !== 1'b1) gap_reads = -1;
+    else if (read) begin
+      if (gap_reads >= 0) gap_reads++;
+      if (start) begin
+        if (mark_watch && gap_reads >= 0 && gap_reads != model_frames) begin
+          misplaced_starts++;
+          fail($sformatf("a multiframe start of the output link came %0d reads after the last, not %0d", gap_reads,
+                         model_frames));
+        end
+        gap_reads = 0;
+      end
+    end
+    if (frame_watch && start && read_flags() === 5'b00000 && link_register("frame_aligned") === 5'd1
+        && frame_upset_time >= 0.0) begin
+      if (link_register("frame") !== 5'(model_frames - 1)) begin
+        if (starts_after_upset == 0) frame_misaligned++;
+        else begin
+          frame_misaligned_late++;
+          fail($sformatf("a multiframe start found frame %0d, not %0d, %0d starts after the upset",
+                         link_register("frame"), model_frames - 1, starts_after_upset));
+        end
+      end
+      starts_after_upset++;
+    end
+  end
+
+  // The output link's frame count steps by one at each read and wraps only from K - 1, so a multiframe
+  // start that the link takes out of place shows as a jump. The reads must run on both sides of the step.
+  bit frame_step_watch = 0;
+  int frame_jumps = 0;
+  logic [4:0] frame_seen = 'x;
+  logic running_before_step = 1'b0;
+
+  always @(negedge tx_clk) begin
+    logic [4:0] frame_now;
+    logic running_now;
+    frame_now = frame_step_watch ? link_register("frame") : 'x;
+    running_now = reads_running();
+    if (frame_step_watch && running_now === 1'b1 && running_before_step === 1'b1 && ^frame_seen !== 1'bx
+        && frame_now !== frame_seen
+        && frame_now !== ((frame_seen == 5'(model_frames - 1)) ? 5'd0 : frame_seen + 5'd1)) begin
+      frame_jumps++;
+      fail($sformatf("the output link's frame count jumped from %0d to %0d", frame_seen, frame_now));
+    end
+    frame_seen = frame_now;
+    running_before_step = running_now;
+  end
+
+  // The sequence registers agree with each other in every cycle except the one that an upset hit.
+  bit sequence_watch = 0;
+  realtime sequence_exempt_until = -1.0;
+  int sequence_differences = 0;
+
+  function automatic string sequence_text();
+    return $sformatf("state %b, cgs_multiframes %b, ilas_multiframe %b, sequence_parity %b, frame %0d, %s %b",
+                     link_register("state")[1:0], link_register("cgs_multiframes")[1:0],
+                     link_register("ilas_multiframe")[1:0], link_register("sequence_parity")[0],
+                     link_register("frame"), "last_frame", link_register("last_frame")[0]);
+  endfunction
+
+  function automatic bit sequence_consistent();
+    logic [1:0] state = link_register("state");
+    logic parity = ^{state, link_register("cgs_multiframes")[1:0], link_register("ilas_multiframe")[1:0]};
+    return state !== 2'b10 && link_register("sequence_parity") === 5'(parity)
+           && link_register("last_frame") === 5'(link_register("frame") === 5'(model_frames - 1));
+  endfunction
+
+  always @(negedge tx_clk)
+    if (sequence_watch && $realtime > sequence_exempt_until && !sequence_consistent()) begin
+      sequence_differences++;
+      if (sequence_differences == 1) fail($sformatf("output link registers disagree: %s", sequence_text()));
+    end
+
+  // One bit of one FIFO's write or read count flips in the data phase. The counts that differ must be
+  // loaded from the others' majority within three cycles, IRQ_STATUS[7] set alone, the output link
+  // restarted and the reads drained and started once again, and every lane must resume on one entry, which
+  // the payload receiver checks against the converters' streams.
+  localparam int COUNT_UPSET_LANE = 3;
+
+  task automatic fifo_count_case(input string side, input int n);
+    string what = $sformatf("%s_count[%0d] of T%0d flipped", side, n, COUNT_UPSET_LANE);
+    int starts = read_starts;
+    logic [4:0] original;
+    realtime upset_time;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+    if (!counts_agree("write") || !counts_agree("read"))
+      fail($sformatf("%s: counts differ before the upset, write %s, read %s", what, count_list("write"),
+                     count_list("read")));
+    allow_disruption = 1;
+    if (side == "write") @(negedge dev_clk);
+    else @(negedge tx_clk);
+    original = fifo_count(COUNT_UPSET_LANE, side);
+    flip_fifo_count(COUNT_UPSET_LANE, side, n);
+    upset_cycle = cycle;
+    upset_time = $realtime;
+    note($sformatf("upset: %s from %0d", what, original));
+    if (fifo_count(COUNT_UPSET_LANE, side) === original) fail($sformatf("%s: the count did not change", what));
+    repeat (3) begin
+      if (side == "write") @(negedge dev_clk);
+      else @(negedge tx_clk);
+    end
+    if (!counts_agree(side))
+      fail($sformatf("%s: the %s counts are %s three cycles after the upset", what, side, count_list(side)));
+
+    while ((irq !== 1'b1 || restart_events == restarts_before) && $realtime < upset_time + 4000.0) #20.0;
+    if (irq !== 1'b1) fail($sformatf("%s: irq did not rise", what));
+    if (restart_events == restarts_before) fail($sformatf("%s: the output link did not restart", what));
+    wait_resumed(4'hF, what);
+    allow_disruption = 0;
+    if (read_starts != starts + 1)
+      fail($sformatf("%s: the FIFO reads started %0d times, expected once", what, read_starts - starts));
+    expect_events(0, 0, 1, what);
+    if (!counts_agree("write") || !counts_agree("read"))
+      fail($sformatf("%s: counts differ after the restart, write %s, read %s", what, count_list("write"),
+                     count_list("read")));
+    expect_fifo_error_only(what);
+    note_events();
+    steady(200, {"after the ", what});
+    expect_events(0, 0, 0, {"after the ", what});
+`ifndef UPSET_NETLIST
+    expect_fill(what);
+`endif
+  endtask
+
+  task automatic test_upset_fifo_counts();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h80);
+    steady(100, "before the FIFO count upsets");
+    for (int n = 0; n < 5; n++) fifo_count_case("write", n);
+    for (int n = 0; n < 5; n++) fifo_count_case("read", n);
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // A mark register set in the write of an old multiframe's last entry, or cleared in the write of a
+  // new multiframe's first, with no restart pending. One FIFO's stored flag differs from the other two,
+  // which the output link's votes mask: no restart, no ILAS, no character passed over and no multiframe
+  // start moved, with IRQ_STATUS[5] set.
+  task automatic mark_upset_case(input string name, input int upset_at);
+    logic value = upset_at == FIRST_WRITE_CYCLE;
+    string what = $sformatf("%s %s in cycle %0d after an LMFC boundary with no restart pending", name,
+                            value ? "cleared" : "set", upset_at);
+    int starts = ilas_starts;
+    int misplaced = misplaced_starts;
+    int jumps = frame_jumps;
+    longint skipped_before [4] = sb_skipped;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+    wait_boundary();
+    repeat (upset_at) @(negedge dev_clk);
+    if (fifo_writing() !== 1'b1 || restart_flag(name) !== value || restart_pending() !== 1'b0) begin
+      fail($sformatf("%s: FIFO write %b, register %b and request %b in that cycle", what, fifo_writing(),
+                     restart_flag(name), restart_pending()));
+      return;
+    end
+    force_restart_flag(name, !value);
+    upset_cycle = cycle;
+    note($sformatf("upset: %s", what));
+    for (int i = 0; i < 8 && irq !== 1'b1; i++) @(negedge dev_clk);
+    if (irq !== 1'b1) fail($sformatf("%s: irq did not rise", what));
+    wait_us(4.0);
+    if (ilas_starts != starts) fail($sformatf("%s: %0d ILAS starts, expected none", what, ilas_starts - starts));
+    if (misplaced_starts != misplaced || frame_jumps != jumps) fail($sformatf("%s: a multiframe start moved", what));
+    expect_events(0, 0, 0, what);
+    for (int l = 0; l < 4; l++) begin
+      if (!sb_run[l] || sb_stops[l] != stops_before[l] || sb_resumes[l] != resumes_before[l])
+        fail($sformatf("%s: logical lane %0d broke off its data", what, l));
+      if (sb_skipped[l] != skipped_before[l])
+        fail($sformatf("%s: logical lane %0d passed over %0d characters", what, l,
+                       sb_skipped[l] - skipped_before[l]));
+    end
+    check_register(IRQ_STATUS, 8'h20);
+    if (irq !== 1'b1) fail($sformatf("%s: irq is low with IRQ_STATUS 20 enabled", what));
+    spi_write(IRQ_STATUS, 8'h20);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+    note_events();
+    steady(100, {"after the ", what});
+  endtask
+
+  // Each mark register set and cleared around a multiframe boundary, with a restart pending (the TX_FAULT
+  // writes alternate between T1 faulty and none) and without. With a restart pending the restart must come
+  // where the case without an upset has it, with as many characters passed over.
+  task automatic test_upset_mark_registers();
+    string marks [3] = '{"entry_multiframe", "entry_multiframe_copy", "entry_multiframe_second_copy"};
+    int fault = 8'h02;
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h20);
+    steady(100, "before the mark register upsets");
+    mark_watch = 1;
+    frame_step_watch = 1;
+    restart_flag_upset_case("", FIRST_WRITE_CYCLE, fault);
+    foreach (marks[m]) begin
+      fault ^= 8'h02;
+      restart_flag_upset_case(marks[m], LAST_WRITE_CYCLE, fault);
+      fault ^= 8'h02;
+      restart_flag_upset_case(marks[m], FIRST_WRITE_CYCLE, fault);
+    end
+    foreach (marks[m]) begin
+      mark_upset_case(marks[m], LAST_WRITE_CYCLE);
+      mark_upset_case(marks[m], FIRST_WRITE_CYCLE);
+    end
+    mark_watch = 0;
+    frame_step_watch = 0;
+    if (misplaced_starts != 0 || frame_jumps != 0)
+      fail($sformatf("%0d multiframe starts of the output link moved, and its frame count jumped %0d times",
+                     misplaced_starts, frame_jumps));
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // The multiframe flag of one of FIFOs 0 to 2 set or cleared, in a stored entry that is still to be
+  // read or in the read data register as the output link takes it. The votes mask it: no restart, no ILAS,
+  // no stop of the reads, no character passed over and no multiframe start moved, with IRQ_STATUS[5] set.
+  task automatic stored_mark_case(input int lane, input bit set_flag, input bit stored);
+    string what = $sformatf("multiframe flag of T%0d %s in its %s", lane, set_flag ? "set" : "cleared",
+                            stored ? "stored entry" : "read data");
+    int starts = ilas_starts;
+    int misplaced = misplaced_starts;
+    int jumps = frame_jumps;
+    longint skipped_before [4] = sb_skipped;
+    logic [3:0] read_address;
+    realtime upset_time = $realtime;
+    bit ready = 0;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+
+    // The five FIFOs move together, so T0's addresses stand for the lane's. A stored entry is taken two
+    // writes behind the write address and not next to be read. A flag that is set is found once in a
+    // multiframe, at an entry that moves by K modulo the depth each time.
+    if (stored) begin
+      while (!ready && $realtime < upset_time + 30000.0) begin
+        @(negedge dev_clk);
+        read_address = fifo_address(0, "read");
+        ready = fifo_address(0, "write") === 4'(STORED_ENTRY + 2) && read_address !== 4'(STORED_ENTRY)
+                && read_address !== 4'(STORED_ENTRY + 1) && read_address !== 4'(STORED_ENTRY + 2)
+                && stored_mark(lane) === !set_flag && restart_pending() === 1'b0;
+      end
+    end else begin
+      while (!ready && $realtime < upset_time + 30000.0) begin
+        @(negedge tx_clk);
+        ready = entry_reading() === 1'b1 && read_marks() === {3{!set_flag}} && read_flags() === 5'b00000;
+      end
+    end
+    if (!ready) begin
+      fail($sformatf("%s: no cycle in 30 us met the conditions for the upset", what));
+      return;
+    end
+    reads_stopped = 0;
+    watch_reads = 1;
+    if (stored) flip_stored_mark(lane);
+    else flip_read_mark(lane);
+    upset_cycle = cycle;
+    upset_time = $realtime;
+    note($sformatf("upset: %s", what));
+    if (stored && stored_mark(lane) !== set_flag) fail($sformatf("%s: the flag did not change", what));
+
+    while (irq !== 1'b1 && $realtime < upset_time + 2000.0) #20.0;
+    if (irq !== 1'b1) fail($sformatf("%s: irq did not rise", what));
+    wait_us(3.0);
+    watch_reads = 0;
+    if (reads_stopped != 0) fail($sformatf("%s: the FIFO reads stopped for %0d cycles", what, reads_stopped));
+    if (ilas_starts != starts) fail($sformatf("%s: %0d ILAS starts, expected none", what, ilas_starts - starts));
+    if (misplaced_starts != misplaced || frame_jumps != jumps) fail($sformatf("%s: a multiframe start moved", what));
+    expect_events(0, 0, 0, what);
+    for (int l = 0; l < 4; l++) begin
+      if (!sb_run[l] || sb_stops[l] != stops_before[l] || sb_resumes[l] != resumes_before[l])
+        fail($sformatf("%s: logical lane %0d broke off its data", what, l));
+      if (sb_skipped[l] != skipped_before[l])
+        fail($sformatf("%s: logical lane %0d passed over %0d characters", what, l,
+                       sb_skipped[l] - skipped_before[l]));
+    end
+    check_register(IRQ_STATUS, 8'h20);
+    if (irq !== 1'b1) fail($sformatf("%s: irq is low with IRQ_STATUS 20 enabled", what));
+    spi_write(IRQ_STATUS, 8'h20);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+    note_events();
+    steady(100, {"after the ", what});
+  endtask
+
+  task automatic test_upset_stored_marks();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h20);
+    steady(100, "before the multiframe flag upsets");
+    mark_watch = 1;
+    frame_step_watch = 1;
+    for (int lane = 0; lane < 3; lane++) begin
+      stored_mark_case(lane, 1, 1);
+      stored_mark_case(lane, 0, 1);
+      stored_mark_case(lane, 1, 0);
+      stored_mark_case(lane, 0, 0);
+    end
+    mark_watch = 0;
+    frame_step_watch = 0;
+    if (misplaced_starts != 0 || frame_jumps != 0)
+      fail($sformatf("%0d multiframe starts of the output link moved, and its frame count jumped %0d times",
+                     misplaced_starts, frame_jumps));
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+  // One bit of the output link's frame state set or cleared in CGS, ILAS or DATA. The upset must set
+  // IRQ_STATUS[5] alone and be repaired within one multiframe: a sequence register restarts the output link
+  // at once, last_frame is rewritten at the next edge, and the frame count is realigned by the next
+  // multiframe start, after which every start finds it at K - 1. The FIFO reads never stop, the output link
+  // reaches the data phase again, every logical lane resumes, and the converter links are not touched. Until
+  // the repair the output may carry wrong characters, and the payload receiver may ask for a resync.
+  localparam logic [1:0] LINK_CGS = 2'b00;
+  localparam logic [1:0] LINK_ILAS = 2'b01;
+  localparam logic [1:0] LINK_DATA = 2'b11;
+
+  function automatic string link_phase_name(input logic [1:0] phase);
+    return phase == LINK_CGS ? "CGS" : phase == LINK_ILAS ? "ILAS" : "DATA";
+  endfunction
+
+  task automatic frame_state_case(input string name, input int n, input logic [1:0] phase, input bit set_bit);
+    string what = $sformatf("%s%s %s in %s", name, (name == "last_frame" || name == "sequence_parity") ? ""
+                            : $sformatf("[%0d]", n), set_bit ? "set" : "cleared", link_phase_name(phase));
+    bit sequence_register = name == "state" || name == "cgs_multiframes" || name == "ilas_multiframe"
+                            || name == "sequence_parity";
+    real lmfc_ns = 3.0 * model_frames * period_ns;
+    realtime limit;
+    realtime upset_time;
+    int restarts;
+    bit ready = 0;
+    bit broken;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+    allow_disruption = 1;
+    allow_ilas_errors = 1;
+
+    // CGS is held by tx_sync_n low, and ILAS follows a short SYNC~ request
+    if (phase == LINK_CGS) force_sync_low = 2000;
+    else if (phase == LINK_ILAS) force_sync_low = 10;
+    limit = $realtime + 12000.0;
+    while (!ready && $realtime < limit) begin
+      @(negedge tx_clk);
+      ready = link_register("state") === 5'(phase) && link_register(name)[n] === !set_bit
+              && reads_running() === 1'b1 && (phase != LINK_CGS || force_sync_low > 0);
+    end
+    if (!ready) begin
+      fail($sformatf("%s: no cycle in 12 us met the conditions for the upset, %s", what, sequence_text()));
+      force_sync_low = 0;
+      allow_ilas_errors = 0;
+      wait_resumed(4'hF, what);
+      allow_disruption = 0;
+      return;
+    end
+    reads_stopped = 0;
+    watch_reads = 1;
+    sequence_exempt_until = $realtime + 25.0;
+    flip_link_bit(name, n);
+    upset_cycle = cycle;
+    upset_time = $realtime;
+    frame_upset_time = $realtime;
+    starts_after_upset = 0;
+    frame_misaligned = 0;
+    note($sformatf("upset: %s", what));
+    if (link_register(name)[n] !== set_bit) fail($sformatf("%s: the register did not change", what));
+    repeat (2) @(negedge tx_clk);
+    if (sequence_register && link_register("state") !== 5'(LINK_CGS))
+      fail($sformatf("%s: the output link did not restart, %s", what, sequence_text()));
+
+    // reported, and repaired by the next multiframe start
+    while ((irq !== 1'b1 || starts_after_upset < 2) && $realtime < upset_time + 2.5 * lmfc_ns) @(negedge tx_clk);
+    if (irq !== 1'b1) fail($sformatf("%s: irq did not rise", what));
+    if (starts_after_upset < 2)
+      fail($sformatf("%s: %0d multiframe starts in 2.5 multiframes", what, starts_after_upset));
+    if (frame_misaligned != (name == "frame"))
+      fail($sformatf("%s: %0d multiframe starts after the upset found the frame count off, expected %0d", what,
+                     frame_misaligned, name == "frame"));
+    force_sync_low = 0;
+
+    // a lane that broke off must resume, and one that did not must still carry data
+    broken = restart_events != restarts_before;
+    for (int l = 0; l < 4; l++) if (sb_stops[l] != stops_before[l] || !sb_run[l]) broken = 1;
+    if (broken) wait_resumed(4'hF, what);
+    allow_ilas_errors = 0;
+    allow_disruption = 0;
+    watch_reads = 0;
+    frame_upset_time = -1.0;
+    if (reads_stopped != 0) fail($sformatf("%s: the FIFO reads stopped for %0d cycles", what, reads_stopped));
+    restarts = restart_events - restarts_before;
+    if (phase != LINK_DATA || sequence_register) begin
+      if (restarts != 1) fail($sformatf("%s: the output link left the data phase %0d times, expected once", what,
+                                        restarts));
+    end else if (restarts > 1) begin
+      fail($sformatf("%s: the output link left the data phase %0d times, expected once at most", what, restarts));
+    end
+    expect_events(0, 0, -1, what);
+    check_register(IRQ_STATUS, 8'h20);
+    if (irq !== 1'b1) fail($sformatf("%s: irq is low with IRQ_STATUS 20 enabled", what));
+    spi_write(IRQ_STATUS, 8'h20);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stayed high after IRQ_STATUS was cleared", what));
+    note_events();
+    steady(100, {"after the ", what});
+    expect_events(0, 0, 0, {"after the ", what});
+  endtask
+
+  // Each case below can occur in its phase: state steps 00, 01, 11, cgs_multiframes 00, 01, 11 in CGS and
+  // holds 11 after, ilas_multiframe is 00 in CGS after a restart, steps 00, 01, 11, 10 in the ILAS and
+  // holds 10, and sequence_parity is 1 throughout the data phase.
+  task automatic test_upset_frame_state();
+    logic [1:0] phases [3] = '{LINK_CGS, LINK_ILAS, LINK_DATA};
+    start("start");
+    spi_write(IRQ_ENABLE, 8'h20);
+    steady(100, "before the frame state upsets");
+    frame_watch = 1;
+    sequence_watch = 1;
+    mark_watch = 1;
+    foreach (phases[p]) begin
+      logic [1:0] phase = phases[p];
+      for (int n = 0; n < 5; n++) begin
+        frame_state_case("frame", n, phase, 1);
+        frame_state_case("frame", n, phase, 0);
+      end
+      frame_state_case("last_frame", 0, phase, 1);
+      frame_state_case("last_frame", 0, phase, 0);
+      for (int n = 0; n < 2; n++) frame_state_case("state", n, phase, !phase[n]);
+      for (int n = 0; n < 2; n++) begin
+        if (phase == LINK_CGS) frame_state_case("cgs_multiframes", n, phase, 1);
+        frame_state_case("cgs_multiframes", n, phase, 0);
+        if (phase != LINK_DATA || n == 0) frame_state_case("ilas_multiframe", n, phase, 1);
+        if (phase == LINK_ILAS || (phase == LINK_DATA && n == 1)) frame_state_case("ilas_multiframe", n, phase, 0);
+      end
+      if (phase != LINK_DATA) frame_state_case("sequence_parity", 0, phase, 1);
+      frame_state_case("sequence_parity", 0, phase, 0);
+    end
+    frame_watch = 0;
+    sequence_watch = 0;
+    mark_watch = 0;
+    if (frame_misaligned_late != 0)
+      fail($sformatf("%0d multiframe starts found the frame count off after its repair", frame_misaligned_late));
     spi_write(IRQ_ENABLE, 8'h00);
   endtask
