@@ -93,7 +93,7 @@ route: $(FLOW_DIR)/6_route.odb
 
 # ECO on the routed database: limits and hold in every mode on extracted wires
 $(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
-	$(call stamp,$< $(FLOW_CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc constraints/test.sdc $(FLOW_COMMON) flow/eco.tcl flow/clock_branches.tcl,$(PNR))
+	$(call stamp,$< $(FLOW_CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc constraints/test.sdc $(FLOW_COMMON) flow/eco.tcl flow/clock_branches.tcl scripts/corner_spef.py,$(PNR))
 
 $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.def $(FLOW_DIR)/6_eco.spef &: $(FLOW_DIR)/6_eco.stamp
 	$(call run_stage,6_eco,eco)

@@ -25,8 +25,18 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
 # routed timing and limits
-read_spef -corner slow $::env(RESULTS_DIR)/6_route.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_route.spef
+# Sign-off times the slow corner on its extraction's capacitance times 1.12
+# and the fast corner times 0.88, which moves clock arrivals between leaves
+# at fast by more than the hold margin, so the repair reads the same.
+proc read_corner_spefs {spef} {
+  set script [file join $::flow_dir .. scripts corner_spef.py]
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set copy [file rootname $spef]_$corner.spef
+    exec python3 $script --scale $scale $spef $copy
+    read_spef -corner $corner $copy
+  }
+}
+read_corner_spefs $::env(RESULTS_DIR)/6_route.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_limits_before.rpt
 report_stage_slack 6_eco_before
 
@@ -43,9 +53,7 @@ foreach round {1 2} {
   if {$round > 1} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $::env(RESULTS_DIR)/6_eco_round.spef
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_round.spef
-    }
+    read_corner_spefs $::env(RESULTS_DIR)/6_eco_round.spef
   }
   array unset location
   foreach inst [$block getInsts] {
@@ -205,9 +213,7 @@ write_def $::env(RESULTS_DIR)/6_eco.def
 # routed timing
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/6_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
-}
+read_corner_spefs $::env(RESULTS_DIR)/6_eco.spef
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
   -digits 3 -corner slow > $reports/6_eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
