@@ -217,8 +217,16 @@ the one captured at the falling edge that follows is the first that the
 lanes take. A soft reset of rxa or rxb ends in the same way, counted from
 the end of its pulse.
 While the tx domain is in reset, tx_clk_fwd and every tx_data bit are held
-low. As the reset is asserted, a tx_data bit that was low can pulse high for
-up to 1.0 ns before it settles low. A
+low. As the reset is asserted, a tx_data bit that was low can pulse high at
+the input of its output pad for at most (figure from the routed layout) ns
+before it settles low. This is under 1.00 ns, the narrowest pulse that the
+pad carries across the mid-rail into 10 pF, so the pin stays below the
+mid-rail (Granite-XBAR specification, section Transmit reset pulse). Every
+tx_data bit and tx_clk_fwd is checked against that limit on the routed
+layout at the slow and fast corners. A falling edge of tx_clk that comes
+within about 1 ns after the reset reaches a bit can still give a pulse as
+long as that interval, as for any register that is cleared while it is
+clocked. A
 read reaches the core at the eighth rising edge of spi_sclk and a write at
 the 16th. A request that reaches the core while the core is in reset is
 acknowledged but performs no access, and a read then returns 0x00 on
@@ -551,18 +559,34 @@ Requests that meet
    * - SYSREF while not armed
      - ignored if within one core_clk cycle of the LMFC phase, else
        IRQ_STATUS[4]
+   * - SYSREF while armed (after rst_n, or after a write of CONTROL[4])
+     - STATUS[3] is set, and the LMFC stays where it is if within one
+       core_clk cycle of the edge; else it moves to the edge, both converter
+       links resynchronize and the output link restarts (see SYSREF)
 
 SYSREF
 ------
 
-After rst_n, and after a write of CONTROL[4], the LMFC aligns to the next
-rising edge of SYSREF and STATUS[3] is set. Later SYSREF edges are compared
-with the LMFC phase. A difference of one core_clk cycle or less is ignored,
-because a SYSREF near a clock edge can be seen one cycle early or late. A
-larger difference sets IRQ_STATUS[4] and leaves the LMFC alone. An armed
-realignment that moves the LMFC by more than one cycle resynchronizes both
-converter links and restarts the output link. The output link's restart
-waits for the next multiframe start after the realignment.
+After rst_n, and after a write of CONTROL[4], SYSREF is armed. The next
+rising edge of SYSREF aligns the LMFC to within one core_clk cycle and sets
+STATUS[3]. Every SYSREF edge is compared with the LMFC phase, and a
+difference of one core_clk cycle or less is ignored, because a SYSREF near a
+clock edge can be seen one cycle early or late. An armed edge within that
+tolerance therefore leaves the LMFC where it stands, so no link
+resynchronizes and no character slot is lost. An armed edge further off
+moves the LMFC to the edge, resynchronizes both converter links and
+restarts the output link. The output link's restart waits for the next
+multiframe start after the realignment. An edge that is not armed and is
+further off sets IRQ_STATUS[4] and leaves the LMFC alone.
+
+After an armed edge within the tolerance the LMFC can stand one cycle from
+the edge. Where its phase did not come from the same SYSREF before, as after
+a reset, and the edge is seen in either of two cycles, a later edge can be
+two cycles off and set IRQ_STATUS[4]. In releases 1.0 to 1.4 every armed
+edge moved the LMFC to the edge, also by one cycle, without a realignment.
+An armed edge seen in the last cycle of a multiframe took a character slot
+from that multiframe, both converter links resynchronized and the output
+link restarted with IRQ_STATUS[5].
 
 Upsets
 ------
@@ -570,7 +594,8 @@ Upsets
 A single register upset, or a transient on one cell, is masked, or it is
 reported and repaired within one multiframe. None persists, goes
 unreported or stalls a link. From release 2.0 this holds for the registers
-that control the links and FIFOs, with the exceptions that the Granite-XBAR
+that control the links and FIFOs, and for the configuration that each clock
+domain takes in reset, with the exceptions that the Granite-XBAR
 specification lists in section Release 2.0. An upset of a character in a
 buffer, FIFO entry or pipeline stage corrupts that character and is found
 only by the checks below that cover it.
@@ -581,7 +606,9 @@ an active map, a transmit map that disagrees with its fault mask, restart
 flag or request registers that differ, first-entry strobe or multiframe
 mark registers that differ and stored multiframe flags of one read that
 differ. From release 2.0 it is also set when the output link's frame state
-disagrees with its multiframe flag or with itself. IRQ_STATUS[7] (transmit
+disagrees with its multiframe flag or with itself, and when the copies of
+the configuration taken in reset differ in the core or in the transmit
+domain. IRQ_STATUS[7] (transmit
 FIFO error) is set for a transmit FIFO level error, a write refused at
 full, transmit FIFO counts that differ and stored restart flags of one read
 that differ.
@@ -738,3 +765,14 @@ alignment character one entry early, just before the restart. From release
 one vote loaded the mark register and both restart flag registers, so a
 transient on it wrote or withheld the restart flag in both without a
 report.
+
+From release 2.0 the configuration that each clock domain takes from the
+registers in reset is kept in three registers: the LMFC period from
+K_CONFIG in the core, K_CONFIG and TX_DID in the transmit domain, and
+K_CONFIG, THRESHOLD and WINDOW in each receive lane. Outside reset each
+register is rewritten at every clock edge from the majority of the three,
+and the domain uses that majority. A single upset of one register is therefore masked and
+repaired at the next edge. In the core and the transmit domain it also sets
+IRQ_STATUS[5] when the difference reaches the report before that edge. In
+the receive lanes it is not reported. In releases 1.0 to 1.4 such an upset
+changed the configuration of that domain until its next reset.

@@ -166,6 +166,11 @@ Units
      -
      - wrappers of the kit cells, the only places where kit cells are
        instantiated
+   * - core_clk, tx_clk, rxa_clk, rxb_clk
+     - config_keep
+     - 31
+     - configuration taken in reset, kept in three registers that are
+       rewritten from their majority
 
 Hierarchy
 ---------
@@ -1328,7 +1333,9 @@ modules themselves, and the equivalence checks compare the netlist with
 rtl/. The pinout, outline, floorplan, clocks, modes, chains and
 TX_FIFO_DEPTH stay as they are. In the base layers the release mends the
 transmit FIFO drain (design review, P8), the FIFO pointers (V1), the
-multiframe start (N3, V3) and the shared vote (P7).
+multiframe start (N3, V3), the shared vote (P7), the configuration that
+the units take in reset (W1), the SYSREF tolerance (W2) and the transmit
+reset pulse (T3).
 
 The rule for upsets is the one that the interface manual gives in its
 section Upsets. A single register upset, or a transient on one cell, is
@@ -1421,7 +1428,9 @@ comparisons and checks below report the difference.
      - the same
 
 The voters stand ahead of registers that were already there, so the
-release to FIFO write stays at six core_clk cycles.
+release to FIFO write stays at six core_clk cycles. The configuration
+copies below follow the same rule bit by bit. Each bit of each copy has its
+own voter.
 
 Multiframe mark
 ~~~~~~~~~~~~~~~
@@ -1559,6 +1568,333 @@ transient on one voter gives, change the parity. A restart sets state to
 CGS and both counts to 0, and rewrites the phases and the parity, so no
 difference persists.
 
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+Some units take their configuration from the register bank only while
+their domain is in reset, or in the first cycle after it, and keep it as
+long as the domain runs. In releases 1.0 to 1.4 each such copy was a single
+register with no check, so one upset changed the LMFC period, the output
+link's K or DID, or a receive lane's K, THRESHOLD or WINDOW until the next
+reset of the domain (design review, W1). With the output link's K changed
+under the frame check of release 2.0, every multiframe start is found off,
+and the output link does not return to the data phase.
+
+From release 2.0 each copy is kept in three registers by config_keep. The
+wrapper holds copy_0, copy_1 and copy_2, each as wide as the copy. While
+load is 1 every copy takes d. Otherwise each bit of each copy takes the
+majority of that bit of the three through a voter of its own
+(g_bit[i].u_vote_copy_0, u_vote_copy_1 and u_vote_copy_2), so a copy that an
+upset has turned is rewritten at the next clock edge. The unit reads the
+majority through one more vote3 for each bit (g_bit[i].u_majority), and
+upset is 1 while the copies differ. The copies keep the reset of the
+register that they replace. Those of tx_link_ctrl are cleared by the tx
+reset and those of config_load are set by the lane's reset, asynchronously
+(parameters ASYNC_RESET and RESET_VALUE). The others have no reset and load
+at every clock edge of the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - register
+     - width
+     - load
+     - report
+   * - lmfc_ctrl
+     - u_keep_k
+     - k_taken
+     - 5
+     - at every core_clk edge while the core is in reset
+     - IRQ_STATUS[5]
+   * - lmfc_ctrl
+     - u_keep_last
+     - last
+     - 7
+     - the same
+     - IRQ_STATUS[5]
+   * - lmfc_ctrl
+     - u_keep_last_minus_1
+     - last_minus_1
+     - 7
+     - the same
+     - IRQ_STATUS[5]
+   * - lmfc_ctrl
+     - u_keep_last_minus_2
+     - last_minus_2
+     - 7
+     - the same
+     - IRQ_STATUS[5]
+   * - tx_link_ctrl
+     - u_keep_configured
+     - configured
+     - 1
+     - at the first tx_clk edge after the tx reset, while configured is 0,
+       with 1
+     - IRQ_STATUS[5], through tx_upset
+   * - tx_link_ctrl
+     - u_keep_k_minus_1
+     - link_k_minus_1
+     - 5
+     - the same edge
+     - IRQ_STATUS[5], through tx_upset
+   * - tx_link_ctrl
+     - u_keep_did
+     - link_did
+     - 8
+     - the same edge
+     - IRQ_STATUS[5], through tx_upset
+   * - rx_lane (each of six)
+     - u_keep_config_load
+     - config_load
+     - 1
+     - at the first lane clock edge after the lane's reset, while
+       config_load is 1, with 0
+     - none
+   * - rx_lane (each of six)
+     - u_keep_k_minus_1
+     - lane_k_minus_1
+     - 5
+     - at every lane clock edge while config_load is 1, in the lane's reset
+       and at the first edge after it
+     - none
+   * - rx_lane (each of six)
+     - u_keep_threshold
+     - lane_threshold
+     - 8
+     - the same
+     - none
+   * - rx_lane (each of six)
+     - u_keep_window
+     - lane_window
+     - 8
+     - the same
+     - none
+
+The load conditions are those of the single registers that the copies
+replace. config_load and configured are copies of this kind as well. Each
+opens the load of its unit's other copies for one cycle after the reset, so
+a single register that an upset turned would have loaded them from the
+register bank, which holds new values after a write that waits for the next
+reset. rx_lane clocked its copies through a clock gate opened by
+config_load. The copies now take the lane clock in every cycle, with
+config_load as their load, and the gate is gone.
+
+A difference in lmfc_ctrl (config_upset) joins the strobe difference and
+sets IRQ_STATUS[5]. One in tx_link_ctrl sets tx_upset for one tx_clk cycle,
+which reaches IRQ_STATUS[5] through its synchronizer as the output link's
+other differences do. The receive lanes have no path to the core for this
+report. There a difference is masked by the majority and lasts until the
+next edge of the lane clock, so no character, count or decision of the lane
+sees it, and it is not reported. As for the strobe registers of release
+1.4, a difference is reported only when it reaches the register that takes
+the report before the next clock edge rewrites the copy. An upset late in a
+cycle, or while the domain is in reset, is masked without a report.
+
+The majority of each copy is combinational logic that feeds the unit, and
+a transient on one of its cells acts for one cycle like a transient on any
+logic cell (section Listed). The copies add 344 registers and 688 voters
+to the design, for 172 bits of configuration.
+
+SYSREF tolerance
+~~~~~~~~~~~~~~~~
+
+lmfc_ctrl takes a SYSREF edge as count 0 of the LMFC and tolerates one
+core_clk cycle either way (count last, 0 or 1), because an edge near a
+clock edge can be seen one cycle early or late. An armed edge inside the
+tolerance sets aligned (STATUS[3]) and clears armed, and leaves the count
+and phase as they stand. Only an armed edge outside the tolerance loads the
+count (count 1 and phase 1 in the next cycle) and raises realigned, which
+resynchronizes both converter links and restarts the output link. An edge
+that is not armed never moves the count, and outside the tolerance it sets
+IRQ_STATUS[4].
+
+In releases 1.0 to 1.4 every armed edge loaded the count. An edge seen at
+count last moved the count from last to 1 without a realignment, so that
+multiframe lost one character slot, both converter links resynchronized and
+the output link restarted. Under the frame check of release 2.0 the early
+multiframe start was also reported on IRQ_STATUS[5] (design review, W2).
+Arming met this about half the time on a board whose SYSREF lies near a
+dev_clk edge.
+
+lmfc_ctrl is armed from reset, and the count runs from 0 as the core leaves
+reset. The first SYSREF edge is therefore an armed edge like any other. It
+sets aligned, and it moves the count, with a realignment, only when it
+falls outside the tolerance. The LMFC then stands within one cycle of the
+edge as it was seen. A SYSREF that keeps its phase is seen in the same cycle
+of the LMFC at every later edge, or one cycle away where it lies near a
+clock edge.
+
+Transmit reset pulse
+~~~~~~~~~~~~~~~~~~~~
+
+Each transmit pin is the xor of rise_state and fall_state. When the tx
+reset asserts, both registers clear. A pin that is low with both registers
+at 1 goes high when the first xor input falls and low again when the second
+one falls. Up to release 1.4, rise_state reached the xor through the extra
+lag (u_rise_lag) and fall_state without it, and both registers took the
+reset from the buffered reset net, so every assertion gave such a pulse.
+
+The pulse reaches the board only through the output pad,
+sg13g2_IOPadOut16mA, which drives 10 pF. The limit is the narrowest pulse
+at the pad's input (c2p) that can carry its output across the mid-rail. The
+output takes cell_rise of the Liberty, at 10 pF, to reach the mid-rail after
+the leading edge. The trailing edge passes the pad's input stages in less
+than cell_fall at 1 pF, the smallest load of the table, because that figure
+also holds the time that the output stage takes to pull 1 pF down to the
+mid-rail. Once the trailing edge has passed those stages the output turns
+back. A pulse narrower than cell_rise at 10 pF less cell_fall at 1 pF
+therefore never carries the output across the mid-rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad Liberty, input slew 0.02 ns
+     - cell_rise at 10 pF (ns)
+     - cell_fall at 1 pF (ns)
+     - narrowest pulse that passes (ns)
+   * - sg13g2_io_fast_1p32V_3p6V_m40C
+     - 1.812
+     - 0.803
+     - 1.009
+   * - sg13g2_io_typ_1p2V_3p3V_25C
+     - 2.575
+     - 1.295
+     - 1.280
+   * - sg13g2_io_slow_1p08V_3p0V_125C
+     - 4.240
+     - 2.571
+     - 1.669
+
+Slower input edges give wider figures, 1.026 ns at 0.1 ns and 1.100 ns at
+0.33 ns at the fast corner. The limit at the pad's input is 1.00 ns, the
+fast corner's figure at the fastest edge. It holds at both corners of the
+check, since the core and the pads have supplies of their own and a slow
+core can drive a fast pad. The limit takes the board receiver's threshold
+at the mid-rail. A receiver that switches lower sees part of a pulse under
+the limit.
+
+Between the xor and the pad stand the common chain of six sd3 cells and the
+test mux. The pulse's leading edge passes them rising and its trailing edge
+falling, with different delays, so the pulse at the pad's input is the
+pulse at the xor plus a chain term. The limit at the xor is 1.00 ns less the
+chain term of its pin. The check applies OCV to the chain as to any path,
+the early derate on the leading edge and the late derate on the trailing
+edge, since the two edges pass the same cells on opposite transitions and
+no credit is taken for them. The term depends on the register that clears
+last, because the two xor inputs have arcs of their own. On L15 it is 0.67
+to 0.68 ns at slow and 0.24 to 0.25 ns at fast when rise_state clears
+last. With the cells of release 2.0 inserted, fall_state can clear last,
+and then it is 0.75 to 0.82 ns at slow and 0.27 to 0.29 ns at fast. The
+limit at the xor is thus 0.18 to 0.33 ns at slow and 0.71 to 0.76 ns at
+fast.
+
+Since release 2.0 the two registers of a bit take the reset from a delay
+cell of their own (g_reset[i].u_split, an sg13g2_dlygate4sd1_1). rise_state
+takes it from that cell directly and fall_state through a lag (u_fall_lag)
+of the cells of u_rise_lag with a trim one grade shorter, an sd3 and an
+sd1. Both xor inputs then fall within the spread of OCV over about 1.4 ns of
+matched paths. The shorter trim offsets fall_state's slower reset-to-output
+arc and the reset pin that the lag drives. The stage has 61 cells more (12
+a lane and one for tx_clk_fwd). fall_hold keeps the reset tree.
+
+make tx-reset-pulse times every tx_data pin and tx_clk_fwd on the routed
+layout with the flow's extraction, one corner a session, with the OCV of
+constraints/margins.sdc. The timer times only the release of a reset unless
+its reset-to-output arcs are enabled, which the check does. For each pin it
+takes the maximum path from the falling output of the tx reset synchronizer
+(u_rst_tx.u_bypass.u_cell/X) through the reset pin of one register and its
+xor input to the pad's input, and the minimum path through the other
+register. The reset tree up to the pin where the two paths part carries one
+edge for both, so its delay counts once. From there the late path takes the
+late derate and the early path the early one. The width is the late
+arrival less the early arrival, at the xor and at the pad's input. Both
+orders are taken, rise_state last and fall_state last, and the wider one
+stands. A pin fails when its pulse at the pad's input exceeds 1.00 ns. A
+missing pin, a path that the timer does not find or a figure that cannot be
+read fails the run. make tx-reset-pulse-case shows the check failing on
+the stage of release 1.4, made from the layout by taking each fall_state's
+reset from the net of its rise_state, on a reset source that the layout
+lacks, and on the layout of release 1.4 itself where TX_RESET_PULSE_1_4_DB
+names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout, corner
+     - worst pin
+     - pulse at the xor (ns)
+     - pulse at the pad's input (ns)
+     - limit at the xor (ns)
+     - pins over the limit
+   * - L5 (release 1.0), slow
+     - tx_data[13]
+     - 1.804
+     - 2.473
+     - 0.332
+     - 20 of 21
+   * - L5 (release 1.0), fast
+     - tx_data[13]
+     - 0.749
+     - 0.994
+     - 0.756
+     - none
+   * - L15 (release 1.4), slow
+     - tx_data[13]
+     - 1.804
+     - 2.472
+     - 0.332
+     - 20 of 21
+   * - L15 (release 1.4), fast
+     - tx_data[13]
+     - 0.749
+     - 0.994
+     - 0.756
+     - none
+   * - L15 with the cells of release 2.0 inserted, slow
+     - tx_data[19]
+     - 0.221
+     - 0.899
+     - 0.322
+     - none
+   * - L15 with the cells of release 2.0 inserted, fast
+     - tx_data[19]
+     - 0.095
+     - 0.343
+     - 0.752
+     - none
+
+On L5 and L15 the pulse at the xor is 0.79 to 1.02 ns at slow on most pins,
+the extra lag of about 1.0 ns. tx_data[13] and tx_data[3] take 1.804 and
+1.285 ns, because their two registers hang on different branches of the
+reset tree. tx_clk_fwd, which has no extra lag, takes 0.142 ns.
+The last two rows come from the L15 database with the new cells placed on
+their registers, unrouted, so that their nets carry no wire. With every
+net estimated from placement instead, the worst pulse at the pad's input
+is 0.959 ns at slow and 0.342 ns at fast. The margin at slow is thin, and
+the figure of record is that of the routed 2.0 layout.
+
+The change leaves the transmit window's paths as they were. The registers'
+clock-to-output arcs, the lags, the xor, the chain, the test mux, the pad
+and the clock branches keep their cells and loads, and a register's reset
+pin is on none of them. On L15 with the cells inserted, the transmit
+window's figures at slow and fast are those of L15 to the picosecond
+(setup at slow +0.068 ns with sign-off's credit on the flow's extraction,
+hold at fast +0.090 ns). The new cells stand outside the rows of fixed
+output cells, so they can move neighbouring cells and wires a little, and
+make tx-window on the 2.0 layout gives the window of record. The reset
+release reaches fall_state later by its lag, which on L15 with the cells
+inserted took the recovery slack of fall_state from 5.55 to 4.74 ns at
+slow.
+
+A falling edge of tx_clk that comes within the lag after the reset reaches
+a bit can still clock fall_state before its own reset lands, and the pin
+can then pulse for up to the lag. As for any register that is cleared
+asynchronously while it runs, the width then depends on where the
+assertion falls in the clock period. The limit bounds the pulse that every
+assertion gives, not this one.
+
 Reports
 ~~~~~~~
 
@@ -1568,7 +1904,8 @@ fifo_error is set for a level error and held until the reads run again, so
 that the core takes it also after a stall of core_clk. For restart flags of
 one read that differ it is set for one tx_clk cycle (20 ns), which is
 longer than two core_clk periods. tx_upset is set for one tx_clk cycle for
-each of the output link's own differences.
+each of the output link's own differences, its configuration copies
+included.
 
 .. list-table::
    :header-rows: 1
@@ -1621,6 +1958,18 @@ each of the output link's own differences.
      - tx_link_ctrl
      - [5]
      - output link restarts
+   * - configuration copies
+     - lmfc_ctrl
+     - [5]
+     - masked, and the odd copy rewritten at the next edge
+   * - configuration copies
+     - tx_link_ctrl
+     - [5]
+     - the same
+   * - configuration copies
+     - rx_lane
+     - none
+     - the same
 
 Listed
 ~~~~~~
@@ -1660,12 +2009,26 @@ logic, such as the output link's restart term or the majority of the
 counts, reaches every register that it feeds alike. On the restart term it
 restarts the output link without a report.
 
-An armed SYSREF edge that is seen in the last cycle of an LMFC multiframe
-lies within the tolerance, so the LMFC is moved by one cycle without a
-realignment, and that multiframe loses one character slot. The output link
-then sees the next multiframe start one character early, which the frame
-check reports on IRQ_STATUS[5] while it realigns the frame count. Up to
-release 1.4 the flag realigned the count without a report.
+The majority of a configuration copy (g_bit[i].u_majority of config_keep)
+is such logic. It is a combinational cell that feeds the unit's logic, and
+a transient on it acts for one cycle like a transient on any logic cell.
+On the majority of configured in tx_link_ctrl, or of config_load in a
+receive lane, and on the load logic behind them, it opens the load of that
+unit's copies for one cycle. All three copies then take the register
+bank's values, which differ from those in use only where K_CONFIG, TX_DID,
+THRESHOLD or WINDOW was written since the domain's last reset. In that case
+the domain takes the new value without a report. A new K in the transmit
+domain makes the frame check report every multiframe start, and the output
+link does not return to the data phase until the next tx reset. The load
+of lmfc_ctrl's copies is the core reset itself.
+
+An armed SYSREF edge inside the tolerance leaves the LMFC up to one cycle
+from the edge as it was seen. Where the LMFC phase does not come from the
+same SYSREF, as after a core reset or after SYSREF has moved by one cycle
+on the board, and the edge lies so near a dev_clk edge that it is seen in
+either of two cycles, a later edge can be seen two cycles off. It then sets
+IRQ_STATUS[4] and leaves the LMFC alone. A new arming moves the LMFC, with
+a realignment, only when its edge is seen outside the tolerance.
 
 The core's write count difference reaches IRQ_STATUS[7] through the tx
 domain, so it is reported only while tx_clk runs. A level error found
