@@ -173,6 +173,10 @@ foreach inst [$block getInsts] {
     set pad u_pad_tx_clk_fwd
   } elseif {[regexp {^u_tx_fwd\.(rise_state|fall_state|fall_hold)} $name -> part]} {
     set pad u_pad_tx_clk_fwd
+  } elseif {[regexp {^u_tx_lane_(\d)\.u_ddr_out\.g_reset\[(\d)\]\.(.*)$} $name -> lane bit part]} {
+    set pad u_pad_tx_data_[expr {4 * $lane + $bit}]
+  } elseif {[regexp {^u_tx_fwd\.g_reset\[0\]\.(.*)$} $name -> part]} {
+    set pad u_pad_tx_clk_fwd
   } else {
     continue
   }
@@ -192,6 +196,12 @@ foreach inst [$block getInsts] {
     set rank [expr {40 - $stage}]
   } elseif {$part in {rise_state fall_state fall_hold}} {
     set rank 50
+  } elseif {[string match u_split.* $part]} {
+    set rank 60
+  } elseif {[string match u_fall_lag.g_trim.* $part]} {
+    set rank 70
+  } elseif {[regexp {^u_fall_lag\.g_cell\[(\d+)\]} $part -> stage]} {
+    set rank [expr {61 + $stage}]
   } else {
     error "transmit output cell $name has no place in its row"
   }

@@ -31,19 +31,53 @@ module tx_ddr_out #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rise_state <= '0;
       fall_hold <= '0;
     end else begin
-      rise_state <= rise ^ fall_state;
       fall_hold <= fall;
     end
   end
 
-  always_ff @(posedge clk_n or negedge rst_n) begin
-    if (!rst_n) begin
-      fall_state <= '0;
-    end else begin
-      fall_state <= fall_hold ^ rise_state;
+  // The cleared rise_state reaches the xor only after the extra lag, so
+  // fall_state takes the reset through a like lag, and both registers of a
+  // bit take it from a cell of their own rather than from the reset tree.
+  // A low pin then stays low as the reset asserts. The reset lag's trim is a
+  // grade shorter, because its cells drive a reset pin and fall_state clears
+  // more slowly than rise_state.
+  localparam int RESET_TRIM = RISE_TRIM > 1 ? RISE_TRIM - 1 : RISE_TRIM;
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_reset
+    logic split_rst_n;
+    logic lag_rst_n;
+
+    delay_cell #(
+      .GRADE(1)
+    ) u_split (
+      .d(rst_n),
+      .q(split_rst_n)
+    );
+
+    delay_line #(
+      .CELLS(RISE_CELLS),
+      .TRIM_GRADE(RESET_TRIM)
+    ) u_fall_lag (
+      .d(split_rst_n),
+      .q(lag_rst_n)
+    );
+
+    always_ff @(posedge clk or negedge split_rst_n) begin
+      if (!split_rst_n) begin
+        rise_state[i] <= 1'b0;
+      end else begin
+        rise_state[i] <= rise[i] ^ fall_state[i];
+      end
+    end
+
+    always_ff @(posedge clk_n or negedge lag_rst_n) begin
+      if (!lag_rst_n) begin
+        fall_state[i] <= 1'b0;
+      end else begin
+        fall_state[i] <= fall_hold[i] ^ rise_state[i];
+      end
     end
   end
 
