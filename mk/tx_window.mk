@@ -89,3 +89,24 @@ tx-window-signoff:
 	    || { echo "tx window $$corner: FAIL, no complete report in $$report"; status=1; }; \
 	done; \
 	exit $$status
+
+# The delay chains set by STA at the pins of the layout: each one-cell step
+# of the common chain and the rising nibble's trim, made on a copy of the
+# routed database, is timed as above on the layout's wires. The copies are
+# timing trials only and are never routed.
+TX_CHAIN_STEPS := common rise_short rise_long
+TX_CHAIN_DIR ?= $(TX_WINDOW_DIR)/chains
+
+.PHONY: tx-window-chains
+tx-window-chains:
+	@mkdir -p $(TX_CHAIN_DIR)
+	@status=0; \
+	for step in $(TX_CHAIN_STEPS); do \
+	  DB=$(TX_WINDOW_DB) STEP=$$step OUT=$(TX_CHAIN_DIR)/$$step.odb $(PNR) scripts/tx_chain_trial.tcl \
+	    > $(TX_CHAIN_DIR)/$$step.log 2>&1 || { echo "tx chain $$step: FAIL, see $(TX_CHAIN_DIR)/$$step.log"; status=1; continue; }; \
+	  cp $(TX_WINDOW_SPEF) $(TX_CHAIN_DIR)/$$step.spef; \
+	  $(MAKE) --no-print-directory tx-window TX_WINDOW_DB=$(TX_CHAIN_DIR)/$$step.odb \
+	    TX_WINDOW_DIR=$(TX_CHAIN_DIR)/$$step > $(TX_CHAIN_DIR)/$$step.window 2>&1 || status=1; \
+	  grep ' worst:' $(TX_CHAIN_DIR)/$$step.window | sed "s/^/$$step: /"; \
+	done; \
+	exit $$status
