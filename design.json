@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_inverter.sv",
     "rtl/clock_mux.sv",
+    "rtl/config_keep.sv",
     "rtl/core_top.sv",
     "rtl/ddr_xor.sv",
     "rtl/dec_8b10b.sv",

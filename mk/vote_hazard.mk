@@ -9,9 +9,22 @@ VOTE_HAZARD_VOTERS := $(addprefix u_core.u_vote_,entry_restart entry_restart_cop
   entry_multiframe_copy entry_multiframe_second_copy) \
   $(addprefix u_tx_link.u_vote_,frame last_frame state cgs_multiframes ilas_multiframe ilas_phase data_phase \
   frame_aligned sequence_parity frame_error)
-VOTE_HAZARD_CASE_VOTER := u_core.u_vote_entry_multiframe
-VOTE_HAZARD_EXPECTED = vote hazard: FAIL, $(VOTE_HAZARD_CASE_VOTER) is X when
-VOTE_HAZARD_RUN = $(PYTHON) scripts/vote_hazard.py --liberty $(VOTE_HAZARD_LIB) $(addprefix --voter ,$(VOTE_HAZARD_VOTERS))
+
+# each bit of a kept configuration has a voter for each copy and the
+# majority that the unit reads, listed here as instance:width
+VOTE_HAZARD_KEEPS := $(addprefix u_core.u_lmfc.u_keep_,k:5 last:7 last_minus_1:7 last_minus_2:7) \
+  $(addprefix u_tx_link.u_keep_,configured:1 k_minus_1:5 did:8) \
+  $(foreach lane,a0 a1 a2 b0 b1 b2,$(addprefix u_rx_$(lane).u_keep_,config_load:1 k_minus_1:5 threshold:8 window:8))
+VOTE_HAZARD_BITS := 0 1 2 3 4 5 6 7
+vote_hazard_keep = $(foreach bit,$(wordlist 1,$(2),$(VOTE_HAZARD_BITS)), \
+  $(addprefix $(1).g_bit[$(bit)].,u_vote_copy_0 u_vote_copy_1 u_vote_copy_2 u_majority))
+VOTE_HAZARD_VOTERS += $(foreach keep,$(VOTE_HAZARD_KEEPS), \
+  $(call vote_hazard_keep,$(word 1,$(subst :, ,$(keep))),$(word 2,$(subst :, ,$(keep)))))
+# one voter of a register and the majority of one bit of a kept
+# configuration
+VOTE_HAZARD_CASE_VOTERS := u_core.u_vote_entry_multiframe u_tx_link.u_keep_did.g_bit[3].u_majority
+VOTE_HAZARD_RUN = $(PYTHON) scripts/vote_hazard.py --liberty $(VOTE_HAZARD_LIB) \
+  $(foreach voter,$(VOTE_HAZARD_VOTERS),--voter '$(voter)')
 
 .PHONY: vote-hazard vote-hazard-case vote-hazard-netlist
 
@@ -36,12 +49,17 @@ vote-hazard: vote-hazard-netlist
 # since a flip of the selecting input passes through the mux2 for the xor's
 # delay.
 vote-hazard-case: vote-hazard-netlist
-	@mkdir -p $(VOTE_HAZARD_CASE_DIR)
-	@$(PYTHON) scripts/vote_hazard_case.py --netlist $(VOTE_HAZARD_NETLIST) \
-	  --output $(VOTE_HAZARD_CASE_DIR)/$(DESIGN_TOP).v --voter $(VOTE_HAZARD_CASE_VOTER)
-	@status=0; $(VOTE_HAZARD_RUN) --netlist $(VOTE_HAZARD_CASE_DIR)/$(DESIGN_TOP).v \
-	  > $(VOTE_HAZARD_CASE_DIR)/vote_hazard.log 2>&1 || status=$$?; \
-	tail -1 $(VOTE_HAZARD_CASE_DIR)/vote_hazard.log; \
-	if [ $$status -ne 1 ] || ! grep -qF '$(VOTE_HAZARD_EXPECTED)' $(VOTE_HAZARD_CASE_DIR)/vote_hazard.log; then \
-	  echo "vote hazard case: FAIL, the check did not find the mux2 voter's hazard"; exit 1; fi; \
-	echo "vote hazard case: the check fails on a mux2 voter, as it must"
+	@status=0; index=0; \
+	for voter in $(foreach voter,$(VOTE_HAZARD_CASE_VOTERS),'$(voter)'); do \
+	  index=$$((index + 1)); dir=$(VOTE_HAZARD_CASE_DIR)/$$index; mkdir -p $$dir; \
+	  $(PYTHON) scripts/vote_hazard_case.py --netlist $(VOTE_HAZARD_NETLIST) \
+	    --output $$dir/$(DESIGN_TOP).v --voter "$$voter" || { status=1; continue; }; \
+	  run_status=0; $(VOTE_HAZARD_RUN) --netlist $$dir/$(DESIGN_TOP).v > $$dir/vote_hazard.log 2>&1 || run_status=$$?; \
+	  tail -1 $$dir/vote_hazard.log; \
+	  if [ $$run_status -ne 1 ] || ! grep -qF "vote hazard: FAIL, $$voter is X when" $$dir/vote_hazard.log; then \
+	    echo "vote hazard case: FAIL, the check did not find the hazard of $$voter as a mux2"; status=1; \
+	  else \
+	    echo "vote hazard case: the check fails on $$voter as a mux2, as it must"; \
+	  fi; \
+	done; \
+	exit $$status

@@ -71,6 +71,7 @@ module core_top
   logic         boundary_slot;
   logic [2:0]   entry_first_strobes;
   logic         entry_first_upset;
+  logic         lmfc_config_upset;
   logic         lmfc_aligned;
   logic         sysref_phase_error;
   logic         lmfc_realigned;
@@ -189,6 +190,7 @@ module core_top
     .boundary_slot(boundary_slot),
     .entry_first_strobes(entry_first_strobes),
     .entry_first_upset(entry_first_upset),
+    .config_upset(lmfc_config_upset),
     .aligned(lmfc_aligned),
     .phase_error(sysref_phase_error),
     .realigned(lmfc_realigned)
@@ -705,10 +707,10 @@ module core_top
   assign irq_event[3] = ilas_mismatch;
   assign irq_event[4] = sysref_phase_error;
   // A restart flag is only loaded while a restart is pending, and the flag clears that request no earlier
-  // than the cycle after, so a flag without a pending restart is an upset, as are copies, marks or strobes
-  // that differ.
+  // than the cycle after, so a flag without a pending restart is an upset, as are copies, marks, strobes or
+  // LMFC configuration copies that differ.
   assign restart_upset = (entry_restart && !tx_restart) || (entry_restart != entry_restart_copy)
-                         || mark_upset || entry_first_upset;
+                         || mark_upset || entry_first_upset || lmfc_config_upset;
   assign irq_event[5] = map_upset || restart_upset || tx_restart_error
                         || (tx_upset_sync && !tx_upset_previous)
                         || |(lane_in_map & (alignment_error | parity_error));

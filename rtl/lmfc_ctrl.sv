@@ -11,6 +11,7 @@ module lmfc_ctrl (
   output logic       boundary_slot,
   output logic [2:0] entry_first_strobes,
   output logic       entry_first_upset,
+  output logic       config_upset,
   output logic       aligned,
   output logic       phase_error,
   output logic       realigned
@@ -30,23 +31,60 @@ module lmfc_ctrl (
   logic       entry_first_copy;
   logic       entry_first_second_copy;
 
+  logic       k_upset;
+  logic       last_upset;
+  logic       last_minus_1_upset;
+  logic       last_minus_2_upset;
+
   assign k_effective = (k_minus_1 < 5'd16) ? 7'd16 : {2'd0, k_minus_1};
 
   // K is taken while the core is in reset, values below 16 act as 16
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      k_taken <= k_effective[4:0];
-    end
-  end
+  config_keep #(
+    .WIDTH(5)
+  ) u_keep_k (
+    .clk(clk),
+    .rst_n(1'b1),
+    .load(!rst_n),
+    .d(k_effective[4:0]),
+    .value(k_taken),
+    .upset(k_upset)
+  );
 
   // 3 x K - 1 and the two counts ahead of it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last <= 7'd3 * k_effective + 7'd2;
-      last_minus_1 <= 7'd3 * k_effective + 7'd1;
-      last_minus_2 <= 7'd3 * k_effective;
-    end
-  end
+  config_keep #(
+    .WIDTH(7)
+  ) u_keep_last (
+    .clk(clk),
+    .rst_n(1'b1),
+    .load(!rst_n),
+    .d(7'd3 * k_effective + 7'd2),
+    .value(last),
+    .upset(last_upset)
+  );
+
+  config_keep #(
+    .WIDTH(7)
+  ) u_keep_last_minus_1 (
+    .clk(clk),
+    .rst_n(1'b1),
+    .load(!rst_n),
+    .d(7'd3 * k_effective + 7'd1),
+    .value(last_minus_1),
+    .upset(last_minus_1_upset)
+  );
+
+  config_keep #(
+    .WIDTH(7)
+  ) u_keep_last_minus_2 (
+    .clk(clk),
+    .rst_n(1'b1),
+    .load(!rst_n),
+    .d(7'd3 * k_effective),
+    .value(last_minus_2),
+    .upset(last_minus_2_upset)
+  );
+
+  assign config_upset = k_upset || last_upset || last_minus_1_upset || last_minus_2_upset;
 
   sync_bit u_sysref_sync (
     .clk(clk),
@@ -91,11 +129,13 @@ module lmfc_ctrl (
   end
 
   // multiframe counter
+  // An armed edge inside the tolerance leaves the count alone, since moving it by one cycle would drop or
+  // repeat a character slot without a realignment.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       phase <= '0;
-    end else if (sysref_edge && armed) begin
+    end else if (sysref_edge && armed && !in_tolerance) begin
       count <= 7'd1;
       phase <= 2'd1;
     end else begin

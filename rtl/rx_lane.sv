@@ -26,7 +26,6 @@ module rx_lane
 );
 
   logic        config_load;
-  logic        config_clk;
   logic [4:0]  lane_k_minus_1;
   logic [7:0]  lane_threshold;
   logic [7:0]  lane_window;
@@ -47,27 +46,61 @@ module rx_lane
   logic        stored_first;
   logic [11:0] stored_char;
 
-  // static configuration, loaded while the lane is in reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      config_load <= 1'b1;
-    end else begin
-      config_load <= 1'b0;
-    end
-  end
+  // static configuration, loaded while the lane is in reset and at the first edge after it
+  // Each copy is kept in three registers. The lane has no path to the core for their differences, which the
+  // majority masks until the next edge.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        config_load_upset;
+  logic        k_minus_1_upset;
+  logic        threshold_upset;
+  logic        window_upset;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  clock_gate u_config_gate (
+  config_keep #(
+    .WIDTH(1),
+    .ASYNC_RESET(1'b1),
+    .RESET_VALUE(1'b1)
+  ) u_keep_config_load (
     .clk(clk),
-    .enable(config_load),
-    .scan_en(scan_en),
-    .gated_clk(config_clk)
+    .rst_n(rst_n),
+    .load(config_load),
+    .d(1'b0),
+    .value(config_load),
+    .upset(config_load_upset)
   );
 
-  always_ff @(posedge config_clk) begin
-    lane_k_minus_1 <= k_minus_1;
-    lane_threshold <= threshold;
-    lane_window <= window;
-  end
+  config_keep #(
+    .WIDTH(5)
+  ) u_keep_k_minus_1 (
+    .clk(clk),
+    .rst_n(1'b1),
+    .load(config_load),
+    .d(k_minus_1),
+    .value(lane_k_minus_1),
+    .upset(k_minus_1_upset)
+  );
+
+  config_keep #(
+    .WIDTH(8)
+  ) u_keep_threshold (
+    .clk(clk),
+    .rst_n(1'b1),
+    .load(config_load),
+    .d(threshold),
+    .value(lane_threshold),
+    .upset(threshold_upset)
+  );
+
+  config_keep #(
+    .WIDTH(8)
+  ) u_keep_window (
+    .clk(clk),
+    .rst_n(1'b1),
+    .load(config_load),
+    .d(window),
+    .value(lane_window),
+    .upset(window_upset)
+  );
 
   sync_bit u_restart_sync (
     .clk(clk),

@@ -107,20 +107,50 @@ module tx_link_ctrl
     return current + 5'd1;
   endfunction
 
-  // static configuration, taken as the domain leaves reset
+  // static configuration, taken as the domain leaves reset and kept in three registers each
   logic configured;
+  logic configured_upset;
+  logic k_minus_1_upset;
+  logic did_upset;
+  logic config_upset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      configured <= 1'b0;
-      link_k_minus_1 <= 5'd0;
-      link_did <= 8'd0;
-    end else if (!configured) begin
-      configured <= 1'b1;
-      link_k_minus_1 <= (k_minus_1 < 5'd16) ? 5'd16 : k_minus_1;
-      link_did <= did;
-    end
-  end
+  config_keep #(
+    .WIDTH(1),
+    .ASYNC_RESET(1'b1)
+  ) u_keep_configured (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(!configured),
+    .d(1'b1),
+    .value(configured),
+    .upset(configured_upset)
+  );
+
+  config_keep #(
+    .WIDTH(5),
+    .ASYNC_RESET(1'b1)
+  ) u_keep_k_minus_1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(!configured),
+    .d((k_minus_1 < 5'd16) ? 5'd16 : k_minus_1),
+    .value(link_k_minus_1),
+    .upset(k_minus_1_upset)
+  );
+
+  config_keep #(
+    .WIDTH(8),
+    .ASYNC_RESET(1'b1)
+  ) u_keep_did (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(!configured),
+    .d(did),
+    .value(link_did),
+    .upset(did_upset)
+  );
+
+  assign config_upset = configured_upset || k_minus_1_upset || did_upset;
 
   // pin synchronizers
   logic sync_n_synced;
@@ -437,7 +467,7 @@ module tx_link_ctrl
       frame_error <= entry_read && vote_frame_error && running && frame_aligned && !(|entry_restart)
                      && (frame != link_k_minus_1);
       cross_check_enable <= configured;
-      tx_upset <= flags_differ || frame_error || sequence_error || last_frame_error;
+      tx_upset <= flags_differ || frame_error || sequence_error || last_frame_error || config_upset;
     end
   end
 

@@ -402,9 +402,10 @@ class Netlist:
 # A voter is the group of cells named VOTER.u_cell_*, whose output is that
 # of VOTER.u_cell_vote. Its inputs are the nets that enter the group from
 # outside it, followed back through the buffers and inverters that the flow
-# put on them.
+# put on them. The majority that a unit reads from a kept configuration
+# (u_majority) is checked as a voter.
 
-VOTER_CELL = re.compile(r"^(?P<voter>.*u_vote_[^.]+)\.u_cell_[^.]+$")
+VOTER_CELL = re.compile(r"^(?P<voter>.*(?:u_vote_[^.]+|u_majority))\.u_cell_[^.]+$")
 VOTE_CELL = "u_cell_vote"
 
 
@@ -455,7 +456,26 @@ class VoterCone:
         self.order = []
         self.inputs = []
 
-    def add(self, net):
+    def inverting(self, driver):
+        name, pin = driver
+        tree = self.cells[self.netlist.instances[name]["master"]]["functions"][pin]
+        return tree[0] == "not" and tree[1][0][0] == "var"
+
+    # A lone inverter stands behind a register that synthesis built to hold
+    # its complement, and its output is the input. A pair of inverters is
+    # followed like a buffer.
+    def chain_driver(self, net, paired):
+        driver = self.chains.get(net)
+        if driver is None or paired or not self.inverting(driver):
+            return driver, False
+        name, pin = driver
+        tree = self.cells[self.netlist.instances[name]["master"]]["functions"][pin]
+        before = self.chains.get(self.netlist.instances[name]["pins"].get(tree[1][0][1]))
+        if before is not None and self.inverting(before):
+            return driver, True
+        return None, False
+
+    def add(self, net, paired=False):
         if isinstance(net, tuple):
             if net[0] == "const":
                 return ("const", net[1])
@@ -465,7 +485,9 @@ class VoterCone:
                 raise CheckError(f"{self.voter} holds a combinational loop through net {net}")
             return ("net", net)
         self.nodes[net] = None
-        driver = self.drivers.get(net) or self.chains.get(net)
+        driver, pair = self.drivers.get(net), False
+        if driver is None:
+            driver, pair = self.chain_driver(net, paired)
         if driver is None:
             self.inputs.append(net)
             self.nodes[net] = ("input", net)
@@ -482,7 +504,7 @@ class VoterCone:
             for input_pin in sorted(function_inputs(tree)):
                 if instance["pins"].get(input_pin) is None:
                     raise CheckError(f"input {name}/{input_pin} of {self.voter} is not connected")
-                links[input_pin] = self.add(instance["pins"][input_pin])
+                links[input_pin] = self.add(instance["pins"][input_pin], pair)
             self.nodes[net] = ("cell", name, tree, links)
         self.order.append(net)
         return ("net", net)

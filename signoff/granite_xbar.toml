@@ -182,7 +182,7 @@ reason = "read data is held and taken after the synchronized acknowledge toggle"
 [[crossing]]
 scheme = "static"
 from = ["u_core.u_reg_file.k_minus_1", "u_core.u_reg_file.threshold", "u_core.u_reg_file.window", "u_core.u_reg_file.tx_did"]
-reason = "configuration that the receive and transmit domains load only while they are held in reset"
+reason = "configuration that the receive and transmit domains take while they are held in reset or, for the transmit domain, in the first cycle after it; each copy is kept in three registers that hold it until the next reset"
 
 [[crossing]]
 scheme = "other"
