@@ -164,7 +164,7 @@ UPSET_TESTS_1_4 := upsets fifo_restart upset_fifo_count fifo_overflow_even upset
   upset_map_after_failover upset_map_copy upset_entry_restart upset_entry_flags upset_tx_restart \
   upset_restart_early upset_strobe_early fifo_drain_phase reset_access
 UPSET_TESTS_2_0 := fifo_drain_sync fifo_start_sync upset_fifo_counts upset_mark_registers upset_stored_marks \
-  upset_frame_state
+  upset_frame_state upset_config_copies sysref_tolerance
 UPSET_TESTS ?= $(UPSET_TESTS_1_4) $(UPSET_TESTS_2_0)
 UPSET_BENCH ?= -f tb/bench.f +incdir+tb +define+SYNC_RESOLUTION_MODEL
 
@@ -262,7 +262,9 @@ fifo-drain-1-4-case:
 # fail the run named after it.
 UPSET_CASES_DIR ?= $(CI_DIR)/upset_cases
 UPSET_CASES := mark_copy_unused:upset_mark_registers frame_check_unreported:upset_frame_state \
-  sequence_check_off:upset_frame_state fifo_start_above_half:fifo_start_sync
+  sequence_check_off:upset_frame_state fifo_start_above_half:fifo_start_sync \
+  config_keep_no_reload:upset_config_copies config_keep_reads_copy_0:upset_config_copies \
+  sysref_tolerance_moves_count:sysref_tolerance
 
 # $(call expect_bench_failures,DIR,TESTS,RTL,DEFINES)
 define expect_bench_failures

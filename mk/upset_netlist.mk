@@ -2,7 +2,8 @@ UPSET_NETLIST_DB ?= $(FLOW_DIR)/6_eco.odb
 UPSET_NETLIST_DIR ?= $(FLOW_DIR)/upset_netlist
 # the runs that the bench builds for the netlist: those of releases 1.1 to
 # 1.4, and those of release 2.0
-UPSET_NETLIST_TESTS_2_0 := upset_fifo_counts upset_mark_registers upset_stored_marks upset_frame_state
+UPSET_NETLIST_TESTS_2_0 := upset_fifo_counts upset_mark_registers upset_stored_marks upset_frame_state \
+  upset_config_copies
 UPSET_NETLIST_TESTS ?= upset_tx_map upset_rx_failover upset_map_after_failover upset_map_copy upset_entry_restart \
   upset_entry_flags upset_tx_restart upset_restart_early upset_strobe_early $(UPSET_NETLIST_TESTS_2_0)
 UPSET_NETLIST_FILE = $(UPSET_NETLIST_DIR)/granite_xbar.v
@@ -23,7 +24,12 @@ UPSET_NETLIST_REGISTERS := u_core.u_remap.tx_fault_active u_core.u_remap.tx_pari
   u_tx_fifo_ctrl.write_gray u_tx_fifo_ctrl.read_gray \
   u_tx_fifo_0.write_address u_tx_fifo_0.read_address u_tx_fifo_4.write_address u_tx_fifo_4.read_address \
   u_tx_fifo_0.g_entry[3].value u_tx_fifo_1.g_entry[3].value u_tx_fifo_2.g_entry[3].value \
-  u_tx_fifo_4.g_entry[3].value
+  u_tx_fifo_4.g_entry[3].value \
+  $(foreach keep,u_tx_link.u_keep_k_minus_1 u_tx_link.u_keep_did u_tx_link.u_keep_configured \
+    u_core.u_lmfc.u_keep_k u_core.u_lmfc.u_keep_last u_core.u_lmfc.u_keep_last_minus_1 \
+    u_core.u_lmfc.u_keep_last_minus_2 $(foreach lane,a0 a1 a2 b0 b1 b2,u_rx_$(lane).u_keep_config_load \
+    u_rx_$(lane).u_keep_k_minus_1 u_rx_$(lane).u_keep_threshold u_rx_$(lane).u_keep_window),\
+    $(keep).copy_0 $(keep).copy_1 $(keep).copy_2)
 
 # The cell models keep a flop's state in IQ, and a second copy for Q_N,
 # so only flops without Q_N are mapped. A bit that resets to 1 is held

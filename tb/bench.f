@@ -3,4 +3,5 @@ model/jesd_link_pkg.sv
 tb/bench_pkg.sv
 tb/converter_link.sv
 tb/payload_receiver.sv
+tb/config_keep_probe.sv
 tb/granite_xbar_tb.sv

@@ -1805,6 +1805,7 @@ module granite_xbar_tb;
       "fifo_drain_phase": test_fifo_drain_phase();
       "fifo_drain_sync": test_fifo_drain_sync();
       "fifo_start_sync": test_fifo_start_sync();
+      "sysref_tolerance": test_sysref_tolerance();
 `endif
       "upset_tx_map": test_upset_tx_map();
       "upset_rx_failover": test_upset_rx_failover();
@@ -1819,6 +1820,7 @@ module granite_xbar_tb;
       "upset_mark_registers": test_upset_mark_registers();
       "upset_stored_marks": test_upset_stored_marks();
       "upset_frame_state": test_upset_frame_state();
+      "upset_config_copies": test_upset_config_copies();
 `endif
       default: fail($sformatf("unknown test %s", test));
     endcase

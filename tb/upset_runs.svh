@@ -315,6 +315,7 @@
   realtime gearbox_time = -1.0;
   real start_phase = -1.0;
   real start_lead = -1.0;
+  longint start_late_takes = 0;
   int idle_cycles = 0;
   int refills_abandoned = 0;
   int start_serial = -1;
@@ -409,6 +410,7 @@
     if (drain_checking && dut.u_tx_link.running === 1'b0 && dut.u_tx_link.running_next === 1'b1) begin
       start_phase = pattern_phase();
       start_lead = write_lead();
+      start_late_takes = late_takes();
       start_serial = serials[0];
       misread_reported = 0;
       for (int i = 1; i < 5; i++)
@@ -506,18 +508,28 @@
   // lets every synchronizer take each such change on time or a cycle late. The locked model makes the
   // synchronizers of one write count view take every such change a cycle late, as one of them does at each
   // repetition at some board phases. Release 1.4 has five such views, one in each FIFO, and release 2.0
-  // one, which the five share. The clocks are locked to each other in these runs.
+  // one, which the five share. In release 2.0 the view's five flop pairs are also locked one at a time,
+  // since a board phase can make a single pair late. The clocks are locked to each other in these runs.
 `ifdef TX_FIFO_LANE_LEVELS
   localparam int LOCKED_VIEWS = 5;
+  localparam int START_VIEWS = 5;
 
   function automatic string locked_view(input int view);
     return $sformatf("u_tx_fifo_%0d.g_write_pointer_sync*", view);
   endfunction
 `else
-  localparam int LOCKED_VIEWS = 1;
+  localparam int WRITE_VIEW_BITS = 5;
+  localparam int LOCKED_VIEWS = 1 + WRITE_VIEW_BITS;
 
+  // A start after reset moves the write count from its first value by about half the depth, and bit 4 of
+  // its code changes only at the fifteenth step, so the pair of bit 4 sees no change in a start and is
+  // locked in the drains alone.
+  localparam int START_VIEWS = LOCKED_VIEWS - 1;
+
+  // the whole view, then the flop pair of each bit
   function automatic string locked_view(input int view);
-    return "u_tx_fifo_ctrl.g_write_pointer_sync*";
+    return view == 0 ? "u_tx_fifo_ctrl.g_write_pointer_sync*"
+           : $sformatf("u_tx_fifo_ctrl.g_write_pointer_sync[%0d]*", view - 1);
   endfunction
 `endif
 
@@ -634,15 +646,18 @@
     dev_locked = 0;
   endtask
 
-  // The start after reset, five times under the random model and five times with each locked view. The
-  // reads start before the first SYSREF moves the LMFC, on write slots counted from the reset's release.
-  // Each reset is released in the same cycle modulo three as the last, so those slots repeat, and tx_clk is
-  // moved while rst_n is low so that a write lands WRITE_LEAD_NS ahead of a tx_clk edge as the reads start,
-  // 5 ns further against the writes each time, so that another write of the burst is the one at the edge.
-  // Every start must come once, with the FIFOs at half depth and on one write.
+  // The start after reset, five times under the random model and five times with each locked view that a
+  // start can move. The reads start before the first SYSREF moves the LMFC, on write slots counted from the
+  // reset's release. Each reset is released in the same cycle modulo three as the last, so those slots
+  // repeat, and tx_clk is moved while rst_n is low so that a write lands WRITE_LEAD_NS ahead of a tx_clk edge
+  // as the reads start, 5 ns further against the writes each time, so that another write of the burst is
+  // the one at the edge. Every start must come once, with the FIFOs at half depth and on one write, and
+  // each model must take a change late ahead of one of its five starts at least.
   task automatic test_fifo_start_sync();
-    int configs = 1 + LOCKED_VIEWS;
+    int configs = 1 + START_VIEWS;
     longint takes;
+    longint reset_takes;
+    longint ahead;
     longint changes;
     dev_locked = 1;
     sync_model("off", "");
@@ -654,6 +669,7 @@
       string model = random ? "random model" : {locked_view(c - 1), " locked"};
       takes = late_takes();
       changes = model_changes();
+      ahead = 0;
       for (int p = 0; p < 5; p++) begin
         string what = $sformatf("start %0d, %s", p, model);
         real shift = WRITE_LEAD_NS - start_lead;
@@ -663,11 +679,14 @@
         else sync_model("locked", locked_view(c - 1), RESOLUTION_WINDOW_NS);
         allow_disruption = 1;
         starts = fifo_starts;
+        reset_takes = late_takes();
         pin_reset(1, shift);
         wait_running(what);
         allow_disruption = 0;
-        $display("%s: reads start at %0.3f ns on write %0d at %0t, writes lead tx_clk edges by %0.3f ns", what,
-                 start_phase, start_serial, $time, start_lead);
+        $display("%s: reads start at %0.3f ns on write %0d at %0t, writes lead tx_clk edges by %0.3f ns, %s", what,
+                 start_phase, start_serial, $time, start_lead,
+                 $sformatf("%0d changes taken late ahead of the start", start_late_takes - reset_takes));
+        ahead += start_late_takes - reset_takes;
         if (fifo_starts != starts + 1)
           fail($sformatf("%s: the FIFO reads started %0d times, expected once", what, fifo_starts - starts));
         if (start_lead < WRITE_LEAD_NS - 0.01 || start_lead > WRITE_LEAD_NS + 0.01)
@@ -680,6 +699,7 @@
         check_register(IRQ_STATUS, 8'h00, 8'h80);
       end
       expect_late_takes(takes, changes, model);
+      if (ahead == 0) fail($sformatf("%s: no change was taken late ahead of a start", model));
     end
     sync_model("off", "");
     drain_checking = 0;
@@ -2794,3 +2814,420 @@
       fail($sformatf("%0d multiframe starts found the frame count off after its repair", frame_misaligned_late));
     spi_write(IRQ_ENABLE, 8'h00);
   endtask
+
+  // Configuration copies, from release 2.0. Each value that a domain takes only in or after its reset is
+  // kept in the three registers of a config_keep (copy_0, copy_1 and copy_2), and each of them is loaded in
+  // every cycle from the majority of the three. Copies that differ set IRQ_STATUS[5] in the core and the
+  // output link, and are masked without a report in the receive lanes.
+  localparam int DOMAIN_CORE = 0;
+  localparam int DOMAIN_TX = 1;
+  localparam int DOMAIN_RXA = 2;
+  localparam int DOMAIN_RXB = 3;
+
+  typedef struct {
+    string name;
+    int    width;
+    int    domain;
+  } config_keep_t;
+
+  function automatic bit name_starts(input string name, input string prefix);
+    return name.len() >= prefix.len() && name.substr(0, prefix.len() - 1) == prefix;
+  endfunction
+
+  // the clock domain of an instance, from the unit that holds it, or -1 for a unit that the run does not know
+  function automatic int keep_domain(input string name);
+    if (name_starts(name, "u_core.")) return DOMAIN_CORE;
+    if (name_starts(name, "u_tx_link.")) return DOMAIN_TX;
+    if (name_starts(name, "u_rx_a")) return DOMAIN_RXA;
+    if (name_starts(name, "u_rx_b")) return DOMAIN_RXB;
+    return -1;
+  endfunction
+
+  function automatic config_keep_t keep_entry(input string name, input int width);
+    config_keep_t keep;
+    keep.name = name;
+    keep.width = width;
+    keep.domain = keep_domain(name);
+    return keep;
+  endfunction
+
+  // the instances and widths that the specification lists
+  function automatic void listed_keeps(ref config_keep_t keeps [$]);
+    string lanes [6] = '{"a0", "a1", "a2", "b0", "b1", "b2"};
+    keeps.delete();
+    keeps.push_back(keep_entry("u_tx_link.u_keep_k_minus_1", 5));
+    keeps.push_back(keep_entry("u_tx_link.u_keep_did", 8));
+    keeps.push_back(keep_entry("u_tx_link.u_keep_configured", 1));
+    keeps.push_back(keep_entry("u_core.u_lmfc.u_keep_k", 5));
+    keeps.push_back(keep_entry("u_core.u_lmfc.u_keep_last", 7));
+    keeps.push_back(keep_entry("u_core.u_lmfc.u_keep_last_minus_1", 7));
+    keeps.push_back(keep_entry("u_core.u_lmfc.u_keep_last_minus_2", 7));
+    foreach (lanes[l]) begin
+      keeps.push_back(keep_entry($sformatf("u_rx_%s.u_keep_config_load", lanes[l]), 1));
+      keeps.push_back(keep_entry($sformatf("u_rx_%s.u_keep_k_minus_1", lanes[l]), 5));
+      keeps.push_back(keep_entry($sformatf("u_rx_%s.u_keep_threshold", lanes[l]), 8));
+      keeps.push_back(keep_entry($sformatf("u_rx_%s.u_keep_window", lanes[l]), 8));
+    end
+  endfunction
+
+`ifdef UPSET_NETLIST
+  function automatic string copy_bit_name(input config_keep_t keep, input int copy, input int n);
+    return keep.width == 1 ? $sformatf("%s.copy_%0d", keep.name, copy)
+                           : $sformatf("%s.copy_%0d[%0d]", keep.name, copy, n);
+  endfunction
+
+  function automatic logic [15:0] keep_copy(input config_keep_t keep, input int copy);
+    logic [15:0] value = '0;
+    for (int n = 0; n < keep.width; n++) value[n] = netlist_bit(copy_bit_name(keep, copy, n));
+    return value;
+  endfunction
+
+  task automatic flip_copy_bit(input config_keep_t keep, input int copy, input int n);
+    netlist_flip(copy_bit_name(keep, copy, n));
+  endtask
+
+  // the majority is no register of the netlist, and only the RTL run reads it
+  function automatic logic [15:0] keep_majority(input config_keep_t keep);
+    return 'x;
+  endfunction
+
+  // the flat netlist has the listed instances only
+  function automatic void design_keeps(ref config_keep_t keeps [$]);
+    listed_keeps(keeps);
+  endfunction
+`else
+`ifndef TX_FIFO_LANE_LEVELS
+  bind config_keep config_keep_probe #(.WIDTH(WIDTH)) u_probe ();
+`endif
+
+  function automatic logic [15:0] keep_copy(input config_keep_t keep, input int copy);
+    if (!config_keep_pkg::instances.exists(keep.name)) begin
+      fail($sformatf("no config_keep %s in the design", keep.name));
+      return 'x;
+    end
+    return config_keep_pkg::instances[keep.name].copy_value(copy);
+  endfunction
+
+  task automatic flip_copy_bit(input config_keep_t keep, input int copy, input int n);
+    if (!config_keep_pkg::instances.exists(keep.name)) fail($sformatf("no config_keep %s in the design", keep.name));
+    else config_keep_pkg::instances[keep.name].flip(copy, n);
+  endtask
+
+  // the value that the unit reads
+  function automatic logic [15:0] keep_majority(input config_keep_t keep);
+    return config_keep_pkg::instances.exists(keep.name) ? config_keep_pkg::instances[keep.name].majority_value() : 'x;
+  endfunction
+
+  // The listed instances must all be in the design with their widths. Any other config_keep of the design
+  // is flipped as well, and named in the log.
+  function automatic void design_keeps(ref config_keep_t keeps [$]);
+    listed_keeps(keeps);
+    foreach (keeps[k]) begin
+      if (!config_keep_pkg::instances.exists(keeps[k].name))
+        fail($sformatf("the design has no config_keep %s", keeps[k].name));
+      else if (config_keep_pkg::instances[keeps[k].name].width != keeps[k].width)
+        fail($sformatf("config_keep %s is %0d bits wide, not %0d", keeps[k].name,
+                       config_keep_pkg::instances[keeps[k].name].width, keeps[k].width));
+    end
+    foreach (config_keep_pkg::instances[name]) begin
+      bit listed = 0;
+      foreach (keeps[k]) if (keeps[k].name == name) listed = 1;
+      if (listed) continue;
+      keeps.push_back(keep_entry(name, config_keep_pkg::instances[name].width));
+      $display("config_keep %s, %0d bits, is not in the list and is flipped as well", name,
+               config_keep_pkg::instances[name].width);
+      if (keep_domain(name) < 0)
+        fail($sformatf("config_keep %s lies in a unit whose clock the run does not know", name));
+      if (config_keep_pkg::instances[name].width > 16) fail($sformatf("config_keep %s is wider than 16 bits", name));
+    end
+  endfunction
+`endif
+
+  // the falling edge of the instance's clock, at its pin
+  task automatic domain_edge(input int domain);
+    case (domain)
+      DOMAIN_CORE: @(negedge dev_clk);
+      DOMAIN_TX: @(negedge tx_clk);
+      DOMAIN_RXA: @(negedge rxa_clk);
+      default: @(negedge rxb_clk);
+    endcase
+  endtask
+
+  // One bit of one copy flips in the data phase. The unit must read the old value, which the RTL run checks
+  // at the majority, and the copy must be loaded back from the other two within two cycles of its clock.
+  // IRQ_STATUS must read exactly 20 for a copy of the core or the output link and 00 for one of a receive
+  // lane. The output link and both converter links run on: no restart, no fall of SYNC~, no ILAS, no
+  // character passed over or repeated and no multiframe start moved.
+  task automatic config_copy_case(input config_keep_t keep, input int copy, input int n);
+    bit reported = keep.domain == DOMAIN_CORE || keep.domain == DOMAIN_TX;
+    logic [7:0] expected = reported ? 8'h20 : 8'h00;
+    string what = $sformatf("%s.copy_%0d[%0d] flipped", keep.name, copy, n);
+    int starts = ilas_starts;
+    int misplaced = misplaced_starts;
+    int jumps = frame_jumps;
+    longint skipped_before [4] = sb_skipped;
+    logic [15:0] original;
+    realtime limit;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+    domain_edge(keep.domain);
+    original = keep_copy(keep, 0);
+    for (int c = 1; c < 3; c++)
+      if (keep_copy(keep, c) !== original) begin
+        fail($sformatf("%s: copy_%0d holds %h and copy_0 %h before the upset", what, c, keep_copy(keep, c),
+                       original));
+        return;
+      end
+    flip_copy_bit(keep, copy, n);
+    upset_cycle = cycle;
+    note($sformatf("upset: %s from %h", what, original));
+    if (keep_copy(keep, copy) === original) fail($sformatf("%s: the copy did not change", what));
+`ifndef UPSET_NETLIST
+    #1.0;
+    if (keep_majority(keep) !== original)
+      fail($sformatf("%s: the unit reads %h after the upset, %h before it", what, keep_majority(keep), original));
+`endif
+    repeat (2) domain_edge(keep.domain);
+    for (int c = 0; c < 3; c++)
+      if (keep_copy(keep, c) !== original)
+        fail($sformatf("%s: copy_%0d holds %h two cycles after the upset, %h before it", what, c, keep_copy(keep, c),
+                       original));
+
+    limit = $realtime + 2000.0;
+    if (reported) begin
+      while (irq !== 1'b1 && $realtime < limit) #20.0;
+      if (irq !== 1'b1) fail($sformatf("%s: irq did not rise", what));
+    end else begin
+      while (irq === 1'b0 && $realtime < limit) #20.0;
+      if (irq !== 1'b0) fail($sformatf("%s: irq rose", what));
+    end
+    check_register(IRQ_STATUS, expected);
+    if (reported) begin
+      if (irq !== 1'b1) fail($sformatf("%s: irq is low with IRQ_STATUS 20 enabled", what));
+      spi_write(IRQ_STATUS, 8'h20);
+      check_register(IRQ_STATUS, 8'h00);
+    end
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high with IRQ_STATUS cleared", what));
+
+    if (ilas_starts != starts) fail($sformatf("%s: %0d ILAS starts, expected none", what, ilas_starts - starts));
+    if (misplaced_starts != misplaced || frame_jumps != jumps) fail($sformatf("%s: a multiframe start moved", what));
+    expect_events(0, 0, 0, what);
+    for (int l = 0; l < 4; l++) begin
+      if (!sb_run[l] || sb_stops[l] != stops_before[l] || sb_resumes[l] != resumes_before[l])
+        fail($sformatf("%s: logical lane %0d broke off its data", what, l));
+      if (sb_skipped[l] != skipped_before[l])
+        fail($sformatf("%s: logical lane %0d passed over %0d characters", what, l,
+                       sb_skipped[l] - skipped_before[l]));
+    end
+    if (rxa_sync_n !== 1'b1 || rxb_sync_n !== 1'b1 || tx_sync_n !== 1'b1)
+      fail($sformatf("%s: rxa_sync_n %b, rxb_sync_n %b and tx_sync_n %b", what, rxa_sync_n, rxb_sync_n, tx_sync_n));
+  endtask
+
+  // every bit of copy_0 of each instance, then the top bit of copy_1 and the middle bit of copy_2
+  task automatic test_upset_config_copies();
+    config_keep_t keeps [$];
+    int cases = 0;
+    start("start");
+    design_keeps(keeps);
+    spi_write(IRQ_ENABLE, 8'hFF);
+    steady(100, "before the configuration copy upsets");
+    mark_watch = 1;
+    frame_step_watch = 1;
+    foreach (keeps[k]) begin
+      for (int n = 0; n < keeps[k].width; n++) config_copy_case(keeps[k], 0, n);
+      config_copy_case(keeps[k], 1, keeps[k].width - 1);
+      config_copy_case(keeps[k], 2, keeps[k].width / 2);
+      cases += keeps[k].width + 2;
+      note_events();
+      steady(50, {"after the upsets of ", keeps[k].name});
+      expect_events(0, 0, 0, {"after the upsets of ", keeps[k].name});
+    end
+    mark_watch = 0;
+    frame_step_watch = 0;
+    if (misplaced_starts != 0 || frame_jumps != 0)
+      fail($sformatf("%0d multiframe starts of the output link moved, and its frame count jumped %0d times",
+                     misplaced_starts, frame_jumps));
+    $display("%0d copy bits of %0d config_keep instances flipped", cases, keeps.size());
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+
+`ifndef UPSET_NETLIST
+  // SYSREF edges as the LMFC takes them: the count in the cycle of each edge and in the cycle after it
+  int sysref_armed_edges = 0;
+  int sysref_edge_count = -1;
+  int sysref_count_after = -1;
+  longint sysref_edge_cycle = -1;
+  realtime sysref_edge_time = -1.0;
+  bit sysref_edge_pending = 0;
+
+  always @(negedge dut.core_clk) begin
+    if (sysref_edge_pending) begin
+      sysref_count_after = dut.u_core.u_lmfc.count;
+      sysref_edge_pending = 0;
+    end
+    if (dut.u_core.u_lmfc.sysref_edge === 1'b1) begin
+      if (dut.u_core.u_lmfc.armed === 1'b1) sysref_armed_edges++;
+      sysref_edge_count = dut.u_core.u_lmfc.count;
+      sysref_edge_cycle = cycle;
+      sysref_edge_time = $realtime;
+      sysref_edge_pending = 1;
+    end
+  end
+
+  // cycles since the last rise of the bench's SYSREF
+  function automatic longint sysref_phase();
+    longint period = 12 * model_frames;
+    longint phase = (cycle - sysref_base - sysref_shift) % period;
+    return phase < 0 ? phase + period : phase;
+  endfunction
+
+  // the bench's SYSREF edges move by a number of cycles, where no rise can be made or lost by the move
+  task automatic move_sysref(input int cycles);
+    longint period = 12 * model_frames;
+    do @(negedge dev_clk);
+    while (sysref_phase() < 16 || sysref_phase() > period - 16);
+    sysref_shift += cycles;
+  endtask
+
+  // CONTROL[4] is written just after a rise of the bench's SYSREF, and once the LMFC is armed the later
+  // rises move by the given number of cycles, so that the armed edge lands that far from LMFC count 0.
+  task automatic arm_sysref(input int offset, input string what, output bit landed);
+    int armed_before;
+    realtime limit;
+    @(posedge sysref);
+    armed_before = sysref_armed_edges;
+    fork
+      spi_write(CONTROL, 8'h10);
+      begin
+        while (dut.u_core.u_lmfc.armed !== 1'b1) @(negedge dev_clk);
+        if (sysref_armed_edges == armed_before) move_sysref(offset);
+      end
+    join
+    limit = $realtime + 24.0 * model_frames * period_ns;
+    while (sysref_armed_edges == armed_before && $realtime < limit) @(negedge dev_clk);
+    landed = sysref_armed_edges == armed_before + 1;
+    if (!landed) fail($sformatf("%s: no armed SYSREF edge within two periods of SYSREF", what));
+    repeat (2) @(negedge dev_clk);
+  endtask
+
+  // An armed SYSREF edge seen at LMFC count last, 0 or 1, within the tolerance. The LMFC must be aligned
+  // and disarmed and keep its count, so that no write slot is lost or repeated: no fall of SYNC~, no
+  // restart of the output link, no character passed over and no multiframe start moved, with IRQ_STATUS
+  // at 00 and STATUS[3] set.
+  task automatic sysref_tolerance_case(input int offset);
+    int lmfc = 3 * model_frames;
+    int target = (offset + lmfc) % lmfc;
+    string what = $sformatf("armed SYSREF edge at LMFC count %0d", target);
+    int starts = ilas_starts;
+    int misplaced = misplaced_starts;
+    int jumps = frame_jumps;
+    longint skipped_before [4] = sb_skipped;
+    bit landed;
+
+    note_events();
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the edge", what));
+    arm_sysref(offset, what, landed);
+    if (landed) begin
+      if (sysref_edge_count != target)
+        fail($sformatf("%s: the edge came at count %0d", what, sysref_edge_count));
+      if (sysref_count_after != (sysref_edge_count + 1) % lmfc)
+        fail($sformatf("%s: the LMFC count went from %0d to %0d", what, sysref_edge_count, sysref_count_after));
+      if (dut.u_core.u_lmfc.armed !== 1'b0) fail($sformatf("%s: the LMFC is still armed", what));
+      if (dut.u_core.u_lmfc.aligned !== 1'b1) fail($sformatf("%s: the LMFC is not aligned", what));
+      $display("%s: LMFC count %0d in the cycle of the edge and %0d after it", what, sysref_edge_count,
+               sysref_count_after);
+    end
+    wait_us(3.0 * lmfc * period_ns / 1000.0);
+    check_register(IRQ_STATUS, 8'h00);
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high", what));
+    check_register(STATUS, 8'h7F);
+    if (ilas_starts != starts) fail($sformatf("%s: %0d ILAS starts, expected none", what, ilas_starts - starts));
+    if (misplaced_starts != misplaced || frame_jumps != jumps) fail($sformatf("%s: a multiframe start moved", what));
+    expect_events(0, 0, 0, what);
+    for (int l = 0; l < 4; l++) begin
+      if (!sb_run[l] || sb_stops[l] != stops_before[l] || sb_resumes[l] != resumes_before[l])
+        fail($sformatf("%s: logical lane %0d broke off its data", what, l));
+      if (sb_skipped[l] != skipped_before[l])
+        fail($sformatf("%s: logical lane %0d passed over %0d characters", what, l,
+                       sb_skipped[l] - skipped_before[l]));
+    end
+    if (rxa_sync_n !== 1'b1 || rxb_sync_n !== 1'b1 || tx_sync_n !== 1'b1)
+      fail($sformatf("%s: rxa_sync_n %b, rxb_sync_n %b and tx_sync_n %b", what, rxa_sync_n, rxb_sync_n, tx_sync_n));
+    move_sysref(-offset);
+    note_events();
+    steady(100, {"after the ", what});
+    expect_events(0, 0, 0, {"after the ", what});
+  endtask
+
+  // An armed SYSREF edge outside the tolerance moves the LMFC. Both converter links resynchronize within a
+  // multiframe, and the output link restarts once, at its first multiframe start after the move, with a full
+  // ILAS, while IRQ_STATUS stays at 00.
+  task automatic sysref_realign_case(input int offset);
+    real lmfc_ns = 3.0 * model_frames * period_ns;
+    string what = $sformatf("armed SYSREF edge at LMFC count %0d", offset);
+    int starts = ilas_starts;
+    realtime restart_ns;
+    bit landed;
+
+    note_events();
+    boundary_restarts_before = boundary_restarts;
+    allow_disruption = 1;
+    expect_boundary_restart = 1;
+    lmfc_reference = -1;
+    arm_sysref(offset, what, landed);
+    if (landed) begin
+      if (sysref_edge_count != offset) fail($sformatf("%s: the edge came at count %0d", what, sysref_edge_count));
+      if (sysref_count_after != 1)
+        fail($sformatf("%s: the LMFC count went from %0d to %0d, not to 1", what, sysref_edge_count,
+                       sysref_count_after));
+    end
+    wait_link_event(0, events_before[0] + 1, 4.0, what);
+    wait_link_event(1, events_before[1] + 1, 4.0, what);
+    for (int link = 0; link < 2; link++)
+      if (sync_fall_cycle[link] < sysref_edge_cycle
+          || sync_fall_cycle[link] > sysref_edge_cycle + 3 * model_frames + 12)
+        fail($sformatf("%s: SYNC~ of link %s fell %0d cycles after the edge, more than a multiframe", what,
+                       link == 0 ? "A" : "B", sync_fall_cycle[link] - sysref_edge_cycle));
+    while (boundary_restarts == boundary_restarts_before && $realtime < sysref_edge_time + 3.0 * lmfc_ns) #20.0;
+    if (boundary_restarts == boundary_restarts_before) begin
+      fail($sformatf("%s: the output link did not restart at a multiframe start", what));
+    end else begin
+      restart_ns = u_receiver.restart_k_time - sysref_edge_time;
+      $display("%s: SYNC~ of links A and B fell %0d and %0d cycles after the edge, %s %0.1f ns after it", what,
+               sync_fall_cycle[0] - sysref_edge_cycle, sync_fall_cycle[1] - sysref_edge_cycle,
+               "the output link restarted", restart_ns);
+      if (restart_ns > lmfc_ns + 500.0)
+        fail($sformatf("%s: the output link restarted %0.1f ns after the edge, more than a multiframe and 500 ns",
+                       what, restart_ns));
+    end
+    wait_resumed(4'hF, what);
+    expect_ilas_within(restart_time, 500.0, what);
+    expect_boundary_restart = 0;
+    expect_boundary_count(1, what);
+    allow_disruption = 0;
+    expect_events(1, 1, 1, what);
+    if (ilas_starts - starts != 1) fail($sformatf("%s: %0d ILAS starts, expected 1", what, ilas_starts - starts));
+    check_register(IRQ_STATUS, 8'h00);
+    check_register(STATUS, 8'h7F);
+    note_events();
+    steady(100, {"after the ", what});
+    expect_events(0, 0, 0, {"after the ", what});
+  endtask
+
+  task automatic test_sysref_tolerance();
+    start("start");
+    spi_write(IRQ_ENABLE, 8'hFF);
+    steady(100, "before the armed SYSREF edges");
+    check_register(STATUS, 8'h7F);
+    mark_watch = 1;
+    frame_step_watch = 1;
+    sysref_tolerance_case(-1);
+    sysref_tolerance_case(0);
+    sysref_tolerance_case(1);
+    mark_watch = 0;
+    frame_step_watch = 0;
+    sysref_realign_case(2);
+    spi_write(IRQ_ENABLE, 8'h00);
+  endtask
+`endif
