@@ -9,8 +9,8 @@ sby=${SBY:-sby}
 time_limit=${PROOF_TIME_LIMIT:-900}
 label="restart flag proof ($expect${patch:+, $(basename "$patch")})"
 
-for file in "$rtl/granite_pkg.sv" "$rtl/lmfc_ctrl.sv" "$rtl/sync_bit.sv" "$rtl/remap_ctrl.sv" \
-    tests/restart_flag_proof.sv tests/restart_flag_clock_gate.sv ${patch:+"$patch"}; do
+for file in "$rtl/granite_pkg.sv" "$rtl/lmfc_ctrl.sv" "$rtl/config_keep.sv" "$rtl/sync_bit.sv" "$rtl/remap_ctrl.sv" \
+    tests/restart_flag_proof.sv tests/restart_flag_clock_gate.sv tests/restart_flag_vote.sv ${patch:+"$patch"}; do
   [ -f "$file" ] || { echo "$label: FAIL, $file is missing"; exit 1; }
 done
 
@@ -42,8 +42,8 @@ smtbmc yices
 
 [script]
 read -formal granite_pkg.sv
-read -formal restart_flag_clock_gate.sv
-read -formal lmfc_ctrl.sv sync_bit.sv remap_ctrl.sv
+read -formal restart_flag_clock_gate.sv restart_flag_vote.sv
+read -formal lmfc_ctrl.sv config_keep.sv sync_bit.sv remap_ctrl.sv
 read -formal restart_flag_proof.sv
 hierarchy -top restart_flag_proof
 flatten
@@ -53,7 +53,9 @@ prep -top restart_flag_proof
 [files]
 copy/rtl/granite_pkg.sv
 $(realpath tests/restart_flag_clock_gate.sv)
+$(realpath tests/restart_flag_vote.sv)
 copy/rtl/lmfc_ctrl.sv
+copy/rtl/config_keep.sv
 copy/rtl/sync_bit.sv
 copy/rtl/remap_ctrl.sv
 $(realpath tests/restart_flag_proof.sv)

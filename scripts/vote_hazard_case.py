@@ -28,6 +28,33 @@ def net_of(pins, pin, name):
     return net
 
 
+# The router may put a buffer or a pair of inverters ahead of one of the
+# cells, so inputs are compared at the net that such cells repeat.
+def source(netlist, net):
+    drivers = {}
+    for instance in netlist.instances.values():
+        master = instance["master"]
+        if master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            output = instance["pins"].get("X", instance["pins"].get("Y"))
+            if isinstance(output, str):
+                drivers[output] = (master.startswith("sg13g2_inv_"), instance["pins"].get("A"))
+    inverted = False
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        inverting, before = drivers[net]
+        if not isinstance(before, str):
+            break
+        if inverting and inverted:
+            inverted = False
+        elif inverting:
+            if before not in drivers or not drivers[before][0]:
+                break
+            inverted = True
+        net = before
+    return net
+
+
 def rewrite(arguments):
     netlist = Netlist(arguments.netlist)
     netlist.read()
@@ -39,7 +66,8 @@ def rewrite(arguments):
     second = net_of(product_pins, "B", product)
     third = net_of(vote_pins, "A1", vote)
     output = net_of(vote_pins, "X", vote)
-    if {net_of(total_pins, "A", total), net_of(total_pins, "B", total)} != {first, second}:
+    if {source(netlist, net_of(total_pins, "A", total)), source(netlist, net_of(total_pins, "B", total))} \
+            != {source(netlist, first), source(netlist, second)}:
         raise CheckError(f"{total} does not take the inputs of {product}")
     select = f"{voter}.vote_select"
 

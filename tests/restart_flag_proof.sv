@@ -23,6 +23,9 @@ module restart_flag_proof (
   logic        pre_boundary;
   logic        boundary;
   logic        boundary_slot;
+  logic [2:0]  entry_first_strobes;
+  logic        entry_first_upset;
+  logic        config_upset;
   logic        entry_first;
   logic        aligned;
   logic        phase_error;
@@ -54,7 +57,9 @@ module restart_flag_proof (
     .pre_boundary(pre_boundary),
     .boundary(boundary),
     .boundary_slot(boundary_slot),
-    .entry_first(entry_first),
+    .entry_first_strobes(entry_first_strobes),
+    .entry_first_upset(entry_first_upset),
+    .config_upset(config_upset),
     .aligned(aligned),
     .phase_error(phase_error),
     .realigned(realigned)
@@ -92,6 +97,10 @@ module restart_flag_proof (
     .upset(upset),
     .map_lost(map_lost)
   );
+
+  // the strobes' majority, as each of core_top's voters gives it
+  assign entry_first = (entry_first_strobes[0] && entry_first_strobes[1])
+                       || (entry_first_strobes[2] && (entry_first_strobes[0] || entry_first_strobes[1]));
 
   // entry registers of core_top
   always_ff @(posedge clk or negedge rst_n) begin
