@@ -166,12 +166,16 @@ module granite_xbar_tb;
   longint sync_rise_cycle [2] = '{-1, -1};
   longint sync_fall_cycle [2] = '{-1, -1};
 
+  // A scan shift in functional mode leaves every register at another's value, so the pin rules are no
+  // longer checked once it has run.
+  bit scan_shifted = 0;
+
   function automatic void sync_rise(input int link);
     longint lmfc = 3 * model_frames;
     longint phase;
     sync_rise_cycle[link] = cycle;
     note($sformatf("%s rises", link == 0 ? "rxa_sync_n" : "rxb_sync_n"));
-    if (!checking) return;
+    if (!checking || scan_shifted) return;
 
     // SYNC~ stays low for a whole multiframe counted from its fall
     if (sync_fall_cycle[link] >= 0 && cycle - sync_fall_cycle[link] < lmfc)
@@ -348,7 +352,7 @@ module granite_xbar_tb;
   localparam real OUTPUT_DELAY_NS = 6.0;
 
   always @(posedge tx_clk_fwd)
-    if (checking && $realtime - tx_rise_time > OUTPUT_DELAY_NS)
+    if (checking && !scan_shifted && $realtime - tx_rise_time > OUTPUT_DELAY_NS)
       fail($sformatf("tx_clk_fwd rose %0.1f ns after the rising edge of tx_clk", $realtime - tx_rise_time));
 
   always @(tx_data) begin
@@ -1689,6 +1693,7 @@ module granite_xbar_tb;
     allow_disruption = 1;
     for (int l = 0; l < 4; l++) mismatches_before[l] = sb_mismatches[l];
     @(negedge dev_clk);
+    scan_shifted = 1;
     scan_en = 1'b1;
     #100.0;
     scan_en = 1'b0;
