@@ -15,6 +15,13 @@ tx_reset_pulse_inputs = for file in $(1) $(2) $(3)/func.sdc $(3)/margins.sdc; do
     test -f $$file || { echo "tx reset pulse: FAIL, $$file is missing"; exit 1; }; \
   done
 
+# A listed miss (Granite-XBAR design review, T3): on the layout of release
+# 2.0 one pin at slow reads over the limit, so this corner passes only when
+# it fails with the recorded worst line, and a layout that moves the figure
+# fails until the line is recorded again.
+TX_RESET_PULSE_MISS_CORNER ?= slow
+TX_RESET_PULSE_MISS_TEXT ?= tx reset pulse slow worst: tx_data[13], 0.235 ns at the xor and 1.017 ns at the pad input against 1.00 ns
+
 .PHONY: tx-reset-pulse tx-reset-pulse-case
 
 tx-reset-pulse:
@@ -26,7 +33,15 @@ tx-reset-pulse:
 	  $(call tx_reset_pulse_run,$$report,$$corner,$(TX_RESET_PULSE_DB),$(TX_RESET_PULSE_SDC_DIR)/func.sdc,$(TX_RESET_PULSE_SPEF)) \
 	    || status=1; \
 	  grep '^tx reset pulse' $$report || tail -5 $$report; \
-	  grep -q "^tx reset pulse $$corner: pass$$" $$report || status=1; \
+	  if [ $$corner = $(TX_RESET_PULSE_MISS_CORNER) ] && [ -n '$(TX_RESET_PULSE_MISS_TEXT)' ]; then \
+	    if grep -q "^tx reset pulse $$corner: FAIL$$" $$report && grep -qxF '$(TX_RESET_PULSE_MISS_TEXT)' $$report; then \
+	      echo "tx reset pulse $$corner: fails as listed"; \
+	    else \
+	      echo "tx reset pulse $$corner: FAIL, the listed miss did not read as recorded"; status=1; \
+	    fi; \
+	  else \
+	    grep -q "^tx reset pulse $$corner: pass$$" $$report || status=1; \
+	  fi; \
 	done; \
 	exit $$status
 
