@@ -969,9 +969,9 @@ landed found the items below, which release 1.2 takes up.
      - medium
      - Release 1.2 adds 21 groups of spare gates and flops with their tie
        cells to the routed 1.1 layout, by the plan in Granite-XBAR
-       floorplan, section Spare cells (release 1.2), reviewed below, and
-       that section's Metal-only ECO on release 1.2 gives the procedure
-       for the next fix.
+       floorplan, section Spare cells, reviewed below, and the section
+       Metal-only ECO of that document gives the procedure for the next
+       fix.
      - the spare stage and its report, sign-off's frozen check of 1.2
        against the 1.1 routed DEF, the floorplan and scan check, the spare
        query, make signoff on all three releases
@@ -1012,7 +1012,7 @@ landed found the items below, which release 1.2 takes up.
 Review of the spare plan of release 1.2
 ---------------------------------------
 
-The spare plan (Granite-XBAR floorplan, section Spare cells (release 1.2))
+The spare plan (Granite-XBAR floorplan, section Spare cells)
 was reviewed before the release from the requirements, the plan, the 1.1
 records and a trial of the spare stage on L12 with 17 groups, by working
 the issue's five cases through it with figures from the trial database.
@@ -1021,8 +1021,9 @@ placed pins), unless named as extracted. The plan was then revised: the
 remap controller got four clusters of its own, a group got two more
 buffers and a tie-high cell, and the SRAM channels were kept free whole.
 The cases of P1, P2 and P8 were worked again on the revised layout L13
-(21 groups), with the same methods, by scripts/spare_review/ (make
-spare-review), and the metal-only procedure was tried on L13 by
+(21 groups), with the same methods, by make spare-review, which ran on
+releases 1.2 to 1.4 and rebuilds from the release commit of 1.4, 4dec50f,
+and the metal-only procedure was tried on L13 by
 eco/metal_only_trial.tcl (make metal-only-trial), which changes nothing in
 the spare layout.
 
@@ -1048,7 +1049,7 @@ the spare layout.
        L13 nothing is short, and the xor terms' spares lie a median of
        79 um (at most 339 um) from the registers that they read, against
        150 um (342 um) for the 1.1 cells.
-     - make spare-review on L13 (scenarios F to H2)
+     - make spare-review on L13 (scenarios F to H2), at 4dec50f
    * - P2
      - Timed with each cell on its spare, the check missed by 2.4 ns
        (centre clusters only) to 1.0 ns (nearest spares), against +0.42
@@ -1065,7 +1066,7 @@ the spare layout.
        each, two or three on the worst paths) are not timed in these
        estimates; their margin covers them, and a fix that uses the
        spares is routed and timed in its own stage.
-     - make spare-review on L13 (placement estimates)
+     - make spare-review on L13 (placement estimates), at 4dec50f
    * - P3
      - The plan's 0.4 ns for a wire of 800 um holds only with a spare
        buffer driving it (buf_2 into 84 fF: 0.44 ns); the fix's own small
@@ -1121,7 +1122,7 @@ the spare layout.
      - low
      - The rule now excludes both. On L13 (spare_r1_flop_1, hops of
        18 um): +7 ps, skew at most 0.521 ns, hold +0.181 and +0.095 ns.
-     - make spare-review on L13 (placement estimates)
+     - make spare-review on L13 (placement estimates), at 4dec50f
    * - P9
      - The plan said that a long wire breaks the antenna ratio if it stays
        on one layer; the kit's rule is a cumulative ratio of 200 that
@@ -1781,3 +1782,580 @@ survivor in u_tx_fifo_4.
      - 29 of 30 (96.7%)
      - 20 of 20 (100%)
      - the held bits of u_tx_lane_1's gearbox (proved above)
+
+Review of release 1.4
+---------------------
+
+A reading of release 1.4 (its fix and review P1 to P8, the metal-only
+stage and its sign-off configuration, the drain run, the survivors, the
+README, the release notes and the runs) and a rebuild of 4dec50f from a
+clean checkout found the items below. They need new base layers, and
+release 2.0 takes them up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - P8. The clocks come from one board reference, so at some board
+       phases one transmit FIFO's write-pointer synchronizer takes a given
+       write one tx_clk cycle after the other four, at every repetition.
+       After a level error each FIFO counts as drained only in its own
+       write gap, the late FIFO's gap comes one cycle earlier, and the
+       refill, which needs all five drained in one cycle, never begins.
+       The output link stays down. Zero-delay simulation cannot show it,
+       because the five synchronizers then always agree.
+     - high
+     - The start and drain decisions take one synchronized view of the
+       write count, and the five FIFOs are read in lockstep (Granite-XBAR
+       specification, section Transmit FIFOs). The bench models
+       synchronizer resolution, in which a changing input can be taken one
+       cycle late (SYNC_RESOLUTION_MODEL).
+     - test=fifo_drain_sync at swept and locked phases. It fails on the
+       1.4 transmit FIFOs restored on a copy of rtl/ (make
+       fifo-drain-1-4-case) with the recorded line ``drain phase 4.750 ns,
+       u_tx_fifo_0.g_write_pointer_sync* locked: the reads did not restart
+       within 20 us``, and passes on release 2.0
+   * - U2
+     - The hand-off manuals stacked the releases. The integration notes
+       (1,203 lines) gave release 1.4, then 1.3, then earlier layouts, with
+       figures from L13 (R25), L14 (R32) and L15 (R42) side by side, and
+       their list of what was not checked began with L13 as judged by R25.
+       An integrator could not tell which figure belonged to the released
+       layout without the run records.
+     - medium
+     - The specification, the interface manual, the floorplan, clocking
+       and integration notes describe release 2.0 and its layout alone,
+       each figure with its run. The history of the earlier releases is in
+       Granite-XBAR release notes.
+     - reading
+   * - U3
+     - The released function existed only as rtl/ with three patch layers
+       applied to a copy in build/. rtl/ held the 1.0 function, and the
+       hand-off netlist came from build/eco4/src. A block handed to
+       integration is expected to ship the RTL that its netlist is proved
+       against.
+     - medium
+     - rtl/ holds the released function, and the equivalence checks
+       compare the netlist with rtl/ itself.
+     - the equivalence check of CI, and sign-off's equiv and rtl against
+       rtl/
+   * - U4
+     - N3, P7 and T3 stayed open in release 1.4, since each needs new base
+       layers. A single upset of the mark register or of lane 0's stored
+       flag moves a multiframe start unreported. A transient on the shared
+       vote writes or withholds the flag in both restart flag registers
+       alike, so nothing is reported. A low tx_data pin pulses high for up
+       to 1.0 ns as the tx reset is asserted.
+     - low
+     - Release 2.0 mends all three. The mark is kept in three registers,
+       stored in FIFOs 0 to 2 and voted by the output link, whose frame
+       check compares the frame count with the voted flag (N3). Every
+       voted register has a voter of its own (P7). The two registers of
+       each bit take the reset from a split cell of their own, and
+       fall_state takes it through a lag (T3).
+     - N3 by test=upset_mark_registers and test=upset_stored_marks. P7 by
+       make voter-cones on the routed netlist. T3 by make tx-reset-pulse
+       on the routed layout, which fails on the stage of release 1.4
+       (make tx-reset-pulse-case)
+   * - U5
+     - make signoff took 146 minutes (R42), most of it spent rebuilding
+       and signing off releases 1.0 to 1.3, which no longer change.
+     - low
+     - make signoff builds and signs off release 2.0 alone. Releases 1.0
+       to 1.4 rebuild from the release commit of 1.4, 4dec50f.
+     - make signoff and its run time
+
+The reading found the following sound. The 1.4 stage uses nine spares and
+no other cell and reroutes 27 nets, the plan's count. Its [frozen] table
+keeps base_layers and names each excepted cell and register with its
+reason. The vote is mapped in the hazard-free and-or form, and its
+three-valued check fails on the mux form. The new flop takes a reset net
+of the strobe's own tree, and the stage fails otherwise. The reset access
+derivation gives at least 82 core_clk cycles from any release to the
+earliest legal request. The README is 154 lines with one picture and one
+target table. make signoff from a clean checkout of 4dec50f, with the
+locked limits beside it, took 156 minutes on 15 cores. It gave the
+README's five verdicts, SIGNOFF OPEN on the routing-layer 'tool:' row
+alone, all 55 script parts passing, the README's figures on L15, and the
+hashes of all ten routed DEF and filled GDS files.
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan of release 2.0 was worked through the requirements, the 1.4 RTL
+and its patches before the RTL was written, and changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A flip of bit 1 of FIFO 3's read count moves its level by 2 and
+       leaves it inside the level window, so lane 3 runs two characters
+       off the other lanes with no report. Bits 0 and 2 do the same. This
+       holds in release 1.4. With lockstep reads a larger flip that is
+       reported would never be repaired either, since no FIFO drains on
+       its own level any more.
+     - medium
+     - The five read counts are compared in every tx_clk cycle and the
+       five write counts in every core_clk cycle. A difference is a level
+       error, and the recovery loads every count of that side from the
+       majority, so that all lanes resume on one entry.
+     - test=upset_fifo_counts, which flips each FIFO count and read_gray
+       and write_gray in the data phase and expects IRQ_STATUS[7] and all
+       lanes on one entry. It fails on the 1.4 transmit FIFOs (make
+       fifo-drain-1-4-case)
+   * - V2
+     - The first plan said that no single upset writes or withholds a
+       restart flag. The restart flag pair of release 1.3 breaks this by
+       design. A set request copy with no restart pending gives a reported
+       restart, and a cleared flag copy with a restart pending gives a
+       restart one multiframe late with a report.
+     - medium
+     - The rule is the one that Granite-XBAR interface, section Upsets,
+       states. An upset is masked, or reported and repaired within one
+       multiframe, and none persists, goes unreported or stalls a link.
+       The 1.3 pair meets it and is carried.
+     - the upset runs of release 1.3 (test=upset_entry_restart,
+       test=upset_tx_restart, test=upset_restart_early) on the 2.0 RTL
+       and routed netlist (make upset-runs, make upset-netlist)
+   * - V3
+     - The output link's frame state stayed single behind the vote. In the
+       data phase with K = 32 and the frame count at 5, an upset of frame
+       bit 4 gives 21. last_frame then comes 16 characters early, and the
+       alignment characters of that multiframe go to the wrong places,
+       unreported.
+     - medium
+     - At every multiframe start the frame count is checked against the
+       voted flag, and a difference is reported and the count realigned.
+       last_frame, the phases and the sequence parity are checked against
+       the state in every cycle (Granite-XBAR specification, section
+       Output link frame state).
+     - test=upset_frame_state, which fails on a copy without the frame
+       check and on one without the sequence check (make upset-cases)
+   * - V4
+     - The first plan asked that the xor's two inputs stay equal while the
+       tx reset reaches them. Under 5% OCV two matched paths of 1.3 ns
+       still differ by up to 0.13 ns, and STA times only the release of a
+       reset.
+     - low
+     - A pulse-width limit at the pad's input, derived from the narrowest
+       pulse that the output pad carries across the mid-rail into 10 pF
+       (1.00 ns), and checked from minimum and maximum path reports at
+       both corners (Granite-XBAR specification, section Transmit reset
+       pulse).
+     - make tx-reset-pulse on the routed 2.0 layout, and make
+       tx-reset-pulse-case, in which it fails on the stage of release 1.4
+   * - V5
+     - The spare plan of release 1.2 placed cluster r4 at the cells named
+       ``eco1_`` and stopped when it found fewer than 50. Built from rtl/,
+       release 2.0 has no such names.
+     - low
+     - The spare stage of the base flow (flow/spares.tcl) places r4 at the
+       median of the transmit map check's cells, found in remap_ctrl as
+       the logic between the map and mask registers and the upset
+       register. It fails when it finds fewer than 20.
+     - the spare stage of the base flow, and the floorplan check of the
+       spares
+
+The plan also said that the first start after reset could wait forever
+under the same synchronizer lag. It cannot. A late write lands in the other
+FIFOs' write gap, so all five show half depth one cycle later.
+test=fifo_start_sync, the start after reset under the synchronizer model,
+passes on releases 1.4 and 2.0 alike.
+
+Cases worked that passed. With one synchronizer deciding, a late sample
+adds at most one entry to the start at half depth. A single upset of a
+strobe, a mark register or a stored flag is outvoted at a boundary, with a
+restart pending, and after a remap or a transmit lane fault, because every
+FIFO takes the flag. The voters add no stage, so the release to FIFO write
+stays at 6 of 7 cycles. The design holds about 23,000 cells with the
+spares, under the 43,000 of the specification. Spares with tied clocks
+outside the chains leave skew, scan and equivalence as they are. Retiring
+releases 1.0 to 1.4 from main conflicts with no requirement, since the ECO
+rule protects a database that later fixes build on, and the release commit
+of 1.4 still rebuilds all five.
+
+Review of the release 2.0 fixes
+-------------------------------
+
+An outside review read the specification, the interface manual and the RTL
+change from 1.4 to 2.0, and worked cases by reading and by upset runs on a
+copy of the 2.0 RTL and bench, with the synchronizer resolution model and
+bench files of its own. It found the items below, which release 2.0 takes
+up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Configuration that a unit loads only in reset was kept in single
+       registers with no check and no repair. These are link_k_minus_1,
+       link_did and configured in tx_link_ctrl, k_taken, last,
+       last_minus_1 and last_minus_2 in lmfc_ctrl, and the receive lanes'
+       copies of K, THRESHOLD and WINDOW. In the data phase with K = 32, a
+       flip of link_k_minus_1[0] (31 to 30) makes the frame count wrap at
+       30, so the frame check finds every multiframe start off.
+       IRQ_STATUS[5] was set again after each of 8 clears, and the output
+       link cycled between CGS and ILAS for 12 multiframes without
+       returning to the data phase. A flip of last[1] (95 to 93) made the
+       LMFC period 94 cycles, and neither converter link was released
+       again until a core reset. A flip of configured reloads K and DID
+       from K_CONFIG and TX_DID in mid-traffic. The rule of Granite-XBAR
+       interface, section Upsets, was broken, and the specification's
+       section Listed did not name these registers.
+     - high
+     - Each copy is kept in three registers by config_keep, all loaded
+       while the domain is in reset. Outside reset each bit of each copy
+       is reloaded in every cycle from a voter of its own over the three,
+       so a flipped copy is rewritten at the next edge, and the unit reads
+       the majority. A difference sets IRQ_STATUS[5], through tx_upset in
+       the transmit domain. A receive lane masks it without a report
+       (Granite-XBAR specification, section Configuration copies).
+     - test=upset_config_copies, which flips every bit of copy_0 of each
+       config_keep instance, and one bit of copy_1 and of copy_2, in the
+       data phase. It expects the copy rewritten, IRQ_STATUS[5] where the
+       specification reports it, no restart and no multiframe start moved
+   * - W2
+     - An armed SYSREF edge seen in the last cycle of a multiframe (count
+       last, inside the tolerance) moved the count to 1 and the phase to 1
+       without a realignment, so one write slot was skipped. With CONTROL
+       = 0x10 written in the data phase and the edge at count last, both
+       converter links resynchronized, the output link restarted, and
+       IRQ_STATUS read 0x20 with [4] clear. Granite-XBAR interface,
+       section SYSREF, says that a difference of one core_clk cycle or
+       less is ignored. Arming SYSREF on a board whose SYSREF lies near a
+       dev_clk edge meets this about half the time.
+     - medium
+     - An armed edge inside the tolerance sets aligned, clears armed and
+       leaves the count and phase as they stand. Only an armed edge
+       outside the tolerance loads the count and realigns (Granite-XBAR
+       specification, section SYSREF tolerance).
+     - test=sysref_tolerance, armed edges at count last, 0 and 1 with no
+       fall of SYNC~, no restart and IRQ_STATUS at 0x00, and an armed edge
+       two cycles late that realigns with one restart
+   * - W3
+     - T3 was mended in the RTL but not written in the specification.
+       tx_ddr_out gave each bit a reset split cell and a reset lag on
+       fall_state, while the specification's section Release 2.0 held no
+       T3 text or limit, and Granite-XBAR interface, section Resets, still
+       said that a low tx_data bit can pulse high for up to 1.0 ns.
+     - low
+     - The specification's section Transmit reset pulse gives the split
+       and lag cells, the limit at the pad's input and at the xor, and the
+       check and its corners. The interface's section Resets gives the
+       bound that the check proves.
+     - make tx-reset-pulse on the routed 2.0 layout, and make
+       tx-reset-pulse-case (tests/cases/tx_reset_pulse_unlagged.tcl), in
+       which it fails on the stage of release 1.4
+   * - W4
+     - fifo_drain_sync and fifo_start_sync locked all five flop pairs of
+       the one write_gray synchronizer late together
+       (``u_tx_fifo_ctrl.g_write_pointer_sync*``). The case that the plan
+       names, one synchronizer late, is a single flop pair in release 2.0,
+       and no run locked one pair alone.
+     - low
+     - Each flop pair is also locked alone, as a view of its own. The
+       start runs lock bits 0 to 3 only, because bit 4 of the code does
+       not change during a start.
+     - test=fifo_drain_sync and test=fifo_start_sync with the per-flop
+       views. In the review's runs on the 2.0 RTL, 49 drains of 49 ended,
+       and the starts came once each at half depth
+
+The review found the following sound, by reading and by runs. Single
+upsets of entry_multiframe and both its copies, set or cleared at the
+first-entry write, at the write before it and in cycles without a write,
+with and without a pending restart, are reported through mark_upset, the
+stored flag is voted out and no start moves (upset_mark_registers). The
+stored flags and read data flags of FIFOs 0 to 2 behave the same
+(upset_stored_marks). Flips of the read and write counts by 1, 2 and 4 and
+of read_gray and write_gray are reported on IRQ_STATUS[7] and loaded from
+the majority, and all lanes resume on one entry (upset_fifo_counts). A
+write count difference in a write cycle still writes the right address,
+and the load follows in the next cycle without a write. Flips of frame,
+last_frame, state, cgs_multiframes, ilas_multiframe and sequence_parity in
+CGS, ILAS and the data phase behave as the specification says
+(upset_frame_state). By reading, frame_aligned set early gives at most one
+false report and cleared skips one check, frame_error set gives one
+report, the Gray steps of the sequence parity are consistent, and
+ilas_multiframe 01 is still the second ILAS multiframe for tx_ilas_gen. A
+transient on any of the five voters of core_top and the ten of
+tx_link_ctrl is masked, reported with one restart, or gives a restart flag
+one multiframe late with IRQ_STATUS[5], as for the 1.3 pair. The drain
+after a level error ended in every run at locked phases, with the whole
+view or any one flop pair late (29 and 49 drains, none hung), and the
+start after reset came once at half depth (fifo_drain_sync,
+fifo_start_sync). test=tx_fault passed, and the frame check skips its
+restart flag entry. A lane remap touches no mark or count. An armed SYSREF
+realignment of more than one cycle writes the restart flag into the first
+marked entry after the move, so the frame check is skipped there. A tx or
+core soft reset clears both halves of tx_fifo_ctrl together. The unreset
+toggle synchronizers follow while the read side is in reset, tx_upset's
+synchronizer takes the tx link reset, and reg_file's access rule is
+unchanged. The rxa and rxb resets touch none of the new logic. In shift
+and capture the mark copies, the counts and the voter cells are ordinary
+scan flops and logic with controllable inputs. The resolution model is
+compiled only under SYNC_RESOLUTION_MODEL, and synthesis keeps equal
+registers apart. The review did not check the scan chain flop counts of
+the specification's section Test, which still give the 1.0 figures and are
+to be taken again from the stitched 2.0 netlist.
+
+State of the findings at release 2.0
+------------------------------------
+
+The table gives the state at release 2.0 of every finding above, in the
+order of the sections. The spare plan of release 1.2 and the strobe vote of
+release 1.4 both number their findings from P1, so the table names the
+review beside those ids. A finding closed in an earlier release stays
+closed while the run that covers it passes on release 2.0. A state marked
+to confirm waits for a run of release 2.0 that is not yet recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - finding
+     - state at release 2.0
+   * - DR1
+     - closed in 1.0 by the SPI frame reset, test=registers,
+       test=reset_spi_pin
+   * - DR2
+     - closed in 1.0 by the xor output stage (D1), slack on tx_data
+   * - DR3
+     - closed in 1.0, the release-latency assertions
+   * - DR4
+     - closed in 1.0, the floorplan check, grid and lvs
+   * - DR5
+     - closed in 1.0 with D3, slack hold on rxa_data and rxb_data
+   * - DR6
+     - closed in 1.0 by the depth of 15, test=workload_skew
+   * - DR7
+     - closed in 1.0 by the 2,808 um die, drc
+   * - DR8
+     - closed in 1.0 by paired resets, test=reset_core, test=reset_tx
+   * - R1
+     - closed in 1.0, test=reset_spi_pin
+   * - R2
+     - closed in 1.0, test=workload, lockstep reads since 2.0
+   * - R3
+     - closed in 1.0, test=ilas_sysref, tolerance mended in 2.0 (W2)
+   * - R4
+     - closed in 1.0, test=failover
+   * - R5
+     - closed in 1.0, test=failover, test=monitor
+   * - R6
+     - closed in 1.0, test=upsets, test=upset_fifo_count
+   * - D1
+     - closed in 1.0 by the xor output stage, slack on tx_data
+   * - D2
+     - closed in 1.0, test=fifo_restart, test=fifo_start_sync
+   * - D3
+     - closed in 1.0, slack hold on the receive paths
+   * - D4
+     - closed in 1.0, slack hold at the SRAM pins
+   * - D5
+     - closed in 1.0, the clock report
+   * - D6
+     - closed in 1.0, slack output_hold on tx_data
+   * - D7
+     - open, listed: integration notes, Not checked
+   * - D8
+     - closed in 1.0, slack output_hold on tx_data
+   * - T1
+     - closed in 1.0 by the restorer, slack on tx_data
+   * - T2
+     - open, listed: integration notes, Open items, make tx-window-
+       signoff
+   * - T3
+     - closed in 2.0 by split and lag cells, make tx-reset-pulse, to
+       confirm
+   * - T4
+     - open, listed: integration notes, Open items
+   * - L1
+     - closed in 1.0, sign-off clocks and electrical
+   * - L2
+     - closed in 1.0, sign-off port_skew
+   * - L3
+     - closed in 1.0 by 16 mA pads, slack in func at slow
+   * - E1
+     - closed in 1.1, test=upset_tx_map
+   * - E2
+     - closed in 1.1, slack and electrical at 10 pF
+   * - E3
+     - closed in 1.1, test=monitor, test=reset_rx, test=failover
+   * - E4
+     - closed in 1.1, make survivors
+   * - E5
+     - closed in 1.1, reading
+   * - M1
+     - closed in 1.1, sign-off sdc and slack on spi_miso
+   * - M2
+     - closed in 1.1, equiv against rtl/
+   * - M3
+     - closed in 1.1, the 16 mA pad in rtl/ since 2.0
+   * - M4
+     - closed in 1.1, test=upset_rx_failover
+   * - M5
+     - closed in 1.1, test=upset_entry_restart, make review-proofs
+   * - N1
+     - closed in 1.1, test=upset_map_after_failover, test=upset_map_copy
+   * - N2
+     - closed in 1.1, test=upset_entry_flags, test=upset_tx_restart
+   * - N3
+     - closed in 2.0 by the mark in three registers and FIFOs 0 to 2,
+       test=upset_mark_registers, test=upset_stored_marks
+   * - N4
+     - closed in 1.3 by the restart flag pair, test=upset_restart_early
+   * - N5
+     - closed in 1.1, reading
+   * - N6
+     - closed in 1.1, make review-proofs
+   * - G1
+     - closed in 1.2, spares in the base flow since 2.0
+   * - G2
+     - open, listed: release notes, Release 1.2
+   * - G3
+     - closed in 1.2, power at slow and fast
+   * - P1, spare plan
+     - closed in 1.2 by clusters r1 to r4, make spare-review at 4dec50f
+   * - P2, spare plan
+     - closed in 1.2 by four buf_2 a group, make spare-review at 4dec50f
+   * - P3, spare plan
+     - closed in 1.2, floorplan, Places
+   * - P4, spare plan
+     - open, listed: floorplan, Places (reach 800 um), the reach check
+   * - P5, spare plan
+     - closed in 1.2, the spare stage's keep-out
+   * - P6, spare plan
+     - closed in 1.2 as stated, the spare stage's report
+   * - P7, spare plan
+     - closed in 1.2, floorplan, Spare flops, make spare-query
+   * - P8, spare plan
+     - closed in 1.2 by the joining rule, make spare-review at 4dec50f
+   * - P9, spare plan
+     - closed in 1.2 by the procedure, make metal-only-trial
+   * - P10, spare plan
+     - closed in 1.2, a tiehi in each group
+   * - P11, spare plan
+     - closed in 1.2, kept as planned
+   * - P12, spare plan
+     - closed in 1.2, make hold-share
+   * - P13, spare plan
+     - closed in 1.2, reading
+   * - H1
+     - closed in 1.3, the 1.3 draws, survivors listed: Bench of release
+       1.3 and 1.4
+   * - H2
+     - closed in 1.3, sign-off of release 1.3
+   * - H3
+     - closed in 1.3, make tx-window, T2 listed
+   * - Q1
+     - closed in 1.3, upset_strobe_early
+   * - Q2
+     - closed in 1.3, upset_restart_early
+   * - Q3
+     - closed in 1.3, reading
+   * - Q4
+     - closed in 1.3, reading
+   * - Q5
+     - closed in 1.3, upset_restart_early
+   * - Q6
+     - closed in 1.3, reading
+   * - Q7
+     - closed in 1.4 (J2), test=reset_access
+   * - Q8
+     - closed in 1.4 (J1), upset_strobe_early
+   * - J1
+     - closed in 1.4, upset_strobe_early
+   * - J2
+     - closed in 1.4, test=reset_access, make reset-access-case
+   * - J3
+     - closed in 1.4, reading
+   * - J4
+     - closed in 1.4, one survivor listed: Bench of release 1.4
+   * - J5
+     - closed in 1.4, reading
+   * - K1
+     - closed in 2.0 by the mark in FIFOs 0 to 2 (N3)
+   * - K2
+     - closed in 1.4, upset_strobe_early
+   * - K3
+     - closed in 1.4, test=reset_access
+   * - K4
+     - closed in 2.0 with P8, test=fifo_drain_sync
+   * - P1, strobe vote
+     - closed in 1.4 by the and-or vote, make vote-hazard
+   * - P2, strobe vote
+     - closed in 1.4, make upset-netlist
+   * - P3, strobe vote
+     - closed in 1.4 by the stage's net rule, the core reset in rtl/
+       since 2.0
+   * - P4, strobe vote
+     - closed in 1.4, reading
+   * - P5, strobe vote
+     - closed in 1.4, reading
+   * - P6, strobe vote
+     - closed in 1.4, reading
+   * - P7, strobe vote
+     - closed in 2.0 by a voter per register, make voter-cones, to
+       confirm
+   * - P8, strobe vote
+     - closed in 2.0 (U1), test=fifo_drain_sync
+   * - U1
+     - closed in 2.0, test=fifo_drain_sync, make fifo-drain-1-4-case
+   * - U2
+     - to confirm, the specification still holds sections Release 1.1 to
+       1.4
+   * - U3
+     - closed in 2.0, equiv and rtl against rtl/
+   * - U4
+     - N3 closed in 2.0, P7 and T3 to confirm
+   * - U5
+     - closed in 2.0, make signoff builds 2.0 alone
+   * - V1
+     - closed in 2.0, test=upset_fifo_counts
+   * - V2
+     - closed in 2.0 on RTL, make upset-netlist on 2.0 to confirm
+   * - V3
+     - closed in 2.0, test=upset_frame_state
+   * - V4
+     - closed in 2.0, make tx-reset-pulse, to confirm
+   * - V5
+     - closed in 2.0, the spare stage of the base flow
+   * - W1
+     - closed in 2.0 by config_keep, test=upset_config_copies, to confirm
+   * - W2
+     - closed in 2.0, test=sysref_tolerance, to confirm
+   * - W3
+     - closed in 2.0 by the specification's section Transmit reset pulse
+   * - W4
+     - closed in 2.0 by per-flop views, test=fifo_drain_sync,
+       test=fifo_start_sync
+
+Four open items carry no id. The routing-layer check of sign-off counts
+the bond pads as signal routing above Metal5, and its 'tool:' row is
+listed in signoff/pending and in Granite-XBAR integration notes, section
+Open items. The survivors of the mutant draws that carry a written reason,
+or a proof that rests on the reset rule, are listed in sections Weaknesses
+of the bench, Bench of release 1.3 and Bench of release 1.4. The cases
+outside the checks of release 2.0 are listed in the specification's
+section Listed. The scan chain flop counts of the specification's section
+Test still give the 1.0 figures (section Review of the release 2.0
+fixes).

@@ -218,12 +218,14 @@ lanes take. A soft reset of rxa or rxb ends in the same way, counted from
 the end of its pulse.
 While the tx domain is in reset, tx_clk_fwd and every tx_data bit are held
 low. As the reset is asserted, a tx_data bit that was low can pulse high at
-the input of its output pad for at most (figure from the routed layout) ns
-before it settles low. This is under 1.00 ns, the narrowest pulse that the
-pad carries across the mid-rail into 10 pF, so the pin stays below the
-mid-rail (Granite-XBAR specification, section Transmit reset pulse). Every
-tx_data bit and tx_clk_fwd is checked against that limit on the routed
-layout at the slow and fast corners. A falling edge of tx_clk that comes
+the input of its output pad before it settles low. The pad carries no pulse
+narrower than 1.00 ns across the mid-rail into 10 pF (Granite-XBAR
+specification, section Transmit reset pulse). Every tx_data bit and
+tx_clk_fwd is checked against that limit on the routed layout at the slow
+and fast corners. At fast every pulse stays at or under 0.37 ns. At slow
+twenty pins stay at or under 0.99 ns, and tx_data[13] reaches 1.02 ns, so
+that pin can cross the mid-rail for a few picoseconds at most; this is
+listed (Granite-XBAR specification, section Listed). A falling edge of tx_clk that comes
 within about 1 ns after the reset reaches a bit can still give a pulse as
 long as that interval, as for any register that is cleared while it is
 clocked. A
@@ -540,11 +542,11 @@ Requests that meet
    * - tx_sync_n during ILAS
      - restart if low for five cycles or more, else ignored
    * - TX_FAULT write and the repair of a transmit map upset at one
-       boundary (release 1.1)
+       boundary
      - the written value is loaded, with one restart; IRQ_STATUS[5] is
        set, and IRQ_STATUS[2] too when the value has two or more bits set
    * - SPI write of MAP_A or MAP_B, a parity error of that map and a lane
-       failure of the link in one multiframe (release 1.1)
+       failure of the link in one multiframe
      - the written map is loaded at the boundary and IRQ_STATUS[5] is set;
        the failover is judged on the written map at the next boundary, and
        STATUS[7] is not set
@@ -582,34 +584,29 @@ further off sets IRQ_STATUS[4] and leaves the LMFC alone.
 After an armed edge within the tolerance the LMFC can stand one cycle from
 the edge. Where its phase did not come from the same SYSREF before, as after
 a reset, and the edge is seen in either of two cycles, a later edge can be
-two cycles off and set IRQ_STATUS[4]. In releases 1.0 to 1.4 every armed
-edge moved the LMFC to the edge, also by one cycle, without a realignment.
-An armed edge seen in the last cycle of a multiframe took a character slot
-from that multiframe, both converter links resynchronized and the output
-link restarted with IRQ_STATUS[5].
+two cycles off and set IRQ_STATUS[4].
 
 Upsets
 ------
 
 A single register upset, or a transient on one cell, is masked, or it is
 reported and repaired within one multiframe. None persists, goes
-unreported or stalls a link. From release 2.0 this holds for the registers
-that control the links and FIFOs, and for the configuration that each clock
-domain takes in reset, with the exceptions that the Granite-XBAR
-specification lists in section Release 2.0. An upset of a character in a
-buffer, FIFO entry or pipeline stage corrupts that character and is found
-only by the checks below that cover it.
+unreported or stalls a link. This holds for the registers that control the
+links and FIFOs, and for the configuration that each clock domain takes in
+reset, with the exceptions that the Granite-XBAR specification lists in
+section Listed. An upset of a character in a buffer, FIFO entry or
+pipeline stage corrupts that character and is found only by the checks
+below that cover it.
 
 IRQ_STATUS[5] (upset detected) reports a difference between registers that
 hold the same state. It is set for a parity error of a stored character or
 an active map, a transmit map that disagrees with its fault mask, restart
 flag or request registers that differ, first-entry strobe or multiframe
 mark registers that differ and stored multiframe flags of one read that
-differ. From release 2.0 it is also set when the output link's frame state
-disagrees with its multiframe flag or with itself, and when the copies of
-the configuration taken in reset differ in the core or in the transmit
-domain. IRQ_STATUS[7] (transmit
-FIFO error) is set for a transmit FIFO level error, a write refused at
+differ. It is also set when the output link's frame state disagrees with
+its multiframe flag or with itself, and when the copies of the
+configuration taken in reset differ in the core or in the transmit domain.
+IRQ_STATUS[7] (transmit FIFO error) is set for a transmit FIFO level error, a write refused at
 full, transmit FIFO counts that differ and stored restart flags of one read
 that differ.
 
@@ -639,46 +636,34 @@ leaves them at their last written entry and none reads past it. Once they
 have refilled to half depth, the output link sends K28.5 for two
 multiframes and starts its ILAS at the next multiframe boundary.
 
-From release 2.0 the five FIFOs' write counts and read counts are compared
-in every cycle. Counts that differ set IRQ_STATUS[7], the odd count is
-loaded from the others within two clock cycles, and the output link restarts
-as after a level error, so every lane resumes on the same entry. In
-releases 1.0 to 1.4 each FIFO started and drained on its own level, an
-upset that moved one count by 1, 2 or 4 left that lane off the others
-until reset without a report, and at some phases of tx_clk against
-core_clk the drain after a level error never ended, so the output link
-stayed down.
+The five FIFOs' write counts and read counts are compared in every cycle.
+Counts that differ set IRQ_STATUS[7], the odd count is loaded from the
+others within two clock cycles, and the output link restarts as after a
+level error, so every lane resumes on the same entry.
 
 A stored character with a parity error sets IRQ_STATUS[5]. It is passed on
 as read, and no link resynchronizes.
 
 The active maps carry a parity bit. A parity error reloads the map at the
 next boundary and sets IRQ_STATUS[5]. A transmit map reloads from its
-shadow, and a receive map from its copy (from release 1.1, see below). Until
-that boundary the link's logical lanes may carry characters of another lane.
+shadow, and a receive map from its copy (see below). Until that boundary
+the link's logical lanes may carry characters of another lane.
 A reloaded receive map resynchronizes its link, as a map write does, and a
 reloaded transmit map restarts the output link. The other links lose no
 character.
 
-From release 1.1 the transmit map's lane selects, idle flags and
-ACTIVE_TX_MAP are compared in every cycle with the decode of the active
-fault mask, and a difference counts as a parity error of the mask, so an
-upset in any register of the transmit map is repaired at the next
-boundary. A TX_FAULT write that meets such a repair at a boundary is
-loaded, with one restart, and sets IRQ_STATUS[2] when the written value
-has two or more bits set. In release 1.0 only the fault mask carried the
-check, and an upset of a select, idle flag or ACTIVE_TX_MAP bit lasted
-until the next TX_FAULT write.
+The transmit map's lane selects, idle flags and ACTIVE_TX_MAP are compared
+in every cycle with the decode of the active fault mask, and a difference
+counts as a parity error of the mask, so an upset in any register of the
+transmit map is repaired at the next boundary. A TX_FAULT write that meets
+such a repair at a boundary is loaded, with one restart, and sets
+IRQ_STATUS[2] when the written value has two or more bits set.
 
-From release 1.1 each receive map has a copy that takes every new map, a
-failover's as well as a write's. A map with a parity error reloads from its
-copy, so the map in use before the upset comes back, and a lane that has
-failed over stays out of it. A write that is pending at that boundary is
-loaded from the shadow instead. An upset of a copy is written over at the
-next boundary. In release 1.0 a receive map reloaded from its shadow, the
-map that software last wrote, which brought back a lane that had failed
-over, and its link stayed down if that lane no longer completed code group
-sync.
+Each receive map has a copy that takes every new map, a failover's as well
+as a write's. A map with a parity error reloads from its copy, so the map
+in use before the upset comes back, and a lane that has failed over stays
+out of it. A write that is pending at that boundary is loaded from the
+shadow instead. An upset of a copy is written over at the next boundary.
 
 While a link's receive map shows a parity error, its lane failures are
 held back until the boundary after the reload, so that the failover is
@@ -686,8 +671,7 @@ judged on the reloaded map. At the first boundary the map reloads and
 IRQ_STATUS[5] is set, but no failover is taken and IRQ_STATUS[2] is not set
 for that link. At the next boundary a failing lane that the reloaded map
 names moves to the spare as usual, with IRQ_STATUS[0] or [1], or sets
-IRQ_STATUS[2] when the spare is not free. This holds from release 1.1. In
-release 1.0 a failure in such a multiframe was judged on the upset map.
+IRQ_STATUS[2] when the spare is not free.
 
 The restart flag that the core writes into the transmit FIFO entries is
 kept in two registers. One loads the restart request, and the other the
@@ -703,24 +687,14 @@ that clears either register or a request register in or just before the
 write of a multiframe's first entry delays the restart by one multiframe.
 For that multiframe the output link sends data under the new transmit map
 without an ILAS, and the payload processor may pull tx_sync_n low before
-the restart comes. Neither converter link is affected. This holds from
-release 1.3.
+the restart comes. Neither converter link is affected.
 
-From release 1.4 the first-entry strobe is kept in three registers, each
-loaded from the same LMFC count, and the multiframe flag and both restart
-flag registers load their majority. A set or clear of any one strobe
-register, in any cycle, then moves no multiframe start, writes or
-withholds no restart flag, delays no restart and costs no character.
-Strobe registers that differ can only come from an upset and set
-IRQ_STATUS[5]. In release 1.3 the strobe and its copy each loaded one
-restart flag register, and the strobe alone loaded the multiframe flag, so
-an upset that cleared either in or just before the write of a multiframe's
-first entry also delayed the restart by one multiframe. In releases 1.1 and 1.2 the flag had one
-register. A flag without a pending request set IRQ_STATUS[5] and, when
-written, restarted the output link as the entry was read, and an upset
-that set the flag, or the first-entry strobe, while a restart was pending,
-in the write of the old multiframe's last entry, cleared the request and
-restarted the output link one entry early with no interrupt.
+The first-entry strobe is kept in three registers, each loaded from the
+same LMFC count, and the three mark registers and both restart flag
+registers load their majority. A set or clear of any one strobe register,
+in any cycle, then moves no multiframe start, writes or withholds no
+restart flag, delays no restart and costs no character. Strobe registers
+that differ can only come from an upset and set IRQ_STATUS[5].
 
 The five lanes' flags of one read come from one write, so flags that differ
 when the entries are read are an upset of a stored entry. That read sets
@@ -732,14 +706,13 @@ multiframe later where the upset fell just before a first entry, and sets
 IRQ_STATUS[5], because a lost request
 cannot be told from a false one. In the cycle that writes the restart flag
 both registers are set, so a difference there is a served request that
-lost one copy: both clear as usual, and only IRQ_STATUS[5] is set. The
-checks of the stored flags and of the request were added in release 1.1.
+lost one copy: both clear as usual, and only IRQ_STATUS[5] is set.
 
 An upset of a pipeline stage or of an entry's character corrupts the
 characters of one entry. The multiframe flag of the entries marks the
-multiframe start of the output link. From release 2.0 the core keeps it in
-three mark registers, which it writes into the entries of lanes T0, T1 and
-T2, and the output link takes the majority of the three stored flags. Mark
+multiframe start of the output link. The core keeps it in three mark
+registers, which it writes into the entries of lanes T0, T1 and T2, and
+the output link takes the majority of the three stored flags. Mark
 registers that differ, or stored flags of one read that differ, set
 IRQ_STATUS[5], and no multiframe start moves. At every multiframe start the
 output link's frame count must stand at the last frame of a multiframe.
@@ -754,25 +727,12 @@ link, which sends K28.5 for two multiframes and then a full ILAS. Every
 register that loads a majority has its own voter, so a transient in one
 voter reaches one register and is reported in the same way.
 
-In releases 1.0 to 1.4 the mark register and the flag of lane 0's entries
-were single registers, and an upset of either, or of the frame count, moved
-the frame count for up to one multiframe without a report. In releases 1.0
-to 1.3 an upset of the first-entry strobe moved it too: set in the cycle
-before the write of a multiframe's last entry with a restart pending, it
-marked that entry as a multiframe start, and the output lanes could send an
-alignment character one entry early, just before the restart. From release
-1.4 the flag loads the majority of three strobe registers. In release 1.4
-one vote loaded the mark register and both restart flag registers, so a
-transient on it wrote or withheld the restart flag in both without a
-report.
-
-From release 2.0 the configuration that each clock domain takes from the
-registers in reset is kept in three registers: the LMFC period from
-K_CONFIG in the core, K_CONFIG and TX_DID in the transmit domain, and
-K_CONFIG, THRESHOLD and WINDOW in each receive lane. Outside reset each
-register is rewritten at every clock edge from the majority of the three,
-and the domain uses that majority. A single upset of one register is therefore masked and
+The configuration that each clock domain takes from the registers in reset
+is kept in three registers: the LMFC period from K_CONFIG in the core,
+K_CONFIG and TX_DID in the transmit domain, and K_CONFIG, THRESHOLD and
+WINDOW in each receive lane. Outside reset each register is rewritten at
+every clock edge from the majority of the three, and the domain uses that
+majority. A single upset of one register is therefore masked and
 repaired at the next edge. In the core and the transmit domain it also sets
 IRQ_STATUS[5] when the difference reaches the report before that edge. In
-the receive lanes it is not reported. In releases 1.0 to 1.4 such an upset
-changed the configuration of that domain until its next reset.
+the receive lanes it is not reported.

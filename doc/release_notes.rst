@@ -3,11 +3,17 @@ Granite-XBAR release notes
 
 Granite-XBAR is a radiation-tolerant JESD204B subclass 1 lane-sparing
 bridge, a full chip on IHP SG13G2. Release 1.0 is the layout of the frozen
-RTL. Each later release is an ECO on the routed database of the release
-before it and is signed off under a configuration of its own with the same
-locked limits, while the sources and stages of the earlier releases stay as
-they were, so that every released database can be rebuilt. Runs are named
-R1 onward and layouts L1 onward, as in the runs table in runs/.
+RTL. Releases 1.1 to 1.4 are each an ECO on the routed database of the
+release before it, signed off under a configuration of its own with the
+same locked limits, while the sources and stages of the earlier releases
+stayed as they were. Release 2.0 is a new layout of the whole chip from one
+RTL source that holds the released function of 1.4, signed off under the
+configuration granite_xbar. The ECO stages, patches and configurations of
+1.1 to 1.4 are not part of it, and releases 1.0 to 1.4 rebuild from the
+release commit of 1.4, 4dec50f, whose ``make signoff`` builds and signs off
+all five. Runs are named R1 onward and layouts L1 onward, as in the runs
+table in runs/. The file names, make targets and configurations below are
+those of the release concerned.
 
 Verdicts
 --------
@@ -26,7 +32,7 @@ Verdicts
      - R42, ``make signoff`` from a clean clone of commit d3879dd; release
        run R43 on its result
      - SIGNOFF OPEN (30 passed, routing open); release run R43: SIGNOFF
-       FAIL on routing alone. Its figures and open items are in the README
+       FAIL on routing alone
    * - 1.3
      - L14, the metal-only stage of commit 99b29bf on L13
      - signoff/granite_xbar_eco3.toml
@@ -81,6 +87,281 @@ hold-buffer figures come from the project's scripts in the same ``make
 signoff``. The tools that run each step and their versions are in
 tools/README.rst.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the whole chip from one RTL source, which
+Granite-XBAR specification describes. rtl/ holds the function of release
+1.4, with the transmit map check of 1.1, the restart flag pair of 1.3 and
+the strobe triplet of 1.4 written into the modules, the constraints hold
+the slow output budgets of 1.1, and the equivalence checks compare the
+netlist with rtl/ itself. The pinout, outline, floorplan, clocks, modes, chains and
+TX_FIFO_DEPTH stay as they were. In the base layers the release mends the
+findings below of Granite-XBAR design review.
+
+- Transmit FIFO drain (P8). In releases 1.0 to 1.4 each FIFO started and
+  drained on its own level, through its own write pointer synchronizer. At
+  some phases of tx_clk against core_clk one synchronizer took each write a
+  cycle after the others, the drain after a level error never ended and
+  the output link stayed down. The start and drain now use one synchronized
+  view of the write count, and the five FIFOs read in lockstep.
+- Transmit FIFO pointers (V1). An upset that moved one FIFO's count by 1, 2
+  or 4 left that lane off the others until reset without a report. The
+  counts are now compared in every cycle, and the odd one is loaded from
+  the others.
+- Multiframe start (N3, V3). The mark register of the core, lane 0's
+  stored multiframe flag and the output link's frame state were single
+  registers, and an upset of one moved the frame count for up to one
+  multiframe without a report. The mark is now kept in three registers and
+  stored in three FIFOs, and the output link's frame count and sequence are
+  checked.
+- Shared vote (P7). In release 1.4 one vote of the strobes loaded the mark
+  register and both restart flag registers, so a transient on it wrote or
+  withheld the restart flag in both without a report. Every register that
+  takes a vote now has a voter of its own.
+- Configuration copies (W1). Each configuration that a domain takes in
+  reset was a single register with no check, so one upset changed the LMFC
+  period, the output link's K or DID, or a receive lane's K, THRESHOLD or
+  WINDOW until the next reset of the domain. Each is now kept in three
+  registers by config_keep, under the load conditions of the single
+  register. rx_lane clocked its copies through a clock gate opened by
+  config_load, and the copies now take the lane clock in every cycle with
+  no gate.
+- SYSREF tolerance (W2). Every armed SYSREF edge loaded the LMFC count,
+  also one seen one cycle off. An edge seen at count last moved the count
+  from last to 1 without a realignment, so that multiframe lost one
+  character slot, both converter links resynchronized and the output link
+  restarted. Under the frame check of 2.0 the early multiframe start would
+  also be reported on IRQ_STATUS[5]. An armed edge inside the tolerance now
+  leaves the count alone.
+- Transmit reset pulse (T3). rise_state reached the xor through the extra
+  lag and fall_state without it, and both took the reset from the buffered
+  reset net, so a tx_data pin that was low pulsed high as the tx reset was
+  asserted. Each bit now takes its reset from a delay cell of its own and
+  clears fall_state through a lag matched to the extra lag.
+
+Release 1.4
+-----------
+
+Release 1.4 makes the output link's multiframe start and its restart proof
+against a single upset of the first-entry strobe (Q8, J1 and K2 of
+Granite-XBAR design review), in the metal layers alone, on the spares of
+L14. lmfc_ctrl keeps the strobe in three registers, the 1.3 strobe and its
+copy and a second copy, and their majority loads the core's multiframe mark
+register and both restart flag registers; strobe registers that differ set
+IRQ_STATUS[5]. The fix was reviewed before it was mapped (Granite-XBAR
+design review, section Review of the strobe vote (release 1.4)). Its first mapping, L15a, took a
+mux form of the vote that passes a flipped strobe for the xor's delay, so
+the vote was mapped again in the and-or form ab + c(a + b). The metal-only stage (eco/eco4.tcl) uses nine spares of
+clusters n2 and r2: a spare flop as the second copy, an and2, an or2 and an
+a21o for the vote, two xnor2 and a nand2 for the difference, a buf_2 that
+drives the difference to r2 and an or2 that joins it to the upset event.
+The buffer of the 1.3 copy's 460 um net takes the vote. The flop joined the
+ungated core_clk leaf clknet_leaf_161 (7 to 8 sinks), the strobe's scan_en
+net and chain 1 after the strobe's copy (1,287 to 1,288 flops). The
+strobe's own reset net had reached the fanout limit in 1.3, so the rule
+became: the twin's reset net where it has room, else the nearest net with
+room that the same reset buffer tree drives (net9645, 6 to 7 loads), and
+the stage fails when no such net exists. One antenna fault was cured by a
+jumper, 27 nets changed their pins, and the router moved no other net. The
+release also derives the register access rule after every reset (Q7: no
+legal SPI frame brings a request to the core sooner than 82 core_clk
+cycles after any reset's release), and adds the drain phase sweep
+(fifo_drain_phase, K4), the earliest legal access after each reset
+(reset_access) and the tests of the 1.3 draws' survivors (J4). The 1.4
+hand-off views were made from L15 in build/handoff, and those of 1.3 to
+1.0 by the same rules, with the settings of mk/signoff.mk, in
+build/handoff_1.3 to build/handoff_1.0.
+
+The strobe registers were entry_first, its 1.3 copy entry_first_copy and
+entry_first_second_copy, each sampling the compare count = 2, and one vote
+of the three (entry_first_vote) loaded entry_multiframe, entry_restart and
+entry_restart_copy. Their difference, entry_first_upset, joined the 1.3
+restart flag check. An upset of a strobe register was reported when the
+difference reached IRQ_STATUS before the next core_clk edge, which took up
+to about 3 ns at slow on L15. The vote and its buffer were shared by the
+three registers, so a transient on the vote's cells could write or
+withhold the flag in both flag registers at once. The mark register and
+lane 0's stored multiframe flag stayed single registers, only lane 0's
+flag was read, and no vote across lanes was made (K1). In cluster n2 a
+spare and2 and a spare or2 of the strobe and its copy fed a spare a21o
+with the second copy. spare_n2_buf_3, the buffer of the copy's 460 um net,
+drove the vote to r2 in place of the copy. There it replaced the strobe at
+the mark register's D input and at the and gate ahead of the flag
+register, and kept its place at the nand gate ahead of the flag's copy.
+The patches eco4_rtl.patch and eco4_bench.patch applied on top of the 1.3
+patches to a copy in build/eco4/src. The stage wrote build/eco4/eco4.odb,
+its DEF and SPEF, the scan chain report with the second copy in chain 1,
+and a report of the used spares, the nets whose pins changed and the nets
+that the router moved. The sign-off configuration granite_xbar_eco4 timed
+the 1.1 constraints, compared the netlist with the synthesized 1.4 RTL and
+with that RTL itself, and held ports, pins, pin order, outline, placement,
+base layers, clock tree, netlist and logic to the 1.3 routed DEF. Only the
+used spares, the reconnected cells and, in the logic check, the registers
+whose next state the fix changed were excepted. With STROBE_VOTE defined,
+as the 1.4 settings did, upset_strobe_early set and cleared each of the
+three strobe registers. One expectation of the 1.3 run changed, since a
+strobe register cleared in its cycle before the first write, with a
+restart pending, no longer delayed the restart by one multiframe. The
+table gives what a single upset did in releases 1.3 and 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - single upset
+     - release 1.3
+     - release 1.4
+   * - strobe set in the cycle before the write of the old multiframe's
+       last entry, restart pending (Q8)
+     - that entry is marked as a multiframe start, and the output lanes
+       may send an alignment character one entry early, just before the
+       restart
+     - no entry is marked, restart at the next first entry as without the
+       upset, IRQ_STATUS[5]
+   * - strobe or its 1.3 copy cleared in the cycle before the write of a
+       multiframe's first entry, restart pending (K2)
+     - no flag is written and the restart comes one multiframe late, with
+       up to 128 characters sent under the new map without ILAS; a cleared
+       strobe also leaves that first entry unmarked
+     - restart at that first entry as without the upset, IRQ_STATUS[5]
+   * - second copy (entry_first_second_copy) set or cleared, in any cycle
+     - (no such register)
+     - nothing changes, IRQ_STATUS[5]
+   * - strobe set or cleared in any other cycle, with or without a restart
+       pending
+     - a set strobe marks one entry as a multiframe start, a cleared one
+       unmarks the first entry, not reported
+     - nothing changes, IRQ_STATUS[5]
+   * - strobe's 1.3 copy set or cleared in any other cycle
+     - nothing changes, not reported
+     - nothing changes, IRQ_STATUS[5]
+   * - mark register (entry_multiframe) set or cleared
+     - the multiframe start moves for up to one multiframe, not reported
+     - the same (N3)
+   * - restart flag, its copy or a request register set or cleared
+     - as given for release 1.3 below
+     - the same
+
+The release commit holds a picture of the fix, with the used spares, the
+reconnected cells, the strobe and mark registers and the wires of the
+changed nets, enlarged at clusters n2 and r2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured on L15, run R42
+     - run
+   * - function
+     - the netlist equals the 1.4 RTL (the 1.1, 1.3 and 1.4 patches)
+     - 5,114 of 5,114 registers, 25 outputs and every macro input proved
+       equal to the 1.4 RTL and to its synthesis
+     - R42, equiv and rtl
+   * - frozen 1.3 layout, metal only
+     - ports, pins, pin order, outline, placement, base layers, clock tree,
+       netlist and logic of the 1.3 routed DEF kept; no cell added,
+       removed, moved or resized
+     - frozen 10 of 10 with base_layers; 0 cells added, removed, moved or
+       resized; 27 nets rerouted, the plan's count, none moved by the
+       router
+     - R42, frozen and goals
+   * - strobe upsets (Q8, K2)
+     - a single set or clear of any strobe register moves no multiframe
+       start, delays no restart and sets IRQ_STATUS[5]
+     - upset_strobe_early passes on the 1.4 RTL and the routed 1.4 netlist,
+       each strobe register set and cleared; make vote-hazard finds no
+       single strobe flip that makes the mark or a flag register's input
+       unknown, and its case fails on the mux form
+     - R42, upset-runs, upset-netlist and vote-hazard on L15
+   * - paths through the used spares
+     - slack at least 0
+     - setup +2.916 ns at slow, hold +0.237 ns at fast; the new chain hops
+       +0.214 and +0.237 ns hold in shift at fast
+     - the stage's report
+   * - setup and hold, every mode and corner
+     - slack at least 0
+     - +0.098 ns (tx_data at slow) and +0.054 ns (an SRAM pin at fast),
+       unchanged from L14
+     - R42, slack
+   * - transmit window under same-transition credit
+     - (T2) slack at least 0
+     - -0.054 ns setup at slow on tx_data[14] (six pins under 0), +0.107 ns
+       hold at fast; +0.094 ns under sign-off's credit (0.148 ns) on the
+       same extraction
+     - R42, make tx-window-signoff
+   * - core_clk insertion and skew; rxa_clk, rxb_clk, tx_clk insertion
+     - 3.5 and 0.6 ns; 3.5 ns
+     - 2.698 and 0.514 ns (2,330 sinks, the new flop on clknet_leaf_161,
+       now 8 sinks); 2.278, 2.291 and 2.483 ns
+     - make clock-report on L15, R42
+   * - hold buffers
+     - under 8% of cell area
+     - 0.82% of the cell area without the unused spares
+     - make hold-share on L15, R42
+   * - scan
+     - every chain shifts
+     - chain 1 of 1,288 flops; scan shift simulation passes on the routed
+       1.4 netlist
+     - make scan-sim on L15, R42
+   * - static IR drop
+     - 3% per rail
+     - 0.21% (VDD), 0.24% (VSS)
+     - R42, ir
+   * - DRC and LVS
+     - clean, no waiver
+     - 0 DRC markers of 863 rules; LVS clean, 243,872 instances and 30,059
+       nets compared
+     - R42, drc and lvs
+   * - power, sustained workload
+     - no limit
+     - 102.21 mW at typical
+     - R42, power
+   * - coverage; mutants
+     - 90% each; 85% and 70%
+     - 99.78% and 98.81%; default draw 29 of 30 and 18 of 20, seed 3 26 of
+       30 and 19 of 20, seed 4 30 of 30 and 18 of 20, seed 5 29 of 30 and
+       20 of 20
+     - R42, coverage and mutants; R41 for seeds 3, 4 and 5
+   * - spares
+     - the fix on spares alone
+     - 9 spares used in 1.4 (one flop and eight gates), 17 of 819 in all,
+       802 left
+     - the stage's report
+   * - repeatable build
+     - the released DEF and GDS rebuild exactly
+     - R37 and R42 rebuilt the routed DEF and filled GDS of all five
+       releases with the same SHA-256 (L15: DEF 4a2ee36e722f43a2, GDS
+       4bd3f9e2bc2c2d44)
+     - R37, R42
+
+What is closed in 1.4: J1 and Q8; K2; J2 and Q7, with the reset access rule
+derived for every reset and the earliest legal access after each reset
+tested; J3; J5; J4 for the write-fill survivor and the four seed-5
+survivors; the frozen 1.3 database with base layers kept; every mission
+figure measured again on L15; the 1.4 hand-off views and their check.
+
+What is open in 1.4: the routing-layer 'tool:' row above; T2, with
+-0.054 ns of setup at slow under same-transition credit, T3 and T4; N3,
+since the mark register and lane 0's stored multiframe flag stay single
+registers and the check against the output link's frame counter is not
+made; P7, a transient pulse on the vote's cells, which can write or
+withhold the restart flag in both flag registers; P8, a drain after a
+transmit FIFO level error that can fail to end while one FIFO's write
+pointer synchronizer takes writes a cycle late at a fixed phase; of the
+mutant survivors, the seed-4 survivor in u_tx_fifo_3's read_gray enable
+(written reason, not tested), the T2 select constant and the tx reset's
+first stage (written reasons, not proved) and the B1 parity error, killed
+only by an upset run outside sign-off's bench; two proofs that rest on a
+stated reset rule (rst_n spans a clock edge).
+
+``make signoff`` from a clean clone of commit d3879dd took 146 minutes on
+15 cores (run R42) and built, and signed off, all five releases: every
+sign-off run ended SIGNOFF OPEN on the routing item alone, and all 55 parts
+of the project's scripts passed, the 1.3 listed miss of Q8 failing as
+recorded. The release run R43 failed on the routing item alone, and CI
+passed 11 of 11 parts (R44).
+
 Release 1.3
 -----------
 
@@ -91,25 +372,92 @@ request register at its own first-entry strobe, and it is written, and
 clears the request, only where both hold it; registers that differ set
 IRQ_STATUS[5]. A single upset of either register, of the strobe or of the
 request can no longer restart the output link early without a report
-(Granite-XBAR specification, section Release 1.3, and interface, section
+(Granite-XBAR specification, section Restart flag, and interface, section
 Upsets). The fix was reviewed before it was mapped, by a reviewer given
 the specification, the interface and the RTL patch alone, and changed
 after the first finding (Q1 to Q8 in the design review). The metal-only
 stage (eco/eco3.tcl) finds the flag, its neighbours and eight spares of
 clusters r2 and n2 by query, moves each used spare input from its tie net,
 routes only the 30 nets whose pins changed, cures one antenna fault with a
-metal jumper and fails if any cell's master or place changed. The RTL and
+metal jumper and fails if any cell's master or place changed. The two spare
+flops joined ungated core_clk leaves with room (clknet_leaf_168 from 6 to 7
+sinks, clknet_leaf_162 from 7 to 8), their twins' reset nets, scan_en nets
+with room and chain 1 right after their twins. One net of 461 um took a
+spare buffer at its driver, and the antenna fault, on that net, was cured
+by the jumper. The frozen check's logic item names the registers whose
+next state a fix changes, so those went under except with the used spares
+and the reconnected cells. The RTL and
 bench changes are patches in eco/ on top of those of 1.1. The bench also
 gains tests and proofs for the surviving mutants of the 1.1 draws (H1),
 and the transmit window is reported under two readings of common-path
 credit (H3).
 
-.. image:: fix.png
-   :width: 400
+The flag register entry_restart loaded the request tx_restart at the
+first-entry strobe entry_first, and its copy entry_restart_copy loaded the
+request's copy tx_restart_copy at a copy of that strobe, entry_first_copy,
+so that the two registers shared no register in their cones. The flag
+written into the entries of all five FIFOs, and the write that cleared the
+pending request, took the and of the two registers. The upset event of
+IRQ_STATUS[5] took their difference beside the flag without a pending
+request. The strobe's copy sampled the strobe's own compare. A spare nand2
+and inverter formed the copy's input, a spare and2 the written flag, which
+took the flag register's place at the input of the inverter tree that
+feeds the FIFO entries and the request clear and at the nand gate of the
+1.1 request check, a spare xor2 the difference, and a spare or2 joined it
+to the output of the 1.1 flag check ahead of the or gate of the map upset
+event. The patch eco3_rtl.patch applied on top of the 1.1 patches to a copy
+in build/eco3/src. The stage wrote build/eco3/eco3.odb, its DEF and SPEF,
+the scan chain report with the copy in chain 1, and a report of the used
+spares, the nets whose pins changed and the nets that the router moved.
+The sign-off configuration granite_xbar_eco3 timed the 1.1 constraints,
+compared the netlist with the synthesized 1.3 RTL and with that RTL itself,
+and held ports, pins, pin order, outline, placement, base layers, clock
+tree, netlist and logic to the 1.2 routed DEF. The registers whose next
+state the fix changed were IRQ_STATUS[5], the request and its copy, and
+the restart flag bit of every FIFO entry. The goals were no cell added,
+removed, moved or resized, and at most the plan's 30 nets rerouted. The
+bench patch eco3_bench.patch, on top of the 1.1 bench, added
+upset_restart_early, which sets the flag register or its copy around the
+last and first entries of a multiframe with a restart pending and clears
+them in the first-entry write, and upset_strobe_early, which does the same
+with the strobe and its copy. With RESTART_FLAG_COPY defined, as the 1.3
+settings did, upset_entry_restart expected the 1.3 behaviour of a flag
+without a pending request. Both runs also ran on the routed 1.3 netlist,
+where the copies are the spare flops that the stage's report names. The
+table gives what a single upset did in releases 1.2 and 1.3.
 
-The picture shows the used spares in red, the cells whose pins the fix
-reconnects in orange, the flag and strobe registers in blue and the wires
-of the 30 changed nets by layer, with enlarged views of both clusters.
+.. list-table::
+   :header-rows: 1
+
+   * - single upset
+     - release 1.2
+     - release 1.3
+   * - flag set, in the write of the old multiframe's last entry, restart
+       pending (N4)
+     - request cleared, output link restarts one entry early, no interrupt
+     - no flag written, request kept, restart at the next first entry,
+       IRQ_STATUS[5]
+   * - strobe set, in the cycle before that write, restart pending
+     - the same as N4
+     - the same as the row above
+   * - flag set, no restart pending
+     - flag written at a write, output link restarts, IRQ_STATUS[5]
+     - no flag written, no restart, IRQ_STATUS[5]
+   * - strobe set, no restart pending
+     - one entry marked as a multiframe start, not reported
+     - the same
+   * - flag, copy, strobe or request cleared, in or just before the write
+       of a multiframe's first entry, restart pending
+     - no flag written, restart one multiframe later, no interrupt (a
+       request upset sets IRQ_STATUS[5])
+     - the same, with IRQ_STATUS[5]
+   * - flag or copy set or cleared, in a cycle without a write
+     - IRQ_STATUS[5] when no restart is pending
+     - IRQ_STATUS[5]
+
+A picture of the fix, with the used spares, the reconnected cells, the
+flag and strobe registers and the wires of the 30 changed nets, is kept in
+the release commit of 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +552,7 @@ of the 30 changed nets by layer, with enlarged views of both clusters.
      - R31, R32
 
 What is closed in 1.3: finding N4, with Q1 to Q6 of its review; H2; H3,
-whose figures are given in Granite-XBAR clocking and the integration notes;
+whose figures are given in the table above;
 H1 for every survivor of the seed-3 and seed-4 draws but three, each listed
 below; the frozen 1.2 database with base layers kept; every mission figure
 measured again on L14; the 1.3 hand-off views and their check.
@@ -230,7 +578,7 @@ has no locked limits beside it; ``signoff lock`` passes in the working
 tree), and every project script passed but the 1.3 upset runs on RTL and
 netlist, which fail on the listed miss of upset_strobe_early alone.
 
-The layout picture and the pictures of this document are made by ``make
+The layout picture and the pictures of this release were made by ``make
 layout-image`` from the L13 and L14 DEFs of commit 99b29bf, which run R32
 rebuilt unchanged.
 
@@ -249,17 +597,40 @@ of each region's registers and kept off the SRAMs and their channels. Every
 spare input is tied low, every output open, and every spare dont_touch; no
 other cell moves, and only the tie nets are routed. The plan, its review
 and the procedure for a metal-only fix are in Granite-XBAR floorplan,
-section Spare cells (release 1.2), and Granite-XBAR design review, section
-Review of the spare plan of release 1.2; ``eco/spare_query.tcl`` lists the
+sections Spare cells and Metal-only ECO, and Granite-XBAR design review,
+section Review of the spare plan of release 1.2; ``eco/spare_query.tcl`` lists the
 spares near a cell or a point. The GDS scripts now write no dates, so that
 a build repeats byte for byte (G2), and the sustained workload's power is
 given at the slow and fast corners too (G3).
 
-.. image:: spares.png
-   :width: 400
+The stage placed the start of each cluster at the k-medians of its
+region's registers, off the SRAMs, their halos and their channels, and
+legalized each group with every start cell locked. It checked each
+register's reach to the nearest cluster and each cluster's spread, placed
+fill again, and wrote build/eco2/eco2.odb, its DEF and SPEF, and a report
+of the clusters and of the nets whose wires the router moved. The sign-off
+configuration granite_xbar_eco2 timed the 1.1 constraints, compared the
+netlist with the synthesized patched 1.1 RTL and with that RTL itself, and
+held ports, pins, pin order, outline, placement, netlist, clock tree and
+logic to the 1.1 routed DEF, with only the spares (names spare_*)
+excepted. Its goals were at most 1,071 cells added, and none removed,
+moved or resized.
 
-The picture shows the core of L13 with its SRAMs and placed logic, and
-each spare cell in red with the name of its cluster.
+The mix of a spare group followed the 108 logic cells of the 1.1 ECO:
+27 xor2 and 3 xnor2 (28%); 9 or4, 2 or3, 7 or2, 2 and4, 1 and3 and 3 and2
+(22%); 3 nand2, 1 nand2b, 4 nor2, 9 nor2b, 1 nor3 and 1 nor4 (18%); 6 a21o,
+1 a21oi and 1 a22oi (7%); 10 mux2 (9%); 6 buf_2 and 1 inv_1 (6%); 9
+sdfrbpq_1 (8%); and the buf_4 of the map clock's leaf (1%). On the routed
+1.1 database the stage started cluster r4 at the median place of the 1.1
+ECO's cells (names starting ``eco1_``), and blocked for legalization every
+free site under a signal wire or via of L12 on Metal1 or Metal2 within
+150 um of a cluster, so that no spare pin landed under a wire that the
+router would then have had to move. The spares took 2.9% of L12's routed
+cell area (0.549 mm2). No spare joined a clock tree, a reset net, scan_en
+or a scan chain, so the clock figures of L13 are those of L12.
+
+A picture of the core of L13 with each spare cell and the name of its
+cluster is kept in the release commit of 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -355,13 +726,19 @@ Release 1.1
 Release 1.1 mends the faults that a reading of release 1.0 found
 (Granite-XBAR design review, section Review of release 1.0), and those that
 the reviews of its own changes found, as a functional ECO on the routed
-1.0 database, in the form that the Granite-XBAR specification, section
-Release 1.1, gives. Its RTL, bench and constraint changes stand as patches
-in eco/, which ``make`` applies to a copy, so the 1.0 sources and flow stay
+1.0 database, in the form given below. Its RTL, bench and constraint
+changes stand as patches in eco/, which ``make`` applies to a copy, so the
+1.0 sources and flow stay
 as they were and ``make signoff`` builds and signs off both releases. The
 ECO stage (eco/eco1.tcl) finds its cells and nets by query, adds 98 gates,
 nine flops and one clock buffer, swaps the spi_miso pad for a 16 mA cell in
-place, moves no other cell and routes only the touched nets.
+place (u_pad_spi_miso.g_16ma.u_cell), moves no other cell and routes only
+the touched nets. The nine flops join scan chain 1, which grows from 1,276
+to 1,285 flops, and the map clock gains a leaf buffer for eight of them.
+The clock trees of L5 are kept cell for cell but for those ten cells
+(sign-off's frozen clock_tree check, with them under except), and the new
+wires change the clock figures by at most 3 ps: on L5 the core_clk
+insertion at slow was 2.697 ns and the rxb_clk skew at slow 0.602 ns.
 
 - Every register of the active transmit map (the fault mask and the lane
   selects, idle flags and readable map loaded from it) is checked in every
@@ -383,6 +760,70 @@ place, moves no other cell and routes only the touched nets.
   survivor proofs and pin traces are kept behind ``make survivors``, and
   the proofs of the restart request's invariants behind ``make
   review-proofs`` (E4); the floorplan gives the frozen core figures (E5).
+
+The patches were eco1_rtl.patch (remap_ctrl, the upset event in core_top,
+the FIFO error in tx_link_ctrl and the spi_miso pad wrapper's drive),
+eco1_bench.patch and eco1_constraints.patch, which make eco1-sources
+applied to a copy in build/eco1/src. The patched RTL was synthesized only
+to give the equivalence checks their reference, and the layout was never
+built from that netlist. The ECO stage read the routed 1.0 database and its
+parasitics. It found the transmit map registers by name, and the transmit
+parity checker's output as the one net whose logic reads exactly the fault
+mask and its parity bit. It joined the new mismatch to the parity error in
+an or gate at the checker's output, and put a repair term ahead of
+spare_unavailable's D pin. It found each receive map's parity checker in
+the same way, and put a mask of that parity error between each
+failure_pending flop and its loads and a hold term ahead of its D pin. Each
+new flop took its twin's cells, reset and scan enable and followed its twin
+in the scan chain, the eight map copies on a clock buffer of their own on
+the map clock and the request copy on its twin's clock, and a mux stood
+ahead of each active map and parity flop. The restart flag check and the
+request copies' difference joined the map upset flag ahead of its loads,
+and an or gate of the lanes' flag comparison stood ahead of the output
+link's FIFO error flop. The stage renamed the spi_miso pad and its bond pad
+as the patched RTL names them, legalized only the new cells with every
+other cell locked, routed only the nets that they join, repaired antennas
+on those nets, placed fill, and wrote build/eco1/eco1.odb, its DEF and
+SPEF, and the scan chain report with the new flops. The GDS was made from
+that DEF as the 1.0 GDS is. The sign-off configuration granite_xbar_eco1
+timed the 1.1 constraints and compared the ECO's netlist with the
+synthesized patched RTL and with the patched RTL itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - added cells
+     - count
+   * - buffers of the four fault mask bits, since each feeds a dozen new
+       inputs
+     - 4
+   * - decode of the spare lane's select
+     - 6
+   * - one xor or xnor for each register bit whose expected value depends
+       on the mask (five bits are expected to be 0 and need none)
+     - 23
+   * - or tree of the 28 differences and the or gate at the parity
+       checker's output
+     - 11
+   * - TX_FAULT write at a repair, for IRQ_STATUS[2]
+     - 8
+   * - buffers of the two receive map parity errors, one mask and one
+       and-or gate for each of the six failure_pending bits
+     - 14
+   * - restart flag check and its or gate with the map upset flag
+     - 2
+   * - comparison of the five lanes' restart flags at each entry read,
+       and its or gate ahead of the FIFO error flop
+     - 6
+   * - receive map copies: eight flops and their clock buffer, for each
+       link the select of the copy, four muxes ahead of the active map
+       flops, the parity of the copy and a mux ahead of the parity flop
+     - 29
+   * - restart request copy: one flop, the xor of the two, its gating in
+       the cycle that writes the restart flag and an or gate ahead of both
+     - 5
+   * - total
+     - 108
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +943,7 @@ What is open in 1.1:
   (Granite-XBAR design review, section Bench of release 1.1);
 - four upset runs watch nets that the routed netlist does not keep and run
   on RTL only, and the receivers' acceptance of the slow outputs' 10 pF
-  edges rests on the board assumptions (Granite-XBAR integration notes,
-  section Not checked).
+  edges rests on the board assumptions.
 
 Release 1.0
 -----------
@@ -552,16 +992,31 @@ on the same database:
      - 90% each; 85% and 70%
      - 99.56% and 98.65%; 29 of 30 and 18 of 20
 
+Before the release, the quick
+sign-off of the transmit output stage on commit 942dfcf gave +0.125 ns of
+setup at slow, +0.105 ns of hold at fast and +0.77 ns of hold at typical at
+the transmit pins, and the term-by-term budget of the stage in Granite-XBAR
+clocking was first drawn from the STA of that layout. The ECO layout of
+commit e6612ca kept +0.75 ns of hold at slow and +0.59 ns at fast on the
+receive inputs, and +2.7 ns of setup at slow.
+
 In release 1.0 the slow outputs were timed at 0.5 pF with a 2.0 ns budget,
 the transmit map registers other than the fault mask had no check, and a
 receive map reloaded after a failover brought the failed lane back
-(findings E1, E2 and N1, mended in 1.1). The 1.0 configuration and its figures
-are kept unchanged so that the released part can be rebuilt.
+(findings E1, E2 and N1, mended in 1.1). An upset of a transmit lane
+select, idle flag or ACTIVE_TX_MAP bit lasted until the next TX_FAULT
+write. A receive map with a parity error reloaded from its shadow, the map
+that software last wrote, and its link stayed down if the lane that came
+back no longer completed code group sync. A lane failure in the multiframe
+of the upset was judged on the upset map. The 1.0 configuration and its
+figures are kept unchanged so that the released part can be rebuilt.
 
-Not checked in release 1.0 or 1.1, and stated with its reason in Granite-XBAR
-integration notes, section Not checked, or resting on estimates: IR drop on
-the IOVDD and IOVSS rails, power at corners other than typical, board edges
-slower than 0.6 ns, the reset pulse of T3, and the hold exceptions on
-sysref, rst_n and tx_sync_n, which rest on sign-off's crossing check (each
-port feeds only a synchronizer) and on bench runs, without an assertion of
-their own.
+Not checked in release 1.0 or 1.1: IR drop on the IOVDD and IOVSS rails,
+power at corners other than typical, board edges slower than 0.6 ns, the
+reset pulse of T3, which the zero-delay bench cannot show, and the hold
+exceptions on sysref, rst_n and tx_sync_n, which rest on sign-off's
+crossing check (each port feeds only a synchronizer) and on bench runs,
+without an assertion of their own. The kit's antenna deck, and a stricter
+copy of it, found no marker on L5 or L8 in one run each outside make
+signoff (runs/, Release 1.1), and was not run on L12 or later layouts,
+whose new nets are short and lie in the core.

@@ -14,6 +14,14 @@ manual. This document gives the implementation. The die, pad ring, macro
 placement and power grid are given in Granite-XBAR floorplan, and the clock
 trees and interface timing in Granite-XBAR clocking.
 
+This document describes release 2.0, a layout of the whole chip from one
+RTL source. rtl/ holds the whole function, the checks of releases 1.1 to
+1.4 included, and the equivalence checks compare the netlist with rtl/
+itself. The pinout, outline, floorplan, clocks, modes, scan chains and
+TX_FIFO_DEPTH are those of the earlier releases, whose changes are given
+in Granite-XBAR release notes. Release 2.0 mends findings P8, V1, N3, V3,
+P7, W1, W2 and T3 of Granite-XBAR design review in the base layers.
+
 Because the design is one level, sign-off timing is already flat and the
 whole static IR-drop limit belongs to this level.
 
@@ -312,6 +320,12 @@ domain. Setup is timed at slow_1p08V_125C with maximum RC, and hold at that
 corner and at fast_1p32V_m40C with minimum RC, with 5% OCV early and late,
 0.25 ns setup uncertainty and 0.05 ns hold uncertainty on all clocks.
 
+The slow outputs rxa_sync_n, rxb_sync_n, irq and spi_miso are timed at
+their 10 pF board load. SYNC~ and irq are bounded from their register,
+since their receivers run at an unknown phase, and spi_miso keeps its SPI
+budget. Every output drives its pin through the 16 mA pad. The constraints
+and their figures are given in Granite-XBAR integration notes.
+
 Receive lane
 ------------
 
@@ -474,6 +488,35 @@ estimates until placement, and the slack checks of sign-off measure them.
 The C1 to C2 stage is the tightest. Without the early B_CLK it would keep
 only about 0.8 ns.
 
+SYSREF tolerance
+~~~~~~~~~~~~~~~~
+
+lmfc_ctrl takes a SYSREF edge as count 0 of the LMFC and tolerates one
+core_clk cycle either way (count last, 0 or 1), because an edge near a
+clock edge can be seen one cycle early or late. An armed edge inside the
+tolerance sets aligned (STATUS[3]) and clears armed, and leaves the count
+and phase as they stand. Only an armed edge outside the tolerance loads the
+count (count 1 and phase 1 in the next cycle) and raises realigned, which
+resynchronizes both converter links and restarts the output link. An edge
+that is not armed never moves the count, and outside the tolerance it sets
+IRQ_STATUS[4].
+
+The count must stay where it stands for an armed edge inside the
+tolerance. Were it loaded, an edge seen at count last would move it from
+last to 1 without a realignment, so that multiframe would lose one
+character slot, both converter links would resynchronize, the output link
+would restart and the frame check would report the early multiframe start
+on IRQ_STATUS[5]. Arming would meet this about half the time on a board
+whose SYSREF lies near a dev_clk edge.
+
+lmfc_ctrl is armed from reset, and the count runs from 0 as the core leaves
+reset. The first SYSREF edge is therefore an armed edge like any other. It
+sets aligned, and it moves the count, with a realignment, only when it
+falls outside the tolerance. The LMFC then stands within one cycle of the
+edge as it was seen. A SYSREF that keeps its phase is seen in the same cycle
+of the LMFC at every later edge, or one cycle away where it lies near a
+clock edge.
+
 Logical lanes while a link resynchronizes
 -----------------------------------------
 
@@ -520,7 +563,60 @@ code through two flops each way for all five, the code of the majority of
 the five counts on its side. tx_link_ctrl drives one read enable, starts the
 reads of all five FIFOs in the same tx_clk cycle, once the one level shows
 TX_FIFO_DEPTH / 2 entries, and keeps one gearbox phase for all lanes (four
-reads in five cycles). Section Release 2.0 gives the details.
+reads in five cycles).
+
+Transmit FIFOs
+~~~~~~~~~~~~~~
+
+Each tx_fifo keeps its entries, its write count and write address on
+core_clk and its read count and read address on tx_clk. It has no
+synchronizer and decides nothing. Its counts step on the common write
+accept and read accept of tx_fifo_ctrl, and each count can be loaded, its
+address with it. The counts run modulo 2 x TX_FIFO_DEPTH, and their Gray
+code is a window of the reflected Gray code (section Parameters).
+
+tx_fifo_ctrl (u_tx_fifo_ctrl) serves the five FIFOs. On core_clk it takes
+the bitwise majority of the five write counts. The Gray code of that count,
+after the write of the cycle, is loaded into write_gray in every cycle and
+crosses to tx_clk through one synchronizer of five flop pairs. The write
+side's fill is the majority count against one synchronized view of
+read_gray. The full decision is worked out one cycle ahead, for a view that
+holds or moves by one read, since reads come 20 ns apart, so that the
+common accept reaches the 75 entry clock gates through little logic. A
+write is accepted in all five FIFOs, or refused at full in all five, and a
+refused write moves the one overflow toggle. On tx_clk the read side does
+the same with the five read counts and read_gray. Its level
+(fifo_level, one value) is the synchronized view of write_gray against the
+majority read count, and a read is accepted in all five FIFOs while that
+level is above zero.
+
+tx_link_ctrl drives one read enable and makes every decision on the one
+level, taken net of a read in flight. It starts the reads when the level
+shows exactly TX_FIFO_DEPTH / 2, reached from below. After a level error it
+drains all five FIFOs together, reading until the level shows 1 or less,
+and then refills them with no reads. No decision needs five synchronizers
+to agree in one cycle, so the drain ends at every phase of tx_clk against
+core_clk. A synchronizer sample taken one cycle late delays a decision by
+one cycle. Where it joins two writes in one step of the view, the refill
+passes over half depth, and the FIFOs are drained and refilled once more.
+The start after reset is made in the same way.
+
+The five write counts are compared in every core_clk cycle, and write_gray
+with the code of their majority. The five read counts are compared in every
+tx_clk cycle, and read_gray with the code of theirs. A difference on either
+side is a level error. Every count of that side is then loaded from the
+majority, and each address from its count, so an odd count takes the
+others' value and all lanes resume on one entry. The read side loads at the
+next tx_clk edge, stepped by a read of that cycle. The write side loads at
+the next core_clk edge without a write, within two cycles, since the core
+writes in every third cycle. The Gray registers follow the majority in every
+cycle. A read side difference (read_count_error) reaches tx_link_ctrl in
+the next cycle. A write side difference (write_count_error) moves a toggle
+that crosses to tx_clk through one synchronizer and is acknowledged back,
+and a difference found while the last one is not yet acknowledged joins it.
+tx_link_ctrl takes either as a level error. It sets fifo_error, which sets
+IRQ_STATUS[7], restarts the output link and drains and refills the FIFOs.
+A level error found while the reads are stopped starts the drain again.
 
 Transmit FIFO depth
 ~~~~~~~~~~~~~~~~~~~
@@ -868,873 +964,16 @@ cycles after the core's release. After rst_n the first frame starts as rst_n
 rises, and its read request leaves the synchronizer 90 cycles after the
 release. The run checks the value read and the value written.
 
-Test
-----
-
-In shift and capture, test_mode = 1 selects dev_clk in the clock mux of
-every other domain, and the reset synchronizers pass rst_n straight through.
-Full scan uses four chains of equal length within 10%, ordered by domain. A
-lockup latch (sg13g2_dllrq_1) is placed where a chain passes from one
-domain's tree to another's, because the trees are balanced only within a
-domain. Flops on the inverted clock lead their chain, so that one shift clock
-moves each bit by one flop. No chain ends on a synchronizer's first
-stage. Clock gates are sg13g2_slgcp_1 behind the clock_gate wrapper, with the
-test enable on scan_en. The SRAM BIST pins are tied off and A_DLY and B_DLY
-are tied to 1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - chain
-     - scan input
-     - scan output
-     - domains in order
-     - flops
-     - lockup latches
-   * - 0
-     - rxa_data[0]
-     - tx_data[0]
-     - rxa capture branch, rxa, core
-     - 1,262
-     - 2
-   * - 1
-     - rxa_data[4]
-     - tx_data[4]
-     - spi, core
-     - 1,262
-     - 1
-   * - 2
-     - rxb_data[0]
-     - tx_data[8]
-     - rxb capture branch, rxb, core
-     - 1,262
-     - 2
-   * - 3
-     - rxb_data[4]
-     - tx_data[12]
-     - tx output branch, tx, core
-     - 1,261
-     - 2
-
-The chains are stitched by location after the first global placement. Each
-leads with one domain's inverted-clock flops, then that domain's rising-edge
-flops, then core_clk flops taken by location. A lockup latch is also placed
-where a chain leaves a shallow clock branch (the receive capture flops
-beside the pads, the transmit output registers) for the rest of its domain,
-because those branches are not balanced with the domain's tree. Each latch
-is clocked from its launching flop's branch. The counts above are from the
-placement of the first stitched netlist.
-
-Every tx_data bit and tx_clk_fwd pass the DDR registers and xor, the lags
-(data bits only) and one test mux before the pad, so the scan outputs add no
-cell to four of the bits.
-On tx_data[0], [4], [8] and [12] the test mux selects a scan output when
-test_mode is 1. On the other bits and on tx_clk_fwd its test input is 0.
-In the RTL the scan outputs are tied to 0, and stitching connects them.
-
-Parameters
-----------
-
-TX_FIFO_DEPTH is the sizing parameter, at least 8 by the derivation above.
-The Gray pointers step through a window of the code centred in its range, so
-every depth from 8 to 16 keeps one-bit steps. The first synthesis counted
-18,921 logic cells (buffers and ties aside) at depth 8 and 20,257 at depth 15,
-the most of any depth from 8 to 16 (run record Trial synthesis and transmit
-FIFO depth). The depth is therefore 15. The requirements estimated about
-32,000 cells before trial synthesis. The planned size is corrected to the
-synthesized figure, about 21,600 cells at depth 15 with buffers and ties,
-because the receive buffers are SRAMs and each datapath carries one
-character. The specification's cell figure is twice that, 43,000 cells,
-which sign-off takes as the planned count and allows up to 1.5 times
-(64,500). No logic is added to reach a size.
-
-Release 1.1
------------
-
-Release 1.1 is a functional ECO on the routed database of release 1.0. It
-covers every register of the active transmit map against upsets (design
-review E1), times the slow outputs at their board load (E2) and gives
-spi_miso the 16 mA pad. It also holds a link's lane failures back while its
-receive map shows a parity error, reloads a receive map from a copy that
-keeps a failover's map, checks the restart flag of the transmit FIFO entries
-and the five lanes' copies of it, and keeps the restart request twice
-(findings M4 and M5 of the review of the transmit map check, N1 and N2 of
-the review of their fixes). The 1.0 RTL, constraints and flow scripts are
-unchanged, so that make still rebuilds the 1.0 database.
-
-The changes are kept as patches in eco/ against the 1.0 files:
-eco1_rtl.patch (remap_ctrl, the upset event in core_top, the FIFO error
-in tx_link_ctrl and the spi_miso pad wrapper's drive),
-eco1_bench.patch (the testbench) and eco1_constraints.patch (the
-functional constraints). make eco1-sources applies them to a copy in
-build/eco1/src, never to rtl/, tb/ or constraints/. The patched RTL is
-synthesized only to give the equivalence checks their reference, and the
-layout is never built from that netlist.
-
-The ECO stage, eco/eco1.tcl, reads the routed 1.0 database and its
-parasitics. It finds the transmit map registers by name and the transmit
-parity checker's output as the one net whose logic reads exactly the fault
-mask and its parity bit. It adds the gates of the check, joins the new
-mismatch to the parity error in an or gate at the checker's output and a
-repair term ahead of spare_unavailable's D pin. It finds each receive map's
-parity checker in the same way, puts a mask of that parity error between
-each failure_pending flop and its loads and a hold term ahead of its D pin.
-It adds the nine new flops with their twins' cells, resets and scan enables,
-each in the scan chain right after its twin, the eight map copies on a clock
-buffer of their own on the map clock and the request copy on its twin's
-clock, and puts a mux ahead of each active map and parity flop. It joins the
-restart flag check and the request copies' difference to the map upset flag
-ahead of its loads, and an or gate of the lanes' flag comparison ahead of
-the output link's FIFO error flop. It swaps the spi_miso pad for the 16 mA
-pad of the same footprint and renames it and its bond pad as the patched RTL
-names them. Only the new cells are legalized, with every other cell locked,
-and only the nets that they join are routed again. Antennas are repaired on
-those nets, fill cells are placed, and the stage writes build/eco1/eco1.odb,
-its DEF and SPEF, and the scan chain report with the new flops. The GDS is
-made from that DEF as the 1.0 GDS is.
-
-.. list-table::
-   :header-rows: 1
-
-   * - added cells
-     - count
-   * - buffers of the four fault mask bits, since each feeds a dozen new
-       inputs
-     - 4
-   * - decode of the spare lane's select
-     - 6
-   * - one xor or xnor for each register bit whose expected value depends
-       on the mask (five bits are expected to be 0 and need none)
-     - 23
-   * - or tree of the 28 differences and the or gate at the parity
-       checker's output
-     - 11
-   * - TX_FAULT write at a repair, for IRQ_STATUS[2]
-     - 8
-   * - buffers of the two receive map parity errors, one mask and one
-       and-or gate for each of the six failure_pending bits
-     - 14
-   * - restart flag check and its or gate with the map upset flag
-     - 2
-   * - comparison of the five lanes' restart flags at each entry read,
-       and its or gate ahead of the FIFO error flop
-     - 6
-   * - receive map copies: eight flops and their clock buffer, for each
-       link the select of the copy, four muxes ahead of the active map
-       flops, the parity of the copy and a mux ahead of the parity flop
-     - 29
-   * - restart request copy: one flop, the xor of the two, its gating in
-       the cycle that writes the restart flag and an or gate ahead of both
-     - 5
-   * - total
-     - 108
-
-The ECO adds nine flops. Chain 1 grows from 1,276 to 1,285 flops, and the
-map clock gains one leaf buffer. Its own sign-off configuration,
-granite_xbar_eco1, includes the same locked limits, times the 1.1
-constraints, compares the ECO's netlist with the synthesized patched RTL and
-with the patched RTL itself, and holds ports, pins, pin order, outline,
-placement and clock tree to the 1.0 DEF. The spi_miso pad and its bond pad,
-which take new names, and the nine flops and their clock buffer, which join
-the clock tree, are excepted. Its goals are the plan above: at most 110
-cells added (the 108 cells and the two renamed pad cells), two removed and
-none moved.
-
-Release 1.2
------------
-
-Release 1.2 adds spare cells to the routed database of release 1.1, so that
-a later fix can be made in the metal layers alone (design review G1). It
-changes no function: the RTL, bench, constraints and patches are those of
-release 1.1, and the netlist of 1.2 equals the patched 1.1 RTL. The plan
-(the mix and count of the spares, their clusters, ties and flops, and how
-the checks count them) and the procedure for a metal-only fix are in
-Granite-XBAR floorplan, section Spare cells (release 1.2).
-
-The spare stage, eco/eco2.tcl, reads the routed 1.1 database and its
-parasitics. It takes each region's registers by name, places the start of
-each cluster at their k-medians, off the SRAMs, their halos and their
-channels, lays out one group of 39 spare cells and 12 tie cells around it,
-and legalizes the group with every start cell locked and the start
-database's Metal1 and Metal2 wires kept free. It ties every spare input low
-through the group's tie cells, leaves every output open and marks every
-spare dont_touch. It checks each register's reach to the nearest cluster
-and each cluster's spread, routes only the tie nets, places fill again, and
-writes build/eco2/eco2.odb, its DEF and SPEF, and a report of the clusters
-and of the nets of the start database whose wires the router moved. The GDS
-is made from that DEF as the 1.0 and 1.1 GDS are.
-
-Its own sign-off configuration, granite_xbar_eco2, includes the same locked
-limits, times the 1.1 constraints, compares the netlist with the
-synthesized patched 1.1 RTL and with that RTL itself, and holds ports,
-pins, pin order, outline, placement, netlist, clock tree and logic to the
-1.1 routed DEF, with only the spares (names spare_*) excepted. Its goals
-are the plan: at most 1,071 cells added, and none removed, moved or
-resized. The chains, clock trees and constraints of 1.1 stay as they are.
-
-Release 1.3
------------
-
-Release 1.3 mends finding N4 of the review of the failure hold and restart
-flag checks in the metal layers alone, on the spares of the routed 1.2
-database (design review H2). Its function is that of release 1.1 with one
-change to the restart flag of the transmit FIFO entries. The patch
-eco3_rtl.patch applies on top of the 1.1 patches to a copy in build/eco3/src,
-and the 1.0, 1.1 and 1.2 sources, patches and stages stay as they are.
-
-The restart flag register of core_top (entry_restart) gains a copy
-(entry_restart_copy). The flag register loads the request (tx_restart) at
-the first-entry strobe of lmfc_ctrl (entry_first), and the copy loads the
-request's copy (tx_restart_copy) at a copy of that strobe
-(entry_first_copy), so that the two registers share no register in their
-cones. The flag written into the entries of all five FIFOs, and the write
-that clears the pending request, take the and of the two registers. The
-upset event of IRQ_STATUS[5] takes their difference beside the flag without
-a pending request. A single upset of either register, of the strobe or its
-copy, or of either request register in the cycle before a write, therefore
-never writes a flag or clears the request, and is reported.
-
-.. list-table::
-   :header-rows: 1
-
-   * - single upset
-     - release 1.2
-     - release 1.3
-   * - flag set, in the write of the old multiframe's last entry, restart
-       pending (N4)
-     - request cleared, output link restarts one entry early, no interrupt
-     - no flag written, request kept, restart at the next first entry,
-       IRQ_STATUS[5]
-   * - strobe set, in the cycle before that write, restart pending
-     - the same as N4
-     - the same as the row above
-   * - flag set, no restart pending
-     - flag written at a write, output link restarts, IRQ_STATUS[5]
-     - no flag written, no restart, IRQ_STATUS[5]
-   * - strobe set, no restart pending
-     - one entry marked as a multiframe start, not reported
-     - the same
-   * - flag, copy, strobe or request cleared, in or just before the write
-       of a multiframe's first entry, restart pending
-     - no flag written, restart one multiframe later, no interrupt (a
-       request upset sets IRQ_STATUS[5])
-     - the same, with IRQ_STATUS[5]
-   * - flag or copy set or cleared, in a cycle without a write
-     - IRQ_STATUS[5] when no restart is pending
-     - IRQ_STATUS[5]
-
-The fix is made on the spares of cluster r2, which lies beside the flag
-register, the request registers and the FIFO write logic, and of cluster
-n2 beside the strobe register in lmfc_ctrl. Spare flops become the two
-copies. Each joins a core_clk leaf without a clock gate, its twin's reset
-net, a scan_en net with room and scan chain 1 right after its twin, so that
-chain 1 grows from 1,285 to 1,287 flops. The strobe's copy samples the
-strobe's own compare and reaches r2 through a spare buffer, over about
-460 um. A spare nand2 and inverter form the copy's input, a spare and2 the
-written flag, which takes the flag register's place at the input of the
-inverter tree that feeds the FIFO entries and the request clear and at the
-nand gate of the 1.1 request check, a spare xor2 the difference, and a
-spare or2 joins it to the output of the 1.1 flag check ahead of the or gate
-of the map upset event. Eight spares are used and 30 nets change their
-pins. No cell is added, removed, moved or resized, and fill stays as it
-is.
-
-The metal-only stage, eco/eco3.tcl, reads the routed 1.2 database and finds
-the flag register, its nets and the spares by query. It moves each used
-spare input from its tie net to its new net, so that no spare input is left
-open or tied, routes only the nets whose pins changed between incremental
-global routes, cures antennas by metal jumpers alone, extracts, and fails
-if any cell's master, place or orientation, or the cell count, changed. It
-writes build/eco3/eco3.odb, its DEF and SPEF, the scan chain report with
-the copy in chain 1, and a report of the used spares, the nets whose pins
-changed and the nets that the router moved.
-
-Its own sign-off configuration, granite_xbar_eco3, includes the same locked
-limits, times the 1.1 constraints, compares the netlist with the synthesized
-1.3 RTL and with that RTL itself, and holds ports, pins, pin order, outline,
-placement, base layers, clock tree, netlist and logic to the 1.2 routed DEF.
-Only the used spares, the cells whose pins the fix reconnects and, in the
-logic check, the registers whose next state the fix changes (IRQ_STATUS[5],
-the request and its copy, and the restart flag bit of every FIFO entry) are
-excepted. Its goals are no cell added, removed, moved or resized, and at
-most the plan's 30 nets rerouted.
-
-The bench patch eco3_bench.patch applies on top of the 1.1 bench. Two
-upset runs cover the fix: upset_restart_early sets the flag register or its
-copy around the last and first entries of a multiframe with a restart
-pending and clears them in the first-entry write, and upset_strobe_early
-does the same with the strobe and its copy. With RESTART_FLAG_COPY defined,
-as the 1.3 settings do, upset_entry_restart expects the 1.3 behaviour of a
-flag without a pending request, and the copies' cases are built. Both runs
-also run on the routed 1.3 netlist, where the copies are the spare flops
-that the stage's report names. The patch further adds the bench's tests of
-the surviving mutants of the 1.1 draws (Granite-XBAR design review, section
-Bench of release 1.3).
-
-Release 1.4
------------
-
-Release 1.4 makes the output link's multiframe start and its restart proof
-against a single upset of the first-entry strobe (design review, Q8, J1 and
-K2), in the metal layers alone, on the spares of the routed 1.3 database
-(L14). Its function is that of release 1.3 with one change to the strobe.
-The patches eco4_rtl.patch and eco4_bench.patch apply on top of the 1.3
-patches to a copy in build/eco4/src, and the sources, patches and stages of
-releases 1.0 to 1.3 stay as they are.
-
-lmfc_ctrl keeps the first-entry strobe in three registers: entry_first,
-its 1.3 copy entry_first_copy and a second copy entry_first_second_copy.
-Each samples the same compare of the LMFC count (count = 2), so the three
-differ only after an upset, and a SYSREF realignment or a reset moves all
-three together. Their majority (entry_first_vote) loads the core's
-multiframe mark register (entry_multiframe) and both restart flag registers:
-entry_restart with the request (tx_restart) and entry_restart_copy with the
-request's copy (tx_restart_copy). Strobe registers that differ
-(entry_first_upset) set IRQ_STATUS[5], beside the 1.3 restart flag check.
-A single set or clear of any one strobe register, in any cycle, therefore
-never reaches the mark register or the flag registers. No multiframe start
-moves, no flag is written or withheld, no pending restart is delayed and no
-character is lost.
-
-A strobe register reloads in every cycle, so an upset of one lasts until
-the next core_clk edge. It is reported when the difference reaches the
-IRQ_STATUS register before that edge, which takes up to about 3 ns at the
-slow corner: an upset in the last 3 ns of a cycle, or while the core is in
-reset, changes nothing and is not reported. No single register upset
-reaches both restart flag registers. The vote and its buffer are
-combinational and shared by the mark register and both flag registers, so
-a transient pulse on the vote's cells, rather than an upset of a register,
-can write or withhold the flag in both registers at once. Transients are
-not covered by the fix.
-
-.. list-table::
-   :header-rows: 1
-
-   * - single upset
-     - release 1.3
-     - release 1.4
-   * - strobe set in the cycle before the write of the old multiframe's
-       last entry, restart pending (Q8)
-     - that entry is marked as a multiframe start, and the output lanes
-       may send an alignment character one entry early, just before the
-       restart
-     - no entry is marked, restart at the next first entry as without the
-       upset, IRQ_STATUS[5]
-   * - strobe or its 1.3 copy cleared in the cycle before the write of a
-       multiframe's first entry, restart pending (K2)
-     - no flag is written and the restart comes one multiframe late, with
-       up to 128 characters sent under the new map without ILAS; a cleared
-       strobe also leaves that first entry unmarked
-     - restart at that first entry as without the upset, IRQ_STATUS[5]
-   * - second copy (entry_first_second_copy) set or cleared, in any cycle
-     - (no such register)
-     - nothing changes, IRQ_STATUS[5]
-   * - strobe set or cleared in any other cycle, with or without a restart
-       pending
-     - a set strobe marks one entry as a multiframe start, a cleared one
-       unmarks the first entry, not reported
-     - nothing changes, IRQ_STATUS[5]
-   * - strobe's 1.3 copy set or cleared in any other cycle
-     - nothing changes, not reported
-     - nothing changes, IRQ_STATUS[5]
-   * - mark register (entry_multiframe) set or cleared
-     - the multiframe start moves for up to one multiframe, not reported
-     - the same (N3)
-   * - restart flag, its copy or a request register set or cleared
-     - as given in the section Release 1.3
-     - the same
-
-The mark register of the core and the multiframe flag of lane 0's FIFO
-entries stay single registers (design review, N3). Only lane 0's flag is
-read, so FIFOs 1 to 4 keep no multiframe flag, and no vote across lanes is
-made (K1). A check of lane 0's flag against the output link's own frame
-counter is not made in release 1.4. It would change how the output link
-first aligns after reset and after each restart, which release 1.4 keeps as
-released, so N3 stays listed.
-
-The fix is made on the spares of cluster n2, which lies beside the strobe
-registers in lmfc_ctrl, and of cluster r2 beside the mark register, the
-flag registers and the upset event. In n2 a spare flop becomes
-entry_first_second_copy and samples the strobe's own compare net. The vote
-is mapped as ab + c(a + b), with a and b the strobe and its copy and c the
-second copy: a spare and2 and a spare or2 of the strobe and its copy feed a
-spare a21o with the second copy. Its output holds while any one input
-changes, which a mux2 selected by the strobes' xor does not: that form
-passes the flipped strobe for the xor's delay, and a clock edge in that
-window would take the upset (design review, P1). Two spare xnor2 gates
-compare the strobe with each copy, and a spare nand2 of the two gives
-entry_first_upset. The buffer of the 1.3 strobe copy's 460 um net
-(spare_n2_buf_3) takes the vote in place of the copy and drives it to r2,
-where it replaces the strobe at the mark register's D input and at the and
-gate ahead of the flag register, and keeps its place at the nand gate ahead
-of the flag's copy. A spare buf_2 of n2 drives the difference over the same
-distance to a spare or2 of r2, which joins it to the 1.3 upset event ahead
-of the or gate of the map upset event. Nine spares are used, one flop and
-eight gates, and 27 nets change their pins. No cell is added, removed,
-moved or resized, and fill stays as it is.
-
-The new flop joins an ungated core_clk leaf with room
-(clknet_leaf_161, 7 to 8 sinks) and scan chain 1 right after the strobe's
-copy, so that chain 1 grows from 1,287 to 1,288 flops, and the strobe's
-scan_en net, which has room. The strobe's reset net has held the fanout
-limit of 8 loads since release 1.3, so the flop joins the nearest reset
-net with room that the same buffer of the core's reset tree drives
-(net9645, 6 to 7 loads). The stage fails unless that net traces back
-through buffers to the same source as the strobe's reset net, so that a
-tx, rxa or rxb reset can never clear one strobe register alone.
-
-The metal-only stage, eco/eco4.tcl, reads the routed 1.3 database and finds
-the strobe registers, their nets and the spares by query, by the rules of
-eco/eco3.tcl (Granite-XBAR floorplan, section Metal-only ECO on release
-1.2). It writes build/eco4/eco4.odb, its DEF and SPEF, the scan chain
-report with the second copy in chain 1, and a report of the used spares,
-the nets whose pins changed and the nets that the router moved.
-
-Its sign-off configuration, granite_xbar_eco4, includes the same locked
-limits, times the 1.1 constraints, compares the netlist with the
-synthesized 1.4 RTL and with that RTL itself, and holds ports, pins, pin
-order, outline, placement, base layers, clock tree, netlist and logic to
-the 1.3 routed DEF. Only the used spares, the cells whose pins the fix
-reconnects and, in the logic check, the registers whose next state the fix
-changes are excepted. Its goals are no cell added, removed, moved or
-resized, and at most the plan's count of nets rerouted.
-
-The bench patch eco4_bench.patch applies on top of the 1.3 bench. With
-STROBE_VOTE defined, as the 1.4 settings do, upset_strobe_early sets and
-clears each of the three strobe registers in the cycle before the old
-multiframe's last write and in the strobe's cycle before the first write,
-with TX_FAULT = 00 and 02 pending, and each strobe register with no restart
-pending. It expects the restart at the time of the case without an upset,
-no multiframe start moved, the same count of characters skipped on every
-logical lane as without the upset, and IRQ_STATUS[5]. One expectation of
-the 1.3 run changed, where the sentence above that no pending restart is
-delayed changed it: a strobe register cleared in its cycle before the
-first write, with a restart pending, no longer delays the restart by one
-multiframe. Every other upset run keeps its 1.3 expectations, and the count
-of skipped characters is a new check that upset_restart_early shares. The
-run also runs on the routed 1.4 netlist, where the copies are the spare
-flops that the stages' reports name, and make vote-hazard proves on that
-netlist, by three-valued simulation, that no single strobe flip makes the
-input of the mark register or of a flag register unknown.
-
-The patch further adds fifo_drain_phase, which sweeps the tx_clk to
-core_clk phase through a transmit FIFO level error and its drain (design
-review, K4), reset_access, the earliest legal register access after each
-reset (section Resets), and the bench's tests of the surviving mutants of
-the 1.3 draws (Granite-XBAR design review, section Bench of release 1.4).
-
-Release 2.0
------------
-
-Release 2.0 is a new layout of the whole chip from one RTL source. rtl/
-holds the function of release 1.4, the transmit map check of 1.1, the
-restart flag pair of 1.3 and the strobe triplet of 1.4, written into the
-modules themselves, and the equivalence checks compare the netlist with
-rtl/. The pinout, outline, floorplan, clocks, modes, chains and
-TX_FIFO_DEPTH stay as they are. In the base layers the release mends the
-transmit FIFO drain (design review, P8), the FIFO pointers (V1), the
-multiframe start (N3, V3), the shared vote (P7), the configuration that
-the units take in reset (W1), the SYSREF tolerance (W2) and the transmit
-reset pulse (T3).
-
-The rule for upsets is the one that the interface manual gives in its
-section Upsets. A single register upset, or a transient on one cell, is
-masked, or it is reported and repaired within one multiframe. None
-persists, goes unreported or stalls a link.
-
-Voter cell
-~~~~~~~~~~
-
-vote3 is a wrapper of three kit cells that gives the majority of its inputs
-a, b and c. An and2 (u_cell_and) and an or2 (u_cell_or) take a and b, and an
-a21o (u_cell_vote) gives c(a + b) + ab. This is the hazard-free and-or
-form of release 1.4. While two inputs agree, a change of the third never
-pulses the output. Synthesis keeps the three cells and marks them
-dont_touch, as it does every u_cell of a wrapper, so no two voters share a
-cell.
-
-Every register that takes a vote has its own vote3, named ``u_vote_`` and the
-register's name. A register is one RTL variable, whatever its width. A
-transient on one voter's cells therefore reaches one register, and the
-comparisons and checks below report the difference.
-
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - voter
-     - register
-     - inputs
-   * - core_top
-     - u_vote_entry_restart
-     - entry_restart
-     - entry_first, entry_first_copy and entry_first_second_copy of
-       lmfc_ctrl
-   * - core_top
-     - u_vote_entry_restart_copy
-     - entry_restart_copy
-     - the same
-   * - core_top
-     - u_vote_entry_multiframe
-     - entry_multiframe
-     - the same
-   * - core_top
-     - u_vote_entry_multiframe_copy
-     - entry_multiframe_copy
-     - the same
-   * - core_top
-     - u_vote_entry_multiframe_second_copy
-     - entry_multiframe_second_copy
-     - the same
-   * - tx_link_ctrl
-     - u_vote_frame
-     - frame
-     - bit [9] of the entries read from FIFOs 0, 1 and 2
-   * - tx_link_ctrl
-     - u_vote_last_frame
-     - last_frame
-     - the same
-   * - tx_link_ctrl
-     - u_vote_state
-     - state
-     - the same
-   * - tx_link_ctrl
-     - u_vote_cgs_multiframes
-     - cgs_multiframes
-     - the same
-   * - tx_link_ctrl
-     - u_vote_ilas_multiframe
-     - ilas_multiframe
-     - the same
-   * - tx_link_ctrl
-     - u_vote_ilas_phase
-     - ilas_phase
-     - the same
-   * - tx_link_ctrl
-     - u_vote_data_phase
-     - data_phase
-     - the same
-   * - tx_link_ctrl
-     - u_vote_frame_aligned
-     - frame_aligned
-     - the same
-   * - tx_link_ctrl
-     - u_vote_sequence_parity
-     - sequence_parity
-     - the same
-   * - tx_link_ctrl
-     - u_vote_frame_error
-     - frame_error
-     - the same
-
-The voters stand ahead of registers that were already there, so the
-release to FIFO write stays at six core_clk cycles. The configuration
-copies below follow the same rule bit by bit. Each bit of each copy has its
-own voter.
-
-Multiframe mark
-~~~~~~~~~~~~~~~
-
-lmfc_ctrl keeps the first-entry strobe in three registers as in release
-1.4, and gives core_top all three and their difference (entry_first_upset).
-core_top keeps the mark in three registers, entry_multiframe,
-entry_multiframe_copy and entry_multiframe_second_copy, each loaded through
-its own voter, as are the two restart flag registers. Bit [9] of the
-entries of FIFO 0 is written from entry_multiframe, of FIFO 1 from
-entry_multiframe_copy and of FIFO 2 from entry_multiframe_second_copy.
-FIFOs 3 and 4 take entry_multiframe. Their bit [9] is never read, and
-synthesis removes it. Mark registers that differ set IRQ_STATUS[5], beside
-strobe registers that differ and the restart flag check of release 1.3.
-
-tx_link_ctrl takes the three stored flags of each read (entry_multiframe)
-and votes them, with one voter for each register that takes the flag.
-Flags of one read that differ come from an upset of a stored entry, a read
-data register or a mark register, and are reported.
-
-Transmit FIFOs
-~~~~~~~~~~~~~~
-
-Each tx_fifo keeps its entries, its write count and write address on
-core_clk and its read count and read address on tx_clk. It has no
-synchronizer and decides nothing. Its counts step on the common write
-accept and read accept of tx_fifo_ctrl, and each count can be loaded, its
-address with it. The counts and their Gray code are those of release 1.0,
-counting modulo 2 x TX_FIFO_DEPTH in a window of the reflected Gray code.
-
-tx_fifo_ctrl (u_tx_fifo_ctrl) serves the five FIFOs. On core_clk it takes
-the bitwise majority of the five write counts. The Gray code of that count,
-after the write of the cycle, is loaded into write_gray in every cycle and
-crosses to tx_clk through one synchronizer of five flop pairs. The write
-side's fill is the majority count against one synchronized view of
-read_gray. The full decision is worked out one cycle ahead, for a view that
-holds or moves by one read, since reads come 20 ns apart, so that the
-common accept reaches the 75 entry clock gates through little logic. A
-write is accepted in all five FIFOs, or refused at full in all five, and a
-refused write moves the one overflow toggle. On tx_clk the read side does
-the same with the five read counts and read_gray. Its level
-(fifo_level, one value) is the synchronized view of write_gray against the
-majority read count, and a read is accepted in all five FIFOs while that
-level is above zero.
-
-tx_link_ctrl drives one read enable and makes every decision on the one
-level, taken net of a read in flight. It starts the reads when the level
-shows exactly TX_FIFO_DEPTH / 2, reached from below. After a level error it
-drains all five FIFOs together, reading until the level shows 1 or less,
-and then refills them with no reads. No decision needs five synchronizers
-to agree in one cycle, so the drain ends at every phase of tx_clk against
-core_clk. A synchronizer sample taken one cycle late delays a decision by
-one cycle. Where it joins two writes in one step of the view, the refill
-passes over half depth, and the FIFOs are drained and refilled once more,
-as in every release. The start after reset is made in the same way.
-
-The five write counts are compared in every core_clk cycle, and write_gray
-with the code of their majority. The five read counts are compared in every
-tx_clk cycle, and read_gray with the code of theirs. A difference on either
-side is a level error. Every count of that side is then loaded from the
-majority, and each address from its count, so an odd count takes the
-others' value and all lanes resume on one entry. The read side loads at the
-next tx_clk edge, stepped by a read of that cycle. The write side loads at
-the next core_clk edge without a write, within two cycles, since the core
-writes in every third cycle. The Gray registers follow the majority in every
-cycle. A read side difference (read_count_error) reaches tx_link_ctrl in
-the next cycle. A write side difference (write_count_error) moves a toggle
-that crosses to tx_clk through one synchronizer and is acknowledged back,
-and a difference found while the last one is not yet acknowledged joins it.
-tx_link_ctrl takes either as a level error. It sets fifo_error, which sets
-IRQ_STATUS[7], restarts the output link and drains and refills the FIFOs.
-A level error found while the reads are stopped starts the drain again.
-
-Output link frame state
-~~~~~~~~~~~~~~~~~~~~~~~
-
-A multiframe start is a read (entry_read) whose voted flag is set. Each of
-the registers frame, last_frame, state, cgs_multiframes, ilas_multiframe,
-ilas_phase, data_phase, frame_aligned, sequence_parity and frame_error
-takes the flag through its own voter and works out its own next value from
-it. The state and the two multiframe counts step in Gray code, so that each
-step of the sequence changes one bit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - steps
-   * - state
-     - CGS 00, ILAS 01, DATA 11
-   * - cgs_multiframes
-     - 00, 01, 11, and it stays at 11
-   * - ilas_multiframe
-     - 00, 01, 11, 10 (the second ILAS multiframe is 01 in either code)
-
-At every multiframe start the frame count must stand at K - 1, the last
-frame of a multiframe. Otherwise frame_error is set, which is reported, and
-the flag realigns the count to 0 as in every release. An upset of the frame
-state is therefore repaired by the next multiframe start, within one
-multiframe, and until then only that multiframe's frame numbers and
-alignment characters can be wrong.
-
-The first multiframe start after reset, and the first after each start of
-the reads, realigns the frame count without a report. frame_aligned is
-cleared by reset and while the reads are stopped (running low), and is set
-at the first multiframe start after the reads start. Until then the frame
-count runs freely from its reset value and wraps at K - 1. The output link
-is in CGS at that time and sends K28.5, so the free count is not seen at
-the pins, and the ILAS starts at a multiframe start as before. A restart
-that leaves the reads running (a restart flag, SYNC~ lost, the link
-disabled, or a cross check below) keeps frame_aligned, and the check goes
-on. The check also skips a multiframe start whose entry carries a restart
-flag, because an LMFC realignment moves the multiframe start in the same
-entry that restarts the output link.
-
-The registers of the sequence are checked against each other in every
-tx_clk cycle.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - on a difference
-   * - last_frame equals frame = K - 1, from the second cycle after reset
-     - reported, and last_frame is rewritten at the next edge
-   * - ilas_phase equals state = ILAS, and data_phase equals state = DATA
-     - reported, and the output link restarts
-   * - sequence_parity equals the parity of state, cgs_multiframes and
-       ilas_multiframe
-     - reported, and the output link restarts
-
-sequence_parity is loaded with the parity of the next values of the three.
-A single bit upset of any of them, and a missed or extra step that a
-transient on one voter gives, change the parity. A restart sets state to
-CGS and both counts to 0, and rewrites the phases and the parity, so no
-difference persists.
-
-Configuration copies
-~~~~~~~~~~~~~~~~~~~~
-
-Some units take their configuration from the register bank only while
-their domain is in reset, or in the first cycle after it, and keep it as
-long as the domain runs. In releases 1.0 to 1.4 each such copy was a single
-register with no check, so one upset changed the LMFC period, the output
-link's K or DID, or a receive lane's K, THRESHOLD or WINDOW until the next
-reset of the domain (design review, W1). With the output link's K changed
-under the frame check of release 2.0, every multiframe start is found off,
-and the output link does not return to the data phase.
-
-From release 2.0 each copy is kept in three registers by config_keep. The
-wrapper holds copy_0, copy_1 and copy_2, each as wide as the copy. While
-load is 1 every copy takes d. Otherwise each bit of each copy takes the
-majority of that bit of the three through a voter of its own
-(g_bit[i].u_vote_copy_0, u_vote_copy_1 and u_vote_copy_2), so a copy that an
-upset has turned is rewritten at the next clock edge. The unit reads the
-majority through one more vote3 for each bit (g_bit[i].u_majority), and
-upset is 1 while the copies differ. The copies keep the reset of the
-register that they replace. Those of tx_link_ctrl are cleared by the tx
-reset and those of config_load are set by the lane's reset, asynchronously
-(parameters ASYNC_RESET and RESET_VALUE). The others have no reset and load
-at every clock edge of the reset.
-
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - instance
-     - register
-     - width
-     - load
-     - report
-   * - lmfc_ctrl
-     - u_keep_k
-     - k_taken
-     - 5
-     - at every core_clk edge while the core is in reset
-     - IRQ_STATUS[5]
-   * - lmfc_ctrl
-     - u_keep_last
-     - last
-     - 7
-     - the same
-     - IRQ_STATUS[5]
-   * - lmfc_ctrl
-     - u_keep_last_minus_1
-     - last_minus_1
-     - 7
-     - the same
-     - IRQ_STATUS[5]
-   * - lmfc_ctrl
-     - u_keep_last_minus_2
-     - last_minus_2
-     - 7
-     - the same
-     - IRQ_STATUS[5]
-   * - tx_link_ctrl
-     - u_keep_configured
-     - configured
-     - 1
-     - at the first tx_clk edge after the tx reset, while configured is 0,
-       with 1
-     - IRQ_STATUS[5], through tx_upset
-   * - tx_link_ctrl
-     - u_keep_k_minus_1
-     - link_k_minus_1
-     - 5
-     - the same edge
-     - IRQ_STATUS[5], through tx_upset
-   * - tx_link_ctrl
-     - u_keep_did
-     - link_did
-     - 8
-     - the same edge
-     - IRQ_STATUS[5], through tx_upset
-   * - rx_lane (each of six)
-     - u_keep_config_load
-     - config_load
-     - 1
-     - at the first lane clock edge after the lane's reset, while
-       config_load is 1, with 0
-     - none
-   * - rx_lane (each of six)
-     - u_keep_k_minus_1
-     - lane_k_minus_1
-     - 5
-     - at every lane clock edge while config_load is 1, in the lane's reset
-       and at the first edge after it
-     - none
-   * - rx_lane (each of six)
-     - u_keep_threshold
-     - lane_threshold
-     - 8
-     - the same
-     - none
-   * - rx_lane (each of six)
-     - u_keep_window
-     - lane_window
-     - 8
-     - the same
-     - none
-
-The load conditions are those of the single registers that the copies
-replace. config_load and configured are copies of this kind as well. Each
-opens the load of its unit's other copies for one cycle after the reset, so
-a single register that an upset turned would have loaded them from the
-register bank, which holds new values after a write that waits for the next
-reset. rx_lane clocked its copies through a clock gate opened by
-config_load. The copies now take the lane clock in every cycle, with
-config_load as their load, and the gate is gone.
-
-A difference in lmfc_ctrl (config_upset) joins the strobe difference and
-sets IRQ_STATUS[5]. One in tx_link_ctrl sets tx_upset for one tx_clk cycle,
-which reaches IRQ_STATUS[5] through its synchronizer as the output link's
-other differences do. The receive lanes have no path to the core for this
-report. There a difference is masked by the majority and lasts until the
-next edge of the lane clock, so no character, count or decision of the lane
-sees it, and it is not reported. As for the strobe registers of release
-1.4, a difference is reported only when it reaches the register that takes
-the report before the next clock edge rewrites the copy. An upset late in a
-cycle, or while the domain is in reset, is masked without a report.
-
-The majority of each copy is combinational logic that feeds the unit, and
-a transient on one of its cells acts for one cycle like a transient on any
-logic cell (section Listed). The copies add 344 registers and 688 voters
-to the design, for 172 bits of configuration.
-
-SYSREF tolerance
-~~~~~~~~~~~~~~~~
-
-lmfc_ctrl takes a SYSREF edge as count 0 of the LMFC and tolerates one
-core_clk cycle either way (count last, 0 or 1), because an edge near a
-clock edge can be seen one cycle early or late. An armed edge inside the
-tolerance sets aligned (STATUS[3]) and clears armed, and leaves the count
-and phase as they stand. Only an armed edge outside the tolerance loads the
-count (count 1 and phase 1 in the next cycle) and raises realigned, which
-resynchronizes both converter links and restarts the output link. An edge
-that is not armed never moves the count, and outside the tolerance it sets
-IRQ_STATUS[4].
-
-In releases 1.0 to 1.4 every armed edge loaded the count. An edge seen at
-count last moved the count from last to 1 without a realignment, so that
-multiframe lost one character slot, both converter links resynchronized and
-the output link restarted. Under the frame check of release 2.0 the early
-multiframe start was also reported on IRQ_STATUS[5] (design review, W2).
-Arming met this about half the time on a board whose SYSREF lies near a
-dev_clk edge.
-
-lmfc_ctrl is armed from reset, and the count runs from 0 as the core leaves
-reset. The first SYSREF edge is therefore an armed edge like any other. It
-sets aligned, and it moves the count, with a realignment, only when it
-falls outside the tolerance. The LMFC then stands within one cycle of the
-edge as it was seen. A SYSREF that keeps its phase is seen in the same cycle
-of the LMFC at every later edge, or one cycle away where it lies near a
-clock edge.
-
 Transmit reset pulse
 ~~~~~~~~~~~~~~~~~~~~
 
 Each transmit pin is the xor of rise_state and fall_state. When the tx
 reset asserts, both registers clear. A pin that is low with both registers
 at 1 goes high when the first xor input falls and low again when the second
-one falls. Up to release 1.4, rise_state reached the xor through the extra
-lag (u_rise_lag) and fall_state without it, and both registers took the
-reset from the buffered reset net, so every assertion gave such a pulse.
+one falls. rise_state reaches the xor through the extra lag (u_rise_lag)
+and fall_state without it. With both registers on the buffered reset net,
+every assertion gives such a pulse, as layouts L5 and L15 in the table
+below show.
 
 The pulse reaches the board only through the output pad,
 sg13g2_IOPadOut16mA, which drives 10 pF. The limit is the narrowest pulse
@@ -1790,8 +1029,8 @@ and then it is 0.75 to 0.82 ns at slow and 0.27 to 0.29 ns at fast. The
 limit at the xor is thus 0.18 to 0.33 ns at slow and 0.71 to 0.76 ns at
 fast.
 
-Since release 2.0 the two registers of a bit take the reset from a delay
-cell of their own (g_reset[i].u_split, an sg13g2_dlygate4sd1_1). rise_state
+The two registers of a bit therefore take the reset from a delay cell of
+their own (g_reset[i].u_split, an sg13g2_dlygate4sd1_1). rise_state
 takes it from that cell directly and fall_state through a lag (u_fall_lag)
 of the cells of u_rise_lag with a trim one grade shorter, an sd3 and an
 sd1. Both xor inputs then fall within the spread of OCV over about 1.4 ns of
@@ -1875,10 +1114,10 @@ net estimated from placement instead, the worst pulse at the pad's input
 is 0.959 ns at slow and 0.342 ns at fast. The margin at slow is thin, and
 the figure of record is that of the routed 2.0 layout.
 
-The change leaves the transmit window's paths as they were. The registers'
-clock-to-output arcs, the lags, the xor, the chain, the test mux, the pad
-and the clock branches keep their cells and loads, and a register's reset
-pin is on none of them. On L15 with the cells inserted, the transmit
+The split and the lag leave the transmit window's paths alone. The
+registers' clock-to-output arcs, the lags, the xor, the chain, the test
+mux, the pad and the clock branches keep their cells and loads, and a
+register's reset pin is on none of them. On L15 with the cells inserted, the transmit
 window's figures at slow and fast are those of L15 to the picosecond
 (setup at slow +0.068 ns with sign-off's credit on the flow's extraction,
 hold at fast +0.090 ns). The new cells stand outside the rows of fixed
@@ -1894,6 +1133,499 @@ can then pulse for up to the lag. As for any register that is cleared
 asynchronously while it runs, the width then depends on where the
 assertion falls in the clock period. The limit bounds the pulse that every
 assertion gives, not this one.
+
+Test
+----
+
+In shift and capture, test_mode = 1 selects dev_clk in the clock mux of
+every other domain, and the reset synchronizers pass rst_n straight through.
+Full scan uses four chains of equal length within 10%, ordered by domain. A
+lockup latch (sg13g2_dllrq_1) is placed where a chain passes from one
+domain's tree to another's, because the trees are balanced only within a
+domain. Flops on the inverted clock lead their chain, so that one shift clock
+moves each bit by one flop. No chain ends on a synchronizer's first
+stage. Clock gates are sg13g2_slgcp_1 behind the clock_gate wrapper, with the
+test enable on scan_en. The SRAM BIST pins are tied off and A_DLY and B_DLY
+are tied to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - scan output
+     - domains in order
+     - flops
+     - lockup latches
+   * - 0
+     - rxa_data[0]
+     - tx_data[0]
+     - rxa capture branch, rxa, core
+     - 1,262
+     - 2
+   * - 1
+     - rxa_data[4]
+     - tx_data[4]
+     - spi, core
+     - 1,262
+     - 1
+   * - 2
+     - rxb_data[0]
+     - tx_data[8]
+     - rxb capture branch, rxb, core
+     - 1,262
+     - 2
+   * - 3
+     - rxb_data[4]
+     - tx_data[12]
+     - tx output branch, tx, core
+     - 1,261
+     - 2
+
+The chains are stitched by location after the first global placement. Each
+leads with one domain's inverted-clock flops, then that domain's rising-edge
+flops, then core_clk flops taken by location. A lockup latch is also placed
+where a chain leaves a shallow clock branch (the receive capture flops
+beside the pads, the transmit output registers) for the rest of its domain,
+because those branches are not balanced with the domain's tree. Each latch
+is clocked from its launching flop's branch. The counts above are from the
+placement of the first stitched netlist.
+
+Every tx_data bit and tx_clk_fwd pass the DDR registers and xor, the lags
+(data bits only) and one test mux before the pad, so the scan outputs add no
+cell to four of the bits.
+On tx_data[0], [4], [8] and [12] the test mux selects a scan output when
+test_mode is 1. On the other bits and on tx_clk_fwd its test input is 0.
+In the RTL the scan outputs are tied to 0, and stitching connects them.
+
+Parameters
+----------
+
+TX_FIFO_DEPTH is the sizing parameter, at least 8 by the derivation above.
+The Gray pointers step through a window of the code centred in its range, so
+every depth from 8 to 16 keeps one-bit steps. The first synthesis counted
+18,921 logic cells (buffers and ties aside) at depth 8 and 20,257 at depth 15,
+the most of any depth from 8 to 16 (run record Trial synthesis and transmit
+FIFO depth). The depth is therefore 15. The requirements estimated about
+32,000 cells before trial synthesis. The planned size is corrected to the
+synthesized figure, about 21,600 cells at depth 15 with buffers and ties,
+because the receive buffers are SRAMs and each datapath carries one
+character. The specification's cell figure is twice that, 43,000 cells,
+which sign-off takes as the planned count and allows up to 1.5 times
+(64,500). No logic is added to reach a size.
+
+Upset protection
+----------------
+
+The rule for upsets is the one that the interface manual gives in its
+section Upsets. A single register upset, or a transient on one cell, is
+masked, or it is reported and repaired within one multiframe. None
+persists, goes unreported or stalls a link. The sections below give how
+the registers that control the links meet the rule. The checks of the
+transmit FIFO counts are given in section Transmit FIFOs, and the cases
+outside the checks in section Listed.
+
+Voter cell
+~~~~~~~~~~
+
+vote3 is a wrapper of three kit cells that gives the majority of its inputs
+a, b and c. An and2 (u_cell_and) and an or2 (u_cell_or) take a and b, and an
+a21o (u_cell_vote) gives c(a + b) + ab. While two inputs agree, a change of
+the third never pulses the output. A mux2 selected by the xor of two inputs
+would not hold, since it passes a flipped input for the xor's delay, and a
+clock edge in that window would take the upset. Synthesis keeps the three
+cells and marks them dont_touch, as it does every u_cell of a wrapper, so
+no two voters share a cell.
+
+Every register that takes a vote has its own vote3, named ``u_vote_`` and the
+register's name. A register is one RTL variable, whatever its width. A
+transient on one voter's cells therefore reaches one register, and the
+comparisons and checks below report the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - voter
+     - register
+     - inputs
+   * - core_top
+     - u_vote_entry_restart
+     - entry_restart
+     - entry_first, entry_first_copy and entry_first_second_copy of
+       lmfc_ctrl
+   * - core_top
+     - u_vote_entry_restart_copy
+     - entry_restart_copy
+     - the same
+   * - core_top
+     - u_vote_entry_multiframe
+     - entry_multiframe
+     - the same
+   * - core_top
+     - u_vote_entry_multiframe_copy
+     - entry_multiframe_copy
+     - the same
+   * - core_top
+     - u_vote_entry_multiframe_second_copy
+     - entry_multiframe_second_copy
+     - the same
+   * - tx_link_ctrl
+     - u_vote_frame
+     - frame
+     - bit [9] of the entries read from FIFOs 0, 1 and 2
+   * - tx_link_ctrl
+     - u_vote_last_frame
+     - last_frame
+     - the same
+   * - tx_link_ctrl
+     - u_vote_state
+     - state
+     - the same
+   * - tx_link_ctrl
+     - u_vote_cgs_multiframes
+     - cgs_multiframes
+     - the same
+   * - tx_link_ctrl
+     - u_vote_ilas_multiframe
+     - ilas_multiframe
+     - the same
+   * - tx_link_ctrl
+     - u_vote_ilas_phase
+     - ilas_phase
+     - the same
+   * - tx_link_ctrl
+     - u_vote_data_phase
+     - data_phase
+     - the same
+   * - tx_link_ctrl
+     - u_vote_frame_aligned
+     - frame_aligned
+     - the same
+   * - tx_link_ctrl
+     - u_vote_sequence_parity
+     - sequence_parity
+     - the same
+   * - tx_link_ctrl
+     - u_vote_frame_error
+     - frame_error
+     - the same
+
+Each voter stands in the input logic of its register and adds no stage, so
+the release to FIFO write keeps the six core_clk cycles of section Release
+latency. The configuration copies below follow the same rule bit by bit.
+Each bit of each copy has its own voter.
+
+Maps
+~~~~
+
+Each active map of remap_ctrl carries a parity bit. A parity error reloads
+the map at the next LMFC boundary and sets IRQ_STATUS[5].
+
+The transmit map's lane selects, idle flags and readable map
+(ACTIVE_TX_MAP) are loaded from the fault mask. In every cycle they are
+compared with the decode of the active fault mask, and a difference
+(tx_map_mismatch) counts as a parity error of the mask. An upset in any
+register of the transmit map is therefore repaired at the next boundary,
+where the map reloads from its shadow and the output link restarts. A
+TX_FAULT write that meets such a repair is taken as a change, since an
+upset can make the mask equal the new value. It is loaded with one
+restart, and it sets IRQ_STATUS[2] when the written value has two or more
+bits set.
+
+Each receive map has a copy (map_copy) that takes every new map, a
+failover's as well as a write's. A receive map with a parity error reloads
+from its copy, so the map in use before the upset comes back and a lane
+that has failed over stays out of it. A write that is pending at that
+boundary is loaded from the shadow instead. An upset of the copy is written
+over at the next boundary. A reloaded receive map resynchronizes its link.
+
+While a link's receive map shows a parity error, its lane failures
+(failure_pending) are held back until the boundary after the reload, so
+that the failover is judged on the reloaded map. At the first boundary no
+failover is taken and IRQ_STATUS[2] is not set for that link.
+
+Restart flag
+~~~~~~~~~~~~
+
+remap_ctrl keeps the restart request of the output link in two registers,
+tx_restart and tx_restart_copy. A transmit map change or an LMFC
+realignment sets both, and the write that carries the restart flag clears
+both. Registers that differ (tx_restart_error) outside that write come from
+an upset of one of them. Both are then set and IRQ_STATUS[5] is set,
+because a lost request cannot be told from a false one. In the write that
+carries the flag, a difference is a served request that lost one copy, and
+both clear.
+
+core_top keeps the restart flag of the transmit FIFO entries in two
+registers as well. entry_restart is loaded with tx_restart and the vote of
+u_vote_entry_restart, and entry_restart_copy with tx_restart_copy and the
+vote of u_vote_entry_restart_copy, so each takes the pending request at
+the first-entry strobe (section Multiframe mark).
+The flag is written into the entries of all five FIFOs, and the write
+clears the pending request, only in a cycle in which both registers hold it
+(entry_restart_written). The cones of the two registers share no register
+but the three strobe registers, whose single upset the voters mask.
+Registers that differ, or a flag without a pending request, set
+IRQ_STATUS[5].
+
+The five lanes' flags of one read come from one write, and tx_link_ctrl
+compares them at each read. Flags that differ are an upset of a stored
+entry. That read sets fifo_error for one tx_clk cycle and restarts the
+output link once while the reads go on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - single upset
+     - outcome
+   * - entry_restart or entry_restart_copy set in the write of the old
+       multiframe's last entry, restart pending
+     - no flag written, request kept, restart at the next first entry,
+       IRQ_STATUS[5]
+   * - entry_restart or entry_restart_copy set, no restart pending
+     - no flag written, no restart, IRQ_STATUS[5]
+   * - entry_restart, entry_restart_copy or a request register cleared in
+       or just before the write of a multiframe's first entry, restart
+       pending
+     - no flag written, restart one multiframe later, IRQ_STATUS[5]
+   * - entry_restart or entry_restart_copy set or cleared in a cycle
+       without a write
+     - IRQ_STATUS[5]
+   * - a request register set or cleared outside the write of the flag
+     - both set, restart at the next first entry of a multiframe,
+       IRQ_STATUS[5]
+   * - any one strobe register set or cleared, in any cycle
+     - nothing changes, IRQ_STATUS[5]
+   * - a transient on u_vote_entry_restart or u_vote_entry_restart_copy
+     - as an upset of its register
+   * - a restart flag of one lane's entry, stored or read
+     - output link restarted once while the reads go on, IRQ_STATUS[7]
+
+When a restart comes one multiframe late, the output link sends that
+multiframe's data under the new transmit map without an ILAS.
+
+Multiframe mark
+~~~~~~~~~~~~~~~
+
+lmfc_ctrl keeps the first-entry strobe in three registers, entry_first,
+entry_first_copy and entry_first_second_copy. Each samples the same compare
+of the LMFC count (count = 2), so the three differ only after an upset, and
+a SYSREF realignment or a reset moves all three together. All three take
+the core's reset, so no reset clears one alone. lmfc_ctrl gives core_top
+all three and their difference (entry_first_upset). core_top keeps the mark
+in three registers, entry_multiframe, entry_multiframe_copy and
+entry_multiframe_second_copy, each loaded through its own voter, as are the
+two restart flag registers. A single set or clear of any one strobe
+register, in any cycle, therefore reaches none of these five registers. No
+multiframe start moves, no flag is written or withheld, no pending restart
+is delayed and no character is lost. Bit [9] of the
+entries of FIFO 0 is written from entry_multiframe, of FIFO 1 from
+entry_multiframe_copy and of FIFO 2 from entry_multiframe_second_copy.
+FIFOs 3 and 4 take entry_multiframe. Their bit [9] is never read, and
+synthesis removes it. Mark registers that differ set IRQ_STATUS[5], as do
+strobe registers that differ and the restart flag checks of section
+Restart flag.
+
+A strobe register reloads in every cycle, so an upset of one lasts until
+the next core_clk edge. It is reported when the difference reaches the
+IRQ_STATUS register before that edge. An upset late in a cycle, or while
+the core is in reset, changes nothing and is not reported.
+
+tx_link_ctrl takes the three stored flags of each read (entry_multiframe)
+and votes them, with one voter for each register that takes the flag.
+Flags of one read that differ come from an upset of a stored entry, a read
+data register or a mark register, and are reported.
+
+Output link frame state
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A multiframe start is a read (entry_read) whose voted flag is set. Each of
+the registers frame, last_frame, state, cgs_multiframes, ilas_multiframe,
+ilas_phase, data_phase, frame_aligned, sequence_parity and frame_error
+takes the flag through its own voter and works out its own next value from
+it. The state and the two multiframe counts step in Gray code, so that each
+step of the sequence changes one bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - steps
+   * - state
+     - CGS 00, ILAS 01, DATA 11
+   * - cgs_multiframes
+     - 00, 01, 11, and it stays at 11
+   * - ilas_multiframe
+     - 00, 01, 11, 10 (the second ILAS multiframe is 01 in either code)
+
+At every multiframe start the frame count must stand at K - 1, the last
+frame of a multiframe. Otherwise frame_error is set, which is reported, and
+the flag realigns the count to 0. An upset of the frame
+state is therefore repaired by the next multiframe start, within one
+multiframe, and until then only that multiframe's frame numbers and
+alignment characters can be wrong.
+
+The first multiframe start after reset, and the first after each start of
+the reads, realigns the frame count without a report. frame_aligned is
+cleared by reset and while the reads are stopped (running low), and is set
+at the first multiframe start after the reads start. Until then the frame
+count runs freely from its reset value and wraps at K - 1. The output link
+is in CGS at that time and sends K28.5, so the free count is not seen at
+the pins, and the ILAS starts at a multiframe start. A restart
+that leaves the reads running (a restart flag, SYNC~ lost, the link
+disabled, or a cross check below) keeps frame_aligned, and the check goes
+on. The check also skips a multiframe start whose entry carries a restart
+flag, because an LMFC realignment moves the multiframe start in the same
+entry that restarts the output link.
+
+The registers of the sequence are checked against each other in every
+tx_clk cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on a difference
+   * - last_frame equals frame = K - 1, from the second cycle after reset
+     - reported, and last_frame is rewritten at the next edge
+   * - ilas_phase equals state = ILAS, and data_phase equals state = DATA
+     - reported, and the output link restarts
+   * - sequence_parity equals the parity of state, cgs_multiframes and
+       ilas_multiframe
+     - reported, and the output link restarts
+
+sequence_parity is loaded with the parity of the next values of the three.
+A single bit upset of any of them, and a missed or extra step that a
+transient on one voter gives, change the parity. A restart sets state to
+CGS and both counts to 0, and rewrites the phases and the parity, so no
+difference persists.
+
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+Some units take their configuration from the register bank only while
+their domain is in reset, or in the first cycle after it, and keep it as
+long as the domain runs. In a single register, one upset of such a copy
+would change the LMFC period, the output link's K or DID, or a receive
+lane's K, THRESHOLD or WINDOW until the next reset of the domain. With the
+output link's K changed, the frame check would find every multiframe start
+off, and the output link would not return to the data phase.
+
+Each copy is therefore kept in three registers by config_keep. The
+wrapper holds copy_0, copy_1 and copy_2, each as wide as the copy. While
+load is 1 every copy takes d. Otherwise each bit of each copy takes the
+majority of that bit of the three through a voter of its own
+(g_bit[i].u_vote_copy_0, u_vote_copy_1 and u_vote_copy_2), so a copy that an
+upset has turned is rewritten at the next clock edge. The unit reads the
+majority through one more vote3 for each bit (g_bit[i].u_majority), and
+upset is 1 while the copies differ. The copies of tx_link_ctrl are cleared
+by the tx reset and those of config_load are set by the lane's reset,
+asynchronously (parameters ASYNC_RESET and RESET_VALUE). The others have
+no reset and load at every clock edge of the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - register
+     - width
+     - load
+     - report
+   * - lmfc_ctrl
+     - u_keep_k
+     - k_taken
+     - 5
+     - at every core_clk edge while the core is in reset
+     - IRQ_STATUS[5]
+   * - lmfc_ctrl
+     - u_keep_last
+     - last
+     - 7
+     - the same
+     - IRQ_STATUS[5]
+   * - lmfc_ctrl
+     - u_keep_last_minus_1
+     - last_minus_1
+     - 7
+     - the same
+     - IRQ_STATUS[5]
+   * - lmfc_ctrl
+     - u_keep_last_minus_2
+     - last_minus_2
+     - 7
+     - the same
+     - IRQ_STATUS[5]
+   * - tx_link_ctrl
+     - u_keep_configured
+     - configured
+     - 1
+     - at the first tx_clk edge after the tx reset, while configured is 0,
+       with 1
+     - IRQ_STATUS[5], through tx_upset
+   * - tx_link_ctrl
+     - u_keep_k_minus_1
+     - link_k_minus_1
+     - 5
+     - the same edge
+     - IRQ_STATUS[5], through tx_upset
+   * - tx_link_ctrl
+     - u_keep_did
+     - link_did
+     - 8
+     - the same edge
+     - IRQ_STATUS[5], through tx_upset
+   * - rx_lane (each of six)
+     - u_keep_config_load
+     - config_load
+     - 1
+     - at the first lane clock edge after the lane's reset, while
+       config_load is 1, with 0
+     - none
+   * - rx_lane (each of six)
+     - u_keep_k_minus_1
+     - lane_k_minus_1
+     - 5
+     - at every lane clock edge while config_load is 1, in the lane's reset
+       and at the first edge after it
+     - none
+   * - rx_lane (each of six)
+     - u_keep_threshold
+     - lane_threshold
+     - 8
+     - the same
+     - none
+   * - rx_lane (each of six)
+     - u_keep_window
+     - lane_window
+     - 8
+     - the same
+     - none
+
+config_load and configured are copies of this kind as well. Each opens the
+load of its unit's other copies for one cycle after the reset. Were either
+a single register, an upset of it would load those copies from the register
+bank, which holds new values after a write that waits for the next reset.
+The copies of rx_lane take the lane clock in every cycle, with config_load
+as their load, and no clock gate.
+
+A difference in lmfc_ctrl (config_upset) joins the strobe difference and
+sets IRQ_STATUS[5]. One in tx_link_ctrl sets tx_upset for one tx_clk cycle,
+which reaches IRQ_STATUS[5] through its synchronizer as the output link's
+other differences do. The receive lanes have no path to the core for this
+report. There a difference is masked by the majority and lasts until the
+next edge of the lane clock, so no character, count or decision of the lane
+sees it, and it is not reported. As for the strobe registers (section
+Multiframe mark), a difference is reported only when it reaches the
+register that takes the report before the next clock edge rewrites the
+copy. An upset late in a
+cycle, or while the domain is in reset, is masked without a report.
+
+The majority of each copy is combinational logic that feeds the unit, and
+a transient on one of its cells acts for one cycle like a transient on any
+logic cell (section Listed). For 172 bits of configuration the copies take
+344 registers more than single registers would, and 688 voters.
 
 Reports
 ~~~~~~~
@@ -1914,6 +1646,14 @@ included.
      - found in
      - IRQ_STATUS
      - repair
+   * - active map parity, or the transmit map against its fault mask
+     - remap_ctrl
+     - [5]
+     - map reloaded at the next LMFC boundary (section Maps)
+   * - restart request registers
+     - remap_ctrl
+     - [5]
+     - both set, restart at the next first entry of a multiframe
    * - strobe registers
      - lmfc_ctrl
      - [5]
@@ -1925,7 +1665,7 @@ included.
    * - restart flag registers, or a flag without a request
      - core_top
      - [5]
-     - as in release 1.3
+     - section Restart flag
    * - write counts, or write_gray against their majority
      - tx_fifo_ctrl, core_clk
      - [7]
@@ -1974,14 +1714,14 @@ included.
 Listed
 ~~~~~~
 
-The following cases are outside the checks of release 2.0.
+The following cases are outside the checks.
 
 An upset of a FIFO address register writes or reads one entry of one lane
 at the wrong place, and the address is loaded from its count at the next
 step. Up to two characters of that lane are wrong, and the upset is
 reported only when the restart or multiframe flags of the entry differ. An
 upset of an entry's character, of a read data register's character or of a
-crossbar stage corrupts one character, unreported, as in every release.
+crossbar stage corrupts one character, unreported.
 
 tx_link_ctrl's read control (running, refill, the read enable and the
 overflow count) and its read timing (phase, slot_read, entry_read) carry no
@@ -2041,3 +1781,85 @@ An upset of the frame count in the data phase moves the alignment
 characters of one multiframe. A receiver that checks them may pull
 tx_sync_n low, and the output link then restarts as the interface manual
 states.
+
+Upset runs
+----------
+
+The upset runs force upsets and faults inside the design, which sign-off's
+bench may not do, so make upset-runs builds them apart and runs them on the
+RTL. upsets, fifo_restart, upset_fifo_count, fifo_overflow_even,
+upset_tx_map, upset_rx_failover, upset_map_after_failover, upset_map_copy,
+upset_entry_restart, upset_entry_flags, upset_tx_restart,
+upset_restart_early, upset_strobe_early, fifo_drain_phase and reset_access
+cover the maps, the restart flag and request, the strobe registers, the
+transmit FIFO levels, overflow and drain, and the earliest legal access
+after each reset. upset_restart_early sets the flag register or its copy
+around the last and first entries of a multiframe with a restart pending,
+and clears them in the first-entry write. upset_strobe_early sets and
+clears each strobe register in the cycle before the old multiframe's last
+write and in the strobe's cycle before the first write, with TX_FAULT = 00
+and 02 pending, and each strobe register with no restart pending. It
+expects the restart at the time of the case without an upset, no
+multiframe start moved, IRQ_STATUS[5] and the same count of skipped
+characters on every logical lane as without the upset, a count that
+upset_restart_early checks too. fifo_drain_phase sweeps the tx_clk to
+core_clk phase through a level error and its drain. make upset-netlist runs
+upset_tx_map, upset_rx_failover, upset_map_after_failover, upset_map_copy,
+upset_entry_restart, upset_entry_flags, upset_tx_restart,
+upset_restart_early and upset_strobe_early on the routed netlist as well.
+
+The upset runs read the synchronizer with a model of its resolution, for
+simulation only. The model stays in the bench, tb/sync_bit_model.sv, which
+takes the place of rtl/sync_bit.sv, so synthesis and sign-off read the
+plain synchronizer. When d has changed less than the model's window ahead
+of an edge, the first stage may keep its old value over that edge and take
+d at the next. The model is off unless a run sets it. With
++sync_model=random each synchronizer decides each such change, seeded from
++seed. With +sync_model=locked and +sync_late=PATTERN the synchronizers
+whose hierarchical names match the pattern take every such change late.
++sync_window_ns sets the window. fifo_drain_sync drains the transmit FIFOs
+after a level error with the view of the write count locked late, at the
+five phases at which a write lands 0.25 ns ahead of a tx_clk edge and with
+a window of 0.5 ns, then at 24 swept phases under the random model. It
+also locks each flop pair of the view's synchronizer alone.
+fifo_start_sync makes the start after reset under the same models, with
+the flop pairs of bits 0 to 3 locked, since bit 4 does not change during a
+start. Both runs lock dev_clk to tx_clk. make fifo-drain-1-4-case restores
+the transmit FIFOs of release 1.4 on a copy of rtl/. The drain fails there
+with the recorded line "drain phase 4.750 ns,
+u_tx_fifo_0.g_write_pointer_sync* locked: the reads did not restart within
+20 us", and it passes on rtl/. The start passes on both.
+upset_fifo_counts, upset_mark_registers, upset_stored_marks and
+upset_frame_state upset the FIFO counts, the mark registers, the stored
+multiframe flags and the output link's frame state, on the RTL and on the
+routed netlist. upset_fifo_counts and upset_stored_marks also fail on the
+FIFOs of release 1.4.
+
+upset_config_copies flips, in the data phase, every bit of copy_0 and one
+bit each of copy_1 and copy_2 of every config_keep instance. The flipped
+copy must be loaded back from the other two within two cycles, and in the
+RTL run the unit must read the old value. IRQ_STATUS must read exactly 0x20
+for a copy of lmfc_ctrl or tx_link_ctrl and 0x00 for a copy of a receive
+lane. The output link and both converter links must run on without a
+restart, a fall of SYNC~, a lost or repeated character or a moved
+multiframe start. The run also runs on the routed netlist.
+sysref_tolerance arms CONTROL[4] in the data phase and lets the armed
+SYSREF edge land at LMFC count last, 0 and 1. The count must keep its
+steps, with no fall of SYNC~ and no restart, IRQ_STATUS at 0x00 and
+STATUS[3] set. An armed edge two cycles late must resynchronize both
+converter links and restart the output link once. make upset-cases shows
+upset_mark_registers, upset_frame_state, fifo_start_sync,
+upset_config_copies and sysref_tolerance failing on broken copies of the
+RTL, with copies not reloaded from their majority, a unit that reads
+copy_0, an armed edge inside the tolerance that moves the count, a mark
+copy unused, the frame check unreported, the sequence check off and a
+start above half depth.
+
+make vote-hazard checks every voter of the routed netlist, the voters and
+majorities of the configuration copies included, by three-valued
+simulation. Each must give the majority of its inputs and no unknown while
+two inputs agree. make vote-hazard-case shows the check failing where a
+voter is a mux2 selected by the xor of two inputs. make voter-cones shows
+that no two voters of the routed netlist share a cell, and make
+voter-cones-case shows it failing where one voter takes the and cell of
+another.
