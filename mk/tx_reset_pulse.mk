@@ -30,17 +30,19 @@ tx-reset-pulse:
 	@status=0; \
 	for corner in $(TX_RESET_PULSE_CORNERS); do \
 	  report=$(TX_RESET_PULSE_DIR)/tx_reset_pulse_$$corner.rpt; \
+	  run_status=0; \
 	  $(call tx_reset_pulse_run,$$report,$$corner,$(TX_RESET_PULSE_DB),$(TX_RESET_PULSE_SDC_DIR)/func.sdc,$(TX_RESET_PULSE_SPEF)) \
-	    || status=1; \
+	    || run_status=1; \
 	  grep '^tx reset pulse' $$report || tail -5 $$report; \
 	  if [ $$corner = $(TX_RESET_PULSE_MISS_CORNER) ] && [ -n '$(TX_RESET_PULSE_MISS_TEXT)' ]; then \
-	    if grep -q "^tx reset pulse $$corner: FAIL$$" $$report && grep -qxF '$(TX_RESET_PULSE_MISS_TEXT)' $$report; then \
+	    if [ $$run_status -ne 0 ] && grep -q "^tx reset pulse $$corner: FAIL$$" $$report \
+	        && grep -qxF '$(TX_RESET_PULSE_MISS_TEXT)' $$report; then \
 	      echo "tx reset pulse $$corner: fails as listed"; \
 	    else \
 	      echo "tx reset pulse $$corner: FAIL, the listed miss did not read as recorded"; status=1; \
 	    fi; \
 	  else \
-	    grep -q "^tx reset pulse $$corner: pass$$" $$report || status=1; \
+	    [ $$run_status -eq 0 ] && grep -q "^tx reset pulse $$corner: pass$$" $$report || status=1; \
 	  fi; \
 	done; \
 	exit $$status
