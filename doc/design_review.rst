@@ -2117,6 +2117,387 @@ registers apart. The review did not check the scan chain flop counts of
 the specification's section Test, which still give the 1.0 figures and are
 to be taken again from the stitched 2.0 netlist.
 
+Bench of release 2.0
+--------------------
+
+The 2.0 bench is sign-off's twelve runs, which force no upset, and the
+upset runs of make upset-runs, which are built apart with the synchronizer
+resolution model. The mutant draws of the 2.0 RTL and bench gave the
+figures below. Two draws stay under the bar for all mutants, and every
+draw meets the bar for control mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all mutants (bar 85%)
+     - control mutants (bar 70%)
+     - survivors
+   * - default
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
+     - 6
+   * - seed 3
+     - 22 of 30 (73.3%), under the bar
+     - 19 of 20 (95%)
+     - 9
+   * - seed 4
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 6
+   * - seed 5
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 3
+   * - seed 11, new and drawn once
+     - 24 of 30 (80%), under the bar
+     - 18 of 20 (90%)
+     - 8
+
+Most of the 32 survivors sit in the 2.0 redundancy (the configuration
+copies and their voters, the voters of the strobes, the reports and the
+count difference path of tx_fifo_ctrl), where a single fault is masked or
+shows only under an upset, which sign-off's bench never makes. Each
+survivor has a test, a proof or a written reason in the table below. A test
+is an upset run that ends in BENCH FAIL on a copy of rtl/ with the
+survivor's change, a patch in tests/cases, and passes on rtl/. make
+survivor-upset-kills runs each such pair, fails unless every named run
+passes on rtl/ and fails on its patch, and is part of make survivors. It
+was seen to fail on an entry that pairs upset_fifo_counts with the patch of
+default survivor 22, which the proof below shows to change no output. A
+patch reproduces the mutant on its one instance through a parameter where
+the mutant names one. A fault on a flop's output is made on the pin that the
+readers take, so the probe of the upset runs still reads and flips the
+register itself. A proof compares every output of the module and its
+patched copy by k-induction, as make survivors does for the earlier
+survivors, and fails on a second patch that changes an output.
+
+Nine of the nineteen tests are runs that were already in make upset-runs.
+The other ten needed additions to three runs, and every run still passes
+on rtl/, as do make upset-cases, make fifo-drain-1-4-case and make
+reset-access-case. The additions run on RTL only, so the netlist runs of
+make upset-netlist check what they checked before. upset_config_copies and
+upset_strobe_early, built in their netlist form with the new bench, still
+pass on the routed 2.0 netlist. The specification's section Upset runs does
+not describe the additions yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - addition
+   * - upset_config_copies
+     - The three copies of every config_keep must agree at every falling
+       edge of its clock, from the pin reset on, except in the two cycles
+       after the run flips one of them. K_CONFIG 0x00, TX_DID 0xF3,
+       THRESHOLD 0xEF and WINDOW 0xF0 are written without a reset before
+       the flips, so that a copy that loads outside its domain's reset
+       differs from the other two. Every bit of copy_1 and copy_2 is
+       flipped as well, in short cases that check the copies one cycle
+       after the flip and the report once for each instance. A second
+       pass resets rxa and rxb with THRESHOLD 0xEF and WINDOW 0xF0 and
+       flips every bit of every copy of those two registers in the six
+       lanes, so that each of their bits is flipped at 0 and at 1. The run
+       flips 804 copy bits of 31 instances.
+   * - upset_strobe_early
+     - The three mark registers must agree, and the two restart flag
+       registers, in every core_clk cycle of the strobe upsets.
+   * - reset_access
+     - Every soft reset pulse must last 16 core_clk cycles, and the SYNC~
+       of a converter link must be low while its receive domain is in
+       reset.
+
+The proof of remap_tx_shadow ended UNKNOWN on the 2.0 remap_ctrl, because
+its induction failed at depth 24 from an unreachable state with a parity
+error of the transmit fault mask, in which the mutant's standing pending
+flag sets spare_unavailable. Its harness now also asserts that the parity
+bits agree with their maps and that map_copy equals active_map, and it
+compares the 2.0 outputs tx_restart_copy and tx_restart_error. It proves
+again, and its failing case still fails at step 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 6 34 50
+
+   * - draw
+     - number
+     - change
+     - disposition
+   * - default
+     - 3
+     - remap_ctrl.sv line 117, '!boundary' stuck at 1 in tx_shadow_pending
+     - Proof remap_tx_shadow (make survivors), strengthened as above: every
+       output equal under the rule of its table row in section Weaknesses of
+       the bench.
+   * - default
+     - 10
+     - config_keep.sv line 72, the load of copy_1 of u_core.u_lmfc.u_keep_k
+       stuck at 1
+     - Test. With K_CONFIG written and no core reset, copy_1 takes the new K
+       and differs from the other two. test=upset_config_copies, make
+       survivor-upset-kills
+       (tests/cases/survivor20_keep_k_copy_1_load.patch): ERROR 12583000:
+       config_keep u_core.u_lmfc.u_keep_k holds copies 001f, 0010 and 001f
+       with no upset
+   * - default
+     - 22
+     - tx_fifo_ctrl.sv line 149, read_gray_previous never reset
+     - Proof tx_fifo_read_view (make survivors), with clocks, resets and
+       inputs free. The register only chooses between full_if_held and
+       full_if_moved, which the reset clears together, and the first
+       write_clk edge in or after a reset loads it as in the design. Its
+       failing case, a view register that never loads, fails at step 3.
+   * - default
+     - 27
+     - vote3.sv line 21, copy_1[7] inverted at the or cell of
+       g_bit[7].u_vote_copy_2 of u_rx_b1.u_keep_window
+     - Test. At WINDOW 0x0F a flip of copy_2[7] to 1 stays.
+       test=upset_config_copies, make survivor-upset-kills
+       (tests/cases/survivor20_window_vote_or_inverted.patch): ERROR
+       1303234000: u_rx_b1.u_keep_window.copy_2[7] flipped: copy_2 holds 008f
+       one cycle after the upset, 000f before it
+   * - default, control
+     - 92
+     - tx_fifo_ctrl.sv line 244, write_error_seen stuck at 0
+     - Test, an existing run. The first write count difference leaves
+       count_error high, so the output link stays down.
+       test=upset_fifo_counts, make survivor-upset-kills
+       (tests/cases/survivor20_write_error_seen.patch): ERROR 71205000:
+       write_count[0] of T3 flipped: logical lanes 1111 did not resume
+   * - default, control
+     - 97
+     - ilas_check.sv line 52, the frame count of link A never reset
+     - Proof ilas_frame (make survivors), the mutant of the 1.0 default draw,
+       proved on the 2.0 RTL.
+   * - seed 3
+     - 0
+     - tx_link_ctrl.sv line 466, the next value of frame_aligned stuck at 0
+     - Test, an existing run. The frame check never starts.
+       test=upset_frame_state, make survivor-upset-kills
+       (tests/cases/survivor20_frame_aligned.patch): ERROR 13198000: frame[0]
+       set in CGS: irq did not rise
+   * - seed 3
+     - 1
+     - core_top.sv line 712, the restart flag terms of restart_upset stuck at
+       0
+     - Test, an existing run. test=upset_entry_restart, make
+       survivor-upset-kills (tests/cases/survivor20_restart_upset.patch):
+       ERROR 11083000: restart flag upset in a FIFO write: irq did not rise
+   * - seed 3
+     - 3
+     - config_keep.sv line 71, the output of copy_0[2] of
+       u_rx_a2.u_keep_k_minus_1 inverted
+     - Test, an existing run. test=upset_config_copies, make
+       survivor-upset-kills (tests/cases/survivor20_k_copy_0_inverted.patch):
+       ERROR 860401000: u_rx_a2.u_keep_k_minus_1.copy_2[2] flipped: the unit
+       reads 001b after the upset, 001f before it
+   * - seed 3
+     - 12
+     - rx_buffer_read.sv line 164, parity_error of u_read_b1 stuck at 0
+     - Test, an existing run, the stored-character upset of B1 from release
+       1.3. test=upsets, make survivor-upset-kills
+       (tests/cases/survivor20_parity_error_b1.patch): ERROR 52865000:
+       register 0f reads 00, expected 20 under mask ff
+   * - seed 3
+     - 15
+     - rx_ddr_capture.sv line 43, word of u_rx_b0 never reset
+     - Proof capture_word (make survivors), from release 1.3, under the reset
+       rule that a reset spans a clock edge.
+   * - seed 3
+     - 16
+     - A_DIN[14] of u_sram_b1 stuck at 1
+     - Proof by make survivors (survivor-unread), from release 1.3:
+       B_DOUT[14] of u_sram_b1 has no reader.
+   * - seed 3
+     - 23
+     - vote3.sv line 21, entry_first stuck at 0 at the or cell of
+       u_core.u_vote_entry_multiframe_copy
+     - Test. Clearing entry_first_copy in the strobe cycle leaves
+       entry_multiframe_copy low, which the output link votes out.
+       test=upset_strobe_early, make survivor-upset-kills
+       (tests/cases/survivor20_mark_copy_vote_or.patch): ERROR 182059000:
+       mark registers 101 and restart flag registers 11 after a strobe upset
+   * - seed 3
+     - 29
+     - xbar_stage.sv line 25, bit 0 of the default of
+       u_xbar_tx.g_output[2].chosen inverted
+     - Written reason, kept from release 1.3, not proved. It sets bit 0 of
+       the octet of T2 only while T2 selects no lane, which is while T2 is
+       idle and sends K28.5. The octet then reaches only the previous
+       character of tx_align_insert, which the CGS and ILAS after every map
+       change overwrite before the data phase.
+   * - seed 3, control
+     - 98
+     - tx_fifo_ctrl.sv line 195, the acknowledge term of the overflow toggle
+       stuck at 1
+     - Test, an existing run. Two refused writes cancel.
+       test=fifo_overflow_even, make survivor-upset-kills
+       (tests/cases/survivor20_overflow_acknowledge.patch): ERROR 60296000:
+       transmit clock stall of 410 ns: the FIFO reads started 0 times,
+       expected once
+   * - seed 4
+     - 15
+     - config_keep.sv line 55, the output of copy_0 of
+       u_rx_b2.u_keep_config_load stuck at 1
+     - Test, an existing run. test=upset_config_copies, make
+       survivor-upset-kills
+       (tests/cases/survivor20_config_load_copy_0_stuck.patch): ERROR
+       1314195000: u_rx_b2.u_keep_config_load.copy_1[0] flipped: the unit
+       reads 0001 after the upset, 0000 before it
+   * - seed 4
+     - 16
+     - vote3.sv line 14, copy_1[6] stuck at 0 at the and cell of
+       g_bit[6].u_vote_copy_0 of u_rx_b2.u_keep_threshold
+     - Test, second pass. At THRESHOLD 0x10 bit 6 is 0 and the fault changes
+       nothing. At 0xEF a flip of copy_2[6] clears copy_0[6] for one cycle.
+       test=upset_config_copies, make survivor-upset-kills
+       (tests/cases/survivor20_threshold_vote_and_stuck.patch): ERROR
+       1580514000: u_rx_b2.u_keep_threshold.copy_2[6] flipped: copy_0 holds
+       00af one cycle after the upset, 00ef before it
+   * - seed 4
+     - 22
+     - tx_fifo_ctrl.sv line 161, the decision of full_if_moved after a write
+       inverted
+     - Proof tx_fifo_full_moved (make survivors), under the rule that the
+       write strobe is never high in the cycle after a write. The core writes
+       in one cycle of each slot of three (fifo_write_enable follows
+       lmfc_phase 0, and an assertion of core_top checks the spacing), so the
+       decision is never read. An upset of the LMFC phase that brings two
+       writes in consecutive cycles could show it. Its failing case, the
+       decision without a write inverted, fails at step 6.
+   * - seed 4, control
+     - 91
+     - reg_file.sv line 154, tx_fault_write never reset
+     - Proof tx_fault_write (make survivors), from release 1.3, under the
+       reset rule.
+   * - seed 4, control
+     - 93
+     - config_keep.sv line 60, the load of copy_1 of
+       u_rx_b0.u_keep_config_load stuck at 1
+     - Proof config_load_copy (make survivors). d is 0 and the load is the
+       copy's own value, so copy_1 takes 0 wherever the design's does. By
+       reading, after a single upset of any copy the two rewrite it alike,
+       so no upset run can tell them apart. Its failing case, copy_1 set in every cycle,
+       fails at step 5.
+   * - seed 4, control
+     - 96
+     - remap_ctrl.sv line 149, map_parity_error[0] stuck at 0
+     - Test, an existing run. test=upset_map_copy, make survivor-upset-kills
+       (tests/cases/survivor20_map_parity_a.patch): ERROR 25232000:
+       active_map[2] upset after the map_copy[0] upset with map A 4: map of
+       link A holds 0 after the boundary, expected 4
+   * - seed 5
+     - 5
+     - vote3.sv line 21, copy_0[2] stuck at 0 at the or cell of
+       g_bit[2].u_vote_copy_1 of u_core.u_lmfc.u_keep_last_minus_2
+     - Test. last_minus_2 is 93, and a flip of copy_1[2] to 0 stays.
+       test=upset_config_copies, make survivor-upset-kills
+       (tests/cases/survivor20_last_minus_2_vote_or_stuck.patch): ERROR
+       476398000: u_core.u_lmfc.u_keep_last_minus_2.copy_1[2] flipped: copy_1
+       holds 0059 one cycle after the upset, 005d before it
+   * - seed 5
+     - 21
+     - tx_gearbox.sv line 24, held of u_tx_lane_1 never reset
+     - Proof tx_gearbox_held (make survivors), from release 1.4.
+   * - seed 5
+     - 32
+     - config_keep.sv line 72, bit 7 of d inverted in the load of copy_2 of
+       u_rx_a0.u_keep_window
+     - Test. The copies differ in the reset and in the first cycle after it,
+       which the watch of the copies sees. test=upset_config_copies, make
+       survivor-upset-kills
+       (tests/cases/survivor20_window_load_inverted.patch): ERROR 20000:
+       config_keep u_rx_a0.u_keep_window holds copies 000f, 000f and 008f
+       with no upset
+   * - seed 11
+     - 3
+     - sync_bit.sv line 10, the second flop of bit 2 of the write pointer
+       synchronizer of u_read_b0 never reset
+     - Proof pointer_sync_q (make survivors), under the reset rule and with
+       the lane's write pointer at zero while the read port is in reset, as
+       in proof pointer_sync_reset. At an edge in reset the flop takes the
+       first stage, which the reset holds at 0, and only pointer_binary, held
+       in reset, reads it. Its failing case, the flop taking the pointer past
+       the first stage, fails at step 11.
+   * - seed 11
+     - 10
+     - reg_file.sv line 200, bit 1 of the decrement of soft_reset_count
+       inverted
+     - Test. The soft reset pulses last 14 cycles. test=reset_access, make
+       survivor-upset-kills (tests/cases/survivor20_soft_reset_count.patch):
+       ERROR 12699000: core soft reset pulse of 14 core_clk cycles, expected
+       16
+   * - seed 11
+     - 15
+     - vote3.sv line 14, copy_0[3] inverted at the and cell of
+       g_bit[3].u_vote_copy_1 of u_rx_b0.u_keep_threshold
+     - Test. At THRESHOLD 0x10 a flip of copy_1[3] to 1 stays.
+       test=upset_config_copies, make survivor-upset-kills
+       (tests/cases/survivor20_threshold_vote_and_inverted.patch): ERROR
+       1083814000: u_rx_b0.u_keep_threshold.copy_1[3] flipped: copy_1 holds
+       0018 one cycle after the upset, 0010 before it
+   * - seed 11
+     - 20
+     - tx_fifo_ctrl.sv line 177, write_count_error stuck at 0 in the
+       condition of write_error_toggle
+     - Test, an existing run. A write count difference is repaired without a
+       report. test=upset_fifo_counts, make survivor-upset-kills
+       (tests/cases/survivor20_write_count_error.patch): ERROR 15005000:
+       write_count[0] of T3 flipped: irq did not rise
+   * - seed 11
+     - 27
+     - reset_sync.sv line 11, the second stage of u_rst_rxb_core stuck at 1
+     - Test. An rxb soft reset leaves the core side of link B out of reset,
+       and SYNC~ of link B falls only once the lanes are seen lost.
+       test=reset_access, make survivor-upset-kills
+       (tests/cases/survivor20_rxb_core_reset.patch): ERROR 34382000: SYNC~
+       of link B is 1 while its receive domain is in reset
+   * - seed 11
+     - 32
+     - config_keep.sv line 71, the output of copy_0[5] of
+       u_rx_a1.u_keep_window stuck at 0
+     - Test, second pass. At WINDOW 0x0F bit 5 is 0 and the fault changes
+       nothing. At 0xF0 a flip of copy_1[5] turns the majority.
+       test=upset_config_copies, make survivor-upset-kills
+       (tests/cases/survivor20_window_copy_0_stuck.patch): ERROR 1526601000:
+       u_rx_a1.u_keep_window.copy_1[5] flipped: the unit reads 00d0 after the
+       upset, 00f0 before it
+   * - seed 11, control
+     - 106
+     - rx_cgs.sv line 88, bit 1 of the comma run loaded at CGS done inverted,
+       in u_rx_b0
+     - Written reason, open. At CGS done the lane keeps a comma run of 2
+       instead of 0. An error character while it waits for the ILAS sends it
+       back to the search, where it then finds CGS after two K28.5 instead of
+       four. By reading, that changes when cgs_done rises and can move the
+       rise of SYNC~ of link B by a multiframe, or let the lane take an ILAS
+       that the design misses. No run of sign-off's bench sends an error
+       character to a lane of link B in that wait (test=monitor sends one to
+       A2 in CGS), and the upset runs make no such case. A weakness of the
+       bench.
+   * - seed 11, control
+     - 109
+     - rx_cgs.sv line 99, the error arm of the wait for the ILAS never taken
+       for stored_char, in u_rx_b1
+     - Proof cgs_stored_char (make survivors). The mutant loads stored_char
+       from an error character while stored_valid stays low, and
+       rx_buffer_write, its only reader, takes it only with stored_valid.
+       Every output is equal, stored_char whenever stored_valid is high. Its
+       failing case, the ILAS start stored without its control bit, fails at
+       step 11.
+
+Two survivors of the 2.0 draws stay open with a written reason and no test:
+the inverted select constant of T2 in the transmit crossbar (seed 3,
+survivor 29) and the comma run that u_rx_b0 keeps after CGS (seed 11,
+survivor 106). The second can, by reading, change when SYNC~ of link B
+rises, and a test needs a run of sign-off's bench that sends an error
+character while a lane of link B waits for the ILAS. The proofs of remap_tx_shadow, capture_word,
+tx_fault_write, tx_gearbox_held, tx_fifo_full_moved and pointer_sync_q rest
+on a rule about the module's inputs, which the table or the earlier
+sections state, and that of cgs_stored_char compares stored_char only where
+its reader takes it. The decision of tx_fifo_ctrl for a moved view after a
+write has no function while writes are three cycles apart.
+
 State of the findings at release 2.0
 ------------------------------------
 
@@ -2353,8 +2734,12 @@ Four open items carry no id. The routing-layer check of sign-off counts
 the bond pads as signal routing above Metal5, and its 'tool:' row is
 listed in signoff/pending and in Granite-XBAR integration notes, section
 Open items. The survivors of the mutant draws that carry a written reason,
-or a proof that rests on the reset rule, are listed in sections Weaknesses
-of the bench, Bench of release 1.3 and Bench of release 1.4. The cases
+or a proof that rests on the reset rule or another rule on the inputs, are
+listed in sections Weaknesses of the bench, Bench of release 1.3, Bench of
+release 1.4 and Bench of release 2.0. Of the 2.0 draws two survivors stay
+open with a written reason alone: the inverted select constant of T2 in
+the transmit crossbar (seed 3, survivor 29) and the comma run that
+u_rx_b0 keeps after CGS (seed 11, survivor 106). The cases
 outside the checks of release 2.0 are listed in the specification's
 section Listed. The scan chain flop counts of the specification's section
 Test still give the 1.0 figures (section Review of the release 2.0

@@ -2147,6 +2147,30 @@
     steady(100, {"after the ", what});
   endtask
 
+`ifndef UPSET_NETLIST
+`ifndef TX_FIFO_LANE_LEVELS
+  // From release 2.0 every register that takes the strobes has its own voter, so a single strobe upset must
+  // leave the three mark registers equal and the two restart flag registers equal in every cycle, with or
+  // without a restart pending. The RTL run watches them.
+  bit vote_watch = 0;
+  int vote_differences = 0;
+
+  always @(negedge dev_clk) begin
+    if (vote_watch) begin
+      logic [2:0] marks;
+      logic [1:0] flags;
+      marks = {dut.u_core.entry_multiframe, dut.u_core.entry_multiframe_copy, dut.u_core.entry_multiframe_second_copy};
+      flags = {dut.u_core.entry_restart, dut.u_core.entry_restart_copy};
+      if (!(marks === 3'b000 || marks === 3'b111) || !(flags === 2'b00 || flags === 2'b11)) begin
+        vote_differences++;
+        if (vote_differences == 1)
+          fail($sformatf("mark registers %b and restart flag registers %b after a strobe upset", marks, flags));
+      end
+    end
+  end
+`endif
+`endif
+
   // The first-entry strobe, set in the cycle before the old multiframe's last write or cleared in the
   // cycle before the first write, and its copies from releases 1.3 and 1.4. The second copy exists from
   // release 1.4, and its cases run from release 1.4 on.
@@ -2154,6 +2178,11 @@
     start("start");
     spi_write(IRQ_ENABLE, 8'h20);
     steady(100, "before the strobe upsets");
+`ifndef UPSET_NETLIST
+`ifndef TX_FIFO_LANE_LEVELS
+    vote_watch = 1;
+`endif
+`endif
     restart_flag_upset_case("", FIRST_WRITE_CYCLE, 8'h02);
     restart_flag_upset_case("u_lmfc.entry_first", LAST_WRITE_CYCLE - 1, 8'h00);
     restart_flag_upset_case("u_lmfc.entry_first", LAST_WRITE_CYCLE - 1, 8'h02);
@@ -2175,6 +2204,13 @@
     strobe_upset_case("u_lmfc.entry_first_copy", 0);
     strobe_upset_case("u_lmfc.entry_first_second_copy", 1);
     strobe_upset_case("u_lmfc.entry_first_second_copy", 0);
+`ifndef UPSET_NETLIST
+`ifndef TX_FIFO_LANE_LEVELS
+    vote_watch = 0;
+    if (vote_differences != 0)
+      fail($sformatf("the voted registers differed in %0d cycles of the strobe upsets", vote_differences));
+`endif
+`endif
     spi_write(IRQ_ENABLE, 8'h00);
   endtask
 
@@ -2953,12 +2989,51 @@
     endcase
   endtask
 
+`ifndef UPSET_NETLIST
+  // In the RTL run the copies of every instance whose values are known must agree at every falling edge of
+  // its clock, in reset too, but for the instance that a case has just flipped. A copy that loads another
+  // value than the other two, or keeps a difference, fails here.
+  bit keep_watch = 0;
+  string keep_flipped = "";
+  int keep_differences = 0;
+
+  task automatic watch_keeps(input int domain);
+    forever begin
+      domain_edge(domain);
+      if (!keep_watch) continue;
+      foreach (config_keep_pkg::instances[name]) begin
+        logic [15:0] copies [3];
+        if (keep_domain(name) != domain || name == keep_flipped) continue;
+        for (int c = 0; c < 3; c++) copies[c] = config_keep_pkg::instances[name].copy_value(c);
+        if ($isunknown({copies[0], copies[1], copies[2]})) continue;
+        if (copies[1] !== copies[0] || copies[2] !== copies[0]) begin
+          keep_differences++;
+          if (keep_differences <= 3)
+            fail($sformatf("config_keep %s holds copies %h, %h and %h with no upset", name, copies[0], copies[1],
+                           copies[2]));
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    fork
+      watch_keeps(DOMAIN_CORE);
+      watch_keeps(DOMAIN_TX);
+      watch_keeps(DOMAIN_RXA);
+      watch_keeps(DOMAIN_RXB);
+    join_none
+  end
+`endif
+
   // One bit of one copy flips in the data phase. The unit must read the old value, which the RTL run checks
   // at the majority, and the copy must be loaded back from the other two within two cycles of its clock.
+  // The RTL run also checks every copy one cycle after the upset, since each voter rewrites its copy at the
+  // next edge. A short case stops there, and its instance's report is checked after its last case.
   // IRQ_STATUS must read exactly 20 for a copy of the core or the output link and 00 for one of a receive
   // lane. The output link and both converter links run on: no restart, no fall of SYNC~, no ILAS, no
   // character passed over or repeated and no multiframe start moved.
-  task automatic config_copy_case(input config_keep_t keep, input int copy, input int n);
+  task automatic config_copy_case(input config_keep_t keep, input int copy, input int n, input bit short_case = 0);
     bit reported = keep.domain == DOMAIN_CORE || keep.domain == DOMAIN_TX;
     logic [7:0] expected = reported ? 8'h20 : 8'h00;
     string what = $sformatf("%s.copy_%0d[%0d] flipped", keep.name, copy, n);
@@ -2970,7 +3045,7 @@
     realtime limit;
 
     note_events();
-    if (irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
+    if (!short_case && irq !== 1'b0) fail($sformatf("%s: irq is high before the upset", what));
     domain_edge(keep.domain);
     original = keep_copy(keep, 0);
     for (int c = 1; c < 3; c++)
@@ -2979,6 +3054,9 @@
                        original));
         return;
       end
+`ifndef UPSET_NETLIST
+    keep_flipped = keep.name;
+`endif
     flip_copy_bit(keep, copy, n);
     upset_cycle = cycle;
     note($sformatf("upset: %s from %h", what, original));
@@ -2987,12 +3065,23 @@
     #1.0;
     if (keep_majority(keep) !== original)
       fail($sformatf("%s: the unit reads %h after the upset, %h before it", what, keep_majority(keep), original));
-`endif
+    domain_edge(keep.domain);
+    for (int c = 0; c < 3; c++)
+      if (keep_copy(keep, c) !== original)
+        fail($sformatf("%s: copy_%0d holds %h one cycle after the upset, %h before it", what, c, keep_copy(keep, c),
+                       original));
+    domain_edge(keep.domain);
+`else
     repeat (2) domain_edge(keep.domain);
+`endif
     for (int c = 0; c < 3; c++)
       if (keep_copy(keep, c) !== original)
         fail($sformatf("%s: copy_%0d holds %h two cycles after the upset, %h before it", what, c, keep_copy(keep, c),
                        original));
+`ifndef UPSET_NETLIST
+    keep_flipped = "";
+`endif
+    if (short_case) return;
 
     limit = $realtime + 2000.0;
     if (reported) begin
@@ -3024,30 +3113,124 @@
       fail($sformatf("%s: rxa_sync_n %b, rxb_sync_n %b and tx_sync_n %b", what, rxa_sync_n, rxb_sync_n, tx_sync_n));
   endtask
 
-  // every bit of copy_0 of each instance, then the top bit of copy_1 and the middle bit of copy_2
-  task automatic test_upset_config_copies();
-    config_keep_t keeps [$];
-    int cases = 0;
-    start("start");
-    design_keeps(keeps);
-    spi_write(IRQ_ENABLE, 8'hFF);
-    steady(100, "before the configuration copy upsets");
-    mark_watch = 1;
-    frame_step_watch = 1;
+  // Every bit of copy_0 of each instance flips, then the top bit of copy_1 and the middle bit of copy_2. The
+  // RTL run adds a short case for every other bit of copy_1 and copy_2, with K_CONFIG, TX_DID, THRESHOLD
+  // and WINDOW written meanwhile to values that no domain has taken, so that a copy that loads outside its
+  // domain's reset differs from the other two. Its second pass flips every bit of every copy of the receive
+  // lanes' THRESHOLD and WINDOW again in short cases, after both receive domains have taken the inverted
+  // values, so that each of those bits is flipped at 0 and at 1.
+  task automatic config_copy_pass(ref config_keep_t keeps [$], input bit receive_only, inout int cases);
     foreach (keeps[k]) begin
-      for (int n = 0; n < keeps[k].width; n++) config_copy_case(keeps[k], 0, n);
-      config_copy_case(keeps[k], 1, keeps[k].width - 1);
-      config_copy_case(keeps[k], 2, keeps[k].width / 2);
-      cases += keeps[k].width + 2;
+      if (receive_only && !((keeps[k].domain == DOMAIN_RXA || keeps[k].domain == DOMAIN_RXB)
+                            && (name_ends(keeps[k].name, "u_keep_threshold") || name_ends(keeps[k].name, "u_keep_window"))))
+        continue;
+      if (!receive_only) begin
+        for (int n = 0; n < keeps[k].width; n++) config_copy_case(keeps[k], 0, n);
+        config_copy_case(keeps[k], 1, keeps[k].width - 1);
+        config_copy_case(keeps[k], 2, keeps[k].width / 2);
+        cases += keeps[k].width + 2;
+      end
+`ifndef UPSET_NETLIST
+      begin
+        int short_cases = 0;
+        for (int copy = 0; copy < 3; copy++)
+          for (int n = 0; n < keeps[k].width; n++)
+            if (receive_only || (copy == 1 && n != keeps[k].width - 1) || (copy == 2 && n != keeps[k].width / 2)) begin
+              config_copy_case(keeps[k], copy, n, 1);
+              short_cases++;
+            end
+        if (short_cases > 0) config_short_cases_report(keeps[k], short_cases);
+        cases += short_cases;
+      end
+`endif
       note_events();
       steady(50, {"after the upsets of ", keeps[k].name});
       expect_events(0, 0, 0, {"after the upsets of ", keeps[k].name});
     end
+  endtask
+
+  // after the short cases of one instance: the report of a core or output link copy, none of a receive lane
+  task automatic config_short_cases_report(input config_keep_t keep, input int short_cases);
+    bit reported = keep.domain == DOMAIN_CORE || keep.domain == DOMAIN_TX;
+    string what = $sformatf("%0d short cases of %s", short_cases, keep.name);
+    wait_us(2.0);
+    check_register(IRQ_STATUS, reported ? 8'h20 : 8'h00);
+    if (reported) begin
+      spi_write(IRQ_STATUS, 8'h20);
+      check_register(IRQ_STATUS, 8'h00);
+    end
+    if (irq !== 1'b0) fail($sformatf("%s: irq is high with IRQ_STATUS cleared", what));
+    if (rxa_sync_n !== 1'b1 || rxb_sync_n !== 1'b1 || tx_sync_n !== 1'b1)
+      fail($sformatf("%s: rxa_sync_n %b, rxb_sync_n %b and tx_sync_n %b", what, rxa_sync_n, rxb_sync_n, tx_sync_n));
+  endtask
+
+  function automatic bit name_ends(input string name, input string suffix);
+    return name.len() >= suffix.len() && name.substr(name.len() - suffix.len(), name.len() - 1) == suffix;
+  endfunction
+
+  task automatic test_upset_config_copies();
+    config_keep_t keeps [$];
+    int cases = 0;
+`ifndef UPSET_NETLIST
+    keep_watch = 1;
+`endif
+    start("start");
+    design_keeps(keeps);
+    spi_write(IRQ_ENABLE, 8'hFF);
+    steady(100, "before the configuration copy upsets");
+`ifndef UPSET_NETLIST
+    spi_write(K_CONFIG, 8'h00);
+    spi_write(TX_DID, 8'hF3);
+    spi_write(THRESHOLD, 8'hEF);
+    spi_write(WINDOW, 8'hF0);
+    note_events();
+    steady(50, "with K_CONFIG, TX_DID, THRESHOLD and WINDOW written");
+    expect_events(0, 0, 0, "with K_CONFIG, TX_DID, THRESHOLD and WINDOW written");
+    check_register(IRQ_STATUS, 8'h00);
+`endif
+    mark_watch = 1;
+    frame_step_watch = 1;
+    config_copy_pass(keeps, 0, cases);
     mark_watch = 0;
     frame_step_watch = 0;
     if (misplaced_starts != 0 || frame_jumps != 0)
       fail($sformatf("%0d multiframe starts of the output link moved, and its frame count jumped %0d times",
                      misplaced_starts, frame_jumps));
+
+`ifndef UPSET_NETLIST
+    // K_CONFIG and TX_DID back to the values in use, so that only THRESHOLD and WINDOW change at the reset
+    spi_write(K_CONFIG, 8'h1F);
+    spi_write(TX_DID, 8'h0C);
+    spi_write(IRQ_ENABLE, 8'h00);
+    note_events();
+    spi_write(CONTROL, 8'h06);
+    wait_resumed(4'hF, "rxa and rxb reset with THRESHOLD EF and WINDOW F0");
+    expect_events(1, 1, 0, "rxa and rxb reset with THRESHOLD EF and WINDOW F0");
+    check_register(IRQ_STATUS, 8'h00, 8'hE0);
+    spi_write(IRQ_STATUS, 8'hFF);
+    check_register(IRQ_STATUS, 8'h00);
+    spi_write(THRESHOLD, 8'h10);
+    spi_write(WINDOW, 8'h0F);
+    foreach (keeps[k]) begin
+      logic [15:0] expected = name_ends(keeps[k].name, "u_keep_threshold") ? 16'h00EF : 16'h00F0;
+      if ((keeps[k].domain == DOMAIN_RXA || keeps[k].domain == DOMAIN_RXB)
+          && (name_ends(keeps[k].name, "u_keep_threshold") || name_ends(keeps[k].name, "u_keep_window"))
+          && keep_majority(keeps[k]) !== expected)
+        fail($sformatf("%s holds %h after its domain's reset, expected %h", keeps[k].name, keep_majority(keeps[k]),
+                       expected));
+    end
+    spi_write(IRQ_ENABLE, 8'hFF);
+    note_events();
+    steady(100, "before the second pass of the configuration copy upsets");
+    mark_watch = 1;
+    frame_step_watch = 1;
+    config_copy_pass(keeps, 1, cases);
+    mark_watch = 0;
+    frame_step_watch = 0;
+    keep_watch = 0;
+    if (keep_differences != 0)
+      fail($sformatf("configuration copies differed without an upset at %0d clock edges", keep_differences));
+`endif
     $display("%0d copy bits of %0d config_keep instances flipped", cases, keeps.size());
     spi_write(IRQ_ENABLE, 8'h00);
   endtask
@@ -3230,4 +3413,53 @@
     sysref_realign_case(2);
     spi_write(IRQ_ENABLE, 8'h00);
   endtask
+`endif
+
+`ifndef UPSET_NETLIST
+  // In reset_access, from release 2.0, every soft reset must be a pulse of 16 core_clk cycles, and a
+  // converter link's SYNC~ must be low while its receive domain is in reset.
+  localparam int SOFT_RESET_PULSE_CYCLES = 16;
+
+  bit reset_watch = 0;
+  int soft_reset_high [4] = '{0, 0, 0, 0};
+  bit sync_high_in_reset [2] = '{0, 0};
+
+  initial begin
+    string run;
+    if ($value$plusargs("test=%s", run)) reset_watch = run == "reset_access";
+  end
+
+  always @(negedge dev_clk) begin
+    if (reset_watch) begin
+      string names [4] = '{"core", "rxa", "rxb", "tx"};
+      logic [3:0] pulses;
+      logic [1:0] domain_rst_n;
+      logic [1:0] sync_n;
+      pulses = {dut.tx_soft_reset, dut.rxb_soft_reset, dut.rxa_soft_reset, dut.core_soft_reset};
+      for (int r = 0; r < 4; r++) begin
+        if (pulses[r] === 1'b1) begin
+          soft_reset_high[r]++;
+        end else if (soft_reset_high[r] > 0) begin
+          if (soft_reset_high[r] != SOFT_RESET_PULSE_CYCLES)
+            fail($sformatf("%s soft reset pulse of %0d core_clk cycles, expected %0d", names[r], soft_reset_high[r],
+                           SOFT_RESET_PULSE_CYCLES));
+          else
+            note($sformatf("%s soft reset pulse of %0d core_clk cycles", names[r], soft_reset_high[r]));
+          soft_reset_high[r] = 0;
+        end
+      end
+      domain_rst_n = {dut.rxb_rst_n, dut.rxa_rst_n};
+      sync_n = {rxb_sync_n, rxa_sync_n};
+      for (int link = 0; link < 2; link++) begin
+        if (domain_rst_n[link] === 1'b0 && sync_n[link] !== 1'b0) begin
+          if (!sync_high_in_reset[link])
+            fail($sformatf("SYNC~ of link %s is %b while its receive domain is in reset", link == 0 ? "A" : "B",
+                           sync_n[link]));
+          sync_high_in_reset[link] = 1;
+        end else if (domain_rst_n[link] === 1'b1) begin
+          sync_high_in_reset[link] = 0;
+        end
+      end
+    end
+  end
 `endif

@@ -26,6 +26,8 @@ module survivor_proof_remap_tx_shadow (
   logic [1:0]  design_sync_n;
   logic [5:0]  design_restart;
   logic        design_tx_restart;
+  logic        design_tx_restart_copy;
+  logic        design_tx_restart_error;
   logic [1:0]  design_remapped;
   logic        design_spare_unavailable;
   logic        design_upset;
@@ -38,6 +40,8 @@ module survivor_proof_remap_tx_shadow (
   logic [1:0]  mutant_sync_n;
   logic [5:0]  mutant_restart;
   logic        mutant_tx_restart;
+  logic        mutant_tx_restart_copy;
+  logic        mutant_tx_restart_error;
   logic [1:0]  mutant_remapped;
   logic        mutant_spare_unavailable;
   logic        mutant_upset;
@@ -69,6 +73,8 @@ module survivor_proof_remap_tx_shadow (
     .sync_n(design_sync_n),
     .restart(design_restart),
     .tx_restart(design_tx_restart),
+    .tx_restart_copy(design_tx_restart_copy),
+    .tx_restart_error(design_tx_restart_error),
     .remapped(design_remapped),
     .spare_unavailable(design_spare_unavailable),
     .upset(design_upset),
@@ -101,6 +107,8 @@ module survivor_proof_remap_tx_shadow (
     .sync_n(mutant_sync_n),
     .restart(mutant_restart),
     .tx_restart(mutant_tx_restart),
+    .tx_restart_copy(mutant_tx_restart_copy),
+    .tx_restart_error(mutant_tx_restart_error),
     .remapped(mutant_remapped),
     .spare_unavailable(mutant_spare_unavailable),
     .upset(mutant_upset),
@@ -151,6 +159,8 @@ module survivor_proof_remap_tx_shadow (
     assert (mutant_sync_n == design_sync_n);
     assert (mutant_restart == design_restart);
     assert (mutant_tx_restart == design_tx_restart);
+    assert (mutant_tx_restart_copy == design_tx_restart_copy);
+    assert (mutant_tx_restart_error == design_tx_restart_error);
     assert (mutant_remapped == design_remapped);
     assert (mutant_spare_unavailable == design_spare_unavailable);
     assert (mutant_upset == design_upset);
@@ -161,6 +171,9 @@ module survivor_proof_remap_tx_shadow (
   // invariants for the induction
   // The transmit select, idle and map registers load with tx_fault_active,
   // so they always hold the transmit map of tx_fault_active.
+  // Without an upset the parity bits agree with their maps, so neither the
+  // map check nor a reload at a boundary can tell the mutant's standing
+  // pending flag from a write.
   logic [2:0]  loaded_spare_source;
   logic [14:0] loaded_tx_select;
   logic [4:0]  loaded_tx_idle;
@@ -188,14 +201,20 @@ module survivor_proof_remap_tx_shadow (
     assert (u_design.tx_select == loaded_tx_select);
     assert (u_design.tx_idle == loaded_tx_idle);
     assert (u_design.active_tx_map == {u_design.tx_fault_active, 1'b0, loaded_spare_source});
+    assert (u_design.tx_parity == ^u_design.tx_fault_active);
+    assert (u_design.map_parity_error == 2'b00);
+    assert (u_design.map_copy == u_design.active_map);
     assert (u_mutant.failed_previous == u_design.failed_previous);
     assert (u_mutant.failure_pending == u_design.failure_pending);
     assert (u_mutant.failed == u_design.failed);
     assert (u_mutant.shadow_pending == u_design.shadow_pending);
     assert (u_mutant.active_map == u_design.active_map);
     assert (u_mutant.map_parity == u_design.map_parity);
+    assert (u_mutant.map_copy == u_design.map_copy);
     assert (u_mutant.tx_fault_active == u_design.tx_fault_active);
     assert (u_mutant.tx_parity == u_design.tx_parity);
+    assert (u_mutant.tx_restart == u_design.tx_restart);
+    assert (u_mutant.tx_restart_copy == u_design.tx_restart_copy);
     assert (u_mutant.g_link[0].waited == u_design.g_link[0].waited);
     assert (u_mutant.g_link[1].waited == u_design.g_link[1].waited);
     assert (u_mutant.g_link[0].link_lost == u_design.g_link[0].link_lost);
