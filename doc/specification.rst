@@ -1842,7 +1842,16 @@ RTL run the unit must read the old value. IRQ_STATUS must read exactly 0x20
 for a copy of lmfc_ctrl or tx_link_ctrl and 0x00 for a copy of a receive
 lane. The output link and both converter links must run on without a
 restart, a fall of SYNC~, a lost or repeated character or a moved
-multiframe start. The run also runs on the routed netlist.
+multiframe start. In the RTL run the three copies of every config_keep
+must agree at every clock edge, reset included, K_CONFIG, TX_DID,
+THRESHOLD and WINDOW are written without a domain reset before the flips,
+so that a copy that takes the register bank shows, and every bit of every
+copy is flipped, THRESHOLD and WINDOW once at each value after a receive
+reset with their bits inverted. The run also runs on the routed netlist.
+In the RTL run of upset_strobe_early the three mark registers and the two
+restart flag registers must agree in every cycle, and reset_access checks
+that every soft reset pulse lasts 16 cycles and that a link's SYNC~ is low
+while its receive domain is in reset.
 sysref_tolerance arms CONTROL[4] in the data phase and lets the armed
 SYSREF edge land at LMFC count last, 0 and 1. The count must keep its
 steps, with no fall of SYNC~ and no restart, IRQ_STATUS at 0x00 and
