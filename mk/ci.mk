@@ -72,6 +72,9 @@ ci-flow:
 CI_EQUIV_NETLIST := $(CI_DIR)/netlist/4_place.v
 CI_PHYSICAL_CELLS := bondpad_70x70 sg13g2_Corner sg13g2_Filler*
 CI_SCAN_FLOPS := sg13g2_sdf*
+# Unused spare flops are scan flops outside the chains, with every input on
+# a tie cell's dont_touch net, so they keep their tied scan enable.
+CI_SPARE_CELLS := spare_*
 CI_SCAN_OUTPUT_PADS := u_pad_tx_data_0 u_pad_tx_data_4 u_pad_tx_data_8 u_pad_tx_data_12
 
 define ci_netlist_tcl
@@ -86,6 +89,9 @@ set hold [odb::dbNet_create $$block scan_hold]
 
 set flops 0
 foreach inst [$$block getInsts] {
+  if {[string match {$(CI_SPARE_CELLS)} [$$inst getName]]} {
+    continue
+  }
   if {[string match {$(CI_SCAN_FLOPS)} [[$$inst getMaster] getName]]} {
     $$inst setDoNotTouch 0
     set enable [$$inst findITerm SCE]
