@@ -5,9 +5,11 @@ Granite-XBAR has five clock trees: core_clk from dev_clk, rxa_clk, rxb_clk,
 tx_clk and spi_clk. tx_clk_fwd is generated on its output port from tx_clk.
 Each tree starts at its pad, passes its test clock mux (a buffer stage for
 core_clk) and is built by the clock tree synthesis of the flow, with the
-structure below given as guidance. The figures are at slow_1p08V_125C unless a corner is named, and
-are taken from the kit's Liberty files. Figures marked as estimates hold
-until the clock report of the routed design replaces them.
+structure below given as guidance. The figures are at slow_1p08V_125C
+unless a corner is named, and are taken from the kit's Liberty files.
+Figures marked as estimates were set before layout. The clock report of the
+routed layout, per domain, is given in Granite-XBAR integration notes,
+section Clocks.
 
 Core clock tree
 ---------------
@@ -25,7 +27,8 @@ about 1.6 mm to a hub at the core centre, which feeds four branches:
 Each SRAM's B_CLK is taken from its branch one level ahead of the leaf level,
 so that it arrives earlier than the flops of its channel by the SRAM's
 internal clock delay. Skew is counted with that delay added to each B_CLK
-arrival.
+arrival. The spare flops have their clock pins tied and are sinks of no
+tree.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -147,14 +150,15 @@ slow. The insertion limit of 3.5 ns applies to both branches.
 
 Sign-off counts port budgets from the mean clock arrival of a domain and
 holds every register on a port path to within 0.6 ns (3% of 20 ns) of that
-mean. A shallow branch to all capture flops left them 1.0 to 1.2 ns ahead
-of it, so only the falling-edge flops stay on it. The rxb_clk branch
-starts with six buf_2 delay stages, which bring its flops near the mean;
-those of rxa_clk stay within 0.4 ns of theirs without. Hold repair then adds delay cells to the receive inputs
-where the later clock needs them, and the window derived below holds with
-the branch delay B of the routed layout instead of the 1.0 ns budget. At the
-ECO layout of commit e6612ca the receive inputs keep +0.75 ns of hold at
-slow and +0.59 ns at fast, and +2.7 ns of setup at slow.
+mean. A shallow branch to all capture flops would leave them 1.0 to 1.2 ns
+ahead of it, so only the falling-edge flops stay on it. The rxb_clk branch
+starts with six buf_2 delay stages, which bring its flops near the mean.
+Those of rxa_clk stay within 0.53 ns of theirs at slow without such stages.
+Hold repair then adds delay cells to the receive inputs where the later
+clock needs them, and the window derived below holds with the branch delay
+B of the routed layout instead of the 1.0 ns budget. The slack at the
+receive pins is given in Granite-XBAR integration notes, section Slack at
+the pins.
 
 Receive interface window
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,10 +273,16 @@ rise: a data bit that falls (1.43 ns at fast, 10 pF) is checked against a
 rising tx_clk_fwd (1.84 ns).
 
 The table gives each term of the four binding checks on the routed layout
-of commit 942dfcf, from STA with the flow's extraction. Delays are for the
-worst path of each check (tx_data[11] at slow, tx_data[12] and tx_data[19]
-at fast). Shared terms are in the tree of both paths, with the late and
-early delay of each edge that the check uses.
+of commit 942dfcf, made before release 1.0, from STA with the flow's
+extraction. Delays are for the worst path of each check on that layout
+(tx_data[11] at slow, tx_data[12] and tx_data[19] at fast). Shared terms
+are in the tree of both paths, with the late and early delay of each edge
+that the check uses. The reports of make tx-window give each pin's slack
+and credit but not the terms, so the table has not been drawn again for
+release 2.0. On the 2.0 layout, with the flow's extraction and sign-off's
+credit, the worst setup at slow is +0.086 ns (tx_data[9], rising launch)
+and the worst hold at fast +0.069 ns (tx_data[7] and tx_data[12], rising
+launch).
 
 .. list-table::
    :header-rows: 1
@@ -337,14 +347,12 @@ The early and late delays of a shared cell differ by the 5% OCV and by the
 board edge (0.12 or 0.6 ns) that each side of a check takes. The tx_clk pad
 rises in about 0.1 ns whatever the edge but falls 0.68 to 1.00 ns after its
 pin at slow and 0.29 to 0.66 ns at fast. The output pad rises more slowly
-than it falls at 10 pF, which is why the data pad's 5.22 ns (rising, late)
-stands against the tx_clk_fwd pad's 4.40 ns (falling, early) in the first
-column, and 1.67 ns (falling, early) against 2.23 ns (rising, late) in the
-third.
+than it falls at 10 pF, which is why the data pad's late rising delay
+stands against the tx_clk_fwd pad's early falling delay in the first
+column, and the reverse in the third.
 
-Sign-off, with its own extraction, gives +0.125 ns for setup at slow and
-+0.105 ns for hold at fast at the pins, and +0.77 ns for hold at typical
-(quick sign-off groups slack, electrical and clocks on commit 942dfcf).
+Sign-off's own slack at the pins, on its own extraction, is given in
+Granite-XBAR integration notes, section Slack at the pins.
 
 Three things set the window. First, the common-path credit that sign-off
 gives where the launch and capture edges differ is the smaller of the two
@@ -358,33 +366,56 @@ not depend on the restorer, which only moves slack between them, so the
 restorer is sized to balance them and the chains to balance slow setup
 against fast hold.
 
-The setup slack at slow includes 0.17 ns of credit across opposite edges,
-which assumes that the rise and fall delays of a shared cell vary together.
-Without it, setup at slow would miss by about 0.05 ns. The margin of about
-0.1 ns at both corners is thin, and the figures of the final sign-off run
-are those of record (runs/, Transmit output stage).
+The setup slack at slow includes credit across opposite edges, which
+assumes that the rise and fall delays of a shared cell vary together
+(Granite-XBAR design review, finding T2). A timer that grants common-path
+credit only where both paths pass the shared cell on the same transition
+gives none to either setup check at slow, since data and tx_clk_fwd leave
+the shared tree on opposite edges there, and keeps the full credit on hold.
+make tx-window reports every transmit pin at slow and fast under both
+readings, one corner a session, and make tx-window-signoff does so on
+sign-off's own extraction of each corner.
 
-A timer that grants common-path credit only where both paths pass the
-shared cell on the same transition gives none to either setup check at
-slow, since data and tx_clk_fwd leave the shared tree on opposite edges
-there, and keeps the full credit on hold. make tx-window reports every
-transmit pin at slow and fast under both readings, one corner a session,
-and make tx-window-signoff does so on sign-off's own extraction of each
-corner. On L14 with sign-off's extraction (run R32), and on L15 alike (run
-R42), the credit at slow
-setup is 0.148 ns, and the worst setup is +0.094 ns with sign-off's credit
-and -0.054 ns with same-transition credit (tx_data[14], launched on the
-rising edge). Six of the twenty pins miss under the second reading, by
-0.054 ns at most. Hold at fast (+0.107 ns, tx_data[8]) and setup at fast
-(+2.796 ns) are the same under both. The flow's own extraction gives
-+0.068 and -0.076 ns. T2 stays open with these figures.
+On sign-off's extraction the worst setup at slow with sign-off's credit is
++0.102 ns, on tx_data[13] launched on the falling edge, with 0.146 ns of
+credit. With same-transition credit the worst is -0.052 ns, on tx_data[9]
+launched on the rising edge, which loses its 0.167 ns of credit, and five
+of the twenty pins miss (tx_data[7], [9], [12], [13] and [15]). Hold at
+fast is +0.086 ns on tx_data[7] under both readings. Setup at fast is
++2.809 ns with sign-off's credit and +2.753 ns with same-transition credit,
+on tx_data[13]. These figures agree with sign-off's own slack at the pins
+to within 5 ps. The flow's own extraction gives +0.086 ns and -0.076 ns for
+setup at slow, both on tx_data[9]. T2 stays open while the second reading
+misses.
 
 Each bit's registers, extra lag, xor, common chain and test mux stand in one
 row at the height of its pad, the test mux next to the core's edge, as those
-of tx_clk_fwd do. When the transmit domain enters reset, both registers of a
-bit clear at once, but the cleared rise_state reaches the xor only after its
-extra lag, so a data pin that was low can pulse high for up to 1.0 ns at
-slow before it settles low.
+of tx_clk_fwd do.
+
+The cleared rise_state reaches the xor only after its extra lag, so if both
+registers of a bit cleared at once as the transmit domain enters reset, a
+data pin that was low would pulse high. Each register of a bit therefore
+takes the reset from a delay cell of its own rather than from the reset
+tree, and fall_state takes it through a lag like the extra lag, one trim
+grade shorter because its cells drive a reset pin and fall_state clears
+more slowly. The two xor inputs then fall nearly together. What remains is
+held under a limit at the xor: the narrowest pulse at the pad's input that
+carries its output over mid-rail into 10 pF, 1.00 ns from the fast
+corner's Liberty (1.009 ns at the fastest input edge), less the change that
+the chain from the xor to the pad makes to a pulse (Granite-XBAR
+specification, section Transmit reset pulse). make tx-reset-pulse times the
+assertion of the reset to both xor inputs of every transmit pin at slow and
+at fast, the shared delay counted once, the late side with the late derate
+and the early side with the early one. make tx-reset-pulse-case must fail
+on the stage without the matched reset lag and on a reset source that the
+layout lacks.
+
+On the 2.0 layout the widest pulse at slow is on tx_data[13], 0.235 ns at
+the xor and 1.017 ns at the pad's input, over the limit of 1.00 ns. The
+check therefore fails at slow on that pin, which stays a listed miss
+(Granite-XBAR design review, finding T3). The next pins, tx_data[15] and
+tx_data[12], reach 0.994 ns and 0.990 ns. At fast the widest pulse at the
+pad's input is 0.369 ns, on tx_data[13].
 
 SPI clock
 ---------
@@ -392,6 +423,27 @@ SPI clock
 spi_sclk enters on the north edge and clocks only spi_slave. spi_sclk runs
 only inside a frame, so the SPI frame logic is reset asynchronously while
 spi_cs_n is high and released as spi_cs_n falls, when spi_sclk is low.
+
+Crossings
+---------
+
+Every crossing between core_clk and rxa_clk, rxb_clk, tx_clk or spi_clk is
+a two-flop synchronizer (sync_bit), a Gray count, or data qualified by one
+of them, as Granite-XBAR specification, section Crossings, lists. The
+constraints bound each crossing path at just under one core_clk period
+instead of timing it against its clocks.
+
+The five transmit FIFOs cross as one. u_tx_fifo_ctrl keeps one Gray
+register of the write count (write_gray, the code of the majority's next
+count), which crosses to tx_clk through one synchronizer per bit, and one
+Gray register of the read count (read_gray), which crosses back to
+core_clk. The write side's full decision and the read side's level, start,
+drain and refill decisions each use that one synchronized view, and the
+five FIFOs accept writes, and reads, together. No decision therefore needs
+five synchronizers to agree in one cycle. A difference between the five
+write counts, and a write refused at full, each reach the tx side as a
+level error through a toggle that moves again only once the tx side has
+acknowledged it (Granite-XBAR specification, section Transmit FIFOs).
 
 Test clocks
 -----------
@@ -423,5 +475,5 @@ about 64,000 um2 at the estimated 0.8 mm2. The expected users are:
 
 Even at two delay cells of 16 um2 on each SRAM pin and receive bit, these
 take about 12,000 um2, under 2% of the cell area, and leave most of the
-budget to the scan shift paths. The project's hold-buffer report measures the
-real figure.
+budget to the scan shift paths. The share on the routed layout is given in
+Granite-XBAR integration notes, section Clocks.

@@ -2114,8 +2114,8 @@ and capture the mark copies, the counts and the voter cells are ordinary
 scan flops and logic with controllable inputs. The resolution model is
 compiled only under SYNC_RESOLUTION_MODEL, and synthesis keeps equal
 registers apart. The review did not check the scan chain flop counts of
-the specification's section Test, which still give the 1.0 figures and are
-to be taken again from the stitched 2.0 netlist.
+the specification's section Test, which then gave the 1.0 figures. They
+now give the counts of layout L16.
 
 Bench of release 2.0
 --------------------
@@ -2133,8 +2133,9 @@ draw meets the bar for control mutants.
      - all mutants (bar 85%)
      - control mutants (bar 70%)
      - survivors
-   * - default
-     - 26 of 30 (86.7%)
+   * - default (R49)
+     - 26 of 30 (86.7%); in R58 27 of 30 (90%), survivor 22 proved
+       equivalent there
      - 18 of 20 (90%)
      - 6
    * - seed 3
@@ -2505,8 +2506,7 @@ The table gives the state at release 2.0 of every finding above, in the
 order of the sections. The spare plan of release 1.2 and the strobe vote of
 release 1.4 both number their findings from P1, so the table names the
 review beside those ids. A finding closed in an earlier release stays
-closed while the run that covers it passes on release 2.0. A state marked
-to confirm waits for a run of release 2.0 that is not yet recorded.
+closed while the run that covers it passes on release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -2565,8 +2565,9 @@ to confirm waits for a run of release 2.0 that is not yet recorded.
      - open, listed: integration notes, Open items, make tx-window-
        signoff
    * - T3
-     - closed in 2.0 by split and lag cells, make tx-reset-pulse, to
-       confirm
+     - open, listed: on L16 tx_data[13] reads 1.017 ns at slow against
+       1.00 ns, a listed miss of make tx-reset-pulse (R58); the other
+       pins and every pin at fast are under the limit
    * - T4
      - open, listed: integration notes, Open items
    * - L1
@@ -2695,35 +2696,38 @@ to confirm waits for a run of release 2.0 that is not yet recorded.
    * - P6, strobe vote
      - closed in 1.4, reading
    * - P7, strobe vote
-     - closed in 2.0 by a voter per register, make voter-cones, to
-       confirm
+     - closed in 2.0 by a voter per register, make voter-cones on the
+       routed netlist (R58)
    * - P8, strobe vote
      - closed in 2.0 (U1), test=fifo_drain_sync
    * - U1
      - closed in 2.0, test=fifo_drain_sync, make fifo-drain-1-4-case
    * - U2
-     - to confirm, the specification still holds sections Release 1.1 to
-       1.4
+     - closed in 2.0, the specification, interface, floorplan, clocking
+       and integration notes describe 2.0 alone
    * - U3
      - closed in 2.0, equiv and rtl against rtl/
    * - U4
-     - N3 closed in 2.0, P7 and T3 to confirm
+     - N3 and P7 closed in 2.0 (R58); T3 open, listed
    * - U5
      - closed in 2.0, make signoff builds 2.0 alone
    * - V1
      - closed in 2.0, test=upset_fifo_counts
    * - V2
-     - closed in 2.0 on RTL, make upset-netlist on 2.0 to confirm
+     - closed in 2.0, the 1.3 runs pass on the RTL and, with make
+       upset-netlist, on the routed netlist (R58)
    * - V3
      - closed in 2.0, test=upset_frame_state
    * - V4
-     - closed in 2.0, make tx-reset-pulse, to confirm
+     - closed in 2.0, make tx-reset-pulse on L16 (R58); the limit is met
+       but for tx_data[13] at slow (T3)
    * - V5
      - closed in 2.0, the spare stage of the base flow
    * - W1
-     - closed in 2.0 by config_keep, test=upset_config_copies, to confirm
+     - closed in 2.0 by config_keep, test=upset_config_copies on the RTL
+       and the routed netlist (R58)
    * - W2
-     - closed in 2.0, test=sysref_tolerance, to confirm
+     - closed in 2.0, test=sysref_tolerance (R58)
    * - W3
      - closed in 2.0 by the specification's section Transmit reset pulse
    * - W4
@@ -2741,6 +2745,4 @@ open with a written reason alone: the inverted select constant of T2 in
 the transmit crossbar (seed 3, survivor 29) and the comma run that
 u_rx_b0 keeps after CGS (seed 11, survivor 106). The cases
 outside the checks of release 2.0 are listed in the specification's
-section Listed. The scan chain flop counts of the specification's section
-Test still give the 1.0 figures (section Review of the release 2.0
-fixes).
+section Listed.

@@ -6,7 +6,9 @@ pads, and the core inside it is about 2,100 um square. Six receive SRAMs
 stand in two stacks against the west and south edges, each over its own
 channel. The crossbar sits at the centre, the transmit lanes in a band along
 the east edge, and the register file and SPI slave under the north pads. The
-die is set by the pad ring, not by the core.
+die is set by the pad ring, not by the core. Spare gates and flops stand in
+21 clusters through the placed logic, so that a later fix can be made in the
+metal layers alone.
 
 Die and pad ring
 ----------------
@@ -63,30 +65,13 @@ The core starts 34 um inside the pad ring to leave room for the core ring, so
 its side is 2,808 - 2 x (320 + 34) = 2,100 um, rounded down to the site and
 row grid (2,099.5 x 2,094.1 um, 4.40 mm2).
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - area (mm2)
-   * - six SRAMs, 685.49 x 219.77 um each
-     - 0.904
-   * - standard cells of the frozen RTL from synthesis, about 21,600
-     - 0.402
-   * - total at synthesis
-     - 1.306
-   * - standard cells after routing, with scan flops, clock trees and
-       repair buffers
-     - 0.552
-   * - total after routing
-     - 1.456
-
-At the starting utilization of 52% the synthesized core would need
-1.306 / 0.52 = 2.51 mm2, a side of 1,585 um and a die of
-1,585 + 2 x 354 = 2,293 um. With the routed cell area it would need
-2.80 mm2, a side of 1,673 um and a die of 2,381 um. The pad ring needs
-2,808 um, so the die is pad-limited at 2,808 um, and the core is filled to
-1.456 / 4.40 = 33% after routing. The pad ring stays the larger as long as
-the standard cells take less than 0.52 x 4.40 - 0.904 = 1.38 mm2.
+The six SRAMs (685.49 x 219.77 um each) take 0.904 mm2. At the starting
+utilization of 52% the core has room for 0.52 x 4.40 - 0.904 = 1.38 mm2 of
+standard cells before it, rather than the pad ring, would set the die. The
+synthesized design sized at RTL freeze (1.306 mm2 with the SRAMs) would have
+needed a die of only 2,293 um. After routing, the standard cells, with scan
+flops, clock trees, repair buffers and spares, take 0.619 mm2, so the die
+is pad-limited at 2,808 um and the core is filled to 34.6%.
 
 SRAM stacks
 -----------
@@ -174,8 +159,8 @@ logic is placed freely.
      - u_core.u_read_b1, u_core.u_read_b2
    * - transmit band
      - the east 220 um of the core, full height
-     - u_tx_fifo_0 to u_tx_fifo_4, u_tx_link, u_tx_lane_0 to u_tx_lane_4,
-       u_tx_fwd and the scan output muxes
+     - u_tx_fifo_0 to u_tx_fifo_4, u_tx_fifo_ctrl, u_tx_link, u_tx_lane_0
+       to u_tx_lane_4, u_tx_fwd and the scan output muxes
    * - control band
      - the north 200 um of the core, from x = 0 to 1,300 um
      - u_spi, reg_file and lmfc_ctrl, under the north pads
@@ -252,69 +237,42 @@ The design is one flat level, so the whole budget belongs to this level.
 The core current is estimated at 50 mA at most (60 mW at 1.2 V) until the
 workload gives the activity. Of this the six SRAMs take about 11 mW, at
 47.6 uW/MHz and 20 million accesses per second on each port. The current is
-spread over 4.40 mm2. Fed from the ring
-on all four sides, the mesh then drops about 1 mV at the centre (TopMetal1
-at 0.021 ohm per square and TopMetal2 at 0.0145 ohm per square, each 6 um in
-75.6 um). The Metal1 rails between two mesh straps and the via stacks down to
-them add well under 1 mV. Most of the budget is therefore left for current
-that concentrates, such as the SRAMs and the clock trees. The sign-off ir
-check measures the drop with the workload's activity.
+spread over 4.40 mm2. Fed from the ring on all four sides, the mesh then
+drops about 1 mV at the centre (TopMetal1 at 0.021 ohm per square and
+TopMetal2 at 0.0145 ohm per square, each 6 um in 75.6 um). The Metal1 rails
+between two mesh straps and the via stacks down to them add well under
+1 mV. Most of the budget is therefore left for current that concentrates,
+such as the SRAMs and the clock trees. The sign-off ir check measures the
+drop with the workload's activity.
 
-Spare cells (release 1.2)
--------------------------
+Spare cells
+-----------
 
-Release 1.2 adds spare gates and flops to the routed layout of release 1.1
-(L12), so that a later fix can be made in the metal layers alone, with the
-base layers (Activ, GatPoly and the implants) left as they are. The spares
-change no function: every input is tied, every output is left open, and the
-netlist of release 1.2 equals the patched release 1.1 RTL. This plan was
-revised after its review (Granite-XBAR design review, section Review of
-the spare plan of release 1.2); the figures below are those of the
-revised plan and of its layout L13.
+Spare gates and flops are placed by the base flow after detailed placement
+and scan stitching and before clock tree synthesis, so that a later fix can
+be made in the metal layers alone, with the base layers (Activ, GatPoly and
+the implants) left as they are. The spares change no function: every input,
+the clock pin included, is tied, every output is left open, and no spare
+stands in a scan chain. They are counted apart from the logic.
+
+.. image:: spares.png
+   :width: 400
+
+The picture shows the core with its SRAMs and placed logic, and each spare
+cell in red with the name of its cluster (make layout-image).
 
 Mix
 ~~~
 
-The mix follows the fixes that this design has needed. The ECO of
-release 1.1 added 108 logic cells:
-
-.. list-table::
-   :header-rows: 1
-
-   * - kind
-     - cells of the 1.1 ECO
-     - share
-   * - xor and xnor (map checks, parity of copies, copy compare)
-     - 27 xor2, 3 xnor2
-     - 28%
-   * - or and and trees
-     - 9 or4, 2 or3, 7 or2, 2 and4, 1 and3, 3 and2
-     - 22%
-   * - nand and nor, some with an inverted input
-     - 3 nand2, 1 nand2b, 4 nor2, 9 nor2b, 1 nor3, 1 nor4
-     - 18%
-   * - and-or and and-or-invert
-     - 6 a21o, 1 a21oi, 1 a22oi
-     - 7%
-   * - muxes (reload from a copy)
-     - 10 mux2
-     - 9%
-   * - buffers and inverters
-     - 6 buf_2, 1 inv_1
-     - 6%
-   * - scan flops with reset
-     - 9 sdfrbpq_1
-     - 8%
-   * - clock buffer
-     - 1 buf_4, the leaf buffer's master
-     - 1%
-
-A spare group keeps about these shares, with more buffers: a fix drawn
-from spares has longer wires than the same fix placed at will, and its
-long nets need drivers (the review found that the largest fix needs about
-one buffer for each net that crosses between clusters). It adds one delay
-cell, because a metal-only fix has no other way to mend a hold miss that
-it makes, and one tie-high cell, because the ties are low.
+A group of spares follows the logic that the upset checks of this design
+took when they were added by ECO (Granite-XBAR release notes, section
+Release 1.2): about 28% xor and xnor, 22% or and and trees, 18% nand and
+nor, 7% and-or gates, 9% muxes, 6% buffers and inverters and 8% scan flops
+with reset. It has more buffers than that, because a fix drawn from spares
+has longer wires than the same fix placed at will, and its long nets need
+drivers (about one buffer for each net that crosses between clusters). It
+adds one delay cell, because a metal-only fix has no other way to mend a
+hold miss that it makes, and one tie-high cell, because the ties are low.
 
 .. list-table::
    :header-rows: 1
@@ -371,25 +329,21 @@ where none is left is nor2, nor2 and nand2.
 Count
 ~~~~~
 
-The largest fix that one region must absorb without base layers is the
-transmit map check of release 1.1 in the remap controller: 52 cells, 20
-xor2 and 3 xnor2, an or tree of 8 or4, 1 or3 and 1 or2, and 4 nor2, 1
-nor3, 1 nor4, 1 inv, 1 a21oi, 1 a22oi, 3 or2, 1 nand2b, 1 nand2, 1 and4
-and 4 buf_2. The registers that it reads stand in two groups about 700 um
-apart (the fault mask, the transmit map and its parity near
-(1,340, 1,620) um; the lane selects and idles near (1,630, 1,290) um), so
-the remap controller gets four clusters of its own: three placed on its
-registers, and a fourth at the median place of the 1.1 ECO's own cells,
-between the two groups, where the logic that joins them stands. With the
-centre's three, those seven groups give 63 xor or xnor gates, 42 in or and
-and trees, 42 nand and nor gates, 21 and-or gates, 28 buf_2 and 7 buf_4,
-so the check maps with the substitutes above and with a driver on each
-long net. Each other region must absorb a fix of
-the size of the five lanes' restart flag check of 1.1 (6 gates) or a check
-of a few gates and one or two flops in the cluster nearest the logic, and a
-fix of the size of one link's receive map copy in 1.1 (4 flops, 5 muxes, 3
-xor gates and 2 gates of the select) with that cluster and its neighbour,
-since one group has 3 muxes. One group per cluster does that.
+The largest fix that one region must absorb without base layers is taken
+to be of the size of the transmit map check in remap_ctrl as an ECO first
+built it: 52 cells, among them 23 xor and xnor gates, an or tree of ten
+gates and four buffers. The registers that it reads stand in two groups
+about 700 um apart (the fault mask, the transmit map and its parity, and
+the lane selects and idles), so the remap controller gets four clusters of
+its own: three placed on its registers, and r4 at the median place of the
+transmit map check's cells, between the two groups. With the centre's three, those seven groups give 63 xor or xnor
+gates, 42 in or and and trees, 42 nand and nor gates, 21 and-or gates,
+28 buf_2 and 7 buf_4, so a fix of that size maps with the substitutes above
+and with a driver on each long net. Each other region must absorb a check of
+a few gates and one or two flops in the cluster nearest the logic, and a
+fix of the size of one link's receive map copy (4 flops, 5 muxes, 3 xor
+gates and 2 gates of the select) with that cluster and its neighbour, since
+one group has 3 muxes. One group per cluster does that.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +367,7 @@ since one group has 3 muxes. One group per cluster does that.
        u_core.u_lmfc)
      - 2 (n1, n2)
    * - remap controller
-     - u_core.u_remap, and the 1.1 ECO's cells for r4
+     - u_core.u_remap, and its transmit map check for r4
      - 4 (r1 to r4)
    * - centre
      - crossbar, release_ctrl, ILAS checks, interrupt logic, reset
@@ -426,16 +380,17 @@ along the channels and at the stack's inner edge, where the synchronizers
 into the core stand.
 
 That is 21 groups: 819 spare cells and 252 tie cells, 1,071 cells and
-15,889 um2 in all, 2.9% of the routed cell area of L12 (0.549 mm2). The
-core is filled to 33%, so the spares fit in free rows.
+15,889 um2 in all, 2.6% of the 602,747 um2 that the logic takes after
+routing. The core is filled to about a third, so the spares fit in free
+rows.
 
 Places
 ~~~~~~
 
-The spare stage finds the places by query on the routed 1.1 database.
-Registers carry the RTL's names, so they tell which unit a place serves,
-and their places stand for the placed logic of each region. A register
-belongs to the first region in the table above whose names match it.
+The spare stage finds the places by query on the placed design. Registers
+carry the RTL's names, so they tell which unit a place serves, and their
+places stand for the placed logic of each region. A register belongs to the
+first region in the table above whose names match it.
 
 - Start: a region's registers are cut along its long axis (y for west and
   east, x for the others) into as many slices of equal count as it has
@@ -443,12 +398,11 @@ belongs to the first region in the table above whose names match it.
 - Density: each register then joins the nearest cluster of its region,
   and each cluster moves to the median place of its registers, for 40
   rounds (k-medians), so that clusters follow the density of the logic.
-  Clusters of different regions may stand close where their logic meets,
-  as the south region's core-side cluster s3 does beside the remap
-  controller's r1 and the centre's c2.
+  Clusters of different regions may stand close where their logic meets.
 - The remap controller's fourth cluster, r4, starts at the median place of
-  the cells that the 1.1 ECO added (names starting ``eco1_``), between the
-  controller's two register groups.
+  its transmit map check: the cells of remap_ctrl that read both the
+  transmit map registers and the fault mask and feed its upset flag. The
+  stage fails when it finds fewer than 20 such cells.
 - Keep-out: a start point where the group's footprint (its cell area at
   half density, twice as wide as tall) would touch an SRAM, its halo or
   the channel under its pin edge, from the pin edge to the channel's far
@@ -456,24 +410,21 @@ belongs to the first region in the table above whose names match it.
   channel, whose read port logic and wires to the SRAM pins it would
   crowd.
 - Legalization: the group's cells are laid out in rows around that point
-  and legalized into the free sites, with every cell of the start
-  database locked. Free sites under a signal wire or via of the start
-  database on Metal1 or Metal2, within 150 um of a cluster, are blocked
-  for the legalization, so that no spare pin lands under a wire that the
-  router would then have to move. A cluster whose cells end up more than
-  150 um from its centre fails the stage.
+  at about half density, and detailed placement legalizes them with the
+  rest of the design. A spare that falls inside a placement region joins
+  it. A cluster whose cells end up more than 150 um from its centre fails
+  the stage.
 
 Reach: each register is served by the nearest cluster of any region, and
 the stage fails if a register lies more than 800 um (Manhattan) from it.
-On L13 the farthest register (a read port's capture flop at the pad end of
-its channel under u_sram_a1) lies 790 um from a cluster, and 95% of the
-5,217 registers lie within 386 um. The reach is that of a buffered wire:
-a wire of 800 um driven by a spare buf_2 adds about 0.45 ns at the slow
-corner, while the fix's own small gates driving it took about 2 ns in the
-review's estimates. A fix therefore puts a spare buffer on each net longer
-than about 300 um, and counts both crossings where it reads a register and
-writes one back. The pad ends of the receive channels lie at the edge of
-that reach: a fix there costs about 0.9 ns of buffered wire each way.
+The farthest register lies 775 um from a cluster, and 95% of the 5,464
+registers lie within 430 um. The reach is that of a buffered wire: a wire of
+800 um driven by a spare buf_2 adds about 0.45 ns at the slow corner, while
+a fix's own small gates driving it would take about 2 ns. A fix therefore
+puts a spare buffer on each net longer than about 300 um, and counts both
+crossings where it reads a register and writes one back. The pad ends of
+the receive channels lie at the edge of that reach: a fix there costs about
+0.9 ns of buffered wire each way.
 
 Ties and outputs
 ~~~~~~~~~~~~~~~~
@@ -494,20 +445,24 @@ Spare flops
 
 - Clock domains: none yet. Each spare flop's CLK is tied low, so that it
   may join whichever domain its place serves: rxa_clk in the west, rxb_clk
-  in the south, tx_clk in the east and core_clk everywhere. A flop hung on
-  a tree now would fix its domain, add sinks to a leaf that may have no
-  fanout to spare under the limit of 8, and draw clock power for nothing.
+  in the south, tx_clk in the east and core_clk everywhere. Clock tree
+  synthesis therefore sees no spare sink. A flop hung on a tree now would
+  fix its domain, add sinks to a leaf that may have no fanout to spare
+  under the limit of 8, and draw clock power for nothing.
 - Joining a clock later: the flop's CLK joins a leaf net of the domain
-  that has fewer than eight sinks and lies within reach. A tx_clk leaf
-  mostly has seven sinks and so takes one spare flop at most; more flops
-  take the group's spare buf_4 on the net above a leaf, and it drives up
-  to eight spare flops, as the 1.1 map copies were clocked. The review's
-  case of a core_clk leaf with five sinks added about 8 ps to its sinks'
-  arrival. The clock report then judges insertion and skew with the new
-  sinks.
+  that has fewer than eight sinks and lies within reach. A leaf behind a
+  clock gate runs only while the gate is open, so a flop that must sample
+  every cycle takes an ungated leaf. A tx_clk leaf mostly has seven sinks
+  and so takes one spare flop at most. More flops take the group's spare
+  buf_4 on the net above a leaf, and it drives up to eight spare flops.
+  One flop joined to a core_clk leaf of five sinks adds about 8 ps to the
+  arrival of its sinks. The clock report then judges insertion and skew
+  with the new sinks.
 - Reset: RESET_B is tied low, so an unused spare flop is held in reset,
   holds 0 and keeps no state that an upset could flip. A used spare joins
-  the reset net of its domain that has room, as the 1.1 ECO's flops did.
+  the reset net of its twin where it has room, else the nearest net with
+  room that the same reset buffer tree drives, so that no reset can clear
+  the spare without its twin.
 - Scan: SCE and SCD are tied low, and the spares stand outside the
   chains. A used spare joins a chain of its clock domain between two
   flops of that chain near it: the first flop's Q drives the spare's SCD,
@@ -522,9 +477,9 @@ Power
 ~~~~~
 
 With every input tied, the spares draw no dynamic or clock power. Their
-leakage, from the library's cell leakage (and the stage's power report
-with zero activity at slow and fast), is 196 nW at the typical corner,
-826 nW at the slow and 459 nW at the fast corner for all 1,071 cells.
+leakage for all 1,071 cells, from the library's cell leakage at the tied
+input states, is 196 nW at the typical corner, 826 nW at the slow corner
+and 459 nW at the fast corner.
 
 How the checks count spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -540,26 +495,24 @@ How the checks count spares
   a connected output is judged as any other cell. A spare with an input
   that is open or on a supply net, or a used spare flop with a pin still
   tied, fails the check.
+- The clock report counts unused spare flops apart, and not as sinks.
 - The spare stage's report gives the cells of each cluster, its place and
   reach, and the totals apart from the logic.
 
-Metal-only ECO on release 1.2
------------------------------
+Metal-only ECO
+--------------
 
-A later fix on L13 changes only wires and vias: Metal1 to Metal5 and Via1
-to Via4. Activ, GatPoly, the implants, Cont and every cell stay as they
-are, and so does the power grid on TopMetal1 and TopMetal2.
+A later fix on the routed layout changes only wires and vias: Metal1 to
+Metal5 and Via1 to Via4. Activ, GatPoly, the implants, Cont and every cell
+stay as they are, and so does the power grid on TopMetal1 and TopMetal2.
 
-1. Find the spares: eco/spare_query.tcl lists, by query on the routed 1.2
+1. Find the spares: make spare-query lists, by query on the routed
    database, the unused spares within a given distance of a cell or a
    point, nearest first, with their free pins, and the clock leaf, reset
    and scan enable nets near it with room for one more load. A clock leaf
-   behind a clock gate is named with its gate: a spare flop joined there
-   is clocked only while the gate is open, so a flop that must sample
-   every cycle takes an ungated leaf, or the group's buf_4 on an ungated
-   branch. The query runs in the router and takes its settings from the
-   environment (table below). It fails when no spare lies within the
-   distance, and on a missing database or an unknown cell.
+   behind a clock gate is named with its gate. The query runs in the
+   router and takes the settings below. It fails when no spare lies within
+   the distance, and on a missing database or an unknown cell.
 
    .. list-table::
       :header-rows: 1
@@ -567,7 +520,8 @@ are, and so does the power grid on TopMetal1 and TopMetal2.
       * - setting
         - value
       * - SPARE_DB
-        - the routed database (build/eco2/eco2.odb)
+        - the routed database without its extension, build/flow/6_eco if
+          not given
       * - SPARE_NEAR
         - a cell (u_core.u_remap.tx_restart) or a point in um in die
           coordinates (1400,1800)
@@ -579,12 +533,13 @@ are, and so does the power grid on TopMetal1 and TopMetal2.
       * - SPARE_REPORT
         - optional, a file that also receives the table
 
-2. Write the fix as a readable script in eco/ on the routed 1.2 database,
-   as the 1.1 ECO was: clear dont_touch on each tie net that it cuts,
-   move each freed spare input from its tie net to its new net, connect
-   the spare outputs, and set dont_touch again. Every freed input is
-   connected in the same fix. A spare flop joins a clock leaf, a reset net
-   and a scan_en net with room, and its chain as the section above says.
+2. Write the fix as a readable script on the routed database: clear
+   dont_touch on each tie net that it cuts, move each freed spare input
+   from its tie net to its new net, connect the spare outputs, and set
+   dont_touch again. Every freed input is connected in the same fix. A
+   spare flop joins a clock leaf, a reset net and a scan_en net with room,
+   and its chain as the section above says. The script finds the cells by
+   query and fails when a net it needs has no room.
 3. Hold the base layers: every cell is locked (no detailed_placement, no
    filler change, no repair_design or repair_timing, which would add or
    size cells). Only the nets whose pins changed lose their wires
@@ -605,40 +560,19 @@ are, and so does the power grid on TopMetal1 and TopMetal2.
    chain, in shift (with set_mode between the two modes' constraints); a
    hold miss takes a spare delay cell.
 5. Sign it off with a configuration of its own whose [frozen] table starts
-   from the 1.2 routed DEF and keeps ports, pins, pin_order, outline,
+   from the routed DEF and keeps ports, pins, pin_order, outline,
    placement, clock_tree (with the joined spare flops under except) and
    base_layers (the same cells in the same places, fill too), with the
-   used spares under except in netlist and logic, each with its reason;
-   its goals are cells_added, cells_removed, cells_moved and
-   cells_resized at most 0.
+   used spares, the reconnected cells and the registers whose next state
+   the fix changes under except in netlist and logic, each with its
+   reason. Its goals are cells_added, cells_removed, cells_moved and
+   cells_resized at most 0, and nets_rerouted at most the fix's count.
+   The RTL and test changes of the fix are patches that make applies to a
+   copy, so that the routed database still rebuilds from its own sources.
 
-eco/metal_only_trial.tcl (make metal-only-trial) tries the procedure on
-L13 without changing it: it joins a register of the lane selects through a
-spare buffer and a wire of about 600 um to a spare xor2 near the fault mask,
-whose output a spare flop on core_clk samples, with the flop joined to its
-reset, scan_en and chain 1, routes and extracts the result in its own
-folder, and checks that no cell changed. Its figures are in Granite-XBAR
-design review, section Review of the spare plan of release 1.2.
-
-Release 1.3 made the first fix by this procedure (eco/eco3.tcl, Granite-XBAR
-specification, section Release 1.3). It used eight spares of clusters r2
-and n2, two of them flops joined to ungated core_clk leaves with room
-(clknet_leaf_168 from 6 to 7 sinks, clknet_leaf_162 from 7 to 8), to their
-twins' reset nets, to scan_en nets with room and to chain 1 right after
-their twins. One net of 461 um took a spare buffer at its driver, and the
-one antenna fault, on that net, was cured by a jumper. The frozen check's
-logic item names the registers whose next state a fix changes, so those go
-under except with the used spares and the reconnected cells.
-
-Release 1.4 made the second fix on the routed 1.3 database (eco/eco4.tcl,
-Granite-XBAR specification, section Release 1.4). It used nine spares of
-clusters n2 and r2, one of them a flop joined to the ungated core_clk leaf
-clknet_leaf_161 (7 to 8 sinks), to the strobe's scan_en net and to chain 1
-after the strobe's copy. The strobe's own reset net had reached the fanout
-limit in release 1.3, so the rule for the reset net became: the twin's net
-where it has room, else the nearest net with room that the same reset
-buffer tree drives, and the stage fails when no such net exists. The two
-long nets, the vote and the strobes' difference, each take a spare buffer
-at their head (the vote reuses the 1.3 copy's buffer). One antenna fault
-was cured by a jumper, and the router moved no net that the fix did not
-touch.
+make metal-only-trial tries the procedure on the routed layout without
+changing it, in a folder of its own: it buffers a register of the transmit
+selects on a long net to a spare xor2 with a fault mask register, samples
+the xor in a spare flop joined to an ungated core_clk leaf, a reset net,
+scan_en and chain 1, routes and extracts the result, and checks that no
+cell changed.

@@ -223,9 +223,9 @@ narrower than 1.00 ns across the mid-rail into 10 pF (Granite-XBAR
 specification, section Transmit reset pulse). Every tx_data bit and
 tx_clk_fwd is checked against that limit on the routed layout at the slow
 and fast corners. At fast every pulse stays at or under 0.37 ns. At slow
-twenty pins stay at or under 0.99 ns, and tx_data[13] reaches 1.02 ns, so
-that pin can cross the mid-rail for a few picoseconds at most; this is
-listed (Granite-XBAR specification, section Listed). A falling edge of tx_clk that comes
+twenty pins stay at or under 0.99 ns, and tx_data[13] reaches 1.02 ns,
+over the limit, so a short crossing of the mid-rail on that pin is not
+ruled out (Granite-XBAR design review, finding T3). A falling edge of tx_clk that comes
 within about 1 ns after the reset reaches a bit can still give a pulse as
 long as that interval, as for any register that is cleared while it is
 clocked. A

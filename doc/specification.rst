@@ -20,7 +20,8 @@ RTL source. rtl/ holds the whole function, the checks of releases 1.1 to
 itself. The pinout, outline, floorplan, clocks, modes, scan chains and
 TX_FIFO_DEPTH are those of the earlier releases, whose changes are given
 in Granite-XBAR release notes. Release 2.0 mends findings P8, V1, N3, V3,
-P7, W1, W2 and T3 of Granite-XBAR design review in the base layers.
+P7, W1 and W2 of Granite-XBAR design review in the base layers, and narrows
+T3 to one pin at the slow corner.
 
 Because the design is one level, sign-off timing is already flat and the
 whole static IR-drop limit belongs to this level.
@@ -1091,38 +1092,38 @@ names it.
      - 0.994
      - 0.756
      - none
-   * - L15 with the cells of release 2.0 inserted, slow
-     - tx_data[19]
-     - 0.221
-     - 0.899
-     - 0.322
-     - none
-   * - L15 with the cells of release 2.0 inserted, fast
-     - tx_data[19]
-     - 0.095
-     - 0.343
-     - 0.752
+   * - L16 (release 2.0), slow
+     - tx_data[13]
+     - 0.235
+     - 1.017
+     - 0.217
+     - tx_data[13], 1 of 21
+   * - L16 (release 2.0), fast
+     - tx_data[13]
+     - 0.091
+     - 0.369
+     - 0.722
      - none
 
 On L5 and L15 the pulse at the xor is 0.79 to 1.02 ns at slow on most pins,
 the extra lag of about 1.0 ns. tx_data[13] and tx_data[3] take 1.804 and
 1.285 ns, because their two registers hang on different branches of the
 reset tree. tx_clk_fwd, which has no extra lag, takes 0.142 ns.
-The last two rows come from the L15 database with the new cells placed on
-their registers, unrouted, so that their nets carry no wire. With every
-net estimated from placement instead, the worst pulse at the pad's input
-is 0.959 ns at slow and 0.342 ns at fast. The margin at slow is thin, and
-the figure of record is that of the routed 2.0 layout.
+The last two rows are those of the routed 2.0 layout (make tx-reset-pulse
+in run R58). At slow twenty pins stay under the limit, the nearest at
+0.994 ns (tx_data[15]), and tx_data[13] reads 1.017 ns, so the check fails
+there. That corner is a listed miss of make tx-reset-pulse, which passes
+only while it fails with the recorded worst line, and T3 stays open with
+that figure (Granite-XBAR design review, T3). At fast every pin is under
+the limit.
 
 The split and the lag leave the transmit window's paths alone. The
 registers' clock-to-output arcs, the lags, the xor, the chain, the test
 mux, the pad and the clock branches keep their cells and loads, and a
-register's reset pin is on none of them. On L15 with the cells inserted, the transmit
-window's figures at slow and fast are those of L15 to the picosecond
-(setup at slow +0.068 ns with sign-off's credit on the flow's extraction,
-hold at fast +0.090 ns). The new cells stand outside the rows of fixed
-output cells, so they can move neighbouring cells and wires a little, and
-make tx-window on the 2.0 layout gives the window of record. The reset
+register's reset pin is on none of them. The new cells stand in each
+bit's row of output cells, beside its registers, and make tx-window on the
+2.0 layout gives the window (Granite-XBAR clocking, section Transmit
+interface window). The reset
 release reaches fall_state later by its lag, which on L15 with the cells
 inserted took the recovery slack of fall_state from 5.55 to 4.74 ns at
 slow.
@@ -1160,27 +1161,30 @@ are tied to 1.
    * - 0
      - rxa_data[0]
      - tx_data[0]
-     - rxa capture branch, rxa, core
-     - 1,262
-     - 2
+     - rxa, core
+     - 1,341
+     - 1
    * - 1
      - rxa_data[4]
      - tx_data[4]
      - spi, core
-     - 1,262
+     - 1,341
      - 1
    * - 2
      - rxb_data[0]
      - tx_data[8]
-     - rxb capture branch, rxb, core
-     - 1,262
-     - 2
+     - rxb, core
+     - 1,341
+     - 1
    * - 3
      - rxb_data[4]
      - tx_data[12]
      - tx output branch, tx, core
-     - 1,261
+     - 1,341
      - 2
+
+The counts are those of layout L16, from the placement stage's chain
+report (build/flow/reports/4_scan_chains.rpt, run R58).
 
 The chains are stitched by location after the first global placement. Each
 leads with one domain's inverted-clock flops, then that domain's rising-edge
