@@ -1015,7 +1015,7 @@ Review of the spare plan of release 1.2
 The spare plan (Granite-XBAR floorplan, section Spare cells)
 was reviewed before the release from the requirements, the plan, the 1.1
 records and a trial of the spare stage on L12 with 17 groups, by working
-the issue's five cases through it with figures from the trial database.
+five cases through it with figures from the trial database.
 Timing figures are placement estimates (the kit's extraction rules on the
 placed pins), unless named as extracted. The plan was then revised: the
 remap controller got four clusters of its own, a group got two more

@@ -26,6 +26,14 @@ Verdicts
      - sign-off configuration
      - whole run
      - verdict
+   * - 2.0
+     - L16, the base flow from rtl/ of commit 308f795
+     - signoff/granite_xbar.toml
+     - R58, ``make signoff`` from a clean clone of commit 308f795; release
+       run R61 on its result
+     - SIGNOFF OPEN (29 passed, routing open), all 24 script parts
+       passing, T3 a listed miss; release run R61: SIGNOFF
+       FAIL on routing alone
    * - 1.4
      - L15, the metal-only stage of commit d3879dd on L14
      - signoff/granite_xbar_eco4.toml
@@ -138,7 +146,21 @@ findings below of Granite-XBAR design review.
   lag and fall_state without it, and both took the reset from the buffered
   reset net, so a tx_data pin that was low pulsed high as the tx reset was
   asserted. Each bit now takes its reset from a delay cell of its own and
-  clears fall_state through a lag matched to the extra lag.
+  clears fall_state through a lag matched to the extra lag. On L16 the
+  pulse at the pad input stays under the 1.00 ns limit at fast on every
+  pin and at slow on twenty of the twenty-one, while tx_data[13] reads
+  1.017 ns at slow, so T3 stays listed with that figure. A gate after each
+  xor that forced the nibble low met the limit on a trial layout but cost
+  the transmit pins their setup margin and was not taken (run R51).
+
+Release 2.0 is layout L16, made by ``make gds`` from rtl/ with the spare
+clusters placed by the base flow after detailed placement and before the
+clock trees. It keeps T2 and T4 in their 1.0 form: on L16 no one-cell step
+of the output lags meets both slow setup under same-transition credit and
+fast hold (``make tx-window-chains``). Each survivor of the 2.0 mutant
+draws has a test, a proof or a reason in Granite-XBAR design review,
+section Bench of release 2.0; the draws of seeds 3 and 11 are under the bar
+of all mutants.
 
 Release 1.4
 -----------

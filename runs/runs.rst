@@ -697,6 +697,141 @@ is not judged before the clock tree.
      - n/a
      - n/a
      - Release 1.4
+   * - R45
+     - whole sign-off of L16a (1.4 function, spares in the base flow), stopped during DRC: hold at fast -0.091 ns
+     - +0.061 (flow)
+     - 0
+     - -0.091
+     - n/a
+     - not run
+     - n/a
+     - Release 2.0
+   * - R46
+     - sign-off slack and electrical on L16b (first 2.0 RTL)
+     - +0.063
+     - 0
+     - +0.059
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.0
+   * - R47
+     - sign-off slack and electrical on L16c (reset split and lag, corner extraction in the ECO stage); make tx-window-chains
+     - +0.140
+     - 0
+     - +0.050
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.0
+   * - R48
+     - sign-off slack and electrical on L16 (configuration copies, SYSREF tolerance)
+     - +0.103
+     - 0
+     - +0.028
+     - n/a
+     - n/a
+     - 0.619
+     - Release 2.0
+   * - R49
+     - make signoff in the working tree on L16: gatesim failed on test=registers after its scan shift, record on the 1.0 figures, the reset pulse at slow on one pin
+     - +0.103
+     - 0
+     - +0.028
+     - n/a
+     - 0 (863 rules)
+     - 0.619
+     - Release 2.0
+   * - R50
+     - sign-off bench and gatesim on L16 with the pin checks stopped at the scan shift: 19 of 19 and 24 of 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.0
+   * - R51
+     - trial of a reset gate after each output xor (not taken): reset pulse 0, setup +0.005 ns at the transmit pins
+     - +0.005
+     - 0
+     - +0.057
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.0
+   * - R52 to R55
+     - mutant draws of the 2.0 bench, seeds 3, 4, 5 and 11: 22, 27, 27 and 24 of 30; 19, 17, 20 and 18 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.0
+   * - R56
+     - make signoff from a clean clone of commit e169c93, stopped in DRC once its routed DEF and GDS matched R49's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.619
+     - Release 2.0
+   * - R57
+     - signoff run --record on L16: 14 figures recorded
+     - +0.103
+     - 0
+     - +0.028
+     - n/a
+     - n/a
+     - 0.619
+     - Release 2.0
+   * - R58
+     - make signoff from a clean clone of commit 308f795: SIGNOFF OPEN on routing alone, all 24 script parts pass, hashes of R49 and R56 repeated
+     - +0.103
+     - 0
+     - +0.028
+     - n/a
+     - 0 (863 rules)
+     - 0.619
+     - Release 2.0
+   * - R59, R60
+     - sign-off power at slow and fast on L16: 85.03 and 124.87 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.0
+   * - R61
+     - signoff run --release on the result of R58
+     - +0.103
+     - 0
+     - +0.028
+     - n/a
+     - 0 (591 rules at release)
+     - 0.619
+     - Release 2.0
+   * - R62
+     - CI from a clean clone of commit a68377f: 6 passed, equiv failed on the spare flops' tied scan enables
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.0
+   * - R63
+     - CI from a clean clone of commit cdd2ea8, empty HOME: 7 passed, 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.0
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
