@@ -366,8 +366,6 @@ Not checked, or resting on estimates
 - The hold exceptions on sysref, rst_n and tx_sync_n rest on the crossing
   check of sign-off, which finds each pin's synchronizer, and on the bench
   runs named in Constraints. No assertion or proof covers them.
-- Neither the specification nor the interface manual gives a minimum width
-  for a SYSREF pulse. The testbench drives it high for 8 dev_clk cycles.
 - Sign-off's antenna check does not judge the nets into the output pads,
   whose LEF gives no gate area, and no make target runs the kit's own
   antenna deck on the layout.

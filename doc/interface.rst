@@ -46,7 +46,8 @@ sits in the middle of its data pads.
      - sysref
      - in
      - asynchronous
-     - SYSREF, a pulse or a periodic signal, active high
+     - SYSREF, a pulse or a periodic signal, active high, high for at
+       least two dev_clk cycles
    * - north
      - rst_n
      - in
@@ -186,9 +187,13 @@ high.
    * - core
      - clears the LMFC alignment, the release, the read ports, the crossbar
        pipeline, remap state, IRQ_STATUS, LANE_FAIL and the core halves of
-       every crossing except the SPI one; both SYNC~ outputs go low; the
-       pulse also enters the rxa, rxb and tx reset synchronizers, so those
-       domains restart with the core
+       every crossing except the SPI one, and arms SYSREF; both SYNC~
+       outputs go low; the failed marks are cleared and the active maps
+       read 0x04 until the first LMFC boundary after the reset, which loads
+       them from MAP_A, MAP_B and TX_FAULT and sets IRQ_STATUS[2] again
+       where TX_FAULT has two or more bits set; the pulse also enters the
+       rxa, rxb and tx reset synchronizers, so those domains restart with
+       the core
      - both converter links resynchronize; the output link returns to code
        group synchronization (CGS) and sends ILAS again
    * - rxa (rxb)
@@ -198,8 +203,10 @@ high.
        character; logical lanes of link A (B) carry filler
    * - tx
      - clears the transmit lanes, the output link state and both halves of
-       the transmit FIFOs, whose write side accepts nothing until the tx
-       domain is out of reset
+       the transmit FIFOs; the write side leaves reset two core_clk edges
+       after the pulse ends and takes entries while the tx domain is still
+       in reset (20 to 40 ns, and for as long as tx_clk stands), which the
+       start of the output link drains
      - the core keeps reading both converter links; the output link returns
        to CGS and sends ILAS again
    * - SPI frame (spi_cs_n high)
@@ -238,8 +245,14 @@ after every domain is out of reset, and after rst_n the SPI frame logic is
 held in reset with the core (Granite-XBAR specification, section Resets).
 While rst_n is low, a frame is ignored and spi_miso stays low. The first
 rising edge of spi_sclk after rst_n rises must come later than the third
-rising edge of dev_clk. A crossing between two
-domains stays closed until both are out of reset.
+rising edge of dev_clk.
+
+The two halves of a crossing leave reset in their own domains. The core
+half of each crossing, the write side of the transmit FIFOs included,
+leaves reset two core_clk edges after the reset's source ends, whatever the
+far domain does. Entries written while the tx domain is in reset are
+drained at the start of the output link, and no octet is lost or
+repeated.
 
 Register access over SPI
 ------------------------
@@ -346,7 +359,7 @@ Registers
      - RW
      - 0x04
      - [1:0] source of logical lane 2, [3:2] source of logical lane 3
-       (0 = B0, 1 = B1, 2 = B2)
+       (0 = B0, 1 = B1, 2 = B2, 3 = none: the logical lane carries filler)
    * - 0x0C
      - TX_FAULT
      - RW
@@ -357,8 +370,10 @@ Registers
      - RO
      - 0x00
      - [0] link A released, [1] link B released, [2] output link in data
-       phase, [3] LMFC aligned to SYSREF, [4] rxa_sync_n, [5] rxb_sync_n,
-       [6] tx_sync_n as synchronized, [7] an SPI map write was lost
+       phase, [3] LMFC aligned to SYSREF (set by an armed SYSREF edge and
+       cleared only by rst_n or a core reset; a write of CONTROL[4] leaves
+       it as it is), [4] rxa_sync_n, [5] rxb_sync_n, [6] tx_sync_n as
+       synchronized, [7] an SPI map write was lost
    * - 0x0E
      - LANE_FAIL
      - RW1C
@@ -397,23 +412,29 @@ Registers
      - RW
      - 0x00
      - [2:0] lane 0 to 5; a write requests that lane's counts, [7] set
-       when DISP_COUNT and NIT_COUNT hold them (read only)
+       when DISP_COUNT and NIT_COUNT hold them (read only); 6 and 7 select
+       no lane, and [7] then stays 0
    * - 0x15
      - DISP_COUNT
      - RO
      - 0x00
-     - disparity errors of the selected lane in its last full window
+     - disparity errors of the selected lane in its last full window, taken
+       for the last request that was answered and held until the next one
+       is answered
    * - 0x16
      - NIT_COUNT
      - RO
      - 0x00
-     - not-in-table errors of the selected lane in its last full window
+     - not-in-table errors of the selected lane in its last full window,
+       taken and held as DISP_COUNT
    * - 0x17
      - ILAS_STATUS
      - RO
      - 0x00
      - [5:0] lane A0 to B2 failed the ILAS check since its link's last
        release
+
+Bits outside a register's fields read 0 and ignore writes.
 
 irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. A write of 1
 clears an RW1C bit. A bit that is set in the same cycle as it is cleared
@@ -431,6 +452,8 @@ After reset a link's SYNC~ is low. Each lane aligns to the comma of K28.5
 and counts four K28.5 in a row. When every lane of the link's map has done
 so, and SYNC~ has been low for at least one multiframe, SYNC~ rises at an
 LMFC boundary. The converter then starts its ILAS at a multiframe boundary.
+A map that names no lane raises SYNC~ after its multiframe low and is
+reported released, and both of its logical lanes carry filler.
 
 A lane's ILAS starts with its first character other than K28.5, which must
 be /R/ (K28.0). From there the lane counts frames of its own multiframes.
@@ -449,10 +472,12 @@ for each lane of the map, /R/ at each multiframe start, /A/ at each end, /Q/,
 the DID against DID_A (DID_B), F - 1 = 0, K - 1 against K_CONFIG,
 L - 1 = 1 and the checksum, and the configuration octets of the two lanes
 with each other (LID and checksum aside). A mismatch sets ILAS_STATUS and
-IRQ_STATUS[3]; the data still passes.
+IRQ_STATUS[3]; the data still passes. A difference between the two lanes'
+configuration octets sets the ILAS_STATUS bits of both.
 
-A lane that sees four K28.5 in a row in its ILAS or data phase has lost its link; the
-core then drops SYNC~ of that link and the link resynchronizes.
+A lane of the active map that sees four K28.5 in a row in its ILAS or data
+phase has lost its link; the core then drops SYNC~ of that link and the
+link resynchronizes. A lane outside the active map moves nothing.
 
 Link monitor
 ------------
@@ -466,7 +491,12 @@ THRESHOLD, which it may do before its window ends. A count equal to
 THRESHOLD does not fail the lane. A failed lane sets its LANE_FAIL bit. The
 counts of the last full window can be read through COUNT_SELECT. A
 character received with an error is counted and never taken as an alignment
-character, so an /A/ with a disparity error moves no multiframe.
+character, so an /A/ with a disparity error moves no multiframe. The octet
+of a character received with a code group error is undefined.
+
+A lane's failure lasts until its link restarts. After that the lane counts
+again from its next code group sync, and a new failure sets its LANE_FAIL
+bit again.
 
 Remapping
 ---------
@@ -516,6 +546,12 @@ multiframe, and /F/ in place of another last octet of a frame, when that
 octet equals the last octet of the previous frame. A restart sends K28.5
 for at least two multiframes, then a new ILAS.
 
+The output link's latency, and so its multiframe phase against the LMFC,
+stays the same across its own restarts. Across a tx reset, or a restart of
+the FIFO reads after a level error, it can change by up to three write
+periods (75 ns), a bound that the Granite-XBAR specification derives in
+section Transmit FIFO depth.
+
 tx_sync_n low for five tx_clk cycles in a row or more during ILAS or data
 restarts the output link. A shorter low pulse is an error report and is
 ignored. tx_sync_n low during ILAS therefore either restarts the ILAS or is
@@ -561,7 +597,8 @@ Requests that meet
    * - SYSREF while not armed
      - ignored if within one core_clk cycle of the LMFC phase, else
        IRQ_STATUS[4]
-   * - SYSREF while armed (after rst_n, or after a write of CONTROL[4])
+   * - SYSREF while armed (after rst_n, a core reset or a write of
+       CONTROL[4])
      - STATUS[3] is set, and the LMFC stays where it is if within one
        core_clk cycle of the edge; else it moves to the edge, both converter
        links resynchronize and the output link restarts (see SYSREF)
@@ -569,7 +606,7 @@ Requests that meet
 SYSREF
 ------
 
-After rst_n, and after a write of CONTROL[4], SYSREF is armed. The next
+After rst_n, a core reset and a write of CONTROL[4], SYSREF is armed. The next
 rising edge of SYSREF aligns the LMFC to within one core_clk cycle and sets
 STATUS[3]. Every SYSREF edge is compared with the LMFC phase, and a
 difference of one core_clk cycle or less is ignored, because a SYSREF near a

@@ -293,7 +293,12 @@ Clocks and modes
 The receive, transmit and SPI clocks are asynchronous to core_clk and to each
 other. dev_clk and the three 50 MHz clocks come from one board reference, so
 their rates are equal and only their phases are unknown. The receive buffers
-and transmit FIFOs absorb phase, never a rate difference.
+and transmit FIFOs absorb phase, never a rate difference. A stall of a
+receive clock, even of one period, can run that link's buffers empty, which
+resynchronizes the link and sets IRQ_STATUS[6]. dev_clk must not stop while
+the converter links run. A stall of dev_clk raises the latency of both
+converter links by its length, without a report, until they next
+resynchronize.
 
 .. list-table::
    :header-rows: 1
@@ -685,6 +690,15 @@ TX_FIFO_DEPTH / 2. A start at TX_FIFO_DEPTH / 2 + 1, as when a FIFO is drained
 from above after a level error, reaches a write-side view of 8 for some
 phases and runs full.
 
+The output link's latency is the time an entry waits in its FIFO plus a
+fixed pipeline, and the wait follows the fill. Within one session of reads
+the true fill stays between TX_FIFO_DEPTH / 2 and TX_FIFO_DEPTH / 2 + 3, as
+above, and the latency holds across the output link's own restarts. A tx
+reset or a level error stops the reads, and the next start can set the fill
+anywhere in that window. The latency, and with it the output multiframe
+phase against the LMFC, can then change by up to three write periods (75 ns
+at 25 ns a write).
+
 The workload run of the testbench repeats at several tx_clk phases against
 core_clk and checks that no character is lost or repeated.
 
@@ -786,9 +800,12 @@ while spi_cs_n is high.
 
 Each domain's reset is synchronized into every domain that it shares a
 crossing with, and clears that domain's half of the crossing (last-seen
-toggles, acknowledges, both Gray pointers and their synchronized copies). A
-crossing stays closed until both sides are out of reset. A domain in reset
-accepts no transfer at its ports.
+toggles, acknowledges, both Gray pointers and their synchronized copies).
+Each half leaves reset in its own domain. The core half of every crossing,
+the write side of the transmit FIFOs included, leaves reset two core_clk
+edges after the reset's source ends, whatever the far domain does. Entries
+written while the tx domain is in reset are drained at the start of the
+output link. A domain in reset accepts no transfer at its ports.
 
 .. list-table::
    :header-rows: 1
@@ -811,9 +828,12 @@ accepts no transfer at its ports.
    * - tx soft reset
      - transmit lanes, output link state and both halves of the transmit
        FIFOs
-     - The core keeps reading both converter links and writing the FIFOs,
-       whose write side accepts nothing until the tx domain is out of
-       reset. The output link returns to CGS and sends ILAS again.
+     - The core keeps reading both converter links. The write side of the
+       FIFOs leaves reset two core_clk edges after the pulse ends and takes
+       entries 20 to 40 ns before the tx domain leaves reset, and for as
+       long as tx_clk stands. The start of the output link drains them, so
+       no octet is lost or repeated. The output link returns to CGS and
+       sends ILAS again.
    * - spi_cs_n high
      - SPI bit counter and frame state
      - None. A frame cut short performs no write.
