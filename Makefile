@@ -95,7 +95,8 @@ route: $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
 	$(call stamp,$< $(FLOW_CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc constraints/test.sdc $(FLOW_COMMON) flow/eco.tcl flow/clock_branches.tcl scripts/corner_spef.py,$(PNR))
 
-$(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.def $(FLOW_DIR)/6_eco.spef &: $(FLOW_DIR)/6_eco.stamp
+$(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.def $(FLOW_DIR)/6_eco.spef $(FLOW_DIR)/6_eco_slow.spef \
+  $(FLOW_DIR)/6_eco_fast.spef &: $(FLOW_DIR)/6_eco.stamp
 	$(call run_stage,6_eco,eco)
 
 eco: $(FLOW_DIR)/6_eco.odb
@@ -141,8 +142,11 @@ gds: $(FLOW_DIR)/7_final.gds
 # clock and hold buffer figures, by default of the routed design
 # Each mode and corner is timed in a session of its own. A report without
 # its closing verdict fails, as a crash or a time-out leaves none.
+# Each corner reads the copy of the extraction that the ECO stage scales as
+# sign-off does (capacitance times 1.12 at slow, 0.88 at fast).
 CLOCK_DB ?= $(FLOW_DIR)/6_eco.odb
-CLOCK_SPEF ?= $(FLOW_DIR)/6_eco.spef
+CLOCK_SPEF_slow ?= $(basename $(CLOCK_DB))_slow.spef
+CLOCK_SPEF_fast ?= $(basename $(CLOCK_DB))_fast.spef
 CLOCK_SDC_DIR ?= constraints
 ROUTED_DEF ?= $(FLOW_DIR)/6_eco.def
 CLOCK_MODES := func shift capture
@@ -153,9 +157,13 @@ clock-report: $(CLOCK_DB)
 	for mode in $(CLOCK_MODES); do \
 	  for corner in slow fast; do \
 	    report=$(REPORT_DIR)/clock_$${mode}_$$corner.rpt; \
-	    DB=$< MODE=$$mode CORNER=$$corner SDC=$(CLOCK_SDC_DIR)/$$mode.sdc SPEF=$(CLOCK_SPEF) \
+	    rm -f $$report; \
+	    case $$corner in slow) spef=$(CLOCK_SPEF_slow) ;; fast) spef=$(CLOCK_SPEF_fast) ;; esac; \
+	    test -r "$$spef" || { echo "clock report $$mode $$corner: FAIL, $$spef is missing"; status=1; continue; }; \
+	    DB=$< MODE=$$mode CORNER=$$corner SDC=$(CLOCK_SDC_DIR)/$$mode.sdc SPEF=$$spef \
 	      $(PNR) scripts/clock_report.tcl > $$report 2>&1 || status=1; \
 	    grep -q '^clock report: pass$$' $$report || status=1; \
+	    grep -q '^clock report,' $$report || tail -3 $$report; \
 	    sed -n '/^clock report,/,$$p' $$report; \
 	  done; \
 	done; \

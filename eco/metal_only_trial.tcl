@@ -24,6 +24,8 @@ foreach variable {RESULTS_DIR REPORTS_DIR} {
 }
 set start_db [trial_input START_DB]
 set start_spef [trial_input START_SPEF]
+set start_spef_slow [trial_input START_SPEF_SLOW]
+set start_spef_fast [trial_input START_SPEF_FAST]
 set sdc_file [trial_input SDC]
 set shift_sdc_file [trial_input SHIFT_SDC]
 set chain_report [trial_input SCAN_CHAIN_REPORT]
@@ -69,9 +71,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/supplies.tcl
 keep_wrapped_cells
 keep_clock_tree
-foreach corner {slow fast} {
-  read_spef -corner $corner $start_spef
-}
+read_spef -corner slow $start_spef_slow
+read_spef -corner fast $start_spef_fast
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -580,8 +581,13 @@ write_db $trial_db
 # 4. timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $trial_spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $trial_spef
+
+# each corner on the extraction scaled as sign-off scales it
+set scale_script [file join $flow_dir .. scripts corner_spef.py]
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set trial_spef_$corner [file rootname $trial_spef]_$corner.spef
+  exec python3 $scale_script --scale $scale $trial_spef [set trial_spef_$corner]
+  read_spef -corner $corner [set trial_spef_$corner]
 }
 proc worst {delay corner args} {
   set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 {*}$args]
@@ -648,7 +654,7 @@ report_checks -path_delay max -to [get_pins $flop_name/D] -corner slow -format f
   > $reports/metal_only_trial_setup_clock.rpt
 
 # shift mode hold of the new chain hops, on the trial's SPEF
-read_spef -name trial $trial_spef
+read_spef -name trial $trial_spef_fast
 read_project_sdc $shift_sdc_file read_sdc -mode shift
 define_scene shift_fast -mode shift -liberty $fast_liberty_files -spef trial
 report_checks -path_delay min -to [get_pins $flop_name/SCD] -scenes shift_fast -fields {slew cap fanout} \

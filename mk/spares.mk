@@ -29,7 +29,8 @@ spare-query:
 
 # The trial targets read the routed layout as it stands: they fail, and
 # rebuild nothing, if it is missing or older than its inputs.
-SPARE_LAYOUT_INPUTS = $(SPARE_DB).odb $(SPARE_DB).spef $(SPARE_SDC_DIR)/func.sdc $(SPARE_SDC_DIR)/shift.sdc \
+SPARE_LAYOUT_INPUTS = $(SPARE_DB).odb $(SPARE_DB).spef $(SPARE_DB)_slow.spef $(SPARE_DB)_fast.spef \
+  $(SPARE_SDC_DIR)/func.sdc $(SPARE_SDC_DIR)/shift.sdc \
   $(SPARE_CHAIN_REPORT)
 SPARE_LAYOUT_STAMP = $(SPARE_DB).stamp
 
@@ -45,7 +46,8 @@ endef
 # on the metal-only ECO) on the routed layout, in a folder of its own; the
 # layout is not changed.
 METAL_TRIAL_DIR ?= $(FLOW_DIR)/trial
-METAL_TRIAL_ENV = START_DB=$(SPARE_DB).odb START_SPEF=$(SPARE_DB).spef SDC=$(SPARE_SDC_DIR)/func.sdc \
+METAL_TRIAL_ENV = START_DB=$(SPARE_DB).odb START_SPEF=$(SPARE_DB).spef START_SPEF_SLOW=$(SPARE_DB)_slow.spef \
+  START_SPEF_FAST=$(SPARE_DB)_fast.spef SDC=$(SPARE_SDC_DIR)/func.sdc \
   SHIFT_SDC=$(SPARE_SDC_DIR)/shift.sdc SCAN_CHAIN_REPORT=$(SPARE_CHAIN_REPORT)
 
 .PHONY: metal-only-trial metal-only-trial-case

@@ -1,11 +1,14 @@
 TX_RESET_PULSE_DB ?= $(FLOW_DIR)/6_eco.odb
-TX_RESET_PULSE_SPEF ?= $(basename $(TX_RESET_PULSE_DB)).spef
+TX_RESET_PULSE_SPEF_slow ?= $(basename $(TX_RESET_PULSE_DB))_slow.spef
+TX_RESET_PULSE_SPEF_fast ?= $(basename $(TX_RESET_PULSE_DB))_fast.spef
 TX_RESET_PULSE_SDC_DIR ?= constraints
 TX_RESET_PULSE_DIR ?= $(dir $(TX_RESET_PULSE_DB))tx_reset_pulse
 TX_RESET_PULSE_CORNERS := slow fast
 
-# One corner a session, as for the transmit window. The layout is read as
-# it stands and nothing is rebuilt.
+# One corner a session, as for the transmit window, each on the copy of the
+# extraction that the ECO stage scales as sign-off does (capacitance times
+# 1.12 at slow, 0.88 at fast). The layout is read as it stands and nothing
+# is rebuilt.
 # $(call tx_reset_pulse_run,REPORT,CORNER,DB,SDC,SPEF[,SETTINGS])
 tx_reset_pulse_run = rm -f $(1); \
   $(6) DB=$(3) SDC=$(4) SPEF=$(5) CORNER=$(2) $(PNR) scripts/tx_reset_pulse.tcl > $(1) 2>&1
@@ -16,22 +19,23 @@ tx_reset_pulse_inputs = for file in $(1) $(2) $(3)/func.sdc $(3)/margins.sdc; do
   done
 
 # A listed miss (Granite-XBAR design review, T3): on the layout of release
-# 2.0 one pin at slow reads over the limit, so this corner passes only when
+# 2.0 four pins at slow read over the limit, so this corner passes only when
 # it fails with the recorded worst line, and a layout that moves the figure
 # fails until the line is recorded again.
 TX_RESET_PULSE_MISS_CORNER ?= slow
-TX_RESET_PULSE_MISS_TEXT ?= tx reset pulse slow worst: tx_data[13], 0.235 ns at the xor and 1.017 ns at the pad input against 1.00 ns
+TX_RESET_PULSE_MISS_TEXT ?= tx reset pulse slow worst: tx_data[13], 0.258 ns at the xor and 1.049 ns at the pad input against 1.00 ns
 
 .PHONY: tx-reset-pulse tx-reset-pulse-case
 
 tx-reset-pulse:
-	@$(call tx_reset_pulse_inputs,$(TX_RESET_PULSE_DB),$(TX_RESET_PULSE_SPEF),$(TX_RESET_PULSE_SDC_DIR))
+	@$(call tx_reset_pulse_inputs,$(TX_RESET_PULSE_DB),$(TX_RESET_PULSE_SPEF_slow) $(TX_RESET_PULSE_SPEF_fast),$(TX_RESET_PULSE_SDC_DIR))
 	@mkdir -p $(TX_RESET_PULSE_DIR)
 	@status=0; \
 	for corner in $(TX_RESET_PULSE_CORNERS); do \
 	  report=$(TX_RESET_PULSE_DIR)/tx_reset_pulse_$$corner.rpt; \
 	  run_status=0; \
-	  $(call tx_reset_pulse_run,$$report,$$corner,$(TX_RESET_PULSE_DB),$(TX_RESET_PULSE_SDC_DIR)/func.sdc,$(TX_RESET_PULSE_SPEF)) \
+	  case $$corner in slow) spef=$(TX_RESET_PULSE_SPEF_slow) ;; fast) spef=$(TX_RESET_PULSE_SPEF_fast) ;; esac; \
+	  $(call tx_reset_pulse_run,$$report,$$corner,$(TX_RESET_PULSE_DB),$(TX_RESET_PULSE_SDC_DIR)/func.sdc,$$spef) \
 	    || run_status=1; \
 	  grep '^tx reset pulse' $$report || tail -5 $$report; \
 	  if [ $$corner = $(TX_RESET_PULSE_MISS_CORNER) ] && [ -n '$(TX_RESET_PULSE_MISS_TEXT)' ]; then \
@@ -53,7 +57,9 @@ tx-reset-pulse:
 # fall_state's reset from the net of its rise_state, in a copy timed on
 # wires estimated from placement, since the SPEF no longer fits the moved
 # pins. The layout of release 1.4 itself, built from its release commit,
-# is timed as well where TX_RESET_PULSE_1_4_DB names it.
+# is timed as well where TX_RESET_PULSE_1_4_DB names it. Its flow wrote no
+# corner copies of the extraction, so the slow one is made here as the
+# hand-off makes its own.
 TX_RESET_PULSE_CASE_DB ?= $(TX_RESET_PULSE_DB)
 TX_RESET_PULSE_CASE_SDC_DIR ?= $(TX_RESET_PULSE_SDC_DIR)
 TX_RESET_PULSE_CASE_DIR ?= $(TX_RESET_PULSE_DIR)/case
@@ -68,7 +74,7 @@ tx_reset_pulse_fails = grep '^tx reset pulse' $(1) || tail -5 $(1); \
     echo "tx reset pulse case: FAIL, $(2) passes"; exit 1; fi
 
 tx-reset-pulse-case:
-	@$(call tx_reset_pulse_inputs,$(TX_RESET_PULSE_CASE_DB),$(TX_RESET_PULSE_SPEF),$(TX_RESET_PULSE_CASE_SDC_DIR))
+	@$(call tx_reset_pulse_inputs,$(TX_RESET_PULSE_CASE_DB),$(TX_RESET_PULSE_SPEF_slow),$(TX_RESET_PULSE_CASE_SDC_DIR))
 	@mkdir -p $(TX_RESET_PULSE_CASE_DIR)
 	@rm -f $(TX_RESET_PULSE_CASE_DIR)/unlagged.odb
 	@DB=$(TX_RESET_PULSE_CASE_DB) OUTPUT=$(TX_RESET_PULSE_CASE_DIR)/unlagged.odb $(PNR) \
@@ -82,16 +88,18 @@ tx-reset-pulse-case:
 	$(call tx_reset_pulse_fails,$$report,the stage of release 1.4 on this layout)
 	@status=0; \
 	report=$(TX_RESET_PULSE_CASE_DIR)/no_source.rpt; \
-	$(call tx_reset_pulse_run,$$report,slow,$(TX_RESET_PULSE_CASE_DB),$(TX_RESET_PULSE_CASE_SDC_DIR)/func.sdc,$(TX_RESET_PULSE_SPEF),TX_RESET_SOURCE=u_rst_tx.u_missing/X) \
+	$(call tx_reset_pulse_run,$$report,slow,$(TX_RESET_PULSE_CASE_DB),$(TX_RESET_PULSE_CASE_SDC_DIR)/func.sdc,$(TX_RESET_PULSE_SPEF_slow),TX_RESET_SOURCE=u_rst_tx.u_missing/X) \
 	  || status=$$?; \
 	grep '^tx reset pulse' $$report || tail -5 $$report; \
 	if [ $$status -eq 0 ] || grep -q ': pass$$' $$report || ! grep -q 'u_rst_tx.u_missing/X' $$report; then \
 	  echo "tx reset pulse case: FAIL, a missing reset source passes"; exit 1; fi
 	@if [ -n "$(TX_RESET_PULSE_1_4_DB)" ]; then \
 	  $(call tx_reset_pulse_inputs,$(TX_RESET_PULSE_1_4_DB),$(TX_RESET_PULSE_1_4_SPEF),$(TX_RESET_PULSE_1_4_SDC_DIR)); \
+	  $(PYTHON) scripts/corner_spef.py --scale $(HANDOFF_CAP_SCALE_slow) $(TX_RESET_PULSE_1_4_SPEF) \
+	    $(TX_RESET_PULSE_CASE_DIR)/release_1_4_slow.spef || exit 1; \
 	  status=0; \
 	  report=$(TX_RESET_PULSE_CASE_DIR)/release_1_4_slow.rpt; \
-	  $(call tx_reset_pulse_run,$$report,slow,$(TX_RESET_PULSE_1_4_DB),$(TX_RESET_PULSE_1_4_SDC_DIR)/func.sdc,$(TX_RESET_PULSE_1_4_SPEF)) \
+	  $(call tx_reset_pulse_run,$$report,slow,$(TX_RESET_PULSE_1_4_DB),$(TX_RESET_PULSE_1_4_SDC_DIR)/func.sdc,$(TX_RESET_PULSE_CASE_DIR)/release_1_4_slow.spef) \
 	    || status=$$?; \
 	  $(call tx_reset_pulse_fails,$$report,the layout of release 1.4); \
 	  echo "tx reset pulse case: the stage of release 1.4, the layout of release 1.4 and a missing source fail, as they must"; \

@@ -258,7 +258,7 @@ proc figure {value marked} {
   return [format "%.3f%s" $value [expr {$marked ? "e" : " "}]]
 }
 
-puts "clock report, $mode mode, $corner corner, [expr {$extracted ? "extracted" : "estimated"}] parasitics, late derates"
+puts "clock report, $mode mode, $corner corner, [expr {$extracted ? "wires from [file tail $::env(SPEF)]" : "wires estimated from placement"}], late derates"
 puts "insertion is from the clock port to the pin, skew counts each SRAM's internal delay of $sram_clock_delay($corner) ns"
 if {$sram_estimate} {
   puts "e: an estimate, resting on the SRAM's fast view, which is characterized at -55 C"

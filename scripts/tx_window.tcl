@@ -30,6 +30,7 @@ source $platform_dir/setRC.tcl
 set extracted [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
 if {$extracted} {
   read_spef $::env(SPEF)
+  puts "tx window $corner: wires from [file tail $::env(SPEF)]"
 } else {
   estimate_parasitics -placement
 }
