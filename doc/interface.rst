@@ -378,7 +378,7 @@ Registers
      - LANE_FAIL
      - RW1C
      - 0x00
-     - [5:0] lane A0, A1, A2, B0, B1, B2 exceeded its threshold
+     - [5:0] lane A0, A1, A2, B0, B1, B2 has failed (see Link monitor)
    * - 0x0F
      - IRQ_STATUS
      - RW1C
@@ -450,14 +450,17 @@ Receive links
 
 After reset a link's SYNC~ is low. Each lane aligns to the comma of K28.5
 and counts four K28.5 in a row. When every lane of the link's map has done
-so, and SYNC~ has been low for at least one multiframe, SYNC~ rises at an
-LMFC boundary. The converter then starts its ILAS at a multiframe boundary.
+so and is waiting for its ILAS, and SYNC~ has been low for at least one
+multiframe, SYNC~ rises at an LMFC boundary. A lane that still reports its
+ILAS or data phase, as one whose clock stopped before the restart reached
+it, does not count. The converter then starts its ILAS at a multiframe boundary.
 A map that names no lane raises SYNC~ after its multiframe low and is
 reported released, and both of its logical lanes carry filler.
 
 A lane's ILAS starts with its first character other than K28.5, which must
 be /R/ (K28.0). From there the lane counts frames of its own multiframes.
-Any other character in that place also starts the ILAS, even where K28.5
+Any other character in that place also starts the ILAS, one received with
+a disparity or not-in-table error included, even where K28.5
 follows it, so the ILAS check of that lane fails and its multiframe starts
 leave the LMFC boundary until the link resynchronizes.
 The ILAS is four multiframes: each starts with /R/ and ends with /A/
@@ -477,7 +480,10 @@ configuration octets sets the ILAS_STATUS bits of both.
 
 A lane of the active map that sees four K28.5 in a row in its ILAS or data
 phase has lost its link; the core then drops SYNC~ of that link and the
-link resynchronizes. A lane outside the active map moves nothing.
+link resynchronizes. This holds from the rise of SYNC~, before the release
+as well, and a lane of the active map that loses its code group sync while
+SYNC~ is high is treated in the same way. A lane outside the active map
+moves nothing.
 
 Link monitor
 ------------
@@ -498,6 +504,18 @@ A lane's failure lasts until its link restarts. After that the lane counts
 again from its next code group sync, and a new failure sets its LANE_FAIL
 bit again.
 
+A lane that does not regain code group sync fails as well, because it
+counts no errors. While a link is enabled and its SYNC~ is low, a lane of
+its active map that has not reported code group sync at the third LMFC
+boundary after another lane of that map reported it has failed, two to
+three multiframes after that lane. It sets its LANE_FAIL bit, and this
+failure lasts until the lane reports code group sync, leaves the active map
+or its link is disabled, or until a map write, the load of the maps at the
+first LMFC boundary after a reset or an LMFC realignment resynchronizes the
+link, after which the lanes are judged again. Where no
+lane of the map reaches code group sync, as when the converter sends
+nothing, or where the map names one lane only, no lane fails in this way.
+
 Remapping
 ---------
 
@@ -511,6 +529,12 @@ resynchronizes, and in the second case IRQ_STATUS[2] is set. At most one
 lane per link is remapped at one boundary. The other link and the output
 link lose no character. A failed lane is used again only after software
 writes a map that names it.
+
+Both kinds of failure of section Link monitor are acted on alike. A lane
+that has not regained code group sync is moved at the boundary after the
+one that failed it, three to four multiframes after the other lane of the
+map reported code group sync. A failure that lasts while the lane stays in
+the map, because no spare is free, resynchronizes the link once.
 
 While a link is not released, and during the four ILAS multiframes after
 its release, its logical lanes carry filler: data octet 0x00 in every slot,
@@ -543,7 +567,9 @@ checksum. The ILAS data octets in each multiframe are the frame numbers 0
 to K - 1, after the /R/, /Q/ and configuration octets that stand in their
 frames. In the data phase the lane sends /A/ in place of a last octet of a
 multiframe, and /F/ in place of another last octet of a frame, when that
-octet equals the last octet of the previous frame. A restart sends K28.5
+octet equals the last octet of the previous frame. Where the previous
+frame sent /A/ or /F/, the octet itself is sent instead of /F/, while /A/
+ends a multiframe in any case. A restart sends K28.5
 for at least two multiframes, then a new ILAS.
 
 The output link's latency, and so its multiframe phase against the LMFC,

@@ -349,14 +349,18 @@ octet, the control flag and a disparity and a not-in-table error, with its
 own running disparity.
 
 rx_cgs waits for four K28.5 in a row, then reports CGS done. The first
-following character that is not K28.5 starts the ILAS, and it must be /R/. A
+following character that is not K28.5 starts the ILAS, and it must be /R/.
+A character received with an error starts it too, once the link's restart
+has ended. While the restart is still pending, such a character sends the
+lane back to search. A
 lane in its ILAS or data phase that sees four K28.5 in a row returns to
 waiting for an ILAS. In the data phase it restores /A/ and /F/ to the last
 octet of the previous frame, and it marks the first character of each of
 its own multiframes.
 
 rx_link_monitor counts the two kinds of error as the interface manual
-states.
+states. The failure of a lane that does not regain code group sync is
+judged in the core (section Lane status).
 
 rx_buffer_write packs two characters into one 32-bit word and writes it at
 the write pointer. The first word holds the first ILAS character. Each
@@ -386,7 +390,12 @@ Character 0 of a word is bits [15:0], character 1 bits [31:16]. The write
 pointer is 10 bits (a wrap bit over the 9-bit address), free-running from
 reset, and crosses to the core in Gray code. The address of the first ILAS
 word is held in a register and crosses qualified by the synchronized ILAS
-flag.
+flag. The read port drops its start while SYNC~ of its link is low or the
+flag is low, and takes the address again as the flag is seen high after
+that. SYNC~ rises only where every lane of the map waits for its ILAS, so
+for a lane of the map that address is the one of its new ILAS. The port
+counts the stored words against the new address from the cycle after it
+takes it, and only then reports the lane ready.
 
 A lane delivers 0.8 character per rxa_clk cycle (40 Mcharacters/s), so a word
 is written every 2.5 cycles on average.
@@ -433,7 +442,9 @@ cycle, so all six ports start together.
 The first character after a release is written into its transmit FIFO six
 core_clk cycles after the release register rises. An assertion in the RTL
 checks this for every lane, and that all ports of a link start in the same
-cycle. ilas_check and the lane status read the C2 words beside the data path
+cycle. The latency check skips a release that an LMFC realignment abandons
+(section SYSREF tolerance), since the FIFO write then moves with the LMFC.
+ilas_check and the lane status read the C2 words beside the data path
 and add no stage.
 
 The crossbar map has an active and a shadow copy. The shadow is taken only at
@@ -523,6 +534,35 @@ edge as it was seen. A SYSREF that keeps its phase is seen in the same cycle
 of the LMFC at every later edge, or one cycle away where it lies near a
 clock edge.
 
+Lane status
+~~~~~~~~~~~
+
+core_top judges each lane from the CGS done, ILAS started and lane failed
+levels that its read port synchronizes. remap_ctrl raises SYNC~ only where
+every lane of the active map shows CGS done and no ILAS flag. While SYNC~
+of a link is high, a lane of its active map whose CGS done falls, or whose
+ILAS flag falls after the port has taken its start, resynchronizes the
+link, before the release as after it.
+
+The code group sync time-out of the interface manual (section Link
+monitor) takes, in remap_ctrl, a count of LMFC boundaries for each link
+and one flag for each lane (cgs_missing). The count runs while the link is
+enabled, its SYNC~ is low and a lane of its active map shows CGS done, and
+it stops at two. At a boundary with the count at two, every lane of the
+map without CGS done sets its flag, which then holds while the lane stays
+in the map without CGS done and SYNC~ stays low. A map write or reload, a
+failover taken and an LMFC realignment clear the count and the flags, so
+the lanes are judged again, but a failover that finds no spare does not,
+so that failure resynchronizes the link once. core_top ORs the flag with
+the lane's synchronized monitor failure, both for remap_ctrl, which acts
+on its rise, and for LANE_FAIL.
+
+Alignment, parity and buffer errors, and the ILAS check, are judged under
+the map of the multiframe whose characters they see. The active map
+changes in C0, while the last slot of the old multiframe is still judged,
+so core_top keeps the active maps one cycle late (read_map_a and
+read_map_b) for these reports.
+
 Logical lanes while a link resynchronizes
 -----------------------------------------
 
@@ -535,8 +575,9 @@ character. The other link's logical lanes are not affected.
 
 In the output link's data phase, tx_align_insert treats filler like any
 other octet. After the first 0x00, each octet repeats the last octet of the
-previous frame, so the lane sends /A/ at the end of every multiframe and /F/
-in every other frame until the link carries data again.
+previous frame, so the lane sends /A/ at the end of every multiframe and,
+since /F/ never follows an alignment character, /F/ in every other frame
+and D0.0 between them until the link carries data again.
 
 Transmit FIFO entry
 -------------------
@@ -788,7 +829,13 @@ Signal synchronizers are sync_bit wrappers, two flops reset to 0. The
 toggles of the SPI crossing, of the FIFO overflow report and of the write
 count difference are synchronized without a reset, and each side compares
 only their changes. A toggle that
-powers up at either value therefore never reads as a request.
+powers up at either value therefore never reads as a request. The side
+that takes a request or report from such a toggle (the core for the SPI
+request, the tx domain for the two FIFO reports) makes its first
+comparison at the second edge after its reset is released. By then the
+synchronizer and the last-seen copy have taken three edges, so a clock
+that starts only after the reset has been released cannot show their
+power-up values as a change.
 
 Resets
 ------
@@ -860,10 +907,13 @@ Register access after a reset
 reg_file performs an SPI access in the cycle after the request toggle leaves
 the core's synchronizer (u_request_sync, two core_clk flops without reset),
 provided that the core's synchronized reset (u_rst_core) was released at that
-edge or before it. The register is then written, or the read data is loaded,
+edge or before it, and the hard reset synchronizer (u_rst_core_hard) one edge
+earlier or before. The register is then written, or the read data is loaded,
 and the request is acknowledged at the next edge. A request that leaves the
 synchronizer while the core's reset is still asserted is acknowledged without
-access, and a read then returns 0x00. Only the core's reset enters this rule.
+access, and a read then returns 0x00. Only the core's resets enter this rule.
+The edge after the hard release lets the synchronizer and the acknowledge
+flush where dev_clk starts only after rst_n has risen.
 The register bank is in the core domain, so an access made during an rxa, rxb
 or tx soft reset is performed, and what it sends to that domain crosses a
 further synchronizer.
