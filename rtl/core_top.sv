@@ -122,6 +122,14 @@ module core_top
   logic [5:0]   parity_error;
   logic [5:0]   lane_in_map;
   logic [5:0]   lane_lost;
+  logic [5:0]   ilas_dropped;
+  logic [3:0]   read_map_a;
+  logic [3:0]   read_map_b;
+  logic [5:0]   lane_in_read_map;
+  logic [5:0]   cgs_missing;
+  logic [5:0]   lane_failed_any;
+  logic [5:0]   lane_read_error;
+  logic [5:0]   lane_dropped;
 
   logic [3:0]   active_map_a;
   logic [3:0]   active_map_b;
@@ -204,6 +212,7 @@ module core_top
     .rst_n(link_rst_n[0]),
     .release_start(release_start[0]),
     .released(released[0]),
+    .restart(!sync_n[0]),
     .data_phase(data_phase[0]),
     .slot_start(slot_start),
     .boundary_slot(boundary_slot),
@@ -219,6 +228,7 @@ module core_top
     .cgs_done_sync(cgs_done_sync[0]),
     .ilas_started_sync(ilas_started_sync[0]),
     .lane_failed_sync(lane_failed_sync[0]),
+    .ilas_dropped(ilas_dropped[0]),
     .ready(lane_ready[0]),
     .buffer_error(buffer_error[0]),
     .alignment_error(alignment_error[0]),
@@ -230,6 +240,7 @@ module core_top
     .rst_n(link_rst_n[0]),
     .release_start(release_start[0]),
     .released(released[0]),
+    .restart(!sync_n[0]),
     .data_phase(data_phase[0]),
     .slot_start(slot_start),
     .boundary_slot(boundary_slot),
@@ -245,6 +256,7 @@ module core_top
     .cgs_done_sync(cgs_done_sync[1]),
     .ilas_started_sync(ilas_started_sync[1]),
     .lane_failed_sync(lane_failed_sync[1]),
+    .ilas_dropped(ilas_dropped[1]),
     .ready(lane_ready[1]),
     .buffer_error(buffer_error[1]),
     .alignment_error(alignment_error[1]),
@@ -256,6 +268,7 @@ module core_top
     .rst_n(link_rst_n[0]),
     .release_start(release_start[0]),
     .released(released[0]),
+    .restart(!sync_n[0]),
     .data_phase(data_phase[0]),
     .slot_start(slot_start),
     .boundary_slot(boundary_slot),
@@ -271,6 +284,7 @@ module core_top
     .cgs_done_sync(cgs_done_sync[2]),
     .ilas_started_sync(ilas_started_sync[2]),
     .lane_failed_sync(lane_failed_sync[2]),
+    .ilas_dropped(ilas_dropped[2]),
     .ready(lane_ready[2]),
     .buffer_error(buffer_error[2]),
     .alignment_error(alignment_error[2]),
@@ -282,6 +296,7 @@ module core_top
     .rst_n(link_rst_n[1]),
     .release_start(release_start[1]),
     .released(released[1]),
+    .restart(!sync_n[1]),
     .data_phase(data_phase[1]),
     .slot_start(slot_start),
     .boundary_slot(boundary_slot),
@@ -297,6 +312,7 @@ module core_top
     .cgs_done_sync(cgs_done_sync[3]),
     .ilas_started_sync(ilas_started_sync[3]),
     .lane_failed_sync(lane_failed_sync[3]),
+    .ilas_dropped(ilas_dropped[3]),
     .ready(lane_ready[3]),
     .buffer_error(buffer_error[3]),
     .alignment_error(alignment_error[3]),
@@ -308,6 +324,7 @@ module core_top
     .rst_n(link_rst_n[1]),
     .release_start(release_start[1]),
     .released(released[1]),
+    .restart(!sync_n[1]),
     .data_phase(data_phase[1]),
     .slot_start(slot_start),
     .boundary_slot(boundary_slot),
@@ -323,6 +340,7 @@ module core_top
     .cgs_done_sync(cgs_done_sync[4]),
     .ilas_started_sync(ilas_started_sync[4]),
     .lane_failed_sync(lane_failed_sync[4]),
+    .ilas_dropped(ilas_dropped[4]),
     .ready(lane_ready[4]),
     .buffer_error(buffer_error[4]),
     .alignment_error(alignment_error[4]),
@@ -334,6 +352,7 @@ module core_top
     .rst_n(link_rst_n[1]),
     .release_start(release_start[1]),
     .released(released[1]),
+    .restart(!sync_n[1]),
     .data_phase(data_phase[1]),
     .slot_start(slot_start),
     .boundary_slot(boundary_slot),
@@ -349,19 +368,37 @@ module core_top
     .cgs_done_sync(cgs_done_sync[5]),
     .ilas_started_sync(ilas_started_sync[5]),
     .lane_failed_sync(lane_failed_sync[5]),
+    .ilas_dropped(ilas_dropped[5]),
     .ready(lane_ready[5]),
     .buffer_error(buffer_error[5]),
     .alignment_error(alignment_error[5]),
     .parity_error(parity_error[5])
   );
 
-  // lanes named by the active maps
+  // The active maps change in C0, while the last slot of the old multiframe is still judged, so the lane
+  // reports of a slot take the maps one cycle late, those under which its characters were read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_map_a <= 4'h4;
+      read_map_b <= 4'h4;
+    end else begin
+      read_map_a <= active_map_a;
+      read_map_b <= active_map_b;
+    end
+  end
+
+  // lanes named by the active maps and by the read maps
   for (genvar n = 0; n < 3; n++) begin : g_map_lane
     assign lane_in_map[n] = (active_map_a[1:0] == 2'(n)) || (active_map_a[3:2] == 2'(n));
     assign lane_in_map[3+n] = (active_map_b[1:0] == 2'(n)) || (active_map_b[3:2] == 2'(n));
+    assign lane_in_read_map[n] = (read_map_a[1:0] == 2'(n)) || (read_map_a[3:2] == 2'(n));
+    assign lane_in_read_map[3+n] = (read_map_b[1:0] == 2'(n)) || (read_map_b[3:2] == 2'(n));
   end
 
   assign lane_lost = lane_in_map & ~ilas_started_sync;
+
+  // a lane fails by its monitor counts or by not regaining code group sync
+  assign lane_failed_any = lane_failed_sync | cgs_missing;
 
   // a link is ready when every lane of its map is; source 3 names no lane
   assign link_ready[0] = &(lane_ready[2:0] | ~lane_in_map[2:0]) && link_enable[0];
@@ -381,14 +418,19 @@ module core_top
   );
 
   // link resynchronization causes
+  // From the rise of SYNC~ a lane of the map that leaves code group sync or its ILAS resynchronizes the
+  // link at once, since the link would otherwise wait for a release that never comes.
+  assign lane_read_error = lane_in_read_map & (buffer_error | alignment_error);
+  assign lane_dropped = lane_in_map & (~cgs_done_sync | ilas_dropped);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resync <= '0;
     end else begin
-      resync[0] <= lmfc_realigned
-                   || (released[0] && |(lane_in_map[2:0] & (buffer_error[2:0] | alignment_error[2:0] | lane_lost[2:0])));
-      resync[1] <= lmfc_realigned
-                   || (released[1] && |(lane_in_map[5:3] & (buffer_error[5:3] | alignment_error[5:3] | lane_lost[5:3])));
+      resync[0] <= lmfc_realigned || (released[0] && |(lane_read_error[2:0] | lane_lost[2:0]))
+                   || (sync_n[0] && |lane_dropped[2:0]);
+      resync[1] <= lmfc_realigned || (released[1] && |(lane_read_error[5:3] | lane_lost[5:3]))
+                   || (sync_n[1] && |lane_dropped[5:3]);
     end
   end
 
@@ -405,9 +447,11 @@ module core_top
     .map_b_write(map_b_write),
     .tx_fault_write(tx_fault_write),
     .link_enable(link_enable[1:0]),
-    .lane_failed(lane_failed_sync),
+    .lane_failed(lane_failed_any),
     .cgs_done(cgs_done_sync),
+    .ilas_started(ilas_started_sync),
     .resync(resync),
+    .cgs_missing(cgs_missing),
     .tx_restart_request(lmfc_realigned),
     .restart_written(fifo_write_enable && entry_restart_written),
     .active_map_a(active_map_a),
@@ -437,8 +481,8 @@ module core_top
     .released(released),
     .release_start(release_start),
     .characters(check_characters),
-    .map_a(active_map_a),
-    .map_b(active_map_b),
+    .map_a(read_map_a),
+    .map_b(read_map_b),
     .did_a(did_a),
     .did_b(did_b),
     .k_minus_1(k_taken),
@@ -695,11 +739,11 @@ module core_top
     if (!rst_n) begin
       lane_failed_previous <= '0;
     end else begin
-      lane_failed_previous <= lane_failed_sync;
+      lane_failed_previous <= lane_failed_any;
     end
   end
 
-  assign lane_fail_event = lane_failed_sync & ~lane_failed_previous;
+  assign lane_fail_event = lane_failed_any & ~lane_failed_previous;
 
   assign irq_event[0] = remapped[0];
   assign irq_event[1] = remapped[1];
@@ -713,8 +757,8 @@ module core_top
                          || mark_upset || entry_first_upset || lmfc_config_upset;
   assign irq_event[5] = map_upset || restart_upset || tx_restart_error
                         || (tx_upset_sync && !tx_upset_previous)
-                        || |(lane_in_map & (alignment_error | parity_error));
-  assign irq_event[6] = |(lane_in_map & buffer_error);
+                        || |(lane_in_read_map & (alignment_error | parity_error));
+  assign irq_event[6] = |(lane_in_read_map & buffer_error);
   assign irq_event[7] = tx_fifo_error_sync && !tx_fifo_error_previous;
 
   irq_ctrl u_irq (
@@ -812,14 +856,22 @@ module core_top
 
   // the first character after a release is written into the transmit FIFOs six cycles after the release
   // register rises: stage 1 holds it at +4, the FIFO inputs at +5, and the FIFO takes it at the sixth edge
+  // A realignment from the cycle before the release up to the check abandons the release and moves the
+  // FIFO write with the LMFC, so that release is not checked.
   for (genvar k = 0; k < 4; k++) begin : g_latency_check
     localparam int LINK = k / 2;
     assert property (@(posedge clk) disable iff (!link_rst_n[LINK] || !reset_seen)
                      $past(release_start[LINK], 4) && !$past(release_start[LINK], 5) && logical_select[3*k +: 3] != 3'd7
+                     && !(lmfc_realigned || $past(lmfc_realigned, 1) || $past(lmfc_realigned, 2)
+                          || $past(lmfc_realigned, 3) || $past(lmfc_realigned, 4) || $past(lmfc_realigned, 5))
                      |-> logical_characters[STAGE_BITS*k + CHAR_ILAS] && logical_characters[STAGE_BITS*k + CHAR_MULTIFRAME]);
 
     assert property (@(posedge clk) disable iff (!link_rst_n[LINK] || !reset_seen)
-                     $past(release_start[LINK], 5) && !$past(release_start[LINK], 6) |-> fifo_write_enable && entry_multiframe);
+                     $past(release_start[LINK], 5) && !$past(release_start[LINK], 6)
+                     && !(lmfc_realigned || $past(lmfc_realigned, 1) || $past(lmfc_realigned, 2)
+                          || $past(lmfc_realigned, 3) || $past(lmfc_realigned, 4) || $past(lmfc_realigned, 5)
+                          || $past(lmfc_realigned, 6))
+                     |-> fifo_write_enable && entry_multiframe);
   end
 
   // one FIFO write in every character slot

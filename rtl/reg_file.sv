@@ -73,6 +73,7 @@ module reg_file
   localparam logic [6:0] ADDRESS_ILAS_STATUS = 7'h17;
 
   logic       request_sync;
+  logic       request_settled;
   logic       access;
   logic       write_access;
   logic       config_clk;
@@ -96,15 +97,25 @@ module reg_file
     spi_ack <= request_sync;
   end
 
+  // Where dev_clk starts only after rst_n has risen, the hard reset is released at the second edge, when
+  // spi_ack may still hold its power-up value. No access is made before the edge after that.
+  always_ff @(posedge clk or negedge hard_rst_n) begin
+    if (!hard_rst_n) begin
+      request_settled <= 1'b0;
+    end else begin
+      request_settled <= 1'b1;
+    end
+  end
+
   // a frame that arrives while the core is in reset is acknowledged with no access
-  assign access = (request_sync != spi_ack) && rst_n;
+  assign access = (request_sync != spi_ack) && rst_n && request_settled;
   assign write_access = access && spi_write;
 
   always_ff @(posedge clk or negedge hard_rst_n) begin
     if (!hard_rst_n) begin
       spi_read_data <= '0;
     end else if (request_sync != spi_ack) begin
-      spi_read_data <= (rst_n && !spi_write) ? read_value : 8'h00;
+      spi_read_data <= (rst_n && request_settled && !spi_write) ? read_value : 8'h00;
     end
   end
 

@@ -13,7 +13,9 @@ module remap_ctrl (
   input  logic [1:0]  link_enable,
   input  logic [5:0]  lane_failed,
   input  logic [5:0]  cgs_done,
+  input  logic [5:0]  ilas_started,
   input  logic [1:0]  resync,
+  output logic [5:0]  cgs_missing,
   input  logic        tx_restart_request,
   input  logic        restart_written,
   output logic [3:0]  active_map_a,
@@ -124,7 +126,7 @@ module remap_ctrl (
     logic [1:0] source_second;
     logic [3:0] shadow;
     logic [3:0] link_pending;
-    logic [3:0] link_cgs_done;
+    logic [3:0] link_waiting;
     logic       first_failing;
     logic       second_failing;
     logic       spare_free;
@@ -135,12 +137,17 @@ module remap_ctrl (
     logic       link_sync_n;
     logic       link_restart;
     logic       link_lost;
+    logic [2:0] lane_in_map;
+    logic       some_done;
+    logic       rejudge;
+    logic [1:0] boundaries;
 
     assign source_first = active_map[4*l +: 2];
     assign source_second = active_map[4*l+2 +: 2];
     assign shadow = (l == 0) ? map_a : map_b;
     assign link_pending = {1'b0, failure_seen[3*l +: 3]};
-    assign link_cgs_done = {1'b1, cgs_done[3*l +: 3]};
+    // a lane counts only once it has restarted, found code group sync and waits for its ILAS
+    assign link_waiting = {1'b1, cgs_done[3*l +: 3] & ~ilas_started[3*l +: 3]};
 
     // source 3 names no lane, so it never fails
     assign first_failing = link_pending[source_first];
@@ -179,7 +186,7 @@ module remap_ctrl (
                             && ((shadow[1:0] == 2'(n)) || (shadow[3:2] == 2'(n)));
     end
 
-    assign link_cgs = link_cgs_done[source_first] && link_cgs_done[source_second];
+    assign link_cgs = link_waiting[source_first] && link_waiting[source_second];
 
     // SYNC~ is low for at least one multiframe and rises at a boundary
     assign drop = resync[l] || map_change[l] || !link_enable[l];
@@ -209,6 +216,42 @@ module remap_ctrl (
       end else if ((l == 0) ? map_a_write : map_b_write) begin
         link_lost <= 1'b0;
       end
+    end
+
+    // A lane that cannot regain code group sync counts no errors, so it fails when it still has none at the
+    // third boundary after another lane of its map found it. Where no lane of the map has it the converter
+    // may be silent, and nothing fails. A failover that finds no spare leaves the failure standing, so it
+    // resynchronizes the link once. A new map, a write or a realignment judges the lanes again.
+    for (genvar n = 0; n < 3; n++) begin : g_in_map
+      assign lane_in_map[n] = (source_first == 2'(n)) || (source_second == 2'(n));
+    end
+
+    assign some_done = |(lane_in_map & cgs_done[3*l +: 3]);
+    assign rejudge = link_sync_n || !link_enable[l] || resync[l] || (boundary && (reload || remap_taken[l]));
+
+    always_ff @(posedge clk or negedge link_rst_n[l]) begin
+      if (!link_rst_n[l]) begin
+        boundaries <= '0;
+      end else if (rejudge || !some_done) begin
+        boundaries <= '0;
+      end else if (boundary && boundaries != 2'd2) begin
+        boundaries <= boundaries + 2'd1;
+      end
+    end
+
+    for (genvar n = 0; n < 3; n++) begin : g_cgs_missing
+      logic missing;
+
+      always_ff @(posedge clk or negedge link_rst_n[l]) begin
+        if (!link_rst_n[l]) begin
+          missing <= 1'b0;
+        end else begin
+          missing <= !rejudge && lane_in_map[n] && !cgs_done[3*l+n]
+                     && (missing || (boundary && boundaries == 2'd2));
+        end
+      end
+
+      assign cgs_missing[3*l+n] = missing;
     end
 
     assign sync_n[l] = link_sync_n;

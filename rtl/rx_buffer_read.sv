@@ -5,6 +5,7 @@ module rx_buffer_read
   input  logic                           rst_n,
   input  logic                           release_start,
   input  logic                           released,
+  input  logic                           restart,
   input  logic                           data_phase,
   input  logic                           slot_start,
   input  logic                           boundary_slot,
@@ -20,6 +21,7 @@ module rx_buffer_read
   output logic                           cgs_done_sync,
   output logic                           ilas_started_sync,
   output logic                           lane_failed_sync,
+  output logic                           ilas_dropped,
   output logic                           ready,
   output logic                           buffer_error,
   output logic                           alignment_error,
@@ -30,6 +32,7 @@ module rx_buffer_read
   logic [BUFFER_ADDRESS_BITS-1:0] pointer_binary;
   logic [BUFFER_ADDRESS_BITS-1:0] start_address;
   logic                           start_valid;
+  logic                           words_valid;
   logic [BUFFER_ADDRESS_BITS-1:0] stored_words;
   logic [BUFFER_ADDRESS_BITS-1:0] unread_words;
   logic [2:0]                     slot_count;
@@ -67,18 +70,22 @@ module rx_buffer_read
     .q(lane_failed_sync)
   );
 
-  // the start address is stable while the synchronized flag is high
+  // The start address is stable while the synchronized flag is high. The start is dropped while the link
+  // restarts and taken again as the flag rises after it, which for a lane of the map is its new ILAS,
+  // since SYNC~ rises only on lanes that wait for theirs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_address <= '0;
       start_valid <= 1'b0;
     end else begin
-      start_valid <= ilas_started_sync;
+      start_valid <= ilas_started_sync && !restart;
       if (ilas_started_sync && !start_valid) begin
         start_address <= ilas_start_address;
       end
     end
   end
+
+  assign ilas_dropped = start_valid && !ilas_started_sync;
 
   // gray to binary
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,11 +109,14 @@ module rx_buffer_read
     end
   end
 
+  // stored_words is taken against the new start one cycle after the start loads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      words_valid <= 1'b0;
       ready <= 1'b0;
     end else begin
-      ready <= start_valid && ilas_started_sync && (stored_words >= 9'd2) && !stored_words[8];
+      words_valid <= start_valid;
+      ready <= words_valid && start_valid && ilas_started_sync && (stored_words >= 9'd2) && !stored_words[8];
     end
   end
 

@@ -94,9 +94,10 @@ module rx_cgs
             end
           end
 
-          // the first other character starts the ILAS
+          // The first other character starts the ILAS, an errored one too. While the restart is still
+          // pending no ILAS can start, and an error sends the lane back to search.
           SYNC_WAIT: begin
-            if (is_error) begin
+            if (is_error && restart) begin
               state <= SYNC_SEARCH;
               cgs_done <= 1'b0;
             end else if (!is_comma && !restart) begin
@@ -108,7 +109,7 @@ module rx_cgs
               last_octet <= octet;
               stored_valid <= 1'b1;
               stored_first <= 1'b1;
-              stored_char <= {1'b1, 1'b1, 1'b0, control, octet};
+              stored_char <= {1'b1, 1'b1, is_error, control, octet};
             end
           end
 

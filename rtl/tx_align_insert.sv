@@ -27,10 +27,11 @@ module tx_align_insert
     end else if (enable) begin
       previous <= data;
       previous_valid <= data_phase;
+      // control still holds the previous frame, so /F/ never follows /A/ or /F/
       if (repeated && last_frame) begin
         octet <= K28_3;
         control <= 1'b1;
-      end else if (repeated) begin
+      end else if (repeated && !control) begin
         octet <= K28_7;
         control <= 1'b1;
       end else begin

@@ -119,6 +119,7 @@ module tx_fifo_ctrl #(
   logic                    write_error_arrived;
   logic                    overflow_synced;
   logic                    overflow_seen;
+  logic                    read_settled;
 
   // write side, one view of the read count for all five FIFOs
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_read_pointer_sync
@@ -246,13 +247,17 @@ module tx_fifo_ctrl #(
     overflow_seen <= overflow_synced;
   end
 
+  // A read clock that starts only after the reset has been released leaves reset at its second edge, when
+  // the last-seen copies still hold their power-up values. The first comparison waits one more edge.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_settled <= 1'b0;
       write_error_arrived <= 1'b0;
       read_overflow <= 1'b0;
     end else begin
-      write_error_arrived <= (write_error_synced != write_error_seen);
-      read_overflow <= (overflow_synced != overflow_seen);
+      read_settled <= 1'b1;
+      write_error_arrived <= read_settled && (write_error_synced != write_error_seen);
+      read_overflow <= read_settled && (overflow_synced != overflow_seen);
     end
   end
 
