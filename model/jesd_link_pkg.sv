@@ -101,15 +101,23 @@ package jesd_link_pkg;
     return ch;
   endfunction
 
-  // alignment character insertion for F = 1, with previous < 0 where no data frame precedes
+  // alignment character insertion for F = 1 without scrambling, with previous < 0 where no data frame
+  // precedes. An octet that repeats the previous frame's becomes /A/ at the end of a multiframe, and /F/
+  // elsewhere only where the previous frame sent no alignment character.
   function automatic character_t align_insert(input byte unsigned octet, input int previous,
-                                              input int position, input int frames);
+                                              input bit previous_aligned, input int position,
+                                              input int frames);
     character_t ch;
     ch.control = 0;
     ch.octet = octet;
     if (previous >= 0 && int'(octet) == previous) begin
-      ch.control = 1;
-      ch.octet = (position == frames - 1) ? K28_3 : K28_7;
+      if (position == frames - 1) begin
+        ch.control = 1;
+        ch.octet = K28_3;
+      end else if (!previous_aligned) begin
+        ch.control = 1;
+        ch.octet = K28_7;
+      end
     end
     return ch;
   endfunction

@@ -51,6 +51,26 @@ package bench_pkg;
   // completes code group sync.
   bit lane_dead [6] = '{0, 0, 0, 0, 0, 0};
 
+  // A lane set to random sends random 10-bit code groups in place of every character from then on. Its
+  // first characters can be a valid /A/ (lead 1), which must then fall inside a multiframe of the data
+  // phase, or four K28.5 (lead 2).
+  bit lane_random [6] = '{0, 0, 0, 0, 0, 0};
+  int lane_random_lead [6] = '{0, 0, 0, 0, 0, 0};
+
+  // one errored code group on a lane, that many characters ahead of the /R/ that follows SYNC~ high, or in
+  // place of the /R/ at 0; a not-in-table code where inject_ilas_error_nit is set, else a disparity error
+  int inject_ilas_error [6] = '{-1, -1, -1, -1, -1, -1};
+  bit inject_ilas_error_nit [6] = '{0, 0, 0, 0, 0, 0};
+
+  // four K28.5 in place of the characters of the next ILAS from this index on
+  int inject_ilas_commas [6] = '{-1, -1, -1, -1, -1, -1};
+
+  // a lane sends that many more bits ahead of its characters, once, which delays it against the others
+  int conv_skew_bits [6] = '{0, 0, 0, 0, 0, 0};
+
+  // the next data octets of a lane repeat its last octet
+  int conv_repeat [6] = '{0, 0, 0, 0, 0, 0};
+
   // a converter sees SYNC~ conv_tail characters late, so it keeps sending its current phase that
   // long after SYNC~ falls. A phase value moves its multiframe boundary to that many characters after
   // the next rise of SYNC~.
@@ -106,6 +126,9 @@ package bench_pkg;
   bit allow_disruption = 1;
   bit allow_link_disruption [2] = '{0, 0};
   bit allow_filler = 0;
+
+  // /F/ in the frame after an alignment character is a failure of the output link
+  bit check_filler_rule = 1;
 
   // An upset of the output link's frame state may send wrong ILAS characters until it is repaired. With
   // allow_ilas_errors set, the payload receiver takes such a character as a loss of sync, as a JESD204B

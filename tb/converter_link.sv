@@ -10,10 +10,11 @@ module converter_link #(
   import jesd_link_pkg::*;
   import bench_pkg::*;
 
-  logic [63:0] bits [3];
+  logic [127:0] bits [3];
   int    count [3] = '{0, 0, 0};
   logic  disparity [3] = '{1'b0, 1'b0, 1'b0};
   int    previous [3] = '{-1, -1, -1};
+  bit    previous_aligned [3] = '{0, 0, 0};
   bit    injecting [3] = '{0, 0, 0};
   int    frame_count = 0;
   int    data_index = 0;
@@ -23,6 +24,8 @@ module converter_link #(
   bit    sync_history [64];
   bit    sync_previous = 0;
   int    search_run [3] = '{0, 0, 0};
+  bit    dying [3] = '{0, 0, 0};
+  int    random_count [3] = '{0, 0, 0};
 
   initial begin
     data = 12'h000;
@@ -32,15 +35,62 @@ module converter_link #(
     end
   end
 
-  function automatic void send(input int lane, input logic [9:0] code);
+  function automatic void send_bits(input int lane, input logic [9:0] code);
     for (int i = 0; i < 10; i++) bits[lane][count[lane] + i] = code[9 - i];
     count[lane] += 10;
   endfunction
 
+  // a lane with lead 1 starts dying at the middle of a data multiframe
+  function automatic bit sends_random(input int lane);
+    int global_lane = LINK * 3 + lane;
+    if (!lane_random[global_lane]) begin
+      dying[lane] = 0;
+      return 0;
+    end
+    if (!dying[lane] && lane_random_lead[global_lane] == 1
+        && !(link_state[LINK] == 2 && data_index % frames == frames / 2))
+      return 0;
+    if (!dying[lane]) begin
+      note($sformatf("lane %0d dies, lead %0d", global_lane, lane_random_lead[global_lane]));
+      dying[lane] = 1;
+      random_count[lane] = 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void send_random(input int lane);
+    int global_lane = LINK * 3 + lane;
+    int lead = lane_random_lead[global_lane];
+    coded_t coded;
+    if ((lead == 1 && random_count[lane] == 0) || (lead == 2 && random_count[lane] < 4)) begin
+      coded = encode(lead == 1 ? K28_3 : K28_5, 1, disparity[lane]);
+      disparity[lane] = coded.rd;
+      send_bits(lane, coded.code);
+    end else begin
+      send_bits(lane, 10'(mix(global_lane, random_count[lane], 32'h3C5A)));
+    end
+    random_count[lane]++;
+  endfunction
+
+  function automatic void send(input int lane, input logic [9:0] code);
+    if (sends_random(lane)) send_random(lane);
+    else send_bits(lane, code);
+  endfunction
+
   function automatic void send_character(input int lane, input bit control, input byte unsigned octet);
-    coded_t coded = encode(octet, control, disparity[lane]);
+    coded_t coded;
+    if (sends_random(lane)) begin
+      send_random(lane);
+      return;
+    end
+    coded = encode(octet, control, disparity[lane]);
     disparity[lane] = coded.rd;
-    send(lane, coded.code);
+    send_bits(lane, coded.code);
+  endfunction
+
+  function automatic void send_error(input int lane, input bit not_in_table);
+    if (not_in_table) send(lane, disparity[lane] ? 10'b0000111101 : 10'b1111000010);
+    else send(lane, encode(8'h20, 0, !disparity[lane]).code);
   endfunction
 
   function automatic void start_ilas();
@@ -119,6 +169,11 @@ module converter_link #(
           end else if (inject_cgs_stray[global_lane] > 0 && !low && frame_count % conv_frames[LINK] == conv_frames[LINK] - 4) begin
             inject_cgs_stray[global_lane]--;
             send_character(lane, 0, 8'hB5);
+          end else if (inject_ilas_error[global_lane] > 0 && !low
+                       && frame_count % conv_frames[LINK] == conv_frames[LINK] - inject_ilas_error[global_lane]) begin
+            inject_ilas_error[global_lane] = -1;
+            search_run[lane] = 0;
+            send_error(lane, inject_ilas_error_nit[global_lane]);
           end else begin
             search_run[lane]++;
             send_character(lane, 1, K28_5);
@@ -127,14 +182,26 @@ module converter_link #(
       end
       1: begin
         for (int lane = 0; lane < 3; lane++) begin
+          global_lane = LINK * 3 + lane;
           ch = ilas_character(octets[lane], frames, ilas_index / frames, ilas_index % frames);
-          send_character(lane, ch.control, ch.octet);
+          if (ilas_index == 0 && inject_ilas_error[global_lane] == 0) begin
+            inject_ilas_error[global_lane] = -1;
+            send_error(lane, inject_ilas_error_nit[global_lane]);
+          end else if (inject_ilas_commas[global_lane] >= 0 && ilas_index >= inject_ilas_commas[global_lane]) begin
+            if (ilas_index == inject_ilas_commas[global_lane] + 3) inject_ilas_commas[global_lane] = -1;
+            send_character(lane, 1, K28_5);
+          end else begin
+            send_character(lane, ch.control, ch.octet);
+          end
         end
         ilas_index++;
         if (ilas_index == 4 * frames) begin
           link_state[LINK] = 2;
           data_index = 0;
-          for (int lane = 0; lane < 3; lane++) previous[lane] = -1;
+          for (int lane = 0; lane < 3; lane++) begin
+            previous[lane] = -1;
+            previous_aligned[lane] = 0;
+          end
         end
       end
       default: begin
@@ -159,24 +226,32 @@ module converter_link #(
             send(lane, encode(K28_3, 1, !disparity[lane]).code);
             entry.wild = 1;
             previous[lane] = -1;
+            previous_aligned[lane] = 0;
           end else if (inject_control[global_lane] > 0 && data_index % 4 == 3 && data_index % frames != 0
                        && data_index % frames != frames - 1) begin
             inject_control[global_lane]--;
             entry.octet = UNUSED_CONTROLS[inject_control[global_lane] % 4];
             send_character(lane, 1, entry.octet);
             previous[lane] = entry.octet;
+            previous_aligned[lane] = 0;
           end else if (inject_disparity[global_lane] > 0 && data_index > 0) begin
             inject_disparity[global_lane]--;
             send(lane, encode(8'h20, 0, !disparity[lane]).code);
             entry.wild = 1;
             previous[lane] = -1;
+            previous_aligned[lane] = 0;
           end else if (inject_nit[global_lane] > 0 && data_index > 0) begin
             inject_nit[global_lane]--;
             send(lane, disparity[lane] ? 10'b0000111101 : 10'b1111000010);
             entry.wild = 1;
             previous[lane] = -1;
+            previous_aligned[lane] = 0;
           end else begin
-            ch = align_insert(entry.octet, previous[lane], data_index % frames, frames);
+            if (conv_repeat[global_lane] > 0 && previous[lane] >= 0) begin
+              conv_repeat[global_lane]--;
+              entry.octet = byte'(previous[lane]);
+            end
+            ch = align_insert(entry.octet, previous[lane], previous_aligned[lane], data_index % frames, frames);
             send_character(lane, ch.control, ch.octet);
             if (slip[global_lane]) begin
               slip[global_lane] = 0;
@@ -184,7 +259,9 @@ module converter_link #(
               send_character(lane, ch.control, ch.octet);
             end
             previous[lane] = entry.octet;
+            previous_aligned[lane] = ch.control;
           end
+          if (dying[lane]) entry.wild = 1;
           sent_push(global_lane, entry);
         end
         data_index++;
@@ -234,6 +311,7 @@ module converter_link #(
   always @(posedge clk or negedge clk) begin
     logic [11:0] nibbles;
     bit rising;
+    int skew;
     rising = clk;
     if (!probe_active) begin
       probe_rises = 0;
@@ -242,6 +320,14 @@ module converter_link #(
       probe_rises++;
     end
     #2.5;
+    for (int lane = 0; lane < 3; lane++) begin
+      skew = conv_skew_bits[LINK * 3 + lane];
+      if (skew > 0 && count[lane] + skew < 128) begin
+        bits[lane] = (bits[lane] << skew) | ((128'd1 << skew) - 128'd1);
+        count[lane] += skew;
+        conv_skew_bits[LINK * 3 + lane] = 0;
+      end
+    end
     while (count[0] < 4 || count[1] < 4 || count[2] < 4) step();
     for (int lane = 0; lane < 3; lane++) begin
       nibbles[4 * lane +: 4] = probe_active ? probe_nibble(lane, rising) : bits[lane][3:0];

@@ -132,8 +132,12 @@ module granite_xbar_tb;
   realtime tx_rise_time = -100.0;
   realtime tx_fall_time = -100.0;
 
+  // tx_clk stands low while tx_clk_held is set, and rises as soon as it is cleared
+  bit tx_clk_held = 0;
+
   always begin
     #7.9;
+    while (tx_clk_held) @(tx_clk_held);
     tx_rise_time = $realtime;
     tx_clk = 1'b1;
     #10.0;
@@ -146,18 +150,22 @@ module granite_xbar_tb;
     end
   end
 
-  // SYSREF, periodic over four multiframes, changed on the falling edge of dev_clk
+  // SYSREF, periodic over four multiframes, changed on the falling edge of dev_clk, and one pulse of eight
+  // cycles from sysref_pulse_cycle
   bit     sysref_enable = 1'b1;
   longint sysref_base = 40;
   int     sysref_shift = 0;
+  longint sysref_pulse_cycle = -1;
 
   always @(negedge dev_clk) begin
     longint period;
     longint phase;
+    bit pulse;
     period = 12 * model_frames;
     phase = (cycle - sysref_base - sysref_shift) % period;
     if (phase < 0) phase += period;
-    sysref <= sysref_enable && phase < 8;
+    pulse = sysref_pulse_cycle >= 0 && cycle >= sysref_pulse_cycle && cycle < sysref_pulse_cycle + 8;
+    sysref <= (sysref_enable && phase < 8) || pulse;
   end
 
   // SYNC~ of the converter links, whose rises must keep one LMFC phase
@@ -1752,6 +1760,7 @@ module granite_xbar_tb;
 
 `ifdef UPSET_RUNS
 `include "upset_runs.svh"
+`include "link_fault_runs.svh"
 `endif
 
   // a failing run ends 100 us after its first failure
@@ -1811,6 +1820,14 @@ module granite_xbar_tb;
       "fifo_drain_sync": test_fifo_drain_sync();
       "fifo_start_sync": test_fifo_start_sync();
       "sysref_tolerance": test_sysref_tolerance();
+      "release_new_ilas": test_release_new_ilas();
+      "lane_lost_before_release": test_lane_lost_before_release();
+      "rx_clock_stop": test_rx_clock_stop();
+      "dead_lane_failover": test_dead_lane_failover();
+      "tx_filler_after_align": test_tx_filler_after_align();
+      "map_change_no_upset": test_map_change_no_upset();
+      "tx_clock_late_start": test_tx_clock_late_start();
+      "release_cut_by_sysref": test_release_cut_by_sysref();
 `endif
       "upset_tx_map": test_upset_tx_map();
       "upset_rx_failover": test_upset_rx_failover();

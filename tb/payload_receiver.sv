@@ -22,6 +22,9 @@ module payload_receiver (
   int    index [5] = '{0, 0, 0, 0, 0};
   int    lid [5] = '{-1, -1, -1, -1, -1};
   int    previous [5] = '{-1, -1, -1, -1, -1};
+  bit    previous_aligned [5] = '{0, 0, 0, 0, 0};
+  int    filler_rule_errors [5] = '{0, 0, 0, 0, 0};
+  int    repeats_after_alignment [5] = '{0, 0, 0, 0, 0};
   bit    ilas_bad [5] = '{0, 0, 0, 0, 0};
   realtime ilas_time [5];
   int    hold_low = 0;
@@ -172,6 +175,7 @@ module payload_receiver (
         if (index[lane] == 4 * frames) begin
           state[lane] = DATA;
           previous[lane] = -1;
+          previous_aligned[lane] = 0;
           if ($realtime != last_data_time) begin
             output_in_data = 1;
             output_in_ilas = 0;
@@ -195,15 +199,26 @@ module payload_receiver (
           lose_sync(lane, "/F/ at the end of a multiframe");
           return;
         end
-        if (!ch.control && previous[lane] >= 0 && int'(ch.octet) == previous[lane]) begin
-          lose_sync(lane, $sformatf("repeated octet %h without /F/ or /A/", ch.octet));
+
+        // after an alignment character a repeated octet is sent as itself, except at the end of a multiframe
+        if (ch.control && ch.octet == K28_7 && previous_aligned[lane] && check_filler_rule && !allow_ilas_errors) begin
+          if (filler_rule_errors[lane] == 0)
+            fail($sformatf("output lane T%0d: /F/ at frame %0d right after an alignment character", lane, position));
+          filler_rule_errors[lane]++;
+        end
+        if (!ch.control && previous[lane] >= 0 && int'(ch.octet) == previous[lane]
+            && (position == frames - 1 || !previous_aligned[lane])) begin
+          lose_sync(lane, $sformatf("repeated octet %h without %s", ch.octet,
+                                    position == frames - 1 ? "/A/" : "/F/ or /A/"));
           return;
         end
         if (!align_restore(ch, previous[lane], octet)) begin
           lose_sync(lane, "alignment character as the first data character");
           return;
         end
+        if (!ch.control && previous_aligned[lane] && int'(ch.octet) == previous[lane]) repeats_after_alignment[lane]++;
         previous[lane] = octet;
+        previous_aligned[lane] = ch.control;
         index[lane]++;
         if (lid[lane] >= 0 && lid[lane] < 4) sb_character(lid[lane], octet, position);
         else fail($sformatf("output lane T%0d: data on LID %0d", lane, lid[lane]));

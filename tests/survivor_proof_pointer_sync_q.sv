@@ -9,6 +9,7 @@ module survivor_proof_pointer_sync_q
   input logic                           test_mode,
   input logic                           release_start,
   input logic                           released,
+  input logic                           restart,
   input logic                           data_phase,
   input logic                           slot_start,
   input logic                           boundary_slot,
@@ -72,6 +73,7 @@ module survivor_proof_pointer_sync_q
   logic                           design_cgs_done_sync;
   logic                           design_ilas_started_sync;
   logic                           design_lane_failed_sync;
+  logic                           design_ilas_dropped;
   logic                           design_ready;
   logic                           design_buffer_error;
   logic                           design_alignment_error;
@@ -82,6 +84,7 @@ module survivor_proof_pointer_sync_q
   logic                           mutant_cgs_done_sync;
   logic                           mutant_ilas_started_sync;
   logic                           mutant_lane_failed_sync;
+  logic                           mutant_ilas_dropped;
   logic                           mutant_ready;
   logic                           mutant_buffer_error;
   logic                           mutant_alignment_error;
@@ -92,6 +95,7 @@ module survivor_proof_pointer_sync_q
     .rst_n(link_rst_n),
     .release_start(release_start),
     .released(released),
+    .restart(restart),
     .data_phase(data_phase),
     .slot_start(slot_start),
     .boundary_slot(boundary_slot),
@@ -107,6 +111,7 @@ module survivor_proof_pointer_sync_q
     .cgs_done_sync(design_cgs_done_sync),
     .ilas_started_sync(design_ilas_started_sync),
     .lane_failed_sync(design_lane_failed_sync),
+    .ilas_dropped(design_ilas_dropped),
     .ready(design_ready),
     .buffer_error(design_buffer_error),
     .alignment_error(design_alignment_error),
@@ -120,6 +125,7 @@ module survivor_proof_pointer_sync_q
     .rst_n(link_rst_n),
     .release_start(release_start),
     .released(released),
+    .restart(restart),
     .data_phase(data_phase),
     .slot_start(slot_start),
     .boundary_slot(boundary_slot),
@@ -135,6 +141,7 @@ module survivor_proof_pointer_sync_q
     .cgs_done_sync(mutant_cgs_done_sync),
     .ilas_started_sync(mutant_ilas_started_sync),
     .lane_failed_sync(mutant_lane_failed_sync),
+    .ilas_dropped(mutant_ilas_dropped),
     .ready(mutant_ready),
     .buffer_error(mutant_buffer_error),
     .alignment_error(mutant_alignment_error),
@@ -177,6 +184,7 @@ module survivor_proof_pointer_sync_q
     assert (mutant_cgs_done_sync == design_cgs_done_sync);
     assert (mutant_ilas_started_sync == design_ilas_started_sync);
     assert (mutant_lane_failed_sync == design_lane_failed_sync);
+    assert (mutant_ilas_dropped == design_ilas_dropped);
     assert (mutant_ready == design_ready);
     assert (mutant_buffer_error == design_buffer_error);
     assert (mutant_alignment_error == design_alignment_error);
@@ -213,6 +221,7 @@ module survivor_proof_pointer_sync_q
     assert (u_mutant.u_failed_sync.first == u_design.u_failed_sync.first);
     assert (u_mutant.start_address == u_design.start_address);
     assert (u_mutant.start_valid == u_design.start_valid);
+    assert (u_mutant.words_valid == u_design.words_valid);
     assert (u_mutant.pointer_binary == u_design.pointer_binary);
     assert (u_mutant.stored_words == u_design.stored_words);
     assert (u_mutant.unread_words == u_design.unread_words);

@@ -13,6 +13,7 @@ module survivor_proof_remap_tx_shadow (
   input logic [1:0]  link_enable,
   input logic [5:0]  lane_failed,
   input logic [5:0]  cgs_done,
+  input logic [5:0]  ilas_started,
   input logic [1:0]  resync,
   input logic        tx_restart_request,
   input logic        restart_written
@@ -32,6 +33,7 @@ module survivor_proof_remap_tx_shadow (
   logic        design_spare_unavailable;
   logic        design_upset;
   logic        design_map_lost;
+  logic [5:0]  design_cgs_missing;
   logic [3:0]  mutant_active_map_a;
   logic [3:0]  mutant_active_map_b;
   logic [14:0] mutant_tx_select;
@@ -46,6 +48,7 @@ module survivor_proof_remap_tx_shadow (
   logic        mutant_spare_unavailable;
   logic        mutant_upset;
   logic        mutant_map_lost;
+  logic [5:0]  mutant_cgs_missing;
 
   remap_ctrl u_design (
     .clk(clk),
@@ -62,7 +65,9 @@ module survivor_proof_remap_tx_shadow (
     .link_enable(link_enable),
     .lane_failed(lane_failed),
     .cgs_done(cgs_done),
+    .ilas_started(ilas_started),
     .resync(resync),
+    .cgs_missing(design_cgs_missing),
     .tx_restart_request(tx_restart_request),
     .restart_written(restart_written),
     .active_map_a(design_active_map_a),
@@ -96,7 +101,9 @@ module survivor_proof_remap_tx_shadow (
     .link_enable(link_enable),
     .lane_failed(lane_failed),
     .cgs_done(cgs_done),
+    .ilas_started(ilas_started),
     .resync(resync),
+    .cgs_missing(mutant_cgs_missing),
     .tx_restart_request(tx_restart_request),
     .restart_written(restart_written),
     .active_map_a(mutant_active_map_a),
@@ -122,12 +129,13 @@ module survivor_proof_remap_tx_shadow (
   // reset clears TX_FAULT with the core, so TX_FAULT differs from the value
   // that the last clock edge took only while its strobe is high or in reset.
   logic        stepped = 1'b0;
-  logic [30:0] synchronous_inputs;
-  logic [30:0] inputs_taken;
+  logic [36:0] synchronous_inputs;
+  logic [36:0] inputs_taken;
   logic [3:0]  tx_fault_taken;
 
   assign synchronous_inputs = {scan_en, boundary, map_a, map_b, map_a_write, map_b_write, tx_fault_write,
-                               link_enable, lane_failed, cgs_done, resync, tx_restart_request, restart_written};
+                               link_enable, lane_failed, cgs_done, ilas_started, resync, tx_restart_request,
+                               restart_written};
 
   always_ff @(posedge clk) begin
     stepped <= 1'b1;
@@ -165,6 +173,7 @@ module survivor_proof_remap_tx_shadow (
     assert (mutant_spare_unavailable == design_spare_unavailable);
     assert (mutant_upset == design_upset);
     assert (mutant_map_lost == design_map_lost);
+    assert (mutant_cgs_missing == design_cgs_missing);
   end
 
 `ifndef SURVIVOR_OUTPUTS_ONLY
@@ -219,6 +228,9 @@ module survivor_proof_remap_tx_shadow (
     assert (u_mutant.g_link[1].waited == u_design.g_link[1].waited);
     assert (u_mutant.g_link[0].link_lost == u_design.g_link[0].link_lost);
     assert (u_mutant.g_link[1].link_lost == u_design.g_link[1].link_lost);
+    assert (u_mutant.g_link[0].boundaries == u_design.g_link[0].boundaries);
+    assert (u_mutant.g_link[1].boundaries == u_design.g_link[1].boundaries);
+    assert (u_mutant.cgs_missing == u_design.cgs_missing);
   end
 `endif
 

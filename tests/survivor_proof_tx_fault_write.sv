@@ -285,6 +285,7 @@ module survivor_proof_tx_fault_write
     assert (u_mutant.control_bits == u_design.control_bits);
     assert (u_mutant.control_pending == u_design.control_pending);
     assert (u_mutant.soft_reset_count == u_design.soft_reset_count);
+    assert (u_mutant.request_settled == u_design.request_settled);
     if (!test_mode) begin
       assert (!core_second || hard_second);
       assert (!core_first || hard_first);

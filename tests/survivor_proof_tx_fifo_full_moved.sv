@@ -149,6 +149,7 @@ module survivor_proof_tx_fifo_full_moved (
     assert (u_mutant.overflow_seen == u_design.overflow_seen);
     assert (u_mutant.write_error_arrived == u_design.write_error_arrived);
     assert (u_mutant.read_overflow == u_design.read_overflow);
+    assert (u_mutant.read_settled == u_design.read_settled);
     assert (u_mutant.read_gray_synced == u_design.read_gray_synced);
     assert (u_mutant.write_gray_synced == u_design.write_gray_synced);
     assert (u_mutant.write_error_acknowledged == u_design.write_error_acknowledged);
