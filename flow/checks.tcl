@@ -244,8 +244,72 @@ proc join_region {inst} {
 # The placer keeps cells of no region out of every region, so a buffer that
 # repair sets down in an SRAM channel would be moved out of it, up to
 # hundreds of microns from its net. New cells join the region they stand in.
-proc join_new_cells {} {
+# Repair itself sets new buffers down outside every region, and the SRAMs
+# fence the west channels, so a buffer whose loads all lie in one region
+# joins that region and moves to its loads. Chains join from the loads back.
+# On the routed layout a repair buffer stays where repair put it, since it
+# may stand there to drive a long wire from a weak gate.
+set ::repair_buffer_names {load_slew* fanout* rebuffer* split* hold*}
+
+proc load_group {inst} {
+  set named 0
+  foreach pattern $::repair_buffer_names {
+    if {[string match $pattern [$inst getName]]} {
+      set named 1
+    }
+  }
+  if {!$named || [$inst isDoNotTouch]} {
+    return ""
+  }
+  set group ""
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq ""} {
+      continue
+    }
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      return ""
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_group [[$load getInst] getGroup]
+      if {$load_group eq "NULL" || $load_group eq "" || [$load_group getRegion] eq "NULL"
+          || ($group ne "" && [$load_group getName] ne [$group getName])} {
+        return ""
+      }
+      set group $load_group
+      incr loads
+    }
+  }
+  return [expr {$loads > 0 ? $group : ""}]
+}
+
+proc move_to_loads {inst} {
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set box [[$load getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        incr loads
+      }
+    }
+  }
+  $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+  $inst setPlacementStatus PLACED
+}
+
+proc join_new_cells {{to_loads 1}} {
   set joined 0
+  set free {}
   foreach inst [[ord::get_db_block] getInsts] {
     set group [$inst getGroup]
     if {![[$inst getMaster] isCore] || ($group ne "NULL" && $group ne "")
@@ -254,7 +318,27 @@ proc join_new_cells {} {
     }
     if {[join_region $inst] ne ""} {
       incr joined
+    } else {
+      lappend free $inst
     }
   }
-  puts "$joined cells joined the region they stand in"
+  set moved 0
+  set changed $to_loads
+  while {$changed} {
+    set changed 0
+    set left {}
+    foreach inst $free {
+      set group [load_group $inst]
+      if {$group eq ""} {
+        lappend left $inst
+        continue
+      }
+      move_to_loads $inst
+      $group addInst $inst
+      incr moved
+      set changed 1
+    }
+    set free $left
+  }
+  puts "$joined cells joined the region they stand in, $moved the region of their loads"
 }

@@ -166,7 +166,7 @@ foreach round {1 2} {
   set cells_before_hold [list_cells]
   repair_hold $hold_margin
   mark_hold_buffers $cells_before_hold
-  join_new_cells
+  join_new_cells 0
   detailed_placement
 
   set touched {}
