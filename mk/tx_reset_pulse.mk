@@ -18,12 +18,10 @@ tx_reset_pulse_inputs = for file in $(1) $(2) $(3)/func.sdc $(3)/margins.sdc; do
     test -f $$file || { echo "tx reset pulse: FAIL, $$file is missing"; exit 1; }; \
   done
 
-# A listed miss (Granite-XBAR design review, T3): on the layout of release
-# 2.0 four pins at slow read over the limit, so this corner passes only when
-# it fails with the recorded worst line, and a layout that moves the figure
-# fails until the line is recorded again.
+# A corner named here with a recorded worst line is a listed miss: it passes
+# only when it fails with that line. No corner is listed.
 TX_RESET_PULSE_MISS_CORNER ?= slow
-TX_RESET_PULSE_MISS_TEXT ?= tx reset pulse slow worst: tx_data[13], 0.258 ns at the xor and 1.049 ns at the pad input against 1.00 ns
+TX_RESET_PULSE_MISS_TEXT ?=
 
 .PHONY: tx-reset-pulse tx-reset-pulse-case
 
