@@ -1,18 +1,18 @@
 name,figure,value
 granite_xbar,bench_lane_rate_ppm,999921
-granite_xbar,cell_area_um2,618636
+granite_xbar,cell_area_um2,628343
 granite_xbar,core_area_um2,4.39665e+06
 granite_xbar,die_area_um2,7.88486e+06
 granite_xbar,excepted_endpoints,1753
 granite_xbar,exceptions,28
-granite_xbar,hold_slack_ns,0.028027
+granite_xbar,hold_slack_ns,0.063209
 granite_xbar,max_delays_ns,22
 granite_xbar,period_ns,8.333
-granite_xbar,power_mw,103.433
-granite_xbar,setup_slack_ns,0.102538
-granite_xbar,synth_cells,25417
-granite_xbar,timed_endpoints,45311
-granite_xbar,wire_length_um,2.45931e+06
+granite_xbar,power_mw,104.555
+granite_xbar,setup_slack_ns,0.065797
+granite_xbar,synth_cells,25592
+granite_xbar,timed_endpoints,45539
+granite_xbar,wire_length_um,2.58945e+06
 granite_xbar_eco1,bench_lane_rate_ppm,999921
 granite_xbar_eco1,cell_area_um2,547680
 granite_xbar_eco1,core_area_um2,4.39665e+06
