@@ -278,11 +278,8 @@ extraction. Delays are for the worst path of each check on that layout
 (tx_data[11] at slow, tx_data[12] and tx_data[19] at fast). Shared terms
 are in the tree of both paths, with the late and early delay of each edge
 that the check uses. The reports of make tx-window give each pin's slack
-and credit but not the terms, so the table has not been drawn again for
-release 2.0. On the 2.0 layout, with the flow's extraction and sign-off's
-credit, the worst setup at slow is +0.086 ns (tx_data[9], rising launch)
-and the worst hold at fast +0.069 ns (tx_data[7] and tx_data[12], rising
-launch).
+and credit but not the terms, so the table is not drawn for layout L17,
+whose slack at the pins is given below.
 
 .. list-table::
    :header-rows: 1
@@ -373,20 +370,22 @@ credit only where both paths pass the shared cell on the same transition
 gives none to either setup check at slow, since data and tx_clk_fwd leave
 the shared tree on opposite edges there, and keeps the full credit on hold.
 make tx-window reports every transmit pin at slow and fast under both
-readings, one corner a session, and make tx-window-signoff does so on
+readings, one corner a session. Each corner reads the ECO stage's
+extraction with its capacitance scaled as sign-off scales it, by 1.12 at
+slow (6_eco_slow.spef) and 0.88 at fast (6_eco_fast.spef), and a missing
+copy fails the run. make tx-window-signoff gives the same report on
 sign-off's own extraction of each corner.
 
-On sign-off's extraction the worst setup at slow with sign-off's credit is
-+0.102 ns, on tx_data[13] launched on the falling edge, with 0.146 ns of
-credit. With same-transition credit the worst is -0.052 ns, on tx_data[9]
-launched on the rising edge, which loses its 0.167 ns of credit, and five
-of the twenty pins miss (tx_data[7], [9], [12], [13] and [15]). Hold at
-fast is +0.086 ns on tx_data[7] under both readings. Setup at fast is
-+2.809 ns with sign-off's credit and +2.753 ns with same-transition credit,
-on tx_data[13]. These figures agree with sign-off's own slack at the pins
-to within 5 ps. The flow's own extraction gives +0.086 ns and -0.076 ns for
-setup at slow, both on tx_data[9]. T2 stays open while the second reading
-misses.
+On L17 (make tx-window in run R68) the worst setup at slow is +0.018 ns
+with sign-off's credit and -0.127 ns with same-transition credit, both on
+tx_data[13] launched on the rising edge, which loses its 0.145 ns of
+credit. Under the second reading nine of the twenty pins miss, the
+odd-numbered ones from tx_data[3] to tx_data[19], while tx_data[1] keeps
++0.001 ns. Hold at fast is +0.087 ns on tx_data[12] under both readings.
+Setup at fast is +2.795 ns with sign-off's credit and +2.739 ns with
+same-transition credit, on tx_data[13]. The figures of make
+tx-window-signoff on L17 are given in the README. T2 stays open while the
+second reading misses.
 
 Each bit's registers, extra lag, xor, common chain and test mux stand in one
 row at the height of its pad, the test mux next to the core's edge, as those
@@ -406,16 +405,14 @@ the chain from the xor to the pad makes to a pulse (Granite-XBAR
 specification, section Transmit reset pulse). make tx-reset-pulse times the
 assertion of the reset to both xor inputs of every transmit pin at slow and
 at fast, the shared delay counted once, the late side with the late derate
-and the early side with the early one. make tx-reset-pulse-case must fail
-on the stage without the matched reset lag and on a reset source that the
-layout lacks.
+and the early side with the early one, each corner on the same scaled
+extraction as make tx-window. make tx-reset-pulse-case must fail on the
+stage without the matched reset lag and on a reset source that the layout
+lacks.
 
-On the 2.0 layout the widest pulse at slow is on tx_data[13], 0.235 ns at
-the xor and 1.017 ns at the pad's input, over the limit of 1.00 ns. The
-check therefore fails at slow on that pin, which stays a listed miss
-(Granite-XBAR design review, finding T3). The next pins, tx_data[15] and
-tx_data[12], reach 0.994 ns and 0.990 ns. At fast the widest pulse at the
-pad's input is 0.369 ns, on tx_data[13].
+On L17 every pin meets the limit at both corners, which closes finding T3
+of Granite-XBAR design review. Granite-XBAR specification, section
+Transmit reset pulse, gives the figures.
 
 SPI clock
 ---------

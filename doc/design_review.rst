@@ -320,9 +320,11 @@ width at the flops, tx insertion under 3.5 ns, and test mode and scan.
        but the cleared rising-edge register reaches the xor only after its
        extra lag, so a low data pin pulses high for up to 1.0 ns at slow.
      - low
-     - None in the logic. Granite-XBAR interface, section Resets, states
-       the pulse.
-     - none; the testbench runs at zero delay and cannot see it
+     - Each register of a bit takes the reset from a delay cell of its
+       own, and fall_state through a lag matched to the extra lag, under a
+       pulse limit at the pad's input (Granite-XBAR specification, section
+       Transmit reset pulse).
+     - make tx-reset-pulse at slow and fast, make tx-reset-pulse-case
    * - T4
      - Every tx flop's clock passes the restorer. A single-event transient
        on a small node there clocks the whole tx domain.
@@ -2499,21 +2501,107 @@ sections state, and that of cgs_stored_char compares stored_char only where
 its reader takes it. The decision of tx_fifo_ctrl for a moved view after a
 write has no function while writes are three cycles apart.
 
-State of the findings at release 2.0
+Faults of release 2.0
+---------------------
+
+Release 2.0 was read against Granite-XBAR interface, the specification, the
+requirements and JESD204B, and run on its RTL. The faults below are mended
+in release 2.1, in the RTL or the flow, and laid out once as L17. Each
+bench run below is one of the upset runs (make upset-runs). make
+faults-2-0-case restores the RTL of release 2.0 on a copy of rtl/ and
+requires each of the eight runs to fail there first with the line recorded
+when it was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 30 18
+
+   * - item
+     - rule
+     - fix
+     - covered by
+   * - 1, a link released before its new ILAS is stored
+     - Granite-XBAR interface, section Receive links
+     - A read port counts stored words against the new start from the
+       cycle after it loads.
+     - release_new_ilas
+   * - 2, a lane that loses code group sync or its ILAS before the release
+       leaves the link down
+     - Granite-XBAR interface, sections Receive links and Upsets
+     - From the rise of SYNC~ such a lane resynchronizes the link, and an
+       errored character in the ILAS-start place starts the ILAS.
+     - lane_lost_before_release
+   * - 3, SYNC~ rises after a receive clock stop on lanes that never
+       restarted
+     - Granite-XBAR protocol models, section Decided rules
+     - SYNC~ rises on lanes with CGS done and no ILAS flag, and read ports
+       drop their start while SYNC~ is low.
+     - rx_clock_stop
+   * - 4, a dead lane is not moved to its spare when a resynchronization
+       comes first
+     - the requirements (remap controller), Granite-XBAR interface,
+       sections Link monitor and Remapping
+     - The code group sync time-out of remap_ctrl fails the lane.
+     - dead_lane_failover
+   * - 5, /F/ right after an alignment character
+     - JESD204B, character replacement without scrambling, and
+       Granite-XBAR interface, section Transmit link
+     - /F/ only where the previous frame sent no /A/ or /F/.
+     - tx_filler_after_align
+   * - 6, IRQ_STATUS[5] on a change of a receive map
+     - Granite-XBAR interface, section Upsets
+     - Lane reports are judged under the map of the multiframe read.
+     - map_change_no_upset
+   * - 7, IRQ_STATUS[7] from a transmit clock that starts after rst_n
+     - Granite-XBAR interface, section Upsets, and Granite-XBAR
+       integration notes, section Resets
+     - Toggle crossings make their first comparison at the second edge
+       after reset.
+     - tx_clock_late_start
+   * - 8, the release latency assertion on a release that a SYSREF
+       realignment cuts
+     - Granite-XBAR interface, section SYSREF
+     - The assertions skip a release that the realignment abandons.
+     - release_cut_by_sysref
+   * - 9, slow-corner clock, reset pulse and window figures on nominal
+       parasitics
+     - the requirements (insertion and skew at the slow corner)
+     - The clock report, the reset pulse and window checks and the
+       metal-only trial time slow with capacitance x1.12 and fast with
+       x0.88, as sign-off does.
+     - make clock-report, make tx-reset-pulse and make tx-window on the
+       scaled extraction of L17 (R68)
+
+The runs have these weaknesses:
+
+- map_change_no_upset reaches the fault only with lane B1 of link B
+  delayed by ten characters. A map write every two multiframes at K = 17,
+  the input under which the fault was seen, cannot be driven through SPI.
+- tx_clock_late_start writes power-up values into the unreset flops of the
+  transmit FIFOs' two report toggles. It does not cover the request
+  crossing of reg_file, which was mended in the same way.
+- release_new_ilas, rx_clock_stop, map_change_no_upset and
+  release_cut_by_sysref read signals inside the design as well as the
+  pins.
+- On the RTL of release 2.0, release_cut_by_sysref trips the release
+  latency assertion only with the armed SYSREF edge three core_clk cycles
+  after the release register rises.
+
+State of the findings at release 2.1
 ------------------------------------
 
-The table gives the state at release 2.0 of every finding above, in the
+The table gives the state at release 2.1 of every finding above, in the
 order of the sections. The spare plan of release 1.2 and the strobe vote of
 release 1.4 both number their findings from P1, so the table names the
 review beside those ids. A finding closed in an earlier release stays
-closed while the run that covers it passes on release 2.0.
+closed while the run that covers it passes on release 2.1.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - finding
-     - state at release 2.0
+     - state at release 2.1
    * - DR1
      - closed in 1.0 by the SPI frame reset, test=registers,
        test=reset_spi_pin
@@ -2565,9 +2653,8 @@ closed while the run that covers it passes on release 2.0.
      - open, listed: integration notes, Open items, make tx-window-
        signoff
    * - T3
-     - open, listed: on L16 tx_data[13] reads 1.017 ns at slow against
-       1.00 ns, a listed miss of make tx-reset-pulse (R58); the other
-       pins and every pin at fast are under the limit
+     - closed in 2.1, make tx-reset-pulse on L17 (R68): every pin under
+       the limit at both corners
    * - T4
      - open, listed: integration notes, Open items
    * - L1
@@ -2708,7 +2795,7 @@ closed while the run that covers it passes on release 2.0.
    * - U3
      - closed in 2.0, equiv and rtl against rtl/
    * - U4
-     - N3 and P7 closed in 2.0 (R58); T3 open, listed
+     - N3 and P7 closed in 2.0 (R58), T3 closed in 2.1 (R68)
    * - U5
      - closed in 2.0, make signoff builds 2.0 alone
    * - V1
@@ -2719,8 +2806,7 @@ closed while the run that covers it passes on release 2.0.
    * - V3
      - closed in 2.0, test=upset_frame_state
    * - V4
-     - closed in 2.0, make tx-reset-pulse on L16 (R58); the limit is met
-       but for tx_data[13] at slow (T3)
+     - closed in 2.0, make tx-reset-pulse, met on every pin on L17 (R68)
    * - V5
      - closed in 2.0, the spare stage of the base flow
    * - W1
@@ -2733,8 +2819,10 @@ closed while the run that covers it passes on release 2.0.
    * - W4
      - closed in 2.0 by per-flop views, test=fifo_drain_sync,
        test=fifo_start_sync
+   * - Faults of release 2.0, items 1 to 9
+     - closed in 2.1 by the runs of their section, make faults-2-0-case
 
-Four open items carry no id. The routing-layer check of sign-off counts
+Five open items carry no id. The routing-layer check of sign-off counts
 the bond pads as signal routing above Metal5, and its 'tool:' row is
 listed in signoff/pending and in Granite-XBAR integration notes, section
 Open items. The survivors of the mutant draws that carry a written reason,
@@ -2743,6 +2831,7 @@ listed in sections Weaknesses of the bench, Bench of release 1.3, Bench of
 release 1.4 and Bench of release 2.0. Of the 2.0 draws two survivors stay
 open with a written reason alone: the inverted select constant of T2 in
 the transmit crossbar (seed 3, survivor 29) and the comma run that
-u_rx_b0 keeps after CGS (seed 11, survivor 106). The cases
-outside the checks of release 2.0 are listed in the specification's
+u_rx_b0 keeps after CGS (seed 11, survivor 106). The weaknesses of the
+runs of release 2.1 are listed in section Faults of release 2.0. The cases
+outside the checks of release 2.1 are listed in the specification's
 section Listed.

@@ -69,9 +69,10 @@ The six SRAMs (685.49 x 219.77 um each) take 0.904 mm2. At the starting
 utilization of 52% the core has room for 0.52 x 4.40 - 0.904 = 1.38 mm2 of
 standard cells before it, rather than the pad ring, would set the die. The
 synthesized design sized at RTL freeze (1.306 mm2 with the SRAMs) would have
-needed a die of only 2,293 um. After routing, the standard cells, with scan
-flops, clock trees, repair buffers and spares, take 0.619 mm2, so the die
-is pad-limited at 2,808 um and the core is filled to 34.6%.
+needed a die of only 2,293 um. On layout L17 the standard cells, with scan
+flops, clock trees, repair buffers and spares, take 0.628 mm2 after
+routing, so the die is pad-limited at 2,808 um and the core is filled to
+34.9% (make check-routed in run R68).
 
 SRAM stacks
 -----------
@@ -171,6 +172,13 @@ The release register reaches the farthest port register over about 1.4 mm,
 and the crossbar reaches the transmit band over about 1 mm. Both fit one
 core_clk cycle, as the release latency in the Granite-XBAR specification
 shows.
+
+Repair sets new buffers down outside every region, and the SRAMs fence the
+west channels, so a repair buffer on a net into a channel would stand far
+from its loads. A repair buffer whose loads all lie in one region therefore
+joins that region and moves to its loads at placement, at the clock trees
+and at global route. The ECO stage leaves its buffers where repair put
+them, since one may stand beside a weak gate to drive its long wire.
 
 Pin sides
 ---------
@@ -380,9 +388,9 @@ along the channels and at the stack's inner edge, where the synchronizers
 into the core stand.
 
 That is 21 groups: 819 spare cells and 252 tie cells, 1,071 cells and
-15,889 um2 in all, 2.6% of the 602,747 um2 that the logic takes after
-routing. The core is filled to about a third, so the spares fit in free
-rows.
+15,889 um2 in all, 2.6% of the 612,454 um2 that the logic takes after
+routing on L17 (make hold-share in run R68). The core is filled to about a
+third, so the spares fit in free rows.
 
 Places
 ~~~~~~
@@ -416,15 +424,16 @@ first region in the table above whose names match it.
   the stage.
 
 Reach: each register is served by the nearest cluster of any region, and
-the stage fails if a register lies more than 800 um (Manhattan) from it.
-The farthest register lies 775 um from a cluster, and 95% of the 5,464
-registers lie within 430 um. The reach is that of a buffered wire: a wire of
-800 um driven by a spare buf_2 adds about 0.45 ns at the slow corner, while
-a fix's own small gates driving it would take about 2 ns. A fix therefore
-puts a spare buffer on each net longer than about 300 um, and counts both
-crossings where it reads a register and writes one back. The pad ends of
-the receive channels lie at the edge of that reach: a fix there costs about
-0.9 ns of buffered wire each way.
+the stage fails if a register lies more than 800 um (Manhattan) from it. On
+L17 the farthest register lies 795 um from a cluster, and 95% of the 5,490
+registers lie within 435 um (the spare stage's report in run R68). The
+reach is that of a buffered wire: a wire of 800 um driven by a spare buf_2
+adds about 0.45 ns at the slow corner, while a fix's own small gates
+driving it would take about 2 ns. A fix therefore puts a spare buffer on
+each net longer than about 300 um, and counts both crossings where it reads
+a register and writes one back. The pad ends of the receive channels lie at
+the edge of that reach: a fix there costs about 0.9 ns of buffered wire
+each way.
 
 Ties and outputs
 ~~~~~~~~~~~~~~~~
@@ -555,10 +564,11 @@ stay as they are, and so does the power grid on TopMetal1 and TopMetal2.
    diffusion joins it, so the fault case is a long wire that reaches the
    gate through a higher layer before the driver does; a bridge near the
    gate or a spare buffer midway cures it.
-4. Time it: extract, then report the paths through the used spares at
-   slow (setup) and fast (hold), in func and, where a spare joined a
-   chain, in shift (with set_mode between the two modes' constraints); a
-   hold miss takes a spare delay cell.
+4. Time it: extract, scale the extraction as sign-off does (capacitance
+   x1.12 at slow, x0.88 at fast), then report the paths through the used
+   spares at slow (setup) and fast (hold), in func and, where a spare
+   joined a chain, in shift (with set_mode between the two modes'
+   constraints); a hold miss takes a spare delay cell.
 5. Sign it off with a configuration of its own whose [frozen] table starts
    from the routed DEF and keeps ports, pins, pin_order, outline,
    placement, clock_tree (with the joined spare flops under except) and
@@ -574,5 +584,6 @@ make metal-only-trial tries the procedure on the routed layout without
 changing it, in a folder of its own: it buffers a register of the transmit
 selects on a long net to a spare xor2 with a fault mask register, samples
 the xor in a spare flop joined to an ungated core_clk leaf, a reset net,
-scan_en and chain 1, routes and extracts the result, and checks that no
-cell changed.
+scan_en and chain 1, routes and extracts the result, times it at slow and
+fast on that extraction scaled as in step 4, and checks that no cell
+changed.

@@ -10,12 +10,12 @@ in the previous part's 80-lead ceramic flat pack, which fixes the pinout.
 
 The behaviour at the pins and the registers is given in Granite-XBAR
 interface, and the implementation in the Granite-XBAR specification. These
-notes describe release 2.0, a layout of the whole chip from one RTL source,
-signed off under the configuration granite_xbar. Its pinout and package are
-those of the earlier releases, whose changes are given in Granite-XBAR
-release notes. Figures of the layout are from run R58, make signoff from a
-clean clone of commit 308f795, unless a run is named with them. The figures
-that sign-off records in runs/signoff.csv were written by run R57, signoff
+notes describe release 2.1, layout L17, a layout of the whole chip from one
+RTL source, signed off under the configuration granite_xbar. Its pinout and
+package are those of the earlier releases, whose changes are given in
+Granite-XBAR release notes. Figures of the layout are from run R68, make
+signoff from a clean clone, unless a run is named with them. The figures
+that sign-off records in runs/signoff.csv were written by run R67, signoff
 run --record on the same layout.
 
 Package and pinout
@@ -44,36 +44,41 @@ The core runs from VDD and the pad ring from IOVDD, each with four pads, one
 on each edge. The VDD and VSS pads feed a core ring and a mesh on TopMetal1
 and TopMetal2, and the I/O supplies run in the pad ring's own rails. Power
 is sign-off's power check with the activity of the sustained workload
-(test=workload), at the typical corner in run R58 and at the slow and fast
-corners in runs R59 and R60, which run the power check alone with
-power_corner set to that corner. It is given by instance, so the table
+(test=workload). On L17 it is 104.55 mW at the typical corner (run R67).
+The split by rail and the slow and fast corners below were measured on
+layout L16 of release 2.0, at typical in run R58 and at slow and fast in
+runs R59 and R60, which run the power check alone with power_corner set to
+that corner, and were not measured again on L17, which draws 1.1% more than
+L16 at typical. The power check gives its figures by instance, so the table
 counts every pad cell on IOVDD and all other power on VDD, as the IR-drop
 check does, and a rail's current is its power over its voltage at that
 corner.
 
-=====  =======================  ===============================  ====================  ===============
-rail   nominal (slow, fast)     power, typical (slow, fast)      current, likewise     IR drop, typ
-=====  =======================  ===============================  ====================  ===============
-VDD    1.20 V (1.08 V, 1.32 V)  28.7 mW (23.6 mW, 35.2 mW)       24 mA (22 mA, 27 mA)  2.86 mV (0.24%)
-VSS    0 V                                                       24 mA (22 mA, 27 mA)  3.38 mV (0.28%)
-IOVDD  3.3 V (3.0 V, 3.6 V)     74.7 mW (61.4 mW, 89.7 mW)       23 mA (20 mA, 25 mA)  not analysed
-IOVSS  0 V                                                       23 mA (20 mA, 25 mA)  not analysed
+=====  =======================  ===============================  ====================
+rail   nominal (slow, fast)     power on L16, typical            current, likewise
+                                (slow, fast)
+=====  =======================  ===============================  ====================
+VDD    1.20 V (1.08 V, 1.32 V)  28.7 mW (23.6 mW, 35.2 mW)       24 mA (22 mA, 27 mA)
+VSS    0 V                                                       24 mA (22 mA, 27 mA)
+IOVDD  3.3 V (3.0 V, 3.6 V)     74.7 mW (61.4 mW, 89.7 mW)       23 mA (20 mA, 25 mA)
+IOVSS  0 V                                                       23 mA (20 mA, 25 mA)
 all                             103.43 mW (85.03 mW, 124.87 mW)
-=====  =======================  ===============================  ====================  ===============
+=====  =======================  ===============================  ====================
 
 The worst case for the supply budget is the fast corner. Of the power on
-VDD there, the clock trees take 10.24 mW, the registers 17.53 mW, the
-combinational logic 3.67 mW and the SRAMs 3.77 mW. The leakage, which these
-figures include, is 0.02 mW at fast and 0.05 mW at the slow corner
+VDD there, on L16, the clock trees take 10.24 mW, the registers 17.53 mW,
+the combinational logic 3.67 mW and the SRAMs 3.77 mW. The leakage, which
+these figures include, is 0.02 mW at fast and 0.05 mW at the slow corner
 (125 C). The spare cells draw leakage alone, since every input is tied
 (Granite-XBAR floorplan, section Spare cells).
 
 The specification's limit on static IR drop is 3% of the supply on each
-rail, 36 mV at 1.20 V, and the whole of it belongs to this level. Of the
-IOVDD power, 74.6 mW is taken by the 21 transmit pads, 65.7 mW of it in
-switching their 10 pF. The four slow outputs drive 10 pF as well but
-seldom change in the workload, and take 0.02 mW. The largest current in one
-grid segment is 7.6 mA on VDD and 7.4 mA on VSS.
+rail, 36 mV at 1.20 V, and the whole of it belongs to this level. Sign-off's
+ir check measures the drop on VDD and VSS with the workload's activity, and
+its figures on L17 are given in the README. Of the IOVDD power on L16,
+74.6 mW is taken by the 21 transmit pads, 65.7 mW of it in switching their
+10 pF. The four slow outputs drive 10 pF as well but seldom change in the
+workload, and take 0.02 mW.
 
 Clocks
 ------
@@ -107,9 +112,12 @@ section Transmit clock).
 
 Each clock enters through its pad and a test clock mux beside the pad, tx_clk
 through the restorer first, and drives its own tree. The table gives the
-clock report of the routed layout (make clock-report), with late derates and
+clock report of L17 (make clock-report in run R68), with late derates and
 extracted wires: insertion and skew in ns and the largest clock-pin slew in
-ps, at the slow and fast corners. Insertion is counted from the clock pin to
+ps, at the slow and fast corners. Each corner reads the ECO stage's
+extraction with its capacitance scaled as sign-off scales it, by 1.12 at
+slow (6_eco_slow.spef) and 0.88 at fast (6_eco_fast.spef), and a missing
+copy fails the report. Insertion is counted from the clock pin to
 the register or SRAM clock pin, and skew counts each SRAM's internal clock
 delay (0.79 ns at slow, 0.29 ns at fast), as given in Granite-XBAR clocking.
 A register on the falling edge is counted from that edge. Figures at fast
@@ -121,18 +129,18 @@ no sinks.
 clock, mode                    sinks  insertion  skew    insertion  skew       slew  tree
                                       slow       slow    fast       fast       slow  buffers
 =============================  =====  =========  ======  =========  =========  ====  =======
-core_clk, func                 2,356  2.577      0.339   1.144      0.229 (e)  117   730
-rxa_clk, func                  1,179  2.313      0.518   1.034      0.161 (e)  151   248
-rxb_clk, func                  1,179  2.314      0.624   1.228      0.579 (e)  130   249
-tx_clk, func                   619    2.455      0.747   1.287      0.577      147   109
-spi_clk, func                  48     2.069      0.902   1.134      0.636      57    18
-core_clk, shift and capture    5,381  3.240      1.245   1.736      0.820 (e)  151   1,366
+core_clk, func                 2,381  2.737      0.308   1.095      0.121 (e)  135   785
+rxa_clk, func                  1,179  2.337      0.574   0.983      0.158 (e)  196   260
+rxb_clk, func                  1,179  2.405      0.690   1.228      0.541 (e)  181   277
+tx_clk, func                   620    2.496      0.748   1.245      0.571      155   110
+spi_clk, func                  48     2.099      0.878   1.127      0.629      75    15
+core_clk, shift and capture    5,407  3.278      1.177   1.668      0.724 (e)  196   1,459
 =============================  =====  =========  ======  =========  =========  ====  =======
 
 tx_clk_fwd is measured at its pin with 10 pF, from each tx_clk edge to the
-same edge at the pin, through its 2 tree buffers: 7.613 ns rising and
-7.911 ns falling at slow, 3.229 and 3.366 ns at fast, and a slew of
-3,410 ps at slow.
+same edge at the pin, through its 2 tree buffers: 7.668 ns rising and
+8.002 ns falling at slow, 3.161 and 3.314 ns at fast, and a slew of
+3,463 ps at slow.
 
 The specification's limits are an insertion of at most 3.5 ns for core_clk,
 rxa_clk, rxb_clk and tx_clk, and a skew of at most 0.6 ns for core_clk. The
@@ -144,8 +152,9 @@ dev_clk through the tree of its own domain, so the test clock spans five
 trees, and a lockup latch is placed wherever a chain passes from one to
 another.
 
-Hold repair added 324 buffers, 0.57% of the standard-cell area without the
-unused spares, against the specification's limit of 8% (make hold-share).
+Hold repair added 506 buffers, 0.87% of the standard-cell area without the
+unused spares, against the specification's limit of 8% (make hold-share in
+run R68).
 
 Resets
 ------
@@ -164,9 +173,9 @@ As the transmit domain enters reset, a tx_data pin that was low is meant
 to stay low: the two registers of each bit take the reset through matched
 lags, and the pulse that remains at the output xor must stay under the
 narrowest pulse that the output pad carries over mid-rail into 10 pF
-(Granite-XBAR clocking, section Transmit interface window). On this layout
-every pin meets that limit except tx_data[13] at the slow corner (Open
-items, T3).
+(Granite-XBAR clocking, section Transmit interface window). On L17 every
+pin meets that limit at both corners (Granite-XBAR specification, section
+Transmit reset pulse).
 
 What each reset does, to its own domain and to the others, and when the
 first transfer after it is taken, is given in Granite-XBAR interface,
@@ -217,36 +226,37 @@ shortfall that Granite-XBAR clocking gives for that reading.
 Slack at the pins
 ~~~~~~~~~~~~~~~~~
 
-The table gives the worst slack of each interface in functional operation,
-in ns. Setup is judged at the slow corner, hold at every corner. For
-rxa_sync_n, rxb_sync_n, irq, sysref, rst_n and tx_sync_n the setup figure is
-the slack against their set_max_delay bound.
+The table gives the worst slack of each interface in functional operation
+on L17, in ns, from sign-off's timing in run R68. Setup is judged at the
+slow corner, hold at every corner. For rxa_sync_n, rxb_sync_n, irq,
+sysref, rst_n and tx_sync_n the setup figure is the slack against their
+set_max_delay bound.
 
 ==============================================  ===========  ===========  ===========  ===========
 pins                                            setup, slow  hold, slow   hold, typ    hold, fast
 ==============================================  ===========  ===========  ===========  ===========
-rxa_data                                        +3.238       +0.858       +0.868       +0.800
-rxb_data                                        +2.873       +0.524       +0.588       +0.661
-tx_data                                         +0.103       +1.723       +0.710       +0.085
-rxa_sync_n, rxb_sync_n, irq (bound 8.0 ns)      +1.568       +6.706       +3.945       +2.605
-spi_mosi, spi_cs_n                              +9.113       +49.195      +49.461      +49.621
-spi_miso                                        +2.213       +4.484       +2.522       +1.643
-sysref (bound 4.0 ns)                           +2.415       not checked
-rst_n (bound 8.0 ns)                            +5.378       not checked
-tx_sync_n (bound 10.0 ns)                       +8.319       not checked
+rxa_data                                        +2.863       +0.704       +0.683       +0.669
+rxb_data                                        +2.739       +0.617       +0.662       +0.617
+tx_data                                         +0.066       +1.775       +0.742       +0.100
+rxa_sync_n, rxb_sync_n, irq (bound 8.0 ns)      +1.182       +6.861       +4.036       +2.664
+spi_mosi, spi_cs_n                              +9.171       +49.121      +49.421      +49.600
+spi_miso                                        +2.421       +5.850       +3.371       +2.227
+sysref (bound 4.0 ns)                           +2.438       not checked
+rst_n (bound 8.0 ns)                            +4.655       not checked
+tx_sync_n (bound 10.0 ns)                       +8.405       not checked
 ==============================================  ===========  ===========  ===========  ===========
 
 The receive rows count the paths into the capture registers. The scan
 inputs (rxa_data[0], rxa_data[4], rxb_data[0] and rxb_data[4]) also reach
 the first register of their chain, a path that carries data only in scan
 shift but that sign-off times in the functional mode as well. The least
-slack on these paths is the hold of rxa_data[4] into u_spi.miso_shift[7],
-+0.719 ns at slow, +0.558 ns at typical and +0.492 ns at fast.
-
-spi_cs_n also resets the SPI frame logic, and its removal check keeps
-+0.357 ns at fast. At slow the 16 mA pad of each slow output takes 4.7 ns
-to 5.5 ns to drive its 10 pF, most of the path to the pin, and its rising
-edge at the pad pin takes 3.75 ns at slow and 1.73 ns at fast.
+slack on these paths is the hold of rxb_data[4] into
+u_tx_lane_0.u_ddr_out.fall_state[0], +1.409 ns at slow, +1.038 ns at
+typical and +0.854 ns at fast.
+spi_cs_n also resets the SPI frame logic, and sign-off times its removal
+check. At slow the 16 mA pad of each slow output takes 4.7 ns to 5.5 ns to
+drive its 10 pF, most of the path to the pin, and its rising edge at the
+pad pin takes 3.75 ns at slow and 1.73 ns at fast.
 
 Test access
 -----------
@@ -278,19 +288,21 @@ their scan inputs tied.
 chain  scan input   scan output  domains in order             lockup   registers
                                                               latches
 =====  ===========  ===========  ===========================  =======  =========
-0      rxa_data[0]  tx_data[0]   rxa, core                    1        1,341
-1      rxa_data[4]  tx_data[4]   spi, core                    1        1,341
-2      rxb_data[0]  tx_data[8]   rxb, core                    1        1,341
-3      rxb_data[4]  tx_data[12]  tx output branch, tx, core   2        1,341
+0      rxa_data[0]  tx_data[0]   rxa, core                    1        1,348
+1      rxa_data[4]  tx_data[4]   spi, core                    1        1,348
+2      rxb_data[0]  tx_data[8]   rxb, core                    1        1,347
+3      rxb_data[4]  tx_data[12]  tx output branch, tx, core   2        1,347
 =====  ===========  ===========  ===========================  =======  =========
 
-The register counts are those of the scan chain report of the routed
-layout. A shift takes as many dev_clk cycles as the longest chain has
-registers. The tester's timing is given in Constraints, section Scan shift
-and capture. The SRAMs are outside the chains. Their BIST pins are tied off
-inside the part, so the memory arrays have no test access from the pins. The
-scan shift simulation (make scan-sim) shifts a pattern through every chain
-of the netlist and must fail on a copy with one chain cut.
+The register counts are those of the scan chain report of L17
+(build/flow/reports/4_scan_chains.rpt, run R68), and make check-routed
+counts the same lengths on the routed layout. A shift takes as many dev_clk
+cycles as the longest chain has registers. The tester's timing is given in
+Constraints, section Scan shift and capture. The SRAMs are outside the
+chains. Their BIST pins are tied off inside the part, so the memory arrays
+have no test access from the pins. The scan shift simulation (make
+scan-sim) shifts a pattern through every chain of the netlist and must fail
+on a copy with one chain cut.
 
 Cells that must be kept
 -----------------------
@@ -386,9 +398,9 @@ Not checked, or resting on estimates
 - That the converters and the payload processor accept the slow outputs'
   edges at 10 pF, and sample SYNC~ and irq at any phase, rests on the board
   assumptions, and no run covers it.
-- The bench weaknesses listed in Granite-XBAR design review, section
-  Weaknesses of the bench, remain. Among them, an inverted SRAM clock is
-  told apart by timing alone.
+- The bench weaknesses listed in Granite-XBAR design review, sections
+  Weaknesses of the bench and Faults of release 2.0, remain. Among them,
+  an inverted SRAM clock is told apart by timing alone.
 - The assignment of the 77 pads to the 80 package leads is fixed by the
   previous part and is not held in this project.
 
@@ -407,12 +419,6 @@ Open items
 - T4, a transient on the tx clock restorer: every tx flop's clock passes
   the restorer's drive-1 NAND, so a single-event transient on its node
   clocks the whole transmit domain. A stronger gate costs setup at slow.
-- T3, the transmit reset pulse: make tx-reset-pulse fails at slow on
-  tx_data[13], whose pulse reaches 1.017 ns at the pad's input against the
-  limit of 1.00 ns, so as the tx reset asserts a low tx_data[13] may carry
-  the pad's output just over mid-rail. Every other pin, and every pin at
-  fast, passes. The check is kept as a listed miss that must fail with
-  this figure.
 
 Rebuilding the part
 -------------------

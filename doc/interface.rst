@@ -229,13 +229,12 @@ the input of its output pad before it settles low. The pad carries no pulse
 narrower than 1.00 ns across the mid-rail into 10 pF (Granite-XBAR
 specification, section Transmit reset pulse). Every tx_data bit and
 tx_clk_fwd is checked against that limit on the routed layout at the slow
-and fast corners. At fast every pulse stays at or under 0.37 ns. At slow
-twenty pins stay at or under 0.99 ns, and tx_data[13] reaches 1.02 ns,
-over the limit, so a short crossing of the mid-rail on that pin is not
-ruled out (Granite-XBAR design review, finding T3). A falling edge of tx_clk that comes
-within about 1 ns after the reset reaches a bit can still give a pulse as
-long as that interval, as for any register that is cleared while it is
-clocked. A
+and fast corners, and every pulse stays under it. The widest pulse at the
+pad's input is 0.935 ns at slow (tx_data[7]) and 0.333 ns at fast
+(tx_data[19]), by make tx-reset-pulse on layout L17 (run R68). A falling
+edge of tx_clk that comes within about 1 ns after the reset reaches a bit
+can still give a pulse as long as that interval, as for any register that
+is cleared while it is clocked. A
 read reaches the core at the eighth rising edge of spi_sclk and a write at
 the 16th. A request that reaches the core while the core is in reset is
 acknowledged but performs no access, and a read then returns 0x00 on

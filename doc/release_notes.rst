@@ -11,9 +11,10 @@ RTL source that holds the released function of 1.4, signed off under the
 configuration granite_xbar. The ECO stages, patches and configurations of
 1.1 to 1.4 are not part of it, and releases 1.0 to 1.4 rebuild from the
 release commit of 1.4, 4dec50f, whose ``make signoff`` builds and signs off
-all five. Runs are named R1 onward and layouts L1 onward, as in the runs
-table in runs/. The file names, make targets and configurations below are
-those of the release concerned.
+all five. Release 2.1 is laid out again in the same way, from rtl/ with
+the faults of release 2.0 mended. Runs are named R1 onward and layouts L1
+onward, as in the runs table in runs/. The file names, make targets and
+configurations below are those of the release concerned.
 
 Verdicts
 --------
@@ -94,6 +95,84 @@ The run table and the record of each run are in runs/. Clock and
 hold-buffer figures come from the project's scripts in the same ``make
 signoff``. The tools that run each step and their versions are in
 tools/README.rst.
+
+Release 2.1
+-----------
+
+Release 2.1 mends faults of release 2.0 in the RTL and the flow, and is
+laid out once more from rtl/ by the base flow as layout L17. The pinout,
+outline, floorplan, clocks, modes, chains and TX_FIFO_DEPTH stay as they
+were. Each fault of the RTL has an upset run that fails on the 2.0 RTL with
+its recorded line (make faults-2-0-case) and passes on 2.1 (Granite-XBAR
+design review, section Faults of release 2.0).
+
+- Link release (item 1). A read port counted its stored words against the
+  previous session's start in the cycle in which it loaded the new one, so
+  a link could be released with no word of its new ILAS stored, and a
+  converter that kept its ILAS phase met the same cycle at every later
+  attempt. The count now runs one cycle behind the load.
+- Lane loss before the release (item 2). A lane of the map that left code
+  group sync or its ILAS between the rise of SYNC~ and the release went
+  unnoticed and left the link down, and an errored character in the
+  ILAS-start place sent the lane back to code group search. From the rise
+  of SYNC~ such a lane now resynchronizes the link, and that character
+  starts the ILAS.
+- SYNC~ after a receive clock stop (item 3). SYNC~ rose on CGS done alone,
+  so after a stop of rxa_clk or rxb_clk it rose on lanes that had not
+  restarted, and the link was released on words already delivered. SYNC~
+  now rises on lanes with CGS done and no ILAS flag, and the read ports
+  drop their start while SYNC~ is low.
+- Dead lane (item 4). A lane failed only through its monitor counts, which
+  stop at each restart and count again from code group sync, so a lane
+  that died while its link resynchronized was never failed and the link
+  stayed down with its spare free. A lane of the map without code group
+  sync at the third LMFC boundary after another lane of the map reported
+  it now fails and moves to the spare.
+- /F/ after an alignment character (item 5). tx_align_insert replaced every
+  repeated octet, so /F/ could follow /A/ or /F/. The frame after an
+  alignment character now carries the octet itself, as JESD204B gives, and
+  the converter model and payload receiver of the testbench hold to the
+  same rule.
+- Map change (item 6). Lane reports were judged under the active map, which
+  changes at the boundary while the last slot of the old multiframe is
+  still read, so a map write could set IRQ_STATUS[5]. They are now judged
+  under the map of the multiframe read.
+- Late transmit clock (item 7). The toggle crossings of the transmit FIFO
+  reports have synchronizers without reset, and a tx_clk that started after
+  rst_n could set IRQ_STATUS[7] from their power-up values. Their first
+  comparison, and that of the reg_file request crossing, now comes at the
+  second edge after reset.
+- Release latency assertion (item 8). The assertion fired on a release that
+  an armed SYSREF realignment abandons, and now skips such a release.
+- Scaled extraction (item 9). make clock-report, tx-reset-pulse, tx-window
+  and the metal-only trial timed both corners on the unscaled extraction.
+  They now time slow with capacitance x1.12 and fast with x0.88, as
+  sign-off does.
+
+The 2.1 RTL on the flow of release 2.0 (layout L17a) missed the recovery
+check of lane A2's capture flops at slow by 0.808 ns, because their reset
+ran through 73 buffers. Repair sets new buffers down outside every region,
+and the SRAMs fence the west channels. Repair buffers whose loads all lie
+in one region now join that region and move to their loads at placement,
+the clock trees and global route (Granite-XBAR floorplan, section Placement
+regions). A trial that moved the ECO stage's buffers as well (L17b) broke a
+slew limit, so that stage leaves them where repair put them. The run
+records in runs/ (Release 2.1) give both trials.
+
+On L17 sign-off gives +0.066 ns of setup and +0.063 ns of hold slack,
+104.55 mW at the typical corner, 25,592 cells from synthesis, 628,343 um2
+of cells and 2.589 m of wire (run R67). With the scaled extraction, make
+clock-report gives core_clk 2.737 ns of insertion and 0.308 ns of skew at
+slow, and make hold-share gives hold buffers 0.87% of the cell area. make
+tx-reset-pulse finds every transmit pin under the 1.00 ns limit at both
+corners, the widest 0.935 ns at slow (tx_data[7]) and 0.333 ns at fast
+(tx_data[19]), so T3 is met and no longer a listed miss. make tx-window
+gives +0.018 ns of setup at slow with sign-off's credit and -0.127 ns with
+same-transition credit (tx_data[13]), and +0.087 ns of hold at fast. No
+one-cell step of the output lags meets both slow setup under
+same-transition credit and fast hold (make tx-window-chains), so T2 stays
+open, as does T4. The figures of the project's scripts are those of run
+R68, make signoff from a clean clone.
 
 Release 2.0
 -----------

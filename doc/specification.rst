@@ -14,14 +14,15 @@ manual. This document gives the implementation. The die, pad ring, macro
 placement and power grid are given in Granite-XBAR floorplan, and the clock
 trees and interface timing in Granite-XBAR clocking.
 
-This document describes release 2.0, a layout of the whole chip from one
-RTL source. rtl/ holds the whole function, the checks of releases 1.1 to
-1.4 included, and the equivalence checks compare the netlist with rtl/
-itself. The pinout, outline, floorplan, clocks, modes, scan chains and
-TX_FIFO_DEPTH are those of the earlier releases, whose changes are given
-in Granite-XBAR release notes. Release 2.0 mends findings P8, V1, N3, V3,
-P7, W1 and W2 of Granite-XBAR design review in the base layers, and narrows
-T3 to one pin at the slow corner.
+This document describes release 2.1, a layout of the whole chip from one
+RTL source (layout L17). rtl/ holds the whole function, the checks of
+releases 1.1 to 1.4 included, and the equivalence checks compare the
+netlist with rtl/ itself. The pinout, outline, floorplan, clocks, modes,
+scan chains and TX_FIFO_DEPTH are those of the earlier releases, whose
+changes are given in Granite-XBAR release notes. Release 2.1 mends the
+faults of release 2.0 that Granite-XBAR design review lists in section
+Faults of release 2.0. On L17 every transmit pin meets the limit of
+section Transmit reset pulse at both corners, which closes finding T3.
 
 Because the design is one level, sign-off timing is already flat and the
 whole static IR-drop limit belongs to this level.
@@ -51,8 +52,9 @@ starting utilization. The figures below are those of the frozen RTL.
      - 2,381 um
 
 The pad ring sets the die at 2,808 x 2,808 um, and the core is filled to
-33% after routing. The core-limited die adds 2 x 354 um of ring depth and
-core margin to the core side, as derived in Granite-XBAR floorplan.
+about a third after routing (Granite-XBAR floorplan, section Core and
+utilization). The core-limited die adds 2 x 354 um of ring depth and core
+margin to the core side, as derived in Granite-XBAR floorplan.
 
 Units
 -----
@@ -1043,8 +1045,8 @@ reset asserts, both registers clear. A pin that is low with both registers
 at 1 goes high when the first xor input falls and low again when the second
 one falls. rise_state reaches the xor through the extra lag (u_rise_lag)
 and fall_state without it. With both registers on the buffered reset net,
-every assertion gives such a pulse, as layouts L5 and L15 in the table
-below show.
+every assertion gives such a pulse, about as long as the extra lag (1.0 ns
+at slow).
 
 The pulse reaches the board only through the output pad,
 sg13g2_IOPadOut16mA, which drives 10 pF. The limit is the narrowest pulse
@@ -1093,12 +1095,12 @@ chain term of its pin. The check applies OCV to the chain as to any path,
 the early derate on the leading edge and the late derate on the trailing
 edge, since the two edges pass the same cells on opposite transitions and
 no credit is taken for them. The term depends on the register that clears
-last, because the two xor inputs have arcs of their own. On L15 it is 0.67
-to 0.68 ns at slow and 0.24 to 0.25 ns at fast when rise_state clears
-last. With the cells of release 2.0 inserted, fall_state can clear last,
-and then it is 0.75 to 0.82 ns at slow and 0.27 to 0.29 ns at fast. The
-limit at the xor is thus 0.18 to 0.33 ns at slow and 0.71 to 0.76 ns at
-fast.
+last, because the two xor inputs have arcs of their own. On layout L17
+(make tx-reset-pulse in run R68) it is 0.67 to 0.68 ns at slow and 0.25 ns
+at fast on the pins whose wider pulse has rise_state clearing last, and
+0.74 to 0.78 ns at slow and 0.26 to 0.27 ns at fast on those where
+fall_state clears last. The limit at the xor is thus 0.225 to 0.326 ns at
+slow and 0.729 to 0.754 ns at fast.
 
 The two registers of a bit therefore take the reset from a delay cell of
 their own (g_reset[i].u_split, an sg13g2_dlygate4sd1_1). rise_state
@@ -1110,24 +1112,26 @@ arc and the reset pin that the lag drives. The stage has 61 cells more (12
 a lane and one for tx_clk_fwd). fall_hold keeps the reset tree.
 
 make tx-reset-pulse times every tx_data pin and tx_clk_fwd on the routed
-layout with the flow's extraction, one corner a session, with the OCV of
-constraints/margins.sdc. The timer times only the release of a reset unless
-its reset-to-output arcs are enabled, which the check does. For each pin it
-takes the maximum path from the falling output of the tx reset synchronizer
-(u_rst_tx.u_bypass.u_cell/X) through the reset pin of one register and its
-xor input to the pad's input, and the minimum path through the other
-register. The reset tree up to the pin where the two paths part carries one
-edge for both, so its delay counts once. From there the late path takes the
-late derate and the early path the early one. The width is the late
-arrival less the early arrival, at the xor and at the pad's input. Both
-orders are taken, rise_state last and fall_state last, and the wider one
-stands. A pin fails when its pulse at the pad's input exceeds 1.00 ns. A
-missing pin, a path that the timer does not find or a figure that cannot be
-read fails the run. make tx-reset-pulse-case shows the check failing on
-the stage of release 1.4, made from the layout by taking each fall_state's
-reset from the net of its rise_state, on a reset source that the layout
-lacks, and on the layout of release 1.4 itself where TX_RESET_PULSE_1_4_DB
-names it.
+layout, one corner a session, with the OCV of constraints/margins.sdc. Each
+corner reads the ECO stage's extraction with its capacitance scaled as
+sign-off scales it, by 1.12 at slow (6_eco_slow.spef) and 0.88 at fast
+(6_eco_fast.spef), and the report names the file. The timer times only the
+release of a reset unless its reset-to-output arcs are enabled, which the
+check does. For each pin it takes the maximum path from the falling output
+of the tx reset synchronizer (u_rst_tx.u_bypass.u_cell/X) through the reset
+pin of one register and its xor input to the pad's input, and the minimum
+path through the other register. The reset tree up to the pin where the two
+paths part carries one edge for both, so its delay counts once. From there
+the late path takes the late derate and the early path the early one. The
+width is the late arrival less the early arrival, at the xor and at the
+pad's input. Both orders are taken, rise_state last and fall_state last,
+and the wider one stands. A pin fails when its pulse at the pad's input
+exceeds 1.00 ns. A missing extraction, a missing pin, a path that the timer
+does not find or a figure that cannot be read fails the run. make
+tx-reset-pulse-case shows the check failing on the stage of release 1.4,
+made from the layout by taking each fall_state's reset from the net of its
+rise_state, on a reset source that the layout lacks, and on the layout of
+release 1.4 itself where TX_RESET_PULSE_1_4_DB names it.
 
 .. list-table::
    :header-rows: 1
@@ -1138,65 +1142,32 @@ names it.
      - pulse at the pad's input (ns)
      - limit at the xor (ns)
      - pins over the limit
-   * - L5 (release 1.0), slow
-     - tx_data[13]
-     - 1.804
-     - 2.473
-     - 0.332
-     - 20 of 21
-   * - L5 (release 1.0), fast
-     - tx_data[13]
-     - 0.749
-     - 0.994
-     - 0.756
+   * - L17 (release 2.1), slow
+     - tx_data[7]
+     - 0.160
+     - 0.935
+     - 0.225
      - none
-   * - L15 (release 1.4), slow
-     - tx_data[13]
-     - 1.804
-     - 2.472
-     - 0.332
-     - 20 of 21
-   * - L15 (release 1.4), fast
-     - tx_data[13]
-     - 0.749
-     - 0.994
-     - 0.756
-     - none
-   * - L16 (release 2.0), slow
-     - tx_data[13]
-     - 0.235
-     - 1.017
-     - 0.217
-     - tx_data[13], 1 of 21
-   * - L16 (release 2.0), fast
-     - tx_data[13]
-     - 0.091
-     - 0.369
-     - 0.722
+   * - L17 (release 2.1), fast
+     - tx_data[19]
+     - 0.085
+     - 0.333
+     - 0.752
      - none
 
-On L5 and L15 the pulse at the xor is 0.79 to 1.02 ns at slow on most pins,
-the extra lag of about 1.0 ns. tx_data[13] and tx_data[3] take 1.804 and
-1.285 ns, because their two registers hang on different branches of the
-reset tree. tx_clk_fwd, which has no extra lag, takes 0.142 ns.
-The last two rows are those of the routed 2.0 layout (make tx-reset-pulse
-in run R58). At slow twenty pins stay under the limit, the nearest at
-0.994 ns (tx_data[15]), and tx_data[13] reads 1.017 ns, so the check fails
-there. That corner is a listed miss of make tx-reset-pulse, which passes
-only while it fails with the recorded worst line, and T3 stays open with
-that figure (Granite-XBAR design review, T3). At fast every pin is under
-the limit.
+The rows are those of make tx-reset-pulse on L17 (run R68). At slow every
+pin is under the limit, and the widest after tx_data[7] is tx_data[16] at
+0.903 ns at the pad's input. tx_clk_fwd takes 0.242 ns. The check passes at
+both corners, and no corner is a listed miss.
 
 The split and the lag leave the transmit window's paths alone. The
 registers' clock-to-output arcs, the lags, the xor, the chain, the test
 mux, the pad and the clock branches keep their cells and loads, and a
 register's reset pin is on none of them. The new cells stand in each
-bit's row of output cells, beside its registers, and make tx-window on the
-2.0 layout gives the window (Granite-XBAR clocking, section Transmit
-interface window). The reset
-release reaches fall_state later by its lag, which on L15 with the cells
-inserted took the recovery slack of fall_state from 5.55 to 4.74 ns at
-slow.
+bit's row of output cells, beside its registers, and make tx-window on L17
+gives the window (Granite-XBAR clocking, section Transmit interface
+window). The reset release reaches fall_state later by its lag, and
+sign-off times that recovery path with the others.
 
 A falling edge of tx_clk that comes within the lag after the reset reaches
 a bit can still clock fall_state before its own reset lands, and the pin
@@ -1232,29 +1203,30 @@ are tied to 1.
      - rxa_data[0]
      - tx_data[0]
      - rxa, core
-     - 1,341
+     - 1,348
      - 1
    * - 1
      - rxa_data[4]
      - tx_data[4]
      - spi, core
-     - 1,341
+     - 1,348
      - 1
    * - 2
      - rxb_data[0]
      - tx_data[8]
      - rxb, core
-     - 1,341
+     - 1,347
      - 1
    * - 3
      - rxb_data[4]
      - tx_data[12]
      - tx output branch, tx, core
-     - 1,341
+     - 1,347
      - 2
 
-The counts are those of layout L16, from the placement stage's chain
-report (build/flow/reports/4_scan_chains.rpt, run R58).
+The counts are those of layout L17, from the placement stage's chain
+report (build/flow/reports/4_scan_chains.rpt, run R68). make check-routed
+counts the same lengths and five lockup latches on the routed layout.
 
 The chains are stitched by location after the first global placement. Each
 leads with one domain's inverted-clock flops, then that domain's rising-edge
@@ -1836,6 +1808,27 @@ domain makes the frame check report every multiframe start, and the output
 link does not return to the data phase until the next tx reset. The load
 of lmfc_ctrl's copies is the core reset itself.
 
+An upset of a register that fails a lane can fail a healthy one. These are
+the monitor's lane_failed register in rx_link_monitor and the code group
+sync time-out registers of remap_ctrl, the boundary count of a link and the
+cgs_missing flag of a lane (section Lane status). A set lane_failed or
+cgs_missing fails its lane at once, and a boundary count set to two early
+fails a lane of the map that has not yet reported code group sync. The
+lane is moved to the spare at the next LMFC boundary, with its LANE_FAIL
+bit and IRQ_STATUS[0] or [1], and the link resynchronizes. The failure is
+reported but not masked, and the lane is used again only after software
+writes a map that names it.
+
+The code group sync time-out fails no lane where the map names one lane
+only, or where no lane of the map reaches code group sync, as when the
+converter sends nothing. A lane of such a map that never reaches code group
+sync leaves the link down with its SYNC~ low, STATUS[0] or [1] at 0, no
+LANE_FAIL bit and no interrupt. A lane that fails while the spare of its
+link is in use or has failed stays in the map, and the link resynchronizes
+once with IRQ_STATUS[2]. A dead lane then keeps SYNC~ low, so the link
+stays down until software writes a map without it (Granite-XBAR interface,
+sections Link monitor and Remapping).
+
 An armed SYSREF edge inside the tolerance leaves the LMFC up to one cycle
 from the edge as it was seen. Where the LMFC phase does not come from the
 same SYSREF, as after a core reset or after SYSREF has moved by one cycle
@@ -1937,6 +1930,38 @@ RTL, with copies not reloaded from their majority, a unit that reads
 copy_0, an armed edge inside the tolerance that moves the count, a mark
 copy unused, the frame check unreported, the sequence check off and a
 start above half depth.
+
+Eight runs drive the link faults of the receive and transmit links
+through the pins, with internal signals read for their checks.
+release_new_ilas resynchronizes link A by map writes 72 times while the
+ILAS phase steps by ninths of a character, and checks that every release
+comes with two words of the new ILAS stored and that the first word read
+holds its /R/. lane_lost_before_release sends a code group error one to
+four characters ahead of the /R/ or in its place, and four K28.5 in ILAS
+characters 9 to 24, before the release. The link must carry data again
+within 16 us, and SYNC~ must fall within two multiframes of the four
+K28.5. rx_clock_stop stops rxa_clk for 2, 4 and 6 multiframes and rxb_clk
+for 3 in the data phase. SYNC~ must stay low while the clock stands and for
+100 ns after, no release may read words of the old session, and IRQ_STATUS
+must read 0x40. dead_lane_failover lets lane B1 die with a misplaced /A/,
+with four K28.5, during a map write's resynchronization and from rst_n. The
+lane must reach the spare three to four multiframes after the other lane's
+CGS report (five after rst_n, since the maps load at the first boundary),
+with its LANE_FAIL bit and IRQ_STATUS[1], and the link must carry data
+within 14 multiframes. tx_filler_after_align checks the transmit lanes for
+/F/ in a frame after an alignment character, with a link disabled, a map
+that names no lane and runs of repeated octets. map_change_no_upset writes
+MAP_B and MAP_A 120 times each at K = 17, with lane B1 ten characters late
+so that a release under a map without B1 comes before B1's ILAS, and
+IRQ_STATUS[5] must stay 0. tx_clock_late_start holds tx_clk from before
+rst_n until 10 to 30 us after it, at several phases and power-up values of
+the unreset synchronizer flops, and IRQ_STATUS[7] and irq must stay 0.
+release_cut_by_sysref lets an armed SYSREF edge outside the tolerance come
+three to five cycles after a release register rises, for link A, B and
+both. The links must resynchronize with one output restart and no octet
+lost, and no assertion may fail. make faults-2-0-case restores the RTL of
+release 2.0 on a copy of rtl/ and requires each of the eight runs to fail
+first with the line recorded in mk/ci.mk.
 
 make vote-hazard checks every voter of the routed netlist, the voters and
 majorities of the configuration copies included, by three-valued
