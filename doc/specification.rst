@@ -1940,7 +1940,10 @@ holds its /R/. lane_lost_before_release sends a code group error one to
 four characters ahead of the /R/ or in its place, and four K28.5 in ILAS
 characters 9 to 24, before the release. The link must carry data again
 within 16 us, and SYNC~ must fall within two multiframes of the four
-K28.5. rx_clock_stop stops rxa_clk for 2, 4 and 6 multiframes and rxb_clk
+K28.5. It ends with one misplaced /A/ in the data phase on each lane of
+the active maps in turn, which must set IRQ_STATUS[5] and drop SYNC~ of
+that link within two multiframes, bring the link back, and leave the other
+links and LANE_FAIL alone. rx_clock_stop stops rxa_clk for 2, 4 and 6 multiframes and rxb_clk
 for 3 in the data phase. SYNC~ must stay low while the clock stands and for
 100 ns after, no release may read words of the old session, and IRQ_STATUS
 must read 0x40. dead_lane_failover lets lane B1 die with a misplaced /A/,

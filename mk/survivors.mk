@@ -34,8 +34,9 @@ SURVIVOR_UNREAD := sram_b1_bit14:u_sram_b1.u_macro:B_DOUT:14:unread \
 # phases; which phase a seed gives is not checked here.
 SURVIVOR_RANDOM_STARTS := survivor_gearbox_held_pairs=bench.dut.u_rx_a2.u_gearbox
 
-# survivors of the release 2.0 draws that an upset run kills: draw and
-# number, the patch that makes the mutant's change, and the run
+# survivors of the release 2.0 and 2.1 draws that an upset run kills, a
+# failed RTL assertion included: draw and number, the patch that makes the
+# mutant's change, and the run
 SURVIVOR_UPSET_DIR ?= $(SURVIVOR_DIR)/upset_kills
 SURVIVOR_UPSET_KILLS := default_10:survivor20_keep_k_copy_1_load:upset_config_copies \
   default_27:survivor20_window_vote_or_inverted:upset_config_copies \
@@ -55,7 +56,10 @@ SURVIVOR_UPSET_KILLS := default_10:survivor20_keep_k_copy_1_load:upset_config_co
   seed11_15:survivor20_threshold_vote_and_inverted:upset_config_copies \
   seed11_20:survivor20_write_count_error:upset_fifo_counts \
   seed11_27:survivor20_rxb_core_reset:reset_access \
-  seed11_32:survivor20_window_copy_0_stuck:upset_config_copies
+  seed11_32:survivor20_window_copy_0_stuck:upset_config_copies \
+  default21_21:survivor21_cgs_multiframe_end_constant:lane_lost_before_release \
+  default21_103:survivor21_cgs_timeout_count_held:dead_lane_failover \
+  seed3_21_94:survivor21_cgs_wait_branch_swapped:upsets
 
 # Not part of make test. Every claim must hold, and each check must also be
 # seen to fail on a patch that changes an output pin.
@@ -129,7 +133,7 @@ survivor-upset-kills:
 	  $(MAKE) --no-print-directory upset-runs UPSET_TESTS=$$test UPSET_DIR=$$dir/runs \
 	    UPSET_RTL="$(foreach file,$(filter-out %/sync_bit.sv,$(RTL_FILES)),$$dir/src/$(file)) $(SYNC_MODEL_FILE)" \
 	    > $$dir/runs.log 2>&1; \
-	  if grep -qx 'BENCH FAIL' $$dir/runs/$$test.log 2>/dev/null && grep -q '^ERROR' $$dir/runs/$$test.log; then \
+	  if grep -q "^$$test: FAIL" $$dir/runs.log && grep -q '^ERROR' $$dir/runs/$$test.log 2>/dev/null; then \
 	    echo "survivor $$name ($$patch): $$test fails, as it must"; grep -m1 '^ERROR' $$dir/runs/$$test.log; \
 	  else \
 	    echo "survivor $$name ($$patch): FAIL, $$test does not fail, see $$dir/runs.log"; status=1; \

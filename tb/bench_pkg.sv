@@ -65,6 +65,9 @@ package bench_pkg;
   // four K28.5 in place of the characters of the next ILAS from this index on
   int inject_ilas_commas [6] = '{-1, -1, -1, -1, -1, -1};
 
+  // one /A/ with the right disparity in the middle of a data multiframe, where the last octet repeats
+  int inject_misplaced_align [6] = '{0, 0, 0, 0, 0, 0};
+
   // a lane sends that many more bits ahead of its characters, once, which delays it against the others
   int conv_skew_bits [6] = '{0, 0, 0, 0, 0, 0};
 

@@ -227,6 +227,12 @@ module converter_link #(
             entry.wild = 1;
             previous[lane] = -1;
             previous_aligned[lane] = 0;
+          end else if (inject_misplaced_align[global_lane] > 0 && data_index % frames == frames / 2
+                       && previous[lane] >= 0) begin
+            inject_misplaced_align[global_lane]--;
+            entry.octet = byte'(previous[lane]);
+            send_character(lane, 1, K28_3);
+            previous_aligned[lane] = 1;
           end else if (inject_control[global_lane] > 0 && data_index % 4 == 3 && data_index % frames != 0
                        && data_index % frames != frames - 1) begin
             inject_control[global_lane]--;

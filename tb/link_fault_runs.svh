@@ -272,7 +272,50 @@
     expect_events(0, 0, 0, {"after the ", what});
   endtask
 
+  // One /A/ in the middle of a data multiframe of a lane of the map, sent where the octet before repeats. It
+  // ends the lane's multiframe there, so IRQ_STATUS[5] must be set and SYNC~ must fall, and that link alone
+  // resynchronizes and comes back with its data, with no lane failure. The bound of two multiframes from the
+  // /A/ holds the receive buffer's delay, up to one multiframe, and the one multiframe in which the core
+  // finds the misplaced start.
+  task automatic misplaced_align_case(input int lane);
+    int link = lane / 3;
+    string what = $sformatf("misplaced /A/ on lane %s", lane_name(lane));
+    real lmfc_ns = 3.0 * model_frames * period_ns;
+    realtime limit;
+    realtime sent;
+    note_events();
+    disrupt_link(link, 1);
+    inject_misplaced_align[lane] = 1;
+    limit = $realtime + 2.0 * lmfc_ns;
+    while (inject_misplaced_align[lane] > 0 && $realtime < limit) #5.0;
+    if (inject_misplaced_align[lane] > 0) begin
+      fail($sformatf("%s: the /A/ was not sent", what));
+      inject_misplaced_align[lane] = 0;
+    end
+    sent = $realtime;
+    while (irq_status_state()[5] !== 1'b1 && $realtime < sent + 2.0 * lmfc_ns) #5.0;
+    if (irq_status_state()[5] !== 1'b1)
+      fail($sformatf("%s: IRQ_STATUS[5] was not set within two multiframes", what));
+    else
+      $display("%s: IRQ_STATUS[5] set %0.1f ns after it was sent", what, $realtime - sent);
+    while (sync_low_time[link] < sent && $realtime < sent + 2.0 * lmfc_ns) #5.0;
+    if (sync_low_time[link] < sent)
+      fail($sformatf("%s: SYNC~ of link %s did not fall within two multiframes", what, link == 0 ? "A" : "B"));
+    wait_link_back(link, sent, LINK_BACK_LIMIT_US, what);
+    if (link_back_time > sent)
+      $display("%s: data again %0.2f us after it was sent", what, (link_back_time - sent) / 1000.0);
+    expect_events(link == 0 ? -1 : 0, link == 1 ? -1 : 0, 0, what);
+    disrupt_link(link, 0);
+    check_register(IRQ_STATUS, 8'h20);
+    spi_write(IRQ_STATUS, 8'h20);
+    check_register(LANE_FAIL, 8'h00);
+    note_events();
+    steady(100, {"after the ", what});
+    expect_events(0, 0, 0, {"after the ", what});
+  endtask
+
   task automatic test_lane_lost_before_release();
+    int named [6];
     check_filler_rule = 0;
     start("start");
     release_watch = 1;
@@ -286,6 +329,11 @@
     ilas_commas_case(1, 15);
     ilas_commas_case(0, 21);
     ilas_commas_case(3, 12);
+
+    // a misplaced /A/ on each lane of the active maps
+    for (int lane = 0; lane < 6; lane++) named[lane] = lane_named(lane);
+    if (named.sum() == 0) fail("the active maps name no lane for the misplaced /A/");
+    for (int lane = 0; lane < 6; lane++) if (named[lane]) misplaced_align_case(lane);
     release_watch = 0;
   endtask
 
