@@ -34,9 +34,10 @@ SURVIVOR_UNREAD := sram_b1_bit14:u_sram_b1.u_macro:B_DOUT:14:unread \
 # phases; which phase a seed gives is not checked here.
 SURVIVOR_RANDOM_STARTS := survivor_gearbox_held_pairs=bench.dut.u_rx_a2.u_gearbox
 
-# survivors of the release 2.0 and 2.1 draws that an upset run kills, a
-# failed RTL assertion included: draw and number, the patch that makes the
-# mutant's change, and the run
+# survivors of the release 2.0 and 2.1 draws that an upset run kills: draw
+# and number, the patch that makes the mutant's change, and the run. The run
+# must reach the bench's verdict and fail, by the bench or by an RTL
+# assertion.
 SURVIVOR_UPSET_DIR ?= $(SURVIVOR_DIR)/upset_kills
 SURVIVOR_UPSET_KILLS := default_10:survivor20_keep_k_copy_1_load:upset_config_copies \
   default_27:survivor20_window_vote_or_inverted:upset_config_copies \
@@ -133,7 +134,8 @@ survivor-upset-kills:
 	  $(MAKE) --no-print-directory upset-runs UPSET_TESTS=$$test UPSET_DIR=$$dir/runs \
 	    UPSET_RTL="$(foreach file,$(filter-out %/sync_bit.sv,$(RTL_FILES)),$$dir/src/$(file)) $(SYNC_MODEL_FILE)" \
 	    > $$dir/runs.log 2>&1; \
-	  if grep -q "^$$test: FAIL" $$dir/runs.log && grep -q '^ERROR' $$dir/runs/$$test.log 2>/dev/null; then \
+	  if grep -q "^$$test: FAIL" $$dir/runs.log && grep -qE '^BENCH (PASS|FAIL)$$' $$dir/runs/$$test.log 2>/dev/null \
+	      && grep -q '^ERROR' $$dir/runs/$$test.log; then \
 	    echo "survivor $$name ($$patch): $$test fails, as it must"; grep -m1 '^ERROR' $$dir/runs/$$test.log; \
 	  else \
 	    echo "survivor $$name ($$patch): FAIL, $$test does not fail, see $$dir/runs.log"; status=1; \
