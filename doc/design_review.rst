@@ -2501,6 +2501,88 @@ sections state, and that of cgs_stored_char compares stored_char only where
 its reader takes it. The decision of tx_fifo_ctrl for a moved view after a
 write has no function while writes are three cycles apart.
 
+Bench of release 2.1
+--------------------
+
+The mutant draws on the 2.1 RTL gave the figures below, the default draw in
+run R68 and the others in runs R69 to R72 (``signoff run --only mutants
+--seed N`` on the sources of commit 9b8b03b). Survivor numbers follow the
+mutation points of each draw, which the 2.1 RTL moves, so the same mutant
+can carry another number than in the 2.0 draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all mutants (bar 85%)
+     - control mutants (bar 70%)
+     - survivors
+   * - default (R68)
+     - 26 of 30 (86.7%)
+     - 17 of 20 (85%)
+     - 3, 10, 21, 27; control 92, 97, 103
+   * - seed 3 (R69)
+     - 22 of 30 (73.3%), under the bar
+     - 18 of 20 (90%)
+     - 0, 1, 3, 12, 15, 16, 23, 29; control 94, 98
+   * - seed 4 (R70)
+     - 28 of 30 (93.3%)
+     - 17 of 20 (85%)
+     - 14, 16; control 91, 93, 96
+   * - seed 5 (R71)
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 5, 21, 32
+   * - seed 11 (R72)
+     - 25 of 30 (83.3%), under the bar
+     - 19 of 20 (95%)
+     - 10, 15, 20, 27, 32; control 108
+
+Three survivors are new, and each has a test that make
+survivor-upset-kills runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, survivor
+     - change
+     - outcome
+   * - default, 21
+     - rx_cgs.sv line 45, bit 1 of the K28_3 constant of is_multiframe_end
+       inverted, in u_rx_b0
+     - Test. No run sent a misplaced /A/ in the data phase. test=
+       lane_lost_before_release now ends with one on each lane of the
+       active maps (tests/cases/survivor21_cgs_multiframe_end_constant.patch):
+       ERROR 350459000: misplaced /A/ on lane B0: IRQ_STATUS[5] was not set
+       within two multiframes
+   * - default, control 103
+     - remap_ctrl.sv line 235, rejudge stuck at 1 in the boundary count of
+       the CGS time-out of link A
+     - Test, an existing run. test=dead_lane_failover
+       (tests/cases/survivor21_cgs_timeout_count_held.patch): ERROR
+       21699000: B1 dies with a misplaced /A/: lane B1 was not moved to the
+       spare
+   * - seed 3, control 94
+     - rx_cgs.sv line 100, the state constant of the wait for the ILAS
+       inverted in the logic of stored_char, in u_rx_b0, so that the
+       ILAS-start character is stored in the search and the wait stores it
+       as a data character
+     - Test, an existing run. The release latency assertion of core_top
+       fails in test=upsets at the first release of link B
+       (tests/cases/survivor21_cgs_wait_branch_swapped.patch). Sign-off's
+       mutant runs do not carry the RTL's assertions.
+
+Every other survivor is a mutant of the 2.0 draws, with the test, proof or
+reason of section Bench of release 2.0: default 3, 10, 27, 92 and 97 as
+there; seed 3 as there; seed 4 survivor 14 is the 2.0 survivor 15 (copy_0 of
+u_rx_b2.u_keep_config_load stuck at 1), 16, 91, 93 and 96 as there; seed 5 as
+there; seed 11 as there, with control 108 the 2.0 survivor 106 (the comma
+run that u_rx_b0 keeps after CGS). Since release 2.1 an error character
+that a lane of link B receives while it waits for the ILAS starts the ILAS
+once the link's restart has ended, so that survivor shows only with the
+error while the restart is still pending, and it keeps its written reason.
+make survivors passes on the 2.1 RTL.
+
 Faults of release 2.0
 ---------------------
 
