@@ -27,6 +27,13 @@ Verdicts
      - sign-off configuration
      - whole run
      - verdict
+   * - 2.1
+     - L17, the base flow from rtl/ of commit 1d4ed1e
+     - signoff/granite_xbar.toml
+     - R73, ``make signoff`` from a clean clone of commit 1d4ed1e; release
+       run R74 on its result
+     - SIGNOFF OPEN (29 passed, routing open), all 25 script parts
+       passing; release run R74: SIGNOFF FAIL on routing alone
    * - 2.0
      - L16, the base flow from rtl/ of commit 308f795
      - signoff/granite_xbar.toml
@@ -172,7 +179,13 @@ same-transition credit (tx_data[13]), and +0.087 ns of hold at fast. No
 one-cell step of the output lags meets both slow setup under
 same-transition credit and fast hold (make tx-window-chains), so T2 stays
 open, as does T4. The figures of the project's scripts are those of run
-R68, make signoff from a clean clone.
+R68, make signoff from a clean clone of commit 9b8b03b, and R73 repeated
+them on commit 1d4ed1e, whose build inputs are those of the release.
+
+Verdicts: R73, ``make signoff`` from a clean clone of commit 1d4ed1e,
+SIGNOFF OPEN (29 passed, routing open) with all 25 script parts passing;
+release run R74 on its result, SIGNOFF FAIL on routing alone; CI R75 from a
+clean clone of the same commit, 7 passed.
 
 Release 2.0
 -----------

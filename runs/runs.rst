@@ -832,6 +832,96 @@ is not judged before the clock tree.
      - n/a
      - n/a
      - Release 2.0
+   * - R64
+     - L16 built again from commit e65f889; clock report, reset pulse, transmit window and metal-only trial before and after the scaled extraction
+     - +0.103
+     - 0
+     - +0.028
+     - n/a
+     - n/a
+     - 0.619
+     - Release 2.1
+   * - L17a
+     - the 2.1 RTL on the 2.0 flow, to GDS: a reset chain of 73 buffers after the ECO stage
+     - -0.808 (flow)
+     - -4.405
+     - +0.055 (flow)
+     - n/a
+     - 0
+     - n/a
+     - Release 2.1
+   * - R65
+     - sign-off slack and electrical on L17b (repair buffers join the region of their loads in every stage): slew failed on one net
+     - +0.066
+     - 0
+     - +0.063
+     - n/a
+     - n/a
+     - 0.628
+     - Release 2.1
+   * - R66
+     - sign-off slack and electrical on L17 (the ECO stage leaves its buffers in place)
+     - +0.066
+     - 0
+     - +0.063
+     - n/a
+     - 0 (router)
+     - 0.628
+     - Release 2.1
+   * - R67
+     - signoff run --record on L17: 14 figures recorded
+     - +0.066
+     - 0
+     - +0.063
+     - n/a
+     - n/a
+     - 0.628
+     - Release 2.1
+   * - R68
+     - make signoff from a clean clone of commit 9b8b03b: SIGNOFF OPEN on routing alone, all 25 script parts pass, hashes of the working-tree build repeated
+     - +0.066
+     - 0
+     - +0.063
+     - n/a
+     - 0 (863 rules)
+     - 0.628
+     - Release 2.1
+   * - R69 to R72
+     - mutant draws of seeds 3, 4, 5 and 11 on the 2.1 sources: 22, 28, 27 and 25 of 30; 18, 17, 20 and 19 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.1
+   * - R73
+     - make signoff from a clean clone of commit 1d4ed1e: SIGNOFF OPEN on routing alone, all 25 script parts pass, hashes of R66 and R68 repeated
+     - +0.066
+     - 0
+     - +0.063
+     - n/a
+     - 0 (863 rules)
+     - 0.628
+     - Release 2.1
+   * - R74
+     - signoff run --release on the result of R73: SIGNOFF FAIL on routing alone
+     - +0.066
+     - 0
+     - +0.063
+     - n/a
+     - 0 (591 rules at release)
+     - 0.628
+     - Release 2.1
+   * - R75
+     - CI from a clean clone of commit 1d4ed1e, empty HOME: 7 passed, 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.1
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
