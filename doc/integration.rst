@@ -14,7 +14,8 @@ notes describe release 2.1, layout L17, a layout of the whole chip from one
 RTL source, signed off under the configuration granite_xbar. Its pinout and
 package are those of the earlier releases, whose changes are given in
 Granite-XBAR release notes. Figures of the layout are from run R68, make
-signoff from a clean clone, unless a run is named with them. The figures
+signoff from a clean clone of commit 9b8b03b, unless a run is named with
+them. R73, on commit 1d4ed1e, repeated every one of them. The figures
 that sign-off records in runs/signoff.csv were written by run R67, signoff
 run --record on the same layout.
 
