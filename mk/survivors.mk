@@ -34,10 +34,10 @@ SURVIVOR_UNREAD := sram_b1_bit14:u_sram_b1.u_macro:B_DOUT:14:unread \
 # phases; which phase a seed gives is not checked here.
 SURVIVOR_RANDOM_STARTS := survivor_gearbox_held_pairs=bench.dut.u_rx_a2.u_gearbox
 
-# survivors of the release 2.0 and 2.1 draws that an upset run kills: draw
-# and number, the patch that makes the mutant's change, and the run. The run
-# must reach the bench's verdict and fail, by the bench or by an RTL
-# assertion.
+# survivors of the release 2.0 and 2.1 draws that an upset run or a run of
+# sign-off's bench kills: draw and number, the patch that makes the mutant's
+# change, and the run. The run must reach the bench's verdict and fail, by
+# the bench or by an RTL assertion.
 SURVIVOR_UPSET_DIR ?= $(SURVIVOR_DIR)/upset_kills
 SURVIVOR_UPSET_KILLS := default_10:survivor20_keep_k_copy_1_load:upset_config_copies \
   default_27:survivor20_window_vote_or_inverted:upset_config_copies \
@@ -60,7 +60,9 @@ SURVIVOR_UPSET_KILLS := default_10:survivor20_keep_k_copy_1_load:upset_config_co
   seed11_32:survivor20_window_copy_0_stuck:upset_config_copies \
   default21_21:survivor21_cgs_multiframe_end_constant:lane_lost_before_release \
   default21_103:survivor21_cgs_timeout_count_held:dead_lane_failover \
-  seed3_21_94:survivor21_cgs_wait_branch_swapped:upsets
+  seed3_21_94:survivor21_cgs_wait_branch_swapped:upsets \
+  default21_10:survivor21_keep_k_copy_1_no_load:test_mode_pins \
+  default21_21_monitor:survivor21_cgs_multiframe_end_constant:monitor
 
 # Not part of make test. Every claim must hold, and each check must also be
 # seen to fail on a patch that changes an output pin.

@@ -1017,9 +1017,12 @@ module granite_xbar_tb;
     note_events();
     software_map(1, 8'h04);
     wait_resumed(4'hC, "after map B write");
+    check_register(IRQ_STATUS, 8'h00, 8'h20);
     spi_write(K_CONFIG, 8'h10);
     check_register(K_CONFIG, 8'h10, 8'h1F);
     steady(100, "K_CONFIG written, every domain still at K = 32");
+    // K is taken only in the core reset, so the copies that keep it still agree and report no upset
+    check_register(IRQ_STATUS, 8'h00, 8'h20);
     allow_disruption = 1;
     note_events();
 
@@ -1244,11 +1247,35 @@ module granite_xbar_tb;
     return monitor[lane].failed ? 1 << lane : 0;
   endfunction
 
+  // One /A/ in the middle of a data multiframe of a lane of the map, sent where the octet before repeats. It
+  // ends the lane's multiframe off the LMFC boundary, so IRQ_STATUS[5] is set and that link alone
+  // resynchronizes and resumes, with no lane failure.
+  task automatic monitor_misplaced_align(input int lane, input int lane_fail);
+    int link = lane / 3;
+    string what = $sformatf("misplaced /A/ on lane %s%0d", link == 0 ? "A" : "B", lane % 3);
+    note_events();
+    allow_disruption = 1;
+    inject_misplaced_align[lane] = 1;
+    wait_link_event(link, events_before[link] + 1, 10.0, what);
+    if (inject_misplaced_align[lane] != 0) begin
+      fail($sformatf("%s: the /A/ was not sent", what));
+      inject_misplaced_align[lane] = 0;
+    end
+    wait_resumed(link == 0 ? 4'h3 : 4'hC, {"after the ", what});
+    allow_disruption = 0;
+    expect_events(link == 0 ? 1 : 0, link == 1 ? 1 : 0, 0, what);
+    check_register(IRQ_STATUS, 8'h20);
+    spi_write(IRQ_STATUS, 8'h20);
+    check_register(LANE_FAIL, lane_fail);
+    steady(50, {"after the ", what});
+  endtask
+
   task automatic test_monitor();
     longint origin;
     longint window = 1024;
     longint start_characters;
     int lane_fail = 0;
+    int map_lanes [4] = '{0, 2, 3, 5};
     for (int lane = 0; lane < 6; lane++) monitor[lane] = new(8'h0F, 8'h10);
     start("start");
     origin = reset_characters + 8;
@@ -1347,6 +1374,9 @@ module granite_xbar_tb;
     check_register(LANE_FAIL, lane_fail);
     check_register(IRQ_STATUS, 8'h00);
     steady(50, "after saturated counts");
+
+    // a misplaced /A/ in the data phase of each lane of the maps, A0, A2, B0 and B2
+    foreach (map_lanes[i]) monitor_misplaced_align(map_lanes[i], lane_fail);
 
     // with B1 alone in the map of link B, its own buffer reports the stalled receive clock
     note_events();
@@ -1737,9 +1767,22 @@ module granite_xbar_tb;
     bench_pkg::checking = 0;
     allow_disruption = 1;
     receiver_enable = 1'b0;
+
+    // K = 17 taken by a core reset, and K_CONFIG then back at its reset value through the rst_n pulse below
+    spi_write(K_CONFIG, 8'h10);
+    spi_write(CONTROL, 8'h01);
+    wait_us(1.0);
+
     @(negedge dev_clk);
     test_mode = 1'b1;
     #20.0;
+    // In test mode rst_n reaches every reset straight from the pad. A pulse over one core_clk edge takes the
+    // K of K_CONFIG's reset value into every copy that keeps K, so that no copy differs and IRQ_STATUS[5],
+    // read once test mode has ended, stays clear.
+    @(negedge dev_clk);
+    rst_n = 1'b0;
+    @(negedge dev_clk);
+    rst_n = 1'b1;
     repeat (600) begin
       @(posedge dev_clk);
       check_test_pins("scan capture, rising edge of dev_clk");
@@ -1749,6 +1792,7 @@ module granite_xbar_tb;
     @(negedge dev_clk);
     test_mode = 1'b0;
     #100.0;
+    check_register(IRQ_STATUS, 8'h00, 8'h20);
 
     start("start after test mode");
     note_events();
