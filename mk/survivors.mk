@@ -62,7 +62,8 @@ SURVIVOR_UPSET_KILLS := default_10:survivor20_keep_k_copy_1_load:upset_config_co
   default21_103:survivor21_cgs_timeout_count_held:dead_lane_failover \
   seed3_21_94:survivor21_cgs_wait_branch_swapped:upsets \
   default21_10:survivor21_keep_k_copy_1_no_load:test_mode_pins \
-  default21_21_monitor:survivor21_cgs_multiframe_end_constant:monitor
+  default21_21_monitor:survivor21_cgs_multiframe_end_constant:monitor \
+  seed5_21_102:survivor21_restart_sync_a2_low:monitor
 
 # Not part of make test. Every claim must hold, and each check must also be
 # seen to fail on a patch that changes an output pin.

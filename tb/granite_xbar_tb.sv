@@ -1414,6 +1414,52 @@ module granite_xbar_tb;
     read_counts(2, 0, 1);
     read_counts(0, 0, 0);
     check_register(LANE_FAIL, lane_fail);
+
+    // A lane's failure lasts until its link restarts, and a new failure after that sets its LANE_FAIL bit
+    // again. Map A names A0 and A1 once more, so that A2 is the spare, and A2 fails twice, with a restart
+    // of link A between. Forty errors in a row exceed the threshold in one window wherever a window ends.
+    // Map B names B0 and B1 again, so that every logical lane carries data.
+    note_events();
+    software_map(0, 8'h04);
+    software_map(1, 8'h04);
+    wait_resumed(4'hF, "after maps A and B name their first two lanes again");
+    check_register(ACTIVE_MAP_A, 8'h04);
+    check_register(ACTIVE_MAP_B, 8'h04);
+    spi_write(IRQ_STATUS, 8'hFF);
+    spi_write(LANE_FAIL, 8'hFF);
+    check_register(LANE_FAIL, 8'h00);
+    steady(50, "after maps A and B name their first two lanes again");
+    for (int round = 0; round < 2; round++) begin
+      string what = round == 0 ? "spare A2 fails" : "spare A2 fails again after a restart of link A";
+      realtime limit;
+      int value = 0;
+      note_events();
+      inject_nit[2] = 40;
+      limit = $realtime + 10000.0;
+      while (value != 8'h04 && $realtime < limit) begin
+        wait_us(1.0);
+        read_register(LANE_FAIL, value);
+      end
+      if (value != 8'h04) fail($sformatf("%s: LANE_FAIL reads %02h, not 04", what, value));
+      if (inject_nit[2] != 0) fail($sformatf("%s: the errors were not all sent", what));
+      steady(50, {"after ", what});
+      expect_events(0, 0, 0, what);
+      check_register(ACTIVE_MAP_A, 8'h04);
+      check_register(IRQ_STATUS, 8'h00);
+      spi_write(LANE_FAIL, 8'h04);
+      check_register(LANE_FAIL, 8'h00);
+      if (round == 0) begin
+        note_events();
+        spi_write(LINK_ENABLE, 8'h06);
+        wait_link_event(0, events_before[0] + 1, 5.0, "link A disabled after the spare failed");
+        wait_us(2.0);
+        spi_write(LINK_ENABLE, 8'h07);
+        wait_resumed(4'h3, "link A enabled after the spare failed");
+        expect_events(1, 0, 0, "restart of link A after the spare failed");
+        check_register(LANE_FAIL, 8'h00);
+        steady(50, "after the restart of link A");
+      end
+    end
   endtask
 
   // ILAS check and SYSREF
