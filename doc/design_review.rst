@@ -2504,9 +2504,10 @@ write has no function while writes are three cycles apart.
 Bench of release 2.1
 --------------------
 
-The mutant draws on the 2.1 RTL gave the figures below, the default draw in
-run R68 and the others in runs R69 to R72 (``signoff run --only mutants
---seed N`` on the sources of commit 9b8b03b). Survivor numbers follow the
+The mutant draws on the 2.1 RTL and bench gave the figures below, the
+default draw in run R83 (``make signoff`` from a clean clone of commit
+ae44b55) and the others in runs R88 to R91 (``signoff run --only mutants
+--seed N`` on the sources of the same commit). Survivor numbers follow the
 mutation points of each draw, which the 2.1 RTL moves, so the same mutant
 can carry another number than in the 2.0 draws.
 
@@ -2517,29 +2518,40 @@ can carry another number than in the 2.0 draws.
      - all mutants (bar 85%)
      - control mutants (bar 70%)
      - survivors
-   * - default (R68)
-     - 26 of 30 (86.7%)
+   * - default (R83)
+     - 28 of 30 (93.3%)
      - 17 of 20 (85%)
-     - 3, 10, 21, 27; control 92, 97, 103
-   * - seed 3 (R69)
+     - 3, 27; control 92, 97, 103; 22 set aside
+   * - seed 3 (R88)
      - 22 of 30 (73.3%), under the bar
      - 18 of 20 (90%)
      - 0, 1, 3, 12, 15, 16, 23, 29; control 94, 98
-   * - seed 4 (R70)
+   * - seed 4 (R89)
      - 28 of 30 (93.3%)
      - 17 of 20 (85%)
      - 14, 16; control 91, 93, 96
-   * - seed 5 (R71)
+   * - seed 5 (R90)
      - 27 of 30 (90%)
      - 20 of 20 (100%)
      - 5, 21, 32
-   * - seed 11 (R72)
+   * - seed 11 (R91)
      - 25 of 30 (83.3%), under the bar
      - 19 of 20 (95%)
      - 10, 15, 20, 27, 32; control 108
 
-Three survivors are new, and each has a test that make
-survivor-upset-kills runs:
+Default mutant 22, read_gray_previous of tx_fifo_ctrl never reset, changes
+no output, but the proof of that takes about 15 s of the 17 s of CPU that
+sign-off's mutant check gives a proof, and in some runs it does not end.
+The mutant then counts as a survivor or, where the check finds that it
+changes only a RAM's idle pins, is set aside. The proof of default mutant
+24, restart_seen of u_rx_a0's monitor never reset, takes 11 to 12 s. The
+bench's own runs catch default 10 and 21, so that the default draw meets
+its bar of 26 of 30 even with both counted as survivors. A higher patience
+does not lengthen these proofs' limit (run R77).
+
+Survivors of the 2.1 draws that are new, or that the 2.1 bench catches in
+sign-off's own runs, each with the test that make survivor-upset-kills runs
+on its patch:
 
 .. list-table::
    :header-rows: 1
@@ -2550,15 +2562,42 @@ survivor-upset-kills runs:
    * - default, 21
      - rx_cgs.sv line 45, bit 1 of the K28_3 constant of is_multiframe_end
        inverted, in u_rx_b0
-     - Test. No run sent a misplaced /A/ in the data phase. test=
-       lane_lost_before_release now ends with one on each lane of the
-       active maps (tests/cases/survivor21_cgs_multiframe_end_constant.patch):
-       ERROR 350459000: misplaced /A/ on lane B0: IRQ_STATUS[5] was not set
-       within two multiframes
+     - Test, in sign-off's bench. test=monitor sends a misplaced /A/ in
+       the data phase of each lane of the maps
+       (tests/cases/survivor21_cgs_multiframe_end_constant.patch): ERROR
+       273296000: misplaced /A/ on lane B0: SYNC~ of link B did not fall.
+       test=lane_lost_before_release of the upset bench ends with the same
+       case: ERROR 350459000: misplaced /A/ on lane B0: IRQ_STATUS[5] was
+       not set within two multiframes
+   * - default, 10
+     - config_keep.sv line 72, copy_1 of u_core.u_lmfc.u_keep_k never
+       loading in the core reset
+     - Test, in sign-off's bench. In test=test_mode_pins K = 17 is taken by
+       a core reset, and an rst_n pulse over one core_clk edge in test
+       mode, where the reset synchronizers are bypassed, must load the
+       reset K into all three copies
+       (tests/cases/survivor21_keep_k_copy_1_no_load.patch): ERROR
+       21741000: register 0f reads a0, expected 00 under mask 20. In longer
+       resets the copy takes the vote of the other two one cycle later,
+       unseen. test=failover checks IRQ_STATUS[5] around a K_CONFIG write
+       with no core reset, which fails the 2.0 form of this survivor, a
+       copy that loads in every cycle
+       (tests/cases/survivor20_keep_k_copy_1_load.patch)
+   * - seed 5, control 102
+     - sync_bit.sv line 10, the restart of u_rx_a2 stuck at 0
+     - Test, in sign-off's bench. test=monitor fails spare A2 with forty
+       not-in-table errors, restarts link A, and requires the same errors
+       to set LANE_FAIL[2] again, as a lane's failure lasts until its link
+       restarts (tests/cases/survivor21_restart_sync_a2_low.patch): ERROR
+       432196000: spare A2 fails again after a restart of link A: LANE_FAIL
+       reads 00, not 04. The count read after the CGS error of lane A2
+       catches it only where the lane's own window phase puts the error in
+       another window, as it did on the bench before the misplaced /A/
+       cases
    * - default, control 103
      - remap_ctrl.sv line 235, rejudge stuck at 1 in the boundary count of
        the CGS time-out of link A
-     - Test, an existing run. test=dead_lane_failover
+     - Test, an upset run. test=dead_lane_failover
        (tests/cases/survivor21_cgs_timeout_count_held.patch): ERROR
        21699000: B1 dies with a misplaced /A/: lane B1 was not moved to the
        spare
@@ -2567,14 +2606,14 @@ survivor-upset-kills runs:
        inverted in the logic of stored_char, in u_rx_b0, so that the
        ILAS-start character is stored in the search and the wait stores it
        as a data character
-     - Test, an existing run. The release latency assertion of core_top
+     - Test, an upset run. The release latency assertion of core_top
        fails in test=upsets at the first release of link B
        (tests/cases/survivor21_cgs_wait_branch_swapped.patch). Sign-off's
        mutant runs do not carry the RTL's assertions.
 
 Every other survivor is a mutant of the 2.0 draws, with the test, proof or
-reason of section Bench of release 2.0: default 3, 10, 27, 92 and 97 as
-there; seed 3 as there; seed 4 survivor 14 is the 2.0 survivor 15 (copy_0 of
+reason of section Bench of release 2.0: default 3, 27, 92 and 97 as there;
+seed 3 as there; seed 4 survivor 14 is the 2.0 survivor 15 (copy_0 of
 u_rx_b2.u_keep_config_load stuck at 1), 16, 91, 93 and 96 as there; seed 5 as
 there; seed 11 as there, with control 108 the 2.0 survivor 106 (the comma
 run that u_rx_b0 keeps after CGS). Since release 2.1 an error character

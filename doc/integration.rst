@@ -15,7 +15,8 @@ RTL source, signed off under the configuration granite_xbar. Its pinout and
 package are those of the earlier releases, whose changes are given in
 Granite-XBAR release notes. Figures of the layout are from run R68, make
 signoff from a clean clone of commit 9b8b03b, unless a run is named with
-them. R73, on commit 1d4ed1e, repeated every one of them. The figures
+them. R73, R81 and R83 (commit ae44b55, the release's build inputs)
+repeated every one of them. The figures
 that sign-off records in runs/signoff.csv were written by run R67, signoff
 run --record on the same layout.
 

@@ -28,12 +28,13 @@ Verdicts
      - whole run
      - verdict
    * - 2.1
-     - L17, the base flow from rtl/ of commit 1d4ed1e
+     - L17, the base flow from rtl/ of commit 1d4ed1e, built again
+       unchanged from commit ae44b55
      - signoff/granite_xbar.toml
-     - R73, ``make signoff`` from a clean clone of commit 1d4ed1e; release
-       run R74 on its result
+     - R83, ``make signoff`` from a clean clone of commit ae44b55; release
+       run R93 on its result
      - SIGNOFF OPEN (29 passed, routing open), all 25 script parts
-       passing; release run R74: SIGNOFF FAIL on routing alone
+       passing; release run R93: SIGNOFF FAIL on routing alone
    * - 2.0
      - L16, the base flow from rtl/ of commit 308f795
      - signoff/granite_xbar.toml
@@ -179,12 +180,22 @@ same-transition credit (tx_data[13]), and +0.087 ns of hold at fast. No
 one-cell step of the output lags meets both slow setup under
 same-transition credit and fast hold (make tx-window-chains), so T2 stays
 open, as does T4. The figures of the project's scripts are those of run
-R68, make signoff from a clean clone of commit 9b8b03b, and R73 repeated
-them on commit 1d4ed1e, whose build inputs are those of the release.
+R68, make signoff from a clean clone of commit 9b8b03b, and R73, R81 and
+R83 repeated them, the last on commit ae44b55, whose build inputs are those
+of the release.
 
-Verdicts: R73, ``make signoff`` from a clean clone of commit 1d4ed1e,
+Sign-off's own bench also catches three survivors of the 2.1 draws that
+only the upset runs caught before: a misplaced /A/ on each lane of the maps
+in test=monitor, a failed spare that must fail again after its link
+restarts in test=monitor, and a one-edge reset in test mode that must load
+K into every copy in test=test_mode_pins. The default draw then meets its
+bar whether or not sign-off's proof of mutant 22, which runs close to the
+command's time limit, ends (Granite-XBAR design review, section Bench of
+release 2.1). The RTL, flow and layout are unchanged by this.
+
+Verdicts: R83, ``make signoff`` from a clean clone of commit ae44b55,
 SIGNOFF OPEN (29 passed, routing open) with all 25 script parts passing;
-release run R74 on its result, SIGNOFF FAIL on routing alone; CI R75 from a
+release run R93 on its result, SIGNOFF FAIL on routing alone; CI R92 from a
 clean clone of the same commit, 7 passed.
 
 Release 2.0

@@ -292,3 +292,193 @@ minutes 28 seconds::
   reset-check  pass      1 s
   scan-sim     pass      4 s
   7 passed, 0 failed
+
+R76, CI of the 2.1 submission
+-----------------------------
+
+The project's CI on the submission of commit fa34cdc (build inputs of
+1d4ed1e), with the locked limits in place, 7 minutes 23 seconds::
+
+  bench        FAIL    237 s
+  upsets       pass    139 s
+  flow         pass     22 s
+  equiv        pass      5 s
+  early        pass     31 s
+  reset-check  pass      1 s
+  scan-sim     pass      4 s
+  6 passed, 1 failed
+
+  FAIL  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others
+        proved equivalent)
+
+The survivors were R68's (3, 10, 21, 27; control 92, 97, 103) and mutant
+22, read_gray_previous of tx_fifo_ctrl never reset, which R68 had proved
+equivalent. Its proof took 14.9 s and 15.2 s of CPU in R68 (two forms of
+the design's model), against a limit of 17 s that the command sets; here it
+did not end, and an undecided proof counts as a survivor. R75, in a clone
+without the locked limits, had not proved it either: its second form ran
+out of time there, and the mutant was set aside as changing only a RAM's
+idle pins, which this run did not decide. Mutant 24 (restart_seen of
+u_rx_a0's monitor never reset) proves in 11 to 12 s and is the next
+nearest the limit.
+
+R77, mutants with a higher patience
+-----------------------------------
+
+``signoff run --only lock,design,bench,mutants,coverage -j 8`` in a clean
+clone of fa34cdc with ``patience = 6`` in place of 3, 4 minutes: the proofs
+kept their CPU limits of 17 and 20 s, so patience does not reach them, and
+mutant 22 was set aside again (26 of 30). The configuration was left at 3.
+
+R78 and R79, sign-off's runs against survivors 21 and 10
+--------------------------------------------------------
+
+The default draw held 26 of 30 only while mutant 22 was proved or set
+aside, so two of its survivors that a bench run can reach got cases in
+sign-off's own runs (commit 531ea3b). Same command as R77, patience 3:
+
+- R78, with the misplaced /A/ case in test=monitor: 26 of 30 and 17 of 20,
+  survivors 3, 10, 22 (its proof undecided again) and 27. Survivor 21 is
+  caught by test=monitor.
+- R79, with the K copies case in test=test_mode_pins as well: 28 of 30 and
+  17 of 20, survivors 3 and 27; 10 and 21 caught, 22 and 24 proved
+  equivalent.
+
+With the mutant patches, sign-off's bench fails test=failover on the 2.0
+form of survivor 10 ("ERROR 245546000: register 0f reads 20, expected 00
+under mask 20"), test=test_mode_pins on the form that sign-off draws
+("ERROR 21741000: register 0f reads a0, expected 00 under mask 20") and
+test=monitor on survivor 21 ("ERROR 273296000: misplaced /A/ on lane B0:
+SYNC~ of link B did not fall"). make survivor-upset-kills, limited to the
+two new pairs, passed.
+
+R80, the new runs on L17's netlists
+-----------------------------------
+
+``signoff run --only design,bench,gatesim -j 8`` in the clone of R73 (L17)
+with the bench of commit 531ea3b: bench 19 of 19, gatesim 24 of 24 (every
+run on the synthesized and the routed netlist from three random starts and
+all ones), 4 minutes.
+
+R81, make signoff on commit 531ea3b
+-----------------------------------
+
+``make signoff`` in a clean clone of commit 531ea3b with build/ empty,
+beside the locked limits, 54 minutes::
+
+  SIGNOFF OPEN granite_xbar (not signed off): 29 passed; open: routing;
+    not applicable: frozen, rebuilt, levels, faults
+
+All 25 parts of the project's scripts passed, and the routed DEF and filled
+GDS have the SHA-256 of R66 (1e2f315c603f72a1, 6f891f8b35a13d02). The
+routing-layer 'tool:' row was tried again and failed as before: 61 nets
+above Metal5, the signal ports on their TopMetal2 bond pads. Default draw:
+27 of 30 and 17 of 20, survivors 3, 22 (its proof undecided) and 27. Its
+bench was superseded by commit ae44b55 while it ran.
+
+R82, CI on commit 531ea3b
+-------------------------
+
+``.ci/run`` with an empty HOME in a clean clone of commit 531ea3b under
+/tmp, 7 minutes 24 seconds: 7 passed, 0 failed (bench 223 s, upsets 156 s,
+flow 23 s, equiv 5 s, early 30 s, reset-check 0 s, scan-sim 5 s). The
+mutant group caught 28 of 30 and 17 of 20, mutant 22 set aside. With no
+locked limits above that folder, the lock check was not applicable.
+
+R84 to R87, draws on commit 531ea3b
+-----------------------------------
+
+``signoff run --only mutants --seed N -j 4`` for seeds 3, 4, 5 and 11: 22,
+28, 27 and 25 of 30, and 18, 17, 19 and 19 of 20, the survivors of R69 to
+R72 but for one. Control mutant 102 of seed 5, the restart of u_rx_a2
+stuck at 0, which R71 caught in test=monitor at the count read after the
+CGS error of lane A2, survived: that read tells the mutant only where the
+lane's own window phase puts the error in another window, and the
+misplaced /A/ cases before it moved that phase. Commit ae44b55 adds the
+check of Granite-XBAR interface, section Link monitor, that a lane fails
+again after its link restarts, which catches it in every phase.
+
+R88 to R91, draws on commit ae44b55
+-----------------------------------
+
+Same command, -j 3, one after the other, 5 to 6 minutes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - draw
+     - all (bar 85%)
+     - control (bar 70%)
+   * - R88
+     - seed 3
+     - 22 of 30, under the bar
+     - 18 of 20
+   * - R89
+     - seed 4
+     - 28 of 30
+     - 17 of 20
+   * - R90
+     - seed 5
+     - 27 of 30
+     - 20 of 20
+   * - R91
+     - seed 11
+     - 25 of 30, under the bar
+     - 19 of 20
+
+make survivors on commit ae44b55 passed, with the 25 pairs of make
+survivor-upset-kills, the three new ones among them.
+
+R83, make signoff from a clean clone of the release's build inputs
+------------------------------------------------------------------
+
+``make signoff`` in a clean clone of commit ae44b55 with build/ empty,
+beside the locked limits, on 15 cores, 55 minutes, with R81 and the draws
+of R88 to R91 running beside it for part of the time::
+
+  SIGNOFF OPEN granite_xbar (not signed off): 29 passed; open: routing;
+    not applicable: frozen, rebuilt, levels, faults
+
+All 25 parts of the project's scripts passed. The routed DEF and filled GDS
+have the SHA-256 of R66, R68, R73 and R81, and every figure of R73 repeats:
+slack +0.066 and +0.063 ns, DRC 0 markers of 863 rules, LVS 245,766
+instances and 34,236 nets, coverage 99.26% and 98.42%, IR drop 0.23% and
+0.26%, 104.55 mW, the transmit window +0.101 ns of hold at fast, the reset
+pulse 0.333 ns at fast. The routing-layer 'tool:' row failed as in R81.
+Default draw: 28 of 30 and 17 of 20, survivors 3 and 27 and control 92, 97
+and 103, mutant 22 set aside.
+
+R92, CI on commit ae44b55
+-------------------------
+
+``.ci/run`` with an empty HOME in a clean clone of commit ae44b55 beside
+the locked limits, as the project's CI runs, 7 minutes 29 seconds::
+
+  bench        pass    244 s
+  upsets       pass    138 s
+  flow         pass     20 s
+  equiv        pass      6 s
+  early        pass     33 s
+  reset-check  pass      1 s
+  scan-sim     pass      4 s
+  7 passed, 0 failed
+
+The lock check passed. As in R76, the proof of mutant 22 did not end and
+the mutant counted as a survivor; the draw caught 27 of 30 (survivors 3,
+22, 27) and 17 of 20.
+
+R93, the release run of 2.1 on commit ae44b55
+---------------------------------------------
+
+``signoff run signoff/granite_xbar.toml --release -j 8`` on the result of
+R83, in its clone, with its own --out, 23 minutes::
+
+  SIGNOFF FAIL granite_xbar (not signed off): 29 passed; failed:
+    routing; not applicable: frozen, rebuilt, levels, faults
+
+The only failing bar is the routing-layer item, the 'tool:' row, which a
+release run counts as failed. DRC at release ran 591 rules with 0 markers;
+LVS and the record check passed; the default draw caught 27 of 30 (mutant
+22 undecided) and 17 of 20.

@@ -922,6 +922,114 @@ is not judged before the clock tree.
      - n/a
      - n/a
      - Release 2.1
+   * - R76
+     - CI of the 2.1 submission (commit fa34cdc): bench part failed, mutants 25 of 30, the proof of mutant 22 undecided
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.1
+   * - R77
+     - mutants with patience 6 in a clean clone of fa34cdc: proof limits unchanged, 26 of 30; configuration kept at 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.1
+   * - R78
+     - mutants with the misplaced /A/ case of test=monitor: 26 of 30 with mutant 22 undecided, survivor 21 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.1
+   * - R79
+     - mutants with the K copies case of test=test_mode_pins as well: 28 of 30, 17 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.1
+   * - R80
+     - bench and gate simulation of L17's netlists with the bench of commit 531ea3b: 19 of 19, 24 of 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.1
+   * - R81
+     - make signoff from a clean clone of commit 531ea3b: SIGNOFF OPEN on routing alone, all 25 script parts pass, hashes of R66 repeated
+     - +0.066
+     - 0
+     - +0.063
+     - n/a
+     - 0 (863 rules)
+     - 0.628
+     - Release 2.1
+   * - R82
+     - CI from a clean clone of commit 531ea3b, empty HOME: 7 passed, 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.1
+   * - R83
+     - make signoff from a clean clone of commit ae44b55: SIGNOFF OPEN on routing alone, all 25 script parts pass, hashes of R66 repeated
+     - +0.066
+     - 0
+     - +0.063
+     - n/a
+     - 0 (863 rules)
+     - 0.628
+     - Release 2.1
+   * - R84 to R87
+     - draws of seeds 3, 4, 5 and 11 on commit 531ea3b: seed 5 control 102 a new survivor
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.1
+   * - R88 to R91
+     - draws of seeds 3, 4, 5 and 11 on commit ae44b55: 22, 28, 27, 25 of 30; 18, 17, 20, 19 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.1
+   * - R92
+     - CI from a clean clone of commit ae44b55 beside the locked limits, empty HOME: 7 passed, 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 2.1
+   * - R93
+     - signoff run --release on the result of R83: SIGNOFF FAIL on routing alone
+     - +0.066
+     - 0
+     - +0.063
+     - n/a
+     - 0 (591 rules at release)
+     - 0.628
+     - Release 2.1
 
 runs/signoff.csv is written by ``signoff run --record`` and holds the
 figures of the last recorded run.
